@@ -1,0 +1,811 @@
+Rheine-LL interface specification
+=================================
+
+This document gives what is seen at the ports and registers of the partition
+``rll_link`` and of the top ``rll_top``. It is written to be verified from:
+every rule that a testbench checks is here, once. The reasons behind the rules
+and the derivation of sizes are in the design plan (doc/plan.rst).
+
+Cycle counts are rising edges of ``link_clk`` unless another clock is named.
+"Edge *e*" is the edge at which a register captures a value, and a value
+"shown at edge *e*" is on the register's output from edge *e* on.
+
+Partition ports
+---------------
+
+Every input goes straight to a register and every output comes straight from
+a register. ``rst_n`` is synchronous to ``link_clk``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 26 8 58
+
+   * - dir
+     - port
+     - width
+     - function
+   * - in
+     - ``link_clk``
+     - 1
+     - link clock, 1.000 ns
+   * - in
+     - ``rst_n``
+     - 1
+     - synchronous reset, active low
+   * - in
+     - ``fab_tx_valid``
+     - 1
+     - the fabric presents a flit payload
+   * - in
+     - ``fab_tx_payload``
+     - 224
+     - payload, bits 223:222 give the class
+   * - out
+     - ``fab_tx_ready``
+     - 3
+     - one bit per class 0 to 2
+   * - out
+     - ``fab_rx_valid``
+     - 1
+     - a received payload is delivered
+   * - out
+     - ``fab_rx_payload``
+     - 224
+     - the delivered payload
+   * - in
+     - ``fab_rx_ready``
+     - 3
+     - one bit per class 0 to 2
+   * - out
+     - ``phy_tx_valid``
+     - 1
+     - a beat is on the lanes
+   * - out
+     - ``phy_tx_data``
+     - 256
+     - lane *n* is bits 16n+15:16n
+   * - out
+     - ``phy_tx_lane_en``
+     - 16
+     - enabled lanes of the current width
+   * - in
+     - ``phy_rx_valid``
+     - 1
+     - the far end's ``phy_tx_valid`` after the channel
+   * - in
+     - ``phy_rx_data``
+     - 256
+     - the far end's ``phy_tx_data`` after the channel
+   * - in
+     - ``phy_rx_lane_en``
+     - 16
+     - the far end's ``phy_tx_lane_en`` after the channel
+   * - in
+     - ``pm_grant_tgl``
+     - 1
+     - a toggle grants a width change
+   * - in
+     - ``pm_grant_width``
+     - 2
+     - width of the granted change
+   * - in
+     - ``pm_min_width``
+     - 2
+     - least width that a far-end request may set
+   * - out
+     - ``pm_done_tgl``
+     - 1
+     - toggles once when a grant has been handled
+   * - out
+     - ``pm_width``
+     - 2
+     - width the link runs at
+   * - out
+     - ``pm_busy``
+     - 1
+     - a width change or initialisation is in progress
+   * - out
+     - ``pm_wake_req``
+     - 1
+     - the link is in standby and the fabric presents a flit
+   * - in
+     - ``cfg_replay_timeout``
+     - 12
+     - replay timer, clocks
+   * - in
+     - ``cfg_nak_repeat``
+     - 12
+     - NAK repeat interval, clocks
+   * - in
+     - ``cfg_drain_timeout``
+     - 12
+     - local drain limit, clocks
+   * - in
+     - ``cfg_width_repeat``
+     - 12
+     - repeat interval of width requests and initialisation, clocks
+   * - out
+     - ``ev_tx_data``
+     - 1
+     - a data flit was sent for the first time
+   * - out
+     - ``ev_tx_replay``
+     - 1
+     - a data flit was sent again by a replay
+   * - out
+     - ``ev_tx_lcf``
+     - 1
+     - an LCF was sent
+   * - out
+     - ``ev_rx_data``
+     - 1
+     - a data flit was accepted in order
+   * - out
+     - ``ev_rx_crc_error``
+     - 1
+     - a flit failed the CRC check
+   * - out
+     - ``ev_nak_sent``
+     - 1
+     - an LCF carrying a NAK was sent
+   * - out
+     - ``ev_replay_timeout``
+     - 1
+     - the replay timer expired
+   * - out
+     - ``ev_width_change``
+     - 1
+     - the transmit width changed
+   * - out
+     - ``ev_link_init``
+     - 1
+     - a far-end initialisation was taken while running
+   * - out
+     - ``ev_dropped``
+     - 7
+     - number of unacknowledged flits dropped, nonzero for one clock
+   * - in
+     - ``scan_en``
+     - 1
+     - scan shift enable
+   * - in
+     - ``test_mode``
+     - 1
+     - holds synchronized resets inactive in shift
+   * - in
+     - ``scan_in``
+     - 8
+     - scan chain inputs
+   * - out
+     - ``scan_out``
+     - 8
+     - scan chain outputs (low in the RTL, stitched in the layout)
+
+The ``ev_*`` outputs are strobes of one clock. Each counts one event, except
+``ev_dropped``, whose value is added to its counter. The ``cfg_*`` inputs are
+static while traffic runs. Values below the minimum in the table of
+`Settings`_ give undefined rates but never lose or reorder flits.
+
+Widths
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - code
+     - width
+     - lanes
+     - ``phy_tx_lane_en``
+     - beats per flit
+   * - 3
+     - full
+     - 16
+     - ``16'hFFFF``
+     - 1
+   * - 2
+     - half
+     - 8
+     - ``16'h00FF``
+     - 2
+   * - 1
+     - quarter
+     - 4
+     - ``16'h000F``
+     - 4
+   * - 0
+     - standby
+     - 0
+     - ``16'h0000``
+     - none
+
+Beat *b* of a flit at a width of *n* lanes carries flit bits
+``16n(b+1)-1 : 16n·b`` on lanes 0 to *n*-1. Lanes that are not enabled are
+driven low. ``phy_tx_lane_en`` always shows the current transmit width, also
+while ``phy_tx_valid`` is low, and changes only between flits. After reset it
+is ``16'hFFFF``.
+
+Flit format
+-----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 255:240
+     - CRC-16 over bits 239:0
+   * - 239:232
+     - ack: sequence number of the last data flit received in order with a good
+       CRC (255 after initialisation)
+   * - 231:224
+     - seq: the flit's sequence number; in an LCF the next sequence number to
+       be sent
+   * - 223:222
+     - class: 0 to 2 for data, 3 for a link control flit (LCF)
+   * - 221:0
+     - payload of a data flit, or the LCF fields below
+
+The CRC is CRC-16/IBM-3740: polynomial ``0x1021``
+(x\ :sup:`16` + x\ :sup:`12` + x\ :sup:`5` + 1), initial value ``0xFFFF``, no
+reflection and no final XOR. The 240 bits are taken from bit 239 down to bit 0.
+For the nine ASCII bytes "123456789" this CRC is ``0x29B1``.
+
+LCF fields
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+     - values
+   * - 221:40
+     - reserved
+     - sent as 0, ignored on receipt
+   * - 39:38
+     - init
+     - 0 none, 1 request, 2 answer, 3 ignored
+   * - 37:36
+     - width value
+     - width code
+   * - 35:33
+     - width message
+     - 0 none, 1 request, 2 acknowledge, 3 refuse, 4 to 7 ignored
+   * - 32
+     - NAK
+     - 1: the receiver asks for a replay
+   * - 31:24
+     - NAK sequence
+     - the sequence number that the receiver expects
+   * - 23:16
+     - credit count, class 2
+     - cumulative returns modulo 256
+   * - 15:8
+     - credit count, class 1
+     - cumulative returns modulo 256
+   * - 7:0
+     - credit count, class 0
+     - cumulative returns modulo 256
+
+Every LCF carries the current credit counts and ack. One LCF can carry a NAK,
+a width message and an initialisation message together.
+
+Fabric transmit port
+--------------------
+
+A flit of class *c* is taken at an edge where ``fab_tx_valid`` and
+``fab_tx_ready[c]`` are both high and payload bits 223:222 equal *c*. The
+fabric may change or withdraw a flit that has not been taken. A payload of
+class 3 is never taken: ready has no bit for it, and the link ignores it.
+
+``fab_tx_ready[c]`` is low:
+
+- in reset and until initialisation with the far end has finished,
+- while a width change drains, waits for its answer or switches, and in
+  standby,
+- from the decode of a NAK or a replay timeout until the replay has caught up
+  with the newest sequence number,
+- when class *c* has no credit, counting a flit taken at the previous edge.
+
+Otherwise it is high, except that the transmitter may also hold it low while
+flits wait to be sent for the first time (it does so at half and quarter width,
+so that the fabric sees the lane rate).
+
+Credits
+~~~~~~~
+
+The far end's receive buffer holds 64 flits. The transmitter keeps a shared
+pool of 52 credits and a reserve of 4 for each class. A class-*c* flit takes a
+pool credit if one is free, else one of class *c*'s reserve. A returned
+class-*c* credit refills class *c*'s reserve up to 4 first, then the pool. The
+transmitter reads returns from the cumulative counts of each good LCF: the
+difference, modulo 256, from the last count seen for that class. The sum of
+the pool, the reserves and the credits held by flits not yet returned is always
+64.
+
+Fabric receive port
+-------------------
+
+``fab_rx_ready[c]`` high at edge *e* allows the link to deliver one class-*c*
+flit at edge *e*+3 (``fab_rx_valid`` high with the payload). The fabric must
+take every delivery. If the receive buffer holds no class-*c* flit that is not
+already being delivered, nothing is delivered for that ready. When several
+classes are ready at one edge, at most one flit is delivered for that edge, and
+the class is chosen in round-robin order (0, 1, 2) starting after the class
+delivered last. Flits of one class are delivered in the order received.
+
+A delivered flit returns one credit of its class: the receiver adds it to its
+cumulative count for the class when the flit is delivered.
+
+PHY ports and the link protocol
+-------------------------------
+
+The link layer runs the same protocol at both ends. The channel between
+``phy_tx_*`` of one end and ``phy_rx_*`` of the other delays every signal by
+the same number of clocks, L, and keeps their order. The specification fixes L
+at 8 clocks.
+
+Transmitter
+~~~~~~~~~~~
+
+- A taken data flit gets the next sequence number (modulo 256), starting at 0
+  after initialisation, and is kept in the replay buffer until acknowledged.
+- The transmitter sends data flits in sequence order. Ack and CRC are added
+  when a flit is sent, so a replayed flit carries the ack that is current when
+  it is sent again.
+- An idle transmitter sends nothing: ``phy_tx_valid`` is low between flits
+  unless a flit follows at once.
+- An LCF is sent, ahead of any data flit, when a NAK, a width message or an
+  initialisation message is pending; when 16 or more credit returns have not
+  been reported; or when credit returns or a new ack value have waited 32 flit
+  slots without being reported. A flit slot is 1, 2 or 4 clocks at full, half
+  or quarter width.
+- A good flit with an ack *a* retires every unacknowledged flit up to and
+  including *a*. An ack that lies outside the window of flits sent is ignored.
+- A NAK with sequence number *s* acknowledges up to *s*-1 and makes the
+  transmitter send again from *s*: go-back-N. A NAK outside the window is
+  ignored. Every NAK is honoured, also one that arrives during a replay.
+- The replay timer restarts whenever the oldest unacknowledged flit changes and
+  runs while any flit is unacknowledged. When it reaches
+  ``cfg_replay_timeout`` clocks, the transmitter sends again from the oldest
+  unacknowledged flit (``ev_replay_timeout``).
+- A NAK flushes the transmit staging at the next flit boundary. A flit already
+  on the lanes is finished first.
+
+Receiver
+~~~~~~~~
+
+A receiver assembles 1, 2 or 4 beats into a flit, following
+``phy_rx_lane_en`` of the flit's first beat. A beat arrives with
+``phy_rx_valid``. A partly assembled flit is discarded if ``phy_rx_valid``
+falls or the lane enables change before its last beat. The receive staging is
+the assembly register alone, because the check takes one flit each clock and
+never stalls.
+
+For each assembled flit:
+
+1. A bad CRC drops the flit (``ev_rx_crc_error``). If no NAK is outstanding,
+   the receiver sends a NAK with the expected sequence number.
+2. A good flit's ack field is used by the transmitter, as above.
+3. A data flit whose seq equals the expected sequence number is written to the
+   receive buffer, and the expected number advances (``ev_rx_data``). This
+   ends an outstanding NAK.
+4. A data flit up to 128 behind the expected number is a duplicate and is
+   dropped without a NAK. Any other data flit is ahead: it is dropped, and if
+   no NAK is outstanding the receiver sends one.
+5. An LCF's credit counts, NAK, width and initialisation messages are taken.
+   An LCF whose seq field is ahead of the expected number shows lost data
+   flits, and starts a NAK as in step 4.
+6. While a NAK is outstanding it is sent again every ``cfg_nak_repeat``
+   clocks.
+
+During initialisation only initialisation messages are taken. Data flits are
+dropped without a NAK.
+
+Initialisation and one-sided reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+After ``rst_n`` the partition runs at full width, holds ``fab_tx_ready`` low
+and sends an LCF with init request every ``cfg_width_repeat`` clocks. It
+leaves initialisation when it receives an init answer.
+
+An end that receives an init request answers it with an LCF carrying init
+answer. If the end is running and has received a flit without an init
+message since its last answer, it first takes the request as a reset of the
+far end:
+
+1. it holds its fabric transmit port off and waits until its receive buffer is
+   empty (the fabric keeps receiving),
+2. it drops every unacknowledged flit (``ev_dropped`` gives the number, with
+   ``ev_link_init``),
+3. it clears its sequence numbers (next 0, expected 0, ack 255), its credits
+   (pool 52, reserves 4) and the credit counts in both directions,
+4. it switches to full width and sends the answer.
+
+A repeated init request that arrives before any flit without an init message
+is answered again and changes nothing else. An init answer received while
+running is ignored.
+
+A reset at one end therefore loses, at that end, the contents of its replay
+buffer, receive buffer and staging, and at the other end the flits that were
+sent but not acknowledged. No flit is delivered twice, and every flit that the
+running end delivers after the reset was sent after it.
+
+Width changes
+~~~~~~~~~~~~~
+
+Width is one setting for both directions of a link.
+
+A grant (a toggle of ``pm_grant_tgl`` with ``pm_grant_width`` = *W*):
+
+1. If *W* is the current width, the grant is done at once.
+2. The end drains: it holds ``fab_tx_ready`` low and waits until every flit is
+   acknowledged and every credit return has been reported. A drain that takes
+   more than ``cfg_drain_timeout`` clocks abandons the grant.
+3. It sends a width request for *W*, and repeats it every
+   ``cfg_width_repeat`` clocks until an answer arrives.
+4. On an acknowledge with width *A* it switches its transmitter to *A* at the
+   next flit boundary. It also takes a change of ``phy_rx_lane_en`` to a width
+   other than its own as an acknowledge of that width. On a refuse it keeps its
+   width.
+5. It ends the grant: it resumes, ``pm_width`` shows the width, and
+   ``pm_done_tgl`` toggles.
+
+A far-end request for *W* makes the end a responder. The agreed width *A* is
+the wider of *W* and ``pm_min_width``.
+
+1. If *A* is the current width, the end acknowledges *A* at once. This also
+   answers a repeated request.
+2. Otherwise it drains as above. It refuses when the drain times out, and when
+   *A* is standby while its receive buffer holds flits.
+3. It sends the acknowledge at its old width, then switches its transmitter to
+   *A*. A responder in standby switches first and sends the acknowledge at *A*.
+
+A responder that is draining for a grant of its own when the request arrives
+gives up its grant (``pm_done_tgl`` toggles with the width reached) and answers
+as a responder. An end that has sent a request and receives a request answers
+with an acknowledge of the wider of the two requests and switches to it. Both
+ends then settle on that width, because each does the same.
+
+A request from standby is sent at the requested width. The far end's receiver
+wakes when it sees lane enables, so the first copies can be lost. The request
+is repeated until answered.
+
+``pm_busy`` is high from the start of an initialisation, a grant or a
+responder's drain until the end runs again. ``pm_wake_req`` is high while the
+width is standby and ``fab_tx_valid`` is high.
+
+Standby
+~~~~~~~
+
+In standby the transmitter sends nothing and ``phy_tx_lane_en`` is 0. The
+receive egress keeps delivering while the receive buffer holds flits. Credit
+returns of flits delivered in standby are reported after the next wake.
+
+Settings
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - setting
+     - unit
+     - reset value at the top
+     - least value
+   * - ``cfg_replay_timeout``
+     - clocks
+     - 1024
+     - 256
+   * - ``cfg_nak_repeat``
+     - clocks
+     - 256
+     - 128
+   * - ``cfg_drain_timeout``
+     - clocks
+     - 2048
+     - 256
+   * - ``cfg_width_repeat``
+     - clocks
+     - 256
+     - 128
+
+Latency
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - from
+     - to
+     - bound
+   * - ``tx_latency_clocks``
+     - the edge at which a flit is taken at the fabric port
+     - the edge at which ``phy_tx_valid`` shows its first beat
+     - 5, at most 6, at full width without contention
+   * - ``nak_replay_clocks``
+     - the edge at which the PHY input register captures the last beat of a
+       flit that carries a NAK
+     - the edge at which ``phy_tx_valid`` shows the first beat of the first
+       replayed flit
+     - 7, at most 8, at every width with the transmitter otherwise idle, and
+       at full width under traffic
+
+Under traffic at half and quarter width the flit already on the lanes is
+finished first, which adds up to 1 or 3 clocks (at most 9 and 11). The
+channel delay L is outside both figures.
+
+Simultaneous events on one resource
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - events in one cycle
+     - outcome
+   * - a fabric take and the decode of a NAK
+     - the flit is taken, numbered and kept; the replay sends it in order
+   * - a fabric take of the last credit of a class and a credit return
+     - the take is counted first; ready may stay high
+   * - a grant during a replay
+     - the drain waits until the replay is acknowledged
+   * - width requests from both ends
+     - both settle on the wider width
+   * - a grant and a far-end request
+     - the end answers the far end and gives up its grant
+   * - a far-end init request and a grant
+     - initialisation first; the grant ends with full width
+   * - a NAK and a replay timeout
+     - the NAK's sequence number wins
+
+Top ports
+---------
+
+The top's ``fab<k>_*`` and ``phy<k>_*`` ports are the ports of partition
+``u_link<k>`` through a port buffer, with the prefix ``fab<k>_`` or ``phy<k>_``
+in place of ``fab_`` or ``phy_``. Link 0 is at the west.
+
+.. list-table::
+   :header-rows: 1
+
+   * - dir
+     - port
+     - width
+     - function
+   * - in
+     - ``link_clk``
+     - 1
+     - link clock, 1.000 ns
+   * - in
+     - ``fab_clk``
+     - 1
+     - fabric clock, 2.000 ns, asynchronous to ``link_clk``
+   * - in
+     - ``link_rst_n``
+     - 1
+     - reset of the link domain, asynchronous assertion, active low
+   * - in
+     - ``fab_rst_n``
+     - 1
+     - reset of the fabric domain, asynchronous assertion, active low
+   * - in
+     - ``ahb_hsel``, ``ahb_hwrite``, ``ahb_hready``
+     - 1
+     - AHB-Lite slave select, write, ready in
+   * - in
+     - ``ahb_haddr``
+     - 12
+     - byte address
+   * - in
+     - ``ahb_htrans``
+     - 2
+     - transfer type
+   * - in
+     - ``ahb_hsize``
+     - 3
+     - transfer size
+   * - in
+     - ``ahb_hwdata``
+     - 32
+     - write data
+   * - out
+     - ``ahb_hrdata``
+     - 32
+     - read data
+   * - out
+     - ``ahb_hreadyout``, ``ahb_hresp``
+     - 1
+     - ready out, response (1 = ERROR)
+   * - in
+     - ``scan_en``, ``test_mode``
+     - 1
+     - scan shift enable, test mode
+   * - in
+     - ``scan_in``
+     - 53
+     - chain 8k+j is chain j of ``u_link<k>``, 48 to 51 the top's ``link_clk``
+       chains, 52 the top's ``fab_clk`` chain
+   * - out
+     - ``scan_out``
+     - 53
+     - as ``scan_in``
+
+Partition connections at the top
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``rst_n``, ``pm_grant_tgl``, ``pm_grant_width``, ``pm_min_width`` and the
+``cfg_*`` settings pass through two register stages from the top's logic to
+every partition, and ``pm_done_tgl``, ``pm_width``, ``pm_busy``,
+``pm_wake_req`` and ``ev_*`` through two stages back. Every link has the same
+stages, so all six see a setting and leave reset at the same edge.
+
+Resets
+~~~~~~
+
+Each reset is synchronized to its own clock, with asynchronous assertion and
+synchronous release. ``test_mode`` holds both synchronized resets inactive.
+
+- ``link_rst_n`` alone resets the six links, the predictors, the coordinator,
+  the counters, the link-domain registers and the link side of the register
+  crossing. Every link initialises again with its far end. While the link
+  domain is in reset, and until the link side has seen the crossing's request
+  low, an AHB access to a link-domain register completes with ERROR. The
+  fabric-domain registers still answer. No fabric port takes a flit while its
+  link is in reset.
+- ``fab_rst_n`` alone resets the AHB port and the fabric side of the register
+  crossing. The links, registers and counters keep running and keep their
+  values. After the release, the fabric side starts no access until it has
+  seen the crossing's acknowledge low, and holds ``ahb_hreadyout`` low
+  meanwhile.
+
+AHB-Lite register port
+----------------------
+
+The port is an AHB-Lite slave in the ``fab_clk`` domain. A transfer starts in
+an address phase with ``ahb_hsel``, ``ahb_htrans[1]`` and ``ahb_hready`` high.
+Only word transfers (``ahb_hsize`` = 2) to word-aligned addresses are
+supported. Any other size or alignment gets a two-cycle ERROR response and
+changes nothing. An address that no register has reads 0 and ignores writes,
+with an OKAY response. A link-domain register access holds ``ahb_hreadyout``
+low while the request crosses to the link domain and its acknowledge returns.
+
+Registers
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 14 10 8 58
+
+   * - offset
+     - name
+     - domain
+     - access
+     - fields
+   * - 0x000
+     - ``ID``
+     - fabric
+     - RO
+     - ``0x524C4C01``
+   * - 0x004
+     - ``RESET_STATUS``
+     - fabric
+     - RO, W1C
+     - [0] link domain in reset (live); [1] a link-domain reset was seen since
+       this bit was last cleared (write 1 to clear); reset value 2'b00
+   * - 0x040
+     - ``CTRL``
+     - link
+     - RW
+     - [0] predictors may change widths (reset 0); [1] predictors may choose
+       standby (reset 0)
+   * - 0x044
+     - ``FLOOR``
+     - link
+     - RW
+     - [6:0] least sum of active lanes over the six links, 0 to 96 (reset 0)
+   * - 0x048
+     - ``PRED_WINDOW``
+     - link
+     - RW
+     - [2:0] window of 256·2\ :sup:`v` clocks (reset 2, 1024 clocks)
+   * - 0x04C
+     - ``PRED_THRESH``
+     - link
+     - RW
+     - [7:0] high and [15:8] low threshold, in 256ths (reset 0xC0 and 0x40)
+   * - 0x050
+     - ``REPLAY_TIMEOUT``
+     - link
+     - RW
+     - [11:0] ``cfg_replay_timeout`` (reset 1024)
+   * - 0x054
+     - ``NAK_REPEAT``
+     - link
+     - RW
+     - [11:0] ``cfg_nak_repeat`` (reset 256)
+   * - 0x058
+     - ``DRAIN_TIMEOUT``
+     - link
+     - RW
+     - [11:0] ``cfg_drain_timeout`` (reset 2048)
+   * - 0x05C
+     - ``WIDTH_REPEAT``
+     - link
+     - RW
+     - [11:0] ``cfg_width_repeat`` (reset 256)
+   * - 0x080 + 4k
+     - ``LINK_STATUS`` k
+     - link
+     - RO
+     - [1:0] ``pm_width``; [2] ``pm_busy``; [3] ``pm_wake_req``; [5:4] minimum
+       width given to the link; [7:6] width wanted by the predictor; k = 0 to 5
+   * - 0x0A0 + 4k
+     - ``WIDTH_REQ`` k
+     - link
+     - RW
+     - [1:0] width; [2] pending. Writing 1 to [2] asks for that width. The bit
+       reads 1 until the coordinator grants the request.
+   * - 0x0C0
+     - ``SOCKET_STATUS``
+     - link
+     - RO
+     - [6:0] sum of active lanes; [8] a grant is outstanding
+   * - 0x100 + 0x40k + 4i
+     - ``COUNT`` k, i
+     - link
+     - RW
+     - 32-bit event counter i of link k; a write of any value clears it
+
+The counters of each link, i = 0 to 9, count ``ev_tx_data``, ``ev_tx_replay``,
+``ev_tx_lcf``, ``ev_rx_data``, ``ev_rx_crc_error``, ``ev_nak_sent``,
+``ev_replay_timeout``, ``ev_width_change``, ``ev_link_init``, and the sum of
+``ev_dropped``. They wrap at 2\ :sup:`32`.
+
+Predictors and coordinator
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each predictor counts, over each window, the data flits sent
+(``ev_tx_data`` or ``ev_tx_replay``) and received (``ev_rx_data``) by its
+link, and takes the larger count as the load. The capacity of a window at
+full, half and quarter width is the window, a half and a quarter of it. At the
+end of each window, at current width *w*:
+
+- above the high threshold of *w*'s capacity, and *w* below full: want *w*+1;
+- below the low threshold of the next narrower width's capacity, and *w* half
+  or full: want *w*-1;
+- no load at quarter width, with standby allowed in ``CTRL``: want standby;
+- otherwise want *w*.
+
+The coordinator's target for link k is a pending ``WIDTH_REQ`` k, else the
+predictor's width when ``CTRL[0]`` is set, else none. It grants one change at a
+time and waits for its ``pm_done_tgl`` before the next. It grants:
+
+1. a wake (full width) to the lowest-numbered link with ``pm_wake_req``, first;
+2. otherwise a change to a target, in round-robin order from the link after
+   the last grant, to a link that is not busy, never below the link's minimum
+   width and never a narrowing that would take the sum of active lanes below
+   ``FLOOR``. A request that the floor forbids stays pending.
+
+Each link's minimum width is its own width if the sum of the lanes of the
+lower-numbered links is below ``FLOOR``, else standby. So the minimums add up
+to at least the floor whenever the widths do. The minimums are held while a
+grant is outstanding or a link is busy.
+
+Simultaneous register events
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - events in one cycle
+     - outcome
+   * - a counter increment and a clear by write
+     - the counter takes the increment (the old count is cleared, the event is
+       counted)
+   * - an AHB write to ``WIDTH_REQ`` k and the coordinator granting it
+     - the write wins: the new request stays pending
+   * - an AHB access and a ``link_rst_n`` assertion
+     - the access completes with ERROR and changes nothing, or completes
+       normally if the link side had already acknowledged it
+   * - two AHB accesses back to back
+     - in order; the second waits for the first's acknowledge to fall

@@ -1,0 +1,244 @@
+Rheine-LL design plan
+=====================
+
+Rheine-LL is the link layer for the six socket links of a server processor.
+Each link is one partition, ``rll_link``, which we harden once and place six
+times in a row. The top, ``rll_top``, holds the traffic predictors, the width
+coordinator, the event counters and the AHB-Lite register port. The kit is
+ASAP7 and the link clock runs at 1.0 GHz, so one 256-bit flit per clock in each
+direction is 256 Gb/s at full width.
+
+This plan is the specification together with the floorplan and clocking. What
+is seen at the ports and registers is in the interface specification
+(doc/interface.rst), which a testbench can check against.
+
+Levels, clocks and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - name
+   * - partition, top
+     - ``rll_link``, ``rll_top`` (instances ``u_link0`` to ``u_link5``, link 0
+       at the west)
+   * - link clock
+     - ``link_clk``, 1.000 ns in ``func``, 10 ns in ``shift``
+   * - fabric clock
+     - ``fab_clk``, 2.000 ns in ``func``, 10 ns in ``shift``, asynchronous to
+       ``link_clk``
+   * - modes
+     - ``func`` and ``shift`` (scan shift, ``scan_en`` = 1)
+   * - resets
+     - ``link_rst_n`` and ``fab_rst_n`` at the top, ``rst_n`` at the partition
+   * - sizing parameter
+     - ``STAGE_DEPTH``, flits of transmit staging, range 2 to 6
+
+The link clock is the 16 GT/s lane rate divided by 16, from the PHYs' shared
+transmit PLL. Signoff is at SS (0.63 V, 100 C) for setup and at SS and FF for
+hold.
+
+Partition units
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - function
+   * - ``rll_tx_ingress``
+     - fabric port, per-class ready, credit check and update in one cycle,
+       sequence number assignment
+   * - ``rll_crc16``
+     - CRC-16 over 240 bits, one instance in each path
+   * - ``rll_replay``
+     - replay buffer control over four 128x64 SRAMs, retire on ack,
+       go-back-N on NAK, replay timer
+   * - ``rll_tx_select``
+     - picks an LCF, a replayed flit or a new flit for each slot and attaches
+       the current ack
+   * - ``rll_tx_conv``
+     - adds the CRC, stages up to ``STAGE_DEPTH`` flits and spreads each flit
+       over 1, 2 or 4 beats
+   * - ``rll_rx_conv``
+     - assembles 1, 2 or 4 beats into a flit, lane-enable detect
+   * - ``rll_rx_check``
+     - CRC check, sequence check, ack and NAK state, LCF decode
+   * - ``rll_rx_buffer``
+     - 64-flit receive buffer over four 64x64 SRAMs, per-class linked lists,
+       per-class egress, credit return counts
+   * - ``rll_psc``
+     - power-state controller: initialisation, drain, width switch, standby,
+       resume, clock enables
+   * - wrappers
+     - ``rll_sram_128x64``, ``rll_sram_64x64``, ``rll_clock_gate``,
+       ``rll_sync``, ``rll_reset_sync``
+
+Transmit pipeline
+~~~~~~~~~~~~~~~~~
+
+The fabric latency runs from the edge that takes a flit to the edge at which
+the PHY output register shows its first beat. The NAK latency runs from the
+edge at which the PHY input register captures the last beat of a flit that
+carries a NAK to the edge at which the PHY output register shows the first
+beat of the first replayed flit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - fabric path
+     - NAK path
+   * - 0
+     - fabric input register
+     - PHY input register
+   * - 1
+     - credit taken, seq assigned
+     - flit assembled
+   * - 2
+     - write to the replay SRAMs
+     - CRC check, LCF decode
+   * - 3
+     - transmit select (bypass of the write stage), current ack attached
+     - replay pointer set, SRAM read address
+   * - 4
+     - CRC, converter (bypass when empty)
+     - SRAM read
+   * - 5
+     - PHY output register
+     - transmit select, current ack attached
+   * - 6
+     - spare
+     - CRC, converter
+   * - 7
+     -
+     - PHY output register
+   * - 8
+     -
+     - spare
+
+The replay buffer is also the transmit queue. A flit is written at edge 2 to
+the entry given by the low seven bits of its sequence number, and the select
+sends flits from a send pointer. When the send pointer reaches the flit being
+written, the select takes it from the write stage's register (bypass).
+Otherwise it reads the SRAMs two edges ahead. Since every unacknowledged flit
+holds one of 64 credits, at most 64 entries are live, and the entry being read
+is never the one being written in the same cycle.
+
+The transmit select issues a flit only when the converter can start it at the
+next flit boundary. So the staging holds only flits that were already past the
+select when the lane rate fell or a switch began, and neither latency nor
+throughput depends on ``STAGE_DEPTH``. A NAK flushes the staging at the next
+flit boundary. Every data flit in it is in the replay buffer at or after the
+NAKed sequence number, and an LCF in it loses nothing, because its counts are
+cumulative and NAKs, width messages and initialisation messages are repeated.
+
+The replay SRAMs hold payload and seq only. Ack and CRC are added when a flit
+is sent, so a replayed flit never carries an old ack that could alias into the
+window after the sequence number wraps.
+
+Receive pipeline
+~~~~~~~~~~~~~~~~
+
+The PHY input register takes each beat. The converter assembles the flit
+(edge 1), the check computes the CRC and decodes the flit (edge 2), and the
+accepted data flit is written to the receive buffer (edge 3). The check never
+stalls, so the receive staging is the assembly register alone.
+
+The receive buffer keeps one linked list per class in one store of 64 entries.
+Head, tail and next pointers and the free list are registers, and the payloads
+are in the SRAMs. ``fab_rx_ready[c]`` is registered at edge *e*, the egress
+picks a class and registers the read address at *e*+1, the SRAMs read at *e*+2
+and the output register shows the flit at *e*+3.
+
+Credit loop
+-----------
+
+The credit loop runs from a credit taken at the ingress to its return being
+usable again. With one class saturating and the fabric always ready, it is
+about 34 + 2L clocks, where L is the PHY and channel delay in each direction.
+16 of those clocks are the return threshold of the LCF. With L fixed at 8
+clocks the loop is about 50 clocks, within the 56 credits that one class can
+hold (pool 52 plus its reserve 4). L can grow to 11 clocks before one class
+alone falls below full rate.
+
+An LCF is sent when 16 returns are waiting, so with both directions saturated
+16 data flits go in every 17 slots: about 941 data flits per 1000 clocks at
+full width. The 256 Gb/s of the requirements is the raw flit rate, LCF slots
+included. The LCF wait timer counts flit slots, not clocks, so the data rate is
+the same fraction of the lane rate at every width.
+
+Because every unacknowledged flit holds a credit, at most 64 flits are
+unacknowledged, and at most half of the 128-entry replay buffer is live. The
+requirements fix its size.
+
+Widths, standby and initialisation
+----------------------------------
+
+The rules are in the interface specification. In short, the coordinator grants
+a change to one link, the link drains and asks its far end, the far end decides
+with the wider of the request and its minimum width, and both ends switch at a
+flit boundary and resume. The coordinator gives every link a minimum width so
+that a change asked for by a far end can never take the socket below the
+floor.
+
+In standby the transmit path and the receive converter and check are clock
+gated. The controller, the lane-enable detect, the receive egress and the
+register interface stay clocked, and the receive egress keeps its clock while
+its buffer holds flits. An end whose receive buffer is not empty refuses
+standby.
+
+The width, initialisation and replay rules were model-checked before the RTL
+of ``rll_replay``, ``rll_rx_check`` and ``rll_psc`` was written (see
+`Protocol model check`_).
+
+Top units
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - function
+   * - ``rll_predict`` (six)
+     - load over a programmed window, high and low thresholds, wanted width
+   * - ``rll_coord``
+     - one grant at a time, wakes first, floor, minimum widths
+   * - ``rll_counters``
+     - ten 32-bit event counters for each link
+   * - ``rll_ahb_port``
+     - AHB-Lite slave in the ``fab_clk`` domain, 32-bit data, 4 KB
+   * - ``rll_reg_cdc``
+     - four-phase request and acknowledge to the ``link_clk`` domain, address
+       and data held stable while the request is high
+   * - ``rll_regs``
+     - control, floor, thresholds, timers and status in the ``link_clk``
+       domain
+   * - ``rll_pipe``
+     - the two register stages between the top logic and each partition
+
+Each side of the register crossing leaves reset in the return-to-zero phase.
+The link side takes no request until it has seen the request low, and the
+fabric side starts no access until it has seen the acknowledge low.
+
+Test
+----
+
+Every register is a scan flop except the reset synchronizers' and the
+synchronizers' first stages. ASAP7 scan flops have no asynchronous reset, so
+the RTL uses synchronous resets everywhere else. A partition has eight chains.
+The top has four ``link_clk`` chains and one ``fab_clk`` chain, and brings each
+partition's chains out to its own ports. Clock gates take ``scan_en`` as their
+test enable. In ``shift`` mode ``test_mode`` holds the synchronized resets
+inactive.
+
+Protocol model check
+--------------------
+
+To be completed with the models' results.
+
+Floorplan, power and budgets
+----------------------------
+
+To be completed with the derivations.
