@@ -1,0 +1,121 @@
+Design review
+=============
+
+The plan was reviewed before any design work against the requirements alone.
+Each finding below is a fault shown with a failing case. The table gives the
+fix that went into the plan and the test or run that covers it. Bench runs are
+named by their plusargs (``test=NAME``) in the partition bench (tb/link) or the
+top bench (tb/top).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - Standby granted while the far fabric holds receive ready low with ten
+       flits buffered. Both drains finish, the egress is gated and the flits
+       are never delivered.
+     - high
+     - The receive egress keeps its clock while its buffer holds flits, and an
+       end whose receive buffer is not empty refuses standby.
+     - partition ``test=standby``; top ``test=standby``
+   * - R2
+     - One end resets to sequence 0 while the other expects 137 and holds
+       unacknowledged flits 70 to 89. Each NAKs outside the other's window and
+       a credit count of 0 reads as 106 new credits.
+     - high
+     - Initialisation LCF after reset, answered by the far end, which drops and
+       counts its replay window and clears its sequence numbers and credits.
+     - partition ``test=reset_far`` and ``test=reset_near``; top
+       ``test=link_reset``; message model (doc/model_check.rst)
+   * - R3
+     - Floor of 64 lanes with six links at full width; the far ends of three
+       links narrow to quarter and the socket falls to 60 lanes.
+     - high
+     - The coordinator gives every link a minimum width, the minimums add up to
+       the floor, and a responder acknowledges the wider of the request and its
+       minimum.
+     - top ``test=coord``; partition ``test=widths``
+   * - R4
+     - An idle transmitter at half width fills the staging with filler flits,
+       so a new flit waits 13 clocks, and 9 after widening to full.
+     - high
+     - An idle transmitter sends nothing, and the select issues a flit only
+       when the converter can start it at the next flit boundary.
+     - partition ``test=latency`` at ``STAGE_DEPTH`` 2, 4 and 6 (make
+       bench-depth for 2 and 6)
+   * - R5
+     - A NAK at quarter width waits behind four staged flits and the flit on
+       the lanes, so the replay leaves at about edge 26.
+     - high
+     - A NAK flushes the transmit staging at the next flit boundary. The
+       figures under traffic at half and quarter width are specified.
+     - partition ``test=latency`` at every width, idle and loaded
+   * - R6
+     - A flit first sent with ack 99 is replayed after a lost NAK and a
+       256-clock timer, when the receiver's window is 335 to 374; 99 aliases
+       to 355 and retires flits never acknowledged.
+     - high
+     - The replay SRAMs hold payload and seq only; ack and CRC are added when
+       a flit is sent.
+     - partition ``test=errors`` (replay timeout across a wrap)
+   * - R7
+     - The kit's SRAM Verilog has one address and ORs writes, so a read and a
+       write to different entries in one clock give wrong data.
+     - high
+     - Wrappers with the Liberty pin set and the project's own 1R1W model with
+       overwrite and registered read.
+     - partition ``test=workload`` (over 128 and 64 flits through the
+       buffers); the sign-off macro check
+   * - R8
+     - About 5 W/mm\ :sup:`2` over the partitions gives about 4.1% of drop with
+       bumps 50 um apart, over the top's 2.0% and the whole 3%.
+     - high
+     - IR split 0.5% partition and 2.5% top, bumps at most 35 um apart per
+       rail, and the top's sign-off run fed at the bumps.
+     - sign-off ir check at each level (not yet run)
+   * - R9
+     - The requester's drain timer expires just before a late acknowledgement
+       arrives, so the two ends run different widths.
+     - medium
+     - The timer covers only the local drain. Once a request is sent, only the
+       far end decides.
+     - partition ``test=widths`` (late acknowledgement); message model
+   * - R10
+     - A 1 ns ``link_rst_n`` pulse during an AHB write: the link side leaves
+       reset with the request high and performs the write after an ERROR.
+     - medium
+     - Each side leaves reset in the return-to-zero phase and waits to see the
+       other side's signal low.
+     - top ``test=link_reset`` and ``test=fab_reset``
+   * - R11
+     - With one class saturating, the loop of 34 + 2L clocks leaves room only
+       for L up to 11, and the plan named no L.
+     - medium
+     - The specification fixes L at 8 clocks, which the bench channel uses.
+     - partition ``test=one_class`` and ``test=workload``
+   * - R12
+     - A 32-clock LCF timer spans only 8 flit slots at quarter width, so only
+       7 of 8 slots carry data.
+     - medium
+     - The timer counts flit slots.
+     - partition ``test=widths`` (rate at each width)
+   * - R13
+     - Placement times the SRAM clock pins with ideal clocks and misses the
+       60 ps that the write paths lose after the clock tree.
+     - medium
+     - The constraints before the clock tree give the SRAM clock pins a
+       latency of -60 ps.
+     - partition SDC; stage-margin table (not yet run)
+   * - R14
+     - Receive SRAM pairs oriented like the replay pairs cross about 256 wires
+       in each 6 um channel.
+     - medium
+     - The receive pairs are mirrored in Y so that their read pins face north.
+     - floorplan check (macro orientation); global-route congestion map of
+       the partition (not yet run)
