@@ -1,0 +1,205 @@
+# Outline, SRAM band, keep-outs, taps and pins
+
+source $::env(FLOW_DIR)/load.tcl
+set dbu [$block getDbUnitsPerMicron]
+foreach lib [[ord::get_db] getLibs] {
+  set site [$lib findSite asap7sc7p5t]
+  if {$site ne "NULL"} {
+    break
+  }
+}
+set site_width [expr {[$site getWidth] / double($dbu)}]
+set row_height [expr {[$site getHeight] / double($dbu)}]
+
+# Area after scan insertion
+# The flops are swapped for their scan twins only after this stage, so each
+# is counted here at its twin's size.
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set twin [scan_twin $inst]
+  if {$twin ne ""} {
+    set master $twin
+  }
+  set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+  } else {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+
+# Outline
+set core_height [expr {floor(($die_height - 2 * $core_margin) / $row_height) * $row_height}]
+set core_width [expr {($cell_area + $macro_area) / $target_utilization / $core_height}]
+set core_width [expr {ceil($core_width / $site_width) * $site_width}]
+set die_width [expr {$core_width + 2 * $core_margin}]
+set die_top [expr {$core_height + 2 * $core_margin}]
+initialize_floorplan -site asap7sc7p5t \
+  -die_area [list 0 0 $die_width $die_top] \
+  -core_area [list $core_margin $core_margin [expr {$core_margin + $core_width}] [expr {$core_margin + $core_height}]]
+source $platform/openRoad/make_tracks.tcl
+suppress_message PPL 70
+set_routing_layers -signal $signal_bottom-$signal_top -clock $clock_layers
+puts [format "floorplan: cells %.1f um2, macros %.1f um2, core %.2f x %.2f um, die %.2f x %.2f um, utilization %.2f%%" \
+  $cell_area $macro_area $core_width $core_height $die_width $die_top \
+  [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
+
+# SRAM band
+# A pair is two macros with their pin edges facing across the pin channel.
+# Replay pairs keep the read data at the south end of the pin edge (R0 and MY),
+# receive pairs are mirrored in Y so that read data comes out at the north end.
+set replay [lsort -dictionary [lmap cell [get_cells -filter "ref_name == $replay_macro" *] {get_full_name $cell}]]
+set receive [lsort -dictionary [lmap cell [get_cells -filter "ref_name == $receive_macro" *] {get_full_name $cell}]]
+if {[llength $replay] != 4 || [llength $receive] != 4} {
+  error "floorplan: expected four $replay_macro and four $receive_macro, found [llength $replay] and [llength $receive]"
+}
+set pairs [list \
+  [list [lindex $replay 0] MY [lindex $replay 1] R0] \
+  [list [lindex $replay 2] MY [lindex $replay 3] R0] \
+  [list [lindex $receive 0] R180 [lindex $receive 1] MX] \
+  [list [lindex $receive 2] R180 [lindex $receive 3] MX]]
+
+set band_y [expr {$core_margin + $band_centre * $core_height}]
+set pair_widths {}
+foreach pair $pairs {
+  set master [[$block findInst [lindex $pair 0]] getMaster]
+  lappend pair_widths [expr {2 * [$master getWidth] / double($dbu) + $pin_channel}]
+}
+set gap [expr {($core_width - [tcl::mathop::+ {*}$pair_widths]) / ([llength $pairs] + 1)}]
+if {$gap < 2 * [lindex $macro_halo 0] + 1.0} {
+  error "floorplan: the band leaves gaps of [format %.2f $gap] um between pairs"
+}
+
+set x [expr {$core_margin + $gap}]
+set channels {}
+foreach pair $pairs pair_width $pair_widths {
+  foreach {name orient} $pair side {west east} {
+    set master [[$block findInst $name] getMaster]
+    set width [expr {[$master getWidth] / double($dbu)}]
+    set height [expr {[$master getHeight] / double($dbu)}]
+    set macro_x [expr {$side eq "west" ? $x : $x + $width + $pin_channel}]
+    set macro_y [expr {$band_y - $height / 2}]
+    set macro_x [expr {round($macro_x / $site_width) * $site_width}]
+    place_macro -macro_name $name -location [list $macro_x $macro_y] -orientation $orient
+  }
+  set west [[$block findInst [lindex $pair 0]] getBBox]
+  set east [[$block findInst [lindex $pair 2]] getBBox]
+  lappend channels [list [$west xMax] [expr {min([$west yMin], [$east yMin])}] \
+    [$east xMin] [expr {max([$west yMax], [$east yMax])}]]
+  set x [expr {$x + $pair_width + $gap}]
+}
+
+# Macro legality
+set macros [lmap inst [$block getInsts] {expr {[[$inst getMaster] isBlock] ? $inst : [continue]}}]
+set core_box [$block getCoreArea]
+foreach inst $macros {
+  set box [$inst getBBox]
+  if {[$box xMin] < [$core_box xMin] || [$box yMin] < [$core_box yMin] ||
+      [$box xMax] > [$core_box xMax] || [$box yMax] > [$core_box yMax]} {
+    error "floorplan: macro [$inst getName] lies outside the core"
+  }
+  $inst setPlacementStatus FIRM
+  foreach other $macros {
+    if {$other eq $inst} {
+      continue
+    }
+    set obox [$other getBBox]
+    if {[$box xMin] < [$obox xMax] && [$obox xMin] < [$box xMax] &&
+        [$box yMin] < [$obox yMax] && [$obox yMin] < [$box yMax]} {
+      error "floorplan: macros [$inst getName] and [$other getName] overlap"
+    }
+  }
+  puts [format "floorplan: %-28s %-6s at %8.3f %8.3f" [$inst getName] [$inst getOrient] \
+    [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]]
+}
+
+# Pin channels
+# The channel between a pair is left to the macro pins' wires, so it gets no
+# rows and a hard blockage for the global placer.
+set halo_y [expr {round([lindex $macro_halo 1] * $dbu)}]
+foreach channel $channels {
+  lassign $channel x1 y1 x2 y2
+  set y1 [expr {$y1 - $halo_y}]
+  set y2 [expr {$y2 + $halo_y}]
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMax] <= $y1 || [$box yMin] >= $y2 || [$box xMax] <= $x1 || [$box xMin] >= $x2} {
+      continue
+    }
+    set row_site [$row getSite]
+    set step [$row_site getWidth]
+    set name [$row getName]
+    set orient [$row getOrient]
+    set row_x [$box xMin]
+    set row_end [$box xMax]
+    set row_y [$box yMin]
+    odb::dbRow_destroy $row
+    set west_sites [expr {($x1 - $row_x) / $step}]
+    if {$west_sites > 0} {
+      odb::dbRow_create $block ${name}_w $row_site $row_x $row_y $orient HORIZONTAL $west_sites $step
+    }
+    set east_x [expr {$row_x + (($x2 - $row_x + $step - 1) / $step) * $step}]
+    set east_sites [expr {($row_end - $east_x) / $step}]
+    if {$east_sites > 0} {
+      odb::dbRow_create $block ${name}_e $row_site $east_x $row_y $orient HORIZONTAL $east_sites $step
+    }
+  }
+  create_blockage -region [list [expr {$x1 / double($dbu)}] [expr {$y1 / double($dbu)}] \
+    [expr {$x2 / double($dbu)}] [expr {$y2 / double($dbu)}]]
+}
+
+# Taps
+tapcell -distance 25 \
+  -tapcell_master TAPCELL_ASAP7_75t_R \
+  -endcap_master TAPCELL_ASAP7_75t_R \
+  -halo_width_x [lindex $macro_halo 0] \
+  -halo_width_y [lindex $macro_halo 1]
+
+# Pins
+# Pins go on the layer's tracks, spread evenly over their stretch of edge.
+set layer [$tech findLayer $pin_layer]
+set track_grid [$block findTrackGrid $layer]
+set track_origin [expr {[lindex [$track_grid getGridPatternX 0] 0] / double($dbu)}]
+set track_pitch [expr {[lindex [$track_grid getGridPatternX 0] 2] / double($dbu)}]
+set middle [expr {$die_width / 2}]
+set edge_end [expr {$die_width - $core_margin}]
+set stretches [dict create \
+  north_west [list $core_margin [expr {$middle - $control_width / 2}] $die_top] \
+  north_mid  [list [expr {$middle - $control_width / 2}] [expr {$middle + $control_width / 2}] $die_top] \
+  north_east [list [expr {$middle + $control_width / 2}] $edge_end $die_top] \
+  south_west [list $core_margin $middle 0] \
+  south_east [list $middle $edge_end 0]]
+
+set placed_ports {}
+foreach {group patterns} $pin_groups {
+  lassign [dict get $stretches $group] start end edge_y
+  set ports {}
+  foreach pattern $patterns {
+    foreach port [lsort -dictionary [lmap p [get_ports $pattern] {get_full_name $p}]] {
+      if {[lsearch -exact $placed_ports $port] < 0} {
+        lappend ports $port
+        lappend placed_ports $port
+      }
+    }
+  }
+  set pitch [expr {($end - $start) / [llength $ports]}]
+  if {$pitch < 2 * $track_pitch} {
+    error "floorplan: $group holds [llength $ports] pins in [format %.1f [expr {$end - $start}]] um"
+  }
+  set index 0
+  foreach port $ports {
+    set pin_x [expr {$start + $pitch * ($index + 0.5)}]
+    set pin_x [expr {$track_origin + round(($pin_x - $track_origin) / $track_pitch) * $track_pitch}]
+    place_pin -pin_name $port -layer $pin_layer -location [list $pin_x $edge_y] -force_to_die_boundary
+    incr index
+  }
+  puts [format "floorplan: %-10s %4d pins, pitch %.3f um" $group [llength $ports] $pitch]
+}
+set loose [lmap p [get_ports *] {expr {[lsearch -exact $placed_ports [get_full_name $p]] < 0 ? [get_full_name $p] : [continue]}}]
+if {[llength $loose] > 0} {
+  error "floorplan: ports in no pin group: $loose"
+}
+
+save_stage

@@ -1,0 +1,73 @@
+# Views, design and constraints shared by every stage
+
+source $::env(PNR_TECH)/tech.tcl
+source $::env(PNR_CFG)
+set platform $::env(PLATFORM_DIR)
+set_thread_count $::env(PNR_THREADS)
+
+# Slow corner views
+foreach lib $tech_lib_slow {
+  read_liberty $lib
+}
+foreach lib $macro_libs {
+  read_liberty $lib
+}
+
+# Design
+if {$::env(PNR_IN) eq ""} {
+  read_lef $tech_lef
+  foreach lef $tech_cell_lefs {
+    read_lef $lef
+  }
+  foreach lef $macro_lefs {
+    read_lef $lef
+  }
+  read_verilog $::env(PNR_NETLIST)
+  link_design $design
+} else {
+  read_db $::env(PNR_IN)
+}
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+
+# Constraints
+# A constraint that names nothing only warns in the timer, so the read is
+# captured and any warning stops the stage.
+set SIGNOFF_MODE flow
+tee -variable sdc_log [list read_sdc $::env(PNR_SDC)]
+foreach line [split $sdc_log "\n"] {
+  if {[regexp {^(Warning|Error)} $line]} {
+    error "constraints: $line"
+  }
+}
+
+# Wires and cells
+source $platform/setRC.tcl
+set_dont_use $tech_dont_use
+lassign $tech_layers($design) signal_bottom signal_top
+if {$::env(PNR_IN) ne ""} {
+  set_routing_layers -signal $signal_bottom-$signal_top -clock $clock_layers
+}
+
+# Scan twins
+# A DFFHQN flop becomes the SDFH flop of the same drive and threshold flavour.
+# Synchronizer flops keep their plain flop.
+proc scan_twin {inst} {
+  set name [[$inst getMaster] getName]
+  if {![regexp {^DFFHQNx([123])_ASAP7_75t_(R|L|SL)$} $name -> drive flavour]} {
+    return ""
+  }
+  foreach pattern $::synchronizer_patterns {
+    if {[string match $pattern [$inst getName]]} {
+      return ""
+    }
+  }
+  return [[ord::get_db] findMaster SDFHx${drive}_ASAP7_75t_$flavour]
+}
+
+proc save_stage {} {
+  write_db $::env(PNR_OUT)
+  if {[info exists ::env(PNR_DEF)] && $::env(PNR_DEF) ne ""} {
+    write_def $::env(PNR_DEF)
+  }
+}

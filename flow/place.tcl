@@ -1,0 +1,44 @@
+# Timing-driven placement, electrical repair and legalization
+
+source $::env(FLOW_DIR)/load.tcl
+set reports $::env(PNR_REPORTS)
+
+# Constraint checks
+# An unconstrained endpoint, a clock that reaches nothing or a loop stops the
+# flow here, before any time goes into placement.
+tee -variable setup_log {check_setup -verbose}
+if {[string trim $setup_log] ne ""} {
+  puts $setup_log
+  error "place: check_setup found gaps in the constraints"
+}
+
+# Placement
+global_placement -timing_driven -skip_initial_place -density $place_density
+estimate_parasitics -placement
+repair_design
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+# Supply pins of new cells
+global_connect
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+      error "place: supply pin [$inst getName]/[[$iterm getMTerm] getName] is unconnected"
+    }
+  }
+}
+
+save_stage
+
+# Reports
+estimate_parasitics -placement
+tee -file $reports/place_timing.rpt {report_checks -path_delay max -group_path_count 20 -format full_clock_expanded -fields {slew cap fanout}}
+tee -append -file $reports/place_timing.rpt {report_checks -path_delay min -group_path_count 5}
+tee -file $reports/place_summary.rpt {report_worst_slack -max}
+tee -append -file $reports/place_summary.rpt {report_worst_slack -min}
+tee -append -file $reports/place_summary.rpt {report_tns}
+tee -append -file $reports/place_summary.rpt {report_design_area}
+tee -append -file $reports/place_summary.rpt {report_check_types -max_slew -max_capacitance -max_fanout -violators}
+tee -append -file $reports/place_summary.rpt {report_cell_usage}

@@ -1,0 +1,61 @@
+# rll_link: one link partition
+
+set design rll_link
+
+# Outline
+# The height is fixed so that six partitions and the two port strips fit the
+# top's 107 um row; the width follows from the utilization.
+set target_utilization 0.56
+set die_height 85.05
+set core_margin 1.08
+
+# SRAM band
+# Replay pairs fill the west half and receive pairs the east half. Each pair
+# faces a pin channel of its own, and the band centre sits a little north of
+# the core centre because the converters and their staging lie south of it.
+set replay_macro fakeregfile_128x64
+set receive_macro fakeregfile_64x64
+set pin_channel 6.0
+set band_centre 0.53
+set macro_halo {1.0 1.0}
+
+# Pins
+# Each group is spread evenly over its stretch of edge, buses in bit order from
+# west to east. The control group takes the middle of the north edge.
+set pin_layer M5
+set control_width 16.0
+set pin_groups {
+  north_west {fab_tx_ready fab_tx_valid fab_tx_payload}
+  north_mid  {link_clk rst_n test_mode scan_en scan_in scan_out pm_grant_tgl pm_grant_width pm_min_width pm_done_tgl pm_width pm_busy pm_wake_req ev_* cfg_*}
+  north_east {fab_rx_valid fab_rx_payload fab_rx_ready}
+  south_west {phy_tx_valid phy_tx_lane_en phy_tx_data}
+  south_east {phy_rx_valid phy_rx_lane_en phy_rx_data}
+}
+
+# Power grid
+set grid_top_layer M6
+set core_strap_pitch 5.4
+set band_strap_pitch 2.16
+
+# Scan
+set scan_chains 8
+set scan_enable scan_en
+set scan_in_port scan_in
+set scan_out_port scan_out
+set synchronizer_patterns {*u_*sync*}
+set scan_leaf_buffer BUFx4_ASAP7_75t_R
+set scan_leaf_fanout 24
+set scan_middle_buffer BUFx8_ASAP7_75t_R
+set scan_middle_fanout 16
+
+# Placement
+set place_density 0.60
+
+# Routing
+# The signal layers come from the technology set-up. Clock nets keep off the
+# crowded lower layers.
+set clock_layers M4-M6
+
+# Views
+set macro_lefs [list $::env(PLATFORM_DIR)/lef/fakeregfile_128x64.lef $::env(PLATFORM_DIR)/lef/fakeregfile_64x64.lef]
+set macro_libs [list $::env(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib $::env(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib]
