@@ -1,0 +1,87 @@
+# Layout stages of rll_link and rll_top, run by laypnr
+#
+# Each stage reads the database of the one before and writes its own under
+# build/pnr/BLOCK, so make restarts from the first stage whose inputs changed.
+# make pnr-link-place runs what is out of date; make pnr-link-from-3_scan redoes
+# the stages from the scan swap on.
+
+LAYPNR ?= laypnr
+OPENROAD ?= openroad
+PNR_THREADS ?= 8
+PNR_BUILD ?= build/pnr
+PNR_TECH ?= build/tech
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+
+PNR_LINK_NETLIST ?= build/synth/rll_link/synth.v
+PNR_LINK_SDC ?= constraints/rll_link.sdc
+PNR_LINK_DIR := $(PNR_BUILD)/rll_link
+
+PNR_STAGES := 1_floorplan 2_pdn 3_scan 4_stitch 5_place
+pnr_script_1_floorplan := flow/floorplan.tcl
+pnr_script_2_pdn := flow/pdn.tcl
+pnr_script_3_scan := flow/scan_swap.tcl
+pnr_script_4_stitch := flow/scan_stitch.tcl
+pnr_script_5_place := flow/place.tcl
+pnr_previous_2_pdn := 1_floorplan
+pnr_previous_3_scan := 2_pdn
+pnr_previous_4_stitch := 3_scan
+pnr_previous_5_place := 4_stitch
+
+# One stage: $(1) block, $(2) folder, $(3) netlist, $(4) constraints, $(5) stage
+define pnr_stage
+$(2)/$(5).odb: $(pnr_script_$(5)) flow/load.tcl flow/$(1).cfg.tcl $(PNR_TECH)/tech.tcl $(4) \
+    $(if $(pnr_previous_$(5)),$(2)/$(pnr_previous_$(5)).odb,$(3))
+	@mkdir -p $(2)/reports
+	@echo "laypnr $(1) $(5)"
+	@FLOW_DIR=flow PNR_CFG=flow/$(1).cfg.tcl PNR_TECH=$(PNR_TECH) PLATFORM_DIR=$(PLATFORM_DIR) \
+	  PNR_THREADS=$(PNR_THREADS) PNR_NETLIST=$(3) PNR_SDC=$(4) PNR_REPORTS=$(2)/reports \
+	  PNR_IN=$(if $(pnr_previous_$(5)),$(2)/$(pnr_previous_$(5)).odb) \
+	  PNR_OUT=$(2)/$(5).partial.odb PNR_DEF=$(2)/$(5).def \
+	  $(LAYPNR) -exit $(pnr_script_$(5)) > $(2)/$(5).log 2>&1 \
+	  || { grep -E '^(Error|\[ERROR)' $(2)/$(5).log; tail -n 5 $(2)/$(5).log; exit 1; }
+	@mv $(2)/$(5).partial.odb $$@
+endef
+
+$(foreach stage,$(PNR_STAGES),$(eval $(call pnr_stage,rll_link,$(PNR_LINK_DIR),$(PNR_LINK_NETLIST),$(PNR_LINK_SDC),$(stage))))
+
+.PHONY: pnr-link-floorplan pnr-link-pdn pnr-link-scan pnr-link-stitch pnr-link-place pnr-link-picture
+pnr-link-floorplan: $(PNR_LINK_DIR)/1_floorplan.odb
+pnr-link-pdn: $(PNR_LINK_DIR)/2_pdn.odb
+pnr-link-scan: $(PNR_LINK_DIR)/3_scan.odb
+pnr-link-stitch: $(PNR_LINK_DIR)/4_stitch.odb
+pnr-link-place: $(PNR_LINK_DIR)/5_place.odb
+
+# Restart from a named stage
+pnr-link-from-%:
+	@found=; for stage in $(PNR_STAGES); do \
+	  [ "$$stage" = "$*" ] && found=1; \
+	  [ -n "$$found" ] && rm -f $(PNR_LINK_DIR)/$$stage.odb; \
+	done; [ -n "$$found" ] || { echo "no stage $*"; exit 1; }
+	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) pnr-link-place
+
+# Picture of the placed partition, drawn by OpenROAD since the layout tool draws none
+pnr-link-picture: $(PNR_LINK_DIR)/5_place.odb
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) PNR_TECH=$(PNR_TECH) PNR_CFG=flow/rll_link.cfg.tcl \
+	  PNR_DEF=$(PNR_LINK_DIR)/5_place.def PICTURE=doc/images/rll_link_placed.png PICTURE_RESOLUTION=0.1 \
+	  $(OPENROAD) -no_init -exit flow/picture.tcl > $(PNR_LINK_DIR)/picture.log 2>&1
+
+# Floorplan and scan check of the placed partition, and its own test: the check
+# must fail on a placed partition with the faults of the bad case.
+PNR_CHECK_ENV = PLATFORM_DIR=$(PLATFORM_DIR) PNR_TECH=$(PNR_TECH) PNR_CFG=flow/rll_link.cfg.tcl \
+  CHECK_DEF=$(PNR_LINK_DIR)/5_place.def
+PNR_BAD_CASE := tests/cases/floorplan_bad.tcl
+
+.PHONY: pnr-link-check pnr-link-check-bad
+pnr-link-check: $(PNR_LINK_DIR)/5_place.odb
+	@$(PNR_CHECK_ENV) $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl > $(PNR_LINK_DIR)/check_floorplan.log 2>&1; \
+	  status=$$?; grep -E '^(PASS|FAIL|Error)|check_floorplan:' $(PNR_LINK_DIR)/check_floorplan.log; exit $$status
+
+pnr-link-check-bad: $(PNR_LINK_DIR)/5_place.odb
+	@$(PNR_CHECK_ENV) CHECK_CASE=$(PNR_BAD_CASE) $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl \
+	  > $(PNR_LINK_DIR)/check_floorplan_bad.log 2>&1; status=$$?; \
+	  grep -E '^FAIL|^Error' $(PNR_LINK_DIR)/check_floorplan_bad.log; \
+	  if [ $$status -ne 1 ]; then echo "check_floorplan passed a bad floorplan"; exit 1; fi; \
+	  for name in $$(sed -n 's/^# expect: //p' $(PNR_BAD_CASE)); do \
+	    grep -q "^FAIL $$name:" $(PNR_LINK_DIR)/check_floorplan_bad.log \
+	      || { echo "check_floorplan missed $$name"; exit 1; }; \
+	  done; echo "check_floorplan failed on the bad case, as it must"
