@@ -1,0 +1,104 @@
+#!/usr/bin/env tclsh
+# Equivalence of a synthesized netlist with its RTL: gatesyn writes the reference, eqcheck proves
+#
+# tclsh tools/eqcheck.tcl -top NAME -files LIST -netlist FILE -stages DIR -libs {FILES} -clocks {NAMES}
+#                         -work DIR ?-blackbox {MODULES}? ?-constants {NAME VALUE ..}? ?-threads N? ?-wall SECONDS?
+
+set options [dict create -constants {} -blackbox {} -threads 8 -wall 3600]
+foreach {name value} $argv {
+    dict set options $name $value
+}
+foreach name {-top -files -netlist -stages -libs -clocks -work} {
+    if {![dict exists $options $name]} {
+        puts stderr "eqcheck.tcl: $name is missing"
+        exit 4
+    }
+}
+set top [dict get $options -top]
+set clocks [dict get $options -clocks]
+
+# eqcheck refuses paths through links and inputs in its own folder, so it works in the
+# real folder with its inputs one level below.
+set work [file normalize [dict get $options -work]]
+file delete -force $work
+file mkdir [file join $work in]
+
+# reference from the RTL
+set channel [open [dict get $options -files]]
+set files [split [string trim [read $channel]] "\n"]
+close $channel
+set library_words {}
+foreach library [dict get $options -libs] {
+    lappend library_words --lib $library
+}
+foreach module [dict get $options -blackbox] {
+    lappend library_words --blackbox $module
+}
+if {[catch {exec gatesyn ref --top $top {*}$library_words -o [file join $work in ref.v] \
+        --findings [file join $work in ref.findings] {*}$files >@stdout 2>@stderr}]} {
+    puts stderr "eqcheck.tcl: no reference for $top"
+    exit 4
+}
+
+file copy [dict get $options -netlist] [file join $work in synth.v]
+file copy [dict get $options -stages] [file join $work in stages]
+
+# An x, an undriven net or a full_case in the RTL lets the netlist choose that value.
+set golden_x free
+set channel [open [file join $work in ref.findings]]
+foreach line [split [read $channel] "\n"] {
+    if {[lindex $line 0] in {x undriven full_case parallel_case}} {
+        set golden_x dont_care
+    }
+}
+close $channel
+
+# job
+proc quoted {items} {
+    return "\[[join [lmap item $items {string cat ' $item '}] {, }]\]"
+}
+set job [list \
+    "input_paths:" \
+    {  - ['in/ref.v', 'in/ref.v.boxes']} \
+    {  - ['in/synth.v', 'in/ref.v.boxes']} \
+    "verilog_design1_top: '$top'" \
+    "verilog_design2_top: '$top'" \
+    "liberty_files: [quoted [dict get $options -libs]]" \
+    "coarse_cells: true" \
+    "golden_x: $golden_x" \
+    "clock: [quoted $clocks]" \
+    {hints: ['in/stages']} \
+    "registers: paired" \
+    "controls: plain"]
+
+# Every ASAP7 flop has only an inverted output, so a register holds the complement of its RTL twin.
+lappend job "polarity: either"
+
+# With more than one clock the guard against pulses between domains does not apply.
+if {[llength $clocks] > 1} {
+    lappend job "control_rule: off"
+}
+if {[dict size [dict get $options -constants]]} {
+    set held [lmap {name value} [dict get $options -constants] {string cat $name ": " $value}]
+    lappend job "constants: {[join $held {, }]}"
+}
+lappend job \
+    "threads: [dict get $options -threads]" \
+    "budget_wall_s: [dict get $options -wall]" \
+    "report_json: 'report.json'" \
+    "log_file: 'eqcheck.log'"
+set channel [open [file join $work job.yaml] w]
+puts $channel [join $job "\n"]
+close $channel
+
+cd $work
+set status [catch {exec eqcheck --config job.yaml >@stdout 2>@stderr} result details]
+if {$status} {
+    set code [lindex [dict get $details -errorcode] 2]
+    if {$code eq ""} {
+        set code 5
+    }
+    puts stderr "eqcheck.tcl: $top is not proved equal (exit $code), see $work/report.json"
+    exit $code
+}
+puts "eqcheck.tcl: $top netlist proved equal to the RTL"

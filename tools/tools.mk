@@ -1,0 +1,102 @@
+# Synthesis (gatesyn), simulation (poppy) and equivalence (eqcheck), included by the Makefile
+
+THREADS ?= 8
+SYNTH_DIR = build/synth
+EQ_DIR = build/eq
+SIM_DIR = build/sim
+
+ASAP7_DIR = $(FLOW_HOME)/platforms/asap7
+MACRO_LIBS = $(ASAP7_DIR)/lib/NLDM/fakeregfile_128x64.lib $(ASAP7_DIR)/lib/NLDM/fakeregfile_64x64.lib
+MACRO_LEFS = $(ASAP7_DIR)/lef/fakeregfile_128x64.lef $(ASAP7_DIR)/lef/fakeregfile_64x64.lef
+
+# The RTL places the kit's clock gate and reset flop, whose models the simulator reads here.
+KIT_CELL_MODELS = $(ASAP7_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+
+# A field of a design description: $(call design_field,FILE,KEY ..), one list item a line
+design_field = $(shell python3 -c 'import json, sys; \
+value = json.load(open(sys.argv[1])); \
+[value := (value or {}).get(key) for key in sys.argv[2:]]; \
+print("\n".join(value) if isinstance(value, list) else (value or ""))' $(1) $(2))
+
+LINK_RTL = $(call design_field,designs/rll_link.json,files)
+TOP_RTL = $(call design_field,design.json,files)
+
+# The macro models serve simulation only. Synthesis takes the macros from their Liberty views.
+LINK_SYNTH_RTL = $(filter-out rtl/macro/%,$(LINK_RTL))
+TOP_SYNTH_RTL = $(filter-out rtl/macro/%,$(TOP_RTL))
+
+# synthesis
+
+$(SYNTH_DIR)/rll_link/synth.v: $(TECH_DIR)/tech.tcl tools/synth.tcl constraints/rll_link.sdc designs/rll_link.json $(LINK_SYNTH_RTL)
+	@mkdir -p $(@D)
+	@printf '%s\n' $(LINK_SYNTH_RTL) > $(@D)/files.f
+	@echo "gatesyn rll_link"
+	@gatesyn tools/synth.tcl -top rll_link -files $(@D)/files.f -sdc constraints/rll_link.sdc \
+	    -tech $(TECH_DIR)/tech.tcl -out $(@D) -threads $(THREADS) \
+	    -macro_libs "$(MACRO_LIBS)" -macro_lefs "$(MACRO_LEFS)" > $(@D)/synth.log 2>&1 \
+	    || { tail -20 $(@D)/synth.log; exit 1; }
+	@grep '^synth.tcl:' $(@D)/synth.log
+
+# The top is built with the partition as a black box of its RTL ports.
+$(SYNTH_DIR)/rll_top/synth.v: $(TECH_DIR)/tech.tcl tools/synth.tcl constraints/rll_top.sdc design.json $(TOP_SYNTH_RTL)
+	@mkdir -p $(@D)
+	@printf '%s\n' $(TOP_SYNTH_RTL) > $(@D)/files.f
+	@echo "gatesyn rll_top"
+	@gatesyn tools/synth.tcl -top rll_top -files $(@D)/files.f -sdc constraints/rll_top.sdc \
+	    -tech $(TECH_DIR)/tech.tcl -out $(@D) -threads $(THREADS) -blackbox rll_link \
+	    -macro_libs "$(MACRO_LIBS)" > $(@D)/synth.log 2>&1 \
+	    || { tail -20 $(@D)/synth.log; exit 1; }
+	@grep '^synth.tcl:' $(@D)/synth.log
+
+# equivalence of the synthesized netlists with the RTL, in functional mode
+
+EQ_CONSTANTS = scan_en 0 test_mode 0
+
+eq-link: $(SYNTH_DIR)/rll_link/synth.v
+	@echo "eqcheck rll_link"
+	@tclsh tools/eqcheck.tcl -top rll_link -files $(SYNTH_DIR)/rll_link/files.f \
+	    -netlist $(SYNTH_DIR)/rll_link/synth.v -stages $(SYNTH_DIR)/rll_link/stages \
+	    -libs "$(TECH_LIB_SLOW) $(MACRO_LIBS)" -clocks link_clk -constants "$(EQ_CONSTANTS)" \
+	    -threads $(THREADS) -work $(EQ_DIR)/rll_link
+
+eq-top: $(SYNTH_DIR)/rll_top/synth.v
+	@echo "eqcheck rll_top"
+	@tclsh tools/eqcheck.tcl -top rll_top -files $(SYNTH_DIR)/rll_top/files.f \
+	    -netlist $(SYNTH_DIR)/rll_top/synth.v -stages $(SYNTH_DIR)/rll_top/stages \
+	    -libs "$(TECH_LIB_SLOW) $(MACRO_LIBS)" -blackbox rll_link -clocks "link_clk fab_clk" \
+	    -constants "$(EQ_CONSTANTS)" -threads $(THREADS) -work $(EQ_DIR)/rll_top
+
+# simulation: each run of a design's bench, passed when its last line is BENCH PASS
+
+# $(call bench_runs,DESIGN_FILE,LEVEL)
+define bench_runs
+	@mkdir -p $(SIM_DIR)/$(2)
+	@python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); print("\n".join(d["bench"]["plusargs"]))' $(1) \
+	> $(SIM_DIR)/$(2)/runs.txt
+	@period=$$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["clocks"][0]["period_ns"])' $(1)); \
+	failed=0; \
+	while read -r run; do \
+	    name=$$(echo "$$run" | tr -d '+' | tr ' ' ','); \
+	    poppy sim -nospecify --timescale 1ns/1ps --seed 1 \
+	        $(addprefix -I ,$(call design_field,$(1),bench inc)) $(KIT_CELL_MODELS) \
+	        $(call design_field,$(1),files) $(call design_field,$(1),bench files) \
+	        --top $(call design_field,$(1),bench top) $$run +period_ns=$$period \
+	        > $(SIM_DIR)/$(2)/$$name.log 2>&1; \
+	    if [ "$$(tail -n 1 $(SIM_DIR)/$(2)/$$name.log)" = "BENCH PASS" ]; then \
+	        echo "$(2) $$run: BENCH PASS"; \
+	    else \
+	        echo "$(2) $$run: failed, see $(SIM_DIR)/$(2)/$$name.log"; failed=1; \
+	    fi; \
+	done < $(SIM_DIR)/$(2)/runs.txt; \
+	exit $$failed
+endef
+
+sim-link: designs/rll_link.json
+	$(call bench_runs,designs/rll_link.json,rll_link)
+
+sim-top: design.json
+	$(call bench_runs,design.json,rll_top)
+
+.PHONY: eq-link eq-top sim-link sim-top
+
+include tools/pnr.mk
