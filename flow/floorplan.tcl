@@ -1,4 +1,4 @@
-# Outline, SRAM band, keep-outs, taps and pins
+# Outline, macros, keep-outs, taps and pins
 
 source $::env(FLOW_DIR)/load.tcl
 set dbu [$block getDbUnitsPerMicron]
@@ -31,8 +31,27 @@ foreach inst [$block getInsts] {
 }
 
 # Outline
-set core_height [expr {floor(($die_height - 2 * $core_margin) / $row_height) * $row_height}]
-set core_width [expr {($cell_area + $macro_area) / $target_utilization / $core_height}]
+# A partition has a fixed height and takes its width from the utilization. The
+# top stacks the south strip, the partition row and the north strip, and takes
+# the width of its east region from its own cells.
+switch $macro_layout {
+  sram_band {
+    set core_height [expr {floor(($die_height - 2 * $core_margin) / $row_height) * $row_height}]
+    set core_width [expr {($cell_area + $macro_area) / $target_utilization / $core_height}]
+  }
+  partition_row {
+    set partitions [lsort -dictionary [lmap cell [get_cells -filter "ref_name == $partition_macro" *] {get_full_name $cell}]]
+    set partition_master [[ord::get_db] findMaster $partition_macro]
+    set partition_width [expr {[$partition_master getWidth] / double($dbu)}]
+    set partition_height [expr {[$partition_master getHeight] / double($dbu)}]
+    set south_rows [expr {ceil($south_strip / $row_height)}]
+    set north_rows [expr {ceil($north_strip / $row_height)}]
+    set row_y [expr {$core_margin + $south_rows * $row_height}]
+    set core_height [expr {($south_rows + $north_rows) * $row_height + ceil($partition_height / $row_height) * $row_height}]
+    set east_width [expr {$cell_area / $east_utilization / $partition_height}]
+    set core_width [expr {[llength $partitions] * ($partition_width + $partition_channel) + $partition_channel + $east_width}]
+  }
+}
 set core_width [expr {ceil($core_width / $site_width) * $site_width}]
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_top [expr {$core_height + 2 * $core_margin}]
@@ -50,45 +69,61 @@ puts [format "floorplan: cells %.1f um2, macros %.1f um2, core %.2f x %.2f um, d
 # A pair is two macros with their pin edges facing across the pin channel.
 # Replay pairs keep the read data at the south end of the pin edge (R0 and MY),
 # receive pairs are mirrored in Y so that read data comes out at the north end.
-set replay [lsort -dictionary [lmap cell [get_cells -filter "ref_name == $replay_macro" *] {get_full_name $cell}]]
-set receive [lsort -dictionary [lmap cell [get_cells -filter "ref_name == $receive_macro" *] {get_full_name $cell}]]
-if {[llength $replay] != 4 || [llength $receive] != 4} {
-  error "floorplan: expected four $replay_macro and four $receive_macro, found [llength $replay] and [llength $receive]"
-}
-set pairs [list \
-  [list [lindex $replay 0] MY [lindex $replay 1] R0] \
-  [list [lindex $replay 2] MY [lindex $replay 3] R0] \
-  [list [lindex $receive 0] R180 [lindex $receive 1] MX] \
-  [list [lindex $receive 2] R180 [lindex $receive 3] MX]]
-
-set band_y [expr {$core_margin + $band_centre * $core_height}]
-set pair_widths {}
-foreach pair $pairs {
-  set master [[$block findInst [lindex $pair 0]] getMaster]
-  lappend pair_widths [expr {2 * [$master getWidth] / double($dbu) + $pin_channel}]
-}
-set gap [expr {($core_width - [tcl::mathop::+ {*}$pair_widths]) / ([llength $pairs] + 1)}]
-if {$gap < 2 * [lindex $macro_halo 0] + 1.0} {
-  error "floorplan: the band leaves gaps of [format %.2f $gap] um between pairs"
-}
-
-set x [expr {$core_margin + $gap}]
 set channels {}
-foreach pair $pairs pair_width $pair_widths {
-  foreach {name orient} $pair side {west east} {
-    set master [[$block findInst $name] getMaster]
-    set width [expr {[$master getWidth] / double($dbu)}]
-    set height [expr {[$master getHeight] / double($dbu)}]
-    set macro_x [expr {$side eq "west" ? $x : $x + $width + $pin_channel}]
-    set macro_y [expr {$band_y - $height / 2}]
-    set macro_x [expr {round($macro_x / $site_width) * $site_width}]
-    place_macro -macro_name $name -location [list $macro_x $macro_y] -orientation $orient
+if {$macro_layout eq "sram_band"} {
+  set replay [lsort -dictionary [lmap cell [get_cells -filter "ref_name == $replay_macro" *] {get_full_name $cell}]]
+  set receive [lsort -dictionary [lmap cell [get_cells -filter "ref_name == $receive_macro" *] {get_full_name $cell}]]
+  if {[llength $replay] != 4 || [llength $receive] != 4} {
+    error "floorplan: expected four $replay_macro and four $receive_macro, found [llength $replay] and [llength $receive]"
   }
-  set west [[$block findInst [lindex $pair 0]] getBBox]
-  set east [[$block findInst [lindex $pair 2]] getBBox]
-  lappend channels [list [$west xMax] [expr {min([$west yMin], [$east yMin])}] \
-    [$east xMin] [expr {max([$west yMax], [$east yMax])}]]
-  set x [expr {$x + $pair_width + $gap}]
+  set pairs [list \
+    [list [lindex $replay 0] MY [lindex $replay 1] R0] \
+    [list [lindex $replay 2] MY [lindex $replay 3] R0] \
+    [list [lindex $receive 0] R180 [lindex $receive 1] MX] \
+    [list [lindex $receive 2] R180 [lindex $receive 3] MX]]
+
+  set band_y [expr {$core_margin + $band_centre * $core_height}]
+  set pair_widths {}
+  foreach pair $pairs {
+    set master [[$block findInst [lindex $pair 0]] getMaster]
+    lappend pair_widths [expr {2 * [$master getWidth] / double($dbu) + $pin_channel}]
+  }
+  set gap [expr {($core_width - [tcl::mathop::+ {*}$pair_widths]) / ([llength $pairs] + 1)}]
+  if {$gap < 2 * [lindex $macro_halo 0] + 1.0} {
+    error "floorplan: the band leaves gaps of [format %.2f $gap] um between pairs"
+  }
+
+  set x [expr {$core_margin + $gap}]
+  foreach pair $pairs pair_width $pair_widths {
+    foreach {name orient} $pair side {west east} {
+      set master [[$block findInst $name] getMaster]
+      set width [expr {[$master getWidth] / double($dbu)}]
+      set height [expr {[$master getHeight] / double($dbu)}]
+      set macro_x [expr {$side eq "west" ? $x : $x + $width + $pin_channel}]
+      set macro_y [expr {$band_y - $height / 2}]
+      set macro_x [expr {round($macro_x / $site_width) * $site_width}]
+      place_macro -macro_name $name -location [list $macro_x $macro_y] -orientation $orient
+    }
+    set west [[$block findInst [lindex $pair 0]] getBBox]
+    set east [[$block findInst [lindex $pair 2]] getBBox]
+    lappend channels [list [$west xMax] [expr {min([$west yMin], [$east yMin])}] \
+      [$east xMin] [expr {max([$west yMax], [$east yMax])}]]
+    set x [expr {$x + $pair_width + $gap}]
+  }
+}
+
+# Partition row
+# Link 0 is at the west end. Partitions stand on a 0.432 um grid, which both
+# the sites and the M5 tracks divide, so that their pins meet the top's tracks
+# and their rows continue the top's.
+if {$macro_layout eq "partition_row"} {
+  set grid 0.432
+  set x [expr {$core_margin + $partition_channel}]
+  foreach name $partitions {
+    set macro_x [expr {ceil($x / $grid) * $grid}]
+    place_macro -macro_name $name -location [list $macro_x $row_y] -orientation R0 -exact
+    set x [expr {$macro_x + $partition_width + $partition_channel}]
+  }
 }
 
 # Macro legality
@@ -158,44 +193,93 @@ tapcell -distance 25 \
   -halo_width_y [lindex $macro_halo 1]
 
 # Pins
-# Pins go on the layer's tracks, spread evenly over their stretch of edge.
-set layer [$tech findLayer $pin_layer]
-set track_grid [$block findTrackGrid $layer]
-set track_origin [expr {[lindex [$track_grid getGridPatternX 0] 0] / double($dbu)}]
-set track_pitch [expr {[lindex [$track_grid getGridPatternX 0] 2] / double($dbu)}]
-set middle [expr {$die_width / 2}]
-set edge_end [expr {$die_width - $core_margin}]
-set stretches [dict create \
-  north_west [list $core_margin [expr {$middle - $control_width / 2}] $die_top] \
-  north_mid  [list [expr {$middle - $control_width / 2}] [expr {$middle + $control_width / 2}] $die_top] \
-  north_east [list [expr {$middle + $control_width / 2}] $edge_end $die_top] \
-  south_west [list $core_margin $middle 0] \
-  south_east [list $middle $edge_end 0]]
+# Pins go on the layer's tracks. In a partition each group is spread evenly
+# over its stretch of edge. At the top, a port that meets a partition pin lies
+# straight above or below it, and the rest are spread along the east edge.
+proc on_track {value layer axis} {
+  set grid [$::block findTrackGrid [$::tech findLayer $layer]]
+  lassign [expr {$axis eq "x" ? [$grid getGridPatternX 0] : [$grid getGridPatternY 0]}] origin count step
+  set origin [expr {$origin / double($::dbu)}]
+  set step [expr {$step / double($::dbu)}]
+  expr {$origin + round(($value - $origin) / $step) * $step}
+}
 
-set placed_ports {}
-foreach {group patterns} $pin_groups {
-  lassign [dict get $stretches $group] start end edge_y
-  set ports {}
-  foreach pattern $patterns {
-    foreach port [lsort -dictionary [lmap p [get_ports $pattern] {get_full_name $p}]] {
-      if {[lsearch -exact $placed_ports $port] < 0} {
-        lappend ports $port
-        lappend placed_ports $port
-      }
-    }
-  }
+proc spread_pins {ports layer start end edge axis} {
   set pitch [expr {($end - $start) / [llength $ports]}]
-  if {$pitch < 2 * $track_pitch} {
-    error "floorplan: $group holds [llength $ports] pins in [format %.1f [expr {$end - $start}]] um"
+  set grid [$::block findTrackGrid [$::tech findLayer $layer]]
+  set step [lindex [expr {$axis eq "x" ? [$grid getGridPatternX 0] : [$grid getGridPatternY 0]}] 2]
+  if {$pitch < 2 * $step / double($::dbu)} {
+    error "floorplan: [llength $ports] pins do not fit in [format %.1f [expr {$end - $start}]] um of edge"
   }
   set index 0
   foreach port $ports {
-    set pin_x [expr {$start + $pitch * ($index + 0.5)}]
-    set pin_x [expr {$track_origin + round(($pin_x - $track_origin) / $track_pitch) * $track_pitch}]
-    place_pin -pin_name $port -layer $pin_layer -location [list $pin_x $edge_y] -force_to_die_boundary
+    set along [on_track [expr {$start + $pitch * ($index + 0.5)}] $layer $axis]
+    set location [expr {$axis eq "x" ? [list $along $edge] : [list $edge $along]}]
+    place_pin -pin_name $port -layer $layer -location $location -force_to_die_boundary
     incr index
   }
-  puts [format "floorplan: %-10s %4d pins, pitch %.3f um" $group [llength $ports] $pitch]
+  return $pitch
+}
+
+proc ports_of {patterns placed} {
+  set ports {}
+  foreach pattern $patterns {
+    foreach port [lsort -dictionary [lmap p [get_ports $pattern] {get_full_name $p}]] {
+      if {[lsearch -exact $placed $port] < 0 && [lsearch -exact $ports $port] < 0} {
+        lappend ports $port
+      }
+    }
+  }
+  return $ports
+}
+
+set placed_ports {}
+set middle [expr {$die_width / 2}]
+set edge_end [expr {$die_width - $core_margin}]
+if {$macro_layout eq "sram_band"} {
+  set stretches [dict create \
+    north_west [list $core_margin [expr {$middle - $control_width / 2}] $die_top] \
+    north_mid  [list [expr {$middle - $control_width / 2}] [expr {$middle + $control_width / 2}] $die_top] \
+    north_east [list [expr {$middle + $control_width / 2}] $edge_end $die_top] \
+    south_west [list $core_margin $middle 0] \
+    south_east [list $middle $edge_end 0]]
+  foreach {group patterns} $pin_groups {
+    lassign [dict get $stretches $group] start end edge_y
+    set ports [ports_of $patterns $placed_ports]
+    set pitch [spread_pins $ports $pin_layer $start $end $edge_y x]
+    lappend placed_ports {*}$ports
+    puts [format "floorplan: %-10s %4d pins, pitch %.3f um" $group [llength $ports] $pitch]
+  }
+}
+
+if {$macro_layout eq "partition_row"} {
+  set aligned 0
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[[$inst getMaster] getName] ne $partition_macro} {
+        continue
+      }
+      set pin_box [$iterm getBBox]
+      set inst_box [$inst getBBox]
+      set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu}]
+      set north [expr {[$pin_box yMax] == [$inst_box yMax]}]
+      place_pin -pin_name [$bterm getName] -layer $pin_layer \
+        -location [list $pin_x [expr {$north ? $die_top : 0}]] -force_to_die_boundary
+      lappend placed_ports [$bterm getName]
+      incr aligned
+      break
+    }
+  }
+  set ports [ports_of $east_pins $placed_ports]
+  set pitch [spread_pins $ports $east_pin_layer $core_margin [expr {$die_top - $core_margin}] $die_width y]
+  lappend placed_ports {*}$ports
+  puts [format "floorplan: %d ports above or below their partition pins, %d on the east edge at %.3f um" \
+    $aligned [llength $ports] $pitch]
 }
 set loose [lmap p [get_ports *] {expr {[lsearch -exact $placed_ports [get_full_name $p]] < 0 ? [get_full_name $p] : [continue]}}]
 if {[llength $loose] > 0} {

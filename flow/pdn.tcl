@@ -23,26 +23,48 @@ add_pdn_connect -grid core -layers {M5 M6}
 # one short edge. Each macro gets M5 straps at the band pitch, so that every bar
 # has several vias, and the band gets a second set of M6 straps halfway between
 # the core ones.
-set dbu [$block getDbUnitsPerMicron]
-set band_bottom 1e9
-set band_top -1e9
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    set band_bottom [expr {min($band_bottom, [[$inst getBBox] yMin] / double($dbu))}]
-    set band_top [expr {max($band_top, [[$inst getBBox] yMax] / double($dbu))}]
+if {$macro_layout eq "sram_band"} {
+  set dbu [$block getDbUnitsPerMicron]
+  set band_bottom 1e9
+  set band_top -1e9
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set band_bottom [expr {min($band_bottom, [[$inst getBBox] yMin] / double($dbu))}]
+      set band_top [expr {max($band_top, [[$inst getBBox] yMax] / double($dbu))}]
+    }
   }
+  set core_bottom [expr {[[$block getCoreArea] yMin] / double($dbu)}]
+  set band_offset [expr {0.513 + $core_strap_pitch / 2}]
+  set band_offset [expr {$band_offset + ceil(($band_bottom - $core_bottom - $band_offset) / $core_strap_pitch) * $core_strap_pitch}]
+  set band_straps [expr {int(floor(($band_top - $core_bottom - $band_offset) / $core_strap_pitch)) + 1}]
+  add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch $core_strap_pitch \
+    -offset $band_offset -number_of_straps $band_straps
+  define_pdn_grid -name sram -macro -cells [list $replay_macro $receive_macro] \
+    -voltage_domains CORE -halo {0 0 0 0}
+  add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch $band_strap_pitch -offset 0.3
+  add_pdn_connect -grid sram -layers {M4 M5}
+  add_pdn_connect -grid sram -layers {M5 M6}
 }
-set core_bottom [expr {[[$block getCoreArea] yMin] / double($dbu)}]
-set band_offset [expr {0.513 + $core_strap_pitch / 2}]
-set band_offset [expr {$band_offset + ceil(($band_bottom - $core_bottom - $band_offset) / $core_strap_pitch) * $core_strap_pitch}]
-set band_straps [expr {int(floor(($band_top - $core_bottom - $band_offset) / $core_strap_pitch)) + 1}]
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch $core_strap_pitch \
-  -offset $band_offset -number_of_straps $band_straps
-define_pdn_grid -name sram -macro -cells [list $replay_macro $receive_macro] \
-  -voltage_domains CORE -halo {0 0 0 0}
-add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch $band_strap_pitch -offset 0.3
-add_pdn_connect -grid sram -layers {M4 M5}
-add_pdn_connect -grid sram -layers {M5 M6}
+
+# Top mesh
+# The top adds M7 straps, which also run over the partitions and meet their M6
+# pins, and an M8 and M9 mesh at the bump pitch, so that each rail has a bump
+# site at every crossing. The via arrays between M6 and M7 and between M8 and
+# M9 get a wider cut pitch than the grid builder's own, whose cuts break the
+# kit's via spacing rules.
+if {$macro_layout eq "partition_row"} {
+  add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.256 -pitch $upper_strap_pitch -offset 1.0
+  add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch $bump_pitch -offset 2.0
+  add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch $bump_pitch -offset 2.0
+  add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
+  add_pdn_connect -grid core -layers {M7 M8}
+  add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+  define_pdn_grid -name partitions -macro -cells $partition_macro -voltage_domains CORE -halo {0 0 0 0}
+  add_pdn_stripe -grid partitions -layer M7 -width 0.544 -spacing 0.256 -pitch $upper_strap_pitch -offset 1.0
+  add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch {0.34 0.08}
+  add_pdn_connect -grid partitions -layers {M7 M8}
+}
 
 pdngen
 

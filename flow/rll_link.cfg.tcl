@@ -10,6 +10,7 @@ set die_height 85.05
 set core_margin 1.08
 
 # SRAM band
+set macro_layout sram_band
 # Replay pairs fill the west half and receive pairs the east half. Each pair
 # faces a pin channel of its own, and the band centre sits a little north of
 # the core centre because the converters and their staging lie south of it.
@@ -38,11 +39,12 @@ set core_strap_pitch 5.4
 set band_strap_pitch 2.16
 
 # Scan
-set scan_chains 8
+set scan_first_chain 0
+set scan_chain_clocks [lrepeat 8 link_clk]
 set scan_enable scan_en
 set scan_in_port scan_in
 set scan_out_port scan_out
-set synchronizer_patterns {*u_*sync*}
+set synchronizer_patterns {*_sync.*}
 set scan_leaf_buffer BUFx4_ASAP7_75t_R
 set scan_leaf_fanout 24
 set scan_middle_buffer BUFx8_ASAP7_75t_R

@@ -52,8 +52,35 @@ proc remove_unloaded {net} {
   }
 }
 
+# Clock of a flop
+# The clock net is followed back through clock gates and buffers to its port,
+# which carries the clock's name.
+proc clock_port {flop} {
+  set net [[$flop findITerm CLK] getNet]
+  while {$net ne "NULL"} {
+    set ports [$net getBTerms]
+    if {[llength $ports] > 0} {
+      return [[lindex $ports 0] getName]
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      break
+    }
+    set gate [$driver getInst]
+    set input [$gate findITerm CLK]
+    if {$input eq "NULL"} {
+      set input [$gate findITerm A]
+    }
+    if {$input eq "NULL"} {
+      break
+    }
+    set net [$input getNet]
+  }
+  error "scan: the clock of [$flop getName] reaches no port"
+}
+
 # Chains
-set flops {}
+set flops [dict create]
 foreach inst [$block getInsts] {
   if {[string match SDFH* [[$inst getMaster] getName]]} {
     foreach pattern $synchronizer_patterns {
@@ -61,15 +88,26 @@ foreach inst [$block getInsts] {
         error "scan: synchronizer flop [$inst getName] is a scan flop"
       }
     }
-    lappend flops [inst_point $inst]
+    dict lappend flops [clock_port $inst] [inst_point $inst]
   }
 }
-if {[llength $flops] < $scan_chains} {
-  error "scan: [llength $flops] scan flops for $scan_chains chains"
+set chain_orders {}
+foreach clock [lsort -unique $scan_chain_clocks] {
+  set count [llength [lsearch -all -exact $scan_chain_clocks $clock]]
+  if {![dict exists $flops $clock] || [llength [dict get $flops $clock]] < $count} {
+    error "scan: too few scan flops on $clock for $count chains"
+  }
+  dict set chain_orders $clock [strip_order [dict get $flops $clock] $count]
+  dict unset flops $clock
+}
+if {[dict size $flops] > 0} {
+  error "scan: scan flops on clocks without a chain: [dict keys $flops]"
 }
 
-set chain 0
-foreach members [strip_order $flops $scan_chains] {
+set chain $scan_first_chain
+foreach clock $scan_chain_clocks {
+  set members [lindex [dict get $chain_orders $clock] 0]
+  dict set chain_orders $clock [lrange [dict get $chain_orders $clock] 1 end]
   set previous [[$block findBTerm "$scan_in_port\[$chain\]"] getNet]
   if {$previous eq "NULL"} {
     set previous [odb::dbNet_create $block "$scan_in_port\[$chain\]"]
@@ -94,7 +132,7 @@ foreach members [strip_order $flops $scan_chains] {
   if {$old_net ne "NULL"} {
     remove_unloaded $old_net
   }
-  puts "scan: chain $chain has [llength $members] flops"
+  puts "scan: chain $chain on $clock has [llength $members] flops"
   incr chain
 }
 

@@ -1,7 +1,4 @@
 # Floorplan and scan check of a placed partition, run in OpenROAD on its DEF
-#
-# openroad -exit scripts/check_floorplan.tcl, with PNR_TECH, PNR_CFG and
-# CHECK_DEF set; CHECK_CASE may name a script that edits the design first.
 
 source $::env(PNR_TECH)/tech.tcl
 source $::env(PNR_CFG)
@@ -15,6 +12,8 @@ foreach lef $macro_lefs {
 read_def $::env(CHECK_DEF)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
+
+# A test case edits the design before the check.
 if {[info exists ::env(CHECK_CASE)] && $::env(CHECK_CASE) ne ""} {
   source $::env(CHECK_CASE)
 }
@@ -234,7 +233,8 @@ proc next_on_chain {net} {
 set on_chain [dict create]
 set chains_ok 1
 set lengths {}
-for {set chain 0} {$chain < $scan_chains} {incr chain} {
+set last_chain [expr {$scan_first_chain + [llength $scan_chain_clocks]}]
+for {set chain $scan_first_chain} {$chain < $last_chain} {incr chain} {
   set port [$block findBTerm "$scan_in_port\[$chain\]"]
   set net [expr {$port eq "NULL" ? "NULL" : [$port getNet]}]
   set length 0
@@ -267,7 +267,7 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     result scan_chain 0 "chain $chain ends on synchronizer flop [$last getName]"
   }
 }
-result scan_chains $chains_ok "$scan_chains chains of [join $lengths {, }] flops"
+result scan_chains $chains_ok "[llength $scan_chain_clocks] chains of [join $lengths {, }] flops"
 
 set missing {}
 set synchronizers_on 0

@@ -1,0 +1,52 @@
+# rll_top: six partitions in a row, top logic at the east end
+
+set design rll_top
+
+# Outline
+# The south strip holds the PHY port buffers, the north strip the fabric port
+# buffers, the partition pipeline stages and the clock trunk. The east region
+# takes the top's own logic.
+set macro_layout partition_row
+set partition_macro rll_link
+set partition_channel 6.0
+set south_strip 6.0
+set north_strip 12.0
+set core_margin 1.08
+set east_utilization 0.55
+set macro_halo {1.0 1.0}
+
+# Pins
+set pin_layer M5
+set east_pin_layer M4
+set east_pins {link_clk fab_clk link_rst_n fab_rst_n scan_en test_mode ahb_* scan_in scan_out}
+
+# Power grid
+# The mesh pitch is the bump pitch of each rail, at most 35 um.
+set grid_top_layer M9
+set core_strap_pitch 5.4
+set upper_strap_pitch 10.8
+set bump_pitch 34.56
+
+# Scan
+# The partitions' chains pass straight through to scan_in[0] to scan_in[47],
+# so the top's own chains start at 48.
+set scan_first_chain 48
+set scan_chain_clocks {link_clk link_clk link_clk link_clk fab_clk}
+set scan_enable scan_en
+set scan_in_port scan_in
+set scan_out_port scan_out
+set synchronizer_patterns {*_sync.*}
+set scan_leaf_buffer BUFx4_ASAP7_75t_R
+set scan_leaf_fanout 24
+set scan_middle_buffer BUFx8_ASAP7_75t_R
+set scan_middle_fanout 16
+
+# Placement
+set place_density 0.60
+
+# Routing
+set clock_layers M4-M7
+
+# Views
+set macro_lefs [list $::env(PNR_VIEWS)/rll_link.lef]
+set macro_libs [list $::env(PNR_VIEWS)/rll_link_slow.lib]
