@@ -1,9 +1,4 @@
 # Layout stages of rll_link and rll_top, run by laypnr
-#
-# Each stage reads the database of the one before and writes its own under
-# build/pnr/BLOCK, so make restarts from the first stage whose inputs changed.
-# make pnr-link-place runs what is out of date; make pnr-link-from-3_scan redoes
-# the stages from the scan swap on.
 
 LAYPNR ?= laypnr
 OPENROAD ?= openroad
@@ -14,7 +9,12 @@ PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 
 PNR_LINK_NETLIST ?= build/synth/rll_link/synth.v
 PNR_LINK_SDC ?= constraints/rll_link.sdc
-PNR_LINK_DIR := $(PNR_BUILD)/rll_link
+PNR_LINK_DIR ?= $(PNR_BUILD)/rll_link
+PNR_LINK_VIEWS ?= $(PNR_LINK_DIR)/views
+
+PNR_TOP_NETLIST ?= build/synth/rll_top/synth.v
+PNR_TOP_SDC ?= constraints/rll_top.sdc
+PNR_TOP_DIR ?= $(PNR_BUILD)/rll_top
 
 PNR_STAGES := 1_floorplan 2_pdn 3_scan 4_stitch 5_place
 pnr_script_1_floorplan := flow/floorplan.tcl
@@ -27,14 +27,18 @@ pnr_previous_3_scan := 2_pdn
 pnr_previous_4_stitch := 3_scan
 pnr_previous_5_place := 4_stitch
 
-# One stage: $(1) block, $(2) folder, $(3) netlist, $(4) constraints, $(5) stage
+# Each stage reads the database of the one before and writes its own, so make
+# restarts from the first stage whose inputs changed.
+# One stage: $(1) block, $(2) folder, $(3) netlist, $(4) constraints, $(5) stage,
+# $(6) views of the blocks inside
 define pnr_stage
-$(2)/$(5).odb: $(pnr_script_$(5)) flow/load.tcl flow/$(1).cfg.tcl $(PNR_TECH)/tech.tcl $(4) \
+$(2)/$(5).odb: $(pnr_script_$(5)) flow/load.tcl flow/$(1).cfg.tcl $(PNR_TECH)/tech.tcl $(4) $(6) \
     $(if $(pnr_previous_$(5)),$(2)/$(pnr_previous_$(5)).odb,$(3))
 	@mkdir -p $(2)/reports
 	@echo "laypnr $(1) $(5)"
 	@FLOW_DIR=flow PNR_CFG=flow/$(1).cfg.tcl PNR_TECH=$(PNR_TECH) PLATFORM_DIR=$(PLATFORM_DIR) \
 	  PNR_THREADS=$(PNR_THREADS) PNR_NETLIST=$(3) PNR_SDC=$(4) PNR_REPORTS=$(2)/reports \
+	  PNR_VIEWS=$(PNR_LINK_VIEWS) \
 	  PNR_IN=$(if $(pnr_previous_$(5)),$(2)/$(pnr_previous_$(5)).odb) \
 	  PNR_OUT=$(2)/$(5).partial.odb PNR_DEF=$(2)/$(5).def \
 	  $(LAYPNR) -exit $(pnr_script_$(5)) > $(2)/$(5).log 2>&1 \
@@ -42,16 +46,34 @@ $(2)/$(5).odb: $(pnr_script_$(5)) flow/load.tcl flow/$(1).cfg.tcl $(PNR_TECH)/te
 	@mv $(2)/$(5).partial.odb $$@
 endef
 
-$(foreach stage,$(PNR_STAGES),$(eval $(call pnr_stage,rll_link,$(PNR_LINK_DIR),$(PNR_LINK_NETLIST),$(PNR_LINK_SDC),$(stage))))
+$(foreach stage,$(PNR_STAGES),$(eval $(call pnr_stage,rll_link,$(PNR_LINK_DIR),$(PNR_LINK_NETLIST),$(PNR_LINK_SDC),$(stage),)))
+$(foreach stage,$(PNR_STAGES),$(eval $(call pnr_stage,rll_top,$(PNR_TOP_DIR),$(PNR_TOP_NETLIST),$(PNR_TOP_SDC),$(stage),$(PNR_LINK_VIEWS)/rll_link.lef)))
 
-.PHONY: pnr-link-floorplan pnr-link-pdn pnr-link-scan pnr-link-stitch pnr-link-place pnr-link-picture
+# Abstract and timing views of the placed partition, which the top floorplan
+# and placement use until the routed partition's views replace them
+$(PNR_LINK_VIEWS)/rll_link.lef: $(PNR_LINK_DIR)/5_place.odb flow/views.tcl
+	@echo "laypnr rll_link views"
+	@FLOW_DIR=flow PNR_CFG=flow/rll_link.cfg.tcl PNR_TECH=$(PNR_TECH) PLATFORM_DIR=$(PLATFORM_DIR) \
+	  PNR_THREADS=$(PNR_THREADS) PNR_SDC=$(PNR_LINK_SDC) PNR_IN=$< PNR_VIEWS=$(PNR_LINK_VIEWS) \
+	  $(LAYPNR) -exit flow/views.tcl > $(PNR_LINK_DIR)/views.log 2>&1 \
+	  || { grep -E '^(Error|\[ERROR)' $(PNR_LINK_DIR)/views.log; exit 1; }
+
+.PHONY: pnr-link-floorplan pnr-link-pdn pnr-link-scan pnr-link-stitch pnr-link-place pnr-link-views pnr-link-picture
 pnr-link-floorplan: $(PNR_LINK_DIR)/1_floorplan.odb
 pnr-link-pdn: $(PNR_LINK_DIR)/2_pdn.odb
 pnr-link-scan: $(PNR_LINK_DIR)/3_scan.odb
 pnr-link-stitch: $(PNR_LINK_DIR)/4_stitch.odb
 pnr-link-place: $(PNR_LINK_DIR)/5_place.odb
+pnr-link-views: $(PNR_LINK_VIEWS)/rll_link.lef
 
-# Restart from a named stage
+.PHONY: pnr-top-floorplan pnr-top-pdn pnr-top-scan pnr-top-stitch pnr-top-place
+pnr-top-floorplan: $(PNR_TOP_DIR)/1_floorplan.odb
+pnr-top-pdn: $(PNR_TOP_DIR)/2_pdn.odb
+pnr-top-scan: $(PNR_TOP_DIR)/3_scan.odb
+pnr-top-stitch: $(PNR_TOP_DIR)/4_stitch.odb
+pnr-top-place: $(PNR_TOP_DIR)/5_place.odb
+
+# Restart from a named stage, as in make pnr-link-from-3_scan
 pnr-link-from-%:
 	@found=; for stage in $(PNR_STAGES); do \
 	  [ "$$stage" = "$*" ] && found=1; \
