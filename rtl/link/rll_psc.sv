@@ -1,0 +1,531 @@
+// Power-state controller: initialisation, far-end resets, width changes and standby.
+// After reset the link sends init requests at full width until an answer arrives. A
+// grant from the coordinator drains the link, sends a width request and switches on
+// the answer. A far-end request is answered with the wider of the request and the
+// minimum width, after a drain when the width must change. Width messages carry a tag,
+// so a repeated request is answered again and an old answer never ends a new request.
+
+module rll_psc
+  import rll_pkg::*;
+(
+  input  logic                  clk,
+  input  logic                  reset_n,
+
+  // coordinator
+  input  logic                  pm_grant_tgl,
+  input  logic [1:0]            pm_grant_width,
+  input  logic [1:0]            pm_min_width,
+  output logic                  pm_done_tgl,
+  output logic [1:0]            pm_width,
+  output logic                  pm_busy,
+  output logic                  pm_wake_req,
+  input  logic [TIMER_BITS-1:0] drain_timeout,
+  input  logic [TIMER_BITS-1:0] width_repeat,
+  input  logic                  fab_valid,
+
+  // receive side
+  input  logic [LANES-1:0]      rx_lanes,
+  input  logic                  width_valid,
+  input  logic [2:0]            width_message,
+  input  logic [1:0]            width_value,
+  input  logic                  width_tag,
+  input  logic                  init_request,
+  input  logic                  init_answer,
+  input  logic                  plain_flit,
+  input  logic                  rx_empty,
+
+  // transmit side
+  input  logic [1:0]            tx_width,
+  input  logic                  staging_empty,
+  input  logic                  pipe_idle,
+  input  logic                  returns_pending,
+  input  logic                  all_acked,
+  input  logic                  takes_in_flight,
+  input  logic                  width_taken,
+  input  logic                  init_taken,
+  input  logic                  plain_taken,
+
+  // control
+  output logic [1:0]            target_width,
+  output logic                  link_up,
+  output logic                  port_open,
+  output logic                  issue_hold,
+  output logic                  link_clear,
+  output logic                  lcf_request,
+  output logic                  width_pending,
+  output logic [2:0]            width_out_message,
+  output logic [1:0]            width_out_value,
+  output logic                  width_out_tag,
+  output logic [1:0]            init_message
+);
+
+  typedef enum logic [2:0] {
+    INIT,
+    RUN,
+    DRAIN,
+    REQUEST,
+    RESPOND,
+    FAR_RESET
+  } state_t;
+
+  state_t                state;
+  state_t                state_next;
+
+  // input registers
+  logic                  grant_toggle;
+  logic [1:0]            grant_width_q;
+  logic [1:0]            min_width;
+
+  // grant
+  logic                  grant_seen;
+  logic                  grant_pending;
+  logic                  grant_pending_next;
+  logic [1:0]            grant_goal;
+  logic [1:0]            grant_goal_next;
+  logic                  grant_active;
+  logic                  grant_active_next;
+  logic                  done_next;
+  logic [1:0]            goal;
+  logic [1:0]            goal_next;
+  logic [1:0]            target_next;
+
+  // own request and the answer to the far end's
+  logic                  request_tag;
+  logic                  request_tag_next;
+  logic                  far_known;
+  logic                  far_known_next;
+  logic                  far_tag;
+  logic                  far_tag_next;
+  logic [2:0]            far_answer;
+  logic [2:0]            far_answer_next;
+  logic [1:0]            far_width;
+  logic [1:0]            far_width_next;
+  logic                  after_valid;
+  logic                  after_valid_next;
+  logic                  after_armed;
+  logic                  after_armed_next;
+  logic [1:0]            after_width;
+  logic [1:0]            after_width_next;
+
+  // LCF messages
+  logic                  message_pending_next;
+  logic [2:0]            message_next;
+  logic [1:0]            message_value_next;
+  logic                  message_tag_next;
+  logic                  answer_pending;
+  logic                  answer_pending_next;
+  logic                  init_due;
+  logic                  init_due_next;
+  logic                  hello_pending;
+  logic                  hello_pending_next;
+  logic                  heard;
+  logic                  heard_next;
+
+  logic [TIMER_BITS-1:0] timer;
+  logic                  timer_restart;
+  logic                  clear_next;
+
+  logic [1:0]            rx_width;
+  logic                  rx_width_known;
+  logic [1:0]            rx_width_seen;
+  logic                  lanes_changed;
+  logic                  sent_acked;
+  logic                  drained;
+  logic [1:0]            agreed;
+  logic                  settled;
+
+  // coordinator inputs
+  always_ff @(posedge clk) begin
+    grant_toggle <= pm_grant_tgl;
+    grant_width_q <= pm_grant_width;
+    min_width <= pm_min_width;
+  end
+
+  // far-end lane enables
+  always_comb begin
+    rx_width_known = 1'b1;
+    case (rx_lanes)
+      16'hFFFF: rx_width = WIDTH_FULL;
+      16'h00FF: rx_width = WIDTH_HALF;
+      16'h000F: rx_width = WIDTH_QUARTER;
+      16'h0000: rx_width = WIDTH_STANDBY;
+      default: begin
+        rx_width = WIDTH_STANDBY;
+        rx_width_known = 1'b0;
+      end
+    endcase
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      rx_width_seen <= WIDTH_FULL;
+    end
+    else if (rx_width_known) begin
+      rx_width_seen <= rx_width;
+    end
+  end
+
+  assign lanes_changed = rx_width_known && (rx_width != rx_width_seen);
+
+  // A requester's drain waits for its own flits only, because the far end keeps sending
+  // until the request reaches it, and the request carries the credit counts anyway. A
+  // responder also waits for its returns to be reported, except in standby, where they
+  // wait for the wake.
+  assign sent_acked = all_acked && !takes_in_flight;
+  assign drained = sent_acked && (!returns_pending || (tx_width == WIDTH_STANDBY));
+  assign settled = (tx_width == target_width) && !after_valid;
+
+  always_comb begin
+    state_next = state;
+    grant_pending_next = grant_pending;
+    grant_goal_next = grant_goal;
+    grant_active_next = grant_active;
+    done_next = pm_done_tgl;
+    goal_next = goal;
+    target_next = target_width;
+    request_tag_next = request_tag;
+    far_known_next = far_known;
+    far_tag_next = far_tag;
+    far_answer_next = far_answer;
+    far_width_next = far_width;
+    after_valid_next = after_valid;
+    after_armed_next = after_armed;
+    after_width_next = after_width;
+    message_pending_next = width_pending && !width_taken;
+    message_next = width_out_message;
+    message_value_next = width_out_value;
+    message_tag_next = width_out_tag;
+    answer_pending_next = answer_pending;
+    init_due_next = init_due;
+    hello_pending_next = hello_pending && !plain_taken;
+    heard_next = heard;
+    timer_restart = 1'b0;
+    clear_next = 1'b0;
+    agreed = wider(width_value, min_width);
+
+    // grant toggle
+    if (grant_toggle != grant_seen) begin
+      grant_pending_next = 1'b1;
+      grant_goal_next = grant_width_q;
+    end
+
+    // init messages sent
+    if (init_taken) begin
+      if (answer_pending) begin
+        answer_pending_next = 1'b0;
+      end
+      else begin
+        init_due_next = 1'b0;
+        timer_restart = 1'b1;
+      end
+    end
+
+    // a flit without init message shows that the far end runs
+    if (plain_flit && link_up && !heard) begin
+      heard_next = 1'b1;
+      hello_pending_next = 1'b1;
+    end
+
+    case (state)
+      INIT: begin
+        if (init_request) begin
+          answer_pending_next = 1'b1;
+          heard_next = 1'b0;
+        end
+        else if (init_answer) begin
+          state_next = RUN;
+          init_due_next = 1'b0;
+          hello_pending_next = 1'b1;
+        end
+        if (!init_due && (timer >= width_repeat)) begin
+          init_due_next = 1'b1;
+        end
+      end
+
+      FAR_RESET: begin
+        if (rx_empty && pipe_idle && staging_empty && !takes_in_flight) begin
+          clear_next = 1'b1;
+          state_next = RUN;
+          target_next = WIDTH_FULL;
+          answer_pending_next = 1'b1;
+          heard_next = 1'b0;
+          hello_pending_next = 1'b0;
+          message_pending_next = 1'b0;
+          after_valid_next = 1'b0;
+          after_armed_next = 1'b0;
+          far_known_next = 1'b0;
+        end
+      end
+
+      default: begin
+        if (init_request) begin
+          far_known_next = 1'b0;
+          if (heard) begin
+            // the far end was reset: the grant, if any, ends after this at full width
+            state_next = FAR_RESET;
+            grant_active_next = grant_active || grant_pending_next;
+            grant_pending_next = 1'b0;
+          end
+          else begin
+            answer_pending_next = 1'b1;
+          end
+        end
+
+        else if (width_valid && (width_message == WIDTH_MSG_REQUEST)) begin
+          if (far_known && (far_tag == width_tag) && (state != RESPOND)) begin
+            // repeated request: the same answer again
+            message_pending_next = 1'b1;
+            message_next = far_answer;
+            message_value_next = far_width;
+            message_tag_next = width_tag;
+          end
+          else if (state == REQUEST) begin
+            // both ends asked: acknowledge the wider request and switch to it
+            state_next = RUN;
+            goal_next = wider(width_value, goal);
+            message_pending_next = 1'b1;
+            message_next = WIDTH_MSG_ACK;
+            message_value_next = goal_next;
+            message_tag_next = width_tag;
+            far_known_next = 1'b1;
+            far_tag_next = width_tag;
+            far_answer_next = WIDTH_MSG_ACK;
+            far_width_next = goal_next;
+            if (tx_width == WIDTH_STANDBY) begin
+              target_next = goal_next;
+            end
+            else if (goal_next != target_width) begin
+              after_valid_next = 1'b1;
+              after_armed_next = 1'b0;
+              after_width_next = goal_next;
+            end
+          end
+          else if (state != RESPOND) begin
+            // a responder gives up its own grant
+            grant_active_next = grant_active || grant_pending_next;
+            grant_pending_next = 1'b0;
+            if (agreed == target_width) begin
+              state_next = RUN;
+              message_pending_next = 1'b1;
+              message_next = WIDTH_MSG_ACK;
+              message_value_next = agreed;
+              message_tag_next = width_tag;
+              far_known_next = 1'b1;
+              far_tag_next = width_tag;
+              far_answer_next = WIDTH_MSG_ACK;
+              far_width_next = agreed;
+            end
+            else begin
+              state_next = RESPOND;
+              goal_next = agreed;
+              timer_restart = 1'b1;
+              far_known_next = 1'b0;
+              far_tag_next = width_tag;
+            end
+          end
+        end
+
+        else if (state == REQUEST && width_valid && (width_tag == request_tag)
+                 && ((width_message == WIDTH_MSG_ACK) || (width_message == WIDTH_MSG_REFUSE))) begin
+          state_next = RUN;
+          if (width_message == WIDTH_MSG_ACK) begin
+            target_next = width_value;
+          end
+        end
+
+        else if (state == REQUEST && lanes_changed && (rx_width != target_width)) begin
+          // new far-end lane enables count as an acknowledge of that width
+          state_next = RUN;
+          target_next = rx_width;
+        end
+
+        else begin
+          case (state)
+            DRAIN: begin
+              if (sent_acked) begin
+                state_next = REQUEST;
+                request_tag_next = !request_tag;
+                message_pending_next = 1'b1;
+                message_next = WIDTH_MSG_REQUEST;
+                message_value_next = goal;
+                message_tag_next = !request_tag;
+                timer_restart = 1'b1;
+              end
+              else if (timer >= drain_timeout) begin
+                state_next = RUN;
+              end
+            end
+
+            REQUEST: begin
+              if (width_taken) begin
+                timer_restart = 1'b1;
+              end
+              else if (!width_pending && (timer >= width_repeat)) begin
+                message_pending_next = 1'b1;
+                message_next = WIDTH_MSG_REQUEST;
+                message_value_next = goal;
+                message_tag_next = request_tag;
+              end
+            end
+
+            RESPOND: begin
+              if (!width_pending && (drained || (timer >= drain_timeout))) begin
+                state_next = RUN;
+                message_pending_next = 1'b1;
+                message_tag_next = far_tag;
+                far_known_next = 1'b1;
+                if (!drained || ((goal == WIDTH_STANDBY) && !rx_empty)) begin
+                  message_next = WIDTH_MSG_REFUSE;
+                  message_value_next = tx_width;
+                  far_answer_next = WIDTH_MSG_REFUSE;
+                  far_width_next = tx_width;
+                end
+                else begin
+                  message_next = WIDTH_MSG_ACK;
+                  message_value_next = goal;
+                  far_answer_next = WIDTH_MSG_ACK;
+                  far_width_next = goal;
+                  if (tx_width == WIDTH_STANDBY) begin
+                    target_next = goal;
+                  end
+                  else if (goal != tx_width) begin
+                    after_valid_next = 1'b1;
+                    after_armed_next = 1'b0;
+                    after_width_next = goal;
+                  end
+                end
+              end
+            end
+
+            default: begin
+              // RUN: start a grant once the link is settled
+              if (grant_pending && settled) begin
+                grant_pending_next = 1'b0;
+                grant_active_next = 1'b1;
+                goal_next = grant_goal;
+                if (grant_goal == tx_width) begin
+                  grant_active_next = 1'b0;
+                  done_next = !pm_done_tgl;
+                end
+                else if (tx_width == WIDTH_STANDBY) begin
+                  // a request from standby goes out at the requested width
+                  state_next = REQUEST;
+                  target_next = grant_goal;
+                  request_tag_next = !request_tag;
+                  message_pending_next = 1'b1;
+                  message_next = WIDTH_MSG_REQUEST;
+                  message_value_next = grant_goal;
+                  message_tag_next = !request_tag;
+                  timer_restart = 1'b1;
+                end
+                else begin
+                  state_next = DRAIN;
+                  timer_restart = 1'b1;
+                end
+              end
+            end
+          endcase
+        end
+      end
+    endcase
+
+    // The responder's acknowledge leaves at the old width: once it is in the select
+    // register, the issue waits for the pipeline to empty and then the width switches.
+    if (after_valid && width_taken) begin
+      after_armed_next = 1'b1;
+    end
+    if (after_valid && after_armed && pipe_idle && staging_empty) begin
+      after_valid_next = 1'b0;
+      after_armed_next = 1'b0;
+      target_next = after_width;
+    end
+
+    // end of a grant: back to running at a settled width
+    if (grant_active && (state == RUN) && settled && (state_next == RUN)) begin
+      grant_active_next = 1'b0;
+      done_next = !pm_done_tgl;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      state <= INIT;
+      grant_seen <= grant_toggle;
+      grant_pending <= 1'b0;
+      grant_active <= 1'b0;
+      pm_done_tgl <= 1'b0;
+      target_width <= WIDTH_FULL;
+      request_tag <= 1'b0;
+      far_known <= 1'b0;
+      after_valid <= 1'b0;
+      after_armed <= 1'b0;
+      width_pending <= 1'b0;
+      answer_pending <= 1'b0;
+      init_due <= 1'b1;
+      hello_pending <= 1'b0;
+      heard <= 1'b0;
+      link_clear <= 1'b0;
+    end
+    else begin
+      state <= state_next;
+      grant_seen <= grant_toggle;
+      grant_pending <= grant_pending_next;
+      grant_active <= grant_active_next;
+      pm_done_tgl <= done_next;
+      target_width <= target_next;
+      request_tag <= request_tag_next;
+      far_known <= far_known_next;
+      after_valid <= after_valid_next;
+      after_armed <= after_armed_next;
+      width_pending <= message_pending_next;
+      answer_pending <= answer_pending_next;
+      init_due <= init_due_next;
+      hello_pending <= hello_pending_next;
+      heard <= heard_next;
+      link_clear <= clear_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    grant_goal <= grant_goal_next;
+    goal <= goal_next;
+    far_tag <= far_tag_next;
+    far_answer <= far_answer_next;
+    far_width <= far_width_next;
+    after_width <= after_width_next;
+    width_out_message <= message_next;
+    width_out_value <= message_value_next;
+    width_out_tag <= message_tag_next;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n || timer_restart || (state_next != state)) begin
+      timer <= '0;
+    end
+    else if (timer != '1) begin
+      timer <= timer + 1'b1;
+    end
+  end
+
+  // outputs to the link
+  assign link_up = (state != INIT) && (state != FAR_RESET);
+  assign port_open = (state == RUN) && heard && settled && (tx_width != WIDTH_STANDBY);
+  assign issue_hold = (state == FAR_RESET) || after_armed;
+  assign lcf_request = hello_pending || ((state == RESPOND) && returns_pending);
+  assign init_message = answer_pending ? INIT_ANSWER : (((state == INIT) && init_due) ? INIT_REQUEST : INIT_NONE);
+
+  // coordinator outputs
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      pm_width <= WIDTH_FULL;
+      pm_busy <= 1'b1;
+      pm_wake_req <= 1'b0;
+    end
+    else begin
+      pm_width <= tx_width;
+      pm_busy <= (state_next != RUN) || (target_next != tx_width) || after_valid_next || grant_active_next;
+      pm_wake_req <= (tx_width == WIDTH_STANDBY) && fab_valid;
+    end
+  end
+
+endmodule

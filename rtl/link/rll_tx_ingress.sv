@@ -1,0 +1,182 @@
+// Fabric transmit port: the take, credits and sequence numbers.
+// A flit is taken when it meets a ready bit that the port showed, and at the next
+// edge it holds a credit and its sequence number and waits in the write register.
+// Ready for the next edge is worked out with the credits left after the flits already
+// taken and after the one that may be taken at this edge, so no class is ever overdrawn.
+
+module rll_tx_ingress
+  import rll_pkg::*;
+(
+  input  logic                    clk,
+  input  logic                    reset_n,
+  input  logic                    test_enable,
+
+  input  logic                    fab_valid,
+  input  logic [PAYLOAD_BITS-1:0] fab_tx_payload,
+  output logic [CLASSES-1:0]      fab_tx_ready,
+
+  input  logic                    port_open,
+  input  logic                    replaying,
+  input  logic [1:0]              tx_width,
+  input  logic [SEQ_BITS-1:0]     send_seq,
+  input  logic                    link_clear,
+
+  input  logic                    returns_valid,
+  input  logic [CLASSES-1:0][6:0] returns,
+
+  output logic                    assign_valid,
+  output logic [SEQ_BITS-1:0]     next_seq,
+  output logic                    write_valid,
+  output logic [SEQ_BITS-1:0]     write_seq,
+  output logic [PAYLOAD_BITS-1:0] write_payload
+);
+
+  logic                    payload_clk;
+  logic                    write_clk;
+  logic [PAYLOAD_BITS-1:0] payload_q;
+  logic [CLASSES-1:0]      ready_seen;
+  logic [1:0]              take_class;
+
+  logic [5:0]              pool;
+  logic [CLASSES-1:0][2:0] reserve;
+  logic [5:0]              pool_taken;
+  logic [CLASSES-1:0][2:0] reserve_taken;
+  logic [5:0]              pool_next;
+  logic [CLASSES-1:0][2:0] reserve_next;
+  logic [CLASSES-1:0][6:0] returned;
+  logic [CLASSES-1:0][2:0] refill;
+  logic [CLASSES-1:0][6:0] overflow;
+
+  logic [CLASSES-1:0][6:0] available;
+  logic [CLASSES-1:0]      draw;
+  logic [CLASSES-1:0]      credit_ok;
+  logic [SEQ_BITS-1:0]     unsent;
+  logic                    rate_hold;
+  logic [CLASSES-1:0]      ready_next;
+
+  // input register, loaded only while a ready bit is shown
+  rll_clock_gate u_payload_gate (
+    .clk         (clk),
+    .enable      (|fab_tx_ready),
+    .test_enable (test_enable),
+    .gated_clk   (payload_clk)
+  );
+
+  always_ff @(posedge payload_clk) begin
+    payload_q <= fab_tx_payload;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      ready_seen <= '0;
+    end
+    else begin
+      ready_seen <= fab_tx_ready;
+    end
+  end
+
+  // take
+  assign take_class = payload_q[CLASS_LSB +: 2];
+  assign assign_valid = fab_valid && (take_class != CLASS_LCF) && ready_seen[take_class];
+
+  // credit taken
+  always_comb begin
+    pool_taken = pool;
+    reserve_taken = reserve;
+    if (assign_valid) begin
+      if (pool != 6'd0) begin
+        pool_taken = pool - 6'd1;
+      end
+      else begin
+        reserve_taken[take_class] = reserve[take_class] - 3'd1;
+      end
+    end
+  end
+
+  // credit returns refill the reserve first, then the pool
+  always_comb begin
+    pool_next = pool_taken;
+    for (int class_index = 0; class_index < CLASSES; class_index++) begin
+      returned[class_index] = returns_valid ? returns[class_index] : 7'd0;
+      if (returned[class_index] < 7'(RESERVE_CREDITS - reserve_taken[class_index])) begin
+        refill[class_index] = returned[class_index][2:0];
+      end
+      else begin
+        refill[class_index] = 3'(RESERVE_CREDITS) - reserve_taken[class_index];
+      end
+      reserve_next[class_index] = reserve_taken[class_index] + refill[class_index];
+      overflow[class_index] = returned[class_index] - 7'(refill[class_index]);
+      pool_next = pool_next + overflow[class_index][5:0];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n || link_clear) begin
+      pool <= 6'(POOL_CREDITS);
+      reserve <= {CLASSES{3'(RESERVE_CREDITS)}};
+    end
+    else begin
+      pool <= pool_next;
+      reserve <= reserve_next;
+    end
+  end
+
+  // A bit that shows high now may still take a credit at this edge, so ready for
+  // the next edge leaves one credit aside for it.
+  always_comb begin
+    for (int class_index = 0; class_index < CLASSES; class_index++) begin
+      available[class_index] = 7'(pool_next) + 7'(reserve_next[class_index]);
+      draw[class_index] = fab_tx_ready[class_index]
+                        || ((pool_next != 6'd0) && ((fab_tx_ready & ~(3'b001 << class_index)) != 3'b000));
+      credit_ok[class_index] = available[class_index] > 7'(draw[class_index]);
+    end
+  end
+
+  // At half and quarter width the port waits while two flits wait for the lanes
+  assign unsent = next_seq - send_seq;
+  assign rate_hold = (tx_width != WIDTH_FULL) && ((unsent != 8'd0) && ((unsent != 8'd1) || assign_valid));
+
+  assign ready_next = (port_open && !replaying && !rate_hold && !link_clear) ? credit_ok : '0;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      fab_tx_ready <= '0;
+    end
+    else begin
+      fab_tx_ready <= ready_next;
+    end
+  end
+
+  // sequence number
+  always_ff @(posedge clk) begin
+    if (!reset_n || link_clear) begin
+      next_seq <= '0;
+    end
+    else if (assign_valid) begin
+      next_seq <= next_seq + 8'd1;
+    end
+  end
+
+  // write register
+  rll_clock_gate u_write_gate (
+    .clk         (clk),
+    .enable      (assign_valid),
+    .test_enable (test_enable),
+    .gated_clk   (write_clk)
+  );
+
+  always_ff @(posedge write_clk) begin
+    write_seq <= next_seq;
+    write_payload <= payload_q;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      write_valid <= 1'b0;
+    end
+    else begin
+      write_valid <= assign_valid;
+    end
+  end
+
+endmodule
