@@ -50,11 +50,10 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
-# The SRAMs have a typical view only, so their delays and checks get 10%.
+# The SRAMs have a typical view only, so their delays and setup checks get 10%.
 set sram_lib_cells [get_lib_cells */fakeregfile_*]
 set_timing_derate -early 0.90 -cell_delay $sram_lib_cells
 set_timing_derate -late 1.10 -cell_delay $sram_lib_cells
-set_timing_derate -early 0.90 -cell_check $sram_lib_cells
 set_timing_derate -late 1.10 -cell_check $sram_lib_cells
 
 # drivers and loads
