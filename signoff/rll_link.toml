@@ -35,26 +35,22 @@ load_ff = 4.0
 # PHY interface: the top's 350 ps and 40 ps for its port buffer and stub
 [[timing.port]]
 name = "phy_*"
-modes = ["func"]
 input_ns = [0.0, 0.39]
 output_ns = [0.0, 0.39]
 
 # fabric flit ports: the top's 500 ps and 40 ps for its port buffer and stub
 [[timing.port]]
 name = ["fab_tx_*", "fab_rx_*"]
-modes = ["func"]
 input_ns = [0.0, 0.54]
 output_ns = [0.0, 0.54]
 
 # reset, coordinator, settings and events: pipeline registers at the top, half the period each side
 [[timing.port]]
 name = ["rst_n", "pm_*", "cfg_*"]
-modes = ["func"]
 input_ns = [0.0, 0.5]
 
 [[timing.port]]
 name = ["pm_*", "ev_*"]
-modes = ["func"]
 output_ns = [0.0, 0.5]
 
 # scan chains: in func like the other north pins, in shift the tester's 3 ns and 40 ps at the top

@@ -33,6 +33,25 @@ lef = "build/pnr/rll_link/views/rll_link.lef"
 gds = "build/pnr/rll_link/final.gds"
 lib = { slow = "build/pnr/rll_link/views/rll_link_slow.lib", typical = "build/pnr/rll_link/views/rll_link_typical.lib", fast = "build/pnr/rll_link/views/rll_link_fast.lib" }
 
+# in shift the data ports keep their functional budgets
+[[timing.port]]
+name = "phy*"
+modes = ["shift"]
+input_ns = [0.0, 0.35]
+output_ns = [0.0, 0.35]
+
+[[timing.port]]
+name = ["fab*_tx_*", "fab*_rx_*"]
+modes = ["shift"]
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+
+[[timing.port]]
+name = "ahb_*"
+modes = ["shift"]
+input_ns = [0.0, 1.0]
+output_ns = [0.0, 1.0]
+
 # scan chains: in func the partitions' 500 ps less the port buffer and stub, in shift the tester's 3 ns
 [[timing.port]]
 name = ["scan_in*", "scan_out*"]
