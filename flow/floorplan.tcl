@@ -31,13 +31,24 @@ foreach inst [$block getInsts] {
 }
 
 # Outline
-# A partition has a fixed height and takes its width from the utilization. The
-# top stacks the south strip, the partition row and the north strip, and takes
-# the width of its east region from its own cells.
+# A partition's core holds its cells and macros at the target utilization. It
+# is as high as the top's row allows, unless the SRAM band then does not fit
+# across, in which case the band sets the width and the height follows. The top
+# stacks the south strip, the partition row and the north strip, and takes the
+# width of its east region from its own cells.
 switch $macro_layout {
   sram_band {
+    set core_area [expr {($cell_area + $macro_area) / $target_utilization}]
+    set pair_masters [list $replay_macro $replay_macro $receive_macro $receive_macro]
+    set band_width [expr {([llength $pair_masters] + 1) * $pair_gap}]
+    foreach macro $pair_masters {
+      set band_width [expr {$band_width + 2 * [[[ord::get_db] findMaster $macro] getWidth] / double($dbu) + $pin_channel}]
+    }
     set core_height [expr {floor(($die_height - 2 * $core_margin) / $row_height) * $row_height}]
-    set core_width [expr {($cell_area + $macro_area) / $target_utilization / $core_height}]
+    if {$core_area / $core_height < $band_width} {
+      set core_height [expr {round($core_area / $band_width / $row_height) * $row_height}]
+    }
+    set core_width [expr {$core_area / $core_height}]
   }
   partition_row {
     set partitions [lsort -dictionary [lmap cell [get_cells -filter "ref_name == $partition_macro" *] {get_full_name $cell}]]
@@ -89,9 +100,6 @@ if {$macro_layout eq "sram_band"} {
     lappend pair_widths [expr {2 * [$master getWidth] / double($dbu) + $pin_channel}]
   }
   set gap [expr {($core_width - [tcl::mathop::+ {*}$pair_widths]) / ([llength $pairs] + 1)}]
-  if {$gap < 2 * [lindex $macro_halo 0] + 1.0} {
-    error "floorplan: the band leaves gaps of [format %.2f $gap] um between pairs"
-  }
 
   set x [expr {$core_margin + $gap}]
   foreach pair $pairs pair_width $pair_widths {

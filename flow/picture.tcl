@@ -11,10 +11,8 @@ foreach lef $macro_lefs {
 }
 read_def $::env(PNR_DEF)
 
-# Cells, macros and the lower metals only, so that rows and band read clearly
+# Cells and macros only, so that the rows, the band and the channels read clearly
 set options [list -display_option {Layers/* false} -display_option {Instances/Physical/* false} \
-  -display_option {Misc/Instances/Names false}]
-foreach layer {M1 M2 M3 M4 M5} {
-  lappend options -display_option [list Layers/$layer true]
-}
+  -display_option {Misc/Instances/Names false} -display_option {Misc/Instances/Pins false} \
+  -display_option {Misc/Instances/Blockages false}]
 save_image -resolution $::env(PICTURE_RESOLUTION) {*}$options $::env(PICTURE)

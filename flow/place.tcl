@@ -13,9 +13,12 @@ if {[string trim $setup_log] ne ""} {
 }
 
 # Placement
+# Setup repair here aims past zero by the placement margin, the slack that the
+# clock tree, routing and extraction are allowed to take later.
 global_placement -timing_driven -skip_initial_place -density $place_density
 estimate_parasitics -placement
 repair_design
+repair_timing -setup -setup_margin $place_setup_margin
 detailed_placement
 optimize_mirroring
 check_placement -verbose
@@ -42,3 +45,9 @@ tee -append -file $reports/place_summary.rpt {report_tns}
 tee -append -file $reports/place_summary.rpt {report_design_area}
 tee -append -file $reports/place_summary.rpt {report_check_types -max_slew -max_capacitance -max_fanout -violators}
 tee -append -file $reports/place_summary.rpt {report_cell_usage}
+
+# Congestion
+# A trial global route of the placed design, which is not saved, gives the
+# overflow and the congestion map of this stage.
+tee -file $reports/place_congestion.rpt {global_route -allow_congestion -verbose}
+tee -append -file $reports/place_summary.rpt {report_wire_length -global_route -summary}

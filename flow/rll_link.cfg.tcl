@@ -3,8 +3,8 @@
 set design rll_link
 
 # Outline
-# The height is fixed so that six partitions and the two port strips fit the
-# top's 107 um row; the width follows from the utilization.
+# The height is at most what leaves room for the two port strips in the top's
+# 107 um row.
 set target_utilization 0.56
 set die_height 85.05
 set core_margin 1.08
@@ -17,6 +17,7 @@ set macro_layout sram_band
 set replay_macro fakeregfile_128x64
 set receive_macro fakeregfile_64x64
 set pin_channel 6.0
+set pair_gap 3.5
 set band_centre 0.53
 set macro_halo {1.0 1.0}
 
@@ -52,6 +53,7 @@ set scan_middle_fanout 16
 
 # Placement
 set place_density 0.60
+set place_setup_margin 80
 
 # Routing
 # The signal layers come from the technology set-up. Clock nets keep off the

@@ -43,6 +43,7 @@ set scan_middle_fanout 16
 
 # Placement
 set place_density 0.60
+set place_setup_margin 80
 
 # Routing
 set clock_layers M4-M7
