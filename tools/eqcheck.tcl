@@ -67,12 +67,17 @@ set job [list \
     "coarse_cells: true" \
     "golden_x: $golden_x" \
     "clock: [quoted $clocks]" \
-    {hints: ['in/stages']} \
-    "registers: paired" \
-    "controls: plain"]
+    {hints: ['in/stages']}]
 
-# Every ASAP7 flop has only an inverted output, so a register holds the complement of its RTL twin.
-lappend job "polarity: either"
+# Registers are paired one to one where the RTL leaves no value open. Every ASAP7 flop has
+# only an inverted output, so each holds the complement of its RTL twin. An x in the RTL
+# needs free registers, so the proof then holds from a few clocks after power-up on.
+if {$golden_x eq "free"} {
+    lappend job "registers: paired" "controls: plain" "polarity: either"
+} else {
+    lappend job "mode: settled"
+    puts "eqcheck.tcl: the RTL of $top leaves values open (see ref.findings), so registers are not paired"
+}
 
 # With more than one clock the guard against pulses between domains does not apply.
 if {[llength $clocks] > 1} {
