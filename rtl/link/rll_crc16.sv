@@ -1,6 +1,8 @@
 // CRC-16 (polynomial 0x1021, preset 0xFFFF, bit 239 first) over a flit body
 
-module rll_crc16 (
+module rll_crc16 #(
+  parameter bit PRESET = 1'b1
+) (
   input  logic [239:0] data,
   output logic [15:0]  crc
 );
@@ -9,6 +11,8 @@ module rll_crc16 (
 
   // The serial CRC is linear in the data, so each CRC bit is the parity of a fixed set
   // of data bits plus a fixed term from the preset. Both are worked out at elaboration.
+  // Without the preset the result is the share of the given bits alone, which lets a
+  // CRC be split over fields that are known at different times.
   function automatic matrix_t data_terms();
     matrix_t terms;
     logic [239:0] feedback;
@@ -19,8 +23,7 @@ module rll_crc16 (
       for (int bit_index = 15; bit_index > 0; bit_index--) begin
         terms[bit_index] = terms[bit_index - 1];
       end
-      terms[0] = '0;
-      terms[0] = terms[0] ^ feedback;
+      terms[0] = feedback;
       terms[5] = terms[5] ^ feedback;
       terms[12] = terms[12] ^ feedback;
     end
@@ -37,7 +40,7 @@ module rll_crc16 (
   endfunction
 
   localparam matrix_t DATA_TERMS = data_terms();
-  localparam logic [15:0] PRESET_TERM = preset_term();
+  localparam logic [15:0] PRESET_TERM = PRESET ? preset_term() : 16'h0000;
 
   always_comb begin
     for (int bit_index = 0; bit_index < 16; bit_index++) begin

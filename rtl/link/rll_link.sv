@@ -76,6 +76,7 @@ module rll_link
   logic                    assign_valid;
   logic [SEQ_BITS-1:0]     next_seq;
   logic                    write_valid;
+  logic [15:0]             write_crc;
   logic [SEQ_BITS-1:0]     write_seq;
   logic [PAYLOAD_BITS-1:0] write_payload;
 
@@ -87,8 +88,8 @@ module rll_link
   logic [SEQ_BITS-1:0]     send_seq;
   logic                    rewind;
   logic                    replaying;
-  logic [PAYLOAD_BITS+7:0] read_flit;
-  logic [PAYLOAD_BITS+7:0] bypass_flit;
+  logic [ENTRY_BITS-1:0]   read_flit;
+  logic [ENTRY_BITS-1:0]   bypass_flit;
   logic                    all_acked;
   logic [6:0]              unacked;
   logic                    sent_first;
@@ -103,6 +104,7 @@ module rll_link
   logic                    flit_valid;
   logic                    flit_lcf;
   logic                    flit_nak;
+  logic [15:0]             flit_share;
   logic [BODY_BITS-1:0]    flit_body;
   logic                    returns_pending;
   logic                    pipe_idle;
@@ -214,6 +216,7 @@ module rll_link
     .assign_valid   (assign_valid),
     .next_seq       (next_seq),
     .write_valid    (write_valid),
+    .write_crc      (write_crc),
     .write_seq      (write_seq),
     .write_payload  (write_payload)
   );
@@ -225,6 +228,7 @@ module rll_link
     .link_clear     (link_clear),
     .replay_timeout (replay_timeout),
     .write_valid    (write_valid),
+    .write_crc      (write_crc),
     .write_seq      (write_seq),
     .write_payload  (write_payload),
     .next_seq       (next_seq),
@@ -286,6 +290,7 @@ module rll_link
     .flit_valid        (flit_valid),
     .flit_lcf          (flit_lcf),
     .flit_nak          (flit_nak),
+    .flit_share        (flit_share),
     .flit_body         (flit_body),
     .returns_pending   (returns_pending),
     .pipe_idle         (pipe_idle)
@@ -300,6 +305,7 @@ module rll_link
     .flit_valid     (flit_valid),
     .flit_lcf       (flit_lcf),
     .flit_nak       (flit_nak),
+    .flit_share     (flit_share),
     .flit_body      (flit_body),
     .rewind         (rewind),
     .target_width   (target_width),

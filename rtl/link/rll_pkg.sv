@@ -9,6 +9,9 @@ package rll_pkg;
   localparam int SEQ_BITS = 8;
   localparam int CLASSES = 3;
 
+  // replay entry: CRC share, sequence number and payload
+  localparam int ENTRY_BITS = 16 + SEQ_BITS + PAYLOAD_BITS;
+
   localparam int CRC_LSB = 240;
   localparam int ACK_LSB = 232;
   localparam int SEQ_LSB = 224;

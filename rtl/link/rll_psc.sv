@@ -122,6 +122,9 @@ module rll_psc
   logic                  heard_next;
 
   logic [TIMER_BITS-1:0] timer;
+  logic                  timer_clear;
+  logic                  repeat_due;
+  logic                  drain_due;
   logic                  timer_restart;
   logic                  clear_next;
 
@@ -237,7 +240,7 @@ module rll_psc
           init_due_next = 1'b0;
           hello_pending_next = 1'b1;
         end
-        if (!init_due && (timer >= width_repeat)) begin
+        if (!init_due && repeat_due) begin
           init_due_next = 1'b1;
         end
       end
@@ -351,7 +354,7 @@ module rll_psc
                 message_tag_next = !request_tag;
                 timer_restart = 1'b1;
               end
-              else if (timer >= drain_timeout) begin
+              else if (drain_due) begin
                 state_next = RUN;
               end
             end
@@ -360,7 +363,7 @@ module rll_psc
               if (width_taken) begin
                 timer_restart = 1'b1;
               end
-              else if (!width_pending && (timer >= width_repeat)) begin
+              else if (!width_pending && repeat_due) begin
                 message_pending_next = 1'b1;
                 message_next = WIDTH_MSG_REQUEST;
                 message_value_next = goal;
@@ -369,7 +372,7 @@ module rll_psc
             end
 
             RESPOND: begin
-              if (!width_pending && (drained || (timer >= drain_timeout))) begin
+              if (!width_pending && (drained || drain_due)) begin
                 state_next = RUN;
                 message_pending_next = 1'b1;
                 message_tag_next = far_tag;
@@ -498,14 +501,27 @@ module rll_psc
     width_out_tag <= message_tag_next;
   end
 
+  // The timer clears a clock after its event, and reads as not expired meanwhile
   always_ff @(posedge clk) begin
-    if (!reset_n || timer_restart || (state_next != state)) begin
+    if (!reset_n) begin
+      timer_clear <= 1'b1;
+    end
+    else begin
+      timer_clear <= timer_restart || (state_next != state);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (timer_clear) begin
       timer <= '0;
     end
     else if (timer != '1) begin
       timer <= timer + 1'b1;
     end
   end
+
+  assign repeat_due = !timer_clear && (timer >= width_repeat);
+  assign drain_due = !timer_clear && (timer >= drain_timeout);
 
   // outputs to the link
   assign link_up = (state != INIT) && (state != FAR_RESET);

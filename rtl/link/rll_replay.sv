@@ -3,6 +3,7 @@
 // sequence number, and the send pointer reads them out in order two edges ahead of
 // the transmit select, or hands over the flit still in the write register (bypass).
 // Acks retire the window, a NAK or the replay timer moves the send pointer back.
+// An entry holds the payload, the sequence number and their share of the CRC.
 
 module rll_replay
   import rll_pkg::*;
@@ -14,6 +15,7 @@ module rll_replay
   input  logic [TIMER_BITS-1:0]   replay_timeout,
 
   input  logic                    write_valid,
+  input  logic [15:0]             write_crc,
   input  logic [SEQ_BITS-1:0]     write_seq,
   input  logic [PAYLOAD_BITS-1:0] write_payload,
   input  logic [SEQ_BITS-1:0]     next_seq,
@@ -31,8 +33,8 @@ module rll_replay
   output logic [SEQ_BITS-1:0]     send_seq,
   output logic                    rewind,
   output logic                    replaying,
-  output logic [PAYLOAD_BITS+7:0] read_flit,
-  output logic [PAYLOAD_BITS+7:0] bypass_flit,
+  output logic [ENTRY_BITS-1:0]   read_flit,
+  output logic [ENTRY_BITS-1:0]   bypass_flit,
 
   input  logic                    commit_data,
   input  logic [SEQ_BITS-1:0]     commit_seq,
@@ -53,14 +55,17 @@ module rll_replay
   logic [SEQ_BITS-1:0]   nak_offset;
   logic                  ack_hit;
   logic                  nak_hit;
-  logic [SEQ_BITS-1:0]   retire_offset;
+  logic [SEQ_BITS-1:0]   ack_next;
+  logic                  nak_retires;
+  logic                  retire;
   logic [SEQ_BITS-1:0]   oldest_next;
   logic [SEQ_BITS-1:0]   send_offset;
-  logic [SEQ_BITS-1:0]   send_forward;
-  logic [SEQ_BITS-1:0]   send_after;
-  logic                  caught_up;
+  logic                  send_behind;
+  logic                  commit_valid;
+  logic [SEQ_BITS-1:0]   commit_seq_q;
 
   logic [TIMER_BITS-1:0] timer;
+  logic                  timer_due;
   logic                  timer_running;
 
   logic                  read_enable;
@@ -77,50 +82,59 @@ module rll_replay
   assign nak_hit = nak_valid && (nak_offset <= sent_window);
 
   // A NAK for s acknowledges up to s-1, so it retires at least as far as the ack
+  assign ack_next = ack_seq + 8'd1;
+  assign nak_retires = nak_hit && (!ack_hit || (nak_offset > ack_offset));
+  assign retire = ack_hit || (nak_hit && (nak_offset != 8'd0));
+
   always_comb begin
-    retire_offset = 8'd0;
-    if (ack_hit) begin
-      retire_offset = ack_offset + 8'd1;
+    if (nak_retires) begin
+      oldest_next = nak_seq;
     end
-    if (nak_hit && (nak_offset > retire_offset)) begin
-      retire_offset = nak_offset;
+    else if (ack_hit) begin
+      oldest_next = ack_next;
+    end
+    else begin
+      oldest_next = oldest;
     end
   end
 
-  assign oldest_next = oldest + retire_offset;
-
-  // replay timer
-  assign timer_running = (oldest != sent_end) && (retire_offset == 8'd0);
-  assign timer_fired = timer_running && (timer >= replay_timeout) && !nak_hit;
+  // replay timer, restarted whenever the oldest flit changes
+  assign timer_running = (oldest != sent_end) && !retire;
+  assign timer_fired = timer_due && !nak_hit;
 
   always_ff @(posedge clk) begin
     if (!reset_n || link_clear || !timer_running || timer_fired) begin
       timer <= '0;
+      timer_due <= 1'b0;
     end
     else begin
       timer <= timer + 1'b1;
+      timer_due <= (timer >= replay_timeout);
     end
   end
 
-  // send pointer, moved forward when an ack passes it and back on a NAK or timeout
+  // The send pointer moves back on a NAK or timeout. When acks pass it during a
+  // replay, it moves up to the oldest flit a clock later.
   assign rewind = nak_hit || timer_fired;
   assign send_offset = send_seq - oldest;
-  assign send_forward = (send_offset < retire_offset) ? oldest_next : send_seq;
+  assign send_behind = send_offset[SEQ_BITS-1];
 
   always_comb begin
-    send_next = send_forward;
     if (nak_hit) begin
       send_next = nak_seq;
+      data_bypass = (nak_seq == next_seq);
     end
-    else if (timer_fired) begin
-      send_next = oldest_next;
+    else if (timer_fired || send_behind) begin
+      send_next = oldest;
+      data_bypass = (oldest == next_seq);
+    end
+    else begin
+      send_next = send_seq;
+      data_bypass = (send_seq == next_seq);
     end
   end
 
-  assign data_bypass = (send_next == next_seq);
   assign data_ready = !data_bypass || assign_valid;
-  assign send_after = issue_data ? send_next + 8'd1 : send_next;
-  assign caught_up = (send_after == next_seq + {7'd0, assign_valid});
 
   always_ff @(posedge clk) begin
     if (!reset_n || link_clear) begin
@@ -129,15 +143,29 @@ module rll_replay
       replaying <= 1'b0;
     end
     else begin
-      send_seq <= send_after;
+      send_seq <= issue_data ? send_next + 8'd1 : send_next;
       oldest <= oldest_next;
-      replaying <= (replaying || rewind) && !caught_up;
+      replaying <= rewind || (replaying && (send_seq != next_seq));
     end
   end
 
-  // flits sent, as the converter takes them
-  assign sent_first = commit_data && (commit_seq == sent_end);
-  assign sent_again = commit_data && (commit_seq != sent_end);
+  // Flits sent, as the converter takes them. The count of flits sent moves a clock
+  // later, which no ack can overtake.
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      commit_valid <= 1'b0;
+    end
+    else begin
+      commit_valid <= commit_data;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    commit_seq_q <= commit_seq;
+  end
+
+  assign sent_first = commit_valid && (commit_seq_q == sent_end);
+  assign sent_again = commit_valid && (commit_seq_q != sent_end);
 
   always_ff @(posedge clk) begin
     if (!reset_n || link_clear) begin
@@ -166,7 +194,7 @@ module rll_replay
   end
 
   // four macros side by side, each holding 64 bits of the entry
-  assign write_word = {{(FLIT_BITS - PAYLOAD_BITS - SEQ_BITS){1'b0}}, write_seq, write_payload};
+  assign write_word = {{(FLIT_BITS - ENTRY_BITS){1'b0}}, write_crc, write_seq, write_payload};
 
   for (genvar macro = 0; macro < MACROS; macro++) begin : g_macro
     rll_sram_128x64 u_sram (
@@ -180,7 +208,7 @@ module rll_replay
     );
   end
 
-  assign read_flit = read_word[PAYLOAD_BITS + SEQ_BITS - 1:0];
+  assign read_flit = read_word[ENTRY_BITS-1:0];
 
   // bypass register, a copy of the flit being written
   rll_clock_gate u_bypass_gate (
@@ -191,7 +219,7 @@ module rll_replay
   );
 
   always_ff @(posedge bypass_clk) begin
-    bypass_flit <= {write_seq, write_payload};
+    bypass_flit <= {write_crc, write_seq, write_payload};
   end
 
 endmodule

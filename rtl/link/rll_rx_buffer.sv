@@ -32,8 +32,11 @@ module rll_rx_buffer
   typedef logic [INDEX_BITS-1:0] index_t;
 
   logic [RX_ENTRIES-1:0]  free;
-  logic [RX_ENTRIES-1:0]  free_after;
+  logic [RX_ENTRIES-1:0]  free_left;
+  index_t                 pick_left;
+  index_t                 pick_all;
   index_t                 alloc_index;
+  logic [RX_ENTRIES-1:0]  alloc_onehot;
   logic                   alloc_ok;
   logic                   enqueue;
 
@@ -61,33 +64,38 @@ module rll_rx_buffer
   // free entries; the entry for the next write is picked one clock ahead
   assign enqueue = write_valid && alloc_ok;
 
+  assign free_left = free & ~alloc_onehot;
+
+  // An entry freed at this edge is left out of the pick, so it is written two edges
+  // after its read address was registered and never at the edge that reads it. Both
+  // picks are made from registers, and the write only chooses between them.
   always_comb begin
-    free_after = free;
-    if (enqueue) begin
-      free_after[alloc_index] = 1'b0;
+    pick_left = '0;
+    pick_all = '0;
+    for (int entry = RX_ENTRIES - 1; entry >= 0; entry--) begin
+      if (free_left[entry]) begin
+        pick_left = index_t'(entry);
+      end
+      if (free[entry]) begin
+        pick_all = index_t'(entry);
+      end
     end
   end
 
-  // An entry freed at this edge is left out of the pick, so it is written two edges
-  // after its read address was registered and never at the edge that reads it.
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       free <= '1;
       alloc_ok <= 1'b0;
     end
     else begin
-      free <= free_after | (dequeue ? (RX_ENTRIES'(1) << dequeue_index) : '0);
-      alloc_ok <= free_after != '0;
+      free <= (enqueue ? free_left : free) | (dequeue ? (RX_ENTRIES'(1) << dequeue_index) : '0);
+      alloc_ok <= enqueue ? (free_left != '0) : (free != '0);
     end
   end
 
   always_ff @(posedge clk) begin
-    alloc_index <= '0;
-    for (int entry = RX_ENTRIES - 1; entry >= 0; entry--) begin
-      if (free_after[entry]) begin
-        alloc_index <= index_t'(entry);
-      end
-    end
+    alloc_index <= enqueue ? pick_left : pick_all;
+    alloc_onehot <= RX_ENTRIES'(1) << (enqueue ? pick_left : pick_all);
   end
 
   // lists

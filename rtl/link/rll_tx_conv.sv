@@ -1,4 +1,4 @@
-// Transmit converter: adds the CRC, stages flits and spreads each over 1, 2 or 4 beats.
+// Transmit converter: completes the CRC, stages flits and spreads each over 1, 2 or 4 beats.
 // A flit from the select goes straight to the lane register when the previous flit
 // ends at that edge, else it waits in the staging. The select only issues what can
 // start on arrival, so the staging fills only when the width narrows with flits on the
@@ -16,6 +16,7 @@ module rll_tx_conv
   input  logic                  flit_valid,
   input  logic                  flit_lcf,
   input  logic                  flit_nak,
+  input  logic [15:0]           flit_share,
   input  logic [BODY_BITS-1:0]  flit_body,
   input  logic                  rewind,
   input  logic [1:0]            target_width,
@@ -37,6 +38,9 @@ module rll_tx_conv
 
   localparam int POINTER_BITS = (STAGE_DEPTH > 1) ? $clog2(STAGE_DEPTH) : 1;
 
+  logic [15:0]             ack_crc;
+  logic [BODY_BITS-1:0]    lcf_body;
+  logic [15:0]             lcf_crc;
   logic [15:0]             crc;
   logic [FLIT_BITS-1:0]    flit_full;
   logic                    arrive;
@@ -66,12 +70,22 @@ module rll_tx_conv
   logic [FLIT_BITS-1:0]    beat_data;
   logic                    phy_clk;
 
-  // CRC
-  rll_crc16 u_crc (
-    .data (flit_body),
-    .crc  (crc)
+  // CRC. A data flit brings the share of its sequence number and payload, so only the
+  // ack is left to add. Most LCF bits are constant, so its CRC tree is small too.
+  rll_crc16 u_ack_crc (
+    .data ({flit_body[ACK_LSB +: SEQ_BITS], {(BODY_BITS - SEQ_BITS){1'b0}}}),
+    .crc  (ack_crc)
   );
 
+  assign lcf_body = {flit_body[BODY_BITS-1:SEQ_LSB], CLASS_LCF,
+                     {(CLASS_LSB - LCF_WIDTH_TAG_BIT - 1){1'b0}}, flit_body[LCF_WIDTH_TAG_BIT:0]};
+
+  rll_crc16 u_lcf_crc (
+    .data (lcf_body),
+    .crc  (lcf_crc)
+  );
+
+  assign crc = flit_lcf ? lcf_crc : (ack_crc ^ flit_share);
   assign flit_full = {crc, flit_body};
 
   // A NAK drops the data flit arriving now and everything staged. Nothing is kept in

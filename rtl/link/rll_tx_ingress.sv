@@ -3,6 +3,7 @@
 // edge it holds a credit and its sequence number and waits in the write register.
 // Ready for the next edge is worked out with the credits left after the flits already
 // taken and after the one that may be taken at this edge, so no class is ever overdrawn.
+// The CRC share of sequence number and payload is worked out here and kept with the flit.
 
 module rll_tx_ingress
   import rll_pkg::*;
@@ -27,6 +28,7 @@ module rll_tx_ingress
   output logic                    assign_valid,
   output logic [SEQ_BITS-1:0]     next_seq,
   output logic                    write_valid,
+  output logic [15:0]             write_crc,
   output logic [SEQ_BITS-1:0]     write_seq,
   output logic [PAYLOAD_BITS-1:0] write_payload
 );
@@ -39,20 +41,28 @@ module rll_tx_ingress
 
   logic [5:0]              pool;
   logic [CLASSES-1:0][2:0] reserve;
-  logic [5:0]              pool_taken;
-  logic [CLASSES-1:0][2:0] reserve_taken;
+  logic                    from_pool;
+  logic [CLASSES-1:0]      from_reserve;
+  logic [CLASSES-1:0][6:0] returned;
+  logic [CLASSES-1:0][2:0] room;
+  logic [CLASSES-1:0][2:0] refill;
+  logic [CLASSES-1:0][6:0] spill;
+  logic [CLASSES-1:0]      spill_any;
+  logic [5:0]              spill_total;
+  logic [5:0]              pool_refilled;
   logic [5:0]              pool_next;
   logic [CLASSES-1:0][2:0] reserve_next;
-  logic [CLASSES-1:0][6:0] returned;
-  logic [CLASSES-1:0][2:0] refill;
-  logic [CLASSES-1:0][6:0] overflow;
 
+  logic                    pool_left;
   logic [CLASSES-1:0][6:0] available;
+  logic [CLASSES-1:0][2:0] at_least;
+  logic [CLASSES-1:0]      take_effect;
   logic [CLASSES-1:0]      draw;
   logic [CLASSES-1:0]      credit_ok;
   logic [SEQ_BITS-1:0]     unsent;
   logic                    rate_hold;
   logic [CLASSES-1:0]      ready_next;
+  logic [15:0]             crc_share;
 
   // input register, loaded only while a ready bit is shown
   rll_clock_gate u_payload_gate (
@@ -79,34 +89,40 @@ module rll_tx_ingress
   assign take_class = payload_q[CLASS_LSB +: 2];
   assign assign_valid = fab_valid && (take_class != CLASS_LCF) && ready_seen[take_class];
 
-  // credit taken
-  always_comb begin
-    pool_taken = pool;
-    reserve_taken = reserve;
-    if (assign_valid) begin
-      if (pool != 6'd0) begin
-        pool_taken = pool - 6'd1;
-      end
-      else begin
-        reserve_taken[take_class] = reserve[take_class] - 3'd1;
-      end
-    end
-  end
+  // Credit update. Returns refill their class's reserve up to four and spill the rest
+  // into the pool, worked out from the registers alone. The take at this edge then only
+  // picks among the results: a pool credit, or a reserve credit, which leaves room for
+  // one more refill and so takes one credit less from the spill.
+  assign from_pool = assign_valid && (pool != 6'd0);
 
-  // credit returns refill the reserve first, then the pool
   always_comb begin
-    pool_next = pool_taken;
+    spill_total = 6'd0;
     for (int class_index = 0; class_index < CLASSES; class_index++) begin
       returned[class_index] = returns_valid ? returns[class_index] : 7'd0;
-      if (returned[class_index] < 7'(RESERVE_CREDITS - reserve_taken[class_index])) begin
+      room[class_index] = 3'(RESERVE_CREDITS) - reserve[class_index];
+      if (returned[class_index] < 7'(room[class_index])) begin
         refill[class_index] = returned[class_index][2:0];
       end
       else begin
-        refill[class_index] = 3'(RESERVE_CREDITS) - reserve_taken[class_index];
+        refill[class_index] = room[class_index];
       end
-      reserve_next[class_index] = reserve_taken[class_index] + refill[class_index];
-      overflow[class_index] = returned[class_index] - 7'(refill[class_index]);
-      pool_next = pool_next + overflow[class_index][5:0];
+      spill[class_index] = returned[class_index] - 7'(refill[class_index]);
+      spill_any[class_index] = (spill[class_index] != 7'd0);
+      spill_total = spill_total + spill[class_index][5:0];
+      from_reserve[class_index] = assign_valid && (pool == 6'd0) && (take_class == 2'(class_index));
+      if (from_reserve[class_index] && !spill_any[class_index]) begin
+        reserve_next[class_index] = reserve[class_index] + refill[class_index] - 3'd1;
+      end
+      else begin
+        reserve_next[class_index] = reserve[class_index] + refill[class_index];
+      end
+    end
+    pool_refilled = pool + spill_total;
+    if (from_pool || ((from_reserve & spill_any) != '0)) begin
+      pool_next = pool_refilled - 6'd1;
+    end
+    else begin
+      pool_next = pool_refilled;
     end
   end
 
@@ -121,14 +137,25 @@ module rll_tx_ingress
     end
   end
 
-  // A bit that shows high now may still take a credit at this edge, so ready for
-  // the next edge leaves one credit aside for it.
+  // A bit that shows high now may still take a credit at this edge, so ready for the
+  // next edge leaves one credit aside for it. Returns count from the next clock, which
+  // keeps them off this path.
+  assign pool_left = (pool > 6'd1) || ((pool == 6'd1) && !assign_valid);
+
   always_comb begin
     for (int class_index = 0; class_index < CLASSES; class_index++) begin
-      available[class_index] = 7'(pool_next) + 7'(reserve_next[class_index]);
+      available[class_index] = 7'(pool) + 7'(reserve[class_index]);
+      at_least[class_index][0] = available[class_index] >= 7'd1;
+      at_least[class_index][1] = available[class_index] >= 7'd2;
+      at_least[class_index][2] = available[class_index] >= 7'd3;
+      take_effect[class_index] = assign_valid && ((pool != 6'd0) || (take_class == 2'(class_index)));
       draw[class_index] = fab_tx_ready[class_index]
-                        || ((pool_next != 6'd0) && ((fab_tx_ready & ~(3'b001 << class_index)) != 3'b000));
-      credit_ok[class_index] = available[class_index] > 7'(draw[class_index]);
+                        || (pool_left && ((fab_tx_ready & ~(3'b001 << class_index)) != 3'b000));
+      case ({take_effect[class_index], draw[class_index]})
+        2'b00: credit_ok[class_index] = at_least[class_index][0];
+        2'b11: credit_ok[class_index] = at_least[class_index][2];
+        default: credit_ok[class_index] = at_least[class_index][1];
+      endcase
     end
   end
 
@@ -157,7 +184,14 @@ module rll_tx_ingress
     end
   end
 
-  // write register
+  // write register, with the CRC share of sequence number and payload
+  rll_crc16 #(
+    .PRESET (1'b0)
+  ) u_crc_share (
+    .data ({{(BODY_BITS - PAYLOAD_BITS - SEQ_BITS){1'b0}}, next_seq, payload_q}),
+    .crc  (crc_share)
+  );
+
   rll_clock_gate u_write_gate (
     .clk         (clk),
     .enable      (assign_valid),
@@ -166,6 +200,7 @@ module rll_tx_ingress
   );
 
   always_ff @(posedge write_clk) begin
+    write_crc <= crc_share;
     write_seq <= next_seq;
     write_payload <= payload_q;
   end

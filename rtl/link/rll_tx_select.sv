@@ -2,7 +2,8 @@
 // The issue stage gives the slot to an LCF when one is due, else to the next data flit,
 // and only when the converter can start the flit as it arrives. The SRAM read (or the
 // bypass) runs while the flit waits one edge, and the select register then takes the
-// payload and attaches the current ack, or fills in the LCF fields.
+// payload and attaches the current ack, or fills in the LCF fields. A data flit keeps
+// the CRC share that was worked out when it was taken.
 
 module rll_tx_select
   import rll_pkg::*;
@@ -25,8 +26,8 @@ module rll_tx_select
   input  logic                          data_bypass,
   input  logic [SEQ_BITS-1:0]           send_next,
   input  logic                          rewind,
-  input  logic [PAYLOAD_BITS+7:0]       read_flit,
-  input  logic [PAYLOAD_BITS+7:0]       bypass_flit,
+  input  logic [ENTRY_BITS-1:0]         read_flit,
+  input  logic [ENTRY_BITS-1:0]         bypass_flit,
   output logic                          issue_data,
 
   // LCF contents
@@ -49,6 +50,7 @@ module rll_tx_select
   output logic                          flit_valid,
   output logic                          flit_lcf,
   output logic                          flit_nak,
+  output logic [15:0]                   flit_share,
   output logic [BODY_BITS-1:0]          flit_body,
 
   output logic                          returns_pending,
@@ -74,7 +76,7 @@ module rll_tx_select
   logic                  fill_lcf;
   logic                  fill_plain;
   logic [BODY_BITS-1:0]  body_next;
-  logic [PAYLOAD_BITS+7:0] data_flit;
+  logic [ENTRY_BITS-1:0] data_flit;
   logic                  flit_clk;
 
   logic [CLASSES-1:0][COUNT_BITS-1:0] counts_reported;
@@ -172,7 +174,7 @@ module rll_tx_select
       body_next[LCF_COUNT_LSB +: CLASSES*COUNT_BITS] = return_counts;
     end
     else begin
-      body_next[PAYLOAD_BITS+7:0] = data_flit;
+      body_next[SEQ_LSB+SEQ_BITS-1:0] = data_flit[SEQ_LSB+SEQ_BITS-1:0];
     end
   end
 
@@ -185,6 +187,7 @@ module rll_tx_select
 
   always_ff @(posedge flit_clk) begin
     flit_body <= body_next;
+    flit_share <= data_flit[ENTRY_BITS-1 -: 16];
     flit_lcf <= wait_is_lcf;
     flit_nak <= wait_is_lcf && (init_message == INIT_NONE) && nak_send;
   end
