@@ -84,7 +84,7 @@ pnr-link-from-%:
 # Picture of the placed partition, drawn by OpenROAD since the layout tool draws none
 pnr-link-picture: $(PNR_LINK_DIR)/5_place.odb
 	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) PNR_TECH=$(PNR_TECH) PNR_CFG=flow/rll_link.cfg.tcl \
-	  PNR_DEF=$(PNR_LINK_DIR)/5_place.def PICTURE=doc/images/rll_link_placed.png PICTURE_RESOLUTION=0.1 \
+	  PNR_DEF=$(PNR_LINK_DIR)/5_place.def PICTURE=doc/images/rll_link_placed.png PICTURE_RESOLUTION=0.2 \
 	  $(OPENROAD) -no_init -exit flow/picture.tcl > $(PNR_LINK_DIR)/picture.log 2>&1
 
 # Floorplan and scan check of the placed partition, and its own test: the check
