@@ -1,0 +1,189 @@
+// Width coordinator of the six links.
+// It grants one width change at a time over the toggle handshake and waits for
+// the link's done toggle before the next. Wakes go first, then targets in
+// round-robin order, where a narrowing must keep the socket's active lanes at or
+// above the floor. It also gives every link the minimum width that a far-end
+// request may set, so that the minimums add up to at least the floor.
+
+module rll_coord (
+  input  logic            clk,
+  input  logic            rst_n,
+
+  // link status from the return stages
+  input  logic [5:0][1:0] link_width,
+  input  logic [5:0]      link_busy,
+  input  logic [5:0]      link_wake_req,
+  input  logic [5:0]      done_tgl,
+
+  // targets
+  input  logic [5:0][1:0] request_width,
+  input  logic [5:0]      request_pending,
+  input  logic [5:0][1:0] predicted_width,
+  input  logic            predict_enable,
+  input  logic [6:0]      lane_floor,
+
+  output logic [5:0]      grant_tgl,
+  output logic [5:0][1:0] grant_width,
+  output logic [5:0][1:0] min_width,
+  output logic [5:0]      request_granted,
+  output logic [6:0]      lane_sum,
+  output logic            grant_outstanding
+);
+
+  localparam logic [1:0] FULL = 2'd3;
+
+  logic [5:0][1:0] width_seen;
+  logic [5:0]      busy_seen;
+  logic [5:0]      wake_seen;
+  logic [5:0][1:0] target_seen;
+  logic [5:0]      target_valid_seen;
+  logic [5:0]      from_request_seen;
+  logic [5:0][6:0] lower_lanes_seen;
+  logic [6:0]      floor_seen;
+  logic            blocked_seen;
+
+  logic [5:0]      eligible;
+  logic [5:0]      wake_eligible;
+  logic [5:0][1:0] eligible_width;
+  logic [5:0]      eligible_request;
+  logic [5:0][1:0] min_width_next;
+  logic            blocked_eligible;
+  logic            quiet;
+
+  logic [2:0]      last_granted;
+  logic            grant_found;
+  logic [5:0]      grant_select;
+  logic [1:0]      grant_target;
+  logic            grant_request;
+
+  function automatic logic [6:0] lanes_of(input logic [1:0] code);
+    case (code)
+      2'd3:    lanes_of = 7'd16;
+      2'd2:    lanes_of = 7'd8;
+      2'd1:    lanes_of = 7'd4;
+      default: lanes_of = 7'd0;
+    endcase
+  endfunction
+
+  assign grant_outstanding = |(grant_tgl ^ done_tgl);
+
+  // Stage 1: status, targets and lane sums
+  // Every later stage is held off while a grant is outstanding in this stage or
+  // now, so that a decision never uses widths from before the last grant ended.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      blocked_seen <= 1'b1;
+    end else begin
+      blocked_seen <= grant_outstanding;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    logic [6:0] running_lanes;
+    running_lanes = '0;
+    for (int k = 0; k < 6; k++) begin
+      width_seen[k] <= link_width[k];
+      busy_seen[k] <= link_busy[k];
+      wake_seen[k] <= link_wake_req[k];
+      from_request_seen[k] <= request_pending[k];
+      if (request_pending[k]) begin
+        target_seen[k] <= request_width[k];
+      end else begin
+        target_seen[k] <= predicted_width[k];
+      end
+      target_valid_seen[k] <= request_pending[k] | (predict_enable & (predicted_width[k] != link_width[k]));
+      lower_lanes_seen[k] <= running_lanes;
+      running_lanes = running_lanes + lanes_of(link_width[k]);
+    end
+    lane_sum <= running_lanes;
+    floor_seen <= lane_floor;
+  end
+
+  // Stage 2: eligibility and minimum widths
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      blocked_eligible <= 1'b1;
+      quiet <= 1'b0;
+    end else begin
+      blocked_eligible <= blocked_seen | grant_outstanding;
+      quiet <= ~blocked_seen & ~grant_outstanding & ~(|busy_seen) & ~(|link_busy);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    logic [7:0] kept_lanes;
+    logic [7:0] needed_lanes;
+    for (int k = 0; k < 6; k++) begin
+      kept_lanes = {1'b0, lane_sum} + {1'b0, lanes_of(target_seen[k])};
+      needed_lanes = {1'b0, floor_seen} + {1'b0, lanes_of(width_seen[k])};
+      wake_eligible[k] <= wake_seen[k] & ~busy_seen[k];
+      eligible[k] <= target_valid_seen[k] & ~busy_seen[k] & (target_seen[k] >= min_width[k]) & ((target_seen[k] >= width_seen[k]) | (kept_lanes >= needed_lanes));
+      eligible_width[k] <= target_seen[k];
+      eligible_request[k] <= from_request_seen[k];
+      if (lower_lanes_seen[k] < floor_seen) begin
+        min_width_next[k] <= width_seen[k];
+      end else begin
+        min_width_next[k] <= 2'd0;
+      end
+    end
+  end
+
+  // Stage 3: arbitration
+  always_comb begin
+    grant_found = 1'b0;
+    grant_select = '0;
+    grant_target = FULL;
+    grant_request = 1'b0;
+
+    // wakes, lowest link first
+    for (int k = 0; k < 6; k++) begin
+      if (!grant_found && wake_eligible[k]) begin
+        grant_found = 1'b1;
+        grant_select[k] = 1'b1;
+      end
+    end
+
+    // targets, round-robin from the link after the last grant
+    for (int pass = 0; pass < 2; pass++) begin
+      for (int k = 0; k < 6; k++) begin
+        if (!grant_found && eligible[k] && ((pass == 0) == (3'(k) > last_granted))) begin
+          grant_found = 1'b1;
+          grant_select[k] = 1'b1;
+          grant_target = eligible_width[k];
+          grant_request = eligible_request[k];
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      grant_tgl <= '0;
+      grant_width <= {6{FULL}};
+      last_granted <= 3'd5;
+      request_granted <= '0;
+    end else begin
+      request_granted <= '0;
+      if (grant_found && !blocked_eligible && !grant_outstanding) begin
+        for (int k = 0; k < 6; k++) begin
+          if (grant_select[k]) begin
+            grant_tgl[k] <= ~grant_tgl[k];
+            grant_width[k] <= grant_target;
+            last_granted <= 3'(k);
+            request_granted[k] <= grant_request;
+          end
+        end
+      end
+    end
+  end
+
+  // minimum widths, held while a grant is outstanding or a link is busy
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      min_width <= '0;
+    end else if (quiet && !grant_outstanding) begin
+      min_width <= min_width_next;
+    end
+  end
+
+endmodule
