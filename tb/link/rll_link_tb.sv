@@ -1,0 +1,1059 @@
+// Self-checking testbench of rll_link against a behavioural far end over an eight-clock channel
+
+`timescale 1ns / 1ps
+
+`define WAIT_UNTIL(condition, limit, message) \
+  begin \
+    int unsigned deadline; \
+    deadline = now + (limit); \
+    while (!(condition)) begin \
+      @(negedge clk); \
+      if (now > deadline) begin \
+        fail(message); \
+        break; \
+      end \
+    end \
+  end
+
+module rll_link_tb;
+
+  import rll_tb_pkg::*;
+
+  // clock
+  real  period_ns;
+  logic clk;
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns)) begin
+      period_ns = 1.0;
+    end
+    clk = 0;
+    forever begin
+      #(period_ns / 2.0) clk = !clk;
+    end
+  end
+
+  always @(posedge clk) begin
+    now <= now + 1;
+  end
+
+  // DUT
+  logic         rst_n;
+  logic         rst_n_seen;
+  logic         fab_tx_valid;
+  logic [223:0] fab_tx_payload;
+  logic [2:0]   fab_tx_ready;
+  logic         fab_rx_valid;
+  logic [223:0] fab_rx_payload;
+  logic [2:0]   fab_rx_ready;
+  logic         phy_tx_valid;
+  logic [255:0] phy_tx_data;
+  logic [15:0]  phy_tx_lane_en;
+  logic         phy_rx_valid;
+  logic [255:0] phy_rx_data;
+  logic [15:0]  phy_rx_lane_en;
+  logic         pm_grant_tgl;
+  logic [1:0]   pm_grant_width;
+  logic [1:0]   pm_min_width;
+  logic         pm_done_tgl;
+  logic [1:0]   pm_width;
+  logic         pm_busy;
+  logic         pm_wake_req;
+  logic [11:0]  cfg_replay_timeout_port;
+  logic [11:0]  cfg_nak_repeat_port;
+  logic [11:0]  cfg_drain_timeout_port;
+  logic [11:0]  cfg_width_repeat_port;
+  logic         ev_tx_data;
+  logic         ev_tx_replay;
+  logic         ev_tx_lcf;
+  logic         ev_rx_data;
+  logic         ev_rx_crc_error;
+  logic         ev_nak_sent;
+  logic         ev_replay_timeout;
+  logic         ev_width_change;
+  logic         ev_link_init;
+  logic [6:0]   ev_dropped;
+  logic [7:0]   scan_out;
+
+  always @(posedge clk) begin
+    cfg_replay_timeout_port <= 12'(cfg_replay_timeout);
+    cfg_nak_repeat_port <= 12'(cfg_nak_repeat);
+    cfg_drain_timeout_port <= 12'(cfg_drain_timeout);
+    cfg_width_repeat_port <= 12'(cfg_width_repeat);
+    rst_n_seen <= rst_n;
+  end
+
+  rll_link dut (
+    .link_clk           (clk),
+    .rst_n              (rst_n),
+    .fab_tx_valid       (fab_tx_valid),
+    .fab_tx_payload     (fab_tx_payload),
+    .fab_tx_ready       (fab_tx_ready),
+    .fab_rx_valid       (fab_rx_valid),
+    .fab_rx_payload     (fab_rx_payload),
+    .fab_rx_ready       (fab_rx_ready),
+    .phy_tx_valid       (phy_tx_valid),
+    .phy_tx_data        (phy_tx_data),
+    .phy_tx_lane_en     (phy_tx_lane_en),
+    .phy_rx_valid       (phy_rx_valid),
+    .phy_rx_data        (phy_rx_data),
+    .phy_rx_lane_en     (phy_rx_lane_en),
+    .pm_grant_tgl       (pm_grant_tgl),
+    .pm_grant_width     (pm_grant_width),
+    .pm_min_width       (pm_min_width),
+    .pm_done_tgl        (pm_done_tgl),
+    .pm_width           (pm_width),
+    .pm_busy            (pm_busy),
+    .pm_wake_req        (pm_wake_req),
+    .cfg_replay_timeout (cfg_replay_timeout_port),
+    .cfg_nak_repeat     (cfg_nak_repeat_port),
+    .cfg_drain_timeout  (cfg_drain_timeout_port),
+    .cfg_width_repeat   (cfg_width_repeat_port),
+    .ev_tx_data         (ev_tx_data),
+    .ev_tx_replay       (ev_tx_replay),
+    .ev_tx_lcf          (ev_tx_lcf),
+    .ev_rx_data         (ev_rx_data),
+    .ev_rx_crc_error    (ev_rx_crc_error),
+    .ev_nak_sent        (ev_nak_sent),
+    .ev_replay_timeout  (ev_replay_timeout),
+    .ev_width_change    (ev_width_change),
+    .ev_link_init       (ev_link_init),
+    .ev_dropped         (ev_dropped),
+    .scan_en            (1'b0),
+    .test_mode          (1'b0),
+    .scan_in            (8'd0),
+    .scan_out           (scan_out)
+  );
+
+  // far end and channels
+  logic         far_tx_valid;
+  logic [255:0] far_tx_data;
+  logic [15:0]  far_tx_lane_en;
+  logic         far_rx_valid;
+  logic [255:0] far_rx_data;
+  logic [15:0]  far_rx_lane_en;
+  logic         far_model_reset;
+
+  assign far_model_reset = far_reset;
+
+  rll_tb_channel #(.INDEX(0)) u_to_far (
+    .clk         (clk),
+    .in_valid    (phy_tx_valid),
+    .in_data     (phy_tx_data),
+    .in_lane_en  (phy_tx_lane_en),
+    .out_valid   (far_rx_valid),
+    .out_data    (far_rx_data),
+    .out_lane_en (far_rx_lane_en)
+  );
+
+  rll_tb_channel #(.INDEX(1)) u_to_dut (
+    .clk         (clk),
+    .in_valid    (far_tx_valid),
+    .in_data     (far_tx_data),
+    .in_lane_en  (far_tx_lane_en),
+    .out_valid   (phy_rx_valid),
+    .out_data    (phy_rx_data),
+    .out_lane_en (phy_rx_lane_en)
+  );
+
+  rll_tb_far_end u_far (
+    .clk         (clk),
+    .model_reset (far_model_reset),
+    .tx_valid    (far_tx_valid),
+    .tx_data     (far_tx_data),
+    .tx_lane_en  (far_tx_lane_en),
+    .rx_valid    (far_rx_valid),
+    .rx_data     (far_rx_data),
+    .rx_lane_en  (far_rx_lane_en)
+  );
+
+  // checkers and drivers on the DUT side
+  rll_tb_rx_track u_rx_track (
+    .clk            (clk),
+    .dut_reset      (!rst_n_seen),
+    .phy_rx_valid   (phy_rx_valid),
+    .phy_rx_data    (phy_rx_data),
+    .phy_rx_lane_en (phy_rx_lane_en)
+  );
+
+  rll_tb_tx_monitor u_tx_monitor (
+    .clk            (clk),
+    .phy_tx_valid   (phy_tx_valid),
+    .phy_tx_data    (phy_tx_data),
+    .phy_tx_lane_en (phy_tx_lane_en),
+    .pm_busy        (pm_busy),
+    .ev_link_init   (ev_link_init)
+  );
+
+  rll_tb_fabric u_fabric (
+    .clk            (clk),
+    .fab_tx_valid   (fab_tx_valid),
+    .fab_tx_payload (fab_tx_payload),
+    .fab_tx_ready   (fab_tx_ready),
+    .fab_rx_valid   (fab_rx_valid),
+    .fab_rx_payload (fab_rx_payload),
+    .fab_rx_ready   (fab_rx_ready),
+    .phy_tx_lane_en (phy_tx_lane_en),
+    .ev_link_init   (ev_link_init),
+    .ev_dropped     (ev_dropped)
+  );
+
+  rll_tb_coord u_coord (
+    .clk            (clk),
+    .pm_grant_tgl   (pm_grant_tgl),
+    .pm_grant_width (pm_grant_width),
+    .pm_min_width   (pm_min_width),
+    .pm_done_tgl    (pm_done_tgl),
+    .pm_width       (pm_width),
+    .pm_busy        (pm_busy),
+    .pm_wake_req    (pm_wake_req),
+    .fab_tx_valid   (fab_tx_valid),
+    .phy_tx_lane_en (phy_tx_lane_en)
+  );
+
+  // event strobes
+  int unsigned ev_counts [9];
+  int unsigned ev_dropped_sum;
+  int unsigned watchdog_limit;
+
+  always @(posedge clk) begin
+    if (bench_armed && !dut_in_reset && now > dut_release_edge + 1) begin
+      ev_counts[0] += ev_tx_data;
+      ev_counts[1] += ev_tx_replay;
+      ev_counts[2] += ev_tx_lcf;
+      ev_counts[3] += ev_rx_data;
+      ev_counts[4] += ev_rx_crc_error;
+      ev_counts[5] += ev_nak_sent;
+      ev_counts[6] += ev_replay_timeout;
+      ev_counts[7] += ev_width_change;
+      ev_counts[8] += ev_link_init;
+      ev_dropped_sum += 32'(ev_dropped);
+    end
+    if (now > watchdog_limit) begin
+      fail($sformatf("watchdog: run still going after %0d clocks", watchdog_limit));
+      $finish;
+    end
+  end
+
+  // helpers
+  task automatic step(input int unsigned count);
+    repeat (count) @(negedge clk);
+  endtask
+
+  task automatic set_traffic(input int unsigned dut_percent, input int unsigned far_percent,
+                             input logic [2:0] dut_classes, input logic [2:0] far_classes);
+    fab_src_percent = dut_percent;
+    fab_src_class_mask = dut_classes;
+    fab_src_remaining = -1;
+    fab_src_enable = dut_percent > 0;
+    far_src_percent = far_percent;
+    far_src_class_mask = far_classes;
+    far_src_remaining = -1;
+    far_src_enable = far_percent > 0;
+  endtask
+
+  task automatic set_sinks(input int unsigned dut_percent, input int unsigned far_percent);
+    for (int c = 0; c < 3; c++) begin
+      fab_sink_percent[c] = dut_percent;
+      far_sink_percent[c] = far_percent;
+    end
+  endtask
+
+  task automatic stop_traffic();
+    fab_src_enable = 0;
+    far_src_enable = 0;
+  endtask
+
+  task automatic configure(input int unsigned replay_timeout, input int unsigned nak_repeat,
+                           input int unsigned drain_timeout, input int unsigned width_repeat);
+    cfg_replay_timeout = replay_timeout;
+    cfg_nak_repeat = nak_repeat;
+    cfg_drain_timeout = drain_timeout;
+    cfg_width_repeat = width_repeat;
+  endtask
+
+  task automatic grant(input logic [1:0] code, input logic [1:0] expect_code);
+    coord_expect_width = int'(expect_code);
+    coord_grant_width = code;
+    coord_grant_valid = 1;
+    step(1);
+  endtask
+
+  task automatic grant_any(input logic [1:0] code);
+    coord_expect_width = -1;
+    coord_grant_width = code;
+    coord_grant_valid = 1;
+    step(1);
+  endtask
+
+  task automatic wait_done(input int unsigned limit);
+    `WAIT_UNTIL(!coord_outstanding && !coord_grant_valid, limit, "grant did not complete")
+  endtask
+
+  task automatic far_request(input logic [1:0] code);
+    far_cmd_width = code;
+    far_cmd_valid = 1;
+    step(1);
+  endtask
+
+  task automatic wait_far_idle(input int unsigned limit);
+    `WAIT_UNTIL(far_wstate == 0 && !far_cmd_valid, limit, "far end width request did not finish")
+  endtask
+
+  // both ends at one width, and the DUT lanes and pm_width agree
+  task automatic expect_width(input logic [1:0] code, input string label);
+    step(40);
+    check(far_tx_width == code, $sformatf("%s: far end at width %0d, expected %0d", label,
+                                          far_tx_width, code));
+    check(mon_width == code, $sformatf("%s: DUT lanes at width %0d, expected %0d", label, mon_width,
+                                       code));
+    check(pm_width == code, $sformatf("%s: pm_width %0d, expected %0d", label, pm_width, code));
+  endtask
+
+  task automatic wait_quiet(input int unsigned clocks, input int unsigned limit);
+    `WAIT_UNTIL(now > mon_last_flit_edge + clocks && far_unacked == 0 && far_rx_buffered == 0,
+                limit, "link did not go quiet")
+  endtask
+
+  task automatic start_link();
+    int unsigned release_edge;
+    rst_n = 0;
+    far_reset = 1;
+    dut_in_reset = 1;
+    dut_reset_edge = 0;
+    step(3);
+    bench_armed = 1;
+    step(7);
+    rst_n = 1;
+    far_reset = 0;
+    dut_in_reset = 0;
+    dut_release_edge = now;
+    `WAIT_UNTIL(ref_running && far_running, 2000, "link did not initialise")
+    step(20);
+  endtask
+
+  task automatic reset_dut(input int unsigned clocks);
+    note("DUT reset");
+    sb_mark_lossable();
+    rst_n = 0;
+    dut_in_reset = 1;
+    dut_reset_edge = now;
+    step(clocks);
+    rst_n = 1;
+    dut_in_reset = 0;
+    dut_release_edge = now;
+    note("DUT reset released");
+  endtask
+
+  task automatic reset_far(input int unsigned clocks);
+    note("far end reset");
+    sb_mark_lossable();
+    far_reset_edge = now;
+    far_reset_quiet_until = now + 1000;
+    far_reset = 1;
+    step(clocks);
+    far_reset = 0;
+  endtask
+
+  function automatic int unsigned per_kclk(input int unsigned count, input int unsigned clocks);
+    return (count * 1000 + clocks / 2) / clocks;
+  endfunction
+
+  // the lower of the two directions at the DUT fabric ports
+  task automatic measure_rate(input int unsigned clocks, output int unsigned rate);
+    int unsigned takes;
+    int unsigned deliveries;
+    int unsigned tx_rate;
+    int unsigned rx_rate;
+    takes = fab_takes;
+    deliveries = fab_deliveries;
+    step(clocks);
+    tx_rate = per_kclk(fab_takes - takes, clocks);
+    rx_rate = per_kclk(fab_deliveries - deliveries, clocks);
+    $display("rate over %0d clocks at width %0d: sent %0d, delivered %0d per 1000 clocks", clocks,
+             mon_width, tx_rate, rx_rate);
+    rate = tx_rate < rx_rate ? tx_rate : rx_rate;
+  endtask
+
+  // ends every run: drain, compare counts, idle check, scoreboard
+  task automatic finish_run(input bit compare_events);
+    int unsigned flits;
+    stop_traffic();
+    chan_random_per_10k[0] = 0;
+    chan_random_per_10k[1] = 0;
+    chan_drop_nak_until[0] = 0;
+    chan_drop_nak_until[1] = 0;
+    far_pause = 0;
+    set_sinks(100, 100);
+    wait_done(6000);
+    wait_far_idle(6000);
+    if (far_tx_width == WIDTH_STANDBY) begin
+      far_request(WIDTH_FULL);
+      wait_far_idle(4000);
+    end
+    `WAIT_UNTIL(sb_pending(DIR_TO_FAR) == 0 && sb_pending(DIR_TO_DUT) == 0, 12000,
+                $sformatf("flits still pending at the end: %0d to the far end, %0d to the DUT",
+                          sb_pending(DIR_TO_FAR), sb_pending(DIR_TO_DUT)))
+    wait_quiet(64, 6000);
+
+    // an idle transmitter sends nothing
+    flits = mon_flits;
+    step(300);
+    check(mon_flits == flits, $sformatf("DUT sent %0d flits while idle", mon_flits - flits));
+
+    if (compare_events) begin
+      check(ev_counts[0] == mon_first_sends, $sformatf("ev_tx_data counted %0d, %0d first sends seen",
+                                                       ev_counts[0], mon_first_sends));
+      check(ev_counts[1] == mon_replays, $sformatf("ev_tx_replay counted %0d, %0d replays seen",
+                                                   ev_counts[1], mon_replays));
+      check(ev_counts[2] == mon_lcfs, $sformatf("ev_tx_lcf counted %0d, %0d LCFs seen", ev_counts[2],
+                                                mon_lcfs));
+      check(ev_counts[3] == ref_accepts, $sformatf("ev_rx_data counted %0d, %0d flits accepted",
+                                                   ev_counts[3], ref_accepts));
+      check(ev_counts[4] == ref_crc_errors, $sformatf("ev_rx_crc_error counted %0d, %0d bad flits",
+                                                      ev_counts[4], ref_crc_errors));
+      check(ev_counts[5] == mon_naks, $sformatf("ev_nak_sent counted %0d, %0d NAKs seen", ev_counts[5],
+                                                mon_naks));
+      check(ev_counts[7] == mon_width_changes, $sformatf("ev_width_change counted %0d, %0d changes seen",
+                                                         ev_counts[7], mon_width_changes));
+      check(ev_counts[8] == 0, "ev_link_init without a far end reset");
+    end
+
+    sb_final_check();
+    $display("delivered %0d to the far end and %0d to the DUT, %0d lost by resets",
+             sb_delivered[DIR_TO_FAR], sb_delivered[DIR_TO_DUT], sb_lost[0] + sb_lost[1]);
+    $display("DUT events: data %0d replay %0d lcf %0d rx %0d crc %0d nak %0d timeout %0d width %0d init %0d dropped %0d",
+             ev_counts[0], ev_counts[1], ev_counts[2], ev_counts[3], ev_counts[4], ev_counts[5],
+             ev_counts[6], ev_counts[7], ev_counts[8], ev_dropped_sum);
+    $display("FIGURE cycles %0d", now);
+    if (error_count == 0) begin
+      $display("BENCH PASS");
+    end
+    else begin
+      $display("BENCH FAIL: %0d errors", error_count);
+    end
+    $finish;
+  endtask
+
+  initial begin
+    string test;
+    int unsigned rate;
+
+    // bench state before the first edge
+    init_state();
+    now = 0;
+    error_count = 0;
+    bench_armed = 0;
+    watchdog_limit = 200000;
+    if (!$value$plusargs("seed=%d", seed)) begin
+      seed = 1;
+    end
+    verbose = $test$plusargs("verbose");
+    if (!$value$plusargs("test=%s", test)) begin
+      test = "workload";
+    end
+    configure(1024, 256, 2048, 256);
+    set_traffic(0, 0, 3'b111, 3'b111);
+    set_sinks(100, 100);
+    fab_src_class3_percent = 0;
+    far_min_width = WIDTH_STANDBY;
+    far_resp_delay = 0;
+    far_pause = 0;
+    far_cmd_valid = 0;
+    far_cmd_on_dut_request = 0;
+    far_reset_edge = 0;
+    far_reset_quiet_until = 0;
+    coord_grant_valid = 0;
+    coord_min_width = WIDTH_STANDBY;
+    coord_expect_width = -1;
+    coord_auto_wake = 0;
+    coord_timeout = 8000;
+    coord_busy_limit = 96;
+    for (int i = 0; i < 2; i++) begin
+      chan_hit_kind[i] = HIT_NONE;
+      chan_hit_count[i] = 0;
+      chan_action[i] = ACT_CORRUPT;
+      chan_drop_nak_until[i] = 0;
+      chan_random_per_10k[i] = 0;
+      sb_fresh_after[i] = 32'hFFFFFFFF;
+      sb_fresh_taken[i] = 0;
+    end
+    dut_release_edge = 0;
+    old_epoch_until = 0;
+    rst_n = 0;
+    far_reset = 1;
+    dut_in_reset = 1;
+
+    // known CRC check value
+    check(crc16_bits(240'(72'h313233343536373839), 72) == 16'h29B1, "CRC function check value");
+
+    $display("test %s seed %0d period %0.3f ns", test, seed, period_ns);
+    case (test)
+      "workload": run_workload();
+      "latency": run_latency();
+      "errors": run_errors();
+      "widths": run_widths();
+      "standby": run_standby();
+      "reset_far": run_reset_far();
+      "reset_near": run_reset_near();
+      "one_class": run_one_class();
+      "random": run_random();
+      default: begin
+        fail($sformatf("unknown test %s", test));
+        $finish;
+      end
+    endcase
+  end
+
+  // arm one hit in a channel
+  task automatic hit(input int index, input int unsigned kind, input int unsigned action);
+    chan_action[index] = action;
+    chan_hit_kind[index] = kind;
+    chan_hit_count[index] = 1;
+  endtask
+
+  task automatic present_flits(input int count, input logic [2:0] classes);
+    fab_src_percent = 100;
+    fab_src_class_mask = classes;
+    fab_src_remaining = count;
+    fab_src_enable = 1;
+  endtask
+
+  task automatic far_send(input int count, input logic [2:0] classes);
+    far_src_percent = 100;
+    far_src_class_mask = classes;
+    far_src_remaining = count;
+    far_src_enable = 1;
+  endtask
+
+  // latency figures
+  int unsigned tx_worst;
+  int unsigned nak_worst;
+  int unsigned nak_half_loaded;
+  int unsigned nak_quarter_loaded;
+
+  // one flit into a quiet DUT, from the take to the first beat on the lanes
+  task automatic tx_sample(input string label, input bit wait_idle);
+    int unsigned takes;
+    int unsigned taken;
+    int unsigned latency;
+    logic [7:0]  seq;
+    if (wait_idle) begin
+      wait_quiet(64, 4000);
+    end
+    seq = take_next_seq;
+    mon_data_edge[seq] = 0;
+    takes = fab_takes;
+    present_flits(1, 3'b111);
+    `WAIT_UNTIL(fab_takes != takes, 2000, "latency flit was not taken")
+    taken = fab_last_take_edge;
+    `WAIT_UNTIL(mon_data_edge[seq] != 0, 200, "latency flit was not sent")
+    latency = mon_data_edge[seq] - taken;
+    $display("tx latency %s: %0d clocks", label, latency);
+    if (latency > tx_worst) begin
+      tx_worst = latency;
+    end
+  endtask
+
+  // a corrupted data flit makes the far end NAK; from the NAK's last beat to the replay
+  task automatic nak_sample(input string label, input bit loaded, output int unsigned latency);
+    int unsigned naks;
+    int unsigned capture;
+    logic [7:0]  nak_seq;
+    if (loaded) begin
+      set_traffic(100, 100, 3'b111, 3'b111);
+      step(300);
+    end
+    else begin
+      wait_quiet(64, 4000);
+    end
+    naks = ref_nak_count;
+    hit(0, HIT_DATA, ACT_CORRUPT);
+    if (!loaded) begin
+      present_flits(2, 3'b111);
+    end
+    `WAIT_UNTIL(ref_nak_count != naks, 3000, "no NAK reached the DUT")
+    capture = ref_nak_edge;
+    nak_seq = ref_nak_seq;
+    `WAIT_UNTIL(mon_data_edge[nak_seq] > capture, 300, "DUT did not replay after the NAK")
+    latency = mon_data_edge[nak_seq] - capture;
+    $display("NAK replay %s: %0d clocks (seq %0d)", label, latency, nak_seq);
+    if (loaded) begin
+      stop_traffic();
+    end
+    wait_quiet(64, 8000);
+  endtask
+
+  task automatic widen_and_sample(input string label);
+    int unsigned dones;
+    wait_quiet(64, 4000);
+    dones = coord_dones;
+    grant(WIDTH_FULL, WIDTH_FULL);
+    `WAIT_UNTIL(coord_dones != dones, 4000, "widening grant did not complete")
+    tx_sample(label, 0);
+  endtask
+
+  task automatic run_workload();
+    int unsigned rate;
+    watchdog_limit = 40000;
+    set_traffic(100, 100, 3'b111, 3'b111);
+    start_link();
+    step(2000);
+    $display("FIGURE window_start_ns %0d", $rtoi($realtime));
+    measure_rate(20000, rate);
+    $display("FIGURE window_end_ns %0d", $rtoi($realtime));
+    $display("FIGURE data_flits_per_kclk %0d", rate);
+    check(rate >= 900, $sformatf("data_flits_per_kclk %0d below 900", rate));
+    check(far_crc_errors == 0 && ref_crc_errors == 0, "CRC errors with no errors injected");
+    check(far_nak_starts == 0 && ref_nak_starts == 0, "NAKs with no errors injected");
+    check(far_timeouts == 0 && ev_counts[6] == 0, "replay timeouts with no errors injected");
+    finish_run(1);
+  endtask
+
+  task automatic run_latency();
+    int unsigned latency;
+    watchdog_limit = 60000;
+    tx_worst = 0;
+    nak_worst = 0;
+    nak_half_loaded = 0;
+    nak_quarter_loaded = 0;
+    start_link();
+
+    // full width
+    repeat (3) tx_sample("full", 1);
+    repeat (2) begin
+      nak_sample("full idle", 0, latency);
+      nak_worst = latency > nak_worst ? latency : nak_worst;
+    end
+
+    // half width
+    grant(WIDTH_HALF, WIDTH_HALF);
+    wait_done(4000);
+    repeat (2) begin
+      nak_sample("half idle", 0, latency);
+      nak_worst = latency > nak_worst ? latency : nak_worst;
+    end
+    repeat (3) begin
+      nak_sample("half loaded", 1, latency);
+      nak_half_loaded = latency > nak_half_loaded ? latency : nak_half_loaded;
+    end
+    widen_and_sample("full after half");
+
+    // quarter width
+    wait_quiet(64, 4000);
+    grant(WIDTH_QUARTER, WIDTH_QUARTER);
+    wait_done(4000);
+    repeat (2) begin
+      nak_sample("quarter idle", 0, latency);
+      nak_worst = latency > nak_worst ? latency : nak_worst;
+    end
+    repeat (4) begin
+      nak_sample("quarter loaded", 1, latency);
+      nak_quarter_loaded = latency > nak_quarter_loaded ? latency : nak_quarter_loaded;
+    end
+    widen_and_sample("full after quarter");
+
+    // full width under traffic
+    repeat (3) begin
+      nak_sample("full loaded", 1, latency);
+      nak_worst = latency > nak_worst ? latency : nak_worst;
+    end
+    repeat (2) tx_sample("full", 1);
+
+    $display("FIGURE tx_latency_clocks %0d", tx_worst);
+    $display("FIGURE nak_replay_clocks %0d", nak_worst);
+    $display("FIGURE nak_replay_half_loaded_clocks %0d", nak_half_loaded);
+    $display("FIGURE nak_replay_quarter_loaded_clocks %0d", nak_quarter_loaded);
+    check(tx_worst <= 6, $sformatf("tx_latency_clocks %0d above 6", tx_worst));
+    check(nak_worst <= 8, $sformatf("nak_replay_clocks %0d above 8", nak_worst));
+    check(nak_half_loaded <= 9, $sformatf("NAK replay at half width under traffic %0d above 9",
+                                          nak_half_loaded));
+    check(nak_quarter_loaded <= 11, $sformatf("NAK replay at quarter width under traffic %0d above 11",
+                                              nak_quarter_loaded));
+    finish_run(1);
+  endtask
+
+  task automatic run_errors();
+    int unsigned naks;
+    int unsigned timeouts;
+    int unsigned accepts;
+    int unsigned replays;
+    watchdog_limit = 60000;
+    configure(256, 128, 2048, 128);
+    set_traffic(100, 100, 3'b111, 3'b111);
+    start_link();
+    step(500);
+
+    // corrupted and lost data flits, corrupted LCFs
+    repeat (4) begin
+      hit(0, HIT_DATA, ACT_CORRUPT);
+      step(200);
+      hit(1, HIT_DATA, ACT_CORRUPT);
+      step(200);
+    end
+    repeat (2) begin
+      hit(0, HIT_DATA, ACT_DROP);
+      step(200);
+      hit(1, HIT_DATA, ACT_DROP);
+      step(200);
+    end
+    repeat (3) begin
+      hit(0, HIT_LCF, ACT_CORRUPT);
+      step(200);
+      hit(1, HIT_LCF, ACT_CORRUPT);
+      step(200);
+    end
+    check(far_crc_errors >= 7 && ref_crc_errors >= 7, "corrupted flits were not seen as CRC errors");
+
+    // a partial flit at half width
+    grant(WIDTH_HALF, WIDTH_HALF);
+    wait_done(4000);
+    step(200);
+    hit(0, HIT_DATA, ACT_DROP_LAST_BEAT);
+    step(300);
+    hit(1, HIT_DATA, ACT_DROP_LAST_BEAT);
+    step(300);
+    hit(0, HIT_DATA, ACT_CORRUPT);
+    step(300);
+    hit(1, HIT_LCF, ACT_CORRUPT);
+    step(300);
+    grant(WIDTH_FULL, WIDTH_FULL);
+    wait_done(4000);
+    step(200);
+
+    // the far end's NAK is lost, so its repeat brings the replay
+    naks = ref_nak_count;
+    hit(1, HIT_LCF_NAK, ACT_DROP);
+    hit(0, HIT_DATA, ACT_CORRUPT);
+    step(2 * cfg_nak_repeat + 200);
+    check(ref_nak_count > naks, "far end NAK repeat did not reach the DUT");
+
+    // the DUT's NAK is lost, so the DUT must send it again
+    naks = mon_naks;
+    hit(0, HIT_LCF_NAK, ACT_DROP);
+    hit(1, HIT_DATA, ACT_CORRUPT);
+    step(2 * cfg_nak_repeat + 200);
+    check(mon_naks >= naks + 2, "DUT did not repeat a lost NAK");
+
+    // Every NAK from the far end is lost, so the replay timer fires after the DUT's
+    // ack has moved on by more than 200 and the first ack of the replayed flit would alias.
+    timeouts = ev_counts[6];
+    accepts = ref_accepts;
+    replays = mon_replays;
+    hit(0, HIT_DATA, ACT_CORRUPT);
+    chan_drop_nak_until[1] = now + 3 * cfg_replay_timeout;
+    `WAIT_UNTIL(ev_counts[6] != timeouts, 4 * cfg_replay_timeout, "replay timer did not expire")
+    $display("replay timeout after %0d flits accepted by the DUT", ref_accepts - accepts);
+    check(ref_accepts - accepts >= 200, "too little receive traffic to wrap the ack");
+    step(3 * cfg_replay_timeout);
+    check(mon_replays > replays, "DUT did not replay after its replay timer");
+    finish_run(1);
+  endtask
+
+  task automatic run_widths();
+    int unsigned rate;
+    int unsigned acks;
+    int unsigned refuses;
+    int unsigned requests;
+    int unsigned lcfs;
+    watchdog_limit = 60000;
+    configure(1024, 256, 2048, 128);
+    set_traffic(100, 100, 3'b111, 3'b111);
+    start_link();
+    step(300);
+
+    // by grant and by far-end request, under traffic
+    grant(WIDTH_HALF, WIDTH_HALF);
+    wait_done(6000);
+    expect_width(WIDTH_HALF, "grant to half");
+    step(300);
+    far_request(WIDTH_QUARTER);
+    wait_far_idle(6000);
+    expect_width(WIDTH_QUARTER, "far end request for quarter");
+    step(300);
+
+    // the same share of the lane rate at every width
+    measure_rate(3000, rate);
+    $display("FIGURE data_flits_per_kclk_quarter %0d", rate);
+    check(rate * 4 >= 900, $sformatf("quarter width rate %0d below 225", rate));
+    far_request(WIDTH_HALF);
+    wait_far_idle(6000);
+    expect_width(WIDTH_HALF, "far end request for half");
+    step(300);
+    measure_rate(3000, rate);
+    $display("FIGURE data_flits_per_kclk_half %0d", rate);
+    check(rate * 2 >= 900, $sformatf("half width rate %0d below 450", rate));
+
+    // a far-end request is answered with at least pm_min_width
+    coord_min_width = WIDTH_HALF;
+    step(4);
+    acks = far_acks_received;
+    far_request(WIDTH_QUARTER);
+    wait_far_idle(6000);
+    check(far_acks_received == acks + 1 && far_last_ack_width == WIDTH_HALF,
+          "request below pm_min_width was not answered with the minimum");
+    expect_width(WIDTH_HALF, "request below the minimum at the minimum");
+    grant(WIDTH_FULL, WIDTH_FULL);
+    wait_done(6000);
+    expect_width(WIDTH_FULL, "grant to full");
+    far_request(WIDTH_QUARTER);
+    wait_far_idle(6000);
+    check(far_last_ack_width == WIDTH_HALF, "narrowing below pm_min_width was acknowledged");
+    expect_width(WIDTH_HALF, "request below the minimum from full");
+    coord_min_width = WIDTH_STANDBY;
+
+    // both ends request at once and settle on the wider
+    stop_traffic();
+    wait_quiet(64, 6000);
+    far_cmd_width = WIDTH_FULL;
+    far_cmd_on_dut_request = 1;
+    grant(WIDTH_QUARTER, WIDTH_FULL);
+    wait_done(6000);
+    wait_far_idle(6000);
+    expect_width(WIDTH_FULL, "both ends requesting");
+
+    // a grant and a far-end request reach the DUT in one cycle: the grant gives way
+    wait_quiet(64, 4000);
+    far_cmd_width = WIDTH_HALF;
+    far_cmd_valid = 1;
+    step(8);
+    grant(WIDTH_QUARTER, WIDTH_HALF);
+    wait_done(6000);
+    wait_far_idle(6000);
+    expect_width(WIDTH_HALF, "grant and far end request together");
+
+    // the far end answers after the drain time: both ends must still agree
+    wait_quiet(64, 4000);
+    cfg_drain_timeout = 256;
+    far_resp_delay = 400;
+    step(4);
+    grant(WIDTH_FULL, WIDTH_FULL);
+    wait_done(6000);
+    far_resp_delay = 0;
+    expect_width(WIDTH_FULL, "late acknowledge");
+
+    // the DUT cannot drain, so it abandons the grant
+    set_traffic(100, 0, 3'b111, 3'b111);
+    step(200);
+    far_pause = 1;
+    step(20);
+    grant(WIDTH_HALF, WIDTH_FULL);
+    wait_done(4000);
+    far_pause = 0;
+    step(200);
+    expect_width(WIDTH_FULL, "drain timeout of a grant");
+
+    // as responder the DUT cannot drain, so it refuses
+    refuses = far_refuses_received;
+    requests = far_requests_sent;
+    far_request(WIDTH_HALF);
+    `WAIT_UNTIL(far_requests_sent != requests, 2000, "far end did not send its request")
+    lcfs = far_lcfs_sent;
+    `WAIT_UNTIL(far_lcfs_sent != lcfs, 200, "far end request LCF not sent")
+    far_pause = 1;
+    `WAIT_UNTIL(far_refuses_received != refuses, 3000, "DUT did not refuse after its drain timeout")
+    far_pause = 0;
+    wait_far_idle(2000);
+    step(200);
+    expect_width(WIDTH_FULL, "drain timeout of a responder");
+    stop_traffic();
+    wait_quiet(64, 4000);
+    cfg_drain_timeout = 2048;
+    step(4);
+    set_traffic(100, 100, 3'b111, 3'b111);
+    step(500);
+    finish_run(1);
+  endtask
+
+  task automatic run_standby();
+    int unsigned accepts;
+    int unsigned refuses;
+    int unsigned takes;
+    int unsigned deliveries;
+    watchdog_limit = 40000;
+    configure(1024, 256, 2048, 128);
+    set_traffic(100, 100, 3'b111, 3'b111);
+    start_link();
+    step(300);
+    stop_traffic();
+    wait_quiet(64, 4000);
+
+    // R1: the DUT refuses standby while its fabric holds received flits
+    fab_sink_percent[1] = 0;
+    accepts = ref_accepts;
+    far_send(10, 3'b010);
+    `WAIT_UNTIL(ref_accepts >= accepts + 10 && far_unacked == 0, 2000, "held flits not received")
+    refuses = far_refuses_received;
+    far_request(WIDTH_STANDBY);
+    wait_far_idle(4000);
+    check(far_refuses_received == refuses + 1,
+          "DUT did not refuse standby with flits in its receive buffer");
+    expect_width(WIDTH_FULL, "standby refused");
+    fab_sink_percent[1] = 100;
+    `WAIT_UNTIL(sb_pending(DIR_TO_DUT) == 0, 1000, "held flits were not delivered")
+    wait_quiet(64, 4000);
+    far_request(WIDTH_STANDBY);
+    wait_far_idle(4000);
+    expect_width(WIDTH_STANDBY, "standby asked by the far end");
+
+    // wake by fabric data through pm_wake_req
+    coord_auto_wake = 1;
+    coord_expect_width = int'(WIDTH_FULL);
+    takes = fab_takes;
+    present_flits(5, 3'b111);
+    `WAIT_UNTIL(fab_takes >= takes + 5, 4000, "fabric data did not wake the link")
+    wait_done(4000);
+    coord_auto_wake = 0;
+    expect_width(WIDTH_FULL, "wake by fabric data");
+
+    // standby granted while the fabric holds received flits: delivery goes on in standby
+    wait_quiet(64, 4000);
+    fab_sink_percent[2] = 0;
+    accepts = ref_accepts;
+    far_send(10, 3'b100);
+    `WAIT_UNTIL(ref_accepts >= accepts + 10 && far_unacked == 0, 2000, "held flits not received")
+    wait_quiet(64, 4000);
+    grant(WIDTH_STANDBY, WIDTH_STANDBY);
+    wait_done(4000);
+    expect_width(WIDTH_STANDBY, "standby granted with flits held");
+    deliveries = fab_deliveries_in_standby;
+    fab_sink_percent[2] = 100;
+    `WAIT_UNTIL(fab_deliveries_in_standby >= deliveries + 10, 500, "DUT did not deliver in standby")
+    step(200);
+    check(far_tx_width == WIDTH_STANDBY && mon_width == WIDTH_STANDBY, "link left standby by itself");
+
+    // wake by the far end, and the returns of standby deliveries follow
+    far_request(WIDTH_FULL);
+    wait_far_idle(4000);
+    expect_width(WIDTH_FULL, "wake by the far end");
+    `WAIT_UNTIL(far_credits_held == 0, 1000, "returns of flits delivered in standby not reported")
+    set_traffic(100, 100, 3'b111, 3'b111);
+    step(500);
+    finish_run(1);
+  endtask
+
+  task automatic run_reset_far();
+    int unsigned inits;
+    int unsigned takes;
+    int unsigned deliveries;
+    watchdog_limit = 40000;
+    configure(1024, 256, 2048, 128);
+    set_traffic(100, 100, 3'b111, 3'b111);
+    start_link();
+    step(300);
+    grant(WIDTH_HALF, WIDTH_HALF);
+    wait_done(6000);
+    step(300);
+
+    // the far end resets alone in mid-traffic
+    inits = ev_counts[8];
+    reset_far(6);
+    `WAIT_UNTIL(ev_counts[8] == inits + 1, 4000, "DUT did not take the far end reset")
+    `WAIT_UNTIL(far_running, 4000, "far end did not initialise again")
+    expect_width(WIDTH_FULL, "after the far end reset");
+    takes = fab_takes;
+    deliveries = fab_deliveries;
+    step(1500);
+    check(fab_takes > takes + 1000 && fab_deliveries > deliveries + 1000,
+          "traffic did not resume after the far end reset");
+
+    // a far-end init request and a grant reach the DUT in one cycle
+    reset_far(6);
+    step(8);
+    grant(WIDTH_QUARTER, WIDTH_FULL);
+    wait_done(6000);
+    `WAIT_UNTIL(ev_counts[8] == inits + 2 && far_running, 4000, "second far end reset not taken")
+    expect_width(WIDTH_FULL, "grant during the far end initialisation");
+    step(1000);
+    check(ev_counts[8] == inits + 2, "ev_link_init count differs from the far end resets");
+    finish_run(0);
+  endtask
+
+  task automatic run_reset_near();
+    int unsigned resets;
+    int unsigned takes;
+    int unsigned deliveries;
+    watchdog_limit = 40000;
+    configure(1024, 256, 2048, 128);
+    set_traffic(100, 100, 3'b111, 3'b111);
+    start_link();
+    step(300);
+    grant(WIDTH_QUARTER, WIDTH_QUARTER);
+    wait_done(6000);
+    step(400);
+
+    // the DUT resets alone in mid-traffic at quarter width
+    resets = far_resets_processed;
+    reset_dut(8);
+    `WAIT_UNTIL(ref_running && far_running && far_resets_processed == resets + 1, 4000,
+                "link did not initialise after the DUT reset")
+    expect_width(WIDTH_FULL, "after the DUT reset");
+    takes = fab_takes;
+    deliveries = fab_deliveries;
+    step(1500);
+    check(fab_takes > takes + 1000 && fab_deliveries > deliveries + 1000,
+          "traffic did not resume after the DUT reset");
+
+    // a short reset at full width
+    resets = far_resets_processed;
+    reset_dut(2);
+    `WAIT_UNTIL(ref_running && far_running && far_resets_processed == resets + 1, 4000,
+                "link did not initialise after the second DUT reset")
+    step(1000);
+    check(ev_counts[8] == 0, "DUT raised ev_link_init for its own reset");
+    finish_run(0);
+  endtask
+
+  task automatic run_one_class();
+    int unsigned rate;
+    watchdog_limit = 40000;
+    set_traffic(100, 100, 3'b100, 3'b001);
+    start_link();
+    step(1500);
+    measure_rate(6000, rate);
+    $display("FIGURE data_flits_per_kclk_one_class %0d", rate);
+    check(rate >= 900, $sformatf("one class rate %0d below 900", rate));
+    finish_run(1);
+  endtask
+
+  task automatic run_random();
+    int unsigned state;
+    int unsigned choice;
+    watchdog_limit = 80000;
+    state = seed * 32'h2545F491 + 1;
+    configure(512, 128, 1024, 128);
+    coord_auto_wake = 1;
+    start_link();
+    while (now < 24000) begin
+      set_traffic(random_next(state) % 4 == 0 ? random_next(state) % 100 : 100,
+                  random_next(state) % 4 == 0 ? random_next(state) % 100 : 100,
+                  3'(random_next(state) % 7 + 1), 3'(random_next(state) % 7 + 1));
+      for (int c = 0; c < 3; c++) begin
+        fab_sink_percent[c] = random_next(state) % 3 == 0 ? 20 + random_next(state) % 80 : 100;
+        far_sink_percent[c] = random_next(state) % 3 == 0 ? 20 + random_next(state) % 80 : 100;
+      end
+      fab_src_class3_percent = 3;
+      chan_random_per_10k[0] = random_next(state) % 40;
+      chan_random_per_10k[1] = random_next(state) % 40;
+      choice = random_next(state) % 6;
+      if (choice == 0 && !coord_outstanding) begin
+        grant_any(2'(random_next(state) % 4));
+      end
+      if (choice == 1 && far_wstate == 0) begin
+        far_request(2'(random_next(state) % 3 + 1));
+      end
+      if (choice == 2 && !coord_outstanding) begin
+        coord_min_width = 2'(random_next(state) % 4);
+      end
+      if (choice == 3) begin
+        far_min_width = 2'(random_next(state) % 4);
+      end
+      step(400 + random_next(state) % 800);
+    end
+    fab_src_class3_percent = 0;
+    coord_min_width = WIDTH_STANDBY;
+    far_min_width = WIDTH_STANDBY;
+    finish_run(1);
+  endtask
+
+endmodule
