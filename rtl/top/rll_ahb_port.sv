@@ -1,8 +1,8 @@
 // AHB-Lite slave of the register port.
 // Every transfer gets at least one wait state, and the response comes from
-// registers. The identity and reset status answer here; link-domain registers
-// go through the crossing, and an address without a register reads 0. Word
-// transfers alone are supported: any other size or alignment gets an ERROR.
+// registers. The identity and reset status answer here, link-domain registers
+// go through the crossing, and an address without a register reads 0. Only
+// word transfers are supported, and any other size or alignment gets an ERROR.
 
 module rll_ahb_port (
   input  logic        clk,

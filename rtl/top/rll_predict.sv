@@ -116,7 +116,7 @@ module rll_predict (
   end
 
   // threshold compare
-  // Scaled by 8 so that every shift is to the left: the capacity at width w is
+  // We scale by 8 so that every shift is to the left. The capacity at width w is
   // 2^(5+v+w) clocks, so load > high/256 * capacity becomes
   // 8 * load > high * 2^(v+w), and the low test at w-1 uses 2^(v+w-1).
   assign scaled_load = {load, 3'b000};

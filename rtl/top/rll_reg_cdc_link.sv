@@ -1,9 +1,8 @@
 // Link side of the register crossing.
-// A request from the fabric side is synchronized, its address and data are
-// taken into this domain, and the access runs in the registers. The read data
-// is held and the acknowledge raised until the request falls. After reset we
-// take no request until the request has been seen low, and show that through
-// link_ready.
+// A synchronized request takes its address and data into this domain and runs
+// the access in the registers. The read data and the acknowledge are then held
+// until the request falls. After reset we take no request until the request has
+// been seen low, and show that through link_ready.
 
 module rll_reg_cdc_link (
   input  logic        clk,
