@@ -132,6 +132,33 @@ if {$macro_layout eq "partition_row"} {
     place_macro -macro_name $name -location [list $macro_x $row_y] -orientation R0 -exact
     set x [expr {$macro_x + $partition_width + $partition_channel}]
   }
+
+  # Without a fence the placer pulls the top logic along the north strip, next
+  # to the partitions whose events it takes, and leaves the east region empty.
+  # Every cell of the netlist but the partition pipeline stages is therefore
+  # held in the east region. The placer keeps all other cells out of a fence,
+  # so cells that later stages add inside it must join it (join_regions).
+  set region [odb::dbRegion_create $block east_logic]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region [expr {round($x * $dbu)}] [expr {round($core_margin * $dbu)}] \
+    [expr {round(($core_margin + $core_width) * $dbu)}] [expr {round(($core_margin + $core_height) * $dbu)}]
+  set fenced 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      continue
+    }
+    set outside 0
+    foreach pattern $east_logic_except {
+      if {[string match $pattern [$inst getName]]} {
+        set outside 1
+      }
+    }
+    if {!$outside} {
+      $region addInst $inst
+      incr fenced
+    }
+  }
+  puts [format "floorplan: %d cells held in the east region from x = %.2f um" $fenced $x]
 }
 
 # Macro legality

@@ -65,6 +65,30 @@ proc scan_twin {inst} {
   return [[ord::get_db] findMaster SDFHx${drive}_ASAP7_75t_$flavour]
 }
 
+# Cells that a stage adds inside a placement region join it, because the
+# placer and the legalizer keep every other cell out of a fence.
+proc join_regions {} {
+  foreach region [$::block getRegions] {
+    set boxes [lmap box [$region getBoundaries] {list [$box xMin] [$box yMin] [$box xMax] [$box yMax]}]
+    foreach inst [$::block getInsts] {
+      if {[$inst getRegion] ne "NULL" || [[$inst getMaster] isBlock] || ![$inst isPlaced] ||
+          [[$inst getMaster] getType] eq "CORE_WELLTAP"} {
+        continue
+      }
+      set box [$inst getBBox]
+      set x [expr {([$box xMin] + [$box xMax]) / 2}]
+      set y [expr {([$box yMin] + [$box yMax]) / 2}]
+      foreach fence $boxes {
+        lassign $fence x1 y1 x2 y2
+        if {$x >= $x1 && $x <= $x2 && $y >= $y1 && $y <= $y2} {
+          $region addInst $inst
+          break
+        }
+      }
+    }
+  }
+}
+
 proc save_stage {} {
   write_db $::env(PNR_OUT)
   if {[info exists ::env(PNR_DEF)] && $::env(PNR_DEF) ne ""} {

@@ -12,13 +12,36 @@ if {[string trim $setup_log] ne ""} {
   error "place: check_setup found gaps in the constraints"
 }
 
+# Port buffers
+# Every port that switches gets a buffer of its own, which starts at its pin.
+# The scan enable root buffer already serves its port.
+buffer_ports -buffer_cell $port_buffer
+set core [$block getCoreArea]
+foreach port [$block getBTerms] {
+  set net [$port getNet]
+  if {$net eq "NULL" || [$port getSigType] in {POWER GROUND} || [llength [$net getITerms]] != 1} {
+    continue
+  }
+  set buffer [[lindex [$net getITerms] 0] getInst]
+  if {[$buffer isPlaced]} {
+    continue
+  }
+  set pin [$port getBBox]
+  set x [expr {min(max(([$pin xMin] + [$pin xMax]) / 2, [$core xMin]), [$core xMax] - [[$buffer getMaster] getWidth])}]
+  set y [expr {min(max(([$pin yMin] + [$pin yMax]) / 2, [$core yMin]), [$core yMax] - [[$buffer getMaster] getHeight])}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+}
+join_regions
+
 # Placement
 # Setup repair here aims past zero by the placement margin, the slack that the
 # clock tree, routing and extraction are allowed to take later.
-global_placement -timing_driven -skip_initial_place -density $place_density
+global_placement -timing_driven -incremental -density $place_density
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin $place_setup_margin
+join_regions
 detailed_placement
 optimize_mirroring
 check_placement -verbose

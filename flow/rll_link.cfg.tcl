@@ -54,6 +54,7 @@ set scan_middle_fanout 16
 # Placement
 set place_density 0.60
 set place_setup_margin 80
+set port_buffer BUFx2_ASAP7_75t_R
 
 # Routing
 # The signal layers come from the technology set-up. Clock nets keep off the

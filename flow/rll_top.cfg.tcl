@@ -13,6 +13,7 @@ set south_strip 6.0
 set north_strip 12.0
 set core_margin 1.08
 set east_utilization 0.55
+set east_logic_except {g_link*.u_pipe.*}
 set macro_halo {1.0 1.0}
 
 # Pins
@@ -44,6 +45,7 @@ set scan_middle_fanout 16
 # Placement
 set place_density 0.60
 set place_setup_margin 80
+set port_buffer BUFx2_ASAP7_75t_R
 
 # Routing
 set clock_layers M4-M7

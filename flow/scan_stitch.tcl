@@ -138,7 +138,8 @@ foreach clock $scan_chain_clocks {
 
 # Scan enable tree
 # Every scan enable pin, on flops and clock gates alike, is grouped by location
-# into leaf buffers, and the leaves into a middle level that the port drives.
+# into leaf buffers, the leaves into a middle level, and the middle buffers hang
+# on one root buffer, which serves as the port's buffer.
 set scan_enable_net [[$block findBTerm $scan_enable] getNet]
 set loads {}
 foreach iterm [$scan_enable_net getITerms] {
@@ -175,11 +176,11 @@ proc build_level {block master prefix points fanout} {
 
 set leaves [build_level $block $leaf_master scan_enable_leaf $loads $scan_leaf_fanout]
 set middles [build_level $block $middle_master scan_enable_middle $leaves $scan_middle_fanout]
-foreach middle $middles {
-  [lindex $middle 0] connect $scan_enable_net
-}
+set root [build_level $block $middle_master scan_enable_root $middles [llength $middles]]
+[lindex $root 0 0] connect $scan_enable_net
 global_connect
+join_regions
 set_dont_touch [lmap name [get_cells scan_enable_*] {get_full_name $name}]
-puts "scan: scan enable drives [llength $loads] pins through [llength $leaves] leaf and [llength $middles] middle buffers"
+puts "scan: scan enable drives [llength $loads] pins through a root, [llength $middles] middle and [llength $leaves] leaf buffers"
 
 save_stage

@@ -9,7 +9,8 @@ if {$scan_enable_net eq "NULL"} {
 
 # Swap
 # SDFH has the pins of DFFHQN and two more, which the database will not swap in
-# place, so each flop is rebuilt under its own name on the same nets. SDFHx1 has
+# place, so each flop is rebuilt under its own name on the same nets and in the
+# same placement region. SDFHx1 has
 # only QN, so every flop on a chain inverts the shifted data.
 set swapped 0
 set kept {}
@@ -29,8 +30,12 @@ foreach inst [$block getInsts] {
       dict set nets [[$iterm getMTerm] getName] [$iterm getNet]
     }
   }
+  set region [$inst getRegion]
   odb::dbInst_destroy $inst
   set scan_flop [odb::dbInst_create $block $twin $name]
+  if {$region ne "NULL"} {
+    $region addInst $scan_flop
+  }
   dict for {pin net} $nets {
     [$scan_flop findITerm $pin] connect $net
   }

@@ -56,10 +56,11 @@ foreach inst [$block getInsts] {
 }
 
 # Utilization
-# The outline is cut at 56% of the netlist after scan insertion. Taps add about
-# 0.7 points and repair at placement may add up to 3 more, so the placed figure
-# must lie between 55% and 60%. A figure above that means the netlist grew in
-# layout and the outline must be derived again.
+# The outline is cut at 56% of the netlist after scan insertion, within 0.1
+# points for the rounding to rows and sites. Layout then adds taps (about 0.7
+# points), port buffers (about 1.1) and the repairs of placement, so the placed
+# figure must lie between 55% and 61%. A higher one means that placement grew
+# the netlist by over 3 points, and the outline must be derived again.
 set used 0.0
 foreach inst [concat $macros $cells] {
   set master [$inst getMaster]
@@ -67,8 +68,8 @@ foreach inst [concat $macros $cells] {
 }
 set core_area [expr {[$core dx] * double([$core dy])}]
 set utilization [expr {100.0 * $used / $core_area}]
-result utilization [expr {$utilization >= 55.0 && $utilization <= 60.0}] \
-  [format "%.2f%% of a %s x %s um core (target %.0f%%, 55 to 60 after placement)" \
+result utilization [expr {$utilization >= 55.0 && $utilization <= 61.0}] \
+  [format "%.2f%% of a %s x %s um core (target %.0f%%, 55 to 61 after placement)" \
     $utilization [microns [$core dx]] [microns [$core dy]] [expr {100 * $target_utilization}]]
 
 # Macros and pin channels
