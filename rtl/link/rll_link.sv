@@ -1,7 +1,7 @@
-// One link of the socket: transmit and receive paths, replay and receive buffers and
-// the power-state controller. Every port is registered at the edge of the partition.
-// The transmit path and the receive converter and check run on gated clocks that stop
-// in standby, and the receive egress keeps its clock while its buffer holds flits.
+// The partition holds one link of the socket, with its transmit and receive paths and
+// its power-state controller, and registers every port. The transmit path and the
+// receive converter and check run on gated clocks that stop in standby. The receive
+// egress keeps its clock while its buffer holds flits.
 
 module rll_link
   import rll_pkg::*;

@@ -1,9 +1,9 @@
-// Power-state controller: initialisation, far-end resets, width changes and standby.
-// After reset the link sends init requests at full width until an answer arrives. A
-// grant from the coordinator drains the link, sends a width request and switches on
-// the answer. A far-end request is answered with the wider of the request and the
-// minimum width, after a drain when the width must change. Width messages carry a tag,
-// so a repeated request is answered again and an old answer never ends a new request.
+// The power-state controller brings the link up after reset, takes a far-end reset and
+// runs width changes and standby. A grant drains the link, sends a width request and
+// switches on the answer, and a far-end request is answered with the wider of the
+// request and the minimum width, after a drain if the width must change. Width messages
+// carry a tag, so that a repeated request gets the same answer again and an old answer
+// never ends a new request.
 
 module rll_psc
   import rll_pkg::*;
@@ -100,12 +100,12 @@ module rll_psc
   logic [2:0]            far_answer_next;
   logic [1:0]            far_width;
   logic [1:0]            far_width_next;
-  logic                  after_valid;
-  logic                  after_valid_next;
-  logic                  after_armed;
-  logic                  after_armed_next;
-  logic [1:0]            after_width;
-  logic [1:0]            after_width_next;
+  logic                  switch_pending;
+  logic                  switch_pending_next;
+  logic                  switch_armed;
+  logic                  switch_armed_next;
+  logic [1:0]            switch_width;
+  logic [1:0]            switch_width_next;
 
   // LCF messages
   logic                  message_pending_next;
@@ -176,7 +176,7 @@ module rll_psc
   // wait for the wake.
   assign sent_acked = all_acked && !takes_in_flight;
   assign drained = sent_acked && (!returns_pending || (tx_width == WIDTH_STANDBY));
-  assign settled = (tx_width == target_width) && !after_valid;
+  assign settled = (tx_width == target_width) && !switch_pending;
 
   always_comb begin
     state_next = state;
@@ -191,9 +191,9 @@ module rll_psc
     far_tag_next = far_tag;
     far_answer_next = far_answer;
     far_width_next = far_width;
-    after_valid_next = after_valid;
-    after_armed_next = after_armed;
-    after_width_next = after_width;
+    switch_pending_next = switch_pending;
+    switch_armed_next = switch_armed;
+    switch_width_next = switch_width;
     message_pending_next = width_pending && !width_taken;
     message_next = width_out_message;
     message_value_next = width_out_value;
@@ -254,8 +254,8 @@ module rll_psc
           heard_next = 1'b0;
           hello_pending_next = 1'b0;
           message_pending_next = 1'b0;
-          after_valid_next = 1'b0;
-          after_armed_next = 1'b0;
+          switch_pending_next = 1'b0;
+          switch_armed_next = 1'b0;
           far_known_next = 1'b0;
         end
       end
@@ -298,9 +298,9 @@ module rll_psc
               target_next = goal_next;
             end
             else if (goal_next != target_width) begin
-              after_valid_next = 1'b1;
-              after_armed_next = 1'b0;
-              after_width_next = goal_next;
+              switch_pending_next = 1'b1;
+              switch_armed_next = 1'b0;
+              switch_width_next = goal_next;
             end
           end
           else if (state != RESPOND) begin
@@ -392,9 +392,9 @@ module rll_psc
                     target_next = goal;
                   end
                   else if (goal != tx_width) begin
-                    after_valid_next = 1'b1;
-                    after_armed_next = 1'b0;
-                    after_width_next = goal;
+                    switch_pending_next = 1'b1;
+                    switch_armed_next = 1'b0;
+                    switch_width_next = goal;
                   end
                 end
               end
@@ -434,13 +434,13 @@ module rll_psc
 
     // The responder's acknowledge leaves at the old width: once it is in the select
     // register, the issue waits for the pipeline to empty and then the width switches.
-    if (after_valid && width_taken) begin
-      after_armed_next = 1'b1;
+    if (switch_pending && width_taken) begin
+      switch_armed_next = 1'b1;
     end
-    if (after_valid && after_armed && pipe_idle && staging_empty) begin
-      after_valid_next = 1'b0;
-      after_armed_next = 1'b0;
-      target_next = after_width;
+    if (switch_pending && switch_armed && pipe_idle && staging_empty) begin
+      switch_pending_next = 1'b0;
+      switch_armed_next = 1'b0;
+      target_next = switch_width;
     end
 
     // end of a grant: back to running at a settled width
@@ -460,8 +460,8 @@ module rll_psc
       target_width <= WIDTH_FULL;
       request_tag <= 1'b0;
       far_known <= 1'b0;
-      after_valid <= 1'b0;
-      after_armed <= 1'b0;
+      switch_pending <= 1'b0;
+      switch_armed <= 1'b0;
       width_pending <= 1'b0;
       answer_pending <= 1'b0;
       init_due <= 1'b1;
@@ -478,8 +478,8 @@ module rll_psc
       target_width <= target_next;
       request_tag <= request_tag_next;
       far_known <= far_known_next;
-      after_valid <= after_valid_next;
-      after_armed <= after_armed_next;
+      switch_pending <= switch_pending_next;
+      switch_armed <= switch_armed_next;
       width_pending <= message_pending_next;
       answer_pending <= answer_pending_next;
       init_due <= init_due_next;
@@ -495,7 +495,7 @@ module rll_psc
     far_tag <= far_tag_next;
     far_answer <= far_answer_next;
     far_width <= far_width_next;
-    after_width <= after_width_next;
+    switch_width <= switch_width_next;
     width_out_message <= message_next;
     width_out_value <= message_value_next;
     width_out_tag <= message_tag_next;
@@ -526,7 +526,7 @@ module rll_psc
   // outputs to the link
   assign link_up = (state != INIT) && (state != FAR_RESET);
   assign port_open = (state == RUN) && heard && settled && (tx_width != WIDTH_STANDBY);
-  assign issue_hold = (state == FAR_RESET) || after_armed;
+  assign issue_hold = (state == FAR_RESET) || switch_armed;
   assign lcf_request = hello_pending || ((state == RESPOND) && returns_pending);
   assign init_message = answer_pending ? INIT_ANSWER : (((state == INIT) && init_due) ? INIT_REQUEST : INIT_NONE);
 
@@ -539,7 +539,7 @@ module rll_psc
     end
     else begin
       pm_width <= tx_width;
-      pm_busy <= (state_next != RUN) || (target_next != tx_width) || after_valid_next || grant_active_next;
+      pm_busy <= (state_next != RUN) || (target_next != tx_width) || switch_pending_next || grant_active_next;
       pm_wake_req <= (tx_width == WIDTH_STANDBY) && fab_valid;
     end
   end

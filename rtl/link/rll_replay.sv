@@ -1,9 +1,8 @@
-// Replay buffer: the transmit queue and the window of unacknowledged flits.
-// Every numbered flit is written to the entry given by the low seven bits of its
-// sequence number, and the send pointer reads them out in order two edges ahead of
-// the transmit select, or hands over the flit still in the write register (bypass).
-// Acks retire the window, a NAK or the replay timer moves the send pointer back.
-// An entry holds the payload, the sequence number and their share of the CRC.
+// The replay buffer is the transmit queue and holds the window of unacknowledged flits.
+// Each flit is written to the entry given by the low seven bits of its sequence number,
+// and the send pointer reads the entries in order two edges ahead of the transmit
+// select, or hands over the flit that is still being written (bypass). Acks retire the
+// window, and a NAK or the replay timer moves the send pointer back.
 
 module rll_replay
   import rll_pkg::*;

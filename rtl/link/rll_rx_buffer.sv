@@ -1,9 +1,7 @@
-// Receive buffer: 64 flits in one store, one linked list per class.
-// An accepted flit takes the free entry picked a clock earlier and joins the tail of
-// its class. The egress registers the fabric's ready bits, picks a class round-robin
-// among those with a flit, reads the head entry and shows the flit three edges after
-// the ready. The entry is freed as its read address is registered, and the delivery
-// adds one to the class's cumulative credit count.
+// The receive buffer keeps 64 flits in one store, with one linked list for each class.
+// An accepted flit takes the free entry picked a clock earlier and joins the tail of its
+// class. The egress picks a class round-robin among the ready ones that hold a flit and
+// shows the head flit three edges after the ready. Each delivery returns one credit.
 
 module rll_rx_buffer
   import rll_pkg::*;
@@ -33,11 +31,15 @@ module rll_rx_buffer
 
   logic [RX_ENTRIES-1:0]  free;
   logic [RX_ENTRIES-1:0]  free_left;
+  logic [RX_ENTRIES-1:0]  below_left;
+  logic [RX_ENTRIES-1:0]  below_all;
+  logic [RX_ENTRIES-1:0]  onehot_left;
+  logic [RX_ENTRIES-1:0]  onehot_all;
   index_t                 pick_left;
   index_t                 pick_all;
-  index_t                 alloc_index;
-  logic [RX_ENTRIES-1:0]  alloc_onehot;
-  logic                   alloc_ok;
+  index_t                 write_entry;
+  logic [RX_ENTRIES-1:0]  write_onehot;
+  logic                   entry_free;
   logic                   enqueue;
 
   index_t                 next_entry [RX_ENTRIES];
@@ -48,6 +50,7 @@ module rll_rx_buffer
   logic [CLASSES-1:0]     ready_q;
   logic [CLASSES-1:0]     eligible;
   logic [1:0]             last_class;
+  logic [CLASSES-1:0][1:0] order;
   logic [1:0]             pick_class;
   logic                   dequeue;
   index_t                 dequeue_index;
@@ -62,22 +65,30 @@ module rll_rx_buffer
   logic                   output_clk;
 
   // free entries; the entry for the next write is picked one clock ahead
-  assign enqueue = write_valid && alloc_ok;
+  assign enqueue = write_valid && entry_free;
 
-  assign free_left = free & ~alloc_onehot;
+  assign free_left = free & ~write_onehot;
 
   // An entry freed at this edge is left out of the pick, so it is written two edges
   // after its read address was registered and never at the edge that reads it. Both
   // picks are made from registers, and the write only chooses between them.
   always_comb begin
+    below_left = free_left;
+    below_all = free;
+    for (int shift = 1; shift < RX_ENTRIES; shift = shift * 2) begin
+      below_left = below_left | (below_left << shift);
+      below_all = below_all | (below_all << shift);
+    end
+    onehot_left = free_left & ~(below_left << 1);
+    onehot_all = free & ~(below_all << 1);
     pick_left = '0;
     pick_all = '0;
-    for (int entry = RX_ENTRIES - 1; entry >= 0; entry--) begin
-      if (free_left[entry]) begin
-        pick_left = index_t'(entry);
+    for (int entry = 0; entry < RX_ENTRIES; entry++) begin
+      if (onehot_left[entry]) begin
+        pick_left = pick_left | index_t'(entry);
       end
-      if (free[entry]) begin
-        pick_all = index_t'(entry);
+      if (onehot_all[entry]) begin
+        pick_all = pick_all | index_t'(entry);
       end
     end
   end
@@ -85,17 +96,17 @@ module rll_rx_buffer
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       free <= '1;
-      alloc_ok <= 1'b0;
+      entry_free <= 1'b0;
     end
     else begin
       free <= (enqueue ? free_left : free) | (dequeue ? (RX_ENTRIES'(1) << dequeue_index) : '0);
-      alloc_ok <= enqueue ? (free_left != '0) : (free != '0);
+      entry_free <= enqueue ? (free_left != '0) : (free != '0);
     end
   end
 
   always_ff @(posedge clk) begin
-    alloc_index <= enqueue ? pick_left : pick_all;
-    alloc_onehot <= RX_ENTRIES'(1) << (enqueue ? pick_left : pick_all);
+    write_entry <= enqueue ? pick_left : pick_all;
+    write_onehot <= enqueue ? onehot_left : onehot_all;
   end
 
   // lists
@@ -115,13 +126,13 @@ module rll_rx_buffer
   always_ff @(posedge clk) begin
     for (int class_index = 0; class_index < CLASSES; class_index++) begin
       if (enqueue && (write_class == 2'(class_index))) begin
-        tail[class_index] <= alloc_index;
+        tail[class_index] <= write_entry;
         if ((count[class_index] == 7'd0)
             || ((count[class_index] == 7'd1) && dequeue && (pick_class == 2'(class_index)))) begin
-          head[class_index] <= alloc_index;
+          head[class_index] <= write_entry;
         end
         else begin
-          next_entry[tail[class_index]] <= alloc_index;
+          next_entry[tail[class_index]] <= write_entry;
         end
       end
       if (dequeue && (pick_class == 2'(class_index)) && (count[class_index] != 7'd1)) begin
@@ -139,28 +150,20 @@ module rll_rx_buffer
     for (int class_index = 0; class_index < CLASSES; class_index++) begin
       eligible[class_index] = ready_q[class_index] && (count[class_index] != 7'd0);
     end
-    pick_class = 2'd0;
-    dequeue = 1'b1;
+    // order of the search, starting after the class delivered last
     case (last_class)
-      2'd0: begin
-        if (eligible[1]) pick_class = 2'd1;
-        else if (eligible[2]) pick_class = 2'd2;
-        else if (eligible[0]) pick_class = 2'd0;
-        else dequeue = 1'b0;
-      end
-      2'd1: begin
-        if (eligible[2]) pick_class = 2'd2;
-        else if (eligible[0]) pick_class = 2'd0;
-        else if (eligible[1]) pick_class = 2'd1;
-        else dequeue = 1'b0;
-      end
-      default: begin
-        if (eligible[0]) pick_class = 2'd0;
-        else if (eligible[1]) pick_class = 2'd1;
-        else if (eligible[2]) pick_class = 2'd2;
-        else dequeue = 1'b0;
-      end
+      2'd0: order = {2'd0, 2'd2, 2'd1};
+      2'd1: order = {2'd1, 2'd0, 2'd2};
+      default: order = {2'd2, 2'd1, 2'd0};
     endcase
+    pick_class = order[0];
+    dequeue = 1'b0;
+    for (int step = CLASSES - 1; step >= 0; step--) begin
+      if (eligible[order[step]]) begin
+        pick_class = order[step];
+        dequeue = 1'b1;
+      end
+    end
     dequeue_index = head[pick_class];
   end
 
@@ -202,7 +205,7 @@ module rll_rx_buffer
       .read_address  (read_address),
       .read_data     (read_word[macro*SEGMENT_BITS +: SEGMENT_BITS]),
       .write_enable  (enqueue),
-      .write_address (alloc_index),
+      .write_address (write_entry),
       .write_data    (write_word[macro*SEGMENT_BITS +: SEGMENT_BITS])
     );
   end

@@ -1,8 +1,7 @@
-// Receive check: CRC, sequence check, NAK state and LCF decode, one flit each clock.
-// A good data flit with the expected sequence number goes to the receive buffer, and
-// a bad CRC or a gap in the numbers starts a NAK unless one is outstanding. The fields
-// that the transmitter and the controller use leave here registered, qualified by the
-// CRC and by the link state, so that a link in initialisation takes only init messages.
+// The receive check takes one flit each clock and never stalls. A good data flit with
+// the expected sequence number goes to the receive buffer, and a bad CRC or a gap in the
+// numbers starts a NAK unless one is outstanding. The fields for the transmitter and the
+// controller leave registered and qualified by the CRC and by the link state.
 
 module rll_rx_check
   import rll_pkg::*;

@@ -1,8 +1,7 @@
-// Receive converter: assembles 1, 2 or 4 beats into a flit.
-// The lane enables of a flit's first beat give its width. Each beat is written to its
-// place in the assembly register, which is the whole receive staging, and the flit is
-// handed on at the edge of its last beat. A gap or a change of lane enables before the
-// last beat drops the partial flit, and a beat with new lane enables starts a new one.
+// The receive converter assembles 1, 2 or 4 beats into a flit, at the width that the lane
+// enables of the first beat give. Each beat is written to its place in the assembly
+// register, which is the whole receive staging, and the flit is handed on at the edge of
+// its last beat. A gap or new lane enables before the last beat drop the partial flit.
 
 module rll_rx_conv
   import rll_pkg::*;
@@ -30,9 +29,7 @@ module rll_rx_conv
   logic                 active;
   logic [1:0]           width;
   logic [1:0]           beat_index;
-  logic [LANES-1:0]     first_lanes;
   logic [1:0]           index_now;
-  logic [1:0]           width_now;
   logic                 accept;
   logic                 last;
 
@@ -60,11 +57,10 @@ module rll_rx_conv
   end
 
   // position of the beat in its flit
-  assign continues = active && (beat_lanes == first_lanes);
+  assign continues = active && known_width && (beat_width == width);
   assign index_now = continues ? beat_index + 2'd1 : 2'd0;
-  assign width_now = continues ? width : beat_width;
-  assign accept = beat_valid && (continues || known_width);
-  assign last = accept && (index_now == last_beat(width_now));
+  assign accept = beat_valid && known_width;
+  assign last = accept && (index_now == last_beat(beat_width));
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -80,8 +76,7 @@ module rll_rx_conv
   always_ff @(posedge clk) begin
     if (accept) begin
       beat_index <= index_now;
-      width <= width_now;
-      first_lanes <= continues ? first_lanes : beat_lanes;
+      width <= beat_width;
     end
   end
 
@@ -92,7 +87,7 @@ module rll_rx_conv
     segment_data[1] = beat_data[127:64];
     segment_data[2] = beat_data[191:128];
     segment_data[3] = beat_data[255:192];
-    case (width_now)
+    case (beat_width)
       WIDTH_FULL: begin
         segment_write = 4'b1111;
       end

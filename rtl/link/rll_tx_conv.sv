@@ -1,8 +1,8 @@
-// Transmit converter: completes the CRC, stages flits and spreads each over 1, 2 or 4 beats.
-// A flit from the select goes straight to the lane register when the previous flit
-// ends at that edge, else it waits in the staging. The select only issues what can
-// start on arrival, so the staging fills only when the width narrows with flits on the
-// way. Width changes take effect between flits, and a NAK empties the staging.
+// The transmit converter completes the CRC and spreads each flit over 1, 2 or 4 beats.
+// A flit from the select goes straight to the lane register when the previous flit ends
+// at that edge, else it waits in the staging. Since the select issues only what can
+// start on arrival, the staging fills only when the width narrows with flits on the way.
+// Width changes take effect between flits, and a NAK empties the staging.
 
 module rll_tx_conv
   import rll_pkg::*;

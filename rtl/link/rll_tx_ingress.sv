@@ -1,9 +1,8 @@
-// Fabric transmit port: the take, credits and sequence numbers.
-// A flit is taken when it meets a ready bit that the port showed, and at the next
-// edge it holds a credit and its sequence number and waits in the write register.
-// Ready for the next edge is worked out with the credits left after the flits already
-// taken and after the one that may be taken at this edge, so no class is ever overdrawn.
-// The CRC share of sequence number and payload is worked out here and kept with the flit.
+// The fabric transmit port takes a flit when it meets a ready bit that the port showed.
+// At the next edge the flit holds a credit and its sequence number and waits in the
+// write register, with its share of the CRC. Ready for the next edge counts the credits
+// left after the flits already taken and after the one that may be taken at this edge,
+// so no class is ever overdrawn.
 
 module rll_tx_ingress
   import rll_pkg::*;

@@ -1,9 +1,7 @@
-// Transmit select: one decision per flit slot, then the flit is built two edges later.
-// The issue stage gives the slot to an LCF when one is due, else to the next data flit,
-// and only when the converter can start the flit as it arrives. The SRAM read (or the
-// bypass) runs while the flit waits one edge, and the select register then takes the
-// payload and attaches the current ack, or fills in the LCF fields. A data flit keeps
-// the CRC share that was worked out when it was taken.
+// The transmit select gives each flit slot to an LCF when one is due, else to the next
+// data flit, and only when the converter can start the flit as it arrives. The SRAM read
+// or the bypass runs while the flit waits one edge. The select register then takes the
+// payload and attaches the current ack, or fills in the LCF fields.
 
 module rll_tx_select
   import rll_pkg::*;
