@@ -38,8 +38,11 @@ module rll_coord (
   logic [5:0][1:0] target_seen;
   logic [5:0]      target_valid_seen;
   logic [5:0]      from_request_seen;
-  logic [5:0][6:0] lower_lanes_seen;
-  logic [6:0]      floor_seen;
+  logic [5:0][4:0] lower_quads;
+  logic [5:1][4:0] lower_quads_seen;
+  logic [5:0][4:0] lower_quads_view;
+  logic [4:0]      all_quads;
+  logic [4:0]      lane_quads;
   logic            blocked_seen;
 
   logic [5:0]      eligible;
@@ -56,16 +59,29 @@ module rll_coord (
   logic [1:0]      grant_target;
   logic            grant_request;
 
-  function automatic logic [6:0] lanes_of(input logic [1:0] code);
+  // Lane counts are kept in groups of four lanes.
+  function automatic logic [4:0] quads_of(input logic [1:0] code);
     case (code)
-      2'd3:    lanes_of = 7'd16;
-      2'd2:    lanes_of = 7'd8;
-      2'd1:    lanes_of = 7'd4;
-      default: lanes_of = 7'd0;
+      2'd3:    quads_of = 5'd4;
+      2'd2:    quads_of = 5'd2;
+      2'd1:    quads_of = 5'd1;
+      default: quads_of = 5'd0;
     endcase
   endfunction
 
   assign grant_outstanding = |(grant_tgl ^ done_tgl);
+  assign lane_sum = {lane_quads, 2'b00};
+
+  // lanes of the lower-numbered links
+  always_comb begin
+    logic [4:0] running_quads;
+    running_quads = '0;
+    for (int k = 0; k < 6; k++) begin
+      lower_quads[k] = running_quads;
+      running_quads = running_quads + quads_of(link_width[k]);
+    end
+    all_quads = running_quads;
+  end
 
   // Stage 1: status, targets and lane sums
   // Every later stage is held off while a grant is outstanding in this stage or
@@ -79,8 +95,6 @@ module rll_coord (
   end
 
   always_ff @(posedge clk) begin
-    logic [6:0] running_lanes;
-    running_lanes = '0;
     for (int k = 0; k < 6; k++) begin
       width_seen[k] <= link_width[k];
       busy_seen[k] <= link_busy[k];
@@ -92,11 +106,18 @@ module rll_coord (
         target_seen[k] <= predicted_width[k];
       end
       target_valid_seen[k] <= request_pending[k] | (predict_enable & (predicted_width[k] != link_width[k]));
-      lower_lanes_seen[k] <= running_lanes;
-      running_lanes = running_lanes + lanes_of(link_width[k]);
     end
-    lane_sum <= running_lanes;
-    floor_seen <= lane_floor;
+    for (int k = 1; k < 6; k++) begin
+      lower_quads_seen[k] <= lower_quads[k];
+    end
+    lane_quads <= all_quads;
+  end
+
+  always_comb begin
+    lower_quads_view[0] = '0;
+    for (int k = 1; k < 6; k++) begin
+      lower_quads_view[k] = lower_quads_seen[k];
+    end
   end
 
   // Stage 2: eligibility and minimum widths
@@ -114,13 +135,13 @@ module rll_coord (
     logic [7:0] kept_lanes;
     logic [7:0] needed_lanes;
     for (int k = 0; k < 6; k++) begin
-      kept_lanes = {1'b0, lane_sum} + {1'b0, lanes_of(target_seen[k])};
-      needed_lanes = {1'b0, floor_seen} + {1'b0, lanes_of(width_seen[k])};
+      kept_lanes = {1'b0, lane_quads + quads_of(target_seen[k]), 2'b00};
+      needed_lanes = {1'b0, lane_floor} + {1'b0, quads_of(width_seen[k]), 2'b00};
       wake_eligible[k] <= wake_seen[k] & ~busy_seen[k];
       eligible[k] <= target_valid_seen[k] & ~busy_seen[k] & (target_seen[k] >= min_width[k]) & ((target_seen[k] >= width_seen[k]) | (kept_lanes >= needed_lanes));
       eligible_width[k] <= target_seen[k];
       eligible_request[k] <= from_request_seen[k];
-      if (lower_lanes_seen[k] < floor_seen) begin
+      if ({lower_quads_view[k], 2'b00} < lane_floor) begin
         min_width_next[k] <= width_seen[k];
       end else begin
         min_width_next[k] <= 2'd0;
