@@ -28,13 +28,18 @@ east edge join the fence too.
 ==============================  ===========  ===============  ===============
 figure                          no fence     registers only   whole top logic
 ==============================  ===========  ===============  ===============
-cells in the east region        1%           26%              44%
-cells in the north strip        2,591 um2    1,826 um2        679 um2
-tightest global route area      129%         3,223%           256%
-die area above 100%             3.0%         17.9%            3.0%
+cells in the east region        20 um2       1,486 um2        2,539 um2
+cells in the north strip        2,587 um2    1,826 um2        679 um2
+tightest global route area      119%         3,223%           256%
+die area above 100%             1.2%         17.9%            3.0%
 global route overflow           0            441,207          598
-setup WNS, scan_en excluded     -14 ps       not measured     +66 ps
+setup WNS, scan_en excluded     -56 ps       not measured     +66 ps
+setup TNS, scan_en excluded     -219 ps      not measured     0
 ==============================  ===========  ===============  ===============
+
+Without a fence the routes are a little easier, but the top logic fills 500 um
+of the north strip, which must also carry the clock trunk and every wire along
+the row, and setup misses by 56 ps. The whole-logic fence is kept.
 
 The placement's own setup figure is -464 ps, all on paths from scan_en and
 test_mode. The flow mode of the top constraints gives these pins the 500 ps of
