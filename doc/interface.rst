@@ -654,9 +654,18 @@ synchronous release. ``test_mode`` holds both synchronized resets inactive.
   link is in reset.
 - ``fab_rst_n`` alone resets the AHB port and the fabric side of the register
   crossing. The links, registers and counters keep running and keep their
-  values. After the release, the fabric side starts no access until it has
-  seen the crossing's acknowledge low, and holds ``ahb_hreadyout`` low
-  meanwhile.
+  values. After the release, the fabric side waits 8 ``fab_clk`` cycles and
+  then until it has seen the crossing's acknowledge low before it starts an
+  access, and holds ``ahb_hreadyout`` low meanwhile. A link-domain write that
+  was cut off by a fabric reset may still take effect.
+
+The link side of the crossing reports itself ready 8 ``link_clk`` cycles after
+the link domain leaves reset and once it has seen the request low, so the
+fabric side sees even the shortest link reset. ``RESET_STATUS[0]`` is 1 while
+the link side is not ready. The partitions leave reset when their ``rst_n``
+rises, two stages after the synchronized reset. The top's own link-domain logic
+leaves reset 4 clocks later, so that events still in the return stages from
+before the reset are not counted.
 
 AHB-Lite register port
 ----------------------
@@ -666,8 +675,12 @@ an address phase with ``ahb_hsel``, ``ahb_htrans[1]`` and ``ahb_hready`` high.
 Only word transfers (``ahb_hsize`` = 2) to word-aligned addresses are
 supported. Any other size or alignment gets a two-cycle ERROR response and
 changes nothing. An address that no register has reads 0 and ignores writes,
-with an OKAY response. A link-domain register access holds ``ahb_hreadyout``
-low while the request crosses to the link domain and its acknowledge returns.
+with an OKAY response, also while the link domain is in reset. Every transfer
+has at least one wait state, and ``ahb_hrdata``, ``ahb_hreadyout`` and
+``ahb_hresp`` come from registers. A link-domain register access holds
+``ahb_hreadyout`` low while the request crosses to the link domain and its
+acknowledge returns. A master must not start a transfer while
+``ahb_hreadyout`` is low after a fabric reset.
 
 Registers
 ~~~~~~~~~
@@ -690,8 +703,9 @@ Registers
      - ``RESET_STATUS``
      - fabric
      - RO, W1C
-     - [0] link domain in reset (live); [1] a link-domain reset was seen since
-       this bit was last cleared (write 1 to clear); reset value 2'b00
+     - [0] link side of the crossing not ready (live); [1] a link-domain
+       reset was seen since this bit was last cleared (write 1 to clear; a set
+       in the same cycle wins); reset value 2'b00
    * - 0x040
      - ``CTRL``
      - link
@@ -743,8 +757,10 @@ Registers
      - ``WIDTH_REQ`` k
      - link
      - RW
-     - [1:0] width; [2] pending. Writing 1 to [2] asks for that width. The bit
-       reads 1 until the coordinator grants the request.
+     - [1:0] width (reset 3); [2] pending. A write stores both fields:
+       writing 1 to [2] asks for that width, and writing 0 withdraws a request
+       not yet granted. The bit reads 1 until the coordinator grants the
+       request, also one for the current width.
    * - 0x0C0
      - ``SOCKET_STATUS``
      - link
@@ -776,6 +792,10 @@ end of each window, at current width *w*:
 - no load at quarter width, with standby allowed in ``CTRL``: want standby;
 - otherwise want *w*.
 
+The thresholds are strict comparisons. A link in standby stays there until a
+wake, and the wanted width resets to full. Windows follow a free-running count,
+so a shorter window written in mid-window ends within its own length.
+
 The coordinator's target for link k is a pending ``WIDTH_REQ`` k, else the
 predictor's width when ``CTRL[0]`` is set, else none. It grants one change at a
 time and waits for its ``pm_done_tgl`` before the next. It grants:
@@ -785,6 +805,12 @@ time and waits for its ``pm_done_tgl`` before the next. It grants:
    the last grant, to a link that is not busy, never below the link's minimum
    width and never a narrowing that would take the sum of active lanes below
    ``FLOOR``. A request that the floor forbids stays pending.
+
+A wake needs the link not busy and leaves ``WIDTH_REQ`` as it is. The
+round-robin pointer moves on every grant, wakes included. ``FLOOR`` is stored as
+written, and a value above 96 forbids every narrowing. Because grants also keep
+to the minimum widths, a link whose lower-numbered links' lanes add up to less
+than the floor is not narrowed while the floor stands.
 
 Each link's minimum width is its own width if the sum of the lanes of the
 lower-numbered links is below ``FLOOR``, else standby. So the minimums add up
