@@ -130,7 +130,6 @@ module rll_link
   logic [SEQ_BITS-1:0]     ack_seq;
   logic                    nak_valid;
   logic [SEQ_BITS-1:0]     nak_seq;
-  logic                    returns_valid;
   logic [CLASSES-1:0][6:0] returns;
   logic                    buffer_write;
   logic [1:0]              buffer_class;
@@ -211,7 +210,6 @@ module rll_link
     .tx_width       (tx_width),
     .send_seq       (send_seq),
     .link_clear     (link_clear),
-    .returns_valid  (returns_valid),
     .returns        (returns),
     .assign_valid   (assign_valid),
     .next_seq       (next_seq),
@@ -352,7 +350,6 @@ module rll_link
     .ack_seq       (ack_seq),
     .nak_valid     (nak_valid),
     .nak_seq       (nak_seq),
-    .returns_valid (returns_valid),
     .returns       (returns),
     .write_valid   (buffer_write),
     .write_class   (buffer_class),

@@ -27,7 +27,6 @@ module rll_rx_check
   output logic [SEQ_BITS-1:0]           ack_seq,
   output logic                          nak_valid,
   output logic [SEQ_BITS-1:0]           nak_seq,
-  output logic                          returns_valid,
   output logic [CLASSES-1:0][6:0]       returns,
 
   // receive buffer write
@@ -149,7 +148,6 @@ module rll_rx_check
     if (!reset_n) begin
       ack_valid <= 1'b0;
       nak_valid <= 1'b0;
-      returns_valid <= 1'b0;
       write_valid <= 1'b0;
       width_valid <= 1'b0;
       init_request <= 1'b0;
@@ -160,7 +158,6 @@ module rll_rx_check
     else begin
       ack_valid <= take;
       nak_valid <= take && is_lcf && flit[LCF_NAK_BIT];
-      returns_valid <= take && is_lcf;
       write_valid <= accept;
       width_valid <= take && is_lcf && (width_field >= WIDTH_MSG_REQUEST) && (width_field <= WIDTH_MSG_REFUSE);
       init_request <= good && init_message && (init_field == INIT_REQUEST);
@@ -176,8 +173,17 @@ module rll_rx_check
     width_message <= width_field;
     width_value <= flit[LCF_WIDTH_VALUE_LSB +: 2];
     width_tag <= flit[LCF_WIDTH_TAG_BIT];
+  end
+
+  // credit returns, zero unless an LCF was taken
+  always_ff @(posedge clk) begin
     for (int class_index = 0; class_index < CLASSES; class_index++) begin
-      returns[class_index] <= 7'(counts[class_index] - counts_seen[class_index]);
+      if (!reset_n || !(take && is_lcf)) begin
+        returns[class_index] <= '0;
+      end
+      else begin
+        returns[class_index] <= 7'(counts[class_index] - counts_seen[class_index]);
+      end
     end
   end
 
@@ -194,7 +200,7 @@ module rll_rx_check
     write_payload <= flit[PAYLOAD_BITS-1:0];
   end
 
-  assign busy = flit_valid || ack_valid || nak_valid || returns_valid || write_valid || width_valid
+  assign busy = flit_valid || ack_valid || nak_valid || (returns != '0) || write_valid || width_valid
              || init_request || init_answer || plain_flit || crc_error || nak_outstanding;
 
 endmodule

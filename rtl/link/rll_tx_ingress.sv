@@ -21,7 +21,6 @@ module rll_tx_ingress
   input  logic [SEQ_BITS-1:0]     send_seq,
   input  logic                    link_clear,
 
-  input  logic                    returns_valid,
   input  logic [CLASSES-1:0][6:0] returns,
 
   output logic                    assign_valid,
@@ -42,7 +41,6 @@ module rll_tx_ingress
   logic [CLASSES-1:0][2:0] reserve;
   logic                    from_pool;
   logic [CLASSES-1:0]      from_reserve;
-  logic [CLASSES-1:0][6:0] returned;
   logic [CLASSES-1:0][2:0] room;
   logic [CLASSES-1:0][2:0] refill;
   logic [CLASSES-1:0][6:0] spill;
@@ -97,15 +95,14 @@ module rll_tx_ingress
   always_comb begin
     spill_total = 6'd0;
     for (int class_index = 0; class_index < CLASSES; class_index++) begin
-      returned[class_index] = returns_valid ? returns[class_index] : 7'd0;
       room[class_index] = 3'(RESERVE_CREDITS) - reserve[class_index];
-      if (returned[class_index] < 7'(room[class_index])) begin
-        refill[class_index] = returned[class_index][2:0];
+      if (returns[class_index] < 7'(room[class_index])) begin
+        refill[class_index] = returns[class_index][2:0];
       end
       else begin
         refill[class_index] = room[class_index];
       end
-      spill[class_index] = returned[class_index] - 7'(refill[class_index]);
+      spill[class_index] = returns[class_index] - 7'(refill[class_index]);
       spill_any[class_index] = (spill[class_index] != 7'd0);
       spill_total = spill_total + spill[class_index][5:0];
       from_reserve[class_index] = assign_valid && (pool == 6'd0) && (take_class == 2'(class_index));
