@@ -394,12 +394,13 @@ module rll_link_tb;
     `WAIT_UNTIL(sb_pending(DIR_TO_FAR) == 0 && sb_pending(DIR_TO_DUT) == 0, 12000,
                 $sformatf("flits still pending at the end: %0d to the far end, %0d to the DUT",
                           sb_pending(DIR_TO_FAR), sb_pending(DIR_TO_DUT)))
-    wait_quiet(64, 6000);
+    wait_quiet(200, 6000);
 
     // an idle transmitter sends nothing
     flits = mon_flits;
     step(300);
-    check(mon_flits == flits, $sformatf("DUT sent %0d flits while idle", mon_flits - flits));
+    check(mon_flits == flits, $sformatf("DUT sent %0d flits while idle, the last %s", mon_flits - flits,
+                                        mon_last_flit));
 
     if (compare_events) begin
       check(ev_counts[0] == mon_first_sends, $sformatf("ev_tx_data counted %0d, %0d first sends seen",

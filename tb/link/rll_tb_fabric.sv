@@ -17,9 +17,10 @@ module rll_tb_fabric (
 
   import rll_tb_pkg::*;
 
-  // credit model of the DUT transmitter, returns counted as early as they can arrive
-  int           pool;
-  int           reserve [3];
+  // Credits held per class, with returns counted as early as they can arrive. The split
+  // between pool and reserves depends on the order of takes and returns inside the DUT,
+  // so only bounds that hold for every order are checked.
+  int           held [3];
   int unsigned  returns_seen [3];
 
   // ready history for the delivery rules
@@ -52,9 +53,8 @@ module rll_tb_fabric (
   end
 
   task automatic clear_credits();
-    pool = 52;
     for (int c = 0; c < 3; c++) begin
-      reserve[c] = 4;
+      held[c] = 0;
       returns_seen[c] = ref_returns[c];
     end
   endtask
@@ -78,19 +78,30 @@ module rll_tb_fabric (
     last_delivered_class = -1;
   endtask
 
-  // Returns are applied before the take, as the spec orders a take and a return in one cycle.
   task automatic apply_returns();
-    int unsigned difference;
     for (int c = 0; c < 3; c++) begin
-      difference = ref_returns[c] - returns_seen[c];
+      held[c] -= int'(ref_returns[c] - returns_seen[c]);
       returns_seen[c] = ref_returns[c];
-      for (int i = 0; i < int'(difference); i++) begin
-        if (reserve[c] < 4) begin
-          reserve[c]++;
+    end
+  endtask
+
+  // Classes in a set can hold at most the pool and their own reserves.
+  task automatic check_credits(input int class_index);
+    int limit;
+    int total;
+    for (int set = 1; set < 8; set++) begin
+      limit = 52;
+      total = 0;
+      for (int c = 0; c < 3; c++) begin
+        if (set[c]) begin
+          limit += 4;
+          total += held[c];
         end
-        else begin
-          pool++;
-        end
+      end
+      if (set[class_index] && total > limit) begin
+        fail($sformatf("DUT took a class %0d flit without a credit: classes %b hold %0d of at most %0d",
+                       class_index, 3'(set), total, limit));
+        return;
       end
     end
   endtask
@@ -99,15 +110,8 @@ module rll_tb_fabric (
     logic [1:0] class_index;
     class_index = payload[223:222];
     apply_returns();
-    if (pool > 0) begin
-      pool--;
-    end
-    else if (reserve[class_index] > 0) begin
-      reserve[class_index]--;
-    end
-    else begin
-      fail($sformatf("DUT took a class %0d flit without a credit", class_index));
-    end
+    held[class_index]++;
+    check_credits(class_index);
     if (8'(take_next_seq - dut_oldest) >= 8'd64) begin
       fail("DUT holds more than 64 unacknowledged flits");
     end
@@ -174,13 +178,7 @@ module rll_tb_fabric (
       take_payload[take_next_seq] = payloads[i];
       take_valid[take_next_seq] = 1;
       take_next_seq++;
-      apply_returns();
-      if (pool > 0) begin
-        pool--;
-      end
-      else begin
-        reserve[payloads[i][223:222]]--;
-      end
+      held[payloads[i][223:222]]++;
     end
     sb_fresh_after[DIR_TO_DUT] = now + 4;
     sb_fresh_taken[DIR_TO_DUT] = far_reset_edge;

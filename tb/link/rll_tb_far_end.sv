@@ -245,6 +245,14 @@ module rll_tb_far_end (
     end
   endtask
 
+  // An answer ends the request, and a repeat not yet sent is dropped.
+  task automatic end_request();
+    wstate = W_IDLE;
+    if (width_message == WIDTH_REQUEST) begin
+      width_message = WIDTH_NONE;
+    end
+  endtask
+
   task automatic request_width(input logic [1:0] code);
     if (!rx_running || reset_pending) begin
       return;
@@ -404,14 +412,14 @@ module rll_tb_far_end (
             far_last_ack_width = lcf_width_value(flit);
             if (wstate == W_REQUEST_WAIT) begin
               begin_switch(lcf_width_value(flit));
-              wstate = W_IDLE;
+              end_request();
             end
           end
           WIDTH_REFUSE: begin
             note($sformatf("far end receives refuse in state %0d", wstate));
             far_refuses_received++;
             if (wstate == W_REQUEST_WAIT) begin
-              wstate = W_IDLE;
+              end_request();
             end
           end
           default: ;
@@ -432,7 +440,7 @@ module rll_tb_far_end (
       if (wstate == W_REQUEST_WAIT && code >= 0 && 2'(code) != width) begin
         far_last_ack_width = 2'(code);
         begin_switch(2'(code));
-        wstate = W_IDLE;
+        end_request();
       end
       last_rx_lane_en = rx_lane_en;
     end

@@ -198,6 +198,7 @@ package rll_tb_pkg;
   int unsigned mon_init_answer_edge;
   logic [1:0]  mon_width;
   int unsigned mon_last_flit_edge;
+  string       mon_last_flit;
   int unsigned mon_data_edge [256];
   int unsigned mon_width_requests;
   int unsigned mon_width_request_edge;

@@ -196,6 +196,8 @@ module rll_tb_tx_monitor (
   task automatic check_flit(input logic [255:0] flit, input int unsigned shown);
     mon_flits++;
     mon_last_flit_edge = shown;
+    mon_last_flit = $sformatf("class %0d seq %0d ack %0d LCF bits %h", flit_class(flit), flit_seq(flit),
+                              flit_ack(flit), flit[39:0]);
     if (!crc_good(flit)) begin
       fail($sformatf("DUT sent a flit with a bad CRC (seq %0d)", flit_seq(flit)));
       return;
