@@ -259,9 +259,12 @@ LCF fields
    * - bits
      - field
      - values
-   * - 221:40
+   * - 221:41
      - reserved
      - sent as 0, ignored on receipt
+   * - 40
+     - width tag
+     - the request's tag, returned in its answer
    * - 39:38
      - init
      - 0 none, 1 request, 2 answer, 3 ignored
@@ -287,8 +290,11 @@ LCF fields
      - credit count, class 0
      - cumulative returns modulo 256
 
-Every LCF carries the current credit counts and ack. One LCF can carry a NAK,
-a width message and an initialisation message together.
+Every LCF other than an initialisation LCF carries the current credit counts
+and ack, and can carry a NAK and a width message together. An LCF with an init
+request or answer carries no NAK or width message. Its receiver ignores all its
+other fields, and sending it does not count as reporting credit returns or the
+ack.
 
 Fabric transmit port
 --------------------
@@ -353,8 +359,10 @@ Transmitter
 - The transmitter sends data flits in sequence order. Ack and CRC are added
   when a flit is sent, so a replayed flit carries the ack that is current when
   it is sent again.
-- An idle transmitter sends nothing: ``phy_tx_valid`` is low between flits
-  unless a flit follows at once.
+- An idle transmitter sends nothing but a refresh LCF: ``phy_tx_valid`` is low
+  between flits unless a flit follows at once. A running end sends an LCF at
+  least every ``cfg_width_repeat`` clocks, so that the counts and ack of a lost
+  last LCF are sent again and no credit is stranded.
 - An LCF is sent, ahead of any data flit, when a NAK, a width message or an
   initialisation message is pending; when 16 or more credit returns have not
   been reported; or when credit returns or a new ack value have waited 32 flit
@@ -362,6 +370,7 @@ Transmitter
   or quarter width.
 - A good flit with an ack *a* retires every unacknowledged flit up to and
   including *a*. An ack that lies outside the window of flits sent is ignored.
+- The seq field of an LCF is the send pointer when the LCF is issued.
 - A NAK with sequence number *s* acknowledges up to *s*-1 and makes the
   transmitter send again from *s*: go-back-N. A NAK outside the window is
   ignored. Every NAK is honoured, also one that arrives during a replay.
@@ -389,7 +398,8 @@ For each assembled flit:
 2. A good flit's ack field is used by the transmitter, as above.
 3. A data flit whose seq equals the expected sequence number is written to the
    receive buffer, and the expected number advances (``ev_rx_data``). This
-   ends an outstanding NAK.
+   ends an outstanding NAK. So does an LCF whose seq equals the expected
+   number.
 4. A data flit up to 128 behind the expected number is a duplicate and is
    dropped without a NAK. Any other data flit is ahead: it is dropped, and if
    no NAK is outstanding the receiver sends one.
@@ -400,22 +410,27 @@ For each assembled flit:
    clocks.
 
 During initialisation only initialisation messages are taken. Data flits are
-dropped without a NAK.
+dropped without a NAK, and a bad CRC starts no NAK.
 
 Initialisation and one-sided reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 After ``rst_n`` the partition runs at full width, holds ``fab_tx_ready`` low
 and sends an LCF with init request every ``cfg_width_repeat`` clocks. It
-leaves initialisation when it receives an init answer.
+leaves initialisation when it receives an init answer, and then sends a plain
+LCF. Its fabric transmit port opens once it has received a flit without an
+init message, and when that first happens it sends one more plain LCF, so that
+the far end's port opens too. A flit taken at the edge at which ``rst_n`` falls,
+or at the next one, is lost with the reset, since ``rst_n`` and
+``fab_tx_ready`` are both registered.
 
 An end that receives an init request answers it with an LCF carrying init
 answer. If the end is running and has received a flit without an init
 message since its last answer, it first takes the request as a reset of the
 far end:
 
-1. it holds its fabric transmit port off and waits until its receive buffer is
-   empty (the fabric keeps receiving),
+1. it holds its fabric transmit port off and waits until its receive buffer
+   and its transmit pipeline are empty (the fabric keeps receiving),
 2. it drops every unacknowledged flit (``ev_dropped`` gives the number, with
    ``ev_link_init``),
 3. it clears its sequence numbers (next 0, expected 0, ack 255), its credits
@@ -439,11 +454,16 @@ Width is one setting for both directions of a link.
 A grant (a toggle of ``pm_grant_tgl`` with ``pm_grant_width`` = *W*):
 
 1. If *W* is the current width, the grant is done at once.
-2. The end drains: it holds ``fab_tx_ready`` low and waits until every flit is
-   acknowledged and every credit return has been reported. A drain that takes
-   more than ``cfg_drain_timeout`` clocks abandons the grant.
-3. It sends a width request for *W*, and repeats it every
-   ``cfg_width_repeat`` clocks until an answer arrives.
+2. The end drains: it holds ``fab_tx_ready`` low and waits until every flit it
+   sent is acknowledged. A drain that takes more than ``cfg_drain_timeout``
+   clocks abandons the grant. The requester does not wait for its own credit
+   returns to be reported, because under two-way traffic the far end keeps
+   sending until the request arrives; the request LCF carries the counts. A
+   grant from standby starts without a drain.
+3. It sends a width request for *W* with a new tag (the last tag inverted),
+   and repeats it with the same tag every ``cfg_width_repeat`` clocks until an
+   answer with that tag arrives. Answers with another tag are ignored, so a
+   late answer to an old request never ends a new one.
 4. On an acknowledge with width *A* it switches its transmitter to *A* at the
    next flit boundary. It also takes a change of ``phy_rx_lane_en`` to a width
    other than its own as an acknowledge of that width. On a refuse it keeps its
@@ -454,12 +474,17 @@ A grant (a toggle of ``pm_grant_tgl`` with ``pm_grant_width`` = *W*):
 A far-end request for *W* makes the end a responder. The agreed width *A* is
 the wider of *W* and ``pm_min_width``.
 
-1. If *A* is the current width, the end acknowledges *A* at once. This also
-   answers a repeated request.
-2. Otherwise it drains as above. It refuses when the drain times out, and when
-   *A* is standby while its receive buffer holds flits.
+1. If *A* is the current width, the end acknowledges *A* at once.
+2. Otherwise it drains: it waits until every flit it sent is acknowledged and
+   every credit return has been reported. It refuses when the drain times out,
+   and when *A* is standby while its receive buffer holds flits.
 3. It sends the acknowledge at its old width, then switches its transmitter to
    *A*. A responder in standby switches first and sends the acknowledge at *A*.
+
+A responder keeps the tag and the answer of the last request it answered. A
+request with the same tag is a repeat, and gets the same answer again without
+any other action. A requester in standby whose request is refused keeps the
+width it switched to for sending the request.
 
 A responder that is draining for a grant of its own when the request arrives
 gives up its grant (``pm_done_tgl`` toggles with the width reached) and answers
