@@ -5,12 +5,17 @@ source $::env(PNR_CFG)
 set platform $::env(PLATFORM_DIR)
 set_thread_count $::env(PNR_THREADS)
 
-# Slow corner views
-foreach lib $tech_lib_slow {
-  read_liberty $lib
-}
-foreach lib $macro_libs {
-  read_liberty $lib
+# Corner views
+# Setup is repaired at the slow corner and hold at both. The SRAMs have one
+# typical view, which stands in at both corners.
+define_corners slow fast
+foreach corner {slow fast} {
+  foreach lib [set tech_lib_$corner] {
+    read_liberty -corner $corner $lib
+  }
+  foreach lib $macro_libs {
+    read_liberty -corner $corner $lib
+  }
 }
 
 # Design
@@ -32,11 +37,12 @@ set tech [ord::get_db_tech]
 
 # Constraints
 # A constraint that names nothing only warns in the timer, so the read is
-# captured and any warning stops the stage.
+# captured and any warning stops the stage. The kit's fast views differ from
+# the slow ones in a few arcs (STA-1122), which is let through.
 set SIGNOFF_MODE flow
 tee -variable sdc_log [list read_sdc $::env(PNR_SDC)]
 foreach line [split $sdc_log "\n"] {
-  if {[regexp {^(Warning|Error)} $line]} {
+  if {[regexp -nocase {^\[?(warning|error)} $line] && ![string match {*STA-1122*} $line]} {
     error "constraints: $line"
   }
 }

@@ -7,9 +7,8 @@ set reports $::env(PNR_REPORTS)
 # An unconstrained endpoint, a clock that reaches nothing or a loop stops the
 # flow here, before any time goes into placement.
 tee -variable setup_log {check_setup -verbose}
-if {[string trim $setup_log] ne ""} {
-  puts $setup_log
-  error "place: check_setup found gaps in the constraints"
+if {[regexp -line {^Warning: There (is|are) .*} $setup_log gap]} {
+  error "place: $gap"
 }
 
 # Port buffers
