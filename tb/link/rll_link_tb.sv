@@ -321,9 +321,9 @@ module rll_link_tb;
     far_reset = 1;
     dut_in_reset = 1;
     dut_reset_edge = 0;
-    step(3);
+    step(RESET_SETTLE);
     bench_armed = 1;
-    step(7);
+    step(10 - RESET_SETTLE);
     rst_n = 1;
     far_reset = 0;
     dut_in_reset = 0;
@@ -634,7 +634,7 @@ module rll_link_tb;
       nak_sample("half idle", 0, latency);
       nak_worst = latency > nak_worst ? latency : nak_worst;
     end
-    repeat (3) begin
+    repeat (4) begin
       nak_sample("half loaded", 1, latency);
       nak_half_loaded = latency > nak_half_loaded ? latency : nak_half_loaded;
     end
@@ -648,7 +648,7 @@ module rll_link_tb;
       nak_sample("quarter idle", 0, latency);
       nak_worst = latency > nak_worst ? latency : nak_worst;
     end
-    repeat (4) begin
+    repeat (8) begin
       nak_sample("quarter loaded", 1, latency);
       nak_quarter_loaded = latency > nak_quarter_loaded ? latency : nak_quarter_loaded;
     end

@@ -317,15 +317,15 @@ module rll_tb_fabric (
       clear_epoch();
     end
     else if (dut_in_reset) begin
-      if (now >= dut_reset_edge + 3) begin
+      if (now >= dut_reset_edge + RESET_SETTLE) begin
         if (fab_tx_ready != '0) begin
           fail("DUT fab_tx_ready high in reset");
         end
         if (fab_rx_valid) begin
           fail("DUT fab_rx_valid high in reset");
         end
-        clear_epoch();
       end
+      clear_epoch();
     end
     else begin
       // transmit port

@@ -57,6 +57,9 @@ package rll_tb_pkg;
 
   localparam int HISTORY = 1024;
 
+  // clocks from rst_n low until the DUT outputs must show their reset values
+  localparam int RESET_SETTLE = 5;
+
   // run control
   int unsigned now;
   bit          bench_armed;

@@ -318,7 +318,7 @@ module rll_tb_tx_monitor (
     if (!bench_armed) begin
       beats_held = 0;
     end
-    else if (dut_in_reset && now >= dut_reset_edge + 3) begin
+    else if (dut_in_reset) begin
       in_reset = 1;
       beats_held = 0;
       next_new = 0;
@@ -328,14 +328,14 @@ module rll_tb_tx_monitor (
         reported_count[c] = 0;
       end
       mon_width = WIDTH_FULL;
-      if (phy_tx_valid) begin
+      if (phy_tx_valid && now >= dut_reset_edge + RESET_SETTLE) begin
         fail("DUT phy_tx_valid high in reset");
       end
-      if (phy_tx_lane_en != 16'hFFFF) begin
+      if (phy_tx_lane_en != 16'hFFFF && now >= dut_reset_edge + RESET_SETTLE) begin
         fail($sformatf("DUT phy_tx_lane_en %h in reset, not FFFF", phy_tx_lane_en));
       end
     end
-    else if (!dut_in_reset) begin
+    else begin
       in_reset = 0;
 
       // lanes

@@ -1,17 +1,20 @@
 #!/bin/sh
 # Builds the rll_link testbench in Verilator and runs it once for each plusargs entry.
-# usage: tb/link/run_bench.sh [-d STAGE_DEPTH] [-o DIR] [-j JOBS] [RUN ...]
+# usage: tb/link/run_bench.sh [-d STAGE_DEPTH] [-r RTL_DIR] [-o DIR] [-j JOBS] [RUN ...]
 # A run is one plusargs entry such as "+test=random +seed=1". Without runs, the
-# entries of designs/rll_link.json are run. Call it from the project root.
+# entries of designs/rll_link.json are run. -r takes the partition files from a copy
+# of rtl/link. Call it from the project root.
 
 set -u
 
 out=build/tb_link/verilator
 depth=
+source_dir=rtl/link
 jobs=4
-while getopts d:o:j: option; do
+while getopts d:r:o:j: option; do
     case $option in
         d) depth=$OPTARG ;;
+        r) source_dir=$OPTARG ;;
         o) out=$OPTARG ;;
         j) jobs=$OPTARG ;;
         *) exit 2 ;;
@@ -33,16 +36,18 @@ bench=$(field bench files)
 top=$(field bench top)
 period=$(python3 -c 'import json; print(json.load(open("designs/rll_link.json"))["clocks"][0]["period_ns"])')
 
+rtl=$(echo "$rtl" | sed "s#^rtl/link/#$source_dir/#")
+
 # The bench may not override the parameter, so a copy of the partition gets another default.
 if [ -n "$depth" ]; then
     mkdir -p "$out/rtl"
     sed -E "s/(parameter[[:space:]]+int[[:space:]]+STAGE_DEPTH[[:space:]]*=[[:space:]]*)[0-9]+/\1$depth/" \
-        rtl/link/rll_link.sv > "$out/rtl/rll_link.sv"
+        "$source_dir/rll_link.sv" > "$out/rtl/rll_link.sv"
     if ! grep -Eq "STAGE_DEPTH[[:space:]]*=[[:space:]]*$depth\b" "$out/rtl/rll_link.sv"; then
-        echo "run_bench: no STAGE_DEPTH default found in rtl/link/rll_link.sv"
+        echo "run_bench: no STAGE_DEPTH default found in $source_dir/rll_link.sv"
         exit 1
     fi
-    rtl=$(echo "$rtl" | sed "s#^rtl/link/rll_link.sv\$#$out/rtl/rll_link.sv#")
+    rtl=$(echo "$rtl" | sed "s#^$source_dir/rll_link.sv\$#$out/rtl/rll_link.sv#")
 fi
 
 # build, with a model of the kit's clock gate cell that sign-off supplies itself
@@ -65,7 +70,8 @@ for run in "$@"; do
     "$out/obj/sim" $args +period_ns=$period > "$out/$name.log" 2>&1
     seconds=$(echo "$start $(date +%s.%N)" | awk '{printf "%.1f", $2 - $1}')
     grep '^FIGURE' "$out/$name.log" | sed "s/^/$name: /"
-    if [ "$(tail -n 1 "$out/$name.log")" = "BENCH PASS" ]; then
+    # the simulator's own closing lines start with "- "
+    if [ "$(grep -v '^- ' "$out/$name.log" | tail -n 1)" = "BENCH PASS" ]; then
         echo "$name: BENCH PASS in $seconds s"
     else
         grep -m 3 'BENCH FAIL' "$out/$name.log" | sed "s/^/$name: /"
