@@ -1,0 +1,2840 @@
+// Testbench of rll_top with its six links looped back in pairs through eight-clock channels
+
+module rll_top_tb;
+
+  localparam int LINKS = 6;
+  localparam int CLASSES = 3;
+  localparam int COUNTERS = 10;
+  localparam int CHANNEL_DELAY = 8;
+  localparam int RESET_GRACE = 10;
+  localparam int ACK_LAG = 16;
+  localparam int ERROR_LIMIT = 20;
+  localparam int TX_LATENCY_LIMIT = 6;
+  localparam int NAK_LATENCY_LIMIT = 8;
+  localparam int THROUGHPUT_LIMIT = 900;
+
+  // register map
+  localparam logic [11:0] ADDR_ID = 12'h000;
+  localparam logic [11:0] ADDR_RESET_STATUS = 12'h004;
+  localparam logic [11:0] ADDR_CTRL = 12'h040;
+  localparam logic [11:0] ADDR_FLOOR = 12'h044;
+  localparam logic [11:0] ADDR_PRED_WINDOW = 12'h048;
+  localparam logic [11:0] ADDR_PRED_THRESH = 12'h04C;
+  localparam logic [11:0] ADDR_REPLAY_TIMEOUT = 12'h050;
+  localparam logic [11:0] ADDR_NAK_REPEAT = 12'h054;
+  localparam logic [11:0] ADDR_DRAIN_TIMEOUT = 12'h058;
+  localparam logic [11:0] ADDR_WIDTH_REPEAT = 12'h05C;
+  localparam logic [11:0] ADDR_LINK_STATUS = 12'h080;
+  localparam logic [11:0] ADDR_WIDTH_REQ = 12'h0A0;
+  localparam logic [11:0] ADDR_SOCKET_STATUS = 12'h0C0;
+  localparam logic [11:0] ADDR_COUNT = 12'h100;
+  localparam logic [31:0] ID_VALUE = 32'h524C4C01;
+
+  // counter numbers
+  localparam int COUNT_TX_DATA = 0;
+  localparam int COUNT_TX_REPLAY = 1;
+  localparam int COUNT_TX_LCF = 2;
+  localparam int COUNT_RX_DATA = 3;
+  localparam int COUNT_RX_CRC_ERROR = 4;
+  localparam int COUNT_NAK_SENT = 5;
+  localparam int COUNT_REPLAY_TIMEOUT = 6;
+  localparam int COUNT_WIDTH_CHANGE = 7;
+  localparam int COUNT_LINK_INIT = 8;
+  localparam int COUNT_DROPPED = 9;
+
+  // fabric transmit driver modes
+  localparam int TX_IDLE = 0;
+  localparam int TX_SATURATE = 1;
+  localparam int TX_BURST = 2;
+  localparam int TX_RANDOM = 3;
+  localparam int TX_HOLD = 4;
+  localparam int TX_INVALID = 5;
+
+  // fabric receive ready modes
+  localparam int RX_READY = 0;
+  localparam int RX_RANDOM = 1;
+  localparam int RX_MASK = 2;
+
+  // settings
+  string test_name;
+  int seed;
+  real link_period_ns;
+  real fab_period_ns;
+  real fab_phase_ns;
+  real watchdog_ns;
+  logic verbose;
+
+  // clocks and resets
+  logic link_clk;
+  logic fab_clk;
+  logic link_rst_n;
+  logic fab_rst_n;
+
+  // link ports
+  logic         phy_tx_valid   [LINKS];
+  logic [255:0] phy_tx_data    [LINKS];
+  logic [15:0]  phy_tx_lane_en [LINKS];
+  logic         phy_rx_valid   [LINKS];
+  logic [255:0] phy_rx_data    [LINKS];
+  logic [15:0]  phy_rx_lane_en [LINKS];
+  logic         fab_tx_valid   [LINKS];
+  logic [223:0] fab_tx_payload [LINKS];
+  logic [2:0]   fab_tx_ready   [LINKS];
+  logic         fab_rx_valid   [LINKS];
+  logic [223:0] fab_rx_payload [LINKS];
+  logic [2:0]   fab_rx_ready   [LINKS];
+
+  // register port
+  logic        ahb_hsel;
+  logic        ahb_hwrite;
+  logic [11:0] ahb_haddr;
+  logic [1:0]  ahb_htrans;
+  logic [2:0]  ahb_hsize;
+  logic [31:0] ahb_hwdata;
+  logic [31:0] ahb_hrdata;
+  logic        ahb_hreadyout;
+  logic        ahb_hresp;
+  logic [52:0] scan_out;
+
+  rll_top dut (
+    .link_clk          (link_clk),
+    .fab_clk           (fab_clk),
+    .link_rst_n        (link_rst_n),
+    .fab_rst_n         (fab_rst_n),
+    .phy0_tx_valid     (phy_tx_valid[0]),
+    .phy0_tx_data      (phy_tx_data[0]),
+    .phy0_tx_lane_en   (phy_tx_lane_en[0]),
+    .phy0_rx_valid     (phy_rx_valid[0]),
+    .phy0_rx_data      (phy_rx_data[0]),
+    .phy0_rx_lane_en   (phy_rx_lane_en[0]),
+    .fab0_tx_valid     (fab_tx_valid[0]),
+    .fab0_tx_payload   (fab_tx_payload[0]),
+    .fab0_tx_ready     (fab_tx_ready[0]),
+    .fab0_rx_valid     (fab_rx_valid[0]),
+    .fab0_rx_payload   (fab_rx_payload[0]),
+    .fab0_rx_ready     (fab_rx_ready[0]),
+    .phy1_tx_valid     (phy_tx_valid[1]),
+    .phy1_tx_data      (phy_tx_data[1]),
+    .phy1_tx_lane_en   (phy_tx_lane_en[1]),
+    .phy1_rx_valid     (phy_rx_valid[1]),
+    .phy1_rx_data      (phy_rx_data[1]),
+    .phy1_rx_lane_en   (phy_rx_lane_en[1]),
+    .fab1_tx_valid     (fab_tx_valid[1]),
+    .fab1_tx_payload   (fab_tx_payload[1]),
+    .fab1_tx_ready     (fab_tx_ready[1]),
+    .fab1_rx_valid     (fab_rx_valid[1]),
+    .fab1_rx_payload   (fab_rx_payload[1]),
+    .fab1_rx_ready     (fab_rx_ready[1]),
+    .phy2_tx_valid     (phy_tx_valid[2]),
+    .phy2_tx_data      (phy_tx_data[2]),
+    .phy2_tx_lane_en   (phy_tx_lane_en[2]),
+    .phy2_rx_valid     (phy_rx_valid[2]),
+    .phy2_rx_data      (phy_rx_data[2]),
+    .phy2_rx_lane_en   (phy_rx_lane_en[2]),
+    .fab2_tx_valid     (fab_tx_valid[2]),
+    .fab2_tx_payload   (fab_tx_payload[2]),
+    .fab2_tx_ready     (fab_tx_ready[2]),
+    .fab2_rx_valid     (fab_rx_valid[2]),
+    .fab2_rx_payload   (fab_rx_payload[2]),
+    .fab2_rx_ready     (fab_rx_ready[2]),
+    .phy3_tx_valid     (phy_tx_valid[3]),
+    .phy3_tx_data      (phy_tx_data[3]),
+    .phy3_tx_lane_en   (phy_tx_lane_en[3]),
+    .phy3_rx_valid     (phy_rx_valid[3]),
+    .phy3_rx_data      (phy_rx_data[3]),
+    .phy3_rx_lane_en   (phy_rx_lane_en[3]),
+    .fab3_tx_valid     (fab_tx_valid[3]),
+    .fab3_tx_payload   (fab_tx_payload[3]),
+    .fab3_tx_ready     (fab_tx_ready[3]),
+    .fab3_rx_valid     (fab_rx_valid[3]),
+    .fab3_rx_payload   (fab_rx_payload[3]),
+    .fab3_rx_ready     (fab_rx_ready[3]),
+    .phy4_tx_valid     (phy_tx_valid[4]),
+    .phy4_tx_data      (phy_tx_data[4]),
+    .phy4_tx_lane_en   (phy_tx_lane_en[4]),
+    .phy4_rx_valid     (phy_rx_valid[4]),
+    .phy4_rx_data      (phy_rx_data[4]),
+    .phy4_rx_lane_en   (phy_rx_lane_en[4]),
+    .fab4_tx_valid     (fab_tx_valid[4]),
+    .fab4_tx_payload   (fab_tx_payload[4]),
+    .fab4_tx_ready     (fab_tx_ready[4]),
+    .fab4_rx_valid     (fab_rx_valid[4]),
+    .fab4_rx_payload   (fab_rx_payload[4]),
+    .fab4_rx_ready     (fab_rx_ready[4]),
+    .phy5_tx_valid     (phy_tx_valid[5]),
+    .phy5_tx_data      (phy_tx_data[5]),
+    .phy5_tx_lane_en   (phy_tx_lane_en[5]),
+    .phy5_rx_valid     (phy_rx_valid[5]),
+    .phy5_rx_data      (phy_rx_data[5]),
+    .phy5_rx_lane_en   (phy_rx_lane_en[5]),
+    .fab5_tx_valid     (fab_tx_valid[5]),
+    .fab5_tx_payload   (fab_tx_payload[5]),
+    .fab5_tx_ready     (fab_tx_ready[5]),
+    .fab5_rx_valid     (fab_rx_valid[5]),
+    .fab5_rx_payload   (fab_rx_payload[5]),
+    .fab5_rx_ready     (fab_rx_ready[5]),
+    .ahb_hsel          (ahb_hsel),
+    .ahb_hwrite        (ahb_hwrite),
+    .ahb_hready        (ahb_hreadyout),
+    .ahb_haddr         (ahb_haddr),
+    .ahb_htrans        (ahb_htrans),
+    .ahb_hsize         (ahb_hsize),
+    .ahb_hwdata        (ahb_hwdata),
+    .ahb_hrdata        (ahb_hrdata),
+    .ahb_hreadyout     (ahb_hreadyout),
+    .ahb_hresp         (ahb_hresp),
+    .scan_en           (1'b0),
+    .test_mode         (1'b0),
+    .scan_in           (53'd0),
+    .scan_out          (scan_out)
+  );
+
+  // channels, indexed by the transmitting link
+  logic         channel_valid   [LINKS][CHANNEL_DELAY];
+  logic [255:0] channel_data    [LINKS][CHANNEL_DELAY];
+  logic [15:0]  channel_lane_en [LINKS][CHANNEL_DELAY];
+
+  for (genvar k = 0; k < LINKS; k++) begin : g_channel
+    assign phy_rx_valid[k]   = channel_valid[k ^ 1][CHANNEL_DELAY - 1];
+    assign phy_rx_data[k]    = channel_data[k ^ 1][CHANNEL_DELAY - 1];
+    assign phy_rx_lane_en[k] = channel_lane_en[k ^ 1][CHANNEL_DELAY - 1];
+  end
+
+  // Loops over links and counters run to these variables, not the constants, so that the
+  // simulator keeps one copy of their bodies instead of unrolling them.
+  int link_count;
+  int counter_count;
+
+  // run state
+  int cycle;
+  int fab_cycle;
+  int error_count;
+  logic finishing;
+  logic started;
+
+  // link reset tracking
+  logic link_reset_active;
+  logic reset_window;
+  int reset_cycle;
+  int release_cycle;
+  int reset_low_cycles;
+  logic tally_exact;
+  logic timeout_tally_exact;
+
+  // fabric transmit drivers
+  int          tx_mode        [LINKS];
+  int          tx_burst_left  [LINKS];
+  int          tx_probability [LINKS];
+  logic [2:0]  tx_class_mask  [LINKS];
+  int          tx_last_class  [LINKS];
+  logic [31:0] tx_serial      [LINKS];
+  logic        taken_now      [LINKS];
+
+  // flits taken, by sequence number
+  logic [223:0] sent_payload [LINKS][256];
+  int           sent_cycle   [LINKS][256];
+  logic [7:0]   tx_seq_next  [LINKS];
+  int           takes        [LINKS];
+  int           last_take_cycle [LINKS];
+
+  // scoreboards, indexed by the receiving link
+  logic [223:0] expect_queue [LINKS][CLASSES][$];
+  int           delivered    [LINKS][CLASSES];
+  int           deliveries   [LINKS];
+  int           standby_deliveries [LINKS];
+  logic [2:0]   ready_history [LINKS][8];
+  int           rx_mode        [LINKS];
+  int           rx_probability [LINKS];
+  logic [2:0]   rx_mask        [LINKS];
+  logic         round_robin_check [LINKS];
+  int           last_delivered_class [LINKS];
+
+  // transmit monitors
+  int           tx_beats        [LINKS];
+  int           tx_beats_needed [LINKS];
+  logic [15:0]  tx_flit_lane_en [LINKS];
+  logic [255:0] tx_flit         [LINKS];
+  int           tx_flit_first   [LINKS];
+  logic [15:0]  tx_lane_en_last [LINKS];
+  logic [7:0]   tx_next_new     [LINKS];
+  logic         tx_any_data     [LINKS];
+  logic [7:0]   tx_last_seq     [LINKS];
+  logic [7:0]   tx_last_ack     [LINKS];
+  logic [7:0]   credit_reported [LINKS][CLASSES];
+  int           tally           [LINKS][COUNTERS];
+  int           new_data_log    [LINKS][$];
+  logic         width_hold      [LINKS];
+  logic         replay_hold     [LINKS];
+  int           replay_hold_start [LINKS];
+  int           requests_sent   [LINKS];
+  int           acknowledges_sent [LINKS];
+  int           refusals_sent   [LINKS];
+  int           last_lane_change;
+  int           quiet_cycles;
+
+  // receive models
+  int           rx_beats        [LINKS];
+  int           rx_beats_needed [LINKS];
+  logic [15:0]  rx_flit_lane_en [LINKS];
+  logic [255:0] rx_flit         [LINKS];
+  logic         rx_init         [LINKS];
+  logic [7:0]   rx_expected     [LINKS];
+  logic         rx_since_answer [LINKS];
+  int           rx_accepted     [LINKS][CLASSES];
+  logic [7:0]   tx_acked        [LINKS];
+  logic [7:0]   credit_seen     [LINKS][CLASSES];
+  int           credit_pool     [LINKS];
+  int           credit_reserve  [LINKS][CLASSES];
+  logic [1:0]   request_seen    [LINKS];
+  logic         request_valid   [LINKS];
+
+  // credit and ack report timing
+  logic         report_check;
+  int           credit_wait_since [LINKS];
+  int           ack_wait_since    [LINKS];
+  int           return_wait_since [LINKS];
+
+  // error injection
+  int corrupt_new_countdown [LINKS];
+  int corrupt_data_count    [LINKS];
+  int corrupt_lcf_count     [LINKS];
+  int corrupt_nak_count     [LINKS];
+  int corrupt_percent       [LINKS];
+  int corrupted             [LINKS];
+
+  // latency probes
+  logic latency_probe;
+  int   tx_latency_worst;
+  int   tx_latency_samples;
+  logic nak_probe [LINKS];
+  logic nak_seen  [LINKS];
+  int   nak_cycle [LINKS];
+  logic [7:0] nak_seq [LINKS];
+  int   nak_latency_worst;
+  int   nak_latency_samples;
+
+  // socket state
+  int   floor_value;
+  logic floor_watch;
+  logic floor_armed;
+  logic min_check;
+  logic pair_mismatch [LINKS / 2];
+  int   mismatch_start [LINKS / 2];
+  int   mismatch_limit;
+  int   settled_lanes [LINKS];
+
+  // register port
+  typedef struct {
+    logic        select;
+    logic [1:0]  trans;
+    logic        write;
+    logic [11:0] address;
+    logic [2:0]  size;
+    logic [31:0] write_data;
+    logic [31:0] read_data;
+    logic        response;
+    int          waits;
+    logic        done;
+  } ahb_transfer_t;
+
+  ahb_transfer_t ahb_list [$];
+  logic ahb_request;
+  logic ahb_now;
+  logic ahb_monitor;
+  logic ahb_error_first;
+  int   ahb_link_waits_max;
+  int   ahb_link_waits_min;
+  logic [31:0] counter_value [LINKS][COUNTERS];
+
+  // figures
+  real throughput_worst;
+  real window_start_ns;
+  real window_end_ns;
+
+  // ---------------------------------------------------------------------------
+  // helpers
+
+  function automatic void fail(input string message);
+    error_count++;
+    if (error_count <= ERROR_LIMIT) begin
+      $display("ERROR at %0.3f ns, link cycle %0d: %s", $realtime, cycle, message);
+    end
+  endfunction
+
+  function automatic void note(input string message);
+    if (verbose) begin
+      $display("%0.3f ns, cycle %0d: %s", $realtime, cycle, message);
+    end
+  endfunction
+
+  // CRC-16/IBM-3740 over the low count bits, taken from the highest bit down
+  function automatic logic [15:0] crc16(input logic [239:0] bits, input int count);
+    logic [15:0] crc;
+    logic feedback;
+    crc = 16'hFFFF;
+    for (int i = count - 1; i >= 0; i--) begin
+      feedback = crc[15] ^ bits[i];
+      crc = {crc[14:0], 1'b0};
+      if (feedback) begin
+        crc = crc ^ 16'h1021;
+      end
+    end
+    return crc;
+  endfunction
+
+  function automatic int lanes_of(input logic [15:0] lane_enable);
+    case (lane_enable)
+      16'hFFFF: return 16;
+      16'h00FF: return 8;
+      16'h000F: return 4;
+      16'h0000: return 0;
+      default:  return -1;
+    endcase
+  endfunction
+
+  function automatic int code_of(input int lanes);
+    case (lanes)
+      16:      return 3;
+      8:       return 2;
+      4:       return 1;
+      default: return 0;
+    endcase
+  endfunction
+
+  function automatic int lanes_of_code(input int code);
+    case (code)
+      3:       return 16;
+      2:       return 8;
+      1:       return 4;
+      default: return 0;
+    endcase
+  endfunction
+
+  function automatic logic [255:0] lane_mask(input int lanes);
+    logic [255:0] mask;
+    mask = '0;
+    for (int i = 0; i < 16 * lanes; i++) begin
+      mask[i] = 1'b1;
+    end
+    return mask;
+  endfunction
+
+  function automatic int max_of(input int a, input int b);
+    return (a > b) ? a : b;
+  endfunction
+
+  // minimum width of link k for the given lanes, by the coordinator's rule
+  function automatic int minimum_code(input int k, input int lanes [LINKS]);
+    int below;
+    below = 0;
+    for (int j = 0; j < k; j++) begin
+      below += lanes[j];
+    end
+    return (below < floor_value) ? code_of(lanes[k]) : 0;
+  endfunction
+
+  function automatic int buffer_occupancy(input int k);
+    int total;
+    total = 0;
+    for (int c = 0; c < CLASSES; c++) begin
+      total += rx_accepted[k][c] - delivered[k][c];
+    end
+    return total;
+  endfunction
+
+  function automatic logic is_link_register(input logic [11:0] address);
+    if (address[1:0] != 2'b00) begin
+      return 1'b0;
+    end
+    if (address >= 12'h040 && address <= 12'h05C) begin
+      return 1'b1;
+    end
+    if (address >= 12'h080 && address <= 12'h094) begin
+      return 1'b1;
+    end
+    if (address >= 12'h0A0 && address <= 12'h0B4) begin
+      return 1'b1;
+    end
+    if (address == ADDR_SOCKET_STATUS) begin
+      return 1'b1;
+    end
+    return address >= ADDR_COUNT && address < 12'h280 && address[5:0] < 6'h28;
+  endfunction
+
+  function automatic logic [11:0] count_address(input int k, input int i);
+    return ADDR_COUNT + 12'(64 * k) + 12'(4 * i);
+  endfunction
+
+  function automatic logic [223:0] new_payload(input int k, input int class_number);
+    logic [223:0] payload;
+    for (int w = 0; w < 7; w++) begin
+      payload[32 * w +: 32] = $urandom;
+    end
+    payload[223:222] = 2'(class_number);
+    payload[221:219] = 3'(k);
+    payload[218:187] = tx_serial[k];
+    tx_serial[k] = tx_serial[k] + 1;
+    return payload;
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // link models
+
+  // State of every model as a link leaves rst_n
+  task automatic reset_link_models();
+    for (int k = 0; k < link_count; k++) begin
+      tx_seq_next[k] = 8'd0;
+      tx_next_new[k] = 8'd0;
+      tx_any_data[k] = 1'b0;
+      tx_last_seq[k] = 8'd0;
+      tx_last_ack[k] = 8'hFF;
+      tx_beats[k] = 0;
+      rx_beats[k] = 0;
+      rx_init[k] = 1'b1;
+      rx_expected[k] = 8'd0;
+      rx_since_answer[k] = 1'b0;
+      tx_acked[k] = 8'hFF;
+      credit_pool[k] = 52;
+      width_hold[k] = 1'b0;
+      replay_hold[k] = 1'b0;
+      request_valid[k] = 1'b0;
+      nak_seen[k] = 1'b0;
+      takes[k] = 0;
+      deliveries[k] = 0;
+      new_data_log[k].delete();
+      for (int c = 0; c < CLASSES; c++) begin
+        credit_reserve[k][c] = 4;
+        credit_seen[k][c] = 8'd0;
+        credit_reported[k][c] = 8'd0;
+        delivered[k][c] = 0;
+        rx_accepted[k][c] = 0;
+      end
+      for (int i = 0; i < counter_count; i++) begin
+        tally[k][i] = 0;
+      end
+      credit_wait_since[k] = -1;
+      ack_wait_since[k] = -1;
+      return_wait_since[k] = -1;
+    end
+    for (int p = 0; p < LINKS / 2; p++) begin
+      pair_mismatch[p] = 1'b0;
+    end
+    timeout_tally_exact = 1'b1;
+  endtask
+
+  task automatic clear_expectations();
+    for (int k = 0; k < link_count; k++) begin
+      for (int c = 0; c < CLASSES; c++) begin
+        expect_queue[k][c].delete();
+      end
+    end
+  endtask
+
+  task automatic track_link_reset();
+    if (!link_rst_n) begin
+      if (!link_reset_active) begin
+        link_reset_active = 1'b1;
+        reset_cycle = cycle;
+        reset_low_cycles = 0;
+        reset_link_models();
+        note("link reset asserted");
+      end
+      reset_low_cycles++;
+    end
+    else if (link_reset_active) begin
+      link_reset_active = 1'b0;
+      release_cycle = cycle;
+      tally_exact = (reset_low_cycles >= 16);
+      note("link reset released");
+    end
+    reset_window = (cycle - reset_cycle) < RESET_GRACE;
+    if (cycle - reset_cycle == RESET_GRACE) begin
+      clear_expectations();
+    end
+  endtask
+
+  // Fabric transmit port: a take at this edge
+  task automatic sample_transmit_port(input int k);
+    logic [223:0] payload;
+    int class_number;
+    logic [7:0] seq;
+    taken_now[k] = 1'b0;
+    if (fab_tx_valid[k] !== 1'b1) begin
+      return;
+    end
+    payload = fab_tx_payload[k];
+    class_number = int'(payload[223:222]);
+    if (class_number == 3 || fab_tx_ready[k][class_number] !== 1'b1) begin
+      return;
+    end
+    taken_now[k] = 1'b1;
+    last_take_cycle[k] = cycle;
+
+    // a take just after the reset is lost with it
+    if (reset_window) begin
+      return;
+    end
+    if (link_reset_active) begin
+      fail($sformatf("link %0d took a flit while its link is in reset", k));
+      return;
+    end
+    if (rx_init[k]) begin
+      fail($sformatf("link %0d took a flit before initialisation finished", k));
+    end
+    if (lanes_of(phy_tx_lane_en[k]) == 0) begin
+      fail($sformatf("link %0d took a flit in standby", k));
+    end
+    if (width_hold[k]) begin
+      fail($sformatf("link %0d took a flit during a width change", k));
+    end
+    if (replay_hold[k] && cycle >= replay_hold_start[k]) begin
+      fail($sformatf("link %0d took a flit before its replay caught up", k));
+    end
+
+    // credit
+    if (credit_pool[k] > 0) begin
+      credit_pool[k]--;
+    end
+    else if (credit_reserve[k][class_number] > 0) begin
+      credit_reserve[k][class_number]--;
+    end
+    else begin
+      fail($sformatf("link %0d took a class %0d flit without a credit", k, class_number));
+    end
+
+    // numbering
+    seq = tx_seq_next[k];
+    sent_payload[k][seq] = payload;
+    sent_cycle[k][seq] = cycle;
+    tx_seq_next[k] = seq + 8'd1;
+    takes[k]++;
+    expect_queue[k ^ 1][class_number].push_back(payload);
+  endtask
+
+  // Fabric receive port: a delivery shown since the previous edge
+  task automatic sample_receive_port(input int k);
+    logic [223:0] payload;
+    int class_number;
+    int position;
+    int available;
+    for (int i = 7; i > 0; i--) begin
+      ready_history[k][i] = ready_history[k][i - 1];
+    end
+    ready_history[k][0] = fab_rx_ready[k];
+    if (fab_rx_valid[k] !== 1'b1) begin
+      return;
+    end
+    payload = fab_rx_payload[k];
+    class_number = int'(payload[223:222]);
+
+    // flits of the old epoch may still leave while the reset takes effect
+    if (reset_window) begin
+      if (class_number != 3 && expect_queue[k][class_number].size() > 0
+          && expect_queue[k][class_number][0] == payload) begin
+        void'(expect_queue[k][class_number].pop_front());
+      end
+      else begin
+        fail($sformatf("link %0d delivered an unknown flit as its reset began", k));
+      end
+      return;
+    end
+    if (link_reset_active) begin
+      fail($sformatf("link %0d delivered a flit while its link is in reset", k));
+    end
+    if (class_number == 3) begin
+      fail($sformatf("link %0d delivered a class 3 payload", k));
+      return;
+    end
+    if (ready_history[k][4][class_number] !== 1'b1) begin
+      fail($sformatf("link %0d delivered class %0d without ready three edges before", k, class_number));
+    end
+
+    // round-robin order while every class has flits waiting
+    if (round_robin_check[k] && ready_history[k][4] == 3'b111) begin
+      available = 0;
+      for (int c = 0; c < CLASSES; c++) begin
+        if (rx_accepted[k][c] - delivered[k][c] >= 3) begin
+          available++;
+        end
+      end
+      if (available == CLASSES && class_number != (last_delivered_class[k] + 1) % CLASSES) begin
+        fail($sformatf("link %0d delivered class %0d after class %0d with every class waiting",
+                       k, class_number, last_delivered_class[k]));
+      end
+    end
+    last_delivered_class[k] = class_number;
+
+    // in order per class, no loss, no duplicate
+    position = -1;
+    for (int i = 0; i < expect_queue[k][class_number].size(); i++) begin
+      if (expect_queue[k][class_number][i] == payload) begin
+        position = i;
+        break;
+      end
+    end
+    if (position < 0) begin
+      if (expect_queue[k][class_number].size() > 0) begin
+        fail($sformatf("link %0d delivered a class %0d flit (serial %0d from link %0d) that is not outstanding, differing from the oldest in %h",
+                       k, class_number, payload[218:187], payload[221:219],
+                       payload ^ expect_queue[k][class_number][0]));
+      end
+      else begin
+        fail($sformatf("link %0d delivered a class %0d flit (serial %0d from link %0d) with none outstanding",
+                       k, class_number, payload[218:187], payload[221:219]));
+      end
+    end
+    else begin
+      if (position > 0) begin
+        fail($sformatf("link %0d lost or reordered %0d class %0d flits before serial %0d",
+                       k, position, class_number, payload[218:187]));
+      end
+      for (int i = 0; i <= position; i++) begin
+        void'(expect_queue[k][class_number].pop_front());
+      end
+    end
+    delivered[k][class_number]++;
+    deliveries[k]++;
+    if (lanes_of(phy_tx_lane_en[k]) == 0) begin
+      standby_deliveries[k]++;
+    end
+    if (return_wait_since[k] < 0) begin
+      return_wait_since[k] = cycle;
+    end
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // transmit side of each link, as seen on its PHY output
+
+  function automatic int unreported_returns(input int k);
+    int total;
+    logic [7:0] waiting;
+    total = 0;
+    for (int c = 0; c < CLASSES; c++) begin
+      waiting = 8'(delivered[k][c]) - credit_reported[k][c];
+      total += int'(waiting);
+    end
+    return total;
+  endfunction
+
+  task automatic process_sent_lcf(input int k, input logic [255:0] flit);
+    logic [1:0] init;
+    logic [1:0] width_value;
+    logic [2:0] width_message;
+    logic [7:0] count;
+    logic [7:0] lag;
+    int lanes_now [LINKS];
+    int agreed;
+    tally[k][COUNT_TX_LCF]++;
+    if (flit[221:40] != '0) begin
+      fail($sformatf("link %0d sent an LCF with reserved bits set", k));
+    end
+    init = flit[39:38];
+    width_value = flit[37:36];
+    width_message = flit[35:33];
+    if (init == 2'd2) begin
+      rx_since_answer[k] = 1'b0;
+    end
+
+    // NAK
+    if (flit[32]) begin
+      tally[k][COUNT_NAK_SENT]++;
+      lag = rx_expected[k] - flit[31:24];
+      if (!rx_init[k] && lag > 8'(ACK_LAG)) begin
+        fail($sformatf("link %0d sent a NAK for %0d while expecting %0d", k, flit[31:24], rx_expected[k]));
+      end
+    end
+
+    // cumulative credit counts
+    if (!rx_init[k]) begin
+      for (int c = 0; c < CLASSES; c++) begin
+        count = flit[8 * c +: 8];
+        if (8'(count - credit_reported[k][c]) > 8'd64) begin
+          fail($sformatf("link %0d credit count of class %0d went back from %0d to %0d",
+                         k, c, credit_reported[k][c], count));
+        end
+        lag = 8'(delivered[k][c]) - count;
+        if (lag > 8'd64 && lag < 8'd252) begin
+          fail($sformatf("link %0d reported %0d class %0d returns after %0d deliveries",
+                         k, count, c, 8'(delivered[k][c])));
+        end
+        credit_reported[k][c] = count;
+      end
+      return_wait_since[k] = (unreported_returns(k) == 0) ? -1 : cycle;
+      credit_wait_since[k] = -1;
+    end
+
+    // width messages
+    case (width_message)
+      3'd1: begin
+        requests_sent[k]++;
+        width_hold[k] = 1'b1;
+      end
+      3'd2: begin
+        acknowledges_sent[k]++;
+        if (int'(width_value) != code_of(lanes_of(tx_lane_en_last[k]))) begin
+          width_hold[k] = 1'b1;
+        end
+        if (width_value == 2'd0 && buffer_occupancy(k) > 2) begin
+          fail($sformatf("link %0d acknowledged standby with %0d flits in its receive buffer",
+                         k, buffer_occupancy(k)));
+        end
+        if (min_check && request_valid[k]) begin
+          for (int j = 0; j < LINKS; j++) begin
+            lanes_now[j] = settled_lanes[j];
+          end
+          agreed = max_of(int'(request_seen[k]), minimum_code(k, lanes_now));
+          if (int'(width_value) != agreed) begin
+            fail($sformatf("link %0d acknowledged width %0d for a request of %0d with minimum %0d",
+                           k, width_value, request_seen[k], minimum_code(k, lanes_now)));
+          end
+        end
+        request_valid[k] = 1'b0;
+      end
+      3'd3: begin
+        refusals_sent[k]++;
+        request_valid[k] = 1'b0;
+      end
+      default: ;
+    endcase
+  endtask
+
+  task automatic process_sent_data(input int k, input logic [255:0] flit, input int first);
+    logic [7:0] seq;
+    logic [7:0] outstanding;
+    logic [7:0] behind;
+    int latency;
+    seq = flit[231:224];
+    outstanding = tx_seq_next[k] - seq;
+    if (outstanding == 8'd0 || outstanding > 8'd128) begin
+      fail($sformatf("link %0d sent data flit %0d that was never taken (next %0d)", k, seq, tx_seq_next[k]));
+      return;
+    end
+    if (sent_payload[k][seq] != flit[223:0]) begin
+      fail($sformatf("link %0d sent flit %0d with a payload other than the one taken", k, seq));
+    end
+
+    // order: the next flit or a step back for a replay
+    if (tx_any_data[k] && seq != tx_last_seq[k] + 8'd1 && 8'(tx_last_seq[k] - seq) >= 8'd128) begin
+      fail($sformatf("link %0d sent flit %0d after flit %0d", k, seq, tx_last_seq[k]));
+    end
+    tx_any_data[k] = 1'b1;
+    tx_last_seq[k] = seq;
+
+    behind = tx_next_new[k] - seq;
+    if (behind == 8'd0) begin
+      tally[k][COUNT_TX_DATA]++;
+      tx_next_new[k] = seq + 8'd1;
+      new_data_log[k].push_back(first);
+      latency = first - sent_cycle[k][seq];
+      if (latency_probe) begin
+        tx_latency_samples++;
+        if (latency > tx_latency_worst) begin
+          tx_latency_worst = latency;
+        end
+        if (latency > TX_LATENCY_LIMIT) begin
+          fail($sformatf("link %0d sent flit %0d %0d clocks after it was taken", k, seq, latency));
+        end
+        note($sformatf("link %0d transmit latency %0d", k, latency));
+      end
+    end
+    else if (behind <= 8'd128) begin
+      tally[k][COUNT_TX_REPLAY]++;
+      if (nak_probe[k] && nak_seen[k] && seq == nak_seq[k] && first > nak_cycle[k]) begin
+        latency = first - nak_cycle[k];
+        nak_probe[k] = 1'b0;
+        nak_latency_samples++;
+        if (latency > nak_latency_worst) begin
+          nak_latency_worst = latency;
+        end
+        if (latency > NAK_LATENCY_LIMIT) begin
+          fail($sformatf("link %0d replayed flit %0d %0d clocks after the NAK", k, seq, latency));
+        end
+        note($sformatf("link %0d NAK to replay %0d", k, latency));
+      end
+    end
+    else begin
+      fail($sformatf("link %0d sent flit %0d ahead of its next new flit %0d", k, seq, tx_next_new[k]));
+    end
+    if (replay_hold[k] && seq == tx_seq_next[k] - 8'd1) begin
+      replay_hold[k] = 1'b0;
+    end
+  endtask
+
+  task automatic process_sent_flit(input int k, input logic [255:0] flit, input int first);
+    logic [7:0] ack;
+    logic [7:0] lag;
+    if (flit[255:240] != crc16(flit[239:0], 240)) begin
+      fail($sformatf("link %0d sent a flit with a bad CRC", k));
+      return;
+    end
+    ack = flit[239:232];
+
+    // the ack shows the receiver's last flit in order, a few clocks late at most
+    if (!rx_init[k]) begin
+      lag = rx_expected[k] - 8'd1 - ack;
+      if (lag > 8'(ACK_LAG)) begin
+        fail($sformatf("link %0d sent ack %0d while its receiver expects %0d", k, ack, rx_expected[k]));
+      end
+      if (ack == rx_expected[k] - 8'd1) begin
+        ack_wait_since[k] = -1;
+      end
+    end
+    tx_last_ack[k] = ack;
+    if (flit[223:222] == 2'd3) begin
+      process_sent_lcf(k, flit);
+    end
+    else begin
+      process_sent_data(k, flit, first);
+    end
+  endtask
+
+  // Decides whether the flit that ends with this beat is corrupted in the channel
+  function automatic logic corrupt_choice(input int k, input logic [255:0] flit);
+    logic is_lcf;
+    logic is_new;
+    is_lcf = (flit[223:222] == 2'd3);
+    is_new = !is_lcf && flit[231:224] == tx_next_new[k];
+    if (lanes_of(phy_tx_lane_en[k]) != lanes_of(phy_tx_lane_en[k ^ 1])) begin
+      return 1'b0;
+    end
+    if (is_new && corrupt_new_countdown[k] > 0) begin
+      corrupt_new_countdown[k]--;
+      if (corrupt_new_countdown[k] == 0) begin
+        return 1'b1;
+      end
+    end
+    if (!is_lcf && corrupt_data_count[k] > 0) begin
+      corrupt_data_count[k]--;
+      return 1'b1;
+    end
+    if (is_lcf && flit[32] && corrupt_nak_count[k] > 0) begin
+      corrupt_nak_count[k]--;
+      return 1'b1;
+    end
+    if (is_lcf && corrupt_lcf_count[k] > 0) begin
+      corrupt_lcf_count[k]--;
+      return 1'b1;
+    end
+    if (corrupt_percent[k] > 0 && flit[39:38] == 2'd0 && $urandom_range(0, 999) < corrupt_percent[k]) begin
+      return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
+  task automatic monitor_phy_transmit(input int k);
+    logic valid;
+    logic [255:0] data;
+    logic [15:0] lane_enable;
+    logic [255:0] beat;
+    int lanes;
+    valid = phy_tx_valid[k];
+    data = phy_tx_data[k];
+    lane_enable = phy_tx_lane_en[k];
+    beat = data;
+    lanes = lanes_of(lane_enable);
+
+    if (!started) begin
+      tx_beats[k] = 0;
+      tx_lane_en_last[k] = lane_enable;
+    end
+    else if (reset_window) begin
+      // the old epoch ends here, only initialisation messages are new
+      tx_lane_en_last[k] = lane_enable;
+      if (valid !== 1'b1 || lanes <= 0) begin
+        tx_beats[k] = 0;
+      end
+      else if (lanes == 16 && data[223:222] == 2'd3 && data[39:38] != 2'd0
+               && data[255:240] == crc16(data[239:0], 240)) begin
+        tx_beats[k] = 0;
+        process_sent_flit(k, data, cycle - 1);
+      end
+    end
+    else begin
+      if (link_reset_active) begin
+        if (valid !== 1'b0) begin
+          fail($sformatf("link %0d sends while its link is in reset", k));
+        end
+        if (lane_enable != 16'hFFFF) begin
+          fail($sformatf("link %0d lane enables are %h in reset", k, lane_enable));
+        end
+      end
+      if (lanes < 0) begin
+        fail($sformatf("link %0d shows lane enables %h", k, lane_enable));
+      end
+
+      // width change
+      if (lane_enable != tx_lane_en_last[k]) begin
+        if (tx_beats[k] != 0) begin
+          fail($sformatf("link %0d changed its lane enables within a flit", k));
+          tx_beats[k] = 0;
+        end
+        tally[k][COUNT_WIDTH_CHANGE]++;
+        width_hold[k] = 1'b0;
+        tx_lane_en_last[k] = lane_enable;
+        last_lane_change = cycle;
+        note($sformatf("link %0d lane enables %h", k, lane_enable));
+      end
+
+      // assembly
+      if (valid === 1'b1) begin
+        if (lanes <= 0) begin
+          fail($sformatf("link %0d sends with lane enables %h", k, lane_enable));
+        end
+        else begin
+          if (lanes < 16 && (data & ~lane_mask(lanes)) != '0) begin
+            fail($sformatf("link %0d drives lanes that are not enabled", k));
+          end
+          if (tx_beats[k] == 0) begin
+            tx_flit[k] = '0;
+            tx_flit_first[k] = cycle - 1;
+            tx_beats_needed[k] = 16 / lanes;
+            tx_flit_lane_en[k] = lane_enable;
+          end
+          tx_flit[k] = tx_flit[k] | ((data & lane_mask(lanes)) << (16 * lanes * tx_beats[k]));
+          tx_beats[k]++;
+          if (tx_beats[k] == tx_beats_needed[k]) begin
+            tx_beats[k] = 0;
+            if (corrupt_choice(k, tx_flit[k])) begin
+              beat[0] = ~beat[0];
+              corrupted[k]++;
+              note($sformatf("link %0d flit corrupted in the channel", k));
+            end
+            process_sent_flit(k, tx_flit[k], tx_flit_first[k]);
+          end
+        end
+      end
+      else if (tx_beats[k] != 0) begin
+        if (!link_reset_active) begin
+          fail($sformatf("link %0d dropped phy_tx_valid within a flit", k));
+        end
+        tx_beats[k] = 0;
+      end
+    end
+
+    // channel
+    channel_valid[k][0] <= valid;
+    channel_data[k][0] <= beat;
+    channel_lane_en[k][0] <= lane_enable;
+    for (int i = 1; i < CHANNEL_DELAY; i++) begin
+      channel_valid[k][i] <= channel_valid[k][i - 1];
+      channel_data[k][i] <= channel_data[k][i - 1];
+      channel_lane_en[k][i] <= channel_lane_en[k][i - 1];
+    end
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // receive side of each link, as seen on its PHY input
+
+  task automatic process_received_lcf(input int k, input logic [255:0] flit, input int capture);
+    logic [1:0] init;
+    logic [1:0] width_value;
+    logic [2:0] width_message;
+    logic [7:0] count;
+    logic [7:0] returned;
+    logic [7:0] nak_sequence;
+    logic [7:0] window;
+    init = flit[39:38];
+    width_value = flit[37:36];
+    width_message = flit[35:33];
+
+    // initialisation
+    if (init == 2'd2 && rx_init[k]) begin
+      rx_init[k] = 1'b0;
+      note($sformatf("link %0d initialised", k));
+      return;
+    end
+    if (init == 2'd1 && !rx_init[k] && rx_since_answer[k]) begin
+      fail($sformatf("link %0d received an init request while running", k));
+    end
+    if (rx_init[k]) begin
+      return;
+    end
+    if (init == 2'd0) begin
+      rx_since_answer[k] = 1'b1;
+    end
+
+    // credit returns
+    for (int c = 0; c < CLASSES; c++) begin
+      count = flit[8 * c +: 8];
+      returned = count - credit_seen[k][c];
+      if (returned > 8'd64) begin
+        fail($sformatf("link %0d received a class %0d credit count of %0d after %0d", k, c, count, credit_seen[k][c]));
+        returned = 8'd0;
+      end
+      credit_seen[k][c] = count;
+      for (int n = 0; n < int'(returned); n++) begin
+        if (credit_reserve[k][c] < 4) begin
+          credit_reserve[k][c]++;
+        end
+        else begin
+          credit_pool[k]++;
+        end
+      end
+    end
+    if (credit_pool[k] + credit_reserve[k][0] + credit_reserve[k][1] + credit_reserve[k][2] > 64) begin
+      fail($sformatf("link %0d was returned more credits than it used", k));
+    end
+
+    // NAK
+    if (flit[32]) begin
+      nak_sequence = flit[31:24];
+      window = tx_next_new[k] - tx_acked[k] - 8'd1;
+      if (8'(nak_sequence - tx_acked[k] - 8'd1) < window) begin
+        replay_hold[k] = 1'b1;
+        replay_hold_start[k] = capture + 5;
+      end
+      if (8'(nak_sequence - tx_acked[k] - 8'd1) <= window) begin
+        tx_acked[k] = nak_sequence - 8'd1;
+      end
+      if (nak_probe[k] && !nak_seen[k]) begin
+        nak_seen[k] = 1'b1;
+        nak_cycle[k] = capture;
+        nak_seq[k] = nak_sequence;
+        note($sformatf("link %0d NAK for %0d arrives", k, nak_sequence));
+      end
+    end
+
+    // width messages
+    case (width_message)
+      3'd1: begin
+        request_seen[k] = width_value;
+        request_valid[k] = 1'b1;
+      end
+      3'd2: begin
+        if (int'(width_value) == code_of(lanes_of(tx_lane_en_last[k]))) begin
+          width_hold[k] = 1'b0;
+        end
+      end
+      3'd3: width_hold[k] = 1'b0;
+      default: ;
+    endcase
+  endtask
+
+  task automatic process_received_flit(input int k, input logic [255:0] flit, input int capture);
+    logic [7:0] ack;
+    logic [7:0] seq;
+    int class_number;
+    if (flit[255:240] != crc16(flit[239:0], 240)) begin
+      if (!reset_window) begin
+        tally[k][COUNT_RX_CRC_ERROR]++;
+      end
+      return;
+    end
+    class_number = int'(flit[223:222]);
+    if (reset_window && !(class_number == 3 && flit[39:38] != 2'd0)) begin
+      return;
+    end
+
+    // ack of the link's own flits
+    ack = flit[239:232];
+    if (!rx_init[k] && 8'(ack - tx_acked[k]) <= 8'(tx_next_new[k] - tx_acked[k] - 8'd1)) begin
+      tx_acked[k] = ack;
+    end
+
+    if (class_number == 3) begin
+      process_received_lcf(k, flit, capture);
+      return;
+    end
+    if (rx_init[k]) begin
+      return;
+    end
+    rx_since_answer[k] = 1'b1;
+    seq = flit[231:224];
+    if (seq == rx_expected[k]) begin
+      rx_expected[k] = seq + 8'd1;
+      tally[k][COUNT_RX_DATA]++;
+      rx_accepted[k][class_number]++;
+      if (ack_wait_since[k] < 0) begin
+        ack_wait_since[k] = capture;
+      end
+    end
+  endtask
+
+  task automatic monitor_phy_receive(input int k);
+    logic valid;
+    logic [255:0] data;
+    logic [15:0] lane_enable;
+    int lanes;
+    valid = phy_rx_valid[k];
+    data = phy_rx_data[k];
+    lane_enable = phy_rx_lane_en[k];
+    lanes = lanes_of(lane_enable);
+    if (!started) begin
+      rx_beats[k] = 0;
+      return;
+    end
+
+    // a partial flit is dropped when valid falls or the width changes
+    if (rx_beats[k] != 0 && (valid !== 1'b1 || lane_enable != rx_flit_lane_en[k])) begin
+      rx_beats[k] = 0;
+    end
+    if (valid !== 1'b1 || lanes <= 0) begin
+      return;
+    end
+    if (rx_beats[k] == 0) begin
+      rx_flit[k] = '0;
+      rx_beats_needed[k] = 16 / lanes;
+      rx_flit_lane_en[k] = lane_enable;
+    end
+    rx_flit[k] = rx_flit[k] | ((data & lane_mask(lanes)) << (16 * lanes * rx_beats[k]));
+    rx_beats[k]++;
+    if (rx_beats[k] == rx_beats_needed[k]) begin
+      rx_beats[k] = 0;
+      process_received_flit(k, rx_flit[k], cycle);
+    end
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // socket: floor, one change at a time, minimum widths, report timing
+
+  task automatic check_socket();
+    int lanes [LINKS];
+    int sum;
+    int changing;
+    int pair_minimum;
+    int slot;
+    if (!started || link_reset_active || reset_window) begin
+      for (int k = 0; k < link_count; k++) begin
+        settled_lanes[k] = max_of(lanes_of(phy_tx_lane_en[k]), 0);
+      end
+      return;
+    end
+    sum = 0;
+    for (int k = 0; k < link_count; k++) begin
+      lanes[k] = max_of(lanes_of(phy_tx_lane_en[k]), 0);
+      sum += lanes[k];
+    end
+
+    // floor
+    if (floor_watch && !floor_armed && sum >= floor_value) begin
+      floor_armed = 1'b1;
+    end
+    if (floor_armed && sum < floor_value) begin
+      fail($sformatf("active lanes %0d below the floor of %0d", sum, floor_value));
+      floor_armed = 1'b0;
+    end
+
+    // ends of a pair differ only while one change is in progress
+    changing = 0;
+    for (int p = 0; p < LINKS / 2; p++) begin
+      if (lanes[2 * p] != lanes[2 * p + 1]) begin
+        changing++;
+        if (!pair_mismatch[p]) begin
+          pair_mismatch[p] = 1'b1;
+          mismatch_start[p] = cycle;
+        end
+        else if (cycle - mismatch_start[p] == mismatch_limit) begin
+          fail($sformatf("links %0d and %0d run different widths for %0d clocks", 2 * p, 2 * p + 1, mismatch_limit));
+        end
+      end
+      else begin
+        pair_mismatch[p] = 1'b0;
+      end
+    end
+    if (changing > 1) begin
+      fail($sformatf("%0d link pairs change width at once", changing));
+    end
+
+    // a settled change keeps both ends at or above their minimum widths
+    if (changing == 0) begin
+      for (int p = 0; p < LINKS / 2; p++) begin
+        if (lanes[2 * p] != settled_lanes[2 * p] && min_check) begin
+          pair_minimum = max_of(minimum_code(2 * p, settled_lanes), minimum_code(2 * p + 1, settled_lanes));
+          if (code_of(lanes[2 * p]) < pair_minimum) begin
+            fail($sformatf("links %0d and %0d settled at width %0d below their minimum %0d",
+                           2 * p, 2 * p + 1, code_of(lanes[2 * p]), pair_minimum));
+          end
+        end
+      end
+      for (int k = 0; k < link_count; k++) begin
+        settled_lanes[k] = lanes[k];
+      end
+    end
+
+    // credit returns and acks are reported in time at a steady width
+    for (int k = 0; k < link_count; k++) begin
+      if (unreported_returns(k) >= 16) begin
+        if (credit_wait_since[k] < 0) begin
+          credit_wait_since[k] = cycle;
+        end
+      end
+      else begin
+        credit_wait_since[k] = -1;
+      end
+      if (!report_check || lanes[k] == 0 || pair_mismatch[k / 2] || width_hold[k] || rx_init[k]) begin
+        continue;
+      end
+      slot = 16 / lanes[k];
+      if (credit_wait_since[k] >= 0 && cycle - credit_wait_since[k] == 12 + 8 * slot) begin
+        fail($sformatf("link %0d holds 16 or more credit returns unreported", k));
+      end
+      if (return_wait_since[k] >= 0 && cycle - return_wait_since[k] == 32 * slot + 16) begin
+        fail($sformatf("link %0d left credit returns unreported for 32 flit slots", k));
+      end
+      if (ack_wait_since[k] >= 0 && cycle - ack_wait_since[k] == 32 * slot + 16) begin
+        fail($sformatf("link %0d left a new ack unreported for 32 flit slots", k));
+      end
+    end
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // fabric drivers
+
+  function automatic int pick_class(input int k, input logic [2:0] ready);
+    int candidate;
+    for (int step = 1; step <= CLASSES; step++) begin
+      candidate = (tx_last_class[k] + step) % CLASSES;
+      if (tx_class_mask[k][candidate] && ready[candidate]) begin
+        tx_last_class[k] = candidate;
+        return candidate;
+      end
+    end
+    for (int step = 1; step <= CLASSES; step++) begin
+      candidate = (tx_last_class[k] + step) % CLASSES;
+      if (tx_class_mask[k][candidate]) begin
+        tx_last_class[k] = candidate;
+        return candidate;
+      end
+    end
+    return 0;
+  endfunction
+
+  task automatic drive_transmit_port(input int k);
+    logic valid;
+    logic [223:0] payload;
+    logic [2:0] ready;
+    logic present;
+    valid = fab_tx_valid[k] && !taken_now[k];
+    payload = fab_tx_payload[k];
+    ready = fab_tx_ready[k];
+    present = 1'b0;
+    case (tx_mode[k])
+      TX_SATURATE: begin
+        present = 1'b1;
+        if (!valid || payload[223:222] == 2'd3) begin
+          payload = new_payload(k, pick_class(k, ready));
+        end
+        else if (ready[payload[223:222]] !== 1'b1 && (ready & tx_class_mask[k]) != 3'b000) begin
+          payload = new_payload(k, pick_class(k, ready));
+        end
+      end
+      TX_BURST: begin
+        if (taken_now[k]) begin
+          tx_burst_left[k]--;
+        end
+        present = tx_burst_left[k] > 0;
+        if (present && (!valid || payload[223:222] == 2'd3)) begin
+          payload = new_payload(k, pick_class(k, ready));
+        end
+      end
+      TX_RANDOM: begin
+        if (valid && payload[223:222] != 2'd3 && $urandom_range(0, 99) >= 10) begin
+          present = 1'b1;
+        end
+        else if ($urandom_range(0, 99) < tx_probability[k]) begin
+          present = 1'b1;
+          tx_last_class[k] = $urandom_range(0, CLASSES - 1);
+          payload = new_payload(k, pick_class(k, 3'b111));
+        end
+      end
+      TX_HOLD: begin
+        present = 1'b1;
+        if (!valid || payload[223:222] == 2'd3) begin
+          payload = new_payload(k, pick_class(k, 3'b000));
+        end
+      end
+      TX_INVALID: begin
+        present = 1'b1;
+        payload = new_payload(k, 0);
+        payload[223:222] = 2'd3;
+      end
+      default: present = 1'b0;
+    endcase
+    fab_tx_valid[k] <= present;
+    fab_tx_payload[k] <= payload;
+  endtask
+
+  task automatic drive_receive_port(input int k);
+    logic [2:0] ready;
+    case (rx_mode[k])
+      RX_RANDOM: begin
+        for (int c = 0; c < CLASSES; c++) begin
+          ready[c] = $urandom_range(0, 99) < rx_probability[k];
+        end
+      end
+      RX_MASK: ready = rx_mask[k];
+      default: ready = 3'b111;
+    endcase
+    fab_rx_ready[k] <= ready;
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // link clock
+
+  always @(posedge link_clk) begin
+    cycle = cycle + 1;
+    track_link_reset();
+    for (int k = 0; k < link_count; k++) begin
+      sample_transmit_port(k);
+      sample_receive_port(k);
+    end
+    for (int k = 0; k < link_count; k++) begin
+      monitor_phy_transmit(k);
+    end
+    for (int k = 0; k < link_count; k++) begin
+      monitor_phy_receive(k);
+    end
+    check_socket();
+    quiet_cycles++;
+    for (int k = 0; k < link_count; k++) begin
+      if (phy_tx_valid[k] !== 1'b0) begin
+        quiet_cycles = 0;
+      end
+    end
+    for (int k = 0; k < link_count; k++) begin
+      drive_transmit_port(k);
+      drive_receive_port(k);
+    end
+    if (error_count >= ERROR_LIMIT && !finishing) begin
+      finish_run();
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // fabric clock: AHB response rules
+
+  always @(posedge fab_clk) begin
+    fab_cycle = fab_cycle + 1;
+    if (!fab_rst_n || !ahb_monitor) begin
+      ahb_error_first = 1'b0;
+    end
+    else if (ahb_error_first) begin
+      if (!(ahb_hresp === 1'b1 && ahb_hreadyout === 1'b1)) begin
+        fail("ERROR response did not take its second cycle");
+      end
+      ahb_error_first = 1'b0;
+    end
+    else if (ahb_hresp === 1'b1) begin
+      if (ahb_hreadyout === 1'b1) begin
+        fail("ERROR response without its first cycle");
+      end
+      else begin
+        ahb_error_first = 1'b1;
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // AHB-Lite master
+
+  task automatic ahb_add(input logic write, input logic [11:0] address, input logic [31:0] data,
+                         input logic [2:0] size);
+    ahb_transfer_t transfer;
+    transfer.select = 1'b1;
+    transfer.trans = 2'b10;
+    transfer.write = write;
+    transfer.address = address;
+    transfer.size = size;
+    transfer.write_data = data;
+    transfer.read_data = '0;
+    transfer.response = 1'b0;
+    transfer.waits = 0;
+    transfer.done = 1'b0;
+    ahb_list.push_back(transfer);
+  endtask
+
+  // An address phase that no slave takes: hsel low, or IDLE
+  task automatic ahb_add_ignored(input logic select, input logic [11:0] address, input logic [31:0] data);
+    ahb_add(1'b1, address, data, 3'd2);
+    ahb_list[ahb_list.size() - 1].select = select;
+    ahb_list[ahb_list.size() - 1].trans = select ? 2'b00 : 2'b10;
+  endtask
+
+  // Runs the list with each address phase overlapping the previous data phase. With now set,
+  // the first address phase is driven at the current edge. A fabric reset abandons the list.
+  task automatic ahb_run(input logic now);
+    int next;
+    int address_index;
+    int data_index;
+    next = 0;
+    address_index = -1;
+    data_index = -1;
+    if (!now) begin
+      @(posedge fab_clk);
+    end
+    forever begin
+      if (address_index < 0 && next < ahb_list.size()) begin
+        ahb_hsel <= ahb_list[next].select;
+        ahb_htrans <= ahb_list[next].trans;
+        ahb_hwrite <= ahb_list[next].write;
+        ahb_haddr <= ahb_list[next].address;
+        ahb_hsize <= ahb_list[next].size;
+        address_index = next;
+        next++;
+      end
+      else if (address_index < 0) begin
+        ahb_hsel <= 1'b0;
+        ahb_htrans <= 2'b00;
+      end
+      if (address_index < 0 && data_index < 0) begin
+        break;
+      end
+      @(posedge fab_clk);
+      if (!fab_rst_n) begin
+        ahb_hsel <= 1'b0;
+        ahb_htrans <= 2'b00;
+        break;
+      end
+      if (ahb_hreadyout === 1'b1) begin
+        if (data_index >= 0) begin
+          ahb_list[data_index].read_data = ahb_hrdata;
+          ahb_list[data_index].response = ahb_hresp;
+          ahb_list[data_index].done = 1'b1;
+          if (ahb_hresp === 1'b0 && is_link_register(ahb_list[data_index].address)) begin
+            if (ahb_list[data_index].waits == 0) begin
+              fail($sformatf("link-domain register %h answered without a wait state", ahb_list[data_index].address));
+            end
+            ahb_link_waits_max = max_of(ahb_link_waits_max, ahb_list[data_index].waits);
+            if (ahb_list[data_index].waits < ahb_link_waits_min) begin
+              ahb_link_waits_min = ahb_list[data_index].waits;
+            end
+          end
+        end
+        data_index = -1;
+        if (address_index >= 0) begin
+          if (ahb_list[address_index].select && ahb_list[address_index].trans[1]) begin
+            data_index = address_index;
+            ahb_hwdata <= ahb_list[address_index].write_data;
+          end
+          else begin
+            ahb_list[address_index].done = 1'b1;
+          end
+          address_index = -1;
+        end
+      end
+      else if (data_index >= 0) begin
+        ahb_list[data_index].waits++;
+      end
+    end
+  endtask
+
+  // One process runs every list, so the master's code exists once
+  initial begin
+    forever begin
+      wait (ahb_request);
+      ahb_run(ahb_now);
+      ahb_request = 1'b0;
+    end
+  end
+
+  task automatic ahb_execute(input logic now);
+    ahb_now = now;
+    ahb_request = 1'b1;
+    wait (!ahb_request);
+  endtask
+
+  task automatic ahb_single(input logic write, input logic [11:0] address, input logic [31:0] data,
+                            input logic [2:0] size, input logic now,
+                            output logic [31:0] read_data, output logic response, output logic done);
+    ahb_list.delete();
+    ahb_add(write, address, data, size);
+    ahb_execute(now);
+    read_data = ahb_list[0].read_data;
+    response = ahb_list[0].response;
+    done = ahb_list[0].done;
+  endtask
+
+  task automatic reg_read(input logic [11:0] address, output logic [31:0] value);
+    logic response;
+    logic done;
+    ahb_single(1'b0, address, '0, 3'd2, 1'b0, value, response, done);
+    if (!done || response !== 1'b0) begin
+      fail($sformatf("read of %h did not complete with OKAY", address));
+    end
+  endtask
+
+  task automatic reg_write(input logic [11:0] address, input logic [31:0] value);
+    logic [31:0] unused;
+    logic response;
+    logic done;
+    ahb_single(1'b1, address, value, 3'd2, 1'b0, unused, response, done);
+    if (!done || response !== 1'b0) begin
+      fail($sformatf("write of %h to %h did not complete with OKAY", value, address));
+    end
+  endtask
+
+  task automatic expect_read(input logic [11:0] address, input logic [31:0] expected, input logic [31:0] mask);
+    logic [31:0] value;
+    reg_read(address, value);
+    if ((value & mask) !== (expected & mask)) begin
+      fail($sformatf("register %h reads %h, expected %h under mask %h", address, value, expected, mask));
+    end
+  endtask
+
+  task automatic write_and_expect(input logic [11:0] address, input logic [31:0] value, input logic [31:0] expected);
+    reg_write(address, value);
+    expect_read(address, expected, '1);
+  endtask
+
+  task automatic expect_error(input logic write, input logic [11:0] address, input logic [31:0] data,
+                              input logic [2:0] size);
+    logic [31:0] value;
+    logic response;
+    logic done;
+    ahb_single(write, address, data, size, 1'b0, value, response, done);
+    if (!done || response !== 1'b1) begin
+      fail($sformatf("access to %h of size %0d did not complete with ERROR", address, size));
+    end
+  endtask
+
+  task automatic read_counters();
+    ahb_list.delete();
+    for (int k = 0; k < link_count; k++) begin
+      for (int i = 0; i < counter_count; i++) begin
+        ahb_add(1'b0, count_address(k, i), '0, 3'd2);
+      end
+    end
+    ahb_execute(1'b0);
+    for (int k = 0; k < link_count; k++) begin
+      for (int i = 0; i < counter_count; i++) begin
+        if (!ahb_list[k * COUNTERS + i].done || ahb_list[k * COUNTERS + i].response !== 1'b0) begin
+          fail($sformatf("read of counter %0d of link %0d failed", i, k));
+        end
+        counter_value[k][i] = ahb_list[k * COUNTERS + i].read_data;
+      end
+    end
+  endtask
+
+  task automatic clear_counters();
+    ahb_list.delete();
+    for (int k = 0; k < link_count; k++) begin
+      for (int i = 0; i < counter_count; i++) begin
+        ahb_add(1'b1, count_address(k, i), $urandom, 3'd2);
+      end
+    end
+    ahb_execute(1'b0);
+    for (int k = 0; k < link_count; k++) begin
+      for (int i = 0; i < counter_count; i++) begin
+        tally[k][i] = 0;
+      end
+      corrupted[k] = 0;
+    end
+    tally_exact = 1'b1;
+    timeout_tally_exact = 1'b1;
+  endtask
+
+  // Counters against the events seen on the ports, after a quiet spell
+  task automatic check_counters(input string label);
+    read_counters();
+    for (int k = 0; k < link_count; k++) begin
+      note($sformatf("%s link %0d counters %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d", label, k,
+                     counter_value[k][0], counter_value[k][1], counter_value[k][2], counter_value[k][3],
+                     counter_value[k][4], counter_value[k][5], counter_value[k][6], counter_value[k][7],
+                     counter_value[k][8], counter_value[k][9]));
+      if (!tally_exact) begin
+        continue;
+      end
+      if (corrupted[k ^ 1] != tally[k][COUNT_RX_CRC_ERROR]) begin
+        fail($sformatf("%s: link %0d saw %0d bad flits where the bench corrupted %0d",
+                       label, k, tally[k][COUNT_RX_CRC_ERROR], corrupted[k ^ 1]));
+      end
+      for (int i = 0; i < counter_count; i++) begin
+        if (i == COUNT_REPLAY_TIMEOUT && !timeout_tally_exact) begin
+          continue;
+        end
+        if (counter_value[k][i] != 32'(tally[k][i])) begin
+          fail($sformatf("%s: counter %0d of link %0d reads %0d, expected %0d",
+                         label, i, k, counter_value[k][i], tally[k][i]));
+        end
+      end
+    end
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // waits
+
+  task automatic link_cycles(input int count);
+    repeat (count) @(posedge link_clk);
+  endtask
+
+  task automatic fab_cycles(input int count);
+    repeat (count) @(posedge fab_clk);
+  endtask
+
+  function automatic logic all_running();
+    for (int k = 0; k < link_count; k++) begin
+      if (rx_init[k]) begin
+        return 1'b0;
+      end
+    end
+    return 1'b1;
+  endfunction
+
+  task automatic wait_running(input int timeout);
+    int waited;
+    waited = 0;
+    while (!all_running() || link_reset_active) begin
+      if (waited == timeout) begin
+        fail("links did not finish initialisation");
+        break;
+      end
+      @(posedge link_clk);
+      waited++;
+    end
+    link_cycles(20);
+  endtask
+
+  function automatic logic pairs_agree();
+    for (int p = 0; p < LINKS / 2; p++) begin
+      if (phy_tx_lane_en[2 * p] != phy_tx_lane_en[2 * p + 1]) begin
+        return 1'b0;
+      end
+    end
+    return 1'b1;
+  endfunction
+
+  task automatic wait_settled(input int quiet, input int timeout);
+    int waited;
+    waited = 0;
+    while (!(pairs_agree() && cycle - last_lane_change >= quiet)) begin
+      if (waited == timeout) begin
+        fail("link widths did not settle");
+        break;
+      end
+      @(posedge link_clk);
+      waited++;
+    end
+  endtask
+
+  function automatic int outstanding_flits();
+    int total;
+    total = 0;
+    for (int k = 0; k < link_count; k++) begin
+      for (int c = 0; c < CLASSES; c++) begin
+        total += expect_queue[k][c].size();
+      end
+    end
+    return total;
+  endfunction
+
+  task automatic quiesce(input int timeout);
+    int waited;
+    for (int k = 0; k < link_count; k++) begin
+      tx_mode[k] = TX_IDLE;
+      rx_mode[k] = RX_READY;
+    end
+    waited = 0;
+    while (!(outstanding_flits() == 0 && quiet_cycles >= 100)) begin
+      if (waited == timeout) begin
+        for (int k = 0; k < link_count; k++) begin
+          fail($sformatf("link %0d still waits for %0d, %0d and %0d flits of classes 0 to 2", k,
+                         expect_queue[k][0].size(), expect_queue[k][1].size(), expect_queue[k][2].size()));
+        end
+        break;
+      end
+      @(posedge link_clk);
+      waited++;
+    end
+  endtask
+
+  task automatic wait_probes(input int timeout);
+    int waited;
+    logic pending;
+    waited = 0;
+    forever begin
+      pending = 1'b0;
+      for (int k = 0; k < link_count; k++) begin
+        pending = pending | nak_probe[k];
+      end
+      if (!pending) begin
+        break;
+      end
+      if (waited == timeout) begin
+        for (int k = 0; k < link_count; k++) begin
+          if (nak_probe[k]) begin
+            fail($sformatf("link %0d showed no replay after a corrupted flit", k));
+            nak_probe[k] = 1'b0;
+          end
+        end
+        break;
+      end
+      @(posedge link_clk);
+      waited++;
+    end
+  endtask
+
+  // After a quiet spell every running link has reported its returns and its ack
+  task automatic check_reports();
+    for (int k = 0; k < link_count; k++) begin
+      if (lanes_of(phy_tx_lane_en[k]) <= 0 || rx_init[k]) begin
+        continue;
+      end
+      for (int c = 0; c < CLASSES; c++) begin
+        if (credit_reported[k][c] != 8'(delivered[k][c])) begin
+          fail($sformatf("link %0d reported %0d class %0d returns of %0d", k, credit_reported[k][c], c,
+                         8'(delivered[k][c])));
+        end
+      end
+      if (tx_last_ack[k] != rx_expected[k] - 8'd1) begin
+        fail($sformatf("link %0d last sent ack %0d, its receiver holds %0d", k, tx_last_ack[k], rx_expected[k] - 8'd1));
+      end
+    end
+  endtask
+
+  task automatic set_all_transmit(input int mode);
+    for (int k = 0; k < link_count; k++) begin
+      tx_class_mask[k] = 3'b111;
+      tx_mode[k] = mode;
+    end
+  endtask
+
+  task automatic set_floor(input int value);
+    floor_watch = 1'b0;
+    floor_armed = 1'b0;
+    reg_write(ADDR_FLOOR, 32'(value));
+    floor_value = value;
+    floor_watch = 1'b1;
+  endtask
+
+  task automatic request_width(input int k, input int code);
+    reg_write(ADDR_WIDTH_REQ + 12'(4 * k), 32'h4 | 32'(code));
+  endtask
+
+  task automatic expect_widths(input int code0, input int code1, input int code2, input string label);
+    int codes [3];
+    codes[0] = code0;
+    codes[1] = code1;
+    codes[2] = code2;
+    for (int k = 0; k < link_count; k++) begin
+      if (code_of(lanes_of(phy_tx_lane_en[k])) != codes[k / 2] || lanes_of(phy_tx_lane_en[k]) < 0) begin
+        fail($sformatf("%s: link %0d runs lane enables %h, expected width %0d", label, k, phy_tx_lane_en[k],
+                       codes[k / 2]));
+      end
+    end
+  endtask
+
+  // Finishes the run with every check done
+  task automatic finish_run();
+    finishing = 1'b1;
+    $display("link cycles %0d, errors %0d, link-domain wait states %0d to %0d", cycle, error_count,
+             ahb_link_waits_min, ahb_link_waits_max);
+    for (int k = 0; k < link_count; k++) begin
+      $display("link %0d: taken %0d, sent %0d new and %0d again, %0d LCFs, %0d NAKs, %0d corrupted, %0d requests, %0d acknowledges, %0d refusals",
+               k, takes[k], tally[k][COUNT_TX_DATA], tally[k][COUNT_TX_REPLAY], tally[k][COUNT_TX_LCF],
+               tally[k][COUNT_NAK_SENT], corrupted[k], requests_sent[k], acknowledges_sent[k], refusals_sent[k]);
+    end
+    if (error_count == 0) begin
+      $display("BENCH PASS");
+    end
+    else begin
+      $display("BENCH FAIL with %0d errors", error_count);
+      $error("rll_top testbench failed");
+    end
+    $finish;
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // tests
+
+  task automatic start_up();
+    link_cycles(12);
+    started = 1'b1;
+    link_cycles(18);
+    @(posedge link_clk);
+    link_rst_n <= 1'b1;
+    fab_cycles(12);
+    @(posedge fab_clk);
+    fab_rst_n <= 1'b1;
+    fab_cycles(4);
+    ahb_monitor = 1'b1;
+    wait_running(3000);
+  endtask
+
+  task automatic finish_traffic(input string label);
+    quiesce(6000);
+    check_reports();
+    check_counters(label);
+  endtask
+
+  task automatic test_workload();
+    int takes_before [LINKS];
+    int window;
+    real rate;
+    start_up();
+
+    // single flits on an idle link, one direction of every pair at a time
+    latency_probe = 1'b1;
+    for (int round = 0; round < 3; round++) begin
+      for (int group = 0; group < 2; group++) begin
+        for (int k = group; k < link_count; k += 2) begin
+          tx_class_mask[k] = 3'b001 << ((round + k) % CLASSES);
+          tx_burst_left[k] = 1;
+          tx_mode[k] = TX_BURST;
+        end
+        link_cycles(150);
+      end
+    end
+    latency_probe = 1'b0;
+    if (tx_latency_samples != 18) begin
+      fail($sformatf("measured %0d transmit latencies of 18", tx_latency_samples));
+    end
+
+    // a corrupted flit on an otherwise idle transmitter
+    for (int group = 0; group < 2; group++) begin
+      for (int k = group; k < link_count; k += 2) begin
+        tx_class_mask[k] = 3'b111;
+        nak_seen[k] = 1'b0;
+        nak_probe[k] = 1'b1;
+        corrupt_new_countdown[k] = 2;
+        tx_burst_left[k] = 4;
+        tx_mode[k] = TX_BURST;
+      end
+      wait_probes(1500);
+      link_cycles(150);
+    end
+
+    // a corrupted flit under traffic at full width
+    set_all_transmit(TX_SATURATE);
+    link_cycles(300);
+    for (int k = 0; k < link_count; k++) begin
+      nak_seen[k] = 1'b0;
+      nak_probe[k] = 1'b1;
+      corrupt_new_countdown[k] = 1;
+      wait_probes(1500);
+      link_cycles(60);
+    end
+    if (nak_latency_samples != 12) begin
+      fail($sformatf("measured %0d NAK latencies of 12", nak_latency_samples));
+    end
+
+    // sustained rate, both directions and all classes, with no injected errors
+    link_cycles(400);
+    report_check = 1'b1;
+    for (int k = 0; k < link_count; k++) begin
+      takes_before[k] = takes[k];
+    end
+    window = 4000;
+    window_start_ns = $realtime;
+    link_cycles(window);
+    window_end_ns = $realtime;
+    report_check = 1'b0;
+    throughput_worst = 1000.0;
+    for (int k = 0; k < link_count; k++) begin
+      rate = real'(takes[k] - takes_before[k]) * 1000.0 / real'(window);
+      $display("link %0d takes %0.1f data flits per 1000 clocks", k, rate);
+      if (rate < throughput_worst) begin
+        throughput_worst = rate;
+      end
+    end
+    if (throughput_worst < real'(THROUGHPUT_LIMIT)) begin
+      fail($sformatf("slowest link carries %0.1f data flits per 1000 clocks", throughput_worst));
+    end
+    finish_traffic("workload");
+
+    $display("FIGURE data_flits_per_kclk %0.1f", throughput_worst);
+    $display("FIGURE tx_latency_clocks %0d", tx_latency_worst);
+    $display("FIGURE nak_replay_clocks %0d", nak_latency_worst);
+    $display("FIGURE workload_start_ns %0.1f", window_start_ns);
+    $display("FIGURE workload_end_ns %0.1f", window_end_ns);
+  endtask
+
+  task automatic test_regs();
+    logic [31:0] value;
+    logic [11:0] unmapped [13];
+    int start;
+    int stop;
+    int lower;
+    int upper;
+    start_up();
+
+    // reset values
+    expect_read(ADDR_ID, ID_VALUE, '1);
+    expect_read(ADDR_RESET_STATUS, 32'h0, '1);
+    expect_read(ADDR_CTRL, 32'h0, '1);
+    expect_read(ADDR_FLOOR, 32'h0, '1);
+    expect_read(ADDR_PRED_WINDOW, 32'h2, '1);
+    expect_read(ADDR_PRED_THRESH, 32'h40C0, '1);
+    expect_read(ADDR_REPLAY_TIMEOUT, 32'd1024, '1);
+    expect_read(ADDR_NAK_REPEAT, 32'd256, '1);
+    expect_read(ADDR_DRAIN_TIMEOUT, 32'd2048, '1);
+    expect_read(ADDR_WIDTH_REPEAT, 32'd256, '1);
+    for (int k = 0; k < link_count; k++) begin
+      expect_read(ADDR_LINK_STATUS + 12'(4 * k), 32'h3, 32'hFFFF_FF3F);
+      expect_read(ADDR_WIDTH_REQ + 12'(4 * k), 32'h0, 32'hFFFF_FFFC);
+    end
+    expect_read(ADDR_SOCKET_STATUS, 32'd96, '1);
+    check_counters("reset");
+
+    // read and write, reserved bits read 0
+    write_and_expect(ADDR_FLOOR, 32'hFFFF_FF60, 32'h60);
+    write_and_expect(ADDR_CTRL, 32'hFFFF_FFFF, 32'h3);
+    write_and_expect(ADDR_CTRL, 32'h2, 32'h2);
+    write_and_expect(ADDR_CTRL, 32'h0, 32'h0);
+    write_and_expect(ADDR_FLOOR, 32'h2A, 32'h2A);
+    write_and_expect(ADDR_FLOOR, 32'h0, 32'h0);
+    write_and_expect(ADDR_PRED_WINDOW, 32'hFFFF_FFFF, 32'h7);
+    write_and_expect(ADDR_PRED_WINDOW, 32'h5, 32'h5);
+    write_and_expect(ADDR_PRED_WINDOW, 32'h2, 32'h2);
+    write_and_expect(ADDR_PRED_THRESH, 32'hFFFF_FFFF, 32'hFFFF);
+    write_and_expect(ADDR_PRED_THRESH, 32'h1234, 32'h1234);
+    write_and_expect(ADDR_PRED_THRESH, 32'h40C0, 32'h40C0);
+    for (int r = 0; r < 4; r++) begin
+      write_and_expect(ADDR_REPLAY_TIMEOUT + 12'(4 * r), 32'hFFFF_FFFF, 32'hFFF);
+      write_and_expect(ADDR_REPLAY_TIMEOUT + 12'(4 * r), 32'h5A5, 32'h5A5);
+    end
+    write_and_expect(ADDR_REPLAY_TIMEOUT, 32'd1024, 32'd1024);
+    write_and_expect(ADDR_NAK_REPEAT, 32'd256, 32'd256);
+    write_and_expect(ADDR_DRAIN_TIMEOUT, 32'd2048, 32'd2048);
+    write_and_expect(ADDR_WIDTH_REPEAT, 32'd256, 32'd256);
+    for (int k = 0; k < link_count; k++) begin
+      write_and_expect(ADDR_WIDTH_REQ + 12'(4 * k), 32'hFFFF_FFFB, 32'h3);
+      write_and_expect(ADDR_WIDTH_REQ + 12'(4 * k), 32'h1, 32'h1);
+      write_and_expect(ADDR_WIDTH_REQ + 12'(4 * k), 32'h3, 32'h3);
+    end
+
+    // read-only registers ignore writes
+    write_and_expect(ADDR_ID, 32'h0, ID_VALUE);
+    write_and_expect(ADDR_RESET_STATUS, 32'h1, 32'h0);
+    reg_write(ADDR_LINK_STATUS, 32'hFFFF_FFFF);
+    expect_read(ADDR_LINK_STATUS, 32'h3, 32'hFFFF_FF3F);
+    write_and_expect(ADDR_SOCKET_STATUS, 32'h0, 32'd96);
+
+    // unmapped addresses read 0 and ignore writes
+    unmapped[0] = 12'h008;
+    unmapped[1] = 12'h03C;
+    unmapped[2] = 12'h060;
+    unmapped[3] = 12'h07C;
+    unmapped[4] = 12'h098;
+    unmapped[5] = 12'h09C;
+    unmapped[6] = 12'h0B8;
+    unmapped[7] = 12'h0C4;
+    unmapped[8] = 12'h0FC;
+    unmapped[9] = 12'h128;
+    unmapped[10] = 12'h268;
+    unmapped[11] = 12'h400;
+    unmapped[12] = 12'hFFC;
+    for (int a = 0; a < 13; a++) begin
+      expect_read(unmapped[a], 32'h0, '1);
+      reg_write(unmapped[a], 32'hFFFF_FFFF);
+      expect_read(unmapped[a], 32'h0, '1);
+    end
+    expect_read(ADDR_CTRL, 32'h0, '1);
+    expect_read(ADDR_FLOOR, 32'h0, '1);
+    expect_read(ADDR_REPLAY_TIMEOUT, 32'd1024, '1);
+    expect_read(ADDR_NAK_REPEAT, 32'd256, '1);
+    expect_read(ADDR_DRAIN_TIMEOUT, 32'd2048, '1);
+    expect_read(ADDR_WIDTH_REPEAT, 32'd256, '1);
+
+    // transfers for another slave and IDLE transfers change nothing
+    ahb_list.delete();
+    ahb_add_ignored(1'b0, ADDR_NAK_REPEAT, 32'h3FF);
+    ahb_add_ignored(1'b1, ADDR_NAK_REPEAT, 32'h3FE);
+    ahb_add(1'b0, ADDR_NAK_REPEAT, '0, 3'd2);
+    ahb_execute(1'b0);
+    if (ahb_list[2].read_data != 32'd256 || ahb_list[2].response !== 1'b0) begin
+      fail("a transfer without hsel or an IDLE transfer wrote NAK_REPEAT");
+    end
+
+    // sizes other than a word and unaligned addresses
+    expect_error(1'b0, ADDR_ID, '0, 3'd0);
+    expect_error(1'b1, ADDR_NAK_REPEAT, 32'h123, 3'd1);
+    expect_error(1'b1, ADDR_FLOOR, 32'h5, 3'd0);
+    expect_error(1'b1, ADDR_CTRL, 32'h1, 3'd3);
+    expect_error(1'b1, 12'h056, 32'h155, 3'd2);
+    expect_error(1'b0, 12'h041, '0, 3'd2);
+    expect_error(1'b0, count_address(0, 0), '0, 3'd4);
+    expect_error(1'b1, ADDR_RESET_STATUS + 12'h2, 32'h2, 3'd2);
+    expect_read(ADDR_NAK_REPEAT, 32'd256, '1);
+    expect_read(ADDR_FLOOR, 32'h0, '1);
+    expect_read(ADDR_CTRL, 32'h0, '1);
+
+    // back-to-back transfers stay in order
+    ahb_list.delete();
+    ahb_add(1'b1, ADDR_NAK_REPEAT, 32'h1A5, 3'd2);
+    ahb_add(1'b0, ADDR_NAK_REPEAT, '0, 3'd2);
+    ahb_add(1'b1, ADDR_NAK_REPEAT, 32'h2B6, 3'd2);
+    ahb_add(1'b0, ADDR_NAK_REPEAT, '0, 3'd2);
+    ahb_add(1'b0, ADDR_ID, '0, 3'd2);
+    ahb_add(1'b1, ADDR_DRAIN_TIMEOUT, 32'h3C7, 3'd2);
+    ahb_add(1'b0, ADDR_DRAIN_TIMEOUT, '0, 3'd2);
+    ahb_add(1'b0, ADDR_RESET_STATUS, '0, 3'd2);
+    ahb_add(1'b1, ADDR_NAK_REPEAT, 32'd256, 3'd2);
+    ahb_add(1'b1, ADDR_DRAIN_TIMEOUT, 32'd2048, 3'd2);
+    ahb_execute(1'b0);
+    for (int i = 0; i < ahb_list.size(); i++) begin
+      if (!ahb_list[i].done || ahb_list[i].response !== 1'b0) begin
+        fail($sformatf("back-to-back transfer %0d did not complete with OKAY", i));
+      end
+    end
+    if (ahb_list[1].read_data != 32'h1A5 || ahb_list[3].read_data != 32'h2B6 || ahb_list[4].read_data != ID_VALUE
+        || ahb_list[6].read_data != 32'h3C7 || ahb_list[7].read_data != 32'h0) begin
+      fail($sformatf("back-to-back reads returned %h %h %h %h %h", ahb_list[1].read_data, ahb_list[3].read_data,
+                     ahb_list[4].read_data, ahb_list[6].read_data, ahb_list[7].read_data));
+    end
+
+    // counters count their events, with one corrupted flit on each link
+    for (int k = 0; k < link_count; k++) begin
+      tx_mode[k] = TX_RANDOM;
+      tx_probability[k] = 60;
+      rx_mode[k] = RX_RANDOM;
+      rx_probability[k] = 70;
+      corrupt_new_countdown[k] = 20 + 7 * k;
+    end
+    link_cycles(1500);
+    finish_traffic("traffic");
+
+    // a replay timeout: three corrupted flits and a corrupted NAK
+    reg_write(ADDR_REPLAY_TIMEOUT, 32'd256);
+    reg_write(ADDR_NAK_REPEAT, 32'd4000);
+    corrupt_data_count[0] = 3;
+    corrupt_nak_count[1] = 1;
+    tx_class_mask[0] = 3'b111;
+    tx_burst_left[0] = 3;
+    tx_mode[0] = TX_BURST;
+    link_cycles(800);
+    tally[0][COUNT_REPLAY_TIMEOUT]++;
+    finish_traffic("replay timeout");
+    reg_write(ADDR_REPLAY_TIMEOUT, 32'd1024);
+    reg_write(ADDR_NAK_REPEAT, 32'd256);
+
+    // clear by write
+    clear_counters();
+    read_counters();
+    for (int k = 0; k < link_count; k++) begin
+      for (int i = 0; i < counter_count; i++) begin
+        if (counter_value[k][i] != 32'h0) begin
+          fail($sformatf("counter %0d of link %0d reads %0d after a clear", i, k, counter_value[k][i]));
+        end
+      end
+    end
+
+    // a clear while the counter increments every clock or so
+    for (int round = 0; round < 6; round++) begin
+      tx_class_mask[0] = 3'b111;
+      tx_mode[0] = TX_SATURATE;
+      link_cycles(150 + 13 * round);
+      start = cycle;
+      reg_write(count_address(0, COUNT_TX_DATA), 32'h0);
+      stop = cycle;
+      link_cycles(200);
+      quiesce(3000);
+      reg_read(count_address(0, COUNT_TX_DATA), value);
+      lower = 0;
+      upper = 0;
+      foreach (new_data_log[0][i]) begin
+        if (new_data_log[0][i] >= start - 12) begin
+          upper++;
+        end
+        if (new_data_log[0][i] > stop + 12) begin
+          lower++;
+        end
+      end
+      if (int'(value) < lower || int'(value) > upper) begin
+        fail($sformatf("counter cleared between clocks %0d and %0d reads %0d, outside %0d to %0d",
+                       start, stop, value, lower, upper));
+      end
+    end
+    clear_counters();
+
+    // W1C and the link-domain reset of the registers
+    reg_write(ADDR_NAK_REPEAT, 32'h155);
+    @(posedge link_clk);
+    link_rst_n <= 1'b0;
+    link_cycles(24);
+    expect_read(ADDR_RESET_STATUS, 32'h3, '1);
+    expect_error(1'b0, ADDR_NAK_REPEAT, '0, 3'd2);
+    expect_read(ADDR_ID, ID_VALUE, '1);
+    @(posedge link_clk);
+    link_rst_n <= 1'b1;
+    wait_running(3000);
+    expect_read(ADDR_RESET_STATUS, 32'h2, '1);
+    write_and_expect(ADDR_RESET_STATUS, 32'h1, 32'h2);
+    write_and_expect(ADDR_RESET_STATUS, 32'h2, 32'h0);
+    expect_read(ADDR_NAK_REPEAT, 32'd256, '1);
+    set_all_transmit(TX_RANDOM);
+    link_cycles(500);
+    finish_traffic("after link reset");
+  endtask
+
+  // LINK_STATUS and SOCKET_STATUS against the widths on the lanes
+  task automatic check_status(input string label);
+    logic [31:0] value;
+    int lanes [LINKS];
+    int sum;
+    sum = 0;
+    for (int k = 0; k < link_count; k++) begin
+      lanes[k] = max_of(lanes_of(phy_tx_lane_en[k]), 0);
+      sum += lanes[k];
+    end
+    for (int k = 0; k < link_count; k++) begin
+      reg_read(ADDR_LINK_STATUS + 12'(4 * k), value);
+      if (int'(value[1:0]) != code_of(lanes[k]) || value[2] !== 1'b0 || int'(value[5:4]) != minimum_code(k, lanes)
+          || value[31:8] != '0) begin
+        fail($sformatf("%s: LINK_STATUS %0d reads %h for width %0d and minimum %0d", label, k, value,
+                       code_of(lanes[k]), minimum_code(k, lanes)));
+      end
+    end
+    reg_read(ADDR_SOCKET_STATUS, value);
+    if (int'(value[6:0]) != sum || value[8] !== 1'b0 || value[31:9] != '0 || value[7] !== 1'b0) begin
+      fail($sformatf("%s: SOCKET_STATUS reads %h for %0d active lanes", label, value, sum));
+    end
+  endtask
+
+  task automatic expect_pending(input int k, input logic pending);
+    expect_read(ADDR_WIDTH_REQ + 12'(4 * k), pending ? 32'h4 : 32'h0, 32'h4);
+  endtask
+
+  task automatic expect_wanted(input int k, input int code);
+    logic [31:0] value;
+    reg_read(ADDR_LINK_STATUS + 12'(4 * k), value);
+    if (int'(value[7:6]) != code) begin
+      fail($sformatf("predictor of link %0d wants width %0d, expected %0d", k, value[7:6], code));
+    end
+  endtask
+
+  task automatic send_burst(input int k, input int count);
+    tx_class_mask[k] = 3'b111;
+    tx_burst_left[k] = count;
+    tx_mode[k] = TX_BURST;
+  endtask
+
+  task automatic wait_delivered(input int k, input int timeout);
+    int waited;
+    waited = 0;
+    while (expect_queue[k][0].size() + expect_queue[k][1].size() + expect_queue[k][2].size() != 0) begin
+      if (waited == timeout) begin
+        fail($sformatf("link %0d did not deliver its flits", k));
+        break;
+      end
+      @(posedge link_clk);
+      waited++;
+    end
+  endtask
+
+  task automatic test_coord();
+    start_up();
+    min_check = 1'b1;
+
+    // the far ends ask to narrow, floor 64
+    set_floor(64);
+    check_status("floor 64");
+    request_width(1, 1);
+    request_width(3, 1);
+    request_width(5, 1);
+    wait_settled(600, 6000);
+    expect_widths(3, 3, 1, "floor 64");
+    expect_pending(1, 1'b1);
+    expect_pending(3, 1'b1);
+    check_status("floor 64 narrowed");
+
+    // floor 40: link 3 is granted, but its pair's minimum keeps both at full
+    set_floor(40);
+    wait_settled(600, 6000);
+    link_cycles(600);
+    expect_widths(3, 3, 1, "floor 40");
+    expect_pending(1, 1'b1);
+    expect_pending(3, 1'b0);
+    check_status("floor 40");
+
+    // no floor: the last pending request narrows its pair
+    set_floor(0);
+    wait_settled(600, 6000);
+    expect_widths(1, 3, 1, "floor 0");
+    expect_pending(1, 1'b0);
+    request_width(4, 0);
+    wait_settled(600, 6000);
+    expect_widths(1, 3, 0, "pair 4 in standby");
+    check_status("standby pair");
+
+    // a narrowing that the floor forbids stays pending until the floor allows it
+    set_floor(40);
+    request_width(2, 2);
+    link_cycles(1500);
+    expect_widths(1, 3, 0, "floor 40 forbids");
+    expect_pending(2, 1'b1);
+    set_floor(8);
+    wait_settled(600, 6000);
+    expect_widths(1, 2, 0, "floor 8");
+    expect_pending(2, 1'b0);
+    check_status("floor 8");
+    request_width(0, 3);
+    request_width(2, 3);
+    request_width(4, 3);
+    wait_settled(600, 8000);
+    expect_widths(3, 3, 3, "widened");
+    set_floor(0);
+
+    // a second request written as the first is granted stays pending
+    for (int gap = 0; gap < 5; gap++) begin
+      ahb_list.delete();
+      ahb_add(1'b1, ADDR_WIDTH_REQ + 12'd8, 32'h6, 3'd2);
+      for (int i = 0; i < gap; i++) begin
+        ahb_add_ignored(1'b0, ADDR_ID, '0);
+      end
+      ahb_add(1'b1, ADDR_WIDTH_REQ + 12'd8, 32'h5, 3'd2);
+      ahb_execute(1'b0);
+      wait_settled(600, 6000);
+      link_cycles(300);
+      wait_settled(600, 6000);
+      expect_widths(3, 1, 3, "second request");
+      expect_pending(2, 1'b0);
+      request_width(2, 3);
+      wait_settled(600, 6000);
+    end
+
+    // predictors: a loaded pair stays full, idle pairs narrow to quarter
+    reg_write(ADDR_PRED_WINDOW, 32'h0);
+    reg_write(ADDR_CTRL, 32'h1);
+    tx_mode[0] = TX_SATURATE;
+    tx_mode[1] = TX_SATURATE;
+    link_cycles(256 * 10);
+    wait_settled(300, 3000);
+    expect_widths(3, 1, 1, "predictors");
+    expect_wanted(0, 3);
+    expect_wanted(1, 3);
+    for (int k = 2; k < LINKS; k++) begin
+      expect_wanted(k, 1);
+    end
+
+    // standby allowed: idle pairs go to standby, then the unloaded pair follows
+    reg_write(ADDR_CTRL, 32'h3);
+    link_cycles(256 * 8);
+    wait_settled(300, 3000);
+    expect_widths(3, 0, 0, "predictors with standby");
+    expect_wanted(3, 0);
+    tx_mode[0] = TX_IDLE;
+    tx_mode[1] = TX_IDLE;
+    link_cycles(256 * 12);
+    wait_settled(300, 3000);
+    expect_widths(0, 0, 0, "all idle");
+
+    // data wakes a pair
+    send_burst(3, 6);
+    wait_delivered(2, 3000);
+
+    // a loaded pair at quarter width widens
+    reg_write(ADDR_CTRL, 32'h0);
+    wait_settled(300, 3000);
+    request_width(0, 1);
+    wait_settled(300, 4000);
+    reg_write(ADDR_CTRL, 32'h1);
+    tx_mode[0] = TX_SATURATE;
+    tx_mode[1] = TX_SATURATE;
+    link_cycles(256 * 10);
+    expect_wanted(0, 3);
+    reg_write(ADDR_CTRL, 32'h0);
+    tx_mode[0] = TX_IDLE;
+    tx_mode[1] = TX_IDLE;
+    wait_settled(300, 3000);
+    if (lanes_of(phy_tx_lane_en[0]) != 16) begin
+      fail("loaded pair 0 did not widen to full");
+    end
+
+    // back to full: latency of single flits after the changes
+    for (int p = 0; p < LINKS / 2; p++) begin
+      if (lanes_of(phy_tx_lane_en[2 * p]) != 16) begin
+        request_width(2 * p, 3);
+      end
+    end
+    wait_settled(300, 8000);
+    expect_widths(3, 3, 3, "final");
+    link_cycles(100);
+    latency_probe = 1'b1;
+    for (int group = 0; group < 2; group++) begin
+      for (int k = group; k < link_count; k += 2) begin
+        send_burst(k, 1);
+      end
+      link_cycles(150);
+    end
+    latency_probe = 1'b0;
+    check_status("final");
+    set_all_transmit(TX_RANDOM);
+    link_cycles(600);
+    finish_traffic("coord");
+  endtask
+
+  task automatic pulse_link_reset(input int length);
+    @(posedge link_clk);
+    link_rst_n <= 1'b0;
+    repeat (length) @(posedge link_clk);
+    link_rst_n <= 1'b1;
+  endtask
+
+  task automatic test_link_reset();
+    logic [31:0] value;
+    logic [31:0] second_value;
+    logic response;
+    logic second_response;
+    logic done;
+    logic second_done;
+    start_up();
+
+    // alone, in mid-traffic, with the fabric presenting flits throughout
+    set_all_transmit(TX_SATURATE);
+    for (int k = 0; k < link_count; k++) begin
+      rx_mode[k] = RX_RANDOM;
+      rx_probability[k] = 60;
+    end
+    reg_write(ADDR_NAK_REPEAT, 32'h12C);
+    link_cycles(600);
+    pulse_link_reset(20);
+    wait_running(3000);
+    link_cycles(400);
+    for (int k = 0; k < link_count; k++) begin
+      if (takes[k] == 0 || deliveries[k] == 0) begin
+        fail($sformatf("link %0d carried no traffic after the reset", k));
+      end
+    end
+    expect_read(ADDR_NAK_REPEAT, 32'd256, '1);
+
+    // an access as the link domain enters reset
+    for (int offset = 0; offset < 6; offset++) begin
+      for (int length = 1; length <= 12; length += 11) begin
+        reg_write(ADDR_NAK_REPEAT, 32'h2AA);
+        fork
+          ahb_single(1'b1, ADDR_NAK_REPEAT, 32'h155, 3'd2, 1'b0, value, response, done);
+          begin
+            link_cycles(offset);
+            pulse_link_reset(length);
+          end
+        join
+        if (!done) begin
+          fail("write during a link reset was not completed");
+        end
+        wait_running(3000);
+        expect_read(ADDR_NAK_REPEAT, 32'd256, '1);
+
+        reg_write(ADDR_NAK_REPEAT, 32'h2AA);
+        fork
+          ahb_single(1'b0, ADDR_NAK_REPEAT, '0, 3'd2, 1'b0, value, response, done);
+          begin
+            link_cycles(offset);
+            pulse_link_reset(length);
+          end
+        join
+        if (!done) begin
+          fail("read during a link reset was not completed");
+        end
+        else if (response === 1'b0 && value != 32'h2AA) begin
+          fail($sformatf("read during a link reset returned %h with OKAY", value));
+        end
+        wait_running(3000);
+      end
+    end
+
+    // an access in the first fabric cycles after the release
+    for (int offset = 0; offset < 7; offset++) begin
+      pulse_link_reset(12);
+      repeat (offset + 1) @(posedge fab_clk);
+      ahb_single(1'b1, ADDR_NAK_REPEAT, 32'h0F0, 3'd2, 1'b1, value, response, done);
+      ahb_single(1'b0, ADDR_NAK_REPEAT, '0, 3'd2, 1'b1, second_value, second_response, second_done);
+      if (!done || !second_done) begin
+        fail("an access after the link reset was not completed");
+      end
+      else if (response === 1'b0) begin
+        if (second_response !== 1'b0 || second_value != 32'h0F0) begin
+          fail($sformatf("write after the link reset took, then the read gave %h with response %b",
+                         second_value, second_response));
+        end
+      end
+      else if (second_response === 1'b0 && second_value != 32'd256) begin
+        fail($sformatf("write after the link reset failed but changed the register to %h", second_value));
+      end
+      wait_running(3000);
+      expect_read(ADDR_NAK_REPEAT, (response === 1'b0) ? 32'h0F0 : 32'd256, '1);
+      reg_write(ADDR_NAK_REPEAT, 32'd256);
+    end
+
+    // link-domain registers answer ERROR in reset, the fabric-domain ones still answer
+    @(posedge link_clk);
+    link_rst_n <= 1'b0;
+    link_cycles(30);
+    expect_error(1'b0, ADDR_NAK_REPEAT, '0, 3'd2);
+    expect_error(1'b1, ADDR_FLOOR, 32'h5, 3'd2);
+    expect_read(ADDR_ID, ID_VALUE, '1);
+    expect_read(ADDR_RESET_STATUS, 32'h3, '1);
+    @(posedge link_clk);
+    link_rst_n <= 1'b1;
+    wait_running(3000);
+    expect_read(ADDR_FLOOR, 32'h0, '1);
+    set_all_transmit(TX_SATURATE);
+    link_cycles(500);
+    finish_traffic("link reset");
+  endtask
+
+  task automatic test_fab_reset();
+    logic [31:0] value;
+    logic [31:0] nak_repeat;
+    logic response;
+    logic done;
+    start_up();
+    reg_write(ADDR_NAK_REPEAT, 32'd300);
+    reg_write(ADDR_DRAIN_TIMEOUT, 32'd1500);
+    reg_write(ADDR_PRED_THRESH, 32'h30D0);
+    reg_write(ADDR_WIDTH_REPEAT, 32'd200);
+    reg_write(ADDR_FLOOR, 32'd8);
+    nak_repeat = 32'd300;
+    set_all_transmit(TX_SATURATE);
+    for (int k = 0; k < link_count; k++) begin
+      rx_mode[k] = RX_RANDOM;
+      rx_probability[k] = 80;
+    end
+    link_cycles(300);
+
+    // alone in mid-traffic, then an access in the first cycle after
+    @(posedge fab_clk);
+    fab_rst_n <= 1'b0;
+    fab_cycles(5);
+    @(posedge fab_clk);
+    fab_rst_n <= 1'b1;
+    ahb_single(1'b0, ADDR_DRAIN_TIMEOUT, '0, 3'd2, 1'b1, value, response, done);
+    if (!done || response !== 1'b0 || value != 32'd1500) begin
+      fail($sformatf("first access after the fabric reset gave %h with response %b", value, response));
+    end
+
+    // during an access
+    for (int offset = 0; offset < 5; offset++) begin
+      for (int write = 0; write < 2; write++) begin
+        fork
+          ahb_single(1'(write), ADDR_NAK_REPEAT, 32'h1C0 + 32'(offset), 3'd2, 1'b0, value, response, done);
+          begin
+            repeat (offset + 1) @(posedge fab_clk);
+            fab_rst_n <= 1'b0;
+          end
+        join
+        fab_cycles(4);
+        @(posedge fab_clk);
+        fab_rst_n <= 1'b1;
+        ahb_single(1'b0, ADDR_DRAIN_TIMEOUT, '0, 3'd2, 1'b1, value, response, done);
+        if (!done || response !== 1'b0 || value != 32'd1500) begin
+          fail($sformatf("first access after a fabric reset during an access gave %h with response %b",
+                         value, response));
+        end
+        reg_read(ADDR_NAK_REPEAT, value);
+        if (value != nak_repeat && !(write == 1 && value == 32'h1C0 + 32'(offset))) begin
+          fail($sformatf("NAK_REPEAT reads %h after a fabric reset, held %h", value, nak_repeat));
+        end
+        nak_repeat = value;
+        expect_read(ADDR_RESET_STATUS, 32'h0, '1);
+      end
+    end
+
+    // the link domain kept its registers and its traffic
+    expect_read(ADDR_DRAIN_TIMEOUT, 32'd1500, '1);
+    expect_read(ADDR_PRED_THRESH, 32'h30D0, '1);
+    expect_read(ADDR_WIDTH_REPEAT, 32'd200, '1);
+    expect_read(ADDR_FLOOR, 32'd8, '1);
+    expect_read(ADDR_ID, ID_VALUE, '1);
+    link_cycles(300);
+    finish_traffic("fabric reset");
+  endtask
+
+  task automatic test_standby();
+    logic [31:0] value;
+    int refused;
+    int delivered_before;
+    start_up();
+    set_floor(0);
+
+    // standby refused while the far receive buffer holds flits
+    rx_mode[1] = RX_MASK;
+    rx_mask[1] = 3'b000;
+    send_burst(0, 12);
+    link_cycles(200);
+    if (buffer_occupancy(1) < 12) begin
+      fail($sformatf("link 1 holds %0d flits, expected 12", buffer_occupancy(1)));
+    end
+    refused = refusals_sent[1];
+    request_width(0, 0);
+    link_cycles(800);
+    if (refusals_sent[1] == refused) begin
+      fail("link 1 did not refuse standby with flits in its receive buffer");
+    end
+    expect_widths(3, 3, 3, "refused standby");
+    expect_pending(0, 1'b0);
+    rx_mode[1] = RX_READY;
+    wait_delivered(1, 500);
+
+    // standby granted once the buffer is empty
+    request_width(0, 0);
+    wait_settled(200, 4000);
+    expect_widths(0, 3, 3, "standby");
+    check_status("standby");
+
+    // a requester whose own buffer holds flits still delivers them in standby
+    rx_mode[3] = RX_MASK;
+    rx_mask[3] = 3'b000;
+    send_burst(2, 9);
+    link_cycles(200);
+    request_width(3, 0);
+    wait_settled(200, 4000);
+    expect_widths(0, 0, 3, "requester standby");
+    delivered_before = standby_deliveries[3];
+    rx_mode[3] = RX_READY;
+    wait_delivered(3, 500);
+    if (standby_deliveries[3] - delivered_before != 9) begin
+      fail($sformatf("link 3 delivered %0d of 9 flits in standby", standby_deliveries[3] - delivered_before));
+    end
+
+    // a flit at the fabric port wakes the pair
+    tx_class_mask[1] = 3'b100;
+    tx_mode[1] = TX_HOLD;
+    link_cycles(10);
+    reg_read(ADDR_LINK_STATUS + 12'd4, value);
+    if (value[1:0] == 2'd0 && value[3] !== 1'b1) begin
+      fail($sformatf("link 1 in standby with a flit waiting reads LINK_STATUS %h", value));
+    end
+    wait_settled(200, 4000);
+    expect_widths(3, 0, 3, "woken by data");
+    link_cycles(50);
+    tx_mode[1] = TX_IDLE;
+    wait_delivered(0, 500);
+    send_burst(2, 3);
+    wait_delivered(3, 2000);
+    wait_settled(200, 4000);
+    expect_widths(3, 3, 3, "both woken");
+
+    // predictors choose standby when allowed
+    reg_write(ADDR_PRED_WINDOW, 32'h0);
+    reg_write(ADDR_CTRL, 32'h3);
+    link_cycles(256 * 16);
+    wait_settled(300, 3000);
+    expect_widths(0, 0, 0, "predictors choose standby");
+    expect_read(ADDR_SOCKET_STATUS, 32'h0, 32'h7F);
+    send_burst(4, 6);
+    wait_delivered(5, 3000);
+    reg_write(ADDR_CTRL, 32'h0);
+    for (int p = 0; p < LINKS / 2; p++) begin
+      send_burst(2 * p, 1);
+    end
+    wait_settled(300, 6000);
+    expect_widths(3, 3, 3, "all woken");
+    finish_traffic("standby");
+  endtask
+
+  task automatic test_random();
+    logic [31:0] value;
+    int choice;
+    start_up();
+    set_floor(16 * $urandom_range(0, 2));
+    min_check = 1'b1;
+
+    // round-robin egress with every class waiting
+    rx_mode[1] = RX_MASK;
+    rx_mask[1] = 3'b000;
+    send_burst(0, 30);
+    link_cycles(300);
+    round_robin_check[1] = 1'b1;
+    rx_mode[1] = RX_READY;
+    link_cycles(100);
+    round_robin_check[1] = 1'b0;
+
+    // seeded phases of traffic, errors, width requests and register reads
+    reg_write(ADDR_REPLAY_TIMEOUT, 32'(256 + $urandom_range(0, 256)));
+    reg_write(ADDR_NAK_REPEAT, 32'(128 + $urandom_range(0, 400)));
+    timeout_tally_exact = 1'b0;
+    for (int phase = 0; phase < 10; phase++) begin
+      for (int k = 0; k < link_count; k++) begin
+        choice = $urandom_range(0, 9);
+        tx_mode[k] = (choice < 2) ? TX_IDLE : (choice < 5) ? TX_SATURATE : (choice < 8) ? TX_RANDOM : TX_BURST;
+        tx_probability[k] = $urandom_range(10, 90);
+        tx_burst_left[k] = $urandom_range(1, 40);
+        tx_class_mask[k] = 3'($urandom_range(1, 7));
+        rx_mode[k] = ($urandom_range(0, 2) == 0) ? RX_READY : RX_RANDOM;
+        rx_probability[k] = $urandom_range(20, 100);
+        choice = $urandom_range(0, 3);
+        corrupt_percent[k] = (choice < 2) ? 0 : (choice == 2) ? 5 : 20;
+      end
+      if ($urandom_range(0, 3) == 0) begin
+        tx_mode[$urandom_range(0, LINKS - 1)] = TX_INVALID;
+      end
+      if ($urandom_range(0, 4) < 2) begin
+        choice = $urandom_range(0, 9);
+        request_width($urandom_range(0, LINKS - 1), (choice == 0) ? 0 : 1 + (choice % 3));
+      end
+      link_cycles(300 + $urandom_range(0, 300));
+      reg_read(ADDR_LINK_STATUS + 12'(4 * $urandom_range(0, LINKS - 1)), value);
+      reg_read(ADDR_SOCKET_STATUS, value);
+      link_cycles(300 + $urandom_range(0, 300));
+    end
+    for (int k = 0; k < link_count; k++) begin
+      corrupt_percent[k] = 0;
+    end
+    set_all_transmit(TX_IDLE);
+    link_cycles(200);
+    for (int p = 0; p < LINKS / 2; p++) begin
+      request_width(2 * p, 3);
+    end
+    wait_settled(300, 8000);
+    set_all_transmit(TX_RANDOM);
+    link_cycles(400);
+    finish_traffic("random");
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // run
+
+  task automatic init_state();
+    link_clk = 1'b0;
+    fab_clk = 1'b0;
+    link_rst_n = 1'b0;
+    fab_rst_n = 1'b0;
+    ahb_hsel = 1'b0;
+    ahb_hwrite = 1'b0;
+    ahb_haddr = '0;
+    ahb_htrans = 2'b00;
+    ahb_hsize = 3'd2;
+    ahb_hwdata = '0;
+    ahb_request = 1'b0;
+    ahb_now = 1'b0;
+    link_count = LINKS;
+    counter_count = COUNTERS;
+    cycle = 0;
+    fab_cycle = 0;
+    error_count = 0;
+    finishing = 1'b0;
+    started = 1'b0;
+    link_reset_active = 1'b0;
+    reset_window = 1'b1;
+    reset_cycle = 0;
+    release_cycle = 0;
+    reset_low_cycles = 0;
+    tally_exact = 1'b1;
+    last_lane_change = 0;
+    quiet_cycles = 0;
+    report_check = 1'b0;
+    latency_probe = 1'b0;
+    tx_latency_worst = 0;
+    tx_latency_samples = 0;
+    nak_latency_worst = 0;
+    nak_latency_samples = 0;
+    floor_value = 0;
+    floor_watch = 1'b0;
+    floor_armed = 1'b0;
+    min_check = 1'b0;
+    mismatch_limit = 1200;
+    ahb_monitor = 1'b0;
+    ahb_error_first = 1'b0;
+    ahb_link_waits_max = 0;
+    ahb_link_waits_min = 1000000;
+    throughput_worst = 0.0;
+    window_start_ns = 0.0;
+    window_end_ns = 0.0;
+    for (int k = 0; k < link_count; k++) begin
+      fab_tx_valid[k] = 1'b0;
+      fab_tx_payload[k] = '0;
+      fab_rx_ready[k] = 3'b000;
+      tx_mode[k] = TX_IDLE;
+      tx_burst_left[k] = 0;
+      tx_probability[k] = 50;
+      tx_class_mask[k] = 3'b111;
+      tx_last_class[k] = CLASSES - 1;
+      tx_serial[k] = 32'(k) << 28;
+      taken_now[k] = 1'b0;
+      last_take_cycle[k] = 0;
+      rx_mode[k] = RX_READY;
+      rx_probability[k] = 100;
+      rx_mask[k] = 3'b111;
+      round_robin_check[k] = 1'b0;
+      last_delivered_class[k] = 0;
+      standby_deliveries[k] = 0;
+      tx_lane_en_last[k] = 16'hFFFF;
+      tx_flit[k] = '0;
+      rx_flit[k] = '0;
+      tx_beats_needed[k] = 1;
+      rx_beats_needed[k] = 1;
+      tx_flit_first[k] = 0;
+      requests_sent[k] = 0;
+      acknowledges_sent[k] = 0;
+      refusals_sent[k] = 0;
+      corrupt_new_countdown[k] = 0;
+      corrupt_data_count[k] = 0;
+      corrupt_lcf_count[k] = 0;
+      corrupt_nak_count[k] = 0;
+      corrupt_percent[k] = 0;
+      corrupted[k] = 0;
+      nak_probe[k] = 1'b0;
+      nak_cycle[k] = 0;
+      nak_seq[k] = 8'd0;
+      replay_hold_start[k] = 0;
+      settled_lanes[k] = 16;
+      for (int i = 0; i < 8; i++) begin
+        ready_history[k][i] = 3'b000;
+      end
+      for (int i = 0; i < CHANNEL_DELAY; i++) begin
+        channel_valid[k][i] = 1'b0;
+        channel_data[k][i] = '0;
+        channel_lane_en[k][i] = 16'h0000;
+      end
+    end
+    for (int p = 0; p < LINKS / 2; p++) begin
+      mismatch_start[p] = 0;
+    end
+    reset_link_models();
+    clear_expectations();
+  endtask
+
+  function automatic int test_number(input string name);
+    case (name)
+      "workload":   return 0;
+      "regs":       return 1;
+      "coord":      return 2;
+      "link_reset": return 3;
+      "fab_reset":  return 4;
+      "standby":    return 5;
+      "random":     return 6;
+      default:      return -1;
+    endcase
+  endfunction
+
+  initial begin
+    if (!$value$plusargs("test=%s", test_name)) begin
+      test_name = "workload";
+    end
+    if (!$value$plusargs("seed=%d", seed)) begin
+      seed = 1;
+    end
+    if (!$value$plusargs("period_ns=%f", link_period_ns)) begin
+      link_period_ns = 1.0;
+    end
+    verbose = $test$plusargs("verbose");
+    void'($urandom(seed * 1000 + test_number(test_name)));
+
+    // the fabric clock is 0.37% slow and starts at a phase that differs between runs
+    fab_period_ns = 2.0 * link_period_ns * 1.0037;
+    fab_phase_ns = fab_period_ns * real'((7 * seed + 13 * test_number(test_name)) % 29 + 1) / 31.0;
+    watchdog_ns = 400000.0 * link_period_ns;
+    init_state();
+    $display("test %s, seed %0d, link clock %0.3f ns, fabric clock %0.4f ns from %0.3f ns", test_name, seed,
+             link_period_ns, fab_period_ns, fab_phase_ns);
+    if (crc16(240'h313233343536373839, 72) != 16'h29B1) begin
+      fail("CRC check value of 123456789 is wrong");
+    end
+
+    fork
+      forever #(link_period_ns / 2.0) link_clk = ~link_clk;
+      begin
+        #(fab_phase_ns);
+        forever #(fab_period_ns / 2.0) fab_clk = ~fab_clk;
+      end
+      begin
+        #(watchdog_ns);
+        fail("watchdog expired");
+        finish_run();
+      end
+    join_none
+
+    case (test_name)
+      "workload":   test_workload();
+      "regs":       test_regs();
+      "coord":      test_coord();
+      "link_reset": test_link_reset();
+      "fab_reset":  test_fab_reset();
+      "standby":    test_standby();
+      "random":     test_random();
+      default:      fail($sformatf("unknown test %s", test_name));
+    endcase
+    finish_run();
+  end
+
+endmodule
