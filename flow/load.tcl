@@ -39,12 +39,18 @@ set tech [ord::get_db_tech]
 # A constraint that names nothing only warns in the timer, so the read is
 # captured and any warning stops the stage. The kit's fast views differ from
 # the slow ones in a few arcs (STA-1122), which is let through.
-set SIGNOFF_MODE flow
-tee -variable sdc_log [list read_sdc $::env(PNR_SDC)]
-foreach line [split $sdc_log "\n"] {
-  if {[regexp -nocase {^\[?(warning|error)} $line] && ![string match {*STA-1122*} $line]} {
-    error "constraints: $line"
+proc read_constraints {} {
+  tee -variable sdc_log [list read_sdc $::env(PNR_SDC)]
+  foreach line [split $sdc_log "\n"] {
+    if {[regexp -nocase {^\[?(warning|error)} $line] && ![string match {*STA-1122*} $line]} {
+      error "constraints: $line"
+    }
   }
+}
+set SIGNOFF_MODE flow
+read_constraints
+if {[info exists clock_tree_built] && $clock_tree_built} {
+  set_propagated_clock [all_clocks]
 }
 
 # Wires and cells

@@ -56,6 +56,20 @@ set place_density 0.60
 set place_setup_margin 80
 set port_buffer BUFx2_ASAP7_75t_R
 
+# Clock tree
+# The SRAM clock pins lead the registers by 60 ps, which meets the SRAMs'
+# input hold by skew and gives the read paths the same time.
+set cts_root_buffer BUFx12_ASAP7_75t_R
+set cts_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R}
+set cts_max_skew 25
+set cts_setup_margin 50
+set hold_margin 6
+set early_clock_macros [list $replay_macro $receive_macro]
+set early_clock_pins {rclk wclk}
+set early_clock_lead 60
+set early_clock_buffer BUFx8_ASAP7_75t_R
+set early_clock_candidates 16
+
 # Routing
 # The signal layers come from the technology set-up. Clock nets keep off the
 # crowded lower layers.

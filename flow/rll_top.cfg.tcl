@@ -47,6 +47,18 @@ set place_density 0.60
 set place_setup_margin 80
 set port_buffer BUFx2_ASAP7_75t_R
 
+# Clock tree
+set cts_root_buffer BUFx12_ASAP7_75t_R
+set cts_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R}
+set cts_max_skew 25
+set cts_setup_margin 50
+set hold_margin 0
+set early_clock_macros {}
+set early_clock_pins {}
+set early_clock_lead 0
+set early_clock_buffer {}
+set early_clock_candidates 0
+
 # Routing
 set clock_layers M4-M7
 

@@ -1,0 +1,168 @@
+# Clock tree, the early SRAM clock, and repair behind the tree
+
+source $::env(FLOW_DIR)/load.tcl
+set reports $::env(PNR_REPORTS)
+
+# Late arrival of a clock at a pin, at the slow corner
+proc late_arrival {pin} {
+  with_output_to_variable text {report_arrival -scene slow -digits 3 $pin}
+  if {![regexp {\(\S+ \^\) r [-0-9.]+:([-0-9.]+)} $text -> late]} {
+    error "cts: no clock arrival at [get_full_name $pin]"
+  }
+  return $late
+}
+
+# Tree wires
+# The tree is routed on M5 and above, whose resistance is well under the
+# platform's figure for clock wires.
+set_wire_rc -clock -layer M5
+
+# Early clock pins
+# The tree builder would balance the SRAM clock pins with the registers. They
+# are taken off the clock net here and hung on the tree once it is built. The
+# latency that the constraints give them before the tree goes, so that their
+# arrival is the tree's.
+set early_pins {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] in $early_clock_macros} {
+    foreach pin $early_clock_pins {
+      set iterm [$inst findITerm $pin]
+      lappend early_pins $iterm
+      $iterm disconnect
+      unset_clock_latency [get_pins [$inst getName]/$pin]
+    }
+  }
+}
+
+# Tree
+clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers -max_skew $cts_max_skew
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Register latency
+proc register_latency {} {
+  set latencies {}
+  foreach pin [all_registers -edge_triggered -clock_pins] {
+    set inst [$::block findInst [get_full_name [get_cells -of_objects $pin]]]
+    if {![[$inst getMaster] isBlock]} {
+      lappend latencies [late_arrival $pin]
+    }
+  }
+  expr {[tcl::mathop::+ {*}$latencies] / [llength $latencies]}
+}
+set register_latency [register_latency]
+puts [format "cts: mean register clock latency %.1f ps at the slow corner" $register_latency]
+
+# Early clock taps
+# Each SRAM gets a clock buffer of its own beside its clock pins, since the two
+# pins load a tree net as much as a hundred flops do. The tree nets that lead
+# the registers by one to three times the wanted lead are candidates, and of
+# the nearest of them the buffer takes the one that makes its SRAM lead the
+# registers' mean by closest to the wanted lead. The read data then gains that
+# time, and the SRAMs' input hold is met by the skew.
+set drivers {}
+foreach inst [$block getInsts] {
+  if {[string match clkbuf* [$inst getName]]} {
+    set output [get_pins [$inst getName]/Y]
+    set lead [expr {$register_latency - [late_arrival $output]}]
+    if {$lead > $early_clock_lead && $lead < 3 * $early_clock_lead} {
+      set box [$inst getBBox]
+      lappend drivers [list [[$inst findITerm Y] getNet] [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
+  }
+}
+set early_buffer_master [[ord::get_db] findMaster $early_clock_buffer]
+set halo_y [expr {round([lindex $macro_halo 1] * [$block getDbUnitsPerMicron])}]
+set early_buffers {}
+set index 0
+foreach {read_pin write_pin} $early_pins {
+  set buffer [odb::dbInst_create $block $early_buffer_master early_clock_$index]
+  set net [odb::dbNet_create $block early_clock_$index]
+  [$buffer findITerm Y] connect $net
+  $read_pin connect $net
+  $write_pin connect $net
+
+  # The buffer stands in the row just past the macro's end that holds the
+  # clock pins, level with them.
+  set macro [[$read_pin getInst] getBBox]
+  lassign [$read_pin getAvgXY] ok pin_x pin_y
+  if {$pin_y > ([$macro yMin] + [$macro yMax]) / 2} {
+    set buffer_y [expr {[$macro yMax] + $halo_y}]
+  } else {
+    set buffer_y [expr {[$macro yMin] - $halo_y - [$early_buffer_master getHeight]}]
+  }
+  $buffer setLocation $pin_x $buffer_y
+  $buffer setPlacementStatus PLACED
+  lappend early_buffers $buffer $read_pin
+  incr index
+}
+global_connect
+join_regions
+detailed_placement
+
+foreach {buffer read_pin} $early_buffers {
+  set box [$buffer getBBox]
+  set buffer_x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set buffer_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set input [$buffer findITerm A]
+  set sram_pin [get_pins [[$read_pin getInst] getName]/[[$read_pin getMTerm] getName]]
+  set nearby [lsort -real -index 0 [lmap driver $drivers {
+    lassign $driver tap x y
+    list [expr {abs($x - $buffer_x) + abs($y - $buffer_y)}] $tap
+  }]]
+  set best ""
+  set best_error 1e9
+  foreach candidate [lrange $nearby 0 [expr {$early_clock_candidates - 1}]] {
+    $input connect [lindex $candidate 1]
+    estimate_parasitics -placement
+    set error [expr {abs($register_latency - [late_arrival $sram_pin] - $early_clock_lead)}]
+    if {$error < $best_error} {
+      set best [lindex $candidate 1]
+      set best_error $error
+    }
+    $input disconnect
+  }
+  $input connect $best
+  puts [format "cts: %s taps %s, %.1f ps off the lead" [$buffer getName] [$best getName] $best_error]
+  set_dont_touch [get_cells [$buffer getName]]
+}
+global_connect
+join_regions
+estimate_parasitics -placement
+
+# Constraints behind the tree
+# Read again, the constraints take the port budgets from the mean register
+# arrival.
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Repair
+repair_timing -setup -setup_margin $cts_setup_margin
+repair_timing -hold -hold_margin $hold_margin
+join_regions
+detailed_placement
+check_placement -verbose
+global_connect
+
+save_stage
+
+# Reports
+estimate_parasitics -placement
+set register_latency [register_latency]
+puts [format "cts: mean register clock latency %.1f ps at the slow corner after repair" $register_latency]
+foreach iterm $early_pins {
+  set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+  puts [format "cts: %-48s leads the registers by %.1f ps" [get_full_name $pin] [expr {$register_latency - [late_arrival $pin]}]]
+}
+tee -file $reports/cts_tree.rpt {report_cts}
+tee -append -file $reports/cts_tree.rpt {report_clock_skew}
+tee -append -file $reports/cts_tree.rpt {report_clock_skew -hold}
+tee -file $reports/cts_timing.rpt {report_checks -path_delay max -group_path_count 20 -format full_clock_expanded}
+tee -append -file $reports/cts_timing.rpt {report_checks -path_delay min -group_path_count 20 -format full_clock_expanded}
+tee -file $reports/cts_summary.rpt {report_worst_slack -max}
+tee -append -file $reports/cts_summary.rpt {report_worst_slack -min}
+tee -append -file $reports/cts_summary.rpt {report_tns}
+tee -append -file $reports/cts_summary.rpt {report_design_area}
+tee -append -file $reports/cts_summary.rpt {report_check_types -max_slew -max_capacitance -max_fanout -violators}
