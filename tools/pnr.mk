@@ -16,16 +16,18 @@ PNR_TOP_NETLIST ?= build/synth/rll_top/synth.v
 PNR_TOP_SDC ?= constraints/rll_top.sdc
 PNR_TOP_DIR ?= $(PNR_BUILD)/rll_top
 
-PNR_STAGES := 1_floorplan 2_pdn 3_scan 4_stitch 5_place
+PNR_STAGES := 1_floorplan 2_pdn 3_scan 4_stitch 5_place 6_cts
 pnr_script_1_floorplan := flow/floorplan.tcl
 pnr_script_2_pdn := flow/pdn.tcl
 pnr_script_3_scan := flow/scan_swap.tcl
 pnr_script_4_stitch := flow/scan_stitch.tcl
 pnr_script_5_place := flow/place.tcl
+pnr_script_6_cts := flow/cts.tcl
 pnr_previous_2_pdn := 1_floorplan
 pnr_previous_3_scan := 2_pdn
 pnr_previous_4_stitch := 3_scan
 pnr_previous_5_place := 4_stitch
+pnr_previous_6_cts := 5_place
 
 # Each stage reads the database of the one before and writes its own, so make
 # restarts from the first stage whose inputs changed.
@@ -58,20 +60,22 @@ $(PNR_LINK_VIEWS)/rll_link.lef: $(PNR_LINK_DIR)/5_place.odb flow/views.tcl
 	  $(LAYPNR) -exit flow/views.tcl > $(PNR_LINK_DIR)/views.log 2>&1 \
 	  || { grep -E '^(Error|\[ERROR)' $(PNR_LINK_DIR)/views.log; exit 1; }
 
-.PHONY: pnr-link-floorplan pnr-link-pdn pnr-link-scan pnr-link-stitch pnr-link-place pnr-link-views pnr-link-picture
+.PHONY: pnr-link-floorplan pnr-link-pdn pnr-link-scan pnr-link-stitch pnr-link-place pnr-link-cts pnr-link-views pnr-link-picture
 pnr-link-floorplan: $(PNR_LINK_DIR)/1_floorplan.odb
 pnr-link-pdn: $(PNR_LINK_DIR)/2_pdn.odb
 pnr-link-scan: $(PNR_LINK_DIR)/3_scan.odb
 pnr-link-stitch: $(PNR_LINK_DIR)/4_stitch.odb
 pnr-link-place: $(PNR_LINK_DIR)/5_place.odb
+pnr-link-cts: $(PNR_LINK_DIR)/6_cts.odb
 pnr-link-views: $(PNR_LINK_VIEWS)/rll_link.lef
 
-.PHONY: pnr-top-floorplan pnr-top-pdn pnr-top-scan pnr-top-stitch pnr-top-place
+.PHONY: pnr-top-floorplan pnr-top-pdn pnr-top-scan pnr-top-stitch pnr-top-place pnr-top-cts
 pnr-top-floorplan: $(PNR_TOP_DIR)/1_floorplan.odb
 pnr-top-pdn: $(PNR_TOP_DIR)/2_pdn.odb
 pnr-top-scan: $(PNR_TOP_DIR)/3_scan.odb
 pnr-top-stitch: $(PNR_TOP_DIR)/4_stitch.odb
 pnr-top-place: $(PNR_TOP_DIR)/5_place.odb
+pnr-top-cts: $(PNR_TOP_DIR)/6_cts.odb
 
 # Restart from a named stage, as in make pnr-link-from-3_scan
 pnr-link-from-%:
