@@ -6,7 +6,7 @@
 module rll_link
   import rll_pkg::*;
 #(
-  parameter int STAGE_DEPTH = 4
+  parameter int STAGE_DEPTH = 2
 ) (
   input  logic                    link_clk,
   input  logic                    rst_n,
