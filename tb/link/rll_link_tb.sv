@@ -311,7 +311,7 @@ module rll_link_tb;
   endtask
 
   task automatic wait_quiet(input int unsigned clocks, input int unsigned limit);
-    `WAIT_UNTIL(now > mon_last_flit_edge + clocks && far_unacked == 0 && far_rx_buffered == 0,
+    `WAIT_UNTIL(now > mon_last_activity_edge + clocks && far_unacked == 0 && far_rx_buffered == 0,
                 limit, "link did not go quiet")
   endtask
 
@@ -378,6 +378,7 @@ module rll_link_tb;
   // ends every run: drain, compare counts, idle check, scoreboard
   task automatic finish_run(input bit compare_events);
     int unsigned flits;
+    int unsigned lcfs;
     stop_traffic();
     chan_random_per_10k[0] = 0;
     chan_random_per_10k[1] = 0;
@@ -396,11 +397,13 @@ module rll_link_tb;
                           sb_pending(DIR_TO_FAR), sb_pending(DIR_TO_DUT)))
     wait_quiet(200, 6000);
 
-    // an idle transmitter sends nothing
+    // an idle transmitter sends refresh LCFs alone, one every cfg_width_repeat clocks
     flits = mon_flits;
-    step(300);
-    check(mon_flits == flits, $sformatf("DUT sent %0d flits while idle, the last %s", mon_flits - flits,
-                                        mon_last_flit));
+    lcfs = mon_lcfs;
+    step(3 * cfg_width_repeat);
+    check(mon_flits - flits == mon_lcfs - lcfs && mon_lcfs - lcfs >= 2 && mon_lcfs - lcfs <= 4,
+          $sformatf("DUT sent %0d flits, %0d of them LCFs, in %0d idle clocks, the last %s",
+                    mon_flits - flits, mon_lcfs - lcfs, 3 * cfg_width_repeat, mon_last_flit));
 
     if (compare_events) begin
       check(ev_counts[0] == mon_first_sends, $sformatf("ev_tx_data counted %0d, %0d first sends seen",
@@ -533,30 +536,38 @@ module rll_link_tb;
   int unsigned nak_half_loaded;
   int unsigned nak_quarter_loaded;
 
-  // one flit into a quiet DUT, from the take to the first beat on the lanes
+  // One flit into a quiet DUT, from the take to the first beat on the lanes. A sample
+  // that meets a refresh LCF is taken again, since the bound is without contention.
   task automatic tx_sample(input string label, input bit wait_idle);
     int unsigned takes;
     int unsigned taken;
     int unsigned latency;
     logic [7:0]  seq;
-    if (wait_idle) begin
-      wait_quiet(64, 4000);
+    for (int attempt = 0; attempt < 3; attempt++) begin
+      if (wait_idle || attempt > 0) begin
+        wait_quiet(64, 4000);
+      end
+      seq = take_next_seq;
+      mon_data_edge[seq] = 0;
+      takes = fab_takes;
+      present_flits(1, 3'b111);
+      `WAIT_UNTIL(fab_takes != takes, 2000, "latency flit was not taken")
+      taken = fab_last_take_edge;
+      `WAIT_UNTIL(mon_data_edge[seq] != 0, 200, "latency flit was not sent")
+      latency = mon_data_edge[seq] - taken;
+      if (mon_plain_lcf_edge < taken || mon_plain_lcf_edge > mon_data_edge[seq]) begin
+        break;
+      end
+      $display("tx latency %s: %0d clocks behind an LCF, sampled again", label, latency);
     end
-    seq = take_next_seq;
-    mon_data_edge[seq] = 0;
-    takes = fab_takes;
-    present_flits(1, 3'b111);
-    `WAIT_UNTIL(fab_takes != takes, 2000, "latency flit was not taken")
-    taken = fab_last_take_edge;
-    `WAIT_UNTIL(mon_data_edge[seq] != 0, 200, "latency flit was not sent")
-    latency = mon_data_edge[seq] - taken;
     $display("tx latency %s: %0d clocks", label, latency);
     if (latency > tx_worst) begin
       tx_worst = latency;
     end
   endtask
 
-  // a corrupted data flit makes the far end NAK; from the NAK's last beat to the replay
+  // A corrupted data flit makes the far end NAK; from the NAK's last beat to the replay. An
+  // idle sample that meets a refresh LCF is taken again.
   task automatic nak_sample(input string label, input bit loaded, output int unsigned latency);
     int unsigned naks;
     int unsigned capture;
@@ -565,19 +576,25 @@ module rll_link_tb;
       set_traffic(100, 100, 3'b111, 3'b111);
       step(300);
     end
-    else begin
-      wait_quiet(64, 4000);
+    for (int attempt = 0; attempt < 3; attempt++) begin
+      if (!loaded) begin
+        wait_quiet(64, 4000);
+      end
+      naks = ref_nak_count;
+      hit(0, HIT_DATA, ACT_CORRUPT);
+      if (!loaded) begin
+        present_flits(2, 3'b111);
+      end
+      `WAIT_UNTIL(ref_nak_count != naks, 3000, "no NAK reached the DUT")
+      capture = ref_nak_edge;
+      nak_seq = ref_nak_seq;
+      `WAIT_UNTIL(mon_data_edge[nak_seq] > capture, 300, "DUT did not replay after the NAK")
+      latency = mon_data_edge[nak_seq] - capture;
+      if (loaded || mon_plain_lcf_edge < capture || mon_plain_lcf_edge >= mon_data_edge[nak_seq]) begin
+        break;
+      end
+      $display("NAK replay %s: %0d clocks behind an LCF, sampled again", label, latency);
     end
-    naks = ref_nak_count;
-    hit(0, HIT_DATA, ACT_CORRUPT);
-    if (!loaded) begin
-      present_flits(2, 3'b111);
-    end
-    `WAIT_UNTIL(ref_nak_count != naks, 3000, "no NAK reached the DUT")
-    capture = ref_nak_edge;
-    nak_seq = ref_nak_seq;
-    `WAIT_UNTIL(mon_data_edge[nak_seq] > capture, 300, "DUT did not replay after the NAK")
-    latency = mon_data_edge[nak_seq] - capture;
     $display("NAK replay %s: %0d clocks (seq %0d)", label, latency, nak_seq);
     if (loaded) begin
       stop_traffic();

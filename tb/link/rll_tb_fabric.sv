@@ -340,6 +340,9 @@ module rll_tb_fabric (
       if (fab_tx_ready != '0 && !ref_running && now > dut_release_edge + 2) begin
         fail("DUT fab_tx_ready high during initialisation");
       end
+      if (fab_tx_ready != '0 && !ref_heard && now > dut_release_edge + 2) begin
+        fail("DUT fab_tx_ready high before it received a flit without an init message");
+      end
       if (fab_tx_ready != '0 && phy_tx_lane_en == 16'h0000 && previous_lane_en == 16'h0000) begin
         fail("DUT fab_tx_ready high in standby");
       end

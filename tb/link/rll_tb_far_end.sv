@@ -86,6 +86,21 @@ module rll_tb_far_end (
   logic [15:0]  last_rx_lane_en;
   int unsigned  dut_requests_seen;
 
+  // tags of the own requests and the last answer given
+  logic         own_tag;
+  logic         request_tag;
+  logic         message_tag;
+  logic         respond_tag;
+  bit           answered_known;
+  logic         answered_tag;
+  logic [2:0]   answered_message;
+  logic [1:0]   answered_value;
+
+  // port opening and refresh
+  bit           heard;
+  bit           hello_pending;
+  int unsigned  refresh_timer;
+
   // reset of the DUT seen while running
   bit           reset_pending;
 
@@ -138,10 +153,21 @@ module rll_tb_far_end (
     repeat_timer = 0;
     delay_timer = 0;
     reset_pending = 0;
+    message_tag = 0;
+    respond_tag = 0;
+    answered_known = 0;
+    answered_tag = 0;
+    answered_message = WIDTH_NONE;
+    answered_value = 0;
+    heard = 0;
+    hello_pending = 0;
+    refresh_timer = 0;
   endtask
 
   task automatic own_reset();
     clear_state();
+    own_tag = 0;
+    request_tag = 0;
     init_request_pending = 1;
     init_answer_pending = 0;
     init_timer = 0;
@@ -158,12 +184,13 @@ module rll_tb_far_end (
     dut_requests_seen = mon_width_requests;
   endtask
 
-  function automatic bit draining();
-    return wstate == W_REQUEST_DRAIN || wstate == W_RESPOND_DRAIN;
+  // A requester waits for its acks only, a responder also for its returns to be reported.
+  function automatic bit acked();
+    return oldest == next_seq && send_seq == next_seq;
   endfunction
 
-  function automatic bit drained();
-    return oldest == next_seq && send_seq == next_seq && unreported == 0;
+  function automatic bit responder_drained();
+    return acked() && unreported == 0;
   endfunction
 
   function automatic bit lcf_needed();
@@ -173,9 +200,10 @@ module rll_tb_far_end (
     if (reset_pending) begin
       return 0;
     end
-    return nak_pending || width_message != WIDTH_NONE || init_answer_pending || unreported >= 16
+    return nak_pending || width_message != WIDTH_NONE || init_answer_pending || hello_pending
+           || unreported >= 16
            || (report_wait >= 32 * beats_of(width) && (unreported > 0 || ack_reported != rx_ack))
-           || (draining() && unreported > 0);
+           || (wstate == W_RESPOND_DRAIN && unreported > 0) || refresh_timer >= cfg_width_repeat;
   endfunction
 
   // acks and NAKs
@@ -230,10 +258,11 @@ module rll_tb_far_end (
     end
   endtask
 
-  task automatic send_width(input logic [2:0] message, input logic [1:0] value);
-    note($sformatf("far end sends width message %0d value %0d", message, value));
+  task automatic send_width(input logic [2:0] message, input logic [1:0] value, input logic tag);
+    note($sformatf("far end sends width message %0d value %0d tag %0d", message, value, tag));
     width_message = message;
     width_value = value;
+    message_tag = tag;
     if (message == WIDTH_ACK) begin
       far_acks_sent++;
     end
@@ -243,6 +272,15 @@ module rll_tb_far_end (
     if (message == WIDTH_REQUEST) begin
       far_requests_sent++;
     end
+  endtask
+
+  // an answer, kept for a repeat of the same request
+  task automatic answer(input logic [2:0] message, input logic [1:0] value, input logic tag);
+    send_width(message, value, tag);
+    answered_known = 1;
+    answered_tag = tag;
+    answered_message = message;
+    answered_value = value;
   endtask
 
   // An answer ends the request, and a repeat not yet sent is dropped.
@@ -266,23 +304,33 @@ module rll_tb_far_end (
     drain_timer = 0;
   endtask
 
-  task automatic respond(input logic [1:0] requested);
+  task automatic respond(input logic [1:0] requested, input logic tag);
     logic [1:0] agreed;
-    note($sformatf("far end receives request %0d in state %0d at width %0d", requested, wstate, width));
+    note($sformatf("far end receives request %0d tag %0d in state %0d at width %0d", requested, tag,
+                   wstate, width));
     far_requests_received++;
     if (reset_pending) begin
+      return;
+    end
+
+    // a repeat gets the same answer
+    if (answered_known && tag == answered_tag) begin
+      send_width(answered_message, answered_value, tag);
+      return;
+    end
+    if (wstate == W_RESPOND_DRAIN) begin
       return;
     end
 
     // both ends asked: take the wider request
     if (wstate == W_REQUEST_WAIT) begin
       agreed = wider(requested, target);
-      send_width(WIDTH_ACK, agreed);
+      end_request();
+      answer(WIDTH_ACK, agreed, tag);
       if (agreed != width) begin
         switch_after_lcf = 1;
         switch_to = agreed;
       end
-      wstate = W_IDLE;
       return;
     end
     if (wstate == W_REQUEST_DRAIN) begin
@@ -291,11 +339,12 @@ module rll_tb_far_end (
 
     agreed = wider(requested, far_min_width);
     if (agreed == width && !switch_pending && !switch_after_lcf) begin
-      send_width(WIDTH_ACK, agreed);
+      answer(WIDTH_ACK, agreed, tag);
     end
-    else if (wstate != W_RESPOND_DRAIN && !switch_pending && !switch_after_lcf) begin
+    else if (!switch_pending && !switch_after_lcf) begin
       wstate = W_RESPOND_DRAIN;
       target = agreed;
+      respond_tag = tag;
       drain_timer = 0;
       delay_timer = far_resp_delay;
     end
@@ -304,12 +353,14 @@ module rll_tb_far_end (
   task automatic width_control();
     case (wstate)
       W_REQUEST_DRAIN: begin
-        if (drained()) begin
+        if (acked()) begin
           // A request from standby goes out at the requested width.
           if (width == WIDTH_STANDBY) begin
             begin_switch(target);
           end
-          send_width(WIDTH_REQUEST, target);
+          own_tag = !own_tag;
+          request_tag = own_tag;
+          send_width(WIDTH_REQUEST, target, request_tag);
           wstate = W_REQUEST_WAIT;
           repeat_timer = 0;
         end
@@ -326,13 +377,13 @@ module rll_tb_far_end (
         repeat_timer++;
         if (repeat_timer >= cfg_width_repeat) begin
           repeat_timer = 0;
-          send_width(WIDTH_REQUEST, target);
+          send_width(WIDTH_REQUEST, target, request_tag);
         end
       end
       W_RESPOND_DRAIN: begin
-        if (drained()) begin
+        if (responder_drained()) begin
           if (target == WIDTH_STANDBY && buffer_count > 0) begin
-            send_width(WIDTH_REFUSE, width);
+            answer(WIDTH_REFUSE, width, respond_tag);
             wstate = W_IDLE;
           end
           else if (delay_timer > 0) begin
@@ -346,14 +397,14 @@ module rll_tb_far_end (
               switch_after_lcf = 1;
               switch_to = target;
             end
-            send_width(WIDTH_ACK, target);
+            answer(WIDTH_ACK, target, respond_tag);
             wstate = W_IDLE;
           end
         end
         else begin
           drain_timer++;
           if (drain_timer > cfg_drain_timeout) begin
-            send_width(WIDTH_REFUSE, width);
+            answer(WIDTH_REFUSE, width, respond_tag);
             wstate = W_IDLE;
           end
         end
@@ -370,9 +421,20 @@ module rll_tb_far_end (
       return;
     end
     flit = received.flit;
+
+    // the first plain flit opens the fabric port
+    if (!heard && received.crc_ok && (received.kind == RX_ACCEPT || received.kind == RX_DUPLICATE
+                                      || received.kind == RX_AHEAD || received.kind == RX_LCF)) begin
+      heard = 1;
+      hello_pending = 1;
+    end
+
     case (received.kind)
       RX_CRC_ERROR: begin
         far_crc_errors++;
+      end
+      RX_INIT_ANSWER: begin
+        hello_pending = 1;
       end
       RX_INIT_REQUEST: begin
         if (received.far_reset) begin
@@ -405,20 +467,21 @@ module rll_tb_far_end (
           take_nak(lcf_nak_seq(flit));
         end
         case (lcf_width_message(flit))
-          WIDTH_REQUEST: respond(lcf_width_value(flit));
+          WIDTH_REQUEST: respond(lcf_width_value(flit), lcf_width_tag(flit));
           WIDTH_ACK: begin
-            note($sformatf("far end receives ack %0d in state %0d", lcf_width_value(flit), wstate));
+            note($sformatf("far end receives ack %0d tag %0d in state %0d", lcf_width_value(flit),
+                           lcf_width_tag(flit), wstate));
             far_acks_received++;
             far_last_ack_width = lcf_width_value(flit);
-            if (wstate == W_REQUEST_WAIT) begin
+            if (wstate == W_REQUEST_WAIT && lcf_width_tag(flit) == request_tag) begin
               begin_switch(lcf_width_value(flit));
               end_request();
             end
           end
           WIDTH_REFUSE: begin
-            note($sformatf("far end receives refuse in state %0d", wstate));
+            note($sformatf("far end receives refuse tag %0d in state %0d", lcf_width_tag(flit), wstate));
             far_refuses_received++;
-            if (wstate == W_REQUEST_WAIT) begin
+            if (wstate == W_REQUEST_WAIT && lcf_width_tag(flit) == request_tag) begin
               end_request();
             end
           end
@@ -464,6 +527,9 @@ module rll_tb_far_end (
         init_timer = 0;
         init_request_pending = 1;
       end
+    end
+    if (rx_running && !reset_pending && width != WIDTH_STANDBY) begin
+      refresh_timer++;
     end
     if (unreported > 0 || ack_reported != rx_ack) begin
       report_wait++;
@@ -524,8 +590,8 @@ module rll_tb_far_end (
   endfunction
 
   function automatic bit may_take();
-    return rx_running && !reset_pending && wstate == W_IDLE && !switch_pending && !switch_after_lcf
-           && far_src_enable && send_seq == next_seq;
+    return rx_running && heard && !reset_pending && wstate == W_IDLE && !switch_pending
+           && !switch_after_lcf && far_src_enable && send_seq == next_seq;
   endfunction
 
   task automatic start_flit(input logic [255:0] flit);
@@ -561,18 +627,28 @@ module rll_tb_far_end (
             init = INIT_REQUEST;
             init_request_pending = 0;
           end
-          nak = nak_pending && rx_running;
-          start_flit(make_lcf(rx_ack, send_seq, init, width_value, width_message, nak, rx_expected,
-                              delivered_count[2], delivered_count[1], delivered_count[0]));
-          if (switch_after_lcf && width_message == WIDTH_ACK) begin
-            switch_after_lcf = 0;
-            switch_pending = 1;
+          // An init LCF carries no other message and reports nothing.
+          if (init != INIT_NONE) begin
+            start_flit(make_lcf(rx_ack, send_seq, init, 2'd0, WIDTH_NONE, 1'b0, 1'b0, 8'd0,
+                                delivered_count[2], delivered_count[1], delivered_count[0]));
           end
-          nak_pending = 0;
-          width_message = WIDTH_NONE;
-          unreported = 0;
-          report_wait = 0;
-          ack_reported = rx_ack;
+          else begin
+            nak = nak_pending && rx_running;
+            start_flit(make_lcf(rx_ack, send_seq, init, width_value, width_message, message_tag, nak,
+                                rx_expected, delivered_count[2], delivered_count[1],
+                                delivered_count[0]));
+            if (switch_after_lcf && width_message == WIDTH_ACK) begin
+              switch_after_lcf = 0;
+              switch_pending = 1;
+            end
+            nak_pending = 0;
+            width_message = WIDTH_NONE;
+            hello_pending = 0;
+            unreported = 0;
+            report_wait = 0;
+            refresh_timer = 0;
+            ack_reported = rx_ack;
+          end
           far_lcfs_sent++;
           chosen = 1;
         end

@@ -169,6 +169,8 @@ package rll_tb_pkg;
   logic [7:0]  ref_expected_history [HISTORY];
   bit          ref_nak_history [HISTORY];
   bit          ref_running;
+  bit          ref_heard;
+  int unsigned ref_heard_edge;
   int unsigned ref_crc_errors;
   int unsigned ref_accepts;
   int unsigned ref_answer_edge;
@@ -199,6 +201,9 @@ package rll_tb_pkg;
   int unsigned mon_width_change_edge;
   int unsigned mon_old_flits;
   int unsigned mon_init_answer_edge;
+  int unsigned mon_plain_lcf_edge;
+  int unsigned mon_last_activity_edge;
+  int unsigned mon_data_flits;
   logic [1:0]  mon_width;
   int unsigned mon_last_flit_edge;
   string       mon_last_flit;
@@ -345,7 +350,8 @@ package rll_tb_pkg;
 
   function automatic logic [255:0] make_lcf(input logic [7:0] ack, input logic [7:0] seq,
                                             input logic [1:0] init, input logic [1:0] width_value,
-                                            input logic [2:0] width_message, input logic nak,
+                                            input logic [2:0] width_message, input logic width_tag,
+                                            input logic nak,
                                             input logic [7:0] nak_seq, input logic [7:0] count2,
                                             input logic [7:0] count1, input logic [7:0] count0);
     logic [239:0] body;
@@ -353,6 +359,7 @@ package rll_tb_pkg;
     body[239:232] = ack;
     body[231:224] = seq;
     body[223:222] = 2'd3;
+    body[40] = width_tag;
     body[39:38] = init;
     body[37:36] = width_value;
     body[35:33] = width_message;
@@ -391,6 +398,10 @@ package rll_tb_pkg;
 
   function automatic logic [2:0] lcf_width_message(input logic [255:0] flit);
     return flit[35:33];
+  endfunction
+
+  function automatic logic lcf_width_tag(input logic [255:0] flit);
+    return flit[40];
   endfunction
 
   function automatic bit lcf_nak(input logic [255:0] flit);

@@ -193,7 +193,10 @@ module rll_tb_receiver (
       end
       else begin
         event_now.kind = RX_LCF;
-        if (seq_ahead(flit_seq(flit), state_expected)) begin
+        if (flit_seq(flit) == state_expected) begin
+          state_nak = 0;
+        end
+        else if (seq_ahead(flit_seq(flit), state_expected)) begin
           start_nak(event_now, due);
         end
       end

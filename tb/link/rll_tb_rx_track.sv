@@ -73,6 +73,7 @@ module rll_tb_rx_track (
     flit = rx_event.flit;
 
     if (dut_reset) begin
+      ref_heard = 0;
       clear_counts();
       dut_oldest = 0;
       for (int c = 0; c < 3; c++) begin
@@ -80,6 +81,15 @@ module rll_tb_rx_track (
       end
     end
     else if (rx_event.valid) begin
+
+      // a plain flit opens the fabric port after initialisation
+      if (!ref_heard && rx_event.crc_ok && running
+          && (rx_event.kind == RX_ACCEPT || rx_event.kind == RX_DUPLICATE
+              || rx_event.kind == RX_AHEAD || rx_event.kind == RX_LCF)) begin
+        ref_heard = 1;
+        ref_heard_edge = capture;
+      end
+
       case (rx_event.kind)
         RX_CRC_ERROR: begin
           ref_crc_errors++;

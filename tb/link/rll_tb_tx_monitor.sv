@@ -31,6 +31,15 @@ module rll_tb_tx_monitor (
   bit           nak_failed;
   int unsigned  last_nak_sent_edge;
   bit           in_reset;
+  logic [23:0]  last_counts;
+  bit           request_tag_known;
+  logic         request_tag;
+  int unsigned  request_grant;
+  int unsigned  answers_seen;
+  int unsigned  hello_due;
+  int unsigned  hello_from;
+  int unsigned  heard_seen;
+  int unsigned  refresh_failed;
 
   initial begin
     assembly = '0;
@@ -51,6 +60,15 @@ module rll_tb_tx_monitor (
     nak_failed = 0;
     last_nak_sent_edge = 0;
     in_reset = 0;
+    last_counts = 0;
+    request_tag_known = 0;
+    request_tag = 0;
+    request_grant = 0;
+    answers_seen = 0;
+    hello_due = 0;
+    hello_from = 0;
+    heard_seen = 0;
+    refresh_failed = 0;
   end
 
   function automatic logic [255:0] lane_mask(input logic [15:0] lane_en);
@@ -103,6 +121,7 @@ module rll_tb_tx_monitor (
   task automatic check_data(input logic [255:0] flit, input int unsigned shown);
     logic [7:0] seq;
     seq = flit_seq(flit);
+    mon_last_activity_edge = shown;
     if (flit[223:0] == take_payload[seq] && take_valid[seq]) begin
       if (seq == next_new) begin
         mon_first_sends++;
@@ -110,7 +129,11 @@ module rll_tb_tx_monitor (
       end
       else if (seq_behind(seq, next_new)) begin
         mon_replays++;
-        if (seq != 8'(last_data_seq + 8'd1) && !seq_behind(seq, 8'(last_data_seq + 8'd1))) begin
+        // A forward jump is a NAK for seq, or passes over acknowledged flits only.
+        if (seq != 8'(last_data_seq + 8'd1) && !seq_behind(seq, 8'(last_data_seq + 8'd1))
+            && !(seq == ref_nak_seq && ref_nak_edge + 64 >= shown)
+            && !(8'(dut_oldest - last_data_seq - 8'd1) <= 8'd64
+                 && 8'(seq - last_data_seq - 8'd1) <= 8'(dut_oldest - last_data_seq - 8'd1))) begin
           fail($sformatf("DUT replay skipped from seq %0d to %0d", last_data_seq, seq));
         end
       end
@@ -138,8 +161,11 @@ module rll_tb_tx_monitor (
 
   task automatic check_lcf(input logic [255:0] flit, input int unsigned shown);
     mon_lcfs++;
-    if (flit[221:40] != '0) begin
-      fail($sformatf("DUT sent an LCF with reserved bits set: %h", flit[221:40]));
+    if (flit[221:41] != '0) begin
+      fail($sformatf("DUT sent an LCF with reserved bits set: %h", flit[221:41]));
+    end
+    if (lcf_init(flit) != INIT_NONE && (lcf_nak(flit) || lcf_width_message(flit) != WIDTH_NONE)) begin
+      fail("DUT sent an init LCF that also carries a NAK or a width message");
     end
     if (lcf_width_message(flit) != WIDTH_NONE || lcf_init(flit) != INIT_NONE) begin
       note($sformatf("DUT sends init %0d width message %0d value %0d", lcf_init(flit),
@@ -155,6 +181,7 @@ module rll_tb_tx_monitor (
     endcase
     case (lcf_width_message(flit))
       WIDTH_REQUEST: begin
+        check_request_tag(lcf_width_tag(flit));
         mon_width_requests++;
         mon_width_request_edge = shown;
         mon_width_request_value = lcf_width_value(flit);
@@ -176,7 +203,15 @@ module rll_tb_tx_monitor (
                        lcf_nak_seq(flit)));
       end
     end
+    // An init LCF reports nothing.
     if (lcf_init(flit) == INIT_NONE) begin
+      if (flit_ack(flit) != reported_ack || flit[23:0] != last_counts || lcf_nak(flit)
+          || lcf_width_message(flit) != WIDTH_NONE) begin
+        mon_last_activity_edge = shown;
+      end
+      last_counts = flit[23:0];
+      mon_plain_lcf_edge = shown;
+      reported_ack = flit_ack(flit);
       for (int c = 0; c < 3; c++) begin
         if (!count_recent(c, lcf_count(flit, c), shown)) begin
           fail($sformatf("DUT sent class %0d credit count %0d, not its recent delivery count %0d",
@@ -187,10 +222,23 @@ module rll_tb_tx_monitor (
       end
     end
     else begin
-      for (int c = 0; c < 3; c++) begin
-        reported_count[c] = lcf_count(flit, c);
+      mon_last_activity_edge = shown;
+    end
+  endtask
+
+  // a new grant's request inverts the tag, its repeats keep it
+  task automatic check_request_tag(input logic tag);
+    if (request_tag_known) begin
+      if (coord_grants == request_grant && tag != request_tag) begin
+        fail("DUT repeated a width request with another tag");
+      end
+      if (coord_grants != request_grant && tag == request_tag) begin
+        fail("DUT sent a new width request without inverting the tag");
       end
     end
+    request_tag_known = 1;
+    request_tag = tag;
+    request_grant = coord_grants;
   endtask
 
   task automatic check_flit(input logic [255:0] flit, input int unsigned shown);
@@ -206,6 +254,10 @@ module rll_tb_tx_monitor (
       fail($sformatf("DUT sent ack %0d, which its receiver did not hold in the last %0d clocks",
                      flit_ack(flit), ACK_WINDOW));
     end
+    if (is_lcf(flit) && lcf_init(flit) != INIT_NONE) begin
+      check_lcf(flit, shown);
+      return;
+    end
     if (flit_ack(flit) != reported_ack) begin
       ack_pending = 0;
     end
@@ -215,6 +267,23 @@ module rll_tb_tx_monitor (
     end
     else begin
       check_data(flit, shown);
+    end
+  endtask
+
+  // a plain LCF after leaving initialisation and after first hearing the far end
+  task automatic check_hello();
+    if (ref_answer_edge != answers_seen || ref_heard_edge != heard_seen) begin
+      answers_seen = ref_answer_edge;
+      heard_seen = ref_heard_edge;
+      hello_from = now - 2;
+      hello_due = now + 40;
+    end
+    if (hello_due != 0 && mon_plain_lcf_edge >= hello_from) begin
+      hello_due = 0;
+    end
+    if (hello_due != 0 && now > hello_due) begin
+      fail("DUT sent no plain LCF after leaving initialisation or first hearing the far end");
+      hello_due = 0;
     end
   endtask
 
@@ -244,6 +313,17 @@ module rll_tb_tx_monitor (
       return;
     end
     limit = 32 * width_beats + 16;
+
+    // refresh LCF
+    if (now - max_edge(mon_plain_lcf_edge, exempt_edge) > cfg_width_repeat + 16 + 4 * width_beats) begin
+      if (refresh_failed == 0) begin
+        fail($sformatf("DUT sent no LCF for more than %0d clocks while running", cfg_width_repeat));
+      end
+      refresh_failed = 1;
+    end
+    else begin
+      refresh_failed = 0;
+    end
 
     // ack
     current_ack = ref_ack_history[(now - 2) % HISTORY];
@@ -328,6 +408,9 @@ module rll_tb_tx_monitor (
         reported_count[c] = 0;
       end
       mon_width = WIDTH_FULL;
+      request_tag_known = 0;
+      last_counts = 0;
+      hello_due = 0;
       if (phy_tx_valid && now >= dut_reset_edge + RESET_SETTLE) begin
         fail("DUT phy_tx_valid high in reset");
       end
@@ -383,6 +466,7 @@ module rll_tb_tx_monitor (
         end
       end
 
+      check_hello();
       check_reporting(code > 0 ? beats_of(2'(code)) : 1);
 
       // new epoch after the far end reset
