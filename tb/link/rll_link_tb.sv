@@ -426,6 +426,16 @@ module rll_link_tb;
     sb_final_check();
     $display("delivered %0d to the far end and %0d to the DUT, %0d lost by resets",
              sb_delivered[DIR_TO_FAR], sb_delivered[DIR_TO_DUT], sb_lost[0] + sb_lost[1]);
+    $display("far end: taken %0d, delivered %0d, LCFs %0d, CRC errors %0d, NAKs %0d, timeouts %0d",
+             far_takes, far_deliveries, far_lcfs_sent, far_crc_errors, far_nak_starts, far_timeouts);
+    $display("far end widths: requests %0d sent %0d received, acks %0d sent %0d received, refusals %0d sent %0d received, %0d abandoned",
+             far_requests_sent, far_requests_received, far_acks_sent, far_acks_received,
+             far_refuses_sent, far_refuses_received, far_abandons);
+    $display("far end resets of the DUT: %0d, flits dropped %0d; channel hits %0d and %0d",
+             far_resets_processed, far_dropped, chan_hits[0], chan_hits[1]);
+    $display("DUT sent: init requests %0d, init answers %0d, width requests %0d, acks %0d, refusals %0d, old flits %0d",
+             mon_init_requests, mon_init_answers, mon_width_requests, mon_width_acks,
+             mon_width_refuses, mon_old_flits);
     $display("DUT events: data %0d replay %0d lcf %0d rx %0d crc %0d nak %0d timeout %0d width %0d init %0d dropped %0d",
              ev_counts[0], ev_counts[1], ev_counts[2], ev_counts[3], ev_counts[4], ev_counts[5],
              ev_counts[6], ev_counts[7], ev_counts[8], ev_dropped_sum);
@@ -983,7 +993,8 @@ module rll_link_tb;
     `WAIT_UNTIL(ev_counts[8] == inits + 2 && far_running, 4000, "second far end reset not taken")
     expect_width(WIDTH_FULL, "grant during the far end initialisation");
     step(1000);
-    check(ev_counts[8] == inits + 2, "ev_link_init count differs from the far end resets");
+    check(ev_counts[8] == inits + 2 && ev_counts[8] == ref_far_resets,
+          "ev_link_init count differs from the far end resets");
     finish_run(0);
   endtask
 

@@ -51,7 +51,6 @@ module rll_tb_channel #(
     int          bit_index;
     int          lanes;
     bit          hit;
-    logic [7:0]  seq;
 
     if (now == 1) begin
       random_state = random_state ^ (seed * 32'h01000193);
@@ -87,7 +86,6 @@ module rll_tb_channel #(
       end
       if (beats_needed > 0 && beats_held == beats_needed) begin
         beats_held = 0;
-        seq = flit_seq(assembly);
         hit = 0;
         action = chan_action[INDEX];
 
@@ -97,8 +95,6 @@ module rll_tb_channel #(
             HIT_DATA: hit = !is_lcf(assembly);
             HIT_LCF: hit = is_lcf(assembly);
             HIT_LCF_NAK: hit = is_lcf(assembly) && lcf_nak(assembly);
-            HIT_DATA_SEQ: hit = !is_lcf(assembly) && seq == chan_match_seq[INDEX];
-            HIT_ANY: hit = 1;
             default: hit = 0;
           endcase
           if (hit) begin
@@ -121,8 +117,6 @@ module rll_tb_channel #(
 
         if (hit) begin
           chan_hits[INDEX]++;
-          chan_last_hit_edge[INDEX] = now;
-          chan_last_hit_seq[INDEX] = seq;
           lanes = 256 / beats_needed;
           case (action)
             ACT_DROP: begin

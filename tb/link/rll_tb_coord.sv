@@ -62,8 +62,6 @@ module rll_tb_coord (
         coord_outstanding = 0;
         note($sformatf("grant done at width %0d", pm_width));
         coord_dones++;
-        coord_done_edge = now - 1;
-        coord_done_width = pm_width;
         if (coord_expect_width >= 0 && int'(pm_width) != coord_expect_width) begin
           fail($sformatf("grant ended at width %0d, expected %0d", pm_width, coord_expect_width));
         end

@@ -111,12 +111,11 @@ module rll_tb_fabric (
     class_index = payload[223:222];
     apply_returns();
     held[class_index]++;
-    check_credits(class_index);
+    check_credits(int'(class_index));
     if (8'(take_next_seq - dut_oldest) >= 8'd64) begin
       fail("DUT holds more than 64 unacknowledged flits");
     end
     take_payload[take_next_seq] = payload;
-    take_edge[take_next_seq] = now;
     take_valid[take_next_seq] = 1;
     take_next_seq++;
     recent_take_edges.push_back(now);
@@ -125,7 +124,6 @@ module rll_tb_fabric (
     end
     sb_push(DIR_TO_FAR, class_index, payload);
     fab_takes++;
-    fab_class_takes[class_index]++;
     fab_last_take_edge = now;
     if (fab_src_remaining > 0) begin
       fab_src_remaining--;
@@ -356,7 +354,6 @@ module rll_tb_fabric (
         sb_deliver(DIR_TO_DUT, fab_rx_payload);
         class_index = fab_rx_payload[223:222];
         fab_deliveries++;
-        fab_class_deliveries[class_index]++;
         delivered_count[class_index]++;
         delivery_edges[class_index][delivery_tail[class_index] % 256] = now - 1;
         delivery_tail[class_index]++;

@@ -146,7 +146,6 @@ module rll_tb_receiver (
       end
       else if (control && init == INIT_ANSWER) begin
         event_now.kind = RX_INIT_ANSWER;
-        event_now.leave_init = 1'b1;
         state_running = 1;
         state_expected = 0;
         state_ack = 8'd255;

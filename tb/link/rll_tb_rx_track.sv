@@ -118,10 +118,6 @@ module rll_tb_rx_track (
             retire(lcf_nak_seq(flit), 0);
           end
           case (lcf_width_message(flit))
-            WIDTH_REQUEST: begin
-              ref_width_requests++;
-              ref_width_request_edge = capture;
-            end
             WIDTH_ACK, WIDTH_REFUSE: begin
               ref_width_answers++;
             end
@@ -134,7 +130,6 @@ module rll_tb_rx_track (
         end
         RX_INIT_REQUEST: begin
           if (rx_event.far_reset) begin
-            ref_far_reset_edge = capture;
             ref_far_resets++;
             clear_counts();
           end

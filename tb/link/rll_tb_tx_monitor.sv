@@ -173,23 +173,15 @@ module rll_tb_tx_monitor (
     end
     case (lcf_init(flit))
       INIT_REQUEST: mon_init_requests++;
-      INIT_ANSWER: begin
-        mon_init_answers++;
-        mon_init_answer_edge = shown;
-      end
+      INIT_ANSWER: mon_init_answers++;
       default: ;
     endcase
     case (lcf_width_message(flit))
       WIDTH_REQUEST: begin
         check_request_tag(lcf_width_tag(flit));
         mon_width_requests++;
-        mon_width_request_edge = shown;
-        mon_width_request_value = lcf_width_value(flit);
       end
-      WIDTH_ACK: begin
-        mon_width_acks++;
-        mon_width_ack_value = lcf_width_value(flit);
-      end
+      WIDTH_ACK: mon_width_acks++;
       WIDTH_REFUSE: begin
         mon_width_refuses++;
       end
@@ -243,7 +235,6 @@ module rll_tb_tx_monitor (
 
   task automatic check_flit(input logic [255:0] flit, input int unsigned shown);
     mon_flits++;
-    mon_last_flit_edge = shown;
     mon_last_flit = $sformatf("class %0d seq %0d ack %0d LCF bits %h", flit_class(flit), flit_seq(flit),
                               flit_ack(flit), flit[39:0]);
     if (!crc_good(flit)) begin
