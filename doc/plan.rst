@@ -238,7 +238,126 @@ Protocol model check
 
 To be completed with the models' results.
 
-Floorplan, power and budgets
-----------------------------
+Sizes
+-----
 
-To be completed with the derivations.
+The requirements estimate 22,000 cells per partition and 15,000 for the top's
+own logic. The first synthesis of the partition at staging depths 2, 4 and 6
+gave 13,767, 14,751 and 15,668 cells (runs/synth_001_stage_depth.rst). No
+depth reaches the estimate, and the staging never holds more than two flits,
+so we set ``STAGE_DEPTH`` to 2 and plan the partition at about 14,000 cells.
+The top's own logic came to 16,593 cells at its first synthesis. The socket
+then has about 6 x 14,000 + 16,600 = 100,600 cells, against the 147,000 of the
+estimate, and 48 SRAMs.
+
+Partition floorplan
+-------------------
+
+The outline comes from 56% utilisation, counted as standard cells after scan
+insertion plus the SRAMs, over the core. Each scan flop is counted at its scan
+cell's size before the swap. At the first placement the cells took about
+2,600 um\ :sup:`2` and the eight SRAMs 2,060 um\ :sup:`2` (four of
+8.36 x 33.6 um and four of 8.36 x 28.0 um), so the core is about
+8,300 um\ :sup:`2`.
+
+The eight SRAMs form one band across the middle of the core. The replay SRAMs
+are two facing pairs in the west half and the receive SRAMs two facing pairs in
+the east half, each pair around a pin channel of 6 um, with 3.5 um between
+pairs and at both ends. The band is 4 x (2 x 8.36 + 6.0) + 5 x 3.5 = 108.4 um
+long, which is wider than a core of 8,300 um\ :sup:`2` at the full height, so
+the band sets the core width and the height follows from the utilisation
+(runs/002_link_outline.rst). The replay pairs are oriented with their read pins
+to the south, toward the transmit converter and the PHY pins. The receive
+pairs are mirrored in Y, with their read pins to the north, toward the egress
+and the fabric pins, so the read and write buses of one pair never cross in
+its channel.
+
+The transmit path runs down the west half and the receive path up the east
+half. Fabric pins are on the north edge (transmit west, receive east) and PHY
+pins on the south edge (transmit west, receive east). ``link_clk``, ``rst_n``,
+the ``pm_``, ``ev_`` and ``cfg_`` pins and the scan pins take 16 um in the
+middle of the north edge. Signals route on M2 to M6. Only M5 crosses the SRAM
+band north to south, since the SRAMs block M1 to M4.
+
+Top floorplan
+-------------
+
+The six partitions stand in a row, link 0 at the west, with 6 um channels. A
+strip of 12 um along the north edge holds the fabric port buffers, the two
+pipeline stages of the partition buses and the clock trunk, and a strip of
+6 um along the south edge holds the PHY port buffers. Each top port lies
+straight above or below its partition pin. The top's own logic takes an east
+region sized for its cells at 55% utilisation, beside the east edge that
+carries ``ahb_*``, the clocks, the resets, ``scan_*`` and ``test_mode``. The
+top routes signals on M2 to M7 and has only M7 over the partitions, so every
+wire along the row uses the north strip.
+
+Clocking
+--------
+
+``link_clk`` enters on the east edge. A trunk in the north strip reaches the
+six partition clock pins with arrivals matched within 10 ps at each corner. The
+top's own registers are balanced to the partitions' registers, which is the
+partition pin arrival plus the insertion delay that the partition's timing
+view gives. Port budgets count from the mean arrival at the registers, so this
+balance is what makes them hold for all six links.
+
+Inside a partition the SRAM clock pins are clocked about 60 ps ahead of the
+registers, so that the SRAMs' 50 ps input hold is met by skew and the read
+paths gain the same time. Until the tree exists the constraints give those pins
+a latency of -60 ps, so placement already sees the setup that the write paths
+lose.
+
+``fab_clk`` reaches only the AHB-Lite port and the fabric side of the register
+crossing in the east region.
+
+Power
+-----
+
+Each 128x64 SRAM draws 5 mW and each 64x64 SRAM 4 mW, so a partition's SRAMs
+draw 36 mW. With an estimated 12 mW of logic a partition draws about 48 mW
+over about 8,600 um\ :sup:`2`, about 5.6 W/mm\ :sup:`2`. On this kit a mesh with
+bumps 50 um apart per rail dropped 1.3% at 1.6 W/mm\ :sup:`2`, which scales to
+about 4.5% here, more than the whole budget. The 3% static drop is therefore
+shared as 0.5% inside a partition and 2.5% at the top, and the top's bump map
+places each rail's bumps at most 35 um apart over the row (34.56 um in the
+flow). The top's sign-off run is fed at those bumps. Drop is judged at TT
+(0.7 V), so the shares are 3.5 mV and 17.5 mV.
+
+The partition grid has M1 and M2 rails, M5 and M6 straps, and its supply pins
+on M6. The straps are at 5.4 um over the logic and 2.16 um over the SRAM band.
+The top has an M8 and M9 mesh fed from the bumps, with vias through M7 to the
+partition M6 pins.
+
+Budgets
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - figure
+     - derivation
+   * - stage setup margins
+     - 80, 50 and 30 ps
+     - 8, 5 and 3% of the 1.000 ns period at placement, after the clock tree
+       and at global route
+   * - top port delays
+     - PHY 350 ps, fabric flit ports 500 ps, AHB-Lite 1.0 ns
+     - the requirements
+   * - partition PHY and fabric port delays
+     - 390 and 540 ps
+     - the top's budget plus 40 ps for its port buffer and stub
+   * - partition ``pm_``, ``cfg_``, ``ev_`` and ``rst_n`` port delays
+     - 500 ps
+     - a register at the top on the other side, so each level gets half the
+       period
+   * - uncertainty
+     - setup 30 ps (``link_clk``), 60 ps (``fab_clk``), hold 8 ps
+     - the requirements
+   * - SLVT
+     - at most 35% of cells
+     - the requirements
+   * - IR drop
+     - 0.5% partition, 2.5% top
+     - `Power`_
