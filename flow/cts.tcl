@@ -23,11 +23,13 @@ set_wire_rc -clock -layer M5
 # latency that the constraints give them before the tree goes, so that their
 # arrival is the tree's.
 set early_pins {}
+set early_sources {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] in $early_clock_macros} {
     foreach pin $early_clock_pins {
       set iterm [$inst findITerm $pin]
       lappend early_pins $iterm
+      lappend early_sources [$iterm getNet]
       $iterm disconnect
       unset_clock_latency [get_pins [$inst getName]/$pin]
     }
@@ -55,22 +57,45 @@ puts [format "cts: mean register clock latency %.1f ps at the slow corner" $regi
 
 # Early clock taps
 # Each SRAM gets a clock buffer of its own beside its clock pins, since the two
-# pins load a tree net as much as a hundred flops do. The tree nets that lead
-# the registers by one to three times the wanted lead are candidates, and of
-# the nearest of them the buffer takes the one that makes its SRAM lead the
-# registers' mean by closest to the wanted lead. The read data then gains that
-# time, and the SRAMs' input hold is met by the skew.
-set drivers {}
-foreach inst [$block getInsts] {
-  if {[string match clkbuf* [$inst getName]]} {
-    set output [get_pins [$inst getName]/Y]
-    set lead [expr {$register_latency - [late_arrival $output]}]
-    if {$lead > $early_clock_lead && $lead < 3 * $early_clock_lead} {
-      set box [$inst getBBox]
-      lappend drivers [list [[$inst findITerm Y] getNet] [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+# pins load a tree net as much as a hundred flops do. The nets of its own
+# clock's subtree that lead the registers by one to three times the wanted
+# lead are candidates, and of the nearest of them the buffer takes the one that
+# makes its SRAM lead the registers' mean by closest to the wanted lead. The
+# read data then gains that time, and the SRAMs' input hold is met by the skew.
+# Tree nets that carry the same clock as a source net: the net itself and
+# every net below it through the tree's buffers, but none behind a clock gate,
+# whose enable would then stop the SRAM.
+proc subtree_nets {net} {
+  set nets [list $net]
+  for {set index 0} {$index < [llength $nets]} {incr index} {
+    foreach iterm [[lindex $nets $index] getITerms] {
+      set inst [$iterm getInst]
+      if {[string match clkbuf* [$inst getName]] && [$iterm isInputSignal]} {
+        lappend nets [[$inst findITerm Y] getNet]
+      }
     }
   }
+  return $nets
 }
+
+proc tap_candidates {source register_latency lead} {
+  set candidates {}
+  foreach net [subtree_nets $source] {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    set inst [$driver getInst]
+    set output [get_pins [$inst getName]/[[$driver getMTerm] getName]]
+    set net_lead [expr {$register_latency - [late_arrival $output]}]
+    if {$net_lead > $lead && $net_lead < 3 * $lead} {
+      set box [$inst getBBox]
+      lappend candidates [list $net [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
+  }
+  return $candidates
+}
+
 set early_buffer_master [[ord::get_db] findMaster $early_clock_buffer]
 set halo_y [expr {round([lindex $macro_halo 1] * [$block getDbUnitsPerMicron])}]
 set early_buffers {}
@@ -93,20 +118,20 @@ foreach {read_pin write_pin} $early_pins {
   }
   $buffer setLocation $pin_x $buffer_y
   $buffer setPlacementStatus PLACED
-  lappend early_buffers $buffer $read_pin
+  lappend early_buffers $buffer $read_pin [lindex $early_sources [expr {2 * $index}]]
   incr index
 }
 global_connect
 join_regions
 detailed_placement
 
-foreach {buffer read_pin} $early_buffers {
+foreach {buffer read_pin source} $early_buffers {
   set box [$buffer getBBox]
   set buffer_x [expr {([$box xMin] + [$box xMax]) / 2}]
   set buffer_y [expr {([$box yMin] + [$box yMax]) / 2}]
   set input [$buffer findITerm A]
   set sram_pin [get_pins [[$read_pin getInst] getName]/[[$read_pin getMTerm] getName]]
-  set nearby [lsort -real -index 0 [lmap driver $drivers {
+  set nearby [lsort -real -index 0 [lmap driver [tap_candidates $source $register_latency $early_clock_lead] {
     lassign $driver tap x y
     list [expr {abs($x - $buffer_x) + abs($y - $buffer_y)}] $tap
   }]]
@@ -121,6 +146,9 @@ foreach {buffer read_pin} $early_buffers {
       set best_error $error
     }
     $input disconnect
+  }
+  if {$best eq ""} {
+    error "cts: no tree net of [$source getName] leads the registers by $early_clock_lead ps"
   }
   $input connect $best
   puts [format "cts: %s taps %s, %.1f ps off the lead" [$buffer getName] [$best getName] $best_error]

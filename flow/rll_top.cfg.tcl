@@ -52,6 +52,7 @@ set cts_root_buffer BUFx12_ASAP7_75t_R
 set cts_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R}
 set cts_max_skew 25
 set cts_setup_margin 50
+set groute_setup_margin 30
 set hold_margin 0
 set early_clock_macros {}
 set early_clock_pins {}

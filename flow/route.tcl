@@ -1,0 +1,48 @@
+# Global and detailed routing, with repair on global routes
+
+set clock_tree_built 1
+source $::env(FLOW_DIR)/load.tcl
+set reports $::env(PNR_REPORTS)
+
+# Global route
+# Every layer keeps a quarter of its tracks back for the detailed router.
+set_global_routing_layer_adjustment $signal_bottom-$signal_top 0.25
+global_route -allow_congestion -verbose -congestion_report_file $reports/route_congestion.rpt
+
+# Repair on global routes
+# Setup repair aims past zero by the global route margin.
+estimate_parasitics -global_routing
+repair_design
+repair_timing -setup -setup_margin $groute_setup_margin
+repair_timing -hold -hold_margin $hold_margin
+join_regions
+detailed_placement
+check_placement -verbose
+global_connect
+global_route -verbose
+
+estimate_parasitics -global_routing
+tee -file $reports/groute_summary.rpt {report_worst_slack -max}
+tee -append -file $reports/groute_summary.rpt {report_worst_slack -min}
+tee -append -file $reports/groute_summary.rpt {report_tns}
+tee -append -file $reports/groute_summary.rpt {report_design_area}
+tee -file $reports/groute_timing.rpt {report_checks -path_delay max -group_path_count 20 -format full_clock_expanded}
+
+# Detailed route
+detailed_route -output_drc $reports/route_drc.rpt \
+  -bottom_routing_layer $signal_bottom -top_routing_layer $signal_top
+
+# Hold on extracted wires
+# Estimates before routing read the SRAM input paths faster than extraction
+# does at the fast corner, so hold is repaired once more on the routed wires,
+# and the changed nets are routed again.
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
+global_route -start_incremental
+repair_timing -hold -hold_margin $hold_margin
+join_regions
+detailed_placement
+global_route -end_incremental
+detailed_route -output_drc $reports/route_drc.rpt \
+  -bottom_routing_layer $signal_bottom -top_routing_layer $signal_top
+
+save_stage
