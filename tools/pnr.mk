@@ -6,6 +6,7 @@ PNR_THREADS ?= 8
 PNR_BUILD ?= build/pnr
 PNR_TECH ?= build/tech
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+-include $(PNR_TECH)/tech.mk
 
 PNR_LINK_NETLIST ?= build/synth/rll_link/synth.v
 PNR_LINK_SDC ?= constraints/rll_link.sdc
@@ -16,18 +17,22 @@ PNR_TOP_NETLIST ?= build/synth/rll_top/synth.v
 PNR_TOP_SDC ?= constraints/rll_top.sdc
 PNR_TOP_DIR ?= $(PNR_BUILD)/rll_top
 
-PNR_STAGES := 1_floorplan 2_pdn 3_scan 4_stitch 5_place 6_cts
+PNR_STAGES := 1_floorplan 2_pdn 3_scan 4_stitch 5_place 6_cts 7_route 8_final
 pnr_script_1_floorplan := flow/floorplan.tcl
 pnr_script_2_pdn := flow/pdn.tcl
 pnr_script_3_scan := flow/scan_swap.tcl
 pnr_script_4_stitch := flow/scan_stitch.tcl
 pnr_script_5_place := flow/place.tcl
 pnr_script_6_cts := flow/cts.tcl
+pnr_script_7_route := flow/route.tcl
+pnr_script_8_final := flow/finish.tcl
 pnr_previous_2_pdn := 1_floorplan
 pnr_previous_3_scan := 2_pdn
 pnr_previous_4_stitch := 3_scan
 pnr_previous_5_place := 4_stitch
 pnr_previous_6_cts := 5_place
+pnr_previous_7_route := 6_cts
+pnr_previous_8_final := 7_route
 
 # Each stage reads the database of the one before and writes its own, so make
 # restarts from the first stage whose inputs changed.
@@ -51,31 +56,49 @@ endef
 $(foreach stage,$(PNR_STAGES),$(eval $(call pnr_stage,rll_link,$(PNR_LINK_DIR),$(PNR_LINK_NETLIST),$(PNR_LINK_SDC),$(stage),)))
 $(foreach stage,$(PNR_STAGES),$(eval $(call pnr_stage,rll_top,$(PNR_TOP_DIR),$(PNR_TOP_NETLIST),$(PNR_TOP_SDC),$(stage),$(PNR_LINK_VIEWS)/rll_link.lef)))
 
-# Abstract and timing views of the placed partition, which the top floorplan
-# and placement use until the routed partition's views replace them
-$(PNR_LINK_VIEWS)/rll_link.lef: $(PNR_LINK_DIR)/5_place.odb flow/views.tcl
+# Abstract and timing views of the partition behind its clock tree, which the
+# top uses until the routed partition's views replace them
+$(PNR_LINK_VIEWS)/rll_link.lef: $(PNR_LINK_DIR)/6_cts.odb flow/views.tcl
 	@echo "laypnr rll_link views"
 	@FLOW_DIR=flow PNR_CFG=flow/rll_link.cfg.tcl PNR_TECH=$(PNR_TECH) PLATFORM_DIR=$(PLATFORM_DIR) \
 	  PNR_THREADS=$(PNR_THREADS) PNR_SDC=$(PNR_LINK_SDC) PNR_IN=$< PNR_VIEWS=$(PNR_LINK_VIEWS) \
 	  $(LAYPNR) -exit flow/views.tcl > $(PNR_LINK_DIR)/views.log 2>&1 \
 	  || { grep -E '^(Error|\[ERROR)' $(PNR_LINK_DIR)/views.log; exit 1; }
 
-.PHONY: pnr-link-floorplan pnr-link-pdn pnr-link-scan pnr-link-stitch pnr-link-place pnr-link-cts pnr-link-views pnr-link-picture
+.PHONY: pnr-link-floorplan pnr-link-pdn pnr-link-scan pnr-link-stitch pnr-link-place pnr-link-cts pnr-link-route pnr-link-final pnr-link-views pnr-link-picture
 pnr-link-floorplan: $(PNR_LINK_DIR)/1_floorplan.odb
 pnr-link-pdn: $(PNR_LINK_DIR)/2_pdn.odb
 pnr-link-scan: $(PNR_LINK_DIR)/3_scan.odb
 pnr-link-stitch: $(PNR_LINK_DIR)/4_stitch.odb
 pnr-link-place: $(PNR_LINK_DIR)/5_place.odb
 pnr-link-cts: $(PNR_LINK_DIR)/6_cts.odb
+pnr-link-route: $(PNR_LINK_DIR)/7_route.odb
+pnr-link-final: $(PNR_LINK_DIR)/final.def $(PNR_LINK_DIR)/final.gds
 pnr-link-views: $(PNR_LINK_VIEWS)/rll_link.lef
 
-.PHONY: pnr-top-floorplan pnr-top-pdn pnr-top-scan pnr-top-stitch pnr-top-place pnr-top-cts
+.PHONY: pnr-top-floorplan pnr-top-pdn pnr-top-scan pnr-top-stitch pnr-top-place pnr-top-cts pnr-top-route
 pnr-top-floorplan: $(PNR_TOP_DIR)/1_floorplan.odb
 pnr-top-pdn: $(PNR_TOP_DIR)/2_pdn.odb
 pnr-top-scan: $(PNR_TOP_DIR)/3_scan.odb
 pnr-top-stitch: $(PNR_TOP_DIR)/4_stitch.odb
 pnr-top-place: $(PNR_TOP_DIR)/5_place.odb
 pnr-top-cts: $(PNR_TOP_DIR)/6_cts.odb
+pnr-top-route: $(PNR_TOP_DIR)/7_route.odb
+
+# Final DEF and GDS
+# The stream merge runs in KLayout, with a run-time copy of the platform's
+# technology file whose LEF paths are made absolute.
+$(PNR_LINK_DIR)/final.def: $(PNR_LINK_DIR)/8_final.odb
+	cp $(PNR_LINK_DIR)/8_final.def $@
+
+$(PNR_LINK_DIR)/final.gds: $(PNR_LINK_DIR)/final.def
+	sed -e 's|<lef-files>.*</lef-files>|$(foreach lef,$(TECH_LEF) $(TECH_CELL_LEFS) $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef,<lef-files>$(lef)</lef-files>)|' \
+	  $(PLATFORM_DIR)/KLayout/asap7.lyt > $(PNR_LINK_DIR)/asap7.lyt
+	GDS_ALLOW_EMPTY='fakeregfile.*' klayout -zz -rd design_name=rll_link -rd in_def=$< \
+	  -rd in_files="$(wildcard $(PLATFORM_DIR)/gds/asap7sc7p5t_28_*_220121a.gds)" \
+	  -rd tech_file=$(PNR_LINK_DIR)/asap7.lyt -rd layer_map= -rd seal_file= -rd out_file=$@ \
+	  -r $(FLOW_HOME)/util/def2stream.py > $(PNR_LINK_DIR)/gds.log 2>&1 \
+	  || { tail -n 20 $(PNR_LINK_DIR)/gds.log; exit 1; }
 
 # Restart from a named stage, as in make pnr-link-from-3_scan
 pnr-link-from-%:
