@@ -821,6 +821,16 @@ module rll_link_tb;
     check(far_acks_received == acks + 1 && far_last_ack_width == WIDTH_HALF,
           "request below pm_min_width was not answered with the minimum");
     expect_width(WIDTH_HALF, "request below the minimum at the minimum");
+
+    // the answer is lost, so the repeat with the same tag must get it again
+    acks = far_acks_received;
+    requests = far_requests_sent;
+    hit(0, HIT_LCF_WIDTH, ACT_DROP);
+    far_request(WIDTH_QUARTER);
+    wait_far_idle(6000);
+    check(far_requests_sent >= requests + 2 && far_acks_received == acks + 1
+          && far_last_ack_width == WIDTH_HALF, "repeated request was not answered again");
+    expect_width(WIDTH_HALF, "repeated request");
     grant(WIDTH_FULL, WIDTH_FULL);
     wait_done(6000);
     expect_width(WIDTH_FULL, "grant to full");

@@ -95,6 +95,7 @@ module rll_tb_channel #(
             HIT_DATA: hit = !is_lcf(assembly);
             HIT_LCF: hit = is_lcf(assembly);
             HIT_LCF_NAK: hit = is_lcf(assembly) && lcf_nak(assembly);
+            HIT_LCF_WIDTH: hit = is_lcf(assembly) && lcf_width_message(assembly) != WIDTH_NONE;
             default: hit = 0;
           endcase
           if (hit) begin

@@ -119,6 +119,7 @@ package rll_tb_pkg;
   localparam int HIT_DATA = 1;
   localparam int HIT_LCF = 2;
   localparam int HIT_LCF_NAK = 3;
+  localparam int HIT_LCF_WIDTH = 4;
 
   localparam int ACT_CORRUPT = 0;
   localparam int ACT_DROP = 1;
