@@ -8,7 +8,6 @@ module rll_top_tb;
   localparam int CHANNEL_DELAY = 8;
   localparam int RESET_GRACE = 10;
   localparam int ACK_LAG = 16;
-  localparam int ERROR_LIMIT = 20;
   localparam int TX_LATENCY_LIMIT = 6;
   localparam int NAK_LATENCY_LIMIT = 8;
   localparam int THROUGHPUT_LIMIT = 900;
@@ -63,6 +62,7 @@ module rll_top_tb;
   real fab_phase_ns;
   real watchdog_ns;
   logic verbose;
+  int error_limit;
 
   // clocks and resets
   logic link_clk;
@@ -237,8 +237,11 @@ module rll_top_tb;
   int           takes        [LINKS];
   int           last_take_cycle [LINKS];
 
-  // scoreboards, indexed by the receiving link
-  logic [223:0] expect_queue [LINKS][CLASSES][$];
+  // scoreboards, indexed by the receiving link. These are rings and not queues, because the
+  // simulator loses entries of a queue that sits in an array and is indexed by a variable.
+  logic [223:0] expect_ring  [LINKS][CLASSES][256];
+  int           expect_first [LINKS][CLASSES];
+  int           expect_count [LINKS][CLASSES];
   int           delivered    [LINKS][CLASSES];
   int           deliveries   [LINKS];
   int           standby_deliveries [LINKS];
@@ -262,10 +265,11 @@ module rll_top_tb;
   logic [7:0]   tx_last_ack     [LINKS];
   logic [7:0]   credit_reported [LINKS][CLASSES];
   int           tally           [LINKS][COUNTERS];
-  int           new_data_log    [LINKS][$];
+  int           link0_new_data [$];
   logic         width_hold      [LINKS];
   logic         replay_hold     [LINKS];
   int           replay_hold_start [LINKS];
+  logic [7:0]   replay_target   [LINKS];
   int           requests_sent   [LINKS];
   int           acknowledges_sent [LINKS];
   int           refusals_sent   [LINKS];
@@ -340,6 +344,7 @@ module rll_top_tb;
   ahb_transfer_t ahb_list [$];
   logic ahb_request;
   logic ahb_now;
+  logic ahb_idle_gap;
   logic ahb_monitor;
   logic ahb_error_first;
   int   ahb_link_waits_max;
@@ -356,7 +361,7 @@ module rll_top_tb;
 
   function automatic void fail(input string message);
     error_count++;
-    if (error_count <= ERROR_LIMIT) begin
+    if (error_count <= error_limit) begin
       $display("ERROR at %0.3f ns, link cycle %0d: %s", $realtime, cycle, message);
     end
   endfunction
@@ -501,7 +506,7 @@ module rll_top_tb;
       nak_seen[k] = 1'b0;
       takes[k] = 0;
       deliveries[k] = 0;
-      new_data_log[k].delete();
+      last_delivered_class[k] = -1;
       for (int c = 0; c < CLASSES; c++) begin
         credit_reserve[k][c] = 4;
         credit_seen[k][c] = 8'd0;
@@ -525,9 +530,28 @@ module rll_top_tb;
   task automatic clear_expectations();
     for (int k = 0; k < link_count; k++) begin
       for (int c = 0; c < CLASSES; c++) begin
-        expect_queue[k][c].delete();
+        expect_first[k][c] = 0;
+        expect_count[k][c] = 0;
       end
     end
+  endtask
+
+  function automatic logic [223:0] expected_flit(input int k, input int class_number, input int position);
+    return expect_ring[k][class_number][(expect_first[k][class_number] + position) % 256];
+  endfunction
+
+  task automatic expect_flit(input int k, input int class_number, input logic [223:0] payload);
+    if (expect_count[k][class_number] == 256) begin
+      fail($sformatf("link %0d has 256 class %0d flits outstanding", k, class_number));
+      return;
+    end
+    expect_ring[k][class_number][(expect_first[k][class_number] + expect_count[k][class_number]) % 256] = payload;
+    expect_count[k][class_number]++;
+  endtask
+
+  task automatic retire_flits(input int k, input int class_number, input int count);
+    expect_first[k][class_number] = (expect_first[k][class_number] + count) % 256;
+    expect_count[k][class_number] -= count;
   endtask
 
   task automatic track_link_reset();
@@ -584,7 +608,8 @@ module rll_top_tb;
     if (lanes_of(phy_tx_lane_en[k]) == 0) begin
       fail($sformatf("link %0d took a flit in standby", k));
     end
-    if (width_hold[k]) begin
+    // the port may resume at the edge that shows the new width
+    if (width_hold[k] && phy_tx_lane_en[k] == tx_lane_en_last[k]) begin
       fail($sformatf("link %0d took a flit during a width change", k));
     end
     if (replay_hold[k] && cycle >= replay_hold_start[k]) begin
@@ -607,8 +632,12 @@ module rll_top_tb;
     sent_payload[k][seq] = payload;
     sent_cycle[k][seq] = cycle;
     tx_seq_next[k] = seq + 8'd1;
+    if (replay_hold[k]) begin
+      replay_target[k] = seq;
+    end
     takes[k]++;
-    expect_queue[k ^ 1][class_number].push_back(payload);
+    expect_flit(k ^ 1, class_number, payload);
+    note($sformatf("link %0d takes %h as %0d", k, payload, seq));
   endtask
 
   // Fabric receive port: a delivery shown since the previous edge
@@ -626,12 +655,13 @@ module rll_top_tb;
     end
     payload = fab_rx_payload[k];
     class_number = int'(payload[223:222]);
+    note($sformatf("link %0d delivers %h", k, payload));
 
     // flits of the old epoch may still leave while the reset takes effect
     if (reset_window) begin
-      if (class_number != 3 && expect_queue[k][class_number].size() > 0
-          && expect_queue[k][class_number][0] == payload) begin
-        void'(expect_queue[k][class_number].pop_front());
+      if (class_number != 3 && expect_count[k][class_number] > 0
+          && expected_flit(k, class_number, 0) == payload) begin
+        retire_flits(k, class_number, 1);
       end
       else begin
         fail($sformatf("link %0d delivered an unknown flit as its reset began", k));
@@ -657,7 +687,8 @@ module rll_top_tb;
           available++;
         end
       end
-      if (available == CLASSES && class_number != (last_delivered_class[k] + 1) % CLASSES) begin
+      if (available == CLASSES && last_delivered_class[k] >= 0
+          && class_number != (last_delivered_class[k] + 1) % CLASSES) begin
         fail($sformatf("link %0d delivered class %0d after class %0d with every class waiting",
                        k, class_number, last_delivered_class[k]));
       end
@@ -666,17 +697,17 @@ module rll_top_tb;
 
     // in order per class, no loss, no duplicate
     position = -1;
-    for (int i = 0; i < expect_queue[k][class_number].size(); i++) begin
-      if (expect_queue[k][class_number][i] == payload) begin
+    for (int i = 0; i < expect_count[k][class_number]; i++) begin
+      if (expected_flit(k, class_number, i) == payload) begin
         position = i;
         break;
       end
     end
     if (position < 0) begin
-      if (expect_queue[k][class_number].size() > 0) begin
+      if (expect_count[k][class_number] > 0) begin
         fail($sformatf("link %0d delivered a class %0d flit (serial %0d from link %0d) that is not outstanding, differing from the oldest in %h",
                        k, class_number, payload[218:187], payload[221:219],
-                       payload ^ expect_queue[k][class_number][0]));
+                       payload ^ expected_flit(k, class_number, 0)));
       end
       else begin
         fail($sformatf("link %0d delivered a class %0d flit (serial %0d from link %0d) with none outstanding",
@@ -688,9 +719,7 @@ module rll_top_tb;
         fail($sformatf("link %0d lost or reordered %0d class %0d flits before serial %0d",
                        k, position, class_number, payload[218:187]));
       end
-      for (int i = 0; i <= position; i++) begin
-        void'(expect_queue[k][class_number].pop_front());
-      end
+      retire_flits(k, class_number, position + 1);
     end
     delivered[k][class_number]++;
     deliveries[k]++;
@@ -716,7 +745,7 @@ module rll_top_tb;
     return total;
   endfunction
 
-  task automatic process_sent_lcf(input int k, input logic [255:0] flit);
+  task automatic process_sent_lcf(input int k, input logic [255:0] flit, input logic [7:0] previous_ack);
     logic [1:0] init;
     logic [1:0] width_value;
     logic [2:0] width_message;
@@ -725,14 +754,24 @@ module rll_top_tb;
     int lanes_now [LINKS];
     int agreed;
     tally[k][COUNT_TX_LCF]++;
+    note($sformatf("link %0d sends LCF seq %0d ack %0d fields %h", k, flit[231:224], flit[239:232], flit[39:0]));
     if (flit[221:40] != '0) begin
-      fail($sformatf("link %0d sent an LCF with reserved bits set", k));
+      fail($sformatf("link %0d sent an LCF with reserved bits %h, fields %h", k, flit[221:40], flit[39:0]));
     end
     init = flit[39:38];
     width_value = flit[37:36];
     width_message = flit[35:33];
     if (init == 2'd2) begin
       rx_since_answer[k] = 1'b0;
+    end
+
+    // an idle transmitter sends nothing, so every LCF reports something new
+    if (!rx_init[k] && init == 2'd0 && width_message == 3'd0 && !flit[32] && flit[239:232] == previous_ack
+        && flit[23:0] == {credit_reported[k][2], credit_reported[k][1], credit_reported[k][0]}) begin
+      fail($sformatf("link %0d sent an LCF that reports nothing new", k));
+    end
+    else begin
+      quiet_cycles = 0;
     end
 
     // NAK
@@ -819,12 +858,15 @@ module rll_top_tb;
     end
     tx_any_data[k] = 1'b1;
     tx_last_seq[k] = seq;
+    quiet_cycles = 0;
 
     behind = tx_next_new[k] - seq;
     if (behind == 8'd0) begin
       tally[k][COUNT_TX_DATA]++;
       tx_next_new[k] = seq + 8'd1;
-      new_data_log[k].push_back(first);
+      if (k == 0) begin
+        link0_new_data.push_back(first);
+      end
       latency = first - sent_cycle[k][seq];
       if (latency_probe) begin
         tx_latency_samples++;
@@ -855,19 +897,23 @@ module rll_top_tb;
     else begin
       fail($sformatf("link %0d sent flit %0d ahead of its next new flit %0d", k, seq, tx_next_new[k]));
     end
-    if (replay_hold[k] && seq == tx_seq_next[k] - 8'd1) begin
+    // ready may rise while the newest flit is still a few clocks from the lanes
+    behind = replay_target[k] - seq;
+    if (replay_hold[k] && (behind <= 8'd3 || behind >= 8'd128)) begin
       replay_hold[k] = 1'b0;
     end
   endtask
 
   task automatic process_sent_flit(input int k, input logic [255:0] flit, input int first);
     logic [7:0] ack;
+    logic [7:0] previous_ack;
     logic [7:0] lag;
     if (flit[255:240] != crc16(flit[239:0], 240)) begin
       fail($sformatf("link %0d sent a flit with a bad CRC", k));
       return;
     end
     ack = flit[239:232];
+    previous_ack = tx_last_ack[k];
 
     // the ack shows the receiver's last flit in order, a few clocks late at most
     if (!rx_init[k]) begin
@@ -881,7 +927,7 @@ module rll_top_tb;
     end
     tx_last_ack[k] = ack;
     if (flit[223:222] == 2'd3) begin
-      process_sent_lcf(k, flit);
+      process_sent_lcf(k, flit, previous_ack);
     end
     else begin
       process_sent_data(k, flit, first);
@@ -1082,6 +1128,7 @@ module rll_top_tb;
       if (8'(nak_sequence - tx_acked[k] - 8'd1) < window) begin
         replay_hold[k] = 1'b1;
         replay_hold_start[k] = capture + 5;
+        replay_target[k] = tx_seq_next[k] - 8'd1;
       end
       if (8'(nak_sequence - tx_acked[k] - 8'd1) <= window) begin
         tx_acked[k] = nak_sequence - 8'd1;
@@ -1387,15 +1434,10 @@ module rll_top_tb;
     check_socket();
     quiet_cycles++;
     for (int k = 0; k < link_count; k++) begin
-      if (phy_tx_valid[k] !== 1'b0) begin
-        quiet_cycles = 0;
-      end
-    end
-    for (int k = 0; k < link_count; k++) begin
       drive_transmit_port(k);
       drive_receive_port(k);
     end
-    if (error_count >= ERROR_LIMIT && !finishing) begin
+    if (error_count >= error_limit && !finishing) begin
       finish_run();
     end
   end
@@ -1456,14 +1498,16 @@ module rll_top_tb;
     int next;
     int address_index;
     int data_index;
+    logic gap;
     next = 0;
     address_index = -1;
     data_index = -1;
+    gap = 1'b0;
     if (!now) begin
       @(posedge fab_clk);
     end
     forever begin
-      if (address_index < 0 && next < ahb_list.size()) begin
+      if (address_index < 0 && next < ahb_list.size() && !gap) begin
         ahb_hsel <= ahb_list[next].select;
         ahb_htrans <= ahb_list[next].trans;
         ahb_hwrite <= ahb_list[next].write;
@@ -1476,7 +1520,8 @@ module rll_top_tb;
         ahb_hsel <= 1'b0;
         ahb_htrans <= 2'b00;
       end
-      if (address_index < 0 && data_index < 0) begin
+      gap = 1'b0;
+      if (address_index < 0 && data_index < 0 && next >= ahb_list.size()) begin
         break;
       end
       @(posedge fab_clk);
@@ -1490,6 +1535,10 @@ module rll_top_tb;
           ahb_list[data_index].read_data = ahb_hrdata;
           ahb_list[data_index].response = ahb_hresp;
           ahb_list[data_index].done = 1'b1;
+          note($sformatf("AHB %s %h data %h response %b after %0d wait states",
+                         ahb_list[data_index].write ? "write" : "read", ahb_list[data_index].address,
+                         ahb_list[data_index].write ? ahb_list[data_index].write_data : ahb_hrdata,
+                         ahb_hresp, ahb_list[data_index].waits));
           if (ahb_hresp === 1'b0 && is_link_register(ahb_list[data_index].address)) begin
             if (ahb_list[data_index].waits == 0) begin
               fail($sformatf("link-domain register %h answered without a wait state", ahb_list[data_index].address));
@@ -1505,6 +1554,7 @@ module rll_top_tb;
           if (ahb_list[address_index].select && ahb_list[address_index].trans[1]) begin
             data_index = address_index;
             ahb_hwdata <= ahb_list[address_index].write_data;
+            gap = ahb_idle_gap;
           end
           else begin
             ahb_list[address_index].done = 1'b1;
@@ -1693,10 +1743,11 @@ module rll_top_tb;
     return 1'b1;
   endfunction
 
+  // Gives a change asked for just before the call the time to start
   task automatic wait_settled(input int quiet, input int timeout);
     int waited;
     waited = 0;
-    while (!(pairs_agree() && cycle - last_lane_change >= quiet)) begin
+    while (!(pairs_agree() && cycle - last_lane_change >= quiet && waited >= quiet)) begin
       if (waited == timeout) begin
         fail("link widths did not settle");
         break;
@@ -1711,7 +1762,7 @@ module rll_top_tb;
     total = 0;
     for (int k = 0; k < link_count; k++) begin
       for (int c = 0; c < CLASSES; c++) begin
-        total += expect_queue[k][c].size();
+        total += expect_count[k][c];
       end
     end
     return total;
@@ -1728,7 +1779,7 @@ module rll_top_tb;
       if (waited == timeout) begin
         for (int k = 0; k < link_count; k++) begin
           fail($sformatf("link %0d still waits for %0d, %0d and %0d flits of classes 0 to 2", k,
-                         expect_queue[k][0].size(), expect_queue[k][1].size(), expect_queue[k][2].size()));
+                         expect_count[k][0], expect_count[k][1], expect_count[k][2]));
         end
         break;
       end
@@ -2121,11 +2172,11 @@ module rll_top_tb;
       reg_read(count_address(0, COUNT_TX_DATA), value);
       lower = 0;
       upper = 0;
-      foreach (new_data_log[0][i]) begin
-        if (new_data_log[0][i] >= start - 12) begin
+      foreach (link0_new_data[i]) begin
+        if (link0_new_data[i] >= start - 12) begin
           upper++;
         end
-        if (new_data_log[0][i] > stop + 12) begin
+        if (link0_new_data[i] > stop + 12) begin
           lower++;
         end
       end
@@ -2198,10 +2249,12 @@ module rll_top_tb;
     tx_mode[k] = TX_BURST;
   endtask
 
+  // Waits until link k has delivered all it was sent, and the burst of its pair has been taken
   task automatic wait_delivered(input int k, input int timeout);
     int waited;
     waited = 0;
-    while (expect_queue[k][0].size() + expect_queue[k][1].size() + expect_queue[k][2].size() != 0) begin
+    while (expect_count[k][0] + expect_count[k][1] + expect_count[k][2] != 0
+           || (tx_mode[k ^ 1] == TX_BURST && tx_burst_left[k ^ 1] > 0)) begin
       if (waited == timeout) begin
         fail($sformatf("link %0d did not deliver its flits", k));
         break;
@@ -2221,7 +2274,7 @@ module rll_top_tb;
     request_width(1, 1);
     request_width(3, 1);
     request_width(5, 1);
-    wait_settled(600, 6000);
+    wait_settled(300, 6000);
     expect_widths(3, 3, 1, "floor 64");
     expect_pending(1, 1'b1);
     expect_pending(3, 1'b1);
@@ -2229,7 +2282,7 @@ module rll_top_tb;
 
     // floor 40: link 3 is granted, but its pair's minimum keeps both at full
     set_floor(40);
-    wait_settled(600, 6000);
+    wait_settled(300, 6000);
     link_cycles(600);
     expect_widths(3, 3, 1, "floor 40");
     expect_pending(1, 1'b1);
@@ -2238,11 +2291,11 @@ module rll_top_tb;
 
     // no floor: the last pending request narrows its pair
     set_floor(0);
-    wait_settled(600, 6000);
+    wait_settled(300, 6000);
     expect_widths(1, 3, 1, "floor 0");
     expect_pending(1, 1'b0);
     request_width(4, 0);
-    wait_settled(600, 6000);
+    wait_settled(300, 6000);
     expect_widths(1, 3, 0, "pair 4 in standby");
     check_status("standby pair");
 
@@ -2253,14 +2306,14 @@ module rll_top_tb;
     expect_widths(1, 3, 0, "floor 40 forbids");
     expect_pending(2, 1'b1);
     set_floor(8);
-    wait_settled(600, 6000);
+    wait_settled(300, 6000);
     expect_widths(1, 2, 0, "floor 8");
     expect_pending(2, 1'b0);
     check_status("floor 8");
     request_width(0, 3);
     request_width(2, 3);
     request_width(4, 3);
-    wait_settled(600, 8000);
+    wait_settled(300, 8000);
     expect_widths(3, 3, 3, "widened");
     set_floor(0);
 
@@ -2273,13 +2326,13 @@ module rll_top_tb;
       end
       ahb_add(1'b1, ADDR_WIDTH_REQ + 12'd8, 32'h5, 3'd2);
       ahb_execute(1'b0);
-      wait_settled(600, 6000);
+      wait_settled(300, 6000);
       link_cycles(300);
-      wait_settled(600, 6000);
+      wait_settled(300, 6000);
       expect_widths(3, 1, 3, "second request");
       expect_pending(2, 1'b0);
       request_width(2, 3);
-      wait_settled(600, 6000);
+      wait_settled(300, 6000);
     end
 
     // predictors: a loaded pair stays full, idle pairs narrow to quarter
@@ -2687,6 +2740,7 @@ module rll_top_tb;
     ahb_hwdata = '0;
     ahb_request = 1'b0;
     ahb_now = 1'b0;
+    ahb_idle_gap = $test$plusargs("ahb_idle_gap");
     link_count = LINKS;
     counter_count = COUNTERS;
     cycle = 0;
@@ -2736,7 +2790,6 @@ module rll_top_tb;
       rx_probability[k] = 100;
       rx_mask[k] = 3'b111;
       round_robin_check[k] = 1'b0;
-      last_delivered_class[k] = 0;
       standby_deliveries[k] = 0;
       tx_lane_en_last[k] = 16'hFFFF;
       tx_flit[k] = '0;
@@ -2757,6 +2810,7 @@ module rll_top_tb;
       nak_cycle[k] = 0;
       nak_seq[k] = 8'd0;
       replay_hold_start[k] = 0;
+      replay_target[k] = 8'd0;
       settled_lanes[k] = 16;
       for (int i = 0; i < 8; i++) begin
         ready_history[k][i] = 3'b000;
@@ -2798,6 +2852,9 @@ module rll_top_tb;
       link_period_ns = 1.0;
     end
     verbose = $test$plusargs("verbose");
+    if (!$value$plusargs("error_limit=%d", error_limit)) begin
+      error_limit = 20;
+    end
     void'($urandom(seed * 1000 + test_number(test_name)));
 
     // the fabric clock is 0.37% slow and starts at a phase that differs between runs
