@@ -1,5 +1,6 @@
 # Abstract and slow-corner timing views of a partition for the level above
 
+set clock_tree_built 1
 source $::env(FLOW_DIR)/load.tcl
 set views $::env(PNR_VIEWS)
 file mkdir $views
@@ -8,8 +9,5 @@ file mkdir $views
 # the level above crosses it on its own upper layers only.
 write_abstract_lef -bloat_occupied_layers $views/$design.lef
 
-# The model would otherwise count the input driving cell of the constraints
-# into every arc, clock included, and the level above adds its own drivers.
-estimate_parasitics -placement
-set_drive 0 [all_inputs]
-write_timing_model -library_name ${design}_slow $views/${design}_slow.lib
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
+write_timing_model -corner slow -library_name ${design}_slow $views/${design}_slow.lib
