@@ -56,9 +56,8 @@ endef
 $(foreach stage,$(PNR_STAGES),$(eval $(call pnr_stage,rll_link,$(PNR_LINK_DIR),$(PNR_LINK_NETLIST),$(PNR_LINK_SDC),$(stage),)))
 $(foreach stage,$(PNR_STAGES),$(eval $(call pnr_stage,rll_top,$(PNR_TOP_DIR),$(PNR_TOP_NETLIST),$(PNR_TOP_SDC),$(stage),$(PNR_LINK_VIEWS)/rll_link.lef)))
 
-# Abstract and timing views of the partition behind its clock tree, which the
-# top uses until the routed partition's views replace them
-$(PNR_LINK_VIEWS)/rll_link.lef: $(PNR_LINK_DIR)/6_cts.odb flow/views.tcl
+# Abstract and timing views of the routed partition for the top
+$(PNR_LINK_VIEWS)/rll_link.lef: $(PNR_LINK_DIR)/8_final.odb flow/views.tcl
 	@echo "laypnr rll_link views"
 	@FLOW_DIR=flow PNR_CFG=flow/rll_link.cfg.tcl PNR_TECH=$(PNR_TECH) PLATFORM_DIR=$(PLATFORM_DIR) \
 	  PNR_THREADS=$(PNR_THREADS) PNR_SDC=$(PNR_LINK_SDC) PNR_IN=$< PNR_VIEWS=$(PNR_LINK_VIEWS) \
