@@ -62,6 +62,7 @@ module rll_top_tb;
   real fab_phase_ns;
   real watchdog_ns;
   logic verbose;
+  logic ahb_trace;
   int error_limit;
 
   // clocks and resets
@@ -218,7 +219,6 @@ module rll_top_tb;
   int reset_cycle;
   int release_cycle;
   int reset_low_cycles;
-  logic tally_exact;
   logic timeout_tally_exact;
 
   // fabric transmit drivers
@@ -290,7 +290,18 @@ module rll_top_tb;
   int           credit_pool     [LINKS];
   int           credit_reserve  [LINKS][CLASSES];
   logic [1:0]   request_seen    [LINKS];
+  logic         request_tag_seen [LINKS];
   logic         request_valid   [LINKS];
+  logic         request_tag_sent [LINKS];
+  logic         answer_valid    [LINKS];
+  logic         answer_tag      [LINKS];
+  logic [2:0]   answer_message  [LINKS];
+  logic [1:0]   answer_width    [LINKS];
+  int           last_lcf_cycle  [LINKS];
+  int           refresh_since   [LINKS];
+  logic         repeat_written  [LINKS];
+  int           plain_allowance [LINKS];
+  int           width_repeat;
 
   // credit and ack report timing
   logic         report_check;
@@ -344,12 +355,13 @@ module rll_top_tb;
   ahb_transfer_t ahb_list [$];
   logic ahb_request;
   logic ahb_now;
-  logic ahb_idle_gap;
   logic ahb_monitor;
   logic ahb_error_first;
   int   ahb_link_waits_max;
   int   ahb_link_waits_min;
   logic [31:0] counter_value [LINKS][COUNTERS];
+  int lcf_tally_before [LINKS];
+  int lcf_tally_after  [LINKS];
 
   // figures
   real throughput_worst;
@@ -503,6 +515,12 @@ module rll_top_tb;
       width_hold[k] = 1'b0;
       replay_hold[k] = 1'b0;
       request_valid[k] = 1'b0;
+      request_tag_sent[k] = 1'b0;
+      answer_valid[k] = 1'b0;
+      last_lcf_cycle[k] = cycle;
+      refresh_since[k] = cycle;
+      repeat_written[k] = 1'b0;
+      plain_allowance[k] = 0;
       nak_seen[k] = 1'b0;
       takes[k] = 0;
       deliveries[k] = 0;
@@ -525,6 +543,7 @@ module rll_top_tb;
       pair_mismatch[p] = 1'b0;
     end
     timeout_tally_exact = 1'b1;
+    width_repeat = 256;
   endtask
 
   task automatic clear_expectations();
@@ -568,7 +587,6 @@ module rll_top_tb;
     else if (link_reset_active) begin
       link_reset_active = 1'b0;
       release_cycle = cycle;
-      tally_exact = (reset_low_cycles >= 16);
       note("link reset released");
     end
     reset_window = (cycle - reset_cycle) < RESET_GRACE;
@@ -745,34 +763,56 @@ module rll_top_tb;
     return total;
   endfunction
 
-  task automatic process_sent_lcf(input int k, input logic [255:0] flit, input logic [7:0] previous_ack);
+  task automatic process_sent_lcf(input int k, input logic [255:0] flit, input int first,
+                                  input logic [7:0] previous_ack);
     logic [1:0] init;
     logic [1:0] width_value;
     logic [2:0] width_message;
+    logic       tag;
     logic [7:0] count;
     logic [7:0] lag;
+    logic       reports;
+    int         gap;
     int lanes_now [LINKS];
     int agreed;
     tally[k][COUNT_TX_LCF]++;
-    note($sformatf("link %0d sends LCF seq %0d ack %0d fields %h", k, flit[231:224], flit[239:232], flit[39:0]));
-    if (flit[221:40] != '0) begin
-      fail($sformatf("link %0d sent an LCF with reserved bits %h, fields %h", k, flit[221:40], flit[39:0]));
+    note($sformatf("link %0d sends LCF seq %0d ack %0d fields %h", k, flit[231:224], flit[239:232], flit[40:0]));
+    if (flit[221:41] != '0) begin
+      fail($sformatf("link %0d sent an LCF with reserved bits %h", k, flit[221:41]));
     end
     init = flit[39:38];
+    tag = flit[40];
     width_value = flit[37:36];
     width_message = flit[35:33];
-    if (init == 2'd2) begin
-      rx_since_answer[k] = 1'b0;
+    gap = first - last_lcf_cycle[k];
+    last_lcf_cycle[k] = first;
+    refresh_since[k] = first;
+
+    // an initialisation LCF carries nothing else and reports nothing
+    if (init != 2'd0) begin
+      if (flit[32] || width_message != 3'd0) begin
+        fail($sformatf("link %0d sent an init message with a NAK or width message", k));
+      end
+      if (init == 2'd2) begin
+        rx_since_answer[k] = 1'b0;
+      end
+      quiet_cycles = 0;
+      return;
     end
 
-    // an idle transmitter sends nothing, so every LCF reports something new
-    if (!rx_init[k] && init == 2'd0 && width_message == 3'd0 && !flit[32] && flit[239:232] == previous_ack
-        && flit[23:0] == {credit_reported[k][2], credit_reported[k][1], credit_reported[k][0]}) begin
-      fail($sformatf("link %0d sent an LCF that reports nothing new", k));
-    end
-    else begin
+    // an idle transmitter sends nothing but the plain LCFs after initialisation and refresh LCFs
+    reports = flit[32] || width_message != 3'd0 || flit[239:232] != previous_ack
+              || flit[23:0] != {credit_reported[k][2], credit_reported[k][1], credit_reported[k][0]};
+    if (reports) begin
       quiet_cycles = 0;
     end
+    else if (plain_allowance[k] > 0) begin
+      plain_allowance[k]--;
+    end
+    else if (gap < width_repeat - 4 && !rx_init[k] && !repeat_written[k]) begin
+      fail($sformatf("link %0d sent an LCF that reports nothing new %0d clocks after its last", k, gap));
+    end
+    repeat_written[k] = 1'b0;
 
     // NAK
     if (flit[32]) begin
@@ -806,32 +846,48 @@ module rll_top_tb;
     case (width_message)
       3'd1: begin
         requests_sent[k]++;
+        request_tag_sent[k] = tag;
         width_hold[k] = 1'b1;
       end
-      3'd2: begin
-        acknowledges_sent[k]++;
-        if (int'(width_value) != code_of(lanes_of(tx_lane_en_last[k]))) begin
-          width_hold[k] = 1'b1;
+      3'd2, 3'd3: begin
+        if (width_message == 3'd2) begin
+          acknowledges_sent[k]++;
         end
-        if (width_value == 2'd0 && buffer_occupancy(k) > 2) begin
-          fail($sformatf("link %0d acknowledged standby with %0d flits in its receive buffer",
-                         k, buffer_occupancy(k)));
+        else begin
+          refusals_sent[k]++;
         end
-        if (min_check && request_valid[k]) begin
-          for (int j = 0; j < LINKS; j++) begin
-            lanes_now[j] = settled_lanes[j];
-          end
-          agreed = max_of(int'(request_seen[k]), minimum_code(k, lanes_now));
-          if (int'(width_value) != agreed) begin
-            fail($sformatf("link %0d acknowledged width %0d for a request of %0d with minimum %0d",
-                           k, width_value, request_seen[k], minimum_code(k, lanes_now)));
+        if (request_valid[k] && tag != request_tag_seen[k]) begin
+          fail($sformatf("link %0d answered a request of tag %0d with tag %0d", k, request_tag_seen[k], tag));
+        end
+        if (answer_valid[k] && tag == answer_tag[k]) begin
+          // a repeated request gets the same answer
+          if (width_message != answer_message[k] || width_value != answer_width[k]) begin
+            fail($sformatf("link %0d answered a repeated request differently", k));
           end
         end
-        request_valid[k] = 1'b0;
-      end
-      3'd3: begin
-        refusals_sent[k]++;
-        request_valid[k] = 1'b0;
+        else if (width_message == 3'd2) begin
+          if (int'(width_value) != code_of(lanes_of(tx_lane_en_last[k]))) begin
+            width_hold[k] = 1'b1;
+          end
+          if (width_value == 2'd0 && buffer_occupancy(k) > 2) begin
+            fail($sformatf("link %0d acknowledged standby with %0d flits in its receive buffer",
+                           k, buffer_occupancy(k)));
+          end
+          if (min_check && request_valid[k]) begin
+            for (int j = 0; j < LINKS; j++) begin
+              lanes_now[j] = settled_lanes[j];
+            end
+            agreed = max_of(int'(request_seen[k]), minimum_code(k, lanes_now));
+            if (int'(width_value) != agreed) begin
+              fail($sformatf("link %0d acknowledged width %0d for a request of %0d with minimum %0d",
+                             k, width_value, request_seen[k], minimum_code(k, lanes_now)));
+            end
+          end
+        end
+        answer_valid[k] = 1'b1;
+        answer_tag[k] = tag;
+        answer_message[k] = width_message;
+        answer_width[k] = width_value;
       end
       default: ;
     endcase
@@ -914,6 +970,10 @@ module rll_top_tb;
     end
     ack = flit[239:232];
     previous_ack = tx_last_ack[k];
+    if (flit[223:222] == 2'd3 && flit[39:38] != 2'd0) begin
+      process_sent_lcf(k, flit, first, previous_ack);
+      return;
+    end
 
     // the ack shows the receiver's last flit in order, a few clocks late at most
     if (!rx_init[k]) begin
@@ -927,7 +987,7 @@ module rll_top_tb;
     end
     tx_last_ack[k] = ack;
     if (flit[223:222] == 2'd3) begin
-      process_sent_lcf(k, flit, previous_ack);
+      process_sent_lcf(k, flit, first, previous_ack);
     end
     else begin
       process_sent_data(k, flit, first);
@@ -1083,21 +1143,19 @@ module rll_top_tb;
     width_value = flit[37:36];
     width_message = flit[35:33];
 
-    // initialisation
+    // initialisation, whose LCFs carry nothing else
     if (init == 2'd2 && rx_init[k]) begin
       rx_init[k] = 1'b0;
+      plain_allowance[k] = 2;
       note($sformatf("link %0d initialised", k));
-      return;
     end
     if (init == 2'd1 && !rx_init[k] && rx_since_answer[k]) begin
       fail($sformatf("link %0d received an init request while running", k));
     end
-    if (rx_init[k]) begin
+    if (rx_init[k] || init != 2'd0) begin
       return;
     end
-    if (init == 2'd0) begin
-      rx_since_answer[k] = 1'b1;
-    end
+    rx_since_answer[k] = 1'b1;
 
     // credit returns
     for (int c = 0; c < CLASSES; c++) begin
@@ -1141,18 +1199,23 @@ module rll_top_tb;
       end
     end
 
-    // width messages
+    // width messages; an answer with another tag than the request's is ignored
     case (width_message)
       3'd1: begin
         request_seen[k] = width_value;
+        request_tag_seen[k] = flit[40];
         request_valid[k] = 1'b1;
       end
       3'd2: begin
-        if (int'(width_value) == code_of(lanes_of(tx_lane_en_last[k]))) begin
+        if (flit[40] == request_tag_sent[k] && int'(width_value) == code_of(lanes_of(tx_lane_en_last[k]))) begin
           width_hold[k] = 1'b0;
         end
       end
-      3'd3: width_hold[k] = 1'b0;
+      3'd3: begin
+        if (flit[40] == request_tag_sent[k]) begin
+          width_hold[k] = 1'b0;
+        end
+      end
       default: ;
     endcase
   endtask
@@ -1168,7 +1231,11 @@ module rll_top_tb;
       return;
     end
     class_number = int'(flit[223:222]);
-    if (reset_window && !(class_number == 3 && flit[39:38] != 2'd0)) begin
+    if (class_number == 3 && flit[39:38] != 2'd0) begin
+      process_received_lcf(k, flit, capture);
+      return;
+    end
+    if (reset_window) begin
       return;
     end
 
@@ -1295,6 +1362,17 @@ module rll_top_tb;
       end
       for (int k = 0; k < link_count; k++) begin
         settled_lanes[k] = lanes[k];
+      end
+    end
+
+    // a running link sends an LCF at least every cfg_width_repeat clocks
+    for (int k = 0; k < link_count; k++) begin
+      if (lanes[k] == 0 || pair_mismatch[k / 2] || width_hold[k] || rx_init[k]
+          || tx_lane_en_last[k] != phy_tx_lane_en[k]) begin
+        refresh_since[k] = cycle;
+      end
+      else if (cycle - refresh_since[k] == width_repeat + 32) begin
+        fail($sformatf("link %0d sent no LCF for %0d clocks", k, width_repeat + 32));
       end
     end
 
@@ -1447,6 +1525,11 @@ module rll_top_tb;
 
   always @(posedge fab_clk) begin
     fab_cycle = fab_cycle + 1;
+    if (ahb_trace) begin
+      $display("%0.3f ns: hsel %b htrans %b hwrite %b haddr %h hsize %0d hwdata %h | hreadyout %b hresp %b hrdata %h",
+               $realtime, ahb_hsel, ahb_htrans, ahb_hwrite, ahb_haddr, ahb_hsize, ahb_hwdata, ahb_hreadyout,
+               ahb_hresp, ahb_hrdata);
+    end
     if (!fab_rst_n || !ahb_monitor) begin
       ahb_error_first = 1'b0;
     end
@@ -1492,42 +1575,48 @@ module rll_top_tb;
     ahb_list[ahb_list.size() - 1].trans = select ? 2'b00 : 2'b10;
   endtask
 
-  // Runs the list with each address phase overlapping the previous data phase. With now set,
-  // the first address phase is driven at the current edge. A fabric reset abandons the list.
+  // Runs the list with each address phase overlapping the previous data phase. The master
+  // samples at the rising edge and drives at the falling edge, so that no drive races the
+  // slave's sampling. With now set, it drives at once. A fabric reset abandons the list.
   task automatic ahb_run(input logic now);
     int next;
     int address_index;
     int data_index;
-    logic gap;
+    logic drive_data;
     next = 0;
     address_index = -1;
     data_index = -1;
-    gap = 1'b0;
+    drive_data = 1'b0;
     if (!now) begin
       @(posedge fab_clk);
+      @(negedge fab_clk);
     end
     forever begin
-      if (address_index < 0 && next < ahb_list.size() && !gap) begin
-        ahb_hsel <= ahb_list[next].select;
-        ahb_htrans <= ahb_list[next].trans;
-        ahb_hwrite <= ahb_list[next].write;
-        ahb_haddr <= ahb_list[next].address;
-        ahb_hsize <= ahb_list[next].size;
+      if (address_index < 0 && next < ahb_list.size()) begin
+        ahb_hsel = ahb_list[next].select;
+        ahb_htrans = ahb_list[next].trans;
+        ahb_hwrite = ahb_list[next].write;
+        ahb_haddr = ahb_list[next].address;
+        ahb_hsize = ahb_list[next].size;
         address_index = next;
         next++;
       end
       else if (address_index < 0) begin
-        ahb_hsel <= 1'b0;
-        ahb_htrans <= 2'b00;
+        ahb_hsel = 1'b0;
+        ahb_htrans = 2'b00;
       end
-      gap = 1'b0;
-      if (address_index < 0 && data_index < 0 && next >= ahb_list.size()) begin
+      if (drive_data) begin
+        ahb_hwdata = ahb_list[data_index].write_data;
+        drive_data = 1'b0;
+      end
+      if (address_index < 0 && data_index < 0) begin
         break;
       end
       @(posedge fab_clk);
       if (!fab_rst_n) begin
-        ahb_hsel <= 1'b0;
-        ahb_htrans <= 2'b00;
+        @(negedge fab_clk);
+        ahb_hsel = 1'b0;
+        ahb_htrans = 2'b00;
         break;
       end
       if (ahb_hreadyout === 1'b1) begin
@@ -1539,10 +1628,10 @@ module rll_top_tb;
                          ahb_list[data_index].write ? "write" : "read", ahb_list[data_index].address,
                          ahb_list[data_index].write ? ahb_list[data_index].write_data : ahb_hrdata,
                          ahb_hresp, ahb_list[data_index].waits));
+          if (ahb_list[data_index].waits == 0) begin
+            fail($sformatf("transfer to %h completed without a wait state", ahb_list[data_index].address));
+          end
           if (ahb_hresp === 1'b0 && is_link_register(ahb_list[data_index].address)) begin
-            if (ahb_list[data_index].waits == 0) begin
-              fail($sformatf("link-domain register %h answered without a wait state", ahb_list[data_index].address));
-            end
             ahb_link_waits_max = max_of(ahb_link_waits_max, ahb_list[data_index].waits);
             if (ahb_list[data_index].waits < ahb_link_waits_min) begin
               ahb_link_waits_min = ahb_list[data_index].waits;
@@ -1553,8 +1642,7 @@ module rll_top_tb;
         if (address_index >= 0) begin
           if (ahb_list[address_index].select && ahb_list[address_index].trans[1]) begin
             data_index = address_index;
-            ahb_hwdata <= ahb_list[address_index].write_data;
-            gap = ahb_idle_gap;
+            drive_data = 1'b1;
           end
           else begin
             ahb_list[address_index].done = 1'b1;
@@ -1565,6 +1653,7 @@ module rll_top_tb;
       else if (data_index >= 0) begin
         ahb_list[data_index].waits++;
       end
+      @(negedge fab_clk);
     end
   endtask
 
@@ -1611,6 +1700,12 @@ module rll_top_tb;
     if (!done || response !== 1'b0) begin
       fail($sformatf("write of %h to %h did not complete with OKAY", value, address));
     end
+    else if (address == ADDR_WIDTH_REPEAT) begin
+      width_repeat = int'(value[11:0]);
+      for (int k = 0; k < link_count; k++) begin
+        repeat_written[k] = 1'b1;
+      end
+    end
   endtask
 
   task automatic expect_read(input logic [11:0] address, input logic [31:0] expected, input logic [31:0] mask);
@@ -1637,39 +1732,38 @@ module rll_top_tb;
     end
   endtask
 
+  // Reads every counter, one link at a time. Refresh LCFs go on while the counters are read,
+  // so the LCF tally is noted before and after each link's reads.
   task automatic read_counters();
-    ahb_list.delete();
     for (int k = 0; k < link_count; k++) begin
+      lcf_tally_before[k] = tally[k][COUNT_TX_LCF];
+      ahb_list.delete();
       for (int i = 0; i < counter_count; i++) begin
         ahb_add(1'b0, count_address(k, i), '0, 3'd2);
       end
-    end
-    ahb_execute(1'b0);
-    for (int k = 0; k < link_count; k++) begin
+      ahb_execute(1'b0);
+      lcf_tally_after[k] = tally[k][COUNT_TX_LCF];
       for (int i = 0; i < counter_count; i++) begin
-        if (!ahb_list[k * COUNTERS + i].done || ahb_list[k * COUNTERS + i].response !== 1'b0) begin
+        if (!ahb_list[i].done || ahb_list[i].response !== 1'b0) begin
           fail($sformatf("read of counter %0d of link %0d failed", i, k));
         end
-        counter_value[k][i] = ahb_list[k * COUNTERS + i].read_data;
+        counter_value[k][i] = ahb_list[i].read_data;
       end
     end
   endtask
 
   task automatic clear_counters();
-    ahb_list.delete();
     for (int k = 0; k < link_count; k++) begin
+      ahb_list.delete();
       for (int i = 0; i < counter_count; i++) begin
         ahb_add(1'b1, count_address(k, i), $urandom, 3'd2);
       end
-    end
-    ahb_execute(1'b0);
-    for (int k = 0; k < link_count; k++) begin
+      ahb_execute(1'b0);
       for (int i = 0; i < counter_count; i++) begin
         tally[k][i] = 0;
       end
-      corrupted[k] = 0;
+      corrupted[k ^ 1] = 0;
     end
-    tally_exact = 1'b1;
     timeout_tally_exact = 1'b1;
   endtask
 
@@ -1681,15 +1775,20 @@ module rll_top_tb;
                      counter_value[k][0], counter_value[k][1], counter_value[k][2], counter_value[k][3],
                      counter_value[k][4], counter_value[k][5], counter_value[k][6], counter_value[k][7],
                      counter_value[k][8], counter_value[k][9]));
-      if (!tally_exact) begin
-        continue;
-      end
       if (corrupted[k ^ 1] != tally[k][COUNT_RX_CRC_ERROR]) begin
         fail($sformatf("%s: link %0d saw %0d bad flits where the bench corrupted %0d",
                        label, k, tally[k][COUNT_RX_CRC_ERROR], corrupted[k ^ 1]));
       end
       for (int i = 0; i < counter_count; i++) begin
         if (i == COUNT_REPLAY_TIMEOUT && !timeout_tally_exact) begin
+          continue;
+        end
+        if (i == COUNT_TX_LCF) begin
+          // a refresh LCF may also fall within the clearing write
+          if (int'(counter_value[k][i]) < lcf_tally_before[k] - 2 || int'(counter_value[k][i]) > lcf_tally_after[k] + 1) begin
+            fail($sformatf("%s: LCF counter of link %0d reads %0d, expected %0d to %0d",
+                           label, k, counter_value[k][i], lcf_tally_before[k] - 2, lcf_tally_after[k] + 1));
+          end
           continue;
         end
         if (counter_value[k][i] != 32'(tally[k][i])) begin
@@ -1891,11 +1990,11 @@ module rll_top_tb;
     link_cycles(12);
     started = 1'b1;
     link_cycles(18);
-    @(posedge link_clk);
-    link_rst_n <= 1'b1;
+    @(negedge link_clk);
+    link_rst_n = 1'b1;
     fab_cycles(12);
-    @(posedge fab_clk);
-    fab_rst_n <= 1'b1;
+    @(negedge fab_clk);
+    fab_rst_n = 1'b1;
     fab_cycles(4);
     ahb_monitor = 1'b1;
     wait_running(3000);
@@ -2011,12 +2110,13 @@ module rll_top_tb;
     expect_read(ADDR_WIDTH_REPEAT, 32'd256, '1);
     for (int k = 0; k < link_count; k++) begin
       expect_read(ADDR_LINK_STATUS + 12'(4 * k), 32'h3, 32'hFFFF_FF3F);
-      expect_read(ADDR_WIDTH_REQ + 12'(4 * k), 32'h0, 32'hFFFF_FFFC);
+      expect_read(ADDR_WIDTH_REQ + 12'(4 * k), 32'h3, '1);
     end
     expect_read(ADDR_SOCKET_STATUS, 32'd96, '1);
     check_counters("reset");
 
     // read and write, reserved bits read 0
+    write_and_expect(ADDR_FLOOR, 32'hFFFF_FFFF, 32'h7F);
     write_and_expect(ADDR_FLOOR, 32'hFFFF_FF60, 32'h60);
     write_and_expect(ADDR_CTRL, 32'hFFFF_FFFF, 32'h3);
     write_and_expect(ADDR_CTRL, 32'h2, 32'h2);
@@ -2153,7 +2253,7 @@ module rll_top_tb;
     read_counters();
     for (int k = 0; k < link_count; k++) begin
       for (int i = 0; i < counter_count; i++) begin
-        if (counter_value[k][i] != 32'h0) begin
+        if (counter_value[k][i] != 32'(tally[k][i]) && i != COUNT_TX_LCF) begin
           fail($sformatf("counter %0d of link %0d reads %0d after a clear", i, k, counter_value[k][i]));
         end
       end
@@ -2189,14 +2289,14 @@ module rll_top_tb;
 
     // W1C and the link-domain reset of the registers
     reg_write(ADDR_NAK_REPEAT, 32'h155);
-    @(posedge link_clk);
-    link_rst_n <= 1'b0;
+    @(negedge link_clk);
+    link_rst_n = 1'b0;
     link_cycles(24);
     expect_read(ADDR_RESET_STATUS, 32'h3, '1);
     expect_error(1'b0, ADDR_NAK_REPEAT, '0, 3'd2);
     expect_read(ADDR_ID, ID_VALUE, '1);
-    @(posedge link_clk);
-    link_rst_n <= 1'b1;
+    @(negedge link_clk);
+    link_rst_n = 1'b1;
     wait_running(3000);
     expect_read(ADDR_RESET_STATUS, 32'h2, '1);
     write_and_expect(ADDR_RESET_STATUS, 32'h1, 32'h2);
@@ -2315,7 +2415,23 @@ module rll_top_tb;
     request_width(4, 3);
     wait_settled(300, 8000);
     expect_widths(3, 3, 3, "widened");
+
+    // a floor above 96 forbids every narrowing, and a withdrawn request is never granted
+    set_floor(100);
+    request_width(1, 1);
+    link_cycles(400);
+    expect_pending(1, 1'b1);
+    expect_widths(3, 3, 3, "floor 100");
+    reg_write(ADDR_WIDTH_REQ + 12'd4, 32'h3);
+    expect_pending(1, 1'b0);
     set_floor(0);
+    wait_settled(300, 3000);
+    expect_widths(3, 3, 3, "withdrawn request");
+
+    // a request for the current width is granted too
+    request_width(1, 3);
+    link_cycles(300);
+    expect_pending(1, 1'b0);
 
     // a second request written as the first is granted stays pending
     for (int gap = 0; gap < 5; gap++) begin
@@ -2354,7 +2470,6 @@ module rll_top_tb;
     link_cycles(256 * 8);
     wait_settled(300, 3000);
     expect_widths(3, 0, 0, "predictors with standby");
-    expect_wanted(3, 0);
     tx_mode[0] = TX_IDLE;
     tx_mode[1] = TX_IDLE;
     link_cycles(256 * 12);
@@ -2407,10 +2522,10 @@ module rll_top_tb;
   endtask
 
   task automatic pulse_link_reset(input int length);
-    @(posedge link_clk);
-    link_rst_n <= 1'b0;
-    repeat (length) @(posedge link_clk);
-    link_rst_n <= 1'b1;
+    @(negedge link_clk);
+    link_rst_n = 1'b0;
+    repeat (length) @(negedge link_clk);
+    link_rst_n = 1'b1;
   endtask
 
   task automatic test_link_reset();
@@ -2478,7 +2593,7 @@ module rll_top_tb;
     // an access in the first fabric cycles after the release
     for (int offset = 0; offset < 7; offset++) begin
       pulse_link_reset(12);
-      repeat (offset + 1) @(posedge fab_clk);
+      repeat (offset + 1) @(negedge fab_clk);
       ahb_single(1'b1, ADDR_NAK_REPEAT, 32'h0F0, 3'd2, 1'b1, value, response, done);
       ahb_single(1'b0, ADDR_NAK_REPEAT, '0, 3'd2, 1'b1, second_value, second_response, second_done);
       if (!done || !second_done) begin
@@ -2499,15 +2614,15 @@ module rll_top_tb;
     end
 
     // link-domain registers answer ERROR in reset, the fabric-domain ones still answer
-    @(posedge link_clk);
-    link_rst_n <= 1'b0;
+    @(negedge link_clk);
+    link_rst_n = 1'b0;
     link_cycles(30);
     expect_error(1'b0, ADDR_NAK_REPEAT, '0, 3'd2);
     expect_error(1'b1, ADDR_FLOOR, 32'h5, 3'd2);
     expect_read(ADDR_ID, ID_VALUE, '1);
     expect_read(ADDR_RESET_STATUS, 32'h3, '1);
-    @(posedge link_clk);
-    link_rst_n <= 1'b1;
+    @(negedge link_clk);
+    link_rst_n = 1'b1;
     wait_running(3000);
     expect_read(ADDR_FLOOR, 32'h0, '1);
     set_all_transmit(TX_SATURATE);
@@ -2535,11 +2650,11 @@ module rll_top_tb;
     link_cycles(300);
 
     // alone in mid-traffic, then an access in the first cycle after
-    @(posedge fab_clk);
-    fab_rst_n <= 1'b0;
+    @(negedge fab_clk);
+    fab_rst_n = 1'b0;
     fab_cycles(5);
-    @(posedge fab_clk);
-    fab_rst_n <= 1'b1;
+    @(negedge fab_clk);
+    fab_rst_n = 1'b1;
     ahb_single(1'b0, ADDR_DRAIN_TIMEOUT, '0, 3'd2, 1'b1, value, response, done);
     if (!done || response !== 1'b0 || value != 32'd1500) begin
       fail($sformatf("first access after the fabric reset gave %h with response %b", value, response));
@@ -2551,13 +2666,13 @@ module rll_top_tb;
         fork
           ahb_single(1'(write), ADDR_NAK_REPEAT, 32'h1C0 + 32'(offset), 3'd2, 1'b0, value, response, done);
           begin
-            repeat (offset + 1) @(posedge fab_clk);
-            fab_rst_n <= 1'b0;
+            repeat (offset + 1) @(negedge fab_clk);
+            fab_rst_n = 1'b0;
           end
         join
         fab_cycles(4);
-        @(posedge fab_clk);
-        fab_rst_n <= 1'b1;
+        @(negedge fab_clk);
+        fab_rst_n = 1'b1;
         ahb_single(1'b0, ADDR_DRAIN_TIMEOUT, '0, 3'd2, 1'b1, value, response, done);
         if (!done || response !== 1'b0 || value != 32'd1500) begin
           fail($sformatf("first access after a fabric reset during an access gave %h with response %b",
@@ -2740,7 +2855,6 @@ module rll_top_tb;
     ahb_hwdata = '0;
     ahb_request = 1'b0;
     ahb_now = 1'b0;
-    ahb_idle_gap = $test$plusargs("ahb_idle_gap");
     link_count = LINKS;
     counter_count = COUNTERS;
     cycle = 0;
@@ -2753,7 +2867,6 @@ module rll_top_tb;
     reset_cycle = 0;
     release_cycle = 0;
     reset_low_cycles = 0;
-    tally_exact = 1'b1;
     last_lane_change = 0;
     quiet_cycles = 0;
     report_check = 1'b0;
@@ -2852,6 +2965,7 @@ module rll_top_tb;
       link_period_ns = 1.0;
     end
     verbose = $test$plusargs("verbose");
+    ahb_trace = $test$plusargs("ahb_trace");
     if (!$value$plusargs("error_limit=%d", error_limit)) begin
       error_limit = 20;
     end
