@@ -57,8 +57,10 @@ set place_setup_margin 80
 set port_buffer BUFx2_ASAP7_75t_R
 
 # Clock tree
-# The SRAM clock pins lead the registers by 60 ps, which meets the SRAMs'
-# input hold by skew and gives the read paths the same time.
+# The SRAM clock pins aim to lead the registers by 60 ps, which meets the
+# SRAMs' input hold by skew and gives the read paths the same time. Hold is
+# repaired to 20 ps before routing, because the estimates read the SRAM write
+# inputs about 15 ps faster than extraction does at the fast corner.
 set cts_root_buffer BUFx12_ASAP7_75t_R
 set cts_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R}
 set cts_max_skew 25
