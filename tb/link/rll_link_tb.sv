@@ -216,6 +216,46 @@ module rll_link_tb;
   int unsigned ev_dropped_sum;
   int unsigned watchdog_limit;
 
+  // replay timer, from the last change of the oldest unacknowledged flit
+  int unsigned window_open_edge;
+  int unsigned window_used_edge;
+  int unsigned last_timeout_edge;
+  int unsigned timeout_wait;
+  bit          window_open;
+
+  always @(posedge clk) begin
+    int unsigned start;
+    if (!bench_armed || dut_in_reset) begin
+      window_open = 0;
+      last_timeout_edge = 0;
+    end
+    else begin
+      if (take_next_seq != dut_oldest) begin
+        if (!window_open) begin
+          window_open_edge = now;
+        end
+        window_open = 1;
+        window_used_edge = now;
+      end
+      else begin
+        window_open = 0;
+      end
+      if (ev_replay_timeout && now > dut_release_edge + 2) begin
+        start = ref_retire_edge > window_open_edge ? ref_retire_edge : window_open_edge;
+        start = last_timeout_edge > start ? last_timeout_edge : start;
+        timeout_wait = now - 1 - start;
+        if (now > window_used_edge + 16) begin
+          fail("replay timer expired with no flit unacknowledged");
+        end
+        else if (timeout_wait + 4 < cfg_replay_timeout) begin
+          fail($sformatf("replay timer expired %0d clocks after the last retire, setting %0d",
+                         timeout_wait, cfg_replay_timeout));
+        end
+        last_timeout_edge = now - 1;
+      end
+    end
+  end
+
   always @(posedge clk) begin
     if (bench_armed && !dut_in_reset && now > dut_release_edge + 1) begin
       ev_counts[0] += ev_tx_data;
@@ -494,6 +534,11 @@ module rll_link_tb;
     end
     dut_release_edge = 0;
     old_epoch_until = 0;
+    window_open = 0;
+    window_open_edge = 0;
+    window_used_edge = 0;
+    last_timeout_edge = 0;
+    timeout_wait = 0;
     rst_n = 0;
     far_reset = 1;
     dut_in_reset = 1;
@@ -641,6 +686,7 @@ module rll_link_tb;
   task automatic run_latency();
     int unsigned latency;
     watchdog_limit = 60000;
+    configure(935, 197, 1513, 179);
     tx_worst = 0;
     nak_worst = 0;
     nak_half_loaded = 0;
@@ -707,7 +753,7 @@ module rll_link_tb;
     int unsigned accepts;
     int unsigned replays;
     watchdog_limit = 60000;
-    configure(256, 128, 2048, 128);
+    configure(315, 157, 2047, 169);
     set_traffic(100, 100, 3'b111, 3'b111);
     start_link();
     step(500);
@@ -763,6 +809,21 @@ module rll_link_tb;
     step(2 * cfg_nak_repeat + 200);
     check(mon_naks >= naks + 2, "DUT did not repeat a lost NAK");
 
+    // A lone corrupted flit, data or LCF, must start a NAK by itself.
+    stop_traffic();
+    wait_quiet(64, 4000);
+    naks = mon_naks;
+    hit(1, HIT_DATA, ACT_CORRUPT);
+    far_send(1, 3'b111);
+    `WAIT_UNTIL(mon_naks != naks, 100, "DUT sent no NAK for a lone corrupted data flit")
+    wait_quiet(64, 4000);
+    naks = mon_naks;
+    hit(1, HIT_LCF, ACT_CORRUPT);
+    `WAIT_UNTIL(mon_naks != naks, cfg_width_repeat + 200, "DUT sent no NAK for a lone corrupted LCF")
+    wait_quiet(64, 4000);
+    set_traffic(100, 100, 3'b111, 3'b111);
+    step(300);
+
     // Every NAK from the far end is lost, so the replay timer fires after the DUT's
     // ack has moved on by more than 200 and the first ack of the replayed flit would alias.
     timeouts = ev_counts[6];
@@ -771,7 +832,11 @@ module rll_link_tb;
     hit(0, HIT_DATA, ACT_CORRUPT);
     chan_drop_nak_until[1] = now + 3 * cfg_replay_timeout;
     `WAIT_UNTIL(ev_counts[6] != timeouts, 4 * cfg_replay_timeout, "replay timer did not expire")
-    $display("replay timeout after %0d flits accepted by the DUT", ref_accepts - accepts);
+    $display("replay timeout after %0d flits accepted by the DUT, %0d clocks after the last retire",
+             ref_accepts - accepts, timeout_wait);
+    check(timeout_wait <= cfg_replay_timeout + 12,
+          $sformatf("replay timer expired %0d clocks after the last retire, setting %0d", timeout_wait,
+                    cfg_replay_timeout));
     check(ref_accepts - accepts >= 200, "too little receive traffic to wrap the ack");
     step(3 * cfg_replay_timeout);
     check(mon_replays > replays, "DUT did not replay after its replay timer");
@@ -785,7 +850,7 @@ module rll_link_tb;
     int unsigned requests;
     int unsigned lcfs;
     watchdog_limit = 60000;
-    configure(1024, 256, 2048, 128);
+    configure(1234, 250, 2048, 143);
     set_traffic(100, 100, 3'b111, 3'b111);
     start_link();
     step(300);
@@ -840,12 +905,13 @@ module rll_link_tb;
     expect_width(WIDTH_HALF, "request below the minimum from full");
     coord_min_width = WIDTH_STANDBY;
 
-    // both ends request at once and settle on the wider
+    // Both ends request at once and settle on the wider request, which here is
+    // not the width that the far end's request alone would be answered with.
     stop_traffic();
     wait_quiet(64, 6000);
-    far_cmd_width = WIDTH_FULL;
+    far_cmd_width = WIDTH_QUARTER;
     far_cmd_on_dut_request = 1;
-    grant(WIDTH_QUARTER, WIDTH_FULL);
+    grant(WIDTH_FULL, WIDTH_FULL);
     wait_done(6000);
     wait_far_idle(6000);
     expect_width(WIDTH_FULL, "both ends requesting");
@@ -860,28 +926,33 @@ module rll_link_tb;
     wait_far_idle(6000);
     expect_width(WIDTH_HALF, "grant and far end request together");
 
-    // the far end answers after the drain time: both ends must still agree
+    // The far end answers long after the drain time, under traffic, so the DUT
+    // repeats its request. Both ends must still agree.
     wait_quiet(64, 4000);
-    cfg_drain_timeout = 256;
+    cfg_drain_timeout = 305;
     far_resp_delay = 400;
-    step(4);
+    set_traffic(100, 0, 3'b111, 3'b111);
+    step(200);
     grant(WIDTH_FULL, WIDTH_FULL);
     wait_done(6000);
     far_resp_delay = 0;
     expect_width(WIDTH_FULL, "late acknowledge");
 
-    // the DUT cannot drain, so it abandons the grant
-    set_traffic(100, 0, 3'b111, 3'b111);
+    // the DUT cannot drain, so it abandons the grant after cfg_drain_timeout
     step(200);
     far_pause = 1;
     step(20);
     grant(WIDTH_HALF, WIDTH_FULL);
     wait_done(4000);
     far_pause = 0;
+    check(coord_done_edge - coord_grant_edge >= cfg_drain_timeout
+          && coord_done_edge - coord_grant_edge <= cfg_drain_timeout + 24,
+          $sformatf("grant abandoned %0d clocks after it was given, drain timeout %0d",
+                    coord_done_edge - coord_grant_edge, cfg_drain_timeout));
     step(200);
     expect_width(WIDTH_FULL, "drain timeout of a grant");
 
-    // as responder the DUT cannot drain, so it refuses
+    // as responder the DUT cannot drain, so it refuses after cfg_drain_timeout
     refuses = far_refuses_received;
     requests = far_requests_sent;
     far_request(WIDTH_HALF);
@@ -891,6 +962,10 @@ module rll_link_tb;
     far_pause = 1;
     `WAIT_UNTIL(far_refuses_received != refuses, 3000, "DUT did not refuse after its drain timeout")
     far_pause = 0;
+    check(mon_width_refuse_edge - ref_width_request_edge >= cfg_drain_timeout
+          && mon_width_refuse_edge - ref_width_request_edge <= cfg_drain_timeout + 24,
+          $sformatf("DUT refused %0d clocks after the request, drain timeout %0d",
+                    mon_width_refuse_edge - ref_width_request_edge, cfg_drain_timeout));
     wait_far_idle(2000);
     step(200);
     expect_width(WIDTH_FULL, "drain timeout of a responder");
@@ -909,7 +984,7 @@ module rll_link_tb;
     int unsigned takes;
     int unsigned deliveries;
     watchdog_limit = 40000;
-    configure(1024, 256, 2048, 128);
+    configure(682, 341, 1365, 213);
     set_traffic(100, 100, 3'b111, 3'b111);
     start_link();
     step(300);
@@ -975,7 +1050,7 @@ module rll_link_tb;
     int unsigned takes;
     int unsigned deliveries;
     watchdog_limit = 40000;
-    configure(1024, 256, 2048, 128);
+    configure(1023, 255, 2048, 192);
     set_traffic(100, 100, 3'b111, 3'b111);
     start_link();
     step(300);
@@ -1013,7 +1088,7 @@ module rll_link_tb;
     int unsigned takes;
     int unsigned deliveries;
     watchdog_limit = 40000;
-    configure(1024, 256, 2048, 128);
+    configure(1025, 273, 1729, 225);
     set_traffic(100, 100, 3'b111, 3'b111);
     start_link();
     step(300);
@@ -1060,7 +1135,7 @@ module rll_link_tb;
     int unsigned choice;
     watchdog_limit = 80000;
     state = seed * 32'h2545F491 + 1;
-    configure(512, 128, 1024, 128);
+    configure(543, 135, 1039, 147);
     coord_auto_wake = 1;
     start_link();
     while (now < 24000) begin

@@ -60,6 +60,7 @@ module rll_tb_coord (
           fail("pm_done_tgl toggled with no grant outstanding");
         end
         coord_outstanding = 0;
+        coord_done_edge = now - 1;
         note($sformatf("grant done at width %0d", pm_width));
         coord_dones++;
         if (coord_expect_width >= 0 && int'(pm_width) != coord_expect_width) begin
@@ -127,6 +128,7 @@ module rll_tb_coord (
         note($sformatf("grant of width %0d", coord_grant_width));
         coord_grants++;
         grant_edge = now;
+        coord_grant_edge = now;
         busy_seen = 0;
         busy_required = coord_grant_width != pm_width;
         pm_grant_tgl <= !pm_grant_tgl;

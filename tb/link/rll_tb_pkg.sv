@@ -177,6 +177,8 @@ package rll_tb_pkg;
   int unsigned ref_accepted_head [3];
   int unsigned ref_accepted_tail [3];
   int unsigned ref_width_answers;
+  int unsigned ref_width_request_edge;
+  int unsigned ref_retire_edge;
   int unsigned ref_lane_changes;
 
   // monitor of the DUT transmitter
@@ -196,6 +198,7 @@ package rll_tb_pkg;
   int unsigned mon_width_requests;
   int unsigned mon_width_acks;
   int unsigned mon_width_refuses;
+  int unsigned mon_width_refuse_edge;
   int unsigned mon_init_requests;
   int unsigned mon_init_answers;
 
@@ -207,6 +210,8 @@ package rll_tb_pkg;
   bit          coord_outstanding;
   bit          coord_auto_wake;
   int unsigned coord_grants;
+  int unsigned coord_grant_edge;
+  int unsigned coord_done_edge;
   int unsigned coord_dones;
   int unsigned coord_timeout;
   int unsigned coord_busy_quiet;

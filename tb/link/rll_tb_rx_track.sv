@@ -59,9 +59,11 @@ module rll_tb_rx_track (
     unacked = take_next_seq - dut_oldest;
     if (inclusive && 8'(ack_value - dut_oldest) < unacked) begin
       dut_oldest = ack_value + 8'd1;
+      ref_retire_edge = now - 1;
     end
-    if (!inclusive && 8'(ack_value - dut_oldest) <= unacked) begin
+    if (!inclusive && 8'(ack_value - dut_oldest) <= unacked && ack_value != dut_oldest) begin
       dut_oldest = ack_value;
+      ref_retire_edge = now - 1;
     end
   endtask
 
@@ -118,6 +120,9 @@ module rll_tb_rx_track (
             retire(lcf_nak_seq(flit), 0);
           end
           case (lcf_width_message(flit))
+            WIDTH_REQUEST: begin
+              ref_width_request_edge = capture;
+            end
             WIDTH_ACK, WIDTH_REFUSE: begin
               ref_width_answers++;
             end

@@ -35,6 +35,9 @@ module rll_tb_tx_monitor (
   bit           request_tag_known;
   logic         request_tag;
   int unsigned  request_grant;
+  int unsigned  request_edge;
+  int unsigned  init_request_edge;
+  int unsigned  nak_episode;
   int unsigned  answers_seen;
   int unsigned  hello_due;
   int unsigned  hello_from;
@@ -64,6 +67,9 @@ module rll_tb_tx_monitor (
     request_tag_known = 0;
     request_tag = 0;
     request_grant = 0;
+    request_edge = 0;
+    init_request_edge = 0;
+    nak_episode = 0;
     answers_seen = 0;
     hello_due = 0;
     hello_from = 0;
@@ -172,23 +178,34 @@ module rll_tb_tx_monitor (
                      lcf_width_message(flit), lcf_width_value(flit)));
     end
     case (lcf_init(flit))
-      INIT_REQUEST: mon_init_requests++;
+      INIT_REQUEST: begin
+        if (init_request_edge != 0) begin
+          check_interval("init request", shown - init_request_edge, cfg_width_repeat);
+        end
+        init_request_edge = shown;
+        mon_init_requests++;
+      end
       INIT_ANSWER: mon_init_answers++;
       default: ;
     endcase
     case (lcf_width_message(flit))
       WIDTH_REQUEST: begin
-        check_request_tag(lcf_width_tag(flit));
+        check_request_tag(lcf_width_tag(flit), shown);
         mon_width_requests++;
       end
       WIDTH_ACK: mon_width_acks++;
       WIDTH_REFUSE: begin
         mon_width_refuses++;
+        mon_width_refuse_edge = shown;
       end
       default: ;
     endcase
     if (lcf_nak(flit)) begin
       mon_naks++;
+      if (nak_episode == ref_nak_starts && last_nak_sent_edge != 0) begin
+        check_interval("NAK", shown - last_nak_sent_edge, cfg_nak_repeat);
+      end
+      nak_episode = ref_nak_starts;
       last_nak_sent_edge = shown;
       if (!nak_recent(lcf_nak_seq(flit), shown)) begin
         fail($sformatf("DUT sent a NAK for seq %0d that its receive state does not explain",
@@ -218,11 +235,22 @@ module rll_tb_tx_monitor (
     end
   endtask
 
+  // Repeats follow the stated interval, within a flit slot and the pipeline.
+  task automatic check_interval(input string what, input int unsigned interval,
+                                input int unsigned setting);
+    if (interval + 8 < setting || interval > setting + 24) begin
+      fail($sformatf("DUT repeated its %s after %0d clocks, the setting is %0d", what, interval, setting));
+    end
+  endtask
+
   // a new grant's request inverts the tag, its repeats keep it
-  task automatic check_request_tag(input logic tag);
+  task automatic check_request_tag(input logic tag, input int unsigned shown);
     if (request_tag_known) begin
       if (coord_grants == request_grant && tag != request_tag) begin
         fail("DUT repeated a width request with another tag");
+      end
+      if (coord_grants == request_grant) begin
+        check_interval("width request", shown - request_edge, cfg_width_repeat);
       end
       if (coord_grants != request_grant && tag == request_tag) begin
         fail("DUT sent a new width request without inverting the tag");
@@ -231,6 +259,7 @@ module rll_tb_tx_monitor (
     request_tag_known = 1;
     request_tag = tag;
     request_grant = coord_grants;
+    request_edge = shown;
   endtask
 
   task automatic check_flit(input logic [255:0] flit, input int unsigned shown);
@@ -402,6 +431,8 @@ module rll_tb_tx_monitor (
       request_tag_known = 0;
       last_counts = 0;
       hello_due = 0;
+      init_request_edge = 0;
+      last_nak_sent_edge = 0;
       if (phy_tx_valid && now >= dut_reset_edge + RESET_SETTLE) begin
         fail("DUT phy_tx_valid high in reset");
       end
