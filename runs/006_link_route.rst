@@ -58,5 +58,17 @@ both corners with its own extraction, pass:
    figures: period_ns=1 setup_slack_ns=0.040895 hold_slack_ns=0.018998
 
 Paths through the SRAMs are estimates, since their views are typical only.
-Not run yet: sign-off's power, IR drop, DRC and LVS, and the stage-margin table
-of the 200 worst endpoints.
+The layout, DRC and LVS groups pass as well, DRC on 36 of the die's 96
+windows and with the SRAMs as black boxes:
+
+::
+
+   PASS  placement    4 of 4 items passed, 14 s
+   PASS  grid         7 of 7 items passed, 21 s
+   PASS  macros       11 of 11 items passed, 55 s
+   PASS  routing      6 of 6 items passed, 118 s
+   PASS  lvs          7 of 7 items passed, 96 s
+   PASS  drc          3 of 3 items passed, 532 s
+
+Not run yet: sign-off's power and IR drop, which need the workload, and the
+stage-margin table of the 200 worst endpoints.
