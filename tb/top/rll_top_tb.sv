@@ -8,6 +8,7 @@ module rll_top_tb;
   localparam int CHANNEL_DELAY = 8;
   localparam int RESET_GRACE = 10;
   localparam int ACK_LAG = 16;
+  localparam int RETURN_DELAYS = 6;
   localparam int TX_LATENCY_LIMIT = 6;
   localparam int NAK_LATENCY_LIMIT = 8;
   localparam int THROUGHPUT_LIMIT = 900;
@@ -208,7 +209,6 @@ module rll_top_tb;
 
   // run state
   int cycle;
-  int fab_cycle;
   int error_count;
   logic finishing;
   logic started;
@@ -217,8 +217,6 @@ module rll_top_tb;
   logic link_reset_active;
   logic reset_window;
   int reset_cycle;
-  int release_cycle;
-  int reset_low_cycles;
   logic timeout_tally_exact;
 
   // fabric transmit drivers
@@ -235,7 +233,6 @@ module rll_top_tb;
   int           sent_cycle   [LINKS][256];
   logic [7:0]   tx_seq_next  [LINKS];
   int           takes        [LINKS];
-  int           last_take_cycle [LINKS];
 
   // scoreboards, indexed by the receiving link. These are rings and not queues, because the
   // simulator loses entries of a queue that sits in an array and is indexed by a variable.
@@ -255,7 +252,6 @@ module rll_top_tb;
   // transmit monitors
   int           tx_beats        [LINKS];
   int           tx_beats_needed [LINKS];
-  logic [15:0]  tx_flit_lane_en [LINKS];
   logic [255:0] tx_flit         [LINKS];
   int           tx_flit_first   [LINKS];
   logic [15:0]  tx_lane_en_last [LINKS];
@@ -287,8 +283,14 @@ module rll_top_tb;
   int           rx_accepted     [LINKS][CLASSES];
   logic [7:0]   tx_acked        [LINKS];
   logic [7:0]   credit_seen     [LINKS][CLASSES];
-  int           credit_pool     [LINKS];
-  int           credit_reserve  [LINKS][CLASSES];
+  // The credit model runs once for each delay from the capture of an LCF to the use of its
+  // returns, because the pool and reserve split depends on it. A take fails only when no delay
+  // leaves it a credit.
+  int           credit_pool     [LINKS][RETURN_DELAYS];
+  int           credit_reserve  [LINKS][RETURN_DELAYS][CLASSES];
+  int           returns_at      [LINKS][16][CLASSES];
+  int           credits_taken   [LINKS];
+  int           credits_returned [LINKS];
   logic [1:0]   request_seen    [LINKS];
   logic         request_tag_seen [LINKS];
   logic         request_valid   [LINKS];
@@ -511,7 +513,19 @@ module rll_top_tb;
       rx_expected[k] = 8'd0;
       rx_since_answer[k] = 1'b0;
       tx_acked[k] = 8'hFF;
-      credit_pool[k] = 52;
+      credits_taken[k] = 0;
+      credits_returned[k] = 0;
+      for (int d = 0; d < RETURN_DELAYS; d++) begin
+        credit_pool[k][d] = 52;
+        for (int c = 0; c < CLASSES; c++) begin
+          credit_reserve[k][d][c] = 4;
+        end
+      end
+      for (int slot = 0; slot < 16; slot++) begin
+        for (int c = 0; c < CLASSES; c++) begin
+          returns_at[k][slot][c] = 0;
+        end
+      end
       width_hold[k] = 1'b0;
       replay_hold[k] = 1'b0;
       request_valid[k] = 1'b0;
@@ -526,7 +540,6 @@ module rll_top_tb;
       deliveries[k] = 0;
       last_delivered_class[k] = -1;
       for (int c = 0; c < CLASSES; c++) begin
-        credit_reserve[k][c] = 4;
         credit_seen[k][c] = 8'd0;
         credit_reported[k][c] = 8'd0;
         delivered[k][c] = 0;
@@ -578,15 +591,12 @@ module rll_top_tb;
       if (!link_reset_active) begin
         link_reset_active = 1'b1;
         reset_cycle = cycle;
-        reset_low_cycles = 0;
         reset_link_models();
         note("link reset asserted");
       end
-      reset_low_cycles++;
     end
     else if (link_reset_active) begin
       link_reset_active = 1'b0;
-      release_cycle = cycle;
       note("link reset released");
     end
     reset_window = (cycle - reset_cycle) < RESET_GRACE;
@@ -596,12 +606,36 @@ module rll_top_tb;
   endtask
 
   // Fabric transmit port: a take at this edge
+  // Returns captured at an edge become usable a few edges later, each delay in its own model.
+  // A take at the edge at which they arrive is counted first.
+  task automatic apply_returns(input int k);
+    int slot;
+    for (int d = 0; d < RETURN_DELAYS; d++) begin
+      slot = (cycle - 1 - d + 16) % 16;
+      for (int c = 0; c < CLASSES; c++) begin
+        for (int n = 0; n < returns_at[k][slot][c]; n++) begin
+          if (credit_reserve[k][d][c] < 4) begin
+            credit_reserve[k][d][c]++;
+          end
+          else begin
+            credit_pool[k][d]++;
+          end
+        end
+      end
+    end
+    slot = (cycle - RETURN_DELAYS + 16) % 16;
+    for (int c = 0; c < CLASSES; c++) begin
+      returns_at[k][slot][c] = 0;
+    end
+  endtask
+
   task automatic sample_transmit_port(input int k);
     logic [223:0] payload;
     int class_number;
     logic [7:0] seq;
+    logic credit_found;
     taken_now[k] = 1'b0;
-    if (fab_tx_valid[k] !== 1'b1) begin
+    if (!started || fab_tx_valid[k] !== 1'b1) begin
       return;
     end
     payload = fab_tx_payload[k];
@@ -610,7 +644,6 @@ module rll_top_tb;
       return;
     end
     taken_now[k] = 1'b1;
-    last_take_cycle[k] = cycle;
 
     // a take just after the reset is lost with it
     if (reset_window) begin
@@ -634,15 +667,26 @@ module rll_top_tb;
       fail($sformatf("link %0d took a flit before its replay caught up", k));
     end
 
-    // credit
-    if (credit_pool[k] > 0) begin
-      credit_pool[k]--;
+    // credit, a pool credit if one is free, else one of the class's reserve
+    credit_found = 1'b0;
+    for (int d = 0; d < RETURN_DELAYS; d++) begin
+      if (credit_pool[k][d] > 0) begin
+        credit_pool[k][d]--;
+        credit_found = 1'b1;
+      end
+      else if (credit_reserve[k][d][class_number] > 0) begin
+        credit_reserve[k][d][class_number]--;
+        credit_found = 1'b1;
+      end
+      else begin
+        credit_pool[k][d]--;
+      end
     end
-    else if (credit_reserve[k][class_number] > 0) begin
-      credit_reserve[k][class_number]--;
-    end
-    else begin
-      fail($sformatf("link %0d took a class %0d flit without a credit", k, class_number));
+    credits_taken[k]++;
+    if (!credit_found) begin
+      fail($sformatf("link %0d took a class %0d flit without a credit (pool %0d, reserves %0d %0d %0d)", k,
+                     class_number, credit_pool[k][0], credit_reserve[k][0][0], credit_reserve[k][0][1],
+                     credit_reserve[k][0][2]));
     end
 
     // numbering
@@ -668,7 +712,7 @@ module rll_top_tb;
       ready_history[k][i] = ready_history[k][i - 1];
     end
     ready_history[k][0] = fab_rx_ready[k];
-    if (fab_rx_valid[k] !== 1'b1) begin
+    if (!started || fab_rx_valid[k] !== 1'b1) begin
       return;
     end
     payload = fab_rx_payload[k];
@@ -957,6 +1001,7 @@ module rll_top_tb;
     behind = replay_target[k] - seq;
     if (replay_hold[k] && (behind <= 8'd3 || behind >= 8'd128)) begin
       replay_hold[k] = 1'b0;
+      note($sformatf("link %0d replay reached %0d", k, seq));
     end
   endtask
 
@@ -1094,7 +1139,6 @@ module rll_top_tb;
             tx_flit[k] = '0;
             tx_flit_first[k] = cycle - 1;
             tx_beats_needed[k] = 16 / lanes;
-            tx_flit_lane_en[k] = lane_enable;
           end
           tx_flit[k] = tx_flit[k] | ((data & lane_mask(lanes)) << (16 * lanes * tx_beats[k]));
           tx_beats[k]++;
@@ -1166,17 +1210,15 @@ module rll_top_tb;
         returned = 8'd0;
       end
       credit_seen[k][c] = count;
-      for (int n = 0; n < int'(returned); n++) begin
-        if (credit_reserve[k][c] < 4) begin
-          credit_reserve[k][c]++;
-        end
-        else begin
-          credit_pool[k]++;
-        end
+      if (returned != 8'd0) begin
+        note($sformatf("link %0d gets %0d class %0d credits back", k, returned, c));
       end
+      returns_at[k][capture % 16][c] += int'(returned);
+      credits_returned[k] += int'(returned);
     end
-    if (credit_pool[k] + credit_reserve[k][0] + credit_reserve[k][1] + credit_reserve[k][2] > 64) begin
-      fail($sformatf("link %0d was returned more credits than it used", k));
+    if (credits_returned[k] > credits_taken[k]) begin
+      fail($sformatf("link %0d was returned %0d credits for %0d flits taken", k, credits_returned[k],
+                     credits_taken[k]));
     end
 
     // NAK
@@ -1187,6 +1229,7 @@ module rll_top_tb;
         replay_hold[k] = 1'b1;
         replay_hold_start[k] = capture + 5;
         replay_target[k] = tx_seq_next[k] - 8'd1;
+        note($sformatf("link %0d NAK for %0d holds the port until %0d is sent", k, nak_sequence, replay_target[k]));
       end
       if (8'(nak_sequence - tx_acked[k] - 8'd1) <= window) begin
         tx_acked[k] = nak_sequence - 8'd1;
@@ -1273,7 +1316,9 @@ module rll_top_tb;
     data = phy_rx_data[k];
     lane_enable = phy_rx_lane_en[k];
     lanes = lanes_of(lane_enable);
-    if (!started) begin
+
+    // a receiver in reset takes nothing
+    if (!started || link_reset_active) begin
       rx_beats[k] = 0;
       return;
     end
@@ -1499,15 +1544,17 @@ module rll_top_tb;
   always @(posedge link_clk) begin
     cycle = cycle + 1;
     track_link_reset();
-    for (int k = 0; k < link_count; k++) begin
-      sample_transmit_port(k);
-      sample_receive_port(k);
-    end
+    // the lanes first, since a port may resume at the edge at which they show the resumption
     for (int k = 0; k < link_count; k++) begin
       monitor_phy_transmit(k);
     end
     for (int k = 0; k < link_count; k++) begin
       monitor_phy_receive(k);
+    end
+    for (int k = 0; k < link_count; k++) begin
+      sample_transmit_port(k);
+      apply_returns(k);
+      sample_receive_port(k);
     end
     check_socket();
     quiet_cycles++;
@@ -1524,7 +1571,6 @@ module rll_top_tb;
   // fabric clock: AHB response rules
 
   always @(posedge fab_clk) begin
-    fab_cycle = fab_cycle + 1;
     if (ahb_trace) begin
       $display("%0.3f ns: hsel %b htrans %b hwrite %b haddr %h hsize %0d hwdata %h | hreadyout %b hresp %b hrdata %h",
                $realtime, ahb_hsel, ahb_htrans, ahb_hwrite, ahb_haddr, ahb_hsize, ahb_hwdata, ahb_hreadyout,
@@ -2331,6 +2377,30 @@ module rll_top_tb;
     end
   endtask
 
+  // Status reads against the lanes, when no width changed around the reads
+  task automatic check_status_if_settled();
+    logic [31:0] link_value;
+    logic [31:0] socket_value;
+    int k;
+    int begun;
+    int sum;
+    k = $urandom_range(0, LINKS - 1);
+    begun = cycle;
+    reg_read(ADDR_LINK_STATUS + 12'(4 * k), link_value);
+    reg_read(ADDR_SOCKET_STATUS, socket_value);
+    if (begun - last_lane_change < 50 || !pairs_agree()) begin
+      return;
+    end
+    sum = 0;
+    for (int j = 0; j < link_count; j++) begin
+      sum += max_of(lanes_of(phy_tx_lane_en[j]), 0);
+    end
+    if (int'(link_value[1:0]) != code_of(lanes_of(phy_tx_lane_en[k])) || int'(socket_value[6:0]) != sum) begin
+      fail($sformatf("LINK_STATUS %0d reads %h and SOCKET_STATUS %h for %0d active lanes", k, link_value,
+                     socket_value, sum));
+    end
+  endtask
+
   task automatic expect_pending(input int k, input logic pending);
     expect_read(ADDR_WIDTH_REQ + 12'(4 * k), pending ? 32'h4 : 32'h0, 32'h4);
   endtask
@@ -2781,7 +2851,6 @@ module rll_top_tb;
   endtask
 
   task automatic test_random();
-    logic [31:0] value;
     int choice;
     start_up();
     set_floor(16 * $urandom_range(0, 2));
@@ -2821,8 +2890,7 @@ module rll_top_tb;
         request_width($urandom_range(0, LINKS - 1), (choice == 0) ? 0 : 1 + (choice % 3));
       end
       link_cycles(300 + $urandom_range(0, 300));
-      reg_read(ADDR_LINK_STATUS + 12'(4 * $urandom_range(0, LINKS - 1)), value);
-      reg_read(ADDR_SOCKET_STATUS, value);
+      check_status_if_settled();
       link_cycles(300 + $urandom_range(0, 300));
     end
     for (int k = 0; k < link_count; k++) begin
@@ -2858,15 +2926,12 @@ module rll_top_tb;
     link_count = LINKS;
     counter_count = COUNTERS;
     cycle = 0;
-    fab_cycle = 0;
     error_count = 0;
     finishing = 1'b0;
     started = 1'b0;
     link_reset_active = 1'b0;
     reset_window = 1'b1;
     reset_cycle = 0;
-    release_cycle = 0;
-    reset_low_cycles = 0;
     last_lane_change = 0;
     quiet_cycles = 0;
     report_check = 1'b0;
@@ -2898,7 +2963,6 @@ module rll_top_tb;
       tx_last_class[k] = CLASSES - 1;
       tx_serial[k] = 32'(k) << 28;
       taken_now[k] = 1'b0;
-      last_take_cycle[k] = 0;
       rx_mode[k] = RX_READY;
       rx_probability[k] = 100;
       rx_mask[k] = 3'b111;
