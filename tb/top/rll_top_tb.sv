@@ -605,7 +605,6 @@ module rll_top_tb;
     end
   endtask
 
-  // Fabric transmit port: a take at this edge
   // Returns captured at an edge become usable a few edges later, each delay in its own model.
   // A take at the edge at which they arrive is counted first.
   task automatic apply_returns(input int k);
@@ -629,6 +628,7 @@ module rll_top_tb;
     end
   endtask
 
+  // Fabric transmit port: a take at this edge
   task automatic sample_transmit_port(input int k);
     logic [223:0] payload;
     int class_number;
@@ -3038,7 +3038,7 @@ module rll_top_tb;
     // the fabric clock is 0.37% slow and starts at a phase that differs between runs
     fab_period_ns = 2.0 * link_period_ns * 1.0037;
     fab_phase_ns = fab_period_ns * real'((7 * seed + 13 * test_number(test_name)) % 29 + 1) / 31.0;
-    watchdog_ns = 400000.0 * link_period_ns;
+    watchdog_ns = 100000.0 * link_period_ns;
     init_state();
     $display("test %s, seed %0d, link clock %0.3f ns, fabric clock %0.4f ns from %0.3f ns", test_name, seed,
              link_period_ns, fab_period_ns, fab_phase_ns);
