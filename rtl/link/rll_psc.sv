@@ -524,7 +524,7 @@ module rll_psc
   assign drain_due = !timer_clear && (timer >= drain_timeout);
 
   // outputs to the link
-  assign link_up = (state != INIT) && (state != FAR_RESET);
+  assign link_up = ((state != INIT) && (state != FAR_RESET)) || ((state == INIT) && init_answer);
   assign port_open = (state == RUN) && heard && settled && (tx_width != WIDTH_STANDBY);
   assign issue_hold = (state == FAR_RESET) || switch_armed;
   assign lcf_request = hello_pending || ((state == RESPOND) && returns_pending);
