@@ -16,6 +16,7 @@ help:
 	@echo "make sim-link         every run of the partition testbench"
 	@echo "make sim-top          every run of the top testbench"
 	@echo "make model            the protocol models"
+	@echo "make ci                the checks of every landing (the test command)"
 	@echo "make clean            removes what these targets build"
 
 # technology set-up
@@ -39,6 +40,9 @@ test-tech:
 # synthesis, simulation and equivalence rules
 include tools/tools.mk
 
+# benches outside sign-off
+include tb/link/bench.mk
+
 synth-link: $(SYNTH_DIR)/rll_link/synth.v
 
 synth-top: $(SYNTH_DIR)/rll_top/synth.v
@@ -50,4 +54,8 @@ model:
 clean:
 	rm -rf $(TECH_DIR) $(SYNTH_DIR) $(EQ_DIR) $(SIM_DIR) build/tests
 
-.PHONY: help tech test-tech synth-link synth-top model clean
+# checks of every landing
+ci:
+	bash scripts/ci.sh
+
+.PHONY: help tech test-tech synth-link synth-top model ci clean

@@ -51,7 +51,16 @@
     "seconds": 30,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=latency",
+      "+test=errors",
+      "+test=widths",
+      "+test=standby",
+      "+test=reset_far",
+      "+test=reset_near",
+      "+test=one_class",
+      "+test=random +seed=1",
+      "+test=random +seed=2"
     ]
   },
   "spec": "doc/plan.rst",

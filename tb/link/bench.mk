@@ -7,9 +7,9 @@ LINK_BENCH_JOBS ?= 8
 bench-link:
 	sh tb/link/run_bench.sh -j $(LINK_BENCH_JOBS) -o $(LINK_BENCH_DIR)/verilator
 
-# The latency run on copies of the partition with the least and the most transmit staging.
+# The latency run on copies of the partition with the planned and the most transmit staging (the default, 2, is the least).
 bench-depth:
-	sh tb/link/run_bench.sh -j $(LINK_BENCH_JOBS) -d 2 -o $(LINK_BENCH_DIR)/depth2 "+test=latency"
+	sh tb/link/run_bench.sh -j $(LINK_BENCH_JOBS) -d 4 -o $(LINK_BENCH_DIR)/depth4 "+test=latency"
 	sh tb/link/run_bench.sh -j $(LINK_BENCH_JOBS) -d 6 -o $(LINK_BENCH_DIR)/depth6 "+test=latency"
 
 .PHONY: bench-link bench-depth
