@@ -407,7 +407,10 @@ For each assembled flit:
    An LCF whose seq field is ahead of the expected number shows lost data
    flits, and starts a NAK as in step 4.
 6. While a NAK is outstanding it is sent again every ``cfg_nak_repeat``
-   clocks.
+   clocks. Other LCFs sent in between carry no NAK.
+
+An accepted data flit is written to the receive buffer three edges after the
+PHY input register captures its last beat, and can be delivered from then on.
 
 During initialisation only initialisation messages are taken. Data flits are
 dropped without a NAK, and a bad CRC starts no NAK.
@@ -439,7 +442,9 @@ far end:
 
 A repeated init request that arrives before any flit without an init message
 is answered again and changes nothing else. An init answer received while
-running is ignored.
+running is ignored. After a far-end reset the running end, too, opens its
+fabric transmit port only once it has received a flit without an init message.
+A reset or an initialisation clears the tag memory of width messages.
 
 A reset at one end therefore loses, at that end, the contents of its replay
 buffer, receive buffer and staging, and at the other end the flits that were
@@ -496,8 +501,14 @@ A request from standby is sent at the requested width. The far end's receiver
 wakes when it sees lane enables, so the first copies can be lost. The request
 is repeated until answered.
 
-``pm_busy`` is high from the start of an initialisation, a grant or a
-responder's drain until the end runs again. ``pm_wake_req`` is high while the
+``pm_busy`` is high from the start of an initialisation, a far-end reset, a
+grant or a responder's drain until the end runs again at its new width.
+
+An end that asks for standby with flits in its own receive buffer is not
+refused for that. Its receive egress keeps delivering in standby. When both
+ends request at once, each acknowledges the wider of the two requests without
+applying its minimum width, since a coordinator never grants a width below the
+link's own minimum. ``pm_wake_req`` is high while the
 width is standby and ``fab_tx_valid`` is high.
 
 Standby
@@ -556,7 +567,9 @@ Latency
      - 7, at most 8, at every width with the transmitter otherwise idle, and
        at full width under traffic
 
-Under traffic at half and quarter width the flit already on the lanes is
+A flit that is taken while an LCF, a refresh LCF among them, holds the next
+slot meets contention, and its latency is outside the bound. Under traffic at
+half and quarter width the flit already on the lanes is
 finished first, which adds up to 1 or 3 clocks (at most 9 and 11). The
 channel delay L is outside both figures.
 
