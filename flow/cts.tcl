@@ -167,7 +167,9 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # Repair
+use_mode func
 repair_timing -setup -setup_margin $cts_setup_margin
+use_mode flow
 repair_timing -hold -hold_margin $hold_margin
 join_regions
 detailed_placement
@@ -187,10 +189,11 @@ foreach iterm $early_pins {
 tee -file $reports/cts_tree.rpt {report_cts}
 tee -append -file $reports/cts_tree.rpt {report_clock_skew}
 tee -append -file $reports/cts_tree.rpt {report_clock_skew -hold}
-tee -file $reports/cts_timing.rpt {report_checks -path_delay max -group_path_count 20 -format full_clock_expanded}
-tee -append -file $reports/cts_timing.rpt {report_checks -path_delay min -group_path_count 20 -format full_clock_expanded}
-tee -file $reports/cts_summary.rpt {report_worst_slack -max}
-tee -append -file $reports/cts_summary.rpt {report_worst_slack -min}
+tee -file $reports/cts_timing.rpt {report_checks -path_delay min -group_path_count 20 -format full_clock_expanded}
+tee -file $reports/cts_summary.rpt {report_worst_slack -min}
+use_mode func
+tee -append -file $reports/cts_timing.rpt {report_checks -path_delay max -group_path_count 20 -format full_clock_expanded}
+tee -append -file $reports/cts_summary.rpt {report_worst_slack -max}
 tee -append -file $reports/cts_summary.rpt {report_tns}
 tee -append -file $reports/cts_summary.rpt {report_design_area}
 tee -append -file $reports/cts_summary.rpt {report_check_types -max_slew -max_capacitance -max_fanout -violators}

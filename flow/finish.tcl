@@ -17,11 +17,13 @@ check_placement -verbose
 save_stage
 
 # Timing on extracted parasitics
+# Hold is reported in the flow mode and setup in the functional mode.
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
-tee -file $reports/final_summary.rpt {report_worst_slack -max}
-tee -append -file $reports/final_summary.rpt {report_worst_slack -min}
+tee -file $reports/final_summary.rpt {report_worst_slack -min}
+tee -file $reports/final_timing.rpt {report_checks -path_delay min -group_path_count 20 -format full_clock_expanded}
+use_mode func
+tee -append -file $reports/final_summary.rpt {report_worst_slack -max}
 tee -append -file $reports/final_summary.rpt {report_tns}
 tee -append -file $reports/final_summary.rpt {report_design_area}
 tee -append -file $reports/final_summary.rpt {report_check_types -max_slew -max_capacitance -max_fanout -violators}
-tee -file $reports/final_timing.rpt {report_checks -path_delay max -group_path_count 20 -format full_clock_expanded}
-tee -append -file $reports/final_timing.rpt {report_checks -path_delay min -group_path_count 20 -format full_clock_expanded}
+tee -append -file $reports/final_timing.rpt {report_checks -path_delay max -group_path_count 20 -format full_clock_expanded}

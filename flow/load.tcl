@@ -53,6 +53,22 @@ if {[info exists clock_tree_built] && $clock_tree_built} {
   set_propagated_clock [all_clocks]
 }
 
+# Modes
+# Behind the clock tree, setup is repaired in the functional mode, which
+# sign-off times at speed, and hold in the flow mode, which also times the
+# shift paths. The flow mode gives scan_en and test_mode the budget of the
+# other north pins, which no path to a clock gate near the root can meet, and
+# repair then stops short on the functional paths. A change of mode clears the
+# case analysis of the one before.
+proc use_mode {mode} {
+  foreach port [all_inputs] {
+    unset_case_analysis $port
+  }
+  set ::SIGNOFF_MODE $mode
+  read_constraints
+  set_propagated_clock [all_clocks]
+}
+
 # Wires and cells
 source $platform/setRC.tcl
 set_dont_use $tech_dont_use

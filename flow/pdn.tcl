@@ -12,8 +12,8 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE -pins $grid_top_layer
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $core_strap_pitch -offset 0.3
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch $core_strap_pitch -offset 0.513
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $m5_strap_pitch -offset 0.3
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch $m6_strap_pitch -offset 0.513
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
@@ -34,10 +34,10 @@ if {$macro_layout eq "sram_band"} {
     }
   }
   set core_bottom [expr {[[$block getCoreArea] yMin] / double($dbu)}]
-  set band_offset [expr {0.513 + $core_strap_pitch / 2}]
-  set band_offset [expr {$band_offset + ceil(($band_bottom - $core_bottom - $band_offset) / $core_strap_pitch) * $core_strap_pitch}]
-  set band_straps [expr {int(floor(($band_top - $core_bottom - $band_offset) / $core_strap_pitch)) + 1}]
-  add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch $core_strap_pitch \
+  set band_offset [expr {0.513 + $m6_strap_pitch / 2}]
+  set band_offset [expr {$band_offset + ceil(($band_bottom - $core_bottom - $band_offset) / $m6_strap_pitch) * $m6_strap_pitch}]
+  set band_straps [expr {int(floor(($band_top - $core_bottom - $band_offset) / $m6_strap_pitch)) + 1}]
+  add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch $m6_strap_pitch \
     -offset $band_offset -number_of_straps $band_straps
   define_pdn_grid -name sram -macro -cells [list $replay_macro $receive_macro] \
     -voltage_domains CORE -halo {0 0 0 0}

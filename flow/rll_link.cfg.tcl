@@ -35,8 +35,12 @@ set pin_groups {
 }
 
 # Power grid
+# M5 straps at 2.7 um keep the static drop near 0.3% of the supply with a
+# tenth to a third of the nets switching, within the partition's 0.5% share;
+# at 5.4 um it reached 0.53%, at the clock buffers in the south half.
 set grid_top_layer M6
-set core_strap_pitch 5.4
+set m5_strap_pitch 2.7
+set m6_strap_pitch 5.4
 set band_strap_pitch 2.16
 
 # Scan
@@ -66,6 +70,7 @@ set cts_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R}
 set cts_max_skew 25
 set cts_setup_margin 50
 set groute_setup_margin 30
+set route_setup_margin 10
 set hold_margin 20
 set early_clock_macros [list $replay_macro $receive_macro]
 set early_clock_pins {rclk wclk}

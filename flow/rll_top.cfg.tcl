@@ -24,7 +24,8 @@ set east_pins {link_clk fab_clk link_rst_n fab_rst_n scan_en test_mode ahb_* sca
 # Power grid
 # The mesh pitch is the bump pitch of each rail, at most 35 um.
 set grid_top_layer M9
-set core_strap_pitch 5.4
+set m5_strap_pitch 2.7
+set m6_strap_pitch 5.4
 set upper_strap_pitch 10.8
 set bump_pitch 34.56
 
@@ -53,6 +54,7 @@ set cts_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R}
 set cts_max_skew 25
 set cts_setup_margin 50
 set groute_setup_margin 30
+set route_setup_margin 10
 set hold_margin 0
 set early_clock_macros {}
 set early_clock_pins {}

@@ -13,7 +13,9 @@ global_route -allow_congestion -verbose -congestion_report_file $reports/route_c
 # Setup repair aims past zero by the global route margin.
 estimate_parasitics -global_routing
 repair_design
+use_mode func
 repair_timing -setup -setup_margin $groute_setup_margin
+use_mode flow
 repair_timing -hold -hold_margin $hold_margin
 join_regions
 detailed_placement
@@ -22,8 +24,9 @@ global_connect
 global_route -verbose
 
 estimate_parasitics -global_routing
-tee -file $reports/groute_summary.rpt {report_worst_slack -max}
-tee -append -file $reports/groute_summary.rpt {report_worst_slack -min}
+tee -file $reports/groute_summary.rpt {report_worst_slack -min}
+use_mode func
+tee -append -file $reports/groute_summary.rpt {report_worst_slack -max}
 tee -append -file $reports/groute_summary.rpt {report_tns}
 tee -append -file $reports/groute_summary.rpt {report_design_area}
 tee -file $reports/groute_timing.rpt {report_checks -path_delay max -group_path_count 20 -format full_clock_expanded}
@@ -32,12 +35,15 @@ tee -file $reports/groute_timing.rpt {report_checks -path_delay max -group_path_
 detailed_route -output_drc $reports/route_drc.rpt \
   -bottom_routing_layer $signal_bottom -top_routing_layer $signal_top
 
-# Hold on extracted wires
-# Estimates before routing read the SRAM input paths faster than extraction
-# does at the fast corner, so hold is repaired once more on the routed wires,
-# and the changed nets are routed again.
+# Repair on extracted wires
+# Estimates before routing miss by a few tens of picoseconds either way, on
+# long adder chains for setup and on the SRAM inputs for hold at the fast
+# corner. Both are repaired once more on the routed wires, and the changed
+# nets are routed again.
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
 global_route -start_incremental
+repair_timing -setup -setup_margin $route_setup_margin
+use_mode flow
 repair_timing -hold -hold_margin $hold_margin
 join_regions
 detailed_placement
