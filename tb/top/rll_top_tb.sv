@@ -952,9 +952,11 @@ module rll_top_tb;
       fail($sformatf("link %0d sent flit %0d with a payload other than the one taken", k, seq));
     end
 
-    // order: the next flit or a step back for a replay
-    if (tx_any_data[k] && seq != tx_last_seq[k] + 8'd1 && 8'(tx_last_seq[k] - seq) >= 8'd128) begin
-      fail($sformatf("link %0d sent flit %0d after flit %0d", k, seq, tx_last_seq[k]));
+    // order: the next flit, a step back for a replay, or a step over flits already acknowledged
+    if (tx_any_data[k] && seq != tx_last_seq[k] + 8'd1 && 8'(tx_last_seq[k] - seq) >= 8'd128
+        && 8'(tx_acked[k] - (seq - 8'd1)) >= 8'd128) begin
+      fail($sformatf("link %0d sent flit %0d after flit %0d with only %0d acknowledged", k, seq, tx_last_seq[k],
+                     tx_acked[k]));
     end
     tx_any_data[k] = 1'b1;
     tx_last_seq[k] = seq;
