@@ -49,6 +49,7 @@ module rll_rx_buffer
 
   logic [CLASSES-1:0]     ready_q;
   logic [CLASSES-1:0]     eligible;
+  logic [3:0]             eligible_by_class;
   logic [1:0]             last_class;
   logic [CLASSES-1:0][1:0] order;
   logic [1:0]             pick_class;
@@ -156,15 +157,20 @@ module rll_rx_buffer
       2'd1: order = {2'd1, 2'd0, 2'd2};
       default: order = {2'd2, 2'd1, 2'd0};
     endcase
+    eligible_by_class = {1'b0, eligible};
     pick_class = order[0];
     dequeue = 1'b0;
     for (int step = CLASSES - 1; step >= 0; step--) begin
-      if (eligible[order[step]]) begin
+      if (eligible_by_class[order[step]]) begin
         pick_class = order[step];
         dequeue = 1'b1;
       end
     end
-    dequeue_index = head[pick_class];
+    case (pick_class)
+      2'd1: dequeue_index = head[1];
+      2'd2: dequeue_index = head[2];
+      default: dequeue_index = head[0];
+    endcase
   end
 
   always_ff @(posedge clk) begin
@@ -226,8 +232,12 @@ module rll_rx_buffer
     if (!reset_n || link_clear) begin
       return_counts <= '0;
     end
-    else if (data_valid) begin
-      return_counts[data_class] <= return_counts[data_class] + 8'd1;
+    else begin
+      for (int class_index = 0; class_index < CLASSES; class_index++) begin
+        if (data_valid && (data_class == 2'(class_index))) begin
+          return_counts[class_index] <= return_counts[class_index] + 8'd1;
+        end
+      end
     end
   end
 

@@ -36,6 +36,7 @@ module rll_tx_ingress
   logic [PAYLOAD_BITS-1:0] payload_q;
   logic [CLASSES-1:0]      ready_seen;
   logic [1:0]              take_class;
+  logic [3:0]              ready_by_class;
 
   logic [5:0]              pool;
   logic [CLASSES-1:0][2:0] reserve;
@@ -84,7 +85,8 @@ module rll_tx_ingress
 
   // take
   assign take_class = payload_q[CLASS_LSB +: 2];
-  assign assign_valid = fab_valid && (take_class != CLASS_LCF) && ready_seen[take_class];
+  assign ready_by_class = {1'b0, ready_seen};
+  assign assign_valid = fab_valid && ready_by_class[take_class];
 
   // Credit update. Returns refill their class's reserve up to four and spill the rest
   // into the pool, worked out from the registers alone. The take at this edge then only
