@@ -39,9 +39,11 @@ test-tech:
 
 # synthesis, simulation and equivalence rules
 include tools/tools.mk
+include tools/sim_top.mk
 
 # benches outside sign-off
 include tb/link/bench.mk
+include tb/top/bench.mk
 
 synth-link: $(SYNTH_DIR)/rll_link/synth.v
 

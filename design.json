@@ -64,7 +64,13 @@
     "seconds": 30,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=regs",
+      "+test=coord",
+      "+test=link_reset",
+      "+test=fab_reset",
+      "+test=standby",
+      "+test=random +seed=1"
     ]
   },
   "spec": "doc/plan.rst",
