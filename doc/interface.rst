@@ -325,7 +325,11 @@ pool of 52 credits and a reserve of 4 for each class. A class-*c* flit takes a
 pool credit if one is free, else one of class *c*'s reserve. A returned
 class-*c* credit refills class *c*'s reserve up to 4 first, then the pool. The
 transmitter reads returns from the cumulative counts of each good LCF: the
-difference, modulo 256, from the last count seen for that class. The sum of
+difference, modulo 256, from the last count seen for that class. A return
+counts toward ``fab_tx_ready`` from 2 to 7 clocks after the PHY input register
+captures the LCF's last beat, so the split between pool and reserves depends
+on the order of takes and returns, and a testbench checks bounds that hold for
+every order. The sum of
 the pool, the reserves and the credits held by flits not yet returned is always
 64.
 
@@ -338,7 +342,7 @@ take every delivery. If the receive buffer holds no class-*c* flit that is not
 already being delivered, nothing is delivered for that ready. When several
 classes are ready at one edge, at most one flit is delivered for that edge, and
 the class is chosen in round-robin order (0, 1, 2) starting after the class
-delivered last. Flits of one class are delivered in the order received.
+delivered last, and with class 0 after reset. Flits of one class are delivered in the order received.
 
 A delivered flit returns one credit of its class: the receiver adds it to its
 cumulative count for the class when the flit is delivered.
@@ -364,15 +368,16 @@ Transmitter
   least every ``cfg_width_repeat`` clocks, so that the counts and ack of a lost
   last LCF are sent again and no credit is stranded.
 - An LCF is sent, ahead of any data flit, when a NAK, a width message or an
-  initialisation message is pending; when 16 or more credit returns have not
-  been reported; or when credit returns or a new ack value have waited 32 flit
+  initialisation message is pending; when 16 or more credit returns, counted
+  over all classes, have not been reported; or when credit returns or a new ack value have waited 32 flit
   slots without being reported. A flit slot is 1, 2 or 4 clocks at full, half
   or quarter width.
 - A good flit with an ack *a* retires every unacknowledged flit up to and
   including *a*. An ack that lies outside the window of flits sent is ignored.
 - The seq field of an LCF is the send pointer when the LCF is issued.
 - A NAK with sequence number *s* acknowledges up to *s*-1 and makes the
-  transmitter send again from *s*: go-back-N. A NAK outside the window is
+  transmitter send again from *s*: go-back-N. A replay skips flits that an
+  ack received during the replay has retired. A NAK outside the window is
   ignored. Every NAK is honoured, also one that arrives during a replay.
 - The replay timer restarts whenever the oldest unacknowledged flit changes and
   runs while any flit is unacknowledged. When it reaches
@@ -717,8 +722,9 @@ with an OKAY response, also while the link domain is in reset. Every transfer
 has at least one wait state, and ``ahb_hrdata``, ``ahb_hreadyout`` and
 ``ahb_hresp`` come from registers. A link-domain register access holds
 ``ahb_hreadyout`` low while the request crosses to the link domain and its
-acknowledge returns. A master must not start a transfer while
-``ahb_hreadyout`` is low after a fabric reset.
+acknowledge returns. After a fabric reset ``ahb_hreadyout`` stays low until
+the recovery ends, and an address phase is taken only when ``ahb_hready`` is
+high, as AHB-Lite requires. Reserved register bits read 0.
 
 Registers
 ~~~~~~~~~
@@ -831,7 +837,8 @@ end of each window, at current width *w*:
 - otherwise want *w*.
 
 The thresholds are strict comparisons. A link in standby stays there until a
-wake, and the wanted width resets to full. Windows follow a free-running count,
+wake, and its wanted width reads standby meanwhile. The wanted width is full
+after reset. Windows follow a free-running count,
 so a shorter window written in mid-window ends within its own length.
 
 The coordinator's target for link k is a pending ``WIDTH_REQ`` k, else the
