@@ -54,19 +54,21 @@ if {[info exists clock_tree_built] && $clock_tree_built} {
 }
 
 # Modes
-# Behind the clock tree, setup is repaired in the functional mode, which
-# sign-off times at speed, and hold in the flow mode, which also times the
-# shift paths. The flow mode gives scan_en and test_mode the budget of the
-# other north pins, which no path to a clock gate near the root can meet, and
-# repair then stops short on the functional paths. A change of mode clears the
-# case analysis of the one before.
+# Setup is placed and repaired in the functional mode, which sign-off times at
+# speed, and hold is repaired in the flow mode, which also times the shift
+# paths. The flow mode gives scan_en and test_mode the budget of the other
+# north pins, which neither a clock gate near the root of a tree nor the far
+# partitions of the top can meet, and repair would stop short on the
+# functional paths. A change of mode clears the case analysis of the one before.
 proc use_mode {mode} {
   foreach port [all_inputs] {
     unset_case_analysis $port
   }
   set ::SIGNOFF_MODE $mode
   read_constraints
-  set_propagated_clock [all_clocks]
+  if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+  }
 }
 
 # Wires and cells

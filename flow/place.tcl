@@ -11,6 +11,8 @@ if {[regexp -line {^Warning: There (is|are) .*} $setup_log gap]} {
   error "place: $gap"
 }
 
+use_mode func
+
 # Port buffers
 # Every port that switches gets a buffer of its own, which starts at its pin.
 # The scan enable root buffer already serves its port.
