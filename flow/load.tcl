@@ -6,10 +6,15 @@ set platform $::env(PLATFORM_DIR)
 set_thread_count $::env(PNR_THREADS)
 
 # Corner views
-# Setup is repaired at the slow corner and hold at both. The SRAMs have one
-# typical view, which stands in at both corners.
-define_corners slow fast
-foreach corner {slow fast} {
+# Setup is repaired at the slow corner and hold at both. A stage that writes a
+# block's timing views loads one corner alone. The SRAMs have one typical view,
+# which stands in at every corner.
+set corners {slow fast}
+if {[info exists ::env(PNR_CORNER)] && $::env(PNR_CORNER) ne ""} {
+  set corners $::env(PNR_CORNER)
+}
+define_corners {*}$corners
+foreach corner $corners {
   foreach lib [set tech_lib_$corner] {
     read_liberty -corner $corner $lib
   }
