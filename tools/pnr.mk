@@ -58,11 +58,13 @@ $(foreach stage,$(PNR_STAGES),$(eval $(call pnr_stage,rll_top,$(PNR_TOP_DIR),$(P
 
 # Abstract and timing views of the routed partition for the top
 $(PNR_LINK_VIEWS)/rll_link.lef: $(PNR_LINK_DIR)/8_final.odb flow/views.tcl
-	@echo "laypnr rll_link views"
-	@FLOW_DIR=flow PNR_CFG=flow/rll_link.cfg.tcl PNR_TECH=$(PNR_TECH) PLATFORM_DIR=$(PLATFORM_DIR) \
-	  PNR_THREADS=$(PNR_THREADS) PNR_SDC=$(PNR_LINK_SDC) PNR_IN=$< PNR_VIEWS=$(PNR_LINK_VIEWS) \
-	  $(LAYPNR) -exit flow/views.tcl > $(PNR_LINK_DIR)/views.log 2>&1 \
-	  || { grep -E '^(Error|\[ERROR)' $(PNR_LINK_DIR)/views.log; exit 1; }
+	@for corner in slow typical fast; do \
+	  echo "laypnr rll_link views $$corner"; \
+	  FLOW_DIR=flow PNR_CFG=flow/rll_link.cfg.tcl PNR_TECH=$(PNR_TECH) PLATFORM_DIR=$(PLATFORM_DIR) \
+	    PNR_THREADS=$(PNR_THREADS) PNR_SDC=$(PNR_LINK_SDC) PNR_IN=$< PNR_VIEWS=$(PNR_LINK_VIEWS) \
+	    PNR_CORNER=$$corner $(LAYPNR) -exit flow/views.tcl > $(PNR_LINK_DIR)/views_$$corner.log 2>&1 \
+	    || { grep -E '^(Error|\[ERROR)' $(PNR_LINK_DIR)/views_$$corner.log; exit 1; }; \
+	done
 
 .PHONY: pnr-link-floorplan pnr-link-pdn pnr-link-scan pnr-link-stitch pnr-link-place pnr-link-cts pnr-link-route pnr-link-final pnr-link-views pnr-link-picture
 pnr-link-floorplan: $(PNR_LINK_DIR)/1_floorplan.odb
