@@ -35,6 +35,7 @@ is still where the north strip enters the fence. The early sign-off check of
 the top passes on this placement, with its taps on every row.
 
 Not done at the top: the clock trunk of the plan, routing and the final views.
-A trial with the stock tree builder gave 420 ps of skew, because it balanced
-the top's registers with the partitions' pins and not with their registers
-behind the partitions' own 280 ps of insertion delay.
+A trial of the clock tree stage at the top, on views of the partition before
+routing, gave latencies of 520 to 940 ps and 420 ps of skew. The cause is not
+yet analysed. The partitions' own insertion delay is about 280 ps at the slow
+corner, which the top's registers must be balanced to.
