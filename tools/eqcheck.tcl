@@ -2,9 +2,10 @@
 # Equivalence of a synthesized netlist with its RTL: gatesyn writes the reference, eqcheck proves
 #
 # tclsh tools/eqcheck.tcl -top NAME -files LIST -netlist FILE -stages DIR -libs {FILES} -clocks {NAMES}
-#                         -work DIR ?-blackbox {MODULES}? ?-constants {NAME VALUE ..}? ?-threads N? ?-wall SECONDS?
+#                         -work DIR ?-blackbox {MODULES}? ?-constants {NAME VALUE ..}? ?-remove_ports {NAMES}?
+#                         ?-registers paired|free? ?-threads N? ?-wall SECONDS?
 
-set options [dict create -constants {} -blackbox {} -threads 8 -wall 3600]
+set options [dict create -constants {} -blackbox {} -remove_ports {} -registers paired -threads 8 -wall 3600]
 foreach {name value} $argv {
     dict set options $name $value
 }
@@ -34,13 +35,44 @@ foreach library [dict get $options -libs] {
 foreach module [dict get $options -blackbox] {
     lappend library_words --blackbox $module
 }
+foreach port [dict get $options -remove_ports] {
+    lappend library_words --remove-port $port
+}
 if {[catch {exec gatesyn ref --top $top {*}$library_words -o [file join $work in ref.v] \
         --findings [file join $work in ref.findings] {*}$files >@stdout 2>@stderr}]} {
     puts stderr "eqcheck.tcl: no reference for $top"
     exit 4
 }
 
-file copy [dict get $options -netlist] [file join $work in synth.v]
+# Outputs that only the layout drives, such as the scan chain ends, are taken off
+# the copy of the netlist as they are off the reference, and stay as wires. The
+# netlist writer puts the module name and each port on a line of its own.
+set remove_ports [dict get $options -remove_ports]
+set channel [open [dict get $options -netlist]]
+set lines [split [read $channel] "\n"]
+close $channel
+set header_end [lsearch -regexp $lines {\);\s*$}]
+set header [list [lindex $lines 0]]
+foreach line [lrange $lines 1 $header_end] {
+    if {[string trim $line " \t,);"] ni $remove_ports} {
+        lappend header $line
+    }
+}
+lset header end [regsub {,\s*$} [lindex $header end] {);}]
+if {[llength $header] != $header_end + 1 - [llength $remove_ports]} {
+    puts stderr "eqcheck.tcl: not every one of $remove_ports is a port of [dict get $options -netlist]"
+    exit 4
+}
+set body {}
+foreach line [lrange $lines [expr {$header_end + 1}] end] {
+    if {[regexp {^(\s*)output(\s.*\s|\s)(\S+);\s*$} $line -> indent range name] && $name in $remove_ports} {
+        set line "${indent}wire$range$name;"
+    }
+    lappend body $line
+}
+set channel [open [file join $work in synth.v] w]
+puts -nonewline $channel [join [concat $header $body] "\n"]
+close $channel
 file copy [dict get $options -stages] [file join $work in stages]
 
 # An x, an undriven net or a full_case in the RTL lets the netlist choose that value.
@@ -72,8 +104,12 @@ set job [list \
 # Registers are paired one to one where the RTL leaves no value open. Every ASAP7 flop has
 # only an inverted output, so each holds the complement of its RTL twin. An x in the RTL
 # needs free registers, so the proof then holds from a few clocks after power-up on.
-if {$golden_x eq "free"} {
+# A netlist in which synthesis merged registers or clock gates asks for free registers too.
+if {$golden_x eq "free" && [dict get $options -registers] eq "paired"} {
     lappend job "registers: paired" "controls: plain" "polarity: either"
+} elseif {$golden_x eq "free"} {
+    lappend job "mode: settled"
+    puts "eqcheck.tcl: registers of $top are not paired, as asked"
 } else {
     lappend job "mode: settled"
     puts "eqcheck.tcl: the RTL of $top leaves values open (see ref.findings), so registers are not paired"

@@ -100,3 +100,4 @@ sim-top: design.json
 .PHONY: eq-link eq-top sim-link sim-top
 
 include tools/pnr.mk
+include tools/netlist.mk
