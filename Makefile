@@ -13,10 +13,11 @@ help:
 	@echo "make synth-top        synthesis of the top rll_top, with the partition as a black box"
 	@echo "make eq-link          equivalence of the partition netlist with its RTL"
 	@echo "make eq-top           equivalence of the top netlist with its RTL"
+	@echo "make eq-link-place    equivalence of the placed partition netlist with its RTL"
 	@echo "make sim-link         every run of the partition testbench"
 	@echo "make sim-top          every run of the top testbench"
 	@echo "make model            the protocol models"
-	@echo "make ci                the checks of every landing (the test command)"
+	@echo "make ci               the checks of every landing (the test command)"
 	@echo "make clean            removes what these targets build"
 
 # technology set-up
