@@ -55,3 +55,16 @@ from scan_en. Sign-off's timing and layout groups pass on the new layout:
 stage loses against the extracted design is still to be tabled on the 200 worst
 endpoints. The receive SRAMs lead the registers by 18 to 20 ps, the replay
 SRAMs by 49 ps.
+
+With placement also timed in the functional mode, the stages read +125 ps at
+placement, +67 ps behind the tree, +56 ps at global route and +62 ps
+extracted, with hold at +19.6 ps. Sign-off's timing, layout, DRC and LVS groups
+pass on that layout:
+
+::
+
+   PASS  lvs          7 of 7 items passed, 122 s
+   PASS  slack        36 of 36 items passed, 153 s
+   PASS  drc          3 of 3 items passed, 523 s
+   PASS  clocks       10 of 10 items passed, 892 s
+   figures: die_area_um2=8847.1 core_area_um2=8440.1 cell_area_um2=3333.7 wire_length_um=1.5058e+05 period_ns=1 setup_slack_ns=0.073776 hold_slack_ns=0.019199
