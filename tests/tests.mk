@@ -1,0 +1,107 @@
+# Scan shift simulation of the stitched netlists in Verilator, included after tools/tools.mk
+
+SCAN_JOBS ?= 4
+SCAN_LINK_STAGE ?= 8_final
+SCAN_TOP_STAGE ?= 5_place
+SCAN_DIR = build/scan/link_$(SCAN_LINK_STAGE)-top_$(SCAN_TOP_STAGE)
+SCAN_LINK_NETLIST = $(PNR_LINK_DIR)/$(SCAN_LINK_STAGE).v
+SCAN_TOP_NETLIST = $(PNR_TOP_DIR)/$(SCAN_TOP_STAGE).v
+SCAN_MACROS = rtl/macro/fakeregfile_128x64.sv rtl/macro/fakeregfile_64x64.sv
+SCAN_CELLS = build/scan/liberty_cells.v tests/scan/icg_cell_model.sv
+SCAN_HOLD_rll_link = rst_n=1 test_mode=1
+SCAN_HOLD_rll_top = link_rst_n=1 fab_rst_n=1 test_mode=1
+SCAN_HOLD_rll_link_bad = $(SCAN_HOLD_rll_link)
+
+# Faults of the bad case: the middle flop of chain 2 takes the scan input of
+# the flop before it, and the middle flop of chain 5 loses its scan enable.
+SCAN_BAD_SKIP = 2
+SCAN_BAD_HOLD = 5
+
+# cells from the Liberty files, all flavours
+build/scan/liberty_cells.v: $(TECH_DIR)/tech.mk
+	@mkdir -p $(@D)
+	yosys -q -l $(@D)/liberty_cells.log \
+	    -p "$(foreach lib,$(TECH_LIB_SLOW),read_liberty -ignore_miss_func $(lib);) write_verilog -noattr $@"
+
+# chains traced in the netlists
+$(SCAN_DIR)/rll_link/chains.json: $(SCAN_LINK_NETLIST) scripts/scan_shift.py $(TECH_DIR)/tech.mk
+	@mkdir -p $(@D)
+	@python3 scripts/scan_shift.py trace --netlist $< --liberty $(TECH_LIB_SLOW) --out $@ > $(@D)/trace.log; \
+	    status=$$?; cat $(@D)/trace.log; exit $$status
+
+$(SCAN_DIR)/rll_top/chains.json: $(SCAN_TOP_NETLIST) $(SCAN_DIR)/rll_link/chains.json scripts/scan_shift.py
+	@mkdir -p $(@D)
+	@python3 scripts/scan_shift.py trace --netlist $< --liberty $(TECH_LIB_SLOW) \
+	    --block rll_link=$(SCAN_DIR)/rll_link/chains.json --out $@ > $(@D)/trace.log; \
+	    status=$$?; cat $(@D)/trace.log; exit $$status
+
+# netlist copies that the simulators read
+$(SCAN_DIR)/rll_link/netlist.v: $(SCAN_LINK_NETLIST) scripts/scan_shift.py
+	@mkdir -p $(@D)
+	python3 scripts/scan_shift.py copy --netlist $< --out $@
+
+$(SCAN_DIR)/rll_top/netlist.v: $(SCAN_TOP_NETLIST) scripts/scan_shift.py
+	@mkdir -p $(@D)
+	python3 scripts/scan_shift.py copy --netlist $< --out $@
+
+$(SCAN_DIR)/rll_link/netlists.f: $(SCAN_DIR)/rll_link/netlist.v
+	echo $^ > $@
+
+$(SCAN_DIR)/rll_top/netlists.f: $(SCAN_DIR)/rll_link/netlist.v $(SCAN_DIR)/rll_top/netlist.v
+	echo $^ > $@
+
+$(SCAN_DIR)/%/stubs.v: $(SCAN_DIR)/%/netlists.f $(SCAN_CELLS) $(SCAN_MACROS) scripts/scan_shift.py
+	python3 scripts/scan_shift.py stubs --netlist $$(cat $<) --models $(SCAN_CELLS) $(SCAN_MACROS) --out $@
+
+# bench and simulation
+$(SCAN_DIR)/%/scan_shift_tb.sv: $(SCAN_DIR)/%/chains.json scripts/scan_shift.py
+	python3 scripts/scan_shift.py bench --chains $< $(addprefix --hold ,$(SCAN_HOLD_$*)) --out $@
+
+$(SCAN_DIR)/%/verilator/Vscan_shift_tb: $(SCAN_DIR)/%/scan_shift_tb.sv $(SCAN_DIR)/%/stubs.v $(SCAN_DIR)/%/netlists.f $(SCAN_CELLS)
+	@echo "verilator $*"
+	@verilator --binary --timing -j $(SCAN_JOBS) --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+	    --x-assign unique --x-initial unique --top-module scan_shift_tb -Mdir $(@D) \
+	    $(SCAN_CELLS) $(SCAN_MACROS) $(SCAN_DIR)/$*/stubs.v $$(cat $(SCAN_DIR)/$*/netlists.f) $< \
+	    > $(SCAN_DIR)/$*/verilator.log 2>&1 || { grep -m 10 '%Error' $(SCAN_DIR)/$*/verilator.log; exit 1; }
+
+# $(call scan_run,DESIGN): run the shift and keep its log
+scan_run = $(SCAN_DIR)/$(1)/verilator/Vscan_shift_tb +verilator+rand+reset+2 +verilator+seed+1 > $(SCAN_DIR)/$(1)/shift.log 2>&1
+
+scan-sim-link: $(SCAN_DIR)/rll_link/verilator/Vscan_shift_tb
+	@$(call scan_run,rll_link); grep -E '^(chain|SCAN)' $(SCAN_DIR)/rll_link/shift.log; grep -q '^SCAN PASS' $(SCAN_DIR)/rll_link/shift.log
+
+scan-sim-top: $(SCAN_DIR)/rll_top/verilator/Vscan_shift_tb
+	@$(call scan_run,rll_top); grep -E '^(chain|SCAN)' $(SCAN_DIR)/rll_top/shift.log; grep -q '^SCAN PASS' $(SCAN_DIR)/rll_top/shift.log
+
+# The bad case keeps the bench of the good netlist, so the shift must find both
+# faults, and the trace of the copy must find the flop that the skip leaves out.
+$(SCAN_DIR)/rll_link_bad/broken.v: $(SCAN_LINK_NETLIST) $(SCAN_DIR)/rll_link/chains.json scripts/scan_shift.py
+	@mkdir -p $(@D)
+	python3 scripts/scan_shift.py break --netlist $< --chains $(SCAN_DIR)/rll_link/chains.json --liberty $(TECH_LIB_SLOW) \
+	    --skip $(SCAN_BAD_SKIP) --hold $(SCAN_BAD_HOLD) --out $@
+
+$(SCAN_DIR)/rll_link_bad/netlist.v: $(SCAN_DIR)/rll_link_bad/broken.v
+	python3 scripts/scan_shift.py copy --netlist $< --out $@
+
+$(SCAN_DIR)/rll_link_bad/netlists.f: $(SCAN_DIR)/rll_link_bad/netlist.v
+	echo $^ > $@
+
+$(SCAN_DIR)/rll_link_bad/scan_shift_tb.sv: $(SCAN_DIR)/rll_link/scan_shift_tb.sv
+	@mkdir -p $(@D)
+	cp $< $@
+
+scan-sim-link-bad: $(SCAN_DIR)/rll_link_bad/verilator/Vscan_shift_tb
+	@if python3 scripts/scan_shift.py trace --netlist $(SCAN_DIR)/rll_link_bad/broken.v --liberty $(TECH_LIB_SLOW) \
+	    --out $(SCAN_DIR)/rll_link_bad/chains.json > $(SCAN_DIR)/rll_link_bad/trace.log; then \
+	    echo "scan-sim-link-bad: the trace passed a broken chain"; exit 1; \
+	fi
+	@grep 'TRACE ERROR' $(SCAN_DIR)/rll_link_bad/trace.log
+	@$(call scan_run,rll_link_bad); grep -E '^(chain [0-9]+:.*wrong|chain [0-9]+: the|SCAN)' $(SCAN_DIR)/rll_link_bad/shift.log
+	@grep -q '^SCAN FAIL 2 of ' $(SCAN_DIR)/rll_link_bad/shift.log \
+	    && grep -q '^chain $(SCAN_BAD_SKIP): .* wrong' $(SCAN_DIR)/rll_link_bad/shift.log \
+	    && grep -q '^chain $(SCAN_BAD_HOLD): .* wrong' $(SCAN_DIR)/rll_link_bad/shift.log \
+	    || { echo "scan-sim-link-bad: the shift missed a broken chain"; exit 1; }
+	@echo "scan-sim-link-bad: the trace and the shift failed on the broken chains, as they must"
+
+.PRECIOUS: $(SCAN_DIR)/%/stubs.v $(SCAN_DIR)/%/scan_shift_tb.sv $(SCAN_DIR)/%/netlists.f
+.PHONY: scan-sim-link scan-sim-top scan-sim-link-bad
