@@ -42,6 +42,10 @@ test-tech:
 include tools/tools.mk
 include tools/sim_top.mk
 
+# own checks: scan shift through every chain, four-state reset
+include tests/tests.mk
+include tools/scan_sim.mk
+
 # benches outside sign-off
 include tb/link/bench.mk
 include tb/top/bench.mk
@@ -55,7 +59,7 @@ model:
 	@false
 
 clean:
-	rm -rf $(TECH_DIR) $(SYNTH_DIR) $(EQ_DIR) $(SIM_DIR) build/tests
+	rm -rf $(TECH_DIR) $(SYNTH_DIR) $(EQ_DIR) $(SIM_DIR) build/tests build/scan build/xprop
 
 # checks of every landing
 ci:
