@@ -56,7 +56,7 @@ eq-link: $(SYNTH_DIR)/rll_link/synth.v
 	@echo "eqcheck rll_link"
 	@tclsh tools/eqcheck.tcl -top rll_link -files $(SYNTH_DIR)/rll_link/files.f \
 	    -netlist $(SYNTH_DIR)/rll_link/synth.v -stages $(SYNTH_DIR)/rll_link/stages \
-	    -libs "$(TECH_LIB_SLOW) $(MACRO_LIBS)" -clocks link_clk -constants "$(EQ_CONSTANTS)" \
+	    -libs "$(TECH_LIB_SLOW) $(MACRO_LIBS)" -clocks link_clk -constants "$(EQ_CONSTANTS)" -registers free \
 	    -threads $(THREADS) -work $(EQ_DIR)/rll_link
 
 eq-top: $(SYNTH_DIR)/rll_top/synth.v
