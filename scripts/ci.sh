@@ -66,6 +66,11 @@ signoff_step link_function signoff/rll_link.toml --only lock,design,bench,mutant
 signoff_step top_function signoff/rll_top.toml --only lock,design,bench,mutants
 
 # partition through global placement
+# no control output unknown after reset, in four states
+step link_xprop make xprop-link
+step link_xprop_bad_input make xprop-link-bad
+step top_xprop make xprop-top
+
 step link_synth -after tech make synth-link
 step link_place -after link_synth make pnr-link-place
 step link_floorplan_check -after link_place make pnr-link-check
