@@ -101,15 +101,39 @@ if {$macro_layout eq "sram_band"} {
   }
   set gap [expr {($core_width - [tcl::mathop::+ {*}$pair_widths]) / ([llength $pairs] + 1)}]
 
+  # The M4 pins on a pin edge are reached by vias to M5 just outside it, which
+  # a core M5 strap on the edge blocks. A pair therefore moves by whole sites
+  # until both its pin edges lie at least the clearance from a strap centre.
+  set strap_origin [expr {$core_margin + $m5_strap_offset}]
+  proc strap_distance {x} {
+    set phase [expr {fmod($x - $::strap_origin, $::m5_strap_pitch)}]
+    if {$phase < 0} {
+      set phase [expr {$phase + $::m5_strap_pitch}]
+    }
+    expr {min($phase, $::m5_strap_pitch - $phase)}
+  }
+
   set x [expr {$core_margin + $gap}]
   foreach pair $pairs pair_width $pair_widths {
-    foreach {name orient} $pair side {west east} {
-      set master [[$block findInst $name] getMaster]
-      set width [expr {[$master getWidth] / double($dbu)}]
-      set height [expr {[$master getHeight] / double($dbu)}]
-      set macro_x [expr {$side eq "west" ? $x : $x + $width + $pin_channel}]
+    set west_width [expr {[[[$block findInst [lindex $pair 0]] getMaster] getWidth] / double($dbu)}]
+    set west_x [expr {round($x / $site_width) * $site_width}]
+    set east_x [expr {round(($x + $west_width + $pin_channel) / $site_width) * $site_width}]
+    set shift ""
+    for {set step 0} {$step * $site_width < $m5_strap_pitch} {incr step} {
+      foreach trial [list $step [expr {-$step}]] {
+        set offset [expr {$trial * $site_width}]
+        if {$shift eq "" && [strap_distance [expr {$west_x + $west_width + $offset}]] >= $pin_strap_clearance &&
+            [strap_distance [expr {$east_x + $offset}]] >= $pin_strap_clearance} {
+          set shift $offset
+        }
+      }
+    }
+    if {$shift eq ""} {
+      error "floorplan: no place for the pair of [lindex $pair 0] clears the M5 straps"
+    }
+    foreach {name orient} $pair macro_x [list [expr {$west_x + $shift}] [expr {$east_x + $shift}]] {
+      set height [expr {[[[$block findInst $name] getMaster] getHeight] / double($dbu)}]
       set macro_y [expr {$band_y - $height / 2}]
-      set macro_x [expr {round($macro_x / $site_width) * $site_width}]
       place_macro -macro_name $name -location [list $macro_x $macro_y] -orientation $orient
     }
     set west [[$block findInst [lindex $pair 0]] getBBox]

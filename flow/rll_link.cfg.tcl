@@ -17,6 +17,7 @@ set macro_layout sram_band
 set replay_macro fakeregfile_128x64
 set receive_macro fakeregfile_64x64
 set pin_channel 6.0
+set pin_strap_clearance 0.4
 set pair_gap 3.5
 set band_centre 0.53
 set macro_halo {1.0 1.0}
@@ -40,6 +41,7 @@ set pin_groups {
 # at 5.4 um it reached 0.53%, at the clock buffers in the south half.
 set grid_top_layer M6
 set m5_strap_pitch 2.7
+set m5_strap_offset 0.3
 set m6_strap_pitch 5.4
 set band_strap_pitch 2.16
 

@@ -25,6 +25,7 @@ set east_pins {link_clk fab_clk link_rst_n fab_rst_n scan_en test_mode ahb_* sca
 # The mesh pitch is the bump pitch of each rail, at most 35 um.
 set grid_top_layer M9
 set m5_strap_pitch 2.7
+set m5_strap_offset 0.3
 set m6_strap_pitch 5.4
 set upper_strap_pitch 10.8
 set bump_pitch 34.56
