@@ -167,8 +167,11 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # Repair
+# From here on setup repair neither sizes down nor swaps to a slower threshold.
+# Either would spend the slack that placement saw on paths that meet, which
+# the stage margins are measured against.
 use_mode func
-repair_timing -setup -setup_margin $cts_setup_margin
+repair_timing -setup -setup_margin $cts_setup_margin -skip_size_down -skip_vt_swap
 use_mode flow
 repair_timing -hold -hold_margin $hold_margin
 join_regions
@@ -197,3 +200,4 @@ tee -append -file $reports/cts_summary.rpt {report_worst_slack -max}
 tee -append -file $reports/cts_summary.rpt {report_tns}
 tee -append -file $reports/cts_summary.rpt {report_design_area}
 tee -append -file $reports/cts_summary.rpt {report_check_types -max_slew -max_capacitance -max_fanout -violators}
+write_endpoint_slacks $reports/cts_endpoints.txt

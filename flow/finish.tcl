@@ -27,3 +27,4 @@ tee -append -file $reports/final_summary.rpt {report_tns}
 tee -append -file $reports/final_summary.rpt {report_design_area}
 tee -append -file $reports/final_summary.rpt {report_check_types -max_slew -max_capacitance -max_fanout -violators}
 tee -append -file $reports/final_timing.rpt {report_checks -path_delay max -group_path_count 20 -format full_clock_expanded}
+write_endpoint_slacks $reports/final_endpoints.txt

@@ -124,6 +124,27 @@ proc join_regions {} {
   }
 }
 
+# Setup slack of every timed endpoint, worst first, for the stage-margin table
+# The timer also lists the outputs where it cuts a loop inside an adder cell,
+# which carry the slack of the paths through them and are left out.
+proc write_endpoint_slacks {file} {
+  set rows {}
+  foreach pin [sta::endpoints] {
+    if {![$pin is_top_level_port] && [get_property $pin direction] eq "output"} {
+      continue
+    }
+    set slack [get_property $pin slack_max]
+    if {[string is double -strict $slack] && abs($slack) < 1e6} {
+      lappend rows [list $slack [get_full_name $pin]]
+    }
+  }
+  set channel [open $file w]
+  foreach row [lsort -real -index 0 $rows] {
+    puts $channel [format "%.2f %s" {*}$row]
+  }
+  close $channel
+}
+
 proc save_stage {} {
   write_db $::env(PNR_OUT)
   if {[info exists ::env(PNR_DEF)] && $::env(PNR_DEF) ne ""} {

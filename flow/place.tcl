@@ -13,6 +13,37 @@ if {[regexp -line {^Warning: There (is|are) .*} $setup_log gap]} {
 
 use_mode func
 
+# Clock gate latency
+# A clock gate stands high in the tree, so its enable is checked against a
+# clock that leads the registers, by about 230 ps for a gate on the root and
+# 120 ps for one behind another gate. Without that lead placement sees the
+# enables with far more slack than they keep. Each gate's clock pin gets the
+# lead of its nesting level as latency until the tree is built, and its output
+# gets none, which the registers behind it would otherwise take on.
+proc gate_level {inst} {
+  set level 1
+  set net [[$inst findITerm CLK] getNet]
+  while {[set driver [$net getFirstOutput]] ne "NULL"} {
+    set source [$driver getInst]
+    if {[[$source getMaster] getName] in $::clock_gate_cells} {
+      incr level
+    }
+    set input [$source findITerm [expr {[$source findITerm CLK] ne "NULL" ? "CLK" : "A"}]]
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+      break
+    }
+    set net [$input getNet]
+  }
+  return $level
+}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] in $clock_gate_cells} {
+    set lead [lindex $clock_gate_leads [expr {min([gate_level $inst], [llength $clock_gate_leads]) - 1}]]
+    set_clock_latency -$lead [get_pins [$inst getName]/CLK]
+    set_clock_latency 0 [get_pins [$inst getName]/GCLK]
+  }
+}
+
 # Port buffers
 # Every port that switches gets a buffer of its own, which starts at its pin.
 # The scan enable root buffer already serves its port.
@@ -69,6 +100,7 @@ tee -append -file $reports/place_summary.rpt {report_tns}
 tee -append -file $reports/place_summary.rpt {report_design_area}
 tee -append -file $reports/place_summary.rpt {report_check_types -max_slew -max_capacitance -max_fanout -violators}
 tee -append -file $reports/place_summary.rpt {report_cell_usage}
+write_endpoint_slacks $reports/place_endpoints.txt
 
 # Congestion
 # A trial global route of the placed design, which is not saved, gives the

@@ -48,6 +48,8 @@ set scan_middle_fanout 16
 set place_density 0.60
 set place_setup_margin 80
 set port_buffer BUFx2_ASAP7_75t_R
+set clock_gate_cells {ICGx1_ASAP7_75t_R}
+set clock_gate_leads {230 120}
 
 # Clock tree
 set cts_root_buffer BUFx12_ASAP7_75t_R

@@ -14,7 +14,7 @@ global_route -allow_congestion -verbose -congestion_report_file $reports/route_c
 estimate_parasitics -global_routing
 repair_design
 use_mode func
-repair_timing -setup -setup_margin $groute_setup_margin
+repair_timing -setup -setup_margin $groute_setup_margin -skip_size_down -skip_vt_swap
 use_mode flow
 repair_timing -hold -hold_margin $hold_margin
 join_regions
@@ -30,6 +30,7 @@ tee -append -file $reports/groute_summary.rpt {report_worst_slack -max}
 tee -append -file $reports/groute_summary.rpt {report_tns}
 tee -append -file $reports/groute_summary.rpt {report_design_area}
 tee -file $reports/groute_timing.rpt {report_checks -path_delay max -group_path_count 20 -format full_clock_expanded}
+write_endpoint_slacks $reports/groute_endpoints.txt
 
 # Detailed route
 detailed_route -output_drc $reports/route_drc.rpt \
@@ -42,7 +43,7 @@ detailed_route -output_drc $reports/route_drc.rpt \
 # nets are routed again.
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
 global_route -start_incremental
-repair_timing -setup -setup_margin $route_setup_margin
+repair_timing -setup -setup_margin $route_setup_margin -skip_size_down -skip_vt_swap
 use_mode flow
 repair_timing -hold -hold_margin $hold_margin
 join_regions
