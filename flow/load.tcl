@@ -77,7 +77,10 @@ proc use_mode {mode} {
 }
 
 # Wires and cells
+# The platform's wire values are replaced by those fitted to extraction of the
+# routed partition, where the fit has them.
 source $platform/setRC.tcl
+source $::env(FLOW_DIR)/wire_rc.tcl
 set_dont_use $tech_dont_use
 lassign $tech_layers($design) signal_bottom signal_top
 if {$::env(PNR_IN) ne ""} {
