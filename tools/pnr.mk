@@ -39,7 +39,7 @@ pnr_previous_8_final := 7_route
 # One stage: $(1) block, $(2) folder, $(3) netlist, $(4) constraints, $(5) stage,
 # $(6) views of the blocks inside
 define pnr_stage
-$(2)/$(5).odb: $(pnr_script_$(5)) flow/load.tcl flow/$(1).cfg.tcl $(PNR_TECH)/tech.tcl $(4) $(6) \
+$(2)/$(5).odb: $(pnr_script_$(5)) flow/load.tcl flow/wire_rc.tcl flow/$(1).cfg.tcl $(PNR_TECH)/tech.tcl $(4) $(6) \
     $(if $(pnr_previous_$(5)),$(2)/$(pnr_previous_$(5)).odb,$(3))
 	@mkdir -p $(2)/reports
 	@echo "laypnr $(1) $(5)"
@@ -100,6 +100,48 @@ $(PNR_LINK_DIR)/final.gds: $(PNR_LINK_DIR)/final.def
 	  -rd tech_file=$(PNR_LINK_DIR)/asap7.lyt -rd layer_map= -rd seal_file= -rd out_file=$@ \
 	  -r $(FLOW_HOME)/util/def2stream.py > $(PNR_LINK_DIR)/gds.log 2>&1 \
 	  || { tail -n 20 $(PNR_LINK_DIR)/gds.log; exit 1; }
+
+# Wire values and stage margins
+# OpenRCX in OpenROAD extracts the final partition, as sign-off does. The fit
+# writes flow/wire_rc.tcl, which every stage reads, from the final partition's
+# global routes and that extraction. The check compares the global route
+# estimates of the final partition with the extraction, and times the
+# extraction for the stage-margin table.
+PNR_LINK_RCX = $(PNR_LINK_DIR)/rcx/rll_link.spef
+PNR_SCRIPT_ENV = FLOW_DIR=flow PNR_CFG=flow/rll_link.cfg.tcl PNR_TECH=$(PNR_TECH) PLATFORM_DIR=$(PLATFORM_DIR) \
+  PNR_THREADS=$(PNR_THREADS) PNR_SDC=$(PNR_LINK_SDC) PNR_VIEWS=$(PNR_LINK_VIEWS) PNR_REPORTS=$(PNR_LINK_DIR)/reports \
+  PNR_IN=$(PNR_LINK_DIR)/8_final.odb RCX_SPEF=$(PNR_LINK_RCX)
+
+$(PNR_LINK_RCX): $(PNR_LINK_DIR)/final.def scripts/extract_rcx.tcl
+	@mkdir -p $(@D)
+	@echo "openroad rll_link extraction"
+	@PNR_TECH=$(PNR_TECH) PNR_CFG=flow/rll_link.cfg.tcl PLATFORM_DIR=$(PLATFORM_DIR) PNR_VIEWS=$(PNR_LINK_VIEWS) \
+	  RCX_DEF=$< RCX_SPEF=$@.partial $(OPENROAD) -no_init -exit scripts/extract_rcx.tcl > $(@D)/extract.log 2>&1 \
+	  || { tail -n 5 $(@D)/extract.log; exit 1; }
+	@mv $@.partial $@
+
+$(PNR_LINK_DIR)/reports/wire_rc_check.rst $(PNR_LINK_DIR)/reports/signoff_endpoints.txt &: \
+    $(PNR_LINK_RCX) $(PNR_LINK_DIR)/8_final.odb scripts/wire_rc_check.tcl scripts/spef_totals.tcl
+	@echo "laypnr rll_link wire check"
+	@$(PNR_SCRIPT_ENV) $(LAYPNR) -exit scripts/wire_rc_check.tcl > $(PNR_LINK_DIR)/wire_rc_check.log 2>&1 \
+	  || { grep -E '^(Error|\[ERROR)' $(PNR_LINK_DIR)/wire_rc_check.log; exit 1; }
+	@cat $(PNR_LINK_DIR)/reports/wire_rc_check.rst
+
+$(PNR_LINK_DIR)/reports/stage_margins.rst: $(PNR_LINK_DIR)/reports/signoff_endpoints.txt scripts/stage_margins.tcl
+	@tclsh scripts/stage_margins.tcl $(PNR_LINK_DIR)/reports $@.partial; status=$$?; \
+	  mv $@.partial $@; cat $@; exit $$status
+
+.PHONY: pnr-link-fit pnr-link-correlation pnr-link-margins
+pnr-link-fit: $(PNR_LINK_RCX) $(PNR_LINK_DIR)/8_final.odb
+	@echo "laypnr rll_link wire fit"
+	@$(PNR_SCRIPT_ENV) FIT_WORK=$(PNR_LINK_DIR)/fit WIRE_RC_OUT=flow/wire_rc.tcl \
+	  $(LAYPNR) -exit scripts/fit_wire_rc.tcl > $(PNR_LINK_DIR)/wire_rc_fit.log 2>&1 \
+	  || { grep -E '^(Error|\[ERROR)' $(PNR_LINK_DIR)/wire_rc_fit.log; exit 1; }
+	@cat $(PNR_LINK_DIR)/reports/wire_rc_fit.rpt
+
+pnr-link-correlation: $(PNR_LINK_DIR)/reports/wire_rc_check.rst
+
+pnr-link-margins: $(PNR_LINK_DIR)/reports/stage_margins.rst
 
 # Restart from a named stage, as in make pnr-link-from-3_scan
 pnr-link-from-%:
