@@ -217,3 +217,178 @@ timing is judged by sign-off in the ``shift`` mode. The top's chains were
 checked on its placed netlist, and must be run again once the top is routed.
 The four-state runs cover the RTL only. No four-state reset run has been made
 on a netlist.
+
+Flat timing
+-----------
+
+Sign-off times the top with the partition's Liberty view, so it never sees a
+path inside a partition copy together with the top's wires and clock tree.
+``scripts/flat_timing.tcl`` times the whole chip flat. It reads the final
+netlists of both levels, links ``rll_top``, reads the top's parasitics, and
+reads the partition's parasitics once for each copy under its instance path
+(``u_link0`` to ``u_link5``). The constraints are the top's own
+(``constraints/rll_top.sdc`` with ``SIGNOFF_MODE`` set), with propagated
+clocks and the 5% derate that they set. The SRAMs have a typical view only,
+so their delays are derated by 10% in place of 5%, as in sign-off. Each mode
+and corner is a session of its own: ``func`` and ``shift``, each at SS and FF
+with the kit's Liberty of that corner, and setup and hold in each.
+
+A run prints the worst slack and TNS of setup and hold, the ten worst paths
+that cross a partition boundary (any pin of a copy but ``link_clk``), and the
+worst boundary slack of each copy. Full path reports go to
+``build/targets/flat/MODE_CORNER/``. Any negative slack fails the run.
+
+Note that the port budgets of the constraints count from the mean clock
+arrival at the registers, and a flat session counts the partitions' registers
+too. Port paths can therefore differ by some picoseconds from sign-off's,
+which judges them.
+
+==========================  ==========================================================
+target                      run
+==========================  ==========================================================
+``flat-timing``             both levels flat, ``func`` and ``shift``, SS and FF
+``flat-timing-bad``         ``func`` at SS with the link period cut to 500 ps in a
+                            copy of the constraints, which must fail
+==========================  ==========================================================
+
+By default the runs read sign-off's own files, ``layout/final.v`` and
+``parasitics/SS.spef`` and ``FF.spef`` under ``build/signoff/rll_link`` and
+``build/signoff/rll_top``. ``FLAT_LINK_NETLIST``, ``FLAT_TOP_NETLIST``,
+``FLAT_LINK_SPEF`` and ``FLAT_TOP_SPEF`` name other files, where ``%`` in a
+parasitics path stands for the corner. One session takes about 12 s and
+1.2 GB with 4 threads in the layout tool (see tools/).
+
+Results
+~~~~~~~
+
+No whole sign-off run has written these files for either level yet. We ran on
+the partition's final database (``8_final``), with its netlist written from
+that database and an OpenRCX extraction of its ``final.def`` by
+``scripts/extract_rcx.tcl``. The top is not routed, so its parasitics are the
+placement estimates of the layout tool, with the fitted wire values. The same
+extraction stands in at both corners.
+
+The placed top (``5_place``) has no clock tree yet. Its ``link_clk`` is one
+net of 1,909 pins, which arrives several nanoseconds late, so every run fails
+by 2 to 7 ns and says nothing about the design. The top's earlier clock tree
+trial (``6_cts``, from before its last placement) gives figures that do mean
+something:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode, corner
+     - setup worst, ps
+     - setup TNS, ps
+     - hold worst, ps
+     - hold TNS, ps
+     - boundary setup, ps
+     - boundary hold, ps
+   * - ``func``, SS
+     - -95.6
+     - -16,376
+     - -110.7
+     - -1,763
+     - -95.6
+     - 8.1
+   * - ``func``, FF
+     - 225.7
+     - 0
+     - -83.4
+     - -2,727
+     - 225.7
+     - -10.2
+   * - ``shift``, SS
+     - -20.5
+     - -20.5
+     - -110.7
+     - -1,763
+     - 6,431.6
+     - 8.1
+   * - ``shift``, FF
+     - 433.8
+     - 0
+     - -83.4
+     - -2,727
+     - 6,708.2
+     - -10.2
+
+All four runs fail. The worst setup paths across a boundary run from the
+top's pipeline stages into ``u_link0`` (``nak_repeat`` and ``drain_timeout``
+settings) and from the PHY lane enables into the partitions::
+
+   -95.6 ps  top -> u_link0  g_link[0].u_pipe.link_nak_repeat[0]$_DFF_P_/QN -> u_link0/nak_repeat[0]$_DFF_P_/D
+   -60.0 ps  top -> u_link3  phy3_rx_lane_en[2] -> u_link3/rx_lanes[2]$_DFF_P_/D
+
+The boundary hold misses are 10.2 ps in ``u_link4``, on its fabric and PHY
+inputs, and 4.0 ps in ``u_link0``, both at FF. The worst hold paths of the
+whole chip run from ``scan_in`` ports into the top's predictors, and the worst
+shift setup path is the ``link_rst_n`` bound. The trial comes from before the
+top's last placement, so these figures show what the script finds, and are no
+verdict on the current top.
+
+``flat-timing-bad`` on the same inputs failed as it must, with the setup
+figures moved by exactly the 500 ps cut::
+
+   flat_timing: func SS setup worst slack -595.6 ps, TNS -4576750.4 ps
+   FLAT TIMING FAIL func SS
+
+Target checks
+-------------
+
+``scripts/check_targets.py`` holds the layout to the targets of the
+specification that sign-off does not measure. The limits stand in
+``scripts/targets.toml``. ``scripts/target_figures.tcl`` runs in the layout
+tool on one database and writes its figures: cell and macro area over the
+core, cells and SLVT cells (taps, fill and decaps left out), the gap between
+each pair of neighbouring partitions, and the layers that carry signal wires
+and supply wires. The check then prints figure, limit and PASS or FAIL for
+each item, and fails on any FAIL. A database or report that is missing or
+can't be read gives "no figure", which fails.
+
+==============================  ==================================  ============================
+item                            limit                               source
+==============================  ==================================  ============================
+partition utilization           56% within 0.5 points               partition after scan
+                                                                    insertion (``4_stitch``)
+channels between partitions     at most 10 um each                  placed top (``5_place``)
+SLVT share of cells             at most 35% at each level           final database of each level
+signal and clock layers         M1 to M6 in the partition, M1 to    final database of each level
+                                M7 at the top
+supply layers                   M1 to M6 in the partition, a mesh   final database of each level
+                                on M8 and M9 at the top
+static drop of a rail           at most 3%, partition and top       ``ir_drop_pct`` of sign-off's
+                                added                               ``report.json`` of each level
+==============================  ==================================  ============================
+
+The drop figure of a level is its worst rail, so the sum bounds every rail.
+``make check-targets`` runs the check, and ``make check-targets-bad`` runs it
+with a copy of the limits that allows 1% SLVT and with two made-up reports of
+0.5% and 2.9% drop (``tests/cases/ir_report_*.json``). That run must fail on
+both. The ``TARGET_*_DB`` variables name other databases.
+
+Results
+~~~~~~~
+
+On the partition's databases up to ``8_final`` and the placed top, the check
+gave::
+
+   rll_link utilization             56.22 %               56 +- 0.5 %        PASS
+   rll_top channel u_link0-u_link1  6.37 um               <= 10 um           PASS
+   rll_link SLVT share              4.4 % (937 of 21199)  <= 35 %            PASS
+   rll_link signal layers           M1 M2 M3 M4 M5 M6     M1 to M6           PASS
+   rll_link supply layers           M1 M2 M3 M5 M6        M1 to M6           PASS
+   rll_top SLVT share               no figure             <= 35 %            FAIL
+   rll_top signal layers            no figure             M1 to M7           FAIL
+   rll_top supply layers            no figure             mesh on M8 and M9  FAIL
+   static drop, both levels         no figure             <= 3 %             FAIL
+   TARGETS FAIL 4 of 13
+
+All five channels are 6.37 um wide. The top has no final database yet, and
+neither level has a sign-off run with its ``ir`` check, so four items fail
+with no figure. Pointed at the placed top, the top's share is 9.9% (2,567 of
+26,039 cells) and its supply wires lie on M1 to M3 and M5 to M9, with the
+mesh on M8 and M9. ``check-targets-bad`` failed as it must::
+
+   rll_link SLVT share              4.4 % (937 of 21199)  <= 1 %             FAIL
+   static drop, both levels         0.50 + 2.90 = 3.40 %  <= 3 %             FAIL
