@@ -1,0 +1,92 @@
+# Flat timing and layout figures of both levels, run by laypnr, included after tools/tools.mk
+
+TARGETS_DIR = build/targets
+TARGETS_THREADS ?= 4
+
+# flat timing
+
+# Sign-off's netlists and extraction of each level. In a parasitics path, %
+# stands for the corner. Another run's files can be named on the command line.
+FLAT_LINK_SIGNOFF ?= build/signoff/rll_link
+FLAT_TOP_SIGNOFF ?= build/signoff/rll_top
+FLAT_LINK_NETLIST ?= $(FLAT_LINK_SIGNOFF)/layout/final.v
+FLAT_TOP_NETLIST ?= $(FLAT_TOP_SIGNOFF)/layout/final.v
+FLAT_LINK_SPEF ?= $(FLAT_LINK_SIGNOFF)/parasitics/%.spef
+FLAT_TOP_SPEF ?= $(FLAT_TOP_SIGNOFF)/parasitics/%.spef
+FLAT_SDC ?= constraints/rll_top.sdc
+FLAT_DIR ?= $(TARGETS_DIR)/flat
+FLAT_RUNS = func_SS func_FF shift_SS shift_FF
+FLAT_LIBERTY_SS = $(TECH_LIB_SLOW) $(MACRO_LIBS)
+FLAT_LIBERTY_FF = $(TECH_LIB_FAST) $(MACRO_LIBS)
+
+# $(call flat_run,MODE,CORNER,CONSTRAINTS,FOLDER): one session, its log and its status
+define flat_run
+	FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_SDC=$(3) FLAT_REPORTS=$(4)/$(1)_$(2) \
+	  FLAT_LIBERTY="$(FLAT_LIBERTY_$(2))" \
+	  FLAT_LINK_NETLIST=$(FLAT_LINK_NETLIST) FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) \
+	  FLAT_LINK_SPEF=$(subst %,$(2),$(FLAT_LINK_SPEF)) FLAT_TOP_SPEF=$(subst %,$(2),$(FLAT_TOP_SPEF)) \
+	  $(LAYPNR) -threads $(TARGETS_THREADS) -exit scripts/flat_timing.tcl > $(4)/$(1)_$(2).log 2>&1; \
+	  echo $$? > $(4)/$(1)_$(2).status; \
+	  grep -E '^(flat_timing|  |FLAT|Error)' $(4)/$(1)_$(2).log || tail -n 5 $(4)/$(1)_$(2).log
+endef
+
+flat-timing:
+	@mkdir -p $(FLAT_DIR)
+	@echo "flat timing: $(FLAT_LINK_NETLIST) in $(FLAT_TOP_NETLIST)"
+	@$(foreach run,$(FLAT_RUNS),$(call flat_run,$(word 1,$(subst _, ,$(run))),$(word 2,$(subst _, ,$(run))),$(FLAT_SDC),$(FLAT_DIR));)
+	@failed=0; for run in $(FLAT_RUNS); do \
+	  [ "$$(cat $(FLAT_DIR)/$$run.status)" = 0 ] || failed=$$((failed + 1)); \
+	done; \
+	if [ $$failed -ne 0 ]; then echo "flat-timing: $$failed of $(words $(FLAT_RUNS)) runs failed"; exit 1; fi; \
+	echo "flat-timing: all $(words $(FLAT_RUNS)) runs passed"
+
+# The bad case cuts the functional link period to 500 ps in a copy of the
+# constraints, which no layout of this design meets.
+FLAT_BAD_DIR = $(TARGETS_DIR)/flat_bad
+
+flat-timing-bad:
+	@mkdir -p $(FLAT_BAD_DIR)
+	@sed 's/^    set link_period 1000$$/    set link_period 500/' $(FLAT_SDC) > $(FLAT_BAD_DIR)/rll_top_cut.sdc
+	@! cmp -s $(FLAT_SDC) $(FLAT_BAD_DIR)/rll_top_cut.sdc || { echo "flat-timing-bad: the period was not cut"; exit 1; }
+	@$(call flat_run,func,SS,$(FLAT_BAD_DIR)/rll_top_cut.sdc,$(FLAT_BAD_DIR))
+	@if [ "$$(cat $(FLAT_BAD_DIR)/func_SS.status)" = 0 ]; then \
+	  echo "flat-timing-bad: flat timing passed a 500 ps link period"; exit 1; \
+	fi
+	@grep -q '^FLAT TIMING FAIL func SS' $(FLAT_BAD_DIR)/func_SS.log \
+	  || { echo "flat-timing-bad: the run stopped before its verdict"; exit 1; }
+	@echo "flat-timing-bad: flat timing failed on the cut period, as it must"
+
+# layout figures for the target checks
+
+# The partition's utilization counts the netlist after scan insertion, before
+# placement. Channels come from the placed top, shares and layers from the final
+# database of each level.
+TARGET_LINK_SCAN_DB ?= $(PNR_LINK_DIR)/4_stitch.odb
+TARGET_TOP_PLACED_DB ?= $(PNR_TOP_DIR)/5_place.odb
+TARGET_LINK_FINAL_DB ?= $(PNR_LINK_DIR)/8_final.odb
+TARGET_TOP_FINAL_DB ?= $(PNR_TOP_DIR)/8_final.odb
+TARGET_FIGURES = $(TARGETS_DIR)/figures
+
+# $(call target_figures,DATABASE,NAME): a database that can't be read leaves its
+# error in the figures file, which the check then fails on.
+define target_figures
+	@echo "laypnr figures of $(1)"
+	@if [ ! -f $(1) ]; then \
+	  printf 'database %s\nerror no such database\n' $(1) > $(TARGET_FIGURES)/$(2).txt; \
+	else \
+	  TARGET_DB=$(1) TARGET_FIGURES=$(TARGET_FIGURES)/$(2).txt \
+	    $(LAYPNR) -threads $(TARGETS_THREADS) -exit scripts/target_figures.tcl > $(TARGET_FIGURES)/$(2).log 2>&1 \
+	    || printf 'database %s\nerror %s\n' $(1) "$$(grep -m 1 -E '^(Error|\[ERROR)' $(TARGET_FIGURES)/$(2).log)" \
+	    > $(TARGET_FIGURES)/$(2).txt; \
+	fi
+endef
+
+target-figures:
+	@rm -rf $(TARGET_FIGURES)
+	@mkdir -p $(TARGET_FIGURES)
+	$(call target_figures,$(TARGET_LINK_SCAN_DB),rll_link_scan)
+	$(call target_figures,$(TARGET_TOP_PLACED_DB),rll_top_placed)
+	$(call target_figures,$(TARGET_LINK_FINAL_DB),rll_link_final)
+	$(call target_figures,$(TARGET_TOP_FINAL_DB),rll_top_final)
+
+.PHONY: flat-timing flat-timing-bad target-figures
