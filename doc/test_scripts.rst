@@ -333,6 +333,16 @@ figures moved by exactly the 500 ps cut::
    flat_timing: func SS setup worst slack -595.6 ps, TNS -4576750.4 ps
    FLAT TIMING FAIL func SS
 
+The script also runs in OpenSTA (``sta``), where the ``func`` session at SS
+took 270 s and 2.4 GB. Its worst setup and hold slacks agreed with the layout
+tool's within 1 ps, but the boundary hold of ``u_link5`` read 17 ps more, and
+198 nets of each partition copy were left partly without parasitics. The scan
+enable buffers (``scan_enable_*``) and the early SRAM clock buffers
+(``early_clock_*``) have the names of the nets that they drive, so the reader
+takes a node such as ``early_clock_5:16`` for a pin of the buffer. OpenROAD
+reads the partition's extraction on its own DEF the same way (189 drivers
+partly annotated). Those nets should get names of their own.
+
 Target checks
 -------------
 
