@@ -42,9 +42,11 @@ test-tech:
 include tools/tools.mk
 include tools/sim_top.mk
 
-# own checks: scan shift through every chain, four-state reset
+# own checks: scan shift through every chain, four-state reset, flat timing, targets
 include tests/tests.mk
 include tools/scan_sim.mk
+include tools/targets.mk
+include tests/targets.mk
 
 # benches outside sign-off
 include tb/link/bench.mk
@@ -59,7 +61,7 @@ model:
 	@false
 
 clean:
-	rm -rf $(TECH_DIR) $(SYNTH_DIR) $(EQ_DIR) $(SIM_DIR) build/tests build/scan build/xprop
+	rm -rf $(TECH_DIR) $(SYNTH_DIR) $(EQ_DIR) $(SIM_DIR) build/tests build/scan build/xprop build/targets
 
 # checks of every landing
 ci:
