@@ -1,10 +1,13 @@
-Scan shift and four-state reset runs
-====================================
+The project's own checks
+========================
 
-Sign-off doesn't trace scan chains or look at the state after reset, so two
-short checks of our own cover them. The scan shift simulation flushes a pattern
-through every chain of the stitched netlists, and the four-state runs show that
-no control output of the RTL is unknown once reset has acted.
+Sign-off doesn't trace scan chains, look at the state after reset, time the
+two levels together or measure every target, so short checks of our own cover
+them. The scan shift simulation flushes a pattern through every chain of the
+stitched netlists, the four-state runs show that no control output of the RTL
+is unknown once reset has acted, flat timing times the top with its six
+partitions in one design, and the target checks measure what the sign-off
+command leaves out.
 
 Scan shift simulation
 ---------------------
