@@ -70,7 +70,10 @@
       "+test=link_reset",
       "+test=fab_reset",
       "+test=standby",
-      "+test=random +seed=1"
+      "+test=random +seed=1",
+      "+test=errors",
+      "+test=widths",
+      "+test=credits"
     ]
   },
   "spec": "doc/plan.rst",

@@ -12,6 +12,9 @@ module rll_top_tb;
   localparam int TX_LATENCY_LIMIT = 6;
   localparam int NAK_LATENCY_LIMIT = 8;
   localparam int THROUGHPUT_LIMIT = 900;
+  localparam int RECOVERY_CYCLES = 8;
+  localparam int TIMEOUT_REPLAY_LIMIT = 16;
+  localparam int RATE_BACKLOG_LIMIT = 8;
 
   // register map
   localparam logic [11:0] ADDR_ID = 12'h000;
@@ -49,6 +52,8 @@ module rll_top_tb;
   localparam int TX_RANDOM = 3;
   localparam int TX_HOLD = 4;
   localparam int TX_INVALID = 5;
+  localparam int TX_PAIR = 6;
+  localparam int TX_PACED = 7;
 
   // fabric receive ready modes
   localparam int RX_READY = 0;
@@ -223,6 +228,8 @@ module rll_top_tb;
   int          tx_mode        [LINKS];
   int          tx_burst_left  [LINKS];
   int          tx_probability [LINKS];
+  int          tx_period      [LINKS];
+  int          tx_pace_wait   [LINKS];
   logic [2:0]  tx_class_mask  [LINKS];
   int          tx_last_class  [LINKS];
   logic [31:0] tx_serial      [LINKS];
@@ -316,6 +323,7 @@ module rll_top_tb;
   int corrupt_data_count    [LINKS];
   int corrupt_lcf_count     [LINKS];
   int corrupt_nak_count     [LINKS];
+  int corrupt_answer_count  [LINKS];
   int corrupt_percent       [LINKS];
   int corrupted             [LINKS];
 
@@ -329,6 +337,19 @@ module rll_top_tb;
   logic [7:0] nak_seq [LINKS];
   int   nak_latency_worst;
   int   nak_latency_samples;
+  logic timeout_probe [LINKS];
+  int   timeout_first [LINKS];
+  logic [7:0] timeout_seq [LINKS];
+  int   timeout_delay_worst;
+  int   replay_timeout_value;
+
+  // transmit rate at half and quarter width
+  logic rate_check;
+  int   backlog_worst [4];
+
+  // last pool credit
+  int   pair_step     [LINKS];
+  int   pair_attempts [LINKS];
 
   // socket state
   int   floor_value;
@@ -359,6 +380,7 @@ module rll_top_tb;
   logic ahb_now;
   logic ahb_monitor;
   logic ahb_error_first;
+  int   fab_release_edges;
   int   ahb_link_waits_max;
   int   ahb_link_waits_min;
   logic [31:0] counter_value [LINKS][COUNTERS];
@@ -557,6 +579,7 @@ module rll_top_tb;
     end
     timeout_tally_exact = 1'b1;
     width_repeat = 256;
+    replay_timeout_value = 1024;
   endtask
 
   task automatic clear_expectations();
@@ -741,7 +764,7 @@ module rll_top_tb;
       fail($sformatf("link %0d delivered class %0d without ready three edges before", k, class_number));
     end
 
-    // round-robin order while every class has flits waiting
+    // round-robin order while every class has flits waiting, class 0 first after reset
     if (round_robin_check[k] && ready_history[k][4] == 3'b111) begin
       available = 0;
       for (int c = 0; c < CLASSES; c++) begin
@@ -749,8 +772,7 @@ module rll_top_tb;
           available++;
         end
       end
-      if (available == CLASSES && last_delivered_class[k] >= 0
-          && class_number != (last_delivered_class[k] + 1) % CLASSES) begin
+      if (available == CLASSES && class_number != (last_delivered_class[k] + 1) % CLASSES) begin
         fail($sformatf("link %0d delivered class %0d after class %0d with every class waiting",
                        k, class_number, last_delivered_class[k]));
       end
@@ -966,6 +988,10 @@ module rll_top_tb;
     if (behind == 8'd0) begin
       tally[k][COUNT_TX_DATA]++;
       tx_next_new[k] = seq + 8'd1;
+      if (timeout_probe[k] && timeout_first[k] < 0) begin
+        timeout_first[k] = first;
+        timeout_seq[k] = seq;
+      end
       if (k == 0) begin
         link0_new_data.push_back(first);
       end
@@ -983,6 +1009,23 @@ module rll_top_tb;
     end
     else if (behind <= 8'd128) begin
       tally[k][COUNT_TX_REPLAY]++;
+
+      // the replay timer runs from the send of the oldest unacknowledged flit
+      if (timeout_probe[k] && timeout_first[k] >= 0) begin
+        latency = first - timeout_first[k];
+        timeout_probe[k] = 1'b0;
+        if (seq != timeout_seq[k]) begin
+          fail($sformatf("link %0d replayed flit %0d where flit %0d is the oldest", k, seq, timeout_seq[k]));
+        end
+        if (latency < replay_timeout_value || latency > replay_timeout_value + TIMEOUT_REPLAY_LIMIT) begin
+          fail($sformatf("link %0d replayed flit %0d %0d clocks after it was sent, with a replay timeout of %0d",
+                         k, seq, latency, replay_timeout_value));
+        end
+        if (latency - replay_timeout_value > timeout_delay_worst) begin
+          timeout_delay_worst = latency - replay_timeout_value;
+        end
+        note($sformatf("link %0d replay timeout after %0d clocks", k, latency));
+      end
       if (nak_probe[k] && nak_seen[k] && seq == nak_seq[k] && first > nak_cycle[k]) begin
         latency = first - nak_cycle[k];
         nak_probe[k] = 1'b0;
@@ -1062,6 +1105,10 @@ module rll_top_tb;
     end
     if (is_lcf && flit[32] && corrupt_nak_count[k] > 0) begin
       corrupt_nak_count[k]--;
+      return 1'b1;
+    end
+    if (is_lcf && (flit[35:33] == 3'd2 || flit[35:33] == 3'd3) && corrupt_answer_count[k] > 0) begin
+      corrupt_answer_count[k]--;
       return 1'b1;
     end
     if (is_lcf && corrupt_lcf_count[k] > 0) begin
@@ -1345,6 +1392,27 @@ module rll_top_tb;
     end
   endtask
 
+  // At half and quarter width the port holds ready low while flits wait to be sent for the
+  // first time. Flits in the transmit pipeline count as waiting here, hence the small limit.
+  task automatic check_rate(input int k);
+    int lanes;
+    int waiting;
+    if (!rate_check || link_reset_active || reset_window) begin
+      return;
+    end
+    lanes = lanes_of(phy_tx_lane_en[k]);
+    if (lanes <= 0 || width_hold[k] || replay_hold[k] || pair_mismatch[k / 2]) begin
+      return;
+    end
+    waiting = int'(8'(tx_seq_next[k] - tx_next_new[k]));
+    if (waiting > backlog_worst[code_of(lanes)]) begin
+      backlog_worst[code_of(lanes)] = waiting;
+    end
+    if (lanes < 16 && waiting > RATE_BACKLOG_LIMIT) begin
+      fail($sformatf("link %0d holds %0d flits taken and not yet sent at %0d lanes", k, waiting, lanes));
+    end
+  endtask
+
   // ---------------------------------------------------------------------------
   // socket: floor, one change at a time, minimum widths, report timing
 
@@ -1471,6 +1539,16 @@ module rll_top_tb;
     return 0;
   endfunction
 
+  // one pool credit and no class 0 reserve in every delay of the credit model
+  function automatic logic pool_single(input int k);
+    for (int d = 0; d < RETURN_DELAYS; d++) begin
+      if (credit_pool[k][d] != 1 || credit_reserve[k][d][0] != 0) begin
+        return 1'b0;
+      end
+    end
+    return 1'b1;
+  endfunction
+
   task automatic drive_transmit_port(input int k);
     logic valid;
     logic [223:0] payload;
@@ -1520,6 +1598,35 @@ module rll_top_tb;
         payload = new_payload(k, 0);
         payload[223:222] = 2'd3;
       end
+      TX_PACED: begin
+        if (taken_now[k]) begin
+          tx_pace_wait[k] = tx_period[k] - 1;
+        end
+        else if (tx_pace_wait[k] > 0) begin
+          tx_pace_wait[k]--;
+        end
+        present = tx_pace_wait[k] == 0;
+        if (present && (!valid || payload[223:222] == 2'd3)) begin
+          payload = new_payload(k, pick_class(k, 3'b111));
+        end
+      end
+      TX_PAIR: begin
+        // class 1 takes the pool's only credit, and class 0, which has none, is offered next
+        if (pair_step[k] == 1) begin
+          present = 1'b1;
+          payload = new_payload(k, 0);
+          pair_step[k] = 2;
+        end
+        else if (pair_step[k] == 2) begin
+          pair_step[k] = 0;
+        end
+        else if (pool_single(k) && $urandom_range(0, 3) == 0) begin
+          present = 1'b1;
+          payload = new_payload(k, 1);
+          pair_step[k] = 1;
+          pair_attempts[k]++;
+        end
+      end
       default: present = 1'b0;
     endcase
     fab_tx_valid[k] <= present;
@@ -1557,6 +1664,7 @@ module rll_top_tb;
       sample_transmit_port(k);
       apply_returns(k);
       sample_receive_port(k);
+      check_rate(k);
     end
     check_socket();
     quiet_cycles++;
@@ -1578,6 +1686,18 @@ module rll_top_tb;
                $realtime, ahb_hsel, ahb_htrans, ahb_hwrite, ahb_haddr, ahb_hsize, ahb_hwdata, ahb_hreadyout,
                ahb_hresp, ahb_hrdata);
     end
+
+    // recovery after a fabric reset
+    if (!fab_rst_n) begin
+      fab_release_edges = 0;
+    end
+    else if (fab_release_edges < RECOVERY_CYCLES) begin
+      fab_release_edges++;
+      if (ahb_hreadyout !== 1'b0) begin
+        fail($sformatf("ahb_hreadyout is high %0d fabric cycles after the fabric reset", fab_release_edges));
+      end
+    end
+
     if (!fab_rst_n || !ahb_monitor) begin
       ahb_error_first = 1'b0;
     end
@@ -1753,6 +1873,9 @@ module rll_top_tb;
       for (int k = 0; k < link_count; k++) begin
         repeat_written[k] = 1'b1;
       end
+    end
+    else if (address == ADDR_REPLAY_TIMEOUT) begin
+      replay_timeout_value = int'(value[11:0]);
     end
   endtask
 
@@ -1961,6 +2084,32 @@ module rll_top_tb;
     end
   endtask
 
+  task automatic wait_timeouts(input int timeout);
+    int waited;
+    logic pending;
+    waited = 0;
+    forever begin
+      pending = 1'b0;
+      for (int k = 0; k < link_count; k++) begin
+        pending = pending | timeout_probe[k];
+      end
+      if (!pending) begin
+        break;
+      end
+      if (waited == timeout) begin
+        for (int k = 0; k < link_count; k++) begin
+          if (timeout_probe[k]) begin
+            fail($sformatf("link %0d showed no replay after its replay timeout", k));
+            timeout_probe[k] = 1'b0;
+          end
+        end
+        break;
+      end
+      @(posedge link_clk);
+      waited++;
+    end
+  endtask
+
   // After a quiet spell every running link has reported its returns and its ack
   task automatic check_reports();
     for (int k = 0; k < link_count; k++) begin
@@ -2017,9 +2166,10 @@ module rll_top_tb;
     $display("link cycles %0d, errors %0d, link-domain wait states %0d to %0d", cycle, error_count,
              ahb_link_waits_min, ahb_link_waits_max);
     for (int k = 0; k < link_count; k++) begin
-      $display("link %0d: taken %0d, sent %0d new and %0d again, %0d LCFs, %0d NAKs, %0d corrupted, %0d requests, %0d acknowledges, %0d refusals",
+      $display("link %0d: taken %0d, sent %0d new and %0d again, %0d LCFs, %0d NAKs, %0d corrupted, %0d requests, %0d acknowledges, %0d refusals, %0d last-credit offers",
                k, takes[k], tally[k][COUNT_TX_DATA], tally[k][COUNT_TX_REPLAY], tally[k][COUNT_TX_LCF],
-               tally[k][COUNT_NAK_SENT], corrupted[k], requests_sent[k], acknowledges_sent[k], refusals_sent[k]);
+               tally[k][COUNT_NAK_SENT], corrupted[k], requests_sent[k], acknowledges_sent[k], refusals_sent[k],
+               pair_attempts[k]);
     end
     if (error_count == 0) begin
       $display("BENCH PASS");
@@ -2412,6 +2562,54 @@ module rll_top_tb;
     reg_read(ADDR_LINK_STATUS + 12'(4 * k), value);
     if (int'(value[7:6]) != code) begin
       fail($sformatf("predictor of link %0d wants width %0d, expected %0d", k, value[7:6], code));
+    end
+  endtask
+
+  // The width a predictor wants after a window with the given load, at 256 clocks a window
+  function automatic int wanted_code(input int code, input int load, input int high, input int low,
+                                     input logic standby);
+    int capacity;
+    capacity = 256 >> (3 - code);
+    if (code < 3 && load * 256 > high * capacity) begin
+      return code + 1;
+    end
+    if (code >= 2 && load * 256 < low * capacity / 2) begin
+      return code - 1;
+    end
+    if (code == 1 && load == 0 && standby) begin
+      return 0;
+    end
+    return code;
+  endfunction
+
+  // One side of every pair sends a flit every period clocks, and the predictors of both ends
+  // are read once a window. The load of a window is one of the two counts that the period gives.
+  task automatic check_paced_predictors(input int code, input int period, input string label);
+    int fewest;
+    int most;
+    int expected;
+    fewest = 256 / period;
+    most = (256 + period - 1) / period;
+    expected = wanted_code(code, fewest, 8'hC0, 8'h40, 1'b0);
+    if (wanted_code(code, most, 8'hC0, 8'h40, 1'b0) != expected) begin
+      fail($sformatf("%s: a period of %0d clocks gives no single predictor outcome", label, period));
+    end
+    for (int side = 0; side < 2; side++) begin
+      for (int k = 0; k < link_count; k++) begin
+        tx_class_mask[k] = 3'b111;
+        tx_period[k] = period;
+        tx_pace_wait[k] = 0;
+        tx_mode[k] = (k % 2 == side) ? TX_PACED : TX_IDLE;
+      end
+      link_cycles(256 * 2);
+      for (int round = 0; round < 4; round++) begin
+        for (int k = 0; k < link_count; k++) begin
+          expect_wanted(k, expected);
+        end
+        link_cycles(256 - 20 * LINKS);
+      end
+      set_all_transmit(TX_IDLE);
+      link_cycles(256 * 2);
     end
   endtask
 
@@ -2849,7 +3047,254 @@ module rll_top_tb;
     end
     wait_settled(300, 6000);
     expect_widths(3, 3, 3, "all woken");
+    reg_write(ADDR_PRED_WINDOW, 32'h2);
+    for (int p = 0; p < LINKS / 2; p++) begin
+      repeated_refusal(p);
+    end
     finish_traffic("standby");
+  endtask
+
+  // The odd link of pair p asks for standby while the even link's buffer holds flits. The
+  // refusal is lost, so the request is repeated and must get the same answer. Earlier answers
+  // of other widths come first: full at once, because the floor keeps the even link's minimum
+  // at its own width, and half after a drain.
+  task automatic repeated_refusal(input int p);
+    int even;
+    int odd;
+    int refused;
+    even = 2 * p;
+    odd = 2 * p + 1;
+    set_floor(32 * p + 8);
+    request_width(odd, 1);
+    wait_settled(300, 4000);
+    expect_pending(odd, 1'b0);
+    set_floor(0);
+    request_width(odd, 2);
+    wait_settled(300, 6000);
+    if (lanes_of(phy_tx_lane_en[even]) != 8) begin
+      fail($sformatf("pair %0d did not narrow to half width", p));
+    end
+    rx_mode[even] = RX_MASK;
+    rx_mask[even] = 3'b000;
+    send_burst(odd, 8);
+    link_cycles(200);
+    refused = refusals_sent[even];
+    corrupt_answer_count[even] = 1;
+    request_width(odd, 0);
+    link_cycles(width_repeat + 600);
+    if (refusals_sent[even] - refused != 2) begin
+      fail($sformatf("link %0d refused standby %0d times, expected twice", even, refusals_sent[even] - refused));
+    end
+    if (lanes_of(phy_tx_lane_en[even]) != 8) begin
+      fail($sformatf("pair %0d left half width after a refusal", p));
+    end
+    rx_mode[even] = RX_READY;
+    wait_delivered(even, 500);
+    request_width(even, 3);
+    wait_settled(300, 6000);
+  endtask
+
+  task automatic narrow_all(input int code, input string label);
+    for (int p = 0; p < LINKS / 2; p++) begin
+      request_width(2 * p, code);
+    end
+    wait_settled(300, 8000);
+    expect_widths(code, code, code, label);
+  endtask
+
+  task automatic test_errors();
+    string label;
+    start_up();
+    set_floor(0);
+    reg_write(ADDR_REPLAY_TIMEOUT, 32'd256);
+    reg_write(ADDR_NAK_REPEAT, 32'd4000);
+    for (int code = 3; code >= 1; code--) begin
+      label = $sformatf("errors at width %0d", code);
+      if (code != 3) begin
+        narrow_all(code, label);
+      end
+
+      // a corrupted flit on an idle transmitter, one direction of every pair at a time
+      for (int group = 0; group < 2; group++) begin
+        for (int k = group; k < link_count; k += 2) begin
+          nak_seen[k] = 1'b0;
+          nak_probe[k] = 1'b1;
+          corrupt_new_countdown[k] = 2;
+          send_burst(k, 4);
+        end
+        wait_probes(1500);
+        link_cycles(150);
+      end
+
+      // three lost flits and a lost NAK leave the replay to the timer
+      for (int group = 0; group < 2; group++) begin
+        for (int k = group; k < link_count; k += 2) begin
+          corrupt_data_count[k] = 3;
+          corrupt_nak_count[k ^ 1] = 1;
+          timeout_first[k] = -1;
+          timeout_probe[k] = 1'b1;
+          tally[k][COUNT_REPLAY_TIMEOUT]++;
+          send_burst(k, 3);
+        end
+        wait_timeouts(1500);
+        link_cycles(150);
+      end
+      finish_traffic(label);
+    end
+    if (nak_latency_samples != 18) begin
+      fail($sformatf("measured %0d NAK latencies of 18", nak_latency_samples));
+    end
+
+    // random errors under traffic at full width
+    narrow_all(3, "errors at full width");
+    reg_write(ADDR_REPLAY_TIMEOUT, 32'd300);
+    reg_write(ADDR_NAK_REPEAT, 32'd200);
+    timeout_tally_exact = 1'b0;
+    set_all_transmit(TX_RANDOM);
+    for (int k = 0; k < link_count; k++) begin
+      tx_probability[k] = 70;
+      rx_mode[k] = RX_RANDOM;
+      rx_probability[k] = 60;
+      corrupt_percent[k] = 30;
+    end
+    link_cycles(2500);
+    for (int k = 0; k < link_count; k++) begin
+      corrupt_percent[k] = 0;
+    end
+    finish_traffic("random errors");
+    $display("NAK to replay %0d clocks at worst over the three widths", nak_latency_worst);
+    $display("replay timer to replay %0d clocks at worst", timeout_delay_worst);
+  endtask
+
+  task automatic test_widths();
+    start_up();
+    set_floor(0);
+    min_check = 1'b1;
+
+    // the fabric sees the lane rate at half and quarter width
+    for (int code = 2; code >= 1; code--) begin
+      narrow_all(code, "rate");
+      rate_check = 1'b1;
+      set_all_transmit(TX_SATURATE);
+      for (int k = 0; k < link_count; k++) begin
+        rx_mode[k] = RX_RANDOM;
+        rx_probability[k] = 85;
+      end
+      link_cycles(1200);
+      rate_check = 1'b0;
+      finish_traffic($sformatf("rate at width %0d", code));
+    end
+
+    // predictors with no load, while a floor above 96 holds every width
+    set_floor(100);
+    reg_write(ADDR_PRED_WINDOW, 32'h0);
+    reg_write(ADDR_CTRL, 32'h3);
+    link_cycles(256 * 3);
+    for (int k = 0; k < link_count; k++) begin
+      expect_wanted(k, 0);
+    end
+    reg_write(ADDR_CTRL, 32'h1);
+    link_cycles(256 * 3);
+    for (int k = 0; k < link_count; k++) begin
+      expect_wanted(k, 1);
+    end
+    reg_write(ADDR_CTRL, 32'h0);
+    narrow_all(2, "predictors at half width");
+    reg_write(ADDR_CTRL, 32'h3);
+    link_cycles(256 * 3);
+    for (int k = 0; k < link_count; k++) begin
+      expect_wanted(k, 1);
+    end
+    reg_write(ADDR_CTRL, 32'h1);
+    check_paced_predictors(2, 21, "paced at half width");
+    reg_write(ADDR_CTRL, 32'h0);
+    narrow_all(3, "predictors at full width");
+    reg_write(ADDR_CTRL, 32'h3);
+    link_cycles(256 * 3);
+    for (int k = 0; k < link_count; k++) begin
+      expect_wanted(k, 2);
+    end
+    reg_write(ADDR_CTRL, 32'h1);
+    check_paced_predictors(3, 10, "paced at full width");
+    reg_write(ADDR_CTRL, 32'h0);
+    set_floor(0);
+    narrow_all(1, "predictors at quarter width");
+    set_floor(100);
+    reg_write(ADDR_CTRL, 32'h1);
+    check_paced_predictors(1, 6, "paced at quarter width");
+    reg_write(ADDR_CTRL, 32'h0);
+    set_floor(0);
+    narrow_all(3, "predictors done");
+    check_status("widths");
+    set_all_transmit(TX_RANDOM);
+    link_cycles(400);
+    finish_traffic("widths");
+    $display("flits waiting to be sent at most %0d at half and %0d at quarter width", backlog_worst[2],
+             backlog_worst[1]);
+  endtask
+
+  task automatic test_credits();
+    start_up();
+
+    // class 0 first after reset, then round-robin, on every link
+    for (int k = 0; k < link_count; k++) begin
+      rx_mode[k] = RX_MASK;
+      rx_mask[k] = 3'b000;
+      send_burst(k, 12);
+    end
+    link_cycles(200);
+    for (int k = 0; k < link_count; k++) begin
+      round_robin_check[k] = 1'b1;
+      rx_mode[k] = RX_READY;
+    end
+    link_cycles(100);
+    for (int k = 0; k < link_count; k++) begin
+      round_robin_check[k] = 1'b0;
+    end
+
+    // every far end holds one class 1 flit and every class 0 flit that the credits allow
+    for (int k = 0; k < link_count; k++) begin
+      rx_mode[k] = RX_MASK;
+      tx_class_mask[k] = 3'b010;
+      tx_burst_left[k] = 1;
+      tx_mode[k] = TX_BURST;
+    end
+    link_cycles(30);
+    for (int k = 0; k < link_count; k++) begin
+      tx_class_mask[k] = 3'b001;
+      tx_mode[k] = TX_SATURATE;
+    end
+    link_cycles(200);
+    for (int k = 0; k < link_count; k++) begin
+      tx_mode[k] = TX_IDLE;
+      tx_class_mask[k] = 3'b111;
+    end
+    link_cycles(20);
+    for (int k = 0; k < link_count; k++) begin
+      if (credit_pool[k][0] != 0 || credit_reserve[k][0][0] != 0) begin
+        fail($sformatf("link %0d kept %0d pool and %0d class 0 credits with its far end full", k,
+                       credit_pool[k][0], credit_reserve[k][0][0]));
+      end
+    end
+
+    // Class 1 flits are delivered and their credits refill a full reserve, so each comes
+    // back as the pool's only credit. Class 1 takes it, and class 0 is offered at once.
+    for (int k = 0; k < link_count; k++) begin
+      rx_mask[k] = 3'b010;
+      pair_step[k] = 0;
+      tx_mode[k] = TX_PAIR;
+    end
+    link_cycles(2000);
+    for (int k = 0; k < link_count; k++) begin
+      tx_mode[k] = TX_IDLE;
+    end
+    link_cycles(10);
+    for (int k = 0; k < link_count; k++) begin
+      if (pair_attempts[k] < 10) begin
+        fail($sformatf("link %0d offered class 0 after the pool's last credit only %0d times", k, pair_attempts[k]));
+      end
+    end
+    finish_traffic("credits");
   endtask
 
   task automatic test_random();
@@ -2942,6 +3387,12 @@ module rll_top_tb;
     tx_latency_samples = 0;
     nak_latency_worst = 0;
     nak_latency_samples = 0;
+    timeout_delay_worst = 0;
+    rate_check = 1'b0;
+    fab_release_edges = 0;
+    for (int w = 0; w < 4; w++) begin
+      backlog_worst[w] = 0;
+    end
     floor_value = 0;
     floor_watch = 1'b0;
     floor_armed = 1'b0;
@@ -2961,6 +3412,8 @@ module rll_top_tb;
       tx_mode[k] = TX_IDLE;
       tx_burst_left[k] = 0;
       tx_probability[k] = 50;
+      tx_period[k] = 16;
+      tx_pace_wait[k] = 0;
       tx_class_mask[k] = 3'b111;
       tx_last_class[k] = CLASSES - 1;
       tx_serial[k] = 32'(k) << 28;
@@ -2983,10 +3436,16 @@ module rll_top_tb;
       corrupt_data_count[k] = 0;
       corrupt_lcf_count[k] = 0;
       corrupt_nak_count[k] = 0;
+      corrupt_answer_count[k] = 0;
       corrupt_percent[k] = 0;
       corrupted[k] = 0;
       nak_probe[k] = 1'b0;
       nak_cycle[k] = 0;
+      timeout_probe[k] = 1'b0;
+      timeout_first[k] = -1;
+      timeout_seq[k] = 8'd0;
+      pair_step[k] = 0;
+      pair_attempts[k] = 0;
       nak_seq[k] = 8'd0;
       replay_hold_start[k] = 0;
       replay_target[k] = 8'd0;
@@ -3016,6 +3475,9 @@ module rll_top_tb;
       "fab_reset":  return 4;
       "standby":    return 5;
       "random":     return 6;
+      "errors":     return 7;
+      "widths":     return 8;
+      "credits":    return 9;
       default:      return -1;
     endcase
   endfunction
@@ -3069,6 +3531,9 @@ module rll_top_tb;
       "fab_reset":  test_fab_reset();
       "standby":    test_standby();
       "random":     test_random();
+      "errors":     test_errors();
+      "widths":     test_widths();
+      "credits":    test_credits();
       default:      fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
