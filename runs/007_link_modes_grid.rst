@@ -51,7 +51,7 @@ from scan_en. Sign-off's timing and layout groups pass on the new layout:
    PASS  clocks       10 of 10 items passed, 699 s
    figures: ... setup_slack_ns=0.079366 hold_slack_ns=0.019289
 
- The stage margins are now met at each stage. The slack that each
+The stage margins are now met at each stage. The slack that each
 stage loses against the extracted design is still to be tabled on the 200 worst
 endpoints. The receive SRAMs lead the registers by 18 to 20 ps, the replay
 SRAMs by 49 ps.
