@@ -1,0 +1,287 @@
+Protocol model check
+====================
+
+The link protocol and the transmit pipeline were checked with two Murphi
+models before the RTL of ``rll_replay``, ``rll_rx_check`` and ``rll_psc``. The
+message model (``model/murphi/rll_link_messages.m``) has two link ends with
+the state of the interface specification and an in-order channel between them
+that can lose any flit or corrupt it so that its CRC fails. A message that an
+end's state does not expect stops the check with an error. The pipeline model
+(``model/murphi/rll_tx_pipeline.m``) steps the transmit path one ``link_clk``
+edge at a time, with the replay SRAM, the write stage bypass, the read
+pipeline, the select, the CRC stage, the staging and the lanes.
+
+``make model`` builds every run with Rumur, compiles it with
+``cc -O2 -mcx16``, runs it with four threads under a limit of five minutes and
+fails on any error. It also runs the self-test of the reference model
+(``model/rll_ref.py``) and compares its CRC vectors with
+``tests/cases/crc16_vectors.txt``. Nothing of this runs in CI.
+
+Properties
+----------
+
+The message model checks:
+
+- ownership: a sender's free credits plus the credits held by its flits (in
+  its replay buffer and not yet accepted, in the far receive buffer, or
+  delivered but not yet reported) always make the full buffer, and the receive
+  buffer never overflows,
+- data: every end delivers the flits of each class in the order taken, with
+  none twice and none missing, except the flits that a reset may lose. Each
+  flit carries a class-order tag and the epoch of its sender, which moves on
+  with every reset that the sender takes,
+- order: the receiver's expected number always lies in the sender's window,
+- width: when both ends run and no width message or lane change is in flight,
+  both ends run at one width and see each other's lane enables at it,
+- deadlock: no state is stuck, and from every state both ends can reach a
+  quiet link (nothing unacknowledged, buffers empty, all credits home, no NAK
+  outstanding, one width). The last is a Rumur liveness property.
+
+The pipeline model checks that every data flit starts on the lanes either as
+the next after the one before, or as the restart point of the latest NAK or
+timeout, or as the oldest unacknowledged flit, and that no flit goes out ahead
+of one never sent. It also checks that the SRAM read only finds entries
+already written and never the entry being written in the same cycle, that a
+bypass finds its flit in the write stage, that the staging never overflows,
+and that data never waits more than five edges while the lanes and the select
+are free.
+
+Sizes and runs
+--------------
+
+The full sizes (three classes, 64 credits, sequence numbers modulo 256) are
+out of reach, and so are two classes with three credits under loss, which
+passed 6 million states without ending. The runs below are each cut to what
+finishes in five minutes. Every repeat timer is far longer than the channel
+delay of 8 clocks, so a repeated message is sent only after its last copy has
+arrived. For the same reason an LCF that only reports counts or an ack waits
+until no other LCF is in flight. LCFs that carry a NAK, a width message or an
+initialisation message go at once, and the replay timer may fire at any
+time.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - what moves
+     - sizes
+     - states
+     - time
+   * - ``replay``
+     - data from one end under loss and CRC errors, go-back-N, NAK repeat,
+       replay timer, cumulative returns
+     - one class, pool 1 and reserve 1, sequence numbers modulo 4, one flit
+       in flight each way
+     - 1,407,072
+     - 74 s
+   * - ``reset``
+     - the same with one reset at either end at any time
+     - one class, one credit, modulo 4
+     - 1,000,060
+     - 45 s
+   * - ``standby``
+     - grants between full width and standby at the end that sends data,
+       under loss and CRC errors, with the far end refusing while its receive
+       buffer holds flits
+     - one credit, both minimum widths standby
+     - 1,536,192
+     - 67 s
+   * - ``width``
+     - grants to full, half and standby at both ends, every pair of minimum
+       widths (standby or half), flits lost but not corrupted, no data
+     - two flits in flight each way
+     - 1,605,537 when it fails
+     - 29 s
+   * - ``tx_pipeline``
+     - fabric takes, NAKs, replay timeouts, acks, LCFs and width changes at
+       any edge
+     - sequence numbers modulo 8, 4 SRAM entries, 2 credits, staging of 2,
+       1, 2 or 4 beats per flit
+     - 1,560,056
+     - 97 s
+
+Times are Rumur's own, from ``make -k -f model/model.mk model`` with four
+threads on a shared 15-core machine. The whole command took 4 min 37 s. The
+``width`` run stops at its first error, so its state count changes a little
+from run to run.
+
+What the models leave out
+-------------------------
+
+The message model leaves out two classes sharing the pool, quarter width,
+data in both directions at once (so acks ride only on LCFs), a reset during a
+width change, corruption in the ``width`` run, and crossed requests in the
+``standby`` run. The shared pool and the
+reserve of each class are covered by the reference model's self-test and by
+the testbench. Timers are not timed, except for the repeats above. The reset
+guard is modelled as lasting until the old flits have arrived and the far
+end's immediate answers are back.
+
+The pipeline model leaves out ack values, CRC, LCF contents, the receive side
+and per-class credits. It has at most one NAK in its decode path at a time,
+and it changes width only when nothing is unacknowledged, as the power-state
+controller ensures.
+
+Counterexamples and decisions
+-----------------------------
+
+Counterexamples 1 to 5 come back when the constant named with them, at the
+top of the message model, is set to false. Counterexamples 6 to 9 were found
+on the way and are fixed in the model itself, and 10 is still open. Each one
+is a test for the partition testbench.
+
+1. Stale init answer after a reset (``RESET_GUARD``). Both ends initialise,
+   and end A repeats its init request just before B's answer arrives. A runs,
+   takes a flit and sends it as sequence 0, then resets. B gets the repeated
+   request, has heard nothing from A since its answer and answers again
+   without a reset. The reset A takes that answer as its own and runs with
+   next 0. B then accepts the old flit 0, so its expected number is 1 while
+   A's window starts at 0, and A's new flit 0 is dropped as a duplicate.
+
+   Decision: after ``rst_n`` an end sends nothing and ignores every flit for
+   one ``cfg_width_repeat`` interval (at least 128 clocks, well over 2L plus
+   the far end's answer time), then sends its first init request. An end
+   that is draining for a far reset drops every flit without an init message.
+
+2. Duplicate after a reset (``INIT_HANDSHAKE``). A sends flit 0 and B delivers
+   it, but B resets before it has sent A anything. A has received no flit
+   without an init message since its last answer, so it takes B's request as
+   a repeat and changes nothing. A's replay timer sends flit 0 again and the
+   new B delivers it a second time.
+
+   Decision: an end that has answered an init request takes no fabric flit
+   until it has received a good flit without an init message, and an end
+   that leaves initialisation sends an LCF at once (repeated by decision 3).
+   Then "a flit without an init message since the last answer" means exactly
+   that the far end has left initialisation.
+
+3. Lost credit return (``COUNT_REFRESH``). A takes two flits with its pool and
+   reserve credits. B accepts both, acks them, delivers them and reports the
+   two returns in one LCF, which is lost. Nothing is pending at either end and
+   A has no credit, so the link is stuck. In the same way, losing the LCF with
+   the last ack makes A replay on every timeout while B drops the duplicates
+   and never sends the ack again.
+
+   Decision: an end that runs at a nonzero width sends an LCF at least every
+   256 flit slots, also with nothing new, so counts and ack are repeated.
+
+4. NAK outstanding forever (``NAK_ENDS_ON_LCF``). End A's LCF reaches B with a
+   bad CRC and B sends a NAK. A has nothing to replay and sends no data, so no
+   in-order data flit ever ends B's NAK, and B repeats it every
+   ``cfg_nak_repeat`` clocks.
+
+   Decision: an LCF whose seq field equals the expected number also ends an
+   outstanding NAK.
+
+5. Crossed width requests (``WIDTH_TAG``). A asks for standby and B for half.
+   Each gets the other's request while waiting, acknowledges half and
+   switches, and then gets the other's acknowledge with no request
+   outstanding. With repeats the same stale acknowledge can also arrive while
+   a later request waits, and a repeated request can be answered again after
+   the width has changed.
+
+   Decision: a width request carries a 2-bit request number in LCF bits
+   41:40, and its acknowledge or refuse repeats it. An answer with another
+   number, or one that arrives with no request outstanding, is ignored. A
+   request with the number that the end answered last is answered with an
+   acknowledge of the width the end runs at and changes nothing. A 1-bit
+   number still gave false matches in the model, and item 10 shows where a
+   2-bit number is not enough either.
+
+6. Grant while a switch waits. B acknowledges A's request for standby, and
+   before its acknowledge and switch have gone out its coordinator grants
+   standby. B still reads full width, drains and queues a request for
+   standby, then switches to standby, where nothing can be sent. A does the
+   same, and both ends wait in standby with requests they cannot send.
+
+   Decision: ``pm_busy`` stays high until the acknowledge has been sent and
+   the switch made.
+
+7. Repeat in standby. A asks for standby and repeats the request. B
+   acknowledges at full width and switches to standby. A's repeat arrives
+   (B's receiver is awake because A's lanes are still enabled), and B queues
+   an acknowledge that it cannot send. A also keeps a repeat that it queued
+   just before the acknowledge arrived. Both ends stay in standby, busy.
+
+   Decision: an answer cancels a queued repeat. An end in standby, or
+   switching to it, answers no width request, because its lane enables of 0
+   are the answer.
+
+8. Width during a pending switch (``own_width`` in the model). B (minimum
+   half) answers A's request for standby with half and switches. Its
+   coordinator grants full and B asks for full. A takes B's lane change to
+   half as its acknowledge, and while its switch waits for a flit boundary
+   B's request arrives. A compares full with its old width, acknowledges at
+   once, and then makes its pending switch to half, while B goes to full. A
+   variant after crossed requests does the same with a switch that waits
+   behind the end's own acknowledge.
+
+   Decision: "the current width" is the width the end has settled on,
+   counting a switch that waits for a flit boundary or for its acknowledge to
+   be sent.
+
+9. Lane change taken as an acknowledge. A enters standby. B, woken toward
+   half, switches first and sends its request, while A, woken toward full,
+   does the same. A takes B's change to half as its acknowledge, and B takes
+   A's older change to standby as its own. A runs at half and B in standby.
+
+   Decision: a change of ``phy_rx_lane_en`` counts as an acknowledge only if
+   it is at least as wide as the request, because an agreed width is never
+   narrower than the request.
+
+10. Crossed requests after a wake (open). A asks for standby, B
+    acknowledges, and both ends enter standby. Both then wake at once: B
+    switches to half and asks for half, A switches to full and asks for full.
+    A gets B's request while it waits, acknowledges full and ends its own
+    request, which is still in flight behind its lane change. B takes that
+    lane change to full as its acknowledge and runs at full. B's coordinator
+    then grants standby and B asks for it. A answers standby and switches.
+    Only now does A's old request for full reach B, which is waiting for its
+    answer, so B takes it as a crossed request, acknowledges full and stays
+    at full, while A is in standby.
+
+    Counting a lane change as an acknowledge only for standby removes this
+    case, but the model then finds a request number that wraps: requests that
+    end by a crossing are never seen by the far end, so the far end's memory
+    of the last number can match a later request. Letting a crossing end wait
+    for its own answer, or refusing both crossed requests, failed after a
+    wake from standby as well. Requests that can end without the far end
+    seeing them defeat every request number of fixed width, so the rule for
+    crossed requests needs a new design, for example a fixed priority between
+    the two ends of a link so that only one of two crossed requests goes
+    ahead. Until then the ``width`` run fails, and ``make model`` with it.
+
+The models also settled these points that the specification leaves open:
+
+- An LCF's seq field is the send pointer, the next flit to go on the wire,
+  so during a replay it is the replayed flit and not the newest.
+- A NAK for the next sequence number still to be taken lies in the window and
+  acknowledges everything sent.
+- An LCF that carries an init message is taken for that message alone.
+- An init answer received while draining for a far reset is ignored, as one
+  received while running.
+- The running end still delivers the flits in its receive buffer after a far
+  reset. They were sent before the reset, so the sentence that every flit
+  delivered after a reset was sent after it holds from the answer on.
+- A grant at standby does not wait for credit returns, which are reported
+  after the wake. This was not run with the rule off.
+- A drain timeout can only fire while the drain is still running.
+
+The pipeline model found no fault in the plan's stalls and bypasses once
+these were written down:
+
+- When the select cannot take a read result, because an LCF goes first or the
+  converter cannot start a flit at the next boundary, the read register holds
+  it and the address stage waits. A result that came from the bypass is
+  copied from the write stage before that moves on.
+- A NAK or timeout drops the read pipeline, the select and CRC stage
+  registers and the staging in the edge where it sets the pointer. The flit
+  on the lanes finishes. If only the staging were flushed, older flits in
+  the select and CRC stages would reach the lanes ahead of the replay, which
+  is harmless for order but adds a flit time or two to the NAK latency at
+  half and quarter width. The model checks order, not latency.
+- The pointer may follow the oldest unacknowledged flit on an ack, as the
+  message model assumes, but need not. With ``POINTER_FOLLOWS_ACK`` off the
+  run also passes (1,408,416 states), because at most 64 of the 128 entries
+  are live, so a replay that lags behind an ack only resends retired flits,
+  which the receiver drops as duplicates.

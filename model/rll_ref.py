@@ -1,0 +1,486 @@
+#!/usr/bin/env python3
+"""Transaction-level reference model of a Rheine-LL link end."""
+
+import argparse
+import sys
+
+SEQ_MOD = 256
+DUP_RANGE = 128
+BUFFER_FLITS = 64
+POOL = 52
+RESERVE = 4
+CLASSES = 3
+LCF_CLASS = 3
+REPORT_RETURNS = 16
+REPORT_WAIT_SLOTS = 32
+CHANNEL_DELAY = 8
+REPLAY_TIMEOUT = 1024
+
+FULL, HALF, QUARTER, STANDBY = 3, 2, 1, 0
+LANES = {FULL: 16, HALF: 8, QUARTER: 4, STANDBY: 0}
+
+INIT_NONE, INIT_REQUEST, INIT_ANSWER = 0, 1, 2
+WIDTH_NONE, WIDTH_REQUEST, WIDTH_ACK, WIDTH_REFUSE = 0, 1, 2, 3
+
+# Proposed place of the 2-bit width request number among the reserved bits
+WIDTH_TAG_LOW = 40
+WIDTH_TAG_MOD = 4
+
+
+# CRC-16/IBM-3740
+
+def crc16_bits(value, nbits, crc=0xFFFF):
+    for i in range(nbits - 1, -1, -1):
+        bit = (value >> i) & 1
+        top = (crc >> 15) & 1
+        crc = (crc << 1) & 0xFFFF
+        if top ^ bit:
+            crc ^= 0x1021
+    return crc
+
+
+def crc16_bytes(data):
+    crc = 0xFFFF
+    for byte in data:
+        crc = crc16_bits(byte, 8, crc)
+    return crc
+
+
+def flit_crc(body240):
+    return crc16_bits(body240, 240)
+
+
+# flit packing
+
+def field(value, high, low):
+    return (value >> low) & ((1 << (high - low + 1)) - 1)
+
+
+def pack_flit(seq, ack, cls, payload):
+    assert 0 <= cls <= 3 and payload < (1 << 222)
+    body = (ack << 232) | (seq << 224) | (cls << 222) | payload
+    return (flit_crc(body) << 240) | body
+
+
+def unpack_flit(flit):
+    body = flit & ((1 << 240) - 1)
+    return {
+        "crc_ok": field(flit, 255, 240) == flit_crc(body),
+        "ack": field(flit, 239, 232),
+        "seq": field(flit, 231, 224),
+        "cls": field(flit, 223, 222),
+        "payload": field(flit, 221, 0),
+    }
+
+
+def lcf_payload(counts, nak=None, width_msg=WIDTH_NONE, width=0, init=INIT_NONE,
+                width_tag=0):
+    payload = counts[0] | (counts[1] << 8) | (counts[2] << 16)
+    if nak is not None:
+        payload |= (1 << 32) | (nak << 24)
+    payload |= (width_msg << 33) | (width << 36) | (init << 38)
+    payload |= (width_tag % WIDTH_TAG_MOD) << WIDTH_TAG_LOW
+    return payload
+
+
+def unpack_lcf(payload):
+    return {
+        "counts": [field(payload, 7, 0), field(payload, 15, 8), field(payload, 23, 16)],
+        "nak": field(payload, 31, 24) if field(payload, 32, 32) else None,
+        "width_msg": field(payload, 35, 33),
+        "width": field(payload, 37, 36),
+        "init": field(payload, 39, 38),
+        "width_tag": field(payload, WIDTH_TAG_LOW + 1, WIDTH_TAG_LOW),
+    }
+
+
+def beats(flit, width):
+    lanes = LANES[width]
+    if lanes == 0:
+        return []
+    bits = 16 * lanes
+    return [(flit >> (bits * b)) & ((1 << bits) - 1) for b in range(256 // bits)]
+
+
+def lane_enable(width):
+    return (1 << LANES[width]) - 1
+
+
+def assemble(beat_list, width):
+    bits = 16 * LANES[width]
+    flit = 0
+    for b, value in enumerate(beat_list):
+        flit |= value << (bits * b)
+    return flit
+
+
+# credits
+
+class Credits:
+    def __init__(self):
+        self.pool = POOL
+        self.reserve = [RESERVE] * CLASSES
+        self.held = [0] * CLASSES
+        self.last_count = [0] * CLASSES
+
+    def available(self, cls):
+        return self.pool > 0 or self.reserve[cls] > 0
+
+    def take(self, cls):
+        if self.pool > 0:
+            self.pool -= 1
+        elif self.reserve[cls] > 0:
+            self.reserve[cls] -= 1
+        else:
+            raise RuntimeError("no credit for class %d" % cls)
+        self.held[cls] += 1
+
+    def returned(self, counts):
+        for cls in range(CLASSES):
+            new = (counts[cls] - self.last_count[cls]) % 256
+            self.last_count[cls] = counts[cls]
+            if new > self.held[cls]:
+                raise RuntimeError("class %d returned %d credits, %d held"
+                                   % (cls, new, self.held[cls]))
+            self.held[cls] -= new
+            for _ in range(new):
+                if self.reserve[cls] < RESERVE:
+                    self.reserve[cls] += 1
+                else:
+                    self.pool += 1
+
+    def total(self):
+        return self.pool + sum(self.reserve) + sum(self.held)
+
+
+# width rules
+
+def responder_width(requested, min_width):
+    return max(requested, min_width)
+
+
+def collision_width(own_request, far_request):
+    return max(own_request, far_request)
+
+
+def seq_dist(first, last):
+    return (last - first) % SEQ_MOD
+
+
+# one end
+
+class LinkEnd:
+    """One link end after initialisation, at the level of whole flits."""
+
+    def __init__(self, name):
+        self.name = name
+        self.credits = Credits()
+        self.next = 0
+        self.oldest = 0
+        self.send = 0
+        self.replay = {}
+        self.expected = 0
+        self.nak_out = False
+        self.nak_pending = False
+        self.ack_reported = True
+        self.count = [0] * CLASSES
+        self.unreported = 0
+        self.wait_slots = 0
+        self.timer = 0
+        self.buffer = []
+        self.delivered = []
+        self.events = {"tx_data": 0, "tx_replay": 0, "tx_lcf": 0, "rx_data": 0,
+                       "rx_crc_error": 0, "nak_sent": 0, "replay_timeout": 0}
+        self.sent_once = set()
+
+    # transmitter
+
+    def unacked(self):
+        return seq_dist(self.oldest, self.next)
+
+    def take(self, cls, body):
+        assert cls < CLASSES and self.credits.available(cls)
+        self.credits.take(cls)
+        self.replay[self.next] = (cls, body)
+        self.next = (self.next + 1) % SEQ_MOD
+
+    def retire(self, ack):
+        span = seq_dist(self.oldest, ack)
+        if span >= self.unacked():
+            return
+        if seq_dist(self.oldest, self.send) <= span:
+            self.send = (ack + 1) % SEQ_MOD
+        for i in range(span + 1):
+            del self.replay[(self.oldest + i) % SEQ_MOD]
+            self.sent_once.discard((self.oldest + i) % SEQ_MOD)
+        self.oldest = (ack + 1) % SEQ_MOD
+        self.timer = 0
+
+    def go_back(self, seq):
+        if seq_dist(self.oldest, seq) > self.unacked():
+            return
+        if seq != self.oldest:
+            self.retire((seq - 1) % SEQ_MOD)
+        self.send = seq
+
+    def replay_timeout(self):
+        if self.unacked():
+            self.events["replay_timeout"] += 1
+            self.send = self.oldest
+
+    def current_ack(self):
+        return (self.expected - 1) % SEQ_MOD
+
+    def lcf_due(self):
+        return (self.nak_pending or self.unreported >= REPORT_RETURNS
+                or self.wait_slots >= REPORT_WAIT_SLOTS)
+
+    def tick(self):
+        if self.unreported or not self.ack_reported:
+            self.wait_slots += 1
+        if self.unacked():
+            self.timer += 1
+            if self.timer >= REPLAY_TIMEOUT:
+                self.replay_timeout()
+                self.timer = 0
+        else:
+            self.timer = 0
+
+    def make_lcf(self):
+        nak = self.expected if self.nak_pending else None
+        if self.nak_pending:
+            self.events["nak_sent"] += 1
+        self.nak_pending = False
+        self.unreported = 0
+        self.wait_slots = 0
+        self.ack_reported = True
+        self.events["tx_lcf"] += 1
+        return pack_flit(self.send, self.current_ack(), LCF_CLASS,
+                         lcf_payload(self.count, nak))
+
+    def next_flit(self, force_lcf=False):
+        if force_lcf or self.lcf_due():
+            return self.make_lcf()
+        if self.send == self.next:
+            return None
+        cls, body = self.replay[self.send]
+        flit = pack_flit(self.send, self.current_ack(), cls, body)
+        if self.send in self.sent_once:
+            self.events["tx_replay"] += 1
+        else:
+            self.events["tx_data"] += 1
+            self.sent_once.add(self.send)
+        self.ack_reported = True
+        self.send = (self.send + 1) % SEQ_MOD
+        return flit
+
+    # receiver
+
+    def start_nak(self):
+        if not self.nak_out:
+            self.nak_out = True
+            self.nak_pending = True
+
+    def receive(self, flit):
+        f = unpack_flit(flit)
+        if not f["crc_ok"]:
+            self.events["rx_crc_error"] += 1
+            self.start_nak()
+            return
+        self.retire(f["ack"])
+        if f["cls"] == LCF_CLASS:
+            lcf = unpack_lcf(f["payload"])
+            self.credits.returned(lcf["counts"])
+            if lcf["nak"] is not None:
+                self.go_back(lcf["nak"])
+            behind = seq_dist(f["seq"], self.expected)
+            if f["seq"] == self.expected:
+                self.nak_out = False
+            elif not 1 <= behind <= DUP_RANGE:
+                self.start_nak()
+            return
+        behind = seq_dist(f["seq"], self.expected)
+        if f["seq"] == self.expected:
+            assert len(self.buffer) < BUFFER_FLITS, "receive buffer overflow"
+            self.buffer.append((f["cls"], f["payload"]))
+            self.expected = (self.expected + 1) % SEQ_MOD
+            self.ack_reported = False
+            self.nak_out = False
+            self.events["rx_data"] += 1
+        elif 1 <= behind <= DUP_RANGE:
+            pass
+        else:
+            self.start_nak()
+
+    def deliver(self, cls):
+        for i, (c, body) in enumerate(self.buffer):
+            if c == cls:
+                del self.buffer[i]
+                self.delivered.append((c, body))
+                self.count[cls] = (self.count[cls] + 1) % 256
+                self.unreported += 1
+                return body
+        return None
+
+
+# scenario
+
+def run_scenario(flits, lose=(), corrupt=(), slots=4000):
+    """Send flits from end a to end b at full width over a channel of
+    CHANNEL_DELAY clocks that drops or corrupts the listed transmissions of a.
+    Returns both ends and the wire flits of each direction."""
+    a, b = LinkEnd("a"), LinkEnd("b")
+    pending = list(flits)
+    wire_ab, wire_ba = [], []
+    to_b = [None] * CHANNEL_DELAY
+    to_a = [None] * CHANNEL_DELAY
+    for _ in range(slots):
+        if pending and a.credits.available(pending[0][0]):
+            cls, body = pending.pop(0)
+            a.take(cls, body)
+        flit = a.next_flit()
+        if flit is not None:
+            wire_ab.append(flit)
+            index = len(wire_ab) - 1
+            if index in corrupt:
+                flit ^= 1 << 255
+            if index in lose:
+                flit = None
+        to_b.append(flit)
+        reply = b.next_flit()
+        if reply is not None:
+            wire_ba.append(reply)
+        to_a.append(reply)
+
+        arrived = to_b.pop(0)
+        if arrived is not None:
+            b.receive(arrived)
+        arrived = to_a.pop(0)
+        if arrived is not None:
+            a.receive(arrived)
+        for cls in range(CLASSES):
+            if b.deliver(cls) is not None:
+                break
+        a.tick()
+        b.tick()
+        if not pending and not a.unacked() and not b.buffer and not b.unreported \
+                and a.credits.pool == POOL:
+            break
+    return a, b, wire_ab, wire_ba
+
+
+# self-test
+
+def self_test():
+    failures = []
+
+    def check(name, condition):
+        if not condition:
+            failures.append(name)
+
+    check("check value", crc16_bytes(b"123456789") == 0x29B1)
+    check("bitwise and bytewise CRC agree",
+          crc16_bits(int.from_bytes(b"123456789", "big"), 72) == 0x29B1)
+
+    flit = pack_flit(5, 4, 1, 0x1234)
+    f = unpack_flit(flit)
+    check("flit round trip", f["crc_ok"] and f["seq"] == 5 and f["ack"] == 4
+          and f["cls"] == 1 and f["payload"] == 0x1234)
+    check("bit error found", not unpack_flit(flit ^ (1 << 17))["crc_ok"])
+
+    payload = lcf_payload([1, 2, 3], nak=9, width_msg=WIDTH_ACK, width=HALF,
+                          init=INIT_ANSWER, width_tag=3)
+    lcf = unpack_lcf(payload)
+    check("LCF round trip", lcf["counts"] == [1, 2, 3] and lcf["nak"] == 9
+          and lcf["width_msg"] == WIDTH_ACK and lcf["width"] == HALF
+          and lcf["init"] == INIT_ANSWER and lcf["width_tag"] == 3)
+
+    for width in (FULL, HALF, QUARTER):
+        check("beats at width %d" % width,
+              len(beats(flit, width)) == 16 // LANES[width]
+              and assemble(beats(flit, width), width) == flit)
+    check("lane enables", lane_enable(HALF) == 0x00FF and lane_enable(STANDBY) == 0)
+
+    credits = Credits()
+    for _ in range(POOL + RESERVE):
+        credits.take(0)
+    check("class 0 holds pool and reserve", not credits.available(0)
+          and credits.available(1) and credits.total() == BUFFER_FLITS)
+    credits.returned([3, 0, 0])
+    check("returns refill the reserve first",
+          credits.reserve[0] == 3 and credits.pool == 0)
+    credits.returned([5, 0, 0])
+    check("then the pool", credits.reserve[0] == 4 and credits.pool == 1)
+    check("credits conserved", credits.total() == BUFFER_FLITS)
+
+    check("responder takes its minimum", responder_width(QUARTER, HALF) == HALF)
+    check("collision takes the wider", collision_width(STANDBY, HALF) == HALF)
+
+    flits = [(i % 3, 0x100 + i) for i in range(70)]
+    a, b, wire, _ = run_scenario(flits)
+    check("clean run delivers in order", b.delivered == flits)
+    check("clean run sends each flit once", a.events["tx_replay"] == 0)
+    check("clean run LCFs", b.events["tx_lcf"] > 0 and a.credits.pool == POOL)
+
+    a, b, wire, _ = run_scenario(flits, corrupt={10}, lose={30})
+    check("go-back-N delivers in order", b.delivered == flits)
+    check("go-back-N replays", a.events["tx_replay"] > 0 and b.events["nak_sent"] > 0)
+    check("credits back", a.credits.total() == BUFFER_FLITS
+          and a.credits.pool == POOL)
+
+    wrap = [(0, i) for i in range(600)]
+    a, b, _, _ = run_scenario(wrap, lose={200, 201, 455}, slots=20000)
+    check("sequence wrap", b.delivered == wrap and a.events["tx_data"] == len(wrap))
+
+    a, b, _, wire_ba = run_scenario(flits[:5])
+    check("final returns reported", a.credits.total() == BUFFER_FLITS
+          and a.credits.pool == POOL and a.unacked() == 0)
+
+    for name in failures:
+        print("FAIL", name)
+    print("self-test: %d failures" % len(failures))
+    return 0 if not failures else 1
+
+
+def write_vectors(path):
+    lines = ["# CRC-16/IBM-3740 vectors from model/rll_ref.py (poly 0x1021, init 0xFFFF,",
+             "# no reflection, no final XOR, flit bits 239 down to 0)",
+             "# body240_hex crc_hex"]
+    bodies = [0, (1 << 240) - 1, 1, 1 << 239,
+              pack_flit(0, 255, LCF_CLASS, lcf_payload([0, 0, 0], init=INIT_REQUEST)),
+              pack_flit(1, 0, 2, 0xABCDEF)]
+    value = 0x1D
+    for _ in range(10):
+        value = (value * 6364136223846793005 + 1442695040888963407) % (1 << 240)
+        bodies.append(value)
+    for body in bodies:
+        body &= (1 << 240) - 1
+        lines.append("%060x %04x" % (body, flit_crc(body)))
+    with open(path, "w") as handle:
+        handle.write("\n".join(lines) + "\n")
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--self-test", action="store_true")
+    parser.add_argument("--vectors", metavar="FILE",
+                        help="write CRC vectors to FILE")
+    parser.add_argument("--scenario", type=int, metavar="N",
+                        help="print the wire flits for N data flits, full width")
+    args = parser.parse_args()
+    if args.vectors:
+        write_vectors(args.vectors)
+    if args.scenario:
+        flits = [(i % 3, i) for i in range(args.scenario)]
+        _, _, wire_ab, wire_ba = run_scenario(flits)
+        for flit in wire_ab:
+            print("a>b %064x" % flit)
+        for flit in wire_ba:
+            print("b>a %064x" % flit)
+    if args.self_test or not (args.vectors or args.scenario):
+        return self_test()
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
