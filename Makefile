@@ -48,6 +48,9 @@ include tools/scan_sim.mk
 include tools/targets.mk
 include tests/targets.mk
 
+# protocol models, outside CI
+include model/model.mk
+
 # benches outside sign-off
 include tb/link/bench.mk
 include tb/top/bench.mk
@@ -56,9 +59,6 @@ synth-link: $(SYNTH_DIR)/rll_link/synth.v
 
 synth-top: $(SYNTH_DIR)/rll_top/synth.v
 
-model:
-	@echo "model: no protocol model is written yet"
-	@false
 
 clean:
 	rm -rf $(TECH_DIR) $(SYNTH_DIR) $(EQ_DIR) $(SIM_DIR) build/tests build/scan build/xprop build/targets

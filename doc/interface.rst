@@ -376,7 +376,8 @@ Transmitter
   including *a*. An ack that lies outside the window of flits sent is ignored.
 - The seq field of an LCF is the send pointer when the LCF is issued.
 - A NAK with sequence number *s* acknowledges up to *s*-1 and makes the
-  transmitter send again from *s*: go-back-N. A replay skips flits that an
+  transmitter send again from *s*: go-back-N. A NAK for the next number not yet
+  sent lies inside the window. A replay skips flits that an
   ack received during the replay has retired. A NAK outside the window is
   ignored. Every NAK is honoured, also one that arrives during a replay.
 - The replay timer restarts whenever the oldest unacknowledged flit changes and
@@ -453,8 +454,11 @@ A reset or an initialisation clears the tag memory of width messages.
 
 A reset at one end therefore loses, at that end, the contents of its replay
 buffer, receive buffer and staging, and at the other end the flits that were
-sent but not acknowledged. No flit is delivered twice, and every flit that the
-running end delivers after the reset was sent after it.
+sent but not acknowledged. No flit is delivered twice. The running end still
+delivers the flits in its receive buffer while it handles the far reset, and
+every flit that it takes into the buffer after its answer was sent after the
+reset. An init answer that arrives while an end handles a far reset is
+ignored.
 
 Width changes
 ~~~~~~~~~~~~~
@@ -466,7 +470,8 @@ A grant (a toggle of ``pm_grant_tgl`` with ``pm_grant_width`` = *W*):
 1. If *W* is the current width, the grant is done at once.
 2. The end drains: it holds ``fab_tx_ready`` low and waits until every flit it
    sent is acknowledged. A drain that takes more than ``cfg_drain_timeout``
-   clocks abandons the grant. The requester does not wait for its own credit
+   clocks abandons the grant. The timeout acts only while the drain is still
+   running. The requester does not wait for its own credit
    returns to be reported, because under two-way traffic the far end keeps
    sending until the request arrives; the request LCF carries the counts. A
    grant from standby starts without a drain.

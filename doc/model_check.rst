@@ -2,7 +2,9 @@ Protocol model check
 ====================
 
 The link protocol and the transmit pipeline were checked with two Murphi
-models before the RTL of ``rll_replay``, ``rll_rx_check`` and ``rll_psc``. The
+models, written from the interface specification while the RTL of
+``rll_replay``, ``rll_rx_check`` and ``rll_psc`` was written alongside, not
+before it. The
 message model (``model/murphi/rll_link_messages.m``) has two link ends with
 the state of the interface specification and an in-order channel between them
 that can lose any flit or corrupt it so that its CRC fails. A message that an

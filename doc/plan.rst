@@ -189,7 +189,7 @@ register interface stay clocked, and the receive egress keeps its clock while
 its buffer holds flits. An end whose receive buffer is not empty refuses
 standby.
 
-The width, initialisation and replay rules were model-checked before the RTL
+The width, initialisation and replay rules were model-checked while the RTL
 of ``rll_replay``, ``rll_rx_check`` and ``rll_psc`` was written (see
 `Protocol model check`_).
 
@@ -236,7 +236,18 @@ inactive.
 Protocol model check
 --------------------
 
-To be completed with the models' results.
+Two Murphi models check the protocol: one of the messages between two link
+ends over a channel that loses and corrupts flits, and one of the transmit
+pipeline edge by edge. The protocol model check document (doc/model_check.rst)
+gives their properties, sizes, runs, what they leave out, and each
+counterexample with the rule it led to. The models were written alongside the
+RTL rather than before it, so each counterexample is also a directed test of
+the partition bench.
+
+One case is still open: two ends that wake from standby with different
+requests can settle on different widths when one request is still in flight
+after its sender has settled. The model's width run fails on it, and
+signoff/pending lists it.
 
 Sizes
 -----
@@ -266,7 +277,10 @@ the east half, each pair around a pin channel of 6 um, with 3.5 um between
 pairs and at both ends. The band is 4 x (2 x 8.36 + 6.0) + 5 x 3.5 = 108.4 um
 long, which is wider than a core of 8,300 um\ :sup:`2` at the full height, so
 the band sets the core width and the height follows from the utilisation
-(runs/002_link_outline.rst). The replay pairs are oriented with their read pins
+(runs/002_link_outline.rst). Each pair then moves by whole sites until both its
+pin edges lie at least 0.4 um from an M5 strap, since a strap over the ends of
+the M4 pins leaves no room for their vias (runs/009_link_strap_clearance.rst).
+A gap between pairs can shrink to about 2.8 um that way. The replay pairs are oriented with their read pins
 to the south, toward the transmit converter and the PHY pins. The receive
 pairs are mirrored in Y, with their read pins to the north, toward the egress
 and the fabric pins, so the read and write buses of one pair never cross in
@@ -279,14 +293,19 @@ the ``pm_``, ``ev_`` and ``cfg_`` pins and the scan pins take 16 um in the
 middle of the north edge. Signals route on M2 to M6. Only M5 crosses the SRAM
 band north to south, since the SRAMs block M1 to M4.
 
+With the staging depth of 2 the core is 108.38 x 74.25 um. After routing the
+clock tree, the port buffers and about 3,600 hold buffers have brought the
+cells, taps and SRAMs to 64% of the core, from the 56% of the outline.
+
 Top floorplan
 -------------
 
 The six partitions stand in a row, link 0 at the west, with 6 um channels. A
 strip of 12 um along the north edge holds the fabric port buffers, the two
 pipeline stages of the partition buses and the clock trunk, and a strip of
-6 um along the south edge holds the PHY port buffers. Each top port lies
-straight above or below its partition pin. The top's own logic takes an east
+6 um along the south edge holds the PHY port buffers. Each data and scan port
+of a partition lies straight above or below its partition pin. The clock and
+test pins, which also reach the partitions, stay on the east edge. The top's own logic takes an east
 region sized for its cells at 55% utilisation, beside the east edge that
 carries ``ahb_*``, the clocks, the resets, ``scan_*`` and ``test_mode``. The
 top routes signals on M2 to M7 and has only M7 over the partitions, so every
@@ -302,11 +321,28 @@ partition pin arrival plus the insertion delay that the partition's timing
 view gives. Port budgets count from the mean arrival at the registers, so this
 balance is what makes them hold for all six links.
 
-Inside a partition the SRAM clock pins are clocked about 60 ps ahead of the
-registers, so that the SRAMs' 50 ps input hold is met by skew and the read
-paths gain the same time. Until the tree exists the constraints give those pins
-a latency of -60 ps, so placement already sees the setup that the write paths
-lose.
+The trunk runs 6 um above the partition clock pins. A feed of buffers at most
+100 um apart brings the clock from the east edge to a root buffer in the middle
+of the row. The root drives two branch buffers a pitch and a half away, over
+the second and fifth partitions, each branch drives three leaf buffers half a
+pitch away, and each leaf drives one partition pin half a pitch away. Every
+partition is thus reached from the root through a branch and a leaf buffer over
+the same lengths of wire, and the pins' arrivals differ by under 3 ps at every
+corner. The
+top's own tree hangs on the root through a chain of buffers back to the east
+region, whose length is chosen so that the top's registers arrive no earlier
+than the partitions' registers at the fast corner, since every partition input
+needs that for hold.
+
+Inside a partition the SRAM clock pins are clocked ahead of the registers, so
+that the SRAMs' 50 ps input hold is met by skew and the read paths gain the
+same time. The replay SRAMs lead by about 65 ps. The receive SRAMs hang on the
+egress gate's shallow subtree and lead by only 12 to 16 ps, so their input hold
+is met by hold buffers. Until the tree exists the constraints give all SRAM
+clock pins a latency of -60 ps, so placement already sees the setup that the
+write paths lose. Clock gates stand high in the tree, so placement also gives
+each gate's clock pin the lead it will have, 230 ps for a gate on the root and
+120 ps for one behind another gate.
 
 ``fab_clk`` reaches only the AHB-Lite port and the fabric side of the register
 crossing in the east region.
@@ -325,7 +361,10 @@ flow). The top's sign-off run is fed at those bumps. Drop is judged at TT
 (0.7 V), so the shares are 3.5 mV and 17.5 mV.
 
 The partition grid has M1 and M2 rails, M5 and M6 straps, and its supply pins
-on M6. The straps are at 5.4 um over the logic and 2.16 um over the SRAM band.
+on M6. Over the logic the M5 straps are 2.7 um apart and the M6 straps 5.4 um,
+and over the SRAM band the M5 straps are 2.16 um apart. At 5.4 um for M5 the
+estimated drop inside the partition reached its whole 0.5% share, and at
+2.7 um it is about 0.3% (runs/007_link_modes_grid.rst).
 The top has an M8 and M9 mesh fed from the bumps, with vias through M7 to the
 partition M6 pins.
 
