@@ -36,6 +36,21 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Partition clock pins
+# At the top the tree builder would balance the partitions' clock pins with
+# the top's registers. They come off the clock net here and get a trunk of
+# their own once the top's tree is built.
+set partition_clock_pins {}
+if {$macro_layout eq "partition_row"} {
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $partition_macro} {
+      set iterm [$inst findITerm $partition_clock_pin]
+      lappend partition_clock_pins $iterm
+      $iterm disconnect
+    }
+  }
+}
+
 # Tree
 clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers -max_skew $cts_max_skew
 set_propagated_clock [all_clocks]
@@ -51,6 +66,9 @@ proc register_latency {} {
     }
   }
   expr {[tcl::mathop::+ {*}$latencies] / [llength $latencies]}
+}
+if {$macro_layout eq "partition_row"} {
+  source $::env(FLOW_DIR)/clock_trunk.tcl
 }
 set register_latency [register_latency]
 puts [format "cts: mean register clock latency %.1f ps at the slow corner" $register_latency]

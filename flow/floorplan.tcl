@@ -315,7 +315,13 @@ if {$macro_layout eq "partition_row"} {
   set aligned 0
   foreach bterm [$block getBTerms] {
     set net [$bterm getNet]
-    if {$net eq "NULL"} {
+    set in_row 0
+    foreach pattern $row_pins {
+      if {[string match $pattern [$bterm getName]]} {
+        set in_row 1
+      }
+    }
+    if {$net eq "NULL" || !$in_row} {
       continue
     }
     foreach iterm [$net getITerms] {

@@ -20,6 +20,9 @@ set macro_halo {1.0 1.0}
 set pin_layer M5
 set east_pin_layer M4
 set east_pins {link_clk fab_clk link_rst_n fab_rst_n scan_en test_mode ahb_* scan_in scan_out}
+# Only the partitions' data and scan ports stand over or under their pins. The
+# clock and test pins that also reach the partitions keep to the east edge.
+set row_pins {phy* fab* scan_in* scan_out*}
 
 # Power grid
 # The mesh pitch is the bump pitch of each rail, at most 35 um.
@@ -65,9 +68,21 @@ set early_clock_lead 0
 set early_clock_buffer {}
 set early_clock_candidates 0
 
+# Clock trunk
+# The trunk runs 6 um above the partitions' clock pins, in the north strip,
+# with a buffer at least every 100 um.
+set partition_clock_pin link_clk
+set trunk_clock link_clk
+set trunk_buffer BUFx16f_ASAP7_75t_R
+set trunk_step 100.0
+set trunk_height 6.0
+set trunk_chain_extra 8
+set trunk_trim_buffers {BUFx16f_ASAP7_75t_R BUFx12_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx2_ASAP7_75t_R}
+
 # Routing
 set clock_layers M4-M7
 
 # Views
 set macro_lefs [list $::env(PNR_VIEWS)/rll_link.lef]
-set macro_libs [list $::env(PNR_VIEWS)/rll_link_slow.lib]
+# Each corner reads the partition's view of that corner (%corner).
+set macro_libs [list $::env(PNR_VIEWS)/rll_link_%corner.lib]

@@ -8,7 +8,7 @@ proc set_driving_cell {args} {}
 
 set clock_tree_built 1
 source $::env(FLOW_DIR)/load.tcl
-set views $::env(PNR_VIEWS)
+set views [expr {[info exists ::env(PNR_VIEW_OUT)] ? $::env(PNR_VIEW_OUT) : $::env(PNR_VIEWS)}]
 file mkdir $views
 set corner $::env(PNR_CORNER)
 
