@@ -26,6 +26,7 @@ pnr_script_5_place := flow/place.tcl
 pnr_script_6_cts := flow/cts.tcl
 pnr_script_7_route := flow/route.tcl
 pnr_script_8_final := flow/finish.tcl
+pnr_sources_6_cts := flow/clock_trunk.tcl flow/clock_latency.tcl
 pnr_previous_2_pdn := 1_floorplan
 pnr_previous_3_scan := 2_pdn
 pnr_previous_4_stitch := 3_scan
@@ -39,7 +40,7 @@ pnr_previous_8_final := 7_route
 # One stage: $(1) block, $(2) folder, $(3) netlist, $(4) constraints, $(5) stage,
 # $(6) views of the blocks inside
 define pnr_stage
-$(2)/$(5).odb: $(pnr_script_$(5)) flow/load.tcl flow/wire_rc.tcl flow/$(1).cfg.tcl $(PNR_TECH)/tech.tcl $(4) $(6) \
+$(2)/$(5).odb: $(pnr_script_$(5)) $(pnr_sources_$(5)) flow/load.tcl flow/wire_rc.tcl flow/$(1).cfg.tcl $(PNR_TECH)/tech.tcl $(4) $(6) \
     $(if $(pnr_previous_$(5)),$(2)/$(pnr_previous_$(5)).odb,$(3))
 	@mkdir -p $(2)/reports
 	@echo "laypnr $(1) $(5)"
@@ -62,7 +63,8 @@ $(PNR_LINK_VIEWS)/rll_link.lef: $(PNR_LINK_DIR)/8_final.odb flow/views.tcl
 	  echo "laypnr rll_link views $$corner"; \
 	  FLOW_DIR=flow PNR_CFG=flow/rll_link.cfg.tcl PNR_TECH=$(PNR_TECH) PLATFORM_DIR=$(PLATFORM_DIR) \
 	    PNR_THREADS=$(PNR_THREADS) PNR_SDC=$(PNR_LINK_SDC) PNR_IN=$< PNR_VIEWS=$(PNR_LINK_VIEWS) \
-	    PNR_CORNER=$$corner $(LAYPNR) -exit flow/views.tcl > $(PNR_LINK_DIR)/views_$$corner.log 2>&1 \
+	    PNR_VIEW_OUT=$(PNR_LINK_VIEWS) PNR_CORNER=$$corner \
+	    $(LAYPNR) -exit flow/views.tcl > $(PNR_LINK_DIR)/views_$$corner.log 2>&1 \
 	    || { grep -E '^(Error|\[ERROR)' $(PNR_LINK_DIR)/views_$$corner.log; exit 1; }; \
 	done
 
@@ -77,7 +79,7 @@ pnr-link-route: $(PNR_LINK_DIR)/7_route.odb
 pnr-link-final: $(PNR_LINK_DIR)/final.def $(PNR_LINK_DIR)/final.gds
 pnr-link-views: $(PNR_LINK_VIEWS)/rll_link.lef
 
-.PHONY: pnr-top-floorplan pnr-top-pdn pnr-top-scan pnr-top-stitch pnr-top-place pnr-top-cts pnr-top-route
+.PHONY: pnr-top-floorplan pnr-top-pdn pnr-top-scan pnr-top-stitch pnr-top-place pnr-top-cts pnr-top-route pnr-top-skew
 pnr-top-floorplan: $(PNR_TOP_DIR)/1_floorplan.odb
 pnr-top-pdn: $(PNR_TOP_DIR)/2_pdn.odb
 pnr-top-scan: $(PNR_TOP_DIR)/3_scan.odb
@@ -85,6 +87,16 @@ pnr-top-stitch: $(PNR_TOP_DIR)/4_stitch.odb
 pnr-top-place: $(PNR_TOP_DIR)/5_place.odb
 pnr-top-cts: $(PNR_TOP_DIR)/6_cts.odb
 pnr-top-route: $(PNR_TOP_DIR)/7_route.odb
+
+# Clock arrivals over both levels of the top at every corner
+pnr-top-skew: $(PNR_TOP_DIR)/6_cts.odb scripts/clock_skew.tcl
+	@FLOW_DIR=flow PNR_CFG=flow/rll_top.cfg.tcl PNR_TECH=$(PNR_TECH) PLATFORM_DIR=$(PLATFORM_DIR) \
+	  PNR_THREADS=$(PNR_THREADS) PNR_SDC=$(PNR_TOP_SDC) PNR_VIEWS=$(PNR_LINK_VIEWS) \
+	  PNR_IN=$(if $(wildcard $(PNR_TOP_DIR)/8_final.odb),$(PNR_TOP_DIR)/8_final.odb,$<) \
+	  PNR_CORNER="slow typical fast" SKEW_REPORT=$(PNR_TOP_DIR)/reports/clock_skew.rpt \
+	  $(LAYPNR) -exit scripts/clock_skew.tcl > $(PNR_TOP_DIR)/clock_skew.log 2>&1 \
+	  || { grep -E '^(Error|\[ERROR)' $(PNR_TOP_DIR)/clock_skew.log; exit 1; }
+	@cat $(PNR_TOP_DIR)/reports/clock_skew.rpt
 
 # Final DEF and GDS
 # The stream merge runs in KLayout, with a run-time copy of the platform's
@@ -142,6 +154,35 @@ pnr-link-fit: $(PNR_LINK_RCX) $(PNR_LINK_DIR)/8_final.odb
 pnr-link-correlation: $(PNR_LINK_DIR)/reports/wire_rc_check.rst
 
 pnr-link-margins: $(PNR_LINK_DIR)/reports/stage_margins.rst
+
+# Final DEF and GDS of the top, with the partition's GDS merged in
+$(PNR_TOP_DIR)/final.def: $(PNR_TOP_DIR)/8_final.odb
+	cp $(PNR_TOP_DIR)/8_final.def $@
+
+$(PNR_TOP_DIR)/final.gds: $(PNR_TOP_DIR)/final.def $(PNR_LINK_DIR)/final.gds
+	sed -e 's|<lef-files>.*</lef-files>|$(foreach lef,$(TECH_LEF) $(TECH_CELL_LEFS) $(PNR_LINK_VIEWS)/rll_link.lef,<lef-files>$(abspath $(lef))</lef-files>)|' \
+	  $(PLATFORM_DIR)/KLayout/asap7.lyt > $(PNR_TOP_DIR)/asap7.lyt
+	GDS_ALLOW_EMPTY='fakeregfile.*' klayout -zz -rd design_name=rll_top -rd in_def=$< \
+	  -rd in_files="$(wildcard $(PLATFORM_DIR)/gds/asap7sc7p5t_28_*_220121a.gds) $(PNR_LINK_DIR)/final.gds" \
+	  -rd tech_file=$(PNR_TOP_DIR)/asap7.lyt -rd layer_map= -rd seal_file= -rd out_file=$@ \
+	  -r $(FLOW_HOME)/util/def2stream.py > $(PNR_TOP_DIR)/gds.log 2>&1 \
+	  || { tail -n 20 $(PNR_TOP_DIR)/gds.log; exit 1; }
+
+# Abstract and timing views of the top, one corner a session
+PNR_TOP_VIEWS ?= $(PNR_TOP_DIR)/views
+$(PNR_TOP_VIEWS)/rll_top.lef: $(PNR_TOP_DIR)/8_final.odb flow/views.tcl
+	@for corner in slow typical fast; do \
+	  echo "laypnr rll_top views $$corner"; \
+	  FLOW_DIR=flow PNR_CFG=flow/rll_top.cfg.tcl PNR_TECH=$(PNR_TECH) PLATFORM_DIR=$(PLATFORM_DIR) \
+	    PNR_THREADS=$(PNR_THREADS) PNR_SDC=$(PNR_TOP_SDC) PNR_IN=$< PNR_VIEWS=$(PNR_LINK_VIEWS) \
+	    PNR_VIEW_OUT=$(PNR_TOP_VIEWS) PNR_CORNER=$$corner \
+	    $(LAYPNR) -exit flow/views.tcl > $(PNR_TOP_DIR)/views_$$corner.log 2>&1 \
+	    || { grep -E '^(Error|\[ERROR)' $(PNR_TOP_DIR)/views_$$corner.log; exit 1; }; \
+	done
+
+.PHONY: pnr-top-final pnr-top-views
+pnr-top-final: $(PNR_TOP_DIR)/final.def $(PNR_TOP_DIR)/final.gds
+pnr-top-views: $(PNR_TOP_VIEWS)/rll_top.lef
 
 # Restart from a named stage, as in make pnr-link-from-3_scan
 pnr-link-from-%:
