@@ -327,12 +327,14 @@ of the row. The root drives two branch buffers a pitch and a half away, over
 the second and fifth partitions, each branch drives three leaf buffers half a
 pitch away, and each leaf drives one partition pin half a pitch away. Every
 partition is thus reached from the root through a branch and a leaf buffer over
-the same lengths of wire, and the pins' arrivals differ by under 3 ps at every
+the same lengths of wire, and the pins' arrivals differ by under 7 ps at every
 corner. The
 top's own tree hangs on the root through a chain of buffers back to the east
 region, whose length is chosen so that the top's registers arrive no earlier
 than the partitions' registers at the fast corner, since every partition input
-needs that for hold.
+needs that for hold. The shortest such chain puts them 25 to 29 ps after the
+partitions' registers at every corner, about 950 ps after the clock port at SS
+(runs/012_top_clock_trunk.rst).
 
 Inside a partition the SRAM clock pins are clocked ahead of the registers, so
 that the SRAMs' 50 ps input hold is met by skew and the read paths gain the
