@@ -52,7 +52,7 @@ module rll_top_tb;
   localparam int TX_RANDOM = 3;
   localparam int TX_HOLD = 4;
   localparam int TX_INVALID = 5;
-  localparam int TX_PAIR = 6;
+  localparam int TX_LAST_CREDIT = 6;
   localparam int TX_PACED = 7;
 
   // fabric receive ready modes
@@ -310,6 +310,7 @@ module rll_top_tb;
   int           refresh_since   [LINKS];
   logic         repeat_written  [LINKS];
   int           plain_allowance [LINKS];
+  int           bad_flit_cycle  [LINKS];
   int           width_repeat;
 
   // credit and ack report timing
@@ -343,13 +344,13 @@ module rll_top_tb;
   int   timeout_delay_worst;
   int   replay_timeout_value;
 
-  // transmit rate at half and quarter width
+  // transmit rate
   logic rate_check;
   int   backlog_worst [4];
 
   // last pool credit
-  int   pair_step     [LINKS];
-  int   pair_attempts [LINKS];
+  int   last_credit_step   [LINKS];
+  int   last_credit_offers [LINKS];
 
   // socket state
   int   floor_value;
@@ -557,6 +558,7 @@ module rll_top_tb;
       refresh_since[k] = cycle;
       repeat_written[k] = 1'b0;
       plain_allowance[k] = 0;
+      bad_flit_cycle[k] = -1000;
       nak_seen[k] = 1'b0;
       takes[k] = 0;
       deliveries[k] = 0;
@@ -764,7 +766,7 @@ module rll_top_tb;
       fail($sformatf("link %0d delivered class %0d without ready three edges before", k, class_number));
     end
 
-    // round-robin order while every class has flits waiting, class 0 first after reset
+    // round-robin order while every class has flits waiting
     if (round_robin_check[k] && ready_history[k][4] == 3'b111) begin
       available = 0;
       for (int c = 0; c < CLASSES; c++) begin
@@ -773,8 +775,13 @@ module rll_top_tb;
         end
       end
       if (available == CLASSES && class_number != (last_delivered_class[k] + 1) % CLASSES) begin
-        fail($sformatf("link %0d delivered class %0d after class %0d with every class waiting",
-                       k, class_number, last_delivered_class[k]));
+        if (last_delivered_class[k] < 0) begin
+          fail($sformatf("link %0d delivered class %0d first after reset with every class waiting", k, class_number));
+        end
+        else begin
+          fail($sformatf("link %0d delivered class %0d after class %0d with every class waiting",
+                         k, class_number, last_delivered_class[k]));
+        end
       end
     end
     last_delivered_class[k] = class_number;
@@ -875,7 +882,9 @@ module rll_top_tb;
     else if (plain_allowance[k] > 0) begin
       plain_allowance[k]--;
     end
-    else if (gap < width_repeat - 4 && !rx_init[k] && !repeat_written[k]) begin
+    // A NAK that a bad flit started ends if the next flit arrives in order, and its LCF then
+    // leaves without it.
+    else if (gap < width_repeat - 4 && !rx_init[k] && !repeat_written[k] && first - bad_flit_cycle[k] > 12) begin
       fail($sformatf("link %0d sent an LCF that reports nothing new %0d clocks after its last", k, gap));
     end
     repeat_written[k] = 1'b0;
@@ -1010,7 +1019,7 @@ module rll_top_tb;
     else if (behind <= 8'd128) begin
       tally[k][COUNT_TX_REPLAY]++;
 
-      // the replay timer runs from the send of the oldest unacknowledged flit
+      // The replay timer starts when the oldest unacknowledged flit is sent.
       if (timeout_probe[k] && timeout_first[k] >= 0) begin
         latency = first - timeout_first[k];
         timeout_probe[k] = 1'b0;
@@ -1320,6 +1329,7 @@ module rll_top_tb;
       if (!reset_window) begin
         tally[k][COUNT_RX_CRC_ERROR]++;
       end
+      bad_flit_cycle[k] = capture;
       return;
     end
     class_number = int'(flit[223:222]);
@@ -1539,7 +1549,7 @@ module rll_top_tb;
     return 0;
   endfunction
 
-  // one pool credit and no class 0 reserve in every delay of the credit model
+  // One pool credit and no class 0 reserve, in every delay of the credit model.
   function automatic logic pool_single(input int k);
     for (int d = 0; d < RETURN_DELAYS; d++) begin
       if (credit_pool[k][d] != 1 || credit_reserve[k][d][0] != 0) begin
@@ -1610,21 +1620,22 @@ module rll_top_tb;
           payload = new_payload(k, pick_class(k, 3'b111));
         end
       end
-      TX_PAIR: begin
-        // class 1 takes the pool's only credit, and class 0, which has none, is offered next
-        if (pair_step[k] == 1) begin
+      TX_LAST_CREDIT: begin
+        // Class 1 takes the pool's only credit, and class 0, which has none, is offered at the
+        // next edge.
+        if (last_credit_step[k] == 1) begin
           present = 1'b1;
           payload = new_payload(k, 0);
-          pair_step[k] = 2;
+          last_credit_step[k] = 2;
         end
-        else if (pair_step[k] == 2) begin
-          pair_step[k] = 0;
+        else if (last_credit_step[k] == 2) begin
+          last_credit_step[k] = 0;
         end
         else if (pool_single(k) && $urandom_range(0, 3) == 0) begin
           present = 1'b1;
           payload = new_payload(k, 1);
-          pair_step[k] = 1;
-          pair_attempts[k]++;
+          last_credit_step[k] = 1;
+          last_credit_offers[k]++;
         end
       end
       default: present = 1'b0;
@@ -2038,14 +2049,20 @@ module rll_top_tb;
     return total;
   endfunction
 
+  // Waits for every flit to be delivered and reported, which takes up to 32 flit slots.
   task automatic quiesce(input int timeout);
     int waited;
+    int quiet_needed;
+    quiet_needed = 100;
     for (int k = 0; k < link_count; k++) begin
       tx_mode[k] = TX_IDLE;
       rx_mode[k] = RX_READY;
+      if (lanes_of(phy_tx_lane_en[k]) > 0) begin
+        quiet_needed = max_of(quiet_needed, 32 * 16 / lanes_of(phy_tx_lane_en[k]) + 40);
+      end
     end
     waited = 0;
-    while (!(outstanding_flits() == 0 && quiet_cycles >= 100)) begin
+    while (!(outstanding_flits() == 0 && quiet_cycles >= quiet_needed)) begin
       if (waited == timeout) begin
         for (int k = 0; k < link_count; k++) begin
           fail($sformatf("link %0d still waits for %0d, %0d and %0d flits of classes 0 to 2", k,
@@ -2169,7 +2186,7 @@ module rll_top_tb;
       $display("link %0d: taken %0d, sent %0d new and %0d again, %0d LCFs, %0d NAKs, %0d corrupted, %0d requests, %0d acknowledges, %0d refusals, %0d last-credit offers",
                k, takes[k], tally[k][COUNT_TX_DATA], tally[k][COUNT_TX_REPLAY], tally[k][COUNT_TX_LCF],
                tally[k][COUNT_NAK_SENT], corrupted[k], requests_sent[k], acknowledges_sent[k], refusals_sent[k],
-               pair_attempts[k]);
+               last_credit_offers[k]);
     end
     if (error_count == 0) begin
       $display("BENCH PASS");
@@ -2565,7 +2582,7 @@ module rll_top_tb;
     end
   endtask
 
-  // The width a predictor wants after a window with the given load, at 256 clocks a window
+  // The width a predictor wants after a window of 256 clocks with the given load.
   function automatic int wanted_code(input int code, input int load, input int high, input int low,
                                      input logic standby);
     int capacity;
@@ -2602,7 +2619,7 @@ module rll_top_tb;
         tx_mode[k] = (k % 2 == side) ? TX_PACED : TX_IDLE;
       end
       link_cycles(256 * 2);
-      for (int round = 0; round < 4; round++) begin
+      for (int round = 0; round < 6; round++) begin
         for (int k = 0; k < link_count; k++) begin
           expect_wanted(k, expected);
         end
@@ -3094,7 +3111,7 @@ module rll_top_tb;
     wait_settled(300, 6000);
   endtask
 
-  task automatic narrow_all(input int code, input string label);
+  task automatic set_all_widths(input int code, input string label);
     for (int p = 0; p < LINKS / 2; p++) begin
       request_width(2 * p, code);
     end
@@ -3111,10 +3128,10 @@ module rll_top_tb;
     for (int code = 3; code >= 1; code--) begin
       label = $sformatf("errors at width %0d", code);
       if (code != 3) begin
-        narrow_all(code, label);
+        set_all_widths(code, label);
       end
 
-      // a corrupted flit on an idle transmitter, one direction of every pair at a time
+      // a corrupted flit on an idle transmitter
       for (int group = 0; group < 2; group++) begin
         for (int k = group; k < link_count; k += 2) begin
           nak_seen[k] = 1'b0;
@@ -3126,7 +3143,7 @@ module rll_top_tb;
         link_cycles(150);
       end
 
-      // three lost flits and a lost NAK leave the replay to the timer
+      // replay left to the timer
       for (int group = 0; group < 2; group++) begin
         for (int k = group; k < link_count; k += 2) begin
           corrupt_data_count[k] = 3;
@@ -3146,7 +3163,7 @@ module rll_top_tb;
     end
 
     // random errors under traffic at full width
-    narrow_all(3, "errors at full width");
+    set_all_widths(3, "errors at full width");
     reg_write(ADDR_REPLAY_TIMEOUT, 32'd300);
     reg_write(ADDR_NAK_REPEAT, 32'd200);
     timeout_tally_exact = 1'b0;
@@ -3171,9 +3188,9 @@ module rll_top_tb;
     set_floor(0);
     min_check = 1'b1;
 
-    // the fabric sees the lane rate at half and quarter width
+    // lane rate
     for (int code = 2; code >= 1; code--) begin
-      narrow_all(code, "rate");
+      set_all_widths(code, "rate");
       rate_check = 1'b1;
       set_all_transmit(TX_SATURATE);
       for (int k = 0; k < link_count; k++) begin
@@ -3185,7 +3202,7 @@ module rll_top_tb;
       finish_traffic($sformatf("rate at width %0d", code));
     end
 
-    // predictors with no load, while a floor above 96 holds every width
+    // A floor above 96 holds every width, so that the wanted widths stay readable.
     set_floor(100);
     reg_write(ADDR_PRED_WINDOW, 32'h0);
     reg_write(ADDR_CTRL, 32'h3);
@@ -3199,7 +3216,7 @@ module rll_top_tb;
       expect_wanted(k, 1);
     end
     reg_write(ADDR_CTRL, 32'h0);
-    narrow_all(2, "predictors at half width");
+    set_all_widths(2, "predictors at half width");
     reg_write(ADDR_CTRL, 32'h3);
     link_cycles(256 * 3);
     for (int k = 0; k < link_count; k++) begin
@@ -3208,7 +3225,7 @@ module rll_top_tb;
     reg_write(ADDR_CTRL, 32'h1);
     check_paced_predictors(2, 21, "paced at half width");
     reg_write(ADDR_CTRL, 32'h0);
-    narrow_all(3, "predictors at full width");
+    set_all_widths(3, "predictors at full width");
     reg_write(ADDR_CTRL, 32'h3);
     link_cycles(256 * 3);
     for (int k = 0; k < link_count; k++) begin
@@ -3218,13 +3235,13 @@ module rll_top_tb;
     check_paced_predictors(3, 10, "paced at full width");
     reg_write(ADDR_CTRL, 32'h0);
     set_floor(0);
-    narrow_all(1, "predictors at quarter width");
+    set_all_widths(1, "predictors at quarter width");
     set_floor(100);
     reg_write(ADDR_CTRL, 32'h1);
     check_paced_predictors(1, 6, "paced at quarter width");
     reg_write(ADDR_CTRL, 32'h0);
     set_floor(0);
-    narrow_all(3, "predictors done");
+    set_all_widths(3, "predictors done");
     check_status("widths");
     set_all_transmit(TX_RANDOM);
     link_cycles(400);
@@ -3236,7 +3253,7 @@ module rll_top_tb;
   task automatic test_credits();
     start_up();
 
-    // class 0 first after reset, then round-robin, on every link
+    // class 0 first after reset
     for (int k = 0; k < link_count; k++) begin
       rx_mode[k] = RX_MASK;
       rx_mask[k] = 3'b000;
@@ -3252,7 +3269,7 @@ module rll_top_tb;
       round_robin_check[k] = 1'b0;
     end
 
-    // every far end holds one class 1 flit and every class 0 flit that the credits allow
+    // Every far end holds one class 1 flit and as many class 0 flits as the credits allow.
     for (int k = 0; k < link_count; k++) begin
       rx_mode[k] = RX_MASK;
       tx_class_mask[k] = 3'b010;
@@ -3272,7 +3289,7 @@ module rll_top_tb;
     link_cycles(20);
     for (int k = 0; k < link_count; k++) begin
       if (credit_pool[k][0] != 0 || credit_reserve[k][0][0] != 0) begin
-        fail($sformatf("link %0d kept %0d pool and %0d class 0 credits with its far end full", k,
+        fail($sformatf("link %0d has %0d pool and %0d class 0 credits left after 200 clocks of class 0 flits", k,
                        credit_pool[k][0], credit_reserve[k][0][0]));
       end
     end
@@ -3281,8 +3298,8 @@ module rll_top_tb;
     // back as the pool's only credit. Class 1 takes it, and class 0 is offered at once.
     for (int k = 0; k < link_count; k++) begin
       rx_mask[k] = 3'b010;
-      pair_step[k] = 0;
-      tx_mode[k] = TX_PAIR;
+      last_credit_step[k] = 0;
+      tx_mode[k] = TX_LAST_CREDIT;
     end
     link_cycles(2000);
     for (int k = 0; k < link_count; k++) begin
@@ -3290,8 +3307,9 @@ module rll_top_tb;
     end
     link_cycles(10);
     for (int k = 0; k < link_count; k++) begin
-      if (pair_attempts[k] < 10) begin
-        fail($sformatf("link %0d offered class 0 after the pool's last credit only %0d times", k, pair_attempts[k]));
+      if (last_credit_offers[k] < 10) begin
+        fail($sformatf("link %0d offered class 0 after the pool's last credit only %0d times", k,
+                       last_credit_offers[k]));
       end
     end
     finish_traffic("credits");
@@ -3444,8 +3462,8 @@ module rll_top_tb;
       timeout_probe[k] = 1'b0;
       timeout_first[k] = -1;
       timeout_seq[k] = 8'd0;
-      pair_step[k] = 0;
-      pair_attempts[k] = 0;
+      last_credit_step[k] = 0;
+      last_credit_offers[k] = 0;
       nak_seq[k] = 8'd0;
       replay_hold_start[k] = 0;
       replay_target[k] = 8'd0;
