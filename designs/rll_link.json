@@ -60,7 +60,8 @@
       "+test=reset_near",
       "+test=one_class",
       "+test=random +seed=1",
-      "+test=random +seed=2"
+      "+test=random +seed=2",
+      "+test=model_cases"
     ]
   },
   "spec": "doc/plan.rst",

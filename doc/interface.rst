@@ -424,8 +424,12 @@ dropped without a NAK, and a bad CRC starts no NAK.
 Initialisation and one-sided reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-After ``rst_n`` the partition runs at full width, holds ``fab_tx_ready`` low
-and sends an LCF with init request every ``cfg_width_repeat`` clocks. It
+After ``rst_n`` the partition runs at full width and holds ``fab_tx_ready``
+low. For the first ``cfg_width_repeat`` clocks it sends nothing and ignores
+every flit, so that an init answer to a request sent before the reset, still
+on its way, is not taken for the answer to a new request. The least setting
+of 128 clocks is well above twice L plus the far end's answer time. Then it
+sends an LCF with init request every ``cfg_width_repeat`` clocks. It
 leaves initialisation when it receives an init answer, and then sends a plain
 LCF. Its fabric transmit port opens once it has received a flit without an
 init message, and when that first happens it sends one more plain LCF, so that
@@ -438,8 +442,9 @@ answer. If the end is running and has received a flit without an init
 message since its last answer, it first takes the request as a reset of the
 far end:
 
-1. it holds its fabric transmit port off and waits until its receive buffer
-   and its transmit pipeline are empty (the fabric keeps receiving),
+1. it holds its fabric transmit port off, drops every flit without an init
+   message, and waits until its receive buffer and its transmit pipeline are
+   empty (the fabric keeps receiving),
 2. it drops every unacknowledged flit (``ev_dropped`` gives the number, with
    ``ev_link_init``),
 3. it clears its sequence numbers (next 0, expected 0, ack 255), its credits

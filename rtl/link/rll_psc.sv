@@ -120,6 +120,7 @@ module rll_psc
   logic                  hello_pending_next;
   logic                  heard;
   logic                  heard_next;
+  logic                  guard;
 
   logic [TIMER_BITS-1:0] timer;
   logic                  timer_clear;
@@ -231,11 +232,13 @@ module rll_psc
 
     case (state)
       INIT: begin
-        if (init_request) begin
+        // For one repeat interval after reset nothing is sent and every flit is ignored,
+        // so that an answer to a request from before the reset is not taken as our own.
+        if (init_request && !guard) begin
           answer_pending_next = 1'b1;
           heard_next = 1'b0;
         end
-        else if (init_answer) begin
+        else if (init_answer && !guard) begin
           state_next = RUN;
           init_due_next = 1'b0;
           hello_pending_next = 1'b1;
@@ -464,9 +467,10 @@ module rll_psc
       switch_armed <= 1'b0;
       width_pending <= 1'b0;
       answer_pending <= 1'b0;
-      init_due <= 1'b1;
+      init_due <= 1'b0;
       hello_pending <= 1'b0;
       heard <= 1'b0;
+      guard <= 1'b1;
       link_clear <= 1'b0;
     end
     else begin
@@ -485,6 +489,7 @@ module rll_psc
       init_due <= init_due_next;
       hello_pending <= hello_pending_next;
       heard <= heard_next;
+      guard <= guard && !repeat_due;
       link_clear <= clear_next;
     end
   end

@@ -557,6 +557,7 @@ module rll_link_tb;
       "reset_near": run_reset_near();
       "one_class": run_one_class();
       "random": run_random();
+      "model_cases": run_model_cases();
       default: begin
         fail($sformatf("unknown test %s", test));
         $finish;
@@ -1168,6 +1169,71 @@ module rll_link_tb;
     coord_min_width = WIDTH_STANDBY;
     far_min_width = WIDTH_STANDBY;
     finish_run(1);
+  endtask
+
+  // Counterexamples of the protocol model, each driven through the far end
+
+  // back to a quiet link at full width
+  task automatic settle_full(input string label);
+    stop_traffic();
+    wait_done(4000);
+    wait_far_idle(4000);
+    if (far_tx_width != WIDTH_FULL || mon_width != WIDTH_FULL) begin
+      far_request(WIDTH_FULL);
+      wait_far_idle(4000);
+    end
+    wait_quiet(64, 4000);
+    expect_width(WIDTH_FULL, label);
+  endtask
+
+  // The DUT repeats its init request just before the far end's answer arrives, takes and
+  // sends flit 0, and resets. The far end answers the repeat late, after the reset. The
+  // DUT must not take that answer as its own, and its first new flit must be delivered.
+  task automatic case_stale_init_answer();
+    int unsigned sends;
+    int unsigned deliveries;
+    $display("case: stale init answer after a reset");
+    rst_n = 0;
+    far_reset = 1;
+    dut_in_reset = 1;
+    dut_reset_edge = 0;
+    step(RESET_SETTLE);
+    bench_armed = 1;
+    step(10 - RESET_SETTLE);
+    rst_n = 1;
+    far_reset = 0;
+    dut_in_reset = 0;
+    dut_release_edge = now;
+    `WAIT_UNTIL(mon_init_requests != 0, 2 * cfg_width_repeat + 100, "stale answer: DUT sent no init request")
+    far_pause = 1;
+    `WAIT_UNTIL(mon_init_requests >= 2, 2 * cfg_width_repeat + 100, "stale answer: no repeated init request")
+    far_pause = 0;
+    step(5);
+    far_pause = 1;
+    sends = mon_first_sends;
+    present_flits(1, 3'b001);
+    `WAIT_UNTIL(mon_first_sends != sends, 200, "stale answer: DUT sent no flit 0")
+    hit(0, HIT_LCF, ACT_DROP);
+    reset_dut(2);
+    step(1);
+    far_pause = 0;
+    `WAIT_UNTIL(ref_running && far_running, 4 * cfg_width_repeat + 2000, "stale answer: no initialisation")
+    step(2 * cfg_width_repeat);
+    deliveries = far_deliveries;
+    present_flits(1, 3'b001);
+    `WAIT_UNTIL(far_deliveries != deliveries, 3 * cfg_replay_timeout, "stale answer: new flit 0 not delivered")
+    set_traffic(100, 100, 3'b111, 3'b111);
+    step(500);
+    settle_full("after the stale init answer");
+  endtask
+
+  task automatic run_model_cases();
+    watchdog_limit = 60000;
+    configure(400, 150, 1200, 140);
+    case_stale_init_answer();
+    set_traffic(100, 100, 3'b111, 3'b111);
+    step(500);
+    finish_run(0);
   endtask
 
 endmodule

@@ -35,6 +35,7 @@ module rll_tb_far_end (
     .clk             (clk),
     .end_reset       (model_reset),
     .nak_repeat      (nak_repeat),
+    .guard_clocks    (0),
     .rx_valid        (rx_valid),
     .rx_data         (rx_data),
     .rx_lane_en      (rx_lane_en),

@@ -6,6 +6,7 @@ module rll_tb_receiver (
   input  logic                   clk,
   input  logic                   end_reset,
   input  logic [11:0]            nak_repeat,
+  input  int unsigned            guard_clocks,
   input  logic                   rx_valid,
   input  logic [255:0]           rx_data,
   input  logic [15:0]            rx_lane_en,
@@ -30,6 +31,7 @@ module rll_tb_receiver (
   bit           plain_seen;
   int unsigned  nak_timer;
   int unsigned  partial_discards;
+  int unsigned  guard_left;
 
   initial begin
     assembly = '0;
@@ -43,6 +45,7 @@ module rll_tb_receiver (
     plain_seen = 0;
     nak_timer = 0;
     partial_discards = 0;
+    guard_left = 0;
     rx_event = '0;
     running = 0;
     expected = 0;
@@ -65,6 +68,11 @@ module rll_tb_receiver (
       state_nak = 0;
       plain_seen = 0;
       nak_timer = 0;
+      guard_left = guard_clocks;
+    end
+    else if (guard_left > 0) begin
+      // an end just out of reset ignores every flit for one repeat interval
+      guard_left--;
     end
     else begin
       // drop a partial flit

@@ -26,6 +26,7 @@ module rll_tb_rx_track (
     .clk             (clk),
     .end_reset       (dut_reset),
     .nak_repeat      (nak_repeat),
+    .guard_clocks    (cfg_width_repeat),
     .rx_valid        (phy_rx_valid),
     .rx_data         (phy_rx_data),
     .rx_lane_en      (phy_rx_lane_en),
