@@ -5,12 +5,14 @@ set design rll_top
 # Outline
 # The south strip holds the PHY port buffers, the north strip the fabric port
 # buffers, the partition pipeline stages and the clock trunk. The east region
-# takes the top's own logic.
+# takes the top's own logic. Every wire between the east region and the row
+# crosses beside the last partition in the two strips, which at 12 and 6 um
+# left global routing 1,219 tracks for 1,707 nets, so they take 18 and 9 um.
 set macro_layout partition_row
 set partition_macro rll_link
 set partition_channel 6.0
-set south_strip 6.0
-set north_strip 12.0
+set south_strip 9.0
+set north_strip 18.0
 set core_margin 1.08
 set east_utilization 0.55
 set east_logic_except {g_link*.u_pipe.*}
