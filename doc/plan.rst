@@ -301,9 +301,12 @@ Top floorplan
 -------------
 
 The six partitions stand in a row, link 0 at the west, with 6 um channels. A
-strip of 12 um along the north edge holds the fabric port buffers, the two
+strip of 18 um along the north edge holds the fabric port buffers, the two
 pipeline stages of the partition buses and the clock trunk, and a strip of
-6 um along the south edge holds the PHY port buffers. Each data and scan port
+9 um along the south edge holds the PHY port buffers. Every wire between the
+top's logic and the row crosses beside the last partition in these two
+strips, on M2, M4 and M6, and at 12 and 6 um they left too few tracks for it.
+The die is then 770.4 x 105.8 um. Each data and scan port
 of a partition lies straight above or below its partition pin. The clock and
 test pins, which also reach the partitions, stay on the east edge. The top's own logic takes an east
 region sized for its cells at 55% utilisation, beside the east edge that
