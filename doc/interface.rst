@@ -483,7 +483,8 @@ A grant (a toggle of ``pm_grant_tgl`` with ``pm_grant_width`` = *W*):
 3. It sends a width request for *W* with a new tag (the last tag inverted),
    and repeats it with the same tag every ``cfg_width_repeat`` clocks until an
    answer with that tag arrives. Answers with another tag are ignored, so a
-   late answer to an old request never ends a new one.
+   late answer to an old request never ends a new one. An answer also drops a
+   repeat that has not been sent yet.
 4. On an acknowledge with width *A* it switches its transmitter to *A* at the
    next flit boundary. It also takes a change of ``phy_rx_lane_en`` to a width
    other than its own as an acknowledge of that width. On a refuse it keeps its
@@ -505,6 +506,10 @@ A responder keeps the tag and the answer of the last request it answered. A
 request with the same tag is a repeat, and gets the same answer again without
 any other action. A requester in standby whose request is refused keeps the
 width it switched to for sending the request.
+
+An end in standby, or switching to it, answers no width request, because its
+lane enables of 0 are the answer and a message could not be sent. A repeat of
+the request that took it to standby is therefore ignored there.
 
 A responder that is draining for a grant of its own when the request arrives
 gives up its grant (``pm_done_tgl`` toggles with the width reached) and answers

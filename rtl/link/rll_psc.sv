@@ -137,6 +137,7 @@ module rll_psc
   logic                  drained;
   logic [1:0]            agreed;
   logic                  settled;
+  logic                  standby_bound;
 
   // coordinator inputs
   always_ff @(posedge clk) begin
@@ -178,6 +179,10 @@ module rll_psc
   assign sent_acked = all_acked && !takes_in_flight;
   assign drained = sent_acked && (!returns_pending || (tx_width == WIDTH_STANDBY));
   assign settled = (tx_width == target_width) && !switch_pending;
+
+  // In standby, or switching to it, the lane enables of 0 are the only answer to a request,
+  // because an answer queued there could never be sent.
+  assign standby_bound = (target_width == WIDTH_STANDBY) || (switch_pending && (switch_width == WIDTH_STANDBY));
 
   always_comb begin
     state_next = state;
@@ -280,10 +285,12 @@ module rll_psc
         else if (width_valid && (width_message == WIDTH_MSG_REQUEST)) begin
           if (far_known && (far_tag == width_tag) && (state != RESPOND)) begin
             // repeated request: the same answer again
-            message_pending_next = 1'b1;
-            message_next = far_answer;
-            message_value_next = far_width;
-            message_tag_next = width_tag;
+            if (!standby_bound) begin
+              message_pending_next = 1'b1;
+              message_next = far_answer;
+              message_value_next = far_width;
+              message_tag_next = width_tag;
+            end
           end
           else if (state == REQUEST) begin
             // both ends asked: acknowledge the wider request and switch to it
@@ -312,7 +319,7 @@ module rll_psc
             grant_pending_next = 1'b0;
             if (agreed == target_width) begin
               state_next = RUN;
-              message_pending_next = 1'b1;
+              message_pending_next = !standby_bound;
               message_next = WIDTH_MSG_ACK;
               message_value_next = agreed;
               message_tag_next = width_tag;
@@ -334,6 +341,7 @@ module rll_psc
         else if (state == REQUEST && width_valid && (width_tag == request_tag)
                  && ((width_message == WIDTH_MSG_ACK) || (width_message == WIDTH_MSG_REFUSE))) begin
           state_next = RUN;
+          message_pending_next = message_pending_next && (width_out_message != WIDTH_MSG_REQUEST);
           if (width_message == WIDTH_MSG_ACK) begin
             target_next = width_value;
           end
@@ -342,6 +350,7 @@ module rll_psc
         else if (state == REQUEST && lanes_changed && (rx_width != target_width)) begin
           // new far-end lane enables count as an acknowledge of that width
           state_next = RUN;
+          message_pending_next = message_pending_next && (width_out_message != WIDTH_MSG_REQUEST);
           target_next = rx_width;
         end
 

@@ -515,6 +515,7 @@ module rll_link_tb;
     far_pause = 0;
     far_cmd_valid = 0;
     far_cmd_on_dut_request = 0;
+    far_repeat_now = 0;
     far_reset_edge = 0;
     far_reset_quiet_until = 0;
     coord_grant_valid = 0;
@@ -1186,6 +1187,49 @@ module rll_link_tb;
     expect_width(WIDTH_FULL, label);
   endtask
 
+  task automatic enter_standby(input string label);
+    far_request(WIDTH_STANDBY);
+    wait_far_idle(4000);
+    expect_width(WIDTH_STANDBY, label);
+  endtask
+
+  // The far end repeats its standby request just as the DUT acknowledges it, so the
+  // repeat reaches the DUT in standby. The DUT must not queue an answer it cannot send,
+  // and must answer the next wake.
+  task automatic case_standby_repeat();
+    int unsigned acks;
+    $display("case: repeat in standby");
+    acks = mon_width_acks;
+    far_request(WIDTH_STANDBY);
+    `WAIT_UNTIL(mon_width_acks != acks, 4000, "standby repeat: DUT did not acknowledge standby")
+    check(far_wstate == 2, "standby repeat: far end request was not waiting");
+    far_repeat_now = 1;
+    wait_far_idle(2000);
+    step(100);
+    expect_width(WIDTH_STANDBY, "standby repeat");
+    far_request(WIDTH_FULL);
+    wait_far_idle(3 * cfg_width_repeat + 1000);
+    expect_width(WIDTH_FULL, "wake after a repeat in standby");
+  endtask
+
+  // The DUT asks for standby and the far end answers so late that the answer meets the
+  // DUT's repeat. A repeat still queued must be dropped, or it would wait in standby and
+  // block the answer to the next wake.
+  task automatic case_late_standby_answer();
+    $display("case: late answer to a standby request");
+    for (int delay = int'(cfg_width_repeat) - 24; delay <= int'(cfg_width_repeat) - 14; delay++) begin
+      far_resp_delay = delay;
+      grant(WIDTH_STANDBY, WIDTH_STANDBY);
+      wait_done(4000);
+      wait_far_idle(4000);
+      far_resp_delay = 0;
+      expect_width(WIDTH_STANDBY, "late answer to a standby request");
+      far_request(WIDTH_FULL);
+      wait_far_idle(3 * cfg_width_repeat + 1000);
+      expect_width(WIDTH_FULL, "wake after a late answer");
+    end
+  endtask
+
   // The DUT repeats its init request just before the far end's answer arrives, takes and
   // sends flit 0, and resets. The far end answers the repeat late, after the reset. The
   // DUT must not take that answer as its own, and its first new flit must be delivered.
@@ -1231,6 +1275,8 @@ module rll_link_tb;
     watchdog_limit = 60000;
     configure(400, 150, 1200, 140);
     case_stale_init_answer();
+    case_standby_repeat();
+    case_late_standby_answer();
     set_traffic(100, 100, 3'b111, 3'b111);
     step(500);
     finish_run(0);

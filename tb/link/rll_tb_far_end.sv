@@ -376,8 +376,9 @@ module rll_tb_far_end (
       end
       W_REQUEST_WAIT: begin
         repeat_timer++;
-        if (repeat_timer >= cfg_width_repeat) begin
+        if (repeat_timer >= cfg_width_repeat || far_repeat_now) begin
           repeat_timer = 0;
+          far_repeat_now = 0;
           send_width(WIDTH_REQUEST, target, request_tag);
         end
       end

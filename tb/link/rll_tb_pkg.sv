@@ -87,6 +87,7 @@ package rll_tb_pkg;
   bit          far_cmd_valid;
   logic [1:0]  far_cmd_width;
   bit          far_cmd_on_dut_request;
+  bit          far_repeat_now;
   int          far_src_remaining;
   int unsigned far_reset_edge;
   int unsigned far_reset_quiet_until;
