@@ -487,8 +487,10 @@ A grant (a toggle of ``pm_grant_tgl`` with ``pm_grant_width`` = *W*):
    repeat that has not been sent yet.
 4. On an acknowledge with width *A* it switches its transmitter to *A* at the
    next flit boundary. It also takes a change of ``phy_rx_lane_en`` to a width
-   other than its own as an acknowledge of that width. On a refuse it keeps its
-   width.
+   other than its own, and at least as wide as *W*, as an acknowledge of that
+   width. A narrower change comes from the far end's own request or an older
+   switch, since an agreed width is never narrower than the request. On a
+   refuse it keeps its width.
 5. It ends the grant: it resumes, ``pm_width`` shows the width, and
    ``pm_done_tgl`` toggles.
 

@@ -347,8 +347,9 @@ module rll_psc
           end
         end
 
-        else if (state == REQUEST && lanes_changed && (rx_width != target_width)) begin
-          // new far-end lane enables count as an acknowledge of that width
+        else if (state == REQUEST && lanes_changed && (rx_width != target_width) && (rx_width >= goal)) begin
+          // New far-end lane enables count as an acknowledge of that width. A narrower
+          // change than the request is the far end's own request or an older switch.
           state_next = RUN;
           message_pending_next = message_pending_next && (width_out_message != WIDTH_MSG_REQUEST);
           target_next = rx_width;

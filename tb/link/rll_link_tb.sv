@@ -1230,6 +1230,25 @@ module rll_link_tb;
     end
   endtask
 
+  // Both ends wake from standby at once toward different widths. A lane change
+  // narrower than the own request is no acknowledge, so both settle on the wider.
+  task automatic case_crossed_wake(input logic [1:0] dut_code, input logic [1:0] far_code);
+    $display("case: crossed wake, DUT toward %0d, far end toward %0d", dut_code, far_code);
+    enter_standby("crossed wake, standby");
+    coord_expect_width = -1;
+    coord_grant_width = dut_code;
+    coord_grant_valid = 1;
+    far_cmd_width = far_code;
+    far_cmd_valid = 1;
+    step(1);
+    wait_done(4000);
+    wait_far_idle(4000);
+    step(3 * cfg_width_repeat);
+    wait_far_idle(4000);
+    expect_width(wider(dut_code, far_code), "crossed wake");
+    settle_full("after the crossed wake");
+  endtask
+
   // The DUT repeats its init request just before the far end's answer arrives, takes and
   // sends flit 0, and resets. The far end answers the repeat late, after the reset. The
   // DUT must not take that answer as its own, and its first new flit must be delivered.
@@ -1277,6 +1296,8 @@ module rll_link_tb;
     case_stale_init_answer();
     case_standby_repeat();
     case_late_standby_answer();
+    case_crossed_wake(WIDTH_FULL, WIDTH_HALF);
+    case_crossed_wake(WIDTH_HALF, WIDTH_FULL);
     set_traffic(100, 100, 3'b111, 3'b111);
     step(500);
     finish_run(0);

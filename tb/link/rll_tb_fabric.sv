@@ -34,6 +34,7 @@ module rll_tb_fabric (
   int unsigned  answer_wait_lane_changes;
   int unsigned  answer_wait_acks;
   bit           answer_wait;
+  int unsigned  lane_change_edge;
 
   initial begin
     random_state = 32'hFAB00001;
@@ -46,6 +47,7 @@ module rll_tb_fabric (
     answer_wait_answers = 0;
     answer_wait_lane_changes = 0;
     answer_wait_acks = 0;
+    lane_change_edge = 0;
     for (int i = 0; i < HISTORY; i++) begin
       ready_history[i] = '0;
     end
@@ -379,7 +381,12 @@ module rll_tb_fabric (
     end
 
     // a width request holds the port until it is answered
-    if (mon_width_requests != answer_wait_requests) begin
+    // A lane change that reached the DUT while its request was still in its pipeline has
+    // already answered that request.
+    if (ref_lane_changes != answer_wait_lane_changes) begin
+      lane_change_edge = now;
+    end
+    if (mon_width_requests != answer_wait_requests && now > lane_change_edge + 12) begin
       answer_wait = 1;
     end
     if (ref_width_answers != answer_wait_answers || ref_lane_changes != answer_wait_lane_changes

@@ -497,12 +497,13 @@ module rll_tb_far_end (
     end
   endtask
 
-  // A change of the incoming lanes to another width also acknowledges a request.
+  // A change of the incoming lanes to another width, at least as wide as the request,
+  // also acknowledges it.
   task automatic watch_lanes();
     int code;
     if (rx_lane_en != last_rx_lane_en) begin
       code = code_of(rx_lane_en);
-      if (wstate == W_REQUEST_WAIT && code >= 0 && 2'(code) != width) begin
+      if (wstate == W_REQUEST_WAIT && code >= 0 && 2'(code) != width && 2'(code) >= target) begin
         far_last_ack_width = 2'(code);
         begin_switch(2'(code));
         end_request();
