@@ -78,7 +78,8 @@ top bench (tb/top).
      - high
      - IR split 0.5% partition and 2.5% top, bumps at most 35 um apart per
        rail, and the top's sign-off run fed at the bumps.
-     - sign-off ir check at each level (not yet run)
+     - sign-off ir check at each level, not run yet; the layout tool's own
+       estimate of the partition read 0.30% against its 0.5% share
    * - R9
      - The requester's drain timer expires just before a late acknowledgement
        arrives, so the two ends run different widths.
@@ -111,11 +112,14 @@ top bench (tb/top).
      - medium
      - The constraints before the clock tree give the SRAM clock pins a
        latency of -60 ps.
-     - partition SDC; stage-margin table (not yet run)
+     - partition SDC; the stage-margin table of requirement 6 (the SRAM
+       write endpoints lose up to 158 ps from placement, over the margin, but
+       keep at least 478 ps of slack)
    * - R14
      - Receive SRAM pairs oriented like the replay pairs cross about 256 wires
        in each 6 um channel.
      - medium
      - The receive pairs are mirrored in Y so that their read pins face north.
-     - floorplan check (macro orientation); global-route congestion map of
-       the partition (not yet run)
+     - floorplan check (macro orientation, in CI); the partition's global
+       route has no overflow and no gcell over 100% (layout runs 003 and 009);
+       no congestion picture is committed yet
