@@ -1249,6 +1249,109 @@ module rll_link_tb;
     settle_full("after the crossed wake");
   endtask
 
+  // The start of the open crossed-request case: both ends wake at once, the DUT toward
+  // half and the far end toward full, and the DUT is granted standby as soon as it is
+  // done. Here the far end's request leaves right behind its lane change, so it cannot
+  // arrive after the DUT's standby request as in the model.
+  task automatic case_wake_then_standby();
+    $display("case: crossed wake, then standby at once");
+    enter_standby("wake then standby, standby");
+    coord_expect_width = -1;
+    coord_grant_width = WIDTH_HALF;
+    coord_grant_valid = 1;
+    far_cmd_width = WIDTH_FULL;
+    far_cmd_valid = 1;
+    step(1);
+    wait_done(4000);
+    grant_any(WIDTH_STANDBY);
+    wait_done(4000);
+    wait_far_idle(4000);
+    step(3 * cfg_width_repeat);
+    wait_far_idle(4000);
+    check(far_tx_width == mon_width && pm_width == mon_width,
+          $sformatf("wake then standby: far end at width %0d, DUT at %0d", far_tx_width, mon_width));
+    settle_full("after a wake and standby");
+  endtask
+
+  // A far-end request for standby and a grant of standby close together: the grant
+  // waits until the acknowledge is sent and the switch made.
+  task automatic case_grant_during_switch(input int unsigned delay);
+    int unsigned request_edge;
+    $display("case: grant %0d clocks after a far-end standby request", delay);
+    request_edge = ref_width_request_edge;
+    far_request(WIDTH_STANDBY);
+    `WAIT_UNTIL(ref_width_request_edge != request_edge, 2000, "grant during switch: no request")
+    step(delay);
+    grant(WIDTH_STANDBY, WIDTH_STANDBY);
+    wait_done(4000);
+    wait_far_idle(4000);
+    expect_width(WIDTH_STANDBY, "grant during a switch");
+    far_request(WIDTH_FULL);
+    wait_far_idle(3 * cfg_width_repeat + 1000);
+    expect_width(WIDTH_FULL, "wake after a grant during a switch");
+  endtask
+
+  // Crossed requests for standby and half: both end at half and ignore the late
+  // acknowledge, and a new request right after is not ended by it.
+  task automatic case_crossed_requests();
+    $display("case: crossed width requests");
+    coord_expect_width = -1;
+    coord_grant_width = WIDTH_STANDBY;
+    coord_grant_valid = 1;
+    far_cmd_width = WIDTH_HALF;
+    far_cmd_valid = 1;
+    step(1);
+    wait_done(4000);
+    wait_far_idle(4000);
+    expect_width(WIDTH_HALF, "crossed requests");
+    grant(WIDTH_FULL, WIDTH_FULL);
+    wait_done(4000);
+    expect_width(WIDTH_FULL, "request after crossed requests");
+    far_request(WIDTH_QUARTER);
+    wait_far_idle(4000);
+    expect_width(WIDTH_QUARTER, "far end request after crossed requests");
+    settle_full("after crossed requests");
+  endtask
+
+  // The DUT asks for standby and the far end, at minimum half, acknowledges half and
+  // at once asks for full. Both ends must end at full.
+  task automatic case_width_during_switch();
+    $display("case: request during a pending switch");
+    far_min_width = WIDTH_HALF;
+    far_cmd_width = WIDTH_FULL;
+    far_cmd_on_dut_request = 0;
+    grant(WIDTH_STANDBY, WIDTH_HALF);
+    `WAIT_UNTIL(far_tx_width == WIDTH_HALF, 4000, "width during switch: far end did not switch")
+    far_cmd_valid = 1;
+    step(1);
+    wait_done(4000);
+    wait_far_idle(4000);
+    expect_width(WIDTH_FULL, "request during a pending switch");
+    far_min_width = WIDTH_STANDBY;
+    settle_full("after a request during a pending switch");
+  endtask
+
+  // The far end delivers the DUT's first flit and resets before it sends anything
+  // back. The replay must not deliver the flit a second time.
+  task automatic case_far_reset_after_delivery();
+    int unsigned deliveries;
+    int unsigned inits;
+    $display("case: far end reset after a delivery");
+    inits = ev_counts[8];
+    deliveries = far_deliveries;
+    far_pause = 1;
+    present_flits(1, 3'b001);
+    `WAIT_UNTIL(far_deliveries != deliveries, 2000, "far reset: flit not delivered")
+    reset_far(4);
+    far_pause = 0;
+    `WAIT_UNTIL(ev_counts[8] == inits + 1 && far_running, 4000, "far reset: reset not taken")
+    step(3 * cfg_replay_timeout);
+    check(far_deliveries == deliveries + 1, "far reset: the flit was delivered again");
+    set_traffic(100, 100, 3'b111, 3'b111);
+    step(500);
+    settle_full("after the far end reset");
+  endtask
+
   // The DUT repeats its init request just before the far end's answer arrives, takes and
   // sends flit 0, and resets. The far end answers the repeat late, after the reset. The
   // DUT must not take that answer as its own, and its first new flit must be delivered.
@@ -1294,10 +1397,17 @@ module rll_link_tb;
     watchdog_limit = 60000;
     configure(400, 150, 1200, 140);
     case_stale_init_answer();
+    case_far_reset_after_delivery();
     case_standby_repeat();
     case_late_standby_answer();
     case_crossed_wake(WIDTH_FULL, WIDTH_HALF);
     case_crossed_wake(WIDTH_HALF, WIDTH_FULL);
+    case_wake_then_standby();
+    case_grant_during_switch(0);
+    case_grant_during_switch(3);
+    case_grant_during_switch(6);
+    case_crossed_requests();
+    case_width_during_switch();
     set_traffic(100, 100, 3'b111, 3'b111);
     step(500);
     finish_run(0);
