@@ -62,8 +62,8 @@ step tech make tech
 step tech_bad_input make test-tech
 
 # function of each level
-signoff_step link_function signoff/rll_link.toml --only lock,design,bench,mutants
-signoff_step top_function signoff/rll_top.toml --only lock,design,bench,mutants
+signoff_step link_function signoff/rll_link.toml --only lock,design,bench,coverage,mutants
+signoff_step top_function signoff/rll_top.toml --only lock,design,bench,coverage,mutants
 
 # partition through global placement
 # no control output unknown after reset, in four states
