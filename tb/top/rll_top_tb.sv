@@ -223,6 +223,9 @@ module rll_top_tb;
   logic reset_window;
   int reset_cycle;
   logic timeout_tally_exact;
+  int release_cycle;
+  int first_lcf_cycle [LINKS];
+  logic first_lcf_pending;
 
   // fabric transmit drivers
   int          tx_mode        [LINKS];
@@ -622,6 +625,11 @@ module rll_top_tb;
     end
     else if (link_reset_active) begin
       link_reset_active = 1'b0;
+      release_cycle = cycle;
+      for (int k = 0; k < link_count; k++) begin
+        first_lcf_cycle[k] = -1;
+      end
+      first_lcf_pending = 1'b1;
       note("link reset released");
     end
     reset_window = (cycle - reset_cycle) < RESET_GRACE;
@@ -857,6 +865,27 @@ module rll_top_tb;
     tag = flit[40];
     width_value = flit[37:36];
     width_message = flit[35:33];
+    // All six links leave reset at the same edge, so their first LCFs leave together. The
+    // partitions leave reset four clocks after link_rst_n rises, and an LCF before that is
+    // from before the reset.
+    if (first_lcf_pending && first_lcf_cycle[k] < 0 && first >= release_cycle + 6) begin
+      first_lcf_cycle[k] = first;
+      first_lcf_pending = 1'b0;
+      for (int j = 0; j < link_count; j++) begin
+        if (first_lcf_cycle[j] < 0) begin
+          first_lcf_pending = 1'b1;
+        end
+      end
+      if (!first_lcf_pending) begin
+        for (int j = 1; j < link_count; j++) begin
+          if (first_lcf_cycle[j] != first_lcf_cycle[0]) begin
+            fail($sformatf("link %0d sent its first LCF after reset at clock %0d, link 0 at clock %0d", j,
+                           first_lcf_cycle[j], first_lcf_cycle[0]));
+          end
+        end
+      end
+    end
+
     gap = first - last_lcf_cycle[k];
     last_lcf_cycle[k] = first;
     refresh_since[k] = first;
@@ -3397,6 +3426,8 @@ module rll_top_tb;
     link_reset_active = 1'b0;
     reset_window = 1'b1;
     reset_cycle = 0;
+    release_cycle = 0;
+    first_lcf_pending = 1'b0;
     last_lane_change = 0;
     quiet_cycles = 0;
     report_check = 1'b0;
