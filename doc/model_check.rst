@@ -287,3 +287,44 @@ these were written down:
   run also passes (1,408,416 states), because at most 64 of the 128 entries
   are live, so a replay that lags behind an ack only resends retired flits,
   which the receiver drops as duplicates.
+
+Counterexamples in the RTL
+--------------------------
+
+Each counterexample of the message model is a step of the partition bench's
+``test=model_cases`` run, which drives the scenario through the far-end model.
+The RTL failed three of them, and ``rll_psc`` was changed to follow the
+model's rule.
+
+=====  ===================================  ============  ========================
+item   bench case                           first RTL     now
+=====  ===================================  ============  ========================
+1      ``case_stale_init_answer``           failed        passes (reset guard)
+2      ``case_far_reset_after_delivery``    passed        passes
+5      ``case_crossed_requests``            passed        passes
+6      ``case_grant_during_switch``         passed        passes
+7      ``case_standby_repeat``,             failed        passes (no answer in
+       ``case_late_standby_answer``                       standby, repeat dropped)
+8      ``case_width_during_switch``         passed        passes
+9      ``case_crossed_wake``                failed        passes (lane change only
+                                                          as wide as the request)
+10     ``case_wake_then_standby``           passed        open in the model
+=====  ===================================  ============  ========================
+
+Items 3 and 4 were already rules of the specification (the refresh LCF, and an
+LCF that ends a NAK) and are covered by the ``test=errors`` run.
+
+Weaknesses that remain:
+
+- Case 10 is not reproduced by the bench, whose far-end model cannot hold one
+  message back while letting later ones pass. The case that it runs only
+  covers the start of the scenario.
+- The RTL's width tag is one bit. It gives a false match when a request ends
+  without the far end ever seeing it, which the rule that an answer drops an
+  unsent request makes possible in a window of one or two clocks. The model
+  uses a two-bit request number. No bench case reaches that window.
+- Item 8's rule, that the current width counts a pending switch, is not in the
+  RTL. Its bench case passes without it.
+- The bench's check that the fabric port stays closed while a width request
+  waits skips requests answered by a lane change in the 12 clocks before the
+  request left, which the partition correctly takes as its answer.
