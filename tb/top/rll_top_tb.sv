@@ -1200,6 +1200,12 @@ module rll_top_tb;
         fail($sformatf("link %0d shows lane enables %h", k, lane_enable));
       end
 
+      // For its first cfg_width_repeat clocks out of reset a link sends nothing. It leaves reset
+      // four clocks after link_rst_n rises, and a flit before that is from before the reset.
+      if (valid === 1'b1 && cycle >= release_cycle + 6 && cycle < release_cycle + width_repeat) begin
+        fail($sformatf("link %0d sends %0d clocks after link_rst_n rose", k, cycle - release_cycle));
+      end
+
       // width change
       if (lane_enable != tx_lane_en_last[k]) begin
         if (tx_beats[k] != 0) begin
@@ -2927,6 +2933,18 @@ module rll_top_tb;
       wait_running(3000);
       expect_read(ADDR_NAK_REPEAT, (response === 1'b0) ? 32'h0F0 : 32'd256, '1);
       reg_write(ADDR_NAK_REPEAT, 32'd256);
+    end
+
+    // a short reset while the first init requests are in the channels
+    for (int offset = 0; offset < 4; offset++) begin
+      pulse_link_reset(12);
+      link_cycles(2);
+      while (first_lcf_pending) begin
+        @(posedge link_clk);
+      end
+      link_cycles(offset);
+      pulse_link_reset(1);
+      wait_running(3000);
     end
 
     // link-domain registers answer ERROR in reset, the fabric-domain ones still answer
