@@ -194,6 +194,66 @@ if {$length > 1} {
 }
 lassign $best tap tap_x length last slow fast
 build_chain $tap $tap_x $length $last
+
+# Pipeline stage clocks
+# Each stage band hangs on the nearest leaf through a chain of buffers along
+# the strip. The chain starts at the fewest buffers that cover the way and
+# grows until the band's registers arrive no earlier than the partitions'
+# registers at the fast corner, for hold at the partition inputs.
+set leaves [lmap inst $trunk_cells {expr {[string match clock_trunk_leaf_* [$inst getName]] ? $inst : [continue]}}]
+set pin_ids [lmap sink $sinks {[[lindex $sink 0] getInst] getName}]
+foreach region [dict keys $band_clock_pins] {
+  set pins [dict get $band_clock_pins $region]
+  set box [lindex [$region getBoundaries] 0]
+  set band_x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+  set band_y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+  set leaf ""
+  foreach inst $leaves {
+    lassign [$inst getLocation] x
+    set distance [expr {abs($x / double($dbu) - $band_x)}]
+    if {$leaf eq "" || $distance < $leaf_distance} {
+      set leaf $inst
+      set leaf_distance $distance
+      set leaf_x [expr {$x / double($dbu)}]
+    }
+  }
+  set source [[$leaf findITerm Y] getNet]
+  set band_length [expr {max(1, int(ceil($leaf_distance / $trunk_step)))}]
+  set registers [lmap iterm $pins {get_pins [[$iterm getInst] getName]/CLK}]
+  for {set trial 0} {$trial < 8} {incr trial} {
+    set chain {}
+    set net $source
+    for {set index 0} {$index < $band_length} {incr index} {
+      set x [expr {$leaf_x + ($index + 1) * ($band_x - $leaf_x) / $band_length}]
+      set net [trunk_cell clock_band_[$region getName]_$index $x $band_y $net]
+      lappend chain [lindex $trunk_cells end]
+    }
+    foreach iterm $pins {
+      $iterm connect $net
+    }
+    join_regions
+    detailed_placement
+    estimate_parasitics -placement
+    set band_slow [expr {[mean_arrival $registers slow] - [partition_arrival slow]}]
+    set band_fast [expr {[mean_arrival $registers fast] - [partition_arrival fast]}]
+    puts [format "trunk: %s on %s, %d buffers: %+.1f ps at the slow corner, %+.1f ps at the fast" \
+      [$region getName] [$leaf getName] $band_length $band_slow $band_fast]
+    if {$band_fast >= 0 || $trial == 7} {
+      break
+    }
+    foreach iterm $pins {
+      $iterm disconnect
+    }
+    foreach inst $chain {
+      set chain_net [[$inst findITerm Y] getNet]
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $chain_net
+    }
+    set trunk_cells [lrange $trunk_cells 0 end-$band_length]
+    incr band_length [expr {max(1, int(ceil(-$band_fast / 20.0)))}]
+  }
+}
+
 global_connect
 set_dont_touch [lmap inst $trunk_cells {$inst getName}]
 

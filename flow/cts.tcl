@@ -51,6 +51,24 @@ if {$macro_layout eq "partition_row"} {
   }
 }
 
+# Pipeline stage clock pins
+# The partition pipeline stages lie along the whole row, where the top's tree
+# reaches them about 2 ns late. Their clock pins come off the net as well, and
+# each band hangs on the trunk.
+set band_clock_pins [dict create]
+foreach region [$block getRegions] {
+  if {![string match pipeline_* [$region getName]]} {
+    continue
+  }
+  foreach inst [$region getRegionInsts] {
+    set iterm [$inst findITerm CLK]
+    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+      dict lappend band_clock_pins $region $iterm
+      $iterm disconnect
+    }
+  }
+}
+
 # Tree
 clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers -max_skew $cts_max_skew
 set_propagated_clock [all_clocks]

@@ -166,13 +166,155 @@ if {$macro_layout eq "partition_row"} {
   $region setRegionType INCLUSIVE
   odb::dbBox_create $region [expr {round($x * $dbu)}] [expr {round($core_margin * $dbu)}] \
     [expr {round(($core_margin + $core_width) * $dbu)}] [expr {round(($core_margin + $core_height) * $dbu)}]
+  set east_x $x
+
+  # Pipeline stages
+  # Synthesis puts an inverter without a hierarchical name before and after
+  # most stage registers. Such an inverter goes with its register, because one
+  # left in the east region draws every stage's path back to it.
+  proc single_input {inst} {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master isSequential]} {
+      return 0
+    }
+    set signals [lmap mterm [$master getMTerms] {expr {[$mterm getSigType] in {POWER GROUND} ? [continue] : $mterm}}]
+    expr {[llength $signals] == 2}
+  }
+  proc signal_nets {inst} {
+    lmap iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      expr {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] > 8 ? [continue] : $net}
+    }
+  }
+  set stage_registers {}
+  foreach inst [$block getInsts] {
+    foreach pattern $pipeline_cells {
+      if {[string match $pattern [$inst getName]]} {
+        lappend stage_registers $inst
+        break
+      }
+    }
+  }
+  set stage_of [dict create]
+  set inverters_of [dict create]
+  set neighbours_of [dict create]
+  foreach inst $stage_registers {
+    dict set inverters_of $inst {}
+    dict set neighbours_of $inst {}
+    foreach net [signal_nets $inst] {
+      foreach iterm [$net getITerms] {
+        set other [$iterm getInst]
+        if {$other eq $inst} {
+          continue
+        }
+        if {[[$other getMaster] isBlock]} {
+          dict set stage_of $inst [list near [$other getName]]
+          continue
+        }
+        if {[[$other getMaster] isSequential]} {
+          dict lappend neighbours_of $inst $other
+          continue
+        }
+        if {![single_input $other]} {
+          continue
+        }
+        set far_nets [lmap n [signal_nets $other] {expr {$n eq $net ? [continue] : $n}}]
+        if {[llength $far_nets] != 1} {
+          continue
+        }
+        set loads [lmap i [[lindex $far_nets 0] getITerms] {expr {[$i getInst] eq $other ? [continue] : [$i getInst]}}]
+        if {[llength [$net getITerms]] == 2} {
+          dict lappend inverters_of $inst $other
+        }
+        foreach load $loads {
+          if {[[$load getMaster] isBlock]} {
+            dict set stage_of $inst [list near [$load getName]]
+          } else {
+            dict lappend neighbours_of $inst $load
+          }
+        }
+      }
+    }
+  }
+  foreach inst $stage_registers {
+    if {[dict exists $stage_of $inst]} {
+      continue
+    }
+    foreach other [dict get $neighbours_of $inst] {
+      if {[dict exists $stage_of $other] && [lindex [dict get $stage_of $other] 0] eq "near"} {
+        dict set stage_of $inst [list middle [lindex [dict get $stage_of $other] 1]]
+      }
+    }
+    if {![dict exists $stage_of $inst]} {
+      error "floorplan: pipeline register [$inst getName] meets no partition within two stages"
+    }
+  }
+
+  # Stage bands
+  # The stage next to a partition sits in the north strip over the partition
+  # pins it drives or takes. The other stage sits halfway from there to the
+  # east region, in the rows above, so that no hop between registers is much
+  # longer than a third of the row.
+  set strip_y [expr {$row_y + ceil(($partition_height + [lindex $macro_halo 1]) / $row_height) * $row_height}]
+  set band_height [expr {$pipeline_band_rows * $row_height}]
+  set bands [dict create]
+  foreach inst $stage_registers {
+    lassign [dict get $stage_of $inst] stage partition
+    dict lappend bands [list $partition $stage] $inst {*}[dict get $inverters_of $inst]
+  }
+  set held [dict create]
+  foreach key [lsort -dictionary [dict keys $bands]] {
+    lassign $key partition stage
+    if {$stage ne "near"} {
+      continue
+    }
+    set pins_x {}
+    foreach inst [dict get $bands $key] {
+      foreach net [signal_nets $inst] {
+        foreach iterm [$net getITerms] {
+          if {[[$iterm getInst] getName] eq $partition} {
+            set pin [$iterm getBBox]
+            lappend pins_x [expr {([$pin xMin] + [$pin xMax]) / 2.0 / $dbu}]
+          }
+        }
+      }
+    }
+    set near_x [expr {[tcl::mathop::+ {*}$pins_x] / [llength $pins_x]}]
+    foreach stage {near middle} {
+      set cells [lsort -unique [dict get $bands [list $partition $stage]]]
+      set area 0.0
+      foreach inst $cells {
+        set master [$inst getMaster]
+        set twin [scan_twin $inst]
+        if {$twin ne ""} {
+          set master $twin
+        }
+        set area [expr {$area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+      }
+      set width [expr {ceil($area / $pipeline_band_utilization / $band_height / $site_width) * $site_width}]
+      set centre [expr {$stage eq "near" ? $near_x : ($near_x + $east_x) / 2}]
+      set west [expr {round(max($core_margin, min($centre - $width / 2, $east_x - $width)) / $site_width) * $site_width}]
+      set south [expr {$strip_y + ($stage eq "near" ? 0 : $band_height)}]
+      set band [odb::dbRegion_create $block "pipeline_${partition}_$stage"]
+      $band setRegionType INCLUSIVE
+      odb::dbBox_create $band [expr {round($west * $dbu)}] [expr {round($south * $dbu)}] \
+        [expr {round(($west + $width) * $dbu)}] [expr {round(($south + $band_height) * $dbu)}]
+      foreach inst $cells {
+        $band addInst $inst
+        dict set held $inst 1
+      }
+      puts [format "floorplan: %-6s stage of %s, %3d cells in %.2f x %.2f um at %.2f %.2f" \
+        $stage $partition [llength $cells] $width $band_height $west $south]
+    }
+  }
+
   set fenced 0
   foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} {
+    if {[[$inst getMaster] isBlock] || [dict exists $held $inst]} {
       continue
     }
     set outside 0
-    foreach pattern $east_logic_except {
+    foreach pattern $pipeline_cells {
       if {[string match $pattern [$inst getName]]} {
         set outside 1
       }

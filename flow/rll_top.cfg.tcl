@@ -15,8 +15,12 @@ set south_strip 9.0
 set north_strip 18.0
 set core_margin 1.08
 set east_utilization 0.55
-set east_logic_except {g_link*.u_pipe.*}
 set macro_halo {1.0 1.0}
+
+# Pipeline stages
+set pipeline_cells {g_link*.u_pipe.*}
+set pipeline_band_rows 6
+set pipeline_band_utilization 0.5
 
 # Pins
 set pin_layer M5
