@@ -14,39 +14,43 @@ it.
 Layout
 ------
 
-===  ===============================  ===================  ==========  =======  ======  ==========  =====  ==========================
-run  variant                          stage reached        WNS         TNS      hold    overflow    DRC    area or utilization
-===  ===============================  ===================  ==========  =======  ======  ==========  =====  ==========================
-001  macro grids of their own         power grid, failed   \-          \-       \-      \-          \-     \-
-001  band straps in the core grid     power grid           \-          \-       \-      \-          \-     \-
-002  full core height                 floorplan, failed    \-          \-       \-      \-          \-     56%, 100.1 x 82.89 um core
-002  band sets the width              floorplan            \-          \-       \-      \-          \-     56.0%, 108.22 x 76.68 um
-003  no setup repair                  placement            +52         0        -7      0           \-     57.7%
-003  setup repair to 80 ps            placement            +116        0        -7      0           \-     57.9%
-004  top, no fence                    placement            -56 [1]_    -219     n.r.    0           \-     769.0 x 100.4 um die
-004  top, registers fenced            placement            n.r.        n.r.     n.r.    441,207     \-     769.0 x 100.4 um die
-004  top, whole logic fenced          placement            +66 [1]_    0        n.r.    598         \-     769.0 x 100.4 um die
-005  SRAM pins on a tree net          clock tree           -99         n.r.     -35     \-          \-     n.r.
-005  SRAM buffer, latency kept        clock tree           -89         n.r.     -47     \-          \-     n.r.
-005  SRAM buffer, latency removed     clock tree           -80 [2]_    n.r.     +8.4    \-          \-     n.r.
-005  scan_en and test_mode untimed    clock tree           +69         0        +8.3    \-          \-     n.r.
-006  first routing                    final, extracted     +28.4       0        +19.7   0 [3]_      0      64.7%
-007  setup in func, M5 at 2.7 um      final, extracted     +72.2       0        +20.0   0 [3]_      0      n.r.
-007  placement in func as well        final, extracted     +62         0        +19.6   0 [3]_      0      65%
-008  top, setup in func               placement            +94.7       0        +6.9    736         \-     769.0 x 100.4 um die
-009  depth 2, straps as before        final, not closed    +93.7       0        +18.3   0           534    64%
-009  pins clear of the M5 straps      final, extracted     +63.7       0        +20.1   0           0      64%
-010  fitted wire values               final, extracted     +65.9       0        +20.2   0           0      64%
-011  no sizing down behind the tree   final, extracted     +63.9       0        +20.2   0           0      64%
-011  clock gate latency at placing    final, extracted     +73.2 [4]_  0        +15.3   0           0      64.3%
-012  top, trunk and BUFx16f           placement            +106.2      0        +7.1    594         \-     770.4 x 96.9 um die
-012  top, trunk and BUFx16f           clock tree           -34.1 [5]_  -60.9    -111.6  5,096       \-     75%
-012  top, trunk and BUFx16f           global route, fail   -700        n.r.     -127    26,466      \-     n.r.
-013  top, strips 18 and 9 um          placement            +133.8      0        +5.1    53          \-     770.4 x 105.8 um die
-013  top, strips 18 and 9 um          global route         -281.3      -25,492  -117.1  3,717 [6]_  \-     n.r.
-013  top, strips 18 and 9 um          detailed route, cut  n.r.        n.r.     n.r.    \-          2,590  n.r.
-013  pipeline stages held over links  placement            -346.4      -21,497  +8.1    1,264       \-     770.4 x 105.8 um die
-===  ===============================  ===================  ==========  =======  ======  ==========  =====  ==========================
+===  ===============================  ===================  ==========  ==========  ======  ==========  =====  ==========================
+run  variant                          stage reached        WNS         TNS         hold    overflow    DRC    area or utilization
+===  ===============================  ===================  ==========  ==========  ======  ==========  =====  ==========================
+001  macro grids of their own         power grid, failed   \-          \-          \-      \-          \-     \-
+001  band straps in the core grid     power grid           \-          \-          \-      \-          \-     \-
+002  full core height                 floorplan, failed    \-          \-          \-      \-          \-     56%, 100.1 x 82.89 um core
+002  band sets the width              floorplan            \-          \-          \-      \-          \-     56.0%, 108.22 x 76.68 um
+003  no setup repair                  placement            +52         0           -7      0           \-     57.7%
+003  setup repair to 80 ps            placement            +116        0           -7      0           \-     57.9%
+004  top, no fence                    placement            -56 [1]_    -219        n.r.    0           \-     769.0 x 100.4 um die
+004  top, registers fenced            placement            n.r.        n.r.        n.r.    441,207     \-     769.0 x 100.4 um die
+004  top, whole logic fenced          placement            +66 [1]_    0           n.r.    598         \-     769.0 x 100.4 um die
+005  SRAM pins on a tree net          clock tree           -99         n.r.        -35     \-          \-     n.r.
+005  SRAM buffer, latency kept        clock tree           -89         n.r.        -47     \-          \-     n.r.
+005  SRAM buffer, latency removed     clock tree           -80 [2]_    n.r.        +8.4    \-          \-     n.r.
+005  scan_en and test_mode untimed    clock tree           +69         0           +8.3    \-          \-     n.r.
+006  first routing                    final, extracted     +28.4       0           +19.7   0 [3]_      0      64.7%
+007  setup in func, M5 at 2.7 um      final, extracted     +72.2       0           +20.0   0 [3]_      0      n.r.
+007  placement in func as well        final, extracted     +62         0           +19.6   0 [3]_      0      65%
+008  top, setup in func               placement            +94.7       0           +6.9    736         \-     769.0 x 100.4 um die
+009  depth 2, straps as before        final, not closed    +93.7       0           +18.3   0           534    64%
+009  pins clear of the M5 straps      final, extracted     +63.7       0           +20.1   0           0      64%
+010  fitted wire values               final, extracted     +65.9       0           +20.2   0           0      64%
+011  no sizing down behind the tree   final, extracted     +63.9       0           +20.2   0           0      64%
+011  clock gate latency at placing    final, extracted     +73.2 [4]_  0           +15.3   0           0      64.3%
+012  top, trunk and BUFx16f           placement            +106.2      0           +7.1    594         \-     770.4 x 96.9 um die
+012  top, trunk and BUFx16f           clock tree           -34.1 [5]_  -60.9       -111.6  5,096       \-     75%
+012  top, trunk and BUFx16f           global route, fail   -700        n.r.        -127    26,466      \-     n.r.
+013  top, strips 18 and 9 um          placement            +133.8      0           +5.1    53          \-     770.4 x 105.8 um die
+013  top, strips 18 and 9 um          global route         -281.3      -25,492     -117.1  3,717 [6]_  \-     n.r.
+013  top, strips 18 and 9 um          detailed route, cut  n.r.        n.r.        n.r.    \-          2,590  n.r.
+013  pipeline stages held over links  placement            -346.4      -21,497     +8.1    1,264       \-     770.4 x 105.8 um die
+014  stages in bands                  placement            +137.6      0           +6.2    0           \-     770.4 x 105.8 um die
+014  stages in bands                  global route         -634.6      -1,091,306  -474.4  20 [8]_     0      71%
+014  bands clocked from trunk         clock tree           -126.6      -240        +5.3    \-          \-     n.r.
+014  bands clocked from trunk         global route [7]_    -224.8      -5,421      -12.1   24 [8]_     0      70%
+===  ===============================  ===================  ==========  ==========  ======  ==========  =====  ==========================
 
 .. [1] Paths from scan_en and test_mode left out. With them the top read -464 ps.
 .. [2] +3.9 ps without the paths from scan_en.
@@ -56,6 +60,9 @@ run  variant                          stage reached        WNS         TNS      
    first global route of the next stage.
 .. [6] Overflow of the first global route. After repair the global routes
    closed, and detailed routing was stopped with 2,590 violations.
+.. [7] Reset recovery. The pipeline endpoints at the partitions keep +374.6 ps.
+.. [8] Overflow of the first global route. Detailed routing then finished with
+   no violations.
 
 Synthesis
 ---------
