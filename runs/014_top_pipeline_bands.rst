@@ -107,8 +107,18 @@ chains.
 The partition is unchanged by this work. Its placement and clock tree DEFs
 are the same as those of the flow before it, and the floorplan check passes.
 
-Not done: the top's pin spread (``make pnr-top-skew``) was not measured after
-the bands were added to the leaves, and the final stage, extraction, fill and
-the GDS merge of the top were not run. The reset recovery budget and the input
+The trunk still matches the partition pins with the bands on its leaves
+(``make pnr-top-skew``), and the top's registers, the bands among them, now
+spread over 48 ps at the slow corner instead of 116 ps:
+
+::
+
+   corner     pin_spread partition_regs     top_mean   top_offset   top_spread
+   slow              3.0          935.1        962.9         27.8         47.7
+   typical           3.3          695.8        703.7          7.9         27.6
+   fast              3.5          553.9        553.8         -0.1         24.3
+
+Not done: the final stage, extraction, fill and the GDS merge of the top were
+not run. The reset recovery budget and the input
 delays of the fabric ports at the top still need a decision in the
 constraints.
