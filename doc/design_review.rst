@@ -63,7 +63,8 @@ top bench (tb/top).
      - high
      - The replay SRAMs hold payload and seq only; ack and CRC are added when
        a flit is sent.
-     - partition ``test=errors`` (replay timeout across a wrap)
+     - partition ``test=errors`` (replay timeout across a wrap); top
+       ``test=errors`` on every link
    * - R7
      - The kit's SRAM Verilog has one address and ORs writes, so a read and a
        write to different entries in one clock give wrong data.
@@ -105,7 +106,8 @@ top bench (tb/top).
        7 of 8 slots carry data.
      - medium
      - The timer counts flit slots.
-     - partition ``test=widths`` (rate at each width)
+     - partition ``test=widths`` (rate at each width); top ``test=widths``
+       (lane rate at half and quarter width on every link)
    * - R13
      - Placement times the SRAM clock pins with ideal clocks and misses the
        60 ps that the write paths lose after the clock tree.
