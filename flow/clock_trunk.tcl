@@ -16,7 +16,7 @@ set trunk_cells {}
 
 proc trunk_cell {name x y input} {
   set inst [odb::dbInst_create $::block $::trunk_master $name]
-  set net [odb::dbNet_create $::block $name]
+  set net [odb::dbNet_create $::block ${name}_net]
   $net setSigType CLOCK
   [$inst findITerm A] connect $input
   [$inst findITerm Y] connect $net

@@ -138,7 +138,7 @@ set early_buffers {}
 set index 0
 foreach {read_pin write_pin} $early_pins {
   set buffer [odb::dbInst_create $block $early_buffer_master early_clock_$index]
-  set net [odb::dbNet_create $block early_clock_$index]
+  set net [odb::dbNet_create $block early_clock_net_$index]
   [$buffer findITerm Y] connect $net
   $read_pin connect $net
   $write_pin connect $net

@@ -155,7 +155,8 @@ proc build_level {block master prefix points fanout} {
     set group [lrange $ordered $start [expr {$start + $fanout - 1}]]
     set index [llength $buffers]
     set buffer [odb::dbInst_create $block $master ${prefix}_$index]
-    set net [odb::dbNet_create $block ${prefix}_$index]
+    # A net never takes its buffer's name: netlist readers refuse the pair.
+    set net [odb::dbNet_create $block ${prefix}_net_$index]
     [$buffer findITerm Y] connect $net
     set sum_x 0
     set sum_y 0
