@@ -84,3 +84,9 @@ reason = "scan flops are swapped in after the floorplan and the eight chains sti
 workload = "test=workload"
 from_ns = "window_start_ns"
 to_ns = "window_end_ns"
+
+# test pin
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the partition's reset is synchronous and comes from the top, so the partition has no reset synchronizer for test_mode to hold; the pin stays so that every partition carries the top's test pins"
