@@ -108,6 +108,10 @@ a register. ``rst_n`` is synchronous to ``link_clk``.
      - ``pm_wake_req``
      - 1
      - the link is in standby and the fabric presents a flit
+   * - out
+     - ``pm_min_ack``
+     - 2
+     - least width applied to far-end width requests
    * - in
      - ``cfg_replay_timeout``
      - 12
@@ -124,6 +128,14 @@ a register. ``rst_n`` is synchronous to ``link_clk``.
      - ``cfg_width_repeat``
      - 12
      - repeat interval of width requests and initialisation, clocks
+   * - in
+     - ``cfg_width_retries``
+     - 4
+     - copies of a width request sent before the end gives up
+   * - in
+     - ``cfg_width_leader``
+     - 1
+     - 1 at exactly one end of each link, whose request wins when requests cross
    * - out
      - ``ev_tx_data``
      - 1
@@ -164,6 +176,10 @@ a register. ``rst_n`` is synchronous to ``link_clk``.
      - ``ev_dropped``
      - 7
      - number of unacknowledged flits dropped, nonzero for one clock
+   * - out
+     - ``ev_width_fail``
+     - 1
+     - a width request went unanswered and the end reinitialises
    * - in
      - ``scan_en``
      - 1
@@ -259,10 +275,10 @@ LCF fields
    * - bits
      - field
      - values
-   * - 221:41
+   * - 221:42
      - reserved
      - sent as 0, ignored on receipt
-   * - 40
+   * - 41:40
      - width tag
      - the request's tag, returned in its answer
    * - 39:38
@@ -566,6 +582,10 @@ Settings
      - clocks
      - 256
      - 128
+   * - ``cfg_width_retries``
+     - copies
+     - 8
+     - 2
 
 Latency
 ~~~~~~~

@@ -32,11 +32,14 @@ module rll_link
   output logic [1:0]              pm_width,
   output logic                    pm_busy,
   output logic                    pm_wake_req,
+  output logic [1:0]              pm_min_ack,
 
   input  logic [TIMER_BITS-1:0]   cfg_replay_timeout,
   input  logic [TIMER_BITS-1:0]   cfg_nak_repeat,
   input  logic [TIMER_BITS-1:0]   cfg_drain_timeout,
   input  logic [TIMER_BITS-1:0]   cfg_width_repeat,
+  input  logic [3:0]              cfg_width_retries,
+  input  logic                    cfg_width_leader,
 
   output logic                    ev_tx_data,
   output logic                    ev_tx_replay,
@@ -48,6 +51,7 @@ module rll_link
   output logic                    ev_width_change,
   output logic                    ev_link_init,
   output logic [6:0]              ev_dropped,
+  output logic                    ev_width_fail,
 
   input  logic                    scan_en,
   input  logic                    test_mode,
@@ -63,6 +67,8 @@ module rll_link
   logic [TIMER_BITS-1:0]   nak_repeat;
   logic [TIMER_BITS-1:0]   drain_timeout;
   logic [TIMER_BITS-1:0]   width_repeat;
+  logic [3:0]              width_retries;
+  logic                    width_leader;
 
   // clocks
   logic                    tx_clk;
@@ -159,6 +165,7 @@ module rll_link
   logic [1:0]              width_out_value;
   logic                    width_out_tag;
   logic [1:0]              init_message;
+  logic                    width_fail;
 
   always_ff @(posedge link_clk) begin
     reset_n <= rst_n;
@@ -168,6 +175,8 @@ module rll_link
     nak_repeat <= cfg_nak_repeat;
     drain_timeout <= cfg_drain_timeout;
     width_repeat <= cfg_width_repeat;
+    width_retries <= cfg_width_retries;
+    width_leader <= cfg_width_leader;
   end
 
   // Clock enables. All three clocks run in reset so that the synchronous resets act.
@@ -392,8 +401,11 @@ module rll_link
     .pm_width          (pm_width),
     .pm_busy           (pm_busy),
     .pm_wake_req       (pm_wake_req),
+    .pm_min_ack        (pm_min_ack),
     .drain_timeout     (drain_timeout),
     .width_repeat      (width_repeat),
+    .width_retries     (width_retries),
+    .width_leader      (width_leader),
     .fab_valid         (fab_valid),
     .rx_lanes          (rx_lanes),
     .width_valid       (width_valid),
@@ -423,7 +435,8 @@ module rll_link
     .width_out_message (width_out_message),
     .width_out_value   (width_out_value),
     .width_out_tag     (width_out_tag),
-    .init_message      (init_message)
+    .init_message      (init_message),
+    .width_fail        (width_fail)
   );
 
   // event strobes
@@ -439,6 +452,7 @@ module rll_link
       ev_width_change <= 1'b0;
       ev_link_init <= 1'b0;
       ev_dropped <= '0;
+      ev_width_fail <= 1'b0;
     end
     else begin
       ev_tx_data <= sent_first;
@@ -451,6 +465,7 @@ module rll_link
       ev_width_change <= width_changed;
       ev_link_init <= link_clear;
       ev_dropped <= link_clear ? unacked : '0;
+      ev_width_fail <= width_fail;
     end
   end
 

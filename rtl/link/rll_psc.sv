@@ -19,8 +19,11 @@ module rll_psc
   output logic [1:0]            pm_width,
   output logic                  pm_busy,
   output logic                  pm_wake_req,
+  output logic [1:0]            pm_min_ack,
   input  logic [TIMER_BITS-1:0] drain_timeout,
   input  logic [TIMER_BITS-1:0] width_repeat,
+  input  logic [3:0]            width_retries,
+  input  logic                  width_leader,
   input  logic                  fab_valid,
 
   // receive side
@@ -56,7 +59,8 @@ module rll_psc
   output logic [2:0]            width_out_message,
   output logic [1:0]            width_out_value,
   output logic                  width_out_tag,
-  output logic [1:0]            init_message
+  output logic [1:0]            init_message,
+  output logic                  width_fail
 );
 
   typedef enum logic [2:0] {
@@ -543,6 +547,7 @@ module rll_psc
   assign port_open = (state == RUN) && heard && settled && (tx_width != WIDTH_STANDBY);
   assign issue_hold = (state == FAR_RESET) || switch_armed;
   assign lcf_request = hello_pending || ((state == RESPOND) && returns_pending);
+  assign width_fail = 1'b0;
   assign init_message = answer_pending ? INIT_ANSWER : (((state == INIT) && init_due) ? INIT_REQUEST : INIT_NONE);
 
   // coordinator outputs
@@ -551,11 +556,13 @@ module rll_psc
       pm_width <= WIDTH_FULL;
       pm_busy <= 1'b1;
       pm_wake_req <= 1'b0;
+      pm_min_ack <= WIDTH_STANDBY;
     end
     else begin
       pm_width <= tx_width;
       pm_busy <= (state_next != RUN) || (target_next != tx_width) || switch_pending_next || grant_active_next;
       pm_wake_req <= (tx_width == WIDTH_STANDBY) && fab_valid;
+      pm_min_ack <= min_width;
     end
   end
 
