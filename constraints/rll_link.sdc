@@ -81,7 +81,7 @@ set_output_delay {*}$link_outside -min 0 $fabric_outputs
 # Coordinator, events, settings and reset run from and to pipeline registers at the top,
 # so the link clock period is split evenly between the two levels.
 set coordinator_inputs [get_ports {rst_n pm_grant_tgl pm_grant_width* pm_min_width* cfg_*}]
-set coordinator_outputs [get_ports {pm_done_tgl pm_width* pm_busy pm_wake_req ev_*}]
+set coordinator_outputs [get_ports {pm_done_tgl pm_width* pm_min_ack* pm_busy pm_wake_req ev_*}]
 set_input_delay {*}$link_outside -max 500 $coordinator_inputs
 set_input_delay {*}$link_outside -min 0 $coordinator_inputs
 set_output_delay {*}$link_outside -max 500 $coordinator_outputs
