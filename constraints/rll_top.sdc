@@ -102,6 +102,14 @@ set_max_delay 1000 -ignore_clock_latency -from [get_ports {link_rst_n fab_rst_n}
 # no hold check on an asynchronous input
 set_false_path -hold -from [get_ports {link_rst_n fab_rst_n}]
 
+# The leader strap is static and enters through a two-flop synchronizer. It is given the link
+# clock so that no input lacks a delay, and the bound below replaces the clocked check.
+set_input_delay {*}$link_outside 0 [get_ports link_leader*]
+# static input into a synchronizer, bounded like the clock crossings
+set_max_delay 1000 -ignore_clock_latency -from [get_ports link_leader*]
+# no hold check on a static input
+set_false_path -hold -from [get_ports link_leader*]
+
 # Scan chains 0 to 51 shift on the link clock and chain 52 on the fabric clock. In shift the
 # tester takes 3 ns each way. In func the partitions' chains get the partitions' budget of
 # 500 ps less the 40 ps of the port buffer and stub.

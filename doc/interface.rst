@@ -669,6 +669,10 @@ in place of ``fab_`` or ``phy_``. Link 0 is at the west.
      - 1
      - reset of the fabric domain, asynchronous assertion, active low
    * - in
+     - ``link_leader``
+     - 6
+     - static strap, bit k to ``cfg_width_leader`` of ``u_link<k>``, asynchronous
+   * - in
      - ``ahb_hsel``, ``ahb_hwrite``, ``ahb_hready``
      - 1
      - AHB-Lite slave select, write, ready in
@@ -716,8 +720,15 @@ Partition connections at the top
 ``rst_n``, ``pm_grant_tgl``, ``pm_grant_width``, ``pm_min_width`` and the
 ``cfg_*`` settings pass through two register stages from the top's logic to
 every partition, and ``pm_done_tgl``, ``pm_width``, ``pm_busy``,
-``pm_wake_req`` and ``ev_*`` through two stages back. Every link has the same
-stages, so all six see a setting and leave reset at the same edge.
+``pm_wake_req``, ``pm_min_ack`` and ``ev_*`` through two stages back. Every
+link has the same stages, so all six see a setting and leave reset at the same
+edge.
+
+Every ``cfg_*`` setting but one comes from a register and is the same for all
+six links. ``cfg_width_leader`` of link k is bit k of ``link_leader``, taken
+through a two-flop synchronizer into ``link_clk`` and then through the same
+two stages. The system ties the strap to opposite values at the two sockets of
+a link. It must not change while the link runs.
 
 Resets
 ~~~~~~
@@ -828,12 +839,20 @@ Registers
      - link
      - RW
      - [11:0] ``cfg_width_repeat`` (reset 256)
+   * - 0x060
+     - ``WIDTH_RETRIES``
+     - link
+     - RW
+     - [3:0] ``cfg_width_retries`` (reset 8)
    * - 0x080 + 4k
      - ``LINK_STATUS`` k
      - link
-     - RO
+     - RO, W1C
      - [1:0] ``pm_width``; [2] ``pm_busy``; [3] ``pm_wake_req``; [5:4] minimum
-       width given to the link; [7:6] width wanted by the predictor; k = 0 to 5
+       width given to the link; [7:6] width wanted by the predictor; [8] a
+       width request of the link went unanswered (``ev_width_fail``) since this
+       bit was last cleared (write 1 to clear; a set in the same cycle wins);
+       [10:9] ``pm_min_ack``; k = 0 to 5
    * - 0x0A0 + 4k
      - ``WIDTH_REQ`` k
      - link
@@ -857,6 +876,7 @@ The counters of each link, i = 0 to 9, count ``ev_tx_data``, ``ev_tx_replay``,
 ``ev_tx_lcf``, ``ev_rx_data``, ``ev_rx_crc_error``, ``ev_nak_sent``,
 ``ev_replay_timeout``, ``ev_width_change``, ``ev_link_init``, and the sum of
 ``ev_dropped``. They wrap at 2\ :sup:`32`.
+``ev_width_fail`` has no counter and sets ``LINK_STATUS`` k [8] only.
 
 Predictors and coordinator
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -910,6 +930,8 @@ Simultaneous register events
    * - a counter increment and a clear by write
      - the counter takes the increment (the old count is cleared, the event is
        counted)
+   * - an ``ev_width_fail`` and a write of 1 to ``LINK_STATUS`` k [8]
+     - the bit stays set
    * - an AHB write to ``WIDTH_REQ`` k and the coordinator granting it
      - the write wins: the new request stays pending
    * - an AHB access and a ``link_rst_n`` assertion

@@ -90,6 +90,12 @@ scheme = "qualified"
 from = ["u_reg_cdc_fab.request_address", "u_reg_cdc_fab.request_write", "u_reg_cdc_fab.request_wdata", "u_reg_cdc_link.read_data"]
 reason = "address and write data are held while the request is high and taken on the synchronized request; read data is held while the acknowledge is high and taken on the synchronized acknowledge"
 
+# leader strap
+[[crossing]]
+scheme = "synchroniser"
+from = ["link_leader"]
+reason = "static strap of each link, every bit through a two-flop synchronizer into link_clk"
+
 # test pins
 [[crossing]]
 scheme = "static"

@@ -65,7 +65,7 @@ module rll_ahb_port (
   // link-domain register map
   always_comb begin
     link_register = 1'b0;
-    if (address[9:3] == 7'h02) begin
+    if (address[9:3] == 7'h02 || address == 10'h018) begin
       link_register = 1'b1;
     end
     if (address[9:3] == 7'h04 && address[2:0] <= 3'd5) begin

@@ -1,5 +1,5 @@
 // Link-domain registers: control, floor, predictor settings, link timers,
-// width requests and status. A write takes effect at the end of the access
+// width requests, status and the record of unanswered width requests. A write takes effect at the end of the access
 // cycle. Read data is ready two cycles later, together with the counters'.
 
 module rll_regs (
@@ -27,6 +27,7 @@ module rll_regs (
   output logic [11:0]     nak_repeat,
   output logic [11:0]     drain_timeout,
   output logic [11:0]     width_repeat,
+  output logic [3:0]      width_retries,
 
   // width requests
   output logic [5:0][1:0] request_width,
@@ -37,6 +38,8 @@ module rll_regs (
   input  logic [5:0][1:0] link_width,
   input  logic [5:0]      link_busy,
   input  logic [5:0]      link_wake_req,
+  input  logic [5:0][1:0] link_min_ack,
+  input  logic [5:0]      link_width_fail,
   input  logic [5:0][1:0] min_width,
   input  logic [5:0][1:0] wanted_width,
   input  logic [6:0]      lane_sum,
@@ -51,6 +54,7 @@ module rll_regs (
   localparam logic [9:0] NAK_REPEAT = 10'h015;
   localparam logic [9:0] DRAIN_TIMEOUT = 10'h016;
   localparam logic [9:0] WIDTH_REPEAT = 10'h017;
+  localparam logic [9:0] WIDTH_RETRIES = 10'h018;
   localparam logic [9:0] LINK_STATUS = 10'h020;
   localparam logic [9:0] WIDTH_REQ = 10'h028;
   localparam logic [9:0] SOCKET_STATUS = 10'h030;
@@ -59,6 +63,7 @@ module rll_regs (
   logic        setting_write;
   logic        gated_clk_settings;
   logic        gated_clk_read;
+  logic [5:0]  width_failed;
 
   logic        read_stage;
   logic        counter_stage;
@@ -66,7 +71,7 @@ module rll_regs (
   logic [31:0] read_value;
 
   assign write_valid = access_valid & access_write;
-  assign setting_write = write_valid && access_address[9:3] == CTRL[9:3];
+  assign setting_write = write_valid && access_address >= CTRL && access_address <= WIDTH_RETRIES;
 
   // settings
   // Open in reset too, because the reset is synchronous.
@@ -89,6 +94,7 @@ module rll_regs (
       nak_repeat <= 12'd256;
       drain_timeout <= 12'd2048;
       width_repeat <= 12'd256;
+      width_retries <= 4'd8;
     end else begin
       case (access_address)
         CTRL: begin
@@ -105,6 +111,7 @@ module rll_regs (
         NAK_REPEAT: nak_repeat <= access_wdata[11:0];
         DRAIN_TIMEOUT: drain_timeout <= access_wdata[11:0];
         WIDTH_REPEAT: width_repeat <= access_wdata[11:0];
+        WIDTH_RETRIES: width_retries <= access_wdata[3:0];
         default: ;
       endcase
     end
@@ -126,6 +133,20 @@ module rll_regs (
     end
   end
 
+  // unanswered width requests
+  // A give-up in the cycle of a clearing write stays recorded.
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < 6; k++) begin
+      if (!rst_n) begin
+        width_failed[k] <= 1'b0;
+      end else if (link_width_fail[k]) begin
+        width_failed[k] <= 1'b1;
+      end else if (write_valid && access_address == LINK_STATUS + 10'(k) && access_wdata[8]) begin
+        width_failed[k] <= 1'b0;
+      end
+    end
+  end
+
   // read mux
   always_comb begin
     read_value = '0;
@@ -138,12 +159,14 @@ module rll_regs (
       NAK_REPEAT: read_value[11:0] = nak_repeat;
       DRAIN_TIMEOUT: read_value[11:0] = drain_timeout;
       WIDTH_REPEAT: read_value[11:0] = width_repeat;
+      WIDTH_RETRIES: read_value[3:0] = width_retries;
       SOCKET_STATUS: read_value[8:0] = {grant_outstanding, 1'b0, lane_sum};
       default: ;
     endcase
     for (int k = 0; k < 6; k++) begin
       if (access_address == LINK_STATUS + 10'(k)) begin
-        read_value[7:0] = {wanted_width[k], min_width[k], link_wake_req[k], link_busy[k], link_width[k]};
+        read_value[10:0] = {link_min_ack[k], width_failed[k], wanted_width[k], min_width[k], link_wake_req[k], link_busy[k],
+                            link_width[k]};
       end
       if (access_address == WIDTH_REQ + 10'(k)) begin
         read_value[2:0] = {request_pending[k], request_width[k]};

@@ -9,6 +9,9 @@ module rll_top (
   input  logic         link_rst_n,
   input  logic         fab_rst_n,
 
+  // leader end of each link, a static strap
+  input  logic [5:0]   link_leader,
+
   // link 0
   output logic         phy0_tx_valid,
   output logic [255:0] phy0_tx_data,
@@ -127,20 +130,26 @@ module rll_top (
   logic [5:0][11:0] partition_nak_repeat;
   logic [5:0][11:0] partition_drain_timeout;
   logic [5:0][11:0] partition_width_repeat;
+  logic [5:0][3:0]  partition_width_retries;
+  logic [5:0]       partition_width_leader;
   logic [5:0]       partition_done_tgl;
   logic [5:0][1:0]  partition_width;
   logic [5:0]       partition_busy;
   logic [5:0]       partition_wake_req;
+  logic [5:0][1:0]  partition_min_ack;
   logic [5:0][8:0]  partition_events;
   logic [5:0][6:0]  partition_dropped;
+  logic [5:0]       partition_width_fail;
 
   // top side of the stages
   logic [5:0]       done_tgl;
   logic [5:0][1:0]  link_width;
   logic [5:0]       link_busy;
   logic [5:0]       link_wake_req;
+  logic [5:0][1:0]  link_min_ack;
   logic [5:0][8:0]  link_events;
   logic [5:0][6:0]  link_dropped;
+  logic [5:0]       link_width_fail;
 
   // settings and coordination
   logic             predict_enable;
@@ -153,6 +162,8 @@ module rll_top (
   logic [11:0]      nak_repeat;
   logic [11:0]      drain_timeout;
   logic [11:0]      width_repeat;
+  logic [3:0]       width_retries;
+  logic [5:0]       leader;
   logic [5:0][1:0]  request_width;
   logic [5:0]       request_pending;
   logic [5:0]       request_granted;
@@ -206,6 +217,15 @@ module rll_top (
     .rst_out_n (fab_rst_sync_n)
   );
 
+  // leader strap, static, so its synchronizer needs no reset
+  rll_sync #(
+    .WIDTH (6)
+  ) u_leader_sync (
+    .clk (link_clk),
+    .d   (link_leader),
+    .q   (leader)
+  );
+
   // The top's own link-domain logic leaves reset four clocks after the
   // partitions do, so that events the links made before their reset, still in
   // the return stages, are not counted.
@@ -227,6 +247,8 @@ module rll_top (
       .top_nak_repeat      (nak_repeat),
       .top_drain_timeout   (drain_timeout),
       .top_width_repeat    (width_repeat),
+      .top_width_retries   (width_retries),
+      .top_width_leader    (leader[k]),
       .link_rst_n          (partition_rst_n[k]),
       .link_grant_tgl      (partition_grant_tgl[k]),
       .link_grant_width    (partition_grant_width[k]),
@@ -235,18 +257,24 @@ module rll_top (
       .link_nak_repeat     (partition_nak_repeat[k]),
       .link_drain_timeout  (partition_drain_timeout[k]),
       .link_width_repeat   (partition_width_repeat[k]),
+      .link_width_retries  (partition_width_retries[k]),
+      .link_width_leader   (partition_width_leader[k]),
       .link_done_tgl       (partition_done_tgl[k]),
       .link_width          (partition_width[k]),
       .link_busy           (partition_busy[k]),
       .link_wake_req       (partition_wake_req[k]),
+      .link_min_ack        (partition_min_ack[k]),
       .link_events         (partition_events[k]),
       .link_dropped        (partition_dropped[k]),
+      .link_width_fail     (partition_width_fail[k]),
       .top_done_tgl        (done_tgl[k]),
       .top_width           (link_width[k]),
       .top_busy            (link_busy[k]),
       .top_wake_req        (link_wake_req[k]),
+      .top_min_ack         (link_min_ack[k]),
       .top_events          (link_events[k]),
-      .top_dropped         (link_dropped[k])
+      .top_dropped         (link_dropped[k]),
+      .top_width_fail      (link_width_fail[k])
     );
 
     rll_predict u_predict (
@@ -374,12 +402,15 @@ module rll_top (
     .nak_repeat        (nak_repeat),
     .drain_timeout     (drain_timeout),
     .width_repeat      (width_repeat),
+    .width_retries     (width_retries),
     .request_width     (request_width),
     .request_pending   (request_pending),
     .request_granted   (request_granted),
     .link_width        (link_width),
     .link_busy         (link_busy),
     .link_wake_req     (link_wake_req),
+    .link_min_ack      (link_min_ack),
+    .link_width_fail   (link_width_fail),
     .min_width         (min_width),
     .wanted_width      (wanted_width),
     .lane_sum          (lane_sum),
@@ -422,10 +453,13 @@ module rll_top (
     .pm_width           (partition_width[0]),
     .pm_busy            (partition_busy[0]),
     .pm_wake_req        (partition_wake_req[0]),
+    .pm_min_ack         (partition_min_ack[0]),
     .cfg_replay_timeout (partition_replay_timeout[0]),
     .cfg_nak_repeat     (partition_nak_repeat[0]),
     .cfg_drain_timeout  (partition_drain_timeout[0]),
     .cfg_width_repeat   (partition_width_repeat[0]),
+    .cfg_width_retries  (partition_width_retries[0]),
+    .cfg_width_leader   (partition_width_leader[0]),
     .ev_tx_data         (partition_events[0][0]),
     .ev_tx_replay       (partition_events[0][1]),
     .ev_tx_lcf          (partition_events[0][2]),
@@ -436,6 +470,7 @@ module rll_top (
     .ev_width_change    (partition_events[0][7]),
     .ev_link_init       (partition_events[0][8]),
     .ev_dropped         (partition_dropped[0]),
+    .ev_width_fail      (partition_width_fail[0]),
     .scan_en            (scan_en),
     .test_mode          (test_mode),
     .scan_in            (scan_in[7:0]),
@@ -464,10 +499,13 @@ module rll_top (
     .pm_width           (partition_width[1]),
     .pm_busy            (partition_busy[1]),
     .pm_wake_req        (partition_wake_req[1]),
+    .pm_min_ack         (partition_min_ack[1]),
     .cfg_replay_timeout (partition_replay_timeout[1]),
     .cfg_nak_repeat     (partition_nak_repeat[1]),
     .cfg_drain_timeout  (partition_drain_timeout[1]),
     .cfg_width_repeat   (partition_width_repeat[1]),
+    .cfg_width_retries  (partition_width_retries[1]),
+    .cfg_width_leader   (partition_width_leader[1]),
     .ev_tx_data         (partition_events[1][0]),
     .ev_tx_replay       (partition_events[1][1]),
     .ev_tx_lcf          (partition_events[1][2]),
@@ -478,6 +516,7 @@ module rll_top (
     .ev_width_change    (partition_events[1][7]),
     .ev_link_init       (partition_events[1][8]),
     .ev_dropped         (partition_dropped[1]),
+    .ev_width_fail      (partition_width_fail[1]),
     .scan_en            (scan_en),
     .test_mode          (test_mode),
     .scan_in            (scan_in[15:8]),
@@ -506,10 +545,13 @@ module rll_top (
     .pm_width           (partition_width[2]),
     .pm_busy            (partition_busy[2]),
     .pm_wake_req        (partition_wake_req[2]),
+    .pm_min_ack         (partition_min_ack[2]),
     .cfg_replay_timeout (partition_replay_timeout[2]),
     .cfg_nak_repeat     (partition_nak_repeat[2]),
     .cfg_drain_timeout  (partition_drain_timeout[2]),
     .cfg_width_repeat   (partition_width_repeat[2]),
+    .cfg_width_retries  (partition_width_retries[2]),
+    .cfg_width_leader   (partition_width_leader[2]),
     .ev_tx_data         (partition_events[2][0]),
     .ev_tx_replay       (partition_events[2][1]),
     .ev_tx_lcf          (partition_events[2][2]),
@@ -520,6 +562,7 @@ module rll_top (
     .ev_width_change    (partition_events[2][7]),
     .ev_link_init       (partition_events[2][8]),
     .ev_dropped         (partition_dropped[2]),
+    .ev_width_fail      (partition_width_fail[2]),
     .scan_en            (scan_en),
     .test_mode          (test_mode),
     .scan_in            (scan_in[23:16]),
@@ -548,10 +591,13 @@ module rll_top (
     .pm_width           (partition_width[3]),
     .pm_busy            (partition_busy[3]),
     .pm_wake_req        (partition_wake_req[3]),
+    .pm_min_ack         (partition_min_ack[3]),
     .cfg_replay_timeout (partition_replay_timeout[3]),
     .cfg_nak_repeat     (partition_nak_repeat[3]),
     .cfg_drain_timeout  (partition_drain_timeout[3]),
     .cfg_width_repeat   (partition_width_repeat[3]),
+    .cfg_width_retries  (partition_width_retries[3]),
+    .cfg_width_leader   (partition_width_leader[3]),
     .ev_tx_data         (partition_events[3][0]),
     .ev_tx_replay       (partition_events[3][1]),
     .ev_tx_lcf          (partition_events[3][2]),
@@ -562,6 +608,7 @@ module rll_top (
     .ev_width_change    (partition_events[3][7]),
     .ev_link_init       (partition_events[3][8]),
     .ev_dropped         (partition_dropped[3]),
+    .ev_width_fail      (partition_width_fail[3]),
     .scan_en            (scan_en),
     .test_mode          (test_mode),
     .scan_in            (scan_in[31:24]),
@@ -590,10 +637,13 @@ module rll_top (
     .pm_width           (partition_width[4]),
     .pm_busy            (partition_busy[4]),
     .pm_wake_req        (partition_wake_req[4]),
+    .pm_min_ack         (partition_min_ack[4]),
     .cfg_replay_timeout (partition_replay_timeout[4]),
     .cfg_nak_repeat     (partition_nak_repeat[4]),
     .cfg_drain_timeout  (partition_drain_timeout[4]),
     .cfg_width_repeat   (partition_width_repeat[4]),
+    .cfg_width_retries  (partition_width_retries[4]),
+    .cfg_width_leader   (partition_width_leader[4]),
     .ev_tx_data         (partition_events[4][0]),
     .ev_tx_replay       (partition_events[4][1]),
     .ev_tx_lcf          (partition_events[4][2]),
@@ -604,6 +654,7 @@ module rll_top (
     .ev_width_change    (partition_events[4][7]),
     .ev_link_init       (partition_events[4][8]),
     .ev_dropped         (partition_dropped[4]),
+    .ev_width_fail      (partition_width_fail[4]),
     .scan_en            (scan_en),
     .test_mode          (test_mode),
     .scan_in            (scan_in[39:32]),
@@ -632,10 +683,13 @@ module rll_top (
     .pm_width           (partition_width[5]),
     .pm_busy            (partition_busy[5]),
     .pm_wake_req        (partition_wake_req[5]),
+    .pm_min_ack         (partition_min_ack[5]),
     .cfg_replay_timeout (partition_replay_timeout[5]),
     .cfg_nak_repeat     (partition_nak_repeat[5]),
     .cfg_drain_timeout  (partition_drain_timeout[5]),
     .cfg_width_repeat   (partition_width_repeat[5]),
+    .cfg_width_retries  (partition_width_retries[5]),
+    .cfg_width_leader   (partition_width_leader[5]),
     .ev_tx_data         (partition_events[5][0]),
     .ev_tx_replay       (partition_events[5][1]),
     .ev_tx_lcf          (partition_events[5][2]),
@@ -646,6 +700,7 @@ module rll_top (
     .ev_width_change    (partition_events[5][7]),
     .ev_link_init       (partition_events[5][8]),
     .ev_dropped         (partition_dropped[5]),
+    .ev_width_fail      (partition_width_fail[5]),
     .scan_en            (scan_en),
     .test_mode          (test_mode),
     .scan_in            (scan_in[47:40]),
