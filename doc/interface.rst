@@ -111,7 +111,9 @@ a register. ``rst_n`` is synchronous to ``link_clk``.
    * - out
      - ``pm_min_ack``
      - 2
-     - least width applied to far-end width requests
+     - least width in use for far-end width requests, which is the
+       ``pm_min_width`` that the request being handled was decided with until
+       the end runs at the agreed width, and otherwise ``pm_min_width``
    * - in
      - ``cfg_replay_timeout``
      - 12
@@ -280,7 +282,8 @@ LCF fields
      - sent as 0, ignored on receipt
    * - 41:40
      - width tag
-     - the request's tag, returned in its answer
+     - the request's tag, returned in its answer. An end numbers its requests
+       1, 2, 3, 0, 1 and so on from reset
    * - 39:38
      - init
      - 0 none, 1 request, 2 answer, 3 ignored
@@ -322,7 +325,8 @@ class 3 is never taken: ready has no bit for it, and the link ignores it.
 
 ``fab_tx_ready[c]`` is low:
 
-- in reset and until initialisation with the far end has finished,
+- in reset, after an unanswered width request, and until initialisation with
+  the far end has finished,
 - while a width change drains, waits for its answer or switches, and in
   standby,
 - from the decode of a NAK or a replay timeout until the replay has caught up
@@ -549,6 +553,34 @@ applying its minimum width, since a coordinator never grants a width below the
 link's own minimum. ``pm_wake_req`` is high while the
 width is standby and ``fab_tx_valid`` is high.
 
+Unanswered width requests
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A far end that has stopped, for example in a long reset or behind a broken
+channel, never answers. A requester therefore counts the copies of its request
+that it has sent. When ``cfg_width_retries`` copies have gone out and one more
+``cfg_width_repeat`` interval has passed without an answer with the request's
+tag, or a lane change taken as one, the end gives up:
+
+1. it strobes ``ev_width_fail`` and ends the grant, so ``pm_done_tgl`` toggles
+   and ``pm_width`` shows the width it holds,
+2. it holds its fabric transmit port off, ignores every received flit and waits
+   until its transmit pipeline and its receive buffer are empty (the fabric
+   keeps receiving),
+3. it clears its sequence numbers, its credits and the credit counts in both
+   directions, as for a far-end reset, and drops every unacknowledged flit
+   (``ev_dropped`` gives the number),
+4. it switches to full width and initialises exactly as after ``rst_n``. It
+   sends nothing for ``cfg_width_repeat`` clocks and then an init request
+   every ``cfg_width_repeat`` clocks.
+
+A grant from standby gives up in the same way. ``pm_busy`` stays high from the
+give-up until the end runs again, and ``ev_link_init`` is not strobed, since
+the far end did not reset. A far end that is still running takes the init
+request as a reset of this end. With the reset values the end gives up about
+8 × 256 = 2048 clocks after its first copy, since each repeat interval starts
+when the copy before it is sent.
+
 Standby
 ~~~~~~~
 
@@ -586,6 +618,12 @@ Settings
      - copies
      - 8
      - 2
+
+``pm_min_width`` is registered like the settings. A far-end width request is
+decided with the registered value of the clock at which the request is taken.
+From the next edge ``pm_min_ack`` shows that value and holds it until the end
+runs at the agreed width, or keeps its width after a refuse. Otherwise
+``pm_min_ack`` shows the registered ``pm_min_width`` one edge later.
 
 Latency
 ~~~~~~~
@@ -637,6 +675,11 @@ Simultaneous events on one resource
      - initialisation first; the grant ends with full width
    * - a NAK and a replay timeout
      - the NAK's sequence number wins
+   * - an answer to a width request and the end of its last repeat interval
+     - the answer is taken, and the end does not give up
+   * - a far-end width request and a change of ``pm_min_width``
+     - the request is decided with the minimum that ``pm_min_ack`` shows
+       from the next edge
 
 Top ports
 ---------

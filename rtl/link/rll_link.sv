@@ -143,7 +143,7 @@ module rll_link
   logic                    width_valid;
   logic [2:0]              width_message;
   logic [1:0]              width_value;
-  logic                    width_tag;
+  logic [TAG_BITS-1:0]     width_tag;
   logic                    init_request;
   logic                    init_answer;
   logic                    plain_flit;
@@ -163,9 +163,10 @@ module rll_link
   logic                    width_pending;
   logic [2:0]              width_out_message;
   logic [1:0]              width_out_value;
-  logic                    width_out_tag;
+  logic [TAG_BITS-1:0]     width_out_tag;
   logic [1:0]              init_message;
   logic                    width_fail;
+  logic                    far_init;
 
   always_ff @(posedge link_clk) begin
     reset_n <= rst_n;
@@ -436,7 +437,8 @@ module rll_link
     .width_out_value   (width_out_value),
     .width_out_tag     (width_out_tag),
     .init_message      (init_message),
-    .width_fail        (width_fail)
+    .width_fail        (width_fail),
+    .far_init          (far_init)
   );
 
   // event strobes
@@ -463,7 +465,7 @@ module rll_link
       ev_nak_sent <= commit_nak;
       ev_replay_timeout <= timer_fired;
       ev_width_change <= width_changed;
-      ev_link_init <= link_clear;
+      ev_link_init <= far_init;
       ev_dropped <= link_clear ? unacked : '0;
       ev_width_fail <= width_fail;
     end

@@ -19,7 +19,9 @@ package rll_pkg;
   localparam logic [1:0] CLASS_LCF = 2'd3;
 
   // LCF fields
-  localparam int LCF_WIDTH_TAG_BIT = 40;
+  localparam int LCF_WIDTH_TAG_LSB = 40;
+  localparam int TAG_BITS = 2;
+  localparam int LCF_USED_TOP = LCF_WIDTH_TAG_LSB + TAG_BITS - 1;
   localparam int LCF_INIT_LSB = 38;
   localparam int LCF_WIDTH_VALUE_LSB = 36;
   localparam int LCF_WIDTH_MSG_LSB = 33;

@@ -3,7 +3,8 @@
 // switches on the answer, and a far-end request is answered with the wider of the
 // request and the minimum width, after a drain if the width must change. Width messages
 // carry a tag, so that a repeated request gets the same answer again and an old answer
-// never ends a new request.
+// never ends a new request. A request that stays unanswered ends the grant, and the end
+// initialises the link again.
 
 module rll_psc
   import rll_pkg::*;
@@ -31,7 +32,7 @@ module rll_psc
   input  logic                  width_valid,
   input  logic [2:0]            width_message,
   input  logic [1:0]            width_value,
-  input  logic                  width_tag,
+  input  logic [TAG_BITS-1:0]   width_tag,
   input  logic                  init_request,
   input  logic                  init_answer,
   input  logic                  plain_flit,
@@ -58,9 +59,10 @@ module rll_psc
   output logic                  width_pending,
   output logic [2:0]            width_out_message,
   output logic [1:0]            width_out_value,
-  output logic                  width_out_tag,
+  output logic [TAG_BITS-1:0]   width_out_tag,
   output logic [1:0]            init_message,
-  output logic                  width_fail
+  output logic                  width_fail,
+  output logic                  far_init
 );
 
   typedef enum logic [2:0] {
@@ -69,7 +71,8 @@ module rll_psc
     DRAIN,
     REQUEST,
     RESPOND,
-    FAR_RESET
+    FAR_RESET,
+    GIVE_UP
   } state_t;
 
   state_t                state;
@@ -94,12 +97,17 @@ module rll_psc
   logic [1:0]            target_next;
 
   // own request and the answer to the far end's
-  logic                  request_tag;
-  logic                  request_tag_next;
+  logic [TAG_BITS-1:0]   request_tag;
+  logic [TAG_BITS-1:0]   request_tag_next;
+  logic [3:0]            copies;
+  logic [3:0]            copies_next;
   logic                  far_known;
   logic                  far_known_next;
-  logic                  far_tag;
-  logic                  far_tag_next;
+  logic [TAG_BITS-1:0]   far_tag;
+  logic [TAG_BITS-1:0]   far_tag_next;
+  logic                  far_hold;
+  logic                  far_hold_next;
+  logic                  far_taken;
   logic [2:0]            far_answer;
   logic [2:0]            far_answer_next;
   logic [1:0]            far_width;
@@ -115,7 +123,7 @@ module rll_psc
   logic                  message_pending_next;
   logic [2:0]            message_next;
   logic [1:0]            message_value_next;
-  logic                  message_tag_next;
+  logic [TAG_BITS-1:0]   message_tag_next;
   logic                  answer_pending;
   logic                  answer_pending_next;
   logic                  init_due;
@@ -125,6 +133,7 @@ module rll_psc
   logic                  heard;
   logic                  heard_next;
   logic                  guard;
+  logic                  guard_next;
 
   logic [TIMER_BITS-1:0] timer;
   logic                  timer_clear;
@@ -141,6 +150,7 @@ module rll_psc
   logic                  drained;
   logic [1:0]            agreed;
   logic                  settled;
+  logic [1:0]            own_width;
   logic                  standby_bound;
 
   // coordinator inputs
@@ -184,6 +194,9 @@ module rll_psc
   assign drained = sent_acked && (!returns_pending || (tx_width == WIDTH_STANDBY));
   assign settled = (tx_width == target_width) && !switch_pending;
 
+  // The width settled on counts a switch that still waits for its acknowledge to go out.
+  assign own_width = switch_pending ? switch_width : target_width;
+
   // In standby, or switching to it, the lane enables of 0 are the only answer to a request,
   // because an answer queued there could never be sent.
   assign standby_bound = (target_width == WIDTH_STANDBY) || (switch_pending && (switch_width == WIDTH_STANDBY));
@@ -197,7 +210,10 @@ module rll_psc
     goal_next = goal;
     target_next = target_width;
     request_tag_next = request_tag;
+    copies_next = copies;
     far_known_next = far_known;
+    far_hold_next = far_hold;
+    far_taken = 1'b0;
     far_tag_next = far_tag;
     far_answer_next = far_answer;
     far_width_next = far_width;
@@ -212,6 +228,8 @@ module rll_psc
     init_due_next = init_due;
     hello_pending_next = hello_pending && !plain_taken;
     heard_next = heard;
+    guard_next = guard && !repeat_due;
+    width_fail = 1'b0;
     timer_restart = 1'b0;
     clear_next = 1'b0;
     agreed = wider(width_value, min_width);
@@ -257,18 +275,28 @@ module rll_psc
         end
       end
 
-      FAR_RESET: begin
+      FAR_RESET, GIVE_UP: begin
         if (rx_empty && pipe_idle && staging_empty && !takes_in_flight) begin
           clear_next = 1'b1;
-          state_next = RUN;
           target_next = WIDTH_FULL;
-          answer_pending_next = 1'b1;
           heard_next = 1'b0;
           hello_pending_next = 1'b0;
           message_pending_next = 1'b0;
           switch_pending_next = 1'b0;
           switch_armed_next = 1'b0;
           far_known_next = 1'b0;
+          far_hold_next = 1'b0;
+          if (state == FAR_RESET) begin
+            state_next = RUN;
+            answer_pending_next = 1'b1;
+          end
+          else begin
+            // after a give-up the link starts again as after reset, guard first
+            state_next = INIT;
+            answer_pending_next = 1'b0;
+            init_due_next = 1'b0;
+            guard_next = 1'b1;
+          end
         end
       end
 
@@ -321,7 +349,9 @@ module rll_psc
             // a responder gives up its own grant
             grant_active_next = grant_active || grant_pending_next;
             grant_pending_next = 1'b0;
-            if (agreed == target_width) begin
+            far_taken = 1'b1;
+            far_hold_next = 1'b1;
+            if (agreed == own_width) begin
               state_next = RUN;
               message_pending_next = !standby_bound;
               message_next = WIDTH_MSG_ACK;
@@ -364,11 +394,12 @@ module rll_psc
             DRAIN: begin
               if (sent_acked) begin
                 state_next = REQUEST;
-                request_tag_next = !request_tag;
+                request_tag_next = request_tag + 1'b1;
+                copies_next = '0;
                 message_pending_next = 1'b1;
                 message_next = WIDTH_MSG_REQUEST;
                 message_value_next = goal;
-                message_tag_next = !request_tag;
+                message_tag_next = request_tag + 1'b1;
                 timer_restart = 1'b1;
               end
               else if (drain_due) begin
@@ -379,6 +410,17 @@ module rll_psc
             REQUEST: begin
               if (width_taken) begin
                 timer_restart = 1'b1;
+                if ((width_out_message == WIDTH_MSG_REQUEST) && (copies != 4'hF)) begin
+                  copies_next = copies + 4'd1;
+                end
+              end
+              else if (!width_pending && repeat_due && (copies >= width_retries)) begin
+                // No answer to any copy: end the grant at the width held and start again.
+                state_next = GIVE_UP;
+                width_fail = 1'b1;
+                grant_active_next = 1'b0;
+                done_next = !pm_done_tgl;
+                hello_pending_next = 1'b0;
               end
               else if (!width_pending && repeat_due) begin
                 message_pending_next = 1'b1;
@@ -413,6 +455,10 @@ module rll_psc
                     switch_armed_next = 1'b0;
                     switch_width_next = goal;
                   end
+                  else begin
+                    switch_pending_next = 1'b0;
+                    switch_armed_next = 1'b0;
+                  end
                 end
               end
             end
@@ -431,11 +477,12 @@ module rll_psc
                   // a request from standby goes out at the requested width
                   state_next = REQUEST;
                   target_next = grant_goal;
-                  request_tag_next = !request_tag;
+                  request_tag_next = request_tag + 1'b1;
+                  copies_next = '0;
                   message_pending_next = 1'b1;
                   message_next = WIDTH_MSG_REQUEST;
                   message_value_next = grant_goal;
-                  message_tag_next = !request_tag;
+                  message_tag_next = request_tag + 1'b1;
                   timer_restart = 1'b1;
                 end
                 else begin
@@ -465,6 +512,11 @@ module rll_psc
       grant_active_next = 1'b0;
       done_next = !pm_done_tgl;
     end
+
+    // the minimum of a far-end request is held until the end runs at the agreed width
+    if (far_hold && !far_taken && (state == RUN) && settled && (state_next == RUN)) begin
+      far_hold_next = 1'b0;
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -475,8 +527,10 @@ module rll_psc
       grant_active <= 1'b0;
       pm_done_tgl <= 1'b0;
       target_width <= WIDTH_FULL;
-      request_tag <= 1'b0;
+      request_tag <= '0;
+      copies <= '0;
       far_known <= 1'b0;
+      far_hold <= 1'b0;
       switch_pending <= 1'b0;
       switch_armed <= 1'b0;
       width_pending <= 1'b0;
@@ -486,6 +540,7 @@ module rll_psc
       heard <= 1'b0;
       guard <= 1'b1;
       link_clear <= 1'b0;
+      far_init <= 1'b0;
     end
     else begin
       state <= state_next;
@@ -495,7 +550,9 @@ module rll_psc
       pm_done_tgl <= done_next;
       target_width <= target_next;
       request_tag <= request_tag_next;
+      copies <= copies_next;
       far_known <= far_known_next;
+      far_hold <= far_hold_next;
       switch_pending <= switch_pending_next;
       switch_armed <= switch_armed_next;
       width_pending <= message_pending_next;
@@ -503,8 +560,9 @@ module rll_psc
       init_due <= init_due_next;
       hello_pending <= hello_pending_next;
       heard <= heard_next;
-      guard <= guard && !repeat_due;
+      guard <= guard_next;
       link_clear <= clear_next;
+      far_init <= clear_next && (state == FAR_RESET);
     end
   end
 
@@ -543,11 +601,10 @@ module rll_psc
   assign drain_due = !timer_clear && (timer >= drain_timeout);
 
   // outputs to the link
-  assign link_up = ((state != INIT) && (state != FAR_RESET)) || ((state == INIT) && init_answer);
+  assign link_up = ((state != INIT) && (state != FAR_RESET) && (state != GIVE_UP)) || ((state == INIT) && init_answer);
   assign port_open = (state == RUN) && heard && settled && (tx_width != WIDTH_STANDBY);
-  assign issue_hold = (state == FAR_RESET) || switch_armed;
+  assign issue_hold = (state == FAR_RESET) || (state == GIVE_UP) || switch_armed;
   assign lcf_request = hello_pending || ((state == RESPOND) && returns_pending);
-  assign width_fail = 1'b0;
   assign init_message = answer_pending ? INIT_ANSWER : (((state == INIT) && init_due) ? INIT_REQUEST : INIT_NONE);
 
   // coordinator outputs
@@ -562,7 +619,7 @@ module rll_psc
       pm_width <= tx_width;
       pm_busy <= (state_next != RUN) || (target_next != tx_width) || switch_pending_next || grant_active_next;
       pm_wake_req <= (tx_width == WIDTH_STANDBY) && fab_valid;
-      pm_min_ack <= min_width;
+      pm_min_ack <= (far_hold && far_hold_next && !far_taken) ? pm_min_ack : min_width;
     end
   end
 

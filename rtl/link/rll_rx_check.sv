@@ -38,7 +38,7 @@ module rll_rx_check
   output logic                          width_valid,
   output logic [2:0]                    width_message,
   output logic [1:0]                    width_value,
-  output logic                          width_tag,
+  output logic [TAG_BITS-1:0]           width_tag,
   output logic                          init_request,
   output logic                          init_answer,
   output logic                          plain_flit,
@@ -172,7 +172,7 @@ module rll_rx_check
     nak_seq <= flit[LCF_NAK_SEQ_LSB +: SEQ_BITS];
     width_message <= width_field;
     width_value <= flit[LCF_WIDTH_VALUE_LSB +: 2];
-    width_tag <= flit[LCF_WIDTH_TAG_BIT];
+    width_tag <= flit[LCF_WIDTH_TAG_LSB +: TAG_BITS];
   end
 
   // credit returns, zero unless an LCF was taken

@@ -78,7 +78,7 @@ module rll_tx_conv
   );
 
   assign lcf_body = {flit_body[BODY_BITS-1:SEQ_LSB], CLASS_LCF,
-                     {(CLASS_LSB - LCF_WIDTH_TAG_BIT - 1){1'b0}}, flit_body[LCF_WIDTH_TAG_BIT:0]};
+                     {(CLASS_LSB - LCF_USED_TOP - 1){1'b0}}, flit_body[LCF_USED_TOP:0]};
 
   rll_crc16 u_lcf_crc (
     .data (lcf_body),

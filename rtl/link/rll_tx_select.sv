@@ -35,7 +35,7 @@ module rll_tx_select
   input  logic                          width_pending,
   input  logic [2:0]                    width_message,
   input  logic [1:0]                    width_value,
-  input  logic                          width_tag,
+  input  logic [TAG_BITS-1:0]           width_tag,
   input  logic [1:0]                    init_message,
   input  logic                          lcf_request,
   input  logic [CLASSES-1:0][COUNT_BITS-1:0] return_counts,
@@ -162,7 +162,7 @@ module rll_tx_select
       end
       else begin
         if (width_pending) begin
-          body_next[LCF_WIDTH_TAG_BIT] = width_tag;
+          body_next[LCF_WIDTH_TAG_LSB +: TAG_BITS] = width_tag;
           body_next[LCF_WIDTH_VALUE_LSB +: 2] = width_value;
           body_next[LCF_WIDTH_MSG_LSB +: 3] = width_message;
         end
