@@ -790,8 +790,17 @@ synchronous release. ``test_mode`` holds both synchronized resets inactive.
   crossing. The links, registers and counters keep running and keep their
   values. After the release, the fabric side waits 8 ``fab_clk`` cycles and
   then until it has seen the crossing's acknowledge low before it starts an
-  access, and holds ``ahb_hreadyout`` low meanwhile. A link-domain write that
-  was cut off by a fabric reset may still take effect.
+  access, and holds ``ahb_hreadyout`` low meanwhile.
+
+A fabric reset clears the crossing's request but never its address, direction
+and write data. A request that the reset cuts off may already be in the link
+side's synchronizer, and the link side then runs the access with the values
+that the request was raised with. The fabric side keeps them until its next
+access starts, and the wait after the release covers the synchronizer, the
+access and the return of its acknowledge (about 10 ``link_clk`` cycles), so no
+new request can meet the old one. A link-domain write that was cut off by a
+fabric reset therefore either takes effect whole or not at all, and no other
+link-domain register changes.
 
 The link side of the crossing reports itself ready 8 ``link_clk`` cycles after
 the link domain leaves reset and once it has seen the request low, so the

@@ -48,9 +48,10 @@ module rll_reg_cdc_fab (
   );
 
   // recovery after reset
-  // A request cut off by this reset can still be answered by the link side up
-  // to about eight link clocks later. We wait eight fabric clocks before looking
-  // at the acknowledge, so that such an answer is never taken for a new access.
+  // A request cut off by this reset can still be taken and answered by the link
+  // side up to about ten link clocks later. We wait eight fabric clocks before
+  // looking at the acknowledge, so that such an answer is never taken for a new
+  // access and a new request never meets the old one.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       settle_count <= '0;
@@ -80,6 +81,9 @@ module rll_reg_cdc_fab (
   end
 
   // held for the link side while the request is high
+  // No reset here. A request cut off by a fabric reset may already be in the
+  // link side's synchronizer, and the link side then takes these values, so
+  // they must stay as they were until the next access starts.
   always_ff @(posedge clk) begin
     if (start && startable) begin
       request_address <= start_address;
