@@ -61,7 +61,8 @@
       "+test=one_class",
       "+test=random +seed=1",
       "+test=random +seed=2",
-      "+test=model_cases"
+      "+test=model_cases",
+      "+test=review_cases"
     ]
   },
   "spec": "doc/plan.rst",

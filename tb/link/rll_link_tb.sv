@@ -59,10 +59,13 @@ module rll_link_tb;
   logic [1:0]   pm_width;
   logic         pm_busy;
   logic         pm_wake_req;
+  logic [1:0]   pm_min_ack;
   logic [11:0]  cfg_replay_timeout_port;
   logic [11:0]  cfg_nak_repeat_port;
   logic [11:0]  cfg_drain_timeout_port;
   logic [11:0]  cfg_width_repeat_port;
+  logic [3:0]   cfg_width_retries_port;
+  logic         cfg_width_leader_port;
   logic         ev_tx_data;
   logic         ev_tx_replay;
   logic         ev_tx_lcf;
@@ -73,6 +76,7 @@ module rll_link_tb;
   logic         ev_width_change;
   logic         ev_link_init;
   logic [6:0]   ev_dropped;
+  logic         ev_width_fail;
   logic [7:0]   scan_out;
 
   always @(posedge clk) begin
@@ -80,6 +84,8 @@ module rll_link_tb;
     cfg_nak_repeat_port <= 12'(cfg_nak_repeat);
     cfg_drain_timeout_port <= 12'(cfg_drain_timeout);
     cfg_width_repeat_port <= 12'(cfg_width_repeat);
+    cfg_width_retries_port <= 4'(cfg_width_retries);
+    cfg_width_leader_port <= dut_leader;
     rst_n_seen <= rst_n;
   end
 
@@ -105,10 +111,13 @@ module rll_link_tb;
     .pm_width           (pm_width),
     .pm_busy            (pm_busy),
     .pm_wake_req        (pm_wake_req),
+    .pm_min_ack         (pm_min_ack),
     .cfg_replay_timeout (cfg_replay_timeout_port),
     .cfg_nak_repeat     (cfg_nak_repeat_port),
     .cfg_drain_timeout  (cfg_drain_timeout_port),
     .cfg_width_repeat   (cfg_width_repeat_port),
+    .cfg_width_retries  (cfg_width_retries_port),
+    .cfg_width_leader   (cfg_width_leader_port),
     .ev_tx_data         (ev_tx_data),
     .ev_tx_replay       (ev_tx_replay),
     .ev_tx_lcf          (ev_tx_lcf),
@@ -119,6 +128,7 @@ module rll_link_tb;
     .ev_width_change    (ev_width_change),
     .ev_link_init       (ev_link_init),
     .ev_dropped         (ev_dropped),
+    .ev_width_fail      (ev_width_fail),
     .scan_en            (1'b0),
     .test_mode          (1'b0),
     .scan_in            (8'd0),
@@ -212,7 +222,7 @@ module rll_link_tb;
   );
 
   // event strobes
-  int unsigned ev_counts [9];
+  int unsigned ev_counts [10];
   int unsigned ev_dropped_sum;
   int unsigned watchdog_limit;
 
@@ -267,6 +277,7 @@ module rll_link_tb;
       ev_counts[6] += ev_replay_timeout;
       ev_counts[7] += ev_width_change;
       ev_counts[8] += ev_link_init;
+      ev_counts[9] += ev_width_fail;
       ev_dropped_sum += 32'(ev_dropped);
     end
     if (now > watchdog_limit) begin
@@ -310,6 +321,7 @@ module rll_link_tb;
     cfg_nak_repeat = nak_repeat;
     cfg_drain_timeout = drain_timeout;
     cfg_width_repeat = width_repeat;
+    cfg_width_retries = 8;
   endtask
 
   task automatic grant(input logic [1:0] code, input logic [1:0] expect_code);
@@ -463,6 +475,8 @@ module rll_link_tb;
       check(ev_counts[8] == 0, "ev_link_init without a far end reset");
     end
 
+    check(ev_counts[9] == width_fails_expected, $sformatf("ev_width_fail counted %0d, expected %0d",
+                                                          ev_counts[9], width_fails_expected));
     sb_final_check();
     $display("delivered %0d to the far end and %0d to the DUT, %0d lost by resets",
              sb_delivered[DIR_TO_FAR], sb_delivered[DIR_TO_DUT], sb_lost[0] + sb_lost[1]);
@@ -479,6 +493,7 @@ module rll_link_tb;
     $display("DUT events: data %0d replay %0d lcf %0d rx %0d crc %0d nak %0d timeout %0d width %0d init %0d dropped %0d",
              ev_counts[0], ev_counts[1], ev_counts[2], ev_counts[3], ev_counts[4], ev_counts[5],
              ev_counts[6], ev_counts[7], ev_counts[8], ev_dropped_sum);
+    $display("DUT width failures %0d", ev_counts[9]);
     $display("FIGURE cycles %0d", now);
     if (error_count == 0) begin
       $display("BENCH PASS");
@@ -507,6 +522,8 @@ module rll_link_tb;
       test = "workload";
     end
     configure(1024, 256, 2048, 256);
+    dut_leader = 1;
+    width_fails_expected = 0;
     set_traffic(0, 0, 3'b111, 3'b111);
     set_sinks(100, 100);
     fab_src_class3_percent = 0;
@@ -559,6 +576,7 @@ module rll_link_tb;
       "one_class": run_one_class();
       "random": run_random();
       "model_cases": run_model_cases();
+      "review_cases": run_review_cases();
       default: begin
         fail($sformatf("unknown test %s", test));
         $finish;
@@ -1408,6 +1426,352 @@ module rll_link_tb;
     case_grant_during_switch(6);
     case_crossed_requests();
     case_width_during_switch();
+    set_traffic(100, 100, 3'b111, 3'b111);
+    step(500);
+    finish_run(0);
+  endtask
+
+  // Cases of the second design review
+
+  task automatic traffic_after_init(input string label);
+    set_traffic(100, 100, 3'b111, 3'b111);
+    step(600);
+    stop_traffic();
+    `WAIT_UNTIL(sb_pending(DIR_TO_FAR) == 0 && sb_pending(DIR_TO_DUT) == 0, 4000,
+                $sformatf("%s: flits still pending after the initialisation", label))
+  endtask
+
+  // The far end resets, and the flits in the DUT's receive buffer must still be delivered.
+  task automatic reset_far_keeping_received(input int unsigned clocks);
+    note("far end reset");
+    sb_mark_direction_lossable(DIR_TO_FAR);
+    far_reset_edge = now;
+    far_reset_quiet_until = now + 1000;
+    far_reset = 1;
+    step(clocks);
+    far_reset = 0;
+  endtask
+
+  // The credit returns of a lost LCF come back with the next LCF, at the latest the refresh.
+  // From the last delivery: 32 flit slots and the pipeline to the lost LCF, the refresh
+  // interval, the channel and the receiver.
+  task automatic check_return(input string label, input int unsigned clocks);
+    $display("lost return %s: credits back %0d clocks after the last delivery", label, clocks);
+    check(clocks <= cfg_width_repeat + 72,
+          $sformatf("lost return %s: credits back %0d clocks after the last delivery, refresh interval %0d",
+                    label, clocks, cfg_width_repeat));
+  endtask
+
+  // The DUT's fabric holds class 0, so the far end spends its pool and class 0's reserve
+  // and has class 1 down to its reserve of 4.
+  task automatic hold_class0_at_dut();
+    int unsigned accepts;
+    stop_traffic();
+    wait_quiet(64, 4000);
+    fab_sink_percent[0] = 0;
+    accepts = ref_accepts;
+    far_send(56, 3'b001);
+    `WAIT_UNTIL(ref_accepts >= accepts + 56 && far_unacked == 0, 4000,
+                "lost return: class 0 flits not received by the DUT")
+    step(100);
+    check(far_pool == 0 && far_free[0] == 0 && far_free[1] == 4 && far_free[2] == 4,
+          $sformatf("lost return: far end holds pool %0d and class credits %0d %0d %0d, expected 0 0 4 4",
+                    far_pool, far_free[0], far_free[1], far_free[2]));
+  endtask
+
+  // The far end spends class 1's reserve. The DUT's LCF that first returns the 4 credits is
+  // corrupted or dropped, or with nak_offset 0 or more a NAK from the far end reaches the
+  // DUT about that many clocks after the last delivery, when the LCF may be staged.
+  task automatic return_round_at_dut(input int unsigned action, input int nak_offset,
+                                     output int unsigned clocks);
+    int unsigned deliveries;
+    int unsigned hits;
+    int unsigned last_delivery;
+    deliveries = fab_deliveries;
+    hits = chan_hits[0];
+    if (nak_offset < 0) begin
+      hit(0, HIT_LCF_CREDIT, action);
+    end
+    far_send(4, 3'b010);
+    `WAIT_UNTIL(fab_deliveries >= deliveries + 4, 1000, "lost return: class 1 flits not delivered")
+    last_delivery = now;
+    if (nak_offset >= 0) begin
+      step(nak_offset);
+      far_nak_now = 1;
+    end
+    `WAIT_UNTIL(far_free[1] == 4, cfg_width_repeat + 1000,
+                "lost return: the far end's class 1 credits did not come back")
+    clocks = now - last_delivery;
+    if (nak_offset < 0) begin
+      check(chan_hits[0] == hits + 1, "lost return: the DUT's LCF with the returns was not hit");
+    end
+    chan_hit_count[0] = 0;
+  endtask
+
+  // The same with the DUT as the sender and the far end's LCF lost.
+  task automatic hold_class0_at_far();
+    int unsigned takes;
+    stop_traffic();
+    wait_quiet(64, 4000);
+    far_sink_percent[0] = 0;
+    takes = fab_takes;
+    present_flits(56, 3'b001);
+    `WAIT_UNTIL(fab_takes >= takes + 56 && far_rx_buffered == 56 && take_next_seq == dut_oldest, 4000,
+                "lost return: class 0 flits not received by the far end")
+    step(100);
+    check(fab_tx_ready[0] == 0, "lost return: DUT class 0 ready with its pool and reserve spent");
+  endtask
+
+  task automatic return_round_at_far(input int unsigned action, output int unsigned clocks);
+    int unsigned deliveries;
+    int unsigned hits;
+    int unsigned last_delivery;
+    deliveries = far_deliveries;
+    hits = chan_hits[1];
+    hit(1, HIT_LCF_CREDIT, action);
+    present_flits(4, 3'b010);
+    `WAIT_UNTIL(far_deliveries >= deliveries + 4, 1000, "lost return: class 1 flits not delivered")
+    last_delivery = now;
+    step(4);
+    check(fab_tx_ready[1] == 0, "lost return: DUT class 1 ready with its reserve spent");
+    `WAIT_UNTIL(fab_tx_ready[1], cfg_width_repeat + 1000, "lost return: DUT class 1 did not resume")
+    clocks = now - last_delivery;
+    check(chan_hits[1] == hits + 1, "lost return: the far end's LCF with the returns was not hit");
+    chan_hit_count[1] = 0;
+  endtask
+
+  task automatic case_lost_credit_return();
+    int unsigned clocks;
+    int unsigned worst;
+    $display("case: lost credit-return LCF");
+    hold_class0_at_dut();
+    return_round_at_dut(ACT_CORRUPT, -1, clocks);
+    check_return("DUT to far end, corrupted", clocks);
+    return_round_at_dut(ACT_DROP, -1, clocks);
+    check_return("DUT to far end, dropped", clocks);
+    worst = 0;
+    for (int offset = 0; offset <= 32; offset++) begin
+      return_round_at_dut(ACT_CORRUPT, offset, clocks);
+      check(clocks <= cfg_width_repeat + 72,
+            $sformatf("lost return: credits back %0d clocks after the last delivery with a NAK %0d clocks after it",
+                      clocks, offset));
+      worst = clocks > worst ? clocks : worst;
+    end
+    $display("lost return DUT to far end, NAK sent 0 to 32 clocks after it: credits back at most %0d clocks after the last delivery",
+             worst);
+    fab_sink_percent[0] = 100;
+    `WAIT_UNTIL(sb_pending(DIR_TO_DUT) == 0, 2000, "lost return: held class 0 flits not delivered")
+
+    hold_class0_at_far();
+    return_round_at_far(ACT_CORRUPT, clocks);
+    check_return("far end to DUT, corrupted", clocks);
+    return_round_at_far(ACT_DROP, clocks);
+    check_return("far end to DUT, dropped", clocks);
+    far_sink_percent[0] = 100;
+    `WAIT_UNTIL(sb_pending(DIR_TO_FAR) == 0, 2000, "lost return: held class 0 flits not delivered")
+    traffic_after_init("after the lost returns");
+  endtask
+
+  // Both ends fill the other's receive buffer with every credit they hold, which must be 64.
+  // The DUT is offered one class at a time: with one credit left in each of two classes
+  // its ready bits alternate, which a fabric that follows the ready it saw last never meets.
+  task automatic fill_both_buffers(input string label);
+    int unsigned takes;
+    int unsigned accepts;
+    stop_traffic();
+    wait_quiet(64, 4000);
+    set_sinks(0, 0);
+    takes = fab_takes;
+    accepts = ref_accepts;
+    far_send(80, 3'b111);
+    present_flits(56, 3'b001);
+    `WAIT_UNTIL(fab_takes >= takes + 56, 2000, $sformatf("%s: DUT took %0d of 56 class 0 flits", label,
+                                                         fab_takes - takes))
+    present_flits(4, 3'b010);
+    `WAIT_UNTIL(fab_takes >= takes + 60, 2000, $sformatf("%s: DUT took %0d of 4 class 1 flits", label,
+                                                         fab_takes - takes - 56))
+    present_flits(4, 3'b100);
+    `WAIT_UNTIL(fab_takes >= takes + 64, 2000, $sformatf("%s: DUT took %0d of 4 class 2 flits", label,
+                                                         fab_takes - takes - 60))
+    `WAIT_UNTIL(ref_accepts >= accepts + 64, 2000, $sformatf("%s: far end sent %0d of 64 flits", label,
+                                                             ref_accepts - accepts))
+    present_flits(8, 3'b111);
+    step(300);
+    check(fab_takes == takes + 64, $sformatf("%s: DUT took %0d flits for the far end's empty buffer of 64",
+                                             label, fab_takes - takes));
+    check(ref_accepts == accepts + 64, $sformatf("%s: DUT accepted %0d flits into its empty buffer of 64",
+                                                 label, ref_accepts - accepts));
+    set_sinks(100, 100);
+    `WAIT_UNTIL(sb_pending(DIR_TO_FAR) == 0 && sb_pending(DIR_TO_DUT) == 0, 4000,
+                $sformatf("%s: flits not delivered", label))
+    stop_traffic();
+    wait_quiet(64, 4000);
+    check(far_credits_held == 0 && far_pool == 52 && far_free[0] == 56 && far_free[1] == 56
+          && far_free[2] == 56, $sformatf("%s: far end credits not home", label));
+  endtask
+
+  // One-sided reset with 56 flits in the DUT's receive buffer, its fabric stalled. The DUT
+  // delivers them all before it answers, and no credit of theirs returns after the answer.
+  task automatic case_reset_with_full_buffer();
+    int unsigned accepts;
+    int unsigned resets;
+    int unsigned inits;
+    int unsigned answers;
+    int unsigned emptied;
+    int unsigned takes;
+    bit          early;
+    $display("case: far end reset with 56 flits in the DUT's receive buffer");
+    stop_traffic();
+    wait_quiet(64, 4000);
+    set_sinks(0, 100);
+    accepts = ref_accepts;
+    far_send(56, 3'b111);
+    `WAIT_UNTIL(ref_accepts >= accepts + 56 && far_unacked == 0, 4000,
+                "full buffer: flits not received by the DUT")
+
+    // DUT flits still unacknowledged when the far end resets
+    present_flits(20, 3'b111);
+    step(16);
+    resets = ref_far_resets;
+    inits = ev_counts[8];
+    answers = mon_init_answers;
+    reset_far_keeping_received(6);
+    `WAIT_UNTIL(ref_far_resets != resets, 400, "full buffer: the far end's init request did not reach the DUT")
+    early = 0;
+    repeat (3 * cfg_width_repeat) begin
+      if (!early && mon_init_answers != answers) begin
+        fail("full buffer: DUT answered the init request with flits in its receive buffer");
+        early = 1;
+      end
+      step(1);
+    end
+    check(sb_pending(DIR_TO_DUT) == 56, $sformatf("full buffer: %0d of the 56 held flits pending",
+                                                  sb_pending(DIR_TO_DUT)));
+
+    // release the fabric slowly
+    set_sinks(30, 100);
+    `WAIT_UNTIL(sb_pending(DIR_TO_DUT) == 0, 3000,
+                "full buffer: the flits in the DUT's receive buffer were not delivered")
+    emptied = now;
+    set_sinks(100, 100);
+    `WAIT_UNTIL(mon_init_answers != answers, 2000, "full buffer: DUT did not answer after its buffer emptied")
+    check(mon_init_answer_edge >= emptied - 1,
+          $sformatf("full buffer: DUT answered at edge %0d, its buffer emptied at %0d", mon_init_answer_edge,
+                    emptied - 1));
+    `WAIT_UNTIL(far_running, 2000, "full buffer: far end did not initialise")
+    step(100);
+    check(ev_counts[8] == inits + 1, $sformatf("full buffer: ev_link_init %0d times for one far end reset",
+                                                ev_counts[8] - inits));
+    fill_both_buffers("after a far end reset with a full buffer");
+
+    // the other way round: the DUT resets with 56 flits in the far end's buffer
+    $display("case: DUT reset with 56 flits in the far end's receive buffer");
+    set_sinks(100, 0);
+    takes = fab_takes;
+    present_flits(56, 3'b111);
+    `WAIT_UNTIL(fab_takes >= takes + 56 && far_rx_buffered == 56 && take_next_seq == dut_oldest, 4000,
+                "full buffer: flits not received by the far end")
+    resets = far_resets_processed;
+    reset_dut(4);
+    step(3 * cfg_width_repeat);
+    set_sinks(100, 100);
+    `WAIT_UNTIL(ref_running && far_running && far_resets_processed == resets + 1, 4000,
+                "full buffer: link did not initialise after the DUT reset")
+    fill_both_buffers("after a DUT reset with a full far buffer");
+  endtask
+
+  // Repeated init request: the far end resets and its first answer is lost, or its second
+  // request crosses the answer. The DUT answers again without a second reset.
+  task automatic case_repeated_init_request();
+    int unsigned inits;
+    int unsigned answers;
+    int unsigned requests;
+    int unsigned hits;
+    int unsigned first;
+    $display("case: repeated init request after a lost answer");
+    stop_traffic();
+    wait_quiet(64, 4000);
+    inits = ev_counts[8];
+    answers = mon_init_answers;
+    hits = chan_hits[0];
+    hit(0, HIT_LCF_INIT_ANSWER, ACT_CORRUPT);
+    reset_far(4);
+    `WAIT_UNTIL(far_running, 3 * cfg_width_repeat + 1000, "repeated init: far end did not initialise")
+    check(chan_hits[0] == hits + 1, "repeated init: the DUT's first answer was not corrupted");
+    check(mon_init_answers == answers + 2, $sformatf("repeated init: DUT sent %0d init answers, expected 2",
+                                                     mon_init_answers - answers));
+    traffic_after_init("repeated init after a lost answer");
+    check(ev_counts[8] == inits + 1, "repeated init: DUT took the repeated request as a second far end reset");
+
+    for (int delay = 0; delay <= 6; delay += 2) begin
+      $display("case: repeated init request sent %0d clocks after the answer", delay);
+      wait_quiet(64, 4000);
+      inits = ev_counts[8];
+      answers = mon_init_answers;
+      requests = far_init_requests;
+      reset_far(4);
+      `WAIT_UNTIL(mon_init_answers != answers, 2000, "repeated init: DUT did not answer")
+      step(delay);
+      far_init_now = 1;
+      `WAIT_UNTIL(far_running, 2000, "repeated init: far end did not initialise")
+      step(100);
+      check(far_init_requests == requests + 2, "repeated init: far end sent no second request");
+      check(mon_init_answers == answers + 2,
+            $sformatf("repeated init: DUT sent %0d init answers to a request crossing its answer, expected 2",
+                      mon_init_answers - answers));
+      traffic_after_init("repeated init crossing the answer");
+      check(ev_counts[8] == inits + 1,
+            "repeated init: DUT took a request crossing its answer as a second far end reset");
+    end
+
+    // the DUT resets, and the far end's first answer is lost
+    $display("case: DUT repeats its init request after a lost answer");
+    wait_quiet(64, 4000);
+    requests = mon_init_requests;
+    hits = chan_hits[1];
+    hit(1, HIT_LCF_INIT_ANSWER, ACT_CORRUPT);
+    reset_dut(4);
+    `WAIT_UNTIL(ref_running && far_running, 4 * cfg_width_repeat + 1000,
+                "repeated init: link did not initialise after the DUT reset")
+    check(chan_hits[1] == hits + 1, "repeated init: the far end's first answer was not corrupted");
+    check(mon_init_requests == requests + 2, $sformatf("repeated init: DUT sent %0d init requests, expected 2",
+                                                       mon_init_requests - requests));
+    traffic_after_init("DUT repeat after a lost answer");
+
+    // the far end's answer crosses the DUT's second request
+    for (int offset = -6; offset <= 6; offset += 3) begin
+      $display("case: far end answers %0d clocks from the DUT's second init request", offset);
+      wait_quiet(64, 4000);
+      requests = mon_init_requests;
+      answers = far_init_answers;
+      reset_dut(4);
+      far_pause = 1;
+      `WAIT_UNTIL(mon_init_requests != requests, 2 * cfg_width_repeat + 200,
+                  "repeated init: DUT sent no init request")
+      first = mon_init_request_edge;
+      `WAIT_UNTIL(now >= first + cfg_width_repeat + offset, 2 * cfg_width_repeat, "repeated init: bench timing")
+      far_pause = 0;
+      `WAIT_UNTIL(ref_running && far_running, 2 * cfg_width_repeat + 1000,
+                  "repeated init: link did not initialise after the DUT reset")
+      step(100);
+      check(mon_init_requests == requests + 2,
+            $sformatf("repeated init: DUT sent %0d init requests, expected 2", mon_init_requests - requests));
+      check(far_init_answers == answers + 2,
+            $sformatf("repeated init: far end sent %0d init answers, expected 2", far_init_answers - answers));
+      traffic_after_init("DUT repeat crossing the answer");
+    end
+  endtask
+
+  task automatic run_review_cases();
+    watchdog_limit = 150000;
+    configure(600, 150, 1200, 160);
+    start_link();
+    set_traffic(100, 100, 3'b111, 3'b111);
+    step(500);
+    fill_both_buffers("control");
+    case_lost_credit_return();
+    case_reset_with_full_buffer();
+    case_repeated_init_request();
     set_traffic(100, 100, 3'b111, 3'b111);
     step(500);
     finish_run(0);

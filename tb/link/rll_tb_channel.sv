@@ -28,6 +28,7 @@ module rll_tb_channel #(
   int           beats_needed;
   int           beats_held;
   int unsigned  random_state;
+  logic [23:0]  last_counts;
 
   initial begin
     for (int i = 0; i < DELAY; i++) begin
@@ -40,6 +41,7 @@ module rll_tb_channel #(
     beats_needed = 0;
     beats_held = 0;
     random_state = 32'h1234 + INDEX;
+    last_counts = '0;
     out_valid = 0;
     out_data = '0;
     out_lane_en = 16'hFFFF;
@@ -96,11 +98,18 @@ module rll_tb_channel #(
             HIT_LCF: hit = is_lcf(assembly);
             HIT_LCF_NAK: hit = is_lcf(assembly) && lcf_nak(assembly);
             HIT_LCF_WIDTH: hit = is_lcf(assembly) && lcf_width_message(assembly) != WIDTH_NONE;
+            HIT_LCF_CREDIT: hit = is_lcf(assembly) && lcf_init(assembly) == INIT_NONE
+                                  && assembly[23:0] != last_counts;
+            HIT_LCF_INIT_ANSWER: hit = is_lcf(assembly) && lcf_init(assembly) == INIT_ANSWER;
             default: hit = 0;
           endcase
           if (hit) begin
             chan_hit_count[INDEX]--;
           end
+        end
+
+        if (is_lcf(assembly) && lcf_init(assembly) == INIT_NONE) begin
+          last_counts = assembly[23:0];
         end
 
         // NAK loss window

@@ -26,6 +26,9 @@ module rll_tb_coord (
   int unsigned idle_stable;
   bit          busy_seen;
   bit          busy_required;
+  bit          far_reset_busy_seen;
+  int unsigned far_reset_idle_edge;
+  bit          far_reset_active;
 
   initial begin
     pm_grant_tgl = 0;
@@ -40,6 +43,9 @@ module rll_tb_coord (
     idle_stable = 0;
     busy_seen = 0;
     busy_required = 0;
+    far_reset_busy_seen = 0;
+    far_reset_idle_edge = 0;
+    far_reset_active = 0;
   end
 
   always @(posedge clk) begin
@@ -51,6 +57,9 @@ module rll_tb_coord (
       last_done = pm_done_tgl;
       coord_outstanding = 0;
       lane_check_edge = 0;
+      far_reset_active = 0;
+      far_reset_busy_seen = 0;
+      far_reset_idle_edge = 0;
     end
     else begin
       // completion
@@ -100,7 +109,7 @@ module rll_tb_coord (
       end
 
       // busy only while something is in progress
-      if (!pm_busy || coord_outstanding || far_wstate != 0 || !ref_running) begin
+      if (!pm_busy || coord_outstanding || far_wstate != 0 || !ref_running || dut_handles_far_reset()) begin
         coord_busy_quiet = 0;
       end
       else begin
@@ -112,6 +121,30 @@ module rll_tb_coord (
       end
       if (ref_running == 0 && now > dut_release_edge + 4 && now < ref_answer_edge + 2 && !pm_busy) begin
         fail("pm_busy low during initialisation");
+      end
+
+      // busy through a far end reset, up to the answer's issue, which may be 6 clocks
+      // ahead of its first beat
+      if (dut_handles_far_reset()) begin
+        far_reset_active = 1;
+        if (pm_busy) begin
+          far_reset_busy_seen = 1;
+        end
+        else if (now > ref_far_reset_edge + 8 && far_reset_idle_edge == 0) begin
+          far_reset_idle_edge = now - 1;
+        end
+      end
+      else if (far_reset_active) begin
+        far_reset_active = 0;
+        if (!far_reset_busy_seen) begin
+          fail("pm_busy stayed low through a far end reset");
+        end
+        if (far_reset_idle_edge != 0 && far_reset_idle_edge + 6 < mon_init_answer_edge) begin
+          fail($sformatf("pm_busy low from edge %0d while the DUT handled a far end reset, answer at %0d",
+                         far_reset_idle_edge, mon_init_answer_edge));
+        end
+        far_reset_busy_seen = 0;
+        far_reset_idle_edge = 0;
       end
 
       // grants

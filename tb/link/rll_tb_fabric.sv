@@ -346,6 +346,9 @@ module rll_tb_fabric (
       if (fab_tx_ready != '0 && phy_tx_lane_en == 16'h0000 && previous_lane_en == 16'h0000) begin
         fail("DUT fab_tx_ready high in standby");
       end
+      if (fab_tx_ready != '0 && dut_handles_far_reset() && now > ref_far_reset_edge + 8) begin
+        fail("DUT fab_tx_ready high while it handles a far end reset");
+      end
       if (fab_tx_ready != '0 && answer_wait) begin
         fail("DUT fab_tx_ready high while its width request waits for an answer");
       end

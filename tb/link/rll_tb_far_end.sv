@@ -88,12 +88,12 @@ module rll_tb_far_end (
   int unsigned  dut_requests_seen;
 
   // tags of the own requests and the last answer given
-  logic         own_tag;
-  logic         request_tag;
-  logic         message_tag;
-  logic         respond_tag;
+  logic [1:0]   own_tag;
+  logic [1:0]   request_tag;
+  logic [1:0]   message_tag;
+  logic [1:0]   respond_tag;
   bit           answered_known;
-  logic         answered_tag;
+  logic [1:0]   answered_tag;
   logic [2:0]   answered_message;
   logic [1:0]   answered_value;
 
@@ -259,7 +259,7 @@ module rll_tb_far_end (
     end
   endtask
 
-  task automatic send_width(input logic [2:0] message, input logic [1:0] value, input logic tag);
+  task automatic send_width(input logic [2:0] message, input logic [1:0] value, input logic [1:0] tag);
     note($sformatf("far end sends width message %0d value %0d tag %0d", message, value, tag));
     width_message = message;
     width_value = value;
@@ -276,7 +276,7 @@ module rll_tb_far_end (
   endtask
 
   // an answer, kept for a repeat of the same request
-  task automatic answer(input logic [2:0] message, input logic [1:0] value, input logic tag);
+  task automatic answer(input logic [2:0] message, input logic [1:0] value, input logic [1:0] tag);
     send_width(message, value, tag);
     answered_known = 1;
     answered_tag = tag;
@@ -305,7 +305,7 @@ module rll_tb_far_end (
     drain_timer = 0;
   endtask
 
-  task automatic respond(input logic [1:0] requested, input logic tag);
+  task automatic respond(input logic [1:0] requested, input logic [1:0] tag);
     logic [1:0] agreed;
     note($sformatf("far end receives request %0d tag %0d in state %0d at width %0d", requested, tag,
                    wstate, width));
@@ -359,7 +359,7 @@ module rll_tb_far_end (
           if (width == WIDTH_STANDBY) begin
             begin_switch(target);
           end
-          own_tag = !own_tag;
+          own_tag = (own_tag + 2'd1) & far_tag_mask;
           request_tag = own_tag;
           send_width(WIDTH_REQUEST, target, request_tag);
           wstate = W_REQUEST_WAIT;
@@ -625,14 +625,16 @@ module rll_tb_far_end (
           if (init_answer_pending) begin
             init = INIT_ANSWER;
             init_answer_pending = 0;
+            far_init_answers++;
           end
           else if (init_request_pending && !rx_running) begin
             init = INIT_REQUEST;
             init_request_pending = 0;
+            far_init_requests++;
           end
           // An init LCF carries no other message and reports nothing.
           if (init != INIT_NONE) begin
-            start_flit(make_lcf(rx_ack, send_seq, init, 2'd0, WIDTH_NONE, 1'b0, 1'b0, 8'd0,
+            start_flit(make_lcf(rx_ack, send_seq, init, 2'd0, WIDTH_NONE, 2'd0, 1'b0, 8'd0,
                                 delivered_count[2], delivered_count[1], delivered_count[0]));
           end
           else begin
@@ -727,6 +729,18 @@ module rll_tb_far_end (
       watch_lanes();
 
       // commands
+      if (far_nak_now) begin
+        far_nak_now = 0;
+        if (rx_running) begin
+          nak_pending = 1;
+        end
+      end
+      if (far_init_now) begin
+        far_init_now = 0;
+        if (!rx_running) begin
+          init_request_pending = 1;
+        end
+      end
       if (far_cmd_valid) begin
         far_cmd_valid = 0;
         request_width(far_cmd_width);
@@ -752,6 +766,15 @@ module rll_tb_far_end (
     far_rx_buffered = buffer_count;
     far_unacked = 32'(8'(next_seq - oldest));
     far_credits_held = held[0] + held[1] + held[2];
+    far_pool = pool;
+    for (int c = 0; c < 3; c++) begin
+      far_free[c] = pool + reserve[c];
+    end
+    if (pool + reserve[0] + reserve[1] + reserve[2] + far_credits_held != 64) begin
+      fail($sformatf("far end credits add up to %0d: pool %0d, reserves %0d %0d %0d, held %0d",
+                     pool + reserve[0] + reserve[1] + reserve[2] + far_credits_held, pool, reserve[0],
+                     reserve[1], reserve[2], far_credits_held));
+    end
   end
 
 endmodule

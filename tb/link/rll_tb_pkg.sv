@@ -70,6 +70,8 @@ package rll_tb_pkg;
   int unsigned cfg_nak_repeat;
   int unsigned cfg_drain_timeout;
   int unsigned cfg_width_repeat;
+  int unsigned cfg_width_retries;
+  bit          dut_leader;
 
   bit          dut_in_reset;
   int unsigned dut_reset_edge;
@@ -114,6 +116,13 @@ package rll_tb_pkg;
   int unsigned far_deliveries;
   int unsigned far_lcfs_sent;
   int unsigned far_credits_held;
+  int          far_pool;
+  int          far_free [3];
+  bit          far_nak_now;
+  bit          far_init_now;
+  int unsigned far_init_requests;
+  int unsigned far_init_answers;
+  logic [1:0]  far_tag_mask;
 
   // channel control, index 0 towards the far end and 1 towards the DUT
   localparam int HIT_NONE = 0;
@@ -121,6 +130,8 @@ package rll_tb_pkg;
   localparam int HIT_LCF = 2;
   localparam int HIT_LCF_NAK = 3;
   localparam int HIT_LCF_WIDTH = 4;
+  localparam int HIT_LCF_CREDIT = 5;
+  localparam int HIT_LCF_INIT_ANSWER = 6;
 
   localparam int ACT_CORRUPT = 0;
   localparam int ACT_DROP = 1;
@@ -167,6 +178,7 @@ package rll_tb_pkg;
   int unsigned ref_accepts;
   int unsigned ref_answer_edge;
   int unsigned ref_far_resets;
+  int unsigned ref_far_reset_edge;
   int unsigned ref_nak_count;
   int unsigned ref_nak_edge;
   logic [7:0]  ref_nak_seq;
@@ -202,6 +214,9 @@ package rll_tb_pkg;
   int unsigned mon_width_refuse_edge;
   int unsigned mon_init_requests;
   int unsigned mon_init_answers;
+  int unsigned mon_init_answer_edge;
+  int unsigned mon_init_request_edge;
+  int unsigned width_fails_expected;
 
   // coordinator stand-in
   bit          coord_grant_valid;
@@ -244,6 +259,7 @@ package rll_tb_pkg;
     mon_width = WIDTH_FULL;
     coord_grant_width = WIDTH_FULL;
     coord_min_width = WIDTH_STANDBY;
+    far_tag_mask = 2'b01;
     for (int i = 0; i < 256; i++) begin
       take_payload[i] = '0;
       old_take_payload[i] = '0;
@@ -261,6 +277,11 @@ package rll_tb_pkg;
       ref_expected_history[i] = 0;
       ref_nak_history[i] = 0;
     end
+  endfunction
+
+  // from the far end's init request until the DUT's answer
+  function automatic bit dut_handles_far_reset();
+    return ref_far_reset_edge != 0 && mon_init_answer_edge < ref_far_reset_edge;
   endfunction
 
   // checks
@@ -329,7 +350,7 @@ package rll_tb_pkg;
 
   function automatic logic [255:0] make_lcf(input logic [7:0] ack, input logic [7:0] seq,
                                             input logic [1:0] init, input logic [1:0] width_value,
-                                            input logic [2:0] width_message, input logic width_tag,
+                                            input logic [2:0] width_message, input logic [1:0] width_tag,
                                             input logic nak,
                                             input logic [7:0] nak_seq, input logic [7:0] count2,
                                             input logic [7:0] count1, input logic [7:0] count0);
@@ -338,7 +359,7 @@ package rll_tb_pkg;
     body[239:232] = ack;
     body[231:224] = seq;
     body[223:222] = 2'd3;
-    body[40] = width_tag;
+    body[41:40] = width_tag;
     body[39:38] = init;
     body[37:36] = width_value;
     body[35:33] = width_message;
@@ -379,8 +400,8 @@ package rll_tb_pkg;
     return flit[35:33];
   endfunction
 
-  function automatic logic lcf_width_tag(input logic [255:0] flit);
-    return flit[40];
+  function automatic logic [1:0] lcf_width_tag(input logic [255:0] flit);
+    return flit[41:40];
   endfunction
 
   function automatic bit lcf_nak(input logic [255:0] flit);
@@ -489,11 +510,14 @@ package rll_tb_pkg;
 
   // A reset may lose every flit in flight, so all pending entries become lossable.
   function automatic void sb_mark_lossable();
-    for (int direction = 0; direction < 2; direction++) begin
-      for (int class_index = 0; class_index < 3; class_index++) begin
-        for (int unsigned i = sb_head[direction][class_index]; i != sb_tail[direction][class_index]; i++) begin
-          sb_ring[direction][class_index][i % SB_DEPTH].lossable = 1'b1;
-        end
+    sb_mark_direction_lossable(DIR_TO_FAR);
+    sb_mark_direction_lossable(DIR_TO_DUT);
+  endfunction
+
+  function automatic void sb_mark_direction_lossable(input int direction);
+    for (int class_index = 0; class_index < 3; class_index++) begin
+      for (int unsigned i = sb_head[direction][class_index]; i != sb_tail[direction][class_index]; i++) begin
+        sb_ring[direction][class_index][i % SB_DEPTH].lossable = 1'b1;
       end
     end
   endfunction

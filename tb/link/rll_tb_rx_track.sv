@@ -77,6 +77,7 @@ module rll_tb_rx_track (
 
     if (dut_reset) begin
       ref_heard = 0;
+      ref_far_reset_edge = 0;
       clear_counts();
       dut_oldest = 0;
       for (int c = 0; c < 3; c++) begin
@@ -137,6 +138,7 @@ module rll_tb_rx_track (
         RX_INIT_REQUEST: begin
           if (rx_event.far_reset) begin
             ref_far_resets++;
+            ref_far_reset_edge = capture;
             clear_counts();
           end
         end

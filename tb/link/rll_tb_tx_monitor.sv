@@ -33,7 +33,7 @@ module rll_tb_tx_monitor (
   bit           in_reset;
   logic [23:0]  last_counts;
   bit           request_tag_known;
-  logic         request_tag;
+  logic [1:0]   request_tag;
   int unsigned  request_grant;
   int unsigned  request_edge;
   int unsigned  init_request_edge;
@@ -167,8 +167,8 @@ module rll_tb_tx_monitor (
 
   task automatic check_lcf(input logic [255:0] flit, input int unsigned shown);
     mon_lcfs++;
-    if (flit[221:41] != '0) begin
-      fail($sformatf("DUT sent an LCF with reserved bits set: %h", flit[221:41]));
+    if (flit[221:42] != '0) begin
+      fail($sformatf("DUT sent an LCF with reserved bits set: %h", flit[221:42]));
     end
     if (lcf_init(flit) != INIT_NONE && (lcf_nak(flit) || lcf_width_message(flit) != WIDTH_NONE)) begin
       fail("DUT sent an init LCF that also carries a NAK or a width message");
@@ -183,9 +183,13 @@ module rll_tb_tx_monitor (
           check_interval("init request", shown - init_request_edge, cfg_width_repeat);
         end
         init_request_edge = shown;
+        mon_init_request_edge = shown;
         mon_init_requests++;
       end
-      INIT_ANSWER: mon_init_answers++;
+      INIT_ANSWER: begin
+        mon_init_answers++;
+        mon_init_answer_edge = shown;
+      end
       default: ;
     endcase
     case (lcf_width_message(flit))
@@ -243,8 +247,8 @@ module rll_tb_tx_monitor (
     end
   endtask
 
-  // a new grant's request inverts the tag, its repeats keep it
-  task automatic check_request_tag(input logic tag, input int unsigned shown);
+  // a new grant's request changes the tag, its repeats keep it
+  task automatic check_request_tag(input logic [1:0] tag, input int unsigned shown);
     if (request_tag_known) begin
       if (coord_grants == request_grant && tag != request_tag) begin
         fail("DUT repeated a width request with another tag");
@@ -253,7 +257,7 @@ module rll_tb_tx_monitor (
         check_interval("width request", shown - request_edge, cfg_width_repeat);
       end
       if (coord_grants != request_grant && tag == request_tag) begin
-        fail("DUT sent a new width request without inverting the tag");
+        fail("DUT sent a new width request with the tag of the last one");
       end
     end
     request_tag_known = 1;
