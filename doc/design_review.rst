@@ -7,6 +7,10 @@ fix that went into the plan and the test or run that covers it. Bench runs are
 named by their plusargs (``test=NAME``) in the partition bench (tb/link) or the
 top bench (tb/top).
 
+A second review gave R15 to R20. Where the specification already had a rule
+for the case, the fix column names it and the test shows whether the RTL
+follows it.
+
 .. list-table::
    :header-rows: 1
    :widths: 5 30 8 32 25
@@ -125,3 +129,68 @@ top bench (tb/top).
      - floorplan check (macro orientation, in CI); the partition's global
        route has no overflow and no gcell over 100% (layout runs 003 and 009);
        no congestion picture is committed yet
+   * - R15
+     - Class 0 is held at the receiving fabric, so the sender's pool and class 0
+       reserve sit in the far buffer and class 1 runs on its reserve of 4. The
+       one LCF that returns those 4 credits is corrupted, or flushed from the
+       staging by a NAK, and class 1 stops for good.
+     - high
+     - None needed. A running end sends an LCF at least every
+       ``cfg_width_repeat`` clocks, and the cumulative counts in it return the
+       credits.
+     - partition ``test=review_cases``, with the partition at either end: passes
+       on the RTL of 10ff72f. The credits came back 201 to 202 clocks after the
+       last delivery at a repeat interval of 160 (limit 232). With a NAK sent 0
+       to 32 clocks after the last delivery the LCF still went out, and the
+       credits came back within 39 clocks.
+   * - R16
+     - One end resets while 56 of its flits wait in the other end's receive
+       buffer behind a stalled fabric. If the running end answered at once, the
+       restarted sender would see 64 fresh credits while the buffer still holds
+       56 flits, and the late returns would count as extra credits.
+     - high
+     - None needed. The running end waits until its receive buffer is empty,
+       still delivering, before it clears its counts and answers.
+     - partition ``test=review_cases``: passes on 10ff72f. With the fabric
+       stalled for three repeat intervals the partition sent no answer, then
+       delivered all 56 flits and answered. Both ends then filled the other's
+       empty buffer with exactly 64 flits. The same holds with the partition as
+       the end that resets.
+   * - R17
+     - A resetting end repeats its init request because the first answer was
+       lost or is still in flight. If the running end took the repeat as a new
+       reset, it would drop flits sent after the first answer.
+     - high
+     - None needed. A request that arrives before any flit without an init
+       message since the last answer is a repeat, answered again and nothing
+       else, and an init answer received while running is ignored.
+     - partition ``test=review_cases``: passes on 10ff72f, with the first answer
+       corrupted and with the repeat crossing the answer (0 to 6 clocks after
+       it), at either end. One ``ev_link_init`` per reset, and no flit lost or
+       delivered twice.
+   * - R18
+     - A granted width request meets a far end that no longer answers (held in
+       reset). The requester repeats the request for ever, with ``pm_busy``
+       high and the coordinator blocked.
+     - high
+     - After ``cfg_width_retries`` copies and one more repeat interval the end
+       gives up (``ev_width_fail``), ends the grant and initialises the link
+       again as after a reset.
+     - partition ``test=review_cases``: not yet run, it waits for the RTL
+   * - R19
+     - A fabric reset cuts off a register write in the middle of its crossing.
+     - medium
+     - None in the partition. The specification lets such a write still take
+       effect, and the fabric side starts no access until it has seen the
+       crossing's acknowledge low.
+     - top bench
+   * - R20
+     - The coordinator moves a link's minimum width while that link's far end
+       asks to narrow, so the far-end request is decided with a minimum that
+       the coordinator no longer counts on.
+     - medium
+     - ``pm_min_ack`` shows the minimum that far-end requests are decided with.
+       It is held from a far-end request until the end runs at the agreed
+       width.
+     - partition ``test=review_cases``: not yet run, it waits for the RTL; top
+       part in the top bench
