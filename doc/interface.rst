@@ -500,17 +500,18 @@ A grant (a toggle of ``pm_grant_tgl`` with ``pm_grant_width`` = *W*):
    returns to be reported, because under two-way traffic the far end keeps
    sending until the request arrives; the request LCF carries the counts. A
    grant from standby starts without a drain.
-3. It sends a width request for *W* with a new tag (the last tag inverted),
-   and repeats it with the same tag every ``cfg_width_repeat`` clocks until an
-   answer with that tag arrives. Answers with another tag are ignored, so a
-   late answer to an old request never ends a new one. An answer also drops a
-   repeat that has not been sent yet.
+3. It sends a width request for *W* with a new tag (the last tag plus 1,
+   modulo 4), and repeats it with the same tag every ``cfg_width_repeat``
+   clocks until an answer with that tag arrives. Answers with another tag are
+   ignored, so a late answer to an old request never ends a new one. An
+   answer also drops every width message that has not been sent yet, which is
+   a repeat of the request or a repeated answer to an older far-end request.
 4. On an acknowledge with width *A* it switches its transmitter to *A* at the
-   next flit boundary. It also takes a change of ``phy_rx_lane_en`` to a width
-   other than its own, and at least as wide as *W*, as an acknowledge of that
-   width. A narrower change comes from the far end's own request or an older
-   switch, since an agreed width is never narrower than the request. On a
-   refuse it keeps its width.
+   next flit boundary. On a refuse it keeps its width. A request for standby
+   also takes a change of ``phy_rx_lane_en`` to 0 as an acknowledge of
+   standby, because a far end in standby sends no answer. No other lane
+   change answers a request, since it can come from the far end's own request
+   or from an older switch.
 5. It ends the grant: it resumes, ``pm_width`` shows the width, and
    ``pm_done_tgl`` toggles.
 
@@ -535,9 +536,32 @@ the request that took it to standby is therefore ignored there.
 
 A responder that is draining for a grant of its own when the request arrives
 gives up its grant (``pm_done_tgl`` toggles with the width reached) and answers
-as a responder. An end that has sent a request and receives a request answers
-with an acknowledge of the wider of the two requests and switches to it. Both
-ends then settle on that width, because each does the same.
+as a responder.
+
+Requests that cross are settled by a fixed priority. ``cfg_width_leader`` is 1
+at exactly one end of each link, the leader, and 0 at the other, the follower.
+An end's own request is outstanding from the end of its drain (or the start of
+a grant from standby) until its answer is taken.
+
+- While its own request is outstanding, the leader ignores every far-end width
+  request. It sends no answer and its tag memory keeps the last request it
+  answered.
+- While its own request is outstanding, the follower answers a far-end request
+  whose tag is the one it answered last as a repeat, and its own request stays
+  outstanding. A request with any other tag ends the follower's own request. It
+  drops a copy that has not been sent yet, ends the grant (``pm_done_tgl``
+  toggles with the width it holds) and handles the far-end request as a
+  responder.
+
+Because the channel keeps order, every copy of the follower's request reaches
+the leader before the follower's answer, so the leader sees all of them while
+its own request is still outstanding and none after it. For example, both ends
+wake from standby at once, the leader toward full width and the follower toward
+half. Each switches its lanes and sends its request. The leader ignores the
+follower's request and its lane change. The follower takes the leader's
+request, ends its grant at half, acknowledges full at half width and then
+switches, so both ends run at full width. With the roles swapped both run at
+half, and the coordinator that asked for full can grant it again.
 
 A request from standby is sent at the requested width. The far end's receiver
 wakes when it sees lane enables, so the first copies can be lost. The request
@@ -547,11 +571,9 @@ is repeated until answered.
 grant or a responder's drain until the end runs again at its new width.
 
 An end that asks for standby with flits in its own receive buffer is not
-refused for that. Its receive egress keeps delivering in standby. When both
-ends request at once, each acknowledges the wider of the two requests without
-applying its minimum width, since a coordinator never grants a width below the
-link's own minimum. ``pm_wake_req`` is high while the
-width is standby and ``fab_tx_valid`` is high.
+refused for that. Its receive egress keeps delivering in standby.
+``pm_wake_req`` is high while the width is standby and ``fab_tx_valid`` is
+high.
 
 Unanswered width requests
 ~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -90,10 +90,11 @@ time.
      - 67 s
    * - ``width``
      - grants to full, half and standby at both ends, every pair of minimum
-       widths (standby or half), flits lost but not corrupted, no data
+       widths (standby or half), flits lost but not corrupted, no data, end 0
+       the leader
      - two flits in flight each way
-     - 1,605,537 when it fails
-     - 29 s
+     - 1,756,532
+     - 75 s
    * - ``tx_pipeline``
      - fabric takes, NAKs, replay timeouts, acks, LCFs and width changes at
        any edge
@@ -102,10 +103,9 @@ time.
      - 1,560,056
      - 97 s
 
-Times are Rumur's own, from ``make -k -f model/model.mk model`` with four
-threads on a shared 15-core machine. The whole command took 4 min 37 s. The
-``width`` run stops at its first error, so its state count changes a little
-from run to run.
+Times are Rumur's own, with four threads on a shared 15-core machine. Those of
+``replay``, ``reset``, ``standby`` and ``width`` are from separate runs with the
+leader rule, in which the first three kept their state counts.
 
 What the models leave out
 -------------------------
@@ -127,10 +127,10 @@ controller ensures.
 Counterexamples and decisions
 -----------------------------
 
-Counterexamples 1 to 5 come back when the constant named with them, at the
-top of the message model, is set to false. Counterexamples 6 to 9 were found
-on the way and are fixed in the model itself, and 10 is still open. Each one
-is a test for the partition testbench.
+Counterexamples 1 to 5 and 10 come back when the constant named with them, at
+the top of the message model, is set to false. Counterexamples 6 to 9 and 11
+were found on the way and are fixed in the model itself. Each one is a test
+for the partition testbench.
 
 1. Stale init answer after a reset (``RESET_GUARD``). Both ends initialise,
    and end A repeats its init request just before B's answer arrives. A runs,
@@ -187,8 +187,9 @@ is a test for the partition testbench.
    number, or one that arrives with no request outstanding, is ignored. A
    request with the number that the end answered last is answered with an
    acknowledge of the width the end runs at and changes nothing. A 1-bit
-   number still gave false matches in the model, and item 10 shows where a
-   2-bit number is not enough either.
+   number gave false matches in the model before the leader rule of item
+   10. With that rule the ``width`` run also passes with a 1-bit number
+   (313,448 states), but the 2-bit number stays.
 
 6. Grant while a switch waits. B acknowledges A's request for standby, and
    before its acknowledge and switch have gone out its coordinator grants
@@ -220,7 +221,10 @@ is a test for the partition testbench.
 
    Decision: "the current width" is the width the end has settled on,
    counting a switch that waits for a flit boundary or for its acknowledge to
-   be sent.
+   be sent. The rule is still needed with the leader rule of item 10. Without
+   it the ``width`` run fails after 1,013 states, when a repeat of the request
+   arrives while the acknowledge of half waits to be sent. The end replaces
+   it with an acknowledge of full, its old width, and then switches to half.
 
 9. Lane change taken as an acknowledge. A enters standby. B, woken toward
    half, switches first and sends its request, while A, woken toward full,
@@ -229,9 +233,9 @@ is a test for the partition testbench.
 
    Decision: a change of ``phy_rx_lane_en`` counts as an acknowledge only if
    it is at least as wide as the request, because an agreed width is never
-   narrower than the request.
+   narrower than the request. Item 10 narrows this further.
 
-10. Crossed requests after a wake (open). A asks for standby, B
+10. Crossed requests after a wake (``WIDTH_LEADER``). A asks for standby, B
     acknowledges, and both ends enter standby. Both then wake at once: B
     switches to half and asks for half, A switches to full and asks for full.
     A gets B's request while it waits, acknowledges full and ends its own
@@ -242,16 +246,35 @@ is a test for the partition testbench.
     answer, so B takes it as a crossed request, acknowledges full and stays
     at full, while A is in standby.
 
-    Counting a lane change as an acknowledge only for standby removes this
-    case, but the model then finds a request number that wraps: requests that
-    end by a crossing are never seen by the far end, so the far end's memory
-    of the last number can match a later request. Letting a crossing end wait
-    for its own answer, or refusing both crossed requests, failed after a
-    wake from standby as well. Requests that can end without the far end
-    seeing them defeat every request number of fixed width, so the rule for
-    crossed requests needs a new design, for example a fixed priority between
-    the two ends of a link so that only one of two crossed requests goes
-    ahead. Until then the ``width`` run fails, and ``make model`` with it.
+    The cause is a request that ends without the far end ever having seen it
+    as a request, either by a crossing or by a lane change. We tried a lane
+    change as an acknowledge only for standby, a crossing end that waits for
+    its own answer, and refusing both crossed requests, and each failed after
+    a wake from standby.
+
+    Decision: ``cfg_width_leader`` is 1 at exactly one end of a link. While
+    its own request is outstanding, the leader ignores every far-end request.
+    The follower answers a repeat of the request it answered last as before,
+    and any other request ends its own request and its grant and makes it a
+    responder. A change of ``phy_rx_lane_en`` counts as an acknowledge only
+    when it goes to standby and the request was for standby. Because the
+    channel keeps order, every copy of the follower's request reaches the
+    leader before the follower's answer, that is, while the leader still
+    ignores it. Both halves of the rule are needed. With the leader rule
+    and item 9's lane rule the run fails after 95,653 states, because the
+    leader takes the follower's wake to full as the acknowledge of its own
+    request for half, and the follower's request then reaches it as a new
+    one. The run with end 1 as the leader gives the same state count.
+
+11. Queued answer in standby. B asks for standby while a repeat of A's
+    older request arrives, and B queues an acknowledge of its own width. A
+    then acknowledges B's request, and B switches to standby with the
+    acknowledge still queued. It can never be sent, so B stays busy, cannot
+    answer A's next request and the link stays stuck.
+
+    Decision: an answer to an end's own request drops every width message
+    the end has not sent yet, not just a repeat of its request. The far end
+    that answered is not waiting for anything from it.
 
 The models also settled these points that the specification leaves open:
 
@@ -308,7 +331,8 @@ item   bench case                           first RTL     now
 8      ``case_width_during_switch``         passed        passes
 9      ``case_crossed_wake``                failed        passes (lane change only
                                                           as wide as the request)
-10     ``case_wake_then_standby``           passed        open in the model
+10     ``case_wake_then_standby``           passed        fixed in the model,
+                                                          RTL to follow
 =====  ===================================  ============  ========================
 
 Items 3 and 4 were already rules of the specification (the refresh LCF, and an
@@ -319,12 +343,11 @@ Weaknesses that remain:
 - Case 10 is not reproduced by the bench, whose far-end model cannot hold one
   message back while letting later ones pass. The case that it runs only
   covers the start of the scenario.
-- The RTL's width tag is one bit. It gives a false match when a request ends
-  without the far end ever seeing it, which the rule that an answer drops an
-  unsent request makes possible in a window of one or two clocks. The model
-  uses a two-bit request number. No bench case reaches that window.
+- The table was made with the RTL's 1-bit width tag and before the rules of
+  items 10 and 11. The tag moves to two bits with those rules.
 - Item 8's rule, that the current width counts a pending switch, is not in the
-  RTL. Its bench case passes without it.
+  RTL. Its bench case passes without it, but the model fails without it also
+  under the leader rule.
 - The bench's check that the fabric port stays closed while a width request
   waits skips requests answered by a lane change in the 12 clocks before the
   request left, which the partition correctly takes as its answer.

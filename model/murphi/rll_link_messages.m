@@ -33,6 +33,7 @@ const
   NAK_ENDS_ON_LCF: true;
   STANDBY_NO_DRAIN: true;
   RESET_GUARD: true;
+  WIDTH_LEADER: true;
 
 type
   end_t: 0..1;
@@ -148,6 +149,12 @@ end;
 function far(e: end_t): end_t;
 begin
   return 1 - e;
+end;
+
+-- cfg_width_leader is 1 at end 0
+function leader(e: end_t): boolean;
+begin
+  return e = 0;
 end;
 
 function wider(a: width_t; b: width_t): width_t;
@@ -411,6 +418,12 @@ end;
 procedure take_request(e: end_t; w: width_t; t: wtag_t);
 var agreed: width_t;
 begin
+  -- Crossed requests: the leader's goes ahead. The follower drops its own,
+  -- below, unless this is a repeat.
+  if WIDTH_LEADER & node[e].psc = REQUESTING & leader(e) then
+    return;
+  end;
+
   if WIDTH_TAG & !isundefined(node[e].far_tag) then
     if node[e].far_tag = t & node[e].psc != RESPONDING then
       -- A repeated request gets an acknowledge of the width we run at and
@@ -425,6 +438,15 @@ begin
       node[e].wtag := t;
       return;
     end;
+  end;
+
+  if WIDTH_LEADER & node[e].psc = REQUESTING then
+    if node[e].wmsg = WIDTH_REQUEST then
+      node[e].wmsg := NO_WIDTH;
+      undefine node[e].wval;
+      undefine node[e].wtag;
+    end;
+    end_grant(e);
   end;
 
   switch node[e].psc
@@ -454,7 +476,7 @@ begin
       node[e].goal := agreed;
       if WIDTH_TAG then
         node[e].far_tag := t;
-                  end;
+      end;
     end;
   end;
 end;
@@ -467,7 +489,9 @@ begin
     end;
   end;
   assert node[e].psc = REQUESTING "width answer without a request";
-  if node[e].wmsg = WIDTH_REQUEST then
+  -- A queued answer to a repeat of the far end's older request goes too,
+  -- because an end in standby could never send it.
+  if node[e].wmsg != NO_WIDTH then
     node[e].wmsg := NO_WIDTH;
     undefine node[e].wval;
     undefine node[e].wtag;
@@ -501,7 +525,7 @@ procedure take_init(e: end_t; it: item_t);
 begin
   if it.init = INIT_REQUEST then
     undefine node[e].far_tag;
-        switch node[e].psc
+    switch node[e].psc
     case INIT:
       node[e].answer_pending := true;
       node[e].answer_late := false;
@@ -560,9 +584,12 @@ procedure receive(e: end_t; it: item_t; good: boolean);
 begin
   if it.kind = LANES then
     node[e].far_lanes := it.lanes;
-    -- An acknowledge is never narrower than the request, so a change to a
-    -- narrower width is the far end's own and answers nothing.
-    if node[e].psc = REQUESTING & it.lanes != own_width(e) & it.lanes >= node[e].goal then
+    -- A far end in standby sends no answer, so its change to standby is the
+    -- answer to a request for standby. Other changes can come from the far
+    -- end's own request and answer nothing.
+    if node[e].psc = REQUESTING & it.lanes != own_width(e)
+       & (WIDTH_LEADER -> it.lanes = STANDBY & node[e].goal = STANDBY)
+       & it.lanes >= node[e].goal then
       take_answer(e, WIDTH_ACK, it.lanes, node[e].req_tag);
     end;
     return;
