@@ -988,10 +988,43 @@ written, and a value above 96 forbids every narrowing. Because grants also keep
 to the minimum widths, a link whose lower-numbered links' lanes add up to less
 than the floor is not narrowed while the floor stands.
 
+A link whose own width request goes unanswered gives up (``ev_width_fail``).
+Its ``pm_done_tgl`` toggles with the width it holds, which ends the grant, and
+it then initialises again at full width with ``pm_busy`` high. The coordinator
+takes every link's lanes from ``pm_width`` as reported, so the lane sum and the
+minimums also follow a width that it did not grant, such as this return to full
+width. The give-up sets ``LINK_STATUS`` k [8]. The grant is not repeated, and
+if it came from ``WIDTH_REQ`` k, that request is no longer pending. The next
+grant follows the usual order, so a link in standby with ``pm_wake_req`` high is
+woken first.
+
 Each link's minimum width is its own width if the sum of the lanes of the
 lower-numbered links is below ``FLOOR``, else standby. So the minimums add up
 to at least the floor whenever the widths do. The minimums are held while a
-grant is outstanding or a link is busy.
+grant is outstanding or a link is busy, which includes a link that keeps
+initialising against a silent far end.
+
+A link may be handling a far-end request that it decided under its old
+minimum, so a raised minimum protects the floor only once the link's
+``pm_min_ack`` shows it. The coordinator therefore changes the minimums in two
+steps. It first raises every minimum that goes up and leaves the others as they
+are. It lowers a minimum only when no raise is pending and every link's
+``pm_min_ack`` is at least the minimum given to that link. A narrowing grant
+waits likewise until no raise is pending and every link's ``pm_min_ack`` and
+``pm_width`` are at least its minimum. For 15 clocks after each change of the
+minimums, the round trip through the stages and the partition, the coordinator
+neither changes them again nor grants a narrowing.
+
+For example, take ``FLOOR`` = 16 with link 0 in standby, link 1 at quarter and
+link 2 at full width, so that the minimums are standby, quarter and full. Link
+0 is woken to full width, and the minimums worked out from the new widths are
+full, standby and standby. Before the raised minimum reaches link 0, its far
+end asks for standby, and link 0 agrees under its old minimum of standby. Had
+link 2's minimum been lowered at the same time, link 2 could have followed its
+own far end to standby too, leaving the socket with 4 lanes. Instead link 0's
+minimum is raised alone. Link 0's ``pm_min_ack`` stays at standby until the
+link reaches standby, and the minimums worked out then are standby, quarter
+and full, as before, so link 2 keeps its minimum.
 
 Simultaneous register events
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -3,7 +3,9 @@
 // the link's done toggle before the next. Wakes go first, then targets in
 // round-robin order, where a narrowing must keep the socket's active lanes at or
 // above the floor. It also gives every link the minimum width that a far-end
-// request may set, so that the minimums add up to at least the floor.
+// request may set, so that the minimums add up to at least the floor. Minimums
+// are raised first and lowered only once every link's pm_min_ack covers its
+// minimum, and narrowings wait for the same.
 
 module rll_coord (
   input  logic            clk,
@@ -13,6 +15,7 @@ module rll_coord (
   input  logic [5:0][1:0] link_width,
   input  logic [5:0]      link_busy,
   input  logic [5:0]      link_wake_req,
+  input  logic [5:0][1:0] link_min_ack,
   input  logic [5:0]      done_tgl,
 
   // targets
@@ -31,10 +34,12 @@ module rll_coord (
 );
 
   localparam logic [1:0] FULL = 2'd3;
+  localparam logic [3:0] MIN_SETTLE = 4'd15;
 
   logic [5:0][1:0] width_seen;
   logic [5:0]      busy_seen;
   logic [5:0]      wake_seen;
+  logic [5:0][1:0] min_ack_seen;
   logic [5:0][1:0] target_seen;
   logic [5:0]      target_valid_seen;
   logic [5:0]      from_request_seen;
@@ -49,15 +54,22 @@ module rll_coord (
   logic [5:0]      wake_eligible;
   logic [5:0][1:0] eligible_width;
   logic [5:0]      eligible_request;
+  logic [5:0]      eligible_narrowing;
   logic [5:0][1:0] min_width_next;
   logic            blocked_eligible;
   logic            quiet;
+  logic            acks_cover;
+  logic            widths_cover;
+  logic            raise_needed;
+  logic            narrowing_allowed;
+  logic [3:0]      settle_count;
 
   logic [2:0]      last_granted;
   logic            grant_found;
   logic [5:0]      grant_select;
   logic [1:0]      grant_target;
   logic            grant_request;
+  logic            grant_now;
 
   // Lane counts are kept in groups of four lanes.
   function automatic logic [4:0] quads_of(input logic [1:0] code);
@@ -99,6 +111,7 @@ module rll_coord (
       width_seen[k] <= link_width[k];
       busy_seen[k] <= link_busy[k];
       wake_seen[k] <= link_wake_req[k];
+      min_ack_seen[k] <= link_min_ack[k];
       from_request_seen[k] <= request_pending[k];
       if (request_pending[k]) begin
         target_seen[k] <= request_width[k];
@@ -134,13 +147,22 @@ module rll_coord (
   always_ff @(posedge clk) begin
     logic [7:0] kept_lanes;
     logic [7:0] needed_lanes;
+    acks_cover <= 1'b1;
+    widths_cover <= 1'b1;
     for (int k = 0; k < 6; k++) begin
+      if (min_ack_seen[k] < min_width[k]) begin
+        acks_cover <= 1'b0;
+      end
+      if (width_seen[k] < min_width[k]) begin
+        widths_cover <= 1'b0;
+      end
       kept_lanes = {1'b0, lane_quads + quads_of(target_seen[k]), 2'b00};
       needed_lanes = {1'b0, lane_floor} + {1'b0, quads_of(width_seen[k]), 2'b00};
       wake_eligible[k] <= wake_seen[k] & ~busy_seen[k];
       eligible[k] <= target_valid_seen[k] & ~busy_seen[k] & (target_seen[k] >= min_width[k]) & ((target_seen[k] >= width_seen[k]) | (kept_lanes >= needed_lanes));
       eligible_width[k] <= target_seen[k];
       eligible_request[k] <= from_request_seen[k];
+      eligible_narrowing[k] <= target_seen[k] < width_seen[k];
       if ({lower_quads_view[k], 2'b00} < lane_floor) begin
         min_width_next[k] <= width_seen[k];
       end else begin
@@ -150,6 +172,11 @@ module rll_coord (
   end
 
   // Stage 3: arbitration
+  // A narrowing counts on every other link keeping to its minimum, so it waits
+  // while a raise is pending and until each link's pm_min_ack and width cover
+  // the minimum given to it.
+  assign narrowing_allowed = settle_count == '0 && !raise_needed && acks_cover && widths_cover;
+
   always_comb begin
     grant_found = 1'b0;
     grant_select = '0;
@@ -167,7 +194,8 @@ module rll_coord (
     // targets, round-robin from the link after the last grant
     for (int pass = 0; pass < 2; pass++) begin
       for (int k = 0; k < 6; k++) begin
-        if (!grant_found && eligible[k] && ((pass == 0) == (3'(k) > last_granted))) begin
+        if (!grant_found && eligible[k] && (narrowing_allowed || !eligible_narrowing[k])
+            && ((pass == 0) == (3'(k) > last_granted))) begin
           grant_found = 1'b1;
           grant_select[k] = 1'b1;
           grant_target = eligible_width[k];
@@ -177,6 +205,8 @@ module rll_coord (
     end
   end
 
+  assign grant_now = grant_found & ~blocked_eligible & ~grant_outstanding;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       grant_tgl <= '0;
@@ -185,7 +215,7 @@ module rll_coord (
       request_granted <= '0;
     end else begin
       request_granted <= '0;
-      if (grant_found && !blocked_eligible && !grant_outstanding) begin
+      if (grant_now) begin
         for (int k = 0; k < 6; k++) begin
           if (grant_select[k]) begin
             grant_tgl[k] <= ~grant_tgl[k];
@@ -199,11 +229,38 @@ module rll_coord (
   end
 
   // minimum widths, held while a grant is outstanding or a link is busy
+  // A link may have agreed to a far-end request under its old minimum, so a
+  // raised minimum counts only once the link's pm_min_ack shows it. Raises go
+  // out first, on their own, and lowering waits until every acknowledgement
+  // covers its minimum. After each change the acknowledgements are ignored for
+  // MIN_SETTLE clocks, the round trip through the stages and the partition.
+  always_comb begin
+    raise_needed = 1'b0;
+    for (int k = 0; k < 6; k++) begin
+      if (min_width_next[k] > min_width[k]) begin
+        raise_needed = 1'b1;
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       min_width <= '0;
-    end else if (quiet && !grant_outstanding) begin
-      min_width <= min_width_next;
+      settle_count <= '0;
+    end else if (settle_count != '0) begin
+      settle_count <= settle_count - 4'd1;
+    end else if (quiet && !grant_outstanding && !grant_now) begin
+      if (raise_needed) begin
+        for (int k = 0; k < 6; k++) begin
+          if (min_width_next[k] > min_width[k]) begin
+            min_width[k] <= min_width_next[k];
+          end
+        end
+        settle_count <= MIN_SETTLE;
+      end else if (acks_cover && min_width_next != min_width) begin
+        min_width <= min_width_next;
+        settle_count <= MIN_SETTLE;
+      end
     end
   end
 

@@ -300,6 +300,7 @@ module rll_top (
     .link_width        (link_width),
     .link_busy         (link_busy),
     .link_wake_req     (link_wake_req),
+    .link_min_ack      (link_min_ack),
     .done_tgl          (done_tgl),
     .request_width     (request_width),
     .request_pending   (request_pending),
