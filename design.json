@@ -73,7 +73,8 @@
       "+test=random +seed=1",
       "+test=errors",
       "+test=widths",
-      "+test=credits"
+      "+test=credits",
+      "+test=review"
     ]
   },
   "spec": "doc/plan.rst",

@@ -15,6 +15,7 @@ module rll_top_tb;
   localparam int RECOVERY_CYCLES = 8;
   localparam int TIMEOUT_REPLAY_LIMIT = 16;
   localparam int RATE_BACKLOG_LIMIT = 8;
+  localparam int KEPT_REGISTERS = 15;
 
   // register map
   localparam logic [11:0] ADDR_ID = 12'h000;
@@ -27,6 +28,7 @@ module rll_top_tb;
   localparam logic [11:0] ADDR_NAK_REPEAT = 12'h054;
   localparam logic [11:0] ADDR_DRAIN_TIMEOUT = 12'h058;
   localparam logic [11:0] ADDR_WIDTH_REPEAT = 12'h05C;
+  localparam logic [11:0] ADDR_WIDTH_RETRIES = 12'h060;
   localparam logic [11:0] ADDR_LINK_STATUS = 12'h080;
   localparam logic [11:0] ADDR_WIDTH_REQ = 12'h0A0;
   localparam logic [11:0] ADDR_SOCKET_STATUS = 12'h0C0;
@@ -66,6 +68,7 @@ module rll_top_tb;
   real link_period_ns;
   real fab_period_ns;
   real fab_phase_ns;
+  real link_edge_ns;
   real watchdog_ns;
   logic verbose;
   logic ahb_trace;
@@ -76,6 +79,7 @@ module rll_top_tb;
   logic fab_clk;
   logic link_rst_n;
   logic fab_rst_n;
+  logic [5:0] link_leader;
 
   // link ports
   logic         phy_tx_valid   [LINKS];
@@ -108,6 +112,7 @@ module rll_top_tb;
     .fab_clk           (fab_clk),
     .link_rst_n        (link_rst_n),
     .fab_rst_n         (fab_rst_n),
+    .link_leader       (link_leader),
     .phy0_tx_valid     (phy_tx_valid[0]),
     .phy0_tx_data      (phy_tx_data[0]),
     .phy0_tx_lane_en   (phy_tx_lane_en[0]),
@@ -280,6 +285,7 @@ module rll_top_tb;
   int           acknowledges_sent [LINKS];
   int           refusals_sent   [LINKS];
   int           last_lane_change;
+  int           lane_change_at  [LINKS];
   int           quiet_cycles;
 
   // receive models
@@ -302,11 +308,11 @@ module rll_top_tb;
   int           credits_taken   [LINKS];
   int           credits_returned [LINKS];
   logic [1:0]   request_seen    [LINKS];
-  logic         request_tag_seen [LINKS];
+  logic [1:0]   request_tag_seen [LINKS];
   logic         request_valid   [LINKS];
-  logic         request_tag_sent [LINKS];
+  logic [1:0]   request_tag_sent [LINKS];
   logic         answer_valid    [LINKS];
-  logic         answer_tag      [LINKS];
+  logic [1:0]   answer_tag      [LINKS];
   logic [2:0]   answer_message  [LINKS];
   logic [1:0]   answer_width    [LINKS];
   int           last_lcf_cycle  [LINKS];
@@ -330,6 +336,17 @@ module rll_top_tb;
   int corrupt_answer_count  [LINKS];
   int corrupt_percent       [LINKS];
   int corrupted             [LINKS];
+
+  // silent far end, indexed by the silent link for the channel and by its far end otherwise
+  logic        channel_silent     [LINKS];
+  logic [15:0] silent_lane_en     [LINKS];
+  logic        silence_on_request [LINKS];
+  logic        give_up_expected   [LINKS];
+  logic        far_reset_expected [LINKS];
+  int          give_ups           [LINKS];
+  int          first_request_at   [LINKS];
+  int          give_up_at         [LINKS];
+  logic        pair_exempt        [LINKS / 2];
 
   // latency probes
   logic latency_probe;
@@ -390,6 +407,10 @@ module rll_top_tb;
   logic [31:0] counter_value [LINKS][COUNTERS];
   int lcf_tally_before [LINKS];
   int lcf_tally_after  [LINKS];
+  logic [11:0] kept_address [KEPT_REGISTERS];
+  logic [31:0] kept_value   [KEPT_REGISTERS];
+  logic [31:0] kept_toggle  [KEPT_REGISTERS];
+  int          cut_writes_taken;
 
   // figures
   real throughput_worst;
@@ -491,7 +512,7 @@ module rll_top_tb;
     if (address[1:0] != 2'b00) begin
       return 1'b0;
     end
-    if (address >= 12'h040 && address <= 12'h05C) begin
+    if (address >= 12'h040 && address <= 12'h060) begin
       return 1'b1;
     end
     if (address >= 12'h080 && address <= 12'h094) begin
@@ -525,59 +546,68 @@ module rll_top_tb;
   // ---------------------------------------------------------------------------
   // link models
 
-  // State of every model as a link leaves rst_n
+  // Protocol state of one link's models as the link initialises
+  task automatic reset_link_model(input int k);
+    tx_seq_next[k] = 8'd0;
+    tx_next_new[k] = 8'd0;
+    tx_any_data[k] = 1'b0;
+    tx_last_seq[k] = 8'd0;
+    tx_last_ack[k] = 8'hFF;
+    rx_init[k] = 1'b1;
+    rx_expected[k] = 8'd0;
+    rx_since_answer[k] = 1'b0;
+    tx_acked[k] = 8'hFF;
+    credits_taken[k] = 0;
+    credits_returned[k] = 0;
+    for (int d = 0; d < RETURN_DELAYS; d++) begin
+      credit_pool[k][d] = 52;
+      for (int c = 0; c < CLASSES; c++) begin
+        credit_reserve[k][d][c] = 4;
+      end
+    end
+    for (int slot = 0; slot < 16; slot++) begin
+      for (int c = 0; c < CLASSES; c++) begin
+        returns_at[k][slot][c] = 0;
+      end
+    end
+    width_hold[k] = 1'b0;
+    replay_hold[k] = 1'b0;
+    request_valid[k] = 1'b0;
+    request_tag_sent[k] = 2'd0;
+    answer_valid[k] = 1'b0;
+    last_lcf_cycle[k] = cycle;
+    refresh_since[k] = cycle;
+    repeat_written[k] = 1'b0;
+    plain_allowance[k] = 0;
+    bad_flit_cycle[k] = -1000;
+    nak_seen[k] = 1'b0;
+    last_delivered_class[k] = -1;
+    for (int c = 0; c < CLASSES; c++) begin
+      credit_seen[k][c] = 8'd0;
+      credit_reported[k][c] = 8'd0;
+      delivered[k][c] = 0;
+      rx_accepted[k][c] = 0;
+    end
+    credit_wait_since[k] = -1;
+    ack_wait_since[k] = -1;
+    return_wait_since[k] = -1;
+  endtask
+
+  // State of every model as the links leave rst_n
   task automatic reset_link_models();
     for (int k = 0; k < link_count; k++) begin
-      tx_seq_next[k] = 8'd0;
-      tx_next_new[k] = 8'd0;
-      tx_any_data[k] = 1'b0;
-      tx_last_seq[k] = 8'd0;
-      tx_last_ack[k] = 8'hFF;
+      reset_link_model(k);
       tx_beats[k] = 0;
       rx_beats[k] = 0;
-      rx_init[k] = 1'b1;
-      rx_expected[k] = 8'd0;
-      rx_since_answer[k] = 1'b0;
-      tx_acked[k] = 8'hFF;
-      credits_taken[k] = 0;
-      credits_returned[k] = 0;
-      for (int d = 0; d < RETURN_DELAYS; d++) begin
-        credit_pool[k][d] = 52;
-        for (int c = 0; c < CLASSES; c++) begin
-          credit_reserve[k][d][c] = 4;
-        end
-      end
-      for (int slot = 0; slot < 16; slot++) begin
-        for (int c = 0; c < CLASSES; c++) begin
-          returns_at[k][slot][c] = 0;
-        end
-      end
-      width_hold[k] = 1'b0;
-      replay_hold[k] = 1'b0;
-      request_valid[k] = 1'b0;
-      request_tag_sent[k] = 1'b0;
-      answer_valid[k] = 1'b0;
-      last_lcf_cycle[k] = cycle;
-      refresh_since[k] = cycle;
-      repeat_written[k] = 1'b0;
-      plain_allowance[k] = 0;
-      bad_flit_cycle[k] = -1000;
-      nak_seen[k] = 1'b0;
       takes[k] = 0;
       deliveries[k] = 0;
-      last_delivered_class[k] = -1;
-      for (int c = 0; c < CLASSES; c++) begin
-        credit_seen[k][c] = 8'd0;
-        credit_reported[k][c] = 8'd0;
-        delivered[k][c] = 0;
-        rx_accepted[k][c] = 0;
-      end
       for (int i = 0; i < counter_count; i++) begin
         tally[k][i] = 0;
       end
-      credit_wait_since[k] = -1;
-      ack_wait_since[k] = -1;
-      return_wait_since[k] = -1;
+      channel_silent[k] = 1'b0;
+      silence_on_request[k] = 1'b0;
+      give_up_expected[k] = 1'b0;
+      far_reset_expected[k] = 1'b0;
     end
     for (int p = 0; p < LINKS / 2; p++) begin
       pair_mismatch[p] = 1'b0;
@@ -636,6 +666,31 @@ module rll_top_tb;
     if (cycle - reset_cycle == RESET_GRACE) begin
       clear_expectations();
     end
+  endtask
+
+  // A link sends an init request while running only when it gives up an unanswered width request
+  task automatic take_give_up(input int k, input int first);
+    if (!give_up_expected[k]) begin
+      fail($sformatf("link %0d started an initialisation while running", k));
+    end
+    give_up_expected[k] = 1'b0;
+    give_ups[k]++;
+    give_up_at[k] = first;
+    reset_link_model(k);
+    far_reset_expected[k ^ 1] = 1'b1;
+    note($sformatf("link %0d gave up its width request and initialises", k));
+  endtask
+
+  // The far end of a link that gave up answers its init request as a reset of that end, and
+  // counts it once, at the first answer after running
+  task automatic take_far_reset(input int k, input logic running);
+    if (running) begin
+      tally[k][COUNT_LINK_INIT]++;
+    end
+    reset_link_model(k);
+    rx_init[k] = 1'b0;
+    plain_allowance[k] = 2;
+    note($sformatf("link %0d answered the init request of link %0d", k, k ^ 1));
   endtask
 
   // Returns captured at an edge become usable a few edges later, each delay in its own model.
@@ -849,7 +904,7 @@ module rll_top_tb;
     logic [1:0] init;
     logic [1:0] width_value;
     logic [2:0] width_message;
-    logic       tag;
+    logic [1:0] tag;
     logic [7:0] count;
     logic [7:0] lag;
     logic       reports;
@@ -857,12 +912,12 @@ module rll_top_tb;
     int lanes_now [LINKS];
     int agreed;
     tally[k][COUNT_TX_LCF]++;
-    note($sformatf("link %0d sends LCF seq %0d ack %0d fields %h", k, flit[231:224], flit[239:232], flit[40:0]));
-    if (flit[221:41] != '0) begin
-      fail($sformatf("link %0d sent an LCF with reserved bits %h", k, flit[221:41]));
+    note($sformatf("link %0d sends LCF seq %0d ack %0d fields %h", k, flit[231:224], flit[239:232], flit[41:0]));
+    if (flit[221:42] != '0) begin
+      fail($sformatf("link %0d sent an LCF with reserved bits %h", k, flit[221:42]));
     end
     init = flit[39:38];
-    tag = flit[40];
+    tag = flit[41:40];
     width_value = flit[37:36];
     width_message = flit[35:33];
     // All six links leave reset at the same edge, so their first LCFs leave together. The
@@ -896,7 +951,13 @@ module rll_top_tb;
         fail($sformatf("link %0d sent an init message with a NAK or width message", k));
       end
       if (init == 2'd2) begin
+        if (far_reset_expected[k]) begin
+          take_far_reset(k, rx_since_answer[k]);
+        end
         rx_since_answer[k] = 1'b0;
+      end
+      if (init == 2'd1 && !rx_init[k]) begin
+        take_give_up(k, first);
       end
       quiet_cycles = 0;
       return;
@@ -952,6 +1013,14 @@ module rll_top_tb;
         requests_sent[k]++;
         request_tag_sent[k] = tag;
         width_hold[k] = 1'b1;
+        if (silence_on_request[k ^ 1]) begin
+          silence_on_request[k ^ 1] = 1'b0;
+          silent_lane_en[k ^ 1] = channel_lane_en[k ^ 1][0];
+          channel_silent[k ^ 1] = 1'b1;
+          give_up_expected[k] = 1'b1;
+          first_request_at[k] = first;
+          note($sformatf("link %0d falls silent after the width request of link %0d", k ^ 1, k));
+        end
       end
       3'd2, 3'd3: begin
         if (width_message == 3'd2) begin
@@ -1216,6 +1285,7 @@ module rll_top_tb;
         width_hold[k] = 1'b0;
         tx_lane_en_last[k] = lane_enable;
         last_lane_change = cycle;
+        lane_change_at[k] = cycle;
         note($sformatf("link %0d lane enables %h", k, lane_enable));
       end
 
@@ -1254,10 +1324,17 @@ module rll_top_tb;
       end
     end
 
-    // channel
-    channel_valid[k][0] <= valid;
-    channel_data[k][0] <= beat;
-    channel_lane_en[k][0] <= lane_enable;
+    // channel, in which a silent end sends nothing and keeps its last lane enables
+    if (channel_silent[k]) begin
+      channel_valid[k][0] <= 1'b0;
+      channel_data[k][0] <= '0;
+      channel_lane_en[k][0] <= silent_lane_en[k];
+    end
+    else begin
+      channel_valid[k][0] <= valid;
+      channel_data[k][0] <= beat;
+      channel_lane_en[k][0] <= lane_enable;
+    end
     for (int i = 1; i < CHANNEL_DELAY; i++) begin
       channel_valid[k][i] <= channel_valid[k][i - 1];
       channel_data[k][i] <= channel_data[k][i - 1];
@@ -1284,9 +1361,10 @@ module rll_top_tb;
     if (init == 2'd2 && rx_init[k]) begin
       rx_init[k] = 1'b0;
       plain_allowance[k] = 2;
+      far_reset_expected[k ^ 1] = 1'b0;
       note($sformatf("link %0d initialised", k));
     end
-    if (init == 2'd1 && !rx_init[k] && rx_since_answer[k]) begin
+    if (init == 2'd1 && !rx_init[k] && rx_since_answer[k] && !far_reset_expected[k]) begin
       fail($sformatf("link %0d received an init request while running", k));
     end
     if (rx_init[k] || init != 2'd0) begin
@@ -1339,16 +1417,16 @@ module rll_top_tb;
     case (width_message)
       3'd1: begin
         request_seen[k] = width_value;
-        request_tag_seen[k] = flit[40];
+        request_tag_seen[k] = flit[41:40];
         request_valid[k] = 1'b1;
       end
       3'd2: begin
-        if (flit[40] == request_tag_sent[k] && int'(width_value) == code_of(lanes_of(tx_lane_en_last[k]))) begin
+        if (flit[41:40] == request_tag_sent[k] && int'(width_value) == code_of(lanes_of(tx_lane_en_last[k]))) begin
           width_hold[k] = 1'b0;
         end
       end
       3'd3: begin
-        if (flit[40] == request_tag_sent[k]) begin
+        if (flit[41:40] == request_tag_sent[k]) begin
           width_hold[k] = 1'b0;
         end
       end
@@ -1490,8 +1568,13 @@ module rll_top_tb;
 
     // ends of a pair differ only while one change is in progress
     changing = 0;
+    // A pair whose far end is silent may differ for as long as the silence lasts.
     for (int p = 0; p < LINKS / 2; p++) begin
-      if (lanes[2 * p] != lanes[2 * p + 1]) begin
+      if (pair_exempt[p]) begin
+        pair_mismatch[p] = lanes[2 * p] != lanes[2 * p + 1];
+        mismatch_start[p] = cycle;
+      end
+      else if (lanes[2 * p] != lanes[2 * p + 1]) begin
         changing++;
         if (!pair_mismatch[p]) begin
           pair_mismatch[p] = 1'b1;
@@ -1512,7 +1595,7 @@ module rll_top_tb;
     // a settled change keeps both ends at or above their minimum widths
     if (changing == 0) begin
       for (int p = 0; p < LINKS / 2; p++) begin
-        if (lanes[2 * p] != settled_lanes[2 * p] && min_check) begin
+        if (lanes[2 * p] != settled_lanes[2 * p] && min_check && !pair_exempt[p]) begin
           pair_minimum = max_of(minimum_code(2 * p, settled_lanes), minimum_code(2 * p + 1, settled_lanes));
           if (code_of(lanes[2 * p]) < pair_minimum) begin
             fail($sformatf("links %0d and %0d settled at width %0d below their minimum %0d",
@@ -1698,6 +1781,7 @@ module rll_top_tb;
 
   always @(posedge link_clk) begin
     cycle = cycle + 1;
+    link_edge_ns = $realtime;
     track_link_reset();
     // the lanes first, since a port may resume at the edge at which they show the resumption
     for (int k = 0; k < link_count; k++) begin
@@ -2358,6 +2442,7 @@ module rll_top_tb;
     expect_read(ADDR_NAK_REPEAT, 32'd256, '1);
     expect_read(ADDR_DRAIN_TIMEOUT, 32'd2048, '1);
     expect_read(ADDR_WIDTH_REPEAT, 32'd256, '1);
+    expect_read(ADDR_WIDTH_RETRIES, 32'd8, '1);
     for (int k = 0; k < link_count; k++) begin
       expect_read(ADDR_LINK_STATUS + 12'(4 * k), 32'h3, 32'hFFFF_FF3F);
       expect_read(ADDR_WIDTH_REQ + 12'(4 * k), 32'h3, '1);
@@ -2387,6 +2472,9 @@ module rll_top_tb;
     write_and_expect(ADDR_NAK_REPEAT, 32'd256, 32'd256);
     write_and_expect(ADDR_DRAIN_TIMEOUT, 32'd2048, 32'd2048);
     write_and_expect(ADDR_WIDTH_REPEAT, 32'd256, 32'd256);
+    write_and_expect(ADDR_WIDTH_RETRIES, 32'hFFFF_FFFF, 32'hF);
+    write_and_expect(ADDR_WIDTH_RETRIES, 32'h5, 32'h5);
+    write_and_expect(ADDR_WIDTH_RETRIES, 32'h8, 32'h8);
     for (int k = 0; k < link_count; k++) begin
       write_and_expect(ADDR_WIDTH_REQ + 12'(4 * k), 32'hFFFF_FFFB, 32'h3);
       write_and_expect(ADDR_WIDTH_REQ + 12'(4 * k), 32'h1, 32'h1);
@@ -2403,7 +2491,7 @@ module rll_top_tb;
     // unmapped addresses read 0 and ignore writes
     unmapped[0] = 12'h008;
     unmapped[1] = 12'h03C;
-    unmapped[2] = 12'h060;
+    unmapped[2] = 12'h064;
     unmapped[3] = 12'h07C;
     unmapped[4] = 12'h098;
     unmapped[5] = 12'h09C;
@@ -2425,6 +2513,7 @@ module rll_top_tb;
     expect_read(ADDR_NAK_REPEAT, 32'd256, '1);
     expect_read(ADDR_DRAIN_TIMEOUT, 32'd2048, '1);
     expect_read(ADDR_WIDTH_REPEAT, 32'd256, '1);
+    expect_read(ADDR_WIDTH_RETRIES, 32'd8, '1);
 
     // transfers for another slave and IDLE transfers change nothing
     ahb_list.delete();
@@ -2570,7 +2659,7 @@ module rll_top_tb;
     for (int k = 0; k < link_count; k++) begin
       reg_read(ADDR_LINK_STATUS + 12'(4 * k), value);
       if (int'(value[1:0]) != code_of(lanes[k]) || value[2] !== 1'b0 || int'(value[5:4]) != minimum_code(k, lanes)
-          || value[31:8] != '0) begin
+          || value[8] !== 1'b0 || int'(value[10:9]) != minimum_code(k, lanes) || value[31:11] != '0) begin
         fail($sformatf("%s: LINK_STATUS %0d reads %h for width %0d and minimum %0d", label, k, value,
                        code_of(lanes[k]), minimum_code(k, lanes)));
       end
@@ -2967,8 +3056,19 @@ module rll_top_tb;
   task automatic test_fab_reset();
     logic [31:0] value;
     logic [31:0] nak_repeat;
+    logic [31:0] written;
     logic response;
     logic done;
+    int takes_before [LINKS];
+    int deliveries_before [LINKS];
+    int point;
+    real reset_delay [5];
+    cut_writes_taken = 0;
+    reset_delay[0] = -0.5;
+    reset_delay[1] = -0.02;
+    reset_delay[2] = 0.02;
+    reset_delay[3] = 0.5;
+    reset_delay[4] = 1.02;
     start_up();
     reg_write(ADDR_NAK_REPEAT, 32'd300);
     reg_write(ADDR_DRAIN_TIMEOUT, 32'd1500);
@@ -3028,7 +3128,118 @@ module rll_top_tb;
     expect_read(ADDR_FLOOR, 32'd8, '1);
     expect_read(ADDR_ID, ID_VALUE, '1);
     link_cycles(300);
+
+    // one fabric clock into the data phase of a link-domain write
+    write_kept_registers();
+    for (int k = 0; k < link_count; k++) begin
+      takes_before[k] = takes[k];
+      deliveries_before[k] = deliveries[k];
+    end
+    point = 0;
+    for (int offset = 0; offset < 5; offset++) begin
+      for (int target = 0; target < KEPT_REGISTERS; target++) begin
+        if (kept_toggle[target] == '0) begin
+          continue;
+        end
+        written = kept_value[target] ^ kept_toggle[target];
+        fork
+          ahb_single(1'b1, kept_address[target], written, 3'd2, 1'b0, value, response, done);
+          begin
+            do begin
+              @(posedge fab_clk);
+            end while (!(ahb_hsel === 1'b1 && ahb_htrans[1] === 1'b1 && ahb_hreadyout === 1'b1));
+            @(posedge fab_clk);
+            note($sformatf("write data sampled %0.3f ns after a link clock edge", $realtime - link_edge_ns));
+            #(fab_period_ns * (1.0 + reset_delay[offset]));
+            fab_rst_n = 1'b0;
+          end
+        join
+        fab_cycles(3);
+        @(negedge fab_clk);
+        fab_rst_n = 1'b1;
+        check_kept_registers($sformatf("fabric reset %0.2f fabric clocks after the data of a write to %h",
+                                       1.0 + reset_delay[offset], kept_address[target]), target, written);
+        expect_read(ADDR_RESET_STATUS, 32'h0, '1);
+        point++;
+      end
+    end
+    for (int k = 0; k < link_count; k++) begin
+      if (takes[k] == takes_before[k] || deliveries[k] == deliveries_before[k]) begin
+        fail($sformatf("link %0d carried no traffic over the fabric resets during writes", k));
+      end
+    end
+    $display("%0d of %0d writes cut off by a fabric reset took effect", cut_writes_taken, point);
     finish_traffic("fabric reset");
+  endtask
+
+  // A distinct value in every link-domain setting shows a write that reaches a wrong register. The
+  // toggle masks give a second valid value for the registers that a test writes again.
+  task automatic write_kept_registers();
+    kept_address[0] = ADDR_CTRL;
+    kept_value[0] = 32'h2;
+    kept_toggle[0] = 32'h0;
+    kept_address[1] = ADDR_FLOOR;
+    kept_value[1] = 32'h8;
+    kept_toggle[1] = 32'h3F;
+    kept_address[2] = ADDR_PRED_WINDOW;
+    kept_value[2] = 32'h5;
+    kept_toggle[2] = 32'h7;
+    kept_address[3] = ADDR_PRED_THRESH;
+    kept_value[3] = 32'h30D0;
+    kept_toggle[3] = 32'hFFFF;
+    kept_address[4] = ADDR_REPLAY_TIMEOUT;
+    kept_value[4] = 32'd1024;
+    kept_toggle[4] = 32'h0;
+    kept_address[5] = ADDR_NAK_REPEAT;
+    kept_value[5] = 32'h12C;
+    kept_toggle[5] = 32'h3FF;
+    kept_address[6] = ADDR_DRAIN_TIMEOUT;
+    kept_value[6] = 32'h5DC;
+    kept_toggle[6] = 32'h3FF;
+    kept_address[7] = ADDR_WIDTH_REPEAT;
+    kept_value[7] = 32'd200;
+    kept_toggle[7] = 32'h0;
+    for (int k = 0; k < LINKS; k++) begin
+      kept_address[8 + k] = ADDR_WIDTH_REQ + 12'(4 * k);
+      kept_value[8 + k] = 32'((k % 3) + 1);
+      kept_toggle[8 + k] = (k == 2 || k == 5) ? 32'h3 : 32'h0;
+    end
+    kept_address[14] = ADDR_WIDTH_RETRIES;
+    kept_value[14] = 32'h6;
+    kept_toggle[14] = 32'h3;
+    ahb_list.delete();
+    for (int i = 0; i < KEPT_REGISTERS; i++) begin
+      ahb_add(1'b1, kept_address[i], kept_value[i], 3'd2);
+    end
+    ahb_execute(1'b0);
+    for (int i = 0; i < KEPT_REGISTERS; i++) begin
+      if (!ahb_list[i].done || ahb_list[i].response !== 1'b0) begin
+        fail($sformatf("write of %h to %h did not complete with OKAY", kept_value[i], kept_address[i]));
+      end
+    end
+  endtask
+
+  // A write cut off by a fabric reset may take effect, but only with its own value and register
+  task automatic check_kept_registers(input string label, input int target, input logic [31:0] written);
+    ahb_list.delete();
+    for (int i = 0; i < KEPT_REGISTERS; i++) begin
+      ahb_add(1'b0, kept_address[i], '0, 3'd2);
+    end
+    ahb_execute(1'b0);
+    for (int i = 0; i < KEPT_REGISTERS; i++) begin
+      if (!ahb_list[i].done || ahb_list[i].response !== 1'b0) begin
+        fail($sformatf("%s: read of %h did not complete with OKAY", label, kept_address[i]));
+      end
+      else if (i == target && ahb_list[i].read_data == written) begin
+        kept_value[i] = written;
+        cut_writes_taken++;
+      end
+      else if (ahb_list[i].read_data != kept_value[i]) begin
+        fail($sformatf("%s: register %h reads %h, held %h", label, kept_address[i], ahb_list[i].read_data,
+                       kept_value[i]));
+        kept_value[i] = ahb_list[i].read_data;
+      end
+    end
   endtask
 
   task automatic test_standby();
@@ -3419,6 +3630,118 @@ module rll_top_tb;
     finish_traffic("random");
   endtask
 
+  task automatic wait_give_up(input int k, input int count, input int timeout);
+    int waited;
+    waited = 0;
+    while (give_ups[k] < count) begin
+      if (waited == timeout) begin
+        fail($sformatf("link %0d did not give up its unanswered width request in %0d clocks", k, timeout));
+        break;
+      end
+      @(posedge link_clk);
+      waited++;
+    end
+  endtask
+
+  task automatic wait_lanes(input int k, input int lanes, input int timeout);
+    int waited;
+    waited = 0;
+    while (lanes_of(phy_tx_lane_en[k]) != lanes) begin
+      if (waited == timeout) begin
+        fail($sformatf("link %0d did not reach %0d lanes in %0d clocks", k, lanes, timeout));
+        break;
+      end
+      @(posedge link_clk);
+      waited++;
+    end
+  endtask
+
+  // The far end of the requester falls silent once the request is sent. The requester sends its
+  // copies, gives up one interval after the last, and initialises, while the sleeper, in standby
+  // with a flit waiting since the silence began, is woken once the grant has ended.
+  task automatic silent_far_end(input int requester, input int sleeper, input int retries);
+    int partner;
+    int requests_before;
+    int give_ups_before;
+    int give_up_edge;
+    logic [31:0] value;
+    partner = requester ^ 1;
+    reg_write(ADDR_WIDTH_RETRIES, 32'(retries));
+    request_width(sleeper, 0);
+    wait_settled(200, 4000);
+    if (lanes_of(phy_tx_lane_en[sleeper]) != 0) begin
+      fail($sformatf("link %0d did not go to standby", sleeper));
+    end
+
+    // grant, silence and the waiting flit
+    pair_exempt[requester / 2] = 1'b1;
+    requests_before = requests_sent[requester];
+    give_ups_before = give_ups[requester];
+    silence_on_request[partner] = 1'b1;
+    request_width(requester, 1);
+    while (!channel_silent[partner]) begin
+      @(posedge link_clk);
+    end
+    tx_class_mask[sleeper] = 3'b001;
+    tx_mode[sleeper] = TX_HOLD;
+
+    // give-up after the copies and one more interval
+    wait_give_up(requester, give_ups_before + 1, (retries + 3) * width_repeat + 1000);
+    if (requests_sent[requester] - requests_before != retries) begin
+      fail($sformatf("link %0d sent %0d copies of an unanswered width request with %0d retries", requester,
+                     requests_sent[requester] - requests_before, retries));
+    end
+    give_up_edge = first_request_at[requester] + retries * width_repeat;
+    if (give_up_at[requester] < give_up_edge + width_repeat || give_up_at[requester] > give_up_edge + width_repeat + 40) begin
+      fail($sformatf("link %0d sent its first init request %0d clocks after its first width request, expected %0d",
+                     requester, give_up_at[requester] - first_request_at[requester], retries * width_repeat + width_repeat));
+    end
+
+    // the coordinator is released and wakes the sleeper, not before
+    wait_lanes(sleeper, 16, 2 * width_repeat);
+    if (lane_change_at[sleeper] < give_up_edge - 8 || lane_change_at[sleeper] > give_up_edge + 80) begin
+      fail($sformatf("link %0d woke %0d clocks after the give-up of link %0d was due", sleeper,
+                     lane_change_at[sleeper] - give_up_edge, requester));
+    end
+    tx_mode[sleeper] = TX_IDLE;
+    reg_read(ADDR_LINK_STATUS + 12'(4 * requester), value);
+    if (value[8] !== 1'b1 || value[2] !== 1'b1 || value[1:0] != 2'd3) begin
+      fail($sformatf("LINK_STATUS %0d reads %h while it initialises after a give-up", requester, value));
+    end
+
+    // the far end speaks again, and the pair initialises at full width
+    channel_silent[partner] = 1'b0;
+    wait_running(4 * width_repeat + 500);
+    wait_settled(200, 4000);
+    pair_exempt[requester / 2] = 1'b0;
+    if (lanes_of(phy_tx_lane_en[requester]) != 16 || lanes_of(phy_tx_lane_en[partner]) != 16) begin
+      fail($sformatf("links %0d and %0d run %h and %h after the silence", requester, partner,
+                     phy_tx_lane_en[requester], phy_tx_lane_en[partner]));
+    end
+    for (int k = 0; k < link_count; k++) begin
+      expect_read(ADDR_LINK_STATUS + 12'(4 * k), (k == requester) ? 32'h100 : 32'h0, 32'h100);
+    end
+    reg_write(ADDR_LINK_STATUS + 12'(4 * requester), 32'h100);
+    expect_read(ADDR_LINK_STATUS + 12'(4 * requester), 32'h0, 32'h100);
+  endtask
+
+  task automatic test_review();
+    start_up();
+    set_floor(0);
+    reg_write(ADDR_WIDTH_REPEAT, 32'd128);
+
+    // silent far end, with each end of a pair as requester
+    silent_far_end(2, 4, 2);
+    request_width(4, 3);
+    wait_settled(200, 4000);
+    silent_far_end(1, 5, 3);
+    wait_settled(200, 4000);
+    check_status("after the silent far ends");
+    set_all_transmit(TX_RANDOM);
+    link_cycles(600);
+    finish_traffic("silent far end");
+  endtask
+
   // ---------------------------------------------------------------------------
   // run
 
@@ -3427,6 +3750,9 @@ module rll_top_tb;
     fab_clk = 1'b0;
     link_rst_n = 1'b0;
     fab_rst_n = 1'b0;
+
+    // the two ends of each looped pair lead opposite, and odd seeds swap the roles
+    link_leader = (seed % 2 == 0) ? 6'b010101 : 6'b101010;
     ahb_hsel = 1'b0;
     ahb_hwrite = 1'b0;
     ahb_haddr = '0;
@@ -3457,6 +3783,7 @@ module rll_top_tb;
     timeout_delay_worst = 0;
     rate_check = 1'b0;
     fab_release_edges = 0;
+    link_edge_ns = 0.0;
     for (int w = 0; w < 4; w++) begin
       backlog_worst[w] = 0;
     end
@@ -3517,6 +3844,11 @@ module rll_top_tb;
       replay_hold_start[k] = 0;
       replay_target[k] = 8'd0;
       settled_lanes[k] = 16;
+      give_ups[k] = 0;
+      first_request_at[k] = 0;
+      give_up_at[k] = 0;
+      lane_change_at[k] = 0;
+      silent_lane_en[k] = 16'hFFFF;
       for (int i = 0; i < 8; i++) begin
         ready_history[k][i] = 3'b000;
       end
@@ -3528,6 +3860,7 @@ module rll_top_tb;
     end
     for (int p = 0; p < LINKS / 2; p++) begin
       mismatch_start[p] = 0;
+      pair_exempt[p] = 1'b0;
     end
     reset_link_models();
     clear_expectations();
@@ -3545,6 +3878,7 @@ module rll_top_tb;
       "errors":     return 7;
       "widths":     return 8;
       "credits":    return 9;
+      "review":     return 10;
       default:      return -1;
     endcase
   endfunction
@@ -3601,6 +3935,7 @@ module rll_top_tb;
       "errors":     test_errors();
       "widths":     test_widths();
       "credits":    test_credits();
+      "review":     test_review();
       default:      fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
