@@ -80,6 +80,9 @@ set_output_delay {*}$link_outside -max 350 [get_ports -filter "direction == outp
 set_output_delay {*}$link_outside -min 0 [get_ports -filter "direction == output" phy*]
 
 # fabric flit ports
+# They pass through a port buffer straight to the partitions' pins, and their budget counts from
+# the top's mean register arrival like every port's. The trunk keeps the top's registers level
+# with the partitions' registers, so that the partitions' 540 ps covers the 500 ps and the stub.
 set fabric_inputs [get_ports {fab*_tx_valid fab*_tx_payload* fab*_rx_ready*}]
 set fabric_outputs [get_ports {fab*_tx_ready* fab*_rx_valid fab*_rx_payload*}]
 set_input_delay {*}$link_outside -max 500 $fabric_inputs
@@ -93,10 +96,12 @@ set_input_delay {*}$fab_outside -min 0 [get_ports -filter "direction == input" a
 set_output_delay {*}$fab_outside -max 1000 [get_ports -filter "direction == output" ahb_*]
 set_output_delay {*}$fab_outside -min 0 [get_ports -filter "direction == output" ahb_*]
 
-# Resets are asserted at any time. Each is given its own clock so that no input lacks a delay,
-# and the bound below replaces the clocked check.
-set_input_delay {*}$link_outside 0 [get_ports link_rst_n]
-set_input_delay {*}$fab_outside 0 [get_ports fab_rst_n]
+# Resets are asserted at any time, so no register launches them and their delay counts from the
+# clock edge at the pin. Counted from a register's arrival, about 1.1 ns at SS, the bound below
+# was spent before the pin. Each is given its own clock so that no input lacks a delay, and the
+# bound replaces the clocked check.
+set_input_delay -clock link_clk 0 [get_ports link_rst_n]
+set_input_delay -clock fab_clk 0 [get_ports fab_rst_n]
 # asynchronous reset inputs, bounded like the clock crossings
 set_max_delay 1000 -ignore_clock_latency -from [get_ports {link_rst_n fab_rst_n}]
 # no hold check on an asynchronous input
