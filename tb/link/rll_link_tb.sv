@@ -178,9 +178,30 @@ module rll_link_tb;
   );
 
   // checkers and drivers on the DUT side
+  // A give-up initialises the DUT again as after a reset, so the trackers on its side
+  // start again too. They do so after the strobe, when the DUT has emptied its pipeline,
+  // which the cases make quick by giving up with an empty receive buffer.
+  logic        dut_reinit;
+  int unsigned reinit_due;
+
+  initial begin
+    dut_reinit = 0;
+    reinit_due = 0;
+  end
+
+  always @(posedge clk) begin
+    if (!bench_armed || dut_in_reset) begin
+      reinit_due = 0;
+    end
+    else if (ev_width_fail) begin
+      reinit_due = now + 8;
+    end
+    dut_reinit <= reinit_due != 0 && now == reinit_due;
+  end
+
   rll_tb_rx_track u_rx_track (
     .clk            (clk),
-    .dut_reset      (!rst_n_seen),
+    .dut_reset      (!rst_n_seen || dut_reinit),
     .phy_rx_valid   (phy_rx_valid),
     .phy_rx_data    (phy_rx_data),
     .phy_rx_lane_en (phy_rx_lane_en)
@@ -192,7 +213,8 @@ module rll_link_tb;
     .phy_tx_data    (phy_tx_data),
     .phy_tx_lane_en (phy_tx_lane_en),
     .pm_busy        (pm_busy),
-    .ev_link_init   (ev_link_init)
+    .ev_link_init   (ev_link_init),
+    .reinit         (dut_reinit)
   );
 
   rll_tb_fabric u_fabric (
@@ -205,7 +227,8 @@ module rll_link_tb;
     .fab_rx_ready   (fab_rx_ready),
     .phy_tx_lane_en (phy_tx_lane_en),
     .ev_link_init   (ev_link_init),
-    .ev_dropped     (ev_dropped)
+    .ev_dropped     (ev_dropped),
+    .reinit         (dut_reinit)
   );
 
   rll_tb_coord u_coord (
@@ -217,6 +240,7 @@ module rll_link_tb;
     .pm_width       (pm_width),
     .pm_busy        (pm_busy),
     .pm_wake_req    (pm_wake_req),
+    .pm_min_ack     (pm_min_ack),
     .fab_tx_valid   (fab_tx_valid),
     .phy_tx_lane_en (phy_tx_lane_en)
   );
@@ -533,6 +557,9 @@ module rll_link_tb;
     far_cmd_valid = 0;
     far_cmd_on_dut_request = 0;
     far_repeat_now = 0;
+    far_nak_now = 0;
+    far_init_now = 0;
+    far_inject_valid = 0;
     far_reset_edge = 0;
     far_reset_quiet_until = 0;
     coord_grant_valid = 0;
@@ -547,6 +574,7 @@ module rll_link_tb;
       chan_action[i] = ACT_CORRUPT;
       chan_drop_nak_until[i] = 0;
       chan_random_per_10k[i] = 0;
+      chan_cut[i] = 0;
       sb_fresh_after[i] = 32'hFFFFFFFF;
       sb_fresh_taken[i] = 0;
     end
@@ -1762,6 +1790,194 @@ module rll_link_tb;
     end
   endtask
 
+  // Silent far end: a granted width request is never answered, because the far end is
+  // held in reset or the channels are cut. The DUT gives up after cfg_width_retries
+  // copies and one more interval, and initialises again once the far end is back.
+  task automatic case_silent_far_end(input string label, input bit from_standby, input bit hold_in_reset,
+                                     input logic [1:0] code);
+    int unsigned fails;
+    int unsigned requests;
+    int unsigned inits;
+    int unsigned first_copy;
+    int unsigned give_up;
+    int unsigned copies;
+    bit          idle_seen;
+    $display("case: silent far end, %s", label);
+    stop_traffic();
+    wait_quiet(64, 4000);
+    if (from_standby) begin
+      enter_standby({label, ", standby"});
+    end
+    fails = ev_counts[9];
+    requests = mon_width_requests;
+    inits = mon_init_requests;
+    sb_mark_lossable();
+    if (hold_in_reset) begin
+      far_reset_edge = now;
+      far_reset = 1;
+    end
+    else begin
+      chan_cut[0] = 1;
+      chan_cut[1] = 1;
+    end
+    step(20);
+    coord_expect_width = from_standby ? -1 : int'(pm_width);
+    coord_grant_width = code;
+    coord_grant_valid = 1;
+    step(1);
+    `WAIT_UNTIL(mon_width_requests != requests, 2000, {label, ": DUT sent no width request"})
+    first_copy = mon_width_request_edge;
+    `WAIT_UNTIL(ev_counts[9] != fails, (cfg_width_retries + 2) * cfg_width_repeat + 200,
+                {label, ": DUT did not give up its unanswered request"})
+    give_up = now - 1;
+    copies = mon_width_requests - requests;
+    $display("silent far end %s: gave up %0d clocks after the first of %0d copies", label, give_up - first_copy,
+             copies);
+    check(copies == cfg_width_retries, $sformatf("%s: DUT sent %0d copies of its request, cfg_width_retries %0d",
+                                                 label, copies, cfg_width_retries));
+    check(give_up + 8 >= first_copy + cfg_width_retries * cfg_width_repeat
+          && give_up <= first_copy + cfg_width_retries * cfg_width_repeat + 24,
+          $sformatf("%s: DUT gave up %0d clocks after its first copy, expected %0d", label, give_up - first_copy,
+                    cfg_width_retries * cfg_width_repeat));
+    wait_done(40);
+    check(coord_done_edge + 4 >= give_up && coord_done_edge <= give_up + 4,
+          $sformatf("%s: pm_done_tgl toggled at edge %0d, ev_width_fail at %0d", label, coord_done_edge, give_up));
+    width_fails_expected++;
+
+    // busy and initialising while the far end stays silent
+    idle_seen = 0;
+    repeat (3 * cfg_width_repeat) begin
+      if (!pm_busy && !idle_seen) begin
+        fail($sformatf("%s: pm_busy low after the give-up", label));
+        idle_seen = 1;
+      end
+      step(1);
+    end
+    check(mon_width == WIDTH_FULL, $sformatf("%s: DUT lanes at width %0d after the give-up", label, mon_width));
+    check(mon_init_requests >= inits + 2, $sformatf("%s: DUT sent %0d init requests after the give-up", label,
+                                                   mon_init_requests - inits));
+
+    // the far end is back
+    far_reset = 0;
+    chan_cut[0] = 0;
+    chan_cut[1] = 0;
+    while (!(ref_running && far_running)) begin
+      if (!pm_busy && !idle_seen) begin
+        fail($sformatf("%s: pm_busy low before the link initialised", label));
+        idle_seen = 1;
+      end
+      if (now > give_up + 12 * cfg_width_repeat) begin
+        fail($sformatf("%s: link did not initialise after the far end came back", label));
+        break;
+      end
+      step(1);
+    end
+    check(ev_counts[9] == fails + 1, $sformatf("%s: ev_width_fail strobed %0d times", label, ev_counts[9] - fails));
+    expect_width(WIDTH_FULL, label);
+    traffic_after_init(label);
+  endtask
+
+  // The far end asks for a width while pm_min_width moves from old_min to new_min
+  // offset clocks after the far end sends its request, which reaches the DUT about 10 clocks later. The DUT must decide with the minimum
+  // that pm_min_ack shows, and hold it until it runs at the agreed width: until its lanes
+  // change, or, for the width it already runs at, until the acknowledge is issued, up to
+  // 6 clocks before its first beat.
+  task automatic case_min_ack(input logic [1:0] requested, input logic [1:0] old_min,
+                              input logic [1:0] new_min, input int unsigned offset);
+    int unsigned requests;
+    int unsigned captures;
+    int unsigned acks;
+    int unsigned capture;
+    int unsigned held_until;
+    int unsigned sent;
+    logic [1:0]  shown [1024];
+    logic [1:0]  held;
+    logic [1:0]  width_before;
+    logic [1:0]  agreed;
+    coord_min_width = old_min;
+    step(10);
+    width_before = mon_width;
+    requests = far_requests_sent;
+    captures = ref_width_request_edge;
+    acks = far_acks_received;
+    far_request(requested);
+    `WAIT_UNTIL(far_requests_sent != requests, 1000, "minimum: far end sent no request")
+    sent = now;
+    while (ref_width_request_edge == captures || far_acks_received == acks || pm_busy
+           || mon_width != far_last_ack_width || now < sent + 60) begin
+      if (now == sent + offset) begin
+        coord_min_width = new_min;
+      end
+      if (now >= sent + 1000) begin
+        fail("minimum: far-end request not finished");
+        break;
+      end
+      shown[now % 1024] = pm_min_ack;
+      step(1);
+    end
+    capture = ref_width_request_edge;
+    agreed = far_last_ack_width;
+    held_until = agreed != width_before ? mon_width_change_edge : mon_width_answer_edge - 6;
+    held = shown[(capture + 8) % 1024];
+    $display("minimum %0d to %0d, %0d clocks after the request: pm_min_ack held %0d, acknowledged %0d", old_min,
+             new_min, offset, held, agreed);
+    for (int unsigned edge_index = capture + 8; edge_index < held_until && edge_index < now; edge_index++) begin
+      if (shown[edge_index % 1024] != held) begin
+        fail($sformatf("minimum: pm_min_ack moved from %0d to %0d at edge %0d, before the DUT ran at width %0d (request taken at %0d, lanes changed at %0d, answer at %0d)",
+                       held, shown[edge_index % 1024], edge_index, agreed, capture, mon_width_change_edge,
+                       mon_width_answer_edge));
+        break;
+      end
+    end
+    check(far_acks_received == acks + 1, "minimum: far end got no acknowledge");
+    check(held == old_min || held == new_min, $sformatf("minimum: pm_min_ack held %0d, neither %0d nor %0d", held,
+                                                        old_min, new_min));
+    check(agreed == wider(requested, held),
+          $sformatf("minimum: request %0d acknowledged with %0d while pm_min_ack showed %0d", requested, agreed,
+                    held));
+    step(10);
+    check(pm_min_ack == new_min, $sformatf("minimum: pm_min_ack %0d after the request, pm_min_width %0d",
+                                           pm_min_ack, new_min));
+    expect_width(agreed, "minimum");
+    settle_full("after a moved minimum");
+  endtask
+
+  // A late answer with an old tag never ends a new request. The far end answers the DUT's
+  // request late, and meanwhile sends answers with each of the other three tags.
+  task automatic case_old_tag_answers();
+    int unsigned requests;
+    int unsigned dones;
+    logic [1:0]  tag;
+    $display("case: answers with old tags");
+    stop_traffic();
+    wait_quiet(64, 4000);
+    far_resp_delay = 3 * cfg_width_repeat;
+    dones = coord_dones;
+    requests = mon_width_requests;
+    grant(WIDTH_HALF, WIDTH_HALF);
+    `WAIT_UNTIL(mon_width_requests != requests, 1000, "old tags: DUT sent no width request")
+    tag = mon_request_tag;
+    step(40);
+    for (int age = 1; age <= 3; age++) begin
+      far_inject_message = WIDTH_ACK;
+      far_inject_value = WIDTH_QUARTER;
+      far_inject_tag = 2'(tag - 2'(age));
+      far_inject_valid = 1;
+      step(40);
+      far_inject_message = WIDTH_REFUSE;
+      far_inject_value = WIDTH_FULL;
+      far_inject_valid = 1;
+      step(40);
+      check(coord_dones == dones && mon_width == WIDTH_FULL,
+            $sformatf("old tags: an answer with tag %0d ended the request with tag %0d", 2'(tag - 2'(age)), tag));
+    end
+    wait_done(4 * cfg_width_repeat);
+    far_resp_delay = 0;
+    check(mon_width_requests - requests >= 2, "old tags: DUT did not repeat its request");
+    expect_width(WIDTH_HALF, "after answers with old tags");
+    settle_full("after answers with old tags");
+  endtask
+
   task automatic run_review_cases();
     watchdog_limit = 150000;
     configure(600, 150, 1200, 160);
@@ -1772,6 +1988,21 @@ module rll_link_tb;
     case_lost_credit_return();
     case_reset_with_full_buffer();
     case_repeated_init_request();
+    cfg_width_retries = 3;
+    case_silent_far_end("far end in reset, grant to half", 0, 1, WIDTH_HALF);
+    case_silent_far_end("channels cut, grant to quarter", 0, 0, WIDTH_QUARTER);
+    case_silent_far_end("channels cut, wake from standby", 1, 0, WIDTH_HALF);
+    cfg_width_retries = 2;
+    case_silent_far_end("far end in reset, least retries", 0, 1, WIDTH_HALF);
+    cfg_width_retries = 8;
+    for (int offset = 0; offset <= 20; offset += 2) begin
+      case_min_ack(WIDTH_STANDBY, WIDTH_STANDBY, WIDTH_HALF, offset);
+    end
+    for (int offset = 0; offset <= 20; offset += 4) begin
+      case_min_ack(WIDTH_QUARTER, WIDTH_HALF, WIDTH_STANDBY, offset);
+    end
+    coord_min_width = WIDTH_STANDBY;
+    case_old_tag_answers();
     set_traffic(100, 100, 3'b111, 3'b111);
     step(500);
     finish_run(0);

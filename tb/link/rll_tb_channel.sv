@@ -29,6 +29,7 @@ module rll_tb_channel #(
   int           beats_held;
   int unsigned  random_state;
   logic [23:0]  last_counts;
+  logic [15:0]  held_lane_en;
 
   initial begin
     for (int i = 0; i < DELAY; i++) begin
@@ -42,6 +43,7 @@ module rll_tb_channel #(
     beats_held = 0;
     random_state = 32'h1234 + INDEX;
     last_counts = '0;
+    held_lane_en = 16'hFFFF;
     out_valid = 0;
     out_data = '0;
     out_lane_en = 16'hFFFF;
@@ -68,11 +70,21 @@ module rll_tb_channel #(
     stage_data[0] = in_data;
     stage_lane_en[0] = in_lane_en;
 
+    // A cut channel carries nothing and holds the last lane enables.
+    if (chan_cut[INDEX]) begin
+      stage_valid[0] = 0;
+      stage_data[0] = '0;
+      stage_lane_en[0] = held_lane_en;
+    end
+    else begin
+      held_lane_en = in_lane_en;
+    end
+
     // follow the flits going in
     if (beats_held > 0 && (!in_valid || in_lane_en != first_lane_en)) begin
       beats_held = 0;
     end
-    if (in_valid) begin
+    if (in_valid && !chan_cut[INDEX]) begin
       if (beats_held == 0) begin
         first_lane_en = in_lane_en;
         beats_needed = code_of(in_lane_en) > 0 ? beats_of(2'(code_of(in_lane_en))) : 0;

@@ -11,6 +11,7 @@ module rll_tb_coord (
   input  logic [1:0]  pm_width,
   input  logic        pm_busy,
   input  logic        pm_wake_req,
+  input  logic [1:0]  pm_min_ack,
   input  logic        fab_tx_valid,
   input  logic [15:0] phy_tx_lane_en
 );
@@ -29,6 +30,8 @@ module rll_tb_coord (
   bit          far_reset_busy_seen;
   int unsigned far_reset_idle_edge;
   bit          far_reset_active;
+  logic [1:0]  last_min_width;
+  int unsigned min_stable;
 
   initial begin
     pm_grant_tgl = 0;
@@ -46,6 +49,8 @@ module rll_tb_coord (
     far_reset_busy_seen = 0;
     far_reset_idle_edge = 0;
     far_reset_active = 0;
+    last_min_width = WIDTH_STANDBY;
+    min_stable = 0;
   end
 
   always @(posedge clk) begin
@@ -145,6 +150,16 @@ module rll_tb_coord (
         end
         far_reset_busy_seen = 0;
         far_reset_idle_edge = 0;
+      end
+
+      // Outside a far-end request, and once the DUT runs at the agreed width, pm_min_ack
+      // shows pm_min_width two edges after the port.
+      min_stable = pm_min_width == last_min_width ? min_stable + 1 : 0;
+      last_min_width = pm_min_width;
+      if (ref_running && !pm_busy && min_stable >= 3 && ref_width_request_edge <= mon_width_answer_edge
+          && pm_min_ack != pm_min_width) begin
+        fail($sformatf("pm_min_ack %0d with pm_min_width %0d and no far-end request in progress", pm_min_ack,
+                       pm_min_width));
       end
 
       // grants

@@ -12,7 +12,8 @@ module rll_tb_fabric (
   output logic [2:0]   fab_rx_ready,
   input  logic [15:0]  phy_tx_lane_en,
   input  logic         ev_link_init,
-  input  logic [6:0]   ev_dropped
+  input  logic [6:0]   ev_dropped,
+  input  logic         reinit
 );
 
   import rll_tb_pkg::*;
@@ -328,6 +329,12 @@ module rll_tb_fabric (
       clear_epoch();
     end
     else begin
+      // a give-up clears sequence numbers and credits as a reset does
+      if (reinit) begin
+        clear_epoch();
+        answer_wait = 0;
+      end
+
       // transmit port
       class_index = fab_tx_payload[223:222];
       if (fab_tx_valid && class_index != 2'd3 && fab_tx_ready[class_index]) begin

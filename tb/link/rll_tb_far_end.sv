@@ -741,6 +741,10 @@ module rll_tb_far_end (
           init_request_pending = 1;
         end
       end
+      if (far_inject_valid && rx_running && width_message == WIDTH_NONE) begin
+        far_inject_valid = 0;
+        send_width(far_inject_message, far_inject_value, far_inject_tag);
+      end
       if (far_cmd_valid) begin
         far_cmd_valid = 0;
         request_width(far_cmd_width);

@@ -123,6 +123,10 @@ package rll_tb_pkg;
   int unsigned far_init_requests;
   int unsigned far_init_answers;
   logic [1:0]  far_tag_mask;
+  bit          far_inject_valid;
+  logic [2:0]  far_inject_message;
+  logic [1:0]  far_inject_value;
+  logic [1:0]  far_inject_tag;
 
   // channel control, index 0 towards the far end and 1 towards the DUT
   localparam int HIT_NONE = 0;
@@ -143,6 +147,7 @@ package rll_tb_pkg;
   int unsigned chan_drop_nak_until [2];
   int unsigned chan_random_per_10k [2];
   int unsigned chan_hits [2];
+  bit          chan_cut [2];
 
   // DUT fabric control and status
   bit          fab_src_enable;
@@ -216,6 +221,9 @@ package rll_tb_pkg;
   int unsigned mon_init_answers;
   int unsigned mon_init_answer_edge;
   int unsigned mon_init_request_edge;
+  int unsigned mon_width_request_edge;
+  logic [1:0]  mon_request_tag;
+  int unsigned mon_width_answer_edge;
   int unsigned width_fails_expected;
 
   // coordinator stand-in
@@ -259,7 +267,7 @@ package rll_tb_pkg;
     mon_width = WIDTH_FULL;
     coord_grant_width = WIDTH_FULL;
     coord_min_width = WIDTH_STANDBY;
-    far_tag_mask = 2'b01;
+    far_tag_mask = 2'b11;
     for (int i = 0; i < 256; i++) begin
       take_payload[i] = '0;
       old_take_payload[i] = '0;

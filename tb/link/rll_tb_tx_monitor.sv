@@ -8,7 +8,8 @@ module rll_tb_tx_monitor (
   input  logic [255:0] phy_tx_data,
   input  logic [15:0]  phy_tx_lane_en,
   input  logic         pm_busy,
-  input  logic         ev_link_init
+  input  logic         ev_link_init,
+  input  logic         reinit
 );
 
   import rll_tb_pkg::*;
@@ -33,6 +34,7 @@ module rll_tb_tx_monitor (
   bit           in_reset;
   logic [23:0]  last_counts;
   bit           request_tag_known;
+  bit           first_request_after_reset;
   logic [1:0]   request_tag;
   int unsigned  request_grant;
   int unsigned  request_edge;
@@ -65,6 +67,7 @@ module rll_tb_tx_monitor (
     in_reset = 0;
     last_counts = 0;
     request_tag_known = 0;
+    first_request_after_reset = 1;
     request_tag = 0;
     request_grant = 0;
     request_edge = 0;
@@ -196,11 +199,17 @@ module rll_tb_tx_monitor (
       WIDTH_REQUEST: begin
         check_request_tag(lcf_width_tag(flit), shown);
         mon_width_requests++;
+        mon_width_request_edge = shown;
+        mon_request_tag = lcf_width_tag(flit);
       end
-      WIDTH_ACK: mon_width_acks++;
+      WIDTH_ACK: begin
+        mon_width_acks++;
+        mon_width_answer_edge = shown;
+      end
       WIDTH_REFUSE: begin
         mon_width_refuses++;
         mon_width_refuse_edge = shown;
+        mon_width_answer_edge = shown;
       end
       default: ;
     endcase
@@ -247,7 +256,7 @@ module rll_tb_tx_monitor (
     end
   endtask
 
-  // a new grant's request changes the tag, its repeats keep it
+  // requests are numbered 1, 2, 3, 0 from reset, and repeats keep the number
   task automatic check_request_tag(input logic [1:0] tag, input int unsigned shown);
     if (request_tag_known) begin
       if (coord_grants == request_grant && tag != request_tag) begin
@@ -256,10 +265,14 @@ module rll_tb_tx_monitor (
       if (coord_grants == request_grant) begin
         check_interval("width request", shown - request_edge, cfg_width_repeat);
       end
-      if (coord_grants != request_grant && tag == request_tag) begin
-        fail("DUT sent a new width request with the tag of the last one");
+      if (coord_grants != request_grant && tag != 2'(request_tag + 2'd1)) begin
+        fail($sformatf("DUT numbered a new width request %0d after %0d", tag, request_tag));
       end
     end
+    else if (first_request_after_reset && tag != 2'd1) begin
+      fail($sformatf("DUT numbered its first width request after reset %0d, not 1", tag));
+    end
+    first_request_after_reset = 0;
     request_tag_known = 1;
     request_tag = tag;
     request_grant = coord_grants;
@@ -433,6 +446,7 @@ module rll_tb_tx_monitor (
       end
       mon_width = WIDTH_FULL;
       request_tag_known = 0;
+      first_request_after_reset = 1;
       last_counts = 0;
       hello_due = 0;
       init_request_edge = 0;
@@ -446,6 +460,21 @@ module rll_tb_tx_monitor (
     end
     else begin
       in_reset = 0;
+
+      // a give-up starts the DUT again from its initialisation
+      if (reinit) begin
+        next_new = 0;
+        last_data_seq = 8'd255;
+        reported_ack = 8'd255;
+        for (int c = 0; c < 3; c++) begin
+          reported_count[c] = 0;
+        end
+        request_tag_known = 0;
+        last_counts = 0;
+        hello_due = 0;
+        init_request_edge = 0;
+        last_nak_sent_edge = 0;
+      end
 
       // lanes
       if (code < 0) begin
