@@ -348,6 +348,15 @@ module rll_top_tb;
   int          give_up_at         [LINKS];
   logic        pair_exempt        [LINKS / 2];
 
+  // far-end width requests made up by the bench, indexed by the channel that carries them
+  logic         forge_pending [LINKS];
+  logic [1:0]   forge_tag     [LINKS];
+  logic [255:0] forge_flit    [LINKS];
+  int           forge_lanes   [LINKS];
+  int           forge_beat    [LINKS];
+  int           forge_beats   [LINKS];
+  int           forged        [LINKS];
+
   // latency probes
   logic latency_probe;
   int   tx_latency_worst;
@@ -1228,6 +1237,38 @@ module rll_top_tb;
     return 1'b0;
   endfunction
 
+  // A standby request from link k as its idle transmitter would send it, with its send pointer,
+  // ack and credit counts
+  function automatic logic [255:0] made_up_request(input int k, input logic [1:0] tag);
+    logic [255:0] flit;
+    flit = '0;
+    flit[239:232] = tx_last_ack[k];
+    flit[231:224] = tx_next_new[k];
+    flit[223:222] = 2'd3;
+    flit[41:40] = tag;
+    flit[37:36] = 2'd0;
+    flit[35:33] = 3'd1;
+    for (int c = 0; c < CLASSES; c++) begin
+      flit[8 * c +: 8] = credit_reported[k][c];
+    end
+    flit[255:240] = crc16(flit[239:0], 240);
+    return flit;
+  endfunction
+
+  // The far end of link k asks for standby, with a tag that is neither the last one link k
+  // answered nor the next one its far end will use.
+  task automatic forge_standby_request(input int k);
+    logic [1:0] tag;
+    tag = 2'd0;
+    for (int t = 3; t >= 0; t--) begin
+      if (!(request_valid[k] && 2'(t) == request_tag_seen[k]) && 2'(t) != request_tag_sent[k ^ 1] + 2'd1) begin
+        tag = 2'(t);
+      end
+    end
+    forge_tag[k ^ 1] = tag;
+    forge_pending[k ^ 1] = 1'b1;
+  endtask
+
   task automatic monitor_phy_transmit(input int k);
     logic valid;
     logic [255:0] data;
@@ -1325,10 +1366,29 @@ module rll_top_tb;
     end
 
     // channel, in which a silent end sends nothing and keeps its last lane enables
+    if (forge_pending[k] && forge_beats[k] == 0 && valid !== 1'b1 && tx_beats[k] == 0 && lanes > 0) begin
+      forge_pending[k] = 1'b0;
+      forge_flit[k] = made_up_request(k, forge_tag[k]);
+      forge_lanes[k] = lanes;
+      forge_beats[k] = 16 / lanes;
+      forge_beat[k] = 0;
+      forged[k]++;
+    end
     if (channel_silent[k]) begin
       channel_valid[k][0] <= 1'b0;
       channel_data[k][0] <= '0;
       channel_lane_en[k][0] <= silent_lane_en[k];
+    end
+    // A made-up flit goes out in idle beats at the lane enables of the moment. A flit that the
+    // end starts in the same beats is lost, which the protocol recovers from.
+    else if (forge_beats[k] > 0) begin
+      channel_valid[k][0] <= 1'b1;
+      channel_data[k][0] <= (forge_flit[k] >> (16 * forge_lanes[k] * forge_beat[k])) & lane_mask(forge_lanes[k]);
+      channel_lane_en[k][0] <= lane_enable;
+      forge_beat[k]++;
+      if (forge_beat[k] == forge_beats[k]) begin
+        forge_beats[k] = 0;
+      end
     end
     else begin
       channel_valid[k][0] <= valid;
@@ -3725,6 +3785,59 @@ module rll_top_tb;
     expect_read(ADDR_LINK_STATUS + 12'(4 * requester), 32'h0, 32'h100);
   endtask
 
+  // Pair 0 in standby, pair 1 at half and pair 2 at full width under a floor of 24 give the
+  // minimums standby, standby, half, half, full and standby. Widening pair 0 raises the
+  // minimums of links 0 and 1 to full and lowers those of links 2 to 4 to standby. The far end
+  // of link 0 asks for standby offset clocks after link 1 reached full width, and the far ends
+  // of links 2 to 5 four clocks later. The socket keeps the floor at every clock.
+  task automatic moved_minimums(input int offset, input logic by_wake);
+    set_floor(0);
+    request_width(0, 0);
+    request_width(2, 2);
+    request_width(4, 3);
+    wait_settled(200, 6000);
+    set_floor(24);
+    wait_settled(100, 1000);
+    check_status($sformatf("minimums before the move, offset %0d", offset));
+
+    // the move, then the far-end requests
+    for (int p = 0; p < LINKS / 2; p++) begin
+      pair_exempt[p] = 1'b1;
+    end
+    if (by_wake) begin
+      send_burst(0, 1);
+    end
+    else begin
+      request_width(0, 3);
+    end
+    wait_lanes(1, 16, 3000);
+    link_cycles(offset);
+    forge_standby_request(0);
+    link_cycles(4);
+    for (int k = 2; k < link_count; k++) begin
+      forge_standby_request(k);
+    end
+    link_cycles(400);
+    note($sformatf("after the far-end requests at offset %0d the links run %0d %0d %0d %0d %0d %0d lanes", offset,
+                   lanes_of(phy_tx_lane_en[0]), lanes_of(phy_tx_lane_en[1]), lanes_of(phy_tx_lane_en[2]),
+                   lanes_of(phy_tx_lane_en[3]), lanes_of(phy_tx_lane_en[4]), lanes_of(phy_tx_lane_en[5])));
+
+    // Links in standby are woken by a flit, and the pairs agree again.
+    for (int k = 0; k < link_count; k++) begin
+      if (lanes_of(phy_tx_lane_en[k]) == 0) begin
+        send_burst(k, 1);
+      end
+    end
+    link_cycles(100);
+    wait_settled(200, 8000);
+    for (int p = 0; p < LINKS / 2; p++) begin
+      pair_exempt[p] = 1'b0;
+    end
+    for (int k = 0; k < link_count; k++) begin
+      wait_delivered(k, 2000);
+    end
+  endtask
+
   task automatic test_review();
     start_up();
     set_floor(0);
@@ -3737,6 +3850,13 @@ module rll_top_tb;
     silent_far_end(1, 5, 3);
     wait_settled(200, 4000);
     check_status("after the silent far ends");
+
+    // minimums moved between links while far ends ask for standby
+    for (int offset = 0; offset <= 18; offset++) begin
+      moved_minimums(offset, offset % 2 == 1);
+    end
+    set_floor(0);
+    set_all_widths(3, "after the moved minimums");
     set_all_transmit(TX_RANDOM);
     link_cycles(600);
     finish_traffic("silent far end");
@@ -3848,6 +3968,13 @@ module rll_top_tb;
       first_request_at[k] = 0;
       give_up_at[k] = 0;
       lane_change_at[k] = 0;
+      forge_pending[k] = 1'b0;
+      forge_tag[k] = 2'd0;
+      forge_flit[k] = '0;
+      forge_lanes[k] = 16;
+      forge_beat[k] = 0;
+      forge_beats[k] = 0;
+      forged[k] = 0;
       silent_lane_en[k] = 16'hFFFF;
       for (int i = 0; i < 8; i++) begin
         ready_history[k][i] = 3'b000;
