@@ -366,10 +366,15 @@ flow). The top's sign-off run is fed at those bumps. Drop is judged at TT
 (0.7 V), so the shares are 3.5 mV and 17.5 mV.
 
 The partition grid has M1 and M2 rails, M5 and M6 straps, and its supply pins
-on M6. Over the logic the M5 straps are 2.7 um apart and the M6 straps 5.4 um,
-and over the SRAM band the M5 straps are 2.16 um apart. At 5.4 um for M5 the
-estimated drop inside the partition reached its whole 0.5% share, and at
-2.7 um it is about 0.3% (runs/007_link_modes_grid.rst).
+on M6. Over the logic the M5 straps are 2.7 um apart and the M6 straps 5.4 um.
+At 5.4 um for M5 the estimated drop inside the partition reached its whole
+0.5% share, and at 2.7 um it is about 0.3% (runs/007_link_modes_grid.rst).
+The SRAMs draw most of the current through their M4 supply bars, so the drop
+peaks there. Over the replay SRAMs the M5 straps are 2.16 um apart. A receive
+SRAM has fewer than half as many bars, each carrying more than twice the
+current, so its straps are 1.08 um apart with a pair on its centre line. At
+the workload's 93.6 mW sign-off then reads 0.36% at the receive SRAMs and
+0.32% at the replay SRAMs (runs/016_link_ir_grid.rst).
 The top has an M8 and M9 mesh fed from the bumps, with vias through M7 to the
 partition M6 pins.
 

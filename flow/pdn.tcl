@@ -19,10 +19,10 @@ add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
 # SRAM band
-# The macros draw most of the partition's current through single M4 bars along
-# one short edge. Each macro gets M5 straps at the band pitch, so that every bar
-# has several vias, and the band gets a second set of M6 straps halfway between
-# the core ones.
+# The macros draw most of the partition's current through their M4 supply bars.
+# Each macro type gets M5 straps of its own pitch and offset, with a via on
+# every bar, and the band gets a second set of M6 straps halfway between the
+# core ones.
 if {$macro_layout eq "sram_band"} {
   set dbu [$block getDbUnitsPerMicron]
   set band_bottom 1e9
@@ -39,11 +39,13 @@ if {$macro_layout eq "sram_band"} {
   set band_straps [expr {int(floor(($band_top - $core_bottom - $band_offset) / $m6_strap_pitch)) + 1}]
   add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch $m6_strap_pitch \
     -offset $band_offset -number_of_straps $band_straps
-  define_pdn_grid -name sram -macro -cells [list $replay_macro $receive_macro] \
-    -voltage_domains CORE -halo {0 0 0 0}
-  add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch $band_strap_pitch -offset 0.3
-  add_pdn_connect -grid sram -layers {M4 M5}
-  add_pdn_connect -grid sram -layers {M5 M6}
+  foreach macro [list $replay_macro $receive_macro] {
+    lassign [dict get $sram_straps $macro] pitch offset
+    define_pdn_grid -name sram_$macro -macro -cells $macro -voltage_domains CORE -halo {0 0 0 0}
+    add_pdn_stripe -grid sram_$macro -layer M5 -width 0.12 -spacing 0.072 -pitch $pitch -offset $offset
+    add_pdn_connect -grid sram_$macro -layers {M4 M5}
+    add_pdn_connect -grid sram_$macro -layers {M5 M6}
+  }
 }
 
 # Top mesh

@@ -29,7 +29,7 @@ set pin_layer M5
 set control_width 16.0
 set pin_groups {
   north_west {fab_tx_ready fab_tx_valid fab_tx_payload}
-  north_mid  {link_clk rst_n test_mode scan_en scan_in scan_out pm_grant_tgl pm_grant_width pm_min_width pm_done_tgl pm_width pm_busy pm_wake_req ev_* cfg_*}
+  north_mid  {link_clk rst_n test_mode scan_en scan_in scan_out pm_grant_tgl pm_grant_width pm_min_width pm_min_ack pm_done_tgl pm_width pm_busy pm_wake_req ev_* cfg_*}
   north_east {fab_rx_valid fab_rx_payload fab_rx_ready}
   south_west {phy_tx_valid phy_tx_lane_en phy_tx_data}
   south_east {phy_rx_valid phy_rx_lane_en phy_rx_data}
@@ -43,7 +43,13 @@ set grid_top_layer M6
 set m5_strap_pitch 2.7
 set m5_strap_offset 0.3
 set m6_strap_pitch 5.4
-set band_strap_pitch 2.16
+
+# M5 straps over the SRAMs, pitch and offset from the macro's edge
+# A receive SRAM has 18 supply bars of each net against a replay SRAM's 42, so
+# each bar carries over twice the current. Its straps are therefore twice as
+# dense, and a VDD and VSS pair lies on its centre line, which took sign-off's
+# drop there from 0.61% to 0.36% (runs/016_link_ir_grid.rst).
+set sram_straps [dict create $replay_macro {2.16 0.3} $receive_macro {1.08 0.844}]
 
 # Scan
 set scan_first_chain 0
