@@ -176,7 +176,11 @@ follows it.
      - After ``cfg_width_retries`` copies and one more repeat interval the end
        gives up (``ev_width_fail``), ends the grant and initialises the link
        again as after a reset.
-     - partition ``test=review_cases``: not yet run, it waits for the RTL
+     - partition ``test=review_cases``: passes on c8c33c6. With the far end held
+       in reset or both channels cut, from full width and from standby, the
+       partition gave up 487 clocks after the first of 3 copies (324 after the
+       first of 2) at a repeat interval of 160, toggled ``pm_done_tgl``, stayed
+       busy and initialised again at full width once the far end was back.
    * - R19
      - A fabric reset cuts off a register write in the middle of its crossing.
      - medium
@@ -192,5 +196,9 @@ follows it.
      - ``pm_min_ack`` shows the minimum that far-end requests are decided with.
        It is held from a far-end request until the end runs at the agreed
        width.
-     - partition ``test=review_cases``: not yet run, it waits for the RTL; top
-       part in the top bench
+     - partition ``test=review_cases``: passes on c8c33c6. ``pm_min_width``
+       moved 0 to 20 clocks after the far end sent its request, which reaches
+       the partition about 10 clocks later. Every acknowledge used the minimum
+       that ``pm_min_ack`` held until the partition ran at the agreed width.
+       Every partition run checks that ``pm_min_ack`` follows ``pm_min_width``
+       otherwise. Top part in the top bench.
