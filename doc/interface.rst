@@ -690,7 +690,8 @@ Simultaneous events on one resource
    * - a grant during a replay
      - the drain waits until the replay is acknowledged
    * - width requests from both ends
-     - both settle on the wider width
+     - the leader's request goes ahead, and the follower ends its grant and
+       answers it
    * - a grant and a far-end request
      - the end answers the far end and gives up its grant
    * - a far-end init request and a grant

@@ -108,10 +108,6 @@ module rll_psc
   logic                  far_hold;
   logic                  far_hold_next;
   logic                  far_taken;
-  logic [2:0]            far_answer;
-  logic [2:0]            far_answer_next;
-  logic [1:0]            far_width;
-  logic [1:0]            far_width_next;
   logic                  switch_pending;
   logic                  switch_pending_next;
   logic                  switch_armed;
@@ -215,8 +211,6 @@ module rll_psc
     far_hold_next = far_hold;
     far_taken = 1'b0;
     far_tag_next = far_tag;
-    far_answer_next = far_answer;
-    far_width_next = far_width;
     switch_pending_next = switch_pending;
     switch_armed_next = switch_armed;
     switch_width_next = switch_width;
@@ -315,40 +309,30 @@ module rll_psc
         end
 
         else if (width_valid && (width_message == WIDTH_MSG_REQUEST)) begin
-          if (far_known && (far_tag == width_tag) && (state != RESPOND)) begin
-            // repeated request: the same answer again
+          if (width_leader && (state == REQUEST)) begin
+            // Crossed requests: the leader's own request goes ahead. Every copy of the
+            // follower's request arrives before the follower's answer, so none is lost.
+          end
+          else if (far_known && (far_tag == width_tag) && (state != RESPOND)) begin
+            // A repeated request gets an acknowledge of the width we hold and changes nothing.
+            // A new request whose tag matches by chance gets the same, so both ends agree.
             if (!standby_bound) begin
               message_pending_next = 1'b1;
-              message_next = far_answer;
-              message_value_next = far_width;
+              message_next = WIDTH_MSG_ACK;
+              message_value_next = own_width;
               message_tag_next = width_tag;
             end
           end
-          else if (state == REQUEST) begin
-            // both ends asked: acknowledge the wider request and switch to it
-            state_next = RUN;
-            goal_next = wider(width_value, goal);
-            message_pending_next = 1'b1;
-            message_next = WIDTH_MSG_ACK;
-            message_value_next = goal_next;
-            message_tag_next = width_tag;
-            far_known_next = 1'b1;
-            far_tag_next = width_tag;
-            far_answer_next = WIDTH_MSG_ACK;
-            far_width_next = goal_next;
-            if (tx_width == WIDTH_STANDBY) begin
-              target_next = goal_next;
-            end
-            else if (goal_next != target_width) begin
-              switch_pending_next = 1'b1;
-              switch_armed_next = 1'b0;
-              switch_width_next = goal_next;
-            end
-          end
           else if (state != RESPOND) begin
-            // a responder gives up its own grant
+            // A responder gives up its own grant. A follower's own request ends here, so its
+            // grant ends at the width it holds and an unsent copy of the request is dropped.
             grant_active_next = grant_active || grant_pending_next;
             grant_pending_next = 1'b0;
+            if (state == REQUEST) begin
+              grant_active_next = 1'b0;
+              done_next = !pm_done_tgl;
+              message_pending_next = 1'b0;
+            end
             far_taken = 1'b1;
             far_hold_next = 1'b1;
             if (agreed == own_width) begin
@@ -359,8 +343,6 @@ module rll_psc
               message_tag_next = width_tag;
               far_known_next = 1'b1;
               far_tag_next = width_tag;
-              far_answer_next = WIDTH_MSG_ACK;
-              far_width_next = agreed;
             end
             else begin
               state_next = RESPOND;
@@ -375,18 +357,18 @@ module rll_psc
         else if (state == REQUEST && width_valid && (width_tag == request_tag)
                  && ((width_message == WIDTH_MSG_ACK) || (width_message == WIDTH_MSG_REFUSE))) begin
           state_next = RUN;
-          message_pending_next = message_pending_next && (width_out_message != WIDTH_MSG_REQUEST);
+          message_pending_next = 1'b0;
           if (width_message == WIDTH_MSG_ACK) begin
             target_next = width_value;
           end
         end
 
-        else if (state == REQUEST && lanes_changed && (rx_width != target_width) && (rx_width >= goal)) begin
-          // New far-end lane enables count as an acknowledge of that width. A narrower
-          // change than the request is the far end's own request or an older switch.
+        else if (state == REQUEST && lanes_changed && (rx_width == WIDTH_STANDBY) && (goal == WIDTH_STANDBY)) begin
+          // A far end in standby cannot send its acknowledge, so its lane enables of 0
+          // answer a request for standby. Every other lane change answers nothing.
           state_next = RUN;
-          message_pending_next = message_pending_next && (width_out_message != WIDTH_MSG_REQUEST);
-          target_next = rx_width;
+          message_pending_next = 1'b0;
+          target_next = WIDTH_STANDBY;
         end
 
         else begin
@@ -439,14 +421,10 @@ module rll_psc
                 if (!drained || ((goal == WIDTH_STANDBY) && !rx_empty)) begin
                   message_next = WIDTH_MSG_REFUSE;
                   message_value_next = tx_width;
-                  far_answer_next = WIDTH_MSG_REFUSE;
-                  far_width_next = tx_width;
                 end
                 else begin
                   message_next = WIDTH_MSG_ACK;
                   message_value_next = goal;
-                  far_answer_next = WIDTH_MSG_ACK;
-                  far_width_next = goal;
                   if (tx_width == WIDTH_STANDBY) begin
                     target_next = goal;
                   end
@@ -570,8 +548,6 @@ module rll_psc
     grant_goal <= grant_goal_next;
     goal <= goal_next;
     far_tag <= far_tag_next;
-    far_answer <= far_answer_next;
-    far_width <= far_width_next;
     switch_width <= switch_width_next;
     width_out_message <= message_next;
     width_out_value <= message_value_next;
