@@ -331,11 +331,22 @@ class 3 is never taken: ready has no bit for it, and the link ignores it.
   standby,
 - from the decode of a NAK or a replay timeout until the replay has caught up
   with the newest sequence number,
-- when class *c* has no credit, counting a flit taken at the previous edge.
+- when class *c* would have no credit left for a flit taken at the next edge.
 
 Otherwise it is high, except that the transmitter may also hold it low while
 flits wait to be sent for the first time (it does so at half and quarter width,
 so that the fabric sees the lane rate).
+
+The bit shown at edge *e* counts every flit taken up to edge *e*-1. The link
+learns of a flit taken at edge *e* only a clock later, so the bits shown at
+edge *e*-1 stand in for it. Class *c* counts one more flit if its own bit was
+high, or if the bit of another class was high while the pool still held a
+credit for that class. A class with one credit left therefore shows ready at
+most at every other edge, and a fabric that picks its class from the bits of
+the edge before can miss that credit. For example, with the pool empty, no
+credit left in class 0 and one reserve credit in classes 1 and 2,
+``fab_tx_ready`` shows 3'b010 and 3'b100 at alternate edges while the fabric
+offers nothing.
 
 Credits
 ~~~~~~~
