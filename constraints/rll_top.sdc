@@ -108,8 +108,10 @@ set_max_delay 1000 -ignore_clock_latency -from [get_ports {link_rst_n fab_rst_n}
 set_false_path -hold -from [get_ports {link_rst_n fab_rst_n}]
 
 # The leader strap is static and enters through a two-flop synchronizer. It is given the link
-# clock so that no input lacks a delay, and the bound below replaces the clocked check.
-set_input_delay {*}$link_outside 0 [get_ports link_leader*]
+# clock so that no input lacks a delay, and the bound below replaces the clocked check. The delay
+# counts from the clock port and not from the registers' clock arrival, since the bound ignores
+# clock latency and that arrival would be charged to the path.
+set_input_delay -clock link_clk 0 [get_ports link_leader*]
 # static input into a synchronizer, bounded like the clock crossings
 set_max_delay 1000 -ignore_clock_latency -from [get_ports link_leader*]
 # no hold check on a static input
