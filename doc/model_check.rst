@@ -27,7 +27,9 @@ The message model checks:
 - ownership: a sender's free credits plus the credits held by its flits (in
   its replay buffer and not yet accepted, in the far receive buffer, or
   delivered but not yet reported) always make the full buffer, and the receive
-  buffer never overflows,
+  buffer never overflows. A running end's free credits plus the flits in the
+  far receive buffer never exceed the buffer, also while the far end handles a
+  reset,
 - data: every end delivers the flits of each class in the order taken, with
   none twice and none missing, except the flits that a reset may lose. Each
   flit carries a class-order tag and the epoch of its sender, which moves on
@@ -37,7 +39,9 @@ The message model checks:
   both ends run at one width and see each other's lane enables at it,
 - deadlock: no state is stuck, and from every state both ends can reach a
   quiet link (nothing unacknowledged, buffers empty, all credits home, no NAK
-  outstanding, one width). The last is a Rumur liveness property.
+  outstanding, one width). The last is a Rumur liveness property. In the
+  ``credit`` run one class is never delivered, and its flits may stay in the
+  buffer with their credits.
 
 The pipeline model checks that every data flit starts on the lanes either as
 the next after the one before, or as the restart point of the latest NAK or
@@ -75,49 +79,69 @@ time.
      - one class, pool 1 and reserve 1, sequence numbers modulo 4, one flit
        in flight each way
      - 1,407,072
-     - 74 s
+     - 76 s
    * - ``reset``
      - the same with one reset at either end at any time
      - one class, one credit, modulo 4
      - 1,000,060
-     - 45 s
+     - 50 s
    * - ``standby``
      - grants between full width and standby at the end that sends data,
        under loss and CRC errors, with the far end refusing while its receive
        buffer holds flits
      - one credit, both minimum widths standby
      - 1,536,192
-     - 67 s
+     - 83 s
    * - ``width``
      - grants to full, half and standby at both ends, every pair of minimum
        widths (standby or half), flits lost but not corrupted, no data, end 0
        the leader
      - two flits in flight each way
      - 1,756,532
-     - 75 s
+     - 81 s
+   * - ``credit``
+     - data of two classes from one end under loss and CRC errors, class 0
+       never delivered, refresh LCFs
+     - pool 1 and reserves 1, class 0 starting with the pool in the far
+       buffer, modulo 4, one flit in flight each way
+     - 1,353,696
+     - 83 s
+   * - ``silent``
+     - grants between full width and standby at one end, data from that end
+       under loss, one reset at either end at any time and lasting as long as
+       it may, a give-up after two copies
+     - one credit, modulo 4, one flit in flight each way
+     - 1,362,132
+     - 57 s
    * - ``tx_pipeline``
      - fabric takes, NAKs, replay timeouts, acks, LCFs and width changes at
        any edge
      - sequence numbers modulo 8, 4 SRAM entries, 2 credits, staging of 2,
        1, 2 or 4 beats per flit
      - 1,560,056
-     - 97 s
+     - 96 s
 
-Times are Rumur's own, with four threads on a shared 15-core machine. Those of
-``replay``, ``reset``, ``standby`` and ``width`` are from separate runs with the
-leader rule, in which the first three kept their state counts.
+Times are Rumur's own, from ``make -f model/model.mk model`` with four threads
+on a shared 15-core machine under a load of about 15. The whole command took
+12 min 57 s, most of it in compiling the seven runs.
 
 What the models leave out
 -------------------------
 
-The message model leaves out two classes sharing the pool, quarter width,
-data in both directions at once (so acks ride only on LCFs), a reset during a
-width change, corruption in the ``width`` run, and crossed requests in the
-``standby`` run. The shared pool and the
-reserve of each class are covered by the reference model's self-test and by
-the testbench. Timers are not timed, except for the repeats above. The reset
-guard is modelled as lasting until the old flits have arrived and the far
-end's immediate answers are back.
+The message model leaves out two classes sharing the pool while both are
+delivered, quarter width, data in both directions at once (so acks ride only
+on LCFs), corruption in the ``width`` and ``silent`` runs, and crossed
+requests in the ``standby`` and ``silent`` runs. In the ``credit`` run the
+stuck class starts with the pool already in the far buffer, so it takes at
+most its reserve. The shared pool and the reserve of each class are covered by
+the reference model's self-test and by the testbench. Timers are not timed,
+except for the repeats above. The reset guard is modelled as lasting until the
+old flits have arrived and the far end's immediate answers are back, and for
+any time beyond that, which is how the ``silent`` run models a long reset.
+There an end gives up after two copies, and at most once per run. After that
+it repeats its request without limit, as a far end that comes back always
+answers in the end. The reference model only checks the width handshake
+without loss, by 300 random runs of grants and deliveries in order.
 
 The pipeline model leaves out ack values, CRC, LCF contents, the receive side
 and per-class credits. It has at most one NAK in its decode path at a time,
@@ -127,10 +151,10 @@ controller ensures.
 Counterexamples and decisions
 -----------------------------
 
-Counterexamples 1 to 5 and 10 come back when the constant named with them, at
-the top of the message model, is set to false. Counterexamples 6 to 9 and 11
-were found on the way and are fixed in the model itself. Each one is a test
-for the partition testbench.
+Counterexamples 1 to 5, 10 and 12 to 14 come back when the constant named with
+them, at the top of the message model, is set to false. Counterexamples 6 to 9
+and 11 were found on the way and are fixed in the model itself. Each one is a
+test for the partition testbench.
 
 1. Stale init answer after a reset (``RESET_GUARD``). Both ends initialise,
    and end A repeats its init request just before B's answer arrives. A runs,
@@ -276,6 +300,43 @@ for the partition testbench.
     the end has not sent yet, not just a repeat of its request. The far end
     that answered is not waiting for anything from it.
 
+12. Lost credit return with a stuck class (``COUNT_REFRESH`` in the
+    ``credit`` run). Class 0 is never delivered at B, and its flits hold the
+    pool and class 0's reserve in B's buffer, so class 1 has only its reserve.
+    A takes one flit of class 1, B delivers it and reports the return in one
+    LCF, which is lost. A has no credit for class 1 and nothing is pending at
+    either end. The run stops with a deadlock after 6,916 states. With the
+    refresh LCF the run passes, so item 3's rule also covers a class that
+    lives on its reserve. A corrupted LCF, or one flushed by a NAK, is lost in
+    the same way.
+
+13. Far reset with a full receive buffer (``FAR_RESET_WAITS``). B has
+    accepted A's flit but not delivered it when A resets. B takes A's init
+    request as a reset, clears its counts and answers at once. A starts with
+    the whole buffer as credit while B's buffer still holds the old flit, and
+    the credit invariant fails after 40,457 states. With the rule of the
+    specification, B answers only once its receive buffer is empty, and the
+    ``reset`` run passes with the new check that no end ever holds more
+    credit than the free space of the far buffer.
+
+14. Repeated init request (``INIT_REPEAT_KEEPS``). Both ends initialise and
+    A repeats its request just before B's answer arrives. If B took every
+    init request as a reset, it would clear its state again and send a second
+    answer after its drain. A takes a flit and sends it, then resets, and
+    takes that second answer, which its reset guard does not hold back, as its
+    own. A runs with next 0 while B expects 1, and the order invariant fails
+    after 134,789 states (the model's epoch range has to be widened for this
+    run). The rule stays as specified: a running end answers again without
+    clearing while it has received no flit without an init message since its
+    last answer.
+
+The ``silent`` run found no counterexample. A requester whose far end stays in
+reset gives up after its copies, drains, clears and initialises behind its
+reset guard, and both ends reach a quiet link when the far end comes back,
+also when the copies were lost to a far end that was running all along. To
+make sure that the give-up is reached, we put a failing assertion into it
+once, and the run stopped there after ten rules.
+
 The models also settled these points that the specification leaves open:
 
 - An LCF's seq field is the send pointer, the next flit to go on the wire,
@@ -344,9 +405,8 @@ Weaknesses that remain:
   message back while letting later ones pass. The case that it runs only
   covers the start of the scenario.
 - The table was made with the RTL's 1-bit width tag and before the rules of
-  items 10 and 11. The tag moves to two bits with those rules.
-- Item 8's rule, that the current width counts a pending switch, is not in the
-  RTL. Its bench case passes without it, but the model fails without it also
+  items 10 and 11. The RTL now numbers its requests with two bits and counts a
+  pending switch as the current width (item 8), which the model needs also
   under the leader rule.
 - The bench's check that the fabric port stays closed while a width request
   waits skips requests answered by a lane change in the 12 clocks before the

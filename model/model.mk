@@ -9,7 +9,7 @@ MODEL_LIMIT ?= 300
 model_set = -e 's/^  $(1): [^;]*;/  $(1): $(2);/'
 model_sets = $(foreach pair,$(1),$(call model_set,$(word 1,$(subst =, ,$(pair))),$(word 2,$(subst =, ,$(pair)))))
 
-MESSAGE_RUNS := replay reset standby width
+MESSAGE_RUNS := replay reset standby width credit silent
 
 replay_CONSTANTS := CLASSES=1 CREDITS=2 SEQ_MOD=4 DUP_RANGE=2 SENDERS=1 \
   GRANTS=false RESETS=0 CHANNEL_DEPTH=1 REVERSE_DEPTH=1
@@ -21,6 +21,12 @@ standby_CONSTANTS := CLASSES=1 CREDITS=1 POOL=0 SEQ_MOD=4 DUP_RANGE=2 SENDERS=1 
   CHANNEL_DEPTH=1 REVERSE_DEPTH=1
 width_CONSTANTS := CLASSES=1 CREDITS=1 POOL=0 SEQ_MOD=4 DUP_RANGE=2 SENDERS=0 \
   RESETS=0 QUARTER=false START_RUNNING=true COUNT_REFRESH=false CORRUPT=false
+credit_CONSTANTS := CLASSES=2 CREDITS=3 POOL=1 RESERVE=1 COUNT_MOD=3 SEQ_MOD=4 \
+  DUP_RANGE=2 SENDERS=1 GRANTS=false RESETS=0 CHANNEL_DEPTH=1 REVERSE_DEPTH=1 \
+  START_RUNNING=true STUCK=true
+silent_CONSTANTS := CLASSES=1 CREDITS=1 POOL=0 SEQ_MOD=4 DUP_RANGE=2 SENDERS=1 \
+  RESETS=1 WIDTH_RETRIES=2 GIVE_UPS=1 QUARTER=false HALF=false MIN_HALF=false \
+  START_RUNNING=true GRANT_ENDS=1 CORRUPT=false CHANNEL_DEPTH=1 REVERSE_DEPTH=1
 
 MODEL_LOGS := $(foreach run,$(MESSAGE_RUNS),$(MODEL_OUT)/messages_$(run).log) \
   $(MODEL_OUT)/tx_pipeline.log

@@ -2,6 +2,7 @@
 """Transaction-level reference model of a Rheine-LL link end."""
 
 import argparse
+import random
 import sys
 
 SEQ_MOD = 256
@@ -22,9 +23,9 @@ LANES = {FULL: 16, HALF: 8, QUARTER: 4, STANDBY: 0}
 INIT_NONE, INIT_REQUEST, INIT_ANSWER = 0, 1, 2
 WIDTH_NONE, WIDTH_REQUEST, WIDTH_ACK, WIDTH_REFUSE = 0, 1, 2, 3
 
-# Proposed place of the 2-bit width request number among the reserved bits
 WIDTH_TAG_LOW = 40
 WIDTH_TAG_MOD = 4
+WIDTH_RETRIES = 8
 
 
 # CRC-16/IBM-3740
@@ -155,12 +156,173 @@ class Credits:
 
 # width rules
 
-def responder_width(requested, min_width):
-    return max(requested, min_width)
+def responder_width(requested, min_ack):
+    return max(requested, min_ack)
 
 
-def collision_width(own_request, far_request):
-    return max(own_request, far_request)
+def crossed_request(leader, tag, answered_tag):
+    """What an end does with a far-end request while its own is outstanding."""
+    if leader:
+        return "ignore"
+    if tag == answered_tag:
+        return "repeat"
+    return "respond"
+
+
+def lane_change_answers(requested, lanes):
+    return requested == STANDBY and lanes == STANDBY
+
+
+class WidthEnd:
+    """Width handshake of one end, one message at a time. Queued messages
+    stay in out until the caller puts them on the channel."""
+
+    def __init__(self, leader, min_width=STANDBY, width=FULL, retries=WIDTH_RETRIES):
+        self.leader = leader
+        self.min_width = min_width
+        self.min_ack = min_width
+        self.width = width
+        self.retries = retries
+        self.state = "run"
+        self.goal = None
+        self.agreed = None
+        self.tag = 0
+        self.answered_tag = None
+        self.copies = 0
+        self.out = []
+        self.wire_width = width
+        self.done = []
+        self.failed = 0
+
+    def send(self, channel):
+        """Put queued messages on the channel. In standby only a lane change
+        goes out."""
+        while self.out:
+            message = self.out[0]
+            if message[0] == "lanes":
+                self.wire_width = message[1]
+            elif self.wire_width == STANDBY:
+                break
+            channel.append(self.out.pop(0))
+
+    def set_min_width(self, width):
+        self.min_width = width
+        if self.state != "responding":
+            self.min_ack = width
+
+    def switch(self, width):
+        if width != self.width:
+            self.width = width
+            self.out.append(("lanes", width, None))
+
+    def end_grant(self):
+        self.state = "run"
+        self.goal = None
+        self.done.append(self.width)
+
+    def grant(self, width):
+        if width == self.width:
+            self.done.append(width)
+            return
+        self.state = "requesting"
+        self.goal = width
+        self.tag = (self.tag + 1) % WIDTH_TAG_MOD
+        self.copies = 0
+        if self.width == STANDBY:
+            self.switch(width)
+        self.send_request()
+
+    def send_request(self):
+        self.copies += 1
+        self.out.append(("request", self.goal, self.tag))
+
+    def repeat_interval(self):
+        """One cfg_width_repeat interval has passed without an answer."""
+        if self.state != "requesting":
+            return
+        if self.copies < self.retries:
+            self.send_request()
+        else:
+            self.give_up()
+
+    def give_up(self):
+        self.failed += 1
+        self.out = [m for m in self.out if m[0] == "lanes"]
+        self.end_grant()
+        self.state = "init"
+        self.tag = 0
+        self.answered_tag = None
+        self.switch(FULL)
+
+    def far_init(self):
+        """An init request from the far end, taken as a reset of it."""
+        if self.state in ("requesting", "responding"):
+            self.end_grant()
+        self.out = [m for m in self.out if m[0] == "lanes"]
+        self.state = "run"
+        self.answered_tag = None
+        self.switch(FULL)
+
+    def initialised(self):
+        self.state = "run"
+
+    def receive(self, message):
+        kind, width, tag = message
+        if self.state == "init":
+            return
+        if kind == "lanes":
+            if self.state == "requesting" and lane_change_answers(self.goal, width):
+                self.take_answer("ack", width)
+        elif kind == "request":
+            self.take_request(width, tag)
+        elif self.state == "requesting" and tag == self.tag:
+            self.take_answer(kind, width)
+
+    def take_request(self, width, tag):
+        if self.state == "requesting":
+            action = crossed_request(self.leader, tag, self.answered_tag)
+            if action == "ignore":
+                return
+            if action == "repeat":
+                self.out.append(("ack", self.settled_width(), tag))
+                return
+            self.out = [m for m in self.out if m[0] != "request"]
+            self.end_grant()
+        elif tag == self.answered_tag and self.state != "responding":
+            if self.settled_width() != STANDBY:
+                self.out.append(("ack", self.settled_width(), tag))
+            return
+        self.answered_tag = tag
+        self.min_ack = self.min_width
+        self.agreed = responder_width(width, self.min_ack)
+        self.state = "responding"
+
+    def settled_width(self):
+        return self.agreed if self.state == "responding" else self.width
+
+    def responder_drained(self):
+        """The responder's drain is done: acknowledge, then switch."""
+        if self.state != "responding":
+            return
+        agreed, tag = self.agreed, self.answered_tag
+        self.state = "run"
+        self.agreed = None
+        if self.width == STANDBY:
+            self.switch(agreed)
+            self.out.append(("ack", agreed, tag))
+        else:
+            self.out.append(("ack", agreed, tag))
+            self.switch(agreed)
+        self.min_ack = self.min_width
+
+    def take_answer(self, kind, width):
+        self.out = [m for m in self.out if m[0] == "lanes"]
+        if kind == "ack":
+            self.switch(width)
+        self.end_grant()
+
+    def quiet(self):
+        return self.state == "run" and not self.out
 
 
 def seq_dist(first, last):
@@ -312,6 +474,20 @@ class LinkEnd:
         else:
             self.start_nak()
 
+    def reinitialise(self):
+        """Give-up or far-end reset: drop the unacknowledged flits, clear
+        sequence numbers, credits and counts. Returns the number dropped."""
+        dropped = self.unacked()
+        self.credits = Credits()
+        self.next = self.oldest = self.send = self.expected = 0
+        self.replay = {}
+        self.sent_once = set()
+        self.nak_out = self.nak_pending = False
+        self.ack_reported = True
+        self.count = [0] * CLASSES
+        self.unreported = self.wait_slots = self.timer = 0
+        return dropped
+
     def deliver(self, cls):
         for i, (c, body) in enumerate(self.buffer):
             if c == cls:
@@ -369,6 +545,70 @@ def run_scenario(flits, lose=(), corrupt=(), slots=4000):
     return a, b, wire_ab, wire_ba
 
 
+# width scenarios
+
+def exchange(ends, channels, rounds=60):
+    """Send and deliver everything, drain responders and repeat requests until
+    both ends are quiet."""
+    for _ in range(rounds):
+        for i in (0, 1):
+            ends[i].send(channels[i])
+        for i in (0, 1):
+            while channels[i]:
+                ends[1 - i].receive(channels[i].pop(0))
+            ends[1 - i].responder_drained()
+        if all(end.quiet() for end in ends):
+            return True
+        for i in (0, 1):
+            ends[i].repeat_interval()
+    return False
+
+
+def wake_after_standby(leader):
+    """Both ends wake from standby at once, end 0 toward full and end 1
+    toward half, and each sees the other's lane change and request before it
+    hears any answer."""
+    ends = [WidthEnd(leader == 0, width=STANDBY), WidthEnd(leader == 1, width=STANDBY)]
+    channels = [[], []]
+    ends[0].grant(FULL)
+    ends[1].grant(HALF)
+    for i in (0, 1):
+        ends[i].send(channels[i])
+    for i in (0, 1):
+        while channels[i]:
+            ends[1 - i].receive(channels[i].pop(0))
+    exchange(ends, channels)
+    return ends
+
+
+def width_trial(seed, steps=200):
+    """Random grants and deliveries in order, without loss. Both ends must
+    settle on one width."""
+    rng = random.Random(seed)
+    leader = rng.randrange(2)
+    ends = [WidthEnd(i == leader, min_width=rng.choice((STANDBY, HALF)), retries=steps)
+            for i in (0, 1)]
+    channels = [[], []]
+    for _ in range(steps):
+        i = rng.randrange(2)
+        action = rng.randrange(5)
+        end = ends[i]
+        if action == 0 and end.quiet():
+            choices = [w for w in (FULL, HALF, STANDBY)
+                       if w >= end.min_width and w != end.width]
+            if choices:
+                end.grant(rng.choice(choices))
+        elif action == 1:
+            end.send(channels[i])
+        elif action == 2 and channels[1 - i]:
+            end.receive(channels[1 - i].pop(0))
+        elif action == 3:
+            end.responder_drained()
+        elif action == 4 and not channels[i] and not end.out:
+            end.repeat_interval()
+    return exchange(ends, channels) and ends[0].width == ends[1].width
+
+
 # self-test
 
 def self_test():
@@ -414,7 +654,38 @@ def self_test():
     check("credits conserved", credits.total() == BUFFER_FLITS)
 
     check("responder takes its minimum", responder_width(QUARTER, HALF) == HALF)
-    check("collision takes the wider", collision_width(STANDBY, HALF) == HALF)
+    check("leader ignores a crossed request", crossed_request(True, 2, 1) == "ignore")
+    check("follower answers a repeat", crossed_request(False, 1, 1) == "repeat")
+    check("follower gives way", crossed_request(False, 2, 1) == "respond")
+    check("lane change answers standby only",
+          lane_change_answers(STANDBY, STANDBY) and not lane_change_answers(HALF, FULL))
+
+    for leader in (0, 1):
+        ends = wake_after_standby(leader)
+        check("crossed wake, leader %d" % leader,
+              ends[0].width == ends[1].width == (FULL if leader == 0 else HALF))
+    failed = [seed for seed in range(300) if not width_trial(seed)]
+    check("random width trials settle on one width", not failed)
+
+    far = WidthEnd(False, min_width=STANDBY)
+    far.take_request(STANDBY, 1)
+    far.set_min_width(HALF)
+    check("pm_min_ack holds while a request is handled", far.min_ack == STANDBY)
+    far.responder_drained()
+    check("then follows pm_min_width", far.min_ack == HALF and far.width == STANDBY)
+
+    end = WidthEnd(True, retries=3)
+    far = WidthEnd(False, width=HALF)
+    end.grant(STANDBY)
+    for _ in range(3):
+        end.repeat_interval()
+    check("give-up after the retries and one more interval",
+          end.failed == 1 and end.copies == 3 and end.state == "init"
+          and end.width == FULL and end.done == [FULL])
+    far.far_init()
+    end.initialised()
+    check("both ends run at full width after a give-up",
+          end.width == far.width == FULL and end.state == far.state == "run")
 
     flits = [(i % 3, 0x100 + i) for i in range(70)]
     a, b, wire, _ = run_scenario(flits)
@@ -435,6 +706,13 @@ def self_test():
     a, b, _, wire_ba = run_scenario(flits[:5])
     check("final returns reported", a.credits.total() == BUFFER_FLITS
           and a.credits.pool == POOL and a.unacked() == 0)
+
+    a, b, _, _ = run_scenario(flits[:20], lose=set(range(10, 40)), slots=60)
+    dropped = a.reinitialise()
+    b.reinitialise()
+    check("reinitialisation drops the unacknowledged flits", dropped > 0
+          and a.next == a.oldest == a.expected == 0
+          and a.credits.total() == BUFFER_FLITS and a.credits.pool == POOL)
 
     for name in failures:
         print("FAIL", name)

@@ -22,6 +22,9 @@ const
   START_RUNNING: false;
   RESETS: 1;
   WTAG_MOD: 4;
+  WIDTH_RETRIES: 0;
+  GIVE_UPS: 0;
+  STUCK: false;
   FULL: 3;
   STANDBY: 0;
 
@@ -34,6 +37,8 @@ const
   STANDBY_NO_DRAIN: true;
   RESET_GUARD: true;
   WIDTH_LEADER: true;
+  FAR_RESET_WAITS: true;
+  INIT_REPEAT_KEEPS: true;
 
 type
   end_t: 0..1;
@@ -41,7 +46,7 @@ type
   class_t: 0..CLASSES-1;
   count_t: 0..COUNT_MOD-1;
   tag_t: 0..TAG_MOD-1;
-  epoch_t: 0..RESETS;
+  epoch_t: 0..RESETS + GIVE_UPS;
   width_t: 0..3;
   fill_t: 0..CREDITS;
   depth_t: 0..CHANNEL_DEPTH;
@@ -50,7 +55,7 @@ type
   kind_t: enum { DATA, LCF, LANES };
   init_t: enum { NO_INIT, INIT_REQUEST, INIT_ANSWER };
   wmsg_t: enum { NO_WIDTH, WIDTH_REQUEST, WIDTH_ACK, WIDTH_REFUSE };
-  psc_t: enum { INIT, RUN, DRAIN, REQUESTING, RESPONDING, FAR_RESET };
+  psc_t: enum { INIT, RUN, DRAIN, REQUESTING, RESPONDING, FAR_RESET, GIVE_UP };
 
   payload_t: record
     cls: class_t;
@@ -110,6 +115,7 @@ type
     -- width tags
     req_tag: wtag_t;
     far_tag: wtag_t;
+    copies: 0..WIDTH_RETRIES;
 
     -- receiver
     expected: seq_t;
@@ -133,6 +139,7 @@ var
   node: array [end_t] of end_rec;
   chan: array [end_t] of channel_t;
   resets_left: 0..RESETS;
+  give_ups_left: 0..GIVE_UPS;
 
 -- helpers
 
@@ -169,7 +176,7 @@ end;
 
 function running(e: end_t): boolean;
 begin
-  return node[e].psc != INIT & node[e].psc != FAR_RESET;
+  return node[e].psc != INIT & node[e].psc != FAR_RESET & node[e].psc != GIVE_UP;
 end;
 
 function drained(e: end_t): boolean;
@@ -259,6 +266,7 @@ begin
   undefine node[e].switch_after;
   undefine node[e].goal;
   undefine node[e].far_tag;
+  undefine node[e].copies;
   node[e].expected := 0;
   node[e].nak_out := false;
   node[e].ack_reported := true;
@@ -413,6 +421,7 @@ procedure end_grant(e: end_t);
 begin
   node[e].psc := RUN;
   undefine node[e].goal;
+  undefine node[e].copies;
 end;
 
 procedure take_request(e: end_t; w: width_t; t: wtag_t);
@@ -533,7 +542,7 @@ begin
     case FAR_RESET:
       -- the same reset, still draining
     else
-      if node[e].heard then
+      if node[e].heard | !INIT_REPEAT_KEEPS then
         reset_far(e);
       else
         node[e].answer_pending := true;
@@ -606,7 +615,7 @@ begin
     return;
   end;
 
-  if it.kind = LCF & it.init != NO_INIT then
+  if it.kind = LCF & it.init != NO_INIT & node[e].psc != GIVE_UP then
     take_init(e, it);
     return;
   end;
@@ -614,8 +623,8 @@ begin
   switch node[e].psc
   case INIT:
     -- only initialisation messages are taken
-  case FAR_RESET:
-    -- flits sent before the far end's reset
+  case FAR_RESET, GIVE_UP:
+    -- flits sent before the reset
   else
     node[e].heard := true;
     if it.kind = DATA then
@@ -625,6 +634,31 @@ begin
       take_lcf(e, it);
     end;
   end;
+end;
+
+-- A reset, or a give-up after an unanswered width request, starts the
+-- initialisation again at full width behind the reset guard.
+procedure restart(e: end_t);
+var epoch: epoch_t;
+    old_width: width_t;
+    keep: array [class_t] of tag_t;
+    keep_epoch: array [class_t] of epoch_t;
+begin
+  epoch := node[e].tx_epoch + 1;
+  old_width := node[e].width;
+  keep := node[e].rx_tag;
+  keep_epoch := node[e].rx_epoch;
+  power_on(e, node[e].min_width);
+  node[e].quiet := RESET_GUARD;
+
+  -- lane enables go back to full with the reset
+  if old_width != FULL then
+    node[e].width := old_width;
+    node[e].switch_to := FULL;
+  end;
+  node[e].tx_epoch := epoch;
+  node[e].rx_tag := keep;
+  node[e].rx_epoch := keep_epoch;
 end;
 
 -- start
@@ -638,11 +672,23 @@ ruleset m0: 0..1; m1: 0..1 do
     chan[0].fill := 0;
     chan[1].fill := 0;
     resets_left := RESETS;
+    give_ups_left := GIVE_UPS;
     if START_RUNNING then
       for e: end_t do
         node[e].psc := RUN;
         node[e].heard := true;
       end;
+    end;
+
+    -- The stuck class starts with the pool in the far receive buffer.
+    if STUCK then
+      assert START_RUNNING & POOL = 1 "stuck class needs a running link";
+      node[0].pool := 0;
+      node[0].tx_tag[0] := 1;
+      node[1].buffer[0].cls := 0;
+      node[1].buffer[0].tag := 0;
+      node[1].buffer[0].epoch := 0;
+      node[1].fill := 1;
     end;
   end;
 end;
@@ -673,7 +719,8 @@ ruleset e: end_t do
     end;
 
     rule "fabric deliver"
-      exists i: 0..CREDITS-1 do i < node[e].fill & node[e].buffer[i].cls = c end
+      !(STUCK & c = 0)
+      & exists i: 0..CREDITS-1 do i < node[e].fill & node[e].buffer[i].cls = c end
     ==>
     var p: payload_t;
         found: boolean;
@@ -723,27 +770,9 @@ ruleset e: end_t do
   rule "reset"
     resets_left > 0
   ==>
-  var epoch: epoch_t;
-      old_width: width_t;
-      keep: array [class_t] of tag_t;
-      keep_epoch: array [class_t] of epoch_t;
   begin
     resets_left := resets_left - 1;
-    epoch := node[e].tx_epoch + 1;
-    old_width := node[e].width;
-    keep := node[e].rx_tag;
-    keep_epoch := node[e].rx_epoch;
-    power_on(e, node[e].min_width);
-    node[e].quiet := RESET_GUARD;
-
-    -- lane enables go back to full with the reset
-    if old_width != FULL then
-      node[e].width := old_width;
-      node[e].switch_to := FULL;
-    end;
-    node[e].tx_epoch := epoch;
-    node[e].rx_tag := keep;
-    node[e].rx_epoch := keep_epoch;
+    restart(e);
   end;
 
   -- width change
@@ -753,6 +782,7 @@ ruleset e: end_t do
   ==>
   begin
     node[e].psc := REQUESTING;
+    node[e].copies := 0;
     node[e].req_tag := (node[e].req_tag + 1) % WTAG_MOD;
     node[e].wmsg := WIDTH_REQUEST;
     node[e].wval := node[e].goal;
@@ -772,11 +802,35 @@ ruleset e: end_t do
   rule "width request repeat"
     node[e].psc = REQUESTING & node[e].wmsg = NO_WIDTH
     & !lcf_in_channel(e, false, NO_INIT, WIDTH_REQUEST)
+    & (node[e].copies < WIDTH_RETRIES | give_ups_left = 0 | WIDTH_RETRIES = 0)
   ==>
   begin
     node[e].wmsg := WIDTH_REQUEST;
     node[e].wval := node[e].goal;
     node[e].wtag := node[e].req_tag;
+  end;
+
+  -- The last copy has had its repeat interval without an answer.
+  rule "width give up"
+    WIDTH_RETRIES > 0 & give_ups_left > 0
+    & node[e].psc = REQUESTING & node[e].wmsg = NO_WIDTH
+    & node[e].copies = WIDTH_RETRIES
+    & !lcf_in_channel(e, false, NO_INIT, WIDTH_REQUEST)
+  ==>
+  begin
+    give_ups_left := give_ups_left - 1;
+    end_grant(e);
+    node[e].psc := GIVE_UP;
+  end;
+
+  rule "give-up drain done"
+    node[e].psc = GIVE_UP & node[e].fill = 0
+  ==>
+  var lanes: width_t;
+  begin
+    lanes := node[e].far_lanes;
+    restart(e);
+    node[e].far_lanes := lanes;
   end;
 
   rule "responder drain done"
@@ -851,7 +905,7 @@ ruleset e: end_t do
   end;
 
   rule "far reset done"
-    node[e].psc = FAR_RESET & node[e].fill = 0
+    node[e].psc = FAR_RESET & (node[e].fill = 0 | !FAR_RESET_WAITS)
   ==>
   begin
     finish_far_reset(e);
@@ -878,7 +932,7 @@ ruleset e: end_t do
   -- transmit
 
   rule "send LCF"
-    can_send(e) & node[e].psc != FAR_RESET & !node[e].quiet
+    can_send(e) & node[e].psc != FAR_RESET & node[e].psc != GIVE_UP & !node[e].quiet
     & (node[e].psc != INIT | node[e].answer_pending)
     & (lcf_waiting(e) | node[e].hello_pending
        | ((node[e].returns_pending | !node[e].ack_reported | COUNT_REFRESH)
@@ -908,6 +962,11 @@ ruleset e: end_t do
       if it.wmsg != NO_WIDTH then
         it.wval := node[e].wval;
         if WIDTH_TAG then it.wtag := node[e].wtag; end;
+      end;
+      if it.wmsg = WIDTH_REQUEST & WIDTH_RETRIES > 0 then
+        if node[e].copies < WIDTH_RETRIES then
+          node[e].copies := node[e].copies + 1;
+        end;
       end;
       node[e].nak_pending := false;
       node[e].wmsg := NO_WIDTH;
@@ -1054,11 +1113,23 @@ invariant "both ends settle on one width"
   -> node[0].width = node[1].width
      & node[0].far_lanes = node[1].width & node[1].far_lanes = node[0].width;
 
+-- A credit in hand, or held by a flit in the far receive buffer, is never
+-- more than the buffer, also while the far end handles a reset.
+invariant "no excess credit"
+  forall s: end_t do
+    running(s) -> credits_free(s) + node[far(s)].fill <= CREDITS
+  end;
+
+-- A stuck class keeps its flits in the receive buffer for good, and the
+-- other classes must still get all their credits back.
 liveness "the link can always go quiet"
   forall e: end_t do
-    node[e].psc = RUN & chan[e].fill = 0 & node[e].fill = 0
+    node[e].psc = RUN & chan[e].fill = 0
+    & (forall i: 0..CREDITS-1 do
+         i < node[e].fill -> STUCK & node[e].buffer[i].cls = 0
+       end)
     & unacked(e) = 0 & !node[e].nak_out & !lcf_waiting(e)
-    & node[e].pool = POOL
-    & (forall c: class_t do node[e].reserve[c] = RESERVE end)
+    & credits_free(e) + node[far(e)].fill = CREDITS
+    & (forall c: class_t do c = 0 & STUCK | node[e].reserve[c] = RESERVE end)
   end
   & node[0].width = node[1].width;
