@@ -1042,9 +1042,12 @@ module rll_top_tb;
           fail($sformatf("link %0d answered a request of tag %0d with tag %0d", k, request_tag_seen[k], tag));
         end
         if (answer_valid[k] && tag == answer_tag[k]) begin
-          // a repeated request gets the same answer
-          if (width_message != answer_message[k] || width_value != answer_width[k]) begin
-            fail($sformatf("link %0d answered a repeated request differently", k));
+          // A repeated request gets an acknowledge of the width held, which counts a switch
+          // that an earlier acknowledge left pending.
+          if (width_message != 3'd2 || (int'(width_value) != code_of(lanes_of(tx_lane_en_last[k]))
+                                         && !(answer_message[k] == 3'd2 && width_value == answer_width[k]))) begin
+            fail($sformatf("link %0d answered a repeated request with message %0d of width %0d at %0d lanes", k,
+                           width_message, width_value, lanes_of(tx_lane_en_last[k])));
           end
         end
         else if (width_message == 3'd2) begin
@@ -3383,49 +3386,59 @@ module rll_top_tb;
     wait_settled(300, 6000);
     expect_widths(3, 3, 3, "all woken");
     reg_write(ADDR_PRED_WINDOW, 32'h2);
-    for (int p = 0; p < LINKS / 2; p++) begin
-      repeated_refusal(p);
+    for (int k = 0; k < link_count; k++) begin
+      repeated_refusal(k);
     end
     finish_traffic("standby");
   endtask
 
-  // The odd link of pair p asks for standby while the even link's buffer holds flits. The
-  // refusal is lost, so the request is repeated and must get the same answer. Earlier answers
-  // of other widths come first: full at once, because the floor keeps the even link's minimum
-  // at its own width, and half after a drain.
-  task automatic repeated_refusal(input int p);
-    int even;
-    int odd;
+  // The requester asks for standby while the responder's receive buffer holds flits. The
+  // refusal is lost, and the buffer empties before the repeat arrives, which must get an
+  // acknowledge of half width, the width held, and change nothing. Earlier answers of other widths come first: half after a drain and, with an
+  // even responder, full at once before it, because the floor keeps the responder's minimum at
+  // its own width.
+  task automatic repeated_refusal(input int responder);
+    int requester;
     int refused;
-    even = 2 * p;
-    odd = 2 * p + 1;
-    set_floor(32 * p + 8);
-    request_width(odd, 1);
-    wait_settled(300, 4000);
-    expect_pending(odd, 1'b0);
-    set_floor(0);
-    request_width(odd, 2);
+    int acknowledged;
+    int waited;
+    requester = responder ^ 1;
+    if (responder % 2 == 0) begin
+      set_floor(16 * responder + 8);
+      request_width(requester, 1);
+      wait_settled(300, 4000);
+      expect_pending(requester, 1'b0);
+      set_floor(0);
+    end
+    request_width(requester, 2);
     wait_settled(300, 6000);
-    if (lanes_of(phy_tx_lane_en[even]) != 8) begin
-      fail($sformatf("pair %0d did not narrow to half width", p));
+    if (lanes_of(phy_tx_lane_en[responder]) != 8) begin
+      fail($sformatf("links %0d and %0d did not narrow to half width", requester, responder));
     end
-    rx_mode[even] = RX_MASK;
-    rx_mask[even] = 3'b000;
-    send_burst(odd, 8);
+    rx_mode[responder] = RX_MASK;
+    rx_mask[responder] = 3'b000;
+    send_burst(requester, 8);
     link_cycles(200);
-    refused = refusals_sent[even];
-    corrupt_answer_count[even] = 1;
-    request_width(odd, 0);
+    refused = refusals_sent[responder];
+    acknowledged = acknowledges_sent[responder];
+    corrupt_answer_count[responder] = 1;
+    request_width(requester, 0);
+    waited = 0;
+    while (refusals_sent[responder] == refused && waited < 2000) begin
+      @(posedge link_clk);
+      waited++;
+    end
+    rx_mode[responder] = RX_READY;
     link_cycles(width_repeat + 600);
-    if (refusals_sent[even] - refused != 2) begin
-      fail($sformatf("link %0d refused standby %0d times, expected twice", even, refusals_sent[even] - refused));
+    if (refusals_sent[responder] - refused != 1 || acknowledges_sent[responder] - acknowledged != 1) begin
+      fail($sformatf("link %0d answered a request for standby and its repeat with %0d refusals and %0d acknowledges",
+                     responder, refusals_sent[responder] - refused, acknowledges_sent[responder] - acknowledged));
     end
-    if (lanes_of(phy_tx_lane_en[even]) != 8) begin
-      fail($sformatf("pair %0d left half width after a refusal", p));
+    if (lanes_of(phy_tx_lane_en[responder]) != 8) begin
+      fail($sformatf("links %0d and %0d left half width after a refusal", requester, responder));
     end
-    rx_mode[even] = RX_READY;
-    wait_delivered(even, 500);
-    request_width(even, 3);
+    wait_delivered(responder, 500);
+    request_width(responder, 3);
     wait_settled(300, 6000);
   endtask
 
@@ -3844,10 +3857,10 @@ module rll_top_tb;
     reg_write(ADDR_WIDTH_REPEAT, 32'd128);
 
     // silent far end, with each end of a pair as requester
-    silent_far_end(2, 4, 2);
+    silent_far_end(2, 4, 3);
     request_width(4, 3);
     wait_settled(200, 4000);
-    silent_far_end(1, 5, 3);
+    silent_far_end(1, 5, 2);
     wait_settled(200, 4000);
     check_status("after the silent far ends");
 
