@@ -513,7 +513,8 @@ A grant (a toggle of ``pm_grant_tgl`` with ``pm_grant_width`` = *W*):
    grant from standby starts without a drain.
 3. It sends a width request for *W* with a new tag (the last tag plus 1,
    modulo 4), and repeats it with the same tag every ``cfg_width_repeat``
-   clocks until an answer with that tag arrives. Answers with another tag are
+   clocks until an answer with that tag arrives, or it gives up as described
+   in `Unanswered width requests`_. Answers with another tag are
    ignored, so a late answer to an old request never ends a new one. An
    answer also drops every width message that has not been sent yet, which is
    a repeat of the request or a repeated answer to an older far-end request.
