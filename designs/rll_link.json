@@ -60,7 +60,7 @@
       "+test=reset_near",
       "+test=one_class",
       "+test=random +seed=1",
-      "+test=random +seed=2",
+      "+test=random +seed=2 +leader=0",
       "+test=model_cases",
       "+test=review_cases"
     ]

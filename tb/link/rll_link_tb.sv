@@ -531,6 +531,7 @@ module rll_link_tb;
   initial begin
     string test;
     int unsigned rate;
+    int unsigned leader_setting;
 
     // bench state before the first edge
     init_state();
@@ -546,7 +547,10 @@ module rll_link_tb;
       test = "workload";
     end
     configure(1024, 256, 2048, 256);
-    dut_leader = 1;
+    if (!$value$plusargs("leader=%d", leader_setting)) begin
+      leader_setting = 1;
+    end
+    dut_leader = leader_setting != 0;
     width_fails_expected = 0;
     set_traffic(0, 0, 3'b111, 3'b111);
     set_sinks(100, 100);
@@ -560,6 +564,9 @@ module rll_link_tb;
     far_nak_now = 0;
     far_init_now = 0;
     far_inject_valid = 0;
+    far_keep_copy = 0;
+    far_copy_now = 0;
+    far_copy_before_answer = 0;
     far_reset_edge = 0;
     far_reset_quiet_until = 0;
     coord_grant_valid = 0;
@@ -592,7 +599,7 @@ module rll_link_tb;
     // known CRC check value
     check(crc16_bits(240'(72'h313233343536373839), 72) == 16'h29B1, "CRC function check value");
 
-    $display("test %s seed %0d period %0.3f ns", test, seed, period_ns);
+    $display("test %s seed %0d period %0.3f ns, cfg_width_leader %0d", test, seed, period_ns, dut_leader);
     case (test)
       "workload": run_workload();
       "latency": run_latency();
@@ -953,16 +960,17 @@ module rll_link_tb;
     expect_width(WIDTH_HALF, "request below the minimum from full");
     coord_min_width = WIDTH_STANDBY;
 
-    // Both ends request at once and settle on the wider request, which here is
-    // not the width that the far end's request alone would be answered with.
+    // Both ends request at once and settle on the leader's request. With the DUT leading
+    // that is not the width that the far end's request alone would be answered with.
     stop_traffic();
     wait_quiet(64, 6000);
     far_cmd_width = WIDTH_QUARTER;
     far_cmd_on_dut_request = 1;
-    grant(WIDTH_FULL, WIDTH_FULL);
+    grant(WIDTH_FULL, dut_leader ? WIDTH_FULL : pm_width);
     wait_done(6000);
     wait_far_idle(6000);
-    expect_width(WIDTH_FULL, "both ends requesting");
+    expect_width(crossed_width(WIDTH_FULL, WIDTH_QUARTER), "both ends requesting");
+    settle_full("after both ends requesting");
 
     // a grant and a far-end request reach the DUT in one cycle: the grant gives way
     wait_quiet(64, 4000);
@@ -1220,6 +1228,11 @@ module rll_link_tb;
 
   // Counterexamples of the protocol model, each driven through the far end
 
+  // Width that crossed requests settle on: the leader's request with the follower's minimum
+  function automatic logic [1:0] crossed_width(input logic [1:0] dut_code, input logic [1:0] far_code);
+    return dut_leader ? wider(dut_code, far_min_width) : wider(far_code, coord_min_width);
+  endfunction
+
   // back to a quiet link at full width
   task automatic settle_full(input string label);
     stop_traffic();
@@ -1276,8 +1289,8 @@ module rll_link_tb;
     end
   endtask
 
-  // Both ends wake from standby at once toward different widths. A lane change
-  // narrower than the own request is no acknowledge, so both settle on the wider.
+  // Both ends wake from standby at once toward different widths. A lane change is no
+  // acknowledge of a wake, so both settle on the leader's request.
   task automatic case_crossed_wake(input logic [1:0] dut_code, input logic [1:0] far_code);
     $display("case: crossed wake, DUT toward %0d, far end toward %0d", dut_code, far_code);
     enter_standby("crossed wake, standby");
@@ -1291,7 +1304,7 @@ module rll_link_tb;
     wait_far_idle(4000);
     step(3 * cfg_width_repeat);
     wait_far_idle(4000);
-    expect_width(wider(dut_code, far_code), "crossed wake");
+    expect_width(crossed_width(dut_code, far_code), "crossed wake");
     settle_full("after the crossed wake");
   endtask
 
@@ -1337,8 +1350,8 @@ module rll_link_tb;
     expect_width(WIDTH_FULL, "wake after a grant during a switch");
   endtask
 
-  // Crossed requests for standby and half: both end at half and ignore the late
-  // acknowledge, and a new request right after is not ended by it.
+  // Crossed requests for standby and half: both settle on the leader's request and
+  // ignore the late acknowledge, and a new request right after is not ended by it.
   task automatic case_crossed_requests();
     $display("case: crossed width requests");
     coord_expect_width = -1;
@@ -1349,7 +1362,7 @@ module rll_link_tb;
     step(1);
     wait_done(4000);
     wait_far_idle(4000);
-    expect_width(WIDTH_HALF, "crossed requests");
+    expect_width(crossed_width(WIDTH_STANDBY, WIDTH_HALF), "crossed requests");
     grant(WIDTH_FULL, WIDTH_FULL);
     wait_done(4000);
     expect_width(WIDTH_FULL, "request after crossed requests");
@@ -1978,6 +1991,112 @@ module rll_link_tb;
     settle_full("after answers with old tags");
   endtask
 
+  // Both ends reset, so that cfg_width_leader can change.
+  task automatic restart_link(input bit leader);
+    stop_traffic();
+    wait_quiet(64, 4000);
+    sb_mark_lossable();
+    rst_n = 0;
+    far_reset = 1;
+    dut_in_reset = 1;
+    dut_reset_edge = now;
+    step(2);
+    dut_leader = leader;
+    start_link();
+  endtask
+
+  // Crossed requests after a wake (protocol model case 10). Both ends wake from standby at
+  // once, one toward full and the other toward half, and only the leader's request goes
+  // ahead. With the DUT as follower, a late copy of the leader's answered request meets the
+  // DUT's next request, and a repeat meets the acknowledge of it back to back.
+  task automatic case_crossed_after_wake();
+    int unsigned acks;
+    int unsigned dones;
+    int unsigned received;
+    logic [1:0]  answered_tag;
+    $display("case: crossed requests after a wake, the DUT leads");
+    if (!dut_leader) begin
+      restart_link(1);
+    end
+    settle_full("crossed after a wake, leader");
+    grant(WIDTH_STANDBY, WIDTH_STANDBY);
+    wait_done(4000);
+    wait_far_idle(4000);
+    expect_width(WIDTH_STANDBY, "crossed after a wake, standby");
+    acks = mon_width_acks;
+    coord_expect_width = int'(WIDTH_FULL);
+    coord_grant_width = WIDTH_FULL;
+    coord_grant_valid = 1;
+    far_cmd_width = WIDTH_HALF;
+    far_cmd_valid = 1;
+    step(1);
+    wait_done(4000);
+    wait_far_idle(4000);
+    check(mon_width_acks == acks, "crossed after a wake: the leading DUT answered the follower's request");
+    expect_width(WIDTH_FULL, "crossed after a wake, the DUT leads");
+
+    $display("case: crossed requests after a wake, the far end leads");
+    restart_link(0);
+    far_request(WIDTH_STANDBY);
+    wait_far_idle(4000);
+    expect_width(WIDTH_STANDBY, "crossed after a wake, standby by the leader");
+    acks = mon_width_acks;
+    far_keep_copy = 1;
+    coord_expect_width = int'(WIDTH_HALF);
+    coord_grant_width = WIDTH_HALF;
+    coord_grant_valid = 1;
+    far_cmd_width = WIDTH_FULL;
+    far_cmd_valid = 1;
+    step(1);
+    wait_done(4000);
+    wait_far_idle(4000);
+    expect_width(WIDTH_FULL, "crossed after a wake, the far end leads");
+    check(mon_width_acks == acks + 1 && mon_last_ack_value == WIDTH_FULL,
+          $sformatf("crossed after a wake: the following DUT sent %0d acknowledges, the last of width %0d",
+                    mon_width_acks - acks, mon_last_ack_value));
+    answered_tag = mon_last_ack_tag;
+
+    // a late copy of the answered request reaches the DUT while it asks for standby
+    $display("case: late copy of an answered request");
+    far_resp_delay = 100;
+    acks = mon_width_acks;
+    dones = coord_dones;
+    received = far_requests_received;
+    grant(WIDTH_STANDBY, WIDTH_STANDBY);
+    `WAIT_UNTIL(far_requests_received != received, 1000, "late copy: far end got no request")
+    far_copy_now = 1;
+    `WAIT_UNTIL(mon_width_acks != acks, 200, "late copy: DUT did not answer the copy")
+    check(mon_last_ack_value == WIDTH_FULL && mon_last_ack_tag == answered_tag,
+          $sformatf("late copy: DUT answered width %0d tag %0d, expected width %0d tag %0d", mon_last_ack_value,
+                    mon_last_ack_tag, WIDTH_FULL, answered_tag));
+    check(coord_dones == dones, "late copy: the copy ended the DUT's own request");
+    wait_done(2000);
+    far_resp_delay = 0;
+    wait_far_idle(4000);
+    expect_width(WIDTH_STANDBY, "after a late copy");
+
+    // A repeat of the leader's last request and the acknowledge of the DUT's request
+    // arrive back to back: the DUT drops its queued answer and goes to standby.
+    $display("case: repeat and acknowledge back to back");
+    far_keep_copy = 1;
+    far_request(WIDTH_FULL);
+    wait_far_idle(4000);
+    expect_width(WIDTH_FULL, "wake by the leader");
+    acks = mon_width_acks;
+    far_copy_before_answer = 1;
+    grant(WIDTH_STANDBY, WIDTH_STANDBY);
+    wait_done(2000);
+    wait_far_idle(4000);
+    step(100);
+    check(!pm_busy, "repeat and acknowledge: pm_busy high in standby");
+    $display("repeat and acknowledge back to back: the DUT sent %0d acknowledges", mon_width_acks - acks);
+    expect_width(WIDTH_STANDBY, "repeat and acknowledge back to back");
+    far_request(WIDTH_FULL);
+    wait_far_idle(4000);
+    expect_width(WIDTH_FULL, "wake after the repeat");
+    restart_link(1);
+  endtask
+
   task automatic run_review_cases();
     watchdog_limit = 150000;
     configure(600, 150, 1200, 160);
@@ -2003,6 +2122,7 @@ module rll_link_tb;
     end
     coord_min_width = WIDTH_STANDBY;
     case_old_tag_answers();
+    case_crossed_after_wake();
     set_traffic(100, 100, 3'b111, 3'b111);
     step(500);
     finish_run(0);

@@ -94,8 +94,12 @@ module rll_tb_far_end (
   logic [1:0]   respond_tag;
   bit           answered_known;
   logic [1:0]   answered_tag;
-  logic [2:0]   answered_message;
-  logic [1:0]   answered_value;
+
+  // a copy of an own request kept back, to be sent late
+  bit           copy_saved;
+  bit           copy_pending;
+  logic [1:0]   copy_value;
+  logic [1:0]   copy_tag;
 
   // port opening and refresh
   bit           heard;
@@ -158,8 +162,6 @@ module rll_tb_far_end (
     respond_tag = 0;
     answered_known = 0;
     answered_tag = 0;
-    answered_message = WIDTH_NONE;
-    answered_value = 0;
     heard = 0;
     hello_pending = 0;
     refresh_timer = 0;
@@ -167,6 +169,10 @@ module rll_tb_far_end (
 
   task automatic own_reset();
     clear_state();
+    copy_saved = 0;
+    copy_pending = 0;
+    copy_value = 0;
+    copy_tag = 0;
     own_tag = 0;
     request_tag = 0;
     init_request_pending = 1;
@@ -201,7 +207,7 @@ module rll_tb_far_end (
     if (reset_pending) begin
       return 0;
     end
-    return nak_pending || width_message != WIDTH_NONE || init_answer_pending || hello_pending
+    return nak_pending || width_message != WIDTH_NONE || init_answer_pending || hello_pending || copy_pending
            || unreported >= 16
            || (report_wait >= 32 * beats_of(width) && (unreported > 0 || ack_reported != rx_ack))
            || (wstate == W_RESPOND_DRAIN && unreported > 0) || refresh_timer >= cfg_width_repeat;
@@ -272,16 +278,20 @@ module rll_tb_far_end (
     end
     if (message == WIDTH_REQUEST) begin
       far_requests_sent++;
+      if (far_keep_copy) begin
+        far_keep_copy = 0;
+        copy_saved = 1;
+        copy_value = value;
+        copy_tag = tag;
+      end
     end
   endtask
 
-  // an answer, kept for a repeat of the same request
+  // an answer, whose tag marks a repeat of the same request
   task automatic answer(input logic [2:0] message, input logic [1:0] value, input logic [1:0] tag);
     send_width(message, value, tag);
     answered_known = 1;
     answered_tag = tag;
-    answered_message = message;
-    answered_value = value;
   endtask
 
   // An answer ends the request, and a repeat not yet sent is dropped.
@@ -307,6 +317,7 @@ module rll_tb_far_end (
 
   task automatic respond(input logic [1:0] requested, input logic [1:0] tag);
     logic [1:0] agreed;
+    logic [1:0] held;
     note($sformatf("far end receives request %0d tag %0d in state %0d at width %0d", requested, tag,
                    wstate, width));
     far_requests_received++;
@@ -314,26 +325,27 @@ module rll_tb_far_end (
       return;
     end
 
-    // a repeat gets the same answer
-    if (answered_known && tag == answered_tag) begin
-      send_width(answered_message, answered_value, tag);
+    // Crossed requests: the leader ignores the follower's request, and the follower gives up
+    // its own request for a new one and answers as a responder.
+    if (wstate == W_REQUEST_WAIT && !dut_leader) begin
       return;
+    end
+
+    // A repeat gets an acknowledge of the width held, except in standby or on the way there.
+    if (answered_known && tag == answered_tag) begin
+      held = switch_pending || switch_after_lcf ? switch_to : width;
+      if (width != WIDTH_STANDBY && held != WIDTH_STANDBY) begin
+        send_width(WIDTH_ACK, held, tag);
+      end
+      return;
+    end
+    if (wstate == W_REQUEST_WAIT) begin
+      end_request();
     end
     if (wstate == W_RESPOND_DRAIN) begin
       return;
     end
 
-    // both ends asked: take the wider request
-    if (wstate == W_REQUEST_WAIT) begin
-      agreed = wider(requested, target);
-      end_request();
-      answer(WIDTH_ACK, agreed, tag);
-      if (agreed != width) begin
-        switch_after_lcf = 1;
-        switch_to = agreed;
-      end
-      return;
-    end
     if (wstate == W_REQUEST_DRAIN) begin
       wstate = W_IDLE;
     end
@@ -478,6 +490,7 @@ module rll_tb_far_end (
             if (wstate == W_REQUEST_WAIT && lcf_width_tag(flit) == request_tag) begin
               begin_switch(lcf_width_value(flit));
               end_request();
+              drop_queued();
             end
           end
           WIDTH_REFUSE: begin
@@ -485,6 +498,7 @@ module rll_tb_far_end (
             far_refuses_received++;
             if (wstate == W_REQUEST_WAIT && lcf_width_tag(flit) == request_tag) begin
               end_request();
+              drop_queued();
             end
           end
           default: ;
@@ -497,16 +511,21 @@ module rll_tb_far_end (
     end
   endtask
 
-  // A change of the incoming lanes to another width, at least as wide as the request,
-  // also acknowledges it.
+  // An answer taken drops every width message still queued, a repeated acknowledge too.
+  task automatic drop_queued();
+    width_message = WIDTH_NONE;
+  endtask
+
+  // A change of the incoming lanes to standby acknowledges a request for standby.
   task automatic watch_lanes();
     int code;
     if (rx_lane_en != last_rx_lane_en) begin
       code = code_of(rx_lane_en);
-      if (wstate == W_REQUEST_WAIT && code >= 0 && 2'(code) != width && 2'(code) >= target) begin
+      if (wstate == W_REQUEST_WAIT && target == WIDTH_STANDBY && code == 0 && width != WIDTH_STANDBY) begin
         far_last_ack_width = 2'(code);
         begin_switch(2'(code));
         end_request();
+        drop_queued();
       end
       last_rx_lane_en = rx_lane_en;
     end
@@ -637,6 +656,18 @@ module rll_tb_far_end (
             start_flit(make_lcf(rx_ack, send_seq, init, 2'd0, WIDTH_NONE, 2'd0, 1'b0, 8'd0,
                                 delivered_count[2], delivered_count[1], delivered_count[0]));
           end
+          else if (copy_pending || (far_copy_before_answer && copy_saved
+                                    && (width_message == WIDTH_ACK || width_message == WIDTH_REFUSE))) begin
+            note($sformatf("far end sends a kept copy of its request %0d tag %0d", copy_value, copy_tag));
+            start_flit(make_lcf(rx_ack, send_seq, INIT_NONE, copy_value, WIDTH_REQUEST, copy_tag, 1'b0, 8'd0,
+                                delivered_count[2], delivered_count[1], delivered_count[0]));
+            copy_pending = 0;
+            far_copy_before_answer = 0;
+            unreported = 0;
+            report_wait = 0;
+            refresh_timer = 0;
+            ack_reported = rx_ack;
+          end
           else begin
             nak = nak_pending && rx_running;
             start_flit(make_lcf(rx_ack, send_seq, init, width_value, width_message, message_tag, nak,
@@ -740,6 +771,10 @@ module rll_tb_far_end (
         if (!rx_running) begin
           init_request_pending = 1;
         end
+      end
+      if (far_copy_now) begin
+        far_copy_now = 0;
+        copy_pending = copy_saved;
       end
       if (far_inject_valid && rx_running && width_message == WIDTH_NONE) begin
         far_inject_valid = 0;

@@ -124,6 +124,9 @@ package rll_tb_pkg;
   int unsigned far_init_answers;
   logic [1:0]  far_tag_mask;
   bit          far_inject_valid;
+  bit          far_keep_copy;
+  bit          far_copy_now;
+  bit          far_copy_before_answer;
   logic [2:0]  far_inject_message;
   logic [1:0]  far_inject_value;
   logic [1:0]  far_inject_tag;
@@ -224,6 +227,8 @@ package rll_tb_pkg;
   int unsigned mon_width_request_edge;
   logic [1:0]  mon_request_tag;
   int unsigned mon_width_answer_edge;
+  logic [1:0]  mon_last_ack_value;
+  logic [1:0]  mon_last_ack_tag;
   int unsigned width_fails_expected;
 
   // coordinator stand-in

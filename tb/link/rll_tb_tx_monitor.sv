@@ -205,6 +205,8 @@ module rll_tb_tx_monitor (
       WIDTH_ACK: begin
         mon_width_acks++;
         mon_width_answer_edge = shown;
+        mon_last_ack_value = lcf_width_value(flit);
+        mon_last_ack_tag = lcf_width_tag(flit);
       end
       WIDTH_REFUSE: begin
         mon_width_refuses++;
