@@ -974,9 +974,9 @@ link, and takes the larger count as the load. The capacity of a window at
 full, half and quarter width is the window, a half and a quarter of it. At the
 end of each window, at current width *w*:
 
-- above the high threshold of *w*'s capacity, and *w* below full: want *w*+1;
+- above the high threshold of *w*'s capacity, and *w* below full: want *w* + 1;
 - below the low threshold of the next narrower width's capacity, and *w* half
-  or full: want *w*-1;
+  or full: want *w* - 1;
 - no load at quarter width, with standby allowed in ``CTRL``: want standby;
 - otherwise want *w*.
 
