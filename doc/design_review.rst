@@ -139,7 +139,7 @@ follows it.
        ``cfg_width_repeat`` clocks, and the cumulative counts in it return the
        credits.
      - partition ``test=review_cases``, with the partition at either end: passes
-       on the RTL of 10ff72f. The credits came back 201 to 202 clocks after the
+       on the RTL of c503a14. The credits came back 201 to 202 clocks after the
        last delivery at a repeat interval of 160 (limit 232). With a NAK sent 0
        to 32 clocks after the last delivery the LCF still went out, and the
        credits came back within 39 clocks.
@@ -151,7 +151,7 @@ follows it.
      - high
      - None needed. The running end waits until its receive buffer is empty,
        still delivering, before it clears its counts and answers.
-     - partition ``test=review_cases``: passes on 10ff72f. With the fabric
+     - partition ``test=review_cases``: passes on c503a14. With the fabric
        stalled for three repeat intervals the partition sent no answer, then
        delivered all 56 flits and answered. Both ends then filled the other's
        empty buffer with exactly 64 flits. The same holds with the partition as
@@ -164,7 +164,7 @@ follows it.
      - None needed. A request that arrives before any flit without an init
        message since the last answer is a repeat, answered again and nothing
        else, and an init answer received while running is ignored.
-     - partition ``test=review_cases``: passes on 10ff72f, with the first answer
+     - partition ``test=review_cases``: passes on c503a14, with the first answer
        corrupted and with the repeat crossing the answer (0 to 6 clocks after
        it), at either end. One ``ev_link_init`` per reset, and no flit lost or
        delivered twice.
@@ -176,7 +176,7 @@ follows it.
      - After ``cfg_width_retries`` copies and one more repeat interval the end
        gives up (``ev_width_fail``), ends the grant and initialises the link
        again as after a reset.
-     - partition ``test=review_cases``: passes on c8c33c6. With the far end held
+     - partition ``test=review_cases``: passes on c503a14. With the far end held
        in reset or both channels cut, from full width and from standby, the
        partition gave up 487 clocks after the first of 3 copies (324 after the
        first of 2) at a repeat interval of 160, toggled ``pm_done_tgl``, stayed
@@ -196,7 +196,7 @@ follows it.
      - ``pm_min_ack`` shows the minimum that far-end requests are decided with.
        It is held from a far-end request until the end runs at the agreed
        width.
-     - partition ``test=review_cases``: passes on c8c33c6. ``pm_min_width``
+     - partition ``test=review_cases``: passes on c503a14. ``pm_min_width``
        moved 0 to 20 clocks after the far end sent its request, which reaches
        the partition about 10 clocks later. Every acknowledge used the minimum
        that ``pm_min_ack`` held until the partition ran at the agreed width.
