@@ -390,6 +390,7 @@ module rll_top_tb;
   int   mismatch_start [LINKS / 2];
   int   mismatch_limit;
   int   settled_lanes [LINKS];
+  int   least_lanes;
 
   // register port
   typedef struct {
@@ -1621,6 +1622,9 @@ module rll_top_tb;
     end
 
     // floor
+    if (sum < least_lanes) begin
+      least_lanes = sum;
+    end
     if (floor_watch && !floor_armed && sum >= floor_value) begin
       floor_armed = 1'b1;
     end
@@ -3777,6 +3781,9 @@ module rll_top_tb;
                      lane_change_at[sleeper] - give_up_edge, requester));
     end
     tx_mode[sleeper] = TX_IDLE;
+    $display("link %0d gave up after %0d copies, sent its first init request %0d clocks after the give-up was due, and link %0d woke %0d clocks after it",
+             requester, requests_sent[requester] - requests_before, give_up_at[requester] - give_up_edge, sleeper,
+             lane_change_at[sleeper] - give_up_edge);
     reg_read(ADDR_LINK_STATUS + 12'(4 * requester), value);
     if (value[8] !== 1'b1 || value[2] !== 1'b1 || value[1:0] != 2'd3) begin
       fail($sformatf("LINK_STATUS %0d reads %h while it initialises after a give-up", requester, value));
@@ -3824,6 +3831,7 @@ module rll_top_tb;
       request_width(0, 3);
     end
     wait_lanes(1, 16, 3000);
+    least_lanes = 96;
     link_cycles(offset);
     forge_standby_request(0);
     link_cycles(4);
@@ -3831,9 +3839,9 @@ module rll_top_tb;
       forge_standby_request(k);
     end
     link_cycles(400);
-    note($sformatf("after the far-end requests at offset %0d the links run %0d %0d %0d %0d %0d %0d lanes", offset,
-                   lanes_of(phy_tx_lane_en[0]), lanes_of(phy_tx_lane_en[1]), lanes_of(phy_tx_lane_en[2]),
-                   lanes_of(phy_tx_lane_en[3]), lanes_of(phy_tx_lane_en[4]), lanes_of(phy_tx_lane_en[5])));
+    $display("far ends ask for standby %0d clocks after the move: links run %0d %0d %0d %0d %0d %0d lanes, at least %0d in the socket",
+             offset, lanes_of(phy_tx_lane_en[0]), lanes_of(phy_tx_lane_en[1]), lanes_of(phy_tx_lane_en[2]),
+             lanes_of(phy_tx_lane_en[3]), lanes_of(phy_tx_lane_en[4]), lanes_of(phy_tx_lane_en[5]), least_lanes);
 
     // Links in standby are woken by a flit, and the pairs agree again.
     for (int k = 0; k < link_count; k++) begin
@@ -3921,6 +3929,7 @@ module rll_top_tb;
       backlog_worst[w] = 0;
     end
     floor_value = 0;
+    least_lanes = 96;
     floor_watch = 1'b0;
     floor_armed = 1'b0;
     min_check = 1'b0;
