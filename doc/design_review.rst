@@ -181,13 +181,25 @@ follows it.
        partition gave up 487 clocks after the first of 3 copies (324 after the
        first of 2) at a repeat interval of 160, toggled ``pm_done_tgl``, stayed
        busy and initialised again at full width once the far end was back.
+       Top ``test=review``: passes on ca7813e and later. The far end of link 2,
+       then of link 1, fell silent once the request had been sent. The
+       requester sent 3 and 2 copies at a repeat interval of 128, set
+       ``LINK_STATUS`` [8] and stayed busy, and sent its first init request
+       141 to 144 clocks after the give-up was due. The pair in standby with a
+       flit waiting was woken 16 to 19 clocks after that point, and the silent
+       pair ran at full width again once its far end sent again.
    * - R19
      - A fabric reset cuts off a register write in the middle of its crossing.
      - medium
      - None in the partition. The specification lets such a write still take
        effect, and the fabric side starts no access until it has seen the
        crossing's acknowledge low.
-     - top bench
+     - top ``test=fab_reset``: passes on f8620c6 and later. Under traffic on
+       every link, the fabric domain was reset 0.5 to 2 fabric clocks after
+       the data phase of 40 writes to link-domain settings, at link clock
+       phases spread over a whole period. Every other setting read back
+       unchanged, each written register held its old or its new value (all 40
+       writes took effect), and no flit was lost.
    * - R20
      - The coordinator moves a link's minimum width while that link's far end
        asks to narrow, so the far-end request is decided with a minimum that
@@ -201,4 +213,10 @@ follows it.
        the partition about 10 clocks later. Every acknowledge used the minimum
        that ``pm_min_ack`` held until the partition ran at the agreed width.
        Every partition run checks that ``pm_min_ack`` follows ``pm_min_width``
-       otherwise. Top part in the top bench.
+       otherwise. Top ``test=review``: fails on c8c33c6, passes on ca7813e and
+       later. Under a floor of 24, waking pair 0 from standby (by a register
+       write or by a flit) raises the minimums of links 0 and 1 and lowers
+       those of links 2 to 4. Made-up standby requests from the far ends reach
+       link 0 0 to 18 clocks after the wake, and links 2 to 5 four clocks
+       later. With the coordinator of c8c33c6 the socket fell to 16 lanes at
+       offsets 10 to 13. With that of ca7813e it kept at least 48.
