@@ -392,8 +392,8 @@ item   bench case                           first RTL     now
 8      ``case_width_during_switch``         passed        passes
 9      ``case_crossed_wake``                failed        passes (lane change only
                                                           as wide as the request)
-10     ``case_wake_then_standby``           passed        fixed in the model,
-                                                          RTL to follow
+10     ``case_wake_then_standby``,          passed        passes (leader rule)
+       ``case_crossed_after_wake``
 =====  ===================================  ============  ========================
 
 Items 3 and 4 were already rules of the specification (the refresh LCF, and an
@@ -401,9 +401,10 @@ LCF that ends a NAK) and are covered by the ``test=errors`` run.
 
 Weaknesses that remain:
 
-- Case 10 is not reproduced by the bench, whose far-end model cannot hold one
-  message back while letting later ones pass. The case that it runs only
-  covers the start of the scenario.
+- Case 10 is reproduced by the bench's ``case_crossed_after_wake``, whose
+  far-end model can keep one copy of a request and send it late. The bench
+  runs it with the partition as leader and as follower, but only at the
+  offsets of the model's trace.
 - The table was made with the RTL's 1-bit width tag and before the rules of
   items 10 and 11. The RTL now numbers its requests with two bits and counts a
   pending switch as the current width (item 8), which the model needs also
