@@ -347,10 +347,13 @@ module rll_top_tb;
   int          first_request_at   [LINKS];
   int          give_up_at         [LINKS];
   logic        pair_exempt        [LINKS / 2];
+  logic        mute_own_request   [LINKS];
+  logic        unmute_on_give_up  [LINKS];
 
   // far-end width requests made up by the bench, indexed by the channel that carries them
   logic         forge_pending [LINKS];
   logic [1:0]   forge_tag     [LINKS];
+  logic [1:0]   forge_code    [LINKS];
   logic [255:0] forge_flit    [LINKS];
   int           forge_lanes   [LINKS];
   int           forge_beat    [LINKS];
@@ -616,6 +619,8 @@ module rll_top_tb;
       end
       channel_silent[k] = 1'b0;
       silence_on_request[k] = 1'b0;
+      mute_own_request[k] = 1'b0;
+      unmute_on_give_up[k] = 1'b0;
       give_up_expected[k] = 1'b0;
       far_reset_expected[k] = 1'b0;
     end
@@ -684,6 +689,10 @@ module rll_top_tb;
       fail($sformatf("link %0d started an initialisation while running", k));
     end
     give_up_expected[k] = 1'b0;
+    if (unmute_on_give_up[k]) begin
+      unmute_on_give_up[k] = 1'b0;
+      channel_silent[k] = 1'b0;
+    end
     give_ups[k]++;
     give_up_at[k] = first;
     reset_link_model(k);
@@ -1023,6 +1032,12 @@ module rll_top_tb;
         requests_sent[k]++;
         request_tag_sent[k] = tag;
         width_hold[k] = 1'b1;
+        if (mute_own_request[k]) begin
+          mute_own_request[k] = 1'b0;
+          silent_lane_en[k] = channel_lane_en[k][0];
+          channel_silent[k] = 1'b1;
+          first_request_at[k] = first;
+        end
         if (silence_on_request[k ^ 1]) begin
           silence_on_request[k ^ 1] = 1'b0;
           silent_lane_en[k ^ 1] = channel_lane_en[k ^ 1][0];
@@ -1241,16 +1256,16 @@ module rll_top_tb;
     return 1'b0;
   endfunction
 
-  // A standby request from link k as its idle transmitter would send it, with its send pointer,
+  // A width request from link k as its idle transmitter would send it, with its send pointer,
   // ack and credit counts
-  function automatic logic [255:0] made_up_request(input int k, input logic [1:0] tag);
+  function automatic logic [255:0] made_up_request(input int k, input logic [1:0] tag, input logic [1:0] code);
     logic [255:0] flit;
     flit = '0;
     flit[239:232] = tx_last_ack[k];
     flit[231:224] = tx_next_new[k];
     flit[223:222] = 2'd3;
     flit[41:40] = tag;
-    flit[37:36] = 2'd0;
+    flit[37:36] = code;
     flit[35:33] = 3'd1;
     for (int c = 0; c < CLASSES; c++) begin
       flit[8 * c +: 8] = credit_reported[k][c];
@@ -1259,17 +1274,16 @@ module rll_top_tb;
     return flit;
   endfunction
 
-  // The far end of link k asks for standby, with a tag that is neither the last one link k
-  // answered nor the next one its far end will use.
-  task automatic forge_standby_request(input int k);
+  // The far end of link k asks for a width. The tag is one that its far end will use last among
+  // its next three requests, and not one that link k has just seen or answered.
+  task automatic forge_request(input int k, input logic [1:0] code);
     logic [1:0] tag;
-    tag = 2'd0;
-    for (int t = 3; t >= 0; t--) begin
-      if (!(request_valid[k] && 2'(t) == request_tag_seen[k]) && 2'(t) != request_tag_sent[k ^ 1] + 2'd1) begin
-        tag = 2'(t);
-      end
+    tag = request_tag_sent[k ^ 1] + 2'd3;
+    if ((request_valid[k] && tag == request_tag_seen[k]) || (answer_valid[k] && tag == answer_tag[k])) begin
+      tag = request_tag_sent[k ^ 1] + 2'd2;
     end
     forge_tag[k ^ 1] = tag;
+    forge_code[k ^ 1] = code;
     forge_pending[k ^ 1] = 1'b1;
   endtask
 
@@ -1372,7 +1386,7 @@ module rll_top_tb;
     // channel, in which a silent end sends nothing and keeps its last lane enables
     if (forge_pending[k] && forge_beats[k] == 0 && valid !== 1'b1 && tx_beats[k] == 0 && lanes > 0) begin
       forge_pending[k] = 1'b0;
-      forge_flit[k] = made_up_request(k, forge_tag[k]);
+      forge_flit[k] = made_up_request(k, forge_tag[k], forge_code[k]);
       forge_lanes[k] = lanes;
       forge_beats[k] = 16 / lanes;
       forge_beat[k] = 0;
@@ -3833,10 +3847,10 @@ module rll_top_tb;
     wait_lanes(1, 16, 3000);
     least_lanes = 96;
     link_cycles(offset);
-    forge_standby_request(0);
+    forge_request(0, 2'd0);
     link_cycles(4);
     for (int k = 2; k < link_count; k++) begin
-      forge_standby_request(k);
+      forge_request(k, 2'd0);
     end
     link_cycles(400);
     $display("far ends ask for standby %0d clocks after the move: links run %0d %0d %0d %0d %0d %0d lanes, at least %0d in the socket",
@@ -3859,6 +3873,63 @@ module rll_top_tb;
     end
   endtask
 
+  // While link k's own request for half width is outstanding, a request of its far end for full
+  // width crosses it. Link k's channel to its far end is cut once the request is sent, so that
+  // only the bench's request is seen. A leader ignores it and in the end gives up its own
+  // request. A follower ends its grant and acknowledges full width at once.
+  task automatic crossed_request(input int k, input int retries);
+    int acknowledged;
+    int requests_before;
+    int give_ups_before;
+    int waited;
+    logic leader;
+    leader = link_leader[k];
+    reg_write(ADDR_WIDTH_RETRIES, 32'(retries));
+    pair_exempt[k / 2] = 1'b1;
+    acknowledged = acknowledges_sent[k];
+    give_ups_before = give_ups[k];
+    mute_own_request[k] = 1'b1;
+    give_up_expected[k] = leader;
+    unmute_on_give_up[k] = leader;
+    request_width(k, 2);
+    waited = 0;
+    while (!channel_silent[k] && waited < 2000) begin
+      @(posedge link_clk);
+      waited++;
+    end
+    requests_before = requests_sent[k];
+    forge_request(k, 2'd3);
+    link_cycles(100);
+    if (leader) begin
+      if (acknowledges_sent[k] != acknowledged) begin
+        fail($sformatf("link %0d, a leader, answered a request that crossed its own", k));
+      end
+      wait_give_up(k, give_ups_before + 1, (retries + 3) * width_repeat + 1000);
+      if (requests_sent[k] - requests_before != retries - 1) begin
+        fail($sformatf("link %0d, a leader, sent %0d copies of its request with %0d retries", k,
+                       requests_sent[k] - requests_before + 1, retries));
+      end
+    end
+    else begin
+      if (acknowledges_sent[k] - acknowledged != 1 || answer_width[k] != 2'd3 || answer_tag[k] != forge_tag[k ^ 1]) begin
+        fail($sformatf("link %0d, a follower, did not acknowledge full width to a request that crossed its own", k));
+      end
+      link_cycles(2 * width_repeat);
+      if (requests_sent[k] != requests_before) begin
+        fail($sformatf("link %0d, a follower, repeated a request that a crossing request ended", k));
+      end
+      give_up_expected[k] = 1'b0;
+      width_hold[k] = 1'b0;
+      channel_silent[k] = 1'b0;
+    end
+    wait_running(4 * width_repeat + 500);
+    wait_settled(200, 4000);
+    pair_exempt[k / 2] = 1'b0;
+    expect_widths(3, 3, 3, $sformatf("crossing at link %0d", k));
+    expect_read(ADDR_LINK_STATUS + 12'(4 * k), leader ? 32'h100 : 32'h0, 32'h100);
+    reg_write(ADDR_LINK_STATUS + 12'(4 * k), 32'h100);
+  endtask
+
   task automatic test_review();
     start_up();
     set_floor(0);
@@ -3871,6 +3942,11 @@ module rll_top_tb;
     silent_far_end(1, 5, 2);
     wait_settled(200, 4000);
     check_status("after the silent far ends");
+
+    // crossed requests at every link, whose strap makes it leader or follower
+    for (int k = 0; k < link_count; k++) begin
+      crossed_request(k, 2);
+    end
 
     // minimums moved between links while far ends ask for standby
     for (int offset = 0; offset <= 18; offset++) begin
@@ -3892,8 +3968,8 @@ module rll_top_tb;
     link_rst_n = 1'b0;
     fab_rst_n = 1'b0;
 
-    // the two ends of each looped pair lead opposite, and odd seeds swap the roles
-    link_leader = (seed % 2 == 0) ? 6'b010101 : 6'b101010;
+    // the two ends of each looped pair lead opposite, and the roles alternate between runs
+    link_leader = ((seed + test_number(test_name)) % 2 == 0) ? 6'b010101 : 6'b101010;
     ahb_hsel = 1'b0;
     ahb_hwrite = 1'b0;
     ahb_haddr = '0;
@@ -3992,6 +4068,7 @@ module rll_top_tb;
       lane_change_at[k] = 0;
       forge_pending[k] = 1'b0;
       forge_tag[k] = 2'd0;
+      forge_code[k] = 2'd0;
       forge_flit[k] = '0;
       forge_lanes[k] = 16;
       forge_beat[k] = 0;
