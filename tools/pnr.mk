@@ -35,13 +35,21 @@ pnr_previous_6_cts := 5_place
 pnr_previous_7_route := 6_cts
 pnr_previous_8_final := 7_route
 
-# Each stage reads the database of the one before and writes its own, so make
-# restarts from the first stage whose inputs changed.
+# Each stage reads the database of the one before and writes its own. A stage
+# reruns when its input stamp changes, that is when the content of its scripts,
+# settings, constraints, views or netlist changed, or the stamp of the stage
+# before it. Dates alone rerun nothing.
 # One stage: $(1) block, $(2) folder, $(3) netlist, $(4) constraints, $(5) stage,
 # $(6) views of the blocks inside
+pnr_before = $(if $(pnr_previous_$(2)),$(1)/$(pnr_previous_$(2)))
+
 define pnr_stage
-$(2)/$(5).odb: $(pnr_script_$(5)) $(pnr_sources_$(5)) flow/load.tcl flow/wire_rc.tcl flow/$(1).cfg.tcl $(PNR_TECH)/tech.tcl $(4) $(6) \
-    $(if $(pnr_previous_$(5)),$(2)/$(pnr_previous_$(5)).odb,$(3))
+$(2)/$(5).stamp: FORCE $(PNR_TECH)/tech.tcl $(4) $(6) $(if $(call pnr_before,$(2),$(5)),$(call pnr_before,$(2),$(5)).stamp,$(3))
+	@sh scripts/input_stamp.sh $$@ $(pnr_script_$(5)) $(pnr_sources_$(5)) flow/load.tcl flow/wire_rc.tcl \
+	  flow/$(1).cfg.tcl $(PNR_TECH)/tech.tcl $(4) $(6) $$(if $(6),$$(wildcard $$(dir $(6))*.lib)) \
+	  $(if $(call pnr_before,$(2),$(5)),$(call pnr_before,$(2),$(5)).stamp,$(3))
+
+$(2)/$(5).odb: $(2)/$(5).stamp $(if $(call pnr_before,$(2),$(5)),| $(call pnr_before,$(2),$(5)).odb)
 	@mkdir -p $(2)/reports
 	@echo "laypnr $(1) $(5)"
 	@FLOW_DIR=flow PNR_CFG=flow/$(1).cfg.tcl PNR_TECH=$(PNR_TECH) PLATFORM_DIR=$(PLATFORM_DIR) \
@@ -58,11 +66,15 @@ $(foreach stage,$(PNR_STAGES),$(eval $(call pnr_stage,rll_link,$(PNR_LINK_DIR),$
 $(foreach stage,$(PNR_STAGES),$(eval $(call pnr_stage,rll_top,$(PNR_TOP_DIR),$(PNR_TOP_NETLIST),$(PNR_TOP_SDC),$(stage),$(PNR_LINK_VIEWS)/rll_link.lef)))
 
 # Abstract and timing views of the routed partition for the top
-$(PNR_LINK_VIEWS)/rll_link.lef: $(PNR_LINK_DIR)/8_final.odb flow/views.tcl
+$(PNR_LINK_VIEWS)/views.stamp: FORCE $(PNR_LINK_DIR)/8_final.stamp $(PNR_TECH)/tech.tcl $(PNR_LINK_SDC)
+	@sh scripts/input_stamp.sh $@ flow/views.tcl flow/load.tcl flow/wire_rc.tcl flow/rll_link.cfg.tcl \
+	  $(PNR_TECH)/tech.tcl $(PNR_LINK_SDC) $(PNR_LINK_DIR)/8_final.stamp
+
+$(PNR_LINK_VIEWS)/rll_link.lef: $(PNR_LINK_VIEWS)/views.stamp | $(PNR_LINK_DIR)/8_final.odb
 	@for corner in slow typical fast; do \
 	  echo "laypnr rll_link views $$corner"; \
 	  FLOW_DIR=flow PNR_CFG=flow/rll_link.cfg.tcl PNR_TECH=$(PNR_TECH) PLATFORM_DIR=$(PLATFORM_DIR) \
-	    PNR_THREADS=$(PNR_THREADS) PNR_SDC=$(PNR_LINK_SDC) PNR_IN=$< PNR_VIEWS=$(PNR_LINK_VIEWS) \
+	    PNR_THREADS=$(PNR_THREADS) PNR_SDC=$(PNR_LINK_SDC) PNR_IN=$(PNR_LINK_DIR)/8_final.odb PNR_VIEWS=$(PNR_LINK_VIEWS) \
 	    PNR_VIEW_OUT=$(PNR_LINK_VIEWS) PNR_CORNER=$$corner \
 	    $(LAYPNR) -exit flow/views.tcl > $(PNR_LINK_DIR)/views_$$corner.log 2>&1 \
 	    || { grep -E '^(Error|\[ERROR)' $(PNR_LINK_DIR)/views_$$corner.log; exit 1; }; \
@@ -170,11 +182,15 @@ $(PNR_TOP_DIR)/final.gds: $(PNR_TOP_DIR)/final.def $(PNR_LINK_DIR)/final.gds
 
 # Abstract and timing views of the top, one corner a session
 PNR_TOP_VIEWS ?= $(PNR_TOP_DIR)/views
-$(PNR_TOP_VIEWS)/rll_top.lef: $(PNR_TOP_DIR)/8_final.odb flow/views.tcl
+$(PNR_TOP_VIEWS)/views.stamp: FORCE $(PNR_TOP_DIR)/8_final.stamp $(PNR_TECH)/tech.tcl $(PNR_TOP_SDC)
+	@sh scripts/input_stamp.sh $@ flow/views.tcl flow/load.tcl flow/wire_rc.tcl flow/rll_top.cfg.tcl \
+	  $(PNR_TECH)/tech.tcl $(PNR_TOP_SDC) $(PNR_TOP_DIR)/8_final.stamp
+
+$(PNR_TOP_VIEWS)/rll_top.lef: $(PNR_TOP_VIEWS)/views.stamp | $(PNR_TOP_DIR)/8_final.odb
 	@for corner in slow typical fast; do \
 	  echo "laypnr rll_top views $$corner"; \
 	  FLOW_DIR=flow PNR_CFG=flow/rll_top.cfg.tcl PNR_TECH=$(PNR_TECH) PLATFORM_DIR=$(PLATFORM_DIR) \
-	    PNR_THREADS=$(PNR_THREADS) PNR_SDC=$(PNR_TOP_SDC) PNR_IN=$< PNR_VIEWS=$(PNR_LINK_VIEWS) \
+	    PNR_THREADS=$(PNR_THREADS) PNR_SDC=$(PNR_TOP_SDC) PNR_IN=$(PNR_TOP_DIR)/8_final.odb PNR_VIEWS=$(PNR_LINK_VIEWS) \
 	    PNR_VIEW_OUT=$(PNR_TOP_VIEWS) PNR_CORNER=$$corner \
 	    $(LAYPNR) -exit flow/views.tcl > $(PNR_TOP_DIR)/views_$$corner.log 2>&1 \
 	    || { grep -E '^(Error|\[ERROR)' $(PNR_TOP_DIR)/views_$$corner.log; exit 1; }; \
@@ -218,3 +234,7 @@ pnr-link-check-bad: $(PNR_LINK_DIR)/5_place.odb
 	    grep -q "^FAIL $$name:" $(PNR_LINK_DIR)/check_floorplan_bad.log \
 	      || { echo "check_floorplan missed $$name"; exit 1; }; \
 	  done; echo "check_floorplan failed on the bad case, as it must"
+
+# An input stamp is checked on every call.
+FORCE:
+.PHONY: FORCE

@@ -26,8 +26,18 @@ LINK_SYNTH_RTL = $(filter-out rtl/macro/%,$(LINK_RTL))
 TOP_SYNTH_RTL = $(filter-out rtl/macro/%,$(TOP_RTL))
 
 # synthesis
+# Each netlist is made again when the content of its RTL, constraints, design
+# description or synthesis script changes (input stamps, as in tools/pnr.mk).
 
-$(SYNTH_DIR)/rll_link/synth.v: $(TECH_DIR)/tech.tcl tools/synth.tcl constraints/rll_link.sdc designs/rll_link.json $(LINK_SYNTH_RTL)
+$(SYNTH_DIR)/rll_link/synth.stamp: FORCE $(TECH_DIR)/tech.tcl
+	@sh scripts/input_stamp.sh $@ $(TECH_DIR)/tech.tcl tools/synth.tcl constraints/rll_link.sdc designs/rll_link.json \
+	    $(LINK_SYNTH_RTL)
+
+$(SYNTH_DIR)/rll_top/synth.stamp: FORCE $(TECH_DIR)/tech.tcl
+	@sh scripts/input_stamp.sh $@ $(TECH_DIR)/tech.tcl tools/synth.tcl constraints/rll_top.sdc design.json \
+	    $(TOP_SYNTH_RTL)
+
+$(SYNTH_DIR)/rll_link/synth.v: $(SYNTH_DIR)/rll_link/synth.stamp
 	@mkdir -p $(@D)
 	@printf '%s\n' $(LINK_SYNTH_RTL) > $(@D)/files.f
 	@echo "gatesyn rll_link"
@@ -38,7 +48,7 @@ $(SYNTH_DIR)/rll_link/synth.v: $(TECH_DIR)/tech.tcl tools/synth.tcl constraints/
 	@grep '^synth.tcl:' $(@D)/synth.log
 
 # The top is built with the partition as a black box of its RTL ports.
-$(SYNTH_DIR)/rll_top/synth.v: $(TECH_DIR)/tech.tcl tools/synth.tcl constraints/rll_top.sdc design.json $(TOP_SYNTH_RTL)
+$(SYNTH_DIR)/rll_top/synth.v: $(SYNTH_DIR)/rll_top/synth.stamp
 	@mkdir -p $(@D)
 	@printf '%s\n' $(TOP_SYNTH_RTL) > $(@D)/files.f
 	@echo "gatesyn rll_top"
