@@ -93,6 +93,9 @@ set early_clock_candidates 16
 # crowded lower layers.
 set clock_layers M4-M6
 
+# Seeds for routing the nets again that the router left with violations
+set route_retry_seeds {1 2 3}
+
 # Views
 set macro_lefs [list $::env(PLATFORM_DIR)/lef/fakeregfile_128x64.lef $::env(PLATFORM_DIR)/lef/fakeregfile_64x64.lef]
 set macro_libs [list $::env(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib $::env(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib]

@@ -52,4 +52,31 @@ global_route -end_incremental
 detailed_route -output_drc $reports/route_drc.rpt \
   -bottom_routing_layer $signal_bottom -top_routing_layer $signal_top
 
+# Nets left with violations
+# The router can return the same faulty way into a pin however often it is
+# asked, as on a replay SRAM's write data pin. Where the settings give retry
+# seeds, the signal nets named in the violations lose their wires and are
+# routed again with the next seed, which moves them. A clean route is left as
+# it is.
+set retry_seeds [expr {[info exists route_retry_seeds] ? $route_retry_seeds : {}}]
+foreach seed $retry_seeds {
+  set channel [open $reports/route_drc.rpt]
+  set names [lsort -unique [lmap {match name} [regexp -all -inline {net:(\S+)} [read $channel]] {set name}]]
+  close $channel
+  if {$names eq ""} {
+    break
+  }
+  set unrouted 0
+  foreach name $names {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr unrouted
+    }
+  }
+  puts "route: seed $seed for $unrouted nets with violations"
+  detailed_route -or_seed $seed -output_drc $reports/route_drc.rpt \
+    -bottom_routing_layer $signal_bottom -top_routing_layer $signal_top
+}
+
 save_stage
