@@ -17,6 +17,7 @@ help:
 	@echo "make sim-link         every run of the partition testbench"
 	@echo "make sim-top          every run of the top testbench"
 	@echo "make model            the protocol models"
+	@echo "make pnr-link-congestion  the picture of the partition's global route congestion"
 	@echo "make ci               the checks of every landing (the test command)"
 	@echo "make clean            removes what these targets build"
 
@@ -60,6 +61,11 @@ synth-link: $(SYNTH_DIR)/rll_link/synth.v
 synth-top: $(SYNTH_DIR)/rll_top/synth.v
 
 
+# congestion picture of the partition's last global route, drawn by KLayout
+pnr-link-congestion: $(PNR_LINK_DIR)/7_route.odb scripts/congestion_picture.py
+	klayout -zz -r scripts/congestion_picture.py -rd map_file=$(PNR_LINK_DIR)/reports/groute_congestion.tsv \
+	    -rd def_file=$(PNR_LINK_DIR)/7_route.def -rd lefs="$(MACRO_LEFS)" -rd out=doc/images/rll_link_congestion.png
+
 clean:
 	rm -rf $(TECH_DIR) $(SYNTH_DIR) $(EQ_DIR) $(SIM_DIR) build/tests build/scan build/xprop build/targets
 
@@ -67,4 +73,4 @@ clean:
 ci:
 	bash scripts/ci.sh
 
-.PHONY: help tech test-tech synth-link synth-top model ci clean
+.PHONY: help tech test-tech synth-link synth-top model ci pnr-link-congestion clean

@@ -23,6 +23,41 @@ check_placement -verbose
 global_connect
 global_route -verbose
 
+# Congestion map
+# Usage and capacity of every gcell on each signal layer, in tracks, as the
+# detailed router gets them.
+set map_layers {}
+set bottom_level [[$tech findLayer $signal_bottom] getRoutingLevel]
+set top_level [[$tech findLayer $signal_top] getRoutingLevel]
+foreach layer [$tech getLayers] {
+  set level [$layer getRoutingLevel]
+  if {$level >= $bottom_level && $level <= $top_level} {
+    lappend map_layers $layer
+  }
+}
+set dbu [$block getDbUnitsPerMicron]
+set gcells [$block getGCellGrid]
+set edges_x [concat [$gcells getGridX] [[$block getDieArea] xMax]]
+set edges_y [concat [$gcells getGridY] [[$block getDieArea] yMax]]
+set map [open $reports/groute_congestion.tsv w]
+set header {x0_um y0_um x1_um y1_um}
+foreach layer $map_layers {
+  lappend header [$layer getName]_usage [$layer getName]_capacity
+}
+puts $map [join $header "\t"]
+for {set i 0} {$i < [llength $edges_x] - 1} {incr i} {
+  for {set j 0} {$j < [llength $edges_y] - 1} {incr j} {
+    set row [lmap edge [list [lindex $edges_x $i] [lindex $edges_y $j] [lindex $edges_x $i+1] [lindex $edges_y $j+1]] {
+      format %.3f [expr {$edge / double($dbu)}]
+    }]
+    foreach layer $map_layers {
+      lappend row [format %g [$gcells getUsage $layer $i $j]] [format %g [$gcells getCapacity $layer $i $j]]
+    }
+    puts $map [join $row "\t"]
+  }
+}
+close $map
+
 estimate_parasitics -global_routing
 tee -file $reports/groute_summary.rpt {report_worst_slack -min}
 use_mode func
