@@ -17,6 +17,8 @@ help:
 	@echo "make sim-link         every run of the partition testbench"
 	@echo "make sim-top          every run of the top testbench"
 	@echo "make model            the protocol models"
+	@echo "make signoff          both levels from the sources to GDS, sign-off of each and the own checks"
+	@echo "make handoff          the hand-off views of both levels, in $(HANDOFF_DIR)"
 	@echo "make pnr-link-congestion  the picture of the partition's global route congestion"
 	@echo "make ci               the checks of every landing (the test command)"
 	@echo "make clean            removes what these targets build"
@@ -61,6 +63,27 @@ synth-link: $(SYNTH_DIR)/rll_link/synth.v
 synth-top: $(SYNTH_DIR)/rll_top/synth.v
 
 
+# sign-off of both levels, outside CI
+# Every level is built from the sources to GDS, the partition's views before
+# the top, and then signed off with the own checks (scripts/signoff_all.sh).
+SIGNOFF_THREADS ?= 4
+
+signoff: pnr-link-final pnr-link-views pnr-top-final pnr-top-views
+	THREADS=$(SIGNOFF_THREADS) bash scripts/signoff_all.sh
+
+# hand-off views of both levels: GDS, LEF, Liberty and SPEF at SS, TT and FF,
+# netlist and constraints, with the netlist and SPEF of the level's last
+# sign-off run, which must have judged the same layout
+HANDOFF_DIR = build/handoff
+HANDOFF_LINK_SIGNOFF ?= build/signoff/rll_link
+HANDOFF_TOP_SIGNOFF ?= build/signoff/rll_top
+
+handoff: pnr-link-final pnr-link-views pnr-top-final pnr-top-views
+	python3 scripts/handoff.py --name rll_link --layout $(PNR_LINK_DIR) --views $(PNR_LINK_VIEWS) \
+	    --signoff $(HANDOFF_LINK_SIGNOFF) --sdc $(PNR_LINK_SDC) --out $(HANDOFF_DIR)/rll_link
+	python3 scripts/handoff.py --name rll_top --layout $(PNR_TOP_DIR) --views $(PNR_TOP_VIEWS) \
+	    --signoff $(HANDOFF_TOP_SIGNOFF) --sdc $(PNR_TOP_SDC) --out $(HANDOFF_DIR)/rll_top
+
 # congestion picture of the partition's last global route, drawn by KLayout
 pnr-link-congestion: $(PNR_LINK_DIR)/7_route.odb scripts/congestion_picture.py
 	klayout -zz -r scripts/congestion_picture.py -rd map_file=$(PNR_LINK_DIR)/reports/groute_congestion.tsv \
@@ -73,4 +96,4 @@ clean:
 ci:
 	bash scripts/ci.sh
 
-.PHONY: help tech test-tech synth-link synth-top model ci pnr-link-congestion clean
+.PHONY: help tech test-tech synth-link synth-top model ci signoff handoff pnr-link-congestion clean
