@@ -528,7 +528,8 @@ A grant (a toggle of ``pm_grant_tgl`` with ``pm_grant_width`` = *W*):
    ``pm_done_tgl`` toggles.
 
 A far-end request for *W* makes the end a responder. The agreed width *A* is
-the wider of *W* and ``pm_min_width``.
+the wider of *W* and the least width that ``pm_min_ack`` shows when the request
+is taken.
 
 1. If *A* is the current width, the end acknowledges *A* at once.
 2. Otherwise it drains: it waits until every flit it sent is acknowledged and
@@ -537,9 +538,11 @@ the wider of *W* and ``pm_min_width``.
 3. It sends the acknowledge at its old width, then switches its transmitter to
    *A*. A responder in standby switches first and sends the acknowledge at *A*.
 
-A responder keeps the tag and the answer of the last request it answered. A
-request with the same tag is a repeat, and gets the same answer again without
-any other action. A requester in standby whose request is refused keeps the
+A responder keeps the tag of the last request it answered. A request with the
+same tag is a repeat. It gets an acknowledge of the width the end holds,
+counting a switch that is still pending, and nothing else changes. A requester
+whose refusal was lost therefore takes an acknowledge of the width it already
+has, which ends its grant as the refusal would have. A requester in standby whose request is refused keeps the
 width it switched to for sending the request.
 
 An end in standby, or switching to it, answers no width request, because its
