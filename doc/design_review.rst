@@ -36,7 +36,7 @@ follows it.
      - Initialisation LCF after reset, answered by the far end, which drops and
        counts its replay window and clears its sequence numbers and credits.
      - partition ``test=reset_far`` and ``test=reset_near``; top
-       ``test=link_reset``; message model (doc/model_check.rst)
+       ``test=link_reset``; message model (protocol model check)
    * - R3
      - Floor of 64 lanes with six links at full width; the far ends of three
        links narrow to quarter and the socket falls to 60 lanes.

@@ -4,7 +4,7 @@ Rheine-LL interface specification
 This document gives what is seen at the ports and registers of the partition
 ``rll_link`` and of the top ``rll_top``. It is written to be verified from:
 every rule that a testbench checks is here, once. The reasons behind the rules
-and the derivation of sizes are in the design plan (doc/plan.rst).
+and the derivation of sizes are in the design plan.
 
 Cycle counts are rising edges of ``link_clk`` unless another clock is named.
 "Edge *e*" is the edge at which a register captures a value, and a value

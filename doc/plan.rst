@@ -9,8 +9,8 @@ ASAP7 and the link clock runs at 1.0 GHz, so one 256-bit flit per clock in each
 direction is 256 Gb/s at full width.
 
 This plan is the specification together with the floorplan and clocking. What
-is seen at the ports and registers is in the interface specification
-(doc/interface.rst), which a testbench can check against.
+is seen at the ports and registers is in the interface specification,
+which a testbench can check against.
 
 Levels, clocks and modes
 ------------------------
@@ -181,7 +181,16 @@ a change to one link, the link drains and asks its far end, the far end decides
 with the wider of the request and its minimum width, and both ends switch at a
 flit boundary and resume. The coordinator gives every link a minimum width so
 that a change asked for by a far end can never take the socket below the
-floor.
+floor. Each link acknowledges the minimum it decides with (``pm_min_ack``),
+and the coordinator lowers one link's minimum only after the others have
+acknowledged their raised ones.
+
+Requests that cross are settled by a fixed priority. A static setting makes
+one end of each link its leader (``cfg_width_leader``, from the top's
+``link_leader`` strap), and the leader's request goes ahead. A request that
+stays unanswered for a programmed number of copies is given up, the grant is
+released and the link initialises again, so a silent far end holds up no other
+link.
 
 In standby the transmit path and the receive converter and check are clock
 gated. The controller, the lane-enable detect, the receive egress and the
@@ -238,23 +247,30 @@ Protocol model check
 
 Two Murphi models check the protocol: one of the messages between two link
 ends over a channel that loses and corrupts flits, and one of the transmit
-pipeline edge by edge. The protocol model check document (doc/model_check.rst)
-gives their properties, sizes, runs, what they leave out, and each
+pipeline edge by edge. The protocol model check document gives their properties, sizes, runs, what they leave out, and each
 counterexample with the rule it led to. The models were written alongside the
 RTL rather than before it, so each counterexample is also a directed test of
 the partition bench.
 
-One case is still open: two ends that wake from standby with different
-requests can settle on different widths when one request is still in flight
-after its sender has settled. The model's width run fails on it, and
-signoff/pending lists it.
+Two ends that wake from standby with different requests could settle on
+different widths when one request was still in flight after its sender had
+settled. The leader rule above removed that case, and every run of
+``make model`` now passes.
+
+RTL freeze
+----------
+
+The RTL was frozen at commit c503a14, after the cases of the second plan
+review were fixed and the model's last open case was closed. From then on an
+RTL change needs a reason from a report, a review or a failing test, and its
+commit names it.
 
 Sizes
 -----
 
 The requirements estimate 22,000 cells per partition and 15,000 for the top's
 own logic. The first synthesis of the partition at staging depths 2, 4 and 6
-gave 13,767, 14,751 and 15,668 cells (runs/synth_001_stage_depth.rst). No
+gave 13,767, 14,751 and 15,668 cells (run synth_001). No
 depth reaches the estimate, and the staging never holds more than two flits,
 so we set ``STAGE_DEPTH`` to 2 and plan the partition at about 14,000 cells.
 The top's own logic came to 16,593 cells at its first synthesis. The socket
@@ -277,9 +293,9 @@ the east half, each pair around a pin channel of 6 um, with 3.5 um between
 pairs and at both ends. The band is 4 x (2 x 8.36 + 6.0) + 5 x 3.5 = 108.4 um
 long, which is wider than a core of 8,300 um\ :sup:`2` at the full height, so
 the band sets the core width and the height follows from the utilisation
-(runs/002_link_outline.rst). Each pair then moves by whole sites until both its
+(run 002). Each pair then moves by whole sites until both its
 pin edges lie at least 0.4 um from an M5 strap, since a strap over the ends of
-the M4 pins leaves no room for their vias (runs/009_link_strap_clearance.rst).
+the M4 pins leaves no room for their vias (run 009).
 A gap between pairs can shrink to about 2.8 um that way. The replay pairs are oriented with their read pins
 to the south, toward the transmit converter and the PHY pins. The receive
 pairs are mirrored in Y, with their read pins to the north, toward the egress
@@ -337,7 +353,7 @@ region, whose length is chosen so that the top's registers arrive no earlier
 than the partitions' registers at the fast corner, since every partition input
 needs that for hold. The shortest such chain puts them 25 to 29 ps after the
 partitions' registers at every corner, about 950 ps after the clock port at SS
-(runs/012_top_clock_trunk.rst).
+(run 012).
 
 Inside a partition the SRAM clock pins are clocked ahead of the registers, so
 that the SRAMs' 50 ps input hold is met by skew and the read paths gain the
@@ -368,13 +384,13 @@ flow). The top's sign-off run is fed at those bumps. Drop is judged at TT
 The partition grid has M1 and M2 rails, M5 and M6 straps, and its supply pins
 on M6. Over the logic the M5 straps are 2.7 um apart and the M6 straps 5.4 um.
 At 5.4 um for M5 the estimated drop inside the partition reached its whole
-0.5% share, and at 2.7 um it is about 0.3% (runs/007_link_modes_grid.rst).
+0.5% share, and at 2.7 um it is about 0.3% (run 007).
 The SRAMs draw most of the current through their M4 supply bars, so the drop
 peaks there. Over the replay SRAMs the M5 straps are 2.16 um apart. A receive
 SRAM has fewer than half as many bars, each carrying more than twice the
 current, so its straps are 1.08 um apart with a pair on its centre line. At
 the workload's 93.6 mW sign-off then reads 0.36% at the receive SRAMs and
-0.32% at the replay SRAMs (runs/016_link_ir_grid.rst).
+0.32% at the replay SRAMs (run 016).
 The top has an M8 and M9 mesh fed from the bumps, with vias through M7 to the
 partition M6 pins.
 
