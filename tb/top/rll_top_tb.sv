@@ -3412,9 +3412,9 @@ module rll_top_tb;
 
   // The requester asks for standby while the responder's receive buffer holds flits. The
   // refusal is lost, and the buffer empties before the repeat arrives, which must get an
-  // acknowledge of half width, the width held, and change nothing. Earlier answers of other widths come first: half after a drain and, with an
-  // even responder, full at once before it, because the floor keeps the responder's minimum at
-  // its own width.
+  // acknowledge of half width, the width held, and change nothing. Earlier answers of other
+  // widths come first: half after a drain and, with an even responder, full at once before it,
+  // because the floor keeps the responder's minimum at its own width.
   task automatic repeated_refusal(input int responder);
     int requester;
     int refused;
