@@ -61,14 +61,18 @@ for {set index 0} {$index < $feed_count} {incr index} {
 }
 
 # Root, branches and leaves
+# Beside each branch buffer the root also drives a band buffer, from which the
+# pipeline stage bands of that side take their clock.
 set root_net [trunk_cell clock_trunk_root $centre $trunk_y $net]
 lappend taps $root_net $centre
 set group [expr {[llength $sinks] / 2}]
 set leaf_index 0
+set band_taps {}
 foreach side {west east} {
   set members [expr {$side eq "west" ? [lrange $sinks 0 [expr {$group - 1}]] : [lrange $sinks $group end]}]
   set branch_x [expr {([lindex $members 0 1] + [lindex $members end 1]) / 2}]
   set branch_net [trunk_cell clock_trunk_branch_$side $branch_x $trunk_y $root_net]
+  lappend band_taps [trunk_cell clock_trunk_bands_$side $branch_x $trunk_y $root_net] $branch_x
   foreach sink $members {
     lassign $sink iterm pin_x
     if {abs($pin_x - $branch_x) > $pitch / 2} {
@@ -108,18 +112,77 @@ proc offsets {} {
   }
 }
 
+# Pipeline stage clocks
+# Each stage band hangs on the nearer band buffer through a chain of buffers
+# along the strip. Hung on the leaves, the chains loaded the eastern leaves
+# most, which put their partitions about 15 ps behind the others once routed.
+# The chain starts at the fewest buffers that cover the way and grows until
+# the band's registers arrive no earlier than the partitions' registers at the
+# fast corner, for hold at the partition inputs. The bands come before the
+# top's own chain, whose offset then counts their load on the trunk.
+foreach region [dict keys $band_clock_pins] {
+  set pins [dict get $band_clock_pins $region]
+  set box [lindex [$region getBoundaries] 0]
+  set band_x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+  set band_y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+  set source ""
+  foreach {net x} $band_taps {
+    set distance [expr {abs($x - $band_x)}]
+    if {$source eq "" || $distance < $source_distance} {
+      set source $net
+      set source_distance $distance
+      set source_x $x
+    }
+  }
+  set band_length [expr {max(1, int(ceil($source_distance / $trunk_step)))}]
+  set registers [lmap iterm $pins {get_pins [[$iterm getInst] getName]/CLK}]
+  for {set trial 0} {$trial < 8} {incr trial} {
+    set chain {}
+    set net $source
+    for {set index 0} {$index < $band_length} {incr index} {
+      set x [expr {$source_x + ($index + 1) * ($band_x - $source_x) / $band_length}]
+      set net [trunk_cell clock_band_[$region getName]_$index $x $band_y $net]
+      lappend chain [lindex $trunk_cells end]
+    }
+    foreach iterm $pins {
+      $iterm connect $net
+    }
+    join_regions
+    detailed_placement
+    estimate_parasitics -placement
+    set band_slow [expr {[mean_arrival $registers slow] - [partition_arrival slow]}]
+    set band_fast [expr {[mean_arrival $registers fast] - [partition_arrival fast]}]
+    puts [format "trunk: %s on %s, %d buffers: %+.1f ps at the slow corner, %+.1f ps at the fast" \
+      [$region getName] [$source getName] $band_length $band_slow $band_fast]
+    if {$band_fast >= 0 || $trial == 7} {
+      break
+    }
+    foreach iterm $pins {
+      $iterm disconnect
+    }
+    foreach inst $chain {
+      set chain_net [[$inst findITerm Y] getNet]
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $chain_net
+    }
+    set trunk_cells [lrange $trunk_cells 0 end-$band_length]
+    incr band_length [expr {max(1, int(ceil(-$band_fast / 20.0)))}]
+  }
+}
+
 # Delay chain
 # The top's tree hangs on the trunk through a chain of buffers that runs along
 # the strip to the tree builder's root buffers. Every net of the trunk from the
 # port to the root is tried as the tap, with chains from the fewest buffers
 # that cover the way upwards. The top's registers then arrive later with each
 # buffer, and later still at the fast corner relative to the partitions, whose
-# path holds more wire. Hold at the partitions' inputs needs them no earlier
+# path holds more wire. Hold at the fabric ports needs them not much earlier
 # than the partitions' registers at the fast corner, and setup as close as can
-# be at the slow corner. Of the chains that keep the fast offset at or over
-# zero, the one with the least slow offset stays, and its last buffer is then
-# trimmed to a smaller size where that keeps to the rule. The later the tap,
-# the more of the way the two levels share, which the timer's derates spare.
+# be at the slow corner. Of the chains whose fast offset reaches the least
+# offset of the configuration, the one with the least slow offset stays, and
+# its last buffer is then trimmed to a smaller size where that keeps to the
+# rule. The later the tap, the more of the way the two levels share, which the
+# timer's derates spare.
 proc build_chain {tap tap_x length last} {
   set net $tap
   for {set index 0} {$index < $length} {incr index} {
@@ -162,7 +225,7 @@ proc better {candidate best} {
     return 1
   }
   set best_fast [lindex $best 5]
-  if {$fast >= 0 && $best_fast >= 0} {
+  if {$fast >= $::trunk_fast_offset && $best_fast >= $::trunk_fast_offset} {
     return [expr {$slow < [lindex $best 4]}]
   }
   expr {$fast > $best_fast}
@@ -178,7 +241,7 @@ foreach {tap tap_x} $taps {
     if {[better $candidate $best]} {
       set best $candidate
     }
-    if {[lindex $candidate 5] >= 0} {
+    if {[lindex $candidate 5] >= $trunk_fast_offset} {
       break
     }
   }
@@ -194,65 +257,6 @@ if {$length > 1} {
 }
 lassign $best tap tap_x length last slow fast
 build_chain $tap $tap_x $length $last
-
-# Pipeline stage clocks
-# Each stage band hangs on the nearest leaf through a chain of buffers along
-# the strip. The chain starts at the fewest buffers that cover the way and
-# grows until the band's registers arrive no earlier than the partitions'
-# registers at the fast corner, for hold at the partition inputs.
-set leaves [lmap inst $trunk_cells {expr {[string match clock_trunk_leaf_* [$inst getName]] ? $inst : [continue]}}]
-set pin_ids [lmap sink $sinks {[[lindex $sink 0] getInst] getName}]
-foreach region [dict keys $band_clock_pins] {
-  set pins [dict get $band_clock_pins $region]
-  set box [lindex [$region getBoundaries] 0]
-  set band_x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
-  set band_y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
-  set leaf ""
-  foreach inst $leaves {
-    lassign [$inst getLocation] x
-    set distance [expr {abs($x / double($dbu) - $band_x)}]
-    if {$leaf eq "" || $distance < $leaf_distance} {
-      set leaf $inst
-      set leaf_distance $distance
-      set leaf_x [expr {$x / double($dbu)}]
-    }
-  }
-  set source [[$leaf findITerm Y] getNet]
-  set band_length [expr {max(1, int(ceil($leaf_distance / $trunk_step)))}]
-  set registers [lmap iterm $pins {get_pins [[$iterm getInst] getName]/CLK}]
-  for {set trial 0} {$trial < 8} {incr trial} {
-    set chain {}
-    set net $source
-    for {set index 0} {$index < $band_length} {incr index} {
-      set x [expr {$leaf_x + ($index + 1) * ($band_x - $leaf_x) / $band_length}]
-      set net [trunk_cell clock_band_[$region getName]_$index $x $band_y $net]
-      lappend chain [lindex $trunk_cells end]
-    }
-    foreach iterm $pins {
-      $iterm connect $net
-    }
-    join_regions
-    detailed_placement
-    estimate_parasitics -placement
-    set band_slow [expr {[mean_arrival $registers slow] - [partition_arrival slow]}]
-    set band_fast [expr {[mean_arrival $registers fast] - [partition_arrival fast]}]
-    puts [format "trunk: %s on %s, %d buffers: %+.1f ps at the slow corner, %+.1f ps at the fast" \
-      [$region getName] [$leaf getName] $band_length $band_slow $band_fast]
-    if {$band_fast >= 0 || $trial == 7} {
-      break
-    }
-    foreach iterm $pins {
-      $iterm disconnect
-    }
-    foreach inst $chain {
-      set chain_net [[$inst findITerm Y] getNet]
-      odb::dbInst_destroy $inst
-      odb::dbNet_destroy $chain_net
-    }
-    set trunk_cells [lrange $trunk_cells 0 end-$band_length]
-    incr band_length [expr {max(1, int(ceil(-$band_fast / 20.0)))}]
-  }
-}
 
 global_connect
 set_dont_touch [lmap inst $trunk_cells {$inst getName}]

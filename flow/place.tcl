@@ -48,6 +48,14 @@ foreach inst [$block getInsts] {
 # Every port that switches gets a buffer of its own, which starts at its pin.
 # The scan enable root buffer already serves its port.
 buffer_ports -buffer_cell $port_buffer
+if {[info exists held_ports]} {
+  foreach name $held_ports {
+    set net [[$block findBTerm $name] getNet]
+    if {[llength [$net getITerms]] > 1} {
+      insert_buffer -net [$net getName] -buffer_cell $port_buffer -buffer_name ${name}_port_buffer -net_name ${name}_buffered
+    }
+  }
+}
 set core [$block getCoreArea]
 foreach port [$block getBTerms] {
   set net [$port getNet]
@@ -72,6 +80,33 @@ join_regions
 global_placement -timing_driven -incremental -density $place_density
 estimate_parasitics -placement
 repair_design
+
+# Held inputs
+# The functional mode holds test inputs constant, so buffer_ports and repair
+# there leave their long nets alone. The ports that the configuration names get
+# a port buffer above and are repaired again in the flow mode, where they
+# switch, and their buffer trees are then kept from setup repair in the
+# functional mode, which would take the buffers off.
+if {[info exists held_ports]} {
+  use_mode flow
+  estimate_parasitics -placement
+  repair_design
+  foreach name $held_ports {
+    set nets [list [[$block findBTerm $name] getNet]]
+    for {set index 0} {$index < [llength $nets]} {incr index} {
+      foreach iterm [[lindex $nets $index] getITerms] {
+        set inst [$iterm getInst]
+        set output [$inst findITerm Y]
+        if {[$iterm isInputSignal] && [[$inst getMaster] isCore] && [string match BUF* [[$inst getMaster] getName]] && $output ne "NULL"} {
+          $inst setDoNotTouch 1
+          lappend nets [$output getNet]
+        }
+      }
+    }
+    puts "place: [expr {[llength $nets] - 1}] buffers kept on $name"
+  }
+  use_mode func
+}
 repair_timing -setup -setup_margin $place_setup_margin
 join_regions
 detailed_placement

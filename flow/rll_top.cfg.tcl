@@ -25,7 +25,7 @@ set pipeline_band_utilization 0.5
 # Pins
 set pin_layer M5
 set east_pin_layer M4
-set east_pins {link_clk fab_clk link_rst_n fab_rst_n scan_en test_mode ahb_* scan_in scan_out}
+set east_pins {link_clk fab_clk link_rst_n fab_rst_n link_leader* scan_en test_mode ahb_* scan_in scan_out}
 # Only the partitions' data and scan ports stand over or under their pins. The
 # clock and test pins that also reach the partitions keep to the east edge.
 set row_pins {phy* fab* scan_in* scan_out*}
@@ -52,6 +52,11 @@ set scan_leaf_buffer BUFx4_ASAP7_75t_R
 set scan_leaf_fanout 24
 set scan_middle_buffer BUFx8_ASAP7_75t_R
 set scan_middle_fanout 16
+# The scan enable and test_mode nets run along the whole row. Held out of
+# repair, or left to the functional mode, which holds them constant, they
+# reached 0.72 and 2.5 ns of slew against the 0.32 ns limit at the slow corner.
+set scan_enable_repair 1
+set held_ports {test_mode scan_en}
 
 # Placement
 set place_density 0.60
@@ -67,7 +72,16 @@ set cts_max_skew 25
 set cts_setup_margin 50
 set groute_setup_margin 30
 set route_setup_margin 10
-set hold_margin 0
+# With no margin, hold closed at +0.1 ps on sign-off's extraction, and 5 ps
+# left -2.6 ps between the partitions and the pipeline stages. Hold repair
+# keeps each stage's setup margin, so that it leaves the fabric ports' setup.
+set hold_margin 10
+set hold_keeps_setup 1
+# Global route estimates put the partitions' clock pins up to 40 ps apart and
+# late against the top's registers, where extraction finds them within 4 ps,
+# and hold repair there padded the fabric ports past their setup. Hold is
+# repaired after the tree and on the extracted wires only.
+set groute_hold_repair 0
 set early_clock_macros {}
 set early_clock_pins {}
 set early_clock_lead 0
@@ -83,6 +97,10 @@ set trunk_buffer BUFx16f_ASAP7_75t_R
 set trunk_step 100.0
 set trunk_height 6.0
 set trunk_chain_extra 8
+# Routed and extracted, the top's registers come out 15 to 25 ps later against
+# the partitions' registers at the fast corner than the placement estimate of
+# the tree stage gives, so the chain aims 15 ps early.
+set trunk_fast_offset -15
 set trunk_trim_buffers {BUFx16f_ASAP7_75t_R BUFx12_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx2_ASAP7_75t_R}
 
 # Routing

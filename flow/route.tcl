@@ -15,8 +15,14 @@ estimate_parasitics -global_routing
 repair_design
 use_mode func
 repair_timing -setup -setup_margin $groute_setup_margin -skip_size_down -skip_vt_swap
-use_mode flow
-repair_timing -hold -hold_margin $hold_margin
+# Hold is repaired here unless the configuration leaves it to the extracted
+# wires. Where it asks, hold repair keeps the stage's setup margin, as after
+# the tree.
+set keep_setup [expr {[info exists hold_keeps_setup] && $hold_keeps_setup}]
+if {![info exists groute_hold_repair] || $groute_hold_repair} {
+  use_mode flow
+  repair_timing -hold -hold_margin $hold_margin {*}[expr {$keep_setup ? [list -setup_margin $groute_setup_margin] : {}}]
+}
 join_regions
 detailed_placement
 check_placement -verbose
@@ -80,7 +86,7 @@ extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
 global_route -start_incremental
 repair_timing -setup -setup_margin $route_setup_margin -skip_size_down -skip_vt_swap
 use_mode flow
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin {*}[expr {$keep_setup ? [list -setup_margin $route_setup_margin] : {}}]
 join_regions
 detailed_placement
 global_route -end_incremental

@@ -181,7 +181,11 @@ set root [build_level $block $middle_master scan_enable_root $middles [llength $
 [lindex $root 0 0] connect $scan_enable_net
 global_connect
 join_regions
-set_dont_touch [lmap name [get_cells scan_enable_*] {get_full_name $name}]
+# The tree's buffers are kept out of repair, unless the configuration lets
+# repair buffer its nets, which at the top run along the whole row.
+if {![info exists scan_enable_repair] || !$scan_enable_repair} {
+  set_dont_touch [lmap name [get_cells scan_enable_*] {get_full_name $name}]
+}
 puts "scan: scan enable drives [llength $loads] pins through a root, [llength $middles] middle and [llength $leaves] leaf buffers"
 
 save_stage
