@@ -196,9 +196,15 @@ $(PNR_TOP_VIEWS)/rll_top.lef: $(PNR_TOP_VIEWS)/views.stamp | $(PNR_TOP_DIR)/8_fi
 	    || { grep -E '^(Error|\[ERROR)' $(PNR_TOP_DIR)/views_$$corner.log; exit 1; }; \
 	done
 
-.PHONY: pnr-top-final pnr-top-views
+.PHONY: pnr-top-final pnr-top-views pnr-top-picture
 pnr-top-final: $(PNR_TOP_DIR)/final.def $(PNR_TOP_DIR)/final.gds
 pnr-top-views: $(PNR_TOP_VIEWS)/rll_top.lef
+
+# Picture of the final top, drawn by OpenROAD
+pnr-top-picture: $(PNR_TOP_DIR)/final.def
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) PNR_TECH=$(PNR_TECH) PNR_CFG=flow/rll_top.cfg.tcl \
+	  PNR_VIEWS=$(PNR_LINK_VIEWS) PNR_DEF=$< PICTURE=doc/images/rll_top_final.png PICTURE_RESOLUTION=0.5 \
+	  $(OPENROAD) -no_init -exit flow/picture.tcl > $(PNR_TOP_DIR)/picture.log 2>&1
 
 # Restart from a named stage, as in make pnr-link-from-3_scan
 pnr-link-from-%:
