@@ -311,6 +311,8 @@ module rll_top_tb;
   logic [1:0]   request_tag_seen [LINKS];
   logic         request_valid   [LINKS];
   logic [1:0]   request_tag_sent [LINKS];
+  logic [1:0]   request_code_sent [LINKS];
+  logic         request_open    [LINKS];
   logic         answer_valid    [LINKS];
   logic [1:0]   answer_tag      [LINKS];
   logic [2:0]   answer_message  [LINKS];
@@ -587,6 +589,7 @@ module rll_top_tb;
     replay_hold[k] = 1'b0;
     request_valid[k] = 1'b0;
     request_tag_sent[k] = 2'd0;
+    request_open[k] = 1'b0;
     answer_valid[k] = 1'b0;
     last_lcf_cycle[k] = cycle;
     refresh_since[k] = cycle;
@@ -1029,8 +1032,15 @@ module rll_top_tb;
     // width messages
     case (width_message)
       3'd1: begin
+        // copies of one request keep its width
+        if (request_open[k] && tag == request_tag_sent[k] && width_value != request_code_sent[k]) begin
+          fail($sformatf("link %0d sent a copy of its width request for %0d with width %0d", k,
+                         request_code_sent[k], width_value));
+        end
         requests_sent[k]++;
         request_tag_sent[k] = tag;
+        request_code_sent[k] = width_value;
+        request_open[k] = 1'b1;
         width_hold[k] = 1'b1;
         if (mute_own_request[k]) begin
           mute_own_request[k] = 1'b0;
@@ -3873,10 +3883,11 @@ module rll_top_tb;
     end
   endtask
 
-  // While link k's own request for half width is outstanding, a request of its far end for full
-  // width crosses it. Link k's channel to its far end is cut once the request is sent, so that
-  // only the bench's request is seen. A leader ignores it and in the end gives up its own
-  // request. A follower ends its grant and acknowledges full width at once.
+  // While link k's own request for half width is outstanding, a request of its far end for
+  // quarter width crosses it. Link k's channel to its far end is cut once the request is sent, so
+  // that only the bench's request is seen. A leader ignores it, repeats its own request unchanged
+  // and in the end gives up. A follower ends its grant, sends no more copies, acknowledges
+  // quarter width and switches to it, and is then granted full width again.
   task automatic crossed_request(input int k, input int retries);
     int acknowledged;
     int requests_before;
@@ -3898,7 +3909,7 @@ module rll_top_tb;
       waited++;
     end
     requests_before = requests_sent[k];
-    forge_request(k, 2'd3);
+    forge_request(k, 2'd1);
     link_cycles(100);
     if (leader) begin
       if (acknowledges_sent[k] != acknowledged) begin
@@ -3911,16 +3922,19 @@ module rll_top_tb;
       end
     end
     else begin
-      if (acknowledges_sent[k] - acknowledged != 1 || answer_width[k] != 2'd3 || answer_tag[k] != forge_tag[k ^ 1]) begin
-        fail($sformatf("link %0d, a follower, did not acknowledge full width to a request that crossed its own", k));
+      if (acknowledges_sent[k] - acknowledged != 1 || answer_width[k] != 2'd1 || answer_tag[k] != forge_tag[k ^ 1]) begin
+        fail($sformatf("link %0d, a follower, did not acknowledge quarter width to a request that crossed its own", k));
       end
       link_cycles(2 * width_repeat);
       if (requests_sent[k] != requests_before) begin
         fail($sformatf("link %0d, a follower, repeated a request that a crossing request ended", k));
       end
+      if (lanes_of(phy_tx_lane_en[k]) != 4) begin
+        fail($sformatf("link %0d, a follower, did not switch to the quarter width it acknowledged", k));
+      end
       give_up_expected[k] = 1'b0;
-      width_hold[k] = 1'b0;
       channel_silent[k] = 1'b0;
+      request_width(k, 3);
     end
     wait_running(4 * width_repeat + 500);
     wait_settled(200, 4000);
@@ -4042,6 +4056,7 @@ module rll_top_tb;
       rx_beats_needed[k] = 1;
       tx_flit_first[k] = 0;
       requests_sent[k] = 0;
+      request_code_sent[k] = 2'd3;
       acknowledges_sent[k] = 0;
       refusals_sent[k] = 0;
       corrupt_new_countdown[k] = 0;
