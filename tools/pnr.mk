@@ -203,7 +203,7 @@ pnr-top-views: $(PNR_TOP_VIEWS)/rll_top.lef
 # Picture of the final top, drawn by OpenROAD
 pnr-top-picture: $(PNR_TOP_DIR)/final.def
 	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) PNR_TECH=$(PNR_TECH) PNR_CFG=flow/rll_top.cfg.tcl \
-	  PNR_VIEWS=$(PNR_LINK_VIEWS) PNR_DEF=$< PICTURE=doc/images/rll_top_final.png PICTURE_RESOLUTION=0.5 \
+	  PNR_VIEWS=$(PNR_LINK_VIEWS) PNR_DEF=$< PICTURE=doc/images/rll_top_final.png PICTURE_RESOLUTION=0.2 \
 	  $(OPENROAD) -no_init -exit flow/picture.tcl > $(PNR_TOP_DIR)/picture.log 2>&1
 
 # Restart from a named stage, as in make pnr-link-from-3_scan
