@@ -220,3 +220,25 @@ follows it.
        link 0 0 to 18 clocks after the wake, and links 2 to 5 four clocks
        later. With the coordinator of c8c33c6 the socket fell to 16 lanes at
        offsets 10 to 13. With that of ca7813e it kept at least 48.
+
+Limits of the second review's tests
+-----------------------------------
+
+These gaps were found while the tests above were written. Each is open.
+
+- R15's NAK variant sweeps NAK arrivals 9 to 37 clocks after the last delivery,
+  but the bench cannot see the transmit staging, so it does not show that a
+  NAK ever flushed the LCF with the returns while that LCF was staged.
+- R18's give-up is run with the receive buffer empty. A give-up with flits
+  still buffered, which must deliver them before the initialisation, is not
+  covered.
+- The partition bench lets ``pm_busy`` fall up to 6 clocks before the first
+  beat of an init answer, the time that the answer can take to reach the
+  lanes.
+- The top part of R20 injects made-up far-end requests into the channel,
+  because in the looped top bench a link's far end is another link of the same
+  socket.
+- The top bench's mutants that survive in control logic include the give-up's
+  retry count where the next request resets it, and the coordinator's hold on
+  narrowings, for which no top case was found that breaks the floor without
+  it.
