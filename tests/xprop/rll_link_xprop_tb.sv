@@ -38,6 +38,7 @@ module rll_link_xprop_tb;
   logic [ENDS-1:0][1:0]              pm_width;
   logic [ENDS-1:0]                   pm_busy;
   logic [ENDS-1:0]                   pm_wake_req;
+  logic [ENDS-1:0][1:0]              pm_min_ack;
   logic [ENDS-1:0]                   ev_tx_data;
   logic [ENDS-1:0]                   ev_tx_replay;
   logic [ENDS-1:0]                   ev_tx_lcf;
@@ -48,6 +49,7 @@ module rll_link_xprop_tb;
   logic [ENDS-1:0]                   ev_width_change;
   logic [ENDS-1:0]                   ev_link_init;
   logic [ENDS-1:0][6:0]              ev_dropped;
+  logic [ENDS-1:0]                   ev_width_fail;
   logic [ENDS-1:0][7:0]              scan_out;
 
   // channel
@@ -96,10 +98,13 @@ module rll_link_xprop_tb;
       .pm_width           (pm_width[side]),
       .pm_busy            (pm_busy[side]),
       .pm_wake_req        (pm_wake_req[side]),
+      .pm_min_ack         (pm_min_ack[side]),
       .cfg_replay_timeout (12'd256),
       .cfg_nak_repeat     (12'd128),
       .cfg_drain_timeout  (12'd256),
       .cfg_width_repeat   (12'd128),
+      .cfg_width_retries  (4'd8),
+      .cfg_width_leader   (side == 0),
       .ev_tx_data         (ev_tx_data[side]),
       .ev_tx_replay       (ev_tx_replay[side]),
       .ev_tx_lcf          (ev_tx_lcf[side]),
@@ -110,6 +115,7 @@ module rll_link_xprop_tb;
       .ev_width_change    (ev_width_change[side]),
       .ev_link_init       (ev_link_init[side]),
       .ev_dropped         (ev_dropped[side]),
+      .ev_width_fail      (ev_width_fail[side]),
       .scan_en            (1'b0),
       .test_mode          (1'b0),
       .scan_in            (8'h00),
@@ -178,6 +184,7 @@ module rll_link_xprop_tb;
       check_known("pm_width", side, pm_width[side]);
       check_known("pm_busy", side, pm_busy[side]);
       check_known("pm_wake_req", side, pm_wake_req[side]);
+      check_known("pm_min_ack", side, pm_min_ack[side]);
       check_known("ev_tx_data", side, ev_tx_data[side]);
       check_known("ev_tx_replay", side, ev_tx_replay[side]);
       check_known("ev_tx_lcf", side, ev_tx_lcf[side]);
@@ -188,6 +195,7 @@ module rll_link_xprop_tb;
       check_known("ev_width_change", side, ev_width_change[side]);
       check_known("ev_link_init", side, ev_link_init[side]);
       check_known("ev_dropped", side, ev_dropped[side]);
+      check_known("ev_width_fail", side, ev_width_fail[side]);
     end
   end
 

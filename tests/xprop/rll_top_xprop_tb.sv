@@ -79,11 +79,13 @@ module rll_top_xprop_tb;
   end
 
   // The single slave drives the bus ready
+  // Links are paired 0-1, 2-3 and 4-5, so each pair gets one leader
   rll_top dut (
     .link_clk      (link_clk),
     .fab_clk       (fab_clk),
     .link_rst_n    (link_rst_n),
     .fab_rst_n     (fab_rst_n),
+    .link_leader   (6'b010101),
     .phy0_tx_valid     (phy_tx_valid[0]),
     .phy0_tx_data      (phy_tx_data[0]),
     .phy0_tx_lane_en   (phy_tx_lane_en[0]),
