@@ -310,8 +310,10 @@ module rll_psc
 
         else if (width_valid && (width_message == WIDTH_MSG_REQUEST)) begin
           if (width_leader && (state == REQUEST)) begin
-            // Crossed requests: the leader's own request goes ahead. Every copy of the
-            // follower's request arrives before the follower's answer, so none is lost.
+            // Crossed requests: the leader's own request goes ahead, and the ignored tag is
+            // kept so that the follower's next request never matches an older one by wrap.
+            far_known_next = 1'b1;
+            far_tag_next = width_tag;
           end
           else if (far_known && (far_tag == width_tag) && (state != RESPOND)) begin
             // A repeated request gets an acknowledge of the width we hold and changes nothing.
