@@ -51,11 +51,11 @@ run  variant                          stage reached        WNS         TNS      
 014  bands clocked from trunk         clock tree           -126.6      -240        +5.3    \-          \-     n.r.
 014  bands clocked from trunk         global route [7]_    -224.8      -5,421      -12.1   24 [8]_     0      70%
 015  partition, whole sign-off        final, sign-off run  +83.8       0           +19.2   0           0      IR 0.61%, 93.6 mW
-016  receive SRAM straps at 1.08 um  final, sign-off run  +83.1       0           +19.3   0           0      IR 0.36%, 93.6 mW
+016  receive SRAM straps at 1.08 um   final, sign-off run  +83.1       0           +19.3   0           0      IR 0.36%, 93.6 mW
 017  top, flow of run 014             global route         -141.1      -423.1      -16.9   15 [8]_     0      69%
 017  top, closed on routed wires      global route [9]_    +15.9       0           -21.7   14 [8]_     0      69%
 017  top, closed on routed wires      final, sign-off run  +25.7       0           +8.4    \-          0      IR 11.81%, 574.8 mW
-018  partition, frozen RTL          final, sign-off run  +98.6       0           +19.2   0           0      IR 0.36%, 93.5 mW
+018  partition, frozen RTL            final, sign-off run  +98.6       0           +19.2   0           0      IR 0.36%, 93.5 mW
 ===  ===============================  ===================  ==========  ==========  ======  ==========  =====  ==========================
 
 .. [1] Paths from scan_en and test_mode left out. With them the top read -464 ps.
