@@ -149,8 +149,8 @@ stalls, so the receive staging is the assembly register alone.
 The receive buffer keeps one linked list per class in one store of 64 entries.
 Head, tail and next pointers and the free list are registers, and the payloads
 are in the SRAMs. ``fab_rx_ready[c]`` is registered at edge *e*, the egress
-picks a class and registers the read address at *e*+1, the SRAMs read at *e*+2
-and the output register shows the flit at *e*+3.
+picks a class and registers the read address at *e* + 1, the SRAMs read at *e* + 2
+and the output register shows the flit at *e* + 3.
 
 Credit loop
 -----------

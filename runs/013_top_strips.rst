@@ -10,7 +10,7 @@ plan's 107 um, and global routing passes:
 figure                                 strips 12, 6 um  strips 18, 9 um
 =====================================  ===============  ===============
 setup WNS at placement                 +106.2 ps        +133.8 ps
-overflow of the trial route at placing 594              53
+trial route overflow at placement      594              53
 tightest area at placement             196%             134%
 trunk, top's registers (slow, fast)    +29.2, +24.6 ps  +23.0, +21.7 ps
 overflow after global route            26,466, failed   routed
