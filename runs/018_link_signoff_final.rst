@@ -5,6 +5,8 @@ The partition was rebuilt from commit 54ed557, which holds the frozen RTL of
 c503a14, in the shared build folder (synthesis, layout, final DEF and GDS, and
 the views at SS, TT and FF, one corner a session), and signed off with
 ``signoff run signoff/rll_link.toml -j 4 --record``. The run took 29 minutes.
+Its output is in build/signoff_link_final and that of the second run below in
+build/signoff_link_pass.
 
 ::
 
@@ -27,9 +29,16 @@ the views at SS, TT and FF, one corner a session), and signed off with
 
 Every check passed but the record, which failed only because the pending list
 still named it. The run wrote the partition's figures to runs/signoff.csv, and
-the row leaves the pending list with them, so the next run of the same layout
-reads SIGNOFF PASS. It was not repeated. The static drop was 0.36% on VDD and
-0.35% on VSS at the receive SRAMs, with the grid of run 016.
+the row left the pending list with them. A second whole run of the same
+layout, without --record, then passed every check, the record included:
+
+::
+
+   PASS  record       25 of 25 items passed, 0 s
+   SIGNOFF PASS rll_link: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The static drop was 0.36% on VDD and 0.35% on VSS at the receive SRAMs, with
+the grid of run 016.
 
 ==========================  ================  ================
 figure                      run 015           frozen RTL
