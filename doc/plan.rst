@@ -265,6 +265,12 @@ review were fixed and the model's last open case was closed. From then on an
 RTL change needs a reason from a report, a review or a failing test, and its
 commit names it.
 
+One change followed. A test of two partitions back to back under random
+grants showed that the leader forgot the tag of a crossed request that it
+ignored, so the follower's two-bit tag could wrap onto an older one and a wake
+from standby went unanswered. Commit 385d237 keeps that tag. The layouts and
+sign-off runs of both levels were made again on it.
+
 Sizes
 -----
 
