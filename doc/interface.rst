@@ -559,8 +559,9 @@ An end's own request is outstanding from the end of its drain (or the start of
 a grant from standby) until its answer is taken.
 
 - While its own request is outstanding, the leader ignores every far-end width
-  request. It sends no answer and its tag memory keeps the last request it
-  answered.
+  request. It sends no answer, and its tag memory takes the ignored request's
+  tag, so that a later request of the follower, whose two-bit tag may wrap,
+  is never taken for a repeat of an older one.
 - While its own request is outstanding, the follower answers a far-end request
   whose tag is the one it answered last as a repeat, and its own request stays
   outstanding. A request with any other tag ends the follower's own request. It
