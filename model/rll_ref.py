@@ -282,6 +282,7 @@ class WidthEnd:
         if self.state == "requesting":
             action = crossed_request(self.leader, tag, self.answered_tag)
             if action == "ignore":
+                self.answered_tag = tag
                 return
             if action == "repeat":
                 self.out.append(("ack", self.settled_width(), tag))
