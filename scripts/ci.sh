@@ -71,6 +71,9 @@ step link_xprop make xprop-link
 step link_xprop_bad_input make xprop-link-bad
 step top_xprop make xprop-top
 
+# two partitions under random width grants at both ends
+step link_pair make pair-link
+
 step link_synth -after tech make synth-link
 step link_place -after link_synth make pnr-link-place
 step link_floorplan_check -after link_place make pnr-link-check

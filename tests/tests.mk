@@ -105,3 +105,32 @@ scan-sim-link-bad: $(SCAN_DIR)/rll_link_bad/verilator/Vscan_shift_tb
 
 .PRECIOUS: $(SCAN_DIR)/%/stubs.v $(SCAN_DIR)/%/scan_shift_tb.sv $(SCAN_DIR)/%/netlists.f
 .PHONY: scan-sim-link scan-sim-top scan-sim-link-bad
+
+# Two partitions back to back under directed and random width grants, in Verilator.
+# PAIR_PSC swaps in another copy of the power-state controller. Give it a
+# PAIR_DIR of its own, because the build is not redone when only the name changes.
+
+PAIR_DIR ?= build/tests/pair
+PAIR_JOBS ?= 2
+PAIR_ROUNDS ?= 400
+PAIR_SEEDS ?= 17 36 1 2 3 4
+PAIR_PSC ?= rtl/link/rll_psc.sv
+PAIR_FILES = $(subst rtl/link/rll_psc.sv,$(PAIR_PSC),$(shell python3 -c 'import json; print(" ".join(json.load(open("designs/rll_link.json"))["files"]))'))
+
+$(PAIR_DIR)/obj/sim: tests/pair/rll_link_pair_tb.sv tb/link/rll_tb_icg_model.sv $(PAIR_FILES) designs/rll_link.json
+	@mkdir -p $(@D)
+	@echo "verilator rll_link_pair_tb"
+	@verilator --binary --timing -Wno-fatal -Wno-TIMESCALEMOD -j $(PAIR_JOBS) --top-module rll_link_pair_tb \
+	    -Mdir $(@D) -o sim tb/link/rll_tb_icg_model.sv $(PAIR_FILES) $< \
+	    > $(PAIR_DIR)/build.log 2>&1 || { tail -n 30 $(PAIR_DIR)/build.log; exit 1; }
+
+pair-link: $(PAIR_DIR)/obj/sim
+	@status=0; \
+	for seed in $(PAIR_SEEDS); do \
+	    $< +seed=$$seed +rounds=$(PAIR_ROUNDS) > $(PAIR_DIR)/seed_$$seed.log 2>&1; \
+	    grep -E '^(ERROR|seed|give-ups)' $(PAIR_DIR)/seed_$$seed.log | head -n 8; \
+	    grep -q '^PAIR PASS' $(PAIR_DIR)/seed_$$seed.log || status=1; \
+	done; \
+	exit $$status
+
+.PHONY: pair-link

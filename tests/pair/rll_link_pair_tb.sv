@@ -1,0 +1,427 @@
+// Two partitions back to back: directed width cases, then random grants at both ends
+
+`timescale 1ns / 1ps
+
+module rll_link_pair_tb;
+
+  import rll_pkg::*;
+
+  localparam int ENDS = 2;
+  localparam int LEADER = 0;
+  localparam int FOLLOWER = 1;
+  localparam int CHANNEL_CLOCKS = 8;
+  localparam int RESET_CLOCKS = 10;
+  localparam int GRANT_LIMIT = 20000;
+  localparam int QUIET_LIMIT = 5000;
+  localparam int QUIET_CLOCKS = 20;
+  localparam int GRANTS_PER_ROUND = 4;
+  localparam int GRANT_GAP_LIMIT = 300;
+  localparam int SETTLE_CLOCKS = 3000;
+  localparam int LOSS_PERCENT = 2;
+  localparam int DIRECTED_CLOCK_LIMIT = 200000;
+  localparam int ROUND_CLOCK_LIMIT = 40000;
+  localparam int REPORT_LIMIT = 20;
+
+  logic link_clk;
+  int   clock_count;
+  logic rst_n;
+
+  logic [ENDS-1:0]                   phy_tx_valid;
+  logic [ENDS-1:0][FLIT_BITS-1:0]    phy_tx_data;
+  logic [ENDS-1:0][LANES-1:0]        phy_tx_lane_en;
+  logic [ENDS-1:0]                   phy_rx_valid;
+  logic [ENDS-1:0][FLIT_BITS-1:0]    phy_rx_data;
+  logic [ENDS-1:0][LANES-1:0]        phy_rx_lane_en;
+  logic [ENDS-1:0][CLASSES-1:0]      fab_tx_ready;
+  logic [ENDS-1:0]                   fab_rx_valid;
+  logic [ENDS-1:0][PAYLOAD_BITS-1:0] fab_rx_payload;
+  logic [ENDS-1:0]                   pm_grant_tgl;
+  logic [ENDS-1:0][1:0]              pm_grant_width;
+  logic [ENDS-1:0][1:0]              pm_min_width;
+  logic [ENDS-1:0]                   pm_done_tgl;
+  logic [ENDS-1:0][1:0]              pm_width;
+  logic [ENDS-1:0]                   pm_busy;
+  logic [ENDS-1:0]                   pm_wake_req;
+  logic [ENDS-1:0][1:0]              pm_min_ack;
+  logic [ENDS-1:0]                   ev_link_init;
+  logic [ENDS-1:0]                   ev_width_fail;
+  logic [ENDS-1:0][7:0]              scan_out;
+  logic [3:0]                        width_retries;
+
+  // channel
+  logic [CHANNEL_CLOCKS-1:0][ENDS-1:0]                channel_valid;
+  logic [CHANNEL_CLOCKS-1:0][ENDS-1:0][FLIT_BITS-1:0] channel_data;
+  logic [CHANNEL_CLOCKS-1:0][ENDS-1:0][LANES-1:0]     channel_lane_en;
+  logic channel_cut;
+  int   loss_percent;
+
+  int unsigned seed;
+  int rounds;
+  logic random_phase;
+  int error_count;
+  int give_ups [ENDS];
+  int link_inits [ENDS];
+  int random_give_ups [ENDS];
+  int failed_rounds;
+  int round_number;
+  int round_widths [4];
+
+  initial begin
+    link_clk = 1'b0;
+    forever begin
+      #0.5 link_clk = ~link_clk;
+    end
+  end
+
+  always @(posedge link_clk) begin
+    clock_count <= clock_count + 1;
+  end
+
+  for (genvar side = 0; side < ENDS; side++) begin : g_end
+    rll_link dut (
+      .link_clk           (link_clk),
+      .rst_n              (rst_n),
+      .fab_tx_valid       (1'b0),
+      .fab_tx_payload     ('0),
+      .fab_tx_ready       (fab_tx_ready[side]),
+      .fab_rx_valid       (fab_rx_valid[side]),
+      .fab_rx_payload     (fab_rx_payload[side]),
+      .fab_rx_ready       (3'b111),
+      .phy_tx_valid       (phy_tx_valid[side]),
+      .phy_tx_data        (phy_tx_data[side]),
+      .phy_tx_lane_en     (phy_tx_lane_en[side]),
+      .phy_rx_valid       (phy_rx_valid[side]),
+      .phy_rx_data        (phy_rx_data[side]),
+      .phy_rx_lane_en     (phy_rx_lane_en[side]),
+      .pm_grant_tgl       (pm_grant_tgl[side]),
+      .pm_grant_width     (pm_grant_width[side]),
+      .pm_min_width       (pm_min_width[side]),
+      .pm_done_tgl        (pm_done_tgl[side]),
+      .pm_width           (pm_width[side]),
+      .pm_busy            (pm_busy[side]),
+      .pm_wake_req        (pm_wake_req[side]),
+      .pm_min_ack         (pm_min_ack[side]),
+      .cfg_replay_timeout (12'd1024),
+      .cfg_nak_repeat     (12'd256),
+      .cfg_drain_timeout  (12'd2048),
+      .cfg_width_repeat   (12'd128),
+      .cfg_width_retries  (width_retries),
+      .cfg_width_leader   (side == LEADER),
+      .ev_tx_data         (),
+      .ev_tx_replay       (),
+      .ev_tx_lcf          (),
+      .ev_rx_data         (),
+      .ev_rx_crc_error    (),
+      .ev_nak_sent        (),
+      .ev_replay_timeout  (),
+      .ev_width_change    (),
+      .ev_link_init       (ev_link_init[side]),
+      .ev_dropped         (),
+      .ev_width_fail      (ev_width_fail[side]),
+      .scan_en            (1'b0),
+      .test_mode          (1'b0),
+      .scan_in            (8'h00),
+      .scan_out           (scan_out[side])
+    );
+  end
+
+  // A cut or a lost beat clears the valid bit at the channel's input. The lane
+  // enables always pass, so that a cut end still sees the far end's width.
+  always @(posedge link_clk) begin
+    logic [ENDS-1:0] passed;
+    for (int side = 0; side < ENDS; side++) begin
+      passed[side] = phy_tx_valid[side] && !channel_cut && ($urandom_range(99) >= loss_percent);
+    end
+    channel_valid <= {channel_valid[CHANNEL_CLOCKS-2:0], passed};
+    channel_data <= {channel_data[CHANNEL_CLOCKS-2:0], phy_tx_data};
+    channel_lane_en <= {channel_lane_en[CHANNEL_CLOCKS-2:0], phy_tx_lane_en};
+  end
+
+  for (genvar side = 0; side < ENDS; side++) begin : g_rx
+    assign phy_rx_valid[side] = channel_valid[CHANNEL_CLOCKS-1][ENDS-1-side];
+    assign phy_rx_data[side] = channel_data[CHANNEL_CLOCKS-1][ENDS-1-side];
+    assign phy_rx_lane_en[side] = channel_lane_en[CHANNEL_CLOCKS-1][ENDS-1-side];
+  end
+
+  function automatic logic [LANES-1:0] lanes_of(logic [1:0] width);
+    case (width)
+      WIDTH_FULL: return 16'hFFFF;
+      WIDTH_HALF: return 16'h00FF;
+      WIDTH_QUARTER: return 16'h000F;
+      default: return 16'h0000;
+    endcase
+  endfunction
+
+  function automatic void report_error(string message);
+    error_count++;
+    if (error_count <= REPORT_LIMIT) begin
+      $display("ERROR: clock %0d: %0s", clock_count, message);
+    end
+  endfunction
+
+  // events
+  always @(posedge link_clk) begin
+    for (int side = 0; side < ENDS; side++) begin
+      if (ev_width_fail[side]) begin
+        give_ups[side]++;
+        $display("clock %0d: end %0d gave up a width request", clock_count, side);
+        if (random_phase) begin
+          random_give_ups[side]++;
+          report_error($sformatf("round %0d: end %0d gave up a width request", round_number, side));
+        end
+      end
+      if (ev_link_init[side]) begin
+        link_inits[side]++;
+      end
+    end
+  end
+
+  // watchdog
+  always @(posedge link_clk) begin
+    if (clock_count > DIRECTED_CLOCK_LIMIT + rounds * ROUND_CLOCK_LIMIT) begin
+      $display("ERROR: clock %0d: the run did not end", clock_count);
+      $display("PAIR FAIL watchdog");
+      $finish;
+    end
+  end
+
+  function automatic logic running(int side);
+    return !pm_busy[side] && (pm_width[side] == WIDTH_STANDBY || fab_tx_ready[side] == 3'b111);
+  endfunction
+
+  task automatic grant(int side, logic [1:0] width);
+    logic done_before;
+    int waited;
+    @(negedge link_clk);
+    done_before = pm_done_tgl[side];
+    pm_grant_width[side] = width;
+    pm_grant_tgl[side] = ~pm_grant_tgl[side];
+    waited = 0;
+    while (pm_done_tgl[side] == done_before && waited < GRANT_LIMIT) begin
+      @(negedge link_clk);
+      waited++;
+    end
+    if (pm_done_tgl[side] == done_before) begin
+      report_error($sformatf("end %0d: the grant of width %0d was not done", side, width));
+    end
+  endtask
+
+  task automatic wait_quiet(string step);
+    int waited;
+    waited = 0;
+    while (!(running(LEADER) && running(FOLLOWER)) && waited < QUIET_LIMIT) begin
+      @(negedge link_clk);
+      waited++;
+    end
+    repeat (QUIET_CLOCKS) @(negedge link_clk);
+    if (pm_busy != '0) begin
+      report_error($sformatf("%0s: still busy (%b)", step, pm_busy));
+    end
+  endtask
+
+  task automatic expect_width(string step, logic [1:0] width);
+    for (int side = 0; side < ENDS; side++) begin
+      if (pm_width[side] != width || phy_tx_lane_en[side] != lanes_of(width)) begin
+        report_error($sformatf("%0s: end %0d runs at width %0d with lanes %h, expected width %0d",
+                               step, side, pm_width[side], phy_tx_lane_en[side], width));
+      end
+    end
+    $display("clock %0d: %0s: both ends at width %0d", clock_count, step, pm_width[LEADER]);
+  endtask
+
+  task automatic expect_give_ups(string step, int leader_count);
+    if (give_ups[LEADER] != leader_count || give_ups[FOLLOWER] != 0) begin
+      report_error($sformatf("%0s: %0d and %0d give-ups, expected %0d and 0",
+                             step, give_ups[LEADER], give_ups[FOLLOWER], leader_count));
+    end
+  endtask
+
+  task automatic random_grants(int side);
+    for (int grant_number = 0; grant_number < GRANTS_PER_ROUND; grant_number++) begin
+      repeat ($urandom_range(GRANT_GAP_LIMIT)) @(negedge link_clk);
+      grant(side, 2'($urandom_range(3)));
+    end
+  endtask
+
+  initial begin
+    clock_count = 0;
+    rst_n = 1'b0;
+    channel_valid = '0;
+    channel_data = '0;
+    channel_lane_en = '1;
+    channel_cut = 1'b0;
+    loss_percent = 0;
+    random_phase = 1'b0;
+    error_count = 0;
+    failed_rounds = 0;
+    round_number = 0;
+    pm_grant_tgl = '0;
+    pm_grant_width = {WIDTH_FULL, WIDTH_FULL};
+    pm_min_width = {WIDTH_STANDBY, WIDTH_STANDBY};
+    width_retries = 4'd2;
+    foreach (give_ups[side]) begin
+      give_ups[side] = 0;
+      link_inits[side] = 0;
+      random_give_ups[side] = 0;
+    end
+    foreach (round_widths[width]) begin
+      round_widths[width] = 0;
+    end
+    seed = 1;
+    rounds = 200;
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("rounds=%d", rounds));
+
+    // initialisation
+    repeat (RESET_CLOCKS) @(negedge link_clk);
+    rst_n = 1'b1;
+    wait_quiet("initialisation");
+    expect_width("initialisation", WIDTH_FULL);
+
+    // width change
+    grant(LEADER, WIDTH_HALF);
+    wait_quiet("half width");
+    expect_width("half width", WIDTH_HALF);
+
+    // silent far end at full width
+    channel_cut = 1'b1;
+    grant(LEADER, WIDTH_FULL);
+    repeat (3) @(negedge link_clk);
+    expect_give_ups("silent far end", 1);
+    repeat (200) @(negedge link_clk);
+    if (!pm_busy[LEADER]) begin
+      report_error("silent far end: the leader is not busy after its give-up");
+    end
+    channel_cut = 1'b0;
+    wait_quiet("after the give-up");
+    expect_width("after the give-up", WIDTH_FULL);
+    if (link_inits[FOLLOWER] != 1) begin
+      report_error($sformatf("after the give-up: the follower took %0d far-end initialisations, expected 1",
+                             link_inits[FOLLOWER]));
+    end
+
+    // far minimum
+    pm_min_width[FOLLOWER] = WIDTH_HALF;
+    grant(LEADER, WIDTH_QUARTER);
+    wait_quiet("far minimum");
+    expect_width("far minimum", WIDTH_HALF);
+    if (pm_min_ack[FOLLOWER] != WIDTH_HALF) begin
+      report_error($sformatf("far minimum: the follower shows pm_min_ack %0d", pm_min_ack[FOLLOWER]));
+    end
+    pm_min_width[FOLLOWER] = WIDTH_STANDBY;
+    grant(LEADER, WIDTH_STANDBY);
+    wait_quiet("standby");
+    expect_width("standby", WIDTH_STANDBY);
+
+    // silent far end in standby
+    channel_cut = 1'b1;
+    grant(LEADER, WIDTH_FULL);
+    repeat (3) @(negedge link_clk);
+    expect_give_ups("silent far end in standby", 2);
+    repeat (100) @(negedge link_clk);
+    channel_cut = 1'b0;
+    wait_quiet("after the standby give-up");
+    expect_width("after the standby give-up", WIDTH_FULL);
+
+    // crossed wake
+    grant(LEADER, WIDTH_STANDBY);
+    wait_quiet("standby again");
+    expect_width("standby again", WIDTH_STANDBY);
+    fork
+      grant(LEADER, WIDTH_FULL);
+      grant(FOLLOWER, WIDTH_HALF);
+    join
+    wait_quiet("crossed wake");
+    expect_width("crossed wake", WIDTH_FULL);
+
+    // crossed requests
+    fork
+      grant(LEADER, WIDTH_QUARTER);
+      grant(FOLLOWER, WIDTH_HALF);
+    join
+    wait_quiet("crossed requests");
+    expect_width("crossed requests", WIDTH_QUARTER);
+
+    // The follower's minimum moves to half just after it takes the leader's
+    // request for standby, which must still be decided with standby.
+    grant(LEADER, WIDTH_FULL);
+    wait_quiet("full width");
+    expect_width("full width", WIDTH_FULL);
+    fork
+      grant(LEADER, WIDTH_STANDBY);
+      begin
+        int waited;
+        waited = 0;
+        while (!pm_busy[FOLLOWER] && waited < QUIET_LIMIT) begin
+          @(negedge link_clk);
+          waited++;
+        end
+        if (!pm_busy[FOLLOWER]) begin
+          report_error("minimum moved: the follower never took the request");
+        end
+        pm_min_width[FOLLOWER] = WIDTH_HALF;
+        while (pm_busy[FOLLOWER]) begin
+          if (pm_min_ack[FOLLOWER] != WIDTH_STANDBY) begin
+            report_error($sformatf("minimum moved: the follower shows pm_min_ack %0d while busy",
+                                   pm_min_ack[FOLLOWER]));
+          end
+          @(negedge link_clk);
+        end
+      end
+    join
+    wait_quiet("minimum moved");
+    expect_width("minimum moved", WIDTH_STANDBY);
+    pm_min_width[FOLLOWER] = WIDTH_STANDBY;
+    grant(LEADER, WIDTH_FULL);
+    wait_quiet("full width after the minimum moved");
+    expect_width("full width after the minimum moved", WIDTH_FULL);
+    expect_give_ups("directed cases", 2);
+    $display("clock %0d: directed cases done with %0d errors", clock_count, error_count);
+
+    // random grants, with loss in every third round
+    void'($urandom(seed));
+    width_retries = 4'd8;
+    random_phase = 1'b1;
+    for (int round = 0; round < rounds; round++) begin
+      int round_errors;
+      round_number = round;
+      round_errors = error_count;
+      loss_percent = (round % 3 == 0) ? LOSS_PERCENT : 0;
+      for (int side = 0; side < ENDS; side++) begin
+        pm_min_width[side] = ($urandom_range(3) == 0) ? WIDTH_HALF : WIDTH_STANDBY;
+      end
+      fork
+        random_grants(LEADER);
+        random_grants(FOLLOWER);
+      join
+      loss_percent = 0;
+      repeat (SETTLE_CLOCKS) @(negedge link_clk);
+
+      if (pm_busy != '0 || pm_width[LEADER] != pm_width[FOLLOWER]
+          || phy_tx_lane_en[LEADER] != lanes_of(pm_width[LEADER])
+          || phy_tx_lane_en[FOLLOWER] != lanes_of(pm_width[FOLLOWER])) begin
+        report_error($sformatf("round %0d: widths %0d and %0d, lanes %h and %h, busy %b",
+                               round, pm_width[LEADER], pm_width[FOLLOWER],
+                               phy_tx_lane_en[LEADER], phy_tx_lane_en[FOLLOWER], pm_busy));
+      end
+      if (error_count != round_errors) begin
+        failed_rounds++;
+      end
+      round_widths[pm_width[LEADER]]++;
+    end
+
+    // report
+    $display("seed %0d, %0d rounds: %0d failed, ended at standby %0d, quarter %0d, half %0d, full %0d",
+             seed, rounds, failed_rounds, round_widths[0], round_widths[1], round_widths[2], round_widths[3]);
+    $display("give-ups under random grants: leader %0d, follower %0d",
+             random_give_ups[LEADER], random_give_ups[FOLLOWER]);
+    if (error_count == 0) begin
+      $display("PAIR PASS");
+    end
+    else begin
+      $display("PAIR FAIL %0d errors", error_count);
+    end
+    $finish;
+  end
+
+endmodule
