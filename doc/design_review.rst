@@ -11,6 +11,9 @@ A second review gave R15 to R20. Where the specification already had a rule
 for the case, the fix column names it and the test shows whether the RTL
 follows it.
 
+R21 was found by the two-end test of two partitions (described under "The
+project's own checks", section "Two-end test").
+
 .. list-table::
    :header-rows: 1
    :widths: 5 30 8 32 25
@@ -220,6 +223,20 @@ follows it.
        link 0 0 to 18 clocks after the wake, and links 2 to 5 four clocks
        later. With the coordinator of c8c33c6 the socket fell to 16 lanes at
        offsets 10 to 13. With that of ca7813e it kept at least 48.
+   * - R21
+     - Found by the two-end test, not by a review. The leader ignores the
+       follower's crossed requests and keeps the tag of the last request it
+       answered. The follower's tag moves on with each of its requests, also
+       with those that the leader ignored and those dropped before a copy went
+       out. After three such requests the follower's next one, from standby,
+       carries the kept tag again, so the leader in standby takes it for a
+       repeat and sends nothing. The follower gives up and both ends
+       initialise again.
+     - high
+     - The leader keeps the tag of every far-end request that it ignores, as
+       the tag of the last request seen.
+     - ``make pair-link``: fails on c503a14, passes on 385d237 and later.
+       Seeds 17 and 36 of 400 rounds each give up once on c503a14.
 
 Limits of the second review's tests
 -----------------------------------

@@ -412,3 +412,26 @@ Weaknesses that remain:
 - The bench's check that the fabric port stays closed while a width request
   waits skips requests answered by a lane change in the 12 clocks before the
   request left, which the partition correctly takes as its answer.
+
+Found by the two-end test
+-------------------------
+
+The two-end test of two partitions (described under "The project's own
+checks", section "Two-end test") found a case that the model did not: R21 of
+the design review. The leader ignores the follower's crossed requests, and
+until 385d237 it kept the tag of the last request that it answered. The
+follower's tag moves on with each of its requests, also with those that the
+leader ignored, so after three of them the follower's next request carries the
+kept tag. A leader in standby takes that request for a repeat and sends
+nothing, and the follower gives up. The RTL now keeps the tag of an ignored
+request too. The model's ``take_request`` had the old rule at the time: it
+returned for the leader before it set ``far_tag``.
+
+As far as we can tell from the model's constants, it reached such states but
+checked nothing that fails in them. The ``width`` run is the only one with
+grants at both ends, so the only one where requests cross, and it has no
+give-up (``WIDTH_RETRIES`` is 0, so the follower repeats its request without
+limit). Its liveness property only asks that a quiet link can be reached, and
+a later grant at the leader always gets there. The ``silent`` run has the
+give-up but grants at one end only (``GRANT_ENDS`` is 1). We have not rerun the
+model to confirm this.

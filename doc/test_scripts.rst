@@ -212,6 +212,86 @@ for the whole run, and the check fails at the first checked edge::
    ERROR: tests/xprop/rll_link_xprop_tb.sv:165: clock 17: pm_done_tgl of end 0 is 000000000000000x
    XPROP FAIL 1799 unknown control values
 
+Two-end test
+------------
+
+The partition bench answers the partition with a far-end model. The two-end
+test (``tests/pair/rll_link_pair_tb.sv``) places two partitions face to face
+instead, so that the width requests of each end meet the RTL of the other.
+End 0 is the leader and end 1 the follower, and each direction is a channel of
+eight clocks. ``cfg_width_repeat`` is 128 and ``cfg_width_retries`` is 2 in the
+directed cases and 8 under random grants. The other settings have their reset
+values at the top. No flits are offered, so only LCFs cross the channel.
+
+The directed cases run in this order:
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - expected
+   * - initialisation after reset
+     - both ends at full width
+   * - leader granted half width
+     - both at half
+   * - channel cut, leader granted full width
+     - the leader gives up once, the follower takes one far-end
+       initialisation once the channel is back, both at full
+   * - follower minimum half, leader granted quarter width
+     - both at half, follower ``pm_min_ack`` half
+   * - leader granted standby
+     - both in standby
+   * - channel cut in standby, leader granted full width
+     - the leader gives up a second time, both at full once the channel is back
+   * - crossed wake, both in standby, leader granted full and follower half
+       at the same edge
+     - both at full
+   * - crossed requests, leader granted quarter and follower half at the same
+       edge
+     - both at quarter
+   * - leader granted standby, follower minimum moved to half at the edge
+       after the follower turns busy
+     - follower ``pm_min_ack`` stays standby while busy, both in standby
+
+A cut clears the valid bit of every beat in both directions and lets the lane
+enables through. The random phase then runs the number of rounds given by
+``+rounds=N`` from the seed given by ``+seed=N``. In each round the minimum of
+each end is half with a chance of one in four, else standby, and each end gets
+four grants of a random width, each one after the last is done and after a
+wait of 0 to 300 clocks. In every third round, the first included, the channel
+loses 2% of the beats in each direction. 3000 clocks after both ends have
+finished their grants, both must be idle (``pm_busy`` low) at one width with
+the lane enables of that width. An ``ev_width_fail`` under random grants is an
+error, and so is a grant that is not done within 20,000 clocks. A watchdog
+ends a run that takes more than 200,000 clocks plus 40,000 for each round. A
+run ends with ``PAIR PASS`` or ``PAIR FAIL``.
+
+``make pair-link`` builds the test in Verilator with two threads from the
+files of the partition's design description and runs seeds 17, 36, 1, 2, 3
+and 4, each for 400 rounds (``PAIR_SEEDS`` and ``PAIR_ROUNDS``). It fails if
+any seed fails. ``PAIR_PSC`` names another copy of ``rll_psc.sv``, which needs
+a ``PAIR_DIR`` of its own. The target is a CI step.
+
+Results
+~~~~~~~
+
+On 385d237 the target passed in 56 s on the shared machine. The build took
+21 s and each seed about 5.5 s. A round takes about 3,900 clocks.
+
+On the power-state controller of c503a14, taken from that commit into a
+scratch folder, the target failed. Seeds 17 and 36 each gave up once at the
+follower, and the other four seeds passed::
+
+   ERROR: clock 788783: round 204: end 1 gave up a width request
+   seed 17, 400 rounds: 1 failed, ended at standby 76, quarter 81, half 130, full 113
+   ERROR: clock 697917: round 180: end 1 gave up a width request
+   seed 36, 400 rounds: 1 failed, ended at standby 82, quarter 79, half 135, full 104
+
+Over seeds 1 to 48 of 1000 rounds each, the controller of c503a14 gave up once
+in each of 9 seeds (10, 11, 17, 21, 22, 26, 36, 37 and 48), and that of
+385d237 passed every seed. The cause was the tag that the leader kept while
+it ignored crossed requests (R21 in the design review).
+
 Not covered
 -----------
 
