@@ -16,6 +16,7 @@ help:
 	@echo "make eq-link-place    equivalence of the placed partition netlist with its RTL"
 	@echo "make sim-link         every run of the partition testbench"
 	@echo "make sim-top          every run of the top testbench"
+	@echo "make pair-link        two partitions back to back, directed cases and random grants"
 	@echo "make model            the protocol models"
 	@echo "make signoff          both levels from the sources to GDS, sign-off of each and the own checks"
 	@echo "make handoff          the hand-off views of both levels, in $(HANDOFF_DIR)"

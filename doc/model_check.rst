@@ -97,8 +97,8 @@ time.
        widths (standby or half), flits lost but not corrupted, no data, end 0
        the leader
      - two flits in flight each way
-     - 1,756,532
-     - 81 s
+     - 1,762,052
+     - 125 s, two threads
    * - ``credit``
      - data of two classes from one end under loss and CRC errors, class 0
        never delivered, refresh LCFs
@@ -424,8 +424,9 @@ follower's tag moves on with each of its requests, also with those that the
 leader ignored, so after three of them the follower's next request carries the
 kept tag. A leader in standby takes that request for a repeat and sends
 nothing, and the follower gives up. The RTL now keeps the tag of an ignored
-request too. The model's ``take_request`` had the old rule at the time: it
-returned for the leader before it set ``far_tag``.
+request too, and so do the message model's ``take_request`` and the reference
+model. With that rule the ``width`` run explored 1,762,052 states (125 s on
+two threads) and the ``standby`` run 1,536,192, both without error.
 
 As far as we can tell from the model's constants, it reached such states but
 checked nothing that fails in them. The ``width`` run is the only one with
@@ -433,5 +434,14 @@ grants at both ends, so the only one where requests cross, and it has no
 give-up (``WIDTH_RETRIES`` is 0, so the follower repeats its request without
 limit). Its liveness property only asks that a quiet link can be reached, and
 a later grant at the leader always gets there. The ``silent`` run has the
-give-up but grants at one end only (``GRANT_ENDS`` is 1). We have not rerun the
-model to confirm this.
+give-up but grants at one end only (``GRANT_ENDS`` is 1). We have not run a
+model with a give-up and crossed requests together to confirm this.
+
+One gap remains, found by reading a trace of the two-end test. The
+follower's tag also moves on for a request that is dropped before any copy
+was sent, because the leader's request arrived first. The leader never sees
+such a tag, so three such requests in a row, followed by a fourth that is
+sent, would again carry the tag that the leader kept, and a leader in standby
+would not answer it. No seed of the two-end test reached it (48 seeds of 1000
+rounds on 385d237). Counting the tag up only when a copy is sent would close
+it; the RTL does not do so.

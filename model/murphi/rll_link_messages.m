@@ -427,9 +427,13 @@ end;
 procedure take_request(e: end_t; w: width_t; t: wtag_t);
 var agreed: width_t;
 begin
-  -- Crossed requests: the leader's goes ahead. The follower drops its own,
-  -- below, unless this is a repeat.
+  -- Crossed requests: the leader's goes ahead and keeps the ignored tag, so
+  -- that a later request of the follower is never taken for an older one.
+  -- The follower drops its own, below, unless this is a repeat.
   if WIDTH_LEADER & node[e].psc = REQUESTING & leader(e) then
+    if WIDTH_TAG then
+      node[e].far_tag := t;
+    end;
     return;
   end;
 
