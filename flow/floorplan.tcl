@@ -64,6 +64,20 @@ switch $macro_layout {
   }
 }
 set core_width [expr {ceil($core_width / $site_width) * $site_width}]
+
+# A partition that the top has already placed keeps its outline, so that its
+# LEF size and pins do not move when a small RTL change shifts its cell area.
+# The cells must still fit at the target utilization.
+if {[info exists held_core_size]} {
+  lassign $held_core_size held_width held_height
+  set needed_area [expr {($cell_area + $macro_area) / $target_utilization}]
+  if {$held_width * $held_height < $needed_area} {
+    error [format "floorplan: the held core of %.2f x %.2f um is smaller than the %.1f um2 that the cells need" \
+      $held_width $held_height $needed_area]
+  }
+  set core_width [expr {round($held_width / $site_width) * $site_width}]
+  set core_height [expr {round($held_height / $row_height) * $row_height}]
+}
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_top [expr {$core_height + 2 * $core_margin}]
 initialize_floorplan -site asap7sc7p5t \

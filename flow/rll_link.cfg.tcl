@@ -9,6 +9,9 @@ set target_utilization 0.56
 set die_height 85.05
 set core_margin 1.08
 
+# Core of the outline that the top was laid out with
+set held_core_size {108.54 74.25}
+
 # SRAM band
 set macro_layout sram_band
 # Replay pairs fill the west half and receive pairs the east half. Each pair
