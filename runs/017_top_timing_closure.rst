@@ -69,25 +69,25 @@ Results
 The old flow is that of cce9b59 on the same partition and netlist. OpenRCX
 figures are for the routed database, before fill.
 
-=========================================  ============  ============  ============
-figure                                     run 014       old flow      new flow
-=========================================  ============  ============  ============
-setup WNS at placement                     +137.6 ps     +140.9 ps     +105.3 ps
-setup WNS after the clock tree             -126.6 ps     -44.2 ps      +42.8 ps
-hold WNS after the clock tree              +5.3 ps       +5.3 ps       +0.8 ps
-overflow of the first global route         24            15            14
-setup WNS at global route                  -224.8 ps     -141.1 ps     +15.9 ps
-setup TNS at global route                  -5,421 ps     -423.1 ps     0
-hold WNS at global route [1]_              -12.1 ps      -16.9 ps      -21.7 ps
-detailed route violations                  0             0             0
-setup WNS, OpenRCX, SS                     n.r.          -22.7 ps      +26.2 ps
-fabric input setup, OpenRCX, SS            n.r.          +9.0 ps       +33.6 ps
-hold WNS, OpenRCX                          n.r.          +0.1 ps       +8.1 ps
-partition pin spread, SS and FF            n.r.          21.3, 15.8    3.2, 3.7
-top's registers after the partitions'      n.r.          +47.6, +18.7  +33.1, +11.3
-hold buffers                               n.r.          14,258        11,690
-setup and hold at final, flow's extraction n.r.          n.r.          +25.0, +7.5
-=========================================  ============  ============  ============
+============================================  ============  ============  ============
+figure                                        run 014       old flow      new flow
+============================================  ============  ============  ============
+setup WNS at placement                        +137.6 ps     +140.9 ps     +105.3 ps
+setup WNS after the clock tree                -126.6 ps     -44.2 ps      +42.8 ps
+hold WNS after the clock tree                 +5.3 ps       +5.3 ps       +0.8 ps
+overflow of the first global route            24            15            14
+setup WNS at global route                     -224.8 ps     -141.1 ps     +15.9 ps
+setup TNS at global route                     -5,421 ps     -423.1 ps     0
+hold WNS at global route [1]_                 -12.1 ps      -16.9 ps      -21.7 ps
+detailed route violations                     0             0             0
+setup WNS, OpenRCX, SS                        n.r.          -22.7 ps      +26.2 ps
+fabric input setup, OpenRCX, SS               n.r.          +9.0 ps       +33.6 ps
+hold WNS, OpenRCX                             n.r.          +0.1 ps       +8.1 ps
+partition pin spread, SS and FF               n.r.          21.3, 15.8    3.2, 3.7
+top's registers after the partitions'         n.r.          +47.6, +18.7  +33.1, +11.3
+hold buffers                                  n.r.          14,258        11,690
+setup and hold at final, flow's extraction    n.r.          n.r.          +25.0, +7.5
+============================================  ============  ============  ============
 
 .. [1] The new flow repairs hold after extraction only.
 
