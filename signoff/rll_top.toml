@@ -7,7 +7,7 @@ design = "design.json"
 [vars]
 synth = "build/synth"
 pnr = "build/pnr"
-link_signoff = "build/signoff_link_final"
+link_signoff = "build/signoff_link_385"
 
 [files]
 synth = "$synth/rll_top/synth.v"
