@@ -32,16 +32,17 @@ set row_pins {phy* fab* scan_in* scan_out*}
 
 # Power grid
 # The bump pitch of each rail is at most 35 um. Each partition draws its
-# 93.6 mW through the M7 straps over it, and with M7 every 10.8 um and M8 at
-# the bump pitch the static drop reached 11.8%. M7 every 2.7 um and M8 at half
-# the bump pitch took it to 7.0%.
+# 93.6 mW near its centre, and with M7 every 10.8 um and M8 and M9 at the bump
+# pitch the static drop reached 11.8%. M7 every 2.7 um and M8 and M9 at a
+# quarter of the bump pitch, with the bumps where they were, took it to 0.4%.
 set grid_top_layer M9
 set m5_strap_pitch 2.7
 set m5_strap_offset 0.3
 set m6_strap_pitch 5.4
 set upper_strap_pitch 2.7
 set bump_pitch 34.56
-set m8_strap_pitch 17.28
+set m8_strap_pitch 8.64
+set m9_strap_pitch 8.64
 
 # Scan
 # The partitions' chains pass straight through to scan_in[0] to scan_in[47],
