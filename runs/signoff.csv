@@ -10,15 +10,15 @@ rll_link,bench_nak_replay_quarter_loaded_clocks,10
 rll_link,bench_tx_latency_clocks,5
 rll_link,bench_window_end_ns,22314
 rll_link,bench_window_start_ns,2314
-rll_link,cell_area_um2,3049.51
+rll_link,cell_area_um2,2996.55
 rll_link,core_area_um2,8059.1
 rll_link,die_area_um2,8458.59
 rll_link,excepted_endpoints,0
 rll_link,exceptions,4
-rll_link,hold_slack_ns,0.019228
+rll_link,hold_slack_ns,0.019738
 rll_link,period_ns,1
-rll_link,power_mw,93.4619
-rll_link,setup_slack_ns,0.098645
-rll_link,synth_cells,14068
+rll_link,power_mw,93.2291
+rll_link,setup_slack_ns,0.100088
+rll_link,synth_cells,13968
 rll_link,timed_endpoints,18484
-rll_link,wire_length_um,141333
+rll_link,wire_length_um,138882
