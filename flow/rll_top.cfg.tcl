@@ -32,9 +32,9 @@ set row_pins {phy* fab* scan_in* scan_out*}
 
 # Power grid
 # The bump pitch of each rail is at most 35 um. Each partition draws its
-# 93.6 mW near its centre, and with M7 every 10.8 um and M8 and M9 at the bump
+# 93 mW near its centre, and with M7 every 10.8 um and M8 and M9 at the bump
 # pitch the static drop reached 11.8%. M7 every 2.7 um and M8 and M9 at a
-# quarter of the bump pitch, with the bumps where they were, took it to 0.4%.
+# quarter of the bump pitch, with the bumps where they were, took it to 4.5%.
 set grid_top_layer M9
 set m5_strap_pitch 2.7
 set m5_strap_offset 0.3
