@@ -22,3 +22,21 @@ rll_link,setup_slack_ns,0.100088
 rll_link,synth_cells,13968
 rll_link,timed_endpoints,18484
 rll_link,wire_length_um,138882
+rll_top,bench_data_flits_per_kclk,950
+rll_top,bench_nak_replay_clocks,7
+rll_top,bench_tx_latency_clocks,5
+rll_top,bench_workload_end_ns,6881.5
+rll_top,bench_workload_start_ns,2881.5
+rll_top,cell_area_um2,4827.38
+rll_top,core_area_um2,79927.3
+rll_top,die_area_um2,81821.1
+rll_top,excepted_endpoints,284
+rll_top,exceptions,12
+rll_top,hold_slack_ns,0.01081
+rll_top,max_delays_ns,1
+rll_top,period_ns,1
+rll_top,power_mw,573.007
+rll_top,setup_slack_ns,0.014196
+rll_top,synth_cells,16825
+rll_top,timed_endpoints,30233
+rll_top,wire_length_um,418346
