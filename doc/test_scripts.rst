@@ -136,6 +136,17 @@ length with its traced polarity::
    chain 52: 81 flops, inverted, 4124 bits arrived after 81 clocks
    SCAN PASS 53 chains, 5147 clocks
 
+On the final netlists that sign-off exported in runs 019 and 020 (RTL of
+385d237), the partition has 4,050 scan flops in eight chains of up to 507,
+and the top 4,276 of its own in chains of up to 1,049. Both shifts passed::
+
+   SCAN PASS 8 chains, 2567 clocks
+   SCAN PASS 53 chains, 5277 clocks
+
+These runs named the netlists by ``SCAN_LINK_NETLIST`` and
+``SCAN_TOP_NETLIST``, with ``SCAN_LINK_STAGE=final`` and
+``SCAN_TOP_STAGE=final``. The kit-model runs were not repeated on them.
+
 The bad case keeps the bench of the good partition and breaks a copy of its
 final netlist twice. The middle flop of chain 2 takes the scan input of the
 flop before it, so the chain skips one flop, and the middle flop of chain 5
