@@ -56,7 +56,7 @@ run  variant                          stage reached        WNS         TNS      
 017  top, closed on routed wires      global route [9]_    +15.9       0           -21.7   14 [8]_     0      69%
 017  top, closed on routed wires      final, sign-off run  +25.7       0           +8.4    \-          0      IR 11.81%, 574.8 mW
 018  partition, frozen RTL            final, sign-off run  +98.6       0           +19.2   0           0      IR 0.36%, 93.5 mW
-019  top, mesh of 8.64 um, 385d237    final, sign-off run  +14.2       0           +10.8   \-          0      IR 4.46%, drc not run
+019  top, mesh of 8.64 um, 385d237    final, sign-off run  +14.2       0           +10.8   \-          0      IR 4.46%, drc run alone
 020  tag change, core from its area   final, extracted     +63.8       0           +20.1   n.r.        0      64%, 110.48 x 76.41 um die
 020  tag change, core held            final, sign-off run  +100.1      0           +19.7   0           0      IR 0.36%, 93.2 mW
 ===  ===============================  ===================  ==========  ==========  ======  ==========  =====  ==========================
