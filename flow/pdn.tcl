@@ -49,22 +49,21 @@ if {$macro_layout eq "sram_band"} {
 }
 
 # Top mesh
-# The top adds M7 straps, which also run over the partitions and meet their M6
-# pins, and M8 and M9 straps at the bump pitch or a fraction of it, as the
-# settings give, so that each rail's bumps sit on crossings of its own M8 and
-# M9 straps. The via arrays between M6 and M7 and
-# between M8 and M9 get a wider cut pitch than the grid builder's own, whose
-# cuts break the kit's via spacing rules.
+# The top adds M7 straps, denser over the partitions where they meet the
+# partitions' M6 pins, and M8 and M9 straps, on whose crossings the bumps are
+# placed. The via arrays between M6 and M7 and between M8 and M9 get a wider
+# cut pitch than the grid builder's own, whose cuts break the kit's via
+# spacing rules.
 if {$macro_layout eq "partition_row"} {
   add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.256 -pitch $upper_strap_pitch -offset 1.0
-  add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch $m8_strap_pitch -offset 2.0
-  add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch $m9_strap_pitch -offset 2.0
+  add_pdn_stripe -grid core -layer M8 -width $upper_strap_width -spacing $upper_strap_spacing -pitch $m8_strap_pitch -offset 2.0
+  add_pdn_stripe -grid core -layer M9 -width $upper_strap_width -spacing $upper_strap_spacing -pitch $m9_strap_pitch -offset 2.0
   add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
   add_pdn_connect -grid core -layers {M7 M8}
   add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
   define_pdn_grid -name partitions -macro -cells $partition_macro -voltage_domains CORE -halo {0 0 0 0}
-  add_pdn_stripe -grid partitions -layer M7 -width 0.544 -spacing 0.256 -pitch $upper_strap_pitch -offset 1.0
+  add_pdn_stripe -grid partitions -layer M7 -width 0.544 -spacing 0.256 -pitch $partition_m7_pitch -offset 1.0
   add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch {0.34 0.08}
   add_pdn_connect -grid partitions -layers {M7 M8}
 }

@@ -31,18 +31,21 @@ set east_pins {link_clk fab_clk link_rst_n fab_rst_n link_leader* scan_en test_m
 set row_pins {phy* fab* scan_in* scan_out*}
 
 # Power grid
-# The bump pitch of each rail is at most 35 um. Each partition draws its
-# 93 mW near its centre, and with M7 every 10.8 um and M8 and M9 at the bump
-# pitch the static drop reached 11.8%. M7 every 2.7 um and M8 and M9 at a
-# quarter of the bump pitch, with the bumps where they were, took it to 4.5%.
+# Sign-off draws each partition's current along its vertical centre line, so
+# the drop is set by how well the straps there reach the bumps. M8 and M9 take
+# 1.8 um straps every 5.76 um, and M7 over the partitions a strap pair every
+# 1.6 um, which M7 signals never use there. With the bump columns on the
+# partitions' centre lines this took the drop from 4.5% to 2.2%.
 set grid_top_layer M9
 set m5_strap_pitch 2.7
 set m5_strap_offset 0.3
 set m6_strap_pitch 5.4
 set upper_strap_pitch 2.7
-set bump_pitch 34.56
-set m8_strap_pitch 8.64
-set m9_strap_pitch 8.64
+set partition_m7_pitch 1.6
+set upper_strap_width 1.8
+set upper_strap_spacing 1.08
+set m8_strap_pitch 5.76
+set m9_strap_pitch 5.76
 
 # Scan
 # The partitions' chains pass straight through to scan_in[0] to scan_in[47],
