@@ -7,6 +7,11 @@ cd "$(dirname "$0")/.."
 threads=${THREADS:-4}
 failures=()
 
+# width of the partition's abstract, in um
+partition_width() {
+  awk '/^MACRO rll_link/ { inside = 1 } inside && $1 == "SIZE" { print $2; exit }' build/pnr/rll_link/views/rll_link.lef
+}
+
 # step NAME COMMAND..
 step() {
   local name=$1
@@ -17,9 +22,16 @@ step() {
   fi
 }
 
-# The partition first, since the top's level check reads its run.
-step rll_link signoff run signoff/rll_link.toml -j "$threads"
-step rll_top signoff run signoff/rll_top.toml -j "$threads"
+# The partition first, since the top's level check reads its run. RECORD=1
+# writes both runs' figures into runs/signoff.csv.
+record=()
+if [ "${RECORD:-0}" = 1 ]; then
+  record=(--record)
+fi
+step rll_link signoff run signoff/rll_link.toml -j "$threads" "${record[@]}"
+step bump-map python3 scripts/bump_map.py build/pnr/rll_top/final.def --partition-width "$(partition_width)" \
+  --check signoff/rll_top.toml
+step rll_top signoff run signoff/rll_top.toml -j "$threads" "${record[@]}"
 
 # own checks, on the final netlists of both levels
 for check in flat-timing check-targets scan-sim-link scan-sim-top scan-sim-link-kit scan-sim-top-kit \
