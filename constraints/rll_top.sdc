@@ -73,9 +73,18 @@ source /opt/signoff/sdc.tcl
 set link_outside [at_mean_arrival link_clk]
 set fab_outside [at_mean_arrival fab_clk]
 
+# In the layout flow the data inputs get 12 ps of extra hold margin. Flat timing counts their
+# budgets from a register inside a partition, whose clock shares the trunk with the capturing
+# register without reconvergence credit, and reads up to 15 ps less hold slack there than the
+# top does on the partitions' timing views.
+set input_min 0
+if {$mode eq "flow"} {
+    set input_min -12
+}
+
 # PHY interfaces
 set_input_delay {*}$link_outside -max 350 [get_ports -filter "direction == input" phy*]
-set_input_delay {*}$link_outside -min 0 [get_ports -filter "direction == input" phy*]
+set_input_delay {*}$link_outside -min $input_min [get_ports -filter "direction == input" phy*]
 set_output_delay {*}$link_outside -max 350 [get_ports -filter "direction == output" phy*]
 set_output_delay {*}$link_outside -min 0 [get_ports -filter "direction == output" phy*]
 
@@ -86,13 +95,13 @@ set_output_delay {*}$link_outside -min 0 [get_ports -filter "direction == output
 set fabric_inputs [get_ports {fab*_tx_valid fab*_tx_payload* fab*_rx_ready*}]
 set fabric_outputs [get_ports {fab*_tx_ready* fab*_rx_valid fab*_rx_payload*}]
 set_input_delay {*}$link_outside -max 500 $fabric_inputs
-set_input_delay {*}$link_outside -min 0 $fabric_inputs
+set_input_delay {*}$link_outside -min $input_min $fabric_inputs
 set_output_delay {*}$link_outside -max 500 $fabric_outputs
 set_output_delay {*}$link_outside -min 0 $fabric_outputs
 
 # AHB-Lite register port
 set_input_delay {*}$fab_outside -max 1000 [get_ports -filter "direction == input" ahb_*]
-set_input_delay {*}$fab_outside -min 0 [get_ports -filter "direction == input" ahb_*]
+set_input_delay {*}$fab_outside -min $input_min [get_ports -filter "direction == input" ahb_*]
 set_output_delay {*}$fab_outside -max 1000 [get_ports -filter "direction == output" ahb_*]
 set_output_delay {*}$fab_outside -min 0 [get_ports -filter "direction == output" ahb_*]
 
@@ -132,11 +141,11 @@ for {set chain 0} {$chain < 52} {incr chain} {
     lappend link_scan_outputs "scan_out\[$chain\]"
 }
 set_input_delay {*}$link_outside -max $scan_budget [get_ports $link_scan_inputs]
-set_input_delay {*}$link_outside -min 0 [get_ports $link_scan_inputs]
+set_input_delay {*}$link_outside -min $input_min [get_ports $link_scan_inputs]
 set_output_delay {*}$link_outside -max $scan_budget [get_ports $link_scan_outputs]
 set_output_delay {*}$link_outside -min 0 [get_ports $link_scan_outputs]
 set_input_delay {*}$fab_outside -max $scan_budget [get_ports {scan_in[52]}]
-set_input_delay {*}$fab_outside -min 0 [get_ports {scan_in[52]}]
+set_input_delay {*}$fab_outside -min $input_min [get_ports {scan_in[52]}]
 set_output_delay {*}$fab_outside -max $scan_budget [get_ports {scan_out[52]}]
 set_output_delay {*}$fab_outside -min 0 [get_ports {scan_out[52]}]
 
