@@ -383,9 +383,15 @@ over about 8,600 um\ :sup:`2`, about 5.6 W/mm\ :sup:`2`. On this kit a mesh with
 bumps 50 um apart per rail dropped 1.3% at 1.6 W/mm\ :sup:`2`, which scales to
 about 4.5% here, more than the whole budget. The 3% static drop is therefore
 shared as 0.5% inside a partition and 2.5% at the top, and the top's bump map
-places each rail's bumps at most 35 um apart over the row (34.56 um in the
-flow). The top's sign-off run is fed at those bumps. Drop is judged at TT
-(0.7 V), so the shares are 3.5 mV and 17.5 mV.
+places each rail's bumps at most 35 um apart over the row. The top's sign-off
+run is fed at those bumps. Drop is judged at TT (0.7 V), so the shares are
+3.5 mV and 17.5 mV.
+
+Sign-off counts more than this estimate. The SRAM model's Liberty draws
+5.5 mW for each SRAM at 1 GHz, and sign-off adds the specification's 5 and
+4 mW to that, so a partition's SRAMs count 80.2 mW and the partition
+93.2 mW on the workload, of which 13 mW is logic. Every drop figure here is
+at that power.
 
 The partition grid has M1 and M2 rails, M5 and M6 straps, and its supply pins
 on M6. Over the logic the M5 straps are 2.7 um apart and the M6 straps 5.4 um.
@@ -398,7 +404,21 @@ current, so its straps are 1.08 um apart with a pair on its centre line. At
 the workload's 93.6 mW sign-off then reads 0.36% at the receive SRAMs and
 0.32% at the replay SRAMs (run 016).
 The top has an M8 and M9 mesh fed from the bumps, with vias through M7 to the
-partition M6 pins.
+partition M6 pins. Sign-off draws a partition's current where each of its M6
+supply pins crosses the partition's vertical centre line, so the drop gathers
+there and not at the bumps. Three things keep it down (run 021):
+
+- The bump columns stand 29.27 um apart, a quarter of the partition pitch,
+  so that one column lies on each partition's centre line. In each column
+  VDD and VSS bumps alternate 17.28 um apart, so each rail's rows are
+  34.56 um apart. ``scripts/bump_map.py`` puts every bump on the nearest
+  crossing of its own rail's M8 and M9 straps and writes them into the top's
+  sign-off configuration.
+- M8 and M9 carry 1.8 um straps every 5.76 um for each rail.
+- Over the partitions, where no top signal uses M7, an M7 strap pair stands
+  every 1.6 um, so that each M6 pin meets a strap of its rail every 1.6 um.
+
+The top then reads 2.24% on VDD and 1.94% on VSS in the trial of run 021.
 
 Budgets
 -------

@@ -59,6 +59,11 @@ run  variant                          stage reached        WNS         TNS      
 019  top, mesh of 8.64 um, 385d237    final, sign-off run  +14.2       0           +10.8   \-          0      IR 4.46%, drc run alone
 020  tag change, core from its area   final, extracted     +63.8       0           +20.1   n.r.        0      64%, 110.48 x 76.41 um die
 020  tag change, core held            final, sign-off run  +100.1      0           +19.7   0           0      IR 0.36%, 93.2 mW
+021  top, bumps on centre lines       final, ir check      \-          \-          \-      \-          \-     IR 3.37%
+021  M8 and M9 every 5.76 um          final, ir check      \-          \-          \-      \-          \-     IR 2.52%
+021  and 12 ps input hold margin      final, slack check   +14.3       0           +7.5    \-          0      IR 2.52%
+021  and M7 pair every 1.6 um         final, ir check      \-          \-          \-      \-          0      IR 2.24%
+021  30 ps input hold margin          slack check, failed  n.r.        n.r.        -7.1    \-          0      6,731 more hold buffers
 ===  ===============================  ===================  ==========  ==========  ======  ==========  =====  ==========================
 
 .. [1] Paths from scan_en and test_mode left out. With them the top read -464 ps.
