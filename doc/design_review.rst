@@ -86,8 +86,10 @@ project's own checks", section "Two-end test").
      - high
      - IR split 0.5% partition and 2.5% top, bumps at most 35 um apart per
        rail, and the top's sign-off run fed at the bumps.
-     - sign-off ir check at each level, not run yet; the layout tool's own
-       estimate of the partition read 0.30% against its 0.5% share
+     - sign-off ir check at each level, with the top fed at the bumps of its
+       bump map: partition 0.36%, top 2.24% on VDD (run 022), after
+       columns of bumps were set on the partitions' centre lines and the
+       upper grid was thickened (run 021)
    * - R9
      - The requester's drain timer expires just before a late acknowledgement
        arrives, so the two ends run different widths.

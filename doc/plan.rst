@@ -418,7 +418,7 @@ there and not at the bumps. Three things keep it down (run 021):
 - Over the partitions, where no top signal uses M7, an M7 strap pair stands
   every 1.6 um, so that each M6 pin meets a strap of its rail every 1.6 um.
 
-The top then reads 2.24% on VDD and 1.94% on VSS in the trial of run 021.
+The top then reads 2.24% on VDD and 1.94% on VSS (run 022).
 
 Budgets
 -------

@@ -355,8 +355,26 @@ parasitics path stands for the corner. One session takes about 12 s and
 Results
 ~~~~~~~
 
-No whole sign-off run has written these files for either level yet. We ran on
-the partition's final database (``8_final``), with its netlist written from
+On sign-off's files of both levels from run 022 (``make signoff`` on a clean
+checkout of 08e6dd6), the four runs gave:
+
+==============  ===========  =========  ==========  =========  ==============  =============
+mode, corner    setup worst  setup TNS  hold worst  hold TNS   boundary setup  boundary hold
+==============  ===========  =========  ==========  =========  ==============  =============
+``func``, SS    +40.7        0          +16.0       0          +40.7           +44.0
+``func``, FF    +264.6       0          -3.7        -71.2      +264.6          -3.7
+``shift``, SS   +720.7       0          +16.0       0          +6,531.3        +44.0
+``shift``, FF   +869.6       0          -3.7        -71.2      +6,744.6        -3.7
+==============  ===========  =========  ==========  =========  ==============  =============
+
+Figures are in ps. Both FF runs fail, on fabric inputs into ``u_link3``
+(``fab3_tx_payload[9]`` to ``u_tx_ingress.payload_q[9]``) and ``u_link5``.
+The boundary hold of the copies at FF ranges from -3.7 ps (``u_link3``) to
++13.2 ps (``u_link0``). Run 021 explains why these paths read less here than
+in the top's own timing, where ``fab3_tx_payload[9]`` keeps 21.2 ps at FF on
+the same files.
+
+Before the first whole sign-off runs, we ran on the partition's final database (``8_final``), with its netlist written from
 that database and an OpenRCX extraction of its ``final.def`` by
 ``scripts/extract_rcx.tcl``. The top is not routed, so its parasitics are the
 placement estimates of the layout tool, with the fitted wire values. The same
@@ -474,8 +492,21 @@ both. The ``TARGET_*_DB`` variables name other databases.
 Results
 ~~~~~~~
 
-On the partition's databases up to ``8_final`` and the placed top, the check
-gave::
+On the layouts and sign-off reports of run 022 every item passed::
+
+   rll_link utilization             56.11 %                  56 +- 0.5 %        PASS
+   rll_top channel u_link0-u_link1  6.37 um                  <= 10 um           PASS
+   rll_link SLVT share              1.5 % (317 of 20647)     <= 35 %            PASS
+   rll_link signal layers           M1 M2 M3 M4 M5 M6        M1 to M6           PASS
+   rll_link supply layers           M1 M2 M3 M5 M6           M1 to M6           PASS
+   rll_top SLVT share               3.8 % (1656 of 43349)    <= 35 %            PASS
+   rll_top signal layers            M1 M2 M3 M4 M5 M6 M7     M1 to M7           PASS
+   rll_top supply layers            M1 M2 M3 M5 M6 M7 M8 M9  mesh on M8 and M9  PASS
+   static drop, both levels         0.36 + 2.24 = 2.60 %     <= 3 %             PASS
+   TARGETS PASS 13 checks
+
+All five channels are 6.37 um wide. The first run of the check, on the
+partition's databases up to ``8_final`` and the placed top, gave::
 
    rll_link utilization             56.22 %               56 +- 0.5 %        PASS
    rll_top channel u_link0-u_link1  6.37 um               <= 10 um           PASS

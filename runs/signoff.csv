@@ -27,16 +27,16 @@ rll_top,bench_nak_replay_clocks,7
 rll_top,bench_tx_latency_clocks,5
 rll_top,bench_workload_end_ns,6881.5
 rll_top,bench_workload_start_ns,2881.5
-rll_top,cell_area_um2,4827.38
+rll_top,cell_area_um2,5024.72
 rll_top,core_area_um2,79927.3
 rll_top,die_area_um2,81821.1
 rll_top,excepted_endpoints,284
 rll_top,exceptions,12
-rll_top,hold_slack_ns,0.01081
+rll_top,hold_slack_ns,0.00595
 rll_top,max_delays_ns,1
 rll_top,period_ns,1
-rll_top,power_mw,573.007
-rll_top,setup_slack_ns,0.014196
+rll_top,power_mw,573.507
+rll_top,setup_slack_ns,0.011866
 rll_top,synth_cells,16825
 rll_top,timed_endpoints,30233
-rll_top,wire_length_um,418346
+rll_top,wire_length_um,418362
