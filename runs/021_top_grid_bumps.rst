@@ -67,25 +67,34 @@ u_link5. There the input budget counts from a register inside a partition,
 whose clock shares the trunk with the capturing register without
 reconvergence credit. On the partitions' timing views the same paths keep
 more: fab3_tx_payload[156] has 18.7 ps of hold slack at FF on sign-off's
-netlist and extraction of the 12 ps trial, and -3.0 ps in flat timing. Two
-margins were tried in the layout flow's constraints:
+netlist and extraction of the 12 ps trial, and -3.0 ps in flat timing. We
+tried extra hold margins on the data inputs in the layout flow's constraints
+(``input_min`` in the flow mode). The endpoints column counts those under
+the hold target in the last repair pass after routing:
 
-==================================  ===============  =================  ===========
-extra hold margin on data inputs    hold buffers     sign-off hold, FF  flat, FF
-==================================  ===============  =================  ===========
-none (run 019)                      \-               +10.8 ps           -4.1 ps
-12 ps                               no new ones      +7.5 ps            -3.0 ps
-30 ps                               6,731 more       -7.1 ps            not run
-==================================  ===============  =================  ===========
+==================================  =========  =================  ===========
+extra hold margin on data inputs    endpoints  sign-off hold      flat, FF
+==================================  =========  =================  ===========
+none (run 019)                      n.r.       +10.8 ps           -4.1 ps
+12 ps, M8 and M9 every 5.76 um      2,566      +7.5 ps            -3.0 ps
+12 ps, final grid (run 022)         3,183      +6.0 ps            -3.7 ps
+20 ps, final grid                   4,212      -7.1 ps FF         not run
+30 ps, final grid                   4,737      -7.1 ps FF         not run
+==================================  =========  =================  ===========
 
-At 12 ps hold repair added no buffer to the failing paths, and flat timing
-still missed by 3.0 ps (TNS -41 ps against -223 ps). We did not find out why
-the flow's repair left a path of 18.7 ps under its 27 ps target. At 30 ps hold repair touched 4,349 endpoints,
-and sign-off then missed hold by 7.1 ps at FF and 2.5 ps at SS on other paths,
-so that setting was dropped. The fabric inputs of u_link0 also have only
-14 ps of setup slack at SS, where a hold buffer costs about twice its FF
-delay, so more buffering on those ports is not an option either. The 12 ps
-margin stays, and the flat miss stays on the pending list.
+At 12 ps the flow's own timing of the routed top of run 022 gives
+fab3_tx_payload[9] 16.7 ps of hold slack with the margin taken off, above its
+15 ps target, so repair leaves the path as it is. Sign-off reads 21.2 ps on
+that path and flat timing -3.7 ps. The flow and sign-off thus differ by
+7.5 ps there. The flow's mode counts the input budgets from another register
+than sign-off's functional mode, and the flow extracts on its own, and we did
+not split the two. At 20 and 30 ps sign-off missed hold at FF by 7.1 ps from
+``scan_in[52]`` into the register crossing, and at SS by 2.5 to 3.1 ps on a
+scan path inside the event counters, so both were dropped. The fabric inputs
+of u_link0 also have only 14 ps of setup slack at SS, where a hold buffer
+costs about twice its FF delay, so more buffering on those ports is no way
+out either. The 12 ps margin stays, and the flat miss stays on the pending
+list.
 
 Unchecked
 ---------
