@@ -80,6 +80,7 @@ none (run 019)                      n.r.       +10.8 ps           -4.1 ps
 12 ps, final grid (run 022)         3,183      +6.0 ps            -3.7 ps
 20 ps, final grid                   4,212      -7.1 ps FF         not run
 30 ps, final grid                   4,737      -7.1 ps FF         not run
+25 ps on fabric inputs, 12 on rest  n.r.       +1.4 ps            -10.3 ps
 ==================================  =========  =================  ===========
 
 At 12 ps the flow's own timing of the routed top of run 022 gives
@@ -93,8 +94,12 @@ not split the two. At 20 and 30 ps sign-off missed hold at FF by 7.1 ps from
 scan path inside the event counters, so both were dropped. The fabric inputs
 of u_link0 also have only 14 ps of setup slack at SS, where a hold buffer
 costs about twice its FF delay, so more buffering on those ports is no way
-out either. The 12 ps margin stays, and the flat miss stays on the pending
-list.
+out either. A last trial gave the fabric inputs alone 25 ps and the other
+inputs 12 ps. Sign-off passed (setup +4.1 ps, hold +1.4 ps), and the flat
+boundary hold of u_link3 rose from -3.7 to +1.3 ps, but u_link5 stayed at
+-1.2 ps, and flat timing now missed by 10.3 ps at FF and 5.8 ps at SS from
+``scan_in[48]`` into a pipeline stage of the top. The 12 ps margin of run 022
+stays, and the flat miss stays on the pending list.
 
 Unchecked
 ---------

@@ -65,6 +65,7 @@ run  variant                          stage reached        WNS         TNS      
 021  and M7 pair every 1.6 um         final, ir check      \-          \-          \-      \-          0      IR 2.24%
 021  20 ps input hold margin          slack check, failed  +21.7       0           -7.1    \-          0      4,212 hold endpoints
 021  30 ps input hold margin          slack check, failed  n.r.        n.r.        -7.1    \-          0      4,737 hold endpoints
+021  25 ps on fabric inputs only      slack check          +4.1        0           +1.4    \-          0      flat hold -10.3 ps
 022  partition, clean checkout        final, sign-off run  +100.1      0           +19.7   0           0      IR 0.36%, 93.2 mW
 022  top, clean checkout              final, sign-off run  +11.9       0           +6.0    \-          0      IR 2.24%, 573.5 mW
 ===  ===============================  ===================  ==========  ==========  ======  ==========  =====  ==========================
