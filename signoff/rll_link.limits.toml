@@ -27,11 +27,6 @@ ir_drop_pct = 0.5
 top_layer = "M6"
 top_supply_layer = "M6"
 
-# SRAM power
-[power]
-macro_mw.fakeregfile_128x64 = 5.0
-macro_mw.fakeregfile_64x64 = 4.0
-
 # sustained throughput at full width, per 1000 link clocks
 [[goal]]
 figure = "bench_data_flits_per_kclk"
@@ -46,3 +41,8 @@ max = 6
 [[goal]]
 figure = "bench_max_nak_replay_clocks"
 max = 8
+
+# outline from 56% utilization: a core of 108.54 x 74.25 um with a 1.08 um margin
+[[goal]]
+figure = "die_area_um2"
+max = 8460

@@ -86,3 +86,8 @@ max = 6
 [[goal]]
 figure = "bench_max_nak_replay_clocks"
 max = 8
+
+# outline: the six partitions in a row with their channels, the north and south strips and the east region
+[[goal]]
+figure = "die_area_um2"
+max = 81822
