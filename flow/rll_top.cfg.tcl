@@ -119,3 +119,22 @@ set clock_layers M4-M7
 set macro_lefs [list $::env(PNR_VIEWS)/rll_link.lef]
 # Each corner reads the partition's view of that corner (%corner).
 set macro_libs [list $::env(PNR_VIEWS)/rll_link_%corner.lib]
+
+# ECO stage
+# Flat hold over both levels is judged at the fast and slow corners in both
+# modes, on the routed top, before fill. Endpoints under the target get delay
+# on the top net into the pin where their worst path enters a partition. On
+# the routed top of run 022 this flat timing read the same slack as flat
+# timing on sign-off's netlists and extraction at every one of 667 endpoints,
+# so the target only covers the nets that the stage itself routes. The window
+# lists the endpoints just above the target, which are left alone. Setup
+# through a mended pin keeps the route stage's margin on the top's own timing.
+set eco_hold_target 2.0
+set eco_hold_window 3.0
+set eco_buffer BUFx2_ASAP7_75t_R
+set eco_max_buffers_per_pin 4
+set eco_setup_keep 10.0
+# The SRAMs have a typical view only, so their delays get a derate of 10% in
+# place of the 5% of the constraints, as in sign-off.
+set typical_only_cells */fakeregfile_*
+set typical_only_derate 0.10
