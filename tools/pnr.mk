@@ -35,35 +35,103 @@ pnr_previous_6_cts := 5_place
 pnr_previous_7_route := 6_cts
 pnr_previous_8_final := 7_route
 
+# The top takes a timing ECO on its routed database before fill.
+PNR_LINK_STAGES := $(PNR_STAGES)
+PNR_TOP_STAGES := $(filter-out 8_final,$(PNR_STAGES)) 7_eco 8_final
+pnr_script_7_eco := flow/eco.tcl
+pnr_previous_7_eco := 7_route
+pnr_previous_rll_top_8_final := 7_eco
+
 # Each stage reads the database of the one before and writes its own. A stage
 # reruns when its input stamp changes, that is when the content of its scripts,
 # settings, constraints, views or netlist changed, or the stamp of the stage
 # before it. Dates alone rerun nothing.
 # One stage: $(1) block, $(2) folder, $(3) netlist, $(4) constraints, $(5) stage,
-# $(6) views of the blocks inside
-pnr_before = $(if $(pnr_previous_$(2)),$(1)/$(pnr_previous_$(2)))
+# $(6) views of the blocks inside. A block's own stage order, where it has one,
+# comes before the common order, and a stage may read more inputs of its block
+# (pnr_inputs_BLOCK_STAGE) and take settings from them (pnr_env_BLOCK_STAGE).
+pnr_previous = $(or $(pnr_previous_$(1)_$(2)),$(pnr_previous_$(2)))
+pnr_before = $(if $(call pnr_previous,$(1),$(3)),$(2)/$(call pnr_previous,$(1),$(3)))
 
 define pnr_stage
-$(2)/$(5).stamp: FORCE $(PNR_TECH)/tech.tcl $(4) $(6) $(if $(call pnr_before,$(2),$(5)),$(call pnr_before,$(2),$(5)).stamp,$(3))
+$(2)/$(5).stamp: FORCE $(PNR_TECH)/tech.tcl $(4) $(6) $(pnr_inputs_$(1)_$(5)) \
+    $(if $(call pnr_before,$(1),$(2),$(5)),$(call pnr_before,$(1),$(2),$(5)).stamp,$(3))
 	@sh scripts/input_stamp.sh $$@ $(pnr_script_$(5)) $(pnr_sources_$(5)) flow/load.tcl flow/wire_rc.tcl \
 	  flow/$(1).cfg.tcl $(PNR_TECH)/tech.tcl $(4) $(6) $$(if $(6),$$(wildcard $$(dir $(6))*.lib)) \
-	  $(if $(call pnr_before,$(2),$(5)),$(call pnr_before,$(2),$(5)).stamp,$(3))
+	  $(pnr_inputs_$(1)_$(5)) $(if $(call pnr_before,$(1),$(2),$(5)),$(call pnr_before,$(1),$(2),$(5)).stamp,$(3))
 
-$(2)/$(5).odb: $(2)/$(5).stamp $(if $(call pnr_before,$(2),$(5)),| $(call pnr_before,$(2),$(5)).odb)
+$(2)/$(5).odb: $(2)/$(5).stamp $(if $(call pnr_before,$(1),$(2),$(5)),| $(call pnr_before,$(1),$(2),$(5)).odb)
 	@mkdir -p $(2)/reports
 	@echo "laypnr $(1) $(5)"
 	@FLOW_DIR=flow PNR_CFG=flow/$(1).cfg.tcl PNR_TECH=$(PNR_TECH) PLATFORM_DIR=$(PLATFORM_DIR) \
 	  PNR_THREADS=$(PNR_THREADS) PNR_NETLIST=$(3) PNR_SDC=$(4) PNR_REPORTS=$(2)/reports \
 	  PNR_VIEWS=$(PNR_LINK_VIEWS) \
-	  PNR_IN=$(if $(pnr_previous_$(5)),$(2)/$(pnr_previous_$(5)).odb) \
-	  PNR_OUT=$(2)/$(5).partial.odb PNR_DEF=$(2)/$(5).def \
+	  PNR_IN=$(call pnr_before,$(1),$(2),$(5))$(if $(call pnr_before,$(1),$(2),$(5)),.odb) \
+	  PNR_OUT=$(2)/$(5).partial.odb PNR_DEF=$(2)/$(5).def $(pnr_env_$(1)_$(5)) \
 	  $(LAYPNR) -exit $(pnr_script_$(5)) > $(2)/$(5).log 2>&1 \
 	  || { grep -E '^(Error|\[ERROR)' $(2)/$(5).log; tail -n 5 $(2)/$(5).log; exit 1; }
 	@mv $(2)/$(5).partial.odb $$@
 endef
 
-$(foreach stage,$(PNR_STAGES),$(eval $(call pnr_stage,rll_link,$(PNR_LINK_DIR),$(PNR_LINK_NETLIST),$(PNR_LINK_SDC),$(stage),)))
-$(foreach stage,$(PNR_STAGES),$(eval $(call pnr_stage,rll_top,$(PNR_TOP_DIR),$(PNR_TOP_NETLIST),$(PNR_TOP_SDC),$(stage),$(PNR_LINK_VIEWS)/rll_link.lef)))
+# Hold targets of the top's ECO stage
+# Flat timing of the routed top with every partition copy in place, on OpenRCX
+# extraction of both levels as sign-off has it, one mode and corner a session.
+PNR_TOP_ECO = $(PNR_TOP_DIR)/eco
+PNR_LINK_RCX = $(PNR_LINK_DIR)/rcx/rll_link.spef
+PNR_ECO_RUNS = func_FF func_SS shift_FF shift_SS
+PNR_ECO_LIBERTY_FF = $(TECH_LIB_FAST) $(MACRO_LIBS)
+PNR_ECO_LIBERTY_SS = $(TECH_LIB_SLOW) $(MACRO_LIBS)
+PNR_TOP_ECO_TARGETS = $(foreach run,$(PNR_ECO_RUNS),$(PNR_TOP_ECO)/targets_$(run).tsv)
+pnr_inputs_rll_top_7_eco = $(PNR_TOP_ECO_TARGETS)
+pnr_env_rll_top_7_eco = ECO_TARGETS="$(PNR_TOP_ECO_TARGETS)"
+
+# $(call pnr_extract,DEF,SPEF,BLOCK): OpenRCX extraction of a routed DEF
+define pnr_extract
+	@mkdir -p $(dir $(2))
+	@echo "openroad $(3) extraction of $(notdir $(1))"
+	@PNR_TECH=$(PNR_TECH) PNR_CFG=flow/$(3).cfg.tcl PLATFORM_DIR=$(PLATFORM_DIR) PNR_VIEWS=$(PNR_LINK_VIEWS) \
+	  RCX_DEF=$(1) RCX_SPEF=$(2).partial $(OPENROAD) -no_init -exit scripts/extract_rcx.tcl > $(2:.spef=.log) 2>&1 \
+	  || { tail -n 5 $(2:.spef=.log); exit 1; }
+	@mv $(2).partial $(2)
+endef
+
+# $(call pnr_eco_targets,TOP NETLIST,TOP SPEF,FOLDER): flat hold targets of each run
+define pnr_eco_targets
+	@for run in $(PNR_ECO_RUNS); do \
+	  mode=$${run%_*}; corner=$${run#*_}; \
+	  echo "laypnr rll_top ECO targets $$mode $$corner"; \
+	  ECO_MODE=$$mode ECO_CORNER=$$corner ECO_TARGETS=$(3)/targets_$$run.tsv.partial PNR_CFG=flow/rll_top.cfg.tcl \
+	    PNR_VIEWS=$(PNR_LINK_VIEWS) PNR_SDC=$(PNR_TOP_SDC) \
+	    ECO_LIBERTY="$$(if [ $$corner = FF ]; then echo '$(PNR_ECO_LIBERTY_FF)'; else echo '$(PNR_ECO_LIBERTY_SS)'; fi)" \
+	    ECO_LINK_NETLIST=$(PNR_LINK_DIR)/8_final.v ECO_TOP_NETLIST=$(1) \
+	    ECO_LINK_SPEF=$(PNR_LINK_RCX) ECO_TOP_SPEF=$(2) \
+	    $(LAYPNR) -threads $(PNR_THREADS) -exit flow/eco_targets.tcl > $(3)/targets_$$run.log 2>&1 \
+	    || { grep -E '^(Error|\[ERROR)' $(3)/targets_$$run.log; exit 1; }; \
+	  grep '^eco_targets:' $(3)/targets_$$run.log; \
+	  mv $(3)/targets_$$run.tsv.partial $(3)/targets_$$run.tsv; \
+	done
+endef
+
+$(PNR_TOP_ECO)/rll_top.spef: $(PNR_TOP_DIR)/7_route.odb scripts/extract_rcx.tcl
+	$(call pnr_extract,$(PNR_TOP_DIR)/7_route.def,$@,rll_top)
+
+$(PNR_TOP_ECO_TARGETS) &: $(PNR_TOP_DIR)/7_route.v $(PNR_TOP_ECO)/rll_top.spef $(PNR_LINK_DIR)/8_final.v \
+    $(PNR_LINK_RCX) flow/eco_targets.tcl flow/rll_top.cfg.tcl $(PNR_TOP_SDC) $(PNR_LINK_VIEWS)/rll_link.lef
+	$(call pnr_eco_targets,$(PNR_TOP_DIR)/7_route.v,$(PNR_TOP_ECO)/rll_top.spef,$(PNR_TOP_ECO))
+
+# The same flat hold on the database after the ECO, for its record
+PNR_TOP_ECO_AFTER = $(PNR_TOP_DIR)/eco_after
+$(PNR_TOP_ECO_AFTER)/rll_top.spef: $(PNR_TOP_DIR)/7_eco.odb scripts/extract_rcx.tcl
+	$(call pnr_extract,$(PNR_TOP_DIR)/7_eco.def,$@,rll_top)
+
+.PHONY: pnr-top-eco pnr-top-eco-after
+pnr-top-eco: $(PNR_TOP_DIR)/7_eco.odb
+pnr-top-eco-after: $(PNR_TOP_DIR)/7_eco.v $(PNR_TOP_ECO_AFTER)/rll_top.spef $(PNR_LINK_DIR)/8_final.v $(PNR_LINK_RCX)
+	@mkdir -p $(PNR_TOP_ECO_AFTER)
+	$(call pnr_eco_targets,$(PNR_TOP_DIR)/7_eco.v,$(PNR_TOP_ECO_AFTER)/rll_top.spef,$(PNR_TOP_ECO_AFTER))
+
+$(foreach stage,$(PNR_LINK_STAGES),$(eval $(call pnr_stage,rll_link,$(PNR_LINK_DIR),$(PNR_LINK_NETLIST),$(PNR_LINK_SDC),$(stage),)))
+$(foreach stage,$(PNR_TOP_STAGES),$(eval $(call pnr_stage,rll_top,$(PNR_TOP_DIR),$(PNR_TOP_NETLIST),$(PNR_TOP_SDC),$(stage),$(PNR_LINK_VIEWS)/rll_link.lef)))
 
 # Abstract and timing views of the routed partition for the top
 $(PNR_LINK_VIEWS)/views.stamp: FORCE $(PNR_LINK_DIR)/8_final.stamp $(PNR_TECH)/tech.tcl $(PNR_LINK_SDC)
@@ -131,7 +199,6 @@ $(PNR_LINK_DIR)/final.gds: $(PNR_LINK_DIR)/final.def
 # global routes and that extraction. The check compares the global route
 # estimates of the final partition with the extraction, and times the
 # extraction for the stage-margin table.
-PNR_LINK_RCX = $(PNR_LINK_DIR)/rcx/rll_link.spef
 PNR_SCRIPT_ENV = FLOW_DIR=flow PNR_CFG=flow/rll_link.cfg.tcl PNR_TECH=$(PNR_TECH) PLATFORM_DIR=$(PLATFORM_DIR) \
   PNR_THREADS=$(PNR_THREADS) PNR_SDC=$(PNR_LINK_SDC) PNR_VIEWS=$(PNR_LINK_VIEWS) PNR_REPORTS=$(PNR_LINK_DIR)/reports \
   PNR_IN=$(PNR_LINK_DIR)/8_final.odb RCX_SPEF=$(PNR_LINK_RCX)

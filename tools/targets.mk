@@ -90,3 +90,23 @@ target-figures:
 	$(call target_figures,$(TARGET_TOP_FINAL_DB),rll_top_final)
 
 .PHONY: flat-timing flat-timing-bad target-figures
+
+# Hold paths from top ports into partition pins, compared between flat timing
+# and the top's own timing on the partition's views, at one corner
+HOLD_COMPARE_DIR ?= $(TARGETS_DIR)/hold_compare
+HOLD_COMPARE_PATHS ?= fab3_tx_payload[9] u_link3/fab_tx_payload[9] fab0_tx_payload[9] u_link0/fab_tx_payload[9]
+HOLD_COMPARE_CORNER ?= FF
+hold-compare:
+	@mkdir -p $(HOLD_COMPARE_DIR)
+	@for view in flat model; do \
+	  HOLD_VIEW=$$view HOLD_REPORTS=$(HOLD_COMPARE_DIR) HOLD_MODE=func HOLD_SDC=$(FLAT_SDC) \
+	    HOLD_LIBERTY="$(FLAT_LIBERTY_$(HOLD_COMPARE_CORNER)) $$([ $$view = model ] && echo $(PNR_LINK_VIEWS)/rll_link_$(if $(filter FF,$(HOLD_COMPARE_CORNER)),fast,slow).lib)" \
+	    HOLD_LINK_NETLIST=$(FLAT_LINK_NETLIST) HOLD_TOP_NETLIST=$(FLAT_TOP_NETLIST) \
+	    HOLD_LINK_SPEF=$(subst %,$(HOLD_COMPARE_CORNER),$(FLAT_LINK_SPEF)) HOLD_TOP_SPEF=$(subst %,$(HOLD_COMPARE_CORNER),$(FLAT_TOP_SPEF)) \
+	    HOLD_PATHS="$(HOLD_COMPARE_PATHS)" \
+	    $(LAYPNR) -threads $(TARGETS_THREADS) -exit scripts/hold_path_compare.tcl > $(HOLD_COMPARE_DIR)/$$view.log 2>&1 \
+	    || { tail -n 5 $(HOLD_COMPARE_DIR)/$$view.log; exit 1; }; \
+	  grep '^hold_path_compare' $(HOLD_COMPARE_DIR)/$$view.log; \
+	done
+
+.PHONY: hold-compare
