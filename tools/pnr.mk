@@ -151,8 +151,8 @@ $(PNR_LINK_DIR)/reports/wire_rc_check.rst $(PNR_LINK_DIR)/reports/signoff_endpoi
 	  || { grep -E '^(Error|\[ERROR)' $(PNR_LINK_DIR)/wire_rc_check.log; exit 1; }
 	@cat $(PNR_LINK_DIR)/reports/wire_rc_check.rst
 
-$(PNR_LINK_DIR)/reports/stage_margins.rst: $(PNR_LINK_DIR)/reports/signoff_endpoints.txt scripts/stage_margins.tcl
-	@tclsh scripts/stage_margins.tcl $(PNR_LINK_DIR)/reports $@.partial; status=$$?; \
+$(PNR_LINK_DIR)/reports/stage_margins.rst: $(PNR_LINK_DIR)/reports/signoff_endpoints.txt scripts/stage_margins.tcl flow/rll_link.cfg.tcl
+	@PLATFORM_DIR=$(PLATFORM_DIR) tclsh scripts/stage_margins.tcl $(PNR_LINK_DIR)/reports $@.partial flow/rll_link.cfg.tcl; status=$$?; \
 	  mv $@.partial $@; cat $@; exit $$status
 
 .PHONY: pnr-link-fit pnr-link-correlation pnr-link-margins
