@@ -116,7 +116,8 @@ proc offsets {} {
 # Each stage band hangs on the nearer band buffer through a chain of buffers
 # along the strip. Hung on the leaves, the chains loaded the eastern leaves
 # most, which put their partitions about 15 ps behind the others once routed.
-# The chain starts at the fewest buffers that cover the way and grows until
+# The chain starts at the fewest buffers that cover the way and grows, by the
+# buffers that the shortfall asks for at the configured delay a buffer, until
 # the band's registers arrive no earlier than the partitions' registers at the
 # fast corner, for hold at the partition inputs. The bands come before the
 # top's own chain, whose offset then counts their load on the trunk.
@@ -136,7 +137,7 @@ foreach region [dict keys $band_clock_pins] {
   }
   set band_length [expr {max(1, int(ceil($source_distance / $trunk_step)))}]
   set registers [lmap iterm $pins {get_pins [[$iterm getInst] getName]/CLK}]
-  for {set trial 0} {$trial < 8} {incr trial} {
+  for {set trial 0} {$trial < $band_chain_trials} {incr trial} {
     set chain {}
     set net $source
     for {set index 0} {$index < $band_length} {incr index} {
@@ -154,7 +155,7 @@ foreach region [dict keys $band_clock_pins] {
     set band_fast [expr {[mean_arrival $registers fast] - [partition_arrival fast]}]
     puts [format "trunk: %s on %s, %d buffers: %+.1f ps at the slow corner, %+.1f ps at the fast" \
       [$region getName] [$source getName] $band_length $band_slow $band_fast]
-    if {$band_fast >= 0 || $trial == 7} {
+    if {$band_fast >= 0 || $trial == $band_chain_trials - 1} {
       break
     }
     foreach iterm $pins {
@@ -166,7 +167,7 @@ foreach region [dict keys $band_clock_pins] {
       odb::dbNet_destroy $chain_net
     }
     set trunk_cells [lrange $trunk_cells 0 end-$band_length]
-    incr band_length [expr {max(1, int(ceil(-$band_fast / 20.0)))}]
+    incr band_length [expr {max(1, int(ceil(-$band_fast / $band_buffer_delay)))}]
   }
 }
 
@@ -262,9 +263,9 @@ global_connect
 set_dont_touch [lmap inst $trunk_cells {$inst getName}]
 
 # Trunk wires
-# Every net of the trunk is drawn twice as wide as the layer's own, with twice
-# its spacing, which halves its resistance and keeps neighbours off it.
-create_ndr -name clock_trunk -width "$clock_layers *2" -spacing "$clock_layers *2"
+# Every net of the trunk is drawn wider than the layer's own, with more
+# spacing, which lowers its resistance and keeps neighbours off it.
+create_ndr -name clock_trunk -width "$clock_layers *$trunk_wire_multiple" -spacing "$clock_layers *$trunk_wire_multiple"
 foreach net [concat [list $port_net] [lmap inst $trunk_cells {[$inst findITerm Y] getNet}]] {
   assign_ndr -ndr clock_trunk -net [$net getName]
 }

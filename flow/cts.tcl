@@ -13,9 +13,7 @@ proc late_arrival {pin} {
 }
 
 # Tree wires
-# The tree is routed on M5 and above, whose resistance is well under the
-# platform's figure for clock wires.
-set_wire_rc -clock -layer M5
+set_wire_rc -clock -layer $clock_estimate_layer
 
 # Early clock pins
 # The tree builder would balance the SRAM clock pins with the registers. They

@@ -7,8 +7,7 @@ set reports $::env(PNR_REPORTS)
 # Fill
 # Each gap takes fill of its neighbours' threshold flavour, so every flavour's
 # decaps and fillers are offered.
-filler_placement {DECAPx10_ASAP7_75t_* DECAPx6_ASAP7_75t_* DECAPx4_ASAP7_75t_* DECAPx2_ASAP7_75t_*
-  DECAPx1_ASAP7_75t_* FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
+filler_placement $tech_fill_cells
 global_connect
 check_placement -verbose
 

@@ -3,7 +3,7 @@
 source $::env(FLOW_DIR)/load.tcl
 set dbu [$block getDbUnitsPerMicron]
 foreach lib [[ord::get_db] getLibs] {
-  set site [$lib findSite asap7sc7p5t]
+  set site [$lib findSite $tech_site]
   if {$site ne "NULL"} {
     break
   }
@@ -39,7 +39,10 @@ foreach inst [$block getInsts] {
 switch $macro_layout {
   sram_band {
     set core_area [expr {($cell_area + $macro_area) / $target_utilization}]
-    set pair_masters [list $replay_macro $replay_macro $receive_macro $receive_macro]
+    set pair_masters {}
+    foreach {macro pairing} $sram_pairs {
+      lappend pair_masters {*}[lrepeat [lindex $pairing 0] $macro]
+    }
     set band_width [expr {([llength $pair_masters] + 1) * $pair_gap}]
     foreach macro $pair_masters {
       set band_width [expr {$band_width + 2 * [[[ord::get_db] findMaster $macro] getWidth] / double($dbu) + $pin_channel}]
@@ -80,7 +83,7 @@ if {[info exists held_core_size]} {
 }
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_top [expr {$core_height + 2 * $core_margin}]
-initialize_floorplan -site asap7sc7p5t \
+initialize_floorplan -site $tech_site \
   -die_area [list 0 0 $die_width $die_top] \
   -core_area [list $core_margin $core_margin [expr {$core_margin + $core_width}] [expr {$core_margin + $core_height}]]
 source $platform/openRoad/make_tracks.tcl
@@ -91,21 +94,21 @@ puts [format "floorplan: cells %.1f um2, macros %.1f um2, core %.2f x %.2f um, d
   [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
 
 # SRAM band
-# A pair is two macros with their pin edges facing across the pin channel.
-# Replay pairs keep the read data at the south end of the pin edge (R0 and MY),
-# receive pairs are mirrored in Y so that read data comes out at the north end.
+# A pair is two macros with their pin edges facing across the pin channel, in
+# the orientations that the configuration gives. Pairs are taken in name order.
 set channels {}
 if {$macro_layout eq "sram_band"} {
-  set replay [lsort -dictionary [lmap cell [get_cells -filter "ref_name == $replay_macro" *] {get_full_name $cell}]]
-  set receive [lsort -dictionary [lmap cell [get_cells -filter "ref_name == $receive_macro" *] {get_full_name $cell}]]
-  if {[llength $replay] != 4 || [llength $receive] != 4} {
-    error "floorplan: expected four $replay_macro and four $receive_macro, found [llength $replay] and [llength $receive]"
+  set pairs {}
+  foreach {macro pairing} $sram_pairs {
+    lassign $pairing count west_orient east_orient
+    set names [lsort -dictionary [lmap cell [get_cells -filter "ref_name == $macro" *] {get_full_name $cell}]]
+    if {[llength $names] != 2 * $count} {
+      error "floorplan: expected [expr {2 * $count}] $macro, found [llength $names]"
+    }
+    foreach {west east} $names {
+      lappend pairs [list $west $west_orient $east $east_orient]
+    }
   }
-  set pairs [list \
-    [list [lindex $replay 0] MY [lindex $replay 1] R0] \
-    [list [lindex $replay 2] MY [lindex $replay 3] R0] \
-    [list [lindex $receive 0] R180 [lindex $receive 1] MX] \
-    [list [lindex $receive 2] R180 [lindex $receive 3] MX]]
 
   set band_y [expr {$core_margin + $band_centre * $core_height}]
   set pair_widths {}
@@ -115,16 +118,18 @@ if {$macro_layout eq "sram_band"} {
   }
   set gap [expr {($core_width - [tcl::mathop::+ {*}$pair_widths]) / ([llength $pairs] + 1)}]
 
-  # The M4 pins on a pin edge are reached by vias to M5 just outside it, which
-  # a core M5 strap on the edge blocks. A pair therefore moves by whole sites
-  # until both its pin edges lie at least the clearance from a strap centre.
-  set strap_origin [expr {$core_margin + $m5_strap_offset}]
+  # The macro pins on a pin edge are reached by vias to the layer above just
+  # outside it, which a core strap of that layer on the edge blocks. A pair
+  # therefore moves by whole sites until both its pin edges lie at least the
+  # clearance from a strap centre.
+  lassign [lsearch -inline -index 0 $core_straps $pin_strap_layer] strap_layer strap_width strap_spacing strap_pitch strap_offset
+  set strap_origin [expr {$core_margin + $strap_offset}]
   proc strap_distance {x} {
-    set phase [expr {fmod($x - $::strap_origin, $::m5_strap_pitch)}]
+    set phase [expr {fmod($x - $::strap_origin, $::strap_pitch)}]
     if {$phase < 0} {
-      set phase [expr {$phase + $::m5_strap_pitch}]
+      set phase [expr {$phase + $::strap_pitch}]
     }
-    expr {min($phase, $::m5_strap_pitch - $phase)}
+    expr {min($phase, $::strap_pitch - $phase)}
   }
 
   set x [expr {$core_margin + $gap}]
@@ -133,7 +138,7 @@ if {$macro_layout eq "sram_band"} {
     set west_x [expr {round($x / $site_width) * $site_width}]
     set east_x [expr {round(($x + $west_width + $pin_channel) / $site_width) * $site_width}]
     set shift ""
-    for {set step 0} {$step * $site_width < $m5_strap_pitch} {incr step} {
+    for {set step 0} {$step * $site_width < $strap_pitch} {incr step} {
       foreach trial [list $step [expr {-$step}]] {
         set offset [expr {$trial * $site_width}]
         if {$shift eq "" && [strap_distance [expr {$west_x + $west_width + $offset}]] >= $pin_strap_clearance &&
@@ -143,7 +148,7 @@ if {$macro_layout eq "sram_band"} {
       }
     }
     if {$shift eq ""} {
-      error "floorplan: no place for the pair of [lindex $pair 0] clears the M5 straps"
+      error "floorplan: no place for the pair of [lindex $pair 0] clears the $pin_strap_layer straps"
     }
     foreach {name orient} $pair macro_x [list [expr {$west_x + $shift}] [expr {$east_x + $shift}]] {
       set height [expr {[[[$block findInst $name] getMaster] getHeight] / double($dbu)}]
@@ -159,14 +164,12 @@ if {$macro_layout eq "sram_band"} {
 }
 
 # Partition row
-# Link 0 is at the west end. Partitions stand on a 0.432 um grid, which both
-# the sites and the M5 tracks divide, so that their pins meet the top's tracks
-# and their rows continue the top's.
+# Link 0 is at the west end. Partitions stand on the configured grid, so that
+# their pins meet the top's tracks and their rows continue the top's.
 if {$macro_layout eq "partition_row"} {
-  set grid 0.432
   set x [expr {$core_margin + $partition_channel}]
   foreach name $partitions {
-    set macro_x [expr {ceil($x / $grid) * $grid}]
+    set macro_x [expr {ceil($x / $partition_grid) * $partition_grid}]
     place_macro -macro_name $name -location [list $macro_x $row_y] -orientation R0 -exact
     set x [expr {$macro_x + $partition_width + $partition_channel}]
   }
@@ -197,7 +200,7 @@ if {$macro_layout eq "partition_row"} {
   proc signal_nets {inst} {
     lmap iterm [$inst getITerms] {
       set net [$iterm getNet]
-      expr {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] > 8 ? [continue] : $net}
+      expr {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] > $::pipeline_net_fanout ? [continue] : $net}
     }
   }
   set stage_registers {}
@@ -401,9 +404,9 @@ foreach channel $channels {
 }
 
 # Taps
-tapcell -distance 25 \
-  -tapcell_master TAPCELL_ASAP7_75t_R \
-  -endcap_master TAPCELL_ASAP7_75t_R \
+tapcell -distance $tech_tap_distance \
+  -tapcell_master $tech_tap_cell \
+  -endcap_master $tech_tap_cell \
   -halo_width_x [lindex $macro_halo 0] \
   -halo_width_y [lindex $macro_halo 1]
 

@@ -91,11 +91,11 @@ if {$::env(PNR_IN) ne ""} {
 }
 
 # Scan twins
-# A DFFHQN flop becomes the SDFH flop of the same drive and threshold flavour.
-# Synchronizer flops keep their plain flop.
+# Every flop that the technology set-up pairs with a scan flop is swapped, but
+# synchronizer flops keep their plain flop.
 proc scan_twin {inst} {
   set name [[$inst getMaster] getName]
-  if {![regexp {^DFFHQNx([123])_ASAP7_75t_(R|L|SL)$} $name -> drive flavour]} {
+  if {![dict exists $::tech_scan_twins $name]} {
     return ""
   }
   foreach pattern $::synchronizer_patterns {
@@ -103,7 +103,7 @@ proc scan_twin {inst} {
       return ""
     }
   }
-  return [[ord::get_db] findMaster SDFHx${drive}_ASAP7_75t_$flavour]
+  return [[ord::get_db] findMaster [dict get $::tech_scan_twins $name]]
 }
 
 # Cells that a stage adds inside a placement region join it, because the

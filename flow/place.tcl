@@ -15,11 +15,10 @@ use_mode func
 
 # Clock gate latency
 # A clock gate stands high in the tree, so its enable is checked against a
-# clock that leads the registers, by about 230 ps for a gate on the root and
-# 120 ps for one behind another gate. Without that lead placement sees the
-# enables with far more slack than they keep. Each gate's clock pin gets the
-# lead of its nesting level as latency until the tree is built, and its output
-# gets none, which the registers behind it would otherwise take on.
+# clock that leads the registers. Without that lead placement sees the enables
+# with far more slack than they keep. Each gate's clock pin gets the lead of its
+# nesting level as latency until the tree is built, and its output gets none,
+# which the registers behind it would otherwise take on.
 proc gate_level {inst} {
   set level 1
   set net [[$inst findITerm CLK] getNet]

@@ -19,7 +19,15 @@ set macro_layout sram_band
 # the core centre because the converters and their staging lie south of it.
 set replay_macro fakeregfile_128x64
 set receive_macro fakeregfile_64x64
+# Pairs of each macro type, west to east, and the orientations of the west and
+# the east macro of a pair. Replay pairs keep the read data at the south end of
+# the pin edge, receive pairs are mirrored in Y so that read data comes out at
+# the north end.
+set sram_pairs [list $replay_macro {2 MY R0} $receive_macro {2 R180 MX}]
 set pin_channel 6.0
+# A core strap on the layer above the macro pins must keep this far from a pin
+# edge.
+set pin_strap_layer M5
 set pin_strap_clearance 0.4
 set pair_gap 3.5
 set band_centre 0.53
@@ -39,20 +47,32 @@ set pin_groups {
 }
 
 # Power grid
-# M5 straps at 2.7 um keep the static drop near 0.3% of the supply with a
-# tenth to a third of the nets switching, within the partition's 0.5% share;
-# at 5.4 um it reached 0.53%, at the clock buffers in the south half.
+# A strap set is a layer, width, spacing, pitch and offset in um, and a via
+# connection names its two layers. M5 straps at 2.7 um keep the static drop
+# near 0.3% of the supply with a tenth to a third of the nets switching, within
+# the partition's 0.5% share. At 5.4 um it reached 0.53%, at the clock buffers
+# in the south half.
+set supply_nets {VDD VSS}
 set grid_top_layer M6
-set m5_strap_pitch 2.7
-set m5_strap_offset 0.3
-set m6_strap_pitch 5.4
+set followpin_layers {M1 M2}
+set followpin_width 0.018
+set core_straps {
+  {M5 0.12 0.072 2.7 0.3}
+  {M6 0.288 0.096 5.4 0.513}
+}
+set core_connects {{M1 M2} {M2 M5} {M5 M6}}
+# The SRAM band takes a second set of M6 straps, halfway between the core ones.
+set band_strap_layer M6
 
-# M5 straps over the SRAMs, pitch and offset from the macro's edge
-# A receive SRAM has 18 supply bars of each net against a replay SRAM's 42, so
-# each bar carries over twice the current. Its straps are therefore twice as
-# dense, and a VDD and VSS pair lies on its centre line, which took sign-off's
-# drop there from 0.61% to 0.36% (runs/016_link_ir_grid.rst).
-set sram_straps [dict create $replay_macro {2.16 0.3} $receive_macro {1.08 0.844}]
+# M5 straps over the SRAMs, offset from the macro's edge
+# The macros draw their current through M4 supply bars, each of which gets a
+# via. A receive SRAM has 18 supply bars of each net against a replay SRAM's
+# 42, so each bar carries over twice the current. Its straps are therefore
+# twice as dense, and a VDD and VSS pair lies on its centre line, which took
+# sign-off's drop there from 0.61% to 0.36% (runs/016_link_ir_grid.rst).
+set macro_grids [dict create \
+  $replay_macro {straps {{M5 0.12 0.072 2.16 0.3}} connects {{M4 M5} {M5 M6}}} \
+  $receive_macro {straps {{M5 0.12 0.072 1.08 0.844}} connects {{M4 M5} {M5 M6}}}]
 
 # Scan
 set scan_first_chain 0
@@ -70,10 +90,15 @@ set scan_middle_fanout 16
 set place_density 0.60
 set place_setup_margin 80
 set port_buffer BUFx2_ASAP7_75t_R
+# Until the tree is built, a clock gate on the root leads the registers by
+# about 230 ps and one behind another gate by 120 ps.
 set clock_gate_cells {ICGx1_ASAP7_75t_R}
 set clock_gate_leads {230 120}
 
 # Clock tree
+# Tree wires are estimated on M5, whose resistance is well under the
+# platform's figure for clock wires.
+set clock_estimate_layer M5
 # The SRAM clock pins aim to lead the registers by 60 ps, which meets the
 # SRAMs' input hold by skew and gives the read paths the same time. Hold is
 # repaired to 20 ps before routing, because the estimates read the SRAM write
@@ -90,11 +115,16 @@ set early_clock_pins {rclk wclk}
 set early_clock_lead 60
 set early_clock_buffer BUFx8_ASAP7_75t_R
 set early_clock_candidates 16
+# The SRAM write inputs lose the early clock only behind the tree, so the
+# stage-margin table shows them apart.
+set sram_write_pins {*/wdata_in* */waddr_in* */wen_in*}
 
 # Routing
 # The signal layers come from the technology set-up. Clock nets keep off the
-# crowded lower layers.
+# crowded lower layers. Global routing keeps a quarter of every layer's tracks
+# back for the detailed router.
 set clock_layers M4-M6
+set routing_adjustment 0.25
 
 # Seeds for routing the nets again that the router left with violations
 set route_retry_seeds {1 2 3}

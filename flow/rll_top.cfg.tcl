@@ -11,6 +11,8 @@ set design rll_top
 set macro_layout partition_row
 set partition_macro rll_link
 set partition_channel 6.0
+# Partitions stand on a grid that both the sites and the M5 tracks divide.
+set partition_grid 0.432
 set south_strip 9.0
 set north_strip 18.0
 set core_margin 1.08
@@ -18,7 +20,10 @@ set east_utilization 0.55
 set macro_halo {1.0 1.0}
 
 # Pipeline stages
+# A stage register is traced to its partition over nets of at most this many
+# pins.
 set pipeline_cells {g_link*.u_pipe.*}
+set pipeline_net_fanout 8
 set pipeline_band_rows 6
 set pipeline_band_utilization 0.5
 
@@ -31,21 +36,31 @@ set east_pins {link_clk fab_clk link_rst_n fab_rst_n link_leader* scan_en test_m
 set row_pins {phy* fab* scan_in* scan_out*}
 
 # Power grid
-# Sign-off draws each partition's current along its vertical centre line, so
-# the drop is set by how well the straps there reach the bumps. M8 and M9 take
-# 1.8 um straps every 5.76 um, and M7 over the partitions a strap pair every
-# 1.6 um, which M7 signals never use there. With the bump columns on the
-# partitions' centre lines this took the drop from 4.5% to 2.2%.
+# A strap set is a layer, width, spacing, pitch and offset in um, and a via
+# connection names its two layers and, where given, the cut pitch of its
+# arrays. The M6 to M7 and M8 to M9 arrays take a wider cut pitch than the grid
+# builder's own, whose cuts break the kit's via spacing rules.
+# The top adds M7 straps, denser over the partitions where they meet the
+# partitions' M6 pins, and M8 and M9 straps, on whose crossings the bumps are
+# placed. Sign-off draws each partition's current along its vertical centre
+# line, so the drop is set by how well the straps there reach the bumps. M8
+# and M9 take 1.8 um straps every 5.76 um, and M7 over the partitions a strap
+# pair every 1.6 um, which M7 signals never use there. With the bump columns on
+# the partitions' centre lines this took the drop from 4.5% to 2.2%.
+set supply_nets {VDD VSS}
 set grid_top_layer M9
-set m5_strap_pitch 2.7
-set m5_strap_offset 0.3
-set m6_strap_pitch 5.4
-set upper_strap_pitch 2.7
-set partition_m7_pitch 1.6
-set upper_strap_width 1.8
-set upper_strap_spacing 1.08
-set m8_strap_pitch 5.76
-set m9_strap_pitch 5.76
+set followpin_layers {M1 M2}
+set followpin_width 0.018
+set core_straps {
+  {M5 0.12 0.072 2.7 0.3}
+  {M6 0.288 0.096 5.4 0.513}
+  {M7 0.544 0.256 2.7 1.0}
+  {M8 1.8 1.08 5.76 2.0}
+  {M9 1.8 1.08 5.76 2.0}
+}
+set core_connects {{M1 M2} {M2 M5} {M5 M6} {M6 M7 {0.34 0.08}} {M7 M8} {M8 M9 0.114}}
+set macro_grids [dict create \
+  $partition_macro {straps {{M7 0.544 0.256 1.6 1.0}} connects {{M6 M7 {0.34 0.08}} {M7 M8}}}]
 
 # Scan
 # The partitions' chains pass straight through to scan_in[0] to scan_in[47],
@@ -74,6 +89,7 @@ set clock_gate_cells {ICGx1_ASAP7_75t_R}
 set clock_gate_leads {230 120}
 
 # Clock tree
+set clock_estimate_layer M5
 set cts_root_buffer BUFx12_ASAP7_75t_R
 set cts_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R}
 set cts_max_skew 25
@@ -111,9 +127,16 @@ set trunk_chain_extra 8
 # the tree stage gives, so the chain aims 15 ps early.
 set trunk_fast_offset -15
 set trunk_trim_buffers {BUFx16f_ASAP7_75t_R BUFx12_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx2_ASAP7_75t_R}
+# Trunk nets are drawn at twice the layer's width and spacing.
+set trunk_wire_multiple 2
+# A stage band's chain is tried up to eight times, and grows by a buffer for
+# every 20 ps that its registers arrive early at the fast corner.
+set band_chain_trials 8
+set band_buffer_delay 20.0
 
 # Routing
 set clock_layers M4-M7
+set routing_adjustment 0.25
 
 # Views
 set macro_lefs [list $::env(PNR_VIEWS)/rll_link.lef]

@@ -5,8 +5,7 @@ source $::env(FLOW_DIR)/load.tcl
 set reports $::env(PNR_REPORTS)
 
 # Global route
-# Every layer keeps a quarter of its tracks back for the detailed router.
-set_global_routing_layer_adjustment $signal_bottom-$signal_top 0.25
+set_global_routing_layer_adjustment $signal_bottom-$signal_top $routing_adjustment
 global_route -allow_congestion -verbose -congestion_report_file $reports/route_congestion.rpt
 
 # Repair on global routes

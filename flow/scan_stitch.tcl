@@ -80,9 +80,10 @@ proc clock_port {flop} {
 }
 
 # Chains
+set scan_masters [lsort -unique [dict values $tech_scan_twins]]
 set flops [dict create]
 foreach inst [$block getInsts] {
-  if {[string match SDFH* [[$inst getMaster] getName]]} {
+  if {[[$inst getMaster] getName] in $scan_masters} {
     foreach pattern $synchronizer_patterns {
       if {[string match $pattern [$inst getName]]} {
         error "scan: synchronizer flop [$inst getName] is a scan flop"

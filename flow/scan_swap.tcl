@@ -8,17 +8,17 @@ if {$scan_enable_net eq "NULL"} {
 }
 
 # Swap
-# SDFH has the pins of DFFHQN and two more, which the database will not swap in
-# place, so each flop is rebuilt under its own name on the same nets and in the
-# same placement region. SDFHx1 has
-# only QN, so every flop on a chain inverts the shifted data.
+# A scan twin has the pins of its flop and two more, which the database will
+# not swap in place, so each flop is rebuilt under its own name on the same
+# nets and in the same placement region. The twins have only QN, so every flop
+# on a chain inverts the shifted data.
 set swapped 0
 set kept {}
 foreach inst [$block getInsts] {
   set twin [scan_twin $inst]
   if {$twin eq ""} {
     set master [[$inst getMaster] getName]
-    if {[regexp {^(DFF|SDF|DHL|DLL)} $master]} {
+    if {$master in $tech_register_cells} {
       lappend kept [list [$inst getName] $master]
     }
     continue

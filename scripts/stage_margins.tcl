@@ -1,13 +1,15 @@
 # Setup slack lost from each layout stage to extracted sign-off, on the worst endpoints
 #
-# tclsh scripts/stage_margins.tcl REPORTS OUT.rst
+# tclsh scripts/stage_margins.tcl REPORTS OUT.rst CONFIG
 # REPORTS holds the endpoint slacks that the stages write (place, cts, groute)
-# and those on OpenRCX parasitics of the final layout (signoff).
+# and those on OpenRCX parasitics of the final layout (signoff). The margins
+# and the SRAM write pins come from the block's configuration.
 
-lassign $argv reports out_file
+lassign $argv reports out_file config
+source $config
 set count 200
-set stages {place "placement" 80 cts "clock tree" 50 groute "global route" 30}
-set sram_write_pins {*/wdata_in* */waddr_in* */wen_in*}
+set stages [list place "placement" $place_setup_margin cts "clock tree" $cts_setup_margin \
+  groute "global route" $groute_setup_margin]
 
 proc read_slacks {file} {
   set slacks [dict create]

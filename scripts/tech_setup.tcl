@@ -1,5 +1,6 @@
 #!/usr/bin/env tclsh
-# Technology set-up from the installed ASAP7 platform: excluded cells, SLVT cap, layers per level
+# Technology set-up from the installed ASAP7 platform: excluded cells, SLVT cap, layers per level,
+# site, taps, fill and scan twins
 #
 # usage: tclsh scripts/tech_setup.tcl ?-settings FILE? ?-out DIR? ?-platform DIR?
 
@@ -133,6 +134,23 @@ proc read_routing_layers {path} {
     return $layers
 }
 
+# Supply pin names of the cells in a cell LEF, power then ground
+proc read_supply_pins {path} {
+    set pins [dict create POWER {} GROUND {}]
+    set pin ""
+    foreach line [split [read_text $path] "\n"] {
+        if {[regexp {^\s*PIN\s+(\S+)} $line -> pin]} {
+            continue
+        }
+        if {$pin ne "" && [regexp {^\s*USE\s+(POWER|GROUND)\s*;} $line -> use]} {
+            if {$pin ni [dict get $pins $use]} {
+                dict lappend pins $use $pin
+            }
+        }
+    }
+    list [dict get $pins POWER] [dict get $pins GROUND]
+}
+
 # command line
 
 set settings_path scripts/tech_settings.tcl
@@ -182,6 +200,17 @@ foreach name {TECH_LEF MIN_ROUTING_LAYER MAX_ROUTING_LAYER DONT_USE_CELLS WC_NLD
         fail "$config_path does not set $name"
     }
 }
+# Names with one threshold flavour, such as the tap cell, take the platform's
+# default flavour, RVT.
+if {"RVT" ni [dict get $settings vt_flavours]} {
+    fail "vt_flavours must hold RVT, the flavour of the tap cell"
+}
+dict set platform PRIMARY_VT_TAG R
+foreach name {PLACE_SITE TAP_CELL_NAME TAPCELL_TCL FILL_CELLS_T} {
+    if {![dict exists $platform $name]} {
+        fail "$config_path does not set $name"
+    }
+}
 set tech_lef [expand [dict get $platform TECH_LEF] $platform]
 set kit_dont_use [expand [dict get $platform DONT_USE_CELLS] $platform]
 set kit_min_layer [dict get $platform MIN_ROUTING_LAYER]
@@ -221,6 +250,30 @@ foreach flavour $flavours {
         fail "cell LEF $path is missing"
     }
     lappend cell_lefs $path
+}
+
+# site, taps and fill
+
+set site [expand [dict get $platform PLACE_SITE] $platform]
+set tap_cell [expand [dict get $platform TAP_CELL_NAME] $platform]
+set tapcell_script [expand [dict get $platform TAPCELL_TCL] $platform]
+if {![regexp {\-distance\s+([0-9.]+)} [read_text $tapcell_script] -> tap_distance]} {
+    fail "$tapcell_script gives no tap distance"
+}
+# The platform lists fill from the narrowest up. Fill is offered widest first,
+# in every flavour, so that each gap takes the flavour of its neighbours.
+set fill_cells [lmap name [lreverse [expand [dict get $platform FILL_CELLS_T] $platform]] {string cat $name *}]
+
+set supply_pins {}
+foreach path $cell_lefs {
+    lassign [read_supply_pins $path] power ground
+    if {[llength $power] != 1 || [llength $ground] != 1} {
+        fail "$path: the cells must have one power and one ground pin name, not ($power) and ($ground)"
+    }
+    if {$supply_pins ne "" && $supply_pins ne [list $power $ground]} {
+        fail "$path: supply pins $power and $ground differ from the other cell LEFs"
+    }
+    set supply_pins [list $power $ground]
 }
 
 set cells {}
@@ -268,6 +321,34 @@ dict for {name properties} $cells {
     }
     dict set reasons $pattern $reason
     dict set excluded $name $pattern
+}
+
+# scan twins
+# A plain flop becomes the scan flop of the same clock edge, outputs, drive and
+# flavour. A falling-edge flop would shift in the same cycle as the flop before
+# it on a chain, so only rising-edge flops get a twin.
+
+set scan_twins {}
+set register_cells {}
+dict for {name properties} $cells {
+    lassign $properties flop latch scan edge async outputs
+    if {$flop || $latch} {
+        lappend register_cells $name
+    }
+    if {!$flop || $scan || $edge ne "rise" || ![regexp {^[A-Z]+x([0-9]+)(_ASAP7_75t_[A-Z]+)$} $name -> drive suffix]} {
+        continue
+    }
+    dict for {twin twin_properties} $cells {
+        if {[lindex $twin_properties 2] && [lreplace $twin_properties 2 2] eq [lreplace $properties 2 2] &&
+            [regexp "^\[A-Z\]+x$drive$suffix\$" $twin]} {
+            dict set scan_twins $name $twin
+        }
+    }
+}
+set register_cells [lsort $register_cells]
+set scan_twins [dict create {*}[concat {*}[lsort -index 0 [lmap {name twin} $scan_twins {list $name $twin}]]]]
+if {![dict size $scan_twins]} {
+    fail "no plain flop of the kit has a scan twin"
 }
 
 # the project's own exclusions
@@ -389,6 +470,14 @@ foreach pattern $patterns {
 puts $channel ""
 puts $channel "SLVT at most $slvt_max % of cells"
 puts $channel ""
+puts $channel "site $site, tap cell $tap_cell every $tap_distance um, supply pins [join $supply_pins { and }]"
+puts $channel "fill  [join $fill_cells { }]"
+puts $channel ""
+puts $channel "scan twins"
+dict for {name twin} $scan_twins {
+    puts $channel "  $name -> $twin"
+}
+puts $channel ""
 puts $channel "layers"
 dict for {level limits} $layer_limits {
     lassign $limits bottom top strap_bottom strap_top
@@ -422,6 +511,14 @@ puts $channel [list set tech_cell_lefs $cell_lefs]
 dict for {role files} $libraries {
     puts $channel [list set tech_lib_$role $files]
 }
+puts $channel [list set tech_site $site]
+puts $channel [list set tech_power_pin [lindex $supply_pins 0]]
+puts $channel [list set tech_ground_pin [lindex $supply_pins 1]]
+puts $channel [list set tech_tap_cell $tap_cell]
+puts $channel [list set tech_tap_distance $tap_distance]
+puts $channel [list set tech_fill_cells $fill_cells]
+puts $channel [list set tech_scan_twins $scan_twins]
+puts $channel [list set tech_register_cells $register_cells]
 dict for {level limits} $layer_limits {
     puts $channel [list set tech_layers($level) $limits]
 }
