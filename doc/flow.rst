@@ -1,0 +1,412 @@
+Layout flow
+===========
+
+Both levels of Rheine-LL, the partition ``rll_link`` and the top ``rll_top``,
+are laid out by the same stage scripts in ``flow/``. Each stage opens the
+database that the stage before it saved, does one step of the layout and saves
+a database of its own. Whatever belongs to one level (its outline, macros,
+pins, grid, scan ports, buffers and margins) comes from that level's block
+configuration, ``flow/rll_link.cfg.tcl`` or ``flow/rll_top.cfg.tcl``. Whatever
+belongs to the kit comes from the technology set-up, which is generated from
+the installed ASAP7 platform at build time. A new block therefore needs a
+configuration and an entry in the technology settings, and no change to the
+stages.
+
+The layout tool takes OpenROAD's commands and Tcl. The README in ``tools/``
+(section Steps) gives the tool that runs each step, and only that folder names
+the tools or holds their own commands.
+
+Running the flow
+----------------
+
+From the top of a checkout, with ``FLOW_HOME`` pointing at the installed
+flow scripts, we build both levels to their GDS and views with::
+
+   make pnr-link-final pnr-link-views pnr-top-final pnr-top-views PNR_THREADS=6
+
+Make generates the technology set-up and synthesizes each level first where
+their inputs changed. The partition is finished and its views are written
+before the top starts, because the top places six copies of the partition by
+its abstract and times them by its timing views. ``PNR_THREADS`` sets the
+threads of every layout session (8 if not given).
+
+================================  ====================================================
+target                            what it builds
+================================  ====================================================
+``make tech``                     the technology set-up in ``build/tech``
+``make synth-link``               the partition's netlist (``synth-top`` the top's)
+``make pnr-link-floorplan``       the partition up to one stage (also ``-pdn``,
+                                  ``-scan``, ``-stitch``, ``-place``, ``-cts``,
+                                  ``-route``), and the same for ``pnr-top-``
+``make pnr-link-final``           the partition's final DEF and GDS
+``make pnr-link-views``           its LEF abstract and timing views at SS, TT and FF
+``make pnr-top-final``            the top's final DEF and GDS, the partition's GDS
+                                  merged in
+``make pnr-top-views``            the top's abstract and timing views
+``make pnr-link-from-3_scan``     the partition again from the stage named,
+                                  through placement
+``make pnr-top-skew``             clock arrivals of both levels of the top at every
+                                  corner
+``make pnr-link-picture``         picture of the placed partition (``pnr-top-picture``
+                                  the final top's, ``pnr-link-congestion`` the
+                                  partition's global route congestion)
+================================  ====================================================
+
+Technology set-up
+-----------------
+
+``make tech`` runs ``scripts/tech_setup.tcl`` on ``scripts/tech_settings.tcl``
+and the platform in ``$FLOW_HOME/platforms/asap7``. It reads the platform's
+``config.mk``, the slow Liberty files of every allowed threshold flavour, the
+technology LEF and the cell LEFs, and stops with an error where the settings
+ask for something the kit doesn't have. It runs again whenever either script
+changes, and so does synthesis, whose input stamp holds ``tech.tcl``.
+
+==================  ==================================================================
+output              contents
+==================  ==================================================================
+``dont_use.txt``    the excluded cell patterns, one a line
+``report.txt``      every pattern with its cell count and reason, the SLVT cap, the
+                    site, tap and fill cells, the scan twins and each level's layers
+``tech.mk``         the same values for make (``TECH_DONT_USE``, ``TECH_LIB_SLOW``,
+                    ``TECH_LEF`` and the like)
+``tech.tcl``        the same values for synthesis and every layout session
+==================  ==================================================================
+
+The settings file holds four things, and each tightens the flow in its own
+way.
+
+- Threshold flavours. Only the standard cells' Liberty files and LEFs of LVT,
+  RVT and SLVT are read anywhere in the flow.
+- Excluded cells. The list starts with the platform's own (``*x1p*``,
+  ``*xp*``, ``ICG*`` and ``SDF*``), adds every flop for which the kit has no
+  scan flop with the same clock edge, outputs and asynchronous controls, since
+  the scan swap could not replace it, and adds the project's own patterns
+  (the latches ``DHLx*`` and ``DLLx*``). ``make tech`` reports 270 cells under
+  9 patterns on the installed kit. Synthesis never picks them, and every
+  layout session passes the list to ``set_dont_use``, so repair never inserts
+  them either. The clock gates and reset flops that the RTL instantiates stay
+  in the netlist.
+- SLVT cap. Synthesis measures the SLVT share of its netlist and fails above
+  35% of cells. The layout doesn't read the cap, and the target checks measure
+  the final layouts against the 35% in their own limits file (section Target
+  checks of "The project's own checks").
+- Layers of each level. The partition routes signals on M2 to M6 and the top
+  on M2 to M7. A bottom layer under the platform's lowest routing layer is
+  raised to it, and a top layer above the platform's highest (M7) is refused,
+  which ``make test-tech`` shows on a settings file that asks for M8. The
+  power strap pair of each level is reported only, since the stages draw the
+  grid from the block configuration.
+
+The set-up also takes from the platform the values that every block on this
+kit shares: the placement site, the tap cell and its distance, the fill cells
+in order of width, the supply pin names of the cells, and the scan twin of
+each plain flop. A twin has the same clock edge, outputs, drive and flavour
+(``DFFHQNx1_ASAP7_75t_R`` becomes ``SDFHx1_ASAP7_75t_R``). Falling-edge flops
+get none, because one would shift in the same cycle as the flop before it.
+The excluded cells still allow them, so a falling-edge register would stop
+the scan swap stage with an error. The design has none.
+
+Block configuration
+-------------------
+
+A configuration is a Tcl file of plain settings that every stage sources
+after ``tech.tcl``. ``macro_layout`` picks how the floorplan stage arranges
+the macros. With ``sram_band`` facing SRAM pairs form one band across the
+partition, and with ``partition_row`` the partitions stand in a row with
+pipeline strips along the top's north and south edges. A block whose macros
+fit neither arrangement needs a third one in the floorplan stage. The table
+gives the settings that each stage reads, and each of them is set in every
+level that uses it.
+
+============  ==========  ================================================================
+stage         level       settings
+============  ==========  ================================================================
+every stage   both        ``design``, ``macro_lefs``, ``macro_libs``, ``clock_layers``,
+                          ``synchronizer_patterns``
+floorplan     both        ``macro_layout``, ``core_margin``, ``macro_halo``, ``pin_layer``
+              partition   ``target_utilization``, ``die_height``, ``held_core_size``,
+                          ``replay_macro``, ``receive_macro``, ``sram_pairs``,
+                          ``pin_channel``, ``pair_gap``, ``band_centre``,
+                          ``pin_strap_layer``, ``pin_strap_clearance``, ``core_straps``,
+                          ``control_width``, ``pin_groups``
+              top         ``partition_macro``, ``partition_channel``, ``partition_grid``,
+                          ``south_strip``, ``north_strip``, ``east_utilization``,
+                          ``pipeline_cells``, ``pipeline_net_fanout``,
+                          ``pipeline_band_rows``, ``pipeline_band_utilization``,
+                          ``east_pin_layer``, ``east_pins``, ``row_pins``
+power grid    both        ``supply_nets``, ``grid_top_layer``, ``followpin_layers``,
+                          ``followpin_width``, ``core_straps``, ``core_connects``,
+                          ``macro_grids``
+              partition   ``band_strap_layer``
+scan swap     both        ``scan_enable``
+scan stitch   both        ``place_density``, ``scan_chain_clocks``, ``scan_first_chain``,
+                          ``scan_in_port``, ``scan_out_port``, ``scan_enable``,
+                          ``scan_leaf_buffer``, ``scan_leaf_fanout``,
+                          ``scan_middle_buffer``, ``scan_middle_fanout``
+              top         ``scan_enable_repair``
+placement     both        ``place_density``, ``place_setup_margin``, ``port_buffer``,
+                          ``clock_gate_cells``, ``clock_gate_leads``
+              top         ``held_ports``
+clock tree    both        ``macro_layout``, ``macro_halo``, ``clock_estimate_layer``,
+                          ``cts_root_buffer``, ``cts_buffers``, ``cts_max_skew``,
+                          ``cts_setup_margin``, ``hold_margin``,
+                          ``early_clock_macros``, ``early_clock_pins``,
+                          ``early_clock_lead``, ``early_clock_buffer``,
+                          ``early_clock_candidates`` (empty at the top)
+              top         ``partition_macro``, ``hold_keeps_setup``,
+                          ``partition_clock_pin``, ``trunk_clock``, ``trunk_buffer``,
+                          ``trunk_step``, ``trunk_height``, ``trunk_chain_extra``,
+                          ``trunk_fast_offset``, ``trunk_trim_buffers``,
+                          ``trunk_wire_multiple``, ``band_chain_trials``,
+                          ``band_buffer_delay``
+route         both        ``routing_adjustment``, ``groute_setup_margin``,
+                          ``route_setup_margin``, ``hold_margin``, ``route_retry_seeds``
+              top         ``groute_hold_repair``, ``hold_keeps_setup``
+============  ==========  ================================================================
+
+A strap set in ``core_straps`` and ``macro_grids`` is a layer, a width, a
+spacing, a pitch and an offset in um, and a via connection names its two
+layers and, where the grid builder's own cut pitch breaks the kit's via rules,
+the cut pitch of its arrays. The partition's grid is, for example::
+
+   set core_straps {
+     {M5 0.12 0.072 2.7 0.3}
+     {M6 0.288 0.096 5.4 0.513}
+   }
+   set core_connects {{M1 M2} {M2 M5} {M5 M6}}
+
+A new block also needs an entry under ``levels`` in
+``scripts/tech_settings.tcl``, and lines in the layout make include for its
+stages, its final DEF and GDS and its views.
+
+Stages
+------
+
+Every stage is a layout session that sources ``flow/load.tcl`` first. That
+reads ``tech.tcl`` and the configuration, the slow and fast Liberty views of
+the kit and the macros, and either the netlist (first stage) or the database
+of the stage before. It then reads the constraints, stops the stage on any
+warning they give apart from two known ones, loads the fitted wire values and
+sets the excluded cells and routing layers. Setup is placed and repaired in
+the functional mode, and hold is repaired in the flow mode, which also times
+the shift paths.
+
+=============  ========================  ============================================
+database       script                    what the stage does
+=============  ========================  ============================================
+1_floorplan    ``flow/floorplan.tcl``    outline from the cells after scan insertion,
+                                         macros (SRAM band or partition row),
+                                         pipeline bands and east region at the top,
+                                         pin channels, taps and pins
+2_pdn          ``flow/pdn.tcl``          supply connections, core grid, SRAM band
+                                         straps, macro grids and grid checks
+3_scan         ``flow/scan_swap.tcl``    every flop but the synchronizers becomes its
+                                         scan twin
+4_stitch       ``flow/scan_stitch.tcl``  a first global placement, chains stitched by
+                                         location, and the scan enable buffer tree
+5_place        ``flow/place.tcl``        constraint checks, clock gate leads, port
+                                         buffers, timing-driven placement, repair to
+                                         the placement margin and legalization
+6_cts          ``flow/cts.tcl``          clock tree, early SRAM clock taps in the
+                                         partition, the clock trunk at the top
+                                         (``flow/clock_trunk.tcl`` with
+                                         ``flow/clock_latency.tcl``), setup and hold
+                                         repair
+7_route        ``flow/route.tcl``        global route, repair on global routes,
+                                         congestion map, detailed route, repair on
+                                         extracted wires and a second detailed route
+8_final        ``flow/finish.tcl``       fill, the final database, and timing on
+                                         extracted wires
+=============  ========================  ============================================
+
+Each stage writes ``N_stage.odb``, the same layout as ``N_stage.def``, a log
+``N_stage.log`` and its reports in ``reports/``. The placement, clock tree,
+global route and final stages each write a timing report, a summary of worst
+slack, area and electrical violations, and the setup slack of every endpoint
+(``place_endpoints.txt`` and so on), which the stage-margin table reads. The
+route stage also writes ``route_drc.rpt`` and the gcell map
+``groute_congestion.tsv``. OpenROAD can't read the layout tool's databases, so
+the pictures, the floorplan check and the extraction for the wire fit read the
+DEF.
+
+A stage that fails leaves no database. Its log ends in the error, and make
+prints the error lines and the last lines of the log.
+
+The final DEF (``final.def``) is the final stage's DEF. KLayout streams it to
+``final.gds`` with the cells' GDS and, at the top, the partition's
+``final.gds``. The views stage (``flow/views.tcl``) runs one session a corner
+on the final database. The slow session writes the LEF abstract, which blocks
+M1 to the level's top layer over the whole outline, and every session writes
+the timing view of its corner from extracted wires, with the constraints'
+driving cells left out, since the level above drives the pins with its own
+buffers.
+
+Restarts and input stamps
+-------------------------
+
+A stage reruns when the content of one of its inputs changes, never on a
+date. Before each stage make calls ``scripts/input_stamp.sh``, which writes a
+SHA-256 of each input into ``N_stage.stamp`` and rewrites that file only when
+a hash differs. The stage's database depends on the stamp, so it is built
+again, and make prints the inputs that changed::
+
+   new inputs of 2_pdn: flow/rll_link.cfg.tcl build/pnr/rll_link/1_floorplan.stamp
+
+The stamp of a stage holds the stage's script (and, for the clock tree,
+``flow/clock_trunk.tcl`` and ``flow/clock_latency.tcl``), ``flow/load.tcl``,
+``flow/wire_rc.tcl``, the level's configuration, ``tech.tcl``, the level's
+constraints, at the top the partition's LEF and timing views, and the stamp of
+the stage before or, for the floorplan, the netlist. A change therefore
+reruns its own stage and every stage after it. The views have a stamp of the
+same kind over the final stage's stamp. The platform's own files, the tools
+and the make include are in no stamp, so after an update of any of them we
+delete the level's folder in ``build/pnr`` and build again.
+
+``make pnr-link-from-STAGE`` deletes the partition's databases from the stage
+named on and rebuilds through placement, for a trial on one stage.
+
+Where the databases lie
+-----------------------
+
+===============================  ====================================================
+folder                           contents
+===============================  ====================================================
+``build/tech``                   technology set-up
+``build/synth/rll_link``,        netlist (``synth.v``), register record, counts and
+``build/synth/rll_top``          the synthesis stages for the equivalence check
+``build/pnr/rll_link``           the partition's stage databases, DEFs, logs and
+                                 stamps, ``final.def``, ``final.gds``,
+                                 ``reports/``, the OpenRCX extraction in ``rcx/``
+                                 and the wire fit's work in ``fit/``
+``build/pnr/rll_link/views``     ``rll_link.lef`` and ``rll_link_slow.lib``,
+                                 ``_typical.lib`` and ``_fast.lib``
+``build/pnr/rll_top``            the same for the top, with ``views/`` and
+                                 ``reports/clock_skew.rpt``
+``build/signoff/rll_link``,      the last sign-off run of each level
+``build/signoff/rll_top``
+``build/handoff``                the hand-off views of both levels
+===============================  ====================================================
+
+The netlist of any stage is written on demand as ``build/pnr/LEVEL/STAGE.v``,
+without the tap cells, for the equivalence check and the scan shift
+simulation.
+
+Wire values
+-----------
+
+Before routing, the stages estimate wires with per-layer resistance and
+capacitance fitted to OpenRCX extraction of the routed partition, which is
+the extraction that sign-off times with. ``flow/load.tcl`` reads the
+platform's values and then ``flow/wire_rc.tcl``, so the fitted layers (M2 to
+M6) replace the platform's and M1 and M7 keep them. Both levels read the same
+file. The values and their derivation are in the run record "Wire values
+fitted to extraction of the routed partition" (run 010).
+
+``make pnr-link-fit`` makes them again from the final partition in three
+steps.
+
+1. ``scripts/extract_rcx.tcl`` reads the final DEF into OpenROAD, sets the
+   platform's via resistance on the cut layers as sign-off does, and writes
+   ``build/pnr/rll_link/rcx/rll_link.spef``.
+2. ``scripts/fit_wire_rc.tcl`` prices every net's global route once for each
+   layer at 1 per um with the others at 0, and once for each via layer, which
+   gives each net its length per layer and its vias. It fits one resistance
+   and one capacitance per layer to the extracted totals by least relative
+   error, each net weighted alike, keeps the platform's via resistance, and
+   scales all layers alike so that the median ratio is 1. The placement
+   estimate gets one value for all layers in the same way.
+3. It writes ``flow/wire_rc.tcl`` and ``reports/wire_rc_fit.rpt``, with the
+   platform's values beside the fitted ones.
+
+The new ``flow/wire_rc.tcl`` is in every stage's stamp, so the next build
+reruns both levels from the floorplan on, and it is committed with a run
+record. The values must be fitted again whenever the correlation check below
+leaves the 5% of requirement 5, and after any change that alters how the
+partition routes (its signal layers, its grid, the routing adjustment, the
+outline or the density), since the fit holds only for wires like those it was
+made on. A fit is always checked on the partition built with it, not on the
+one it was made from.
+
+Correlation and stage margins
+-----------------------------
+
+``make pnr-link-correlation`` (``scripts/wire_rc_check.tcl``) compares the
+global route estimate of the final partition with its OpenRCX extraction, for
+requirement 5. The run record "Wire estimates against extraction" gives the
+table for the final partition of run 022, with the wire values of run 010.
+
+==========================================  ====================
+figure                                      run 022
+==========================================  ====================
+median net capacitance ratio                1.002
+10th to 90th percentile of that ratio       0.796 to 1.300
+median path delay ratio, 200 worst paths    1.000
+least to greatest path delay ratio          0.987 to 1.045
+paths more than 5% off                      0
+==========================================  ====================
+
+``make pnr-link-margins`` (``scripts/stage_margins.tcl``) then compares each
+stage's setup slack on its 200 worst endpoints with the slack on that
+extraction, for requirement 6. It takes the margins (80, 50 and 30 ps at
+placement, clock tree and global route) and the SRAM write pins from the
+partition's configuration, and fails when any of the 200 worst endpoints of a
+stage loses more than the stage's margin. The run record "Stage margins of the
+partition" gives the table for the final partition of run 022.
+
+=============  ======  ==========  ===========  =============================
+stage          margin  worst loss  median loss  over, 200 worst / SRAM writes
+=============  ======  ==========  ===========  =============================
+placement      80      72.5        12.8         0 / 47
+clock tree     50      28.8        -8.7         0 / 5
+global route   30      19.7        -16.2        0 / 15
+=============  ======  ==========  ===========  =============================
+
+The SRAM write inputs that lose more than their stage's margin keep at least
+292 ps of slack at every stage. Both tables cover the partition only. The top
+is not compared.
+
+ECO stage
+---------
+
+(written with the stage)
+
+Sign-off
+--------
+
+``make signoff`` builds both levels and their views and then runs
+``scripts/signoff_all.sh``. That runs the installed sign-off command on the
+partition, checks the committed bump map against the routed top
+(``scripts/bump_map.py``), runs sign-off on the top, which reads the
+partition's run, and then the project's own checks on the final netlists.
+Every step runs even when one before it failed, and the script ends with the
+list of failed steps. ``SIGNOFF_THREADS`` (4 if not given) sets the sign-off
+command's jobs, and ``RECORD=1`` has both runs write their figures into
+``runs/signoff.csv``. In run 022 the whole of ``make signoff`` on a clean
+checkout took 62.5 minutes, 43 of them in the top's sign-off.
+
+The own checks are flat timing of the top with its six partitions
+(``flat-timing``), the target checks (``check-targets``), the scan shift of
+both levels with cells made from the Liberty files (``scan-sim-link``,
+``scan-sim-top``) and with the kit's cell models (the same with ``-kit``),
+and the four-state reset runs (``xprop-link``, ``xprop-top``). "The project's
+own checks" describes each, with the bad case that it must fail on.
+
+``make ci`` (``scripts/ci.sh``) runs the checks of every landing. On the
+layout side these are the floorplan check of the placed partition
+(``make pnr-link-check``) and its bad case, the equivalence check of the
+placed partition, an early sign-off run on it, the whole partition with its
+views, and an early sign-off run of the top's netlist on those views.
+
+Hand-off
+--------
+
+``make handoff`` builds both levels and collects, for each, the GDS, the LEF,
+the Liberty views and sign-off's SPEF at SS, TT and FF, the netlist and the
+constraints into ``build/handoff/rll_link`` and ``build/handoff/rll_top``,
+with a manifest of SHA-256 sums and the sign-off verdict. The netlist and SPEF
+are sign-off's own, so ``scripts/handoff.py`` refuses a sign-off run
+(``build/signoff/LEVEL`` unless ``HANDOFF_LINK_SIGNOFF`` or
+``HANDOFF_TOP_SIGNOFF`` names another) that judged another ``final.def`` or
+``final.gds`` than the ones in the layout folder. Sign-off must therefore run
+on the same layout first.
