@@ -73,14 +73,12 @@ source /opt/signoff/sdc.tcl
 set link_outside [at_mean_arrival link_clk]
 set fab_outside [at_mean_arrival fab_clk]
 
-# In the layout flow the data inputs get 12 ps of extra hold margin. Flat timing counts their
-# budgets from a register inside a partition, whose clock shares the trunk with the capturing
-# register without reconvergence credit, and reads up to 15 ps less hold slack there than the
-# top does on the partitions' timing views.
+# The data inputs' hold budgets are 0 in every mode. Flat timing counts them from the mean clock
+# arrival over the registers of both levels, which comes 26 ps earlier at FF than that of the
+# top's own registers, and so reads less hold slack at the partitions' inputs than the top does.
+# The layout flow's ECO stage mends the pins that flat timing finds short, one by one, in place
+# of a margin on every input.
 set input_min 0
-if {$mode eq "flow"} {
-    set input_min -12
-}
 
 # PHY interfaces
 set_input_delay {*}$link_outside -max 350 [get_ports -filter "direction == input" phy*]
