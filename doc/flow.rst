@@ -216,6 +216,9 @@ database       script                    what the stage does
 7_route        ``flow/route.tcl``        global route, repair on global routes,
                                          congestion map, detailed route, repair on
                                          extracted wires and a second detailed route
+7_eco          ``flow/eco.tcl``          top only: delay into the pins that flat
+                                         hold timing of both levels finds short,
+                                         routed incrementally (see "ECO stage")
 8_final        ``flow/finish.tcl``       fill, the final database, and timing on
                                          extracted wires
 =============  ========================  ============================================
@@ -369,7 +372,71 @@ is not compared.
 ECO stage
 ---------
 
-(written with the stage)
+The top has one more stage between route and fill, ``7_eco``, for the last
+timing fixes on the routed database. Its 8_final reads ``7_eco.odb``; the
+partition goes from 7_route to 8_final as before. The stage mends hold that
+only flat timing of both levels sees: the top's own timing counts a port
+budget from the mean clock arrival over the top's registers, flat timing from
+the mean over the registers of both levels, and the two part by about 26 ps
+at FF (run 023).
+
+What it reads:
+
+- the routed top, as ``7_route.v`` (written on demand without taps) and
+  ``eco/rll_top.spef``, OpenRCX extraction of ``7_route.def`` by
+  ``scripts/extract_rcx.tcl``, the extraction that sign-off uses;
+- the final partition, as ``8_final.v`` and its OpenRCX extraction
+  ``rcx/rll_link.spef``, read once for every copy under its instance path;
+- the top's constraints in the functional and shift modes, and the kit's
+  slow and fast views with the SRAMs' typical view, which gets the 10%
+  derate that sign-off gives it.
+
+How it picks its endpoints and cells:
+
+1. ``flow/eco_targets.tcl`` runs flat timing once for each mode and corner
+   of the project's flat check (func and shift, at FF and SS), and writes
+   ``eco/targets_MODE_CORNER.tsv``: every endpoint whose flat hold slack is
+   under ``eco_hold_target`` plus ``eco_hold_window``, with the pin where
+   delay can go. That is the partition pin where the endpoint's worst paths
+   last enter a partition copy, found on the top net that carries them in,
+   or the endpoint itself when it lies on the top. A path that never leaves
+   a partition can't be mended on the top and stops the stage.
+2. ``flow/eco.tcl`` opens ``7_route.odb`` and takes the worst slack of each
+   pin over the four runs. For each pin under ``eco_hold_target`` it puts
+   ``eco_buffer`` cells at the pin's own location, one at a time, until the
+   top's own timing shows the pin's hold slack grown by what flat timing says
+   it lacks (at most ``eco_max_buffers_per_pin``). A buffer placed at the pin
+   drives only the last stub of the net; placed by the tool near the driver,
+   it drove the whole stub and cost up to 40 ps of setup at SS.
+3. A pin whose setup on the top's own timing at SS would fall under
+   ``eco_setup_keep`` keeps its buffers out and is listed as left in
+   ``reports/eco.rpt``; flat timing then shows its miss.
+
+How it routes: the buffers go in inside one incremental global route
+(``global_route -start_incremental`` ... ``-end_incremental``), the
+legalizer places them, and ``detailed_route`` routes the nets they split,
+leaving the other wires. On the routed result the stage extracts again, and
+a mended pin whose setup fell under zero gives its buffers back, and those
+nets are routed once more. ``reports/eco_summary.rpt`` gives the pins, the
+buffers and their area, the pins left, and the worst setup and hold on the
+top's own timing before and after.
+
+``make pnr-top-eco`` builds the stage, and ``make pnr-top-eco-after`` runs
+the same flat timing on its result, into ``eco_after/``. ``make signoff``
+rebuilds it from committed files like every other stage: its input stamp
+holds its scripts, the configuration, the constraints and the content of
+the four target files, which are made again whenever the routed top or the
+final partition changes.
+
+What it was seen to fix (run 023, on the routed top of run 022): flat hold at
+FF went from -3.7 ps to +1.9 ps with 220 buffers (16.04 um2), setup on the
+top's own timing stayed at +3.0 ps and no router violation was left. With
+the flow's 12 ps input hold margin then removed, the stage mended 65 pins
+with 66 buffers, and flat hold read +2.1 ps at FF and +23.2 ps at SS. The
+figures of the final run are in the README.
+
+When the stage finds nothing under its target, it saves the routed database
+unchanged.
 
 Sign-off
 --------
