@@ -283,7 +283,8 @@ LCF fields
    * - 41:40
      - width tag
      - the request's tag, returned in its answer. An end numbers its requests
-       1, 2, 3, 0, 1 and so on from reset
+       1, 2, 3, 0, 1 and so on from reset, counting only requests of which a
+       copy was sent
    * - 39:38
      - init
      - 0 none, 1 request, 2 answer, 3 ignored
@@ -518,6 +519,9 @@ A grant (a toggle of ``pm_grant_tgl`` with ``pm_grant_width`` = *W*):
    ignored, so a late answer to an old request never ends a new one. An
    answer also drops every width message that has not been sent yet, which is
    a repeat of the request or a repeated answer to an older far-end request.
+   A request that ends before its first copy is sent gives its tag back, and
+   the next request takes the same tag again. This happens when a crossed
+   request or a lane change ends it, and the far end never saw the tag.
 4. On an acknowledge with width *A* it switches its transmitter to *A* at the
    next flit boundary. On a refuse it keeps its width. A request for standby
    also takes a change of ``phy_rx_lane_en`` to 0 as an acknowledge of
@@ -567,7 +571,7 @@ a grant from standby) until its answer is taken.
   outstanding. A request with any other tag ends the follower's own request. It
   drops a copy that has not been sent yet, ends the grant (``pm_done_tgl``
   toggles with the width it holds) and handles the far-end request as a
-  responder.
+  responder. If no copy had been sent, the tag goes back as in step 3 above.
 
 Because the channel keeps order, every copy of the follower's request reaches
 the leader before the follower's answer, so the leader sees all of them while
@@ -578,6 +582,13 @@ follower's request and its lane change. The follower takes the leader's
 request, ends its grant at half, acknowledges full at half width and then
 switches, so both ends run at full width. With the roles swapped both run at
 half, and the coordinator that asked for full can grant it again.
+
+Without loss the leader thus sees every tag that the follower sends, and
+the tag that the leader keeps is always the follower's last one. If the
+follower's tag also moved on for requests that were never sent, three of them
+in a row would bring the next request back to the tag that the leader kept,
+and a leader in standby would take it for a repeat and stay silent until the
+follower gives up.
 
 A request from standby is sent at the requested width. The far end's receiver
 wakes when it sees lane enables, so the first copies can be lost. The request

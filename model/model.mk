@@ -9,7 +9,7 @@ MODEL_LIMIT ?= 300
 model_set = -e 's/^  $(1): [^;]*;/  $(1): $(2);/'
 model_sets = $(foreach pair,$(1),$(call model_set,$(word 1,$(subst =, ,$(pair))),$(word 2,$(subst =, ,$(pair)))))
 
-MESSAGE_RUNS := replay reset standby width credit silent
+MESSAGE_RUNS := replay reset standby width credit silent crossed
 
 replay_CONSTANTS := CLASSES=1 CREDITS=2 SEQ_MOD=4 DUP_RANGE=2 SENDERS=1 \
   GRANTS=false RESETS=0 CHANNEL_DEPTH=1 REVERSE_DEPTH=1
@@ -27,6 +27,14 @@ credit_CONSTANTS := CLASSES=2 CREDITS=3 POOL=1 RESERVE=1 COUNT_MOD=3 SEQ_MOD=4 \
 silent_CONSTANTS := CLASSES=1 CREDITS=1 POOL=0 SEQ_MOD=4 DUP_RANGE=2 SENDERS=1 \
   RESETS=1 WIDTH_RETRIES=2 GIVE_UPS=1 QUARTER=false HALF=false MIN_HALF=false \
   START_RUNNING=true GRANT_ENDS=1 CORRUPT=false CHANNEL_DEPTH=1 REVERSE_DEPTH=1
+crossed_CONSTANTS := CLASSES=1 CREDITS=1 POOL=0 SEQ_MOD=4 DUP_RANGE=2 SENDERS=0 \
+  RESETS=0 WIDTH_RETRIES=1 GIVE_UPS=1 GIVE_UP_CHECK=true QUARTER=false HALF=false \
+  MIN_HALF=false START_RUNNING=true COUNT_REFRESH=false CORRUPT=false LOSE=false \
+  CHANNEL_DEPTH=1 REVERSE_DEPTH=1
+
+# MODEL_SET changes constants in every run, for example a decision set to
+# false. Give such a build its own MODEL_OUT.
+MODEL_SET ?=
 
 MODEL_LOGS := $(foreach run,$(MESSAGE_RUNS),$(MODEL_OUT)/messages_$(run).log) \
   $(MODEL_OUT)/tx_pipeline.log
@@ -43,7 +51,7 @@ model-rumur:
 
 $(MODEL_OUT)/messages_%.m: $(MODEL_SRC)/rll_link_messages.m model/model.mk
 	mkdir -p $(MODEL_OUT)
-	sed $(call model_sets,$($*_CONSTANTS)) $< > $@
+	sed $(call model_sets,$($*_CONSTANTS) $(MODEL_SET)) $< > $@
 
 $(MODEL_OUT)/tx_pipeline.m: $(MODEL_SRC)/rll_tx_pipeline.m
 	mkdir -p $(MODEL_OUT)

@@ -187,6 +187,7 @@ class WidthEnd:
         self.goal = None
         self.agreed = None
         self.tag = 0
+        self.sent = False
         self.answered_tag = None
         self.copies = 0
         self.out = []
@@ -203,6 +204,8 @@ class WidthEnd:
                 self.wire_width = message[1]
             elif self.wire_width == STANDBY:
                 break
+            elif message[0] == "request":
+                self.sent = True
             channel.append(self.out.pop(0))
 
     def set_min_width(self, width):
@@ -216,6 +219,9 @@ class WidthEnd:
             self.out.append(("lanes", width, None))
 
     def end_grant(self):
+        # a request that no copy of left gives its tag back
+        if self.state == "requesting" and not self.sent:
+            self.tag = (self.tag - 1) % WIDTH_TAG_MOD
         self.state = "run"
         self.goal = None
         self.done.append(self.width)
@@ -227,6 +233,7 @@ class WidthEnd:
         self.state = "requesting"
         self.goal = width
         self.tag = (self.tag + 1) % WIDTH_TAG_MOD
+        self.sent = False
         self.copies = 0
         if self.width == STANDBY:
             self.switch(width)
@@ -582,6 +589,27 @@ def wake_after_standby(leader):
     return ends
 
 
+def dropped_requests():
+    """The leader answers a follower request and keeps its tag. Three more
+    follower requests end before they are sent, because the leader's request
+    arrives first, the last taking both ends to standby. The follower's next
+    request must then be answered."""
+    ends = [WidthEnd(True, retries=2), WidthEnd(False, retries=2)]
+    channels = [[], []]
+    ends[1].grant(HALF)
+    exchange(ends, channels)
+    for width in (FULL, HALF, STANDBY):
+        ends[0].grant(width)
+        ends[0].send(channels[0])
+        ends[1].grant(QUARTER)
+        while channels[0]:
+            ends[1].receive(channels[0].pop(0))
+        exchange(ends, channels)
+    ends[1].grant(FULL)
+    settled = exchange(ends, channels)
+    return settled, ends
+
+
 def width_trial(seed, steps=200):
     """Random grants and deliveries in order, without loss. Both ends must
     settle on one width."""
@@ -665,6 +693,9 @@ def self_test():
         ends = wake_after_standby(leader)
         check("crossed wake, leader %d" % leader,
               ends[0].width == ends[1].width == (FULL if leader == 0 else HALF))
+    settled, ends = dropped_requests()
+    check("dropped requests give their tags back", settled and ends[1].failed == 0
+          and ends[0].width == ends[1].width == FULL)
     failed = [seed for seed in range(300) if not width_trial(seed)]
     check("random width trials settle on one width", not failed)
 

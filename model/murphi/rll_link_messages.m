@@ -24,6 +24,7 @@ const
   WTAG_MOD: 4;
   WIDTH_RETRIES: 0;
   GIVE_UPS: 0;
+  GIVE_UP_CHECK: false;
   STUCK: false;
   FULL: 3;
   STANDBY: 0;
@@ -39,6 +40,7 @@ const
   WIDTH_LEADER: true;
   FAR_RESET_WAITS: true;
   INIT_REPEAT_KEEPS: true;
+  TAG_ON_SEND: true;
 
 type
   end_t: 0..1;
@@ -114,6 +116,7 @@ type
 
     -- width tags
     req_tag: wtag_t;
+    req_sent: boolean;
     far_tag: wtag_t;
     copies: 0..WIDTH_RETRIES;
 
@@ -316,6 +319,24 @@ begin
   end;
 end;
 
+-- With no loss and no reset, a give-up is wrong when every copy has arrived
+-- and the far end runs with nothing queued, pending or in flight, because
+-- then no answer will ever come.
+function far_idle(e: end_t): boolean;
+var f: end_t;
+begin
+  f := far(e);
+  return node[f].psc = RUN & !node[f].quiet & node[f].wmsg = NO_WIDTH
+       & isundefined(node[f].switch_to) & isundefined(node[f].switch_after)
+       & !exists i: 0..CHANNEL_DEPTH-1 do
+            i < chan[f].fill & (chan[f].items[i].kind = LANES
+                                | chan[f].items[i].kind = LCF & chan[f].items[i].wmsg != NO_WIDTH)
+          end
+       & !exists i: 0..CHANNEL_DEPTH-1 do
+            i < chan[e].fill & chan[e].items[i].kind = LCF & chan[e].items[i].wmsg != NO_WIDTH
+          end;
+end;
+
 -- credits
 
 procedure refill(e: end_t; c: class_t; n: count_t);
@@ -417,8 +438,19 @@ begin
   end;
 end;
 
+-- A request that ends before its first copy is sent gives its tag back,
+-- because the far end never saw it.
+procedure leave_request(e: end_t);
+begin
+  if TAG_ON_SEND & node[e].psc = REQUESTING & !node[e].req_sent then
+    node[e].req_tag := (node[e].req_tag + WTAG_MOD - 1) % WTAG_MOD;
+  end;
+  undefine node[e].req_sent;
+end;
+
 procedure end_grant(e: end_t);
 begin
+  leave_request(e);
   node[e].psc := RUN;
   undefine node[e].goal;
   undefine node[e].copies;
@@ -519,6 +551,7 @@ end;
 
 procedure reset_far(e: end_t);
 begin
+  leave_request(e);
   node[e].psc := FAR_RESET;
   undefine node[e].goal;
 end;
@@ -787,6 +820,7 @@ ruleset e: end_t do
   begin
     node[e].psc := REQUESTING;
     node[e].copies := 0;
+    node[e].req_sent := false;
     node[e].req_tag := (node[e].req_tag + 1) % WTAG_MOD;
     node[e].wmsg := WIDTH_REQUEST;
     node[e].wval := node[e].goal;
@@ -822,6 +856,7 @@ ruleset e: end_t do
     & !lcf_in_channel(e, false, NO_INIT, WIDTH_REQUEST)
   ==>
   begin
+    assert !(GIVE_UP_CHECK & far_idle(e)) "give-up while the far end runs and owes no answer";
     give_ups_left := give_ups_left - 1;
     end_grant(e);
     node[e].psc := GIVE_UP;
@@ -966,6 +1001,9 @@ ruleset e: end_t do
       if it.wmsg != NO_WIDTH then
         it.wval := node[e].wval;
         if WIDTH_TAG then it.wtag := node[e].wtag; end;
+      end;
+      if it.wmsg = WIDTH_REQUEST & node[e].psc = REQUESTING then
+        node[e].req_sent := true;
       end;
       if it.wmsg = WIDTH_REQUEST & WIDTH_RETRIES > 0 then
         if node[e].copies < WIDTH_RETRIES then

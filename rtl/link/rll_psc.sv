@@ -3,8 +3,9 @@
 // switches on the answer, and a far-end request is answered with the wider of the
 // request and the minimum width, after a drain if the width must change. Width messages
 // carry a tag, so that a repeated request gets the same answer again and an old answer
-// never ends a new request. A request that stays unanswered ends the grant, and the end
-// initialises the link again.
+// never ends a new request. A request that ends before its first copy is sent gives its
+// tag back. A request that stays unanswered ends the grant, and the end initialises the
+// link again.
 
 module rll_psc
   import rll_pkg::*;
@@ -101,6 +102,8 @@ module rll_psc
   logic [TAG_BITS-1:0]   request_tag_next;
   logic [3:0]            copies;
   logic [3:0]            copies_next;
+  logic                  request_sent;
+  logic                  request_sent_next;
   logic                  far_known;
   logic                  far_known_next;
   logic [TAG_BITS-1:0]   far_tag;
@@ -207,6 +210,7 @@ module rll_psc
     target_next = target_width;
     request_tag_next = request_tag;
     copies_next = copies;
+    request_sent_next = request_sent || (width_taken && (width_out_message == WIDTH_MSG_REQUEST));
     far_known_next = far_known;
     far_hold_next = far_hold;
     far_taken = 1'b0;
@@ -380,6 +384,7 @@ module rll_psc
                 state_next = REQUEST;
                 request_tag_next = request_tag + 1'b1;
                 copies_next = '0;
+                request_sent_next = 1'b0;
                 message_pending_next = 1'b1;
                 message_next = WIDTH_MSG_REQUEST;
                 message_value_next = goal;
@@ -459,6 +464,7 @@ module rll_psc
                   target_next = grant_goal;
                   request_tag_next = request_tag + 1'b1;
                   copies_next = '0;
+                  request_sent_next = 1'b0;
                   message_pending_next = 1'b1;
                   message_next = WIDTH_MSG_REQUEST;
                   message_value_next = grant_goal;
@@ -487,6 +493,13 @@ module rll_psc
       target_next = switch_width;
     end
 
+    // The far end never saw a request that ends before its first copy is taken, so its
+    // tag is given back. Otherwise a follower whose requests are dropped for crossed ones
+    // could wrap onto the tag that the leader keeps.
+    if ((state == REQUEST) && (state_next != REQUEST) && !request_sent_next) begin
+      request_tag_next = request_tag - 1'b1;
+    end
+
     // end of a grant: back to running at a settled width
     if (grant_active && (state == RUN) && settled && (state_next == RUN)) begin
       grant_active_next = 1'b0;
@@ -509,6 +522,7 @@ module rll_psc
       target_width <= WIDTH_FULL;
       request_tag <= '0;
       copies <= '0;
+      request_sent <= 1'b0;
       far_known <= 1'b0;
       far_hold <= 1'b0;
       switch_pending <= 1'b0;
@@ -531,6 +545,7 @@ module rll_psc
       target_width <= target_next;
       request_tag <= request_tag_next;
       copies <= copies_next;
+      request_sent <= request_sent_next;
       far_known <= far_known_next;
       far_hold <= far_hold_next;
       switch_pending <= switch_pending_next;

@@ -22,6 +22,11 @@ module rll_link_pair_tb;
   localparam int ROUND_CLOCK_LIMIT = 40000;
   localparam int REPORT_LIMIT = 20;
 
+  // The follower's grant follows the leader's by this many clocks, so that the
+  // leader's request arrives after the follower's drain and before the
+  // follower's first copy is taken (16 and 17 do so, from half and full width).
+  localparam int DROP_OFFSET = 16;
+
   logic link_clk;
   int   clock_count;
   logic rst_n;
@@ -65,6 +70,8 @@ module rll_link_pair_tb;
   int failed_rounds;
   int round_number;
   int round_widths [4];
+  int follower_request_waits;
+  int follower_requests_sent;
 
   initial begin
     link_clk = 1'b0;
@@ -176,6 +183,18 @@ module rll_link_pair_tb;
     end
   end
 
+  // the follower's own width requests: clocks queued, and copies taken
+  always @(posedge link_clk) begin
+    if (g_end[FOLLOWER].dut.u_psc.width_out_message == WIDTH_MSG_REQUEST) begin
+      if (g_end[FOLLOWER].dut.u_psc.width_taken) begin
+        follower_requests_sent <= follower_requests_sent + 1;
+      end
+      else if (g_end[FOLLOWER].dut.u_psc.width_pending) begin
+        follower_request_waits <= follower_request_waits + 1;
+      end
+    end
+  end
+
   // watchdog
   always @(posedge link_clk) begin
     if (clock_count > DIRECTED_CLOCK_LIMIT + rounds * ROUND_CLOCK_LIMIT) begin
@@ -236,6 +255,28 @@ module rll_link_pair_tb;
     end
   endtask
 
+  // The leader's request for width ends the follower's request for quarter
+  // width before any copy of it is sent.
+  task automatic dropped_request(string step, logic [1:0] width);
+    int waits_before;
+    int sent_before;
+    waits_before = follower_request_waits;
+    sent_before = follower_requests_sent;
+    fork
+      grant(LEADER, width);
+      begin
+        repeat (DROP_OFFSET) @(negedge link_clk);
+        grant(FOLLOWER, WIDTH_QUARTER);
+      end
+    join
+    wait_quiet(step);
+    expect_width(step, width);
+    if (follower_request_waits == waits_before || follower_requests_sent != sent_before) begin
+      report_error($sformatf("%0s: the follower's request was not dropped before its first copy (%0d clocks queued, %0d copies)",
+                             step, follower_request_waits - waits_before, follower_requests_sent - sent_before));
+    end
+  endtask
+
   task automatic random_grants(int side);
     for (int grant_number = 0; grant_number < GRANTS_PER_ROUND; grant_number++) begin
       repeat ($urandom_range(GRANT_GAP_LIMIT)) @(negedge link_clk);
@@ -255,6 +296,8 @@ module rll_link_pair_tb;
     error_count = 0;
     failed_rounds = 0;
     round_number = 0;
+    follower_request_waits = 0;
+    follower_requests_sent = 0;
     pm_grant_tgl = '0;
     pm_grant_width = {WIDTH_FULL, WIDTH_FULL};
     pm_min_width = {WIDTH_STANDBY, WIDTH_STANDBY};
@@ -375,6 +418,20 @@ module rll_link_pair_tb;
     grant(LEADER, WIDTH_FULL);
     wait_quiet("full width after the minimum moved");
     expect_width("full width after the minimum moved", WIDTH_FULL);
+
+    // The leader keeps the tag of the follower's request, the follower then
+    // loses three requests to the leader's before sending them, and its next
+    // request goes to the leader in standby. A dropped tag that is not given
+    // back makes that request carry the kept tag, and the leader ignores it.
+    grant(FOLLOWER, WIDTH_HALF);
+    wait_quiet("follower's request");
+    expect_width("follower's request", WIDTH_HALF);
+    dropped_request("first dropped request", WIDTH_FULL);
+    dropped_request("second dropped request", WIDTH_HALF);
+    dropped_request("third dropped request", WIDTH_STANDBY);
+    grant(FOLLOWER, WIDTH_FULL);
+    wait_quiet("follower's wake after dropped requests");
+    expect_width("follower's wake after dropped requests", WIDTH_FULL);
     expect_give_ups("directed cases", 2);
     $display("clock %0d: directed cases done with %0d errors", clock_count, error_count);
 
