@@ -110,3 +110,13 @@ hold-compare:
 	done
 
 .PHONY: hold-compare
+
+# Placed cells of each level's final database, by kind
+cell-counts:
+	@for level in rll_link rll_top; do \
+	  COUNT_DB=$(PNR_BUILD)/$$level/8_final.odb $(LAYPNR) -exit scripts/cell_counts.tcl > $(PNR_BUILD)/$$level/cell_counts.log 2>&1 \
+	    || { tail -n 5 $(PNR_BUILD)/$$level/cell_counts.log; exit 1; }; \
+	  grep '^cell_counts:' $(PNR_BUILD)/$$level/cell_counts.log; \
+	done
+
+.PHONY: cell-counts
