@@ -315,6 +315,16 @@ the ``pm_``, ``ev_`` and ``cfg_`` pins and the scan pins take 16 um in the
 middle of the north edge. Signals route on M2 to M6. Only M5 crosses the SRAM
 band north to south, since the SRAMs block M1 to M4.
 
+.. image:: images/rll_link_placed.png
+   :width: 400
+   :alt: the placed partition, with the replay SRAMs in the west half and the
+         receive SRAMs in the east half of the band
+
+.. image:: images/rll_link_congestion.png
+   :width: 400
+   :alt: use of the routing resources of the partition after global routing,
+         fullest north of the replay SRAMs and south of the receive SRAMs
+
 With the staging depth of 2 the core is 108.38 x 74.25 um. After routing the
 clock tree, the port buffers and about 3,600 hold buffers have brought the
 cells, taps and SRAMs to 64% of the core, from the 56% of the outline.
