@@ -236,9 +236,14 @@ project's own checks", section "Two-end test").
        initialise again.
      - high
      - The leader keeps the tag of every far-end request that it ignores, as
-       the tag of the last request seen.
-     - ``make pair-link``: fails on c503a14, passes on 385d237 and later.
-       Seeds 17 and 36 of 400 rounds each give up once on c503a14.
+       the tag of the last request seen (385d237). A request that ends before
+       its first copy is sent gives its tag back (51e1a00). A request whose
+       copies were all lost still moves the tag on, which stays open
+       (Protocol model check, section "Found by the two-end test").
+     - ``make pair-link``: the random rounds fail on c503a14 and pass on
+       385d237 and later (seeds 17 and 36 of 400 rounds each give up once on
+       c503a14). The directed case of three dropped requests fails on
+       385d237 and passes on 51e1a00. Message model ``crossed`` run.
 
 Limits of the second review's tests
 -----------------------------------

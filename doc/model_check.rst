@@ -41,7 +41,11 @@ The message model checks:
   quiet link (nothing unacknowledged, buffers empty, all credits home, no NAK
   outstanding, one width). The last is a Rumur liveness property. In the
   ``credit`` run one class is never delivered, and its flits may stay in the
-  buffer with their credits.
+  buffer with their credits,
+- give-up: in the ``crossed`` run, which has no loss and no reset, no end
+  gives up on a width request while the far end runs with no width message
+  queued, no switch pending and none of its width messages or lane changes in
+  flight, because then no answer can come.
 
 The pipeline model checks that every data flit starts on the lanes either as
 the next after the one before, or as the restart point of the latest NAK or
@@ -79,51 +83,60 @@ time.
      - one class, pool 1 and reserve 1, sequence numbers modulo 4, one flit
        in flight each way
      - 1,407,072
-     - 76 s
+     - 109 s
    * - ``reset``
      - the same with one reset at either end at any time
      - one class, one credit, modulo 4
      - 1,000,060
-     - 50 s
+     - 65 s
    * - ``standby``
      - grants between full width and standby at the end that sends data,
        under loss and CRC errors, with the far end refusing while its receive
        buffer holds flits
      - one credit, both minimum widths standby
-     - 1,536,192
-     - 83 s
+     - 1,596,708
+     - 109 s
    * - ``width``
      - grants to full, half and standby at both ends, every pair of minimum
        widths (standby or half), flits lost but not corrupted, no data, end 0
        the leader
      - two flits in flight each way
-     - 1,762,052
-     - 125 s, two threads
+     - 2,094,993
+     - 112 s
    * - ``credit``
      - data of two classes from one end under loss and CRC errors, class 0
        never delivered, refresh LCFs
      - pool 1 and reserves 1, class 0 starting with the pool in the far
        buffer, modulo 4, one flit in flight each way
      - 1,353,696
-     - 83 s
+     - 106 s
    * - ``silent``
      - grants between full width and standby at one end, data from that end
        under loss, one reset at either end at any time and lasting as long as
        it may, a give-up after two copies
      - one credit, modulo 4, one flit in flight each way
-     - 1,362,132
-     - 57 s
+     - 1,463,088
+     - 75 s
+   * - ``crossed``
+     - grants between full width and standby at both ends, no loss, no data,
+       a give-up after one copy, end 0 the leader
+     - one flit in flight each way
+     - 32,796
+     - 1 s
    * - ``tx_pipeline``
      - fabric takes, NAKs, replay timeouts, acks, LCFs and width changes at
        any edge
      - sequence numbers modulo 8, 4 SRAM entries, 2 credits, staging of 2,
        1, 2 or 4 beats per flit
      - 1,560,056
-     - 96 s
+     - 149 s
 
-Times are Rumur's own, from ``make -f model/model.mk model`` with four threads
-on a shared 15-core machine under a load of about 15. The whole command took
-12 min 57 s, most of it in compiling the seven runs.
+Times are Rumur's own, from ``make model MODEL_THREADS=2`` on a 15-core
+machine where a sign-off run took two more cores. The whole command took
+13 min 18 s, most of it in compiling the eight runs. The model of 51e1a00,
+without the checks of ``model-open``, gave the same state counts. The
+``standby``, ``width`` and ``silent`` runs grew with the tag rule of item 15,
+since a request now notes whether a copy of it was sent.
 
 What the models leave out
 -------------------------
@@ -131,7 +144,9 @@ What the models leave out
 The message model leaves out two classes sharing the pool while both are
 delivered, quarter width, data in both directions at once (so acks ride only
 on LCFs), corruption in the ``width`` and ``silent`` runs, and crossed
-requests in the ``standby`` and ``silent`` runs. In the ``credit`` run the
+requests in the ``standby`` and ``silent`` runs. The ``crossed`` run has
+neither loss nor half width, and it is the only run with crossed requests
+and a give-up together. In the ``credit`` run the
 stuck class starts with the pool already in the far buffer, so it takes at
 most its reserve. The shared pool and the reserve of each class are covered by
 the reference model's self-test and by the testbench. Timers are not timed,
@@ -151,7 +166,7 @@ controller ensures.
 Counterexamples and decisions
 -----------------------------
 
-Counterexamples 1 to 5, 10 and 12 to 14 come back when the constant named with
+Counterexamples 1 to 5, 10 and 12 to 15 come back when the constant named with
 them, at the top of the message model, is set to false. Counterexamples 6 to 9
 and 11 were found on the way and are fixed in the model itself. Each one is a
 test for the partition testbench.
@@ -330,6 +345,22 @@ test for the partition testbench.
     clearing while it has received no flit without an init message since its
     last answer.
 
+15. Dropped requests wrap the tag (``TAG_ON_SEND``, the ``crossed`` run).
+    The follower's request with tag 3 reaches the leader, which answers it
+    and keeps 3. Its next three requests (tags 0, 1 and 2) are each queued
+    after the drain and dropped when the leader's crossed request arrives
+    first, and the last of these crossings takes both ends to standby. The
+    follower's coordinator then grants full width, and its request carries
+    tag 3 again. The leader in standby takes it for a repeat and sends
+    nothing, and after its one copy the follower gives up while the leader
+    runs with nothing to answer. The give-up check fails after 57,206 states
+    (89 rules in the trace).
+
+    Decision: a request that ends before its first copy is sent gives its
+    tag back. With the rule the run passes (32,796 states). The test for it
+    is a directed case of the two-end test, not of the partition bench (see
+    "Found by the two-end test" below).
+
 The ``silent`` run found no counterexample. A requester whose far end stays in
 reset gives up after its copies, drains, clears and initialises behind its
 reset guard, and both ends reach a quiet link when the far end comes back,
@@ -428,20 +459,43 @@ request too, and so do the message model's ``take_request`` and the reference
 model. With that rule the ``width`` run explored 1,762,052 states (125 s on
 two threads) and the ``standby`` run 1,536,192, both without error.
 
-As far as we can tell from the model's constants, it reached such states but
-checked nothing that fails in them. The ``width`` run is the only one with
-grants at both ends, so the only one where requests cross, and it has no
-give-up (``WIDTH_RETRIES`` is 0, so the follower repeats its request without
-limit). Its liveness property only asks that a quiet link can be reached, and
-a later grant at the leader always gets there. The ``silent`` run has the
-give-up but grants at one end only (``GRANT_ENDS`` is 1). We have not run a
-model with a give-up and crossed requests together to confirm this.
+The ``width`` run could not show this case. It is the only run with grants
+at both ends, so the only one where requests cross, but it has no give-up
+(``WIDTH_RETRIES`` is 0, so the follower repeats its request without limit),
+and its liveness property only asks that a quiet link can be reached, which a
+later grant at the leader always does. The ``silent`` run has the give-up but
+grants at one end only. The ``crossed`` run was added for this: grants at
+both ends, a give-up after one copy, no loss and the give-up check above.
+With ``LEADER_KEEPS_TAG`` set to false it fails after 37,996 states. The
+follower's requests with tags 2, 3 and 0 are sent, and the leader ignores
+them while its own request is outstanding, so it still holds tag 1 when the
+follower's next request, with tag 1, reaches it in standby.
 
-One gap remains, found by reading a trace of the two-end test. The
-follower's tag also moves on for a request that is dropped before any copy
-was sent, because the leader's request arrived first. The leader never sees
-such a tag, so three such requests in a row, followed by a fourth that is
-sent, would again carry the tag that the leader kept, and a leader in standby
-would not answer it. No seed of the two-end test reached it (48 seeds of 1000
-rounds on 385d237). Counting the tag up only when a copy is sent would close
-it; the RTL does not do so.
+The same run also found the second way to the kept tag, which had first been
+seen by reading a trace of the two-end test. The model already dropped a
+request that was still queued when the far-end request arrived, as the RTL
+does, but nothing checked the outcome. Item 15 gives the trace and the rule.
+The RTL follows the rule since 51e1a00, as does the reference model, whose
+self-test has the case. The two-end test has a directed case for it, with
+three follower requests dropped 16 clocks after the leader's grant and then a
+request from standby. The bench watches the follower's controller and reports
+an error when a request was not queued or a copy of it was taken, so a change
+of timing makes the case fail rather than pass without its drops. It fails on the controller of 385d237 (the follower
+gives up once, at clock 2417 of every seed) and passes on 51e1a00, where all
+six seeds of ``make pair-link`` (400 rounds each) pass with no give-up under
+random grants.
+
+One gap remains. A request of which every copy was lost moves the tag on
+too, because the follower cannot tell a lost copy from one that arrived. If
+the leader's crossed request then ends it, the leader has not seen that tag
+either, and three such requests in a row again bring the follower back to
+the tag that the leader kept. ``make -f model/model.mk model-open`` runs the
+``crossed`` run with loss and a second check, that no end in standby takes a
+new request for a repeat (``REPEAT_CHECK``, which numbers every request). It
+fails after 421,965 states, with the only copy of each of the three requests
+lost. Each of those is an LCF lost to a CRC error within one round
+trip of a crossing, so we expect it to be very rare, but it is not covered.
+A rule that closes it as well, an end forgetting the far end's tag when its
+own request is answered, passed the same run (6,831,490 states, 260 s on two
+threads) and the ``crossed`` run in a copy of the model. It was not tried in
+the other runs, nor in the RTL.

@@ -32,6 +32,12 @@ crossed_CONSTANTS := CLASSES=1 CREDITS=1 POOL=0 SEQ_MOD=4 DUP_RANGE=2 SENDERS=0 
   MIN_HALF=false START_RUNNING=true COUNT_REFRESH=false CORRUPT=false LOSE=false \
   CHANNEL_DEPTH=1 REVERSE_DEPTH=1
 
+# Open: the crossed run under loss, with the check that no new request is
+# taken for a repeat in standby. It fails (Protocol model check, section
+# "Found by the two-end test"), so make model does not run it.
+OPEN_RUNS := crossed_loss
+crossed_loss_CONSTANTS := $(crossed_CONSTANTS) LOSE=true GIVE_UP_CHECK=false REPEAT_CHECK=true
+
 # MODEL_SET changes constants in every run, for example a decision set to
 # false. Give such a build its own MODEL_OUT.
 MODEL_SET ?=
@@ -39,12 +45,14 @@ MODEL_SET ?=
 MODEL_LOGS := $(foreach run,$(MESSAGE_RUNS),$(MODEL_OUT)/messages_$(run).log) \
   $(MODEL_OUT)/tx_pipeline.log
 
-.PHONY: model model-rumur
+.PHONY: model model-rumur model-open
 model: model-rumur $(MODEL_LOGS)
 	python3 model/rll_ref.py --self-test
 	python3 model/rll_ref.py --vectors $(MODEL_OUT)/crc16_vectors.txt
 	cmp $(MODEL_OUT)/crc16_vectors.txt tests/cases/crc16_vectors.txt
 	grep -h -A2 "State Space Explored" $(MODEL_LOGS)
+
+model-open: model-rumur $(foreach run,$(OPEN_RUNS),$(MODEL_OUT)/messages_$(run).log)
 
 model-rumur:
 	command -v rumur >/dev/null || (apt-get update && apt-get install -y rumur)

@@ -25,6 +25,8 @@ const
   WIDTH_RETRIES: 0;
   GIVE_UPS: 0;
   GIVE_UP_CHECK: false;
+  REPEAT_CHECK: false;
+  ID_MOD: 8;
   STUCK: false;
   FULL: 3;
   STANDBY: 0;
@@ -40,6 +42,7 @@ const
   WIDTH_LEADER: true;
   FAR_RESET_WAITS: true;
   INIT_REPEAT_KEEPS: true;
+  LEADER_KEEPS_TAG: true;
   TAG_ON_SEND: true;
 
 type
@@ -53,6 +56,7 @@ type
   fill_t: 0..CREDITS;
   depth_t: 0..CHANNEL_DEPTH;
   wtag_t: 0..WTAG_MOD-1;
+  id_t: 0..ID_MOD-1;
 
   kind_t: enum { DATA, LCF, LANES };
   init_t: enum { NO_INIT, INIT_REQUEST, INIT_ANSWER };
@@ -76,6 +80,7 @@ type
     wmsg: wmsg_t;
     wval: width_t;
     wtag: wtag_t;
+    wid: id_t;
     counts: array [class_t] of count_t;
     lanes: width_t;
     late: boolean;
@@ -118,6 +123,11 @@ type
     req_tag: wtag_t;
     req_sent: boolean;
     far_tag: wtag_t;
+
+    -- Checker only: every request of an end gets a number, and the far end
+    -- notes the number that goes with its far_tag.
+    req_id: id_t;
+    far_id: id_t;
     copies: 0..WIDTH_RETRIES;
 
     -- receiver
@@ -308,6 +318,9 @@ begin
   node[e].answer_late := false;
   node[e].hello_pending := false;
   node[e].req_tag := 0;
+  if REPEAT_CHECK then
+    node[e].req_id := 0;
+  end;
   undefine node[e].buffer;
   node[e].fill := 0;
   node[e].far_lanes := FULL;
@@ -456,15 +469,16 @@ begin
   undefine node[e].copies;
 end;
 
-procedure take_request(e: end_t; w: width_t; t: wtag_t);
+procedure take_request(e: end_t; w: width_t; t: wtag_t; id: id_t);
 var agreed: width_t;
 begin
   -- Crossed requests: the leader's goes ahead and keeps the ignored tag, so
   -- that a later request of the follower is never taken for an older one.
   -- The follower drops its own, below, unless this is a repeat.
   if WIDTH_LEADER & node[e].psc = REQUESTING & leader(e) then
-    if WIDTH_TAG then
+    if WIDTH_TAG & LEADER_KEEPS_TAG then
       node[e].far_tag := t;
+      if REPEAT_CHECK then node[e].far_id := id; end;
     end;
     return;
   end;
@@ -476,6 +490,7 @@ begin
       -- answered the same way, so the two ends still agree. In standby the
       -- lane enables of 0 are the answer, since nothing can be sent.
       if own_width(e) = STANDBY then
+        assert !REPEAT_CHECK | node[e].far_id = id "new request taken for a repeat in standby";
         return;
       end;
       node[e].wmsg := WIDTH_ACK;
@@ -483,6 +498,10 @@ begin
       node[e].wtag := t;
       return;
     end;
+  end;
+
+  if REPEAT_CHECK then
+    node[e].far_id := id;
   end;
 
   if WIDTH_LEADER & node[e].psc = REQUESTING then
@@ -596,6 +615,7 @@ end;
 
 procedure take_lcf(e: end_t; it: item_t);
 var d: seq_t;
+    id: id_t;
 begin
   retire(e, it.ack);
 
@@ -620,7 +640,8 @@ begin
 
   switch it.wmsg
   case WIDTH_REQUEST:
-    take_request(e, it.wval, it.wtag);
+    if REPEAT_CHECK then id := it.wid; else undefine id; end;
+    take_request(e, it.wval, it.wtag, id);
   case WIDTH_ACK, WIDTH_REFUSE:
     take_answer(e, it.wmsg, it.wval, it.wtag);
   end;
@@ -822,6 +843,9 @@ ruleset e: end_t do
     node[e].copies := 0;
     node[e].req_sent := false;
     node[e].req_tag := (node[e].req_tag + 1) % WTAG_MOD;
+    if REPEAT_CHECK then
+      node[e].req_id := (node[e].req_id + 1) % ID_MOD;
+    end;
     node[e].wmsg := WIDTH_REQUEST;
     node[e].wval := node[e].goal;
     node[e].wtag := node[e].req_tag;
@@ -1001,6 +1025,7 @@ ruleset e: end_t do
       if it.wmsg != NO_WIDTH then
         it.wval := node[e].wval;
         if WIDTH_TAG then it.wtag := node[e].wtag; end;
+        if REPEAT_CHECK & it.wmsg = WIDTH_REQUEST then it.wid := node[e].req_id; end;
       end;
       if it.wmsg = WIDTH_REQUEST & node[e].psc = REQUESTING then
         node[e].req_sent := true;
