@@ -397,11 +397,13 @@ places each rail's bumps at most 35 um apart over the row. The top's sign-off
 run is fed at those bumps. Drop is judged at TT (0.7 V), so the shares are
 3.5 mV and 17.5 mV.
 
-Sign-off counts more than this estimate. The SRAM model's Liberty draws
-5.5 mW for each SRAM at 1 GHz, and sign-off adds the specification's 5 and
-4 mW to that, so a partition's SRAMs count 80.2 mW and the partition
-93.2 mW on the workload, of which 13 mW is logic. Every drop figure here is
-at that power.
+Sign-off counts the SRAMs at their model's own Liberty power, about 5.5 mW
+for each SRAM on the workload, which is at or above the 5 and 4 mW of the
+specification, so power and drop are judged at or above the specification's
+SRAM power. A partition then counts 44.2 mW of SRAM power and 57.5 mW in all
+on the workload (run 024). Until run 022 sign-off added the specification's
+figures to the model's as well, and the partition counted 93.2 mW; the drop
+figures of runs 016 to 022 are at that higher power.
 
 The partition grid has M1 and M2 rails, M5 and M6 straps, and its supply pins
 on M6. Over the logic the M5 straps are 2.7 um apart and the M6 straps 5.4 um.
