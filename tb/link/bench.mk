@@ -7,9 +7,36 @@ LINK_BENCH_JOBS ?= 8
 bench-link:
 	sh tb/link/run_bench.sh -j $(LINK_BENCH_JOBS) -o $(LINK_BENCH_DIR)/verilator
 
-# The latency run on copies of the partition with the planned and the most transmit staging (the default, 2, is the least).
+# Copies of the partition with the planned and the most transmit staging (the default, 2, is
+# the least): the latency run at 4, and at 6 every run and more random seeds, so that the
+# staging check sees width changes, NAKs and standby with room to spare.
+DEPTH_RANDOM_RUNS = "+test=random +seed=3" "+test=random +seed=4 +leader=0" "+test=random +seed=5" \
+    "+test=random +seed=6 +leader=0" "+test=random +seed=7" "+test=random +seed=8 +leader=0"
+
 bench-depth:
 	sh tb/link/run_bench.sh -j $(LINK_BENCH_JOBS) -d 4 -o $(LINK_BENCH_DIR)/depth4 "+test=latency"
-	sh tb/link/run_bench.sh -j $(LINK_BENCH_JOBS) -d 6 -o $(LINK_BENCH_DIR)/depth6 "+test=latency"
+	sh tb/link/run_bench.sh -j $(LINK_BENCH_JOBS) -d 6 -o $(LINK_BENCH_DIR)/depth6
+	sh tb/link/run_bench.sh -j $(LINK_BENCH_JOBS) -d 6 -o $(LINK_BENCH_DIR)/depth6_random $(DEPTH_RANDOM_RUNS)
 
-.PHONY: bench-link bench-depth
+# The staging check must fail on a converter that never empties its staging and a select
+# that issues regardless.
+BAD_STAGE_DIR = $(LINK_BENCH_DIR)/bad_stage
+
+bench-depth-bad:
+	rm -rf $(BAD_STAGE_DIR) && mkdir -p $(BAD_STAGE_DIR)/rtl_link && cp rtl/link/*.sv $(BAD_STAGE_DIR)/rtl_link/
+	sed -i -e 's/^  assign flush = rewind || standby;/  assign flush = rewind;/' \
+	    -e "s/^  assign pop = boundary .*;/  assign pop = 1'b0;/" $(BAD_STAGE_DIR)/rtl_link/rll_tx_conv.sv
+	sed -i 's/(tx_width == target_width) && staging_empty$$/(tx_width == target_width)/' \
+	    $(BAD_STAGE_DIR)/rtl_link/rll_tx_select.sv
+	@test $$(diff rtl/link $(BAD_STAGE_DIR)/rtl_link | grep -c '^>') -eq 3 \
+	    || { echo "bench-depth-bad: the broken copy was not made"; exit 1; }
+	@if sh tb/link/run_bench.sh -j $(LINK_BENCH_JOBS) -d 6 -r $(BAD_STAGE_DIR)/rtl_link -o $(BAD_STAGE_DIR) \
+	    "+test=model_cases"; then \
+	    echo "bench-depth-bad: the staging check passed a staging that never empties"; exit 1; \
+	elif grep -q 'BENCH FAIL.*transmit staging holds' $(BAD_STAGE_DIR)/test=model_cases.log; then \
+	    echo "bench-depth-bad: the staging check failed, as it must"; \
+	else \
+	    echo "bench-depth-bad: the run failed on another check"; exit 1; \
+	fi
+
+.PHONY: bench-link bench-depth bench-depth-bad

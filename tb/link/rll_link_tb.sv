@@ -179,8 +179,8 @@ module rll_link_tb;
 
   // checkers and drivers on the DUT side
   // A give-up initialises the DUT again as after a reset, so the trackers on its side
-  // start again too. They do so after the strobe, when the DUT has emptied its pipeline,
-  // which the cases make quick by giving up with an empty receive buffer.
+  // start again too. They do so once the DUT has emptied its pipeline and delivered every
+  // flit in its receive buffer, which it does before it clears its counts.
   logic        dut_reinit;
   int unsigned reinit_due;
 
@@ -190,13 +190,21 @@ module rll_link_tb;
   end
 
   always @(posedge clk) begin
+    dut_reinit <= 0;
     if (!bench_armed || dut_in_reset) begin
-      reinit_due = 0;
+      give_up_pending = 0;
     end
     else if (ev_width_fail) begin
+      give_up_pending = 1;
       reinit_due = now + 8;
     end
-    dut_reinit <= reinit_due != 0 && now == reinit_due;
+    else if (give_up_pending && sb_pending(DIR_TO_DUT) != 0) begin
+      reinit_due = now + 8;
+    end
+    else if (give_up_pending && now >= reinit_due) begin
+      give_up_pending = 0;
+      dut_reinit <= 1;
+    end
   end
 
   rll_tb_rx_track u_rx_track (
@@ -518,6 +526,16 @@ module rll_link_tb;
              ev_counts[0], ev_counts[1], ev_counts[2], ev_counts[3], ev_counts[4], ev_counts[5],
              ev_counts[6], ev_counts[7], ev_counts[8], ev_dropped_sum);
     $display("DUT width failures %0d", ev_counts[9]);
+    if (answer_leads != 0) begin
+      $display("pm_busy fell at most %0d clocks before the first beat of the init answer, over %0d far end resets",
+               answer_lead_most, answer_leads);
+    end
+    if (stage_checked) begin
+      $display("transmit staging: %0d pushes, %0d pops, flushed with flits in it %0d times by a NAK and %0d by standby",
+               stage_pushes, stage_pops, stage_nak_flushes, stage_standby_flushes);
+      $display("FIGURE stage_occupancy_max %0d", stage_most);
+      $display("FIGURE stage_pops %0d", stage_pops);
+    end
     $display("FIGURE cycles %0d", now);
     if (error_count == 0) begin
       $display("BENCH PASS");
@@ -1890,6 +1908,88 @@ module rll_link_tb;
     traffic_after_init(label);
   endtask
 
+  // A give-up with flits in the DUT's receive buffer, its fabric stalled and the channels
+  // cut. The DUT must deliver every one of them before it clears its counts, and so sends
+  // its first init request at least cfg_width_repeat clocks after the last delivery.
+  task automatic case_give_up_holding_flits(input int unsigned held);
+    int unsigned accepts;
+    int unsigned fails;
+    int unsigned inits;
+    int unsigned emptied;
+    int unsigned requests;
+    bit          early;
+    $display("case: silent far end with %0d flits in the DUT's receive buffer", held);
+    stop_traffic();
+    wait_quiet(64, 4000);
+    set_sinks(0, 100);
+    accepts = ref_accepts;
+    far_send(held, 3'b111);
+    `WAIT_UNTIL(ref_accepts >= accepts + held && far_unacked == 0, 4000,
+                "give-up holding flits: flits not received by the DUT")
+    step(100);
+    fails = ev_counts[9];
+    inits = mon_init_requests;
+    requests = mon_width_requests;
+    sb_mark_direction_lossable(DIR_TO_FAR);
+    chan_cut[0] = 1;
+    chan_cut[1] = 1;
+    step(20);
+    coord_expect_width = int'(pm_width);
+    coord_grant_width = WIDTH_HALF;
+    coord_grant_valid = 1;
+    step(1);
+    `WAIT_UNTIL(ev_counts[9] != fails, (cfg_width_retries + 2) * cfg_width_repeat + 400,
+                "give-up holding flits: DUT did not give up its unanswered request")
+    width_fails_expected++;
+    check(mon_width_requests - requests == cfg_width_retries,
+          $sformatf("give-up holding flits: DUT sent %0d copies of its request, cfg_width_retries %0d",
+                    mon_width_requests - requests, cfg_width_retries));
+    wait_done(40);
+
+    // the fabric stays stalled for three intervals, and nothing may start meanwhile
+    early = 0;
+    repeat (3 * cfg_width_repeat) begin
+      if (!early && (mon_init_requests != inits || !pm_busy)) begin
+        fail("give-up holding flits: DUT initialised or went idle with flits in its receive buffer");
+        early = 1;
+      end
+      step(1);
+    end
+    check(sb_pending(DIR_TO_DUT) == held, $sformatf("give-up holding flits: %0d of the %0d held flits pending",
+                                                    sb_pending(DIR_TO_DUT), held));
+
+    // release the fabric slowly
+    set_sinks(30, 100);
+    emptied = now;
+    while (sb_pending(DIR_TO_DUT) != 0) begin
+      if (!early && mon_init_requests != inits) begin
+        fail("give-up holding flits: DUT sent an init request before it delivered every held flit");
+        early = 1;
+      end
+      if (now > emptied + 4000) begin
+        break;
+      end
+      step(1);
+    end
+    check(sb_pending(DIR_TO_DUT) == 0, "give-up holding flits: the held flits were not delivered");
+    emptied = now;
+    set_sinks(100, 100);
+    `WAIT_UNTIL(mon_init_requests != inits, 3 * cfg_width_repeat, "give-up holding flits: DUT sent no init request")
+    $display("give-up holding flits: first init request %0d clocks after the last delivery",
+             mon_init_request_edge - emptied);
+    check(mon_init_request_edge + 4 >= emptied + cfg_width_repeat,
+          $sformatf("give-up holding flits: first init request %0d clocks after the last delivery, cfg_width_repeat %0d",
+                    mon_init_request_edge - emptied, cfg_width_repeat));
+
+    // the far end is back
+    chan_cut[0] = 0;
+    chan_cut[1] = 0;
+    `WAIT_UNTIL(ref_running && far_running, 12 * cfg_width_repeat, "give-up holding flits: link did not initialise")
+    check(ev_counts[9] == fails + 1, "give-up holding flits: ev_width_fail strobed more than once");
+    expect_width(WIDTH_FULL, "give-up holding flits");
+    traffic_after_init("give-up holding flits");
+  endtask
+
   // The far end asks for a width while pm_min_width moves from old_min to new_min
   // offset clocks after the far end sends its request, which reaches the DUT about 10 clocks later. The DUT must decide with the minimum
   // that pm_min_ack shows, and hold it until it runs at the agreed width: until its lanes
@@ -2113,6 +2213,7 @@ module rll_link_tb;
     case_silent_far_end("channels cut, wake from standby", 1, 0, WIDTH_HALF);
     cfg_width_retries = 2;
     case_silent_far_end("far end in reset, least retries", 0, 1, WIDTH_HALF);
+    case_give_up_holding_flits(40);
     cfg_width_retries = 8;
     for (int offset = 0; offset <= 20; offset += 2) begin
       case_min_ack(WIDTH_STANDBY, WIDTH_STANDBY, WIDTH_HALF, offset);

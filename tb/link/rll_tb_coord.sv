@@ -18,6 +18,9 @@ module rll_tb_coord (
 
   import rll_tb_pkg::*;
 
+  // +answer_lead=N sets another bound, to see the check fail
+  int unsigned answer_lead_limit;
+
   logic        last_done;
   int unsigned grant_edge;
   int unsigned lane_check_edge;
@@ -34,6 +37,9 @@ module rll_tb_coord (
   int unsigned min_stable;
 
   initial begin
+    if (!$value$plusargs("answer_lead=%d", answer_lead_limit)) begin
+      answer_lead_limit = 5;
+    end
     pm_grant_tgl = 0;
     pm_grant_width = WIDTH_FULL;
     pm_min_width = WIDTH_STANDBY;
@@ -114,7 +120,8 @@ module rll_tb_coord (
       end
 
       // busy only while something is in progress
-      if (!pm_busy || coord_outstanding || far_wstate != 0 || !ref_running || dut_handles_far_reset()) begin
+      if (!pm_busy || coord_outstanding || far_wstate != 0 || !ref_running || dut_handles_far_reset()
+          || give_up_pending) begin
         coord_busy_quiet = 0;
       end
       else begin
@@ -128,8 +135,8 @@ module rll_tb_coord (
         fail("pm_busy low during initialisation");
       end
 
-      // busy through a far end reset, up to the answer's issue, which may be 6 clocks
-      // ahead of its first beat
+      // Busy through a far end reset, up to the answer's issue. The issue, the select's two
+      // stages, the converter and the PHY register put its first beat 5 clocks later.
       if (dut_handles_far_reset()) begin
         far_reset_active = 1;
         if (pm_busy) begin
@@ -144,9 +151,15 @@ module rll_tb_coord (
         if (!far_reset_busy_seen) begin
           fail("pm_busy stayed low through a far end reset");
         end
-        if (far_reset_idle_edge != 0 && far_reset_idle_edge + 6 < mon_init_answer_edge) begin
-          fail($sformatf("pm_busy low from edge %0d while the DUT handled a far end reset, answer at %0d",
-                         far_reset_idle_edge, mon_init_answer_edge));
+        if (far_reset_idle_edge != 0) begin
+          answer_leads++;
+          if (mon_init_answer_edge - far_reset_idle_edge > answer_lead_most) begin
+            answer_lead_most = mon_init_answer_edge - far_reset_idle_edge;
+          end
+          if (far_reset_idle_edge + answer_lead_limit < mon_init_answer_edge) begin
+            fail($sformatf("pm_busy low from edge %0d while the DUT handled a far end reset, answer at %0d",
+                           far_reset_idle_edge, mon_init_answer_edge));
+          end
         end
         far_reset_busy_seen = 0;
         far_reset_idle_edge = 0;

@@ -246,6 +246,21 @@ package rll_tb_pkg;
   int unsigned coord_busy_quiet;
   int unsigned coord_busy_limit;
 
+  // from a give-up until the trackers start again
+  bit          give_up_pending;
+
+  // pm_busy falling ahead of the init answer to a far-end reset
+  int unsigned answer_leads;
+  int unsigned answer_lead_most;
+
+  // transmit staging, seen only where tb/link/rll_tb_stage_check.sv is bound into the converter
+  bit          stage_checked;
+  int unsigned stage_most;
+  int unsigned stage_pushes;
+  int unsigned stage_pops;
+  int unsigned stage_nak_flushes;
+  int unsigned stage_standby_flushes;
+
   // scoreboards, index DIR_TO_FAR or DIR_TO_DUT
   // Rings rather than arrays of queues, whose methods some simulators apply to a copy.
   localparam int SB_DEPTH = 1024;

@@ -50,9 +50,11 @@ if [ -n "$depth" ]; then
     rtl=$(echo "$rtl" | sed "s#^$source_dir/rll_link.sv\$#$out/rtl/rll_link.sv#")
 fi
 
-# build, with a model of the kit's clock gate cell that sign-off supplies itself
+# Build, with a model of the kit's clock gate cell that sign-off supplies itself. The staging
+# check is bound into the converter here only, since a sign-off bench may not reach inside.
 verilator --binary --timing -Wno-fatal -Wno-TIMESCALEMOD -j "$jobs" --top-module "$top" \
-    -Mdir "$out/obj" -o sim tb/link/rll_tb_icg_model.sv $rtl $bench > "$out/build.log" 2>&1 || {
+    -Mdir "$out/obj" -o sim tb/link/rll_tb_icg_model.sv $rtl $bench tb/link/rll_tb_stage_check.sv \
+    > "$out/build.log" 2>&1 || {
     tail -30 "$out/build.log"
     echo "run_bench: the bench did not build"
     exit 1
