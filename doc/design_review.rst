@@ -243,21 +243,61 @@ project's own checks", section "Two-end test").
 Limits of the second review's tests
 -----------------------------------
 
-These gaps were found while the tests above were written. Each is open.
+These gaps were found while the tests above were written. Three are closed now,
+and one stays open with its reason. The runs named here were made on 994339f.
 
-- R15's NAK variant sweeps NAK arrivals 9 to 37 clocks after the last delivery,
-  but the bench cannot see the transmit staging, so it does not show that a
-  NAK ever flushed the LCF with the returns while that LCF was staged.
-- R18's give-up is run with the receive buffer empty. A give-up with flits
-  still buffered, which must deliver them before the initialisation, is not
-  covered.
-- The partition bench lets ``pm_busy`` fall up to 6 clocks before the first
-  beat of an init answer, the time that the answer can take to reach the
-  lanes.
-- The top part of R20 injects made-up far-end requests into the channel,
-  because in the looped top bench a link's far end is another link of the same
-  socket.
-- The top bench's mutants that survive in control logic include the give-up's
-  retry count where the next request resets it, and the coordinator's hold on
-  narrowings, for which no top case was found that breaks the floor without
-  it.
+.. list-table::
+   :header-rows: 1
+   :widths: 28 47 25
+
+   * - gap
+     - what was done
+     - covered by
+   * - R15's NAK variant could not see the transmit staging, so it did not
+       show that a NAK ever flushed the LCF with the returns while that LCF
+       was staged.
+     - The staging check of the partition builds outside sign-off (The
+       project's own checks, section Transmit staging check) counts every
+       flush of a staging that holds a flit. Apart from standby such a flush
+       cannot be reached. The staging only ever holds an LCF that was on its
+       way when the width turned to standby, for one clock, in which standby
+       flushes it with or without a NAK. The returns in it are reported by the
+       first LCF after the wake, which carries the cumulative counts.
+     - ``make bench-link`` and ``make bench-depth``: one flit staged in 30
+       runs (``test=model_cases``, a request repeat meeting a late standby
+       answer), flushed by standby, no NAK flush and no pop.
+   * - R18's give-up was run with the receive buffer empty, so a give-up with
+       flits still buffered, which must deliver them before the
+       initialisation, was not covered.
+     - The partition gives up a grant to half width with 40 flits in its
+       receive buffer, the fabric stalled and both channels cut. The fabric
+       stays stalled for three repeat intervals, in which the partition must
+       stay busy and send no init request, and is then released at 30%.
+     - partition ``test=review_cases``: all 40 flits delivered in order, the
+       first init request 166 clocks after the last delivery at a repeat
+       interval of 160, and the link ran again once the channels were back.
+       A copy of the controller that ends a give-up with flits still buffered
+       failed at its early init request.
+   * - The partition bench let ``pm_busy`` fall up to 6 clocks before the
+       first beat of an init answer.
+     - The bound is now 5 clocks, the answer's issue, the select's two stages,
+       the converter and the PHY output register. ``+answer_lead=N`` sets
+       another bound.
+     - every partition run with a far-end reset: at most 5 clocks
+       (``test=review_cases``, reset with a full receive buffer), 4 in
+       ``test=reset_far`` and 1 in ``test=model_cases``. With
+       ``+answer_lead=4``, ``test=review_cases`` failed at the 5-clock case.
+   * - The top part of R20 injects made-up far-end requests into the channel,
+       because in the looped top bench a link's far end is another link of the
+       same socket.
+     - Open, since the looped top cannot make the race with real requests. A
+       link there asks its far end only while the coordinator has granted it,
+       and the coordinator moves no minimum while a grant is outstanding or a
+       link is busy. The made-up requests stand for a link of another socket.
+     - top ``test=review`` (made-up requests)
+
+The surviving mutants of run 022 are listed with their verdicts in The
+project's own checks, section Surviving mutants. Of the top's control
+survivors, the give-up's retry count where the next request resets it is
+equivalent. The coordinator's hold on narrowings stays open, since no top case
+was found that breaks the floor without it.

@@ -279,7 +279,12 @@ own logic. The first synthesis of the partition at staging depths 2, 4 and 6
 gave 13,767, 14,751 and 15,668 cells (run synth_001). No
 depth reaches the estimate, and the staging never holds more than two flits,
 so we set ``STAGE_DEPTH`` to 2 and plan the partition at about 14,000 cells.
-The top's own logic came to 16,593 cells at its first synthesis. The socket
+The partition bench checks that bound on a copy with ``STAGE_DEPTH`` 6, where
+it is not also the size. There every run, width changes, NAKs and standby
+among them, and random seeds 3 to 8 staged at most one flit (``make
+bench-depth`` on 994339f). That happened once, in ``+test=model_cases`` with
+seed 1, where a request repeat on its way when a late standby answer arrived
+was staged for one clock and dropped at standby. The top's own logic came to 16,593 cells at its first synthesis. The socket
 then has about 6 x 14,000 + 16,600 = 100,600 cells, against the 147,000 of the
 estimate, and 48 SRAMs.
 

@@ -303,6 +303,162 @@ in each of 9 seeds (10, 11, 17, 21, 22, 26, 36, 37 and 48), and that of
 385d237 passed every seed. The cause was the tag that the leader kept while
 it ignored crossed requests (R21 in the design review).
 
+Transmit staging check
+----------------------
+
+Sign-off forbids the partition bench to look inside the design, so the bench
+cannot see the transmit staging. ``tb/link/run_bench.sh`` therefore binds a
+small checker (``tb/link/rll_tb_stage_check.sv``) into every ``rll_tx_conv``
+of its own Verilator builds, which sign-off never compiles. The checker fails
+the run when the staging holds more than two flits, the bound that sizes
+``STAGE_DEPTH`` in the design plan, or when a flit is pushed into a full
+staging. At the end of a run the bench prints the most flits held (``FIGURE
+stage_occupancy_max``), the pops (``FIGURE stage_pops``) and how often a NAK or
+standby flushed a staging that held a flit.
+
+``make bench-link`` runs every partition run with the check at the default
+depth of 2. ``make bench-depth`` runs the latency run at depth 4, and every run
+plus random seeds 3 to 8 at depth 6, where the bound is not also the size.
+``make bench-depth-bad`` takes a copy of the partition whose converter neither
+pops nor empties its staging in standby and whose select issues regardless,
+and must fail on the staging check.
+
+Results
+~~~~~~~
+
+On 994339f every run of both targets passed. The staging held a flit exactly
+once in the 30 runs: in ``+test=model_cases`` (seed 1), at both depths, a
+repeat of a standby request was on its way when the far end's late answer
+arrived, waited one clock and was dropped as the width turned to standby. No
+run popped the staging, and no NAK ever met a staged flit.
+
+==========================  ======  ====  ==============  ====  ======================
+target                      depth   runs  most flits      pops  flushes with a flit
+==========================  ======  ====  ==============  ====  ======================
+``bench-link``              2       12    1               0     1, by standby
+``bench-depth``             4       1     0               0     0
+``bench-depth``             6       18    1               0     1, by standby
+==========================  ======  ====  ==============  ====  ======================
+
+The bad case failed on the check as it must::
+
+   test=model_cases: BENCH FAIL at edge 5947: transmit staging holds 3 flits, more than 2
+   bench-depth-bad: the staging check failed, as it must
+
+The staging pops only when a flit arrives off a flit boundary and is still
+there at the next one. The select issues a flit only when the converter can
+start it on arrival at the current width, so a pop needs the width to change
+while a flit is on its way. Every change of the target width waits for an
+empty pipeline and staging (a responder's switch, the end of a far-end reset
+or a give-up), starts from standby, or follows an acknowledge that the
+requester receives. A requester has drained its data flits, so only LCFs are
+on their way then. The select lets one LCF into its pipeline at a time, which
+spaces them at least four clocks apart, a whole flit even at quarter width, so
+each still arrives on a boundary. An LCF that arrives once the target is
+standby is staged and flushed a clock later, when the width is standby. So
+no input makes the staging pop, and it holds at most one flit. This is why the
+surviving mutants below that only change what a pop would read are
+equivalent.
+
+Surviving mutants
+-----------------
+
+Sign-off's mutation check draws its mutants from the synthesised RTL and runs
+every bench run on each (``signoff help function``). Those of run 022 that no
+run caught are listed here. A survivor is equivalent when no input sequence
+lets it change an output once the reset has acted. Sign-off's own proof was
+undecided on each of these after its time limit, so the reasoning below stands
+in for it. Each still ran every bench run without failing.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 30 62
+
+   * - mutant
+     - change
+     - verdict
+   * - partition 0
+     - ``rll_psc.sv`` line 379: the drain's arm ``if (sent_acked)`` never sets
+       ``timer_restart``
+     - Equivalent. ``timer_restart`` only feeds ``timer_clear``, which is also
+       set whenever the state changes, and that arm always moves the state from
+       ``DRAIN`` to ``REQUEST``.
+   * - partition 11
+     - ``rll_clock_gate.sv`` line 10: the test enable of staging entry 0's gate
+       stuck at 1
+     - Equivalent. Entry 0 then loads at every clock, but an entry is read only
+       by a pop, and no input makes the staging pop (section Transmit staging
+       check).
+   * - partition 22
+     - ``rll_tx_conv.sv`` line 247: ``phy_tx_lane_en != 0`` stuck at 1 in
+       ``lanes_busy``
+     - Equivalent. ``lanes_busy`` only keeps the transmit clock running, and
+       that clock stops only while both ends are in standby with the transmit
+       pipeline and staging empty. The extra edges move only the select's
+       refresh and report timers and its count of unreported returns. Nothing
+       is issued in standby, and the first LCF after any wake carries a width
+       or init message, which clears all three (an init after a far-end reset
+       clears them with the link's counts).
+   * - partition 23
+     - ``rll_tx_conv.sv`` line 125: the wrap of ``write_pointer`` inverted
+     - Equivalent. The write pointer only chooses the entry that a later pop
+       reads, and no input makes the staging pop.
+   * - partition 100 (control)
+     - ``rll_tx_select.sv`` line 266: ``refresh_timer`` not cleared by the
+       reset
+     - Equivalent for a reset of two clocks or more, which the top's reset
+       synchroniser always gives. From the second clock of reset the
+       controller is in ``INIT`` and ``link_up`` is low, which clears the
+       timer in the same way until the link is up.
+   * - top 6
+     - ``rll_tx_select.sv`` line 95 in ``u_link3``: ``wait_valid`` stuck at 1
+       in ``lcf_block``
+     - Equivalent once reset has acted. An LCF in the issue stage is always
+       valid and a NAK never drops it, so ``wait_is_lcf`` is only ever 1
+       together with ``wait_valid``. In the clocks after reset, where the two
+       can differ, no LCF is due.
+   * - top 9
+     - ``rll_rx_conv.sv`` line 77 in ``u_link4``: ``beat_index[1]`` cleared,
+       not held, at a clock with no accepted beat
+     - Equivalent. ``beat_index`` is read only through ``continues``, which
+       needs ``active``, and ``active`` is set only at an accepted beat, which
+       loads ``beat_index`` too.
+   * - top 17
+     - ``rll_clock_gate.sv`` line 10 in ``u_link4``: the egress gate's enable
+       stuck at 1
+     - Equivalent. The egress clock stops only while the receive buffer is
+       empty with no write, read or delivery on its way and the receive path
+       stopped. Extra edges then reload the read address and class, which are
+       used only with a read, the next write entry, which stays the same, and
+       the registered fabric ready, which the edge that takes the next write
+       loads again before it is used.
+   * - top 91 (control)
+     - ``rll_psc.sv`` line 273 in ``u_link2``: ``copies[1]`` inverted as a
+       far-end reset or a give-up ends
+     - Equivalent. ``copies`` is read only in ``REQUEST``, and every way into
+       ``REQUEST`` sets it to 0.
+   * - top 94 (control)
+     - ``rll_coord.sv`` line 197: the hold on narrowings
+       (``!eligible_narrowing[k]`` stuck at 1)
+     - Survives. A narrowing can then be granted before every link has
+       acknowledged its raised minimum. The floor breaks only if a far-end
+       request lands in that window, and no top case was found that does it.
+   * - top 98 (control)
+     - ``rll_tx_conv.sv`` line 93 in ``u_link3``: ``standby`` stuck at 0
+     - Survives. The converter then keeps an LCF that was on its way as the
+       link entered standby and sends it after the wake, where the far end
+       takes an old width message as a repeat. A far-end reset in standby after
+       such an entry would hang the link, since the reset waits for an empty
+       staging. In the top bench a far end is a link of the same socket, and
+       no top run makes that sequence.
+   * - top 109 (control)
+     - ``rll_psc.sv`` line 585 in ``u_link3``: ``state == RESPOND`` stuck at 0
+       in ``lcf_request``
+     - Survives. A responder with returns pending then waits for the report
+       timer, 32 flit slots, instead of sending an LCF at once, so its
+       acknowledge leaves later. No top run bounds the time from a far-end
+       request to its acknowledge.
+
 Not covered
 -----------
 
