@@ -329,6 +329,8 @@ module rll_top_tb;
   int           credit_wait_since [LINKS];
   int           ack_wait_since    [LINKS];
   int           return_wait_since [LINKS];
+  int           respond_since     [LINKS];
+  int           respond_wait_most;
 
   // error injection
   int corrupt_new_countdown [LINKS];
@@ -607,6 +609,7 @@ module rll_top_tb;
     credit_wait_since[k] = -1;
     ack_wait_since[k] = -1;
     return_wait_since[k] = -1;
+    respond_since[k] = -1;
   endtask
 
   // State of every model as the links leave rst_n
@@ -969,6 +972,7 @@ module rll_top_tb;
 
     // an initialisation LCF carries nothing else and reports nothing
     if (init != 2'd0) begin
+      respond_since[k] = -1;
       if (flit[32] || width_message != 3'd0) begin
         fail($sformatf("link %0d sent an init message with a NAK or width message", k));
       end
@@ -1095,6 +1099,7 @@ module rll_top_tb;
             end
           end
         end
+        respond_since[k] = -1;
         answer_valid[k] = 1'b1;
         answer_tag[k] = tag;
         answer_message[k] = width_message;
@@ -1504,6 +1509,9 @@ module rll_top_tb;
     // width messages; an answer with another tag than the request's is ignored
     case (width_message)
       3'd1: begin
+        if (!width_hold[k] && respond_since[k] < 0 && !(answer_valid[k] && flit[41:40] == answer_tag[k])) begin
+          respond_since[k] = cycle;
+        end
         request_seen[k] = width_value;
         request_tag_seen[k] = flit[41:40];
         request_valid[k] = 1'b1;
@@ -1633,6 +1641,7 @@ module rll_top_tb;
     int changing;
     int pair_minimum;
     int slot;
+    int respond_wait;
     if (!started || link_reset_active || reset_window) begin
       for (int k = 0; k < link_count; k++) begin
         settled_lanes[k] = max_of(lanes_of(phy_tx_lane_en[k]), 0);
@@ -1712,6 +1721,19 @@ module rll_top_tb;
 
     // credit returns and acks are reported in time at a steady width
     for (int k = 0; k < link_count; k++) begin
+      // A link that answers a far-end request reports its returns at once, not after the
+      // report wait, so that its drain and acknowledge do not wait for them.
+      if (width_hold[k] || rx_init[k]) begin
+        respond_since[k] = -1;
+      end
+      if (respond_since[k] >= 0 && return_wait_since[k] >= 0 && lanes[k] != 0) begin
+        respond_wait = cycle - max_of(respond_since[k], return_wait_since[k]);
+        respond_wait_most = max_of(respond_wait_most, respond_wait);
+        if (respond_wait == 16 + 4 * (16 / lanes[k])) begin
+          fail($sformatf("link %0d left credit returns unreported for %0d clocks while it answered a width request",
+                         k, respond_wait));
+        end
+      end
       if (unreported_returns(k) >= 16) begin
         if (credit_wait_since[k] < 0) begin
           credit_wait_since[k] = cycle;
@@ -2392,6 +2414,10 @@ module rll_top_tb;
     finishing = 1'b1;
     $display("link cycles %0d, errors %0d, link-domain wait states %0d to %0d", cycle, error_count,
              ahb_link_waits_min, ahb_link_waits_max);
+    if (respond_wait_most > 0) begin
+      $display("returns reported at most %0d clocks after a width request or delivery reached its responder",
+               respond_wait_most);
+    end
     for (int k = 0; k < link_count; k++) begin
       $display("link %0d: taken %0d, sent %0d new and %0d again, %0d LCFs, %0d NAKs, %0d corrupted, %0d requests, %0d acknowledges, %0d refusals, %0d last-credit offers",
                k, takes[k], tally[k][COUNT_TX_DATA], tally[k][COUNT_TX_REPLAY], tally[k][COUNT_TX_LCF],
@@ -3542,6 +3568,34 @@ module rll_top_tb;
     $display("replay timer to replay %0d clocks at worst", timeout_delay_worst);
   endtask
 
+  // The responder of a width request holds a few of the requester's flits in its fabric until
+  // the request leaves, so that it delivers them as the request arrives and must report their
+  // returns before it answers.
+  task automatic responder_returns(input int requester, input int code);
+    int responder;
+    int requests;
+    int waited;
+    responder = requester ^ 1;
+    quiesce(4000);
+    rx_mode[responder] = RX_MASK;
+    rx_mask[responder] = 3'b000;
+    send_burst(requester, 4);
+    link_cycles(200);
+    requests = requests_sent[requester];
+    request_width(requester, code);
+    waited = 0;
+    while (requests_sent[requester] == requests && waited < 4000) begin
+      @(posedge link_clk);
+      waited++;
+    end
+    if (requests_sent[requester] == requests) begin
+      fail($sformatf("link %0d sent no width request", requester));
+    end
+    rx_mode[responder] = RX_READY;
+    wait_settled(200, 4000);
+    wait_delivered(responder, 500);
+  endtask
+
   task automatic test_widths();
     start_up();
     set_floor(0);
@@ -3560,6 +3614,14 @@ module rll_top_tb;
       rate_check = 1'b0;
       finish_traffic($sformatf("rate at width %0d", code));
     end
+
+    // every link answers a request with returns pending, at half and at full width
+    set_all_widths(2, "responders");
+    for (int k = 0; k < link_count; k++) begin
+      responder_returns(k, 3);
+      responder_returns(k, 2);
+    end
+    set_all_widths(1, "after the responders");
 
     // A floor above 96 holds every width, so that the wanted widths stay readable.
     set_floor(100);
