@@ -244,7 +244,8 @@ Limits of the second review's tests
 -----------------------------------
 
 These gaps were found while the tests above were written. Three are closed now,
-and one stays open with its reason. The runs named here were made on 994339f.
+and one stays open with its reason. The partition runs named here were made on
+994339f.
 
 .. list-table::
    :header-rows: 1
@@ -263,9 +264,10 @@ and one stays open with its reason. The runs named here were made on 994339f.
        way when the width turned to standby, for one clock, in which standby
        flushes it with or without a NAK. The returns in it are reported by the
        first LCF after the wake, which carries the cumulative counts.
-     - ``make bench-link`` and ``make bench-depth``: one flit staged in 30
-       runs (``test=model_cases``, a request repeat meeting a late standby
-       answer), flushed by standby, no NAK flush and no pop.
+     - ``make bench-link`` and ``make bench-depth``: in 31 runs the staging
+       held a flit only in ``test=model_cases``, at depths 2 and 6, where a
+       request repeat met a late standby answer. Standby flushed it each
+       time, and no run had a NAK flush or a pop.
    * - R18's give-up was run with the receive buffer empty, so a give-up with
        flits still buffered, which must deliver them before the
        initialisation, was not covered.
@@ -280,9 +282,9 @@ and one stays open with its reason. The runs named here were made on 994339f.
        failed at its early init request.
    * - The partition bench let ``pm_busy`` fall up to 6 clocks before the
        first beat of an init answer.
-     - The bound is now 5 clocks, the answer's issue, the select's two stages,
-       the converter and the PHY output register. ``+answer_lead=N`` sets
-       another bound.
+     - The bound is now 5 clocks, the path from the answer's issue through
+       the select's two stages and the converter to the PHY output register.
+       ``+answer_lead=N`` sets another bound.
      - every partition run with a far-end reset: at most 5 clocks
        (``test=review_cases``, reset with a full receive buffer), 4 in
        ``test=reset_far`` and 1 in ``test=model_cases``. With
@@ -299,5 +301,6 @@ and one stays open with its reason. The runs named here were made on 994339f.
 The surviving mutants of run 022 are listed with their verdicts in The
 project's own checks, section Surviving mutants. Of the top's control
 survivors, the give-up's retry count where the next request resets it is
-equivalent. The coordinator's hold on narrowings stays open, since no top case
-was found that breaks the floor without it.
+equivalent, and a responder that leaves its returns to the report timer is now
+caught by the top's ``test=widths``. The coordinator's hold on narrowings stays
+open, since no top case was found that breaks the floor without it.

@@ -306,7 +306,7 @@ it ignored crossed requests (R21 in the design review).
 Transmit staging check
 ----------------------
 
-Sign-off forbids the partition bench to look inside the design, so the bench
+Sign-off does not let the partition bench look inside the design, so the bench
 cannot see the transmit staging. ``tb/link/run_bench.sh`` therefore binds a
 small checker (``tb/link/rll_tb_stage_check.sv``) into every ``rll_tx_conv``
 of its own Verilator builds, which sign-off never compiles. The checker fails
@@ -326,11 +326,11 @@ and must fail on the staging check.
 Results
 ~~~~~~~
 
-On 994339f every run of both targets passed. The staging held a flit exactly
-once in the 30 runs: in ``+test=model_cases`` (seed 1), at both depths, a
-repeat of a standby request was on its way when the far end's late answer
-arrived, waited one clock and was dropped as the width turned to standby. No
-run popped the staging, and no NAK ever met a staged flit.
+On 994339f every run of both targets passed. At depths 2 and 6 the staging
+held a flit in one run only, ``+test=model_cases`` (seed 1). There a repeat of
+a standby request was on its way when the far end's late answer arrived,
+waited one clock and was dropped as the width turned to standby. No run popped
+the staging, and no NAK ever met a staged flit.
 
 ==========================  ======  ====  ==============  ====  ======================
 target                      depth   runs  most flits      pops  flushes with a flit
@@ -350,8 +350,9 @@ there at the next one. The select issues a flit only when the converter can
 start it on arrival at the current width, so a pop needs the width to change
 while a flit is on its way. Every change of the target width waits for an
 empty pipeline and staging (a responder's switch, the end of a far-end reset
-or a give-up), starts from standby, or follows an acknowledge that the
-requester receives. A requester has drained its data flits, so only LCFs are
+or a give-up), starts from standby, or follows the answer that a requester
+receives, which is an acknowledge or, for standby, the far end's lane enables
+falling to 0. A requester has drained its data flits, so only LCFs are
 on their way then. The select lets one LCF into its pipeline at a time, which
 spaces them at least four clocks apart, a whole flit even at quarter width, so
 each still arrives on a boundary. An LCF that arrives once the target is
@@ -370,6 +371,13 @@ lets it change an output once the reset has acted. Sign-off's own proof was
 undecided on each of these after its time limit, so the reasoning below stands
 in for it. Each still ran every bench run without failing.
 
+For mutant 0 the change stays inside the power-state controller, so ``make
+bench-mutant0`` proves the controller equal to a copy without that restart, by
+induction in Yosys with every signal matched but the restart itself. All 130
+matched signals were proved equal. The same proof on a copy without the
+restart of a width request's copy, which does change the timer, left
+``timer_clear`` unproven, as it must.
+
 .. list-table::
    :header-rows: 1
    :widths: 8 30 62
@@ -380,9 +388,9 @@ in for it. Each still ran every bench run without failing.
    * - partition 0
      - ``rll_psc.sv`` line 379: the drain's arm ``if (sent_acked)`` never sets
        ``timer_restart``
-     - Equivalent. ``timer_restart`` only feeds ``timer_clear``, which is also
-       set whenever the state changes, and that arm always moves the state from
-       ``DRAIN`` to ``REQUEST``.
+     - Equivalent, and proved (``make bench-mutant0``). ``timer_restart`` only
+       feeds ``timer_clear``, which is also set whenever the state changes, and
+       that arm always moves the state from ``DRAIN`` to ``REQUEST``.
    * - partition 11
      - ``rll_clock_gate.sv`` line 10: the test enable of staging entry 0's gate
        stuck at 1
@@ -454,10 +462,38 @@ in for it. Each still ran every bench run without failing.
    * - top 109 (control)
      - ``rll_psc.sv`` line 585 in ``u_link3``: ``state == RESPOND`` stuck at 0
        in ``lcf_request``
-     - Survives. A responder with returns pending then waits for the report
-       timer, 32 flit slots, instead of sending an LCF at once, so its
-       acknowledge leaves later. No top run bounds the time from a far-end
-       request to its acknowledge.
+     - Caught now by top ``test=widths``. A responder with returns pending
+       then waits for the report timer, 32 flit slots, instead of sending an
+       LCF at once. The top bench now fails a link that leaves returns
+       unreported for 16 clocks and four flit slots while it answers a width
+       request, and ``test=widths`` makes every link answer requests at half
+       and full width with four of the requester's flits delivered as the
+       request arrives. The RTL reported them within 10 clocks there, and
+       within 14 over seeds 2 to 5 of five top runs. A copy of the controller
+       with this change on every link failed at 24 clocks.
+
+The function checks of sign-off (``signoff run CONFIG --only
+design,bench,coverage,mutants``) passed at both levels on 0a862d4, the
+partition's on the same benches as 994339f. Coverage is unchanged, and the
+top's responder check raised its control draw by one mutant (109)::
+
+   PASS  mutants      2 of 2 items passed, 667 s
+   109,control,caught,test=widths,"rtl/link/rll_psc.sv:585: 'state == RESPOND' stuck at 0, ..."
+
+=========================  ============  ============  ============  ============
+figure                     partition,    partition,    top,          top,
+                           run 022       0a862d4       run 022       0a862d4
+=========================  ============  ============  ============  ============
+lines                      98.07%        98.07%        97.80%        97.80%
+branches                   95.55%        95.55%        95.36%        95.36%
+mutants, main draw         86.7%         86.7%         90.0%         90.0%
+mutants, control draw      95.0%         95.0%         80.0%         85.0%
+=========================  ============  ============  ============  ============
+
+Every bench figure (rates and latencies) stayed as in run 022. The partition's
+``test=review_cases`` now takes 37,044 clocks, against 34,830, for its new
+give-up case. The top's ``test=widths`` takes 35 us, against 29. Both benches
+also passed every run in the simulator (``make sim-link``, ``make sim-top``).
 
 Not covered
 -----------

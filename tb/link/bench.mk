@@ -39,4 +39,22 @@ bench-depth-bad:
 	    echo "bench-depth-bad: the run failed on another check"; exit 1; \
 	fi
 
-.PHONY: bench-link bench-depth bench-depth-bad
+# Sign-off's proof of mutant 0 (the drain's timer restart left out) runs out of time on the
+# whole partition. The controller alone is proved equal to a copy without that restart by
+# induction, every signal matched but the restart itself.
+MUTANT0_DIR = $(LINK_BENCH_DIR)/mutant0
+
+bench-mutant0:
+	@mkdir -p $(MUTANT0_DIR)
+	awk '/DRAIN: begin/ { drain = 1 } drain && /timer_restart = 1.b1;/ { drain = 0; next } { print }' \
+	    rtl/link/rll_psc.sv | sed 's/^module rll_psc$$/module rll_psc_mutant/' > $(MUTANT0_DIR)/rll_psc_mutant.sv
+	@test $$(diff rtl/link/rll_psc.sv $(MUTANT0_DIR)/rll_psc_mutant.sv | grep -c '^[<>]') -eq 3 \
+	    || { echo "bench-mutant0: the copy does not differ by the one restart"; exit 1; }
+	echo timer_restart > $(MUTANT0_DIR)/unmatched.txt
+	yosys -q -l $(MUTANT0_DIR)/proof.log -p "read_slang rtl/link/rll_pkg.sv rtl/link/rll_psc.sv \
+	    $(MUTANT0_DIR)/rll_psc_mutant.sv --top rll_psc --top rll_psc_mutant; proc; opt_clean; \
+	    equiv_make -blacklist $(MUTANT0_DIR)/unmatched.txt rll_psc rll_psc_mutant equiv; hierarchy -top equiv; \
+	    equiv_simple -seq 2; equiv_induct; equiv_status -assert"
+	@echo "bench-mutant0: $$(grep -m1 'are proven' $(MUTANT0_DIR)/proof.log | sed 's/^ *//')"
+
+.PHONY: bench-link bench-depth bench-depth-bad bench-mutant0
