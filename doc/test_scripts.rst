@@ -457,8 +457,9 @@ restart of a width request's copy, which does change the timer, left
        link entered standby and sends it after the wake, where the far end
        takes an old width message as a repeat. A far-end reset in standby after
        such an entry would hang the link, since the reset waits for an empty
-       staging. In the top bench a far end is a link of the same socket, and
-       no top run makes that sequence.
+       staging. No top run enters standby with an LCF on its way: with this
+       change on every link, a trial check that a wake's first flit is its own
+       width message passed every top run, so the check was not kept.
    * - top 109 (control)
      - ``rll_psc.sv`` line 585 in ``u_link3``: ``state == RESPOND`` stuck at 0
        in ``lcf_request``
