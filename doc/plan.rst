@@ -284,9 +284,10 @@ it is not also the size. There every run, width changes, NAKs and standby
 among them, and random seeds 3 to 8 staged at most one flit (``make
 bench-depth`` on 994339f). That happened once, in ``+test=model_cases`` with
 seed 1, where a request repeat on its way when a late standby answer arrived
-was staged for one clock and dropped at standby. The top's own logic came to 16,593 cells at its first synthesis. The socket
-then has about 6 x 14,000 + 16,600 = 100,600 cells, against the 147,000 of the
-estimate, and 48 SRAMs.
+was staged for one clock and dropped at standby. The top's own logic came to
+16,593 cells at its first synthesis. The socket then has about
+6 x 14,000 + 16,600 = 100,600 cells, against the 147,000 of the estimate, and
+48 SRAMs.
 
 Partition floorplan
 -------------------
