@@ -330,6 +330,7 @@ module rll_top_tb;
   int           ack_wait_since    [LINKS];
   int           return_wait_since [LINKS];
   int           respond_since     [LINKS];
+  logic         woken             [LINKS];
   int           respond_wait_most;
 
   // error injection
@@ -610,6 +611,7 @@ module rll_top_tb;
     ack_wait_since[k] = -1;
     return_wait_since[k] = -1;
     respond_since[k] = -1;
+    woken[k] = 1'b0;
   endtask
 
   // State of every model as the links leave rst_n
@@ -1210,6 +1212,15 @@ module rll_top_tb;
     end
     ack = flit[239:232];
     previous_ack = tx_last_ack[k];
+
+    // Nothing is kept through standby, so a wake's first flit is its own width message.
+    if (woken[k]) begin
+      woken[k] = 1'b0;
+      if (flit[223:222] != 2'd3 || (flit[39:38] == 2'd0 && (flit[35:33] == 3'd0 || flit[37:36] == 2'd0))) begin
+        fail($sformatf("link %0d sent a flit from before standby after its wake: class %0d, width message %0d of width %0d",
+                       k, flit[223:222], flit[35:33], flit[37:36]));
+      end
+    end
     if (flit[223:222] == 2'd3 && flit[39:38] != 2'd0) begin
       process_sent_lcf(k, flit, first, previous_ack);
       return;
@@ -1357,6 +1368,7 @@ module rll_top_tb;
         end
         tally[k][COUNT_WIDTH_CHANGE]++;
         width_hold[k] = 1'b0;
+        woken[k] = lanes_of(tx_lane_en_last[k]) == 0 && lanes > 0;
         tx_lane_en_last[k] = lane_enable;
         last_lane_change = cycle;
         lane_change_at[k] = cycle;
@@ -3359,6 +3371,33 @@ module rll_top_tb;
     end
   endtask
 
+  // A requester of standby still receives a burst from its far end and delivers it slowly, so it
+  // sends return LCFs while the far end drains. The far end's answer can then meet one of them on
+  // its way, which must not be kept through standby.
+  task automatic standby_meets_lcf(input int requester, input int attempt);
+    int responder;
+    responder = requester ^ 1;
+    quiesce(4000);
+    rx_mode[requester] = RX_RANDOM;
+    rx_probability[requester] = 15 + 2 * (attempt % 11);
+    send_burst(responder, 40);
+    while (tx_burst_left[responder] > 0) begin
+      @(posedge link_clk);
+    end
+    link_cycles(attempt % 24);
+    request_width(requester, 0);
+    wait_lanes(requester, 0, 6000);
+    wait_settled(100, 6000);
+    expect_widths(requester / 2 == 0 ? 0 : 3, requester / 2 == 1 ? 0 : 3, requester / 2 == 2 ? 0 : 3,
+                  "standby with returns on their way");
+    rx_mode[requester] = RX_READY;
+    wait_delivered(requester, 2000);
+    request_width(requester, 3);
+    wait_lanes(requester, 16, 6000);
+    wait_settled(100, 6000);
+    expect_widths(3, 3, 3, "woken after returns on their way");
+  endtask
+
   task automatic test_standby();
     logic [31:0] value;
     int refused;
@@ -3442,6 +3481,9 @@ module rll_top_tb;
     reg_write(ADDR_PRED_WINDOW, 32'h2);
     for (int k = 0; k < link_count; k++) begin
       repeated_refusal(k);
+    end
+    for (int attempt = 0; attempt < 60; attempt++) begin
+      standby_meets_lcf(3, attempt);
     end
     finish_traffic("standby");
   endtask
