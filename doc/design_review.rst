@@ -301,6 +301,7 @@ and one stays open with its reason. The partition runs named here were made on
 The surviving mutants of run 022 are listed with their verdicts in The
 project's own checks, section Surviving mutants. Of the top's control
 survivors, the give-up's retry count where the next request resets it is
-equivalent, and a responder that leaves its returns to the report timer is now
-caught by the top's ``test=widths``. The coordinator's hold on narrowings stays
+equivalent. A responder that leaves its returns to the report timer is now
+caught by the top's ``test=widths``, and a converter that keeps an LCF through
+standby by its ``test=standby``. The coordinator's hold on narrowings stays
 open, since no top case was found that breaks the floor without it.

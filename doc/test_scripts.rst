@@ -453,13 +453,17 @@ restart of a width request's copy, which does change the timer, left
        request lands in that window, and no top case was found that does it.
    * - top 98 (control)
      - ``rll_tx_conv.sv`` line 93 in ``u_link3``: ``standby`` stuck at 0
-     - Survives. The converter then keeps an LCF that was on its way as the
-       link entered standby and sends it after the wake, where the far end
-       takes an old width message as a repeat. A far-end reset in standby after
-       such an entry would hang the link, since the reset waits for an empty
-       staging. No top run enters standby with an LCF on its way: with this
-       change on every link, a trial check that a wake's first flit is its own
-       width message passed every top run, so the check was not kept.
+     - Caught now by top ``test=standby``. The converter then keeps an LCF
+       that was on its way as the link entered standby and sends it after the
+       wake, ahead of the wake's own width message. No earlier top run entered
+       standby with an LCF on its way. The top bench now fails a wake whose
+       first flit is not a width or init message, and ``test=standby`` makes
+       link 3 ask for standby 60 times while it still delivers a burst of 40
+       flits from link 2 slowly (each class ready 15% to 35% of clocks), with
+       the request sent 0 to 23 clocks after the burst was taken. Link 2's
+       answer then meets a return LCF of link 3 on its way three times. A copy
+       of the converter with this change on every link failed those three
+       times, and the RTL passed over seeds 1 to 7.
    * - top 109 (control)
      - ``rll_psc.sv`` line 585 in ``u_link3``: ``state == RESPOND`` stuck at 0
        in ``lcf_request``
@@ -474,27 +478,31 @@ restart of a width request's copy, which does change the timer, left
        with this change on every link failed at 24 clocks.
 
 The function checks of sign-off (``signoff run CONFIG --only
-design,bench,coverage,mutants``) passed at both levels on 0a862d4, the
-partition's on the same benches as 994339f. Coverage is unchanged, and the
-top's responder check raised its control draw by one mutant (109)::
+design,bench,coverage,mutants``) passed at both levels, the partition's on
+994339f and the top's on 960bab4. The partition's figures are unchanged. The
+top's two new checks caught the two control mutants 98 and 109, and its
+standby case raised its coverage::
 
-   PASS  mutants      2 of 2 items passed, 667 s
+   PASS  mutants      2 of 2 items passed, 651 s
+   98,control,caught,test=standby,rtl/link/rll_tx_conv.sv:93: u_link3.u_tx_conv.standby stuck at 0
    109,control,caught,test=widths,"rtl/link/rll_psc.sv:585: 'state == RESPOND' stuck at 0, ..."
 
 =========================  ============  ============  ============  ============
 figure                     partition,    partition,    top,          top,
-                           run 022       0a862d4       run 022       0a862d4
+                           run 022       994339f       run 022       960bab4
 =========================  ============  ============  ============  ============
-lines                      98.07%        98.07%        97.80%        97.80%
-branches                   95.55%        95.55%        95.36%        95.36%
+lines                      98.07%        98.07%        97.80%        98.27%
+branches                   95.55%        95.55%        95.36%        95.78%
 mutants, main draw         86.7%         86.7%         90.0%         90.0%
-mutants, control draw      95.0%         95.0%         80.0%         85.0%
+mutants, control draw      95.0%         95.0%         80.0%         90.0%
 =========================  ============  ============  ============  ============
 
 Every bench figure (rates and latencies) stayed as in run 022. The partition's
 ``test=review_cases`` now takes 37,044 clocks, against 34,830, for its new
-give-up case. The top's ``test=widths`` takes 35 us, against 29. Both benches
-also passed every run in the simulator (``make sim-link``, ``make sim-top``).
+give-up case. The top's ``test=widths`` takes 35 us, against 29, and its
+``test=standby`` 42 us, against 21. All top runs together took 10.7 s in
+Verilator. Both benches also passed every run in the simulator (``make
+sim-link`` on 994339f, ``make sim-top`` on 960bab4).
 
 Not covered
 -----------
