@@ -57,4 +57,23 @@ bench-mutant0:
 	    equiv_simple -seq 2; equiv_induct; equiv_status -assert"
 	@echo "bench-mutant0: $$(grep -m1 'are proven' $(MUTANT0_DIR)/proof.log | sed 's/^ *//')"
 
-.PHONY: bench-link bench-depth bench-depth-bad bench-mutant0
+# The review run's dropped-request case must fail on the power-state controller of 385d237,
+# which keeps the tag of a request that ends before its first copy is sent.
+GIVEBACK_DIR = $(LINK_BENCH_DIR)/giveback_old
+
+bench-giveback-old:
+	rm -rf $(GIVEBACK_DIR) && mkdir -p $(GIVEBACK_DIR)/rtl_link && cp rtl/link/*.sv $(GIVEBACK_DIR)/rtl_link/
+	git show 385d237:rtl/link/rll_psc.sv > $(GIVEBACK_DIR)/rtl_link/rll_psc.sv
+	@test $$(diff rtl/link $(GIVEBACK_DIR)/rtl_link | grep -c '^<') -gt 0 \
+	    || { echo "bench-giveback-old: the old controller was not taken"; exit 1; }
+	@if sh tb/link/run_bench.sh -j $(LINK_BENCH_JOBS) -r $(GIVEBACK_DIR)/rtl_link -o $(GIVEBACK_DIR) \
+	    "+test=review_cases"; then \
+	    echo "bench-giveback-old: the review run passed a controller that keeps a dropped tag"; exit 1; \
+	elif grep -Eq 'BENCH FAIL.*(numbered a new width request|after dropped requests)' \
+	    $(GIVEBACK_DIR)/test=review_cases.log; then \
+	    echo "bench-giveback-old: the dropped-request case failed, as it must"; \
+	else \
+	    echo "bench-giveback-old: the run failed on another check"; exit 1; \
+	fi
+
+.PHONY: bench-link bench-depth bench-depth-bad bench-mutant0 bench-giveback-old

@@ -2197,6 +2197,52 @@ module rll_link_tb;
     restart_link(1);
   endtask
 
+  // The DUT follows and is granted quarter width while the far end asks for another width.
+  // A grant 6 or 7 clocks after the far end's command puts the far end's request after the
+  // DUT's drain and before the first copy of the DUT's own request is sent, so that request
+  // ends unsent and must give its tag back. After three such requests the DUT wakes the far
+  // end from standby, and the far end ignores a request with the tag it answered last.
+  task automatic dropped_request(input string label, input logic [1:0] far_code, input int unsigned offset);
+    int unsigned requests;
+    int unsigned dones;
+    requests = mon_width_requests;
+    dones = coord_dones;
+    far_request(far_code);
+    step(offset);
+    grant_any(WIDTH_QUARTER);
+    wait_done(4000);
+    wait_far_idle(4000);
+    wait_quiet(64, 4000);
+    expect_width(far_code, label);
+    check(coord_dones == dones + 1 && mon_width_requests == requests,
+          $sformatf("%s: %0d grants done and %0d DUT requests sent, expected 1 and none", label,
+                    coord_dones - dones, mon_width_requests - requests));
+  endtask
+
+  task automatic case_dropped_requests();
+    int unsigned fails;
+    int unsigned inits;
+    $display("case: three follower requests dropped before their first copy, then a wake");
+    if (dut_leader) begin
+      restart_link(0);
+    end
+    settle_full("dropped requests, full");
+    grant(WIDTH_HALF, WIDTH_HALF);
+    wait_done(4000);
+    expect_width(WIDTH_HALF, "dropped requests, the DUT's request answered");
+    fails = ev_counts[9];
+    inits = ev_counts[8];
+    dropped_request("first dropped request", WIDTH_FULL, 6);
+    dropped_request("second dropped request", WIDTH_HALF, 6);
+    dropped_request("third dropped request", WIDTH_STANDBY, 6);
+    grant(WIDTH_FULL, WIDTH_FULL);
+    wait_done(cfg_width_retries * cfg_width_repeat + 2000);
+    expect_width(WIDTH_FULL, "wake after dropped requests");
+    check(ev_counts[9] == fails && ev_counts[8] == inits,
+          $sformatf("wake after dropped requests: %0d give-ups and %0d initialisations", ev_counts[9] - fails,
+                    ev_counts[8] - inits));
+  endtask
+
   task automatic run_review_cases();
     watchdog_limit = 150000;
     configure(600, 150, 1200, 160);
@@ -2224,6 +2270,7 @@ module rll_link_tb;
     coord_min_width = WIDTH_STANDBY;
     case_old_tag_answers();
     case_crossed_after_wake();
+    case_dropped_requests();
     set_traffic(100, 100, 3'b111, 3'b111);
     step(500);
     finish_run(0);
