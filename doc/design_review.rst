@@ -244,6 +244,10 @@ project's own checks", section "Two-end test").
        385d237 and later (seeds 17 and 36 of 400 rounds each give up once on
        c503a14). The directed case of three dropped requests fails on
        385d237 and passes on 51e1a00. Message model ``crossed`` run.
+       Partition ``test=review_cases``: the partition, as follower, loses
+       three requests to the far end's before their first copy and then wakes
+       the far end from standby. It fails with the controller of 385d237
+       (``make bench-giveback-old``) and passes on 51e1a00.
 
 Limits of the second review's tests
 -----------------------------------

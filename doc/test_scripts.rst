@@ -504,6 +504,37 @@ give-up case. The top's ``test=widths`` takes 35 us, against 29, and its
 Verilator. Both benches also passed every run in the simulator (``make
 sim-link`` on 994339f, ``make sim-top`` on 960bab4).
 
+The partition's ``test=review_cases`` now ends with the dropped-request case
+of R21 in the design review. The partition follows and is granted quarter
+width 6 clocks after the far end is told to ask for full, half and then
+standby, so each of its three requests ends before its first copy is sent.
+Its next request wakes the far end from standby and must be answered without
+a give-up. ``make bench-giveback-old`` runs that case with the power-state
+controller of 385d237 and fails, as it must::
+
+   test=review_cases: BENCH FAIL at edge 36596: DUT numbered a new width request 1 after 1
+   bench-giveback-old: the dropped-request case failed, as it must
+
+With the bench's tag numbering check turned off in a scratch copy, the same
+controller failed at the wake instead, with the far end still in standby.
+Sign-off's ``--only design,bench,coverage`` passed on 06b02f7 with every bench
+figure unchanged, and the give-back at ``rll_psc.sv`` line 499 is now
+covered. The run takes 37,890 clocks, against 37,044, and every partition run
+passed in the simulator (``make sim-link`` on 06b02f7).
+
+=========================  ============  ============
+figure                     partition,    partition,
+                           568cee7       06b02f7
+=========================  ============  ============
+lines                      97.84%        98.08%
+branches                   95.24%        95.58%
+=========================  ============  ============
+
+Sign-off's ``--only mutants`` on 06b02f7 caught 26 of 30 mutants of the
+partition's main draw and 19 of 20 of its control draw, with the same five
+survivors as before. Neither draw holds a mutant of the give-back. The top
+bench has no dropped-request case, and the top's mutants were not run again.
+
 Not covered
 -----------
 
