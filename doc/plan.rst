@@ -289,6 +289,35 @@ was staged for one clock and dropped at standby. The top's own logic came to
 6 x 14,000 + 16,600 = 100,600 cells, against the 147,000 of the estimate, and
 48 SRAMs.
 
+As built (run 024, ``make cell-counts`` on the final databases; the ECO
+buffers are the top's ECO stage's, the port buffers stand at the pins, and
+repair buffers are those that setup, slew and load repair added):
+
+==================================  ===========  ===========  ================
+cells                               partition    top          socket
+==================================  ===========  ===========  ================
+synthesized logic (sign-off's        13,857       16,818       99,960
+``all_levels_cells`` for the
+socket)
+placed standard cells, all           22,607       48,601       184,243
+of which logic                       14,494       17,637       104,601
+of which tap cells                   1,845        6,006        17,076
+of which clock buffers               318          601          2,509
+of which hold buffers                4,417        14,364       40,866
+of which ECO buffers                 0            379          379
+of which port buffers                1,101        6,195        12,801
+of which repair buffers              432          3,419        6,011
+placed without taps (sign-off's      20,762       42,595       167,167
+``placed_cells``)
+fill and decap cells                 19,411       98,121       214,587
+==================================  ===========  ===========  ================
+
+The socket column counts the partition six times. Against the estimate of
+about 147,000 cells, synthesis gives 99,960 and placement 167,167 without
+taps. Hold buffers make up over a fifth of the placed cells, and most of the
+top's 14,364 follow from its registers being clocked later than the
+partitions' (run 023).
+
 Partition floorplan
 -------------------
 
@@ -331,7 +360,7 @@ band north to south, since the SRAMs block M1 to M4.
    :alt: use of the routing resources of the partition after global routing,
          fullest north of the replay SRAMs and south of the receive SRAMs
 
-With the staging depth of 2 the core is 108.38 x 74.25 um. After routing the
+With the staging depth of 2 the core is 108.54 x 74.25 um. After routing the
 clock tree, the port buffers and about 3,600 hold buffers have brought the
 cells, taps and SRAMs to 64% of the core, from the 56% of the outline.
 
@@ -344,7 +373,7 @@ pipeline stages of the partition buses and the clock trunk, and a strip of
 9 um along the south edge holds the PHY port buffers. Every wire between the
 top's logic and the row crosses beside the last partition in these two
 strips, on M2, M4 and M6, and at 12 and 6 um they left too few tracks for it.
-The die is then 770.4 x 105.8 um. Each data and scan port
+The die is then 773.064 x 105.84 um. Each data and scan port
 of a partition lies straight above or below its partition pin. The clock and
 test pins, which also reach the partitions, stay on the east edge. The top's own logic takes an east
 region sized for its cells at 55% utilisation, beside the east edge that
@@ -373,9 +402,18 @@ corner. The
 top's own tree hangs on the root through a chain of buffers back to the east
 region, whose length is chosen so that the top's registers arrive no earlier
 than the partitions' registers at the fast corner, since every partition input
-needs that for hold. The shortest such chain puts them 25 to 29 ps after the
-partitions' registers at every corner, about 950 ps after the clock port at SS
-(run 012).
+needs that for hold. The shortest such chain put them 25 to 29 ps after the
+partitions' registers at every corner on the tree stage's estimate, about
+950 ps after the clock port at SS (run 012). Routed and extracted, they come
+later still: in flat timing of the final layout the top's registers average
+525.7 ps at FF and 922.1 ps at SS, the partitions' registers 500.0 and
+860.9 ps, so 25.7 and 61.2 ps apart (run 024's layout). The top's own timing
+counts its port budgets from its own registers and flat timing from those of
+both levels, so the two read the partitions' inputs differently; the layout
+flow's ECO stage mends the inputs that flat timing finds short (run 023).
+A trunk that aimed for level registers cut the top's hold buffers from
+15,116 to 1,311 but left scan paths between the top's registers unrepaired,
+and is left open.
 
 Inside a partition the SRAM clock pins are clocked ahead of the registers, so
 that the SRAMs' 50 ps input hold is met by skew and the read paths gain the
