@@ -9,12 +9,10 @@ each straight below or above its own partition. The AHB-Lite register port,
 the clocks, the resets, the leader strap and the test pins enter on the east
 edge. The supply comes in through bumps on the block's M9 straps.
 
-Positions are those of the routed top, and figures come from run 022
-(``make signoff`` on a clean checkout of 08e6dd6) unless another run is
-named. The locked limits now count the SRAM power from the SRAM model's own
-Liberty power alone, and the next sign-off run will change the power and drop
-figures. Each of those topics therefore keeps its figures in one table,
-marked run 022.
+Positions are those of the routed top, and figures come from run 024
+(``make signoff`` on a clean checkout, RTL of 51e1a00) unless another run is
+named. That run's top has the layout flow's ECO stage, and its sign-off counts
+every SRAM at the SRAM model's own Liberty power.
 
 Hand-off views
 --------------
@@ -24,8 +22,7 @@ and ``build/handoff/rll_link``. It takes the netlist and parasitics from the
 level's last sign-off run and refuses when that run judged another
 ``final.def`` or ``final.gds`` than the layout folder holds. A
 ``manifest.txt`` gives the SHA-256 of every file, its source and the
-sign-off verdict. The hand-off in ``build/handoff`` holds the GDS files that
-run 022 signed off.
+sign-off verdict.
 
 .. list-table::
    :header-rows: 1
@@ -86,10 +83,11 @@ the partitions, where every input goes straight to a register and every output
 comes straight from one. They do load the partitions' clock trees with the pin
 capacitance of their typical view at every corner. The SRAM read and write
 paths lie inside the partition, where sign-off timed them on the derated
-typical view. The worst of them keeps 296 ps of setup slack at SS (the write
-address of a receive SRAM) and 21 ps of hold slack at FF (the write data of a
-replay SRAM, run 022). Every power and drop figure rests on the model's power
-and is an estimate.
+typical view. The worst SRAM input keeps 374 ps of setup slack at SS (the
+write enable of a receive SRAM) and 22 ps of hold slack at FF (the write data
+of a replay SRAM). Sign-off counts each SRAM at the model's own Liberty power,
+about 5.5 mW on the workload, so every power and drop figure rests on the
+model and is an estimate.
 
 Die, pins and layers
 --------------------
@@ -164,10 +162,10 @@ matching pin of the partition, straight above or below it. For example,
 The supply pins are the M9 straps, 133 of VDD and 134 of VSS, each 1.8 um
 wide and running the whole height.
 
-The inputs present 0.8 to 1.9 fF in the views, except ``ahb_htrans[0]`` and
+The inputs present 0.7 to 2.2 fF in the views, except ``ahb_htrans[0]`` and
 ``ahb_hwdata[31:16]``, which no register reads and which present about
 0.01 fF. No write stores a bit above 15, and the port takes every transfer on
-its own. ``link_clk`` presents 16.5 to 16.9 fF and ``fab_clk`` 6.1 to 6.3 fF.
+its own. ``link_clk`` presents 16.6 to 17.1 fF and ``fab_clk`` 6.0 to 6.2 fF.
 
 Layers
 ~~~~~~
@@ -182,9 +180,9 @@ Layers
    * - signal layers allowed
      - M1 to M6
      - M1 to M7
-   * - signal layers used (run 022)
+   * - signal layers used
      - M2 to M6
-     - M2 to M7 (7,683 um on M7)
+     - M2 to M7 (6,426 um on M7)
    * - clock nets
      - M4 to M6
      - M4 to M7
@@ -223,14 +221,18 @@ register crossing is the only path between them. In ``shift`` both run at
 10 ns.
 
 Inside the block ``link_clk`` runs from the east edge along a trunk in the
-north strip to the six partition clock pins, whose arrivals agree within
-10 ps at every corner (design plan, section Clocking). The top's registers are
-balanced to the partitions' registers, and every port budget counts from the
-mean clock arrival at the block's registers. The chip's registers at the
-other end of a PHY or fabric port should therefore be clocked at that mean
-arrival, or the difference comes out of the budget.
+north strip to the six partition clock pins and the top's own registers. The
+trunk was built to bring the six pins within 10 ps of each other and the top's
+registers level with the partitions' registers (design plan, section
+Clocking). Both hold on the layout tool's wire estimates. After routing, the
+pins of ``u_link3`` to ``u_link5`` come 10 to 18 ps later than those of
+``u_link0`` to ``u_link2``, and the top's registers come later than the
+partitions' registers. Every port budget of the top counts from the mean clock
+arrival at the top's own registers. The chip's registers at the other end of a
+PHY or fabric port should therefore be clocked at that mean arrival, or the
+difference comes out of the budget.
 
-Clock figures of both levels, counted from the clock pin, in ps (run 022):
+Clock figures of both levels, counted from the clock pin, in ps:
 
 .. list-table::
    :header-rows: 1
@@ -242,54 +244,77 @@ Clock figures of both levels, counted from the clock pin, in ps (run 022):
      - FF
    * - ``rll_top``, ``link_clk``, mean arrival at the top's own registers
        (sign-off)
-     - 908.6
-     - 664.8
-     - 524.0
+     - 922.0
+     - 670.2
+     - 525.7
    * - ``rll_top``, ``link_clk``, largest offset of a port register from
        that mean (sign-off)
-     - 32.9
-     - 29.5
-     - 26.2
-   * - ``rll_top``, ``link_clk``, mean arrival at the partitions' registers
-       (``make pnr-top-skew``)
-     - 906.0
-     - 677.0
-     - 541.4
-   * - ``rll_top``, ``link_clk``, spread of the six partition clock pins
-       (``make pnr-top-skew``)
+     - 17.6
+     - 21.8
+     - 22.0
+   * - ``rll_top``, ``link_clk``, mean arrival at the partitions' registers,
+       wire estimates (``make pnr-top-skew``)
+     - 926.6
+     - 689.2
+     - 548.4
+   * - the same on sign-off's extraction of the top
+     - 884.9
+     - 647.9
+     - 509.8
+   * - ``rll_top``, ``link_clk``, spread of the six partition clock pins,
+       wire estimates (``make pnr-top-skew``)
      - 3.4
-     - 3.7
-     - 3.7
+     - 3.6
+     - 3.6
+   * - the same on sign-off's extraction of the top
+     - 17.6
+     - 15.9
+     - 14.8
    * - ``rll_top``, ``link_clk``, clock-tree path of the view, least and most,
-       20 ps input slew
-     - 687 to 890
-     - 518 to 672
-     - 416 to 543
+       rising edge, 20 ps input slew
+     - 701 to 895
+     - 528 to 674
+     - 424 to 542
    * - ``rll_top``, ``fab_clk``, mean arrival at its registers (sign-off)
-     - 120.6
-     - 83.1
-     - 61.9
+     - 122.2
+     - 83.8
+     - 62.1
    * - ``rll_top``, ``fab_clk``, largest offset of a port register (sign-off)
+     - 1.0
+     - 0.9
      - 0.8
-     - 0.6
-     - 0.7
    * - ``rll_link``, ``link_clk``, mean arrival at its registers (sign-off)
-     - 315.0
-     - 216.8
-     - 161.1
+     - 333.9
+     - 229.8
+     - 170.8
    * - ``rll_link``, ``link_clk``, largest offset of a port register (sign-off)
-     - 10.7
-     - 6.2
-     - 4.0
+     - 13.0
+     - 8.0
+     - 5.1
 
-Sign-off gives one clock skew for each level over its own registers, 61.5 ps
-for the top and 25.3 ps for the partition. Its arrivals include the BUFx2
-driver that the constraints put on the clock pin, and the views leave it
-out. ``make pnr-top-skew`` times the final top with the
-layout tool's placement estimates of the wires, and adds each partition's
-insertion delay from its view. It reads the top's own registers 917.9, 675.9
-and 535.2 ps after the pin, within 12 ps of the partitions' registers at
-every corner.
+Sign-off gives one clock skew for each level over its own registers, 50.0 ps
+for the top and 23.3 ps for the partition. Its arrivals include the BUFx2
+driver that the constraints put on the clock pin, and the views leave it out.
+``make pnr-top-skew`` times the final top and adds each partition's insertion
+delay from its view to the arrival at its clock pin. It uses the layout tool's
+wire estimates, or the extraction that ``RCX_SPEF`` names. On sign-off's
+extraction it reads the top's own registers as sign-off does, 15.9 ps (FF) to
+37.1 ps (SS) after the partitions' registers. Flat timing, with each
+partition's own extraction, puts them 25.7 ps (FF) and 61.2 ps (SS) apart
+(design plan, section Clocking).
+
+The top's own timing, which sees each partition through its view, therefore
+counts the input budgets from a later time zero than flat timing does, and
+flat timing finds less hold slack at the partition pins. The layout flow's ECO
+stage mends those pins on the routed top. In run 024 it found 379 pins under
+its 2.0 ps target in flat timing at FF, the worst at -5.2 ps, and put one
+BUFx2 at each pin, 27.6 um\ :sup:`2` in all. They are 375 fabric payload
+inputs (``fab_tx_payload``) of ``u_link3``, ``u_link4`` and ``u_link5`` and
+the scan inputs of four of the top's registers. Flat timing of both levels
+then passes in both modes, with 1.8 ps of hold at FF on fabric inputs of
+``u_link3`` and ``u_link5``, and 53.4 ps of setup and 29.0 ps of hold at SS.
+The top's worst setup path in its own sign-off, +8.3 ps at SS, runs through
+one of the new buffers, from ``fab4_tx_payload[47]`` into ``u_link4``.
 
 Resets
 ~~~~~~
@@ -372,10 +397,11 @@ Budgets
 
 Each figure is the maximum input and output delay outside the level, in ps,
 counted from the mean register arrival of the port's clock. Every minimum is
-0. Sign-off holds the level to these and the periods above, with uncertainty
-of 30 ps (``link_clk``) and 60 ps (``fab_clk``) for setup and 8 ps for hold,
-and 5% early and late derates on cells and nets (10% on the SRAMs). In
-``shift`` the data ports keep their functional budgets.
+0, in the layout flow's mode too. Sign-off holds the level to these and the
+periods above, with uncertainty of 30 ps (``link_clk``) and 60 ps
+(``fab_clk``) for setup and 8 ps for hold, and 5% early and late derates on
+cells and nets (10% on the SRAMs). In ``shift`` the data ports keep their
+functional budgets.
 
 .. list-table::
    :header-rows: 1
@@ -458,7 +484,7 @@ in the top. The chains were stitched by location after placement.
    * - chains
      - ports
      - clock
-     - flops in each (run 022)
+     - flops in each
    * - 8\ *k* to 8\ *k* + 7, chains 0 to 7 of ``u_link<k>``
      - north edge, above the partition
      - ``link_clk``
@@ -477,13 +503,14 @@ clocks. Sign-off times both clocks at 10 ns in ``shift``. ``scan_en`` selects
 the scan inputs and is the test enable of every clock gate, so the gated
 clocks run during shift. ``test_mode`` holds the synchronized resets off. The
 partition's own ``test_mode`` pin is unread, since its reset comes
-synchronously from the top. ``make signoff`` flushed a pattern through all 8
-and 53 chains of the final netlists, with the cells' own models and with
-cells from their Liberty, and every chain passed (run 022).
+synchronously from the top. The chain lengths were traced in the final
+netlists. In run 022, with the same chains, ``make signoff`` flushed a pattern
+through all 8 and 53 chains of the final netlists, with the cells' own models
+and with cells from their Liberty, and every chain passed.
 
 ``scan_en`` and ``test_mode`` fan out along the whole row through buffer
 trees. The top's views give ``scan_en`` a setup of about 2.0 ns against
-``link_clk`` at SS and 1.0 ns at FF, and it cannot change at speed. Neither
+``link_clk`` at SS and 0.9 ns at FF, and it cannot change at speed. Neither
 sign-off mode times a capture cycle, and no test patterns were generated.
 
 Leader strap
@@ -557,31 +584,31 @@ Power and current
 
 Sign-off takes the power at TT on the workload run (``test=workload``) in
 ``func``, with activity from a simulation without cell delays. The currents
-are the power divided by the 0.7 V of TT. Run 022 counted each SRAM at the
-model's own 5.5 mW at 1 GHz plus the specification's 5 or 4 mW. The next
-sign-off run counts the model's own power alone.
+are the power divided by the 0.7 V of TT. Each SRAM counts at the model's own
+Liberty power. Run 022 also added the specification's 5 or 4 mW to each SRAM
+and counted 573.5 mW for the top, so its figures no longer apply.
 
 .. list-table::
    :header-rows: 1
 
-   * - run 022
+   * - part
      - power
      - current
    * - partition logic
-     - 13.0 mW
-     - 18.6 mA
+     - 13.3 mW
+     - 19.0 mA
    * - partition SRAMs, eight
-     - 80.2 mW
-     - 114.6 mA
+     - 44.2 mW
+     - 63.1 mA
    * - one partition
-     - 93.2 mW
-     - 133.2 mA
+     - 57.5 mW
+     - 82.1 mA
    * - the top's own logic
-     - 14.1 mW
-     - 20.2 mA
+     - 13.9 mW
+     - 19.9 mA
    * - ``rll_top``, six partitions and own logic
-     - 573.5 mW
-     - 819.3 mA, about 10.1 mA a VDD bump
+     - 358.7 mW
+     - 512.5 mA, about 6.3 mA a VDD bump
 
 Static drop
 ~~~~~~~~~~~
@@ -595,25 +622,25 @@ its current where its M6 pins cross its centre line.
 .. list-table::
    :header-rows: 1
 
-   * - run 022
+   * - level
      - share
      - VDD
      - VSS
      - worst place
    * - partition
      - 0.5%
-     - 0.36%, 2.52 mV
-     - 0.35%, 2.44 mV
-     - a receive SRAM, both rails
+     - 0.27%, 1.90 mV
+     - 0.25%, 1.77 mV
+     - cells between the second and third replay SRAM, both rails
    * - top
      - 2.5%
-     - 2.24%, 15.7 mV
-     - 1.94%, 13.6 mV
+     - 1.38%, 9.66 mV
+     - 1.20%, 8.37 mV
      - ``u_link2`` (VDD), ``u_link4`` (VSS)
    * - sum
      - 3%
-     - 2.60%
-     - 2.29%
+     - 1.65%
+     - 1.45%
      -
 
 At the chip
@@ -640,7 +667,9 @@ What integration must check
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 * Timing with the chip's clock trees, flat through both levels. The block's
-  own flat run misses hold at FF, as listed below.
+  own flat timing passes with 1.8 ps of hold at FF on the fabric inputs of
+  ``u_link3`` and ``u_link5`` (`Clocks`_), which leaves almost nothing for a
+  chip clock at those ports that comes earlier than the block's mean arrival.
 * The exceptions for ``link_rst_n``, ``fab_rst_n`` and ``link_leader``, and
   the crossing bounds inside the top, carried into the chip's constraints.
 * DRC of the whole die. Sign-off's deck ran on 172 of the top's 858 windows
@@ -656,28 +685,41 @@ What integration must check
   switching, and no patterns exist. Sign-off proved both levels equal to their
   RTL with ``scan_en`` held at 0 and without the ``scan_out`` ports, so only
   the shift simulation covers the chains.
-* The partition's equivalence with its RTL, where 363 of the 13,837 compare
+* The partition's equivalence with its RTL, where 362 of the 13,840 compare
   points rest on 20,000 random cycles rather than a proof.
 
 Open items
 ~~~~~~~~~~
 
-These stay open in the README's section Closed and open and in the
-sign-off pending list (``signoff/pending``):
+These remain open:
 
-* Flat timing of both levels on sign-off's netlists and parasitics misses hold
-  at FF by up to 3.7 ps (TNS -71.2 ps) on fabric inputs of ``u_link3`` and
-  ``u_link5``, whose budgets count from a partition register in the flat view.
-  The top's own sign-off passes hold at +6.0 ps. Five trials of extra hold
-  margin did not close it (run 021). At SS flat timing passes, setup +40.7 ps
-  and hold +16.0 ps (run 022).
-* The SRAM power that sign-off judges. Run 022 counted 80.2 mW of SRAM power
-  in each partition where the specification gives 36 mW. The limits now take
-  the model's own Liberty power, and no sign-off run has used them yet. Every
-  power and drop figure here is of run 022 at the higher power.
-* A follower's width tag still moves on for a request dropped before it was
-  sent, so three such requests in a row could in principle meet the leader's
-  kept tag again. No test has reached it (protocol model check, section Found
-  by the two-end test).
-* The gaps of the second review's tests (design review, section Limits of the
+* A follower's request of which every copy is lost still moves its width tag
+  on, since the follower cannot tell a lost copy from one that arrived. Three
+  such requests in a row, each ended by the leader's crossed request, bring
+  the follower back to the tag that the leader kept, and a leader in standby
+  then takes the next request for a repeat. Each needs an LCF lost to a CRC
+  error within one round trip of a crossing, and the model run with loss
+  fails that way (protocol model check, section Found by the two-end test).
+  A request dropped before its first copy gives its tag back since 51e1a00.
+* The top bench makes up the far-end requests of R20, because its links are
+  looped in pairs within one socket and a link there asks its far end only
+  while the coordinator has granted it (design review, section Limits of the
   second review's tests).
+* The top's control draw catches 16 of 20 mutants in run 024. Of the four
+  survivors, 92 is equivalent (91 in run 022, The project's own checks,
+  section Surviving mutants), and three stay open. Mutant 95 removes the
+  coordinator's hold on narrowings (``rll_coord.sv`` line 197, 94 in run 022),
+  and no top case was found that breaks the width floor without it. Mutant 90
+  holds ``request_sent_next`` of ``u_link4``'s power-state controller at 1
+  (``rll_psc.sv`` line 516). Mutant 99 holds ``standby`` of ``u_link3``'s
+  transmit converter at 0. ``test=standby`` caught that change on the RTL of
+  385d237 but does not catch it on the RTL of 51e1a00.
+* The clock trunk leaves the top's registers later than the partitions'
+  registers after routing, by about 31 ps at FF in run 023 and by the figures
+  of `Clocks`_ in run 024. The ECO stage mends the boundary hold that this
+  costs, pin by pin. A trunk that aimed for level registers cut the top's
+  hold buffers from 15,116 to 1,311 but left the scan inputs of some top
+  registers short of hold, and repair stopped with misses (run 023).
+* On sign-off's extraction of the routed top the six partition clock pins
+  spread more than the 10 ps that the trunk was built for on the layout
+  tool's estimates (`Clocks`_).
