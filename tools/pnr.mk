@@ -185,7 +185,7 @@ $(PNR_LINK_DIR)/final.def: $(PNR_LINK_DIR)/8_final.odb
 	cp $(PNR_LINK_DIR)/8_final.def $@
 
 $(PNR_LINK_DIR)/final.gds: $(PNR_LINK_DIR)/final.def
-	sed -e 's|<lef-files>.*</lef-files>|$(foreach lef,$(TECH_LEF) $(TECH_CELL_LEFS) $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef,<lef-files>$(lef)</lef-files>)|' \
+	sed -e 's|<lef-files>.*</lef-files>|$(foreach lef,$(TECH_LEF) $(TECH_CELL_LEFS) $(MACRO_LEFS),<lef-files>$(lef)</lef-files>)|' \
 	  $(PLATFORM_DIR)/KLayout/asap7.lyt > $(PNR_LINK_DIR)/asap7.lyt
 	GDS_ALLOW_EMPTY='fakeregfile.*' klayout -zz -rd design_name=rll_link -rd in_def=$< \
 	  -rd in_files="$(wildcard $(PLATFORM_DIR)/gds/asap7sc7p5t_28_*_220121a.gds)" \
