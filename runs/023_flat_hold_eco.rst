@@ -1,5 +1,5 @@
 Flat hold at FF: where flat timing and the top's own timing part, and the ECO stage
-=================================================================================
+===================================================================================
 
 Run 022 passed sign-off at both levels, but flat timing of both levels on
 sign-off's netlists and extraction missed hold at FF by up to 3.7 ps (TNS

@@ -68,6 +68,13 @@ run  variant                          stage reached        WNS         TNS      
 021  25 ps on fabric inputs only      slack check          +4.1        0           +1.4    \-          0      flat hold -10.3 ps
 022  partition, clean checkout        final, sign-off run  +100.1      0           +19.7   0           0      IR 0.36%, 93.2 mW
 022  top, clean checkout              final, sign-off run  +11.9       0           +6.0    \-          0      IR 2.24%, 573.5 mW
+023  ECO stage, run 022's top [10]_   ECO, flat timing     +3.0        0           +4.6    \-          0      flat hold +1.9, 220 buffers
+023  no input hold margin [10]_       ECO, flat timing     +14.8       0           +5.7    \-          0      flat hold +2.1, 66 buffers
+023  trunk aims 45 ps early           route, flat timing   n.r.        n.r.        n.r.    \-          \-     flat hold -61.1, failed
+024  partition, clean checkout        final, sign-off run  +71.2       0           +19.7   0           0      IR 0.27%, 57.5 mW
+024  top, clean checkout              final, sign-off run  +8.3        0           +7.2    \-          0      IR 1.38%, 358.7 mW
+024  placement margin 120 ps          final, extracted     +125.7      0           n.r.    0           0      stage table fails, 2 stages
+024  tree repair without rebuilding   final, extracted     +80.9       0           n.r.    0           0      stage table fails, 1 stage
 ===  ===============================  ===================  ==========  ==========  ======  ==========  =====  ==========================
 
 .. [1] Paths from scan_en and test_mode left out. With them the top read -464 ps.
@@ -83,6 +90,8 @@ run  variant                          stage reached        WNS         TNS      
    no violations.
 .. [9] From run 017 on, the top repairs hold on extracted wires only, so its
    global route reads hold before repair.
+.. [10] The top's own timing on the router's extraction, which read setup
+   8.8 ps worse than sign-off on run 022's top.
 
 Synthesis
 ---------
