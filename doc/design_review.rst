@@ -87,9 +87,10 @@ project's own checks", section "Two-end test").
      - IR split 0.5% partition and 2.5% top, bumps at most 35 um apart per
        rail, and the top's sign-off run fed at the bumps.
      - sign-off ir check at each level, with the top fed at the bumps of its
-       bump map: partition 0.36%, top 2.24% on VDD (run 022), after
+       bump map: partition 0.27%, top 1.38% on VDD (run 024), after
        columns of bumps were set on the partitions' centre lines and the
-       upper grid was thickened (run 021)
+       upper grid was thickened (run 021); at run 022's doubled SRAM power
+       0.36% and 2.24%
    * - R9
      - The requester's drain timer expires just before a late acknowledgement
        arrives, so the two ends run different widths.

@@ -163,6 +163,9 @@ clock tree    both        ``macro_layout``, ``macro_halo``, ``clock_estimate_lay
 route         both        ``routing_adjustment``, ``groute_setup_margin``,
                           ``route_setup_margin``, ``hold_margin``, ``route_retry_seeds``
               top         ``groute_hold_repair``, ``hold_keeps_setup``
+ECO           top         ``partition_macro``, ``eco_hold_target``, ``eco_hold_window``,
+                          ``eco_buffer``, ``eco_max_buffers_per_pin``, ``eco_setup_keep``,
+                          ``typical_only_cells``, ``typical_only_derate``
 ============  ==========  ================================================================
 
 A strap set in ``core_straps`` and ``macro_grids`` is a layer, a width, a
@@ -337,15 +340,15 @@ Correlation and stage margins
 ``make pnr-link-correlation`` (``scripts/wire_rc_check.tcl``) compares the
 global route estimate of the final partition with its OpenRCX extraction, for
 requirement 5. The run record "Wire estimates against extraction" gives the
-table for the final partition of run 022, with the wire values of run 010.
+table for the final partition of run 024, with the wire values of run 010.
 
 ==========================================  ====================
-figure                                      run 022
+figure                                      run 024
 ==========================================  ====================
-median net capacitance ratio                1.002
-10th to 90th percentile of that ratio       0.796 to 1.300
-median path delay ratio, 200 worst paths    1.000
-least to greatest path delay ratio          0.987 to 1.045
+median net capacitance ratio                0.998
+10th to 90th percentile of that ratio       0.792 to 1.297
+median path delay ratio, 200 worst paths    1.009
+least to greatest path delay ratio          0.997 to 1.048
 paths more than 5% off                      0
 ==========================================  ====================
 
@@ -355,19 +358,23 @@ extraction, for requirement 6. It takes the margins (80, 50 and 30 ps at
 placement, clock tree and global route) and the SRAM write pins from the
 partition's configuration, and fails when any of the 200 worst endpoints of a
 stage loses more than the stage's margin. The run record "Stage margins of the
-partition" gives the table for the final partition of run 022.
+partition" gives the table for the final partition of run 024.
 
 =============  ======  ==========  ===========  =============================
 stage          margin  worst loss  median loss  over, 200 worst / SRAM writes
 =============  ======  ==========  ===========  =============================
-placement      80      72.5        12.8         0 / 47
-clock tree     50      28.8        -8.7         0 / 5
-global route   30      19.7        -16.2        0 / 15
+placement      80      103.5       48.2         7 / 129
+clock tree     50      18.4        -7.9         0 / 56
+global route   30      20.2        -7.2         0 / 16
 =============  ======  ==========  ===========  =============================
 
-The SRAM write inputs that lose more than their stage's margin keep at least
-292 ps of slack at every stage. Both tables cover the partition only. The top
-is not compared.
+The placement stage misses its margin on seven endpoints of the width
+converter, which keep at least 116 ps at sign-off; the run record gives the
+cause and the two trials that did not close it. On the partition of run 022
+the worst losses were 72.5, 28.8 and 19.7 ps, within every margin. The SRAM
+write inputs that lose more than their stage's margin keep at least 360 ps of
+slack at every stage. Both tables cover the partition only. The top is not
+compared.
 
 ECO stage
 ---------
@@ -432,8 +439,15 @@ What it was seen to fix (run 023, on the routed top of run 022): flat hold at
 FF went from -3.7 ps to +1.9 ps with 220 buffers (16.04 um2), setup on the
 top's own timing stayed at +3.0 ps and no router violation was left. With
 the flow's 12 ps input hold margin then removed, the stage mended 65 pins
-with 66 buffers, and flat hold read +2.1 ps at FF and +23.2 ps at SS. The
-figures of the final run are in the README.
+with 66 buffers, and flat hold read +2.1 ps at FF and +23.2 ps at SS.
+
+In the build of run 024 (RTL of 51e1a00), flat hold before the stage read
+-5.2 ps at FF and -5.1 ps at SS. The stage mended 379 pins with 379 buffers
+(27.63 um2): 375 fabric payload pins of links 3 to 5 and four scan inputs of
+top registers. Flat timing of the result, on sign-off's netlists and
+extraction, read +1.8 ps of hold at FF and +29.0 ps at SS, and the top's own
+setup at SS went from +1.8 to +1.0 ps on the router's extraction and came to
++8.3 ps at sign-off, on a path through one of the new buffers.
 
 When the stage finds nothing under its target, it saves the routed database
 unchanged.

@@ -474,7 +474,9 @@ there and not at the bumps. Three things keep it down (run 021):
 - Over the partitions, where no top signal uses M7, an M7 strap pair stands
   every 1.6 um, so that each M6 pin meets a strap of its rail every 1.6 um.
 
-The top then reads 2.24% on VDD and 1.94% on VSS (run 022).
+The top then read 2.24% on VDD and 1.94% on VSS at run 022's doubled SRAM
+power, and reads 1.38% and 1.20% at the SRAM model's own power (run 024),
+with the partition at 0.27%.
 
 Budgets
 -------

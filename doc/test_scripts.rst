@@ -371,6 +371,15 @@ lets it change an output once the reset has acted. Sign-off's own proof was
 undecided on each of these after its time limit, so the reasoning below stands
 in for it. Each still ran every bench run without failing.
 
+Run 024, on the RTL of 51e1a00, drew the same mutants at the partition, and
+the same main draw at the top, but renumbered the top's control draw: 91 and
+94 of run 022 are 92 and 95 there, and 98 is 99, which ``test=standby`` caught.
+One new control mutant survived at the top, 90, which holds the flag of a
+request's first copy (``request_sent``) set. ``make pair-link`` catches it,
+and the partition's ``test=review_cases`` drops requests before their first
+copy, but no top run does, and the mutation check runs only the top bench
+there. With 51e1a00 ``make bench-mutant0`` proves 132 matched signals.
+
 For mutant 0 the change stays inside the power-state controller, so ``make
 bench-mutant0`` proves the controller equal to a copy without that restart, by
 induction in Yosys with every signal matched but the restart itself. All 130
@@ -587,24 +596,25 @@ parasitics path stands for the corner. One session takes about 12 s and
 Results
 ~~~~~~~
 
-On sign-off's files of both levels from run 022 (``make signoff`` on a clean
-checkout of 08e6dd6), the four runs gave:
+On sign-off's files of both levels from run 024 (``make signoff`` on a clean
+checkout of f161d87, with the ECO stage in the top's flow), the four runs
+gave:
 
 ==============  ===========  =========  ==========  =========  ==============  =============
 mode, corner    setup worst  setup TNS  hold worst  hold TNS   boundary setup  boundary hold
 ==============  ===========  =========  ==========  =========  ==============  =============
-``func``, SS    +40.7        0          +16.0       0          +40.7           +44.0
-``func``, FF    +264.6       0          -3.7        -71.2      +264.6          -3.7
-``shift``, SS   +720.7       0          +16.0       0          +6,531.3        +44.0
-``shift``, FF   +869.6       0          -3.7        -71.2      +6,744.6        -3.7
+``func``, SS    +53.4        0          +29.0       0          +53.4           +48.5
+``func``, FF    +257.8       0          +1.8        0          +257.8          +1.8
+``shift``, SS   +720.4       0          +29.0       0          +6,536.4        +48.5
+``shift``, FF   +869.5       0          +1.8        0          +6,750.7        +1.8
 ==============  ===========  =========  ==========  =========  ==============  =============
 
-Figures are in ps. Both FF runs fail, on fabric inputs into ``u_link3``
-(``fab3_tx_payload[9]`` to ``u_tx_ingress.payload_q[9]``) and ``u_link5``.
-The boundary hold of the copies at FF ranges from -3.7 ps (``u_link3``) to
-+13.2 ps (``u_link0``). Run 021 explains why these paths read less here than
-in the top's own timing, where ``fab3_tx_payload[9]`` keeps 21.2 ps at FF on
-the same files.
+Figures are in ps, and every run passes. The boundary hold of the copies at
+FF ranges from +1.8 ps (``u_link3`` and ``u_link5``) to +16.2 ps
+(``u_link0``). In run 022, before the ECO stage, both FF runs failed at
+-3.7 ps (TNS -71.2 ps) on fabric inputs of ``u_link3`` and ``u_link5``; run
+023 explains why these paths read less here than in the top's own timing and
+how the ECO stage mends them.
 
 Before the first whole sign-off runs, we ran on the partition's final database (``8_final``), with its netlist written from
 that database and an OpenRCX extraction of its ``final.def`` by
@@ -724,17 +734,17 @@ both. The ``TARGET_*_DB`` variables name other databases.
 Results
 ~~~~~~~
 
-On the layouts and sign-off reports of run 022 every item passed::
+On the layouts and sign-off reports of run 024 every item passed::
 
    rll_link utilization             56.11 %                  56 +- 0.5 %        PASS
    rll_top channel u_link0-u_link1  6.37 um                  <= 10 um           PASS
-   rll_link SLVT share              1.5 % (317 of 20647)     <= 35 %            PASS
+   rll_link SLVT share              2.1 % (437 of 20762)     <= 35 %            PASS
    rll_link signal layers           M1 M2 M3 M4 M5 M6        M1 to M6           PASS
    rll_link supply layers           M1 M2 M3 M5 M6           M1 to M6           PASS
-   rll_top SLVT share               3.8 % (1656 of 43349)    <= 35 %            PASS
+   rll_top SLVT share               3.9 % (1651 of 42595)    <= 35 %            PASS
    rll_top signal layers            M1 M2 M3 M4 M5 M6 M7     M1 to M7           PASS
    rll_top supply layers            M1 M2 M3 M5 M6 M7 M8 M9  mesh on M8 and M9  PASS
-   static drop, both levels         0.36 + 2.24 = 2.60 %     <= 3 %             PASS
+   static drop, both levels         0.27 + 1.38 = 1.65 %     <= 3 %             PASS
    TARGETS PASS 13 checks
 
 All five channels are 6.37 um wide. The first run of the check, on the
