@@ -111,6 +111,32 @@ Power fell because the locked limits no longer add the specification's SRAM
 figures to the SRAM model's own power. The partition's setup fell with the
 RTL change of 51e1a00, which moved its layout.
 
+Report lines
+------------
+
+The top's worst setup path at SS, from sign-off's ``timing/func/SS/setup.rpt``
+(trunk and tree buffers left out), runs through the flow's hold buffer and
+the ECO stage's buffer on one fabric input of u_link4::
+
+   u_counters.g_link[4].g_counter[9].value[2]$_DFF_P_/CLK    0.9828 ^
+   input external delay                           0.5000    1.4828 v
+   input1116/Y (BUFx2_ASAP7_75t_R)                0.0337    1.5201 v
+   hold16388/Y (BUFx2_ASAP7_75t_R)                0.0352    1.5553 v
+   eco_hold40346/Y (BUFx2_ASAP7_75t_R)            0.0338    1.5891 v
+   u_link4/fab_tx_payload[47] (rll_link)                    1.5893 v
+   u_link4/link_clk (rll_link)                              1.5173 ^
+   clock uncertainty                             -0.0300    1.4873
+   library setup time                             0.1103    1.5976
+                                                            0.0083   slack (MET)
+
+Flat timing, from its log::
+
+   flat_timing: func FF hold worst slack 1.8 ps, TNS 0.0 ps
+   flat_timing: func FF u_link3 boundary setup 271.7 ps hold 1.8 ps
+   flat_timing: func FF u_link5 boundary setup 270.4 ps hold 1.8 ps
+   flat_timing: func SS setup worst slack 53.4 ps, TNS 0.0 ps
+   FLAT TIMING PASS func FF
+
 What failed or went unchecked
 -----------------------------
 
