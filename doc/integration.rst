@@ -9,9 +9,10 @@ each straight below or above its own partition. The AHB-Lite register port,
 the clocks, the resets, the leader strap and the test pins enter on the east
 edge. The supply comes in through bumps on the block's M9 straps.
 
-Positions are those of the routed top, and figures come from run 024
-(``make signoff`` on a clean checkout, RTL of 51e1a00) unless another run is
-named. That run's top has the layout flow's ECO stage, and its sign-off counts
+These notes describe release 1.0, commit 46d1961. Positions are those of the
+routed top, and figures come from run 024 (``make signoff`` on a clean
+checkout, RTL of 51e1a00), whose layouts and figures the release run 025
+rebuilt and matched, unless another run is named. That run's top has the layout flow's ECO stage, and its sign-off counts
 every SRAM at the SRAM model's own Liberty power.
 
 Hand-off views
