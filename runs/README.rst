@@ -75,6 +75,8 @@ run  variant                          stage reached        WNS         TNS      
 024  top, clean checkout              final, sign-off run  +8.3        0           +7.2    \-          0      IR 1.38%, 358.7 mW
 024  placement margin 120 ps          final, extracted     +125.7      0           n.r.    0           0      stage table fails, 2 stages
 024  tree repair without rebuilding   final, extracted     +80.9       0           n.r.    0           0      stage table fails, 1 stage
+025  release 46d1961, partition       final, sign-off run  +71.2       0           +19.7   0           0      IR 0.27%, 57.5 mW, release
+025  release 46d1961, top             final, sign-off run  +8.3        0           +7.2    \-          0      IR 1.38%, 358.7 mW, release
 ===  ===============================  ===================  ==========  ==========  ======  ==========  =====  ==========================
 
 .. [1] Paths from scan_en and test_mode left out. With them the top read -464 ps.
