@@ -45,7 +45,21 @@ The message model checks:
 - give-up: in the ``crossed`` run, which has no loss and no reset, no end
   gives up on a width request while the far end runs with no width message
   queued, no switch pending and none of its width messages or lane changes in
-  flight, because then no answer can come.
+  flight, because then no answer can come,
+- repeat: no end in standby takes a new far-end request for a repeat of an
+  older one (``REPEAT_CHECK``),
+- answered: no end takes a far-end request as new once it has answered it
+  (``ANSWERED_CHECK``). An end counts as having answered a request when it
+  queues an acknowledge or a refuse for it.
+
+The last two checks run in the ``width``, ``crossed``, ``crossed_loss`` and
+``crossed_data`` runs. They need a number on every request that only the
+checker sees. The far end notes the number that goes with the tag it holds
+and the number of the last request it answered. Numbers count back from the
+sender's newest request, which is always 0, so they add no states of their
+own. Counted up from power-on, as first written, they made the ``crossed``
+run 3,773,522 states instead of 131,733, and the ``width`` run had not ended
+after 41 million states and 12 minutes.
 
 The pipeline model checks that every data flit starts on the lanes either as
 the next after the one before, or as the restart point of the latest NAK or
@@ -83,60 +97,75 @@ time.
      - one class, pool 1 and reserve 1, sequence numbers modulo 4, one flit
        in flight each way
      - 1,407,072
-     - 109 s
+     - 100 s
    * - ``reset``
      - the same with one reset at either end at any time
      - one class, one credit, modulo 4
      - 1,000,060
-     - 65 s
+     - 68 s
    * - ``standby``
      - grants between full width and standby at the end that sends data,
        under loss and CRC errors, with the far end refusing while its receive
        buffer holds flits
      - one credit, both minimum widths standby
      - 1,596,708
-     - 109 s
+     - 100 s
    * - ``width``
      - grants to full, half and standby at both ends, every pair of minimum
        widths (standby or half), flits lost but not corrupted, no data, end 0
-       the leader
+       the leader, the repeat and answered checks
      - two flits in flight each way
-     - 2,094,993
-     - 112 s
+     - 4,360,825
+     - 222 s
    * - ``credit``
      - data of two classes from one end under loss and CRC errors, class 0
        never delivered, refresh LCFs
      - pool 1 and reserves 1, class 0 starting with the pool in the far
        buffer, modulo 4, one flit in flight each way
      - 1,353,696
-     - 106 s
+     - 98 s
    * - ``silent``
      - grants between full width and standby at one end, data from that end
        under loss, one reset at either end at any time and lasting as long as
        it may, a give-up after two copies
      - one credit, modulo 4, one flit in flight each way
      - 1,463,088
-     - 75 s
+     - 63 s
    * - ``crossed``
      - grants between full width and standby at both ends, no loss, no data,
-       a give-up after one copy, end 0 the leader
+       a give-up after one copy, end 0 the leader, the repeat and answered
+       checks
      - one flit in flight each way
-     - 32,796
-     - 1 s
+     - 131,733
+     - 4 s
+   * - ``crossed_loss``
+     - the ``crossed`` run with flits lost, without the give-up check
+     - one flit in flight each way
+     - 218,365
+     - 7 s
+   * - ``crossed_data``
+     - data from end 0, grants between full width and standby at both ends,
+       no loss or corruption, no refresh LCFs, the repeat and answered checks
+     - one credit, modulo 4, one flit in flight each way
+     - 5,077,128
+     - 189 s
    * - ``tx_pipeline``
      - fabric takes, NAKs, replay timeouts, acks, LCFs and width changes at
        any edge
      - sequence numbers modulo 8, 4 SRAM entries, 2 credits, staging of 2,
        1, 2 or 4 beats per flit
      - 1,560,056
-     - 149 s
+     - 104 s
 
-Times are Rumur's own, from ``make model MODEL_THREADS=2`` on a 15-core
-machine where a sign-off run took two more cores. The whole command took
-13 min 18 s, most of it in compiling the eight runs. The model of 51e1a00,
-without the checks of ``model-open``, gave the same state counts. The
-``standby``, ``width`` and ``silent`` runs grew with the tag rule of item 15,
-since a request now notes whether a copy of it was sent.
+Times are Rumur's own, from ``make -j2 model MODEL_THREADS=3``, so two runs
+of three threads each shared a 15-core machine with other jobs. The whole
+command took 11 min 16 s. Every run passed under the limit of five minutes,
+the ``width`` run with the least margin. On two threads, run alone, it took
+256 s. The ``replay``, ``reset``, ``standby``, ``credit`` and
+``silent`` runs have the same state counts as before the rule of item 16,
+since the rule cannot act where only one end is granted. The ``width`` and
+``crossed`` runs grew with the request numbers. ``make model`` now also runs
+the ``crossed_loss`` and ``crossed_data`` runs.
 
 What the models leave out
 -------------------------
@@ -144,19 +173,24 @@ What the models leave out
 The message model leaves out two classes sharing the pool while both are
 delivered, quarter width, data in both directions at once (so acks ride only
 on LCFs), corruption in the ``width`` and ``silent`` runs, and crossed
-requests in the ``standby`` and ``silent`` runs. The ``crossed`` run has
-neither loss nor half width, and it is the only run with crossed requests
-and a give-up together. In the ``credit`` run the
-stuck class starts with the pool already in the far buffer, so it takes at
-most its reserve. The shared pool and the reserve of each class are covered by
-the reference model's self-test and by the testbench. Timers are not timed,
-except for the repeats above. The reset guard is modelled as lasting until the
-old flits have arrived and the far end's immediate answers are back, and for
-any time beyond that, which is how the ``silent`` run models a long reset.
-There an end gives up after two copies, and at most once per run. After that
-it repeats its request without limit, as a far end that comes back always
-answers in the end. The reference model only checks the width handshake
-without loss, by 300 random runs of grants and deliveries in order.
+requests in the ``standby`` and ``silent`` runs. The ``crossed`` and
+``crossed_loss`` runs have no half width, and they are the only runs with
+crossed requests and a give-up together. The ``crossed_data`` run, the only
+one with data and grants at both ends, has neither loss nor corruption. With
+loss it explored 32 million states in 12 minutes and had not finished its
+liveness proof at 15. In the ``credit`` run the stuck class starts with the
+pool already in the far buffer, so it takes at most its reserve. The shared
+pool and the reserve of each class are covered by the reference model's
+self-test and by the testbench. Timers are not timed, except for the repeats
+above and the responder's drain timeout, which waits for a pending lane
+change (item 17). The reset guard is modelled as lasting until the old flits
+have arrived and the far end's immediate answers are back, and for any time
+beyond that, which is how the ``silent`` run models a long reset. There an
+end gives up after two copies, and at most once per run. After that it
+repeats its request without limit, as a far end that comes back always
+answers in the end. The reference model checks the width handshake by 300
+random runs of grants and deliveries in order without loss, and by directed
+cases, one of them with lost requests (item 16).
 
 The pipeline model leaves out ack values, CRC, LCF contents, the receive side
 and per-class credits. It has at most one NAK in its decode path at a time,
@@ -166,10 +200,12 @@ controller ensures.
 Counterexamples and decisions
 -----------------------------
 
-Counterexamples 1 to 5, 10 and 12 to 15 come back when the constant named with
-them, at the top of the message model, is set to false. Counterexamples 6 to 9
-and 11 were found on the way and are fixed in the model itself. Each one is a
-test for the partition testbench.
+Counterexamples 1 to 5, 10, 12 to 14 and 16 come back when the constant named
+with them, at the top of the message model, is set to false. Counterexample 15
+comes back only when ``FORGET_ON_ANSWER`` is set to false as well, because the
+rule of item 16 closes it too. Counterexamples 6 to 9 and 11 were found on the
+way and are fixed in the model itself. Each of items 1 to 16 is a test for
+the partition testbench. Item 17 is a limit of the model, not of the protocol.
 
 1. Stale init answer after a reset (``RESET_GUARD``). Both ends initialise,
    and end A repeats its init request just before B's answer arrives. A runs,
@@ -228,7 +264,9 @@ test for the partition testbench.
    acknowledge of the width the end runs at and changes nothing. A 1-bit
    number gave false matches in the model before the leader rule of item
    10. With that rule the ``width`` run also passes with a 1-bit number
-   (313,448 states), but the 2-bit number stays.
+   (313,448 states), but the 2-bit number stays. Since the ``width`` run has
+   the answered check, ``WIDTH_TAG`` set to false stops there first (144
+   states), because without tags every repeat is taken as new.
 
 6. Grant while a switch waits. B acknowledges A's request for standby, and
    before its acknowledge and switch have gone out its coordinator grants
@@ -357,9 +395,42 @@ test for the partition testbench.
     (89 rules in the trace).
 
     Decision: a request that ends before its first copy is sent gives its
-    tag back. With the rule the run passes (32,796 states). The test for it
-    is a directed case of the two-end test, not of the partition bench (see
-    "Found by the two-end test" below).
+    tag back. With the rule the run passed (32,796 states, before the run
+    had request numbers). The test for it is a directed case of the two-end
+    test, not of the partition bench (see "Found by the two-end test"
+    below).
+
+16. Lost requests wrap the tag (``FORGET_ON_ANSWER``, the ``width`` and
+    ``crossed_loss`` runs). As in item 15, but each of the follower's three
+    requests is sent and its only copy is lost before the leader's crossed
+    request ends it, so giving the tag back does not apply. The follower's
+    fourth request carries the tag that the leader kept, and the leader in
+    standby takes it for a repeat. The repeat check fails in the
+    ``crossed_loss`` run after 120,448 states and in the ``width`` run after
+    4,369,410 states (59 rules, three of them losses).
+
+    Decision: an end forgets the far end's tag when its own request is
+    answered. Both runs pass with it. Its cost is discussed under "Found by
+    the two-end test" below.
+
+17. Refuse queued in standby (``SWITCH_BEFORE_TIMEOUT``, the
+    ``crossed_data`` run). End 1 has delivered a flit and not yet reported
+    its credit return when its own request for standby is acknowledged, and
+    its switch to standby waits. End 0, which switched to standby with its
+    acknowledge, is granted full width and sends its request. End 1 becomes
+    the responder, its drain times out on the unreported return, and it
+    queues a refuse at the width it has settled on, which is standby. It then
+    switches to standby, where the refuse can never be sent, and takes every
+    repeat of end 0's request for a repeat in standby. The liveness property
+    fails after 5,080,008 states (69 rules in the trace), and in the same way
+    without the rule of item 16 (14,626,296 states on four threads).
+
+    Decision: none for the protocol. A lane change waits at most for a flit
+    boundary and an empty pipeline, while ``cfg_drain_timeout`` is at least
+    256 clocks, so the model holds the responder's drain timeout until a
+    pending switch is made. In standby the drain then counts as done, since
+    credit returns wait for the wake, and the end acknowledges as a responder
+    in standby does. The RTL was not checked against this timing.
 
 The ``silent`` run found no counterexample. A requester whose far end stays in
 reset gives up after its copies, drains, clears and initialises behind its
@@ -466,7 +537,8 @@ and its liveness property only asks that a quiet link can be reached, which a
 later grant at the leader always does. The ``silent`` run has the give-up but
 grants at one end only. The ``crossed`` run was added for this: grants at
 both ends, a give-up after one copy, no loss and the give-up check above.
-With ``LEADER_KEEPS_TAG`` set to false it fails after 37,996 states. The
+With ``LEADER_KEEPS_TAG`` set to false it failed after 37,996 states, before
+the rule of item 16. The
 follower's requests with tags 2, 3 and 0 are sent, and the leader ignores
 them while its own request is outstanding, so it still holds tag 1 when the
 follower's next request, with tag 1, reaches it in standby.
@@ -485,17 +557,106 @@ gives up once, at clock 2417 of every seed) and passes on 51e1a00, where all
 six seeds of ``make pair-link`` (400 rounds each) pass with no give-up under
 random grants.
 
-One gap remains. A request of which every copy was lost moves the tag on
+One gap remained. A request of which every copy was lost moves the tag on
 too, because the follower cannot tell a lost copy from one that arrived. If
 the leader's crossed request then ends it, the leader has not seen that tag
 either, and three such requests in a row again bring the follower back to
-the tag that the leader kept. ``make -f model/model.mk model-open`` runs the
-``crossed`` run with loss and a second check, that no end in standby takes a
-new request for a repeat (``REPEAT_CHECK``, which numbers every request). It
-fails after 421,965 states, with the only copy of each of the three requests
-lost. Each of those is an LCF lost to a CRC error within one round
-trip of a crossing, so we expect it to be very rare, but it is not covered.
-A rule that closes it as well, an end forgetting the far end's tag when its
-own request is answered, passed the same run (6,831,490 states, 260 s on two
-threads) and the ``crossed`` run in a copy of the model. It was not tried in
-the other runs, nor in the RTL.
+the tag that the leader kept. The ``crossed_loss`` run, which is the
+``crossed`` run with loss and without the give-up check, showed it (item
+16). Each of
+the lost requests is an LCF lost to a CRC error within one round trip of a
+crossing, so we expect it to be very rare.
+
+The rule of item 16 closes this gap: an end forgets the far end's tag when
+its own request is answered. The rule is now in the message model
+(``FORGET_ON_ANSWER``), in the reference model, whose self-test has the case
+of item 16, and in the power-state controller of release 1.2, whose patch
+against the frozen RTL is kept in ``eco/``. The model and the RTL clear the
+tag in the same two places: where an acknowledge or refuse with the
+request's tag ends the request, and where the far end's lane enables of 0
+answer a request for standby. The rule also closes the two earlier ways to
+the kept tag. With it the ``crossed`` run passes with ``TAG_ON_SEND`` or
+``LEADER_KEEPS_TAG`` set to false, and each fails again at the repeat check
+(after 54,606 and 51,677 states on two threads) when ``FORGET_ON_ANSWER`` is
+false too. Both older rules stay, as the RTL has them.
+
+The runs with the rule are in the table under "Sizes and runs". The table
+below gives the same runs without it, from ``make -k -j2 model
+MODEL_THREADS=3 MODEL_SET=FORGET_ON_ANSWER=false
+MODEL_OUT=build/model_off``. Note that the state count at an error depends
+on the number of threads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - constants added with the rule
+     - states
+     - time
+     - result
+   * - ``replay``, ``reset``, ``standby``, ``credit``, ``silent``
+     - none
+     - as with the rule
+     - 44 s to 85 s
+     - pass
+   * - ``width``
+     - ``REPEAT_CHECK``, ``ANSWERED_CHECK``
+     - 4,369,410
+     - 88 s
+     - repeat check fails
+   * - ``crossed``
+     - ``REPEAT_CHECK``, ``ANSWERED_CHECK``
+     - 401,513
+     - 11 s
+     - pass
+   * - ``crossed_loss``
+     - ``ANSWERED_CHECK``
+     - 120,448
+     - 2 s
+     - repeat check fails
+   * - ``crossed_data``
+     - new run
+     - over 14,170,000
+     - 300 s
+     - time limit
+
+The ``crossed_data`` run without the rule passes on four threads with a
+limit of 25 minutes (14,623,416 states, 488 s). The rule makes it three times
+smaller, because a forgotten tag merges states that differ only in it.
+``make -f model/model.mk model-open`` still runs ``crossed_loss`` alone.
+
+The rule has a cost. An end that has forgotten the far end's tag takes the
+next far-end request as new, whatever its tag, so a late copy of a request
+that it has already answered would be handled a second time. The answered
+check looks for this, and it holds in the ``width``, ``crossed``,
+``crossed_loss`` and ``crossed_data`` runs. On an in-order link the cost is
+nil, because of the order of events. Every copy of a far-end request leaves
+the far end before the far end takes the answer to it, since that answer
+ends the request and drops a queued repeat. The answering end stays busy
+until its answer has been sent, so its own next request goes out behind the
+answer, and the far end answers that request only after it has taken the
+answer to its own. Every copy of the far-end request therefore arrives before the
+answer that makes the end forget. A follower that has its own request out
+when the far-end request arrives ends that request, so no answer to it
+follows, and a leader ignores the far-end request and does not answer it.
+The check compares a request taken as new with the last far-end request
+that the end answered, since a copy of an older one would have to overtake
+a newer request on the channel.
+
+To see the check fire, ``FORGET_ON_SEND`` forgets the tag when the end's own
+request goes out instead of when it is answered. With
+``MODEL_SET=FORGET_ON_SEND=true`` the answered check fails in the ``width``,
+``crossed``, ``crossed_loss`` and ``crossed_data`` runs after 2,736, 2,384,
+5,705 and 3,451 states (two threads). In the ``crossed`` trace (33 rules)
+the follower acknowledges the leader's request for standby while a repeat of
+it is in flight, is granted full width and sends its request, and then
+takes the repeat as a new request.
+
+The data runs before ``crossed_data`` granted at one end only. There the
+rule never acts, since only the granted end is answered and it never holds a
+far-end tag. ``crossed_data`` has data
+from end 0 and grants between full width and standby at both ends, so the
+receiving end answers and requests while its buffer and credit returns are
+in use. It is cut down to one credit, one flit in flight each way and no
+loss or corruption, so it has no refresh LCFs either. Its first run found
+item 17.

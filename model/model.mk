@@ -9,7 +9,8 @@ MODEL_LIMIT ?= 300
 model_set = -e 's/^  $(1): [^;]*;/  $(1): $(2);/'
 model_sets = $(foreach pair,$(1),$(call model_set,$(word 1,$(subst =, ,$(pair))),$(word 2,$(subst =, ,$(pair)))))
 
-MESSAGE_RUNS := replay reset standby width credit silent crossed
+MESSAGE_RUNS := replay reset standby width credit silent crossed crossed_loss \
+  crossed_data
 
 replay_CONSTANTS := CLASSES=1 CREDITS=2 SEQ_MOD=4 DUP_RANGE=2 SENDERS=1 \
   GRANTS=false RESETS=0 CHANNEL_DEPTH=1 REVERSE_DEPTH=1
@@ -20,7 +21,8 @@ standby_CONSTANTS := CLASSES=1 CREDITS=1 POOL=0 SEQ_MOD=4 DUP_RANGE=2 SENDERS=1 
   GRANT_ENDS=1 \
   CHANNEL_DEPTH=1 REVERSE_DEPTH=1
 width_CONSTANTS := CLASSES=1 CREDITS=1 POOL=0 SEQ_MOD=4 DUP_RANGE=2 SENDERS=0 \
-  RESETS=0 QUARTER=false START_RUNNING=true COUNT_REFRESH=false CORRUPT=false
+  RESETS=0 QUARTER=false START_RUNNING=true COUNT_REFRESH=false CORRUPT=false \
+  REPEAT_CHECK=true ANSWERED_CHECK=true
 credit_CONSTANTS := CLASSES=2 CREDITS=3 POOL=1 RESERVE=1 COUNT_MOD=3 SEQ_MOD=4 \
   DUP_RANGE=2 SENDERS=1 GRANTS=false RESETS=0 CHANNEL_DEPTH=1 REVERSE_DEPTH=1 \
   START_RUNNING=true STUCK=true
@@ -30,13 +32,17 @@ silent_CONSTANTS := CLASSES=1 CREDITS=1 POOL=0 SEQ_MOD=4 DUP_RANGE=2 SENDERS=1 \
 crossed_CONSTANTS := CLASSES=1 CREDITS=1 POOL=0 SEQ_MOD=4 DUP_RANGE=2 SENDERS=0 \
   RESETS=0 WIDTH_RETRIES=1 GIVE_UPS=1 GIVE_UP_CHECK=true QUARTER=false HALF=false \
   MIN_HALF=false START_RUNNING=true COUNT_REFRESH=false CORRUPT=false LOSE=false \
-  CHANNEL_DEPTH=1 REVERSE_DEPTH=1
+  CHANNEL_DEPTH=1 REVERSE_DEPTH=1 REPEAT_CHECK=true ANSWERED_CHECK=true
+crossed_loss_CONSTANTS := $(crossed_CONSTANTS) LOSE=true GIVE_UP_CHECK=false
+crossed_data_CONSTANTS := CLASSES=1 CREDITS=1 POOL=0 SEQ_MOD=4 DUP_RANGE=2 SENDERS=1 \
+  RESETS=0 HALF=false QUARTER=false MIN_HALF=false START_RUNNING=true \
+  COUNT_REFRESH=false CORRUPT=false LOSE=false CHANNEL_DEPTH=1 REVERSE_DEPTH=1 \
+  REPEAT_CHECK=true ANSWERED_CHECK=true
 
-# Open: the crossed run under loss, with the check that no new request is
-# taken for a repeat in standby. It fails (Protocol model check, section
-# "Found by the two-end test"), so make model does not run it.
+# The crossed run under loss, which failed until the far end's tag was
+# forgotten on an answer. With MODEL_SET=FORGET_ON_ANSWER=false and a
+# MODEL_OUT of its own it fails again.
 OPEN_RUNS := crossed_loss
-crossed_loss_CONSTANTS := $(crossed_CONSTANTS) LOSE=true GIVE_UP_CHECK=false REPEAT_CHECK=true
 
 # MODEL_SET changes constants in every run, for example a decision set to
 # false. Give such a build its own MODEL_OUT.

@@ -177,8 +177,10 @@ class WidthEnd:
     """Width handshake of one end, one message at a time. Queued messages
     stay in out until the caller puts them on the channel."""
 
-    def __init__(self, leader, min_width=STANDBY, width=FULL, retries=WIDTH_RETRIES):
+    def __init__(self, leader, min_width=STANDBY, width=FULL, retries=WIDTH_RETRIES,
+                 forget_on_answer=True):
         self.leader = leader
+        self.forget_on_answer = forget_on_answer
         self.min_width = min_width
         self.min_ack = min_width
         self.width = width
@@ -325,6 +327,8 @@ class WidthEnd:
 
     def take_answer(self, kind, width):
         self.out = [m for m in self.out if m[0] == "lanes"]
+        if self.forget_on_answer:
+            self.answered_tag = None
         if kind == "ack":
             self.switch(width)
         self.end_grant()
@@ -610,6 +614,28 @@ def dropped_requests():
     return settled, ends
 
 
+def lost_requests(forget_on_answer=True):
+    """As dropped_requests, but each of the three follower requests is sent
+    and its only copy lost before the leader's request ends it."""
+    ends = [WidthEnd(True, retries=2, forget_on_answer=forget_on_answer),
+            WidthEnd(False, retries=2, forget_on_answer=forget_on_answer)]
+    channels = [[], []]
+    ends[1].grant(HALF)
+    exchange(ends, channels)
+    for width in (FULL, HALF, STANDBY):
+        ends[1].grant(QUARTER)
+        ends[1].send(channels[1])
+        channels[1].clear()
+        ends[0].grant(width)
+        ends[0].send(channels[0])
+        while channels[0]:
+            ends[1].receive(channels[0].pop(0))
+        exchange(ends, channels)
+    ends[1].grant(FULL)
+    settled = exchange(ends, channels)
+    return settled, ends
+
+
 def width_trial(seed, steps=200):
     """Random grants and deliveries in order, without loss. Both ends must
     settle on one width."""
@@ -696,6 +722,22 @@ def self_test():
     settled, ends = dropped_requests()
     check("dropped requests give their tags back", settled and ends[1].failed == 0
           and ends[0].width == ends[1].width == FULL)
+    settled, ends = lost_requests()
+    check("lost requests: the leader forgets the kept tag on its answer",
+          settled and ends[1].failed == 0 and ends[0].width == ends[1].width == FULL)
+    settled, ends = lost_requests(forget_on_answer=False)
+    check("lost requests without the rule: the follower gives up",
+          not settled and ends[1].failed == 1)
+
+    # the rule's cost: a late copy of an answered request is new again
+    far = WidthEnd(False)
+    far.take_request(HALF, 1)
+    far.responder_drained()
+    far.grant(FULL)
+    far.receive(("ack", FULL, far.tag))
+    far.take_request(HALF, 1)
+    check("late copy after the own answer is taken as new", far.state == "responding")
+
     failed = [seed for seed in range(300) if not width_trial(seed)]
     check("random width trials settle on one width", not failed)
 

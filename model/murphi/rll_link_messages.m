@@ -26,10 +26,16 @@ const
   GIVE_UPS: 0;
   GIVE_UP_CHECK: false;
   REPEAT_CHECK: false;
+  ANSWERED_CHECK: false;
   ID_MOD: 8;
   STUCK: false;
   FULL: 3;
   STANDBY: 0;
+
+  -- A lane change waits at most for a flit boundary, which is far shorter
+  -- than cfg_drain_timeout, so no responder times out while its switch is
+  -- pending.
+  SWITCH_BEFORE_TIMEOUT: true;
 
   -- Protocol decisions taken after the model check. Each one set to false
   -- brings back its counterexample.
@@ -44,6 +50,11 @@ const
   INIT_REPEAT_KEEPS: true;
   LEADER_KEEPS_TAG: true;
   TAG_ON_SEND: true;
+  FORGET_ON_ANSWER: true;
+
+  -- Wrong on purpose, to see the answered check fire: the far end's tag is
+  -- forgotten when the end's own request goes out, before it is answered.
+  FORGET_ON_SEND: false;
 
 type
   end_t: 0..1;
@@ -125,9 +136,11 @@ type
     far_tag: wtag_t;
 
     -- Checker only: every request of an end gets a number, and the far end
-    -- notes the number that goes with its far_tag.
-    req_id: id_t;
+    -- notes the number that goes with its far_tag and the number of the last
+    -- request it answered. Numbers count back from the newest request of the
+    -- end that sent it (0), so that they add no states of their own.
     far_id: id_t;
+    answered_id: id_t;
     copies: 0..WIDTH_RETRIES;
 
     -- receiver
@@ -279,6 +292,8 @@ begin
   undefine node[e].switch_after;
   undefine node[e].goal;
   undefine node[e].far_tag;
+  undefine node[e].far_id;
+  undefine node[e].answered_id;
   undefine node[e].copies;
   node[e].expected := 0;
   node[e].nak_out := false;
@@ -318,9 +333,6 @@ begin
   node[e].answer_late := false;
   node[e].hello_pending := false;
   node[e].req_tag := 0;
-  if REPEAT_CHECK then
-    node[e].req_id := 0;
-  end;
   undefine node[e].buffer;
   node[e].fill := 0;
   node[e].far_lanes := FULL;
@@ -437,6 +449,40 @@ begin
     node[e].wtag := t;
     node[e].far_tag := t;
   end;
+  if ANSWERED_CHECK then
+    node[e].answered_id := node[e].far_id;
+  end;
+end;
+
+-- far_id goes too, since it only means something next to far_tag
+procedure forget_far(e: end_t);
+begin
+  undefine node[e].far_tag;
+  undefine node[e].far_id;
+end;
+
+-- A new request of end e: the numbers of its older requests move one back.
+-- An answered number that comes round to 0 again is dropped, because the
+-- new request is not the one that was answered.
+procedure age_requests(e: end_t);
+var f: end_t;
+begin
+  f := far(e);
+  if !isundefined(node[f].far_id) then
+    node[f].far_id := (node[f].far_id + 1) % ID_MOD;
+  end;
+  if !isundefined(node[f].answered_id) then
+    node[f].answered_id := (node[f].answered_id + 1) % ID_MOD;
+    if node[f].answered_id = 0 then
+      undefine node[f].answered_id;
+    end;
+  end;
+  for i: 0..CHANNEL_DEPTH-1 do
+    if i < chan[e].fill & chan[e].items[i].kind = LCF
+       & chan[e].items[i].wmsg = WIDTH_REQUEST then
+      chan[e].items[i].wid := (chan[e].items[i].wid + 1) % ID_MOD;
+    end;
+  end;
 end;
 
 -- The responder's acknowledge goes out at the old width and the switch
@@ -496,11 +542,16 @@ begin
       node[e].wmsg := WIDTH_ACK;
       node[e].wval := own_width(e);
       node[e].wtag := t;
+      if ANSWERED_CHECK then
+        node[e].answered_id := id;
+      end;
       return;
     end;
   end;
 
   if REPEAT_CHECK then
+    assert !ANSWERED_CHECK | isundefined(node[e].answered_id) | node[e].answered_id != id
+      "answered request taken as new";
     node[e].far_id := id;
   end;
 
@@ -553,6 +604,14 @@ begin
     end;
   end;
   assert node[e].psc = REQUESTING "width answer without a request";
+
+  -- Our own request is answered, so the far end's next request is new, even
+  -- with the tag it had when we last saw it. Its older copies are all in
+  -- front of this answer on the channel.
+  if FORGET_ON_ANSWER then
+    forget_far(e);
+  end;
+
   -- A queued answer to a repeat of the far end's older request goes too,
   -- because an end in standby could never send it.
   if node[e].wmsg != NO_WIDTH then
@@ -590,6 +649,8 @@ procedure take_init(e: end_t; it: item_t);
 begin
   if it.init = INIT_REQUEST then
     undefine node[e].far_tag;
+    undefine node[e].far_id;
+    undefine node[e].answered_id;
     switch node[e].psc
     case INIT:
       node[e].answer_pending := true;
@@ -724,6 +785,7 @@ end;
 ruleset m0: 0..1; m1: 0..1 do
   startstate "power on"
     assume MIN_HALF | m0 + m1 = 0;
+    assert !ANSWERED_CHECK | REPEAT_CHECK "the answered check needs the request numbers";
     power_on(0, m0 * 2);
     power_on(1, m1 * 2);
     undefine chan;
@@ -844,7 +906,7 @@ ruleset e: end_t do
     node[e].req_sent := false;
     node[e].req_tag := (node[e].req_tag + 1) % WTAG_MOD;
     if REPEAT_CHECK then
-      node[e].req_id := (node[e].req_id + 1) % ID_MOD;
+      age_requests(e);
     end;
     node[e].wmsg := WIDTH_REQUEST;
     node[e].wval := node[e].goal;
@@ -914,6 +976,7 @@ ruleset e: end_t do
 
   rule "responder drain timeout"
     node[e].psc = RESPONDING & node[e].wmsg = NO_WIDTH & !drained(e)
+    & (isundefined(node[e].switch_to) | !SWITCH_BEFORE_TIMEOUT)
   ==>
   var t: wtag_t;
   begin
@@ -1025,10 +1088,13 @@ ruleset e: end_t do
       if it.wmsg != NO_WIDTH then
         it.wval := node[e].wval;
         if WIDTH_TAG then it.wtag := node[e].wtag; end;
-        if REPEAT_CHECK & it.wmsg = WIDTH_REQUEST then it.wid := node[e].req_id; end;
+        if REPEAT_CHECK & it.wmsg = WIDTH_REQUEST then it.wid := 0; end;
       end;
       if it.wmsg = WIDTH_REQUEST & node[e].psc = REQUESTING then
         node[e].req_sent := true;
+        if FORGET_ON_SEND then
+          forget_far(e);
+        end;
       end;
       if it.wmsg = WIDTH_REQUEST & WIDTH_RETRIES > 0 then
         if node[e].copies < WIDTH_RETRIES then
