@@ -523,7 +523,9 @@ A grant (a toggle of ``pm_grant_tgl`` with ``pm_grant_width`` = *W*):
    the next request takes the same tag again. This happens when a crossed
    request or a lane change ends it, and the far end never saw the tag.
 4. On an acknowledge with width *A* it switches its transmitter to *A* at the
-   next flit boundary. On a refuse it keeps its width. A request for standby
+   next flit boundary. On a refuse it keeps its width. Whatever the answer,
+   the end forgets the tag of the far-end request it answered last, so the
+   next far-end request is taken as new. A request for standby
    also takes a change of ``phy_rx_lane_en`` to 0 as an acknowledge of
    standby, because a far end in standby sends no answer. No other lane
    change answers a request, since it can come from the far end's own request
@@ -542,8 +544,8 @@ is taken.
 3. It sends the acknowledge at its old width, then switches its transmitter to
    *A*. A responder in standby switches first and sends the acknowledge at *A*.
 
-A responder keeps the tag of the last request it answered. A request with the
-same tag is a repeat. It gets an acknowledge of the width the end holds,
+A responder keeps the tag of the last request it answered until an answer
+to a request of its own is taken. A request with the kept tag is a repeat. It gets an acknowledge of the width the end holds,
 counting a switch that is still pending, and nothing else changes. A requester
 whose refusal was lost therefore takes an acknowledge of the width it already
 has, which ends its grant as the refusal would have. A requester in standby whose request is refused keeps the
@@ -589,6 +591,20 @@ follower's tag also moved on for requests that were never sent, three of them
 in a row would bring the next request back to the tag that the leader kept,
 and a leader in standby would take it for a repeat and stay silent until the
 follower gives up.
+
+Under loss the leader can miss a follower's tag. A follower request of which
+every copy is lost still moves the follower's tag on, since the follower
+cannot tell a lost copy from one that arrived, and when the leader's crossed
+request ends it the leader never saw that tag. This is why an end forgets
+the far end's tag once its own request is answered (step 4 above): after a
+crossing the leader takes the follower's next request as new, whatever its
+tag. Release 1.1 kept the tag, and three such lost requests in a row could
+bring the follower back to the kept tag (design review R21). Forgetting the
+tag has one cost. A copy of a far-end request that the end had already
+answered, arriving after its own answer, would be taken as new. On a link
+that keeps order such a copy cannot arrive then, since it was sent before
+the far end's answer to the end's own request (Protocol model check, section
+"Found by the two-end test").
 
 A request from standby is sent at the requested width. The far end's receiver
 wakes when it sees lane enables, so the first copies can be lost. The request
