@@ -4,8 +4,9 @@ SCAN_JOBS ?= 4
 SCAN_LINK_STAGE ?= 8_final
 SCAN_TOP_STAGE ?= 5_place
 SCAN_DIR = build/scan/link_$(SCAN_LINK_STAGE)-top_$(SCAN_TOP_STAGE)
-SCAN_LINK_NETLIST = $(PNR_LINK_DIR)/$(SCAN_LINK_STAGE).v
-SCAN_TOP_NETLIST = $(PNR_TOP_DIR)/$(SCAN_TOP_STAGE).v
+# release 1.2's stages after the last of release 1.1 write folders of their own
+SCAN_LINK_NETLIST = $(if $(filter 9_eco,$(SCAN_LINK_STAGE)),$(PNR_ECO_DIR),$(PNR_LINK_DIR))/$(SCAN_LINK_STAGE).v
+SCAN_TOP_NETLIST = $(if $(filter 9_mend,$(SCAN_TOP_STAGE)),$(PNR_TOP_MEND),$(PNR_TOP_DIR))/$(SCAN_TOP_STAGE).v
 SCAN_MACROS = rtl/macro/fakeregfile_128x64.sv rtl/macro/fakeregfile_64x64.sv
 SCAN_CELLS = build/scan/liberty_cells.v tests/scan/icg_cell_model.sv
 SCAN_HOLD_rll_link = rst_n=1 test_mode=1
@@ -106,18 +107,21 @@ scan-sim-link-bad: $(SCAN_DIR)/rll_link_bad/verilator/Vscan_shift_tb
 .PRECIOUS: $(SCAN_DIR)/%/stubs.v $(SCAN_DIR)/%/scan_shift_tb.sv $(SCAN_DIR)/%/netlists.f
 .PHONY: scan-sim-link scan-sim-top scan-sim-link-bad
 
-# Two partitions back to back under directed and random width grants, in Verilator.
-# PAIR_PSC swaps in another copy of the power-state controller. Give it a
-# PAIR_DIR of its own, because the build is not redone when only the name changes.
+# Two partitions back to back under directed and random width grants, in Verilator,
+# on release 1.2's RTL. PAIR_PSC swaps in another copy of the power-state controller,
+# such as rtl/link/rll_psc.sv of release 1.1. Give it a PAIR_DIR of its own, because
+# the build is not redone when only the name changes.
 
 PAIR_DIR ?= build/tests/pair
 PAIR_JOBS ?= 2
 PAIR_ROUNDS ?= 400
 PAIR_SEEDS ?= 17 36 1 2 3 4
-PAIR_PSC ?= rtl/link/rll_psc.sv
-PAIR_FILES = $(subst rtl/link/rll_psc.sv,$(PAIR_PSC),$(shell python3 -c 'import json; print(" ".join(json.load(open("designs/rll_link.json"))["files"]))'))
+PAIR_PSC ?= $(ECO_RTL)
+PAIR_FILES = $(subst $(ECO_RTL),$(PAIR_PSC),$(shell python3 -c 'import json, sys; \
+    print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(LINK_DESIGN_1_2)))
 
-$(PAIR_DIR)/obj/sim: tests/pair/rll_link_pair_tb.sv tb/link/rll_tb_icg_model.sv $(PAIR_FILES) designs/rll_link.json
+$(PAIR_DIR)/obj/sim: tests/pair/rll_link_pair_tb.sv tb/link/rll_tb_icg_model.sv $(ECO_RTL) \
+    $(filter-out $(ECO_RTL_DIR)/%,$(PAIR_FILES)) $(LINK_DESIGN_1_2)
 	@mkdir -p $(@D)
 	@echo "verilator rll_link_pair_tb"
 	@verilator --binary --timing -Wno-fatal -Wno-TIMESCALEMOD -j $(PAIR_JOBS) --top-module rll_link_pair_tb \
@@ -128,7 +132,7 @@ pair-link: $(PAIR_DIR)/obj/sim
 	@status=0; \
 	for seed in $(PAIR_SEEDS); do \
 	    $< +seed=$$seed +rounds=$(PAIR_ROUNDS) > $(PAIR_DIR)/seed_$$seed.log 2>&1; \
-	    grep -E '^(ERROR|seed|give-ups)' $(PAIR_DIR)/seed_$$seed.log | head -n 8; \
+	    grep -E '^(ERROR|seed|give-ups|requests lost)' $(PAIR_DIR)/seed_$$seed.log | head -n 9; \
 	    grep -q '^PAIR PASS' $(PAIR_DIR)/seed_$$seed.log || status=1; \
 	done; \
 	exit $$status

@@ -578,6 +578,7 @@ module rll_link_tb;
     far_pause = 0;
     far_cmd_valid = 0;
     far_cmd_on_dut_request = 0;
+    far_cmd_on_standby = 0;
     far_repeat_now = 0;
     far_nak_now = 0;
     far_init_now = 0;
@@ -630,6 +631,8 @@ module rll_link_tb;
       "random": run_random();
       "model_cases": run_model_cases();
       "review_cases": run_review_cases();
+      "late_copy": run_late_copy();
+      "respond_standby": run_respond_standby();
       default: begin
         fail($sformatf("unknown test %s", test));
         $finish;
@@ -2243,6 +2246,149 @@ module rll_link_tb;
                     ev_counts[8] - inits));
   endtask
 
+  // Requests of which every copy is lost
+
+  // copies of one request that the channel may corrupt, more than a crossing leaves time for
+  localparam int LOST_COPIES_MOST = 8;
+
+  // The far end's request is corrupted on its way to the DUT, every copy, and the DUT's
+  // crossed request ends it. The far end's tag moves on, and the DUT never saw it.
+  task automatic far_request_lost(input string label, input logic [1:0] far_code, input logic [1:0] dut_code);
+    int unsigned sent;
+    int unsigned received;
+    int unsigned hits;
+    sent = far_requests_sent;
+    received = ref_width_requests;
+    hits = chan_hits[1];
+    chan_action[1] = ACT_CORRUPT;
+    chan_hit_kind[1] = HIT_LCF_REQUEST;
+    chan_hit_count[1] = LOST_COPIES_MOST;
+    far_request(far_code);
+    `WAIT_UNTIL(far_requests_sent != sent, 2000, {label, ": the far end sent no request"})
+    grant(dut_code, dut_code);
+    wait_done(4000);
+    wait_far_idle(4000);
+    chan_hit_count[1] = 0;
+    expect_width(dut_code, label);
+    check(ref_width_requests == received && chan_hits[1] - hits == far_requests_sent - sent,
+          $sformatf("%s: the DUT received %0d far-end requests, and %0d of %0d copies were corrupted", label,
+                    ref_width_requests - received, chan_hits[1] - hits, far_requests_sent - sent));
+    $display("%s: the far end's request with tag %0d lost, %0d copies", label, far_own_tag,
+             far_requests_sent - sent);
+  endtask
+
+  // R21 with the DUT as leader. The DUT answers a far-end request and keeps its tag, then
+  // three far-end requests are lost and ended by the DUT's, the last taking the link to
+  // standby. The far end's wake from standby carries the kept tag again, and the DUT must
+  // take it as new and answer it within two repeat intervals.
+  task automatic case_lost_requests_leader();
+    logic [1:0]  kept_tag;
+    int unsigned sent;
+    int unsigned wake_edge;
+    int unsigned limit;
+    $display("case: three far-end requests lost to the leading DUT's, then a wake from standby");
+    if (!dut_leader) begin
+      restart_link(1);
+    end
+    settle_full("lost requests, leader");
+    far_request(WIDTH_HALF);
+    wait_far_idle(4000);
+    expect_width(WIDTH_HALF, "lost requests, the far end's request answered");
+    kept_tag = far_own_tag;
+    check(mon_last_ack_tag == kept_tag, $sformatf("lost requests: the DUT acknowledged tag %0d, the far end sent %0d",
+                                                  mon_last_ack_tag, kept_tag));
+    far_request_lost("first lost request", WIDTH_FULL, WIDTH_QUARTER);
+    far_request_lost("second lost request", WIDTH_HALF, WIDTH_FULL);
+    far_request_lost("third lost request", WIDTH_QUARTER, WIDTH_STANDBY);
+
+    // the wake
+    limit = 2 * cfg_width_repeat;
+    psc_report = 1;
+    sent = far_requests_sent;
+    far_request(WIDTH_FULL);
+    `WAIT_UNTIL(far_requests_sent != sent, 2000, "lost requests: the far end sent no wake")
+    wake_edge = now;
+    check(far_own_tag == kept_tag, $sformatf("lost requests: the far end wakes with tag %0d, the DUT kept %0d",
+                                             far_own_tag, kept_tag));
+    while (far_wstate != 0 && now < wake_edge + limit) begin
+      step(1);
+    end
+    psc_report = 0;
+    if (far_wstate != 0) begin
+      if (psc_probed && psc_request_tag == kept_tag) begin
+        $display("lost requests: at clock %0d the controller took the wake with tag %0d in state %s, far_known %0d, far_tag %0d",
+                 psc_request_edge, psc_request_tag, psc_state_name(psc_request_state), psc_request_far_known,
+                 psc_request_far_tag);
+      end
+      fail($sformatf("lost requests: the DUT did not answer the far end's wake from standby (tag %0d) within %0d clocks",
+                     kept_tag, limit));
+      restart_link(1);
+      return;
+    end
+    $display("lost requests: the wake with tag %0d was answered %0d clocks after its first copy", kept_tag,
+             now - wake_edge);
+    expect_width(WIDTH_FULL, "lost requests, wake from standby");
+  endtask
+
+  // The DUT's request is corrupted on its way to the far end, every copy, and the far end's
+  // crossed request ends it.
+  task automatic dut_request_lost(input string label, input logic [1:0] dut_code, input logic [1:0] far_code);
+    int unsigned requests;
+    int unsigned received;
+    int unsigned hits;
+    requests = mon_width_requests;
+    received = far_requests_received;
+    hits = chan_hits[0];
+    chan_action[0] = ACT_CORRUPT;
+    chan_hit_kind[0] = HIT_LCF_REQUEST;
+    chan_hit_count[0] = LOST_COPIES_MOST;
+    grant_any(dut_code);
+    `WAIT_UNTIL(mon_width_requests != requests, 2000, {label, ": the DUT sent no request"})
+    far_request(far_code);
+    wait_done(4000);
+    wait_far_idle(4000);
+    chan_hit_count[0] = 0;
+    expect_width(far_code, label);
+    check(far_requests_received == received && chan_hits[0] - hits == mon_width_requests - requests,
+          $sformatf("%s: the far end received %0d DUT requests, and %0d of %0d copies were corrupted", label,
+                    far_requests_received - received, chan_hits[0] - hits, mon_width_requests - requests));
+    $display("%s: the DUT's request with tag %0d lost, %0d copies", label, mon_request_tag,
+             mon_width_requests - requests);
+  endtask
+
+  // The same with the far end as leader. The bench's far end must forget the DUT's tag when
+  // its own request is answered, or it takes the DUT's wake for a repeat and the DUT gives up.
+  task automatic case_lost_requests_follower();
+    logic [1:0]  kept_tag;
+    int unsigned fails;
+    int unsigned inits;
+    int unsigned requests;
+    $display("case: three DUT requests lost to the leading far end's, then a wake from standby");
+    if (dut_leader) begin
+      restart_link(0);
+    end
+    settle_full("lost requests, follower");
+    grant(WIDTH_HALF, WIDTH_HALF);
+    wait_done(4000);
+    expect_width(WIDTH_HALF, "lost requests, the DUT's request answered");
+    kept_tag = mon_request_tag;
+    fails = ev_counts[9];
+    inits = ev_counts[8];
+    dut_request_lost("first lost DUT request", WIDTH_FULL, WIDTH_QUARTER);
+    dut_request_lost("second lost DUT request", WIDTH_HALF, WIDTH_FULL);
+    dut_request_lost("third lost DUT request", WIDTH_QUARTER, WIDTH_STANDBY);
+    requests = mon_width_requests;
+    grant(WIDTH_FULL, WIDTH_FULL);
+    `WAIT_UNTIL(mon_width_requests != requests, 2000, "lost DUT requests: the DUT sent no wake")
+    check(mon_request_tag == kept_tag, $sformatf("lost DUT requests: the DUT wakes with tag %0d, the far end kept %0d",
+                                                 mon_request_tag, kept_tag));
+    wait_done(cfg_width_retries * cfg_width_repeat + 2000);
+    check(ev_counts[9] == fails && ev_counts[8] == inits,
+          $sformatf("lost DUT requests: %0d give-ups and %0d initialisations", ev_counts[9] - fails,
+                    ev_counts[8] - inits));
+    expect_width(WIDTH_FULL, "lost DUT requests, wake from standby");
+  endtask
+
   task automatic run_review_cases();
     watchdog_limit = 150000;
     configure(600, 150, 1200, 160);
@@ -2271,8 +2417,403 @@ module rll_link_tb;
     case_old_tag_answers();
     case_crossed_after_wake();
     case_dropped_requests();
+    stop_traffic();
+    case_lost_requests_leader();
+    case_lost_requests_follower();
     set_traffic(100, 100, 3'b111, 3'b111);
     step(500);
+    finish_run(0);
+  endtask
+
+  // Out of protocol: a late copy of a far-end request that the DUT has answered arrives after
+  // the DUT's own request was answered, so the DUT no longer knows the copy's tag. The copy
+  // meets the controller in the state that +state= names, and the run is judged on flit loss
+  // and order, give-ups, both ends' width once the link is quiet and width changes that no
+  // grant or request asked for. On an in-order channel this copy cannot arrive.
+
+  logic [1:0]  late_tag;
+  logic [1:0]  late_expected;
+  logic [1:0]  late_dut_width;
+  logic [1:0]  late_far_width;
+  int unsigned late_requests;
+
+  // the far end's request that the copy repeats, answered, then the DUT's own
+  task automatic late_copy_setup(input string label);
+    far_keep_copy = 1;
+    far_request(WIDTH_HALF);
+    wait_far_idle(4000);
+    expect_width(WIDTH_HALF, {label, ", the far end's request answered"});
+    late_tag = far_own_tag;
+    grant(WIDTH_FULL, WIDTH_FULL);
+    wait_done(4000);
+    expect_width(WIDTH_FULL, {label, ", the DUT's request answered"});
+  endtask
+
+  // One clock, watching for lane changes to any width but the expected one. A change while
+  // an end initialises is no width change.
+  task automatic late_watch(input string label);
+    step(1);
+    if (mon_width != late_dut_width) begin
+      late_dut_width = mon_width;
+      check(late_dut_width == late_expected || !ref_running,
+            $sformatf("%s: the DUT's lanes changed to width %0d at clock %0d, which nothing asked for", label,
+                      late_dut_width, now));
+    end
+    if (far_tx_width != late_far_width) begin
+      late_far_width = far_tx_width;
+      check(late_far_width == late_expected || !far_running,
+            $sformatf("%s: the far end changed to width %0d at clock %0d, which nothing asked for", label,
+                      late_far_width, now));
+    end
+  endtask
+
+  task automatic send_late_copy(input string label, input logic [1:0] expected);
+    int unsigned copies;
+    copies = far_copies_sent;
+    late_requests = psc_requests;
+    late_expected = expected;
+    late_dut_width = mon_width;
+    late_far_width = far_tx_width;
+    psc_report = 1;
+    far_copy_now = 1;
+    `WAIT_UNTIL(far_copies_sent != copies, 400, {label, ": the far end sent no copy"})
+    $display("%s: clock %0d, the far end sends a copy of its request for width %0d with tag %0d", label, now,
+             WIDTH_HALF, late_tag);
+  endtask
+
+  // The controller's state where the copy arrived. A state that passes no width message on
+  // shows in psc_state alone.
+  task automatic late_copy_state(input string label, input string expected);
+    string seen;
+    repeat (24) begin
+      late_watch(label);
+    end
+    psc_report = 0;
+    if (!psc_probed) begin
+      return;
+    end
+    if (psc_requests != late_requests && psc_request_tag == late_tag) begin
+      seen = psc_state_name(psc_request_state);
+      $display("%s: the copy reached the controller in %s at clock %0d (far_known %0d, far_tag %0d)", label, seen,
+               psc_request_edge, psc_request_far_known, psc_request_far_tag);
+    end
+    else begin
+      seen = psc_state_name(psc_state);
+      $display("%s: the copy arrived with the controller in %s, which took no width request", label, seen);
+    end
+    check(seen == expected, $sformatf("%s: the copy met the controller in %s, not %s", label, seen, expected));
+  endtask
+
+  // Waits for a quiet link and judges the widths there.
+  task automatic judge_late_copy(input string label, input int unsigned fails_before, input int unsigned fails_allowed);
+    int unsigned deadline;
+    deadline = now + 8000;
+    while (!(!coord_outstanding && !coord_grant_valid && far_wstate == 0 && !pm_busy
+             && now > mon_last_activity_edge + 64) && now < deadline) begin
+      late_watch(label);
+    end
+    check(now < deadline, $sformatf("%s: the link was not quiet 8000 clocks after the copy", label));
+    repeat (40) begin
+      late_watch(label);
+    end
+    check(far_tx_width == mon_width && pm_width == mon_width,
+          $sformatf("%s: quiet with the far end at width %0d and the DUT at %0d (pm_width %0d)", label, far_tx_width,
+                    mon_width, pm_width));
+    check(mon_width == late_expected,
+          $sformatf("%s: the DUT at width %0d, expected %0d", label, mon_width, late_expected));
+    check(ev_counts[9] - fails_before == fails_allowed,
+          $sformatf("%s: %0d give-ups, expected %0d", label, ev_counts[9] - fails_before, fails_allowed));
+    $display("%s: quiet at clock %0d, the far end at width %0d and the DUT at %0d, %0d give-ups", label, now,
+             far_tx_width, mon_width, ev_counts[9] - fails_before);
+  endtask
+
+  // The DUT's next flit is lost and the far end's NAKs with it, so that its drain lasts until
+  // the replay timeout.
+  task automatic hold_drain();
+    int unsigned sends;
+    stop_traffic();
+    wait_quiet(64, 4000);
+    sends = mon_first_sends;
+    hit(0, HIT_DATA, ACT_DROP);
+    present_flits(1, 3'b001);
+    `WAIT_UNTIL(mon_first_sends != sends, 400, "late copy: the DUT sent no flit")
+    chan_drop_nak_until[1] = now + cfg_replay_timeout;
+  endtask
+
+  // The DUT's receive buffer holds flits that its fabric does not take.
+  task automatic hold_received(input string label);
+    int unsigned accepts;
+    stop_traffic();
+    wait_quiet(64, 4000);
+    set_sinks(0, 100);
+    accepts = ref_accepts;
+    far_send(20, 3'b111);
+    `WAIT_UNTIL(ref_accepts >= accepts + 20 && far_unacked == 0, 4000, {label, ": flits not received by the DUT"})
+    step(50);
+  endtask
+
+  task automatic run_late_copy();
+    string       state;
+    string       role;
+    string       label;
+    int unsigned fails;
+    int unsigned received;
+    int unsigned resets;
+    watchdog_limit = 60000;
+    configure(600, 150, 1200, 160);
+    if (!$value$plusargs("state=%s", state)) begin
+      state = "RUN";
+    end
+    role = "leader";
+    if (!dut_leader) begin
+      role = "follower";
+    end
+    label = $sformatf("late copy in %s, %s", state, role);
+    $display("case: %s", label);
+    start_link();
+    set_traffic(100, 100, 3'b111, 3'b111);
+    step(500);
+    stop_traffic();
+    settle_full(label);
+    late_copy_setup(label);
+    fails = ev_counts[9];
+    case (state)
+      "RUN": begin
+        set_traffic(50, 50, 3'b111, 3'b111);
+        step(200);
+        send_late_copy(label, WIDTH_FULL);
+        late_copy_state(label, "RUN");
+        stop_traffic();
+        judge_late_copy(label, fails, 0);
+      end
+      "DRAIN": begin
+        hold_drain();
+        grant_any(WIDTH_QUARTER);
+        step(40);
+        send_late_copy(label, WIDTH_QUARTER);
+        late_copy_state(label, "DRAIN");
+        judge_late_copy(label, fails, 0);
+      end
+      "REQUEST": begin
+        far_resp_delay = 300;
+        received = far_requests_received;
+        grant_any(WIDTH_QUARTER);
+        `WAIT_UNTIL(far_requests_received != received, 1000, {label, ": the far end got no request"})
+        send_late_copy(label, WIDTH_QUARTER);
+        late_copy_state(label, "REQUEST");
+        far_resp_delay = 0;
+        judge_late_copy(label, fails, 0);
+      end
+      "RESPOND": begin
+        hold_drain();
+        received = ref_width_requests;
+        far_request(WIDTH_QUARTER);
+        `WAIT_UNTIL(ref_width_requests != received, 1000, {label, ": the DUT got no far-end request"})
+        step(10);
+        send_late_copy(label, WIDTH_QUARTER);
+        late_copy_state(label, "RESPOND");
+        judge_late_copy(label, fails, 0);
+      end
+      "INIT": begin
+        set_traffic(50, 50, 3'b111, 3'b111);
+        step(200);
+        stop_traffic();
+        reset_dut(4);
+        send_late_copy(label, WIDTH_FULL);
+        late_copy_state(label, "INIT");
+        `WAIT_UNTIL(ref_running && far_running, 4000, {label, ": no initialisation after the reset"})
+        judge_late_copy(label, fails, 0);
+      end
+      "FAR_RESET": begin
+        hold_received(label);
+        resets = ref_far_resets;
+        reset_far_keeping_received(4);
+        `WAIT_UNTIL(ref_far_resets != resets, 2000, {label, ": the DUT saw no far-end reset"})
+        step(10);
+        send_late_copy(label, WIDTH_FULL);
+        late_copy_state(label, "FAR_RESET");
+        set_sinks(100, 100);
+        `WAIT_UNTIL(ref_running && far_running, 4000, {label, ": no initialisation after the far-end reset"})
+        judge_late_copy(label, fails, 0);
+      end
+      "GIVE_UP": begin
+        hold_received(label);
+        sb_mark_direction_lossable(DIR_TO_FAR);
+        chan_cut[0] = 1;
+        step(20);
+        grant_any(WIDTH_HALF);
+        `WAIT_UNTIL(ev_counts[9] != fails, (cfg_width_retries + 2) * cfg_width_repeat + 400,
+                    {label, ": the DUT did not give up its unanswered request"})
+        width_fails_expected++;
+        step(20);
+        send_late_copy(label, WIDTH_FULL);
+        late_copy_state(label, "GIVE_UP");
+        chan_cut[0] = 0;
+        set_sinks(100, 100);
+        `WAIT_UNTIL(ref_running && far_running, 12 * cfg_width_repeat, {label, ": no initialisation after the give-up"})
+        judge_late_copy(label, fails, 1);
+      end
+      default: begin
+        fail($sformatf("unknown state %s", state));
+        $finish;
+      end
+    endcase
+    set_traffic(100, 100, 3'b111, 3'b111);
+    step(600);
+    finish_run(0);
+  endtask
+
+  // The DUT asks for standby, and the far end acknowledges and asks for full width at the
+  // first flit boundary in standby. Its request can then reach the DUT in the clocks between
+  // the acknowledge and the DUT's own switch, while the DUT still sends the last beats of a
+  // flit. The answer's delay moves the acknowledge over the DUT's repeat copies.
+  int unsigned respond_window_hits;
+  int unsigned respond_misses;
+  int unsigned respond_rounds;
+  bit          returns_held;
+  localparam logic [1:0] RESPOND_WIDTHS [3] = '{WIDTH_QUARTER, WIDTH_HALF, WIDTH_FULL};
+
+  task automatic respond_standby_round(input logic [1:0] from_width, input int unsigned delay);
+    string       label;
+    int unsigned requests;
+    int unsigned fails;
+    int unsigned take_edge;
+    int unsigned take_state;
+    logic [1:0]  take_target;
+    logic [1:0]  take_lanes;
+    int unsigned stuck_since;
+    int unsigned deadline;
+    bit          in_window;
+    bit          stuck;
+
+    label = $sformatf("respond in standby, from width %0d, answer delay %0d", from_width, delay);
+    respond_rounds++;
+
+    // flits both ways, then the starting width
+    set_traffic(100, 100, 3'b111, 3'b111);
+    step(150);
+    stop_traffic();
+    wait_done(4000);
+    wait_quiet(64, 4000);
+    if (mon_width != from_width || far_tx_width != from_width) begin
+      grant(from_width, from_width);
+      wait_done(4000);
+      wait_far_idle(4000);
+      expect_width(from_width, label);
+    end
+    if (returns_held) begin
+      hold_returns(label);
+    end
+
+    // standby granted, the far end's wake right behind its acknowledge
+    requests = psc_requests;
+    fails = ev_counts[9];
+    far_resp_delay = delay;
+    far_cmd_width = WIDTH_FULL;
+    far_cmd_on_standby = 1;
+    grant_any(WIDTH_STANDBY);
+    `WAIT_UNTIL(!far_cmd_on_standby && !far_cmd_valid, 4000, {label, ": the far end did not go to standby"})
+    far_resp_delay = 0;
+    if (returns_held) begin
+      set_sinks(100, 100);
+    end
+    `WAIT_UNTIL(psc_requests != requests, 400, {label, ": the controller took no far-end request"})
+    take_edge = psc_request_edge;
+    take_state = psc_request_state;
+    take_target = psc_request_target;
+    take_lanes = psc_request_tx_width;
+    in_window = take_target == WIDTH_STANDBY && take_lanes != WIDTH_STANDBY;
+    if (in_window) begin
+      respond_window_hits++;
+      $display("%s: clock %0d, request tag %0d taken in %s with target width %0d and lanes at %0d", label,
+               take_edge, psc_request_tag, psc_state_name(take_state), take_target, take_lanes);
+      step(12);
+      for (int unsigned edge_index = now - PSC_TRACE_DEPTH + 1; edge_index < now && psc_probed; edge_index++) begin
+        $display("  %s", psc_trace[edge_index % PSC_TRACE_DEPTH]);
+      end
+    end
+
+    // A width message held in standby can never be sent. The far end repeats its request,
+    // which the DUT takes for a repeat in standby.
+    stuck = 0;
+    stuck_since = 0;
+    deadline = now + 4 * cfg_width_repeat + 1000;
+    while (now < deadline) begin
+      step(1);
+      if (far_wstate == 0 && !far_cmd_valid && !coord_outstanding && !pm_busy) begin
+        break;
+      end
+      stuck_since = psc_standby_hold_edge;
+      if (stuck_since != 0 && now - stuck_since > 2 * cfg_width_repeat) begin
+        stuck = 1;
+        break;
+      end
+    end
+
+    if (stuck) begin
+      respond_misses++;
+      fail($sformatf("%s: request taken at clock %0d in %s (target %0d, lanes %0d), from clock %0d the DUT holds width message %0d value %0d tag %0d in standby (state %s, target %0d, switch pending %0d), far end state %0d",
+                     label, take_edge, psc_state_name(take_state), take_target, take_lanes, stuck_since, psc_out_message, psc_out_value, psc_out_tag,
+                     psc_state_name(psc_state), psc_target_width, psc_switch_pending, far_wstate));
+
+      // The far end resets as its give-up would, and the link must come back.
+      reset_far(4);
+      `WAIT_UNTIL(ref_running && far_running, 4000, {label, ": no initialisation after the far end's reset"})
+      wait_done(4000);
+      wait_far_idle(4000);
+      settle_full(label);
+      return;
+    end
+
+    check(far_wstate == 0 && !coord_outstanding && !pm_busy,
+          $sformatf("%s: not quiet at clock %0d (far end state %0d, DUT state %s, pm_busy %0d)", label, now,
+                    far_wstate, psc_state_name(psc_state), pm_busy));
+    expect_width(WIDTH_FULL, label);
+    check(ev_counts[9] == fails, $sformatf("%s: %0d give-ups", label, ev_counts[9] - fails));
+  endtask
+
+  // The DUT holds flits that its fabric takes only once the far end has answered, so that
+  // their returns are not reported when the far end's request arrives.
+
+  task automatic hold_returns(input string label);
+    int unsigned accepts;
+    set_sinks(0, 100);
+    accepts = ref_accepts;
+    far_send(6, 3'b111);
+    `WAIT_UNTIL(ref_accepts >= accepts + 6 && far_unacked == 0, 2000, {label, ": flits not received by the DUT"})
+    step(20);
+  endtask
+
+  task automatic run_respond_standby();
+    int unsigned drain;
+    string       returns;
+    watchdog_limit = 2000000;
+    configure(1024, 256, 2048, 128);
+    if ($value$plusargs("drain=%d", drain)) begin
+      cfg_drain_timeout = drain;
+    end
+    returns_held = $test$plusargs("returns_held");
+    returns = returns_held ? "held" : "reported";
+    $display("case: far-end wake in the DUT's switch to standby, drain timeout %0d, returns %s", cfg_drain_timeout,
+             returns);
+    respond_window_hits = 0;
+    respond_misses = 0;
+    respond_rounds = 0;
+    start_link();
+    set_traffic(100, 100, 3'b111, 3'b111);
+    step(500);
+    settle_full("respond in standby");
+    foreach (RESPOND_WIDTHS[i]) begin
+      for (int unsigned delay = 0; delay < cfg_width_repeat; delay++) begin
+        respond_standby_round(RESPOND_WIDTHS[i], delay);
+      end
+    end
+    $display("respond in standby: %0d rounds, %0d with the request taken before the switch, %0d held a message in standby",
+             respond_rounds, respond_window_hits, respond_misses);
+    $display("FIGURE respond_window_hits %0d", respond_window_hits);
+    $display("FIGURE respond_misses %0d", respond_misses);
+    set_traffic(100, 100, 3'b111, 3'b111);
+    step(600);
     finish_run(0);
   endtask
 

@@ -113,6 +113,8 @@ module rll_tb_channel #(
             HIT_LCF_CREDIT: hit = is_lcf(assembly) && lcf_init(assembly) == INIT_NONE
                                   && assembly[23:0] != last_counts;
             HIT_LCF_INIT_ANSWER: hit = is_lcf(assembly) && lcf_init(assembly) == INIT_ANSWER;
+            HIT_LCF_REQUEST: hit = is_lcf(assembly) && lcf_init(assembly) == INIT_NONE
+                                   && lcf_width_message(assembly) == WIDTH_REQUEST;
             default: hit = 0;
           endcase
           if (hit) begin

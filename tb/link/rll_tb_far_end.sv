@@ -125,6 +125,12 @@ module rll_tb_far_end (
 
   initial begin
     random_state = 32'h5EED0001;
+
+    // A kept copy stands for one still in the channel, so the far end's reset leaves it.
+    copy_saved = 0;
+    copy_pending = 0;
+    copy_value = 0;
+    copy_tag = 0;
     own_reset();
     tx_valid = 0;
     tx_data = '0;
@@ -169,12 +175,9 @@ module rll_tb_far_end (
 
   task automatic own_reset();
     clear_state();
-    copy_saved = 0;
-    copy_pending = 0;
-    copy_value = 0;
-    copy_tag = 0;
     own_tag = 0;
     request_tag = 0;
+    far_own_tag = 0;
     init_request_pending = 1;
     init_answer_pending = 0;
     init_timer = 0;
@@ -202,7 +205,7 @@ module rll_tb_far_end (
 
   function automatic bit lcf_needed();
     if (!rx_running) begin
-      return init_request_pending || init_answer_pending;
+      return init_request_pending || init_answer_pending || copy_pending;
     end
     if (reset_pending) begin
       return 0;
@@ -302,6 +305,14 @@ module rll_tb_far_end (
     end
   endtask
 
+  // As in the DUT, an end whose own request is answered forgets the far end's tag, so that
+  // the DUT's next request is new even when its tag wrapped onto the one answered last.
+  task automatic own_request_answered();
+    end_request();
+    drop_queued();
+    answered_known = 0;
+  endtask
+
   task automatic request_width(input logic [1:0] code);
     if (!rx_running || reset_pending) begin
       return;
@@ -373,6 +384,7 @@ module rll_tb_far_end (
           end
           own_tag = (own_tag + 2'd1) & far_tag_mask;
           request_tag = own_tag;
+          far_own_tag = own_tag;
           send_width(WIDTH_REQUEST, target, request_tag);
           wstate = W_REQUEST_WAIT;
           repeat_timer = 0;
@@ -489,16 +501,14 @@ module rll_tb_far_end (
             far_last_ack_width = lcf_width_value(flit);
             if (wstate == W_REQUEST_WAIT && lcf_width_tag(flit) == request_tag) begin
               begin_switch(lcf_width_value(flit));
-              end_request();
-              drop_queued();
+              own_request_answered();
             end
           end
           WIDTH_REFUSE: begin
             note($sformatf("far end receives refuse tag %0d in state %0d", lcf_width_tag(flit), wstate));
             far_refuses_received++;
             if (wstate == W_REQUEST_WAIT && lcf_width_tag(flit) == request_tag) begin
-              end_request();
-              drop_queued();
+              own_request_answered();
             end
           end
           default: ;
@@ -524,8 +534,7 @@ module rll_tb_far_end (
       if (wstate == W_REQUEST_WAIT && target == WIDTH_STANDBY && code == 0 && width != WIDTH_STANDBY) begin
         far_last_ack_width = 2'(code);
         begin_switch(2'(code));
-        end_request();
-        drop_queued();
+        own_request_answered();
       end
       last_rx_lane_en = rx_lane_en;
     end
@@ -663,6 +672,7 @@ module rll_tb_far_end (
                                 delivered_count[2], delivered_count[1], delivered_count[0]));
             copy_pending = 0;
             far_copy_before_answer = 0;
+            far_copies_sent++;
             unreported = 0;
             report_wait = 0;
             refresh_timer = 0;
@@ -797,6 +807,12 @@ module rll_tb_far_end (
       finish_reset();
       sink();
       transmit();
+
+      // the commanded request leaves at the first boundary in standby
+      if (far_cmd_on_standby && width == WIDTH_STANDBY && !switch_pending) begin
+        far_cmd_on_standby = 0;
+        far_cmd_valid = 1;
+      end
     end
 
     far_running = rx_running;

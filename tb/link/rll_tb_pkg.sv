@@ -89,6 +89,7 @@ package rll_tb_pkg;
   bit          far_cmd_valid;
   logic [1:0]  far_cmd_width;
   bit          far_cmd_on_dut_request;
+  bit          far_cmd_on_standby;
   bit          far_repeat_now;
   int          far_src_remaining;
   int unsigned far_reset_edge;
@@ -130,6 +131,8 @@ package rll_tb_pkg;
   logic [2:0]  far_inject_message;
   logic [1:0]  far_inject_value;
   logic [1:0]  far_inject_tag;
+  logic [1:0]  far_own_tag;
+  int unsigned far_copies_sent;
 
   // channel control, index 0 towards the far end and 1 towards the DUT
   localparam int HIT_NONE = 0;
@@ -139,6 +142,7 @@ package rll_tb_pkg;
   localparam int HIT_LCF_WIDTH = 4;
   localparam int HIT_LCF_CREDIT = 5;
   localparam int HIT_LCF_INIT_ANSWER = 6;
+  localparam int HIT_LCF_REQUEST = 7;
 
   localparam int ACT_CORRUPT = 0;
   localparam int ACT_DROP = 1;
@@ -199,6 +203,8 @@ package rll_tb_pkg;
   int unsigned ref_accepted_tail [3];
   int unsigned ref_width_answers;
   int unsigned ref_width_request_edge;
+  int unsigned ref_width_requests;
+  logic [1:0]  ref_width_request_tag;
   int unsigned ref_retire_edge;
   int unsigned ref_lane_changes;
 
@@ -261,6 +267,31 @@ package rll_tb_pkg;
   int unsigned stage_nak_flushes;
   int unsigned stage_standby_flushes;
 
+  // power-state controller, seen only where tb/link/rll_tb_psc_probe.sv is bound into it
+  bit          psc_probed;
+  bit          psc_report;
+  int unsigned psc_state;
+  bit          psc_far_known;
+  logic [1:0]  psc_far_tag;
+  int unsigned psc_requests;
+  int unsigned psc_request_edge;
+  logic [1:0]  psc_request_tag;
+  int unsigned psc_request_state;
+  bit          psc_request_far_known;
+  logic [1:0]  psc_request_far_tag;
+  logic [1:0]  psc_request_target;
+  logic [1:0]  psc_request_tx_width;
+  logic [1:0]  psc_target_width;
+  logic [1:0]  psc_tx_width;
+  bit          psc_switch_pending;
+  bit          psc_width_pending;
+  logic [2:0]  psc_out_message;
+  logic [1:0]  psc_out_value;
+  logic [1:0]  psc_out_tag;
+  int unsigned psc_standby_hold_edge;
+  localparam int PSC_TRACE_DEPTH = 32;
+  string       psc_trace [PSC_TRACE_DEPTH];
+
   // scoreboards, index DIR_TO_FAR or DIR_TO_DUT
   // Rings rather than arrays of queues, whose methods some simulators apply to a copy.
   localparam int SB_DEPTH = 1024;
@@ -288,6 +319,10 @@ package rll_tb_pkg;
     coord_grant_width = WIDTH_FULL;
     coord_min_width = WIDTH_STANDBY;
     far_tag_mask = 2'b11;
+    far_own_tag = 0;
+    ref_width_request_tag = 0;
+    psc_far_tag = 0;
+    psc_request_tag = 0;
     for (int i = 0; i < 256; i++) begin
       take_payload[i] = '0;
       old_take_payload[i] = '0;
@@ -476,6 +511,20 @@ package rll_tb_pkg;
 
   function automatic logic [1:0] wider(input logic [1:0] a, input logic [1:0] b);
     return a > b ? a : b;
+  endfunction
+
+  // states of rll_psc, in the order of its enumeration
+  function automatic string psc_state_name(input int unsigned state);
+    case (state)
+      0: return "INIT";
+      1: return "RUN";
+      2: return "DRAIN";
+      3: return "REQUEST";
+      4: return "RESPOND";
+      5: return "FAR_RESET";
+      6: return "GIVE_UP";
+      default: return "unknown";
+    endcase
   endfunction
 
   function automatic logic [255:0] beat_of(input logic [255:0] flit, input logic [1:0] code,

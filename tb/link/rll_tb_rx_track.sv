@@ -124,6 +124,8 @@ module rll_tb_rx_track (
           case (lcf_width_message(flit))
             WIDTH_REQUEST: begin
               ref_width_request_edge = capture;
+              ref_width_requests++;
+              ref_width_request_tag = lcf_width_tag(flit);
             end
             WIDTH_ACK, WIDTH_REFUSE: begin
               ref_width_answers++;

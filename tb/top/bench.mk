@@ -1,44 +1,81 @@
 # Top testbench in Verilator, outside sign-off. Included by the root Makefile.
+# It runs on release 1.2's RTL, the frozen RTL with the patch of eco/ (make eco-rtl).
 
 TOP_BENCH_DIR = build/tb_top/verilator
 TOP_BENCH_JOBS ?= 4
+TOP_BENCH_DESIGN = $(TOP_DESIGN_1_2)
 
 # The kit's clock gate and reset flop are modelled here, because sign-off brings its own.
 TOP_BENCH_CELLS = tb/top/rll_tb_icg_cell.sv tb/top/rll_tb_reset_flop_cell.sv
 
+# The probe counts the clocks in which both ends of a looped pair are in REQUEST. It is bound
+# into the design, which a sign-off bench may not reach, so only these builds have it.
+TOP_BENCH_PROBE = tb/top/rll_top_request_probe.sv
+
 top_bench_field = $(shell python3 -c 'import json, sys; \
-value = json.load(open("design.json")); \
-[value := value[key] for key in sys.argv[1:]]; \
-print(" ".join(value) if isinstance(value, list) else value)' $(1))
+value = json.load(open(sys.argv[1])); \
+[value := value[int(key) if isinstance(value, list) else key] for key in sys.argv[2:]]; \
+print(" ".join(value) if isinstance(value, list) else value)' $(TOP_BENCH_DESIGN) $(1))
 
 TOP_BENCH_RTL = $(call top_bench_field,files)
 TOP_BENCH_FILES = $(call top_bench_field,bench files)
-TOP_BENCH_PERIOD = $(shell python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
+TOP_BENCH_PERIOD = $(call top_bench_field,clocks 0 period_ns)
 
-# every run of design.json, or RUNS="+test=regs;+test=random +seed=3"
-TOP_BENCH_RUNS = $(shell python3 -c 'import json; print(";".join(json.load(open("design.json"))["bench"]["plusargs"]))')
+# every run of the design description, or RUNS="+test=regs;+test=random +seed=3"
+TOP_BENCH_RUNS = $(shell python3 -c 'import json, sys; print(";".join(json.load(open(sys.argv[1]))["bench"]["plusargs"]))' \
+    $(TOP_BENCH_DESIGN))
 RUNS ?= $(TOP_BENCH_RUNS)
 
-$(TOP_BENCH_DIR)/sim: design.json $(TOP_BENCH_CELLS) $(TOP_BENCH_RTL) $(TOP_BENCH_FILES)
-	@mkdir -p $(TOP_BENCH_DIR)
+# $(call top_bench_build,DIR,RTL FILES)
+define top_bench_build
+	@mkdir -p $(1)
 	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -j $(TOP_BENCH_JOBS) \
-	    --top-module $(call top_bench_field,bench top) -Mdir $(TOP_BENCH_DIR)/obj -o ../sim \
-	    $(TOP_BENCH_CELLS) $(TOP_BENCH_RTL) $(TOP_BENCH_FILES) > $(TOP_BENCH_DIR)/build.log 2>&1 \
-	    || { tail -30 $(TOP_BENCH_DIR)/build.log; exit 1; }
+	    --top-module $(call top_bench_field,bench top) -Mdir $(1)/obj -o ../sim \
+	    $(TOP_BENCH_CELLS) $(2) $(TOP_BENCH_FILES) $(TOP_BENCH_PROBE) > $(1)/build.log 2>&1 \
+	    || { tail -30 $(1)/build.log; exit 1; }
+endef
 
-# Runs go side by side. A run passes when its last line other than the simulator's own is BENCH PASS.
+# The patched copy is made again whenever rtl/ or the patch changes, so it stands for all of its files.
+$(TOP_BENCH_DIR)/sim: $(TOP_BENCH_DESIGN) $(ECO_RTL) $(TOP_BENCH_CELLS) $(TOP_BENCH_FILES) $(TOP_BENCH_PROBE)
+	$(call top_bench_build,$(TOP_BENCH_DIR),$(TOP_BENCH_RTL))
+
+# At most TOP_BENCH_JOBS runs go side by side, and the target fails if any run fails. A run
+# passes when its last line other than the simulator's own is BENCH PASS.
 bench-top: $(TOP_BENCH_DIR)/sim
-	@echo "$(RUNS)" | tr ';' '\n' | while read -r run; do \
-	    name=$$(echo "$$run" | tr -d '+' | tr ' ' ','); \
-	    ( start=$$(date +%s.%N); \
-	      $(TOP_BENCH_DIR)/sim $$run +period_ns=$(TOP_BENCH_PERIOD) > $(TOP_BENCH_DIR)/$$name.log 2>&1; \
-	      seconds=$$(echo "$$start $$(date +%s.%N)" | awk '{printf "%.1f", $$2 - $$1}'); \
-	      grep '^FIGURE' $(TOP_BENCH_DIR)/$$name.log | sed "s/^/$$name: /"; \
-	      if [ "$$(grep -v '^- ' $(TOP_BENCH_DIR)/$$name.log | tail -n 1)" = "BENCH PASS" ]; then \
-	          echo "$$name: BENCH PASS in $$seconds s"; \
-	      else \
-	          echo "$$name: failed in $$seconds s, see $(TOP_BENCH_DIR)/$$name.log"; \
-	      fi ) & \
-	done; wait
+	@echo "$(RUNS)" | tr ';' '\n' | xargs -P $(TOP_BENCH_JOBS) -I @ sh -c '\
+	    run="@"; name=$$(echo "$$run" | tr -d "+" | tr " " ","); log=$(TOP_BENCH_DIR)/$$name.log; \
+	    start=$$(date +%s%N); \
+	    $(TOP_BENCH_DIR)/sim $$run +period_ns=$(TOP_BENCH_PERIOD) > $$log 2>&1; \
+	    tenths=$$(( ($$(date +%s%N) - start) / 100000000 )); \
+	    grep "^FIGURE" $$log | sed "s/^/$$name: /"; \
+	    if [ "$$(grep -v "^- " $$log | tail -n 1)" = "BENCH PASS" ]; then \
+	        echo "$$name: BENCH PASS in $$((tenths / 10)).$$((tenths % 10)) s"; \
+	    else \
+	        echo "$$name: failed in $$((tenths / 10)).$$((tenths % 10)) s, see $$log"; exit 1; \
+	    fi'
 
-.PHONY: bench-top
+# The count must fail on a copy of the top that hands each even link's grants to its odd
+# partner as well, so that both ends of a pair ask at once and their requests cross.
+TOP_CROSSED_DIR = build/tb_top/crossed
+TOP_RTL_1_2 = $(ECO_RTL_DIR)/rtl/top/rll_top.sv
+
+bench-top-crossed: $(TOP_BENCH_DESIGN) $(ECO_RTL) $(TOP_BENCH_CELLS) $(TOP_BENCH_FILES) $(TOP_BENCH_PROBE)
+	rm -rf $(TOP_CROSSED_DIR) && mkdir -p $(TOP_CROSSED_DIR)
+	sed -e 's/^\(      \.top_grant_tgl *\)(grant_tgl\[k\]),/\1(grant_tgl[k \& ~1]),/' \
+	    -e 's/^\(      \.top_grant_width *\)(grant_width\[k\]),/\1(grant_width[k \& ~1]),/' \
+	    $(TOP_RTL_1_2) > $(TOP_CROSSED_DIR)/rll_top.sv
+	@test $$(diff $(TOP_RTL_1_2) $(TOP_CROSSED_DIR)/rll_top.sv | grep -c '^>') -eq 2 \
+	    || { echo "bench-top-crossed: the changed top was not made"; exit 1; }
+	$(call top_bench_build,$(TOP_CROSSED_DIR),$(patsubst $(TOP_RTL_1_2),$(TOP_CROSSED_DIR)/rll_top.sv,$(TOP_BENCH_RTL)))
+	@$(TOP_CROSSED_DIR)/sim +test=far_end +period_ns=$(TOP_BENCH_PERIOD) > $(TOP_CROSSED_DIR)/test=far_end.log 2>&1; \
+	grep -m 1 'both in REQUEST' $(TOP_CROSSED_DIR)/test=far_end.log; \
+	grep -m 1 '^FIGURE both_ends_request_cycles' $(TOP_CROSSED_DIR)/test=far_end.log; \
+	if [ "$$(grep -v '^- ' $(TOP_CROSSED_DIR)/test=far_end.log | tail -n 1)" = "BENCH PASS" ]; then \
+	    echo "bench-top-crossed: the run passed"; exit 1; \
+	elif grep -q '^FIGURE both_ends_request_cycles [1-9]' $(TOP_CROSSED_DIR)/test=far_end.log; then \
+	    echo "bench-top-crossed: the count of both ends in REQUEST failed the run, as it must"; \
+	else \
+	    echo "bench-top-crossed: the run failed, but not on the count"; exit 1; \
+	fi
+
+.PHONY: bench-top bench-top-crossed

@@ -313,6 +313,7 @@ module rll_top_tb;
   logic [1:0]   request_tag_sent [LINKS];
   logic [1:0]   request_code_sent [LINKS];
   logic         request_open    [LINKS];
+  logic [1:0]   own_tag_last    [LINKS];
   logic         answer_valid    [LINKS];
   logic [1:0]   answer_tag      [LINKS];
   logic [2:0]   answer_message  [LINKS];
@@ -322,6 +323,7 @@ module rll_top_tb;
   logic         repeat_written  [LINKS];
   int           plain_allowance [LINKS];
   int           bad_flit_cycle  [LINKS];
+  logic         nak_outstanding [LINKS];
   int           width_repeat;
 
   // credit and ack report timing
@@ -341,6 +343,13 @@ module rll_top_tb;
   int corrupt_answer_count  [LINKS];
   int corrupt_percent       [LINKS];
   int corrupted             [LINKS];
+
+  // width messages lost on their way, by the transmitting link: a corrupted copy arrives with a bad
+  // CRC, a dropped one not at all
+  int corrupt_request_count [LINKS];
+  int drop_request_count    [LINKS];
+  int drop_answer_count     [LINKS];
+  int dropped               [LINKS];
 
   // silent far end, indexed by the silent link for the channel and by its far end otherwise
   logic        channel_silent     [LINKS];
@@ -364,6 +373,16 @@ module rll_top_tb;
   int           forge_beat    [LINKS];
   int           forge_beats   [LINKS];
   int           forged        [LINKS];
+  logic         forge_report  [LINKS];
+  int           forge_gap     [LINKS];
+
+  // figures of the controller probe, where a build binds one (tb/top/rll_top_request_probe.sv)
+  bit           request_probe_bound;
+  bit           probe_armed        [LINKS];
+  int           both_request_cycles;
+  int           own_answers        [LINKS];
+  int           far_tags_forgotten [LINKS];
+  int           unsent_requests    [LINKS];
 
   // latency probes
   logic latency_probe;
@@ -599,6 +618,7 @@ module rll_top_tb;
     repeat_written[k] = 1'b0;
     plain_allowance[k] = 0;
     bad_flit_cycle[k] = -1000;
+    nak_outstanding[k] = 1'b0;
     nak_seen[k] = 1'b0;
     last_delivered_class[k] = -1;
     for (int c = 0; c < CLASSES; c++) begin
@@ -625,6 +645,7 @@ module rll_top_tb;
       for (int i = 0; i < counter_count; i++) begin
         tally[k][i] = 0;
       end
+      own_tag_last[k] = 2'd0;
       channel_silent[k] = 1'b0;
       silence_on_request[k] = 1'b0;
       mute_own_request[k] = 1'b0;
@@ -1001,7 +1022,7 @@ module rll_top_tb;
       plain_allowance[k]--;
     end
     // A NAK that a bad flit started ends if the next flit arrives in order, and its LCF then
-    // leaves without it.
+    // leaves without it. So does a repeat of a NAK that waits for a flit the far end never sent.
     else if (gap < width_repeat - 4 && !rx_init[k] && !repeat_written[k] && first - bad_flit_cycle[k] > 12) begin
       fail($sformatf("link %0d sent an LCF that reports nothing new %0d clocks after its last", k, gap));
     end
@@ -1009,6 +1030,7 @@ module rll_top_tb;
 
     // NAK
     if (flit[32]) begin
+      nak_outstanding[k] = 1'b1;
       tally[k][COUNT_NAK_SENT]++;
       lag = rx_expected[k] - flit[31:24];
       if (!rx_init[k] && lag > 8'(ACK_LAG)) begin
@@ -1042,6 +1064,13 @@ module rll_top_tb;
         if (request_open[k] && tag == request_tag_sent[k] && width_value != request_code_sent[k]) begin
           fail($sformatf("link %0d sent a copy of its width request for %0d with width %0d", k,
                          request_code_sent[k], width_value));
+        end
+        // A request that ended before its first copy gave its tag back, so a new one takes the next.
+        if (!(request_open[k] && tag == request_tag_sent[k])) begin
+          if (tag != own_tag_last[k] + 2'd1) begin
+            fail($sformatf("link %0d numbered a new width request %0d after %0d", k, tag, own_tag_last[k]));
+          end
+          own_tag_last[k] = tag;
         end
         requests_sent[k]++;
         request_tag_sent[k] = tag;
@@ -1251,6 +1280,10 @@ module rll_top_tb;
     logic is_new;
     is_lcf = (flit[223:222] == 2'd3);
     is_new = !is_lcf && flit[231:224] == tx_next_new[k];
+    if (is_lcf && flit[39:38] == 2'd0 && flit[35:33] == 3'd1 && corrupt_request_count[k] > 0) begin
+      corrupt_request_count[k]--;
+      return 1'b1;
+    end
     if (lanes_of(phy_tx_lane_en[k]) != lanes_of(phy_tx_lane_en[k ^ 1])) begin
       return 1'b0;
     end
@@ -1282,17 +1315,36 @@ module rll_top_tb;
     return 1'b0;
   endfunction
 
+  // Decides whether a width message that ends with this beat is dropped in the channel
+  function automatic logic drop_choice(input int k, input logic [255:0] flit);
+    if (flit[223:222] != 2'd3 || flit[39:38] != 2'd0) begin
+      return 1'b0;
+    end
+    if (flit[35:33] == 3'd1 && drop_request_count[k] > 0) begin
+      drop_request_count[k]--;
+      return 1'b1;
+    end
+    if ((flit[35:33] == 3'd2 || flit[35:33] == 3'd3) && drop_answer_count[k] > 0) begin
+      drop_answer_count[k]--;
+      return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
   // A width request from link k as its idle transmitter would send it, with its send pointer,
-  // ack and credit counts
-  function automatic logic [255:0] made_up_request(input int k, input logic [1:0] tag, input logic [1:0] code);
+  // ack and credit counts, or with report set the plain LCF that reports them alone
+  function automatic logic [255:0] made_up_request(input int k, input logic [1:0] tag, input logic [1:0] code,
+                                                   input logic report);
     logic [255:0] flit;
     flit = '0;
     flit[239:232] = tx_last_ack[k];
     flit[231:224] = tx_next_new[k];
     flit[223:222] = 2'd3;
-    flit[41:40] = tag;
-    flit[37:36] = code;
-    flit[35:33] = 3'd1;
+    if (!report) begin
+      flit[41:40] = tag;
+      flit[37:36] = code;
+      flit[35:33] = 3'd1;
+    end
     for (int c = 0; c < CLASSES; c++) begin
       flit[8 * c +: 8] = credit_reported[k][c];
     end
@@ -1319,6 +1371,10 @@ module rll_top_tb;
     logic [15:0] lane_enable;
     logic [255:0] beat;
     int lanes;
+    logic drop_now;
+    logic forge_now;
+    drop_now = 1'b0;
+    forge_now = 1'b0;
     valid = phy_tx_valid[k];
     data = phy_tx_data[k];
     lane_enable = phy_tx_lane_en[k];
@@ -1398,6 +1454,11 @@ module rll_top_tb;
               corrupted[k]++;
               note($sformatf("link %0d flit corrupted in the channel", k));
             end
+            else if (drop_choice(k, tx_flit[k])) begin
+              drop_now = 1'b1;
+              dropped[k]++;
+              note($sformatf("link %0d flit dropped in the channel", k));
+            end
             process_sent_flit(k, tx_flit[k], tx_flit_first[k]);
           end
         end
@@ -1411,13 +1472,35 @@ module rll_top_tb;
     end
 
     // channel, in which a silent end sends nothing and keeps its last lane enables
-    if (forge_pending[k] && forge_beats[k] == 0 && valid !== 1'b1 && tx_beats[k] == 0 && lanes > 0) begin
-      forge_pending[k] = 1'b0;
-      forge_flit[k] = made_up_request(k, forge_tag[k], forge_code[k]);
-      forge_lanes[k] = lanes;
-      forge_beats[k] = 16 / lanes;
-      forge_beat[k] = 0;
-      forged[k]++;
+    // A request that follows a made-up report goes out a set number of clocks after it, whatever
+    // the end sends then, so its timing is exact at full width.
+    if (forge_pending[k] && forge_beats[k] == 0 && lanes > 0) begin
+      if (forge_report[k]) begin
+        if (valid !== 1'b1 && tx_beats[k] == 0) begin
+          forge_report[k] = 1'b0;
+          forge_flit[k] = made_up_request(k, 2'd0, 2'd0, 1'b1);
+          forge_now = 1'b1;
+        end
+      end
+      else begin
+        if (forge_gap[k] > 0) begin
+          forge_gap[k]--;
+          forge_now = forge_gap[k] == 0;
+        end
+        else begin
+          forge_now = valid !== 1'b1 && tx_beats[k] == 0;
+        end
+        if (forge_now) begin
+          forge_pending[k] = 1'b0;
+          forge_flit[k] = made_up_request(k, forge_tag[k], forge_code[k], 1'b0);
+        end
+      end
+      if (forge_now) begin
+        forge_lanes[k] = lanes;
+        forge_beats[k] = 16 / lanes;
+        forge_beat[k] = 0;
+        forged[k]++;
+      end
     end
     if (channel_silent[k]) begin
       channel_valid[k][0] <= 1'b0;
@@ -1436,7 +1519,7 @@ module rll_top_tb;
       end
     end
     else begin
-      channel_valid[k][0] <= valid;
+      channel_valid[k][0] <= valid && !drop_now;
       channel_data[k][0] <= beat;
       channel_lane_en[k][0] <= lane_enable;
     end
@@ -1444,6 +1527,13 @@ module rll_top_tb;
       channel_valid[k][i] <= channel_valid[k][i - 1];
       channel_data[k][i] <= channel_data[k][i - 1];
       channel_lane_en[k][i] <= channel_lane_en[k][i - 1];
+    end
+
+    // a dropped flit takes its earlier beats, now one stage on, with it
+    if (drop_now) begin
+      for (int i = 1; i < tx_beats_needed[k]; i++) begin
+        channel_valid[k][i] <= 1'b0;
+      end
     end
   endtask
 
@@ -1552,6 +1642,10 @@ module rll_top_tb;
       end
       bad_flit_cycle[k] = capture;
       return;
+    end
+    if (nak_outstanding[k] && !reset_window) begin
+      nak_outstanding[k] = 1'b0;
+      bad_flit_cycle[k] = capture;
     end
     class_number = int'(flit[223:222]);
     if (class_number == 3 && flit[39:38] != 2'd0) begin
@@ -2431,10 +2525,25 @@ module rll_top_tb;
                respond_wait_most);
     end
     for (int k = 0; k < link_count; k++) begin
-      $display("link %0d: taken %0d, sent %0d new and %0d again, %0d LCFs, %0d NAKs, %0d corrupted, %0d requests, %0d acknowledges, %0d refusals, %0d last-credit offers",
+      $display("link %0d: taken %0d, sent %0d new and %0d again, %0d LCFs, %0d NAKs, %0d corrupted, %0d dropped, %0d requests, %0d acknowledges, %0d refusals, %0d last-credit offers",
                k, takes[k], tally[k][COUNT_TX_DATA], tally[k][COUNT_TX_REPLAY], tally[k][COUNT_TX_LCF],
-               tally[k][COUNT_NAK_SENT], corrupted[k], requests_sent[k], acknowledges_sent[k], refusals_sent[k],
-               last_credit_offers[k]);
+               tally[k][COUNT_NAK_SENT], corrupted[k], dropped[k], requests_sent[k], acknowledges_sent[k],
+               refusals_sent[k], last_credit_offers[k]);
+    end
+
+    // Requests never cross at the top, because the coordinator grants one change at a time.
+    if (request_probe_bound) begin
+      for (int k = 0; k < link_count; k++) begin
+        $display("link %0d: %0d own width requests answered, the far end's tag forgotten at %0d, %0d requests ended unsent",
+                 k, own_answers[k], far_tags_forgotten[k], unsent_requests[k]);
+      end
+      $display("FIGURE both_ends_request_cycles %0d", both_request_cycles);
+      if (both_request_cycles != 0) begin
+        fail($sformatf("both ends of a looped pair were in REQUEST for %0d clocks", both_request_cycles));
+      end
+    end
+    else begin
+      $display("both ends in REQUEST: not counted, since no probe is bound in this build");
     end
     if (error_count == 0) begin
       $display("BENCH PASS");
@@ -4077,6 +4186,253 @@ module rll_top_tb;
     finish_traffic("silent far end");
   endtask
 
+  // Link k asks its far end for a width. The channel loses the first copies of the request and the
+  // first answers to it, losses giving the corrupted copies, dropped copies, corrupted answers and
+  // dropped answers, so that the request is repeated and the far end answers the repeats. Both ends
+  // must then run code_after, with exactly copies copies of the request and answers answers sent.
+  // Where the probe is bound, the request must be answered once, and the far end's tag forgotten
+  // once where far_known is 1 (-1 leaves that unchecked).
+  task automatic lossy_request(input int k, input int code, input int losses [4], input int code_after,
+                               input int copies, input int answers, input int far_known);
+    int responder;
+    int requests_before;
+    int answers_before;
+    int answered_before;
+    int forgotten_before;
+    int waited;
+    responder = k ^ 1;
+    requests_before = requests_sent[k];
+    answers_before = acknowledges_sent[responder] + refusals_sent[responder];
+    answered_before = own_answers[k];
+    forgotten_before = far_tags_forgotten[k];
+    corrupt_request_count[k] = losses[0];
+    drop_request_count[k] = losses[1];
+    corrupt_answer_count[responder] = losses[2];
+    drop_answer_count[responder] = losses[3];
+    request_width(k, code);
+
+    waited = 0;
+    while (requests_sent[k] - requests_before < copies && waited < (copies + 2) * width_repeat + 2000) begin
+      @(posedge link_clk);
+      waited++;
+    end
+    wait_lanes(k, lanes_of_code(code_after), 2000);
+    wait_lanes(responder, lanes_of_code(code_after), 2000);
+    wait_settled(200, 4000);
+    link_cycles(2 * width_repeat);
+
+    if (requests_sent[k] - requests_before != copies
+        || acknowledges_sent[responder] + refusals_sent[responder] - answers_before != answers) begin
+      fail($sformatf("link %0d sent %0d copies of its request for width %0d and link %0d %0d answers, expected %0d and %0d",
+                     k, requests_sent[k] - requests_before, code, responder,
+                     acknowledges_sent[responder] + refusals_sent[responder] - answers_before, copies, answers));
+    end
+    if (corrupt_request_count[k] != 0 || drop_request_count[k] != 0 || corrupt_answer_count[responder] != 0
+        || drop_answer_count[responder] != 0) begin
+      fail($sformatf("link %0d's request for width %0d left losses unused", k, code));
+      corrupt_request_count[k] = 0;
+      drop_request_count[k] = 0;
+      corrupt_answer_count[responder] = 0;
+      drop_answer_count[responder] = 0;
+    end
+    if (request_probe_bound && (own_answers[k] - answered_before != 1
+                                || (far_known >= 0 && far_tags_forgotten[k] - forgotten_before != far_known))) begin
+      fail($sformatf("link %0d's request for width %0d was answered %0d times, forgetting the far end's tag %0d times",
+                     k, code, own_answers[k] - answered_before, far_tags_forgotten[k] - forgotten_before));
+    end
+  endtask
+
+  // The two ends of pair p ask in turn, so that each requester has answered the other's last
+  // request, and each tag wraps once. The answers are acknowledges, a refusal of standby while
+  // the responder's receive buffer holds flits, and, once, the responder's lane enables of 0 where
+  // its acknowledge of standby is lost. Under traffic the answers are dropped, not corrupted: a
+  // corrupted answer draws a NAK while the responder's port takes flits, and the bench's replay
+  // model then holds the port longer than the link does.
+  task automatic far_end_requests(input int p);
+    int a;
+    int b;
+    a = 2 * p;
+    b = 2 * p + 1;
+
+    // under light traffic in both directions
+    for (int k = a; k <= b; k++) begin
+      tx_class_mask[k] = 3'b111;
+      tx_probability[k] = 15;
+      tx_mode[k] = TX_RANDOM;
+    end
+    lossy_request(a, 2, '{1, 0, 0, 0}, 2, 2, 1, 0);
+    lossy_request(b, 1, '{0, 1, 0, 1}, 1, 3, 2, 1);
+    lossy_request(a, 3, '{1, 1, 0, 1}, 3, 4, 2, 1);
+
+    // idle, since a flit at the fabric port would wake a link in standby
+    quiesce(6000);
+    lossy_request(b, 0, '{0, 0, 0, 1}, 0, 1, 1, 1);
+    lossy_request(a, 3, '{1, 0, 1, 0}, 3, 3, 2, 1);
+
+    rx_mode[a] = RX_MASK;
+    rx_mask[a] = 3'b000;
+    send_burst(b, 6);
+    while (tx_burst_left[b] > 0) begin
+      @(posedge link_clk);
+    end
+    link_cycles(100);
+    lossy_request(b, 0, '{1, 0, 0, 0}, 3, 2, 1, 1);
+    rx_mode[a] = RX_READY;
+    wait_delivered(a, 1000);
+
+    lossy_request(a, 1, '{0, 0, 1, 0}, 1, 2, 2, 1);
+    lossy_request(b, 3, '{0, 0, 0, 0}, 3, 1, 1, 1);
+  endtask
+
+  // Link k, a follower at full width, is granted quarter width while its last flits wait for their
+  // ack, since the far end's channel is silent. The bench then lets through a report of the far end
+  // with the ack and, gap clocks later, a made-up far-end request for full width. At some gaps the
+  // request reaches the controller after the drain and before the first copy of its own request is
+  // sent, so that request ends unsent and gives its tag back. Earlier, it meets the drain and is
+  // answered in place of the grant; later, the far end takes the first copy and switches, and is
+  // granted full width again.
+  task automatic request_ended_unsent(input int k, input int gap);
+    int far;
+    int requests_before;
+    int acknowledged;
+    far = k ^ 1;
+    requests_before = requests_sent[k];
+    acknowledged = acknowledges_sent[k];
+    pair_exempt[k / 2] = 1'b1;
+    silent_lane_en[far] = channel_lane_en[far][0];
+    channel_silent[far] = 1'b1;
+    send_burst(k, 2);
+    while (tx_burst_left[k] > 0) begin
+      @(posedge link_clk);
+    end
+    link_cycles(20);
+    request_width(k, 1);
+    link_cycles(150);
+
+    channel_silent[far] = 1'b0;
+    forge_request(k, 2'd3);
+    forge_report[far] = 1'b1;
+    forge_gap[far] = gap;
+    link_cycles(300);
+    if (acknowledges_sent[k] - acknowledged != 1) begin
+      fail($sformatf("link %0d, a follower, answered a far-end request %0d clocks after the far end's report %0d times",
+                     k, gap, acknowledges_sent[k] - acknowledged));
+    end
+    if (requests_sent[k] != requests_before) begin
+      request_width(far, 3);
+    end
+    wait_settled(200, 4000);
+    pair_exempt[k / 2] = 1'b0;
+    expect_widths(3, 3, 3, $sformatf("request of link %0d met %0d clocks after the report", k, gap));
+    note($sformatf("link %0d, gap %0d: %0d copies", k, gap, requests_sent[k] - requests_before));
+  endtask
+
+  // Every follower's requests meet made-up far-end requests at gaps of 1 to 4 clocks, and each then
+  // asks for half width and full again, which must take the next tags.
+  task automatic unsent_requests_case();
+    int unsent_before;
+    reg_write(ADDR_WIDTH_RETRIES, 32'd8);
+    for (int k = 0; k < link_count; k++) begin
+      if (link_leader[k]) begin
+        continue;
+      end
+      unsent_before = unsent_requests[k];
+      for (int gap = 1; gap <= 4; gap++) begin
+        request_ended_unsent(k, gap);
+      end
+      if (request_probe_bound && unsent_requests[k] == unsent_before) begin
+        fail($sformatf("no request of link %0d ended before its first copy", k));
+      end
+      lossy_request(k, 2, '{0, 0, 0, 0}, 2, 1, 1, -1);
+      lossy_request(k, 3, '{0, 0, 0, 0}, 3, 1, 1, -1);
+    end
+  endtask
+
+  // Pair k / 2 is in standby, pair 0 runs at half width if it lies below, and every other pair is
+  // in standby, under a floor 8 lanes above the lanes below the pair. The link waker wakes the pair
+  // to full width, which raises the minimum of its even link from standby to full, and the odd
+  // link k asks for standby while that grant is outstanding. Link k's own minimum allows it, and
+  // the floor holds while the even link keeps full width, so the narrowing must wait until that
+  // link's controller has the raised minimum, and is then answered with full width. Granted any
+  // earlier, it takes the pair back to standby and the socket under the floor.
+  task automatic narrowing_after_raise(input int k, input int waker);
+    int below;
+    int codes [3];
+    set_floor(0);
+    for (int p = 0; p < LINKS / 2; p++) begin
+      codes[p] = (p == 0 && k > 1) ? 2 : 0;
+      request_width(2 * p, codes[p]);
+    end
+    wait_settled(300, 8000);
+    expect_widths(codes[0], codes[1], codes[2], $sformatf("before the raise at link %0d", k ^ 1));
+    below = (k > 1) ? 16 : 0;
+    set_floor(below + 8);
+    request_width(waker, 3);
+    wait_lanes(waker, 16, 4000);
+    request_width(k, 0);
+    least_lanes = 96;
+    wait_lanes(waker ^ 1, 16, 4000);
+    link_cycles(200);
+    wait_settled(300, 8000);
+    expect_pending(k, 1'b0);
+    codes[k / 2] = 3;
+    expect_widths(codes[0], codes[1], codes[2], $sformatf("narrowing of link %0d after a raise", k));
+    $display("link %0d asked for standby while link %0d woke its pair: at least %0d lanes under a floor of %0d",
+             k, waker, least_lanes, below + 8);
+    set_floor(0);
+  endtask
+
+  task automatic test_far_end();
+    start_up();
+    set_floor(0);
+
+    // requests of both ends of every pair in turn, with losses
+    for (int p = 0; p < LINKS / 2; p++) begin
+      far_end_requests(p);
+    end
+    check_status("after the far-end requests");
+
+    // both ends of every pair ask at once, and the coordinator grants one after the other
+    quiesce(4000);
+    for (int k = 0; k < link_count; k++) begin
+      request_width(k, (k % 2 == 0) ? 2 : 1);
+    end
+    wait_settled(300, 12000);
+    for (int k = 0; k < link_count; k++) begin
+      expect_pending(k, 1'b0);
+    end
+    set_all_widths(3, "after the requests of both ends");
+
+    // the coordinator's hold on narrowings, with each end of every pair waking it
+    min_check = 1'b1;
+    for (int k = 1; k < link_count; k += 2) begin
+      narrowing_after_raise(k, k ^ 1);
+      narrowing_after_raise(k, k);
+    end
+    min_check = 1'b0;
+    set_all_widths(3, "after the narrowing");
+
+    // requests that end before their first copy, at the followers and then, after a link reset
+    // with the straps turned round, at the other end of every pair
+    unsent_requests_case();
+    finish_traffic("before the straps turn");
+    @(negedge link_clk);
+    link_rst_n = 1'b0;
+    link_leader = ~link_leader;
+    repeat (20) @(negedge link_clk);
+    link_rst_n = 1'b1;
+    for (int k = 0; k < link_count; k++) begin
+      corrupted[k] = 0;
+    end
+    wait_running(3000);
+    set_floor(0);
+    unsent_requests_case();
+
+    set_all_transmit(TX_RANDOM);
+    link_cycles(600);
+    finish_traffic("far end");
+  endtask
+
   // ---------------------------------------------------------------------------
   // run
 
@@ -4170,6 +4526,10 @@ module rll_top_tb;
       corrupt_answer_count[k] = 0;
       corrupt_percent[k] = 0;
       corrupted[k] = 0;
+      corrupt_request_count[k] = 0;
+      drop_request_count[k] = 0;
+      drop_answer_count[k] = 0;
+      dropped[k] = 0;
       nak_probe[k] = 1'b0;
       nak_cycle[k] = 0;
       timeout_probe[k] = 1'b0;
@@ -4193,6 +4553,8 @@ module rll_top_tb;
       forge_beat[k] = 0;
       forge_beats[k] = 0;
       forged[k] = 0;
+      forge_report[k] = 1'b0;
+      forge_gap[k] = 0;
       silent_lane_en[k] = 16'hFFFF;
       for (int i = 0; i < 8; i++) begin
         ready_history[k][i] = 3'b000;
@@ -4224,6 +4586,7 @@ module rll_top_tb;
       "widths":     return 8;
       "credits":    return 9;
       "review":     return 10;
+      "far_end":    return 11;
       default:      return -1;
     endcase
   endfunction
@@ -4281,6 +4644,7 @@ module rll_top_tb;
       "widths":     test_widths();
       "credits":    test_credits();
       "review":     test_review();
+      "far_end":    test_far_end();
       default:      fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();

@@ -22,6 +22,15 @@ module rll_link_pair_tb;
   localparam int ROUND_CLOCK_LIMIT = 40000;
   localparam int REPORT_LIMIT = 20;
 
+  // A lost request loses its first four copies, fewer than the random phase's retries, so
+  // that only a crossing request ends it unanswered. In the random phase every third round,
+  // the second included, loses half of the requests of each end.
+  localparam int LOST_COPIES = 4;
+  localparam int REQUEST_LOSS_PERCENT = 50;
+
+  // the follower's wake after lost requests: its first copy and one repeat
+  localparam int WAKE_LIMIT = 2 * 128;
+
   // The follower's grant follows the leader's by this many clocks, so that the
   // leader's request arrives after the follower's drain and before the
   // follower's first copy is taken (16 and 17 do so, from half and full width).
@@ -59,6 +68,19 @@ module rll_link_pair_tb;
   logic [CHANNEL_CLOCKS-1:0][ENDS-1:0][LANES-1:0]     channel_lane_en;
   logic channel_cut;
   int   loss_percent;
+
+  // width requests entering the channel, each end's own
+  int   request_loss_percent;
+  logic [ENDS-1:0] lose_requests;
+  logic [ENDS-1:0] request_seen;
+  logic [ENDS-1:0][1:0] request_tag;
+  int   copies_to_lose [ENDS];
+  int   copies_lost [ENDS];
+  int   requests_lost [ENDS];
+  int   beats_held [ENDS];
+  logic [ENDS-1:0][LANES-1:0] first_lane_en;
+  logic [ENDS-1:0][FLIT_BITS-1:0] assembly;
+  logic report_leader;
 
   int unsigned seed;
   int rounds;
@@ -132,16 +154,90 @@ module rll_link_pair_tb;
     );
   end
 
+  function automatic int beats_of(logic [LANES-1:0] lane_en);
+    case (lane_en)
+      16'hFFFF: return 1;
+      16'h00FF: return 2;
+      16'h000F: return 4;
+      default: return 0;
+    endcase
+  endfunction
+
+  // Follows the flits of one end into the channel. At the last beat of a width request that
+  // is to be lost it gives the beat's top bit, the CRC's highest, to be flipped, so that the
+  // far end drops the flit for its CRC. A new tag marks a new request.
+  function automatic int lost_bit(int side);
+    int beats;
+    if (beats_held[side] > 0 && (!phy_tx_valid[side] || phy_tx_lane_en[side] != first_lane_en[side])) begin
+      beats_held[side] = 0;
+    end
+    beats = beats_of(phy_tx_lane_en[side]);
+    if (!phy_tx_valid[side] || beats == 0) begin
+      return -1;
+    end
+    if (beats_held[side] == 0) begin
+      first_lane_en[side] = phy_tx_lane_en[side];
+    end
+    assembly[side][FLIT_BITS / beats * beats_held[side] +: 64] = phy_tx_data[side][63:0];
+    if (beats < 4) begin
+      assembly[side][FLIT_BITS / beats * beats_held[side] + 64 +: 64] = phy_tx_data[side][127:64];
+    end
+    if (beats == 1) begin
+      assembly[side][255:128] = phy_tx_data[side][255:128];
+    end
+    beats_held[side]++;
+    if (beats_held[side] < beats) begin
+      return -1;
+    end
+    beats_held[side] = 0;
+    if (assembly[side][CLASS_LSB +: 2] != CLASS_LCF || assembly[side][LCF_INIT_LSB +: 2] != INIT_NONE
+        || assembly[side][LCF_WIDTH_MSG_LSB +: 3] != WIDTH_MSG_REQUEST) begin
+      return -1;
+    end
+    if (!request_seen[side] || assembly[side][LCF_WIDTH_TAG_LSB +: 2] != request_tag[side]) begin
+      request_seen[side] = 1'b1;
+      request_tag[side] = assembly[side][LCF_WIDTH_TAG_LSB +: 2];
+      copies_to_lose[side] = 0;
+      if (lose_requests[side] || (request_loss_percent > 0 && $urandom_range(99) < request_loss_percent)) begin
+        copies_to_lose[side] = LOST_COPIES;
+        requests_lost[side]++;
+      end
+    end
+    if (copies_to_lose[side] == 0) begin
+      return -1;
+    end
+    copies_to_lose[side]--;
+    copies_lost[side]++;
+    return FLIT_BITS / beats - 1;
+  endfunction
+
   // A cut or a lost beat clears the valid bit at the channel's input. The lane
   // enables always pass, so that a cut end still sees the far end's width.
   always @(posedge link_clk) begin
     logic [ENDS-1:0] passed;
+    logic [ENDS-1:0][FLIT_BITS-1:0] entering;
+    int flipped;
+    entering = phy_tx_data;
     for (int side = 0; side < ENDS; side++) begin
       passed[side] = phy_tx_valid[side] && !channel_cut && ($urandom_range(99) >= loss_percent);
+      flipped = lost_bit(side);
+      if (flipped >= 0) begin
+        entering[side][flipped] = !entering[side][flipped];
+      end
     end
     channel_valid <= {channel_valid[CHANNEL_CLOCKS-2:0], passed};
-    channel_data <= {channel_data[CHANNEL_CLOCKS-2:0], phy_tx_data};
+    channel_data <= {channel_data[CHANNEL_CLOCKS-2:0], entering};
     channel_lane_en <= {channel_lane_en[CHANNEL_CLOCKS-2:0], phy_tx_lane_en};
+  end
+
+  // the tag that the leader held as each follower request came in
+  always @(posedge link_clk) begin
+    if (report_leader && g_end[LEADER].dut.u_psc.width_valid
+        && g_end[LEADER].dut.u_psc.width_message == WIDTH_MSG_REQUEST) begin
+      $display("clock %0d: the leader takes a width request with tag %0d in state %0s, far_known %0d, far_tag %0d",
+               clock_count, g_end[LEADER].dut.u_psc.width_tag, g_end[LEADER].dut.u_psc.state.name(),
+               g_end[LEADER].dut.u_psc.far_known, g_end[LEADER].dut.u_psc.far_tag);
+    end
   end
 
   for (genvar side = 0; side < ENDS; side++) begin : g_rx
@@ -277,6 +373,35 @@ module rll_link_pair_tb;
     end
   endtask
 
+  // The follower's request loses every copy, and the leader's request, granted once the
+  // first copy is out, ends it. The follower's tag moves on unseen by the leader.
+  task automatic lost_request(string step, logic [1:0] follower_width, logic [1:0] leader_width);
+    int sent_before;
+    int lost_before;
+    sent_before = follower_requests_sent;
+    lost_before = copies_lost[FOLLOWER];
+    lose_requests[FOLLOWER] = 1'b1;
+    fork
+      grant(FOLLOWER, follower_width);
+      begin
+        int waited;
+        waited = 0;
+        while (follower_requests_sent == sent_before && waited < QUIET_LIMIT) begin
+          @(negedge link_clk);
+          waited++;
+        end
+        grant(LEADER, leader_width);
+      end
+    join
+    lose_requests[FOLLOWER] = 1'b0;
+    wait_quiet(step);
+    expect_width(step, leader_width);
+    if (follower_requests_sent == sent_before || copies_lost[FOLLOWER] - lost_before != follower_requests_sent - sent_before) begin
+      report_error($sformatf("%0s: %0d of the follower's %0d copies lost", step, copies_lost[FOLLOWER] - lost_before,
+                             follower_requests_sent - sent_before));
+    end
+  endtask
+
   task automatic random_grants(int side);
     for (int grant_number = 0; grant_number < GRANTS_PER_ROUND; grant_number++) begin
       repeat ($urandom_range(GRANT_GAP_LIMIT)) @(negedge link_clk);
@@ -292,6 +417,13 @@ module rll_link_pair_tb;
     channel_lane_en = '1;
     channel_cut = 1'b0;
     loss_percent = 0;
+    request_loss_percent = 0;
+    lose_requests = '0;
+    request_seen = '0;
+    request_tag = '0;
+    first_lane_en = '0;
+    assembly = '0;
+    report_leader = 1'b0;
     random_phase = 1'b0;
     error_count = 0;
     failed_rounds = 0;
@@ -306,6 +438,10 @@ module rll_link_pair_tb;
       give_ups[side] = 0;
       link_inits[side] = 0;
       random_give_ups[side] = 0;
+      copies_to_lose[side] = 0;
+      copies_lost[side] = 0;
+      requests_lost[side] = 0;
+      beats_held[side] = 0;
     end
     foreach (round_widths[width]) begin
       round_widths[width] = 0;
@@ -432,6 +568,46 @@ module rll_link_pair_tb;
     grant(FOLLOWER, WIDTH_FULL);
     wait_quiet("follower's wake after dropped requests");
     expect_width("follower's wake after dropped requests", WIDTH_FULL);
+
+    // The leader answers the follower's request and keeps its tag. The follower's next
+    // three requests lose every copy to the channel and are ended by the leader's, the
+    // last taking the link to standby, so the follower's wake carries the kept tag.
+    begin
+      logic [1:0] kept_tag;
+      int wake_start;
+      int sent_before;
+      grant(FOLLOWER, WIDTH_HALF);
+      wait_quiet("follower's request before the lost ones");
+      expect_width("follower's request before the lost ones", WIDTH_HALF);
+      kept_tag = g_end[LEADER].dut.u_psc.far_tag;
+      lost_request("first lost request", WIDTH_FULL, WIDTH_QUARTER);
+      lost_request("second lost request", WIDTH_HALF, WIDTH_FULL);
+      lost_request("third lost request", WIDTH_QUARTER, WIDTH_STANDBY);
+      report_leader = 1'b1;
+      wake_start = clock_count;
+      sent_before = follower_requests_sent;
+      fork
+        grant(FOLLOWER, WIDTH_FULL);
+        begin
+          while (follower_requests_sent == sent_before && clock_count < wake_start + QUIET_LIMIT) begin
+            @(negedge link_clk);
+          end
+          if (g_end[FOLLOWER].dut.u_psc.request_tag != kept_tag) begin
+            report_error($sformatf("wake after lost requests: the follower wakes with tag %0d, the leader kept %0d",
+                                   g_end[FOLLOWER].dut.u_psc.request_tag, kept_tag));
+          end
+        end
+      join
+      report_leader = 1'b0;
+      $display("clock %0d: wake after lost requests done %0d clocks after the grant", clock_count,
+               clock_count - wake_start);
+      if (clock_count - wake_start > WAKE_LIMIT) begin
+        report_error($sformatf("wake after lost requests: done %0d clocks after the grant, more than %0d",
+                               clock_count - wake_start, WAKE_LIMIT));
+      end
+      wait_quiet("follower's wake after lost requests");
+      expect_width("follower's wake after lost requests", WIDTH_FULL);
+    end
     expect_give_ups("directed cases", 2);
     $display("clock %0d: directed cases done with %0d errors", clock_count, error_count);
 
@@ -444,6 +620,7 @@ module rll_link_pair_tb;
       round_number = round;
       round_errors = error_count;
       loss_percent = (round % 3 == 0) ? LOSS_PERCENT : 0;
+      request_loss_percent = (round % 3 == 1) ? REQUEST_LOSS_PERCENT : 0;
       for (int side = 0; side < ENDS; side++) begin
         pm_min_width[side] = ($urandom_range(3) == 0) ? WIDTH_HALF : WIDTH_STANDBY;
       end
@@ -452,6 +629,7 @@ module rll_link_pair_tb;
         random_grants(FOLLOWER);
       join
       loss_percent = 0;
+      request_loss_percent = 0;
       repeat (SETTLE_CLOCKS) @(negedge link_clk);
 
       if (pm_busy != '0 || pm_width[LEADER] != pm_width[FOLLOWER]
@@ -472,6 +650,8 @@ module rll_link_pair_tb;
              seed, rounds, failed_rounds, round_widths[0], round_widths[1], round_widths[2], round_widths[3]);
     $display("give-ups under random grants: leader %0d, follower %0d",
              random_give_ups[LEADER], random_give_ups[FOLLOWER]);
+    $display("requests lost: leader %0d (%0d copies), follower %0d (%0d copies)", requests_lost[LEADER],
+             copies_lost[LEADER], requests_lost[FOLLOWER], copies_lost[FOLLOWER]);
     if (error_count == 0) begin
       $display("PAIR PASS");
     end
