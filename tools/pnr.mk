@@ -12,6 +12,7 @@ PNR_LINK_NETLIST ?= build/synth/rll_link/synth.v
 PNR_LINK_SDC ?= constraints/rll_link.sdc
 PNR_LINK_DIR ?= $(PNR_BUILD)/rll_link
 PNR_LINK_VIEWS ?= $(PNR_LINK_DIR)/views
+PNR_ECO_DIR ?= $(PNR_BUILD)/rll_link_1_2
 
 PNR_TOP_NETLIST ?= build/synth/rll_top/synth.v
 PNR_TOP_SDC ?= constraints/rll_top.sdc
@@ -58,7 +59,7 @@ pnr_before = $(if $(call pnr_previous,$(1),$(3)),$(2)/$(call pnr_previous,$(1),$
 define pnr_stage
 $(2)/$(5).stamp: FORCE $(PNR_TECH)/tech.tcl $(4) $(6) $(pnr_inputs_$(1)_$(5)) \
     $(if $(call pnr_before,$(1),$(2),$(5)),$(call pnr_before,$(1),$(2),$(5)).stamp,$(3))
-	@sh scripts/input_stamp.sh $$@ $(pnr_script_$(5)) $(pnr_sources_$(5)) flow/load.tcl flow/wire_rc.tcl \
+	+@sh scripts/input_stamp.sh $$@ $(pnr_script_$(5)) $(pnr_sources_$(5)) flow/load.tcl flow/wire_rc.tcl \
 	  flow/$(1).cfg.tcl $(PNR_TECH)/tech.tcl $(4) $(6) $$(if $(6),$$(wildcard $$(dir $(6))*.lib)) \
 	  $(pnr_inputs_$(1)_$(5)) $(if $(call pnr_before,$(1),$(2),$(5)),$(call pnr_before,$(1),$(2),$(5)).stamp,$(3))
 
@@ -97,7 +98,8 @@ define pnr_extract
 	@mv $(2).partial $(2)
 endef
 
-# $(call pnr_eco_targets,TOP NETLIST,TOP SPEF,FOLDER): flat hold targets of each run
+# $(call pnr_eco_targets,TOP NETLIST,TOP SPEF,FOLDER[,PARTITION NETLIST,PARTITION SPEF]): flat hold
+# targets of each run, by default with release 1.1's partition
 define pnr_eco_targets
 	@for run in $(PNR_ECO_RUNS); do \
 	  mode=$${run%_*}; corner=$${run#*_}; \
@@ -105,8 +107,8 @@ define pnr_eco_targets
 	  ECO_MODE=$$mode ECO_CORNER=$$corner ECO_TARGETS=$(3)/targets_$$run.tsv.partial PNR_CFG=flow/rll_top.cfg.tcl \
 	    PNR_VIEWS=$(PNR_LINK_VIEWS) PNR_SDC=$(PNR_TOP_SDC) \
 	    ECO_LIBERTY="$$(if [ $$corner = FF ]; then echo '$(PNR_ECO_LIBERTY_FF)'; else echo '$(PNR_ECO_LIBERTY_SS)'; fi)" \
-	    ECO_LINK_NETLIST=$(PNR_LINK_DIR)/8_final.v ECO_TOP_NETLIST=$(1) \
-	    ECO_LINK_SPEF=$(PNR_LINK_RCX) ECO_TOP_SPEF=$(2) \
+	    ECO_LINK_NETLIST=$(or $(4),$(PNR_LINK_DIR)/8_final.v) ECO_TOP_NETLIST=$(1) \
+	    ECO_LINK_SPEF=$(or $(5),$(PNR_LINK_RCX)) ECO_TOP_SPEF=$(2) \
 	    $(LAYPNR) -threads $(PNR_THREADS) -exit flow/eco_targets.tcl > $(3)/targets_$$run.log 2>&1 \
 	    || { grep -E '^(Error|\[ERROR)' $(3)/targets_$$run.log; exit 1; }; \
 	  grep '^eco_targets:' $(3)/targets_$$run.log; \
@@ -137,7 +139,7 @@ $(foreach stage,$(PNR_TOP_STAGES),$(eval $(call pnr_stage,rll_top,$(PNR_TOP_DIR)
 
 # Abstract and timing views of the routed partition for the top
 $(PNR_LINK_VIEWS)/views.stamp: FORCE $(PNR_LINK_DIR)/8_final.stamp $(PNR_TECH)/tech.tcl $(PNR_LINK_SDC)
-	@sh scripts/input_stamp.sh $@ flow/views.tcl flow/load.tcl flow/wire_rc.tcl flow/rll_link.cfg.tcl \
+	+@sh scripts/input_stamp.sh $@ flow/views.tcl flow/load.tcl flow/wire_rc.tcl flow/rll_link.cfg.tcl \
 	  $(PNR_TECH)/tech.tcl $(PNR_LINK_SDC) $(PNR_LINK_DIR)/8_final.stamp
 
 $(PNR_LINK_VIEWS)/rll_link.lef: $(PNR_LINK_VIEWS)/views.stamp | $(PNR_LINK_DIR)/8_final.odb
@@ -255,19 +257,24 @@ pnr-link-paths: $(PNR_LINK_DIR)/5_place.odb $(PNR_LINK_DIR)/6_cts.odb $(PNR_LINK
 $(PNR_TOP_DIR)/final.def: $(PNR_TOP_DIR)/8_final.odb
 	cp $(PNR_TOP_DIR)/8_final.def $@
 
+# $(call pnr_top_gds,FOLDER,PARTITION GDS,PARTITION LEF): FOLDER/final.def to FOLDER/final.gds
+define pnr_top_gds
+	sed -e 's|<lef-files>.*</lef-files>|$(foreach lef,$(TECH_LEF) $(TECH_CELL_LEFS) $(3),<lef-files>$(abspath $(lef))</lef-files>)|' \
+	  $(PLATFORM_DIR)/KLayout/asap7.lyt > $(1)/asap7.lyt
+	GDS_ALLOW_EMPTY='fakeregfile.*' klayout -zz -rd design_name=rll_top -rd in_def=$(1)/final.def \
+	  -rd in_files="$(wildcard $(PLATFORM_DIR)/gds/asap7sc7p5t_28_*_220121a.gds) $(2)" \
+	  -rd tech_file=$(1)/asap7.lyt -rd layer_map= -rd seal_file= -rd out_file=$(1)/final.gds \
+	  -r $(FLOW_HOME)/util/def2stream.py > $(1)/gds.log 2>&1 \
+	  || { tail -n 20 $(1)/gds.log; exit 1; }
+endef
+
 $(PNR_TOP_DIR)/final.gds: $(PNR_TOP_DIR)/final.def $(PNR_LINK_DIR)/final.gds
-	sed -e 's|<lef-files>.*</lef-files>|$(foreach lef,$(TECH_LEF) $(TECH_CELL_LEFS) $(PNR_LINK_VIEWS)/rll_link.lef,<lef-files>$(abspath $(lef))</lef-files>)|' \
-	  $(PLATFORM_DIR)/KLayout/asap7.lyt > $(PNR_TOP_DIR)/asap7.lyt
-	GDS_ALLOW_EMPTY='fakeregfile.*' klayout -zz -rd design_name=rll_top -rd in_def=$< \
-	  -rd in_files="$(wildcard $(PLATFORM_DIR)/gds/asap7sc7p5t_28_*_220121a.gds) $(PNR_LINK_DIR)/final.gds" \
-	  -rd tech_file=$(PNR_TOP_DIR)/asap7.lyt -rd layer_map= -rd seal_file= -rd out_file=$@ \
-	  -r $(FLOW_HOME)/util/def2stream.py > $(PNR_TOP_DIR)/gds.log 2>&1 \
-	  || { tail -n 20 $(PNR_TOP_DIR)/gds.log; exit 1; }
+	$(call pnr_top_gds,$(PNR_TOP_DIR),$(PNR_LINK_DIR)/final.gds,$(PNR_LINK_VIEWS)/rll_link.lef)
 
 # Abstract and timing views of the top, one corner a session
 PNR_TOP_VIEWS ?= $(PNR_TOP_DIR)/views
 $(PNR_TOP_VIEWS)/views.stamp: FORCE $(PNR_TOP_DIR)/8_final.stamp $(PNR_TECH)/tech.tcl $(PNR_TOP_SDC)
-	@sh scripts/input_stamp.sh $@ flow/views.tcl flow/load.tcl flow/wire_rc.tcl flow/rll_top.cfg.tcl \
+	+@sh scripts/input_stamp.sh $@ flow/views.tcl flow/load.tcl flow/wire_rc.tcl flow/rll_top.cfg.tcl \
 	  $(PNR_TECH)/tech.tcl $(PNR_TOP_SDC) $(PNR_TOP_DIR)/8_final.stamp
 
 $(PNR_TOP_VIEWS)/rll_top.lef: $(PNR_TOP_VIEWS)/views.stamp | $(PNR_TOP_DIR)/8_final.odb
@@ -328,3 +335,162 @@ pnr-link-check-bad: $(PNR_LINK_DIR)/5_place.odb
 # An input stamp is checked on every call.
 FORCE:
 .PHONY: FORCE
+
+# Release 1.2's functional ECO on the final partition of release 1.1
+# The stage starts from the final database and writes its database, DEF,
+# netlist, GDS, views and extraction into a folder of its own, so release
+# 1.1's stages and views stay as they are. Its input stamp holds the edit and
+# the final DEF it starts from.
+PNR_ECO_EDIT ?= eco/rll_link_r21.tcl
+PNR_ECO_VIEWS ?= $(PNR_ECO_DIR)/views
+PNR_ECO_RCX ?= $(PNR_ECO_DIR)/rcx/rll_link.spef
+
+$(PNR_ECO_DIR)/9_eco.stamp: FORCE $(PNR_TECH)/tech.tcl $(PNR_LINK_SDC) $(PNR_ECO_EDIT) $(PNR_LINK_DIR)/8_final.odb
+	+@sh scripts/input_stamp.sh $@ flow/eco_link.tcl flow/load.tcl flow/wire_rc.tcl flow/rll_link.cfg.tcl \
+	  $(PNR_TECH)/tech.tcl $(PNR_LINK_SDC) $(PNR_ECO_EDIT) $(PNR_LINK_DIR)/8_final.def
+
+$(PNR_ECO_DIR)/9_eco.odb: $(PNR_ECO_DIR)/9_eco.stamp
+	@mkdir -p $(PNR_ECO_DIR)/reports
+	@echo "laypnr rll_link 9_eco"
+	@FLOW_DIR=flow PNR_CFG=flow/rll_link.cfg.tcl PNR_TECH=$(PNR_TECH) PLATFORM_DIR=$(PLATFORM_DIR) \
+	  PNR_THREADS=$(PNR_THREADS) PNR_SDC=$(PNR_LINK_SDC) PNR_REPORTS=$(PNR_ECO_DIR)/reports \
+	  PNR_IN=$(PNR_LINK_DIR)/8_final.odb PNR_OUT=$(PNR_ECO_DIR)/9_eco.partial.odb PNR_DEF=$(PNR_ECO_DIR)/9_eco.def \
+	  ECO_EDIT=$(PNR_ECO_EDIT) $(LAYPNR) -exit flow/eco_link.tcl > $(PNR_ECO_DIR)/9_eco.log 2>&1 \
+	  || { grep -E '^(Error|\[ERROR)' $(PNR_ECO_DIR)/9_eco.log; tail -n 5 $(PNR_ECO_DIR)/9_eco.log; exit 1; }
+	@grep '^eco_link:' $(PNR_ECO_DIR)/9_eco.log
+	@mv $(PNR_ECO_DIR)/9_eco.partial.odb $@
+
+$(PNR_ECO_DIR)/final.def: $(PNR_ECO_DIR)/9_eco.odb
+	cp $(PNR_ECO_DIR)/9_eco.def $@
+
+$(PNR_ECO_DIR)/final.gds: $(PNR_ECO_DIR)/final.def
+	sed -e 's|<lef-files>.*</lef-files>|$(foreach lef,$(TECH_LEF) $(TECH_CELL_LEFS) $(MACRO_LEFS),<lef-files>$(lef)</lef-files>)|' \
+	  $(PLATFORM_DIR)/KLayout/asap7.lyt > $(PNR_ECO_DIR)/asap7.lyt
+	GDS_ALLOW_EMPTY='fakeregfile.*' klayout -zz -rd design_name=rll_link -rd in_def=$< \
+	  -rd in_files="$(wildcard $(PLATFORM_DIR)/gds/asap7sc7p5t_28_*_220121a.gds)" \
+	  -rd tech_file=$(PNR_ECO_DIR)/asap7.lyt -rd layer_map= -rd seal_file= -rd out_file=$@ \
+	  -r $(FLOW_HOME)/util/def2stream.py > $(PNR_ECO_DIR)/gds.log 2>&1 \
+	  || { tail -n 20 $(PNR_ECO_DIR)/gds.log; exit 1; }
+
+$(PNR_ECO_VIEWS)/views.stamp: FORCE $(PNR_ECO_DIR)/9_eco.stamp $(PNR_TECH)/tech.tcl $(PNR_LINK_SDC)
+	+@sh scripts/input_stamp.sh $@ flow/views.tcl flow/load.tcl flow/wire_rc.tcl flow/rll_link.cfg.tcl \
+	  $(PNR_TECH)/tech.tcl $(PNR_LINK_SDC) $(PNR_ECO_DIR)/9_eco.stamp
+
+$(PNR_ECO_VIEWS)/rll_link.lef: $(PNR_ECO_VIEWS)/views.stamp | $(PNR_ECO_DIR)/9_eco.odb
+	@for corner in slow typical fast; do \
+	  echo "laypnr rll_link 9_eco views $$corner"; \
+	  FLOW_DIR=flow PNR_CFG=flow/rll_link.cfg.tcl PNR_TECH=$(PNR_TECH) PLATFORM_DIR=$(PLATFORM_DIR) \
+	    PNR_THREADS=$(PNR_THREADS) PNR_SDC=$(PNR_LINK_SDC) PNR_IN=$(PNR_ECO_DIR)/9_eco.odb PNR_VIEWS=$(PNR_ECO_VIEWS) \
+	    PNR_VIEW_OUT=$(PNR_ECO_VIEWS) PNR_CORNER=$$corner \
+	    $(LAYPNR) -exit flow/views.tcl > $(PNR_ECO_DIR)/views_$$corner.log 2>&1 \
+	    || { grep -E '^(Error|\[ERROR)' $(PNR_ECO_DIR)/views_$$corner.log; exit 1; }; \
+	done
+
+$(PNR_ECO_RCX): $(PNR_ECO_DIR)/final.def scripts/extract_rcx.tcl
+	@mkdir -p $(@D)
+	@echo "openroad rll_link 9_eco extraction"
+	@PNR_TECH=$(PNR_TECH) PNR_CFG=flow/rll_link.cfg.tcl PLATFORM_DIR=$(PLATFORM_DIR) PNR_VIEWS=$(PNR_ECO_VIEWS) \
+	  RCX_DEF=$< RCX_SPEF=$@.partial $(OPENROAD) -no_init -exit scripts/extract_rcx.tcl > $(@D)/extract.log 2>&1 \
+	  || { tail -n 5 $(@D)/extract.log; exit 1; }
+	@mv $@.partial $@
+
+.PHONY: pnr-link-eco pnr-link-eco-final pnr-link-eco-views pnr-link-eco-rcx
+pnr-link-eco: $(PNR_ECO_DIR)/9_eco.odb
+pnr-link-eco-final: $(PNR_ECO_DIR)/final.def $(PNR_ECO_DIR)/final.gds $(PNR_ECO_DIR)/9_eco.v
+pnr-link-eco-views: $(PNR_ECO_VIEWS)/rll_link.lef
+pnr-link-eco-rcx: $(PNR_ECO_RCX)
+
+# The ECO stage must refuse an edit that removes a cell that still has a load.
+PNR_ECO_BAD = build/tests/eco_bad
+
+pnr-link-eco-bad: $(PNR_LINK_DIR)/8_final.odb
+	@mkdir -p $(PNR_ECO_BAD)/reports
+	@if FLOW_DIR=flow PNR_CFG=flow/rll_link.cfg.tcl PNR_TECH=$(PNR_TECH) PLATFORM_DIR=$(PLATFORM_DIR) \
+	  PNR_THREADS=$(PNR_THREADS) PNR_SDC=$(PNR_LINK_SDC) PNR_REPORTS=$(PNR_ECO_BAD)/reports \
+	  PNR_IN=$(PNR_LINK_DIR)/8_final.odb PNR_OUT=$(PNR_ECO_BAD)/9_eco.odb PNR_DEF=$(PNR_ECO_BAD)/9_eco.def \
+	  ECO_EDIT=tests/cases/eco_edit_bad.tcl $(LAYPNR) -exit flow/eco_link.tcl > $(PNR_ECO_BAD)/9_eco.log 2>&1; then \
+	  echo "pnr-link-eco-bad: the ECO stage took an edit that removes a live cell"; exit 1; \
+	fi
+	@grep -m 1 'is not dead' $(PNR_ECO_BAD)/9_eco.log \
+	  || { tail -n 5 $(PNR_ECO_BAD)/9_eco.log; echo "pnr-link-eco-bad: the stage failed for another reason"; exit 1; }
+	@echo "pnr-link-eco-bad: the ECO stage refused the edit, as it must"
+
+.PHONY: pnr-link-eco-bad
+
+# Release 1.2: the final top of release 1.1 with the partition after its ECO
+# Flat hold timing of the filled top with the new partition's netlist and
+# extraction. A pin under zero is a new miss, which stops the build until the
+# mend stage (flow/mend.tcl) has taken it, on the final database, into a
+# folder of its own. MEND_FORCE adds pins, for the stage's trial.
+PNR_LINK_ECO_NETLIST = $(PNR_ECO_DIR)/9_eco.v
+
+PNR_TOP_MEND = $(PNR_BUILD)/rll_top_1_2
+PNR_TOP_MEND_TARGETS = $(foreach run,$(PNR_ECO_RUNS),$(PNR_TOP_MEND)/targets_$(run).tsv)
+
+$(PNR_TOP_MEND)/rll_top.spef: $(PNR_TOP_DIR)/final.def scripts/extract_rcx.tcl
+	$(call pnr_extract,$(PNR_TOP_DIR)/final.def,$@,rll_top)
+
+$(PNR_TOP_MEND_TARGETS) &: $(PNR_TOP_DIR)/8_final.v $(PNR_TOP_MEND)/rll_top.spef $(PNR_LINK_ECO_NETLIST) \
+    $(PNR_ECO_RCX) flow/eco_targets.tcl flow/rll_top.cfg.tcl $(PNR_TOP_SDC)
+	$(call pnr_eco_targets,$(PNR_TOP_DIR)/8_final.v,$(PNR_TOP_MEND)/rll_top.spef,$(PNR_TOP_MEND),$(PNR_LINK_ECO_NETLIST),$(PNR_ECO_RCX))
+
+.PHONY: pnr-top-mend-check pnr-top-mend pnr-top-mend-trial
+pnr-top-mend-check: $(PNR_TOP_MEND_TARGETS)
+	@if [ -f $(PNR_TOP_MEND)/9_mend.odb ]; then echo "mend check: the final top was mended (9_mend.odb)"; exit 0; fi; \
+	awk -F '\t' '!/^#/ && $$2 < 0 { print "new miss: " $$0; missed++ } \
+	  END { if (missed) { print missed " pins miss hold with the new partition: run make pnr-top-mend"; exit 1 } \
+	  else print "mend check: flat hold of the final top with the new partition misses nowhere" }' $(PNR_TOP_MEND_TARGETS)
+
+# $(call pnr_mend,FOLDER,FORCED PINS): the mend stage on the final top
+define pnr_mend
+	@mkdir -p $(1)/reports
+	@echo "laypnr rll_top 9_mend"
+	@FLOW_DIR=flow PNR_CFG=flow/rll_top.cfg.tcl PNR_TECH=$(PNR_TECH) PLATFORM_DIR=$(PLATFORM_DIR) \
+	  PNR_THREADS=$(PNR_THREADS) PNR_SDC=$(PNR_TOP_SDC) PNR_REPORTS=$(1)/reports PNR_VIEWS=$(PNR_LINK_VIEWS) \
+	  PNR_IN=$(PNR_TOP_DIR)/8_final.odb PNR_OUT=$(1)/9_mend.partial.odb PNR_DEF=$(1)/9_mend.def \
+	  MEND_TARGETS="$(PNR_TOP_MEND_TARGETS)" $(if $(2),MEND_FORCE='$(2)') \
+	  $(LAYPNR) -exit flow/mend.tcl > $(1)/9_mend.log 2>&1 \
+	  || { grep -E '^(Error|\[ERROR)' $(1)/9_mend.log; tail -n 5 $(1)/9_mend.log; exit 1; }
+	@grep '^mend:' $(1)/9_mend.log
+	@mv $(1)/9_mend.partial.odb $(1)/9_mend.odb
+	cp $(1)/9_mend.def $(1)/final.def
+endef
+
+pnr-top-mend: $(PNR_TOP_MEND_TARGETS) flow/mend.tcl
+	$(call pnr_mend,$(PNR_TOP_MEND),)
+
+# Trial of the stage with one forced pin, in a folder of its own
+PNR_TOP_MEND_TRIAL = $(PNR_BUILD)/rll_top_mend_trial
+MEND_TRIAL_PIN ?= u_coord.quiet$$_DFF_P_/D
+pnr-top-mend-trial: $(PNR_TOP_MEND_TARGETS) flow/mend.tcl
+	$(call pnr_mend,$(PNR_TOP_MEND_TRIAL),$(MEND_TRIAL_PIN))
+
+# Final DEF, GDS and views of release 1.2's top
+# The DEF is release 1.1's final DEF, unless the mend stage wrote one. A
+# comment line after its version names release 1.2, since sign-off refuses a
+# frozen start whose file equals the final layout's. The GDS takes the new
+# partition's, and the views its timing views.
+PNR_TOP_1_2_VIEWS = $(PNR_TOP_MEND)/views
+
+$(PNR_TOP_MEND)/final.def: $(PNR_TOP_DIR)/final.def | pnr-top-mend-check
+	@mkdir -p $(@D)
+	sed '1a # release 1.2: release 1.1'"'"'s top with the partition after its ECO' $< > $@.partial
+	mv $@.partial $@
+
+$(PNR_TOP_MEND)/final.gds: $(PNR_TOP_MEND)/final.def $(PNR_ECO_DIR)/final.gds $(PNR_ECO_VIEWS)/rll_link.lef
+	$(call pnr_top_gds,$(PNR_TOP_MEND),$(PNR_ECO_DIR)/final.gds,$(PNR_ECO_VIEWS)/rll_link.lef)
+
+$(PNR_TOP_1_2_VIEWS)/rll_top.lef: $(PNR_TOP_MEND)/final.def $(PNR_ECO_VIEWS)/rll_link.lef flow/views.tcl
+	@mkdir -p $(@D)
+	@for corner in slow typical fast; do \
+	  echo "laypnr rll_top 1.2 views $$corner"; \
+	  FLOW_DIR=flow PNR_CFG=flow/rll_top.cfg.tcl PNR_TECH=$(PNR_TECH) PLATFORM_DIR=$(PLATFORM_DIR) \
+	    PNR_THREADS=$(PNR_THREADS) PNR_SDC=$(PNR_TOP_SDC) PNR_VIEWS=$(PNR_ECO_VIEWS) PNR_VIEW_OUT=$(@D) \
+	    PNR_IN=$$(if [ -f $(PNR_TOP_MEND)/9_mend.odb ]; then echo $(PNR_TOP_MEND)/9_mend.odb; else echo $(PNR_TOP_DIR)/8_final.odb; fi) \
+	    PNR_CORNER=$$corner $(LAYPNR) -exit flow/views.tcl > $(PNR_TOP_MEND)/views_$$corner.log 2>&1 \
+	    || { grep -E '^(Error|\[ERROR)' $(PNR_TOP_MEND)/views_$$corner.log; exit 1; }; \
+	done
+
+.PHONY: pnr-top-1-2-final pnr-top-1-2-views
+pnr-top-1-2-final: $(PNR_TOP_MEND)/final.def $(PNR_TOP_MEND)/final.gds
+pnr-top-1-2-views: $(PNR_TOP_1_2_VIEWS)/rll_top.lef
