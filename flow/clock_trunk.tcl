@@ -46,8 +46,8 @@ set top_y [expr {[lindex $sinks 0 2] + [dict get $trunk_heights top]}]
 set feed_y [expr {[lindex $sinks 0 2] + [dict get $trunk_heights feed]}]
 
 # Feed
-# The port's net loses the tree builder's root buffers, which the top's leaf
-# buffer drives instead, and gets the feed along the strip.
+# The port's net loses the tree builder's root buffers, which the delay chain
+# drives instead, and gets the feed along the strip.
 set port_net [[$block findBTerm $trunk_clock] getNet]
 set tree_inputs [$port_net getITerms]
 foreach iterm $tree_inputs {
@@ -76,7 +76,6 @@ for {set index 0} {$index < $feed_count} {incr index} {
 # so that each long wire from the root has one driver and one load. On one net,
 # the root's four loads had 150 ps of slew at SS and the eastern branch 4 ps of
 # extra wire, which put the eastern partitions 10 to 14 ps behind.
-
 # A root buffer and the repeaters that split its way to the branch evenly
 proc root_line {name x0 x1 y input {repeaters ""}} {
   if {$repeaters eq ""} {
