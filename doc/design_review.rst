@@ -13,7 +13,9 @@ follows it.
 
 R21 was found by the two-end test of two partitions (described under "The
 project's own checks", section "Two-end test"). R22 to R26 came from the
-review of the top's clock rebuild for release 1.1.
+review of the top's clock rebuild for release 1.1, and R27 to R31 from the
+review of release 1.2, the functional ECO that closes R21. R32 was found by
+a probe of the protocol model's item 17 during that work.
 
 .. list-table::
    :header-rows: 1
@@ -240,8 +242,10 @@ review of the top's clock rebuild for release 1.1.
      - The leader keeps the tag of every far-end request that it ignores, as
        the tag of the last request seen (385d237). A request that ends before
        its first copy is sent gives its tag back (51e1a00). A request whose
-       copies were all lost still moves the tag on, which stays open
-       (Protocol model check, section "Found by the two-end test").
+       copies were all lost still moves the tag on, which release 1.2 closes:
+       an end forgets the far end's tag when its own request is answered
+       (the patch in ``eco/``, put into release 1.1's routed partition as an
+       ECO; interface specification, section on width changes).
      - ``make pair-link``: the random rounds fail on c503a14 and pass on
        385d237 and later (seeds 17 and 36 of 400 rounds each give up once on
        c503a14). The directed case of three dropped requests fails on
@@ -250,6 +254,15 @@ review of the top's clock rebuild for release 1.1.
        three requests to the far end's before their first copy and then wakes
        the far end from standby. It fails with the controller of 385d237
        (``make bench-giveback-old``) and passes on 51e1a00.
+       Release 1.2: the lost-request case of ``test=review_cases`` with the
+       partition as leader fails on release 1.1's controller at the wake from
+       standby (``make bench-r21-frozen``: ``far_known`` 1, ``far_tag`` 1)
+       and passes on release 1.2's RTL and on the ECO'd netlist
+       (``make sim-link-eco``). ``make pair-link``: the same case and request
+       loss in every third random round; release 1.1's controller fails
+       every seed's case (the follower gives up at clock 2759) and two seeds'
+       random rounds, release 1.2's passes all six. Message model
+       ``crossed_loss`` run, which fails without the rule and passes with it.
    * - R22
      - Found by the review of the top's clock rebuild. The partitions'
        register arrival was counted two ways: the views' latest register,
@@ -310,6 +323,104 @@ review of the top's clock rebuild for release 1.1.
      - No file of tb/ or of the bench lists changed in this job.
      - The lock check of the release runs (runs 029 and 030) with the locked
        testbench applied.
+   * - R27
+     - One design description per level feeds synthesis, the layout stages'
+       input stamps and sign-off's function checks. Pointing it at the
+       patched RTL synthesizes and lays out the partition again. Leaving it on
+       ``rtl/`` has the benches, coverage, mutants and the rtl check judge the
+       frozen controller while equivalence reads the patched one.
+     - high
+     - ``design.json`` and ``designs/rll_link.json`` stay byte-equal to
+       release 1.1's and keep feeding synthesis and the layout stages. Each
+       level has a second description for release 1.2
+       (``designs/rll_link_1_2.json``, ``designs/rll_top_1_2.json``) that names
+       the patched copy in ``build/rtl_1_2``, and both sign-off configurations,
+       the benches, the four-state runs and the two-end test read it.
+     - ``make signoff-dry-run`` on a built base lists no synthesis or layout
+       stage of release 1.1; ``make base-check`` (and its bad case) in the
+       record and release runs; sign-off's rtl check of the partition on the
+       patched RTL in both runs.
+   * - R28
+     - The top's layout stages take the partition's views into their input
+       stamps, and the top's ECO stage runs before fill. New partition views
+       where the flow keeps them rebuild the top, and a mend by the old ECO
+       stage would break the netlist and base-layer keeps.
+     - high
+     - The ECO'd partition and its views go into a folder of their own
+       (``build/pnr/rll_link_1_2``), the top's stages stay on release 1.1's
+       views, which the base check pins by digest, and the top's release 1.2
+       files lie in ``build/pnr/rll_top_1_2``. A new miss would be mended by a
+       stage after fill (``flow/mend.tcl``) with a frozen table of its own.
+     - The base check in the record and release runs; the top's frozen table
+       (netlist, placement, clock tree, base layers on every layer, ports,
+       pins, pin order, outline) passing at sign-off; the mend check finding
+       no new miss; the mend stage's trial with one forced pin, whose frozen
+       table passes and which release 1.2's table fails on its netlist and
+       layers (run 031).
+   * - R29
+     - The partition bench's R21 case ran the partition as follower, where
+       both controllers act alike, and the bench's far-end leader model
+       decided the result.
+     - medium
+     - ``test=review_cases`` adds the lost-request case with the partition as
+       leader, where the rule acts, and the far-end model forgets the
+       partition's tag when its own request is answered, so the follower
+       cases and random runs stay valid.
+     - ``make bench-r21-frozen`` (the leader case fails on release 1.1's
+       controller, as it must) and ``make bench-far-rule-bad`` (the follower
+       case fails on a far-end model without the rule, at clock 39433 with a
+       give-up).
+   * - R30
+     - The message model's data runs grant at one end, where the rule never
+       acts, and on a link that keeps order a copy of an answered request
+       cannot arrive after the end's own answer, so a no-loss property passes
+       without reaching the case.
+     - medium
+     - An answered-request check on the repeat check's request numbers: no
+       end takes a request that it has already answered as new. It runs in
+       ``width``, ``crossed``, ``crossed_loss`` and the new ``crossed_data``
+       run, with data and grants at both ends.
+     - Protocol model check: all four runs pass with the rule; the check
+       fires in each with a fault switch that forgets the tag on sending
+       (``FORGET_ON_SEND``). The out-of-protocol late copies of the partition
+       bench (``make bench-late-copy``) show what a copy out of order would
+       do: 5 of 14 runs end with the two ends at different widths (own
+       checks document).
+   * - R31
+     - Requests never cross at the top, since the coordinator never grants a
+       busy link, so the top cannot reach the crossed case with loss and
+       nothing showed that requests do not cross there. The top's mutant
+       numbers belonged to run 029's draw, and four survivors were argued
+       equivalent, not proved.
+     - medium
+     - The top bench's ``test=far_end`` sends real far-end requests of both
+       ends of every looped pair in turn, with copies and answers corrupted
+       or dropped, so that each reaches the new clear, and drops follower
+       requests before their first copy. A probe counts the clocks in which
+       both ends of a pair are in REQUEST, which must read 0. Mutants are
+       named by file, line and change in the draw on release 1.2's RTL.
+     - ``make bench-top`` and ``make sim-top`` (the count reads 0 in every
+       run; ``make bench-top-crossed`` fails it on a top that grants both
+       ends at once); mutants 90 and 95 caught by ``test=far_end``; 9 and 92
+       proved equal by ``make eq-mutants``; 6 and 17 left without an answer
+       by the equivalence checker (signoff/pending).
+   * - R32
+     - Found by a partition-bench probe of the protocol model's item 17, not
+       by a review. The far end acknowledges the end's standby request and
+       wakes one clock later. The end takes the request in RESPOND while its
+       lanes are still up, queues an acknowledge of full width and a switch
+       that waits for it, and its lanes reach standby on the next clock,
+       where nothing is sent. The far end repeats, gets no answer and gives
+       up, and both ends initialize again.
+     - medium
+     - Open. The RTL is frozen for release 1.2, and the fix (waking from the
+       RESPOND exit when the end is switching to standby, or holding RESPOND
+       until the lanes settle) is an RTL change for a later release
+       (signoff/pending).
+     - ``make bench-respond-standby``, outside sign-off and CI, fails on
+       release 1.2's RTL (at clock 50564 of its quarter-width round with an
+       answer delay of 103 clocks); the same run without the wake's timing
+       passes. No two-end run reaches the window.
 
 Limits of the second review's tests
 -----------------------------------

@@ -235,6 +235,10 @@ database       script                    what the stage does
                                          routed incrementally (see "ECO stage")
 8_final        ``flow/finish.tcl``       fill, the final database, and timing on
                                          extracted wires
+9_eco          ``flow/eco_link.tcl``     partition only, release 1.2: the netlist
+                                         edit of ``eco/`` on release 1.1's final
+                                         database (see "Functional ECO of the
+                                         partition")
 =============  ========================  ============================================
 
 Each stage writes ``N_stage.odb``, the same layout as ``N_stage.def``, a log
@@ -300,6 +304,14 @@ folder                           contents
                                  ``_typical.lib`` and ``_fast.lib``
 ``build/pnr/rll_top``            the same for the top, with ``views/`` and
                                  ``reports/clock_skew.rpt``
+``build/synth/rll_link_1_2``     release 1.2's netlist, the ECO's reference
+``build/pnr/rll_link_1_2``       the ECO'd partition: ``9_eco.odb``, ``final.def``,
+                                 ``final.gds``, ``9_eco.v``, ``views/``, ``rcx/``,
+                                 ``timing/`` and ``reports/``
+``build/pnr/rll_top_1_2``        release 1.2's top: ``final.def``, ``final.gds``,
+                                 ``views/``, the mend check's flat hold targets
+                                 and, after a mend, ``9_mend.odb``
+``build/pnr/rll_top_mend_trial`` the mend stage's trial with one forced pin
 ``build/signoff/rll_link``,      the last sign-off run of each level
 ``build/signoff/rll_top``
 ``build/handoff``                the hand-off views of both levels
@@ -522,11 +534,190 @@ net's driver.
 When the stage finds nothing under its target, it saves the routed database
 unchanged.
 
+Functional ECO of the partition
+-------------------------------
+
+Release 1.2 changes the next state of one register of the partition, the
+power-state controller's ``far_known``, which is now cleared where the end's
+own width request is answered (design review R21). The change goes into
+release 1.1's routed partition as an ECO, so the RTL of ``rtl/`` and every
+stage of release 1.1 stay as they are. The patch lies in ``eco/``, and
+``make eco-rtl`` applies it to a copy in ``build/rtl_1_2``, which
+``designs/rll_link_1_2.json`` names. The ECO stage ``9_eco`` opens release
+1.1's ``8_final.odb`` and writes its database, final DEF and GDS, netlist,
+views and extraction into ``build/pnr/rll_link_1_2``. The partition has no
+spare cells, so the ECO places new cells and routes on every layer.
+
+We find the edit in four steps.
+
+1. ``make synth-link-1-2`` synthesizes the patched copy with the script and
+   settings of release 1.1. The netlist serves only as the reference of the
+   equivalence check, and ``make eq-link-1-2`` proves it equal to the patched
+   RTL.
+2. ``make eq-link-eco-before`` compares release 1.1's final netlist with that
+   reference. Registers keep their names through synthesis and layout, so
+   the checker can name the compare points that differ, and it names only
+   one, the D input of ``u_psc.far_known$_SDFFE_PP0P_``.
+3. ``make eco-candidates`` simulates both netlists with the same random
+   values on the registers and ports, biased so that wide decodes such as
+   the lane enables of standby are met, and lists the nets of release 1.1's
+   netlist that gate far_known's old next state into the new one. The old
+   next state only ever loses ones, and ``_07282_ | net1326`` gates it: the
+   netlist already decodes both answered branches.
+4. The edit is written down in ``eco/rll_link_r21.tcl`` as cells to add,
+   pins to connect and cells to remove, and the equivalence check proves the
+   result (``make eq-link-eco``).
+
+=========================  ===  ==========================  ========================================
+cell                       pin  net                         what the net is
+=========================  ===  ==========================  ========================================
+``eco_r21_far_known``      A1   ``_07282_``                 high unless an answer to our own
+(OA21x2_ASAP7_75t_R)                                        request, a lane change to standby or a
+                                                            far-end request is in the message
+                                                            register
+\                          A2   ``net1326``                 high when a far-end request is there,
+                                                            which the controller takes first
+\                          B    ``_14402_``                 far_known's next state in release 1.1
+\                          Y    ``eco_r21_far_known_d``     new net
+``u_psc.far_known``        D    ``eco_r21_far_known_d``     was ``_14402_``
+=========================  ===  ==========================  ========================================
+
+Every gate of the old cone keeps a load, so the edit removes no cell. An
+edit that removes cells may only name cells that it leaves without a load,
+and the stage stops on any other (``make pnr-link-eco-bad``, on an edit that
+removes the OA21 before far_known's old AO32).
+
+How the stage works:
+
+1. It loads release 1.1's final database with ``flow/load.tcl``, the slow and
+   fast corners and the constraints, as every stage does, takes the fill out
+   and notes every remaining cell with its master, place and orientation.
+2. Inside ``global_route -start_incremental`` it makes the new cells and nets
+   and moves the pins of the edit to their new nets.
+3. Each new cell starts at the middle of the pins that it drives. Every start
+   cell is set to LOCKED, the legalizer moves the new cells to the nearest
+   free sites, and the start cells get their placement status back.
+4. The nets whose pins changed lose their wires, ``global_route
+   -end_incremental`` routes them on the grid, and ``detailed_route`` routes
+   them on the tracks and leaves the other wires. Nets that the router leaves
+   with violations are routed again with the configuration's retry seeds, as
+   in the route stage, and a violation left after those stops the stage.
+5. Fill goes back in, ``global_connect`` joins the new cells to the supplies,
+   and the stage stops if a start cell moved, changed its master or is gone.
+   It saves the database, and a design rule check of the whole saved
+   partition must find nothing.
+6. It times the paths through the new cells on its own extraction and stops
+   if one misses; repair on the changed cone is then needed, which this edit
+   did not.
+
+The stage reads the edit file (``PNR_ECO_EDIT``) and, of the configuration,
+only the settings that every stage reads and ``route_retry_seeds``. Its input
+stamp holds ``flow/eco_link.tcl``, ``flow/load.tcl``, ``flow/wire_rc.tcl``,
+the configuration, ``tech.tcl``, the constraints, the edit and release 1.1's
+``8_final.def``, so it reruns when any of them changes and never on a date.
+At ``PNR_THREADS=8`` two runs gave the same database and DEF byte for byte.
+
+``make pnr-link-eco-final pnr-link-eco-views pnr-link-eco-rcx`` writes the
+final DEF (a copy of ``9_eco.def``), the GDS by the same KLayout merge as the
+partition's, the netlist, the LEF and Liberty views one corner a session with
+``flow/views.tcl``, and the OpenRCX extraction with
+``scripts/extract_rcx.tcl``. The LEF abstract is equal to release 1.1's byte
+for byte. ``make sim-link-eco`` runs the bench on the ECO'd netlist with the
+kit's cell models (the run list is ``ECO_GATE_RUNS``, by default every run of
+the description), and ``make eco-report`` writes
+``reports/eco_report.rst``, from the edit, the two DEFs, the views and
+timing of both layouts in OpenSTA on the flow's OpenRCX extraction, one
+corner and mode a session (``scripts/layout_timing.tcl``). That extraction
+is byte-equal to sign-off's own on release 1.1's final DEF, and the script
+gives sign-off's figures at SS to the tenth of a picosecond there.
+
+The ECO as built (release 1.1's final DEF ``f04dc657``, ECO'd DEF
+``80e13b18``):
+
+=============================  =====================================================
+figure                         result
+=============================  =====================================================
+cells added                    1, ``eco_r21_far_known`` (OA21x2, 0.102 um2)
+cells removed, resized, moved  0, 0 and 0; 2 fill cells gave way to the new cell
+nets routed again              4: ``_07282_``, ``_14402_``, ``net1326`` and the new
+                               ``eco_r21_far_known_d``; the wires of every other net
+                               and the supply nets are unchanged
+router and rule check          0 violations
+cell area                      3,039.828 to 3,039.930 um2
+LEF abstract                   equal to release 1.1's
+largest change of a Liberty    0.01 ps at SS, TT and FF (the views' last digit), on
+arc                            clock-to-output arcs
+clock figures of the views     insertion, minimum period and pulse width unchanged
+                               to 0.01 ps, clock pin capacitance +0.0007 fF
+=============================  =====================================================
+
+Worst slack in ps, from release 1.1's sign-off run and from OpenSTA on the
+OpenRCX extraction of each layout:
+
+======  ==============  ==============  ==============
+corner  1.1 sign-off    1.1 OpenSTA     ECO OpenSTA
+        setup / hold    setup / hold    setup / hold
+======  ==============  ==============  ==============
+SS      +106.9 / +50.7  +106.9 / +50.7  +106.9 / +50.7
+TT      +254.3 / +32.8  +256.1 / +32.8  +256.1 / +32.8
+FF      +300.4 / +19.5  +302.1 / +19.5  +302.1 / +19.5
+======  ==============  ==============  ==============
+
+These are the functional mode's. The worst path through the new cell runs
+from ``u_psc.timer[1]`` into far_known with +177.7 ps of setup at SS, and
+from ``u_rx_check.width_message[0]`` with +62.1 ps of hold at FF, so the
+stage repaired nothing. The shift mode's worst slacks are unchanged too, but
+there the script does not give sign-off's figures (hold +60.5 ps at SS
+against sign-off's +50.7 ps on release 1.1), and we have not traced why. The
+power of the ECO'd partition comes from its sign-off run; release 1.1's was
+57.49 mW on the workload.
+
+The top of release 1.2
+----------------------
+
+The top keeps its own layout of release 1.1 and takes the ECO'd partition's
+views and GDS. No layout stage of the top runs again, since the top's stages
+take the partition's views into their input stamps: their views stay release
+1.1's in ``build/pnr/rll_link/views``, and the top's release 1.2 files lie
+in ``build/pnr/rll_top_1_2``.
+
+1. ``make base-check`` builds release 1.1's layouts if they are missing and
+   stops unless the final DEFs of both levels and the partition views that
+   the top's stages read have the digests of ``eco/base_release_1_1.sha256``
+   (run 029's files, built at ``PNR_THREADS=8``; another thread count also
+   stops it). ``make base-check-bad`` moves one cell of a copy of the
+   partition's DEF by a site, and the check must stop on it.
+2. ``make pnr-top-mend-check`` times the filled top flat, with the ECO'd
+   partition's netlist and extraction, in the four runs of the ECO stage's
+   targets (``flow/eco_targets.tcl``). A pin under zero hold slack is a new
+   miss and stops the build.
+3. For such a miss, ``make pnr-top-mend`` runs the mend stage
+   (``flow/mend.tcl``) on the final database: fill out, every other cell
+   locked, a buffer before each pin, only the split nets routed again
+   incrementally, fill back. It writes ``9_mend.odb`` and ``final.def`` into
+   ``build/pnr/rll_top_1_2``. Its frozen table keeps placement, clock tree,
+   ports, pins, pin order and outline (``signoff/rll_top_mend_trial.toml``),
+   since it changes the netlist and the base layers. ``make
+   pnr-top-mend-trial`` runs it once with one forced pin
+   (``MEND_TRIAL_PIN``) into ``build/pnr/rll_top_mend_trial``.
+4. Without a mend, ``build/pnr/rll_top_1_2/final.def`` is release 1.1's
+   final DEF with one comment line after its version that names release 1.2.
+   Sign-off refuses a frozen start whose file equals the final layout's, and
+   the top's frozen table compares release 1.2's layout with release 1.1's
+   ``final.def``. ``final.gds`` merges the ECO'd partition's GDS, and
+   ``views/`` holds the top's views written on the ECO'd partition's views.
+
+``make signoff-dry-run`` runs ``make -n signoff`` on a built base and fails
+if it lists a synthesis or layout stage of release 1.1 at either level. The
+input stamps run under ``make -n`` too, so a dry run lists only stages whose
+inputs changed.
+
 Sign-off
 --------
 
-``make signoff`` builds both levels and their views and then runs
-``scripts/signoff_all.sh``. That runs the installed sign-off command on the
+``make signoff`` builds release 1.1's layouts and checks them against their
+digests, runs the partition's ECO and writes the top's release 1.2 files, and
+then runs ``scripts/signoff_all.sh``. That runs the installed sign-off command on the
 partition, checks the committed bump map against the routed top
 (``scripts/bump_map.py``), runs sign-off on the top, which reads the
 partition's run, and then the project's own checks on the final netlists.
@@ -547,7 +738,9 @@ own checks" describes each, with the bad case that it must fail on.
 layout side these are the floorplan check of the placed partition
 (``make pnr-link-check``) and its bad case, the equivalence check of the
 placed partition, an early sign-off run on it, the whole partition with its
-views, and an early sign-off run of the top's netlist on those views.
+views, an early sign-off run of the top's netlist on those views, and release
+1.2's ECO stage on the final partition with its bad edit, the equivalence
+checks before and after it and its gate-level runs.
 
 Hand-off
 --------

@@ -9,12 +9,47 @@ each straight below or above its own partition. The AHB-Lite register port,
 the clocks, the resets, the leader strap and the test pins enter on the east
 edge. The supply comes in through bumps on the block's M9 straps.
 
-These notes describe release 1.1, commit 82fa81d. Positions are those of the
-routed top, and figures come from run 029 (``RECORD=1 make signoff`` on a
-clean checkout of f8cb641, RTL of 51e1a00), which the release run 030 on
-82fa81d rebuilt, unless another run is named. That run's top has the layout
-flow's ECO stage, and its sign-off counts every SRAM at the SRAM model's own
-Liberty power.
+These notes describe release 1.2. Its layout is release 1.1's (commit
+82fa81d) with one functional ECO inside the partition, described below.
+Positions are those of the routed top, and figures come from run 029
+(``RECORD=1 make signoff`` on a clean checkout of f8cb641, RTL of 51e1a00),
+which the release run 030 on 82fa81d rebuilt, unless another run is named.
+That run's top has the layout flow's ECO stage, and its sign-off counts every
+SRAM at the SRAM model's own Liberty power.
+
+What release 1.2 changes
+------------------------
+
+Release 1.2 changes the power-state controller's width request rule (design
+review R21): an end forgets the far end's request tag once its own request is
+answered. The RTL of release 1.1 stays in ``rtl/``, and the change is a patch
+in ``eco/``. It went into release 1.1's routed partition as an ECO: one
+OA21x2 beside the controller's ``far_known`` register, with four nets routed
+again (flow document, section "Functional ECO of the partition"). The
+partition has no spare cells, so even this change took a new cell and routing
+on the lower layers. A chip team that wants later fixes to stay metal-only
+would need spare cells put in before routing.
+
+=====================================  ==============================================
+view                                   release 1.2 against release 1.1
+=====================================  ==============================================
+``rll_link.lef``                       equal, byte for byte
+``rll_link_SS/TT/FF.lib``              new; arcs within 0.01 ps, clock figures equal
+                                       to 0.01 ps, clock pin 0.0007 fF more
+``rll_link.gds``, ``rll_link.v``,      new (the OA21 and its wires)
+``rll_link_*.spef``
+``rll_top.gds``                        new, with the new partition's GDS merged in
+``rll_top.v``, ``rll_top_*.spef``      equal, the SPEF but for its date line (the
+                                       top's cells, wires and pins are release
+                                       1.1's)
+``rll_top.lef``                        equal, byte for byte
+``rll_top_SS/TT/FF.lib``               new, on the new partition's views; arcs within
+                                       0.02 ps, area 0.61 um2 more (six OA21)
+``rll_link.sdc``, ``rll_top.sdc``      equal
+=====================================  ==============================================
+
+The top's DEF carries one more comment line that names release 1.2.
+Timing at the block's ports is unchanged at every corner (release notes).
 
 Hand-off views
 --------------

@@ -263,6 +263,18 @@ The directed cases run in this order:
    * - leader granted standby, follower minimum moved to half at the edge
        after the follower turns busy
      - follower ``pm_min_ack`` stays standby while busy, both in standby
+   * - follower's request answered, then three follower requests that lose
+       every copy, each ended by a grant to the leader once its first copy is
+       out (quarter, full, standby), then the follower granted full width
+     - both at full, the wake done within 256 clocks of its grant, no give-up
+
+The last case is R21 of the design review with the loss that release 1.1 left
+open. The leader answers the follower's request and keeps its tag, the
+follower's tag then moves on three times while the leader sees nothing, and
+the follower's wake carries the kept tag again. A lost request has the top bit
+of its last beat flipped as it enters the channel, so that the far end drops
+it for its CRC. The channel tells a new request from a copy by its tag and
+loses the first four copies of a request that it picked.
 
 A cut clears the valid bit of every beat in both directions and lets the lane
 enables through. The random phase then runs the number of rounds given by
@@ -270,18 +282,23 @@ enables through. The random phase then runs the number of rounds given by
 each end is half with a chance of one in four, else standby, and each end gets
 four grants of a random width, each one after the last is done and after a
 wait of 0 to 300 clocks. In every third round, the first included, the channel
-loses 2% of the beats in each direction. 3000 clocks after both ends have
-finished their grants, both must be idle (``pm_busy`` low) at one width with
-the lane enables of that width. An ``ev_width_fail`` under random grants is an
-error, and so is a grant that is not done within 20,000 clocks. A watchdog
-ends a run that takes more than 200,000 clocks plus 40,000 for each round. A
-run ends with ``PAIR PASS`` or ``PAIR FAIL``.
+loses 2% of the beats in each direction. In every third round from the second,
+it picks half of each end's width requests at their first copy and loses four
+copies of each. That is fewer than the eight retries, so a lost request that
+no crossing request ends is answered at its fifth copy. 3000 clocks after both
+ends have finished their grants, both must be idle (``pm_busy`` low) at one
+width with the lane enables of that width. An ``ev_width_fail`` under random
+grants is an error, and so is a grant that is not done within 20,000 clocks. A
+watchdog ends a run that takes more than 200,000 clocks plus 40,000 for each
+round. A run ends with ``PAIR PASS`` or ``PAIR FAIL``.
 
 ``make pair-link`` builds the test in Verilator with two threads from the
-files of the partition's design description and runs seeds 17, 36, 1, 2, 3
-and 4, each for 400 rounds (``PAIR_SEEDS`` and ``PAIR_ROUNDS``). It fails if
-any seed fails. ``PAIR_PSC`` names another copy of ``rll_psc.sv``, which needs
-a ``PAIR_DIR`` of its own. The target is a CI step.
+files of release 1.2's partition description, after ``make eco-rtl``, and runs
+seeds 17, 36, 1, 2, 3 and 4, each for 400 rounds (``PAIR_SEEDS`` and
+``PAIR_ROUNDS``). It fails if any seed fails. ``PAIR_PSC`` names another copy
+of ``rll_psc.sv``, which needs a ``PAIR_DIR`` of its own. With
+``PAIR_PSC=rtl/link/rll_psc.sv`` the test runs release 1.1's controller. The
+target is a CI step.
 
 Results
 ~~~~~~~
@@ -302,6 +319,338 @@ Over seeds 1 to 48 of 1000 rounds each, the controller of c503a14 gave up once
 in each of 9 seeds (10, 11, 17, 21, 22, 26, 36, 37 and 48), and that of
 385d237 passed every seed. The cause was the tag that the leader kept while
 it ignored crossed requests (R21 in the design review).
+
+With the lost requests of release 1.2 (765e778), ``make pair-link`` passed
+every seed on the patched controller, with no give-up under random grants. On
+release 1.1's controller (``make pair-link PAIR_PSC=rtl/link/rll_psc.sv
+PAIR_DIR=build/tests/pair_frozen``) the new directed case failed on every seed
+and the random rounds of seeds 17 and 1 failed once each. In the directed case
+the leader took the follower's wake with the tag it had kept, and in standby
+sent no answer, so the follower gave up after its two copies::
+
+   clock 2511: the leader takes a width request with tag 1 in state RUN, far_known 1, far_tag 1
+   clock 2642: the leader takes a width request with tag 1 in state RUN, far_known 1, far_tag 1
+   clock 2759: wake after lost requests done 269 clocks after the grant
+   ERROR: clock 2759: wake after lost requests: done 269 clocks after the grant, more than 256
+   clock 2759: end 1 gave up a width request
+   ERROR: clock 2983: directed cases: 2 and 1 give-ups, expected 2 and 0
+   ERROR: clock 655074: round 157: end 1 gave up a width request
+
+The patched leader took the same wake at clock 2511 with ``far_known`` 0 and
+the grant was done 42 clocks after it was given. The table gives, for each
+seed, how many requests of each end lost their copies under random grants:
+
+==========  ===============  ==============  ====================  ====================
+seed        patched,         patched,        release 1.1,          release 1.1,
+            lost requests    random rounds   directed cases        random rounds
+            (leader,         failed                                failed
+            follower)
+==========  ===============  ==============  ====================  ====================
+17          186, 213         0               failed                1 (round 157)
+36          200, 199         0               failed                0
+1           230, 203         0               failed                1 (round 370)
+2           200, 200         0               failed                0
+3           196, 203         0               failed                0
+4           207, 194         0               failed                0
+==========  ===============  ==============  ====================  ====================
+
+Both random failures were give-ups of the follower, as in R21. The target took
+50 s on the patched controller with the build on five threads
+(``PAIR_JOBS=5``).
+
+Lost requests in the partition bench
+------------------------------------
+
+The partition bench's R21 case (the dropped requests of ``test=review_cases``)
+runs the partition as follower, where both controllers act alike and the
+far-end model decides the result (R29 in the design review). Release 1.2's
+``test=review_cases`` therefore ends with two more cases, which lose whole
+requests instead of dropping them before their first copy. Sign-off takes at
+most twelve bench runs, which the description already has, so the cases join
+that run rather than get one of their own.
+
+With the partition as leader, the far end asks for half width, and the
+partition answers and keeps the far end's tag (1 in the run). The far end then
+asks for full, half and quarter width, and the channel corrupts every copy of
+these requests on its way to the partition. Once the first copy is out, the
+partition is granted quarter, full and standby, so that its request crosses
+the far end's and ends it. The far end's tag moves on to 2, 3 and 0 unseen.
+The far end then wakes the link from standby with tag 1, and the partition
+must answer within two repeat intervals, 320 clocks in this run. The far end's
+first copy leaves together with its lane change and is not taken by the
+partition, which answers the repeat. Each step checks that the partition took
+no far-end request, that every copy sent was corrupted and that the wake
+carries the kept tag, so that a change of timing fails the case rather than
+letting it pass without its loss.
+
+The second case swaps the roles. Three of the partition's requests lose every
+copy and are ended by the far end's, and the partition's wake from standby
+carries the tag that the far end answered last. The far-end model now forgets
+the partition's tag when its own request is answered, as the patched
+controller does. Without the rule the model would act as release 1.1's leader,
+and this case, or a random run with channel errors, could fail on the model
+rather than on the partition. ``make bench-far-rule-bad`` runs the case on a
+copy of the model without the rule and must see the partition give up.
+
+``run_bench.sh`` binds a probe into the power-state controller of its own
+Verilator builds (``tb/link/rll_tb_psc_probe.sv``), which prints ``far_known``
+and ``far_tag`` as each far-end request of the wake comes in. Sign-off's bench
+has no probe. ``make bench-r21-frozen`` runs ``test=review_cases`` on the
+frozen controller of ``rtl/`` and must see the wake fail.
+
+Results
+~~~~~~~
+
+The benches read release 1.2's partition description and its patched copy of
+the RTL (``make eco-rtl``). These runs were made on 765e778:
+
+==============================================  ==============  =================================
+run                                             RTL             result
+==============================================  ==============  =================================
+``make bench-link``                             release 1.2     12 of 12 runs passed
+sign-off ``--only lock,design,bench``           release 1.2     design 14 of 14, bench 15 of 15
+``make sim-link`` (the simulator)               release 1.2     12 of 12 runs passed
+``make bench-r21-frozen``                       release 1.1     failed at the wake, as it must
+``make bench-far-rule-bad``                     release 1.2     give-up, as it must
+==============================================  ==============  =================================
+
+Every bench figure of sign-off stayed as before (941 flits per 1000 clocks,
+transmit latency 5 clocks, NAK to replay 7 clocks). ``test=review_cases``
+takes 39,425 clocks, against 37,890. The lock check had nothing to compare in
+the working copy. On the patched controller the wake was answered 189 clocks
+after its first copy, and the probe showed the kept tag forgotten::
+
+   clock 37429: the controller takes a width request with tag 1 in state RUN, far_known 0, far_tag 1
+   lost requests: the wake with tag 1 was answered 189 clocks after its first copy
+
+On release 1.1's controller the same run failed at edge 37,578. The controller
+had taken the wake at clock 37,429 in ``RUN`` (in standby) with ``far_known``
+1 and ``far_tag`` 1, so it took it for a repeat, which a controller in standby
+does not answer::
+
+   lost requests: at clock 37429 the controller took the wake with tag 1 in state RUN, far_known 1, far_tag 1
+   test=review_cases: BENCH FAIL at edge 37578: lost requests: the DUT did not answer the far end's wake from standby (tag 1) within 320 clocks
+   bench-r21-frozen: the wake failed on release 1.1's controller, as it must
+
+Without the far-end model's rule the follower case failed as it must::
+
+   test=review_cases: BENCH FAIL at edge 39433: lost DUT requests: 1 give-ups and 0 initialisations
+   bench-far-rule-bad: the DUT's wake ended in a give-up, as it must
+
+Sign-off's ``--only coverage,mutants`` on 765e778 judged release 1.2's
+description against the limits of the partition's configuration:
+
+=========================  ======  ==============  ==============
+figure                     limit   partition,      partition,
+                                   06b02f7         765e778
+=========================  ======  ==============  ==============
+lines                      90%     98.08%          98.09%
+branches                   90%     95.58%          95.58%
+mutants, main draw         85%     86.7%           86.7%
+mutants, control draw      70%     95.0%           95.0%
+=========================  ======  ==============  ==============
+
+The draws on the patched copy left the same five survivors as before (0, 11,
+22, 23 and 100). Mutant 0 is now at line 387 of the patched ``rll_psc.sv``,
+and ``make bench-mutant0``, which now takes the patched controller, proved it
+equivalent again (132 cells proven). Neither draw holds a mutant of the two
+new clears of ``far_known``, and the coverage report counts both as covered.
+
+Late copies of answered requests
+--------------------------------
+
+An end that forgets the far end's tag takes a later copy of a far-end request
+that it has already answered as a new request. On an in-order channel no such
+copy can arrive after the end's own request was answered, so these runs are
+out of protocol. They show what the partition does if one does arrive.
+
+Each run of ``test=late_copy`` starts at full width. The far end asks for half
+width with a tag that we call *t*, and keeps a copy of the request. The
+partition answers, and is then granted full width, which the far end answers,
+so the patched controller forgets *t*. The far end then sends its copy (half
+width, tag *t*), which meets the controller in the state that ``+state=``
+names. The probe reports the state where the copy arrived, and the run fails
+if it is another. Once the link is quiet the run checks that both ends are at
+one width, and that it is the width that the grant or request in progress
+asked for. It also fails on any change of either end's lanes to another width
+after the copy, on a give-up other than the one that the state needs, and on a
+flit lost or out of order (the bench's scoreboards, with 600 clocks of traffic
+after the check).
+
+=============  =====================================================  ============
+state          how the copy meets it                                  expected
+=============  =====================================================  ============
+``INIT``       the partition is reset, and the copy arrives within    full
+               its guard interval
+``RUN``        the link carries traffic at full width                 full
+``DRAIN``      the partition's flit is lost, and the far end's NAKs,  quarter
+               so the drain for a grant of quarter lasts until the
+               replay timeout
+``REQUEST``    the far end answers the partition's request for        quarter
+               quarter 300 clocks late
+``RESPOND``    as for ``DRAIN``, while the partition drains for the   quarter
+               far end's request for quarter
+``FAR_RESET``  the far end resets while the partition's fabric        full
+               holds 20 received flits, and the copy is sent before
+               the far end runs again
+``GIVE_UP``    the channel to the far end is cut, the partition       full, one
+               gives up a grant while its fabric holds 20 flits       give-up
+=============  =====================================================  ============
+
+The far end's kept copy stands for one still in the channel, so the far end's
+reset leaves it. ``make bench-late-copy`` runs every state with the partition
+as leader and as follower (``+leader=0``), 14 runs, each going on after its
+first error (``run_bench.sh -k``).
+
+Results
+~~~~~~~
+
+On 765e778 with the patched controller, five of the 14 runs failed. Every run
+reached its state, and no run lost a flit, delivered one out of order or gave
+up where it should not have. On release 1.1's controller (the same runs with
+``-r rtl/link``) every run but one passed, because that controller still knew
+*t* and answered the copy as a repeat.
+
+=============  ================  ================  ================  ================
+state          release 1.2,      release 1.2,      release 1.1,      release 1.1,
+               leader            follower          leader            follower
+=============  ================  ================  ================  ================
+``INIT``       passed            passed            passed            passed
+``RUN``        failed            failed            passed            passed
+``DRAIN``      failed            failed            passed            passed
+``REQUEST``    passed            failed            passed            failed
+``RESPOND``    passed            passed            passed            passed
+``FAR_RESET``  passed            passed            passed            passed
+``GIVE_UP``    passed            passed            passed            passed
+=============  ================  ================  ================  ================
+
+In ``INIT``, ``FAR_RESET`` and ``GIVE_UP`` no width message reaches the
+controller, and in ``RESPOND`` it ignores every request. A leader in
+``REQUEST`` ignores the copy as a crossed request. In the three failing
+states the patched controller takes the copy as a new request for half width.
+It answers, and switches to half width, while the far end, which asked for
+nothing, ignores the acknowledge and stays where it is. The link then stays
+quiet with its two ends at two widths. In ``RUN`` (both roles alike)::
+
+   late copy in RUN, leader: clock 1219, the far end sends a copy of its request for width 2 with tag 1
+   clock 1230: the controller takes a width request with tag 1 in state RUN, far_known 0, far_tag 1
+   1293: DUT sends init 0 width message 2 value 2
+   BENCH FAIL at edge 1296: late copy in RUN, leader: the DUT's lanes changed to width 2 at clock 1296, which nothing asked for
+   1302: far end receives ack 2 tag 1 in state 0
+   BENCH FAIL at edge 1397: late copy in RUN, leader: quiet with the far end at width 3 and the DUT at 2 (pm_width 2)
+   BENCH FAIL at edge 1397: late copy in RUN, leader: the DUT at width 2, expected 3
+
+In ``DRAIN`` the copy also ends the partition's grant, as a far-end request
+does, so the grant of quarter is done at half width once the drain ends::
+
+   clock 1079: the controller takes a width request with tag 1 in state DRAIN, far_known 0, far_tag 1
+   1690: DUT sends init 0 width message 2 value 2
+   1692: grant done at width 2
+   BENCH FAIL at edge 1693: late copy in DRAIN, leader: the DUT's lanes changed to width 2 at clock 1693, which nothing asked for
+   BENCH FAIL at edge 1794: late copy in DRAIN, leader: quiet with the far end at width 3 and the DUT at 2 (pm_width 2)
+
+A follower in ``REQUEST`` takes the copy as a crossed request, which ends its
+own request. The far end still answers that request 300 clocks later and
+switches to quarter width, and the partition, no longer requesting, ignores
+the answer::
+
+   clock 1050: the controller takes a width request with tag 1 in state REQUEST, far_known 0, far_tag 1
+   1051: grant done at width 3
+   1057: DUT sends init 0 width message 2 value 2
+   BENCH FAIL at edge 1060: late copy in REQUEST, follower: the DUT's lanes changed to width 2 at clock 1060, which nothing asked for
+   1337: far end sends width message 2 value 1 tag 2
+   1338: far end switches from width 3 to 1
+   BENCH FAIL at edge 1378: late copy in REQUEST, follower: quiet with the far end at width 1 and the DUT at 2 (pm_width 2)
+
+Release 1.1's follower failed ``REQUEST`` on another check. It answered the
+copy as a repeat, and the acknowledge restarted its repeat timer, so its next
+copy of its own request left late::
+
+   test=late_copy,state=REQUEST,leader=0: BENCH FAIL at edge 1219: DUT repeated its width request after 191 clocks, the setting is 160
+
+The failures stay listed here and do not block the release, since the copy
+cannot arrive on an in-order channel.
+
+Far-end wake during a switch to standby
+---------------------------------------
+
+The protocol model check (item 17, ``SWITCH_BEFORE_TIMEOUT``) closes a refuse
+queued in standby with a timing assumption that was never checked against the
+RTL: a responder's drain timeout waits for a pending switch. In the controller,
+the ``RESPOND`` branch queues its acknowledge or refuse without the
+``standby_bound`` guard of the other answers. A requester whose standby request
+is acknowledged sets its target to standby at once, but its lanes follow only
+at the end of the flit they carry, so a far-end request can be taken in
+between.
+
+``test=respond_standby`` tries to reach that window. The partition asks for
+standby, and the far end acknowledges after a delay and asks for full width
+at the first flit boundary in standby, so its request follows its acknowledge
+by one clock of lanes at 0. The delay runs from 0 to 127 clocks, one
+``cfg_width_repeat``, so that the acknowledge meets every phase of the
+partition's repeat copies, and the partition starts from quarter, half and
+full width, 384 rounds in all. Flits flow both ways between rounds. A round
+fails when the controller holds a width message with its lanes in standby for
+two repeat intervals. The far end then resets in place of the give-up that an
+RTL far end would make, and the round checks that the link comes back at full
+width. Every other round must end with both ends at full width and no give-up.
+The second run holds credit returns unreported at the partition and sets
+``cfg_drain_timeout`` to 0, below its least value, to look for the refuse of
+item 17. ``make bench-respond-standby`` runs both, and the probe of
+``run_bench.sh`` prints the controller's state for the clocks around each
+request that it takes before its lanes reach standby.
+
+Results
+~~~~~~~
+
+On release 1.2's RTL (base 33bd885), two rounds of each run took the request
+before the switch, both from quarter width with answer delays of 103 and 104.
+
+=========================================  ======  ===========  =========  ======
+run                                        rounds  in window    held       result
+=========================================  ======  ===========  =========  ======
+``+test=respond_standby``                  384     2            1          fail
+``+returns_held +drain=0``                 384     2            0          pass
+=========================================  ======  ===========  =========  ======
+
+With returns reported, the round with delay 103 failed. The acknowledge of
+the partition's standby request came in at clock 50,560 while a repeat copy
+was still on the lanes, and the far end's request for full width two clocks
+later. The controller drained at once in ``RESPOND`` with its lanes still at
+quarter, queued an acknowledge of full width and set a switch to full that
+waits for that acknowledge to leave. One clock later its lanes went to
+standby, where nothing is sent::
+
+   clock 50560: RUN, target 0, lanes 1, switch pending 0, drained 1, queued 0 (message 1 value 0 tag 0), receives message 2 tag 0
+   clock 50562: RUN, target 0, lanes 1, switch pending 0, drained 1, queued 0 (message 1 value 0 tag 0), receives message 1 tag 0
+   clock 50563: RESPOND, target 0, lanes 1, switch pending 0, drained 1, queued 0 (message 1 value 0 tag 0)
+   clock 50564: RUN, target 0, lanes 0, switch pending 1, drained 1, queued 1 (message 2 value 3 tag 0)
+   BENCH FAIL at edge 50821: respond in standby, from width 1, answer delay 103: request taken at clock 50562 in RUN (target 0, lanes 1), from clock 50564 the DUT holds width message 2 value 3 tag 0 in standby (state RUN, target 0, switch pending 1), far end state 2
+
+The controller stays there. The far end's repeats match ``far_tag`` and get
+no answer in standby, the switch never arms, ``pm_busy`` stays high and the
+grant of standby is never done. The bench's far end repeats without end, and
+an RTL far end would give up after ``cfg_width_retries`` copies and
+initialise the link again. After the far end's reset both ends came back at
+full width, no flit was lost or reordered (0 lost by resets) and the
+partition gave up nothing. With delay 104 the request arrived one clock
+later, the lanes were in standby by ``RESPOND`` and the acknowledge woke the
+link as usual.
+
+With returns held, the same two rounds passed. Unreported returns keep the
+drain open for the clock in which the lanes are still up, and the drain timer
+reads as not expired in the first clock of ``RESPOND`` even at 0. On the next
+clock the lanes are in standby, the drain counts as done and the partition
+acknowledges with a wake. The refuse of item 17 was not reached.
+
+The window is the rest of the flit on the lanes when the acknowledge arrives,
+at most two clocks here. The far-end model wakes one clock after entering
+standby, and the interface specification sets no least time in standby. We
+expect the controller's own wake to follow its switch by several clocks
+(settle, request, issue and the select's stages), which would keep two
+partitions out of the window, but the two-end test has no such case. The
+failing round stays in ``make bench-respond-standby`` as a listed miss, and
+the run is not part of the partition description's plusargs.
 
 Transmit staging check
 ----------------------
@@ -369,7 +718,9 @@ every bench run on each (``signoff help function``). Those of run 022 that no
 run caught are listed here. A survivor is equivalent when no input sequence
 lets it change an output once the reset has acted. Sign-off's own proof was
 undecided on each of these after its time limit, so the reasoning below stands
-in for it. Each still ran every bench run without failing.
+in for it. Each still ran every bench run without failing. The top's
+survivors in the draw on release 1.2's RTL, and the cases and proofs that
+close them, are in section Top mutants on release 1.2.
 
 Run 024, on the RTL of 51e1a00, drew the same mutants at the partition, and
 the same main draw at the top, but renumbered the top's control draw: 91 and
@@ -544,6 +895,356 @@ partition's main draw and 19 of 20 of its control draw, with the same five
 survivors as before. Neither draw holds a mutant of the give-back. The top
 bench has no dropped-request case, and the top's mutants were not run again.
 
+Far-end requests at the top
+---------------------------
+
+The top bench loops every link to the other link of its pair, so the far end
+of a link is a real power-state controller. The coordinator grants one width
+change at a time and never grants a busy link, so the two ends of a pair
+never ask at once and their requests never cross. The crossed requests with
+loss that release 1.2's rule on the far end's tag is for (design review, R21)
+therefore stay in the partition bench and the two-end test. At the top,
+``test=far_end`` gives the rule real answered requests with lost copies and
+repeats, and it closes two gaps that the top's mutants showed.
+
+The run has four parts:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 48 32
+
+   * - part
+     - what happens
+     - what is checked
+   * - requests in turn
+     - The two ends of each pair ask in turn, eight times in all, so that
+       every request after the first comes from an end that has answered the
+       other end's last request, and the tag of each end wraps once. The
+       channel corrupts or drops the first copies of a request and the first
+       answers to it. The first three requests run under light traffic in
+       both directions. The answers are acknowledges, one refusal of standby
+       while the responder's receive buffer holds six flits, and once the
+       responder's lane enables of 0, where its acknowledge of standby is
+       dropped.
+     - The number of copies and of answers, both ends at the width agreed,
+       no give-up, and, where the probe is bound, one answer of each request
+       and the far end's tag forgotten at every answer after the first.
+   * - both ends at once
+     - Every link asks for a width at the same time.
+     - The coordinator grants the requests one after the other, and both
+       ends of each pair settle at one width.
+   * - narrowing under a raised minimum
+     - For each odd link, its pair is woken from standby, once by each end,
+       under a floor 8 lanes above the lanes below the pair, and the odd link
+       asks for standby while the wake is outstanding.
+     - The floor at every clock and the minimums of every settled change.
+       The narrowing must be answered with full width.
+   * - requests ended unsent
+     - At every follower, a made-up far-end request ends the follower's own
+       request at four distances from its drain (below). The straps are then
+       turned round under a link reset, and the other end of every pair does
+       the same.
+     - Every new request takes the tag after the last one, and, where the
+       probe is bound, at least one request of each link ended before its
+       first copy.
+
+A corrupted copy has one bit of its last beat inverted, so it arrives with a
+bad CRC. A dropped copy is taken off the channel with all of its beats, so the
+receiver sees nothing of it. Under traffic the answers are dropped and only
+the requests are corrupted. A corrupted answer draws a NAK while the
+responder's fabric port is open, and the bench's replay model then expects
+the port to be held a few clocks longer than the link holds it. This is a
+limit of the model, not of the link.
+
+The narrowing case is the one that the coordinator's hold on narrowings is
+for. Take pair 0 at half width and pairs 1 and 2 in standby under a floor of
+24, 16 lanes in all. Link 5 wakes its pair to full width, 48 lanes, which
+raises link 4's minimum from standby to full, while link 5's own minimum stays
+at standby because the 32 lanes below it meet the floor. Link 5 then asks for
+standby. The coordinator counts only link 5's own 16 lanes against the floor,
+and 32 are left, so it may grant the narrowing. Link 4 answers with the wider
+of the request and its minimum. Granted only once link 4's controller shows
+the raised minimum, the answer is full width and the pair stays up. Granted
+earlier, link 4 still holds standby as its minimum, acknowledges standby, and
+the socket falls back to 16 lanes.
+
+For the requests ended unsent, a follower at full width sends two flits while
+its far end's channel is silent, so that they wait for their ack, and is
+granted quarter width. Its drain waits for the ack. The bench then lets
+through a made-up report of the far end that carries the ack and, 1 to 4
+clocks later, a made-up far-end request for full width. At 1 and 2 clocks the
+request arrives after the drain and before the first copy of the follower's
+own request is taken, so that request ends unsent and gives its tag back. At 3
+and 4 clocks the first copy is out already. The far end then takes it,
+acknowledges quarter width and switches, and is granted full width again. As
+in ``test=review``, a made-up request stands for a far end in another socket.
+The tag check runs in every run, and a follower whose unsent request kept its
+tag numbers its next request two on.
+
+A corrupted answer that reaches an idle requester also leaves its receiver
+waiting for a flit that the far end never sent. The receiver repeats its NAK
+after ``cfg_nak_repeat`` clocks, and the repeat's LCF leaves without the NAK
+once the next flit arrives in order. The bench's check on LCFs that report
+nothing new allows for that LCF, as it did for the first.
+
+Count of both ends in REQUEST
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off does not let the bench look inside the design, so the controllers'
+states come from a probe (``tb/top/rll_top_request_probe.sv``) that only the
+project's own builds bind into ``rll_top``: ``make bench-top`` in Verilator
+and ``make sim-top``, ``sim-top-run`` and ``sim-top-starts`` in the simulator.
+At every link clock it counts the pairs whose two controllers are both in
+REQUEST, each controller from the clock after its reset has acted. A random
+start of the design may put both ends of a pair in REQUEST before that, as one
+run of ``make sim-top-starts`` did at the first clock. Every run prints the
+count as ``FIGURE both_ends_request_cycles`` and fails if it is not 0. The
+probe also counts for each link the own requests answered, the answers at
+which the controller forgot a far-end tag that it knew (the clear of release
+1.2), and the requests that ended before their first copy, which
+``test=far_end`` checks against its cases. A build without the probe, as in
+sign-off, prints that nothing was counted.
+
+``make bench-top-crossed`` builds a copy of the top that hands each even
+link's grants to its odd partner as well, so that both ends of a pair ask at
+once, and runs ``test=far_end``. The count must fail there.
+
+Results
+~~~~~~~
+
+On c54a46a every run passed on release 1.2's RTL, and each printed ``FIGURE
+both_ends_request_cycles 0``: the twelve of ``make bench-top`` in Verilator,
+the twelve of ``make sim-top`` in the simulator, and the 24 of ``make
+sim-top-starts``, from a random and an all-ones start of the design.
+``test=far_end`` takes 64,877 link clocks in Verilator and 64,824 in the
+simulator, whose fabric clock starts at another phase, and 2.4 s in
+Verilator, against 0.1 to 1.4 s for the other runs. Its probe counts were the
+same in both:
+
+=====  ========================  =====================  ==================
+link   own requests answered     far-end tag forgotten  ended unsent
+=====  ========================  =====================  ==================
+0      14                        9                      2
+1      11                        9                      2
+2      14                        9                      2
+3      11                        9                      2
+4      12                        8                      2
+5      11                        9                      2
+=====  ========================  =====================  ==================
+
+In each narrowing case the narrowing was answered with full width. The
+socket kept at least 32 lanes under the floor of 8 at pair 0, and at least 48
+under the floor of 24 at pairs 1 and 2, counted from the clock that the
+waking link reached full width.
+
+We also ran ``test=far_end`` on copies of the RTL in a scratch folder, each
+built as ``make bench-top`` builds, and the target that must fail:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - RTL
+     - result
+   * - the controller of release 1.1 (``rtl/``), with ``+error_limit=1000``
+     - 21 errors, every one a request answered without the far end's tag
+       forgotten. The run is otherwise alike, 64,877 clocks, no give-up and
+       no other check failing, since requests never cross at the top.
+   * - ``request_sent`` loaded with 1 in every controller (mutant 90 on
+       every link)
+     - failed at the first follower, ``link 1 numbered a new width request
+       0 after 1``, and no request of any link ended unsent
+   * - the coordinator without the hold for link 5 in the second pass
+       (mutant 95 as drawn)
+     - failed as link 5 asked for standby after waking its pair: ``link 4
+       acknowledged width 0 for a request of 0 with minimum 3``, then
+       ``active lanes 16 below the floor of 24``
+   * - the top that grants both ends of a pair together
+       (``make bench-top-crossed``)
+     - failed as it must: ``links 0 and 1 both in REQUEST at link cycle
+       438``, ``FIGURE both_ends_request_cycles 276``
+
+Sign-off's function checks of the top (``signoff run signoff/rll_top.toml
+--only lock,design,bench,coverage,mutants -j 4``) passed on 9ad9931 with the
+lock not applicable, since no locked files lay beside the work tree. The
+bench's twelve runs took 12.4 s together, against 8.4 s for release 1.1's
+eleven on the same RTL (fef9eb2), and every bench figure stayed the same:
+
+=========================  ===============  ===============
+figure                     fef9eb2          9ad9931
+=========================  ===============  ===============
+lines                      98.12%           98.28%
+branches                   95.59%           95.80%
+mutants, main draw         27 of 30 (90%)   27 of 30 (90%)
+mutants, control draw      17 of 20 (85%)   19 of 20 (95%)
+=========================  ===============  ===============
+
+The limits are 90% for lines and branches and 85% and 70% for the two
+draws. Two more lines and one more branch are reached, the branch being the
+give-back of a request's tag (``rll_psc.sv`` line 503). Both of the patch's
+clears were reached by the earlier bench too, which had answered requests,
+but only ``test=far_end`` reaches them with a far-end tag known.
+
+Top mutants on release 1.2
+--------------------------
+
+Sign-off drew its mutants again from release 1.2's RTL. The top's draw has
+the same numbers as in runs 024 and 029, and each survivor of run 029 is found
+in it by its file, line and change. The patch adds four lines to the
+controller above the places that sign-off mutates, so mutant 90 (line 516 in
+run 029) is at line 520, and mutant 92 at line 277 in place of 273. A first
+function run of sign-off on release 1.2's RTL, with release 1.1's bench,
+left the same six survivors. The mutant of a partition module stands in one
+instance of the top, which sign-off names.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 9 25 36 30
+
+   * - mutant
+     - place
+     - change
+     - closed by
+   * - 6 (main)
+     - ``rll_tx_select.sv`` line 95, ``u_link3``
+     - ``wait_valid`` stuck at 1 in ``wait_valid && wait_is_lcf``, which
+       keeps a second LCF out of the pipeline
+     - open: the equivalence checker ended without an answer (below)
+   * - 9 (main)
+     - ``rll_rx_conv.sv`` line 77, ``u_link4``
+     - bit 1 of ``beat_index`` cleared, not held, at a clock that accepts no
+       beat
+     - proved equal (``make eq-mutant-9``)
+   * - 17 (main)
+     - ``rll_clock_gate.sv`` line 10, ``u_link4.u_egress_gate``
+     - the gate's enable stuck at 1, so the egress clock never stops
+     - open: the equivalence checker ended without an answer (below)
+   * - 90 (control)
+     - ``rll_psc.sv`` line 520, ``u_link4``
+     - ``request_sent`` loaded with 1, so a request that ends before its
+       first copy keeps its tag
+     - caught by ``test=far_end``, whose next request of link 4 takes the
+       tag two on
+   * - 92 (control)
+     - ``rll_psc.sv`` line 277, ``u_link2``
+     - bit 1 of ``copies`` inverted as a far-end reset or a give-up ends
+     - proved equal (``make eq-mutant-92``)
+   * - 95 (control)
+     - ``rll_coord.sv`` line 197
+     - ``!eligible_narrowing[k]`` stuck at 1 for link 5 in the second pass of
+       the round-robin search, which the grant after link 5's own grant takes,
+       so link 5 narrows without the hold
+     - caught by ``test=far_end``, where link 5 wakes its pair and asks for
+       standby, and the socket falls to 16 lanes under the floor of 24
+
+Equivalence of the remaining survivors
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make eq-mutants`` proves each remaining survivor equal to the RTL in the
+equivalence checker (``tools/mutants.mk``). ``scripts/mutant_copy.py`` writes
+a copy of the one file that the mutant changes, with the change that sign-off
+gives. The copy is synthesized into the smallest design that the mutant's
+case needs, with its registers, their polarity and their power-up kept, and
+the checker compares it with that design's RTL. Both start from a reset of two
+clocks, the least that the top's reset synchronizer gives a partition, and
+every input is free from then on. Registers are matched by what they do, not
+one to one, since the mutant changes what some of them hold. The change is
+made in the module's RTL, so the proof covers every instance of the module,
+not only the one that sign-off drew. ``make eq-mutant-bad`` runs the same
+proof on mutant 90, which changes what the controller does, and must find it
+unequal.
+
+The proofs gave:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 16 22 48
+
+   * - mutant
+     - design
+     - command
+     - result
+   * - 9
+     - ``rll_rx_conv``
+     - ``make eq-mutant-9``
+     - equal (exit 0), 16 s
+   * - 92
+     - ``rll_psc``
+     - ``make eq-mutant-92``
+     - equal (exit 0), 28 s
+   * - 6
+     - ``rll_link``
+     - ``make eq-mutant-6``
+     - no answer (exit 2), the budget used up after 1,652 s
+   * - 17
+     - ``rll_link``
+     - ``make eq-mutant-17``
+     - no answer (exit 2), the budget used up after 1,656 s
+   * - 90, which must fail
+     - ``rll_psc``
+     - ``make eq-mutant-bad``
+     - unequal (exit 1), 6 s: the copy differs at ``width_out_tag[0]`` in
+       the 18th clock
+
+The checker's own line for each proof that passed reads::
+
+   Verdict: EQUIVALENT (exit 0): the Lean checker accepted the certificate of
+   mode reset, with registers free (not paired one to one), assuming the run
+   starts from a reset, 2 ticks of clk: reset_n=0
+
+Mutants 9 and 92 are closed. Mutants 6 and 17 stay open. For both, the
+checker found no relation between the registers of the partition and of its
+copy within its budget, and no other form that we tried closed them.
+
+Mutant 6 cannot be proved on the select alone. With the select's inputs
+free, an LCF may be due in the last clock of a reset, and ``wait_is_lcf``,
+which no reset clears, then holds it into the first clock after the reset
+while ``wait_valid`` is low, so the mutant blocks an LCF there. In the
+partition no LCF is due in a reset clock, because the controller and the
+receive checker are reset in the clock before. That holds for resets of two
+clocks or more, which the top's reset synchronizer always gives, but the
+partition's own ``rst_n`` also allows a reset of one clock. The proof on the
+select found that difference in the eighth clock. On the partition, and on
+the partition behind a copy of the top's reset synchronizer with the
+transmit ingress, replay buffer, converter and receive buffer as black
+boxes, the checker ended without an answer, also where the registers that no
+reset sets were taken as chosen after the reset, or as coupled between the
+two designs.
+
+For mutant 17 the extra edges reach the clock pins of the receive buffer's
+SRAMs, which ``make eq-mutant-17`` takes as black boxes. With the SRAM models
+as logic and the transmit side as black boxes the partition holds 16,407
+registers, and the checker ended without an answer after 2,021 s. With
+the controller and the receive path as black boxes as well, it reported a
+difference at the controller's ``rx_empty`` pin in the 11th clock, which
+rests on the free outputs of those black boxes. We did not follow it
+further.
+
+Release 1.2's build checks
+--------------------------
+
+Release 1.2 is built on release 1.1's layouts, and four checks keep that
+build honest. Each has a bad case that it must fail on.
+
+==========================  ==========================================  ==========================================
+target                      what it checks                              bad case, which must fail
+==========================  ==========================================  ==========================================
+``eco-rtl``                 the patch in ``eco/`` applies exactly to a  ``eco-rtl-bad``: a patch that also changes
+                            copy of ``rtl/`` and changes the            the replay buffer
+                            power-state controller only
+``base-check``              release 1.1's final DEFs and the partition  ``base-check-bad``: a copy of the
+                            views that the top's stages read have      partition's DEF with one cell moved by a
+                            their recorded digests, at 8 layout        site
+                            threads
+``signoff-dry-run``         ``make -n signoff`` on a built base lists   a comment line added to ``flow/route.tcl``
+                            no synthesis or layout stage of release     on a built clean checkout: the dry run
+                            1.1                                         lists the route stage and every stage
+                                                                        after it, and fails
+``pnr-top-mend-check``      flat hold of the final top with the ECO'd   the mend stage's trial (run 031), whose
+                            partition has no pin under zero             forced buffer release 1.2's frozen table
+                                                                        of the top fails on
+==========================  ==========================================  ==========================================
+
 Not covered
 -----------
 
@@ -552,6 +1253,34 @@ timing is judged by sign-off in the ``shift`` mode. The top's chains were
 checked on its placed netlist, and must be run again once the top is routed.
 The four-state runs cover the RTL only. No four-state reset run has been made
 on a netlist.
+
+Release 1.2's patch clears ``far_known`` in two places, on an answer with the
+request's tag and on the far end's lane enables falling to 0 for a request for
+standby. We ran every partition run and ``make pair-link`` on two copies of
+the patched controller on 765e778, each without one of the clears. Without the
+clear on the answer, the two-end test failed its lost-request case on every
+seed and seed 1's random rounds once, while every partition run passed,
+because the far-end model's lanes fall before its acknowledge of standby
+reaches the controller, so that the other clear acts there. Without the clear
+on the lane enables, every run passed. A wrap needs three far-end requests
+lost and ended by the controller's own, and if one of those is answered by an
+acknowledge the first clear acts. Only a request for standby is answered by
+the lane enables alone, and between two of them the link must wake, by a
+far-end request that the controller sees, which starts the count again, or by
+its own request, which only an acknowledge answers. So we found no case that
+needs the second clear, and we expect none on an in-order channel.
+
+With the patch, the tag that a leader keeps for a crossed request that it
+ignores (since 385d237) is always cleared before it is read, because the
+leader ignores far-end requests only in ``REQUEST`` and every way out of
+``REQUEST`` now clears ``far_known``. A mutant of that keeping would survive
+as equivalent.
+
+The count of both ends of a pair in REQUEST runs only in the project's own
+builds of the top bench, so sign-off's bench, gate-level and mutant runs do
+not carry it. Crossed width requests with loss are not made at the top, where
+the coordinator keeps requests from crossing. The partition bench and the
+two-end test cover them.
 
 Flat timing
 -----------

@@ -3,7 +3,7 @@ Release 1.1, the record run
 
 ``RECORD=1 make signoff SIGNOFF_THREADS=10 PNR_THREADS=8`` on a clean
 checkout of f8cb641 (RTL of 51e1a00, the testbench of release 1.0), with the
-locked files beside it as ``../shared/lock``. It built both levels from the
+locked files beside it, where the lock check reads them. It built both levels from the
 sources, the partition with the settings of run 027 and the top with the
 clock of run 028 and a hold margin of 5 ps, and took 52.9 minutes::
 

@@ -2,7 +2,7 @@ Release 1.1, the release run
 ============================
 
 On a clean checkout of 82fa81d, the release commit, with the locked files
-beside it as ``../shared/lock``:
+beside it, where the lock check reads them:
 
 1. ``make signoff SIGNOFF_THREADS=7 PNR_THREADS=8`` without ``RECORD``, so that
    sign-off's record check compares every figure with run 029's
