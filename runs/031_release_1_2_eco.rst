@@ -105,7 +105,10 @@ release 1.2 files, with that partition run, passed all 20 checks it ran,
 ``frozen`` 27 of 27. Neither run had the benches of release 1.2, DRC or LVS;
 those ran in the record run (run 032).
 
-A clean checkout of 26ec08e built release 1.1's layouts at 8 threads, passed
-the base check (6 files), and gave the same ECO'd DEF and a mend check with
-no miss, in about 10 minutes. ``make signoff-dry-run`` then listed no stage of
-release 1.1.
+A clean checkout of an earlier commit of these sources built release 1.1's
+layouts at 8 threads, passed the base check (6 files), and gave the same
+ECO'd DEF and a mend check with no miss, in about 10 minutes. ``make
+signoff-dry-run`` then listed no stage of release 1.1. These runs were made
+on a machine since replaced, whose commits did not land; the record run
+(run 032) rebuilt the same DEFs from the landed sources on the machine that
+replaced it.

@@ -104,6 +104,11 @@ run  variant                          stage reached        WNS         TNS      
 029  top, clean checkout              final, sign-off run  +59.1       0           +4.0    \-          0      IR 1.38%, 356.9 mW
 030  release 82fa81d, partition       final, sign-off run  +106.9      0           +19.5   0           0      IR 0.25%, 57.5 mW, release
 030  release 82fa81d, top             final, sign-off run  +59.1       0           +4.0    \-          0      IR 1.38%, 356.9 mW, release
+031  partition ECO on release 1.1     final, sign-off run  +106.9      0           +19.5   \-          0      1 cell, 4 nets; IR 0.25%, 57.5 mW
+031  top with the ECO'd partition     final, sign-off run  +59.1       0           +4.0    \-          0      mend check: no new miss
+031  mend stage trial, one pin        final                \-          \-          \-      \-          0      1 buffer, 2 nets, frozen passed
+032  partition, clean checkout        final, sign-off run  +106.9      0           +19.5   \-          0      IR 0.25%, 57.5 mW, ECO
+032  top, clean checkout              final, sign-off run  +59.1       0           +4.0    \-          0      IR 1.38%, 356.9 mW
 ===  ===============================  ===================  ==========  ==========  ======  ==========  =====  ==========================
 
 .. [1] Paths from scan_en and test_mode left out. With them the top read -464 ps.
