@@ -4,10 +4,12 @@
 # smallest design that the mutant's case needs, and that design is proved equal to its RTL from
 # a reset of two clocks, the least that the top's reset synchronizer gives.
 #
-#   make eq-mutants      mutants 6, 9, 17 and 92 of sign-off's draw at the top
+#   make eq-mutants      mutants 6, 9, 17 and 92 of sign-off's draw at the top (MUTANT_WALL=SECONDS for a longer budget)
 #   make eq-mutant-bad   mutant 90, which a top case catches, must not be proved equal
 
 MUTANT_DIR = build/eq/mutants
+# the checker's time budget for each proof, in seconds
+MUTANT_WALL ?= 1800
 MUTANT_RTL = $(ECO_RTL_DIR)/rtl
 MUTANT_LINK_FILES = $(filter-out $(MUTANT_RTL)/macro/%,$(call design_field,$(LINK_DESIGN_1_2),files))
 MUTANT_PSC_FILES = $(MUTANT_RTL)/link/rll_pkg.sv $(MUTANT_RTL)/link/rll_psc.sv
@@ -20,7 +22,7 @@ define eq_mutant
 	tclsh tools/eq_mutant.tcl -top $(2) -files "$(3)" \
 	    -mutant "$(patsubst $(4),$(MUTANT_DIR)/copies/$(1)_$(notdir $(4)),$(3))" \
 	    -libs "$(TECH_LIB_SLOW) $(MACRO_LIBS)" -clock $(5) -reset "$(6)" -constants "$(7)" \
-	    -threads 2 -work $(MUTANT_DIR)/$(1)
+	    -threads 2 -wall $(MUTANT_WALL) -work $(MUTANT_DIR)/$(1)
 endef
 
 eq-mutant-6: $(ECO_RTL)
