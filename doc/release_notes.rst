@@ -1,6 +1,93 @@
 Release notes
 =============
 
+==========  ========  ==========================================================
+release     commit    what it is
+==========  ========  ==========================================================
+1.2         f3659e6   release 1.1's layout with a functional ECO of the
+                      partition's power-state controller (R21)
+1.1         82fa81d   release 1.0's RTL with the top's clock rebuilt
+1.0         46d1961   the first release
+==========  ========  ==========================================================
+
+Release 1.2
+-----------
+
+Commit: f3659e6. Recorded by run 032 (``RECORD=1 make signoff`` on a
+clean checkout of 7ac5b68 with the locked files beside it, the RTL of
+release 1.1 among them) and released by run 033 on a clean checkout of the
+release commit (``make signoff`` against the record, ``signoff run
+--release`` on each level, ``make handoff``), in which every step passed and
+both levels' final DEFs came out byte-identical to run 032's.
+
+What changed:
+
+- The power-state controller forgets the far end's width request tag once its
+  own request is answered (design review R21; interface specification,
+  section on width changes). A request whose copies were all lost, ended by
+  the leader's crossed request, can no longer bring the follower back to the
+  tag that the leader kept. The RTL of release 1.1 stays frozen in ``rtl/``;
+  the change is a patch in ``eco/`` that the build applies to a copy
+  (``make eco-rtl``), and a second design description of each level names
+  that copy (R27).
+- The change went into release 1.1's routed partition as an ECO: one OA21x2
+  in front of ``far_known``'s D pin, fed by two decodes that release 1.1's
+  netlist already had, with four nets routed again and no start cell moved
+  (flow document, section "Functional ECO of the partition"; run 031). The
+  partition has no spare cells, so the ECO adds a cell and routes on the
+  lower layers.
+- The top keeps its own layout of release 1.1 and takes the new partition's
+  views and GDS. Flat hold timing with the new partition finds no new miss,
+  so the mend stage for such a miss (``flow/mend.tcl``) ran only in its
+  trial (R28, run 031).
+- The protocol models carry the rule, the open run with loss now passes, and
+  an answered-request check and a run with data and grants at both ends were
+  added (protocol model check, R30). The partition bench has the R21 case
+  with the partition as leader (R29), the two-end test the same case and
+  lossy random rounds, and the top bench real far-end requests with lost
+  copies and a both-in-REQUEST probe (R31).
+- The build checks that release 1.1's layouts come out with their recorded
+  digests at 8 layout threads before the ECO (``make base-check``).
+
+Before and after
+~~~~~~~~~~~~~~~~
+
+From the ECO report and sign-off's reports (run 030 for release 1.1, run 032
+for release 1.2). Flat timing's boundary paths read 3.2 ps less at SS in
+release 1.2 because the port budgets' reference register moved (run 032);
+the paths inside and the top's own slack are unchanged.
+
+=====================================  ====================  ====================
+figure                                 release 1.1           release 1.2
+=====================================  ====================  ====================
+cells added, removed, resized          \-                    1, 0, 0
+nets routed again                      \-                    4
+partition cells without fill and taps  20,853                20,854
+partition cell area                    3,039.828 um2         3,039.930 um2
+partition setup / hold, SS             +106.9 / +50.7 ps     +106.9 / +50.7 ps
+partition setup / hold, TT             +254.3 / +32.8 ps     +254.3 / +32.8 ps
+partition setup / hold, FF             +300.4 / +19.5 ps     +300.4 / +19.5 ps
+worst path through the new cell        \-                    +177.7 ps setup (SS),
+                                                             +62.1 ps hold (FF)
+partition power on the workload        57.49 mW              57.49 mW
+top setup / hold at sign-off           +59.1 / +4.0 ps       +59.1 / +4.0 ps
+top power on the workload              356.92 mW             356.93 mW
+flat timing, setup SS, hold SS and FF  +52.1, +11.7, +4.0    +48.9, +11.7, +4.0
+largest change of a partition          \-                    0.01 ps
+Liberty arc
+partition LEF                          \-                    equal
+=====================================  ====================  ====================
+
+How to rebuild earlier releases
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.1's layouts are the base of release 1.2 and build from this
+commit: ``make base-check`` builds both levels from the frozen RTL at
+``PNR_THREADS=8`` and checks their final DEFs against release 1.1's digests.
+Its own sign-off configurations are those of 82fa81d: check that commit out,
+with the locked files of release 1.1 beside it, and run ``make signoff``.
+Release 1.0 rebuilds from 46d1961 as described under release 1.1 below.
+
 Release 1.1
 -----------
 
@@ -140,7 +227,7 @@ partition clock pins spread 14.8 to 17.6 ps on the top's own timing, and
 requirement 6 missed at placement.
 
 To rebuild it: clone the repository, check out 46d1961 in a clean checkout
-with the locked files beside it as ``../shared/lock`` (those of release 1.0's
+with the locked files beside it, where the lock check reads them (those of release 1.0's
 time: the same limits, and the testbench that the locked files now hold is
 that commit's own), link ``build`` to an empty folder, and run ``make
 signoff``; ``RECORD`` is not needed, since the record of run 024 is in that

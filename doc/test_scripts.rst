@@ -9,6 +9,17 @@ is unknown once reset has acted, flat timing times the top with its six
 partitions in one design, and the target checks measure what the sign-off
 command leaves out.
 
+The sections on release 1.2 name the commits that their runs were made on.
+765e778, 33bd885, c54a46a, 9ad9931 and fef9eb2 are commits of release 1.2's
+development on a machine since replaced, and did not land: their benches,
+models and patch are in the landed commits 0f887e3 to 7ac5b68, in their last
+form. Of the runs made on them, the benches, coverage and mutants of both
+levels on the patched RTL ran again in the test command on 7ac5b68 and
+f3659e6 and in runs 032 and 033, with the figures given below, and ``make
+bench-late-copy`` and ``make bench-respond-standby`` ran again on a clean
+checkout of f3659e6 with the results given below (the same 5 of 14 runs
+failed, and the same one of two); the other runs were not made again.
+
 Scan shift simulation
 ---------------------
 
@@ -1174,27 +1185,32 @@ The proofs gave:
      - equal (exit 0), 28 s
    * - 6
      - ``rll_link``
-     - ``make eq-mutant-6``
-     - no answer (exit 2), the budget used up after 1,652 s
+     - ``make eq-mutant-6``, and ``make eq-mutant-6 MUTANT_WALL=7200``
+     - no answer (exit 2): the budget used up after 1,652 s, and in a
+       second run with the checker's default budget of 7,200 s (two
+       threads) after 6,820 s, and with the registers that no reset sets
+       chosen after the reset after 3,277 s (beside run 033)
    * - 17
      - ``rll_link``
-     - ``make eq-mutant-17``
-     - no answer (exit 2), the budget used up after 1,656 s
+     - ``make eq-mutant-17``, and ``make eq-mutant-17 MUTANT_WALL=7200``
+     - no answer (exit 2): the budget used up after 1,656 s, and in a
+       second run with the budget of 7,200 s (two threads) after 6,820 s,
+       and with the registers that no reset sets chosen after the reset
+       after 3,111 s (beside run 033)
    * - 90, which must fail
      - ``rll_psc``
      - ``make eq-mutant-bad``
      - unequal (exit 1), 6 s: the copy differs at ``width_out_tag[0]`` in
        the 18th clock
 
-The checker's own line for each proof that passed reads::
-
-   Verdict: EQUIVALENT (exit 0): the Lean checker accepted the certificate of
-   mode reset, with registers free (not paired one to one), assuming the run
-   starts from a reset, 2 ticks of clk: reset_n=0
+For each proof that passed, the equivalence checker's proof checker accepted
+the certificate of a reset of two clocks, with free registers (the tools
+README, section Release 1.2's ECO, quotes its lines).
 
 Mutants 9 and 92 are closed. Mutants 6 and 17 stay open. For both, the
 checker found no relation between the registers of the partition and of its
-copy within its budget, and no other form that we tried closed them.
+copy within its budget, also with four times the first budget (the tools
+README quotes its last line), and none of the other forms below closed them.
 
 Mutant 6 cannot be proved on the select alone. With the select's inputs
 free, an LCF may be due in the last clock of a reset, and ``wait_is_lcf``,
@@ -1217,8 +1233,8 @@ as logic and the transmit side as black boxes the partition holds 16,407
 registers, and the checker ended without an answer after 2,021 s. With
 the controller and the receive path as black boxes as well, it reported a
 difference at the controller's ``rx_empty`` pin in the 11th clock, which
-rests on the free outputs of those black boxes. We did not follow it
-further.
+rests on the free outputs of those black boxes. That difference was not
+followed further.
 
 Release 1.2's build checks
 --------------------------
@@ -1233,8 +1249,8 @@ target                      what it checks                              bad case
                             copy of ``rtl/`` and changes the            the replay buffer
                             power-state controller only
 ``base-check``              release 1.1's final DEFs and the partition  ``base-check-bad``: a copy of the
-                            views that the top's stages read have      partition's DEF with one cell moved by a
-                            their recorded digests, at 8 layout        site
+                            views that the top's stages read have       partition's DEF with one cell moved by a
+                            their recorded digests, at 8 layout         site
                             threads
 ``signoff-dry-run``         ``make -n signoff`` on a built base lists   a comment line added to ``flow/route.tcl``
                             no synthesis or layout stage of release     on a built clean checkout: the dry run

@@ -109,6 +109,8 @@ run  variant                          stage reached        WNS         TNS      
 031  mend stage trial, one pin        final                \-          \-          \-      \-          0      1 buffer, 2 nets, frozen passed
 032  partition, clean checkout        final, sign-off run  +106.9      0           +19.5   \-          0      IR 0.25%, 57.5 mW, ECO
 032  top, clean checkout              final, sign-off run  +59.1       0           +4.0    \-          0      IR 1.38%, 356.9 mW
+033  release f3659e6, partition       final, sign-off run  +106.9      0           +19.5   \-          0      IR 0.25%, 57.5 mW, release
+033  release f3659e6, top             final, sign-off run  +59.1       0           +4.0    \-          0      IR 1.38%, 356.9 mW, release
 ===  ===============================  ===================  ==========  ==========  ======  ==========  =====  ==========================
 
 .. [1] Paths from scan_en and test_mode left out. With them the top read -464 ps.
