@@ -100,7 +100,9 @@ the kit has one set of RC rules for the slow and the fast corner. The SDC
 files select their mode by ``SIGNOFF_MODE`` (``func`` by default, or
 ``shift``), and they source the sign-off command's SDC helper for
 ``at_mean_arrival``. A chip timer without that helper must replace those lines
-by the mean register arrivals of `Clocks`_.
+by the mean register arrivals of `Clocks`_. A timer with propagated clocks
+must set ``::clock_tree_built`` to 1 before it reads the partition's SDC,
+which otherwise gives the SRAM clock pins a latency of -60 ps.
 
 Figures that rest on the SRAM model
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -416,7 +418,8 @@ reset at any later time sets that bit again, and ``RESET_STATUS[0]`` reads 1
 until the link side is ready. A stop or glitch of ``link_clk`` while the links
 run must be covered by ``link_rst_n``, and each far end then sees a reset of
 this end (interface specification, section Initialisation and one-sided
-reset).
+reset). ``fab_clk`` may stop while no AHB transfer is in progress; the link
+domain does not use it.
 
 Ports, scan and strap
 ---------------------

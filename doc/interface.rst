@@ -31,7 +31,9 @@ a register. ``rst_n`` is synchronous to ``link_clk``.
    * - in
      - ``rst_n``
      - 1
-     - synchronous reset, active low
+     - synchronous reset, active low. It may be low for a single clock. A
+       change of ``pm_grant_tgl`` counts as a grant only after the last edge
+       at which ``rst_n`` is low
    * - in
      - ``fab_tx_valid``
      - 1
@@ -157,7 +159,7 @@ a register. ``rst_n`` is synchronous to ``link_clk``.
    * - out
      - ``ev_rx_crc_error``
      - 1
-     - a flit failed the CRC check
+     - a flit failed the CRC check, also a flit that is ignored
    * - out
      - ``ev_nak_sent``
      - 1
@@ -284,7 +286,8 @@ LCF fields
      - width tag
      - the request's tag, returned in its answer. An end numbers its requests
        1, 2, 3, 0, 1 and so on from reset, counting only requests of which a
-       copy was sent
+       copy was sent. The numbering restarts only with ``rst_n``. An
+       initialisation clears only the tag kept of the far end's last request
    * - 39:38
      - init
      - 0 none, 1 request, 2 answer, 3 ignored
@@ -374,7 +377,8 @@ take every delivery. If the receive buffer holds no class-*c* flit that is not
 already being delivered, nothing is delivered for that ready. When several
 classes are ready at one edge, at most one flit is delivered for that edge, and
 the class is chosen in round-robin order (0, 1, 2) starting after the class
-delivered last, and with class 0 after reset. Flits of one class are delivered in the order received.
+picked last (for a ready at edge *e* the pick is made at *e* + 1), and with
+class 0 after reset. Flits of one class are delivered in the order received.
 
 A delivered flit returns one credit of its class: the receiver adds it to its
 cumulative count for the class when the flit is delivered.
@@ -542,7 +546,7 @@ is taken.
    every credit return has been reported. It refuses when the drain times out,
    and when *A* is standby while its receive buffer holds flits.
 3. It sends the acknowledge at its old width, then switches its transmitter to
-   *A*. A responder in standby switches first and sends the acknowledge at *A*.
+   *A*.
 
 A responder keeps the tag of the last request it answered until an answer
 to a request of its own is taken. A request with the kept tag is a repeat. It gets an acknowledge of the width the end holds,
@@ -551,9 +555,11 @@ whose refusal was lost therefore takes an acknowledge of the width it already
 has, which ends its grant as the refusal would have. A requester in standby whose request is refused keeps the
 width it switched to for sending the request.
 
-An end in standby, or switching to it, answers no width request, because its
-lane enables of 0 are the answer and a message could not be sent. A repeat of
-the request that took it to standby is therefore ignored there.
+An end in standby answers a request whose agreed width is not standby: it
+switches first and sends the acknowledge at that width. An end switching to
+standby answers no request, and in standby a request whose agreed width is
+standby gets no answer, because its lane enables of 0 are the answer. A repeat
+of the request that took it to standby is therefore ignored there.
 
 A responder that is draining for a grant of its own when the request arrives
 gives up its grant (``pm_done_tgl`` toggles with the width reached) and answers
@@ -728,8 +734,9 @@ Simultaneous events on one resource
      - outcome
    * - a fabric take and the decode of a NAK
      - the flit is taken, numbered and kept; the replay sends it in order
-   * - a fabric take of the last credit of a class and a credit return
-     - the take is counted first; ready may stay high
+   * - a fabric take of the last credit of a class and a credit return that
+       first count at the same edge
+     - the return is counted first; ready may stay high
    * - a grant during a replay
      - the drain waits until the replay is acknowledged
    * - width requests from both ends
@@ -737,11 +744,16 @@ Simultaneous events on one resource
        answers it
    * - a grant and a far-end request
      - the end answers the far end and gives up its grant
+   * - a grant that arrives while the end answers a far-end request
+     - the grant waits and is carried out after the answer
+   * - a grant that arrives while the end handles a far-end reset
+     - the grant is carried out after the init answer
    * - a far-end init request and a grant
      - initialisation first; the grant ends with full width
    * - a NAK and a replay timeout
      - the NAK's sequence number wins
-   * - an answer to a width request and the end of its last repeat interval
+   * - an answer whose last beat the PHY input register captures at least 3
+       clocks before the edge at which ``ev_width_fail`` would show
      - the answer is taken, and the end does not give up
    * - a far-end width request and a change of ``pm_min_width``
      - the request is decided with the minimum that ``pm_min_ack`` shows
@@ -915,7 +927,9 @@ Registers
      - RO, W1C
      - [0] link side of the crossing not ready (live); [1] a link-domain
        reset was seen since this bit was last cleared (write 1 to clear; a set
-       in the same cycle wins); reset value 2'b00
+       in the same cycle wins); reset value 2'b00. The value of [1] after
+       power-up depends on the order of the two releases, so software clears
+       it before use
    * - 0x040
      - ``CTRL``
      - link
@@ -1011,7 +1025,8 @@ end of each window, at current width *w*:
 - no load at quarter width, with standby allowed in ``CTRL``: want standby;
 - otherwise want *w*.
 
-The thresholds are strict comparisons. A link in standby stays there until a
+The thresholds are strict comparisons. When the first two rules both hold,
+the first applies. A link in standby stays there until a
 wake, and its wanted width reads standby meanwhile. The wanted width is full
 after reset. Windows follow a free-running count,
 so a shorter window written in mid-window ends within its own length.

@@ -234,8 +234,8 @@ fabric side starts no access until it has seen the acknowledge low.
 Test
 ----
 
-Every register is a scan flop except the reset synchronizers' and the
-synchronizers' first stages. ASAP7 scan flops have no asynchronous reset, so
+Every register is a scan flop except the flops of the reset synchronizers and
+of the two-flop synchronizers. ASAP7 scan flops have no asynchronous reset, so
 the RTL uses synchronous resets everywhere else. A partition has eight chains.
 The top has four ``link_clk`` chains and one ``fab_clk`` chain, and brings each
 partition's chains out to its own ports. Clock gates take ``scan_en`` as their
