@@ -64,13 +64,16 @@ module rll_pipe (
   logic [6:0]  dropped_stage;
   logic        width_fail_stage;
 
-  // No reset here. The reset travels with the data, and both stages hold the
-  // top's reset values before the partition's rst_n is released.
+  // No reset here, the reset travels with the data. The grant toggle enters as 0
+  // while the reset is low, so pm_grant_tgl reads 0 at every edge at which the
+  // partition's rst_n is low. After the shortest reset the coordinator's own reset
+  // value would get there an edge too late, and the partition would take it as a
+  // grant.
 
   // outward stages
   always_ff @(posedge clk) begin
     rst_n_stage <= top_rst_n;
-    grant_tgl_stage <= top_grant_tgl;
+    grant_tgl_stage <= top_grant_tgl & top_rst_n;
     grant_width_stage <= top_grant_width;
     min_width_stage <= top_min_width;
     replay_timeout_stage <= top_replay_timeout;
