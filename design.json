@@ -75,7 +75,8 @@
       "+test=widths",
       "+test=credits",
       "+test=review",
-      "+test=far_end"
+      "+test=far_end",
+      "+test=short_reset"
     ]
   },
   "spec": "doc/plan.rst",

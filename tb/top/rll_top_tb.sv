@@ -225,6 +225,7 @@ module rll_top_tb;
 
   // link reset tracking
   logic link_reset_active;
+  logic link_reset_caught;
   logic reset_window;
   int reset_cycle;
   logic timeout_tally_exact;
@@ -688,8 +689,10 @@ module rll_top_tb;
     expect_count[k][class_number] -= count;
   endtask
 
+  // A pulse of link_rst_n between two edges is caught at its fall.
   task automatic track_link_reset();
-    if (!link_rst_n) begin
+    if (!link_rst_n || link_reset_caught) begin
+      link_reset_caught = 1'b0;
       if (!link_reset_active) begin
         link_reset_active = 1'b1;
         reset_cycle = cycle;
@@ -1998,6 +2001,10 @@ module rll_top_tb;
   // ---------------------------------------------------------------------------
   // link clock
 
+  always @(negedge link_rst_n) begin
+    link_reset_caught = 1'b1;
+  end
+
   always @(posedge link_clk) begin
     cycle = cycle + 1;
     link_edge_ns = $realtime;
@@ -3291,6 +3298,59 @@ module rll_top_tb;
     finish_traffic("link reset");
   endtask
 
+  // link_rst_n low for 0.3 of a clock, between two edges or across one
+  task automatic short_link_reset(input logic across_edge);
+    @(posedge link_clk);
+    #((across_edge ? 0.85 : 0.35) * link_period_ns);
+    link_rst_n = 1'b0;
+    #(0.3 * link_period_ns);
+    link_rst_n = 1'b1;
+    link_cycles(2);
+  endtask
+
+  task automatic test_short_reset();
+    start_up();
+
+    for (int across_edge = 1; across_edge >= 0; across_edge--) begin
+      string label;
+      label = across_edge ? "reset across an edge" : "reset between edges";
+
+      // links 0, 2 and 3 stand at one grant each, and the floor gives links 0 to 4 a minimum
+      request_width(0, 2);
+      request_width(2, 2);
+      wait_settled(300, 6000);
+      request_width(3, 1);
+      wait_settled(300, 6000);
+      expect_widths(2, 1, 3, {label, ", before"});
+      set_floor(40);
+      link_cycles(100);
+      check_status({label, ", before"});
+
+      short_link_reset(across_edge[0]);
+      wait_running(3000);
+      link_cycles(100);
+      expect_read(ADDR_RESET_STATUS, 32'h2, '1);
+      write_and_expect(ADDR_RESET_STATUS, 32'h2, 32'h0);
+      expect_read(ADDR_FLOOR, 32'h0, '1);
+      set_floor(0);
+      check_status(label);
+
+      // the next request is granted and carried out
+      request_width(2, 1);
+      wait_settled(300, 6000);
+      expect_widths(3, 1, 3, {label, ", after"});
+      expect_pending(2, 1'b0);
+      request_width(2, 3);
+      wait_settled(300, 6000);
+      expect_widths(3, 3, 3, {label, ", back to full"});
+      check_status({label, ", back to full"});
+    end
+
+    set_all_transmit(TX_RANDOM);
+    link_cycles(500);
+    finish_traffic("short reset");
+  endtask
+
   task automatic test_fab_reset();
     logic [31:0] value;
     logic [31:0] nak_repeat;
@@ -4459,6 +4519,7 @@ module rll_top_tb;
     finishing = 1'b0;
     started = 1'b0;
     link_reset_active = 1'b0;
+    link_reset_caught = 1'b0;
     reset_window = 1'b1;
     reset_cycle = 0;
     release_cycle = 0;
@@ -4575,19 +4636,20 @@ module rll_top_tb;
 
   function automatic int test_number(input string name);
     case (name)
-      "workload":   return 0;
-      "regs":       return 1;
-      "coord":      return 2;
-      "link_reset": return 3;
-      "fab_reset":  return 4;
-      "standby":    return 5;
-      "random":     return 6;
-      "errors":     return 7;
-      "widths":     return 8;
-      "credits":    return 9;
-      "review":     return 10;
-      "far_end":    return 11;
-      default:      return -1;
+      "workload":    return 0;
+      "regs":        return 1;
+      "coord":       return 2;
+      "link_reset":  return 3;
+      "fab_reset":   return 4;
+      "standby":     return 5;
+      "random":      return 6;
+      "errors":      return 7;
+      "widths":      return 8;
+      "credits":     return 9;
+      "review":      return 10;
+      "far_end":     return 11;
+      "short_reset": return 12;
+      default:       return -1;
     endcase
   endfunction
 
@@ -4633,19 +4695,20 @@ module rll_top_tb;
     join_none
 
     case (test_name)
-      "workload":   test_workload();
-      "regs":       test_regs();
-      "coord":      test_coord();
-      "link_reset": test_link_reset();
-      "fab_reset":  test_fab_reset();
-      "standby":    test_standby();
-      "random":     test_random();
-      "errors":     test_errors();
-      "widths":     test_widths();
-      "credits":    test_credits();
-      "review":     test_review();
-      "far_end":    test_far_end();
-      default:      fail($sformatf("unknown test %s", test_name));
+      "workload":    test_workload();
+      "regs":        test_regs();
+      "coord":       test_coord();
+      "link_reset":  test_link_reset();
+      "fab_reset":   test_fab_reset();
+      "standby":     test_standby();
+      "random":      test_random();
+      "errors":      test_errors();
+      "widths":      test_widths();
+      "credits":     test_credits();
+      "review":      test_review();
+      "far_end":     test_far_end();
+      "short_reset": test_short_reset();
+      default:       fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
   end
