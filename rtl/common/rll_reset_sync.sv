@@ -16,7 +16,8 @@ module rll_reset_sync (
 
   // The kit's only flop with an asynchronous reset has an inverted output. The first
   // stage is reset through RESETN (QN high) and the second through SETN (QN low), so
-  // the stages chain without an inverter. These are the design's only non-scan flops.
+  // the stages chain without an inverter. These flops, like both stages of every
+  // two-flop synchronizer, are kept out of scan.
   DFFASRHQNx1_ASAP7_75t_R u_first_stage (
     .CLK    (clk),
     .D      (1'b1),
