@@ -51,6 +51,8 @@ module rll_predict (
   logic        above_high;
   logic        below_low;
   logic [1:0]  next_wanted;
+  logic [1:0]  result_width;
+  logic [1:0]  result;
 
   // window timer
   // The window ends whenever the low 8+v bits of a free-running count are all
@@ -142,12 +144,25 @@ module rll_predict (
     end
   end
 
+  // wanted width
+  // A result holds only while the link runs at the width it was worked out
+  // for. After any other change of width, a wake or a far-end request for
+  // example, we want the new width until the next result, so a link in standby
+  // wants standby. The output follows the width in the same clock, so that the
+  // coordinator never pairs an old result with a new width.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      wanted_width <= FULL;
+      result_width <= FULL;
+      result <= FULL;
     end else if (load_valid) begin
-      wanted_width <= next_wanted;
+      result_width <= load_width;
+      result <= next_wanted;
+    end else if (width != result_width) begin
+      result_width <= width;
+      result <= width;
     end
   end
+
+  assign wanted_width = (width == result_width) ? result : width;
 
 endmodule
