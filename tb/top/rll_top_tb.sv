@@ -3507,6 +3507,96 @@ module rll_top_tb;
     expect_widths(3, 3, 3, "woken after returns on their way");
   endtask
 
+  // Links 2 and 3 are in standby with nothing offered, and both want standby
+  task automatic expect_pair_standby(input int since, input string label);
+    logic [31:0] value;
+    for (int k = 2; k < 4; k++) begin
+      reg_read(ADDR_LINK_STATUS + 12'(4 * k), value);
+      if (lane_change_at[k] > since || lanes_of(phy_tx_lane_en[k]) != 0) begin
+        fail($sformatf("%s: link %0d left standby at clock %0d with no wake, lane enables %h", label, k,
+                       lane_change_at[k], phy_tx_lane_en[k]));
+      end
+      if (value[1:0] != 2'd0 || value[7:6] != 2'd0) begin
+        fail($sformatf("%s: LINK_STATUS %0d reads %h in standby, width %0d wanted", label, k, value,
+                       value[7:6]));
+      end
+    end
+  endtask
+
+  // A predictor wants standby only in standby, whoever took its link there, and after a wake it
+  // wants the width of the wake until the next window ends.
+  task automatic predictors_follow_width();
+    int standby_since;
+    int requests_before [LINKS];
+    int traffic_end;
+    quiesce(4000);
+
+    // idle links narrow to quarter, then link 3 takes its pair to standby
+    reg_write(ADDR_PRED_WINDOW, 32'h0);
+    reg_write(ADDR_CTRL, 32'h1);
+    link_cycles(256 * 6);
+    wait_settled(300, 3000);
+    expect_widths(1, 1, 1, "idle links at quarter");
+    request_width(3, 0);
+    wait_lanes(2, 0, 3000);
+    wait_lanes(3, 0, 3000);
+    link_cycles(20);
+    standby_since = max_of(lane_change_at[2], lane_change_at[3]);
+    link_cycles(256 * 4);
+    expect_pair_standby(standby_since, "standby by request");
+    expect_pending(3, 1'b0);
+
+    // A wake reads full until the next window ends, so the windows are made long first.
+    reg_write(ADDR_PRED_WINDOW, 32'h7);
+    send_burst(2, 3);
+    wait_lanes(2, 16, 3000);
+    wait_lanes(3, 16, 3000);
+    expect_wanted(2, 3);
+    expect_wanted(3, 3);
+    wait_delivered(3, 3000);
+
+    // every idle link in standby, then link 2's fabric offers nine flits in ten clocks
+    reg_write(ADDR_PRED_WINDOW, 32'h0);
+    reg_write(ADDR_CTRL, 32'h3);
+    link_cycles(256 * 10);
+    wait_settled(300, 3000);
+    expect_widths(0, 0, 0, "idle links in standby");
+    for (int k = 0; k < link_count; k++) begin
+      requests_before[k] = requests_sent[k];
+    end
+    tx_class_mask[2] = 3'b111;
+    tx_probability[2] = 90;
+    tx_mode[2] = TX_RANDOM;
+    wait_lanes(2, 16, 3000);
+    wait_lanes(3, 16, 3000);
+    traffic_end = cycle + 256 * 6;
+    while (cycle < traffic_end) begin
+      for (int k = 2; k < 4; k++) begin
+        if (requests_sent[k] != requests_before[k] && request_code_sent[k] == 2'd0) begin
+          fail($sformatf("link %0d asked for standby at clock %0d while link 2 had traffic", k, cycle));
+          traffic_end = cycle;
+        end
+        if (lanes_of(phy_tx_lane_en[k]) == 0) begin
+          fail($sformatf("link %0d went to standby at clock %0d while link 2 had traffic", k, cycle));
+          traffic_end = cycle;
+        end
+        requests_before[k] = requests_sent[k];
+      end
+      @(posedge link_clk);
+    end
+    tx_mode[2] = TX_IDLE;
+    tx_probability[2] = 50;
+    wait_delivered(3, 3000);
+
+    // every pair woken again
+    reg_write(ADDR_CTRL, 32'h0);
+    for (int p = 0; p < LINKS / 2; p++) begin
+      send_burst(2 * p, 1);
+    end
+    wait_settled(300, 6000);
+    expect_widths(3, 3, 3, "woken after the predictors");
+  endtask
+
   task automatic test_standby();
     logic [31:0] value;
     int refused;
@@ -3594,6 +3684,7 @@ module rll_top_tb;
     for (int attempt = 0; attempt < 60; attempt++) begin
       standby_meets_lcf(3, attempt);
     end
+    predictors_follow_width();
     finish_traffic("standby");
   endtask
 
