@@ -75,8 +75,7 @@
       "+test=widths",
       "+test=credits",
       "+test=review",
-      "+test=far_end",
-      "+test=short_reset"
+      "+test=far_end"
     ]
   },
   "spec": "doc/plan.rst",

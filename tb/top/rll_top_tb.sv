@@ -3296,6 +3296,8 @@ module rll_top_tb;
     set_all_transmit(TX_SATURATE);
     link_cycles(500);
     finish_traffic("link reset");
+
+    short_link_resets();
   endtask
 
   // link_rst_n low for 0.3 of a clock, between two edges or across one
@@ -3308,9 +3310,7 @@ module rll_top_tb;
     link_cycles(2);
   endtask
 
-  task automatic test_short_reset();
-    start_up();
-
+  task automatic short_link_resets();
     for (int across_edge = 1; across_edge >= 0; across_edge--) begin
       string label;
       label = across_edge ? "reset across an edge" : "reset between edges";
@@ -4739,7 +4739,6 @@ module rll_top_tb;
       "credits":     return 9;
       "review":      return 10;
       "far_end":     return 11;
-      "short_reset": return 12;
       default:       return -1;
     endcase
   endfunction
@@ -4798,7 +4797,6 @@ module rll_top_tb;
       "credits":     test_credits();
       "review":      test_review();
       "far_end":     test_far_end();
-      "short_reset": test_short_reset();
       default:       fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
