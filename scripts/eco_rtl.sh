@@ -1,11 +1,12 @@
 #!/bin/sh
-# Copy of rtl/ with a controller patch applied or reversed: eco_rtl.sh [-R] PATCH OUT [FILE]
+# Copy of rtl/ with a patch applied or reversed: eco_rtl.sh [-R] PATCH OUT [FILES]
 #
 # Copies rtl/ to OUT/rtl and applies PATCH to the copy, or with -R takes it
-# back out. The patch may change FILE only (by default the power-state
-# controller, rtl/link/rll_psc.sv): the script refuses a patch that names any
-# other file, one that does not apply or reverse exactly (no fuzz, no offset),
-# and a copy that then differs from rtl/ in any other file. A reversed copy
+# back out. The patch may change FILES only, a list separated by spaces (by
+# default the power-state controller, rtl/link/rll_psc.sv): the script refuses
+# a patch that names any other file, one that does not apply or reverse exactly
+# (no fuzz, no offset), and a copy that then differs from rtl/ in any other
+# file. A reversed copy
 # must give rtl/ back byte for byte when the patch is applied to it again.
 # rtl/ itself is never written.
 set -eu
@@ -32,8 +33,9 @@ fail() {
 named=$(sed -n -e 's/^--- \([^	]*\).*/\1/p' -e 's/^+++ \([^	]*\).*/\1/p' "$patch_file" \
   | sed -e 's|^[ab]/||' | sort -u)
 [ -n "$named" ] || fail "$patch_file names no file"
+allowed=$(echo $allowed | tr ' ' '\n' | sort -u)
 for file in $named; do
-  [ "$file" = "$allowed" ] || fail "$patch_file touches $file; only $allowed may change"
+  echo "$allowed" | grep -qx "$file" || fail "$patch_file touches $file; only $(echo $allowed) may change"
 done
 
 rm -rf "$out.partial" "$out.again"
@@ -41,7 +43,9 @@ mkdir -p "$out.partial"
 cp -R rtl "$out.partial/rtl"
 patch $direction --force -p1 --fuzz=0 --no-backup-if-mismatch --quiet -d "$out.partial" < "$patch_file" \
   || fail "$patch_file does not go through on rtl/ ($done_word)"
-grep -q . "$out.partial/$allowed" || fail "$allowed is empty after the patch"
+for file in $allowed; do
+  grep -q . "$out.partial/$file" || fail "$file is empty after the patch"
+done
 if patch $direction --force -p1 --dry-run --fuzz=0 --quiet -d "$out.partial" < "$patch_file" >/dev/null 2>&1; then
   fail "$patch_file goes through twice, so it changed nothing"
 fi
@@ -50,7 +54,7 @@ fi
 changed=$(diff -rq rtl "$out.partial/rtl" | sed -n 's|^Files rtl/\([^ ]*\) and .*|rtl/\1|p')
 extra=$(diff -rq rtl "$out.partial/rtl" | grep -v '^Files ' || true)
 [ -z "$extra" ] || fail "the copy has files that rtl/ has not: $extra"
-[ "$changed" = "$allowed" ] || fail "the copy differs from rtl/ in: $changed"
+[ "$(echo "$changed" | sort)" = "$allowed" ] || fail "the copy differs from rtl/ in: $(echo $changed)"
 
 # a reversed copy takes the patch again and is then rtl/
 if [ -n "$direction" ]; then
@@ -63,4 +67,5 @@ fi
 
 rm -rf "$out"
 mv "$out.partial" "$out"
-echo "eco_rtl: $patch_file $done_word on a copy of rtl/ in $out/rtl; only $allowed differs ($(diff "rtl/$(echo "$allowed" | sed 's|^rtl/||')" "$out/$allowed" | grep -c '^[<>]') lines)"
+lines=$(diff -r rtl "$out/rtl" | grep -c '^[<>]')
+echo "eco_rtl: $patch_file $done_word on a copy of rtl/ in $out/rtl, which differs from rtl/ in $(echo $allowed) only ($lines lines)"
