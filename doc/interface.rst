@@ -884,7 +884,11 @@ The link side of the crossing reports itself ready 8 ``link_clk`` cycles after
 the link domain leaves reset and once it has seen the request low, so the
 fabric side sees even the shortest link reset. ``RESET_STATUS[0]`` is 1 while
 the link side is not ready. The partitions leave reset when their ``rst_n``
-rises, two stages after the synchronized reset. The top's own link-domain logic
+rises, two stages after the synchronized reset. A ``link_rst_n`` pulse that
+spans no ``link_clk`` edge still holds the synchronized reset and every
+partition's ``rst_n`` low for two edges. While a partition's ``rst_n`` is low
+its ``pm_grant_tgl`` is 0, the coordinator's reset value, so no link reset
+leaves a grant outstanding. The top's own link-domain logic
 leaves reset 4 clocks later, so that events still in the return stages from
 before the reset are not counted.
 
@@ -1026,10 +1030,14 @@ end of each window, at current width *w*:
 - otherwise want *w*.
 
 The thresholds are strict comparisons. When the first two rules both hold,
-the first applies. A link in standby stays there until a
-wake, and its wanted width reads standby meanwhile. The wanted width is full
-after reset. Windows follow a free-running count,
-so a shorter window written in mid-window ends within its own length.
+the first applies. A window's result holds only while the link runs at the
+width it had when the window ended. After a change of width, such as a wake, a
+far-end request, a granted ``WIDTH_REQ`` or a give-up, the wanted width reads
+the new width until the next window ends, so after a wake it reads full. A
+link in standby stays there until a wake, and its wanted width reads standby
+meanwhile. The wanted width is full after reset. Windows follow a free-running
+count, so a shorter window written in mid-window ends within its own length,
+and a window in which the width changed counts all its flits.
 
 The coordinator's target for link k is a pending ``WIDTH_REQ`` k, else the
 predictor's width when ``CTRL[0]`` is set, else none. It grants one change at a
