@@ -56,7 +56,6 @@ module rll_replay
   logic                  nak_hit;
   logic [SEQ_BITS-1:0]   ack_next;
   logic                  nak_retires;
-  logic                  retire;
   logic [SEQ_BITS-1:0]   oldest_next;
   logic [SEQ_BITS-1:0]   send_offset;
   logic                  send_behind;
@@ -83,7 +82,6 @@ module rll_replay
   // A NAK for s acknowledges up to s-1, so it retires at least as far as the ack
   assign ack_next = ack_seq + 8'd1;
   assign nak_retires = nak_hit && (!ack_hit || (nak_offset > ack_offset));
-  assign retire = ack_hit || (nak_hit && (nak_offset != 8'd0));
 
   always_comb begin
     if (nak_retires) begin
@@ -97,8 +95,10 @@ module rll_replay
     end
   end
 
-  // replay timer, restarted whenever the oldest flit changes
-  assign timer_running = (oldest != sent_end) && !retire;
+  // replay timer, restarted when the oldest flit changes and on every NAK
+  // A NAK for the oldest flit retires nothing but still restarts the timer, so that an
+  // expiry cannot rewind over the replay that the NAK has just started.
+  assign timer_running = (oldest != sent_end) && !ack_hit && !nak_hit;
   assign timer_fired = timer_due && !nak_hit;
 
   always_ff @(posedge clk) begin
