@@ -108,6 +108,11 @@ module rll_tx_select
     else if (issue_lcf || issue_data) begin
       countdown <= last_beat(tx_width);
     end
+    // A NAK or timeout drops the data flits in flight, which frees their slot unless an
+    // LCF is among them, so a NAK just after a timeout loses no slot.
+    else if (rewind && !lcf_block) begin
+      countdown <= '0;
+    end
     else if (countdown != 2'd0) begin
       countdown <= countdown - 2'd1;
     end
