@@ -62,7 +62,8 @@
       "+test=random +seed=1",
       "+test=random +seed=2 +leader=0",
       "+test=model_cases",
-      "+test=review_cases"
+      "+test=review_cases",
+      "+test=nak_timeout"
     ]
   },
   "spec": "doc/plan.rst",

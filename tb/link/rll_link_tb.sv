@@ -633,6 +633,7 @@ module rll_link_tb;
       "review_cases": run_review_cases();
       "late_copy": run_late_copy();
       "respond_standby": run_respond_standby();
+      "nak_timeout": run_nak_timeout();
       default: begin
         fail($sformatf("unknown test %s", test));
         $finish;
@@ -2815,6 +2816,92 @@ module rll_link_tb;
     set_traffic(100, 100, 3'b111, 3'b111);
     step(600);
     finish_run(0);
+  endtask
+
+
+  // Five flits leave with the channel to the far end cut, so that no ack comes back.
+  task automatic send_unacked(output logic [7:0] first, output int unsigned sent);
+    `WAIT_UNTIL(now > mon_last_activity_edge + 64 && take_next_seq == dut_oldest && far_unacked == 0, 4000,
+                "link did not go quiet")
+    first = take_next_seq;
+    mon_data_edge[first] = 0;
+    chan_cut[0] = 1;
+    present_flits(5, 3'b111);
+    `WAIT_UNTIL(mon_data_edge[first] != 0, 200, "unacknowledged flits were not sent")
+    sent = mon_data_edge[first];
+  endtask
+
+  // The far end NAKs the oldest flit, and the channel carries the replay to it.
+  task automatic nak_oldest(input string label, input logic [7:0] first, output int unsigned capture,
+                            output int unsigned latency);
+    int unsigned naks;
+    naks = ref_nak_count;
+    far_nak_now = 1;
+    chan_cut[0] = 0;
+    `WAIT_UNTIL(ref_nak_count != naks, 100, {label, ": no NAK reached the DUT"})
+    capture = ref_nak_edge;
+    check(ref_nak_seq == first, $sformatf("%s: NAK for seq %0d, oldest %0d", label, ref_nak_seq, first));
+    `WAIT_UNTIL(mon_data_edge[first] > capture, 100, {label, ": DUT did not replay after the NAK"})
+    latency = mon_data_edge[first] - capture;
+  endtask
+
+  // One round with the timer left to expire gives the expiry and the NAK's way through the
+  // far end and channel. The sweep then aims the NAK's capture at each clock around the
+  // expiry. A round that meets a refresh LCF is taken again, since the bound is for an
+  // otherwise idle transmitter.
+  task automatic expiry_sweep(input string label);
+    logic [7:0]  first;
+    int unsigned sent;
+    int unsigned expiry;
+    int unsigned injected;
+    int unsigned nak_delay;
+    int unsigned capture;
+    int unsigned latency;
+    int unsigned worst;
+    int          from_expiry;
+
+    send_unacked(first, sent);
+    `WAIT_UNTIL(ev_replay_timeout, cfg_replay_timeout + 100, {label, ": replay timer did not expire"})
+    expiry = now - sent;
+    step(20);
+    injected = now;
+    nak_oldest(label, first, capture, latency);
+    nak_delay = capture - injected;
+    worst = 0;
+
+    for (int offset = -10; offset <= 3; offset++) begin
+      for (int attempt = 0; attempt < 3; attempt++) begin
+        send_unacked(first, sent);
+        while (int'(now + nak_delay) < int'(sent + expiry) + offset) begin
+          step(1);
+        end
+        nak_oldest(label, first, capture, latency);
+        if (mon_plain_lcf_edge < capture || mon_plain_lcf_edge >= mon_data_edge[first]) begin
+          break;
+        end
+      end
+      from_expiry = int'(capture) - int'(sent + expiry);
+      $display("NAK near the replay timeout %s: captured %0d clocks from the expiry, replay after %0d clocks",
+               label, from_expiry, latency);
+      check(latency <= 8, $sformatf("%s: NAK captured %0d clocks from the replay timeout, replay after %0d clocks",
+                                    label, from_expiry, latency));
+      worst = latency > worst ? latency : worst;
+    end
+    $display("NAK near the replay timeout %s: at most %0d clocks", label, worst);
+  endtask
+
+  task automatic run_nak_timeout();
+    watchdog_limit = 60000;
+    configure(300, 200, 1500, 1000);
+    start_link();
+    expiry_sweep("full");
+    grant(WIDTH_HALF, WIDTH_HALF);
+    wait_done(4000);
+    expiry_sweep("half");
+    grant(WIDTH_QUARTER, WIDTH_QUARTER);
+    wait_done(4000);
+    expiry_sweep("quarter");
+    finish_run(1);
   endtask
 
 endmodule
