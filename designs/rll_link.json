@@ -62,8 +62,7 @@
       "+test=random +seed=1",
       "+test=random +seed=2 +leader=0",
       "+test=model_cases",
-      "+test=review_cases",
-      "+test=nak_timeout"
+      "+test=review_cases"
     ]
   },
   "spec": "doc/plan.rst",

@@ -633,7 +633,6 @@ module rll_link_tb;
       "review_cases": run_review_cases();
       "late_copy": run_late_copy();
       "respond_standby": run_respond_standby();
-      "nak_timeout": run_nak_timeout();
       default: begin
         fail($sformatf("unknown test %s", test));
         $finish;
@@ -762,7 +761,7 @@ module rll_link_tb;
 
   task automatic run_latency();
     int unsigned latency;
-    watchdog_limit = 60000;
+    watchdog_limit = 100000;
     configure(935, 197, 1513, 179);
     tx_worst = 0;
     nak_worst = 0;
@@ -810,6 +809,16 @@ module rll_link_tb;
       nak_worst = latency > nak_worst ? latency : nak_worst;
     end
     repeat (2) tx_sample("full", 1);
+
+    // NAKs for the oldest flit around the replay timer's expiry, at each width
+    wait_quiet(64, 4000);
+    expiry_sweep("full");
+    grant(WIDTH_HALF, WIDTH_HALF);
+    wait_done(4000);
+    expiry_sweep("half");
+    grant(WIDTH_QUARTER, WIDTH_QUARTER);
+    wait_done(4000);
+    expiry_sweep("quarter");
 
     $display("FIGURE tx_latency_clocks %0d", tx_worst);
     $display("FIGURE nak_replay_clocks %0d", nak_worst);
@@ -2888,20 +2897,6 @@ module rll_link_tb;
       worst = latency > worst ? latency : worst;
     end
     $display("NAK near the replay timeout %s: at most %0d clocks", label, worst);
-  endtask
-
-  task automatic run_nak_timeout();
-    watchdog_limit = 60000;
-    configure(300, 200, 1500, 1000);
-    start_link();
-    expiry_sweep("full");
-    grant(WIDTH_HALF, WIDTH_HALF);
-    wait_done(4000);
-    expiry_sweep("half");
-    grant(WIDTH_QUARTER, WIDTH_QUARTER);
-    wait_done(4000);
-    expiry_sweep("quarter");
-    finish_run(1);
   endtask
 
 endmodule
