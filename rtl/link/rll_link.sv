@@ -167,6 +167,7 @@ module rll_link
   logic [1:0]              init_message;
   logic                    width_fail;
   logic                    far_init;
+  logic                    takes_in_flight;
 
   always_ff @(posedge link_clk) begin
     reset_n <= rst_n;
@@ -392,6 +393,11 @@ module rll_link
   );
 
   // power-state controller
+  // A ready bit that still shows lets the fabric hand over a flit at the next edge, which the
+  // ingress reports only a clock later. A drain counts it as taken, so that it waits for the
+  // flit or, at a far-end reset, counts it as dropped.
+  assign takes_in_flight = assign_valid || write_valid || (fab_tx_ready != '0);
+
   rll_psc u_psc (
     .clk               (link_clk),
     .reset_n           (reset_n),
@@ -422,7 +428,7 @@ module rll_link
     .pipe_idle         (pipe_idle),
     .returns_pending   (returns_pending),
     .all_acked         (all_acked),
-    .takes_in_flight   (assign_valid || write_valid),
+    .takes_in_flight   (takes_in_flight),
     .width_taken       (width_taken),
     .init_taken        (init_taken),
     .plain_taken       (plain_taken),
