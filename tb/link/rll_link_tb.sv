@@ -1050,6 +1050,9 @@ module rll_link_tb;
     wait_quiet(64, 4000);
     cfg_drain_timeout = 2048;
     step(4);
+
+    // a flit taken at the edge after a grant or a far-end request
+    drain_edges();
     set_traffic(100, 100, 3'b111, 3'b111);
     step(500);
     finish_run(1);
@@ -1157,6 +1160,11 @@ module rll_link_tb;
     step(1000);
     check(ev_counts[8] == inits + 2 && ev_counts[8] == ref_far_resets,
           "ev_link_init count differs from the far end resets");
+
+    // a flit taken at the edge after the init request's capture
+    far_reset_edges();
+    set_traffic(100, 100, 3'b111, 3'b111);
+    step(500);
     finish_run(0);
   endtask
 
@@ -2815,6 +2823,141 @@ module rll_link_tb;
     set_traffic(100, 100, 3'b111, 3'b111);
     step(600);
     finish_run(0);
+  endtask
+
+  // A flit offered at the last edge at which fab_tx_ready still shows after the controller has
+  // left RUN: at a far-end reset it is counted in ev_dropped, and a grant's or a responder's
+  // width message waits for its ack. Each case offers the flit at one edge only, one edge
+  // later in each round, until an offer is no longer taken.
+
+  localparam logic [1:0] EDGE_WIDTHS [2] = '{WIDTH_STANDBY, WIDTH_QUARTER};
+
+  bit          edge_watch;
+  logic [15:0] edge_lanes;
+
+  // no switch of the DUT's lanes with a taken flit unacknowledged
+  always @(posedge clk) begin
+    if (edge_watch && phy_tx_lane_en != edge_lanes && take_next_seq != dut_oldest) begin
+      fail($sformatf("DUT switched its lanes to %h with %0d flits unacknowledged", phy_tx_lane_en,
+                     8'(take_next_seq - dut_oldest)));
+    end
+    edge_lanes = phy_tx_lane_en;
+  end
+
+  // one flit at the edge offset clocks after the next edge, withdrawn if not taken there
+  task automatic offer_once(input int unsigned offset, output bit taken);
+    int unsigned takes;
+    takes = fab_takes;
+    step(offset - 1);
+    present_flits(1, 3'b111);
+    step(1);
+    stop_traffic();
+    step(1);
+    taken = fab_takes != takes;
+  endtask
+
+  function automatic bit rx_lcf_shows(input logic [1:0] init, input logic [2:0] message);
+    return phy_rx_valid && phy_rx_lane_en == 16'hFFFF && is_lcf(phy_rx_data)
+           && lcf_init(phy_rx_data) == init && lcf_width_message(phy_rx_data) == message;
+  endfunction
+
+  task automatic wake_full(input string label);
+    if (mon_width == WIDTH_STANDBY) begin
+      far_request(WIDTH_FULL);
+      wait_far_idle(3 * cfg_width_repeat + 1000);
+    end
+    else if (mon_width != WIDTH_FULL) begin
+      grant(WIDTH_FULL, WIDTH_FULL);
+      wait_done(4000);
+    end
+    expect_width(WIDTH_FULL, label);
+  endtask
+
+  // offset counts from the edge at which the DUT captures the far end's init request
+  task automatic far_reset_take(input int unsigned offset, output bit taken);
+    int unsigned inits;
+    int unsigned dropped;
+    string       label;
+    label = $sformatf("far end reset, flit offered %0d clocks after the init request", offset);
+    wait_quiet(64, 4000);
+    inits = ev_counts[8];
+    dropped = ev_dropped_sum;
+    reset_far(4);
+    `WAIT_UNTIL(rx_lcf_shows(INIT_REQUEST, WIDTH_NONE), 2000, {label, ": no init request"})
+    offer_once(offset, taken);
+    `WAIT_UNTIL(ev_counts[8] != inits && far_running, 4000, {label, ": reset not taken"})
+    $display("%s: taken %0d, ev_dropped %0d", label, taken, ev_dropped_sum - dropped);
+    check(ev_dropped_sum - dropped == 32'(taken),
+          $sformatf("%s: taken %0d, ev_dropped %0d", label, taken, ev_dropped_sum - dropped));
+    step(200);
+  endtask
+
+  // offset counts from the edge at which the grant's toggle reaches the DUT's input register
+  task automatic grant_take(input logic [1:0] code, input int unsigned offset, output bit taken);
+    int unsigned requests;
+    string       label;
+    label = $sformatf("grant of width %0d, flit offered %0d clocks after the grant", code, offset);
+    wait_quiet(64, 4000);
+    requests = mon_width_requests;
+    edge_watch = 1;
+    grant(code, code);
+    offer_once(offset, taken);
+    `WAIT_UNTIL(mon_width_requests != requests, 2000, {label, ": no width request"})
+    $display("%s: taken %0d, request with %0d flits unacknowledged", label, taken,
+             8'(take_next_seq - dut_oldest));
+    check(take_next_seq == dut_oldest,
+          $sformatf("%s: request sent with %0d flits unacknowledged", label, 8'(take_next_seq - dut_oldest)));
+    wait_done(4000);
+    expect_width(code, label);
+    edge_watch = 0;
+    wake_full({label, ", back to full"});
+  endtask
+
+  // offset counts from the edge at which the DUT captures the far end's request
+  task automatic respond_take(input logic [1:0] code, input int unsigned offset, output bit taken);
+    int unsigned acks;
+    string       label;
+    label = $sformatf("far-end request for width %0d, flit offered %0d clocks after it", code, offset);
+    wait_quiet(64, 4000);
+    acks = mon_width_acks;
+    edge_watch = 1;
+    far_request(code);
+    `WAIT_UNTIL(rx_lcf_shows(INIT_NONE, WIDTH_REQUEST), 2000, {label, ": no width request"})
+    offer_once(offset, taken);
+    `WAIT_UNTIL(mon_width_acks != acks, 4000, {label, ": no acknowledge"})
+    $display("%s: taken %0d, acknowledge with %0d flits unacknowledged", label, taken,
+             8'(take_next_seq - dut_oldest));
+    check(take_next_seq == dut_oldest,
+          $sformatf("%s: acknowledge sent with %0d flits unacknowledged", label, 8'(take_next_seq - dut_oldest)));
+    wait_far_idle(4000);
+    expect_width(code, label);
+    edge_watch = 0;
+    wake_full({label, ", back to full"});
+  endtask
+
+  // one round a later edge, until the flit is no longer taken
+  task automatic far_reset_edges();
+    bit taken;
+    stop_traffic();
+    taken = 1;
+    for (int unsigned offset = 1; taken && offset <= 8; offset++) begin
+      far_reset_take(offset, taken);
+    end
+  endtask
+
+  task automatic drain_edges();
+    bit taken;
+    stop_traffic();
+    foreach (EDGE_WIDTHS[i]) begin
+      taken = 1;
+      for (int unsigned offset = 1; taken && offset <= 8; offset++) begin
+        grant_take(EDGE_WIDTHS[i], offset, taken);
+      end
+      taken = 1;
+      for (int unsigned offset = 1; taken && offset <= 8; offset++) begin
+        respond_take(EDGE_WIDTHS[i], offset, taken);
+      end
+    end
   endtask
 
 endmodule
