@@ -341,6 +341,14 @@ Otherwise it is high, except that the transmitter may also hold it low while
 flits wait to be sent for the first time (it does so at half and quarter width,
 so that the fabric sees the lane rate).
 
+The bits are registered, so they fall one edge after the link stops taking
+flits, and the fabric can still hand over a flit at that edge. That edge is at
+most 3 edges after the partition's input register captures a toggle of
+``pm_grant_tgl``, and at most 4 edges after the PHY input register captures a
+far-end init request or width request. The link treats that flit like any
+other it has taken: a drain waits for its acknowledge, and a far-end reset
+drops it and counts it in ``ev_dropped``.
+
 The bit shown at edge *e* counts every flit taken up to edge *e*-1. The link
 learns of a flit taken at edge *e* only a clock later, so the bits shown at
 edge *e*-1 stand in for it. Class *c* counts one more flit if its own bit was
@@ -414,12 +422,18 @@ Transmitter
 - A NAK with sequence number *s* acknowledges up to *s*-1 and makes the
   transmitter send again from *s*: go-back-N. A NAK for the next number not yet
   sent lies inside the window. A replay skips flits that an
-  ack received during the replay has retired. A NAK outside the window is
+  ack received during the replay has retired. A flit that the replay had
+  already read is still sent. From 8 clocks after the PHY input register
+  captures an ack, no flit that it retired starts on the lanes, at every
+  width. A NAK outside the window is
   ignored. Every NAK is honoured, also one that arrives during a replay.
-- The replay timer restarts whenever the oldest unacknowledged flit changes and
-  runs while any flit is unacknowledged. When it reaches
-  ``cfg_replay_timeout`` clocks, the transmitter sends again from the oldest
-  unacknowledged flit (``ev_replay_timeout``).
+- The replay timer runs while any flit that has been sent is unacknowledged.
+  It restarts whenever the oldest unacknowledged flit changes and whenever a
+  NAK inside the window is taken, also a NAK for the oldest unacknowledged
+  flit, which retires nothing. When it reaches ``cfg_replay_timeout`` clocks,
+  the transmitter sends again from the oldest unacknowledged flit
+  (``ev_replay_timeout``). It also restarts when it expires, so the replay
+  repeats while no ack comes.
 - A NAK flushes the transmit staging at the next flit boundary. A flit already
   on the lanes is finished first.
 
@@ -481,8 +495,9 @@ far end:
 1. it holds its fabric transmit port off, drops every flit without an init
    message, and waits until its receive buffer and its transmit pipeline are
    empty (the fabric keeps receiving),
-2. it drops every unacknowledged flit (``ev_dropped`` gives the number, with
-   ``ev_link_init``),
+2. it drops every unacknowledged flit, also a flit taken while
+   ``fab_tx_ready`` still showed after the request arrived (``ev_dropped``
+   gives the number, with ``ev_link_init``),
 3. it clears its sequence numbers (next 0, expected 0, ack 255), its credits
    (pool 52, reserves 4) and the credit counts in both directions,
 4. it switches to full width and sends the answer.
@@ -494,8 +509,8 @@ fabric transmit port only once it has received a flit without an init message.
 A reset or an initialisation clears the tag memory of width messages.
 
 A reset at one end therefore loses, at that end, the contents of its replay
-buffer, receive buffer and staging, and at the other end the flits that were
-sent but not acknowledged. No flit is delivered twice. The running end still
+buffer, receive buffer and staging, and at the other end the flits that it
+had taken and that were not acknowledged. No flit is delivered twice. The running end still
 delivers the flits in its receive buffer while it handles the far reset, and
 every flit that it takes into the buffer after its answer was sent after the
 reset. An init answer that arrives while an end handles a far reset is
@@ -510,7 +525,7 @@ A grant (a toggle of ``pm_grant_tgl`` with ``pm_grant_width`` = *W*):
 
 1. If *W* is the current width, the grant is done at once.
 2. The end drains: it holds ``fab_tx_ready`` low and waits until every flit it
-   sent is acknowledged. A drain that takes more than ``cfg_drain_timeout``
+   has taken is acknowledged. A drain that takes more than ``cfg_drain_timeout``
    clocks abandons the grant. The timeout acts only while the drain is still
    running. The requester does not wait for its own credit
    returns to be reported, because under two-way traffic the far end keeps
@@ -542,8 +557,8 @@ the wider of *W* and the least width that ``pm_min_ack`` shows when the request
 is taken.
 
 1. If *A* is the current width, the end acknowledges *A* at once.
-2. Otherwise it drains: it waits until every flit it sent is acknowledged and
-   every credit return has been reported. It refuses when the drain times out,
+2. Otherwise it drains: it waits until every flit it has taken is
+   acknowledged and every credit return has been reported. It refuses when the drain times out,
    and when *A* is standby while its receive buffer holds flits.
 3. It sends the acknowledge at its old width, then switches its transmitter to
    *A*.
