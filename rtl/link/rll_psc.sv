@@ -306,6 +306,8 @@ module rll_psc
             state_next = FAR_RESET;
             grant_active_next = grant_active || grant_pending_next;
             grant_pending_next = 1'b0;
+            // an unsent width message is dropped, so an unsent request gives its tag back
+            message_pending_next = 1'b0;
           end
           else begin
             answer_pending_next = 1'b1;

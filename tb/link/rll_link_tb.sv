@@ -2389,6 +2389,55 @@ module rll_link_tb;
     expect_width(WIDTH_FULL, "lost DUT requests, wake from standby");
   endtask
 
+  // Requests ended by a far-end reset
+
+  // The far end resets just as the DUT starts a grant for quarter, so that its init request
+  // is captured from one to nine clocks after the grant, also while the DUT's request waits
+  // for its first slot. Whether or not a copy of that request went out, the DUT's next
+  // request must be numbered after the last one sent.
+  task automatic case_far_reset_request();
+    int unsigned inits;
+    int unsigned requests;
+    int          lead;
+    bit          sent;
+    logic [1:0]  last_tag;
+    $display("case: far-end reset as a grant starts");
+    settle_full("far-end reset as a grant starts");
+    last_tag = mon_request_tag;
+    for (int delay = 0; delay <= 8; delay++) begin
+      wait_quiet(64, 4000);
+      inits = ev_counts[8];
+      requests = mon_width_requests;
+      reset_far(6);
+      step(delay);
+      grant_any(WIDTH_QUARTER);
+      `WAIT_UNTIL(ev_counts[8] == inits + 1 && ref_running && far_running, 4000,
+                  "far-end reset during a request: the link did not initialise again")
+      lead = int'(ref_far_reset_edge) - int'(coord_grant_edge);
+      wait_done(4000);
+      expect_width(WIDTH_FULL, "far-end reset during a request");
+      sent = mon_width_requests != requests;
+      if (sent) begin
+        last_tag = mon_request_tag;
+      end
+
+      // the next request
+      requests = mon_width_requests;
+      grant(WIDTH_HALF, WIDTH_HALF);
+      `WAIT_UNTIL(mon_width_requests != requests, 1000, "far-end reset during a request: DUT sent no request")
+      $display("far-end reset %0d clocks after the grant: %s, the next request has tag %0d", lead,
+               sent ? $sformatf("a copy with tag %0d sent", last_tag) : "no copy sent", mon_request_tag);
+      check(mon_request_tag == 2'(last_tag + 2'd1),
+            $sformatf("far-end reset during a request: DUT numbered its next request %0d, the last one sent was %0d",
+                      mon_request_tag, last_tag));
+      wait_done(4000);
+      expect_width(WIDTH_HALF, "after a far-end reset during a request");
+      grant(WIDTH_FULL, WIDTH_FULL);
+      wait_done(4000);
+      last_tag = mon_request_tag;
+    end
+  endtask
+
   task automatic run_review_cases();
     watchdog_limit = 150000;
     configure(600, 150, 1200, 160);
@@ -2420,6 +2469,7 @@ module rll_link_tb;
     stop_traffic();
     case_lost_requests_leader();
     case_lost_requests_follower();
+    case_far_reset_request();
     set_traffic(100, 100, 3'b111, 3'b111);
     step(500);
     finish_run(0);
