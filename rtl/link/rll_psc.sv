@@ -403,13 +403,7 @@ module rll_psc
             end
 
             REQUEST: begin
-              if (width_taken) begin
-                timer_restart = 1'b1;
-                if ((width_out_message == WIDTH_MSG_REQUEST) && (copies != 4'hF)) begin
-                  copies_next = copies + 4'd1;
-                end
-              end
-              else if (!width_pending && repeat_due && (copies >= width_retries)) begin
+              if (!width_pending && repeat_due && (copies >= width_retries)) begin
                 // No answer to any copy: end the grant at the width held and start again.
                 state_next = GIVE_UP;
                 width_fail = 1'b1;
@@ -487,6 +481,15 @@ module rll_psc
         end
       end
     endcase
+
+    // A copy of our request starts the next repeat interval as it is sent, also in a clock
+    // that takes a far-end message. An answer to a far-end repeat leaves the interval running.
+    if ((state == REQUEST) && width_taken && (width_out_message == WIDTH_MSG_REQUEST)) begin
+      timer_restart = 1'b1;
+      if (copies != 4'hF) begin
+        copies_next = copies + 4'd1;
+      end
+    end
 
     // The responder's acknowledge leaves at the old width: once it is in the select
     // register, the issue waits for the pipeline to empty and then the width switches.

@@ -2389,7 +2389,7 @@ module rll_link_tb;
     expect_width(WIDTH_FULL, "lost DUT requests, wake from standby");
   endtask
 
-  // Requests ended by a far-end reset
+  // Requests ended by a far-end reset, and repeats answered while a request is outstanding
 
   // The far end resets just as the DUT starts a grant for quarter, so that its init request
   // is captured from one to nine clocks after the grant, also while the DUT's request waits
@@ -2438,6 +2438,63 @@ module rll_link_tb;
     end
   endtask
 
+  // The DUT follows. Its acknowledge of the far end's request is lost, and while the far
+  // end waits to repeat, the DUT is granted full width and sends its own request, which the
+  // leading far end ignores. The DUT answers the far end's repeat, and its own next copy
+  // must still follow its last one by one repeat interval and the few clocks of the slot.
+  task automatic case_follower_repeat();
+    int unsigned acks;
+    int unsigned hits;
+    int unsigned sent;
+    int unsigned requests;
+    int unsigned far_first;
+    int unsigned copy_edge;
+    int unsigned answer_edge;
+    int unsigned interval;
+    $display("case: the following DUT answers a repeat while its own request is outstanding");
+    if (dut_leader) begin
+      restart_link(0);
+    end
+    settle_full("follower repeat");
+
+    // the far end's request, whose acknowledge is corrupted
+    acks = mon_width_acks;
+    hits = chan_hits[0];
+    sent = far_requests_sent;
+    hit(0, HIT_LCF_WIDTH, ACT_CORRUPT);
+    far_request(WIDTH_HALF);
+    `WAIT_UNTIL(far_requests_sent != sent, 1000, "follower repeat: far end sent no request")
+    far_first = now;
+    `WAIT_UNTIL(mon_width_acks != acks, 1000, "follower repeat: DUT did not acknowledge the far end's request")
+    step(20);
+    check(chan_hits[0] == hits + 1, "follower repeat: the DUT's acknowledge was not corrupted");
+
+    // the DUT's own request, a third of an interval later
+    `WAIT_UNTIL(now >= far_first + cfg_width_repeat / 3, 1000, "follower repeat: no time")
+    requests = mon_width_requests;
+    grant(WIDTH_FULL, WIDTH_FULL);
+    `WAIT_UNTIL(mon_width_requests != requests, 1000, "follower repeat: DUT sent no request")
+    copy_edge = mon_width_request_edge;
+    check(far_requests_sent == sent + 1, "follower repeat: the far end repeated before the DUT's request");
+
+    // the answer to the repeat, then the DUT's next copy
+    `WAIT_UNTIL(mon_width_acks != acks + 1, 2 * cfg_width_repeat, "follower repeat: DUT did not answer the far end's repeat")
+    answer_edge = mon_width_answer_edge;
+    check(mon_width_requests == requests + 1 && far_requests_sent == sent + 2,
+          $sformatf("follower repeat: %0d DUT copies and %0d far-end copies before the DUT's answer",
+                    mon_width_requests - requests, far_requests_sent - sent));
+    `WAIT_UNTIL(mon_width_requests != requests + 1, 2 * cfg_width_repeat, "follower repeat: DUT did not repeat its request")
+    interval = mon_width_request_edge - copy_edge;
+    $display("follower repeat: the answer %0d clocks and the next copy %0d clocks after the DUT's copy",
+             answer_edge - copy_edge, interval);
+    check(interval >= cfg_width_repeat + 3 && interval <= cfg_width_repeat + 6,
+          $sformatf("follower repeat: DUT repeated its request %0d clocks after its last copy, cfg_width_repeat %0d",
+                    interval, cfg_width_repeat));
+    wait_done(4000);
+    wait_far_idle(4000);
+    expect_width(WIDTH_FULL, "follower repeat");
+  endtask
+
   task automatic run_review_cases();
     watchdog_limit = 150000;
     configure(600, 150, 1200, 160);
@@ -2469,6 +2526,7 @@ module rll_link_tb;
     stop_traffic();
     case_lost_requests_leader();
     case_lost_requests_follower();
+    case_follower_repeat();
     case_far_reset_request();
     set_traffic(100, 100, 3'b111, 3'b111);
     step(500);
