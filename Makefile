@@ -9,6 +9,10 @@ TECH_DIR = build/tech
 help:
 	@echo "make tech             technology set-up from the installed kit, in $(TECH_DIR)"
 	@echo "make test-tech        the technology set-up must refuse a bad settings file"
+	@echo "make rtl-1-3          release 1.3's RTL: rtl/ with release 1.4's change reversed, in $(RTL_1_3_DIR)"
+	@echo "make rtl-1-3-bad      the reverse check must refuse a patch that touches another file"
+	@echo "make release-patch    writes release 1.4's change of rtl/ from release 1.3's commit (needs git)"
+	@echo "make cases-1-3        release 1.4's new cases must fail on release 1.3's RTL"
 	@echo "make rtl-1-1          release 1.1's controller: rtl/ with the patch of eco/ reversed, in $(OLD_RTL_DIR)"
 	@echo "make rtl-1-1-bad      the reverse check must refuse a patch that touches another file"
 	@echo "make synth-link       synthesis of the partition rll_link"
@@ -50,6 +54,36 @@ test-tech:
 	fi
 
 -include $(TECH_DIR)/tech.mk
+
+# Release 1.3's RTL
+# The patch is release 1.4's change of rtl/, written from release 1.3's commit
+# by make release-patch. It must reverse exactly on rtl/, and the copy with it
+# reversed gives release 1.3's RTL to the cases that must fail on it.
+RTL_1_3_DIR = build/rtl_1_3
+RELEASE_BASE = 3bf9c26
+RELEASE_PATCH = tests/cases/rtl_1_4.patch
+RELEASE_FILES = $(shell sed -n 's|^+++ b/||p' $(RELEASE_PATCH))
+
+$(RTL_1_3_DIR).stamp: FORCE
+	+@sh scripts/input_stamp.sh $@ scripts/eco_rtl.sh $(RELEASE_PATCH) $(sort $(shell find rtl -type f))
+
+$(RTL_1_3_DIR)/rtl/link/rll_link.sv: $(RTL_1_3_DIR).stamp
+	sh scripts/eco_rtl.sh -R $(RELEASE_PATCH) $(RTL_1_3_DIR) "$(RELEASE_FILES)"
+
+rtl-1-3: $(RTL_1_3_DIR)/rtl/link/rll_link.sv
+
+# The check must refuse release 1.4's change with a hunk on a file that it does not list.
+rtl-1-3-bad:
+	@if sh scripts/eco_rtl.sh -R tests/cases/rtl_1_4_bad.patch build/tests/rtl_1_3_bad "$(RELEASE_FILES)"; then \
+	    echo "rtl-1-3-bad: the check reversed a patch that touches another file"; exit 1; \
+	else \
+	    echo "rtl-1-3-bad: the check refused the bad patch, as it must"; \
+	fi
+
+release-patch:
+	{ echo "Release 1.4's change of rtl/, written by make release-patch from commit $(RELEASE_BASE)."; \
+	  echo "make rtl-1-3 reverses it on rtl/ for the cases that must fail on release 1.3's RTL."; echo; \
+	  git diff $(RELEASE_BASE) -- rtl; } > $(RELEASE_PATCH)
 
 # Release 1.1's power-state controller
 # rtl/ holds release 1.2's function, with the patch of eco/ folded in. The
@@ -197,4 +231,4 @@ clean:
 ci:
 	bash scripts/ci.sh
 
-.PHONY: pictures pnr-top-congestion pnr-link-final-picture pnr-top-placed-picture rtl-1-1 rtl-1-1-bad eco-candidates eco-report help tech test-tech synth-link synth-top model ci signoff handoff pnr-link-congestion clean
+.PHONY: rtl-1-3 rtl-1-3-bad release-patch pictures pnr-top-congestion pnr-link-final-picture pnr-top-placed-picture rtl-1-1 rtl-1-1-bad eco-candidates eco-report help tech test-tech synth-link synth-top model ci signoff handoff pnr-link-congestion clean

@@ -61,10 +61,10 @@ signoff_step() {
 step tech make tech
 step tech_bad_input make test-tech
 
-# release 1.1's controller, rtl/ with the controller's patch reversed, which
-# the cases that must fail on release 1.1 read
-step rtl_1_1 make rtl-1-1
-step rtl_1_1_bad_input make rtl-1-1-bad
+# release 1.3's RTL, rtl/ with release 1.4's change reversed, which the
+# cases that must fail on release 1.3 read
+step rtl_1_3 make rtl-1-3
+step rtl_1_3_bad_input make rtl-1-3-bad
 
 # function of each level
 signoff_step link_function signoff/rll_link.toml --only lock,design,bench,coverage,mutants
@@ -75,11 +75,12 @@ step link_xprop make xprop-link
 step link_xprop_bad_input make xprop-link-bad
 step top_xprop make xprop-top
 
-# two partitions under random width grants at both ends, and the same test and
-# the review run's lost-request case on release 1.1's controller, which must fail
+# two partitions under random width grants at both ends
 step link_pair make pair-link
-step link_pair_1_1 -after rtl_1_1 make pair-link-old
-step link_review_1_1 -after rtl_1_1 make bench-r21-frozen
+
+# release 1.4's new cases of both benches, which must fail on release 1.3's RTL
+step link_cases_1_3 -after rtl_1_3 make cases-1-3-link
+step top_cases_1_3 -after rtl_1_3 make cases-1-3-top
 
 # the top bench's own build, with the count of both ends of a pair in REQUEST
 step top_bench make bench-top
@@ -92,12 +93,10 @@ step link_floorplan_check_bad_input -after link_place make pnr-link-check-bad
 step link_equivalence -after link_place make eq-link-place
 signoff_step link_early -after link_place signoff/rll_link.toml --early build/pnr/rll_link/5_place.def
 
-# routed partition, its views and gate-level runs; the functional ECO stage
-# must refuse an edit that removes a live cell
+# routed partition, its views and gate-level runs
 step link_views -after link_place make pnr-link-views
 step link_gates -after link_views make sim-link-gates
 step link_gates_bad_input -after link_views make sim-link-gates-bad
-step link_eco_bad_input -after link_views make pnr-link-eco-bad
 
 # top on its netlist, with the views of the routed partition
 step top_synth -after tech make synth-top

@@ -137,4 +137,31 @@ RESPOND_STANDBY_RUNS = "+test=respond_standby" "+test=respond_standby +returns_h
 bench-respond-standby:
 	sh tb/link/run_bench.sh -j $(LINK_BENCH_JOBS) -k -o $(LINK_BENCH_DIR)/respond_standby $(RESPOND_STANDBY_RUNS)
 
-.PHONY: bench-respond-standby bench-link bench-depth bench-depth-bad bench-mutant0 bench-giveback-old bench-r21-frozen bench-far-rule-bad bench-late-copy
+# Release 1.4's new cases must fail on release 1.3's RTL (make rtl-1-3), each on its own check:
+# a NAK for the oldest flit near the replay timer's expiry, a flit taken at the edge after a
+# far-end reset's or a grant's drain has begun, a request ended by a far-end reset whose copy
+# still goes out, and a follower's repeat interval restarted by its answer to a repeat. Each
+# run goes on after its first error.
+LINK_CASES_1_3_DIR = $(LINK_BENCH_DIR)/cases_1_3
+
+cases-1-3-link: $(RTL_1_3_DIR)/rtl/link/rll_link.sv
+	@mkdir -p $(LINK_CASES_1_3_DIR)
+	-@sh tb/link/run_bench.sh -j $(LINK_BENCH_JOBS) -k -r $(RTL_1_3_DIR)/rtl/link -o $(LINK_CASES_1_3_DIR) \
+	    "+test=latency" "+test=reset_far" "+test=widths" "+test=review_cases" > $(LINK_CASES_1_3_DIR).log 2>&1
+	@status=0; \
+	sh scripts/expect_fail.sh $(LINK_CASES_1_3_DIR)/test=latency.log \
+	    'NAK captured -?[0-9]+ clocks from the replay timeout, replay after (9|[1-9][0-9]) clocks' \
+	    "NAK near the replay timeout" || status=1; \
+	sh scripts/expect_fail.sh $(LINK_CASES_1_3_DIR)/test=reset_far.log \
+	    'clocks after the init request: taken 1, ev_dropped 0' "take after a far-end reset" || status=1; \
+	sh scripts/expect_fail.sh $(LINK_CASES_1_3_DIR)/test=widths.log \
+	    'request sent with 1 flits unacknowledged' "take after a grant" || status=1; \
+	sh scripts/expect_fail.sh $(LINK_CASES_1_3_DIR)/test=review_cases.log \
+	    'far-end reset during a request: DUT numbered its next request' "tag of a request ended by a far-end reset" || status=1; \
+	sh scripts/expect_fail.sh $(LINK_CASES_1_3_DIR)/test=review_cases.log \
+	    'follower repeat: DUT repeated its request [0-9]+ clocks after its last copy' "follower's repeat interval" || status=1; \
+	exit $$status
+
+cases-1-3: cases-1-3-link cases-1-3-top
+
+.PHONY: cases-1-3 cases-1-3-link bench-respond-standby bench-link bench-depth bench-depth-bad bench-mutant0 bench-giveback-old bench-r21-frozen bench-far-rule-bad bench-late-copy

@@ -76,4 +76,25 @@ bench-top-crossed: $(TOP_BENCH_DESIGN) $(TOP_BENCH_RTL) $(TOP_BENCH_CELLS) $(TOP
 	    echo "bench-top-crossed: the run failed, but not on the count"; exit 1; \
 	fi
 
-.PHONY: bench-top bench-top-crossed
+# Release 1.4's new cases must fail on release 1.3's RTL (make rtl-1-3), each on its own check:
+# a link reset shorter than a clock leaves a grant outstanding, and the predictors take a link
+# out of standby and a woken, loaded link back to it.
+TOP_CASES_1_3_DIR = build/tb_top/cases_1_3
+
+cases-1-3-top: $(RTL_1_3_DIR)/rtl/link/rll_link.sv $(TOP_BENCH_DESIGN) $(TOP_BENCH_CELLS) $(TOP_BENCH_FILES) $(TOP_BENCH_PROBE)
+	rm -rf $(TOP_CASES_1_3_DIR)
+	$(call top_bench_build,$(TOP_CASES_1_3_DIR),$(patsubst rtl/%,$(RTL_1_3_DIR)/rtl/%,$(TOP_BENCH_RTL)))
+	@for run in link_reset standby; do \
+	    $(TOP_CASES_1_3_DIR)/sim +test=$$run +period_ns=$(TOP_BENCH_PERIOD) +error_limit=100 \
+	        > $(TOP_CASES_1_3_DIR)/test=$$run.log 2>&1; \
+	done; \
+	status=0; \
+	sh scripts/expect_fail.sh $(TOP_CASES_1_3_DIR)/test=link_reset.log \
+	    'reset between edges: SOCKET_STATUS reads 00000160' "short link reset" || status=1; \
+	sh scripts/expect_fail.sh $(TOP_CASES_1_3_DIR)/test=standby.log \
+	    'link [23] left standby at clock [0-9]+ with no wake' "standby left with no wake" || status=1; \
+	sh scripts/expect_fail.sh $(TOP_CASES_1_3_DIR)/test=standby.log \
+	    'asked for standby at clock [0-9]+ while link 2 had traffic' "loaded link taken to standby" || status=1; \
+	exit $$status
+
+.PHONY: bench-top bench-top-crossed cases-1-3-top
