@@ -493,8 +493,9 @@ message since its last answer, it first takes the request as a reset of the
 far end:
 
 1. it holds its fabric transmit port off, drops every flit without an init
-   message, and waits until its receive buffer and its transmit pipeline are
-   empty (the fabric keeps receiving),
+   message and every width message that it has not sent yet, and waits until
+   its receive buffer and its transmit pipeline are empty (the fabric keeps
+   receiving),
 2. it drops every unacknowledged flit, also a flit taken while
    ``fab_tx_ready`` still showed after the request arrived (``ev_dropped``
    gives the number, with ``ev_link_init``),
@@ -534,13 +535,19 @@ A grant (a toggle of ``pm_grant_tgl`` with ``pm_grant_width`` = *W*):
 3. It sends a width request for *W* with a new tag (the last tag plus 1,
    modulo 4), and repeats it with the same tag every ``cfg_width_repeat``
    clocks until an answer with that tag arrives, or it gives up as described
-   in `Unanswered width requests`_. Answers with another tag are
+   in `Unanswered width requests`_. Each repeat interval runs from the clock
+   at which the transmit select takes the copy before it. An answer that the
+   end sends meanwhile, to a repeat of a far-end request, does not start it
+   again. Copies therefore leave the lanes ``cfg_width_repeat`` + 3 to
+   ``cfg_width_repeat`` + 6 clocks apart at every width, and a copy that falls
+   due while such an answer waits for its slot leaves after that answer. Answers with another tag are
    ignored, so a late answer to an old request never ends a new one. An
    answer also drops every width message that has not been sent yet, which is
    a repeat of the request or a repeated answer to an older far-end request.
    A request that ends before its first copy is sent gives its tag back, and
    the next request takes the same tag again. This happens when a crossed
-   request or a lane change ends it, and the far end never saw the tag.
+   request, a far-end reset or a lane change ends it, and the far end never
+   saw the tag.
 4. On an acknowledge with width *A* it switches its transmitter to *A* at the
    next flit boundary. On a refuse it keeps its width. Whatever the answer,
    the end forgets the tag of the far-end request it answered last, so the
@@ -663,9 +670,10 @@ tag, or a lane change taken as one, the end gives up:
 A grant from standby gives up in the same way. ``pm_busy`` stays high from the
 give-up until the end runs again, and ``ev_link_init`` is not strobed, since
 the far end did not reset. A far end that is still running takes the init
-request as a reset of this end. With the reset values the end gives up about
-8 × 256 = 2048 clocks after its first copy, since each repeat interval starts
-when the copy before it is sent.
+request as a reset of this end. The end gives up, with ``ev_width_fail``,
+``cfg_width_repeat`` clocks after the first beat of its last copy left the
+lanes, at every width. With the reset values and nothing else to send, that
+is 7 × 259 + 256 = 2069 clocks after its first copy.
 
 Standby
 ~~~~~~~
