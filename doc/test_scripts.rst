@@ -680,9 +680,27 @@ small checker (``tb/link/rll_tb_stage_check.sv``) into every ``rll_tx_conv``
 of its own Verilator builds, which sign-off never compiles. The checker fails
 the run when the staging holds more than two flits, the bound that sizes
 ``STAGE_DEPTH`` in the design plan, or when a flit is pushed into a full
-staging. At the end of a run the bench prints the most flits held (``FIGURE
+staging, or when a flit is pushed while the width has stood still for four
+edges or more. The design plan (section Transmit path) has the select issue a
+flit only when the converter can start it as it arrives, so the staging takes
+only flits that were in the pipeline when the lane rate fell or a switch began;
+a flit staged at a steady width was issued too early, and its ack field was
+filled in before its time. At the end of a run the bench prints the most flits held (``FIGURE
 stage_occupancy_max``), the pops (``FIGURE stage_pops``) and how often a NAK or
 standby flushed a staging that held a flit.
+
+The latency run ends with NAKs aimed at each clock from eight before to the
+first beat of an LCF at quarter width, four rounds, with the far end sending at
+full rate and the fabric offering flits on 15% of the clocks
+(``lcf_nak_sweep``). There a NAK can meet an LCF in the select's pipeline,
+which keeps its slot, so the replay may be issued only when the converter can
+start it. Meanwhile the transmit monitor checks that every flit but an init LCF
+carries the ack that the reference receiver held five edges before the flit's
+first beat, a check that sign-off's bench runs too. A copy of release 1.4's
+partition whose select frees the slot on any NAK (sign-off's mutant 17 of the
+partition's main draw on that RTL) fails that run twice on the ack (edges 63636
+and 64453) and twice on the staging check; the partition as released passes it
+(run of ``tb/link/run_bench.sh`` on the release candidate, Verilator).
 
 ``make bench-link`` runs every partition run with the check at the default
 depth of 2. ``make bench-depth`` runs the latency run at depth 4, and every run

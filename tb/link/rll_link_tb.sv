@@ -820,6 +820,8 @@ module rll_link_tb;
     wait_done(4000);
     expiry_sweep("quarter");
 
+    lcf_nak_sweep("quarter");
+
     $display("FIGURE tx_latency_clocks %0d", tx_worst);
     $display("FIGURE nak_replay_clocks %0d", nak_worst);
     $display("FIGURE nak_replay_half_loaded_clocks %0d", nak_half_loaded);
@@ -3012,6 +3014,62 @@ module rll_link_tb;
       worst = latency > worst ? latency : worst;
     end
     $display("NAK near the replay timeout %s: at most %0d clocks", label, worst);
+  endtask
+
+  // NAKs aimed at each clock around the issue of an LCF at the current width, with both ends
+  // sending. A NAK drops the data flits in flight, but an LCF in the select's pipeline keeps
+  // its slot, so the replay is issued only when the converter can start it and carries the
+  // ack of its own time: meanwhile every flit must carry the ack that the receiver held
+  // ACK_DELAY edges before its first beat. Each round measures the LCF interval first.
+  task automatic lcf_nak_sweep(input string label);
+    int unsigned naks;
+    int unsigned injected;
+    int unsigned nak_delay;
+    int unsigned capture;
+    int unsigned lcf_edge;
+    int unsigned period;
+    int unsigned aim;
+    logic [7:0]  nak_seq;
+
+    set_traffic(15, 100, 3'b111, 3'b111);
+    step(300);
+    mon_ack_exact = 1;
+    naks = ref_nak_count;
+    injected = now;
+    far_nak_now = 1;
+    `WAIT_UNTIL(ref_nak_count != naks, 300, {label, ": no NAK reached the DUT"})
+    nak_delay = ref_nak_edge - injected;
+    step(100);
+    for (int round = 0; round < 4; round++) begin
+      for (int offset = -8; offset <= 0; offset++) begin
+        lcf_edge = mon_plain_lcf_edge;
+        `WAIT_UNTIL(mon_plain_lcf_edge != lcf_edge, 2000, {label, ": no LCF"})
+        lcf_edge = mon_plain_lcf_edge;
+        `WAIT_UNTIL(mon_plain_lcf_edge != lcf_edge, 2000, {label, ": no second LCF"})
+        period = mon_plain_lcf_edge - lcf_edge;
+        aim = mon_plain_lcf_edge + period;
+        while (int'(now + nak_delay) < int'(aim) + offset) begin
+          step(1);
+        end
+        naks = ref_nak_count;
+        far_nak_now = 1;
+        `WAIT_UNTIL(ref_nak_count != naks, 300, {label, ": no NAK reached the DUT"})
+        capture = ref_nak_edge;
+        nak_seq = ref_nak_seq;
+        // a NAK for a flit not yet sent replays nothing
+        for (int unsigned wait_edge = 0; wait_edge < 100 && mon_data_edge[nak_seq] <= capture; wait_edge++) begin
+          step(1);
+        end
+        $display("NAK near an LCF %s: captured %0d clocks from the LCF's first beat (interval %0d), %s",
+                 label, int'(capture) - int'(aim), period,
+                 mon_data_edge[nak_seq] > capture ? $sformatf("replay after %0d clocks", mon_data_edge[nak_seq] - capture)
+                                                  : "nothing to replay");
+        step(50);
+      end
+    end
+    mon_ack_exact = 0;
+    stop_traffic();
+    wait_quiet(64, 8000);
   endtask
 
   // A flit offered at the last edge at which fab_tx_ready still shows after the controller has

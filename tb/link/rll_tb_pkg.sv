@@ -210,6 +210,7 @@ package rll_tb_pkg;
 
   // monitor of the DUT transmitter
   int unsigned mon_flits;
+  bit          mon_ack_exact;
   int unsigned mon_first_sends;
   int unsigned mon_replays;
   int unsigned mon_lcfs;

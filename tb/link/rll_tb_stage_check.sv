@@ -13,7 +13,9 @@ module rll_tb_stage_check #(
   input logic                  pop,
   input logic                  flush,
   input logic                  rewind,
-  input logic                  standby
+  input logic                  standby,
+  input logic [1:0]            tx_width,
+  input logic [1:0]            target_width
 );
 
   import rll_tb_pkg::*;
@@ -25,8 +27,23 @@ module rll_tb_stage_check #(
     stage_checked = 1;
   end
 
+  // The select issues a flit only when the converter can start it as it arrives, so the
+  // staging only takes a flit that was in the pipeline when the lane rate fell or a switch
+  // began (architecture, transmit path). steady counts the edges since the width last moved.
+  int unsigned steady;
+
   always @(posedge clk) begin
     if (reset_n === 1'b1 && bench_armed && !dut_in_reset) begin
+      if (tx_width != target_width || target_width == WIDTH_STANDBY) begin
+        steady = 0;
+      end
+      else if (steady < 1000) begin
+        steady++;
+      end
+      if (push && steady > 4) begin
+        fail($sformatf("transmit staging took a flit at a steady width (%0d clocks), which the select issued before the converter could start it",
+                       steady));
+      end
       if (int'(stage_count) > stage_most) begin
         stage_most = int'(stage_count);
         $display("transmit staging holds %0d flits at clock %0d (STAGE_DEPTH %0d)", stage_count, now,
@@ -47,6 +64,9 @@ module rll_tb_stage_check #(
         stage_standby_flushes++;
       end
     end
+    else begin
+      steady = 0;
+    end
   end
 
 endmodule
@@ -62,5 +82,7 @@ bind rll_tx_conv rll_tb_stage_check #(
   .pop         (pop),
   .flush       (flush),
   .rewind      (rewind),
-  .standby     (standby)
+  .standby     (standby),
+  .tx_width    (tx_width),
+  .target_width (target_width)
 );

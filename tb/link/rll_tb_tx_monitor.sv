@@ -15,6 +15,10 @@ module rll_tb_tx_monitor (
   import rll_tb_pkg::*;
 
   localparam int ACK_WINDOW = 64;
+  // The select fills in the ack as the flit leaves its wait stage, and a flit that the
+  // converter starts at once shows its first beat this many edges after the reference
+  // receiver took the flit that the ack names.
+  localparam int ACK_DELAY = 5;
 
   logic [255:0] assembly;
   int           beats_needed;
@@ -292,6 +296,11 @@ module rll_tb_tx_monitor (
     if (!ack_recent(flit_ack(flit), shown)) begin
       fail($sformatf("DUT sent ack %0d, which its receiver did not hold in the last %0d clocks",
                      flit_ack(flit), ACK_WINDOW));
+    end
+    if (mon_ack_exact && !(is_lcf(flit) && lcf_init(flit) != INIT_NONE)
+        && flit_ack(flit) != ref_ack_history[(shown - ACK_DELAY) % HISTORY]) begin
+      fail($sformatf("DUT sent ack %0d, which its receiver held before %0d, %0d edges before the first beat",
+                     flit_ack(flit), ref_ack_history[(shown - ACK_DELAY) % HISTORY], ACK_DELAY));
     end
     if (is_lcf(flit) && lcf_init(flit) != INIT_NONE) begin
       check_lcf(flit, shown);
