@@ -13,6 +13,39 @@ release     commit    what it is
 1.0         46d1961   the first release
 ==========  ========  ==========================================================
 
+Release 1.4 (in work, not released)
+------------------------------------
+
+Release 1.4 mends six faults of release 1.3's RTL that break a rule of the
+interface specification or of the requirements with legal input, each at its
+cause:
+
+- a link reset shorter than a link clock: the top's pipeline stage of the
+  grant toggle is held at its reset value while the core reset is low, so
+  both sides of every handshake agree after any reset (top bench,
+  ``+test=link_reset``);
+- the predictors' wanted width reads standby while the link is in standby
+  and holds a window's result only while the link runs at the width that
+  result was made from (top bench, ``+test=standby``);
+- a flit taken at the edge after a far-end reset's or a grant's drain has
+  begun is counted in ``ev_dropped`` or waits for its ack before the width
+  message (partition bench, ``+test=reset_far`` and ``+test=widths``);
+- a far-end reset drops an unsent width message, so a request ended before
+  its first copy gives its tag back (partition bench,
+  ``+test=review_cases``);
+- a NAK inside the window restarts the replay timer, and a rewind frees the
+  slot of the data flits it drops but never that of an LCF in the pipeline
+  (partition bench, ``+test=latency``);
+- only a copy of the controller's own request starts its next repeat
+  interval (partition bench, ``+test=review_cases``).
+
+``make cases-1-3`` runs each new case on release 1.3's RTL (``make
+rtl-1-3``), where each must fail on its own check. The partition bench's
+latency run also aims NAKs around an LCF at quarter width and checks the ack
+that every flit carries, which catches a select that frees an LCF's slot on a
+NAK. Both levels have been laid out from this RTL; no record run, release run
+or release bar has been made, so release 1.3 stays the signed-off release.
+
 Release 1.3
 -----------
 
