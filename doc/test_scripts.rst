@@ -768,6 +768,19 @@ and the partition's ``test=review_cases`` drops requests before their first
 copy, but no top run does, and the mutation check runs only the top bench
 there. With 51e1a00 ``make bench-mutant0`` proves 132 matched signals.
 
+On release 1.4's RTL the partition's main draw changed. A sign-off run of the
+bench and mutation checks alone on 6eba353 caught 26 of 30 in the main draw;
+the survivors are 0 (the drain's arm in ``rll_psc.sv`` line 389, as below),
+11 (a clock gate's test enable held at 1), 23 (``rll_tx_conv.sv`` line 247,
+the lane-enable term of ``lanes_busy`` held at 1) and 24 (``rll_tx_conv.sv``
+line 125, the staging's write-pointer wrap inverted), and 101 in the control
+draw (the reset of the select's ``refresh_timer``). Mutant 17 of that draw,
+the select's slot freed on any NAK (``rll_tx_select.sv`` line 113), survived
+a run before the latency run's NAK sweep around an LCF was added and is now
+caught by its ack check. 23 and 24 were not analysed for equivalence in
+release 1.4: 24 needs a staging that fills and wraps, which the select keeps
+from happening, and stays listed as a survivor.
+
 For mutant 0 the change stays inside the power-state controller, so ``make
 bench-mutant0`` proves the controller equal to a copy without that restart, by
 induction in Yosys with every signal matched but the restart itself. All 130
