@@ -104,6 +104,8 @@ module rll_psc
   logic [3:0]            copies_next;
   logic                  request_sent;
   logic                  request_sent_next;
+  logic                  copy_due;
+  logic                  copy_due_next;
   logic                  far_known;
   logic                  far_known_next;
   logic [TAG_BITS-1:0]   far_tag;
@@ -210,6 +212,7 @@ module rll_psc
     target_next = target_width;
     request_tag_next = request_tag;
     copies_next = copies;
+    copy_due_next = copy_due;
     request_sent_next = request_sent || (width_taken && (width_out_message == WIDTH_MSG_REQUEST));
     far_known_next = far_known;
     far_hold_next = far_hold;
@@ -324,7 +327,12 @@ module rll_psc
           else if (far_known && (far_tag == width_tag) && (state != RESPOND)) begin
             // A repeated request gets an acknowledge of the width we hold and changes nothing.
             // A new request whose tag matches by chance gets the same, so both ends agree.
-            if (!standby_bound) begin
+            // An answer still waiting to be sent answers the repeat too. An unsent copy of
+            // our own request waits for the acknowledge and is queued again after it.
+            if (!standby_bound && !(width_pending && !width_taken && (width_out_message != WIDTH_MSG_REQUEST))) begin
+              if (width_pending && !width_taken) begin
+                copy_due_next = 1'b1;
+              end
               message_pending_next = 1'b1;
               message_next = WIDTH_MSG_ACK;
               message_value_next = own_width;
@@ -365,8 +373,13 @@ module rll_psc
         else if (state == REQUEST && width_valid && (width_tag == request_tag)
                  && ((width_message == WIDTH_MSG_ACK) || (width_message == WIDTH_MSG_REFUSE))) begin
           // Our own request is answered: the far end's tag is forgotten (design review R21).
+          // An unsent copy is dropped, and so is an unsent answer to a far-end repeat when
+          // the end switches to standby; any other answer still goes out.
           state_next = RUN;
-          message_pending_next = 1'b0;
+          if ((width_out_message == WIDTH_MSG_REQUEST)
+              || ((width_message == WIDTH_MSG_ACK) && (width_value == WIDTH_STANDBY))) begin
+            message_pending_next = 1'b0;
+          end
           far_known_next = 1'b0;
           if (width_message == WIDTH_MSG_ACK) begin
             target_next = width_value;
@@ -386,7 +399,8 @@ module rll_psc
         else begin
           case (state)
             DRAIN: begin
-              if (sent_acked) begin
+              // the first copy waits for an unsent answer to a far-end repeat
+              if (sent_acked && !width_pending) begin
                 state_next = REQUEST;
                 request_tag_next = request_tag + 1'b1;
                 copies_next = '0;
@@ -403,7 +417,15 @@ module rll_psc
             end
 
             REQUEST: begin
-              if (!width_pending && repeat_due && (copies >= width_retries)) begin
+              if (!width_pending && copy_due) begin
+                // a copy that an answer to a far-end repeat went ahead of
+                copy_due_next = 1'b0;
+                message_pending_next = 1'b1;
+                message_next = WIDTH_MSG_REQUEST;
+                message_value_next = goal;
+                message_tag_next = request_tag;
+              end
+              else if (!width_pending && repeat_due && (copies >= width_retries)) begin
                 // No answer to any copy: end the grant at the width held and start again.
                 state_next = GIVE_UP;
                 width_fail = 1'b1;
@@ -509,6 +531,10 @@ module rll_psc
       request_tag_next = request_tag - 1'b1;
     end
 
+    if (state_next != REQUEST) begin
+      copy_due_next = 1'b0;
+    end
+
     // end of a grant: back to running at a settled width
     if (grant_active && (state == RUN) && settled && (state_next == RUN)) begin
       grant_active_next = 1'b0;
@@ -532,6 +558,7 @@ module rll_psc
       request_tag <= '0;
       copies <= '0;
       request_sent <= 1'b0;
+      copy_due <= 1'b0;
       far_known <= 1'b0;
       far_hold <= 1'b0;
       switch_pending <= 1'b0;
@@ -555,6 +582,7 @@ module rll_psc
       request_tag <= request_tag_next;
       copies <= copies_next;
       request_sent <= request_sent_next;
+      copy_due <= copy_due_next;
       far_known <= far_known_next;
       far_hold <= far_hold_next;
       switch_pending <= switch_pending_next;

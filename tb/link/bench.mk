@@ -140,8 +140,9 @@ bench-respond-standby:
 # Release 1.4's new cases must fail on release 1.3's RTL (make rtl-1-3), each on its own check:
 # a NAK for the oldest flit near the replay timer's expiry, a flit taken at the edge after a
 # far-end reset's or a grant's drain has begun, a request ended by a far-end reset whose copy
-# still goes out, and a follower's repeat interval restarted by its answer to a repeat. Each
-# run goes on after its first error.
+# still goes out, a follower's repeat interval restarted by its answer to a repeat, and a
+# far-end repeat captured just after a grant, whose answer or the first copy of the end's own
+# request is lost to the other. Each run goes on after its first error.
 LINK_CASES_1_3_DIR = $(LINK_BENCH_DIR)/cases_1_3
 
 cases-1-3-link: $(RTL_1_3_DIR)/rtl/link/rll_link.sv
@@ -160,6 +161,9 @@ cases-1-3-link: $(RTL_1_3_DIR)/rtl/link/rll_link.sv
 	    'far-end reset during a request: DUT numbered its next request' "tag of a request ended by a far-end reset" || status=1; \
 	sh scripts/expect_fail.sh $(LINK_CASES_1_3_DIR)/test=review_cases.log \
 	    'follower repeat: DUT repeated its request [0-9]+ clocks after its last copy' "follower's repeat interval" || status=1; \
+	sh scripts/expect_fail.sh $(LINK_CASES_1_3_DIR)/test=review_cases.log \
+	    "repeat captured [0-9]+ clocks after the grant: (DUT did not answer the far end's repeat|the DUT's first copy left)" \
+	    "repeat around a grant" || status=1; \
 	exit $$status
 
 cases-1-3: cases-1-3-link cases-1-3-top

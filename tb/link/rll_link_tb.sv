@@ -2515,6 +2515,95 @@ module rll_link_tb;
     expect_width(WIDTH_FULL, "follower repeat");
   endtask
 
+  // The DUT follows and its acknowledge of the far end's request for half is lost, so it
+  // runs at half while the far end waits to repeat. The far end's repeat is then captured
+  // from a few clocks before to ten clocks after a grant for quarter reaches the DUT, which
+  // has nothing to drain. Each repeat gets an acknowledge of half with its tag, and the first
+  // copy of the DUT's own request leaves right after that answer, not a repeat interval late.
+  localparam int unsigned REPEAT_AT_GRANT_FIRST_COPY_MOST = 40;
+
+  task automatic repeat_at_grant(input int lead, output int offset);
+    int unsigned acks;
+    int unsigned hits;
+    int unsigned sent;
+    int unsigned requests;
+    int unsigned received;
+    logic [1:0]  far_tag_sent;
+    string       label;
+    acks = mon_width_acks;
+    hits = chan_hits[0];
+    sent = far_requests_sent;
+    hit(0, HIT_LCF_WIDTH, ACT_CORRUPT);
+    far_request(WIDTH_HALF);
+    `WAIT_UNTIL(far_requests_sent != sent, 1000, "repeat at a grant: far end sent no request")
+    far_tag_sent = far_own_tag;
+    `WAIT_UNTIL(mon_width_acks != acks, 1000, "repeat at a grant: DUT did not acknowledge the far end's request")
+    step(30);
+    check(chan_hits[0] == hits + 1, "repeat at a grant: the DUT's acknowledge was not corrupted");
+    check(far_wstate != 0 && mon_width == WIDTH_HALF,
+          "repeat at a grant: the far end is not waiting to repeat, or the DUT is not at half");
+
+    // the repeat and the grant, lead clocks apart
+    requests = mon_width_requests;
+    received = ref_width_requests;
+    if (lead >= 0) begin
+      far_repeat_now = 1;
+      step(lead);
+      grant_any(WIDTH_QUARTER);
+    end
+    else begin
+      grant_any(WIDTH_QUARTER);
+      step(-lead - 1);
+      far_repeat_now = 1;
+    end
+    `WAIT_UNTIL(ref_width_requests != received, 1000, "repeat at a grant: the DUT received no repeat")
+    offset = int'(ref_width_request_edge) - int'(coord_grant_edge);
+    label = $sformatf("repeat captured %0d clocks after the grant", offset);
+
+    // the answer, then the first copy
+    `WAIT_UNTIL(mon_width_acks != acks + 1, 100, {label, ": DUT did not answer the far end's repeat"})
+    check(mon_width_acks == acks + 2 && mon_last_ack_tag == far_tag_sent && mon_last_ack_value == WIDTH_HALF,
+          $sformatf("%s: DUT answered with value %0d tag %0d, expected half with tag %0d", label,
+                    mon_last_ack_value, mon_last_ack_tag, far_tag_sent));
+    `WAIT_UNTIL(mon_width_requests != requests, 2 * cfg_width_repeat, {label, ": DUT sent no request"})
+    $display("%s: answer %0d and first copy %0d clocks after the grant", label,
+             int'(mon_width_answer_edge) - int'(coord_grant_edge),
+             int'(mon_width_request_edge) - int'(coord_grant_edge));
+    check(mon_width_request_edge <= coord_grant_edge + REPEAT_AT_GRANT_FIRST_COPY_MOST,
+          $sformatf("%s: the DUT's first copy left %0d clocks after the grant, at most %0d expected", label,
+                    mon_width_request_edge - coord_grant_edge, REPEAT_AT_GRANT_FIRST_COPY_MOST));
+    wait_done(4000);
+    wait_far_idle(4000);
+    expect_width(WIDTH_QUARTER, label);
+    grant(WIDTH_FULL, WIDTH_FULL);
+    wait_done(4000);
+    wait_far_idle(4000);
+    wait_quiet(64, 4000);
+  endtask
+
+  task automatic case_repeat_at_grant();
+    int offset0;
+    int offset;
+    bit seen[int];
+    $display("case: a far-end repeat captured around a grant that the following DUT starts at once");
+    if (dut_leader) begin
+      restart_link(0);
+    end
+    settle_full("repeat at a grant");
+    repeat_at_grant(0, offset0);
+    seen[offset0] = 1;
+    // every offset from -2 to 10
+    for (int want = -2; want <= 10; want++) begin
+      if (!seen.exists(want)) begin
+        repeat_at_grant(offset0 - want, offset);
+        seen[offset] = 1;
+      end
+    end
+    for (int want = -2; want <= 10; want++) begin
+      check(seen.exists(want), $sformatf("repeat at a grant: no round captured the repeat %0d clocks after the grant", want));
+    end
+  endtask
+
   task automatic run_review_cases();
     watchdog_limit = 150000;
     configure(600, 150, 1200, 160);
@@ -2547,6 +2636,7 @@ module rll_link_tb;
     case_lost_requests_leader();
     case_lost_requests_follower();
     case_follower_repeat();
+    case_repeat_at_grant();
     case_far_reset_request();
     set_traffic(100, 100, 3'b111, 3'b111);
     step(500);

@@ -20,6 +20,7 @@ module rll_tb_psc_probe
   input logic [2:0]          width_out_message,
   input logic [1:0]          width_out_value,
   input logic [TAG_BITS-1:0] width_out_tag,
+  input logic                width_taken,
   input logic                drained
 );
 
@@ -29,7 +30,60 @@ module rll_tb_psc_probe
     psc_probed = 1;
   end
 
+  // A width message waiting for its slot is sent, or it ends with what it belongs to: a
+  // copy of the end's own request when the request ends, every message when the end
+  // switches to standby, and every message on a far-end reset or a give-up. An answer to a
+  // far-end repeat may go ahead of an unsent copy, which is then queued again once the
+  // answer has been taken. Any other message that goes before it is sent is written over.
+  logic                last_pending;
+  logic                last_taken;
+  logic [2:0]          last_message;
+  logic [1:0]          last_value;
+  logic [TAG_BITS-1:0] last_tag;
+  int unsigned         last_state;
+  bit                  displaced;
+  logic [TAG_BITS-1:0] displaced_tag;
+  int unsigned         displaced_wait;
+  initial last_pending = 1'b0;
+  initial displaced = 0;
+
   always @(posedge clk) begin
+    if (reset_n === 1'b1 && bench_armed && !dut_in_reset && last_pending === 1'b1 && last_taken !== 1'b1) begin
+      if (width_pending !== 1'b1 || width_out_message != last_message || width_out_value != last_value
+          || width_out_tag != last_tag) begin
+        if (last_message == WIDTH_MSG_REQUEST && int'(state) == 3 && last_state == 3 && width_pending === 1'b1
+            && width_out_message == WIDTH_MSG_ACK) begin
+          displaced = 1;
+          displaced_tag = last_tag;
+          displaced_wait = 0;
+        end
+        else if (!((last_message == WIDTH_MSG_REQUEST && int'(state) != 3) || target_width == WIDTH_STANDBY
+                   || int'(state) == 0 || int'(state) == 5 || int'(state) == 6 || last_state == 5 || last_state == 6)) begin
+          fail($sformatf("width message %0d (value %0d, tag %0d) written over before it was sent, in state %s",
+                         last_message, last_value, last_tag, psc_state_name(last_state)));
+        end
+      end
+    end
+    if (displaced) begin
+      if (reset_n !== 1'b1 || int'(state) != 3
+          || (width_pending === 1'b1 && width_out_message == WIDTH_MSG_REQUEST && width_out_tag == displaced_tag)) begin
+        displaced = 0;
+      end
+      else if (width_pending !== 1'b1 && displaced_wait >= 2) begin
+        fail($sformatf("a copy of the request with tag %0d that an answer went ahead of was not queued again",
+                       displaced_tag));
+        displaced = 0;
+      end
+      else if (width_pending !== 1'b1) begin
+        displaced_wait++;
+      end
+    end
+    last_pending = reset_n === 1'b1 ? width_pending : 1'b0;
+    last_taken = width_taken;
+    last_message = width_out_message;
+    last_value = width_out_value;
+    last_tag = width_out_tag;
+    last_state = int'(state);
     psc_state = int'(state);
     psc_far_known = far_known === 1'b1;
     psc_far_tag = far_tag;
@@ -87,5 +141,6 @@ bind rll_psc rll_tb_psc_probe u_psc_probe (
   .width_out_message (width_out_message),
   .width_out_value   (width_out_value),
   .width_out_tag     (width_out_tag),
+  .width_taken       (width_taken),
   .drained           (drained)
 );
