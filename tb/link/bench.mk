@@ -33,7 +33,7 @@ bench-depth-bad:
 	@if sh tb/link/run_bench.sh -j $(LINK_BENCH_JOBS) -d 6 -r $(BAD_STAGE_DIR)/rtl_link -o $(BAD_STAGE_DIR) \
 	    "+test=model_cases"; then \
 	    echo "bench-depth-bad: the staging check passed a staging that never empties"; exit 1; \
-	elif grep -q 'BENCH FAIL.*transmit staging holds' $(BAD_STAGE_DIR)/test=model_cases.log; then \
+	elif grep -E -q 'BENCH FAIL.*transmit staging (holds|took a flit at a steady width)' $(BAD_STAGE_DIR)/test=model_cases.log; then \
 	    echo "bench-depth-bad: the staging check failed, as it must"; \
 	else \
 	    echo "bench-depth-bad: the run failed on another check"; exit 1; \

@@ -2604,6 +2604,65 @@ module rll_link_tb;
     end
   endtask
 
+  // A far-end request that the DUT answers at once (its minimum is full width, so the
+  // agreed width is the one it holds), and a repeat of it captured from one to thirteen clocks
+  // later. At full width a repeat reaches the controller so that an acknowledge the select
+  // takes in that clock or before leaves the lanes at most 5 clocks after the repeat's capture;
+  // such an acknowledge was on its way before the repeat was seen and does not answer it. So
+  // every repeat must be followed by an acknowledge with its tag that leaves at least 6 clocks
+  // after the repeat's capture: one that still waited for its slot, or one sent for the repeat.
+  localparam int REPEAT_ANSWER_LEAST = 6;
+
+  task automatic case_repeat_at_answer();
+    int unsigned acks;
+    int unsigned received;
+    int unsigned sent;
+    int unsigned first_capture;
+    int unsigned capture;
+    int unsigned answers;
+    int          after;
+    logic [1:0]  tag;
+    $display("case: a far-end repeat captured as the answer to its request is taken");
+    settle_full("repeat at the answer");
+    coord_min_width = WIDTH_FULL;
+    step(10);
+    for (int k = 0; k <= 12; k++) begin
+      wait_quiet(64, 4000);
+      acks = mon_width_acks;
+      received = ref_width_requests;
+      sent = far_requests_sent;
+      far_keep_copy = 1;
+      far_request(WIDTH_HALF);
+      `WAIT_UNTIL(far_requests_sent != sent, 1000, "repeat at the answer: far end sent no request")
+      tag = far_own_tag;
+      step(k);
+      far_copy_now = 1;
+      first_capture = 0;
+      for (int unsigned wait_clocks = 0; wait_clocks < 1000 && ref_width_requests < received + 2; wait_clocks++) begin
+        if (first_capture == 0 && ref_width_requests == received + 1) begin
+          first_capture = ref_width_request_edge;
+        end
+        step(1);
+      end
+      check(ref_width_requests == received + 2, "repeat at the answer: the DUT did not receive the request and its repeat");
+      capture = ref_width_request_edge;
+      step(60);
+      answers = mon_width_acks - acks;
+      after = int'(mon_width_answer_edge) - int'(capture);
+      $display("repeat at the answer: repeat captured %0d clocks after the request, %0d acknowledges, the last %0d clocks after the repeat",
+               int'(capture) - int'(first_capture), answers, after);
+      check(answers >= 1 && mon_last_ack_tag == tag && mon_last_ack_value == WIDTH_FULL,
+            $sformatf("repeat at the answer: %0d acknowledges, the last of width %0d tag %0d, expected full with tag %0d",
+                      answers, mon_last_ack_value, mon_last_ack_tag, tag));
+      check(after >= REPEAT_ANSWER_LEAST,
+            $sformatf("repeat at the answer: repeat captured %0d clocks after the request got no answer: the last acknowledge left %0d clocks after its capture, at least %0d expected",
+                      int'(capture) - int'(first_capture), after, REPEAT_ANSWER_LEAST));
+      expect_width(WIDTH_FULL, "repeat at the answer");
+    end
+    coord_min_width = WIDTH_STANDBY;
+    step(10);
+  endtask
+
   task automatic run_review_cases();
     watchdog_limit = 150000;
     configure(600, 150, 1200, 160);
@@ -2637,6 +2696,7 @@ module rll_link_tb;
     case_lost_requests_follower();
     case_follower_repeat();
     case_repeat_at_grant();
+    case_repeat_at_answer();
     case_far_reset_request();
     set_traffic(100, 100, 3'b111, 3'b111);
     step(500);
