@@ -144,6 +144,12 @@ set route_retry_seeds {1 2 3}
 # A buffer that drives an SRAM pin from the far side of the macro is moved to
 # the pin's edge when its net is left with violations.
 set buffers_at_macro_pins 1
+# So is a tie cell whose net into an SRAM pin is left with violations: on
+# release 1.4's partition the tie of a replay SRAM's write mask pin stood 5 um
+# north of the macro, and its wire into the pin on the macro's west edge kept
+# an end-of-line and two spacing markers beside the macro's supply with every
+# seed.
+set ties_at_macro_pins 1
 
 # Views
 set macro_lefs [list $::env(PLATFORM_DIR)/lef/fakeregfile_128x64.lef $::env(PLATFORM_DIR)/lef/fakeregfile_64x64.lef]

@@ -120,6 +120,9 @@ detailed_route -output_drc $reports/route_drc.rpt \
 # supply at the pin, and the router gives the same markers with every seed.
 # Where the settings ask, such a buffer is moved out to the pin's edge and
 # legalized there, and the nets of the cells that moved are routed again.
+# A tie cell on a macro pin's net left with violations is moved there
+# wherever it stands, where the settings ask, since it has no input wire that
+# the move could lengthen.
 if {[info exists buffers_at_macro_pins] && $buffers_at_macro_pins} {
   set channel [open $reports/route_drc.rpt]
   set names [lsort -unique [lmap {match name} [regexp -all -inline {net:(\S+)} [read $channel]] {set name}]]
@@ -160,7 +163,8 @@ if {[info exists buffers_at_macro_pins] && $buffers_at_macro_pins} {
         }
       }
     }
-    if {$inputs != 1 || $outputs != 1} {
+    set tie [expr {$inputs == 0 && $outputs == 1 && [info exists ties_at_macro_pins] && $ties_at_macro_pins}]
+    if {!$tie && ($inputs != 1 || $outputs != 1)} {
       continue
     }
 
@@ -196,7 +200,7 @@ if {[info exists buffers_at_macro_pins] && $buffers_at_macro_pins} {
         set target [list [expr {$pin_x - $width / 2}] [expr {[$box yMax] + $edge_offset}]]
       }
     }
-    if {$far} {
+    if {$far || $tie} {
       lappend moves $driver $target
       puts "route: [$driver getName] to the $edge edge of [$macro getName]"
     }
