@@ -443,8 +443,11 @@ R38 and R39 were found in its runs.
      - CI steps ``rtl_1_1`` and ``rtl_1_1_bad_input`` (a patch that touches
        another file), ``link_review_1_1`` (the wake fails on release 1.1's
        controller) and ``link_pair_1_1`` (the wake after lost requests
-       fails); the lock check with the locked RTL and benches in runs 036
-       and 037.
+       fails) through release 1.3; the lock check with the locked RTL and
+       benches in runs 036 and 037. Release 1.4's test command runs the
+       checks on release 1.3's RTL in their place, and these targets run at
+       commit b44b77f and before, since release 1.4's later change of the
+       controller touches the patch's lines.
    * - R34
      - Requirement 5's ratios and requirement 6's losses are taken against
        the routed partition's extraction, so no trial can be judged at

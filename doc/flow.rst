@@ -167,7 +167,8 @@ clock tree    both        ``macro_layout``, ``macro_halo``, ``clock_estimate_lay
                           ``band_buffer_delay``, ``band_fast_offset``
 route         both        ``routing_adjustment``, ``groute_setup_margin``,
                           ``route_setup_margin``, ``hold_margin``, ``route_retry_seeds``
-              partition   ``buffers_at_macro_pins``, ``routing_layer_adjustments``
+              partition   ``buffers_at_macro_pins``, ``ties_at_macro_pins``,
+                          ``routing_layer_adjustments``
               top         ``groute_hold_repair``, ``hold_keeps_setup``,
                           ``hold_max_buffer_percent``, ``hold_uncertainty``
 ECO           top         ``partition_macro``, ``eco_hold_target``, ``eco_hold_window``,
@@ -229,7 +230,8 @@ database       script                    what the stage does
                                          repair, which pads only the ends under
                                          its margin), a second detailed route, and in
                                          the partition a buffer left on the far side
-                                         of a macro from the pin it drives moved to
+                                         of a macro from the pin it drives, or a
+                                         tie cell on a macro pin's net, moved to
                                          the pin where the router left markers
 7_eco          ``flow/eco.tcl``          top only: delay into the pins that flat
                                          hold timing of both levels finds short,
@@ -585,7 +587,10 @@ and the edit (``eco/rll_link_r21.tcl``) stay in ``eco/`` as the record of
 release 1.2. The edit names nets of release 1.1's routed netlist, so it does
 not apply to release 1.3's partition. ``make rtl-1-1`` checks that the patch
 reverses exactly on ``rtl/`` and writes release 1.1's controller into
-``build/rtl_1_1``, where the cases that must fail on it read it.
+``build/rtl_1_1``, where the cases that must fail on it read it. These run at
+commit b44b77f and before: release 1.4's later change of the controller
+(8a5192a) touches the patch's lines, so that the patch no longer reverses on
+``rtl/``, and neither the layout nor the test command needs it.
 
 For the next late change the released partition is kept as the layout's
 netlist (``PNR_LINK_NETLIST``) and the changed RTL is synthesized as the ECO's

@@ -315,7 +315,10 @@ fails. ``PAIR_PSC`` names another copy of ``rll_psc.sv``, which needs a
 ``PAIR_DIR`` of its own. ``make pair-link-old`` runs it on release 1.1's
 controller (``build/rtl_1_1``, ``rtl/`` with the patch of ``eco/`` reversed,
 from ``make rtl-1-1``) and fails unless the test fails there at the wake after
-lost requests. Both targets are CI steps.
+lost requests. ``make pair-link`` is a CI step. ``make pair-link-old`` runs at
+commit b44b77f and before, since release 1.4's later change of the controller
+(8a5192a) touches the lines of that patch, which then no longer reverses on
+``rtl/``.
 
 Results
 ~~~~~~~
@@ -414,7 +417,9 @@ Verilator builds (``tb/link/rll_tb_psc_probe.sv``), which prints ``far_known``
 and ``far_tag`` as each far-end request of the wake comes in. Sign-off's bench
 has no probe. ``make bench-r21-frozen`` runs ``test=review_cases`` on release
 1.1's controller, from the copy of ``rtl/`` with the patch of ``eco/``
-reversed (``make rtl-1-1``), and must see the wake fail. It is a CI step.
+reversed (``make rtl-1-1``), and must see the wake fail. It runs at commit
+b44b77f and before, as ``make pair-link-old`` does (section Two-end test); at
+b44b77f it failed at the wake as it must (clock 37,441).
 
 Results
 ~~~~~~~
@@ -524,7 +529,9 @@ first error (``run_bench.sh -k``).
 Results
 ~~~~~~~
 
-On 765e778 with the patched controller, five of the 14 runs failed. Every run
+On 765e778 with the patched controller, five of the 14 runs failed, and on
+release 1.4's RTL (8a5192a) the same five fail on the same checks, a few
+clocks later; the excerpts below are from 8a5192a. Every run
 reached its state, and no run lost a flit, delivered one out of order or gave
 up where it should not have. On release 1.1's controller (the same runs with
 ``-r rtl/link``) every run but one passed, because that controller still knew
@@ -551,35 +558,35 @@ It answers, and switches to half width, while the far end, which asked for
 nothing, ignores the acknowledge and stays where it is. The link then stays
 quiet with its two ends at two widths. In ``RUN`` (both roles alike)::
 
-   late copy in RUN, leader: clock 1219, the far end sends a copy of its request for width 2 with tag 1
-   clock 1230: the controller takes a width request with tag 1 in state RUN, far_known 0, far_tag 1
-   1293: DUT sends init 0 width message 2 value 2
-   BENCH FAIL at edge 1296: late copy in RUN, leader: the DUT's lanes changed to width 2 at clock 1296, which nothing asked for
-   1302: far end receives ack 2 tag 1 in state 0
-   BENCH FAIL at edge 1397: late copy in RUN, leader: quiet with the far end at width 3 and the DUT at 2 (pm_width 2)
-   BENCH FAIL at edge 1397: late copy in RUN, leader: the DUT at width 2, expected 3
+   late copy in RUN, leader: clock 1221, the far end sends a copy of its request for width 2 with tag 1
+   clock 1232: the controller takes a width request with tag 1 in state RUN, far_known 0, far_tag 1
+   1298: DUT sends init 0 width message 2 value 2
+   BENCH FAIL at edge 1301: late copy in RUN, leader: the DUT's lanes changed to width 2 at clock 1301, which nothing asked for
+   1307: far end receives ack 2 tag 1 in state 0
+   BENCH FAIL at edge 1402: late copy in RUN, leader: quiet with the far end at width 3 and the DUT at 2 (pm_width 2)
+   BENCH FAIL at edge 1402: late copy in RUN, leader: the DUT at width 2, expected 3
 
 In ``DRAIN`` the copy also ends the partition's grant, as a far-end request
 does, so the grant of quarter is done at half width once the drain ends::
 
-   clock 1079: the controller takes a width request with tag 1 in state DRAIN, far_known 0, far_tag 1
-   1690: DUT sends init 0 width message 2 value 2
-   1692: grant done at width 2
-   BENCH FAIL at edge 1693: late copy in DRAIN, leader: the DUT's lanes changed to width 2 at clock 1693, which nothing asked for
-   BENCH FAIL at edge 1794: late copy in DRAIN, leader: quiet with the far end at width 3 and the DUT at 2 (pm_width 2)
+   clock 1081: the controller takes a width request with tag 1 in state DRAIN, far_known 0, far_tag 1
+   1692: DUT sends init 0 width message 2 value 2
+   1694: grant done at width 2
+   BENCH FAIL at edge 1695: late copy in DRAIN, leader: the DUT's lanes changed to width 2 at clock 1695, which nothing asked for
+   BENCH FAIL at edge 1796: late copy in DRAIN, leader: quiet with the far end at width 3 and the DUT at 2 (pm_width 2)
 
 A follower in ``REQUEST`` takes the copy as a crossed request, which ends its
 own request. The far end still answers that request 300 clocks later and
 switches to quarter width, and the partition, no longer requesting, ignores
 the answer::
 
-   clock 1050: the controller takes a width request with tag 1 in state REQUEST, far_known 0, far_tag 1
-   1051: grant done at width 3
-   1057: DUT sends init 0 width message 2 value 2
-   BENCH FAIL at edge 1060: late copy in REQUEST, follower: the DUT's lanes changed to width 2 at clock 1060, which nothing asked for
-   1337: far end sends width message 2 value 1 tag 2
-   1338: far end switches from width 3 to 1
-   BENCH FAIL at edge 1378: late copy in REQUEST, follower: quiet with the far end at width 1 and the DUT at 2 (pm_width 2)
+   clock 1053: the controller takes a width request with tag 1 in state REQUEST, far_known 0, far_tag 1
+   1054: grant done at width 3
+   1060: DUT sends init 0 width message 2 value 2
+   BENCH FAIL at edge 1063: late copy in REQUEST, follower: the DUT's lanes changed to width 2 at clock 1063, which nothing asked for
+   1340: far end sends width message 2 value 1 tag 2
+   1341: far end switches from width 3 to 1
+   BENCH FAIL at edge 1381: late copy in REQUEST, follower: quiet with the far end at width 1 and the DUT at 2 (pm_width 2)
 
 Release 1.1's follower failed ``REQUEST`` on another check. It answered the
 copy as a repeat, and the acknowledge restarted its repeat timer, so its next
@@ -731,6 +738,12 @@ The bad case failed on the check as it must::
    test=model_cases: BENCH FAIL at edge 5947: transmit staging holds 3 flits, more than 2
    bench-depth-bad: the staging check failed, as it must
 
+Since the check also fails a flit staged at a steady width, the bad case
+fails on that part first, and the target takes either part. On 8a5192a::
+
+   test=model_cases: BENCH FAIL at edge 5953: transmit staging took a flit at a steady width (142 clocks), which the select issued before the converter could start it
+   bench-depth-bad: the staging check failed, as it must
+
 The staging pops only when a flit arrives off a flit boundary and is still
 there at the next one. The select issues a flit only when the converter can
 start it on arrival at the current width, so a pop needs the width to change
@@ -768,23 +781,29 @@ and the partition's ``test=review_cases`` drops requests before their first
 copy, but no top run does, and the mutation check runs only the top bench
 there. With 51e1a00 ``make bench-mutant0`` proves 132 matched signals.
 
-On release 1.4's RTL the partition's main draw changed. A sign-off run of the
-bench and mutation checks alone on 6eba353 caught 26 of 30 in the main draw;
-the survivors are 0 (the drain's arm in ``rll_psc.sv`` line 389, as below),
-11 (a clock gate's test enable held at 1), 23 (``rll_tx_conv.sv`` line 247,
-the lane-enable term of ``lanes_busy`` held at 1) and 24 (``rll_tx_conv.sv``
-line 125, the staging's write-pointer wrap inverted), and 101 in the control
-draw (the reset of the select's ``refresh_timer``). Mutant 17 of that draw,
-the select's slot freed on any NAK (``rll_tx_select.sv`` line 113), survived
-a run before the latency run's NAK sweep around an LCF was added and is now
-caught by its ack check. 23 and 24 were not analysed for equivalence in
-release 1.4: 24 needs a staging that fills and wraps, which the select keeps
-from happening, and stays listed as a survivor.
+On release 1.4's RTL the partition's main draw changed. Sign-off's bench and
+mutation checks alone on 9240ec7 caught 26 of 30 in the main draw (86.7%,
+limit 85%) and 19 of 20 in the control draw. The survivors are 0 (the
+drain's arm in ``rll_psc.sv`` line 403, as below), 11 (a clock gate's test
+enable held at 1), 24 (``rll_tx_conv.sv`` line 247, the lane-enable term of
+``lanes_busy`` held at 1) and 25 (``rll_tx_conv.sv`` line 125, the staging's
+write-pointer wrap inverted), and 101 in the control draw (the reset of the
+select's ``refresh_timer``). Two mutants of this draw survived earlier runs
+and are now caught: 17 (on 6eba353's draw; the select's slot freed on any
+NAK, ``rll_tx_select.sv`` line 113) by the latency run's ack check in its NAK
+sweep around an LCF, and 18 (``rll_psc.sv`` line 332, the answer's
+``!width_taken`` held at 1, which lets an acknowledge already taken answer a
+repeat that reaches the controller in the same clock) by ``+test=review_cases``'s
+``case_repeat_at_answer``; in the test command's run on 8a5192a it survived,
+and the main draw was 25 of 30. 24 and 25 were not proved equivalent: 24
+holds the transmit clock gate's enable on, and ``lanes_busy`` feeds nothing
+else; 25 needs a staging that holds two flits or pops, which the select keeps
+from happening (no run popped the staging). Both stay listed as survivors.
 
 For mutant 0 the change stays inside the power-state controller, so ``make
 bench-mutant0`` proves the controller equal to a copy without that restart, by
 induction in Yosys with every signal matched but the restart itself. All 130
-matched signals were proved equal. The same proof on a copy without the
+matched signals were proved equal, and on 8a5192a all 134. The same proof on a copy without the
 restart of a width request's copy, which does change the timer, left
 ``timer_clear`` unproven, as it must.
 
@@ -797,7 +816,8 @@ restart of a width request's copy, which does change the timer, left
      - verdict
    * - partition 0
      - ``rll_psc.sv`` line 379: the drain's arm ``if (sent_acked)`` never sets
-       ``timer_restart``
+       ``timer_restart`` (line 403, ``if (sent_acked && !width_pending)``, in
+       release 1.4)
      - Equivalent, and proved (``make bench-mutant0``). ``timer_restart`` only
        feeds ``timer_clear``, which is also set whenever the state changes, and
        that arm always moves the state from ``DRAIN`` to ``REQUEST``.
@@ -1533,6 +1553,87 @@ target                      what it checks                              case tha
 ``sim-link-gates``          every bench run on the final partition's    ``sim-link-gates-bad``: a netlist whose
                             netlist with the kit's cell models          ingress never takes a flit
 ==========================  ==========================================  ==========================================
+
+Release 1.4's cases
+-------------------
+
+Release 1.4 mends seven faults of release 1.3's RTL at the ports (release
+notes, section Release 1.4). Each has a case in the partition or the top
+bench that must fail on the RTL before its mend and pass on the release's.
+``make rtl-1-3`` writes release 1.3's RTL into ``build/rtl_1_3``: a copy of
+``rtl/`` with release 1.4's change reversed (``tests/cases/rtl_1_4.patch``,
+written by ``make release-patch`` from 3bf9c26). The copy must differ from
+``rtl/`` in the patch's files only, and ``make rtl-1-3-bad`` gives it a patch
+with a hunk on another file, which it must refuse. ``make cases-1-3`` runs
+the partition's ``latency``, ``reset_far``, ``widths`` and ``review_cases``
+and the top's ``link_reset`` and ``standby`` on that copy, each going on after
+its first error. ``scripts/expect_fail.sh`` passes a case only when its run
+did not pass and a line of it matches the case's own check, so a run that
+fails on another check fails the case. All three are CI steps.
+
+========================================  =========================  ==========================================
+fault                                     case (run)                 its check on release 1.3's RTL
+========================================  =========================  ==========================================
+link reset shorter than a clock           top ``link_reset``         ``SOCKET_STATUS`` reads ``0x160``
+wanted width after a change by others     top ``standby``            a link leaves standby with no wake, and a
+                                                                     loaded link is asked to standby
+flit taken as a drain begins              ``reset_far``, ``widths``  the take after a far-end init request is
+                                                                     not counted, a request goes out with a
+                                                                     flit unacknowledged
+unsent message on a far-end reset         ``review_cases``           the next request's tag
+replay timer on a NAK inside the window   ``latency``                the replay after a NAK near the timeout
+follower's repeat interval                ``review_cases``           the next copy after an answered repeat
+width message written over                ``review_cases``           a repeat around a grant is not answered,
+                                                                     or the first copy leaves an interval late
+========================================  =========================  ==========================================
+
+The last case (``case_repeat_at_grant``) puts the partition as follower at
+half width with its acknowledge of the far end's request lost, and aims the
+far end's repeat from 2 clocks before to 10 clocks after a grant for quarter
+that the partition starts at once. Every repeat must get an acknowledge of
+half with its tag, and the first copy of the partition's own request must
+leave within 40 clocks of the grant. On the RTL of b44b77f the repeats
+captured 1 and 2 clocks after the grant went unanswered, and after those
+captured 3 and 4 clocks after it the first copy left 172 clocks after the
+grant; on 8a5192a every first copy left 10 to 14 clocks after the grant.
+The controller's probe in the project's own Verilator builds also fails a
+width message that is replaced or dropped before it is sent, other than a
+copy of a request that has ended, every message on a far-end reset, a
+give-up or a switch to standby, and a copy that an answer to a repeat went
+ahead of, which must be queued again within two clocks of that answer's
+take. Every partition run of ``make bench-link`` and ``make bench-depth``
+passes it on 8a5192a. ``case_repeat_at_answer`` follows: the partition
+answers a far-end request at once from ``RUN`` (its minimum is full width),
+and a copy of the request is captured 1 to 13 clocks after it. At full width
+an acknowledge that the select took before the repeat reached the controller
+leaves at most 5 clocks after the repeat's capture, so the last acknowledge
+with the repeat's tag must leave at least 6 clocks after it. It was added for
+sign-off's mutant 18 of release 1.4's draw (section Surviving mutants).
+
+Results
+~~~~~~~
+
+The test command on a clean checkout of 8a5192a ran both targets. Each case
+failed on release 1.3's RTL on its own check::
+
+   NAK near the replay timeout: BENCH FAIL at edge 13480: full: NAK captured -7 clocks from the replay timeout, replay after 10 clocks
+   take after a far-end reset: far end reset, flit offered 4 clocks after the init request: taken 1, ev_dropped 0
+   take after a grant: BENCH FAIL at edge 11849: grant of width 0, flit offered 3 clocks after the grant: request sent with 1 flits unacknowledged
+   tag of a request ended by a far-end reset: BENCH FAIL at edge 45312: far-end reset during a request: DUT numbered its next request 3, the last one sent was 3
+   follower's repeat interval: BENCH FAIL at edge 38578: follower repeat: DUT repeated its request 277 clocks after its last copy, cfg_width_repeat 160
+   repeat around a grant: BENCH FAIL at edge 39962: repeat captured 0 clocks after the grant: DUT did not answer the far end's repeat
+   short link reset: ERROR at 21308.054 ns, link cycle 21308: reset between edges: SOCKET_STATUS reads 00000160 for 96 active lanes
+   standby left with no wake: ERROR at 43905.891 ns, link cycle 43906: standby by request: link 2 left standby at clock 42856 with no wake, lane enables 000f
+   loaded link taken to standby: ERROR at 52959.500 ns, link cycle 52959: link 3 asked for standby at clock 52959 while link 2 had traffic
+
+On the RTL of b44b77f (the partition files of that commit, the bench of
+8a5192a), ``+test=review_cases`` failed the repeat around a grant as the
+fault predicts::
+
+   BENCH FAIL at edge 39765: repeat captured 1 clocks after the grant: DUT did not answer the far end's repeat
+   BENCH FAIL at edge 40141: repeat captured 2 clocks after the grant: DUT did not answer the far end's repeat
+   BENCH FAIL at edge 40586: repeat captured 3 clocks after the grant: the DUT's first copy left 172 clocks after the grant, at most 40 expected
+   BENCH FAIL at edge 40957: repeat captured 4 clocks after the grant: the DUT's first copy left 172 clocks after the grant, at most 40 expected
 
 Not covered
 -----------
