@@ -479,7 +479,11 @@ low. For the first ``cfg_width_repeat`` clocks it sends nothing and ignores
 every flit, so that an init answer to a request sent before the reset, still
 on its way, is not taken for the answer to a new request. The least setting
 of 128 clocks is well above twice L plus the far end's answer time. Then it
-sends an LCF with init request every ``cfg_width_repeat`` clocks. It
+sends an LCF with init request every ``cfg_width_repeat`` clocks. Each
+interval runs from the clock at which the transmit select takes the request
+before it, so init requests leave the lanes ``cfg_width_repeat`` + 5 clocks
+apart, or up to ``cfg_width_repeat`` + 8 when an init answer takes the slot
+first. It
 leaves initialisation when it receives an init answer, and then sends a plain
 LCF. Its fabric transmit port opens once it has received a flit without an
 init message, and when that first happens it sends one more plain LCF, so that

@@ -536,6 +536,10 @@ module rll_link_tb;
       $display("FIGURE stage_occupancy_max %0d", stage_most);
       $display("FIGURE stage_pops %0d", stage_pops);
     end
+    if (mon_init_gaps > 0) begin
+      $display("init request intervals: %0d, from cfg_width_repeat + %0d to cfg_width_repeat + %0d", mon_init_gaps,
+               mon_init_gap_least, mon_init_gap_most);
+    end
     $display("FIGURE cycles %0d", now);
     if (error_count == 0) begin
       $display("BENCH PASS");

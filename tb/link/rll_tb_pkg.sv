@@ -126,6 +126,10 @@ package rll_tb_pkg;
   logic [1:0]  far_tag_mask;
   bit          far_inject_valid;
   bit          far_keep_copy;
+  // intervals between the DUT's init requests less cfg_width_repeat, for the run's report
+  int          mon_init_gaps = 0;
+  int          mon_init_gap_least = 1000000;
+  int          mon_init_gap_most = -1000000;
   bit          far_copy_now;
   bit          far_copy_before_answer;
   logic [2:0]  far_inject_message;

@@ -188,6 +188,13 @@ module rll_tb_tx_monitor (
       INIT_REQUEST: begin
         if (init_request_edge != 0) begin
           check_interval("init request", shown - init_request_edge, cfg_width_repeat);
+          mon_init_gaps++;
+          if (int'(shown - init_request_edge) - int'(cfg_width_repeat) < mon_init_gap_least) begin
+            mon_init_gap_least = int'(shown - init_request_edge) - int'(cfg_width_repeat);
+          end
+          if (int'(shown - init_request_edge) - int'(cfg_width_repeat) > mon_init_gap_most) begin
+            mon_init_gap_most = int'(shown - init_request_edge) - int'(cfg_width_repeat);
+          end
         end
         init_request_edge = shown;
         mon_init_request_edge = shown;
