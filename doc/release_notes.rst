@@ -16,7 +16,7 @@ release     commit    what it is
 Release 1.4 (in work, not released)
 ------------------------------------
 
-Release 1.4 mends six faults of release 1.3's RTL that break a rule of the
+Release 1.4 mends seven faults of release 1.3's RTL that break a rule of the
 interface specification or of the requirements with legal input, each at its
 cause:
 
@@ -37,7 +37,12 @@ cause:
   slot of the data flits it drops but never that of an LCF in the pipeline
   (partition bench, ``+test=latency``);
 - only a copy of the controller's own request starts its next repeat
-  interval (partition bench, ``+test=review_cases``).
+  interval (partition bench, ``+test=review_cases``);
+- no width message is written over before it is sent: a drain ends only when
+  no width message waits, so an answer to a far-end repeat goes out before
+  the first copy of the end's own request, and a copy that such an answer
+  went ahead of is queued again as soon as the answer is taken (partition
+  bench, ``+test=review_cases``).
 
 ``make cases-1-3`` runs each new case on release 1.3's RTL (``make
 rtl-1-3``), where each must fail on its own check. The partition bench's

@@ -2,8 +2,8 @@ Stage margins of the partition
 ==============================
 
 Written by ``scripts/stage_margins.tcl`` (``make pnr-link-margins``) for the
-partition of release 1.3 (run 034, RTL of release 1.2's function), laid out
-with the global route's layer settings and wire values of that run.
+partition of release 1.4 (run 038), laid out with the global route's layer
+settings and wire values of run 034.
 Setup slack is at the slow corner in the functional mode, in ps. Each stage is
 judged on its own 200 worst endpoints: the loss of an endpoint is its slack at
 the stage less its slack on OpenRCX extraction of the final layout, and "over"
@@ -13,19 +13,22 @@ inputs are listed besides.
 =============  ======  ===========  =====  ===========  ==========  ===========  =====
 stage          margin  endpoints    count  worst slack  worst loss  median loss  over
 =============  ======  ===========  =====  ===========  ==========  ===========  =====
-placement          80  200 worst      200        119.4        71.7         22.7      0
-placement          80  SRAM writes    532        345.5       152.1         32.3    209
-clock tree         50  200 worst      200         73.9        11.0         -2.3      0
-clock tree         50  SRAM writes    532        348.9        67.5          4.5     45
-global route       30  200 worst      200         84.9        13.4         -1.9      0
-global route       30  SRAM writes    532        351.5        19.8          2.5      0
+placement          80  200 worst      200        120.4        75.6         16.4      0
+placement          80  SRAM writes    532        379.4       177.9         59.6    224
+clock tree         50  200 worst      200         86.8        35.2         -2.4      0
+clock tree         50  SRAM writes    532        352.7        78.8          9.0    125
+global route       30  200 worst      200         70.8        14.2         -4.9      0
+global route       30  SRAM writes    532        397.3        65.5          2.5     25
 =============  ======  ===========  =====  ===========  ==========  ===========  =====
 
-Worst slack at sign-off: 87.3 ps over all endpoints, 349.2 ps over the 532 SRAM write inputs.
+Worst slack at sign-off: 90.2 ps over all endpoints, 407.6 ps over the 532 SRAM write inputs.
 
-Every stage keeps within its margin. The placement and clock tree stages'
-worst losses are fabric receive outputs (``fab_rx_payload``, ``fab_rx_valid``),
-the global route stage's the replay buffer's ``oldest`` pointer. In the trials of run 034 the
+Every stage keeps within its margin on the 200 worst endpoints, with worst
+losses of 75.6, 35.2 and 14.2 ps. On release 1.3's partition (run 034) they
+were 71.7, 11.0 and 13.4 ps, its placement and clock tree stages' worst
+losses at fabric receive outputs (``fab_rx_payload``, ``fab_rx_valid``) and
+its global route stage's at the replay buffer's ``oldest`` pointer. In the
+trials of run 034 the
 global route stage's worst losses were fabric payload inputs
 (``u_tx_ingress.payload_q``), each given one hold buffer by the route stage's
 repair on the extracted wires, and with M2 at 0.65 before the wire values were

@@ -2,9 +2,9 @@ Wire estimates against extraction
 =================================
 
 Written by ``scripts/wire_rc_check.tcl`` (``make pnr-link-correlation``) for
-the final partition of release 1.3 (run 034, RTL of release 1.2's function),
-with the wire values of ``flow/wire_rc.tcl`` fitted in run 034 and the global
-route's layer settings of that run. Each signal net's capacitance from the
+the final partition of release 1.4 (run 038), with the wire values of
+``flow/wire_rc.tcl`` fitted in run 034 and the global route's layer settings
+of that run. Each signal net's capacitance from the
 global route estimate is divided by its OpenRCX capacitance. The worst paths
 are the 200 with the least setup slack on the estimate, at the slow corner in
 the functional mode. Each is timed again on the extraction through the same
@@ -20,54 +20,54 @@ release 1.3, is given beside.
 ==========================================  ============
 figure                                      value
 ==========================================  ============
-signal nets                                 21408
-median net capacitance ratio                1.001
-10th to 90th percentile of that ratio       0.793 to 1.293
-median net capacitance, estimated           0.33 fF
-median net capacitance, extracted           0.34 fF
+signal nets                                 22309
+median net capacitance ratio                0.998
+10th to 90th percentile of that ratio       0.791 to 1.307
+median net capacitance, estimated           0.32 fF
+median net capacitance, extracted           0.33 fF
 worst paths                                 200
-median path delay ratio                     1.005
-ratio of summed path delays                 1.012
-least to greatest path delay ratio          0.959 to 1.056
-paths more than 5% off                      3
-the same, worst path between end pins       0.959 to 1.056
-the same, paths more than 5% off            3
+median path delay ratio                     1.004
+ratio of summed path delays                 1.016
+least to greatest path delay ratio          0.962 to 1.050
+paths more than 5% off                      0
+the same, worst path between end pins       0.962 to 1.050
+the same, paths more than 5% off            0
 ==========================================  ============
 
-The median net capacitance and the summed delays are within the 5% of
-requirement 5. Three of the 200 paths are not, by 0.1 to 0.6 points, all
-estimated slower than extracted: ``u_tx_conv.current_body[253]/D`` (1.056),
-``fab_tx_ready[2]`` (1.053) and the enable of ``u_tx_gate.u_icg`` (1.051).
-Both methods give the same figures on this partition and on release 1.2's.
-On release 1.2's partition (that of run 027) the check gave a median of
-1.004 and paths of 0.984 to 1.099, two of them more than 5% off. On the
-partition of run 024 the median ratio was 0.998 and every path within 0.997
-to 1.048, and on that of run 022 (RTL of 385d237) 1.002 and 0.987 to 1.045,
-with the check of that time.
+Every one of the 200 paths is within the 5% of requirement 5 (0.962 to
+1.050), and so are the median net capacitance and the summed delays. On
+release 1.3's partition (run 034) the median was 1.001 and the paths 0.959
+to 1.056, three of them more than 5% off and all estimated slower than
+extracted: ``u_tx_conv.current_body[253]/D`` (1.056), ``fab_tx_ready[2]``
+(1.053) and the enable of ``u_tx_gate.u_icg`` (1.051). Both methods give the
+same figures on this partition and on releases 1.2 and 1.3. On release 1.2's
+partition (that of run 027) the check gave a median of 1.004 and paths of
+0.984 to 1.099, two of them more than 5% off. On the partition of run 024
+the median ratio was 0.998 and every path within 0.997 to 1.048, and on that
+of run 022 (RTL of 385d237) 1.002 and 0.987 to 1.045, with the check of that
+time.
 
 The check also writes every signal net's wire by layer under the global
 route and the router (``wire_layers.rst``), in um:
 
-Signal nets, length in um by layer (21408 nets)
+Signal nets, length in um by layer (22309 nets)
 
 =============  =====  ========  ========  ========  ========  ========  ========  ========  ========  ========  ========
 net length     nets   GR M2     DR M2     GR M3     DR M3     GR M4     DR M4     GR M5     DR M5     GR M6     DR M6   
 =============  =====  ========  ========  ========  ========  ========  ========  ========  ========  ========  ========
-under 10 um    17551     11363     11507     27910     20574     16886      8380      7706      3126      3279      1012
-10 to 50 um     3635      6169      6755     22670     16874     19519     16195     21820     20869     18379     13644
-over 50 um       222       835       580      3567      2325      3076      2074      5387      5558      3541      3697
-all            21408     18367     18843     54148     39773     39480     26649     34913     29553     25199     18354
+under 10 um    18459     11939     11844     28435     21362     17025      8693      8523      3238      3746      1082
+10 to 50 um     3663      6340      6461     23375     16599     19976     16579     21943     21701     18551     14168
+over 50 um       187       771       497      2978      1862      2322      1762      4040      4364      3191      3170
+all            22309     19051     18802     54789     39823     39323     27034     34506     29303     25488     18420
 =============  =====  ========  ========  ========  ========  ========  ========  ========  ========  ========  ========
 
-Nets of the 200 worst paths (980 nets)
+Nets of the 200 worst paths (1146 nets)
 
 =============  =====  ========  ========  ========  ========  ========  ========  ========  ========  ========  ========
 net length     nets   GR M2     DR M2     GR M3     DR M3     GR M4     DR M4     GR M5     DR M5     GR M6     DR M6   
 =============  =====  ========  ========  ========  ========  ========  ========  ========  ========  ========  ========
-under 10 um      854       507       440      1118       739       664       361       252       151        92        10
-10 to 50 um      112       115       146       601       493       566       545       813       770       612       438
-over 50 um        14        83        42       251       129       142       132       326       395       250       252
-all              980       705       628      1970      1360      1373      1038      1391      1316       954       699
+under 10 um     1066       614       552      1213       764       736       356       241       125       116         4
+10 to 50 um       74       129       172       334       232       601       491       310       271       487       388
+over 50 um         6        41         6        60        34        48        41       172       170       104       118
+all             1146       784       730      1608      1030      1385       888       723       566       706       510
 =============  =====  ========  ========  ========  ========  ========  ========  ========  ========  ========  ========
-
-1 nets of the worst paths have no routed length: _13332_
