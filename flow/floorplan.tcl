@@ -70,13 +70,26 @@ set core_width [expr {ceil($core_width / $site_width) * $site_width}]
 
 # A partition that the top has already placed keeps its outline, so that its
 # LEF size and pins do not move when a small RTL change shifts its cell area.
-# The cells must still fit at the target utilization.
+# The cells must still fit at the target utilization. A released top keeps
+# its outline too, while its east region stays within the utilization that
+# the settings allow for a held outline.
 if {[info exists held_core_size]} {
   lassign $held_core_size held_width held_height
-  set needed_area [expr {($cell_area + $macro_area) / $target_utilization}]
-  if {$held_width * $held_height < $needed_area} {
-    error [format "floorplan: the held core of %.2f x %.2f um is smaller than the %.1f um2 that the cells need" \
-      $held_width $held_height $needed_area]
+  if {$macro_layout eq "partition_row"} {
+    set held_east [expr {$held_width - [llength $partitions] * ($partition_width + $partition_channel) - $partition_channel}]
+    set east_held_utilization [expr {$cell_area / ($held_east * $partition_height)}]
+    puts [format "floorplan: held outline, east region %.2f um wide at %.1f%% utilization" $held_east \
+      [expr {100.0 * $east_held_utilization}]]
+    if {$east_held_utilization > $east_utilization_held_most} {
+      error [format "floorplan: the held core of %.2f x %.2f um puts the east region at %.1f%%, over %.1f%%" \
+        $held_width $held_height [expr {100.0 * $east_held_utilization}] [expr {100.0 * $east_utilization_held_most}]]
+    }
+  } else {
+    set needed_area [expr {($cell_area + $macro_area) / $target_utilization}]
+    if {$held_width * $held_height < $needed_area} {
+      error [format "floorplan: the held core of %.2f x %.2f um is smaller than the %.1f um2 that the cells need" \
+        $held_width $held_height $needed_area]
+    }
   }
   set core_width [expr {round($held_width / $site_width) * $site_width}]
   set core_height [expr {round($held_height / $row_height) * $row_height}]

@@ -17,6 +17,10 @@ set south_strip 9.0
 set north_strip 18.0
 set core_margin 1.08
 set east_utilization 0.55
+# Core of release 1.3's outline, which the chip's floorplan holds. Release
+# 1.4's own cells would widen the east region by one site column at 55%.
+set held_core_size {770.904 103.68}
+set east_utilization_held_most 0.6
 set macro_halo {1.0 1.0}
 
 # Pipeline stages
