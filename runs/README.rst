@@ -123,6 +123,8 @@ run  variant                          stage reached        WNS         TNS      
 036  top, clean checkout              final, sign-off run  +31.1       0           +3.0    \-          0      IR 1.38%, 355.0 mW, 3,397 hold buffers
 037  release 3bf9c26, partition       final, sign-off run  +87.3       0           +20.0   6           0      IR 0.24%, 57.4 mW, release
 037  release 3bf9c26, top             final, sign-off run  +31.1       0           +3.0    \-          0      IR 1.38%, 355.0 mW, release
+038  release 1.4 record, partition    final, sign-off run  +91.2       0           +19.1   18          0      IR 0.27%, 57.5 mW
+038  release 1.4 record, top          final, sign-off run  +44.6       0           +2.9    \-          0      IR 1.38%, 356.1 mW, 4,033 hold buffers
 ===  ===============================  ===================  ==========  ==========  ======  ==========  =====  ==========================
 
 .. [1] Paths from scan_en and test_mode left out. With them the top read -464 ps.
