@@ -9,37 +9,35 @@ each straight below or above its own partition. The AHB-Lite register port,
 the clocks, the resets, the leader strap and the test pins enter on the east
 edge. The supply comes in through bumps on the block's M9 straps.
 
-These notes describe release 1.3, a new layout of both levels from release
-1.2's function. Positions are those of the routed top, and figures come from
-run 036 (``RECORD=1 make signoff`` on a clean checkout of a17884d, with the
-locked RTL and benches beside it), which the release run 037 rebuilt, unless
-another run is named. Its sign-off counts every SRAM at the SRAM model's own
+These notes describe release 1.4, a new layout of both levels from release
+1.4's RTL within release 1.3's outlines. Positions are those of the routed
+top, and figures come from run 038 (``RECORD=1 make signoff`` on a clean
+checkout of 32a2c98, with the locked files beside it), unless another run is
+named. Its sign-off counts every SRAM at the SRAM model's own
 Liberty power.
 
-What release 1.3 changes
+What release 1.4 changes
 ------------------------
 
-Release 1.3 keeps release 1.2's function: the power-state controller's
-change of release 1.2 (design review R21) is folded into the RTL, and both
-levels are laid out again from synthesis with release 1.2's floorplan, pins,
-macro places, grid and margins. Three things of the flow changed (release
-notes): the partition's global route keeps more of M2's and M3's tracks back
-and its wire values were fitted again, the top's clock trunk has one more
-repeater on the top's own way and aims its band chains later, and the top's
-hold repair no longer pads ends that already meet its margin. Every view of
-both levels is new:
+Release 1.4 mends seven faults of the RTL at the ports (release notes): a
+link reset shorter than a clock, the predictors' wanted width after a change
+made by others, a flit taken as a drain begins, an unsent width message on a
+far-end reset, the replay timer on a NAK inside the window, a follower's
+repeat interval, and a width message written over another. The ports, the
+registers and the constraints do not change. Both levels are laid out again
+from synthesis with release 1.3's flow, and both outlines are held, so the
+abstracts do not change:
 
 =====================================  ==============================================
-view                                   release 1.3 against release 1.2
+view                                   release 1.4 against release 1.3
 =====================================  ==============================================
-``rll_link.lef``                       equal, byte for byte: the outline, pins and
-                                       blockages do not change
+``rll_link.lef``                       equal, byte for byte
 ``rll_link_SS/TT/FF.lib``              new (a new layout of the partition)
 ``rll_link.gds``, ``rll_link.v``,      new
 ``rll_link_*.spef``
 ``rll_top.lef``                        equal, byte for byte
 ``rll_top_SS/TT/FF.lib``               new
-``rll_top.gds``, ``rll_top.v``,        new, with 3,958 fewer hold buffers at the top
+``rll_top.gds``, ``rll_top.v``,        new, with 636 more hold buffers at the top
 ``rll_top_*.spef``
 ``rll_link.sdc``, ``rll_top.sdc``      equal
 =====================================  ==============================================
@@ -257,17 +255,17 @@ register crossing is the only path between them. In ``shift`` both run at
 Inside the block ``link_clk`` runs from the east edge along a trunk in the
 north strip to the six partition clock pins, the pipeline bands and the top's
 own registers (design plan, section Clocking). On sign-off's extraction the
-six pins lie within 2.3 to 4.1 ps of each other, and the top's registers come
-3.4 ps (FF) to 15.8 ps (SS) before the partitions' registers, in flat timing
-of both levels (run 036; the design plan asks for 10 ps, signoff/pending).
+six pins lie within 6.0 to 8.6 ps of each other, and the top's registers come
+13.0 ps (FF) to 15.3 ps (SS) before the partitions' registers, in flat timing
+of both levels (run 038; the design plan asks for 10 ps, signoff/pending).
 Every port budget of the top counts from the mean clock arrival at the top's
 own registers, which is therefore within 14 ps of the mean over all registers
 of the block. The chip's registers at the other end of a PHY or fabric port
 should be clocked at that mean arrival, or the difference comes out of the
-budget: the chip must balance its clock to 820.7 ps (SS), 599.2 ps (TT) and
-472.4 ps (FF) after ``link_clk`` at the block's pin.
+budget: the chip must balance its clock to 826.9 ps (SS), 603.3 ps (TT) and
+475.0 ps (FF) after ``link_clk`` at the block's pin.
 
-Clock figures of both levels, counted from the clock pin, in ps (run 036):
+Clock figures of both levels, counted from the clock pin, in ps (run 038):
 
 .. list-table::
    :header-rows: 1
@@ -279,54 +277,56 @@ Clock figures of both levels, counted from the clock pin, in ps (run 036):
      - FF
    * - ``rll_top``, ``link_clk``, mean arrival at the top's own registers
        (sign-off)
-     - 820.7
-     - 599.2
-     - 472.4
+     - 826.9
+     - 603.3
+     - 475.0
    * - ``rll_top``, ``link_clk``, largest offset of a port register from
        that mean (sign-off's port skew)
-     - 9.7
+     - 17.1
      - \-
      - \-
    * - ``rll_top``, ``link_clk``, mean arrival at the partitions' registers,
        flat timing on sign-off's extraction (``make clock-arrivals``)
-     - 836.6
-     - 607.4
-     - 475.7
+     - 842.2
+     - 617.7
+     - 488.0
    * - the same by the views' latest register (``make pnr-top-skew`` on
-       sign-off's extraction)
+       sign-off's extraction; release 1.3, run 036, not measured on release
+       1.4)
      - 861.0
      - 624.0
      - 488.6
    * - ``rll_top``, ``link_clk``, spread of the six partition clock pins,
        flat timing on sign-off's extraction
-     - 4.1
-     - 2.9
-     - 2.3
-   * - the same on the top's own timing with the views
+     - 8.6
+     - 7.1
+     - 6.0
+   * - the same on the top's own timing with the views (release 1.3, run
+       036, not measured on release 1.4)
      - 6.7
      - 5.3
      - 4.5
    * - ``rll_top``, ``link_clk``, clock-tree path of the view, least and most,
        rising edge, 20 ps input slew
-     - 691 to 793
-     - 513 to 588
-     - 408 to 467
+     - 667 to 805
+     - 502 to 601
+     - 404 to 481
    * - ``rll_top``, ``fab_clk``, mean arrival at its registers (sign-off)
-     - 124.4
-     - 84.9
-     - 62.4
+     - 120.9
+     - 82.6
+     - 60.7
    * - ``rll_link``, ``link_clk``, mean arrival at its registers (sign-off)
-     - 349.7
-     - 243.1
-     - 182.1
+     - 365.2
+     - 257.5
+     - 195.7
    * - ``rll_link``, ``link_clk``, largest offset of a port register
        (sign-off's port skew)
-     - 9.7
+     - 6.8
      - \-
      - \-
 
-Sign-off gives one clock skew for each level over its own registers, 52.2 ps
-for the top and 21.8 ps for the partition. Its arrivals include the BUFx2
+Sign-off gives one clock skew for each level over its own registers, 49.1 ps
+for the top and 18.1 ps for the partition. Its arrivals include the BUFx2
 driver that the constraints put on the clock pin, and the views leave it out.
 ``make pnr-top-skew`` times the final top and adds each partition's insertion
 delay from its view to the arrival at its clock pin; the view gives the
@@ -340,12 +340,13 @@ each partition on its own extraction.
 The top's own timing, which sees each partition through its view, and flat
 timing, which sees both levels' registers, count the port budgets from times
 within 16 ps of each other. The layout flow's ECO stage still checks every
-pin on the routed top: in run 036 flat timing found none under its 2.0 ps
-target (the least +3.7 ps at FF), so it added nothing. In release 1.0, whose
+pin on the routed top: in run 038 flat timing found 8 endpoints within its
+5 ps window at FF, the worst at -4.7 ps, and the stage put one buffer on
+each of 2 pins; the other 6 were already at its 2.0 ps target. In release 1.0, whose
 top registers came 25.7 ps after the partitions' at FF, it mended 379 pins
 (run 024). Flat timing of both levels passes in both modes with +3.7 ps of
-hold at FF, and +30.3 ps of setup and +9.6 ps of hold at SS. The top's worst
-setup at sign-off is +31.1 ps at SS and its worst hold +3.0 ps at FF.
+hold at FF, and +28.5 ps of setup and +19.8 ps of hold at SS. The top's worst
+setup at sign-off is +44.6 ps at SS and its worst hold +2.9 ps at FF.
 
 Resets
 ~~~~~~
@@ -627,20 +628,20 @@ and counted 573.5 mW for the top, so its figures no longer apply.
      - power
      - current
    * - partition logic
-     - 13.2 mW
-     - 18.8 mA
+     - 13.3 mW
+     - 19.0 mA
    * - partition SRAMs, eight
      - 44.2 mW
-     - 63.2 mA
+     - 63.1 mA
    * - one partition
-     - 57.4 mW
-     - 82.0 mA
+     - 57.5 mW
+     - 82.2 mA
    * - the top's own logic
-     - 10.6 mW
-     - 15.2 mA
+     - 11.1 mW
+     - 15.8 mA
    * - ``rll_top``, six partitions and own logic
-     - 355.0 mW
-     - 507.1 mA, about 6.3 mA a VDD bump
+     - 356.1 mW
+     - 508.8 mA, about 6.3 mA a VDD bump
 
 Static drop
 ~~~~~~~~~~~
@@ -661,18 +662,18 @@ its current where its M6 pins cross its centre line.
      - worst place
    * - partition
      - 0.5%
-     - 0.24%, 1.71 mV
-     - 0.22%, 1.54 mV
+     - 0.24%, 1.65 mV
+     - 0.27%, 1.92 mV
      - \-
    * - top
      - 2.5%
-     - 1.38%, 9.63 mV
-     - 1.19%, 8.35 mV
+     - 1.38%, 9.65 mV
+     - 1.20%, 8.37 mV
      - \-
    * - sum
      - 3%
      - 1.62%
-     - 1.41%
+     - 1.47%
      -
 
 At the chip
@@ -737,17 +738,15 @@ These remain open:
   looped in pairs within one socket and a link there asks its far end only
   while the coordinator has granted it (design review, section Limits of the
   second review's tests).
-* The top's main draw leaves mutants 6, 9, 17 and 92 in run 036, as in
-  release 1.2, and its control draw catches 19 of 20. Mutants 9 and 92 are
-  proved equivalent, and 6 and 17 stay open (The project's own checks,
-  section Top mutants).
-* The top keeps 3,397 hold buffers (263 um\ :sup:`2`), most on the
+* The top's main draw leaves mutants 7, 9, 17 and 29 in run 038, and its
+  control draw catches 18 of 20 (92 and 105 survive). 7 and 17 are release
+  1.3's 6 and 17, mutants 9 and 92 are proved equivalent, and 7, 17, 29 and
+  105 stay open (The project's own checks, section Top mutants, and
+  signoff/pending).
+* The top keeps 4,033 hold buffers (319 um\ :sup:`2`), most on the
   partitions' PHY receive and fabric payload inputs, whose budgets have a
   minimum delay of 0 from the registers' mean arrival (release notes).
-* The top's registers come 15.8 ps before the partitions' at SS, outside the
-  design plan's 10 ps (`Clocks`_).
-* The top's worst clock slew is 54.0 ps against sign-off's limit of 60 ps
-  (run 036).
-* Three of the partition's 200 worst paths read 5.1% to 5.6% off between the
-  layout tool's global route estimate and extraction (requirement 5, run
-  034); it concerns the flow's estimates, not the block as built.
+* The top's registers come 15.3 ps before the partitions' at SS and 13.0 ps
+  at FF, outside the design plan's 10 ps (`Clocks`_).
+* The top's worst clock slew is 53.2 ps against sign-off's limit of 60 ps
+  (run 038).

@@ -289,36 +289,37 @@ was staged for one clock and dropped at standby. The top's own logic came to
 6 x 14,000 + 16,600 = 100,600 cells, against the 147,000 of the estimate, and
 48 SRAMs.
 
-As built (run 036, ``make cell-counts`` on the final databases; the ECO
+As built (run 038, ``make cell-counts`` on the final databases; the ECO
 buffers are the top's ECO stage's, the port buffers stand at the pins, and
 repair buffers are those that setup, slew and load repair added):
 
 ==================================  ===========  ===========  ================
 cells                               partition    top          socket
 ==================================  ===========  ===========  ================
-synthesized logic (sign-off's        13,764       16,818       99,402
+synthesized logic (sign-off's        13,826       17,074       100,030
 ``all_levels_cells`` for the
 socket)
-placed standard cells, all           22,400       37,407       171,807
-of which logic                       14,505       17,683       104,713
+placed standard cells, all           23,261       38,409       177,975
+of which logic                       14,521       17,943       105,069
 of which tap cells                   1,845        6,006        17,076
-of which clock buffers               288          574          2,302
-of which hold buffers                4,170        3,397        28,417
-of which ECO buffers                 0            0            0
+of which clock buffers               246          639          2,115
+of which hold buffers                5,042        4,031        34,283
+of which ECO buffers                 0            2            2
 of which port buffers                1,101        6,195        12,801
-of which repair buffers              491          3,552        6,498
-placed without taps (sign-off's      20,555       31,401       154,731
+of which repair buffers              506          3,593        6,629
+placed without taps (sign-off's      21,416       32,403       160,899
 ``placed_cells``)
-fill and decap cells                 19,330       97,460       213,440
+fill and decap cells                 19,221       97,201       212,527
 ==================================  ===========  ===========  ================
 
 The socket column counts the partition six times. Against the estimate of
-about 147,000 cells, synthesis gives 99,402 and placement 154,731 without
+about 147,000 cells, synthesis gives 100,030 and placement 160,899 without
 taps. The top's hold buffers fell from 14,364 in release 1.0 (run 024), most
 of which followed from its registers being clocked after the partitions',
 to 7,355 with the registers of both levels level (release 1.1), and to 3,397
 once the route stage's repair stopped padding ends that met its margin
-(release 1.3, run 035).
+(release 1.3, run 035). Release 1.4's layout has 4,033, nearly all at the
+partitions' phy and fabric inputs.
 
 Partition floorplan
 -------------------
@@ -441,24 +442,27 @@ counts the mean over the registers, 29.8 (SS), 18.8 (TT) and 12.4 ps (FF)
 earlier on the partition of run 027, and the trunk script and the clock
 report take that gap off.
 
-Figures of release 1.3 (run 036, flat timing of both levels on sign-off's
+Figures of release 1.4 (run 038, flat timing of both levels on sign-off's
 extraction, ``make clock-arrivals``; arrival from the ``link_clk`` port, in
-ps), with release 1.1's (run 029) beside them:
+ps), with release 1.3's (run 036) beside them:
 
 ======================================  ===================  ===================  ===================
-figure                                  SS, 1.1 / 1.3        TT, 1.1 / 1.3        FF, 1.1 / 1.3
+figure                                  SS, 1.3 / 1.4        TT, 1.3 / 1.4        FF, 1.3 / 1.4
 ======================================  ===================  ===================  ===================
-six partition clock pins, spread        6.8 / 4.1            6.0 / 2.9            5.3 / 2.3
-partitions' registers, mean             826.5 / 836.6        604.4 / 607.4        476.2 / 475.7
-top's registers, mean                   822.0 / 820.8        599.5 / 599.3        471.8 / 472.3
-top less the partitions                 -4.5 / -15.8         -4.8 / -8.1          -4.3 / -3.4
+six partition clock pins, spread        4.1 / 8.6            2.9 / 7.1            2.3 / 6.0
+partitions' registers, mean             836.6 / 842.2        607.4 / 617.7        475.7 / 488.0
+top's registers, mean                   820.8 / 827.0        599.3 / 603.4        472.3 / 475.0
+top less the partitions                 -15.8 / -15.3        -8.1 / -14.4         -3.4 / -13.0
 ======================================  ===================  ===================  ===================
 
 Release 1.3's partition puts its registers 10 ps further behind its clock
 pin, and the top's own tree came out 25 ps shorter on the new placement. One
 more repeater on the top's way and a later aim of the band chains brought the
 top back to 15.8 ps (SS) to 3.4 ps (FF) before the partitions', outside the
-10 ps at SS (run 035, signoff/pending).
+10 ps at SS (run 035, signoff/pending). Release 1.4's partition puts its
+registers 12 ps later at FF than release 1.3's, and with the same trunk the
+top's registers come 13.0 ps before the partitions' at FF too; the trunk was
+not tuned again.
 
 In release 1.0 the top's registers came 61.1, 37.4 and 25.7 ps after the
 partitions' and the pins spread 14.4, 12.4 and 11.3 ps (run 026).

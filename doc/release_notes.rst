@@ -13,8 +13,12 @@ release     commit    what it is
 1.0         46d1961   the first release
 ==========  ========  ==========================================================
 
-Release 1.4 (in work, not released)
-------------------------------------
+Release 1.4
+-----------
+
+Recorded by run 038 (``RECORD=1 make signoff`` on a clean checkout of
+32a2c98 with the locked files beside it); the release run 039 is made on the
+record's commit ff753c2.
 
 Release 1.4 mends seven faults of release 1.3's RTL that break a rule of the
 interface specification or of the requirements with legal input, each at its
@@ -48,8 +52,70 @@ cause:
 rtl-1-3``), where each must fail on its own check. The partition bench's
 latency run also aims NAKs around an LCF at quarter width and checks the ack
 that every flit carries, which catches a select that frees an LCF's slot on a
-NAK. Both levels have been laid out from this RTL; no record run, release run
-or release bar has been made, so release 1.3 stays the signed-off release.
+NAK, and its review run checks that a repeat answered as the answer to its
+request is taken still gets an acknowledge of its own.
+
+What changed besides the RTL:
+
+- Both levels are laid out anew from synthesis with release 1.3's flow and
+  settings, and both outlines are held: the partition's as before, and now
+  the top's, whose own cells would have widened its east region by one site
+  column (the east region runs at 55.3% in place of 55%).
+- The partition's route stage moves a tie cell whose net into an SRAM pin
+  is left with markers out to the pin's edge, as it did for buffers; on
+  release 1.4's partition one tie of a replay SRAM's write mask kept three
+  markers through every retry seed (run 038).
+- The test command runs ``make rtl-1-3``, ``make rtl-1-3-bad`` and ``make
+  cases-1-3`` in place of the checks on release 1.1's controller, which run
+  at b44b77f and before, and of the functional ECO stage's bad edit.
+
+Before and after
+~~~~~~~~~~~~~~~~
+
+Release 1.3 is run 036's build, release 1.4 run 038's, each from sign-off's
+reports, the wire check, the stage-margin table, ``make hold-buffers``
+(FF, flow mode, OpenRCX of the routed top before fill), ``make
+clock-arrivals``, flat timing and ``make cell-counts`` on that build.
+
+=============================================  ====================  ====================
+figure                                         release 1.3           release 1.4
+=============================================  ====================  ====================
+median net capacitance ratio                   1.001                 0.998
+median path delay ratio, 200 worst paths       1.005                 1.004
+least to greatest path delay ratio             0.959 to 1.056        0.962 to 1.050
+paths more than 5% off                         3                     0
+stage losses, placement / tree / global        71.7 / 11.0 / 13.4    75.6 / 35.2 / 14.2
+route (ps; margins 80, 50, 30)
+partition setup, SS / FF                       +87.3 / +304.3 ps     +91.2 / +293.5 ps
+partition hold, SS / FF                        +51.0 / +20.0 ps      +44.1 / +19.1 ps
+partition power on the workload                57.39 mW              57.51 mW
+partition cell area                            3,017.8 um2           3,063.2 um2
+partition synthesized cells                    13,774                13,836
+partition placed cells (without taps)          22,400 (20,555)       23,261 (21,416)
+top setup, SS / FF (sign-off)                  +31.1 / +268.6 ps     +44.6 / +271.1 ps
+top hold, SS / FF (sign-off)                   +9.5 / +3.0 ps        +17.4 / +2.9 ps
+flat timing, setup SS, hold SS and FF          +30.3, +9.6, +3.7     +28.5, +19.8, +3.7
+top cell area                                  4,023.8 um2           4,108.9 um2
+top's own synthesized cells                    16,825                17,081
+top placed cells                               37,407                38,409
+   hold buffers                                3,397 (263.27 um2)    4,033 (318.91 um2)
+   logic, clock, port and repair buffers       17,683, 574, 6,195,   17,943, 639, 6,195,
+                                               3,552                 3,593
+top's registers less the partitions' (flat,    -15.8, -8.1, -3.4 ps  -15.3, -14.4, -13.0 ps
+SS, TT, FF)
+six partition clock pins, spread (flat, SS)    4.1 ps                8.6 ps
+``fab_clk`` registers, SS / TT / FF            124.4 / 84.8 / 62.4   120.9 / 82.6 / 60.7
+top power on the workload                      354.96 mW             356.13 mW
+top's worst clock slew (limit 60 ps)           54.0 ps               53.2 ps
+=============================================  ====================  ====================
+
+Every one of the partition's 200 worst paths is now within requirement 5's
+5%, so that open item closes, and the ``fab_clk`` registers arrive earlier
+than in release 1.0 (122.2, 83.8 and 62.1 ps). The top's registers now come
+13.0 ps before the partitions' at FF too, outside the design plan's 10 ps at
+both corners (signoff/pending, ``top-clock-level``); the trunk was not tuned
+again for release 1.4. The top's hold buffers rose from 3,397 to 4,033,
+nearly all at the partitions' phy and fabric inputs (2,051 and 1,549).
 
 Release 1.3
 -----------
