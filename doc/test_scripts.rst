@@ -1169,6 +1169,21 @@ function run of sign-off on release 1.2's RTL, with release 1.1's bench,
 left the same six survivors. The mutant of a partition module stands in one
 instance of the top, which sign-off names.
 
+On release 1.4's RTL the top's draw changed with the partition's controller.
+Release 1.4's record run 038 caught 26 of 30 in the main draw and 18 of 20
+in the control draw. Its survivors 7 (``rll_tx_select.sv`` line 95 in
+``u_link3``), 9 and 17 are release 1.3's 6, 9 and 17 at the same places, and
+92 is the same. Two are new. 29 (``rll_psc.sv`` line 379 in ``u_link0``)
+holds on the drop of an unsent width message when the end's own request is
+answered, so that an unsent answer to a far-end repeat is dropped as well,
+as before release 1.4. It needs a follower in ``REQUEST`` with such an
+answer waiting, which the top's looped links never have, because the
+coordinator never lets both ends of a pair request together (signoff/pending,
+``top-far-end``). 105 of the control draw (``rll_psc.sv`` line 403 in
+``u_link1``) inverts the drain's condition. Neither was examined further in
+release 1.4, and both are listed in signoff/pending (``top-mutants``). The
+table below keeps release 1.3's numbers.
+
 .. list-table::
    :header-rows: 1
    :widths: 9 25 36 30
