@@ -4,6 +4,8 @@ Release notes
 ==========  ========  ==========================================================
 release     commit    what it is
 ==========  ========  ==========================================================
+1.4         ff753c2   release 1.3's outlines with seven faults of the RTL mended
+                      and both levels laid out anew
 1.3         3bf9c26   a new layout of both levels from release 1.2's function,
                       with the partition's layer settings, the top's clock
                       retuned and its hold repair mended
@@ -16,9 +18,12 @@ release     commit    what it is
 Release 1.4
 -----------
 
-Recorded by run 038 (``RECORD=1 make signoff`` on a clean checkout of
-32a2c98 with the locked files beside it); the release run 039 is made on the
-record's commit ff753c2.
+Commit: ff753c2. Recorded by run 038 (``RECORD=1 make signoff`` on a clean
+checkout of 32a2c98 with the locked files beside it) and released by run 039
+on a clean checkout of the release commit (``make signoff`` against the
+record, ``signoff run --release`` on each level, ``make handoff``), in which
+every step passed and both levels' final DEFs came out byte-identical to run
+038's. The test command passed all 24 steps on 32a2c98 and on bfa340e.
 
 Release 1.4 mends seven faults of release 1.3's RTL that break a rule of the
 interface specification or of the requirements with legal input, each at its

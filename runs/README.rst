@@ -125,6 +125,8 @@ run  variant                          stage reached        WNS         TNS      
 037  release 3bf9c26, top             final, sign-off run  +31.1       0           +3.0    \-          0      IR 1.38%, 355.0 mW, release
 038  release 1.4 record, partition    final, sign-off run  +91.2       0           +19.1   18          0      IR 0.27%, 57.5 mW
 038  release 1.4 record, top          final, sign-off run  +44.6       0           +2.9    \-          0      IR 1.38%, 356.1 mW, 4,033 hold buffers
+039  release ff753c2, partition       final, sign-off run  +91.2       0           +19.1   18          0      IR 0.27%, 57.5 mW, release
+039  release ff753c2, top             final, sign-off run  +44.6       0           +2.9    \-          0      IR 1.38%, 356.1 mW, release
 ===  ===============================  ===================  ==========  ==========  ======  ==========  =====  ==========================
 
 .. [1] Paths from scan_en and test_mode left out. With them the top read -464 ps.
