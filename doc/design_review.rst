@@ -512,8 +512,8 @@ R38 and R39 were found in its runs.
        inputs led that stage's loss in every trial, up to 31.9 ps against its
        30 ps margin.
      - low
-     - Open. Requirement 6 holds on the released partition (13.4 ps at the
-       global route stage). Padding only the ends under the margin would
+     - Open. Requirement 6 holds on the released partition (14.2 ps at the
+       global route stage in release 1.4, run 038). Padding only the ends under the margin would
        change every hold figure of the partition, and is left for a release
        that takes up the hold buffers.
      - Run 034 (the route stage timed before and after the repair).

@@ -376,17 +376,17 @@ router (``reports/wire_layers.rst``, grouped by net length by
 ``scripts/wire_layers.py``), which is the screen for a routing setting.
 ``make pnr-link-correlation-bad`` breaks one path in a copy of the list and
 must see the check stop. The run record "Wire estimates against extraction"
-gives the table for the final partition of release 1.3.
+gives the table for the final partition of release 1.4.
 
-==========================================  ==============  ==============  ==============
-figure                                      run 024         run 029         run 034
-==========================================  ==============  ==============  ==============
-median net capacitance ratio                0.998           1.004           1.001
-10th to 90th percentile of that ratio       0.792 to 1.297  0.795 to 1.299  0.793 to 1.293
-median path delay ratio, 200 worst paths    1.009           1.012           1.005
-least to greatest path delay ratio          0.997 to 1.048  0.984 to 1.099  0.959 to 1.056
-paths more than 5% off                      0               2               3
-==========================================  ==============  ==============  ==============
+==========================================  ==============  ==============  ==============  ==============
+figure                                      run 024         run 029         run 034         run 038
+==========================================  ==============  ==============  ==============  ==============
+median net capacitance ratio                0.998           1.004           1.001           0.998
+10th to 90th percentile of that ratio       0.792 to 1.297  0.795 to 1.299  0.793 to 1.293  0.791 to 1.307
+median path delay ratio, 200 worst paths    1.009           1.012           1.005           1.004
+least to greatest path delay ratio          0.997 to 1.048  0.984 to 1.099  0.959 to 1.056  0.962 to 1.050
+paths more than 5% off                      0               2               3               0
+==========================================  ==============  ==============  ==============  ==============
 
 The global route left to itself lays long nets lower than the router does: on
 release 1.2's partition nets over 50 um had 16% of their horizontal wire on M2
@@ -394,9 +394,10 @@ and 41% of their vertical wire on M3 in the global route, against 8% and 25%
 in the router. Since release 1.3 the route stage keeps back 65% of M2's
 tracks and 50% of M3's in global routing (``routing_layer_adjustments``,
 beside the quarter of every layer that ``routing_adjustment`` keeps), and the
-wire values were fitted again on that routing. Three paths still read 5.1% to
-5.6% off, all estimated slower than extracted; run 034 gives the table, the
-trials and the fit, and the row stays in signoff/pending.
+wire values were fitted again on that routing. On release 1.3's partition
+three paths still read 5.1% to 5.6% off, all estimated slower than extracted
+(run 034 gives the table, the trials and the fit); on release 1.4's, with the
+same settings and wire values, every one of the 200 is within 5% (run 038).
 
 ``make pnr-link-margins`` (``scripts/stage_margins.tcl``) then compares each
 stage's setup slack on its 200 worst endpoints with the slack on that
@@ -404,15 +405,15 @@ extraction, for requirement 6. It takes the margins (80, 50 and 30 ps at
 placement, clock tree and global route) and the SRAM write pins from the
 partition's configuration, and fails when any of the 200 worst endpoints of a
 stage loses more than the stage's margin. The run record "Stage margins of the
-partition" gives the table for the final partition of release 1.3.
+partition" gives the table for the final partition of release 1.4.
 
-=============  ======  ===================  ===================  ===================
-stage          margin  worst loss, run 024  worst loss, run 029  worst loss, run 034
-=============  ======  ===================  ===================  ===================
-placement      80      103.5 (7 over)       62.9 (0 over)        71.7 (0 over)
-clock tree     50      18.4                 32.3                 11.0
-global route   30      20.2                 16.4                 13.4
-=============  ======  ===================  ===================  ===================
+=============  ======  ===================  ===================  ===================  ===================
+stage          margin  worst loss, run 024  worst loss, run 029  worst loss, run 034  worst loss, run 038
+=============  ======  ===================  ===================  ===================  ===================
+placement      80      103.5 (7 over)       62.9 (0 over)        71.7 (0 over)        75.6 (0 over)
+clock tree     50      18.4                 32.3                 11.0                 35.2
+global route   30      20.2                 16.4                 13.4                 14.2
+=============  ======  ===================  ===================  ===================  ===================
 
 Release 1.0's partition missed at placement on seven endpoints of the width
 converter: the tree builder moved the converter's clock gates 15 to 59 um
