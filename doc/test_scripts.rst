@@ -631,6 +631,9 @@ Results
 
 On release 1.2's RTL (base 33bd885), two rounds of each run took the request
 before the switch, both from quarter width with answer delays of 103 and 104.
+On release 1.4's RTL (8a5192a) the counts are the same, and the first run
+fails the same round, with its clocks 208 later (request taken at clock
+50,770).
 
 =========================================  ======  ===========  =========  ======
 run                                        rounds  in window    held       result
