@@ -121,7 +121,7 @@ tenth of a picosecond. The target therefore only covers what the stage's own
 routing changes; the routed result came out at +1.9 ps. A path inside one
 partition stops the stage, since no top net can mend it; there was none.
 
-On the routed top of run 022 (flow figures, laypnr's extraction for the top's
+On the routed top of run 022 (flow figures, the layout tool's extraction for the top's
 own timing, ``make pnr-top-eco pnr-top-eco-after``):
 
 ============================================  ==============  ==============
