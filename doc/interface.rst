@@ -482,14 +482,13 @@ of 128 clocks is well above twice L plus the far end's answer time. Then it
 sends an LCF with init request every ``cfg_width_repeat`` clocks. Each
 interval runs from the clock at which the transmit select takes the request
 before it, so init requests leave the lanes ``cfg_width_repeat`` + 5 clocks
-apart, or up to ``cfg_width_repeat`` + 8 when an init answer takes the slot
-first. It
-leaves initialisation when it receives an init answer, and then sends a plain
-LCF. Its fabric transmit port opens once it has received a flit without an
-init message, and when that first happens it sends one more plain LCF, so that
-the far end's port opens too. A flit taken at the edge at which ``rst_n`` falls,
-or at the next one, is lost with the reset, since ``rst_n`` and
-``fab_tx_ready`` are both registered.
+apart, or up to ``cfg_width_repeat`` + 9 when an init answer takes the slot
+first. It leaves initialisation when it receives an init answer, and then
+sends a plain LCF. Its fabric transmit port opens once it has received a flit
+without an init message, and when that first happens it sends one more plain
+LCF, so that the far end's port opens too. A flit taken at the edge at which
+``rst_n`` falls, or at the next one, is lost with the reset, since ``rst_n``
+and ``fab_tx_ready`` are both registered.
 
 An end that receives an init request answers it with an LCF carrying init
 answer. If the end is running and has received a flit without an init
