@@ -168,4 +168,26 @@ cases-1-3-link: $(RTL_1_3_DIR)/rtl/link/rll_link.sv
 
 cases-1-3: cases-1-3-link cases-1-3-top
 
-.PHONY: cases-1-3 cases-1-3-link bench-respond-standby bench-link bench-depth bench-depth-bad bench-mutant0 bench-giveback-old bench-r21-frozen bench-far-rule-bad bench-late-copy
+# A one-line fault in the partition's receive clock enable: '!reset_n ||' made '!reset_n &&', so
+# that a reset no longer starts the gated clocks. A reset of one clock with both ends in standby
+# then leaves the transmit path and its lanes at standby while pm_width shows the reset's full
+# width, which test=reset_near must fail, at the default staging and at the most.
+FAULT_RX_ENABLE_DIR = $(LINK_BENCH_DIR)/fault_rx_enable
+
+bench-fault-rx-enable:
+	rm -rf $(FAULT_RX_ENABLE_DIR) && mkdir -p $(FAULT_RX_ENABLE_DIR)/rtl_link && cp rtl/link/*.sv $(FAULT_RX_ENABLE_DIR)/rtl_link/
+	sed -i 's/^  assign rx_enable = !reset_n || /  assign rx_enable = !reset_n \&\& /' $(FAULT_RX_ENABLE_DIR)/rtl_link/rll_link.sv
+	@test $$(diff rtl/link $(FAULT_RX_ENABLE_DIR)/rtl_link | grep -c '^>') -eq 1 \
+	    || { echo "bench-fault-rx-enable: the faulty copy was not made"; exit 1; }
+	-@sh tb/link/run_bench.sh -j $(LINK_BENCH_JOBS) -k -r $(FAULT_RX_ENABLE_DIR)/rtl_link \
+	    -o $(FAULT_RX_ENABLE_DIR)/depth2 "+test=reset_near" > $(FAULT_RX_ENABLE_DIR)/depth2.log 2>&1
+	-@sh tb/link/run_bench.sh -j $(LINK_BENCH_JOBS) -k -d 6 -r $(FAULT_RX_ENABLE_DIR)/rtl_link \
+	    -o $(FAULT_RX_ENABLE_DIR)/depth6 "+test=reset_near" > $(FAULT_RX_ENABLE_DIR)/depth6.log 2>&1
+	@status=0; \
+	for depth in 2 6; do \
+	    sh scripts/expect_fail.sh $(FAULT_RX_ENABLE_DIR)/depth$$depth/test=reset_near.log \
+	        'pm_width 3 with phy_tx_lane_en 0000' "receive clock enable, staging depth $$depth" || status=1; \
+	done; \
+	exit $$status
+
+.PHONY: cases-1-3 cases-1-3-link bench-fault-rx-enable bench-respond-standby bench-link bench-depth bench-depth-bad bench-mutant0 bench-giveback-old bench-r21-frozen bench-far-rule-bad bench-late-copy

@@ -1216,6 +1216,19 @@ module rll_link_tb;
                 "link did not initialise after the second DUT reset")
     step(1000);
     check(ev_counts[8] == 0, "DUT raised ev_link_init for its own reset");
+
+    // a reset of one clock with both ends in standby
+    stop_traffic();
+    wait_quiet(64, 4000);
+    grant(WIDTH_STANDBY, WIDTH_STANDBY);
+    wait_done(4000);
+    expect_width(WIDTH_STANDBY, "standby before the one-clock reset");
+    step(100);
+    resets = far_resets_processed;
+    reset_dut(1);
+    `WAIT_UNTIL(ref_running && far_running && far_resets_processed == resets + 1, 4000,
+                "link did not initialise after the one-clock reset in standby")
+    expect_width(WIDTH_FULL, "after the one-clock reset in standby");
     finish_run(0);
   endtask
 

@@ -64,7 +64,18 @@ module rll_tb_coord (
 
     pm_min_width <= coord_min_width;
 
-    if (!bench_armed || dut_in_reset) begin
+    // pm_width gives the width that the link runs at and phy_tx_lane_en the transmit width,
+    // so the two agree in every clock, in reset too, also when the reset lasts one clock
+    if (bench_armed) begin
+      code = code_of(phy_tx_lane_en);
+      if (code != int'(pm_width)) begin
+        fail($sformatf("pm_width %0d with phy_tx_lane_en %h", pm_width, phy_tx_lane_en));
+      end
+    end
+
+    // A reset reaches the outputs RESET_PORT_DELAY clocks after rst_n, so a reset of one clock
+    // clears pm_done_tgl after its release.
+    if (!bench_armed || dut_in_reset || now <= dut_release_edge + RESET_PORT_DELAY) begin
       last_done = pm_done_tgl;
       coord_outstanding = 0;
       lane_check_edge = 0;

@@ -59,6 +59,10 @@ package rll_tb_pkg;
   // clocks from rst_n low until the DUT outputs must show their reset values
   localparam int RESET_SETTLE = 5;
 
+  // clocks from the edge that takes rst_n low (or high) to the outputs' change: the input
+  // register and the output registers
+  localparam int RESET_PORT_DELAY = 2;
+
   // run control
   int unsigned now;
   bit          bench_armed;
