@@ -97,4 +97,21 @@ cases-1-3-top: $(RTL_1_3_DIR)/rtl/link/rll_link.sv $(TOP_BENCH_DESIGN) $(TOP_BEN
 	    'asked for standby at clock [0-9]+ while link 2 had traffic' "loaded link taken to standby" || status=1; \
 	exit $$status
 
-.PHONY: bench-top bench-top-crossed cases-1-3-top
+# A one-line fault in the predictor: the load register takes the totals in every clock but the
+# one after a window's end ('if (sample_valid)' made 'if (!(sample_valid))'), so that each result
+# comes from the window before the one that ended. The widths run's windows of full and of no
+# load in turn must fail on it.
+FAULT_PREDICT_DIR = build/tb_top/fault_predict
+
+bench-fault-predict: $(TOP_BENCH_DESIGN) $(TOP_BENCH_RTL) $(TOP_BENCH_CELLS) $(TOP_BENCH_FILES) $(TOP_BENCH_PROBE)
+	rm -rf $(FAULT_PREDICT_DIR) && mkdir -p $(FAULT_PREDICT_DIR)
+	sed 's/^    if (sample_valid) begin$$/    if (!(sample_valid)) begin/' rtl/top/rll_predict.sv > $(FAULT_PREDICT_DIR)/rll_predict.sv
+	@test $$(diff rtl/top/rll_predict.sv $(FAULT_PREDICT_DIR)/rll_predict.sv | grep -c '^>') -eq 1 \
+	    || { echo "bench-fault-predict: the faulty copy was not made"; exit 1; }
+	$(call top_bench_build,$(FAULT_PREDICT_DIR),$(patsubst rtl/top/rll_predict.sv,$(FAULT_PREDICT_DIR)/rll_predict.sv,$(TOP_BENCH_RTL)))
+	-@$(FAULT_PREDICT_DIR)/sim +test=widths +period_ns=$(TOP_BENCH_PERIOD) +error_limit=100 \
+	    > $(FAULT_PREDICT_DIR)/test=widths.log 2>&1
+	@sh scripts/expect_fail.sh $(FAULT_PREDICT_DIR)/test=widths.log \
+	    'window by window: in window [0-9]+ link [0-5] wants width [0-3], expected' "predictor's window"
+
+.PHONY: bench-top bench-top-crossed cases-1-3-top bench-fault-predict

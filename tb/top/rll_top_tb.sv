@@ -2968,6 +2968,73 @@ module rll_top_tb;
     return code;
   endfunction
 
+  // The wanted width comes from the window that ended last. Every link is loaded for three
+  // windows and then idle, and link 0 is read until it wants half width, which places the
+  // ends of the windows to within the span of two reads. Then windows with full load and
+  // windows with none alternate, with a margin at each end, and every link is read early in
+  // the next window: a full window at full width wants full, an empty one half. Widths stay
+  // at full, since the floor forbids every narrowing.
+  task automatic check_window_by_window();
+    localparam int MARGIN = 48;
+    logic [31:0] value;
+    int          last_full;
+    int          read_start;
+    int          window_end;
+    int          expected;
+    int          spread;
+    set_all_transmit(TX_SATURATE);
+    link_cycles(256 * 3);
+    for (int k = 0; k < link_count; k++) begin
+      expect_wanted(k, 3);
+    end
+    set_all_transmit(TX_IDLE);
+    last_full = cycle;
+    value = '0;
+    for (int attempt = 0; attempt < 100; attempt++) begin
+      read_start = cycle;
+      reg_read(ADDR_LINK_STATUS, value);
+      if (value[7:6] != 2'd3) begin
+        break;
+      end
+      last_full = read_start;
+    end
+    if (value[7:6] != 2'd2) begin
+      fail($sformatf("window by window: link 0 wants width %0d once idle, expected 2", value[7:6]));
+      return;
+    end
+    // the window ended after the last read that showed full began and before this one ended
+    spread = cycle - last_full;
+    window_end = (last_full + cycle) / 2;
+    note($sformatf("window by window: a window ends near link cycle %0d, within %0d cycles", window_end, spread));
+    if (spread > MARGIN) begin
+      fail($sformatf("window by window: window end found within %0d cycles only", spread));
+      return;
+    end
+    for (int window = 1; window <= 6; window++) begin
+      while (cycle < window_end + 256 * (window - 1) + MARGIN) begin
+        @(posedge link_clk);
+      end
+      // the window before this one was loaded when odd, and idle when even or the first
+      expected = (window > 1 && window % 2 == 0) ? 3 : 2;
+      set_all_transmit(window % 2 == 1 ? TX_SATURATE : TX_IDLE);
+      for (int k = 0; k < link_count; k++) begin
+        reg_read(ADDR_LINK_STATUS + 12'(4 * k), value);
+        if (int'(value[7:6]) != expected) begin
+          fail($sformatf("window by window: in window %0d link %0d wants width %0d, expected %0d from the window before",
+                         window, k, value[7:6], expected));
+        end
+      end
+      if (cycle > window_end + 256 * window - MARGIN) begin
+        fail($sformatf("window by window: reads of window %0d ran into its end", window));
+      end
+      while (cycle < window_end + 256 * window - MARGIN) begin
+        @(posedge link_clk);
+      end
+      set_all_transmit(TX_IDLE);
+    end
+    link_cycles(256 * 2);
+  endtask
+
   // One side of every pair sends a flit every period clocks, and the predictors of both ends
   // are read once a window. The load of a window is one of the two counts that the period gives.
   task automatic check_paced_predictors(input int code, input int period, input string label);
@@ -3956,6 +4023,7 @@ module rll_top_tb;
     end
     reg_write(ADDR_CTRL, 32'h1);
     check_paced_predictors(3, 10, "paced at full width");
+    check_window_by_window();
     reg_write(ADDR_CTRL, 32'h0);
     set_floor(0);
     set_all_widths(1, "predictors at quarter width");
