@@ -1721,7 +1721,9 @@ partition run of ``make bench-link`` and ``make bench-depth`` passed, and
 bench-late-copy`` failed the same five runs on the same checks as in section
 Late copies of answered requests, and ``make bench-respond-standby`` the same
 round, with the request taken at clock 50,770; the new check fired in none of
-them. The top's ``+test=widths`` passed with seeds 1 to 6. On the faulty
+them. The top's ``+test=widths`` passed with seeds 1 to 6. The benches of
+1961ec7 passed all twelve sign-off runs of their level on each faulty copy
+(the partition's at staging depth 2). With the new checks, on the faulty
 copies::
 
    receive clock enable, staging depth 2: BENCH FAIL at edge 4454: pm_width 3 with phy_tx_lane_en 0000
