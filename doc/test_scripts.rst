@@ -1653,15 +1653,14 @@ fault predicts::
    BENCH FAIL at edge 40586: repeat captured 3 clocks after the grant: the DUT's first copy left 172 clocks after the grant, at most 40 expected
    BENCH FAIL at edge 40957: repeat captured 4 clocks after the grant: the DUT's first copy left 172 clocks after the grant, at most 40 expected
 
-One-line faults that the test command passed
---------------------------------------------
+Faults in the receive clock enable and the predictor
+----------------------------------------------------
 
-Two one-line faults, one at each level, passed every step of the test command
-on 1961ec7. Each now has a check and a case in a run of sign-off's bench that
-fail on it, and a make target that makes the faulty copy, runs that run on it
-and passes only when the run fails on the new check (``scripts/expect_fail.sh``).
-The targets are not steps of the test command; the new checks run there
-within the benches of both levels.
+Two one-line faults, one at each level, have a check and a case in a run of
+sign-off's bench that fail on them, and a make target each that makes the
+faulty copy, runs that run on it and passes only when the run fails on that
+check (``scripts/expect_fail.sh``). The targets are not steps of the test
+command; the checks run there within the benches of both levels.
 
 ==========================  ============================================  ==============================
 fault                       change                                        case (run), target
@@ -1683,26 +1682,27 @@ the second. A reset of one clock, which the interface specification allows
 (section Partition ports, ``rst_n``), then passes the transmit and receive
 paths by: ``pm_width`` shows full width two clocks after ``rst_n`` while the
 lanes stay at standby for one more clock, and after the initialisation the
-partition sends an ack and credit counts from before the reset. No partition run reset
-the partition in standby. At the top, whose reset synchroniser gives the
-partitions two clocks of reset or more, the fault is not expected to show;
-that was not proved.
+partition sends an ack and credit counts from before the reset. Only a reset
+of one clock with both ends in standby shows the fault, and
+``+test=reset_near`` is the one run that makes it. At the top, whose reset
+synchroniser gives the partitions two clocks of reset or more, the fault is
+not expected to show; that is not proved.
 
-The partition bench's coordinator model now checks in every clock, in reset
-too, that ``pm_width`` gives the width that ``phy_tx_lane_en`` shows: the
-first is the width the link runs at and the second always shows the transmit
-width (interface specification, section Partition ports). It also takes a
-change of ``pm_done_tgl`` in the two clocks after a reset's release as part of
-the reset, since the reset reaches the outputs two clocks after ``rst_n``.
+The partition bench's coordinator model checks in every clock, in reset too,
+that ``pm_width`` gives the width that ``phy_tx_lane_en`` shows: the first is
+the width the link runs at and the second always shows the transmit width
+(interface specification, section Partition ports). It takes a change of
+``pm_done_tgl`` in the two clocks after a reset's release as part of the
+reset, since the reset reaches the outputs two clocks after ``rst_n``.
 ``+test=reset_near`` ends with a third reset: both ends are granted standby,
 the partition's ``rst_n`` is low for one clock, and the link must initialise
-again at full width. The run now takes 5,561 clocks.
+again at full width. The run takes 5,561 clocks.
 
 Predictor's load register. The register then takes the window totals in every
 clock but the one after a window's end, so at the compare it holds the totals,
 the width and the window length of the window before, and each result comes
-one window late. The top's predictor checks held each load for several
-windows, over which a late result is the same. The top's ``+test=widths`` now
+one window late. The top's other predictor checks hold each load for several
+windows, over which a late result is the same. The top's ``+test=widths``
 places the windows: every link is loaded for three windows and then idle,
 link 0's ``LINK_STATUS`` is read until it wants half width, and the window's
 end lies between the start of the last read that showed full and the end of
@@ -1715,25 +1715,28 @@ full width with the floor above 96, which forbids every narrowing.
 Results
 ~~~~~~~
 
-On the RTL with the new checks (the partition's files of 1961ec7), every
-partition run of ``make bench-link`` and ``make bench-depth`` passed, and
-``+test=random`` with seeds 3 to 40, leader and follower in turn. ``make
-bench-late-copy`` failed the same five runs on the same checks as in section
-Late copies of answered requests, and ``make bench-respond-standby`` the same
-round, with the request taken at clock 50,770; the new check fired in none of
-them. The top's ``+test=widths`` passed with seeds 1 to 6. The benches of
-1961ec7 passed all twelve sign-off runs of their level on each faulty copy
-(the partition's at staging depth 2). With the new checks, on the faulty
+On the partition files of 47e4b52, every partition run of ``make bench-link``
+and ``make bench-depth`` passes, and ``+test=random`` with seeds 3 to 40,
+leader and follower in turn. ``make bench-late-copy`` fails the same five runs
+on the same checks as in section Late copies of answered requests, and ``make
+bench-respond-standby`` the same round, with the request taken at clock
+50,770; the coordinator model's width check fires in none of them. The top's
+``+test=widths`` passes with seeds 1 to 6. The benches without these checks
+(those of 1961ec7) pass all twelve sign-off runs of their level on each faulty
+copy (the partition's at staging depth 2). With the checks, on the faulty
 copies::
 
    receive clock enable, staging depth 2: BENCH FAIL at edge 4454: pm_width 3 with phy_tx_lane_en 0000
    receive clock enable, staging depth 6: BENCH FAIL at edge 4454: pm_width 3 with phy_tx_lane_en 0000
    predictor's window: ERROR at 29290.307 ns, link cycle 29290: window by window: in window 2 link 0 wants width 2, expected 3 from the window before
 
-With each run going on after its first error, the partition's copy went on to
+With each run going on after its first error, the partition's copy goes on to
 fail, at both depths, on an ack that its receiver did not hold and on credit
-counts that were not its delivery counts (edges 4686 and 4713), and the top's
-failed every link in windows 2 to 6, on seeds 1 to 6 alike.
+counts that are not its delivery counts (edges 4686 and 4713), and the top's
+fails every link in windows 2 to 6, on seeds 1 to 6 alike. Sign-off's function
+checks (``--only lock,design,bench,coverage,mutants``) pass at both levels on
+47e4b52, with the same survivors as in section Surviving mutants and the
+README's open list.
 
 Not covered
 -----------
